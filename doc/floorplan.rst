@@ -1,12 +1,13 @@
 Outline
 -------
 
-The flow sets the core from the synthesized netlist. The cells and macros
-of the first synthesis at 384 channels take 27,527 um2 (14,918 um2 of cells
-after the floorplan's sizing and 12,608 um2 of macros), and 52% of that
-utilization at 4:1 gives a core of 460.0 x 114.75 um. The core height is a
-whole number of 0.27 um rows. The macros stand 84 um tall, so the strip of
-logic under them along the south edge is 30.75 um tall.
+The flow sets the core from the synthesized netlist. At 384 channels the
+cells and macros take 27,663 um2 (15,054 um2 of cells after the floorplan's
+sizing and 12,608 um2 of macros), and that area at 52% utilization and 4:1
+gives a core of 461.2 x 115.0 um. The core height is a whole number of
+0.27 um rows. The macros stand 84 um tall, so the strip of logic under them
+along the south edge is 31.0 um tall. The scan flops, put in after the
+floorplan, add another 1,900 um2 of cells.
 
 .. list-table::
    :header-rows: 1
@@ -14,15 +15,15 @@ logic under them along the south edge is 30.75 um tall.
    * - item
      - value
    * - core
-     - 460.0 x 114.75 um, 52,788 um2
+     - 461.2 x 115.0 um, 53,049 um2
    * - die
      - core with a 2 um margin on every side
    * - utilization at floorplan
      - 52.1%, cells and macros over the core
    * - strip under the macros
-     - 30.75 um
+     - 31.0 um
    * - width beside the macro columns
-     - 309.9 um
+     - 311.1 um
 
 The 2 um margin between die and core holds the pin shapes and keeps the
 straps of the grid clear of the die edge.
@@ -47,7 +48,7 @@ east.
      - faces
    * - host region
      - ``u_host``, ``u_engine``, logic of ``u_context``
-     - 113.1
+     - 113.4
      -
    * - ``u_ctx0`` over ``u_ctx1``, R0
      - context store
@@ -59,7 +60,7 @@ east.
      - east
    * - channel
      - ``u_pages``, ``u_refill``, ``u_bridge``
-     - 118.5
+     - 119.0
      -
    * - ``u_fb1``, R0
      - frame buffer
@@ -70,16 +71,16 @@ east.
      - 16.72
      - east
    * - half A
-     - half of ``u_reader``
-     - 39.5
+     - status entries 0 to 255 of ``u_reader``
+     - 52.5
      -
    * - ``u_seg1``, R0, and ``u_seg2``, MY
      - segments
      - 2 x 16.72
      - west, east
    * - half B
-     - half of ``u_reader``
-     - 39.5
+     - status entries 256 and up of ``u_reader``
+     - 26.2
      -
    * - ``u_seg3``, R0
      - segments of channels 256 to 511
@@ -87,13 +88,15 @@ east.
      - west
 
 Back-to-back macros touch, and ``u_seg3`` ends on the east core edge. The
-macro columns take 150.1 um. The remaining 309.9 um is shared out among the
+macro columns take 150.1 um. The remaining 311.1 um is shared out among the
 four regions in proportion to the cell area of their units in the
 netlist that reaches the floorplan, so that every region starts at the same
-density of 42%. Each half takes half of the slot reader. Cells that belong
-to no unit (the reset synchronizers and the top level's wiring) are left out
-of the shares. The strip under the macros is not counted, and it gives the
-slot nets and the buffers of the long nets their room.
+density of 42%. The halves split the slot reader as the segment pairs split
+the channels, by the part of its status entries (``g_entry``) that each
+holds: two thirds and one third at 384 channels. Cells that belong to no
+unit (the reset synchronizers and the top level's wiring) are left out of
+the shares. The strip under the macros is not counted, and it gives the slot
+nets and the buffers of the long nets their room.
 
 .. list-table::
    :header-rows: 1
@@ -102,21 +105,30 @@ slot nets and the buffers of the long nets their room.
      - cell area (um2)
      - width (um)
    * - host
-     - 5,454
-     - 113.1
+     - 5,488
+     - 113.4
    * - channel
-     - 5,717
-     - 118.5
+     - 5,757
+     - 119.0
    * - half A
-     - 1,903
-     - 39.5
+     - 2,537
+     - 52.5
    * - half B
-     - 1,903
-     - 39.5
+     - 1,269
+     - 26.2
 
 The widths are recomputed on every run from the cells that the run
 synthesizes, so a change of ``CHANNELS`` or of a unit moves the macros with
 it. The order, the orientations and the flush edges do not change.
+
+No fence holds a unit to its region, and the first placements show where the
+placer takes them. Above the strip the host region reached a density of
+0.45, the channel 0.53 and half A 0.31, but half B only 0.03: the whole
+slot reader settled in half A and the strip, and the page table moved into
+the south of the host region. The strip held 5,660 um2 of cells, 40% of its
+area. Setup closed at placement all the same. Whether the units need fences
+is decided at the clock tree and routing, where congestion and the long
+nets show.
 
 Keep-outs and taps
 ------------------
@@ -145,7 +157,7 @@ span it is centred on and its pitch. The script places them with
      - pins
    * - ``slot_*``, ``clk_core``, ``rst_core_n``
      - south, M5
-     - the line where ``u_seg1`` meets ``u_seg2``
+     - the line where ``u_seg1`` meets ``u_seg2`` (x = 403.6 um)
      - 0.192
      - 83
    * - ``qm_*``
@@ -243,6 +255,9 @@ stage.
 * ``build/flow/reports/asap7/kemi_txbm/base/scan_chains.txt`` lists each
   chain's flops in shift order.
 
+At 384 channels 25,752 flops become scan flops. The core chains hold 1,951
+or 1,952 flops and the fabric chains 582 or 583.
+
 Clocks
 ------
 
@@ -253,3 +268,29 @@ which holds ``scan_en`` at 0. The scan flops keep setup and hold arcs on
 their scan input that do not depend on the enable, so the shift paths are
 still repaired for hold. A first run that left ``scan_en`` free spent its
 repair on the enable's fanout of 28,000 pins instead.
+
+The trees are built by the flow's tree builder from the two root nets only
+(``flow/cts_pre.tcl``, ``flow/cts.tcl``):
+
+* A clock gate with more than 8 flops is cloned, and its flops are shared
+  among the clones by recursive bisection of their places. Each clone sits
+  at the centre of its flops. At 384 channels 703 gates are split and 1,332
+  clones added.
+* Each gate is sized by its load, from ``ICGx2`` for two flops to
+  ``ICGx8DC`` for eight, so that every gated branch has about the same delay
+  and slew.
+* The builder gets ``-no_insertion_delay``, so gates, flops and macros are
+  sinks of one register tree, and ``-clk_nets`` with the two root nets, so it
+  builds nothing behind a gate. Leaves hold at most 12 sinks within 25 um,
+  and trunks get a buffer every 40 um.
+* Clock wires are estimated on M5 (``flow/rc.tcl``), where the tree is
+  routed, instead of the platform's mean clock resistance.
+* After the tree the SDC is read again with ``::clock_tree_built`` set, so
+  that port delays count from the mean arrival at the port registers. Setup
+  is then repaired to 30 ps of slack and hold to 10 ps at FF, with the kit's
+  hold buffers ``HB1xp67`` to ``HB4xp67`` allowed.
+
+The gated flops trail a leaf by the gate's delay, about 25 ps at FF. The
+larger spread comes from the last level of the tree, where a buffer drives
+up to 15 leaves across the region and the far ones lag by up to 120 ps at
+FF. ``runs/04_clock_tree.rst`` records the trees we tried.

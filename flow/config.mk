@@ -23,6 +23,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# REPORTS
+# The stage reports of flow/setup.tcl replace the stock metrics, which take minutes a stage here.
+export SKIP_REPORT_METRICS = 1
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -56,3 +60,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Repair after the tree runs in the hook, once the SDC has been read again with the tree built.
+export KEMI_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Most flops sit behind one of about 2,000 clock gates. The builder takes each gate for a macro
+# with its own insertion delay and puts the gates on a separate tree, which ended 150 ps ahead of
+# the free flops. Without insertion delays the gates join the register tree. Only the root nets
+# get a tree, since the builder's buffers behind a gate are not counted in its balance. Leaves
+# are kept small, because a gate's clock pin loads a leaf more than a flop's.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -clk_nets {clk_core clk_fabric} -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 40 \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# TIMING REPAIR
+# Setup is repaired to 30 ps, which the late kit update's wire capacitance is expected to take.
+# Hold is repaired to 10 ps at the fast corner.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -5,19 +5,23 @@ CI_RESULTS = $(FLOW_WORK)/results/asap7/kemi_txbm/ci
 FLOW_PICTURE = $(FLOW_WORK)/kemi_txbm_place.png
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can extend it. SDF* is
-# left out so that repair may size the scan flops, and synthesis bars it on its own.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
+# left out so that repair may size the scan flops, and synthesis bars it on its own. Sequential
+# cells other than LVT are barred, so that repair keeps every flop and latch LVT.
+# The weak xp cells are barred, except the hold buffers HB*, which hold repair needs.
+FLOW_XP_CELLS = $(shell sed -n 's/^MACRO \(.*xp.*_ASAP7_75t_.*\)/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef | grep -v '^HB')
+FLOW_DONT_USE = *x1p*_ASAP7* $(FLOW_XP_CELLS) ICG* DFFHQx4* \
+  $(foreach flavour,R SL,DFF*_ASAP7_75t_$(flavour) SDF*_ASAP7_75t_$(flavour) DLL*_ASAP7_75t_$(flavour) DHL*_ASAP7_75t_$(flavour))
 
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SET_RC_TCL=$(CURDIR)/flow/rc.tcl $(FLOW_ARGS)
 
 CHECK_FLOORPLAN_RUN = env CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
   CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_PIN_ORDER=$(CURDIR)/flow/pin_order.cfg \
   openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place flow-ci check-floorplan flow-clean
+.PHONY: synth floorplan place cts route finish flow-ci check-floorplan flow-clean
 
 synth:
 	$(ORFS) synth
@@ -29,6 +33,20 @@ place: floorplan
 	$(ORFS) place
 	python3 $(CURDIR)/flow/picture.py $(FLOW_RESULTS)/3_place_cells.txt $(FLOW_PICTURE)
 	CHECK_LEGAL=1 CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb $(CHECK_FLOORPLAN_RUN)
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# One stage of the flow on the databases in place, without remaking what it reads
+# (make stage-cts, stage-route, stage-finish).
+stage-%:
+	$(ORFS) do-$*
 
 check-floorplan:
 	CHECK_LEGAL=1 CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb $(CHECK_FLOORPLAN_RUN)

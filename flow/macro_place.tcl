@@ -22,7 +22,7 @@ foreach entry $::floorplan_columns {
     lassign $entry kind name units
     set area 0
     foreach {unit share} $units {
-      set area [expr {$area + $share * [unit_area $unit]}]
+      set area [expr {$area + [unit_share $unit $share] * [unit_area $unit]}]
     }
     dict set region_areas $name $area
     set total_area [expr {$total_area + $area}]

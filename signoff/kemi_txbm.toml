@@ -1,9 +1,9 @@
-include = "signoff/kemi_txbm.limits.toml"
+include = ["signoff/kemi_txbm.limits.toml", "signoff/kemi_txbm.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/kemi_txbm/base/1_synth.v"
+synth = "build/flow/results/asap7/kemi_txbm/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kemi_txbm/base/6_final.odb"
 gds = "build/flow/results/asap7/kemi_txbm/base/6_final.gds"
 
@@ -26,6 +26,29 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "reset pins are asserted asynchronously and released through the reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second"]
+modes = ["func"]
+reason = "the synchronized core reset clears the bridge's fabric side through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_clear", "u_bridge.fabric_up"]
+reason = "level flags of the bridge, each held until the other side has seen it through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_ar_fifo.g_pointer[*].u_write_sync.d", "u_bridge.u_ar_fifo.g_pointer[*].u_read_sync.d",
+        "u_bridge.u_r_fifo.g_pointer[*].u_write_sync.d", "u_bridge.u_r_fifo.g_pointer[*].u_read_sync.d"]
+gated_by = ["u_bridge.core_clear", "u_bridge.fabric_clear"]
+reason = "Gray-coded FIFO pointers, one bit a flop, so one bit changes a clock; the synchronizers clear with their side of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_ar_fifo.g_row[*].word", "u_bridge.u_r_fifo.g_row[*].word"]
+reason = "FIFO words are read only behind the synchronized write pointer that covers them"
 
 [[macro]]
 name = "fakeram7_256x256"
