@@ -7,11 +7,12 @@ BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all lint ci signoff signoff-function early clean
+.PHONY: all lint ci signoff signoff-function early bumps-check clean
 
 all: ci
 
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 # RTL LINT
@@ -33,8 +34,20 @@ early: flow-ci
 ci: signoff-function early
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
+# Every stage to GDS, the sign-off run and the own checks. Each check runs even when an earlier
+# one fails, and the target fails if any did.
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k bumps-check checks handoff || status=1; \
+	exit $$status
+
+# The drop analysis feeds the grid at the bump sites that the committed file lists. They follow
+# from the floorplan's grid, so a change of the floorplan must come with a new file.
+bumps-check:
+	env BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=$(CURDIR)/build/bumps.toml \
+	  openroad -exit -no_init -no_splash -threads 1 $(CURDIR)/scripts/bump_sources.tcl
+	diff -q $(CURDIR)/build/bumps.toml $(CONFIG:.toml=.bumps.toml)
 
 clean:
 	rm -rf build/*

@@ -57,10 +57,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
-# ROUTING LAYERS
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
 # CLOCK TREE
 # Repair after the tree runs in the hook, once the SDC has been read again with the tree built.
 export KEMI_SDC = $(SDC_FILE)
@@ -82,6 +78,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # Hold is repaired to 10 ps at the fast corner.
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
+
+# DETAILED ROUTE
+# The router stops after 20 rounds and leaves what it has not cleared to the sign-off count.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

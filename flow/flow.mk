@@ -37,11 +37,15 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# The global route is the project's own stage (flow/global_route.tcl). The stages after it run
+# on the databases in place, so each of these targets redoes its stages.
 route: cts
-	$(ORFS) route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
-	$(ORFS) finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # One stage of the flow on the databases in place, without remaking what it reads
 # (make stage-cts, stage-route, stage-finish).

@@ -1,0 +1,322 @@
+Kemi-TXBM own checks and hand-off views
+=======================================
+
+The sign-off command judges function, logic, timing, layout and the decks.
+Five short scripts of our own cover what it does not measure: the scan
+chains, unknown control outputs after reset, the threshold-voltage mix, the
+utilization and the clock insertion at the port registers. Each is a make
+target in ``scripts/checks.mk``. By default it reads the routed database
+(``6_final.odb``, ``6_final.v`` and ``6_final.spef`` of the flow), prints one
+line that starts with ``PASS`` or ``FAIL`` and gives its figure, and exits
+non-zero on a miss. A missing file, a tool that stops or a log without a
+result line is a failure. ``make checks`` runs all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - checks
+     - limit
+   * - ``check-scan``
+     - netlist (``SCAN_NETLIST``), chain list of the stitch step
+       (``SCAN_CHAINS``)
+     - every scan flop is in exactly one of the 16 chains, and a pattern
+       shifted through each chain comes out after its length
+     - exact length and polarity
+   * - ``check-xprop``
+     - netlist (``XPROP_NETLIST``)
+     - no control output is unknown once reset has acted
+     - none unknown
+   * - ``check-slvt``
+     - database (``SLVT_DB``)
+     - SLVT share of the logic instances, and the flavour of every flop,
+       latch and clock gate
+     - SLVT at most 32% (statement of work, section Targets), sequential
+       cells and clock gates LVT (the plan, section Late kit update)
+   * - ``check-util``
+     - database (``UTIL_DB``)
+     - cells and macros over the core area
+     - none, a figure against the 52% start
+   * - ``check-skew``
+     - database (``SKEW_DB``) with parasitics (``SKEW_SPEF``)
+     - clock insertion at the slow corner, and the clock arrival at the
+       registers of each port group
+     - insertion at most 450 ps on ``clk_core`` and 150 ps on
+       ``clk_fabric`` (the plan, section Clock insertion)
+
+``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_SPEF`` move all checks to another
+stage at once. ``CHECK_THREADS`` (default 4) sets the threads of Verilator and
+openroad.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` reads the chain list that the stitch step writes
+(``scan_chains.txt`` in the flow's reports) and the netlist. It fails when a
+scan flop of the netlist is in no chain, when a listed flop is missing from
+the netlist or listed twice, and when a flop's clock, traced back through
+the buffers and clock gates of the tree, is not the clock of its chain. The
+testbench drives both clocks from one source, so only this trace finds a
+chain that crosses clocks. The script passes each chain's length to the
+testbench.
+
+``scripts/scan_shift_tb.sv`` runs the netlist in shift mode. It holds
+``scan_en`` and ``test_mode`` at 1 and both resets inactive, and drives both
+clocks at 100 MHz from one source. Each chain gets its own pseudo-random sequence for twice the longest chain
+plus 128 cycles. Inputs change after the falling edge and outputs are sampled
+before the rising edge, so a falling-edge flop or a lockup latch in a chain
+adds no stage. Every scan flop drives the next stage from ``QN``, so a chain
+of odd length inverts. A chain passes only when every bit after its length
+comes back with that polarity. A failing chain is searched for the input and
+delay that its output repeats, which tells a short or long chain, a chain
+joined to another and a broken one apart.
+
+The cell models are generated in ``build/checks/models`` by
+``scripts/cell_models.py``. Yosys writes the logic, flops and latches from
+the kit's Liberty functions (TT views of the three flavours), the ICG models
+are written from their Liberty state table, and taps, fillers and decaps
+become empty modules. The memories use the kit's models with their specify
+blocks removed. Verilator builds the testbench in about four minutes on four
+threads and runs it in under a second. Icarus took 13 minutes for the same
+run, so it is not used here.
+
+Unknown outputs after reset
+---------------------------
+
+``scripts/xprop_tb.sv`` is a four-state Icarus run on the netlist with the
+same models. Both resets are asserted at the start and released after 20
+core cycles, and the block then runs 300 more core cycles with every input
+idle and legal (no request, no doorbell, ``qm_cpl_ready`` and ``axi_arready``
+at 1). From the fourth core cycle on, the outputs below are sampled before
+every rising edge of their clock, and any X or Z fails the check:
+
+* ``slot_rsp_valid``, ``slot_rsp_abort``, ``slot_rsp_sop``, ``slot_rsp_eop``,
+  ``slot_rsp_bytes`` and ``slot_rsp_data``, which are 0 at every edge without
+  a response,
+* ``qm_db_ready``, ``qm_cpl_valid``, and ``qm_cpl_data``, which is 0 while
+  ``qm_cpl_valid`` is 0,
+* ``axi_arvalid`` and ``axi_rready``.
+
+``axi_araddr``, ``axi_arlen`` and ``scan_out`` are not checked, since the
+interface gives them no value while ``axi_arvalid`` is 0 or in function.
+Icarus 13 cannot read the RTL (``txbm_pkg.sv`` stops it with a non-constant
+index), so the check runs on netlists only. ``XPROP_NETLIST`` can name the
+synthesized netlist.
+
+Threshold voltage
+-----------------
+
+``scripts/check_slvt.tcl`` counts the standard-cell instances of the
+database by flavour (``_L``, ``_R``, ``_SL``). Taps, fillers and decaps are
+left out of the count, and so are the macros. Every instance that Liberty
+marks as sequential, flops, latches and ICGs alike, must be LVT. An
+instance of an unknown flavour or without a Liberty view fails the check.
+
+Utilization
+-----------
+
+``scripts/check_util.tcl`` gives the standard-cell and macro area over the
+core area, and the standard-cell area over the core area outside the
+macros. Fillers and decaps count as free area. The figure is compared with
+the 52% start but has no bar, so the check fails only when it cannot read
+the database.
+
+Clock insertion at the port registers
+-------------------------------------
+
+``scripts/check_skew.tcl`` reads the database with the kit's SS views and
+the functional constraints, with the clocks propagated. Without
+``SKEW_SPEF`` it estimates parasitics from placement with the flow's wire
+settings (``flow/rc.tcl``), which serves for the clock-tree database
+(``SKEW_DB=.../4_cts.odb SKEW_SPEF=``). The registers are the flops and
+latches, and the clock gates and memories are left out. The arrival of a
+register's clock is taken midway between its early and late derated
+arrival. For each clock it gives the insertion delay over all registers and
+their mean, which is the reference of the port budgets. For each port group
+(``slot_*`` and ``qm_*`` on ``clk_core``, ``axi_*`` on ``clk_fabric``) it
+gives the first registers behind the inputs and the last ones ahead of the
+outputs, their spread and their largest distance from the clock's mean. The
+check fails when the insertion exceeds the plan's figure
+(``SKEW_INSERTION_PS``) or a port register is on the other clock. The
+distance of the port registers from the mean is reported only, because the
+sign-off command holds it in its check ``clocks``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff``. They read
+``6_final.*`` by default, and ``HANDOFF_DB``, ``HANDOFF_GDS``,
+``HANDOFF_NETLIST`` and ``HANDOFF_SPEF`` select another stage. With
+``HANDOFF_SPEF`` empty, parasitics are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - file
+     - written by
+   * - ``handoff-gds``
+     - ``kemi_txbm.gds``
+     - copy of the flow's GDS
+   * - ``handoff-lef``
+     - ``kemi_txbm.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``handoff-lib``
+     - ``kemi_txbm_slow.lib``, ``kemi_txbm_fast.lib``
+     - ``write_timing_model``, one openroad session for each corner
+   * - ``handoff-netlist``
+     - ``kemi_txbm.v``
+     - copy of the flow's netlist, without physical cells
+   * - ``handoff-spef``
+     - ``kemi_txbm.spef``
+     - copy of the flow's extraction
+   * - ``handoff-sdc``
+     - ``kemi_txbm_func.sdc``, ``kemi_txbm_shift.sdc``
+     - ``write_sdc`` after reading each mode's constraints on the database
+
+The timing models are written from a run-time copy of
+``constraints/func.sdc`` without ``set_driving_cell``, so that their input
+arcs follow the integrator's driver. Each corner has its own session,
+because a session with both corners loaded gives the fast view the slow
+clock-to-output. The macros have typical views only, so both models carry
+the same memory timing. The written constraints name a register clock pin
+as the reference of every port delay, so they no longer source the SDC
+procedures of the sign-off command, as the committed constraints do.
+
+Results
+-------
+
+The routed database does not exist yet. Every check was run on the placed
+database (``3_place.odb``) and on the clock-tree database built from it
+(``4_cts.odb``), with netlists written from them by ``write_verilog``
+without the physical cells, and with the chain list of that placement. The
+default of each input was overridden to name them. Run times are wall-clock
+times on a machine busy with other runs, with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - placed database
+     - clock-tree database
+     - time
+   * - ``check-scan``
+     - ``PASS check-scan: 16 chains, 25752 flops, 4032 shift cycles``
+     - the same line
+     - 3.5 to 3.9 min, of which the run is under a second
+   * - ``check-xprop``
+     - ``PASS check-xprop: 139 control output bits known in 316 core and
+       395 fabric cycles, from cycle 4 of reset on``
+     - the same line
+     - 37 to 44 s
+   * - ``check-slvt``
+     - ``PASS``, SLVT 9,500 of 94,504 instances (10.1%)
+     - ``PASS``, SLVT 9,790 of 112,596 instances (8.7%)
+     - 9 s
+   * - ``check-util``
+     - ``PASS``, utilization 55.6% (standard cells 16,861 um2)
+     - ``PASS``, utilization 60.8% (standard cells 19,643 um2)
+     - 2 s
+   * - ``check-skew``
+     - ``FAIL``, no clock tree (see Bad inputs)
+     - ``FAIL``, insertion 430 to 565 ps on ``clk_core`` and 193 to
+       270 ps on ``clk_fabric``
+     - 50 s
+
+The chains hold 1,951 or 1,952 flops on ``clk_core`` and 582 or 583 on
+``clk_fabric``, and every one of the 25,752 scan flops is in a chain on its
+own clock. The synthesized netlist (``1_2_yosys.v``) also passes
+``check-xprop``. The core is 461.2 x 115.0 um (53,049 um2) and the macros
+take 12,608 um2.
+
+On the clock-tree database, ``check-skew`` reports the lines below. The
+insertion delay exceeds the plan's figures by 115 ps on ``clk_core`` and
+120 ps on ``clk_fabric``, so either the tree or the plan's figures must
+change before the check can pass. The port registers sit up to 55 ps from
+their clock's mean, which the sign-off check ``clocks`` judges. An earlier
+tree on the same placement gave 672 and 281 ps, and with
+``SKEW_INSERTION_PS="clk_core 700 clk_fabric 300"`` that run ended with
+``PASS check-skew``.
+
+::
+
+   clk_core: 23423 registers, insertion 430 to 565 ps, mean 495 ps, budget 450 ps
+   clk_fabric: 2333 registers, insertion 193 to 270 ps, mean 249 ps, budget 150 ps
+   slot: 81 registers on clk_core, arrival 451 to 463 ps, spread 12 ps, mean 458 ps, at most 44 ps from the clock's mean
+   qm: 126 registers on clk_core, arrival 441 to 476 ps, spread 35 ps, mean 463 ps, at most 54 ps from the clock's mean
+   axi: 181 registers on clk_fabric, arrival 193 to 255 ps, spread 61 ps, mean 212 ps, at most 55 ps from the clock's mean
+
+We have not yet run any check on the routed database, nor ``check-skew``
+with extracted parasitics, nor the copies of ``handoff-gds``,
+``handoff-netlist`` and ``handoff-spef``, whose inputs the flow writes only
+at its last stage.
+``handoff-lef``, ``handoff-lib`` and ``handoff-sdc`` were run on the earlier
+clock-tree database with estimated parasitics, in 3.5 min together.
+
+Bad inputs
+----------
+
+Each check was seen to fail once. The inputs are made by the scripts in
+``tests/cases`` from the placed database (``3_place.odb``, and
+``build/checks/3_place.v`` written from it by ``write_verilog``), in
+``build/checks/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input and command
+     - result
+   * - ``check-scan``
+     - one link of chain 5 skips a flop
+       (``python3 tests/cases/scan_skip_link.py build/checks/3_place.v
+       build/flow/reports/asap7/kemi_txbm/base/scan_chains.txt
+       build/checks/cases/scan_skip_link.v``, then
+       ``make check-scan SCAN_NETLIST=build/checks/cases/scan_skip_link.v
+       SCAN_WORK=build/checks/scan_bad``)
+     - ``chain 5: 1952 flops expected, 1022 of 2080 bits wrong, output
+       carries chain 5 after 1951 flops, inverted`` and ``FAIL check-scan:
+       1 of 16 chains wrong``
+   * - ``check-scan``
+     - chains 3 and 4 swap their scan inputs at flop 500
+       (``python3 tests/cases/scan_cross_link.py build/checks/3_place.v
+       build/flow/reports/asap7/kemi_txbm/base/scan_chains.txt
+       build/checks/cases/scan_cross_link.v``, then ``make check-scan`` on it)
+     - ``chain 3: 1952 flops expected, 1037 of 2080 bits wrong, output
+       carries chain 4 after 1952 flops``, the same for chain 4, and ``FAIL
+       check-scan: 2 of 16 chains wrong``
+   * - ``check-scan``
+     - a chain list that puts chain 12 on the other clock (``sed 's/^chain
+       12 clk_fabric/chain 12 clk_core/'`` on the list, then ``make
+       check-scan SCAN_CHAINS=...`` on the clock-tree netlist)
+     - ``FAIL check-scan: chain 12 on clk_core holds
+       u_bridge/u_r_fifo.g_row[14].word[54]$_DFF_P_, clocked by
+       clk_fabric``, before any simulation
+   * - ``check-xprop``
+     - the flop that drives ``qm_cpl_valid`` loads its own output, as if its
+       reset were lost (``python3 tests/cases/xprop_lost_reset.py
+       build/checks/3_place.v build/checks/cases/xprop_lost_reset.v``, then
+       ``make check-xprop XPROP_NETLIST=build/checks/cases/xprop_lost_reset.v
+       XPROP_WORK=build/checks/xprop_bad``)
+     - ``unknown: qm_cpl_valid = x in core cycle 18`` and ``FAIL
+       check-xprop: 596 samples of control outputs unknown``
+   * - ``check-slvt``
+     - ten scan flops, one ICG and every RVT cell swapped to SLVT
+       (``CASE_INPUT=3_place.odb CASE_OUTPUT=build/checks/cases/slvt_swap.odb
+       openroad -exit tests/cases/slvt_swap.tcl``, then ``make check-slvt
+       SLVT_DB=build/checks/cases/slvt_swap.odb``)
+     - ``FAIL check-slvt: SLVT 61.6% of instances, above 32%, 11 sequential
+       cells or clock gates not LVT``
+   * - ``check-util``
+     - the database cut off after 4 MB
+       (``tests/cases/util_truncated_db.sh 3_place.odb
+       build/checks/cases/util_truncated.odb``, then ``make check-util
+       UTIL_DB=build/checks/cases/util_truncated.odb``)
+     - ``[ERROR ORD-0054] odb file ... is invalid``, openroad ends with
+       status 139, ``FAIL check-util: openroad stopped with status 139``
+   * - ``check-skew``
+     - the placed database, which has no clock tree (``make check-skew
+       SKEW_DB=.../3_place.odb SKEW_SPEF=``)
+     - ``FAIL check-skew: insertion on clk_core 59524 ps, above 450 ps,
+       insertion on clk_fabric 1432 ps, above 150 ps``
