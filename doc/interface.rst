@@ -133,6 +133,9 @@ Rules for the framer
   as above.
 * After a core reset the framer treats every open frame as aborted. The block
   sends no abort result for it.
+* A channel that holds staged data keeps being requested until its frames are
+  sent, or the host stops it with ``STOP``. A channel that is neither requested
+  nor stopped keeps its pages (section `Page limit`_).
 
 Full rate
 ~~~~~~~~~
@@ -140,8 +143,11 @@ Full rate
 The block returns data on every legal request when the backlogged channels
 together supply at least 4 bytes a cycle, each channel counted as the smaller
 of 1 byte a cycle and its mean frame length divided by 820 cycles, and host
-reads return within 800 core cycles. The class table must be set as in the
-specification for the channel count in use.
+reads return within 800 core cycles. The class table and ``DEEP_LIMIT`` must
+be set as in the specification for the channel count in use. This holds as
+well when some channels are no longer requested, as long as at least 48 pages
+remain for the others. At the reset value of ``DEEP_LIMIT`` that allows four
+such channels of any depth.
 
 Queue manager doorbell stream
 -----------------------------
@@ -195,21 +201,56 @@ give the packet type. Fields not listed are ignored. Channels are in bits 8:0.
      - ``READ_REG``
      - 55:48 register
      - post a ``REG_DATA`` completion with the register's value
+   * - 0x5
+     - ``STOP``
+     - 8:0 channel
+     - stop the channel and discard what is staged or fetched for it
    * - other
      - none
      - none
      - ignored
 
-``SETUP`` is accepted only when the channel is stopped: parked at a stop record,
-or never started since reset, with no staged data, no page and no read
-outstanding. For any other channel it changes nothing and posts a
-``SETUP_REJECT`` completion.
+``SETUP`` is accepted only when the channel is at rest: parked at a stop
+record, stopped by ``STOP``, or never started since reset, with no staged
+data, no page and no read outstanding. For any other channel it changes
+nothing and posts a ``SETUP_REJECT`` completion.
 
 ``KICK`` on a parked channel makes the engine read the stop record again. A
 ``KICK`` that arrives while the channel's header read is outstanding makes the
 engine read that header again if it returns a stop record. A ``KICK`` for a
-channel that is fetching a frame, or that has never been set up, changes
-nothing.
+channel that is fetching a frame, that has been stopped, or that has never
+been set up, changes nothing.
+
+Stopping a channel
+~~~~~~~~~~~~~~~~~~
+
+``STOP`` takes a channel out of service without a core reset, typically after
+the framer has dropped it from its calendar. The engine issues no further read
+for the channel. Everything already fetched for it is discarded: rows in its
+segment, landed pages and the data of reads still outstanding, which are
+completed on AXI as usual. The discarded pages return to the free list
+without any slot request. No completion record is posted for the ``STOP``
+itself.
+
+* A slot request for the channel sampled at the edge that takes the ``STOP``
+  packet, or at any later edge, finds no staged data. The first such request
+  gets abort if a frame of the channel is open on the slot interface (its
+  ``sop`` word sent and its ``eop`` word not), and idle otherwise. That abort
+  counts in ``ABORTS`` and sets the channel's abort flag like an underrun.
+  Every later request is idle until the channel has been set up again and its
+  new data has arrived. A request sampled before that edge gets its normal
+  result.
+* A frame whose last data read had been issued before the engine took the
+  ``STOP`` still gets its ``FRAME_DONE``, in frame order, once that read has
+  landed. The frame that the ``STOP`` cut short, and every later frame, get
+  none. The engine takes the ``STOP`` a few cycles after the packet, so the
+  host learns from the records which frame was cut.
+* ``SETUP`` for the channel is rejected until no read of the channel is
+  outstanding and its pages are free, and is accepted from then on. An
+  accepted ``SETUP`` therefore also tells the host that the block reads none
+  of the old chain any more.
+* ``STOP`` for a channel that is parked, never started or already stopped
+  leaves it stopped and discards whatever it still holds.
 
 Queue manager completion stream
 -------------------------------
@@ -313,8 +354,8 @@ it changes nothing.
      - ``FREE_EMPTY``
      - read
      - 0
-     - engine slots (one every two cycles) in which a channel was ready for a
-       data fetch and no page was free
+     - engine slots (one every two cycles) in which the first beat of a data
+       read waited because no page was free
    * - 0x04
      - ``RULE_ERRORS``
      - read
@@ -330,6 +371,18 @@ it changes nothing.
      - read
      - 0
      - ``FRAME_DONE`` records posted
+   * - 0x07
+     - ``DEEP_LIMIT``
+     - read, write
+     - 0x0000_004C
+     - 7:0 most pages that channels may hold beyond their first page, summed
+       over all channels
+   * - 0x08
+     - ``DEEP_PAGES``
+     - read
+     - 0
+     - 7:0 pages now held beyond each channel's first page, summed over all
+       channels
    * - 0x10 to 0x17
      - ``CLASS0`` to ``CLASS7``
      - read, write
@@ -346,6 +399,24 @@ values over 32 act as 32). Chunk gives the largest fetch: 0 is 32 bytes,
 starts a data fetch only when its segment holds at most trigger words (0 to
 3) of the current frame. The specification derives the settings for the
 standard workloads.
+
+Page limit
+~~~~~~~~~~
+
+A page is in use from the first beat of its data read until the refill has
+copied or discarded its last row. ``PAGES`` counts these pages. A read in
+transit holds no page, but it counts towards its channel's depth from the
+fetch on.
+
+A channel's first page, staged or in flight, needs nothing more. Every further
+page of a channel is counted in ``DEEP_PAGES`` from its fetch until it is
+freed, and such a fetch is made only while ``DEEP_PAGES`` is below
+``DEEP_LIMIT``. A channel that is not requested therefore keeps at most one
+page, plus its share of ``DEEP_LIMIT``, and the other channels keep the rest of
+the 128 pages. Values of ``DEEP_LIMIT`` over 127 act as 127, and 0 allows one
+page per channel. A write that lowers ``DEEP_LIMIT`` below ``DEEP_PAGES``
+frees nothing, and fetches beyond the first page wait until ``DEEP_PAGES``
+falls below the new limit.
 
 Host records
 ------------
@@ -442,6 +513,11 @@ burst into one page of 128 bytes, at most the class's chunk, never past the
 frame's last byte rounded up to 16. ``axi_rlast`` is not used for framing: the
 block counts beats.
 
+A data read takes its page when its first beat reaches the core side. While
+no page is free that beat waits, and ``axi_rready`` falls once the crossing
+FIFO behind it is full. Every read behind it waits as well, since all reads
+share one ID. The block has at most 256 reads outstanding.
+
 A burst with any beat whose RRESP is SLVERR or DECERR counts once in
 ``READ_ERRORS`` and posts ``READ_ERROR``. A header read with an error parks the
 channel as at a stop record. A data read with an error aborts its frame at
@@ -512,6 +588,19 @@ Where requests meet
      - served: idle, since every channel is stopped after a core reset
    * - a read issued at the first fabric edge after the fabric reset's window
      - carried normally
+   * - ``STOP`` followed by ``SETUP`` for the same channel
+     - taken in order; the ``SETUP`` is rejected while a read of the channel
+       is outstanding or a page is held, and accepted after that
+   * - ``STOP`` while a fetch for the channel is being decided, queued or
+       outstanding
+     - the read is issued and completed on AXI, and its data is discarded
+   * - ``STOP`` taken at the same edge at which a slot request for the
+       channel is sampled
+     - the request finds no staged data (abort if a frame is open, else idle)
+   * - ``STOP`` while a row of the channel is being copied into its segment
+     - the row is discarded and never sent
+   * - a data read whose first beat arrives while no page is free
+     - the beat waits for a page, and so does every later beat on AXI
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

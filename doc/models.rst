@@ -1,13 +1,18 @@
 Class table
 ===========
 
-A class sets how far ahead the engine runs for a channel. We size it from the
-page lifetime, which runs from the fetch that takes a page to the copy of the
-page's last row. By Little's law the pages in use equal the page fetch rate
-times the mean lifetime, and at the full slot rate the block moves 4 bytes a
-cycle, so with 32-byte chunks a page is fetched every 8 cycles. The
-reference model measures 31.8 bytes per page on the sustained workload,
-because frames end inside a chunk.
+A class sets how far ahead the engine runs for a channel. Its depth counts
+pages staged and reads in flight, so it is sized from the time from a fetch
+to the copy of the page's last row. The pages in use are counted only from
+the landing (specification, section Page rule). By Little's law they equal
+the page rate times the mean time from landing to last copy, and at the full
+slot rate the block moves 4 bytes a cycle, so with 32-byte chunks a page is
+taken every 8 cycles. The reference model measures 31.8 bytes per page on the
+sustained workload, because frames end inside a chunk.
+
+The derivations below were made with the page taken at the fetch, where the
+depth and the pool were the same quantity. They still give the depth, and
+the tables show the pages of both rules where we measured them.
 
 The reference model uses the times below. The loop length, the pick rates and
 the round trip are the plan's, and the split of the loop into steps is ours.
@@ -50,16 +55,15 @@ At 512 channels a channel takes a word every 1,024 cycles:
   and the second waits for the next slot, so the page lives up to 1,034
   cycles, which asks for 129 pages. The slack is 2,048 - 850 = 1,198 cycles.
 
-With ``trigger`` 1 the pool saturates and regulates itself. Fetches wait for
-a free page, a fetch that waits lands closer to the next slot, and its page
-lives correspondingly shorter. The model confirms this. With ``trigger`` 1
-it measured 0.1256 pages a cycle and a mean lifetime of 946 cycles, which
-gives 119 pages (measured mean 119.8, peak 128), and no underrun. With
+With the page taken at the fetch and ``trigger`` 1 the pool saturated and
+regulated itself: 0.1256 pages a cycle with a mean lifetime of 946 cycles,
+119 pages (measured mean 119.8, peak 128), and no underrun at 512 channels.
+With the page taken at landing the same run needs 32 pages on average (peak
+128 in bursts) and stays at full rate, and at 384 channels 20 pages. With
 ``trigger`` 0 the 174 cycles of slack are used up by the refill's
-round-robin wait and by queueing for free pages, and the run collapses into
-485 underruns.
-The sustained workload therefore uses ``trigger`` 1, which is the reset
-value of the ``CLASS`` registers.
+round-robin wait and by queueing, and the run collapses into underruns under
+either rule. The sustained workload therefore uses ``trigger`` 1, which is
+the reset value of the ``CLASS`` registers.
 
 Four channels at the limit
 --------------------------
@@ -76,7 +80,9 @@ adds a third round trip, 2,490 cycles in all, and asks for a depth of
 2,490 / 126.5 = 19.7. With host rings of 16 KB (a link record every ten
 frames) depth 16 leaves 708 idle slots and depth 20 none, so we use 20.
 Deep channels stay at their depth while backlogged, so the four channels
-hold 4 x 20 = 80 pages (measured peak 80, mean 74.1).
+hold 4 x 20 = 80 pages staged or in flight (measured peak 80, mean 74.1) and
+need 4 x 19 = 76 pages beyond their first, which sets the reset value of
+``DEEP_LIMIT``. Of these about 48 have landed at a time (peak 56).
 
 Table for other channel counts
 ------------------------------
@@ -86,10 +92,12 @@ channel covers the gap at a frame boundary only if (``trigger`` + 1) x 2\ *S*
 is at least 1,670 cycles, which fails below about 210 channels even with
 ``trigger`` 3. Channels with a larger share get depth 2 or more, and because
 they hold their depth at all times while backlogged, the sum of the depths
-must stay within 128 pages. We checked each row with the reference model.
+must stay within 128 pages, and the sum of the depths beyond each channel's
+first within ``DEEP_LIMIT``. We checked each row with the reference model.
 The first row is the sustained run, and the others are ``equal`` runs with
 frames of 64 to 1,518 bytes and a 40,000-cycle window after 20,000 cycles of
-warm-up.
+warm-up. The last two columns are for the page taken at landing with
+``DEEP_LIMIT`` 76, except where the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +107,18 @@ warm-up.
      - chunk
      - trigger
      - ``CLASS`` value
-     - pages
-     - idle / underrun of 20,000 requests
+     - pages, page at fetch
+     - idle / underrun, page at fetch
+     - pages, page at landing
+     - idle / underrun, page at landing
    * - 512
      - 1
      - 32
      - 1
      - 0x0000_1001
      - 120 mean, 128 peak
+     - 0 / 0
+     - 32 mean, 128 peak
      - 0 / 0
    * - 256
      - 1
@@ -115,12 +127,16 @@ warm-up.
      - 0x0000_2001
      - 128 mean
      - 614 / 7
+     - 120 mean, 128 peak
+     - 3 / 0
    * - 128
      - 1
      - 32
      - 3
      - 0x0000_3001
      - 122 mean
+     - 275 / 7
+     - 21 mean, 40 peak
      - 275 / 7
    * - 64
      - 2
@@ -129,12 +145,16 @@ warm-up.
      - 0x0000_0102
      - 128
      - 74 / 0
+     - 76 mean, 88 peak
+     - 74 / 0
    * - 32
      - 3
      - 128
      - 0
      - 0x0000_0203
      - 96
+     - 10 / 0
+     - 68 mean, 78 peak
      - 10 / 0
    * - 16
      - 5
@@ -143,6 +163,8 @@ warm-up.
      - 0x0000_0205
      - 80
      - 0 / 0
+     - 51 mean, 57 peak
+     - 0 / 0
    * - 8
      - 16
      - 128
@@ -150,6 +172,8 @@ warm-up.
      - 0x0000_0210
      - 128
      - 0 / 0
+     - 94 mean, 103 peak, with ``DEEP_LIMIT`` 120
+     - 0 / 0 (355 / 0 at 76)
    * - 4 (1,518-byte frames)
      - 20
      - 128
@@ -157,14 +181,20 @@ warm-up.
      - 0x0000_0214
      - 80
      - 0 / 0
+     - 48 mean, 56 peak
+     - 0 / 0
 
-Only the first row and the last three reach the full rate in the model.
-Between 32 and 256 channels no setting we tried gave a clean run, for two
-reasons. At 128 and 256 channels the fetch slack of depth 1 is 174 and 686
-cycles and the frame boundary is not covered. Below that, a channel gets at
-most one frame per round trip, so a run of short frames on a fast channel
-outlasts the data it holds ahead, even when its mean frame length meets the
-full-rate rule.
+With the page taken at the fetch, only the first row and the last three reach
+the full rate in the model. Between 32 and 256 channels no setting we tried
+gave a clean run, for two reasons. At 128 and 256 channels the fetch slack of
+depth 1 is 174 and 686 cycles and the frame boundary is not covered. Below
+that, a channel gets at most one frame per round trip, so a run of short
+frames on a fast channel outlasts the data it holds ahead, even when its mean
+frame length meets the full-rate rule. With the page taken at landing the
+256-channel row is nearly clean, because a fetch no longer waits for a page,
+and the others keep their results. The 8-channel row needs ``DEEP_LIMIT``
+raised to 8 x 15 = 120, which leaves room for no channel that stops being
+requested.
 
 For the testbench we recommend:
 
@@ -178,12 +208,13 @@ For the testbench we recommend:
      - ``CLASS0`` = 0x0000_1001, the reset value
      - one ``SETUP`` every 8 cycles or slower
    * - ``test=limit`` (4 channels)
-     - ``CLASS0`` = 0x0000_0214
+     - ``CLASS0`` = 0x0000_0214, ``DEEP_LIMIT`` at its reset value
      - any
 
-With these settings, ``FIGURE pages_peak`` is 128 in the sustained workload
-and ``FREE_EMPTY`` keeps counting. This is the pool regulating itself, not a
-fault.
+With the page taken at the fetch, ``FIGURE pages_peak`` was 128 in the
+sustained workload and ``FREE_EMPTY`` kept counting. With the page taken at
+landing the testbench sees a peak of 8 pages and no ``FREE_EMPTY`` in that
+run.
 
 Reference model
 ===============
@@ -193,8 +224,12 @@ tracks records, pages, rows and slot words at cycle granularity wherever
 timing matters, using the times in the table above. It contains the host
 chains (frame, link and stop records), the engine with one AXI ID, in-order
 return, header reads without a page, chunked fetches that stop at the frame
-end and at 4 KB, and a page taken from the free list before the channel is
-picked. It also has the 128 pages of 128 bytes, the refill with one copy in
+end and at 4 KB, and the page rule of the specification: a page taken when
+the read lands, a landing that waits in order while no page is free, pages
+beyond a channel's first reserved under ``DEEP_LIMIT``, 256 reads
+outstanding, and header reads and first fetches held back above 160. The
+earlier rule, a page taken from the free list before the channel is picked,
+is kept as an option for comparison. It also has the 128 pages of 128 bytes, the refill with one copy in
 flight per channel and a round-robin pick, the two-row segments, the slot
 reader with data, idle, underrun, abort and drop to the next frame-start
 page, and the framer. Each response is checked against the frame data, so a
@@ -202,15 +237,19 @@ stale, repeated or missing word stops the run. A 512-channel run of 50,000
 cycles takes under a second.
 
 The model counts ``FREE_EMPTY`` once for each engine slot, every second
-cycle, in which the free list is empty while some channel is ready for a
-data fetch. The RTL should count the same way so that the figures compare.
+cycle, in which a landing waits for a page (with the earlier rule, in which
+the free list is empty while some channel is ready for a data fetch). The RTL
+counts the same way, so the figures compare.
 
 It leaves out:
 
 * the two-level pick (it uses one round-robin over all channels)
 * the bank phase of the frame buffer, which adds at most one cycle to a copy
 * the completion stream, which it takes as always ready
-* resets, read errors and ``KICK``
+* resets, read errors, ``KICK`` and ``STOP``
+* the engine's operation rate: a fetch in the model costs one engine slot,
+  while the RTL spends a context-pipeline slot on each landing as well and
+  picks some channels that then find nothing to do
 
 Commands, run from the repository root:
 
@@ -222,7 +261,7 @@ Commands, run from the repository root:
    * - ``model/txbm_model.py rule --channels 52 --mean-length 64``
      - the full-rate rule for equal channels
    * - ``model/txbm_model.py sustained``
-     - 512 channels, frames of 64 to 1,518 bytes, ``CLASS0`` = 0x0000_1001
+     - 384 channels, frames of 64 to 1,518 bytes, ``CLASS0`` = 0x0000_1001
    * - ``model/txbm_model.py four``
      - 4 channels of 1,518-byte frames, one slot in four each
    * - ``model/txbm_model.py equal --channels N --depth D --chunk C --trigger T``
@@ -234,10 +273,13 @@ Commands, run from the repository root:
 
 Every run takes ``--spacing`` (cycles between channel starts, 8 by default),
 ``--ring`` (bytes of each host ring, closed by a link record), ``--latency``,
-``--seed``, ``--open-frames-first``, ``--allocate-at-landing``,
-``--max-outstanding`` and ``--deep-page-limit``. The last four are the
-alternatives discussed below. Each run prints ``FIGURE`` lines for a window
-that starts after 10,000 cycles.
+``--seed``, ``--open-frames-first``, ``--page-at-fetch`` (the earlier page
+rule), ``--max-outstanding`` (256), ``--start-limit`` (160) and
+``--deep-page-limit`` (76). The runs ``sustained``, ``short`` and ``stalled``
+also take ``--channels`` (384). Each run prints ``FIGURE`` lines for a window
+that starts after 10,000 cycles. The earlier rule as built before is
+``--page-at-fetch --deep-page-limit 0 --max-outstanding 160 --start-limit 0
+--open-frames-first``.
 
 Full-rate rule
 --------------
@@ -254,6 +296,9 @@ cases:
 Throughput runs
 ---------------
 
+With the page taken at landing and 384 channels unless the run says
+otherwise:
+
 .. list-table::
    :header-rows: 1
 
@@ -263,42 +308,56 @@ Throughput runs
      - underruns
      - pages mean / peak
      - ``FREE_EMPTY``
-     - lifetime mean
+     - page lifetime mean
    * - ``sustained``
      - 20,000
      - 0
      - 0
-     - 119.8 / 128
-     - 11,292
-     - 946
+     - 19.7 / 128
+     - 108
+     - 156
+   * - ``sustained`` with the earlier rule
+     - 19,236
+     - 762
+     - 2
+     - 120.8 / 128
+     - 9,059
+     - 883
    * - ``sustained --trigger 0``
-     - 735
-     - 18,780
-     - 485
-     - 127.9 / 128
-     - 14,529
-     - 932
+     - 802
+     - 19,003
+     - 195
+     - 43.3 / 128
+     - 10
+     - 223
    * - ``sustained --spacing 1``
-     - 3,143
-     - 16,286
-     - 571
-     - 127.9 / 128
-     - 14,823
-     - 986
-   * - ``sustained --spacing 1 --open-frames-first``
-     - 19,904
-     - 93
-     - 3
-     - 122.3 / 128
-     - 10,695
-     - 951
+     - 19,996
+     - 4
+     - 0
+     - 27.9 / 128
+     - 345
+     - 221
+   * - ``sustained --channels 512``
+     - 20,000
+     - 0
+     - 0
+     - 32.4 / 128
+     - 105
+     - 256
    * - ``four``
      - 20,000
      - 0
      - 0
-     - 74.1 / 80
+     - 48.2 / 56
      - 0
-     - 2,278
+     - 1,478
+
+The page lifetime runs from landing to the last copy with the page taken at
+landing, and from the fetch with the earlier rule. The pool peaks at 128 for
+short bursts at frame starts, where many reads land together, while the mean
+stays near 20. With the earlier rule, 512 channels gave full rate with 119.8
+pages and the start-up at ``--spacing 1`` collapsed into 571 underruns
+unless open frames went first.
 
 Each run covers 40,000 cycles, which is 20,000 requests. In that window a
 channel of the sustained workload sends only about 300 bytes, so the
@@ -310,70 +369,61 @@ the last chunk of a frame held one word and the first fetch of the next
 frame came 594 cycles after its header had returned. With 700 cycles of
 host latency the run is clean and uses 116 pages.
 
-The peak of reads outstanding on AXI in the sustained window was 134. With
-the bridge limited to 128 outstanding reads the model gives 673 idle slots,
-and with 96 it collapses (518 underruns). The bridge and the testbench's AXI
-slave must therefore accept at least 134 outstanding reads, and 160 leaves
-some margin.
+With the page taken at the fetch, the peak of reads outstanding on AXI in the
+512-channel sustained window was 134, and with the bridge limited to 128 the
+model gave 673 idle slots. With the page taken at landing a read in transit
+costs no page, so the reads outstanding are bounded only by the engine's
+FIFO. The sustained workload at 384 channels peaks at 186 of the 256.
 
 Review cases C1 and C2
 ----------------------
 
 The design review, section Second review, left two cases open that the
-reference model can settle.
+reference model settled. The figures below are for 384 channels, the built
+size.
 
-C1. 512 backlogged channels of 65-byte frames, 32-byte chunks, host latency
-800. A frame takes three fetches (32, 32 and 16 bytes for the last byte),
-each with its own page, and nine slot words. The channels need
-512 x 3 / 9,216 = 0.167 pages a cycle, one every 6 cycles, and with at
-least 850 cycles of lifetime that is 142 pages. The model bears this out.
-The pool caps the fetch rate at 128 / 845 = 0.151 pages a cycle, the free
-list is empty in 13,126 of 20,000 engine slots, and the framer sees 1,096
-underruns and 4,368 idle slots in 20,000 requests (14,536 words). Giving
-open frames priority reduces this to 14 underruns, but 2,880 idle slots
-remain. No class setting helps, because any page that is held from the
-fetch lives at least 809 cycles, and the 32-byte chunk is already the
-shortest. Chunks of 64 or 128 bytes make it worse (``short --chunk 64`` and
-``--chunk 128`` give 8,153 and 7,266 words).
+C1. Backlogged channels of 65-byte frames, 32-byte chunks, host latency 800.
+A frame takes a header read and three fetches (32, 32 and 16 bytes), each
+with its own page, for nine slot words. At the full rate that is
+0.167 pages a cycle, and with at least 850 cycles of lifetime from the fetch,
+142 pages. With the page taken at the fetch the model gives 4,597 idle slots
+and 75 underruns in 20,000 requests, with the free list empty in 6,218 engine
+slots. No class setting helps, because any page held from the fetch lives at
+least 809 cycles, and the 32-byte chunk is already the shortest.
 
-Taking the page when the data lands (``short --allocate-at-landing``) gives
-full rate with a mean of 42 pages, since a page then lives only from landing
-to its last copy (mean 246 cycles). The cost moves elsewhere:
+With the page taken at landing a page lives 107 cycles on average and the
+pool holds 16 pages, so pages no longer limit the run. The reads in transit
+do instead: four reads per nine words are 0.22 reads a cycle, or 182
+outstanding on average, close to the 256 of the FIFO. The model gives 1,565
+idle slots and no underrun in its window. With unlimited reads outstanding
+and 40,000 cycles of warm-up it reaches the full rate, with up to 341 reads
+outstanding. So the page rule removes the page shortage, and what remains is
+the number of reads that can be in transit, which is a matter of FIFO size
+(about 16 bits per entry) or of fewer reads per frame.
 
-* The reads in flight no longer hold pages, so the bridge must accept about
-  0.167 x 800 = 134 reads in steady state, and the model saw up to 368.
-* A read that lands while the free list is empty must stall the R channel.
-  With one AXI ID this stalls every channel. The run reaches 128 pages in
-  its window, so this happens in normal running.
-* Depth must count reads in flight as well as pages.
-* A channel that stops getting slots holds its landed pages, and the R
-  channel then stalls for every channel, not only for the stalled one.
+Taking the page at landing has costs that the design had to cover:
 
-With the page taken at fetch, as planned, the planned run
-``test=short_frames`` cannot pass.
+* A read that lands while the free list is empty stalls the R channel, and
+  with one AXI ID this stalls every channel. The staging model checks that
+  the stall always resolves, as long as the channels holding pages are
+  requested.
+* Depth counts reads in flight as well as pages.
+* A channel that stops getting slots holds its landed pages, and a full pool
+  would stall the R channel for every channel. The limit below bounds this.
 
-C2. Four backlogged channels of depth 32 (``CLASS1`` = 0x0000_0220) among 508
-channels of class 0, all four channels dropped from the framer's calendar
-after 10,000 cycles. The model confirms the starvation. The four channels
-keep fetching up to their depth, the free list is empty in 17,165 of 20,000
-engine slots, and the other channels get 207 words in 20,000 requests, with
-159 underruns. At the end of the run the four channels held 80 of the 128
-pages.
-
-A limit on pages that wait for slots needs three things:
-
-* a count of the pages that channels hold beyond their first one, kept by
-  the page table at each fetch and each free
-* a limit register, with fetches over the limit skipped like fetches that
-  find the free list empty, while a channel that holds no page may still
-  fetch
-* a limit no larger than 128 - 106 minus the number of such channels,
-  because the design point needs at least 106 pages for itself
-
-The model (``stalled --deep-page-limit 8``) gives 19,988 words, 12 idle slots
-and no underrun. The four-channel workload needs 4 x 19 = 76 pages beyond the
-first, so the limit has to be a register that is set for each workload, like
-the class table.
+C2. Four backlogged channels of depth 32 (``CLASS1`` = 0x0000_0220) among 380
+channels of class 0, all four dropped from the framer's calendar after
+10,000 cycles. With no limit the four channels keep fetching up to their
+depth and the others get 1,592 words in 20,000 requests, with 373
+underruns, under either page rule. With the limit of the specification
+(``DEEP_LIMIT`` 76, pages beyond a channel's first counted from the fetch) the
+four channels keep at most 80 pages, and the others run at the full rate on
+the remaining 48 (20,000 words, 93 pages in use on average, 2,043 engine
+slots in which a landing waited). The four-channel workload at the
+per-channel limit needs 4 x 19 = 76 pages beyond the first, which is why the
+limit resets to 76. A workload of deeper channels raises it and accepts fewer
+channels left out of the calendar, or the host stops those channels with
+``STOP``.
 
 Start-up of the sustained workload
 ----------------------------------
@@ -398,19 +448,26 @@ Two remedies work in the model:
 * The host starts one channel every 8 cycles or slower. With 4 cycles it
   still fails (535 underruns).
 
-The specification must choose one of them. The testbench should start
-channels 8 cycles apart in either case.
+This was with the page taken at the fetch. With the page taken at landing
+the same collapse runs through the reads outstanding instead of the pages:
+dropping channels and new frames fill the FIFO, and continuing frames wait
+behind them. The RTL takes both remedies in the form of the specification's
+pick rules: open frames go first, and header reads, first fetches and
+dropping channels stop at 160 reads outstanding. The model's
+``--start-limit`` is the second rule, and with it ``sustained --spacing 1``
+gives 4 idle slots and no underrun. The testbench starts channels 8 cycles
+apart.
 
 Staging model
 =============
 
 ``model/txbm_staging.m`` models the staging protocol as messages. Each
 message is a rule, and a message that arrives in a state that does not
-expect it (a header for a channel not waiting for one, data for a page not
-in flight, a read from before a core reset) is an error.
+expect it (a header for a channel not waiting for one, data for a read not
+outstanding, a read from before a core reset) is an error.
 
-Its size is the smallest at which requests collide: 2 channels and 3 pages,
-depth 2, pages of 2 rows, and a two-row segment. Each chain holds a 3-row
+Its size is the smallest at which requests collide: 2 channels and 2 pages,
+depth 2 with ``DEEP_LIMIT`` 1, pages of 2 rows, and a two-row segment. Each chain holds a 3-row
 frame (two pages), a 1-row frame, and a stop record that the host turns
 into a link back to the start and announces with ``KICK``. The AXI path is a
 two-entry request FIFO, the read being handed over, and the reads accepted by
@@ -420,10 +477,17 @@ run: a fabric reset, a core reset or an error response on a data read, at
 any point.
 
 The rules are: ``SETUP``, append and ``KICK``, header read, data fetch,
-request hand-over and acceptance, response (with or without error), row
-copy, lost page, slot request, fabric reset and core reset. They follow the
-plan, sections Aborts and dropping and Reset of one domain. A lost page is
-marked and stays in its chain, and the refill writes an abort-marker row for
+request hand-over and acceptance, response (with or without error), lost
+read, row copy, lost page, slot request, fabric reset and core reset. They
+follow the specification, sections Page rule, Aborts and dropping and Reset
+of one domain. A data read carries its frame, rows and frame marks, and takes
+a page when it lands. The response rule is disabled while no page is free, so
+a landing waits in order, with every read behind it. A fetch of a channel
+that holds a page or a read is allowed only while the pages beyond each
+channel's first stay within ``DEEP_LIMIT``. A fabric reset settles lost
+header reads at once and queues the lost data reads, and the lost read rule
+gives each of them a page in order, with no fetch until the queue is empty.
+A lost page is marked and stays in its chain, and the refill writes an abort-marker row for
 it or, when it is the first page of its frame, skips the frame silently. The
 reader owns the drop flag and the refill owns a second flag for frames with
 lost data. Both end at the next frame-start page.
@@ -431,8 +495,9 @@ lost data. Both end at the next frame-start page.
 The checks:
 
 * Ownership. Every page is exactly once in the free list or in one chain,
-  a page in flight has exactly one read, and freeing a free page is an
-  error. Only the refill's rules free pages.
+  each channel's pages and reads in flight match its depth count, the pages
+  beyond each channel's first stay within the limit, and freeing a free page
+  is an error. Only the refill's rules free pages.
 * Data. A scoreboard per channel accepts a frame's rows in order, one abort
   only inside a frame whose first row was sent, and frames skipped only when
   their first data was lost. The frame length is checked at ``eop``.
@@ -442,7 +507,8 @@ The checks:
   property that every channel can start a frame again from any state.
 * Covers that must be reached. An underrun, a staged abort marker, a lost
   first page, a ``KICK`` during a header read, beats drained after a core
-  reset, and an empty free list.
+  reset, an empty free list, a landing that waits for a page and a lost read
+  that waits for a page.
 * An invariant that no frame-start row ever meets an open frame at the
   reader. The reader's rule for that case (abort without consuming the row)
   is kept as a guard, but the model never needs it.
@@ -467,11 +533,20 @@ What we decided while writing it:
   behind a drop, and a lost page inside a dropped frame gets no marker, so a
   frame never gets two aborts.
 
+The two channels may hold three pages between them under the limit, one
+more than the pool, so a landing can find the pool empty. The liveness
+property then shows that the wait always ends, because the pages ahead of it
+belong to channels that a slot request can drain. With 3 pages the limit
+alone kept a page free for every landing, the two waiting covers were never
+reached. Raising the limit to 2 reached them but took 266 seconds with four
+threads and over 300 with three, mostly in the liveness proof. The model cannot express a channel that is never
+requested again, which is the case the limit and ``STOP`` are for.
+
 It leaves out: the fetch trigger, which only delays fetches; the completion
 stream, which is always ready; error responses on header reads, which park
 the channel until the host kicks it again; partial landing of a burst (a
-read lands whole or is lost whole); two faults in one run; and chains of more
-than two frames.
+read lands whole or is lost whole); two faults in one run; chains of more
+than two frames; and ``STOP``.
 
 Pipeline model
 ==============
@@ -537,8 +612,12 @@ The checks:
   read, a copy and a fetch waiting in the context pipeline, a row discarded
   while dropping, a drop ended by a frame-start row, and an empty free list.
 
-It leaves out the bank phase of the frame buffer, the frame buffer writer,
-the AXI side, frames longer than a page, and more channels. Two channels sit
+Under the page rule at landing the model's fetch stands for the land
+operation, which links a landed page into its chain through the same
+pipeline and makes it eligible for the refill in the same S4. It leaves out
+the bank phase of the frame buffer, the frame buffer writer, the AXI side,
+frames longer than a page, the ``STOP`` clear in the reader and the refill,
+and more channels. Two channels sit
 in different context banks, so a C1 read and a C2 write to one single-port
 bank in the same cycle cannot occur in the model. With 512 channels they
 can (for example channels 0 and 2). The context pipeline then needs one more
@@ -661,11 +740,12 @@ Runs
 ====
 
 ``make model`` runs the reference model's checks and then every Murphi run
-with Rumur 2025.02.02 (4 threads, C compiled with ``-O2 -mcx16``). A run
-passes when its outcome is the expected one, and a run longer than 300
-seconds fails. The whole target took 12 minutes. A run that stops at an error
-reaches it after a different number of states each time, because four
-threads share the search. The figures below are from one run.
+with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``). A run passes when its
+outcome is the expected one, and a run longer than 300 seconds fails. A run
+that stops at an error reaches it after a different number of states each
+time, because the threads share the search. The figures below are from one
+run with three threads (``MODEL_THREADS=3``), with the staging model on the
+page rule at landing, which took 15 minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -675,56 +755,56 @@ threads share the search. The figures below are from one run.
      - seconds
      - outcome
    * - ``staging``
-     - 6,452,981
-     - 193
+     - 5,675,332
+     - 158
      - no error
    * - ``pipeline``
      - 21,931,680
-     - 156
+     - 218
      - no error
    * - ``staging_engine_frees_aborted_pages``
-     - 616
+     - 869
      - 0.0
      - a page with two owners
    * - ``staging_drain_misses_handshake``
-     - 225
+     - 269
      - 0.0
      - a read from before the core reset landed
    * - ``staging_lost_frame_fetched_on``
-     - 1,130
+     - 678
      - 0.0
      - ``FRAME_DONE`` out of frame order
    * - ``staging_kick_forgotten``
-     - 1,001,991
-     - 17
+     - 707,975
+     - 9
      - deadlock
    * - ``pipeline_whole_entry_written_back``
-     - 1,676
-     - 0.0
+     - 11,024
+     - 0.1
      - a row lost
    * - ``pipeline_no_forward_from_n1``
-     - 61,960
-     - 0.3
+     - 124,662
+     - 0.7
      - a stale row
    * - ``pipeline_context_no_wait``
-     - 20,515
+     - 12,507
      - 0.1
      - context does not match the chain
    * - ``pipeline_copies_back_to_back``
-     - 27,972
+     - 13,838
      - 0.1
      - segment write register full
    * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 12,223
+     - 11,808
      - 0.1
      - a stale row
    * - ``pipeline_no_same_cycle_discard``
      - 21,931,680
-     - 156
+     - 210
      - no error
    * - ``pipeline_no_forward_n2``
      - 20,922,432
-     - 144
+     - 210
      - no error
 
 The first cut of the staging model kept the lost-read flag of each frame

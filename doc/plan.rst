@@ -325,21 +325,69 @@ left. For a depth-1 channel the trigger counts the words staged in the
 segment and a row still in the refill's copy stages, so the channel never
 fetches on a stale segment level.
 
-The engine takes a page from the free list before it picks the channel, and
-it skips the channel while the list is empty. A fetch therefore does not
-wait inside the context pipeline, where pages are freed, and cannot deadlock
-it. ``FREE_EMPTY`` counts the engine slots, one every two cycles, in which a
-channel was ready for a data fetch and no page was free. While the list is
-empty, channels with an open frame that are not dropping are served before
-header reads and first fetches of a frame, so the pages go where a frame
-would otherwise run dry.
+A fetch is one AXI burst into one page, no longer than the chunk, not past
+the frame's last byte rounded up to 16 and not across a 4 KB boundary. Header
+reads take no page. All reads use one AXI ID, so data returns in request
+order, and a 256-entry FIFO in the engine routes the beats.
 
-A fetch is one AXI burst into one new page, no longer than the chunk, not
-past the frame's last byte rounded up to 16 and not across a 4 KB boundary.
-Header reads take no page. All reads use one AXI ID, so data returns in
-request order, and a 160-entry FIFO in the engine routes the beats. It
-bounds the reads outstanding at 160, against a peak of 138 in the reference
-model's sustained workload at 384 channels.
+Page rule
+---------
+
+A data read takes its page from the free list when its first beat reaches
+the router, not when it is fetched, so a read in transit holds no page. The
+page joins the channel's chain through the context pipeline once the read's
+last beat is written, and from then on the refill sees the whole read. It is
+freed when the refill has copied or discarded its last half. The fetch only
+counts the read in the channel's depth. We took this rule because the host
+round trip of about 850 cycles had dominated the page lifetime (section Page
+budget). With the page taken at the fetch, 384 channels of 65-byte frames
+need 142 pages and the free list runs dry.
+
+While no page is free, the first beat waits, and with it every later beat,
+because all reads share one ID. ``FREE_EMPTY`` counts the engine slots, one
+every two cycles, in which this happens. The wait cannot deadlock the block:
+
+* Every page in a chain has landed in full, so the refill can copy it as soon
+  as the channel's segment has room, without the R stream.
+* A requested channel empties its segment at its slot rate, and the pages of
+  a dropping or stopped channel are discarded without any request. Their
+  pages are therefore freed in bounded time.
+* Only channels that are neither requested nor stopped keep their pages. They
+  hold at most one page each plus ``DEEP_LIMIT`` pages together, so as long
+  as fewer than 128 - ``DEEP_LIMIT`` (52) of them hold data, pages keep coming
+  free. Beyond that the host must stop them.
+
+Pages beyond a channel's first are reserved at the fetch. They count in
+``DEEP_PAGES`` from the fetch until their free, and a fetch that would take
+``DEEP_PAGES`` past ``DEEP_LIMIT`` waits. This bounds what deep channels keep
+while the framer does not request them, and it is the only reservation.
+A channel's first page needs none, so a channel can always start.
+
+Channels with an open frame that are not dropping are served before header
+reads and first fetches of a frame on three picks in four. A continuing frame
+that comes late underruns, while a late frame start costs an idle slot, and
+the fourth pick keeps frame starts from waiting too long.
+
+Reads outstanding
+-----------------
+
+Reads in transit now cost only a FIFO entry, so the FIFO sets how many reads
+can be outstanding. The worst legal case is short frames at the full rate.
+A 65-byte frame takes a header read and three data reads (32, 32 and 16
+bytes) for nine slot words. At one word every two cycles that is
+4 / 18 = 0.22 reads a cycle, or 182 reads outstanding on average over an
+820-cycle round trip, and bursts at frame starts go well above that. We gave
+the FIFO 256 entries, against 160 before. The reference model with 384 such
+channels reaches the full rate only with about 340 reads outstanding, and
+with 256 it leaves 1,565 idle slots in 20,000 requests. The sustained
+workload peaks at 186.
+
+Header reads, first fetches of a frame and fetches of dropping channels are
+issued only while fewer than 160 reads are outstanding, so that at least 96
+entries stay with frames that are already being sent. Without this, the
+sustained workload collapsed at start-up in the testbench: new frames and
+dropping channels filled the FIFO, continuing frames ran dry, and each
+underrun added a dropping channel.
 
 Full-rate rule
 --------------
@@ -359,24 +407,43 @@ least 4 bytes a cycle. For example:
 Page budget
 ===========
 
-A page is in use from its fetch until the refill copies its last half, not
-only while its read is in transit. By Little's law, the pages in use equal
-the page fetch rate times that lifetime. We took 512 channels as the
-design point. In round-robin order at the full rate with 32-byte chunks and
-800 cycles of host latency, a page is fetched every 8 cycles and lives 850
-to 1,030 cycles. That holds 106 to 128 of the 128 pages, so this workload
-sizes the frame buffer. The class table is derived from the same lifetime
-below.
+A page is in use from the first beat of its read until the refill copies
+its last half (section Page rule). By Little's law, the pages in use equal
+the page rate times that lifetime. At the full slot rate with 32-byte chunks
+a page is taken every 8 cycles. A depth-1 channel with trigger 1 fetches
+when its segment holds one word. Its page lands about 850 cycles later into a
+segment that has room for both halves, which are then copied at once, or for
+one half, and the second half follows at the channel's next slot. The
+lifetime is therefore about 10 cycles in the first case and at most one slot
+period of the channel in the second (768 cycles at 384 channels). The
+reference model gives a mean of 20 pages for the sustained workload at 384
+channels and 16 for 65-byte frames. With the page taken at the fetch the
+sustained workload held 121 pages and lost about 4% of its slots to idle
+results at frame starts, and the 65-byte frames would have needed 142.
 
-The block is built with 384 channels, and the sustained workload runs on all
-of them. The fetch rate is the same, because it follows from the slot rate,
-but a channel now takes a word every 768 cycles. The slack of a depth-1
-fetch with trigger 1 therefore shrinks from 1,198 cycles at 512 channels to
-2 x 768 - 850 = 686 cycles. The reference model shows the workload near its
-limit at 384 channels. With
-``equal --channels 384 --depth 1 --chunk 32 --trigger 1``, seeds 1 to 5 give
-no underrun and 0, 2, 0, 2 and 607 idle results in 20,000 requests, with the
-pool at its peak of 128 pages.
+The fetch slack of a depth-1 channel with trigger 1 is
+2 x 768 - 850 = 686 cycles at 384 channels. It no longer has to cover
+queueing for a free page, only the refill's round-robin wait and a landing
+that waits behind a full free list.
+
+Waiting-page limit
+------------------
+
+The reset value of ``DEEP_LIMIT`` is set by two cases:
+
+* The four channels at the per-channel limit (class 0x0000_0214, depth 20)
+  must reach their depth, so together they need 4 x 19 = 76 pages beyond
+  their first. With 64 the reference model leaves idle slots at link records.
+* Channels that the framer stops requesting keep at most one page each plus
+  ``DEEP_LIMIT``. With four such channels of depth 32 among 384, they keep
+  4 + 76 = 80 pages and leave 48 to the others. The reference model runs the
+  other 380 channels at the full rate on those 48 pages, since they need 20
+  on average.
+
+So ``DEEP_LIMIT`` resets to 76. A workload with more deep channels raises it
+and accepts fewer channels left out of the calendar, or the host stops those
+channels. The limit is a register like the class table, because the trade
+depends on the workload.
 
 .. include:: models.rst
 
@@ -392,8 +459,10 @@ A frame is aborted for one of three reasons:
 In each case the abort is placed in the channel's data stream at the point
 where the data stops. For an underrun the reader returns the abort result,
 sets the channel's dropping flag and raises the abort event. For a failed or
-lost read, the page allocated to that read receives an abort-marker row in
-place of its data. The refill copies the marker into the segment in order,
+lost read, the page of that read receives an abort-marker row in place of
+its data. A read with an error response has its page from its first beat. A
+read lost in a fabric reset keeps the page that its first beat took, or
+takes one from the free list during the drain. The refill copies the marker into the segment in order,
 and the reader returns the abort result when it reaches the marker, so
 earlier data of the frame is sent as usual. A marker in the first page of a
 frame means that the framer has not seen the frame's ``sop`` word. The
@@ -412,6 +481,34 @@ counts in ``ABORTS``. The host interface scans the flags and posts one
 ``ABORT`` record per flagged channel, so the slot reader does not wait for the
 completion stream.
 
+Stopping a channel
+------------------
+
+``STOP`` (interface, section Stopping a channel) acts in three places:
+
+* Two cycles after the packet is taken, the slot reader clears the channel's
+  row-valid bits and half bit, and the refill sets the channel's stopped flag.
+  The reader merges the clear into a request read in the same cycle and
+  forwards it into a decision in the same cycle, exactly as it does for a
+  refill commit, so a request sampled at the packet's edge or later finds no
+  staged data. The open bit is kept, so the first request after the
+  ``STOP`` closes an open frame with an abort, through the usual underrun
+  path.
+* While the stopped flag is set, the refill copies the channel's pages in the
+  normal loop but commits no row, sends no skip abort and frees each page at
+  its last half. Its segment is empty after the clear, so the channel stays
+  eligible until every landed page is gone.
+* The engine's command operation sets the channel's state to stopped, which
+  is never picked. A header read still outstanding is counted in the
+  channel's page count until it returns or is lost, so that ``SETUP`` is
+  accepted only when the count is zero. Data reads still outstanding land
+  and are discarded like staged pages. ``FRAME_DONE`` comes from the landing
+  of a frame's last read, so a frame whose last read was issued before the
+  ``STOP`` still gets its record.
+
+The accepted ``SETUP`` clears the stopped flag in the refill. It cannot meet a
+landing of the old chain, because it needs a page count of zero.
+
 Reset of one domain
 ===================
 
@@ -421,8 +518,9 @@ each reset does at the ports. Inside the block:
 * Fabric reset alone. The core side sees the fabric domain in reset through
   a synchronized flag and stops issuing. It keeps its issued reads in order,
   and each read whose beats have not all reached it is lost. A lost header
-  read is issued again. For a lost data read the page table lands an
-  abort-marker row in the read's page, and the engine posts the frame's
+  read is issued again. A lost data read keeps the page that its first beat
+  took, or takes one from the free list in the drain, and the page table
+  lands an abort-marker row in it. The engine posts the frame's
   ``FRAME_DONE`` with the lost bit, in order among the channel's records, and
   moves the record pointer past the rest of the frame. The pages of lost
   reads go through the refill like any other page, and the refill frees
@@ -821,37 +919,47 @@ planned size is corrected to about 73,000 cells rather than cut to fit.
 
    * - unit
      - estimate, 512 channels
-     - synthesized alone now, 384 channels
+     - first synthesis, 384 channels
+     - with pages taken at landing, 384 channels
    * - ``txbm_desc_engine``
      - 10,000
      - 25,237
+     - 33,285
    * - ``txbm_slot_reader``
      - 18,000
      - 18,433
+     - 20,022
    * - ``txbm_page_table``
      - 5,000
      - 13,766
+     - 12,440
    * - ``txbm_refill``
      - 5,000
      - 12,343
+     - 14,616
    * - ``txbm_axi_bridge``
      - 4,500
      - 5,633
+     - 6,110
    * - ``txbm_host_if``
      - 3,000
      - 4,708 (at 512 channels)
+     - 4,468
    * - ``txbm_context``
      - 2,500
+     - 962
      - 962
    * - whole block
      - 48,000
      - 75,652, flattened
+     - 86,056, flattened
 
 The excess over the estimate comes from the per-channel state and its update
-logic in the engine and the status array, the 160-entry outstanding-read
-FIFO and the frame length kept with each page. The unit counts come from
-separate runs and do not add up to the flat count. The flat count of 75,652
-is after the fixes made while the testbench was brought up, before
-buffering.
+logic in the engine and the status array, the outstanding-read FIFO (160
+entries, then 256 once pages are taken at landing) and the frame length kept
+with each page. The unit counts come from separate Yosys runs and do not add
+up to the flat count. The flow's synthesis, with its buffers, gives 110,492
+cells and 29,363 um2 for the current RTL, which at 52% and 4:1 makes a core
+of 477.0 x 119.1 um.
 The slot throughput does not depend on ``CHANNELS``, but the class table
 does, because it is derived for the channel count in use.

@@ -44,7 +44,7 @@ State kept, per channel (17 bits):
      - segment row of the next word
    * - half
      - 1
-     - reader
+     - reader, cleared by a stop
      - word 0 or 1 of that row
    * - open
      - 1
@@ -72,9 +72,11 @@ Pipeline, for a request sampled at edge *k* (the end of cycle n):
        (``RULE_ERRORS`` is pulsed then) or the channel is at or above
        ``CHANNELS``. The channel is predecoded and the 17-bit entry is read
        into the stage register. A refill commit in this cycle for the same
-       channel is merged into the stage register.
+       channel is merged into the stage register, and a stop clear of this
+       cycle is merged after it and wins.
    * - n+2
-     - A commit in this cycle for the staged channel is forwarded. The result
+     - A commit in this cycle for the staged channel is forwarded, and then a
+       stop clear of this cycle, which leaves no row and half 0. The result
        is decided, the reader fields and the consumed row's valid bit are
        written back at the end of the cycle, and the current row's segment
        macro is read for every accepted request (the enable needs no
@@ -141,6 +143,13 @@ after its segment write is accepted, so a forwarded row is always already in
 the macro read at the end of n+2. If the reader consumes a forwarded one-word
 row in the cycle of its set, the clear wins.
 
+Stop. The stop pulse also comes from registers and is compared with the
+channel in n+1 and n+2 in the same way, so a request sampled at the edge that
+takes the ``STOP`` packet, or later, finds no row, and an earlier one gets its
+normal result. The clear leaves the open bit alone, so the first request after
+a ``STOP`` closes an open frame with an abort through the underrun path. The
+clear wins over a commit and over the write-back in its cycle.
+
 Signals to and from the reader:
 
 .. list-table::
@@ -175,6 +184,10 @@ Signals to and from the reader:
    * - ``abort_set_a``, ``abort_channel_a``, ``event_rule_error``
      - reader, host interface
      - one abort result sent; one request ignored
+   * - ``stop_valid``, ``stop_channel``
+     - host interface, reader and refill
+     - clear the channel's row-valid bits and half bit at the end of this
+       cycle (from registers)
 
 Context pipeline
 ~~~~~~~~~~~~~~~~
@@ -227,39 +240,47 @@ Page table
 ``txbm_page_table`` holds, per page (34 bits): next page (7), frame length
 (14), beats minus one (3), first page of its frame, last page of its frame,
 halves landed (4), halves copied (3) and lost. The length, beat count and
-flags are written at allocation behind one clock gate per page, the next
-field behind another, and the progress fields (landed, copied, lost) behind a
-third. No field needs a reset, because allocation writes every field that is
-later read.
+flags are written when the page is linked into its chain, behind one clock
+gate per page, the next field behind another, and the progress fields
+(landed, copied, lost) behind a third. The progress fields are cleared when
+the refill releases the page and at reset, because the beats of a read land
+before its page is linked. The other fields need no reset, since linking
+writes every field that is later read.
 
 Free list: a 128-bit map, reset to all free. The lowest free page is
 registered as a candidate each cycle, and the spare register loads the
-candidate whenever it is empty or taken; a fetch takes the spare in S3 and
-allocates it in S4. A candidate is stale for the cycle after a load and is not
-used then, so two data fetches in consecutive cycles find the second spare one
-cycle late. ``pages_in_use`` counts allocations minus releases, and
-``free_none`` tells the engine that every page but the spare is taken.
+candidate whenever it is empty or taken. The router takes the spare with the
+first beat of a data read, or for a lost read in the drain (section Descriptor
+engine). A candidate is stale for the cycle after a load and is not used then.
+A released page returns to the map only when the refill has captured its last
+row (``free_valid`` from F3), because the router can take it again within a
+few cycles and the copy of that row may still wait in the refill's queue.
+``pages_in_use`` counts takes minus returns.
 
 Frame buffer. Page *p* owns rows 4\ *p* to 4\ *p* + 3. Half *h* of a page (a
 16-byte beat) is in row *h*/2; the bank is row bit 0 XOR page bit 0 and the
 word address is {*p*, row bit 1}. A phase flop toggles every cycle. The writer
 owns the bank equal to the phase and the refill the other one.
 
-Writer. Each beat writes its whole 256-bit row, because the macro has no
-write mask: an even beat writes itself in both halves and is kept in a
-register, and the odd beat that follows writes both. A beat waits one cycle
-when its bank is not the writer's. Landed is set to the half index plus one
-with the write. An error beat writes nothing and marks the page lost.
+Writer. The macro has no write mask, so each write covers a whole row. An even
+beat that another beat follows (``write_pair``) is only kept in a register,
+and needs neither the bank nor the page yet. The odd beat then writes the row
+with both halves. An even beat that ends its read writes itself into both
+halves. A write waits one cycle when its bank is not the writer's. Landed is
+set to the half index plus one with each write. An error beat writes nothing
+and marks the page lost.
 
-Read ports: the pipeline port in S2 (all fields) and the router port
-(beats, last, length) at the head of the outstanding-read FIFO.
+Read port: the pipeline port in S2 (all fields).
 
 Refill
 ~~~~~~
 
-``txbm_refill`` keeps three flags per channel: ready (the head page has work
-for the copy loop), busy (a copy is in flight) and dropping. A channel is
-eligible when ready, not busy and its segment has a free row.
+``txbm_refill`` keeps four flags per channel: ready (the head page has work
+for the copy loop), busy (a copy is in flight), dropping, and stopped (set by
+a ``STOP`` pulse, cleared when a ``SETUP`` for the channel is accepted). A
+channel is eligible when ready, not busy and its segment has a free row. A
+stopped channel's segment is cleared by the same pulse, so it stays eligible
+until its pages are gone.
 
 Pick. Three stages overlap, so a pick can come every cycle:
 
@@ -297,8 +318,18 @@ Decision in S3, on the head page (copied *k*, landed *L*, beats *B*):
   keep the frame length. The engine's page count drops in the same S4.
 
 Ready is rewritten in S4. It stays set when more halves have landed or the
-page is lost, and after a free while the chain has pages. A landing for the
-channel in S2, S3 or S4 sets it again, so no landing is missed.
+page is lost, and after a free while the chain has pages. A page of a stopped
+channel, or a page of a dropping channel that does not start a frame and is
+not lost, is released in one operation without a copy, since all its rows
+would be discarded. The flags for this are read in S1. A drop or stop that
+comes later only means that the page is copied and its rows discarded in F3
+as before. A landing notice
+sets it. The notice comes from S4 registers of the engine's landing or loss
+operation, which links the page in the same S4, so the refill never sees a
+landed page outside its chain. That operation and a refill operation on the
+same channel are never in the pipeline together, so the notice cannot fall
+between the refill's read of the head and its rewrite of ready, and the
+refill needs no check for it.
 
 Copy stages after S3:
 
@@ -317,19 +348,22 @@ Copy stages after S3:
    * - F3
      - Segment write, to macro {channel bit 8, row}. The slot read wins the
        macro and comes at most every other cycle, so a write waits at most
-       one cycle. The drop flag is sampled here.
+       one cycle. The drop and stopped flags are sampled here, together with
+       a drop or a stop pulse of the same cycle. A released page goes back
+       to the free list from here.
    * - F4
      - Commit to the status array, one cycle after the write. Busy is
        cleared. A first row of a frame clears dropping and is always
        committed; an abort row or a skip sets dropping; other rows are
-       discarded while dropping.
+       discarded while dropping. Nothing of a stopped channel is committed,
+       and its skips are not reported.
 
 A drop decided by the reader in the commit cycle cannot concern this channel,
-because the reader then sees the forwarded row and does not underrun. The
-page is freed in S4 while its last half is read in F1 one or two cycles later.
-A freed page is reallocated only by a new read, whose data cannot reach the
-frame buffer before the read has crossed the bridge both ways, which takes far
-longer.
+because the reader then sees the forwarded row and does not underrun. A stop
+pulse clears the reader's rows at the end of its cycle. A commit in that
+cycle is cleared with them, and the F3 check of the same cycle covers the
+commit after it. The page is released in S4 while its last half is read in
+F1 one or more cycles later, so it returns to the free list only from F3.
 
 The segment write register F3 cannot be overrun (model finding M1). F1 starts
 a read only while F2 is empty, so copies reach F3 at least two cycles apart,
@@ -350,7 +384,9 @@ Descriptor engine
 ~~~~~~~~~~~~~~~~~
 
 ``txbm_desc_engine`` keeps, per channel, a fetch state (3 bits), a rate class
-(3), a page count (6) behind one clock gate per channel, and a hold flag.
+(3), a page count (6) and a chain flag behind one clock gate per channel, and
+a hold flag. The page count covers pages staged and reads in flight, and the
+chain flag says whether the channel's chain holds landed pages.
 
 .. list-table::
    :header-rows: 1
@@ -379,23 +415,31 @@ Descriptor engine
    * - header
      - 110
      - next header to be read
+   * - stopped
+     - 111
+     - taken out of service by ``STOP``, never picked
 
-Pick. A channel is a candidate when its state wants a read (bit 2) and it is
-not held; a data candidate also needs a spare page in hand. While the free
-list is empty apart from the spare, only channels in state data that are not
-dropping in the refill are candidates, if any is. These frames are open on the
-slot interface,
-and a first fetch or a header read can wait at the cost of idle slots, while
-a channel that runs dry aborts its frame and then fetches the rest of it as
-fast as pages come back, which starves the others. Without this rule the
-sustained workload collapsed into underruns at start-up, and with dropping
-channels among the favoured ones it still collapsed for some seeds. The pick
-has the same three stages as the refill's. A stale candidate costs only a fetch
-operation that finds nothing to do, because S3 decides on the state read in
-S1. It runs while the completion register is
-empty, no fabric reset is pending or draining, the read queue and the
-outstanding-read FIFO have room for every fetch in flight, and the operation
-register is free.
+Pick. A channel is a candidate when it is in state header or in a data state
+and not held. A data candidate also needs either no page at all or room under
+``DEEP_LIMIT``, and a first fetch needs room in the length queue (below).
+Channels in state data that are not dropping in the refill go first on three
+picks in four. The others (header reads, first fetches of a frame and fetches
+of dropping channels) are picked on those picks only when no such channel is
+ready, and at any time only while fewer than 160 reads are outstanding, so at least 96 of the 256 FIFO entries are
+left to frames already being sent. A frame whose next read comes late
+underruns, while a late frame start costs only an idle slot, and a dropping
+channel that fetches away its frame at full speed would fill the FIFO for the
+others. Without these rules the sustained workload collapsed into underruns
+at start-up, first through the page pool and, with pages taken at landing,
+through the FIFO. The pick has the same three stages as the refill's. The 32
+bits of the chosen group are loaded without the channels that have an
+operation in the operation register or in S1 to S4, which would only wait
+for their own operation and then find nothing to do. A stale candidate still
+costs only a fetch operation that finds nothing to do, because S3 decides on
+the state read in S1. The pick runs while the completion register is empty,
+no fabric reset is pending or draining, the read queue and the outstanding-read
+FIFO have room for every fetch in flight, counting one that waits in the
+operation register, and the operation register is free.
 
 Operations, decided in S3:
 
@@ -412,45 +456,59 @@ Operations, decided in S3:
      - pick
      - if the channel holds its class depth, or depth is 1 and the segment
        holds more than trigger words, set hold; if a copy for the channel is
-       in flight and its row would take the segment above the trigger, do
-       nothing (the channel is picked again); otherwise take the spare page,
-       issue a burst of the smallest of the chunk, the frame's remaining
-       16-byte units and the units to the 4 KB boundary, advance the pointer
-       and count, append the page to the chain, count the page, and set hold
-       when the channel now holds its depth; state header when the count
-       reaches 0
+       in flight and its row would take the segment above the trigger, or
+       the fetch would pass ``DEEP_LIMIT`` or the length queue, do nothing
+       (the channel is picked again); otherwise issue a burst of the
+       smallest of the chunk, the frame's remaining 16-byte units and the
+       units to the 4 KB boundary, advance the pointer and count, count the
+       read in the channel's pages, and set hold when the channel now holds
+       its depth; state header when the count reaches 0. No page is taken.
    * - command
      - host interface
-     - SETUP is accepted in state new, or parked with no page, and with an
-       empty segment: it writes the pointer (count 0), the class and state
-       header (start) or parked. Otherwise ``SETUP_REJECT`` is posted. KICK
-       moves parked to header and wait to kicked.
+     - SETUP is accepted in state new, or parked or stopped with no page, and
+       with an empty segment: it writes the pointer (count 0), the class and
+       state header (start) or parked, and clears the refill's stopped flag.
+       Otherwise ``SETUP_REJECT`` is posted. KICK moves parked to header and
+       wait to kicked. STOP sets state stopped, and counts an outstanding
+       header read as a page so that SETUP waits for it.
    * - header
      - router
      - an error parks the channel and posts ``READ_ERROR``; a frame of
        nonzero length sets the count and advances the pointer by one unit
        (state first); a link loads the pointer (state header); anything else
-       parks the channel, or re-reads the header when kicked
+       parks the channel, or re-reads the header when kicked. In state
+       stopped only the page count drops and an error is posted.
+   * - land
+     - router, with the last beat
+     - link the read's page at the chain's tail (and head, when the chain is
+       empty) and write its fields; the length comes with the first read of a
+       frame, and later reads take it from the tail page or, in an empty
+       chain, from the head and tail fields; send the landing notice to the
+       refill; post ``FRAME_DONE`` for the last read of a frame, with bit 59
+       when the read had an error
    * - lost
      - drain
-     - mark the page lost; if it is the last page of its frame, post
-       ``FRAME_DONE`` with bit 59; if instead it is the channel's tail, skip
-       the unrequested rest (pointer plus the remaining units, count 0, state
-       header) and post the same record
+     - as land, with the page marked lost; if the read is not the last of
+       its frame and the channel is still in state data, also skip the
+       unrequested rest (pointer plus the remaining units, count 0, state
+       header) and post ``FRAME_DONE`` with bit 59; a lost last read posts
+       the same record
    * - lost header
      - drain
-     - state header, so the header is read again
+     - state header, so the header is read again; in state stopped the page
+       count drops
 
 Hold and wake. A held channel is not picked. Every state write in S4 sets or
-clears hold. A fetch sets it when the channel holds its depth or is above its
-trigger, and a freed page (the refill writes the count through the same port)
-sets it when a depth-1 channel is still above its trigger and clears it
-otherwise. A wake clears it: a slot read that leaves a depth-1 channel with at
-most trigger words. The wake reads the channel's class two cycles after the
-slot read. An operation that read the segment before that slot read and
-decides in the same cycle as the wake does not set hold, and a wake in the
-cycle of the S4 write wins. A channel is therefore picked about once per page
-for its fetch and once after its wake, and not again after every free.
+clears hold, except a landing or a loss, which leaves it as it was. A fetch
+sets it when the channel holds its depth or is above its trigger, and a freed
+page (the refill writes the count through the same port) sets it when a
+depth-1 channel is still above its trigger and clears it otherwise. A wake
+clears it: a slot read that leaves a depth-1 channel with at most trigger
+words and no page. A wake while the channel still holds its page is ignored,
+because the free of that page checks the trigger again. The wake reads the
+channel's class two cycles after the slot read. An operation that read the
+segment before that slot read and decides in the same cycle as the wake does
+not set hold, and a wake in the cycle of the S4 write wins.
 
 Fetch trigger. The trigger counts every staged word of the channel, rows
 counted as two words, and a row still in the refill's copy stages. The refill
@@ -461,36 +519,39 @@ channel never fetches on a stale segment level. A fetch that is refused only
 for this row sets no hold, because the copy may turn out to carry no data for
 the segment (a drop), and no slot read would then wake the channel.
 
-Frame length. The length of the frame being fetched is needed for
-``FRAME_DONE``, and the context word has no field for it. Each page stores its
-frame's length. A fetch takes it from the count at the first fetch of a frame,
-from the tail page while the chain has pages, and otherwise from the head and
-tail fields, where the refill left it when the chain emptied.
+Pages beyond the first. ``deep_pages`` counts, over all channels, the pages
+beyond each channel's first, staged or in flight. It rises with a fetch (or a
+``STOP`` that counts a header read) of a channel that already holds a page and
+falls with a free of a channel that holds two or more. A fetch in S3 is
+refused when the count, with the S4 write of the same cycle, has reached
+``DEEP_LIMIT``, and a registered flag takes such channels out of the pick.
 
-Router. Reads return in request order, so a 160-entry FIFO of
-{header flag, channel, page} (17 bits) routes the beats. The reference model
-sees up to 138 reads outstanding in the sustained workload, and with 128 the
-workload collapsed in the testbench as in the model.
-No field can be dropped from an entry: a header read needs the channel, and a
-data read needs the page for the writer and the channel for the landing event
-and a lost read. An entry is written when its
-request enters the four-entry read queue, ahead of the bridge. The head entry
-is loaded into a register and its beat count, last flag and length are read
-from the page table in the next cycle. Header beats become header operations;
-data beats go to the frame-buffer writer, with a landing event to the refill.
-At the end of a data read the router posts ``READ_ERROR`` (once per burst with
-an error beat) and, for the last page of a frame, ``FRAME_DONE`` with the
-length and with bit 59 equal to the page's lost flag. A posting operation that
-waits for the completion register goes first.
+Router. Reads return in request order, so a 256-entry FIFO of {header flag,
+channel, beats minus one, first read of its frame, last read of its frame}
+(15 bits) routes the beats, and a 128-entry queue holds the frame length of
+each first read. Only first reads need a length, because each later read of a
+frame lands after the one before it and finds the length in the chain. An
+entry is written when its request enters the four-entry read queue, ahead of
+the bridge. The entry behind the head is loaded ahead into its own register
+whenever that register is empty, so a read of two or more beats starts in the
+cycle after the previous one ended. Header beats become header operations. A
+data read takes the spare page with its first beat, which is only kept, so
+the page is needed from the second beat on. Its beats go to the frame-buffer
+writer, and its last beat is taken only together with the land operation.
+Router operations get the operation register ahead of commands and picks,
+which give way whenever the router is ready to take it. That condition leaves
+out the register's own state, so the context admission behind it does not
+reach the pick. A read with an error beat posts ``READ_ERROR`` from the router
+once per burst, after the land operation's record.
 
 Fabric reset. When ``fabric_down`` rises the read queue is flushed and the
 engine drains the FIFO: every entry becomes a lost or lost-header operation,
 and a burst that had already shown an error posts its ``READ_ERROR`` first.
-Beats delivered before the rise were written normally, so a partly landed
-page keeps them. Nothing is picked until the drain ends and ``fabric_down``
-falls. A fetch already in the pipeline at the rise still pushes its entry,
-which the drain then treats as lost, so no request issued before the rise is
-ever used.
+A lost data read keeps the page its first beat took, with the beats delivered
+before the rise, or takes the spare, and waits while none is free. Nothing is
+picked until the drain ends and ``fabric_down`` falls. A fetch already in the
+pipeline at the rise still pushes its entry, which the drain then treats as
+lost, so no request issued before the rise is ever used.
 
 Completion register. One record is held for the host interface. An operation
 that may post is admitted only when the register is empty and no other
@@ -498,9 +559,8 @@ posting operation is in flight, so a posting operation never waits in the
 pipeline. Fetching stops while a record waits.
 
 ``event_free_empty`` is pulsed once per engine slot, every second cycle (on
-one phase of the frame-buffer phase flop), while the free list is empty, no
-spare page is in hand and a channel is ready for a data fetch. The reference
-model counts the same way, so the figures compare.
+one phase of the frame-buffer phase flop), while the first beat of a data read
+waits because no page is free. The reference model counts the same way.
 
 Resets and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -512,10 +572,12 @@ valid bit are not, and no function depends on their start value.
 
 Clock gates (``txbm_clock_gate``, test enable ``scan_en``) sit where the
 enable is natural: three per status entry (reader fields, each row's
-metadata), one per engine channel, three per page, one per FIFO entry, and
-one each on the context word registers, the segment row register and the
-copy data register. Their flops need no enable multiplexer, which is the main
-cell saving. During reset the gates of reset fields are held open.
+metadata), one per engine channel, three per page, one per entry of the
+outstanding-read FIFO and of the length queue, and one each on the context
+word registers, the segment row register and the copy data register. Their
+flops need no enable multiplexer, which is the main cell saving. During reset
+the gates of reset fields are held open. The reader's half bit has a second
+writer, the stop clear, and sits outside its entry's gate.
 
 Top level
 ~~~~~~~~~
@@ -525,7 +587,9 @@ interface, the five core units and the eight memory wrappers (``u_fb0``,
 ``u_fb1``, ``u_ctx0``, ``u_ctx1``, ``u_seg0`` to ``u_seg3``). The segment
 macros of row 0 (``u_seg0``, ``u_seg2``) and row 1 (``u_seg1``, ``u_seg3``)
 have separate write-data buses, so a double copy writes both rows of a
-channel in one cycle. ``scan_out`` is 0 in the RTL.
+channel in one cycle. The host interface's stop pulse goes to the reader and
+the refill directly, and the refill's free-list return goes to the page
+table. ``scan_out`` is 0 in the RTL.
 
 Decisions
 ~~~~~~~~~
@@ -544,12 +608,31 @@ Beyond the decisions of the architecture plan, we took these:
 * ``FRAME_DONE`` bit 59 is set when the frame's last page was lost, either in
   a fabric reset or by an error response on its read. The interface names
   only the fabric reset for this bit.
-* At most 160 reads are outstanding (the FIFO depth), and a fetch needs room
-  in a four-entry read queue.
-* While the free list is empty, the engine serves frames that are open and
-  not dropping before header reads and first fetches. The reference model's
-  remedy for the start-up collapse favours every open frame, and with
-  dropping channels included the testbench still saw the collapse.
+* A page is taken when the first beat of its read reaches the router and is
+  linked into its chain by a land operation in the context pipeline, so the
+  chain, the page fields and the landing notice change in one S4 write. The
+  alternative, a page taken at the fetch, needed 142 pages for 65-byte frames
+  and kept the sustained workload at the edge of the pool.
+* At most 256 reads are outstanding (the FIFO depth), and a fetch needs room
+  in a four-entry read queue. Header reads, first fetches and fetches of
+  dropping channels stop at 160. A fetch waiting in the operation register
+  counts as in flight, which the earlier pick did not do.
+* Frame lengths of first reads sit in their own 128-entry queue, which keeps
+  the FIFO entry at 15 bits. A first fetch waits while the queue is full.
+* Frames that are open and not dropping are fetched before header reads and
+  first fetches on three picks in four, not only while pages are short. With
+  384 channels, open frames first took the sustained workload from 291 idle
+  slots to 42, and leaving every fourth pick open took it to 32 (seed 1).
+  With every second pick open, 65-byte frames began to underrun.
+* ``DEEP_LIMIT`` resets to 76 (specification, section Waiting-page limit).
+* The stop pulse reaches the reader and the refill two cycles after the
+  packet, independent of the engine, so the interface can name the first
+  request that sees it. The engine's state follows through the pipeline.
+* A released page returns to the free list from F3 of its copy, because a
+  landing can now take a free page within a few cycles.
+* An even beat followed by an odd one is kept and written with it, which
+  halves the writes of 32-byte reads and lets the router take the page with
+  the first beat.
 * A fetch trigger counts a row still in the copy stages, so the page count
   can drop at the free in S4 and need not wait for the row's commit.
 
@@ -559,95 +642,132 @@ Cells and timing
 Yosys with ``read_slang``, each unit synthesized alone with the ASAP7 SS
 Liberty (LVT flops and clock gates, RVT logic, ``abc -D 1250``), at
 ``CHANNELS`` = 384 for the units that take it. The first column is the RTL
-before the fixes described above (trigger, hold, open frames first, 160-entry
-FIFO, picks).
+with the page taken at the fetch, the second the RTL described here.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells before
+     - cells, page at fetch
      - cells now
      - flops and clock gates now
    * - ``txbm_slot_reader``
-     - 18,443
      - 18,433
+     - 20,022
      - 7,989
    * - ``txbm_desc_engine``
-     - 21,754
      - 25,237
-     - 9,017
+     - 33,285
+     - 12,647
    * - ``txbm_refill``
-     - 11,669
      - 12,343
-     - 1,893
+     - 14,616
+     - 2,302
    * - ``txbm_page_table``
-     - 13,771
      - 13,766
+     - 12,440
      - 5,017
    * - ``txbm_context``
      - 962
      - 962
      - 240
+   * - ``txbm_host_if``
+     - 4,364
+     - 4,468
+     - 904
+   * - ``txbm_axi_bridge``
+     - 6,104
+     - 6,110
+     - 2,840
 
-The engine grew by 3,483 cells: 32 more FIFO entries of 17 bits with their
-clock gates and read tree, the refill's busy and dropping flags in its read
-tree and candidate logic, and the open-frames rule. The refill grew by 674,
-mostly in the wider prefix of its picks. The whole block, flattened, is
-75,652 cells before buffering.
+The engine grew by 8,048 cells: 96 more FIFO entries (at 15 bits instead of
+17) with their clock gates and read tree, the 128-entry length queue, the
+busy masks of the pick and the land operation. The reader grew by 1,589 for
+the stop clear and the half bit outside the gate, and the refill by 2,273 for
+the stopped flags, their decoders and the reads of both flags for the
+whole-page discard. The page table lost its router read
+port. The whole block, flattened, is 86,056 cells before buffering, against
+75,652 with the page taken at the fetch.
 
 Timing was checked only before placement: OpenSTA inside OpenROAD on the
 flattened netlist after ``repair_design`` (buffering only), with ideal clocks
 and no wire parasitics, at the SS corner. ``clk_core`` meets with a worst
-slack of 41 ps. Between runs that changed only another unit, single
-endpoints moved by about 50 ps, probably because ABC recovers area on each
-path up to its delay target, so the figures below are from one run.
+slack of 98 ps, on ``u_pages.free_first`` (the lowest free page, a path that
+this work did not change and that had 112 ps before it). Between runs
+that changed only another unit, single endpoints moved by about 50 ps, so the
+figures below are from one run of each RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - endpoint
-     - slack of the RTL as found, ps
+   * - path
+     - slack, page at fetch, ps
      - slack now, ps
-   * - refill picks (``next_after`` worst, then ``next_group``)
-     - -29
-     - 235
-   * - engine ``channel_pointer``
-     - -29
-     - 145
-   * - engine ``channel_after``
-     - not reported
-     - 51
-   * - context ``s4_word`` (``store_write_data``)
-     - not reported
+   * - into the refill's ready flags (the landing notice)
+     - 405
+     - 730
+   * - from the bridge's beat register flag
+     - 392
+     - 453
+   * - from the core reset synchronizer
+     - 205
+     - 241
+   * - context ``s4_word`` (``store_write_data``), worst bit
      - 41
-   * - page table ``free_first``
-     - not reported
-     - 112
+     - 227
+   * - engine ``channel_after``, worst bit
+     - 51
+     - 208
+   * - worst of all ``clk_core`` endpoints
+     - 41
+     - 98
 
-The engine's ``channel_after`` path is not the pick itself. It runs from the
-refill's request register through the context admission, the engine's
-operation register (``op_free``) and the pick enable into the mask register.
-Picking only into an empty operation register removes it, but it halves the
-engine's pick rate and cost throughput in the sustained workload (9,253 words
-and 93 underruns for one seed), so we did not take it.
+The landing notice used to start at the bridge's beat register and its link
+flags (and at placement, at the core reset synchronizer behind them), run
+through the router's beat logic and fan out over the refill's 384 ready
+flags. It now starts at S4 registers of the engine, and the paths into the
+ready flags gained 325 ps before placement. The path that had +0.1 to +8.9 ps
+after placement is gone. The core reset is also out of ``beat_valid``.
+
+Two intermediate netlists showed what the new router costs. With the router's
+last beat taking the operation register directly, the engine's
+``fifo_count`` fell to -20 ps and ``channel_after`` to -10 ps, through the
+context admission and the operation register. The register behind the
+router's head is now refilled only when empty, and commands and picks give
+way to the router on its own readiness, without the register's state. The context's ``s4_word`` then had
+6 ps, through the engine's S3 decision, the 36-bit pointer add and the
+context word multiplexer. The pointer step is now chosen in S2, so the add
+starts at the S3 registers. Apart from ``free_first``, no ``clk_core``
+endpoint is left under 100 ps before placement. We did not run placement. On the old landing path it took
+about 400 ps of the slack.
+
+The count of 16-byte units left in a frame is 11 bits. With 10 bits, a frame
+of 16,369 bytes or more wrapped to 0 units at its first fetch, which gave an
+8-beat read whatever the chunk, and with the pointer step chosen in S2 a read
+of the same data twice.
 
 Open points
 ~~~~~~~~~~~
 
-* The engine's ``channel_after`` and ``channel_pointer`` endpoints and the
-  context's ``s4_word`` have less than 150 ps of slack before placement.
-* The testbench runs ``test=short_frames`` and ``test=stalled_channels``
-  fail. They are the design review's cases C1 and C2, and the reference model
-  shows the same failure for the page taken at fetch and for no limit on
-  deep channels' pages. Both need a decision in the specification.
-* The sustained workload at 384 channels sits close to its collapse point.
-  Without the open-frames rule, or with 128 reads outstanding, it collapses
-  into hundreds of underruns, and with the rule it still shows a few
-  underruns and about 3% idle slots. At 384 channels the fetch slack of the
-  reset class is (1 + 1) x 768 - 850 = 686 cycles, against 1,198 at 512.
-* At the per-channel limit the testbench sees no underrun over five seeds
-  (12 to 123 idle slots in 6,000 requests, at frame starts). The copy loop
-  was not shortened. Deciding in S2 and writing the segment straight from the
-  frame-buffer output remain the next step if the margin is needed.
-* The cell count is over the 50,000 target at 384 channels.
+* ``test=short_frames`` fails with 1,032 to 1,068 idle results and no abort
+  in its window of 4,608 cycles (seeds 1 to 3). Pages are no longer short
+  (peak 7), but 65-byte frames need 182 reads outstanding on average and
+  more at frame starts, against 256 FIFO entries of which header reads and
+  first fetches may use 160. The reference model needs about 340 for a clean
+  window. More entries, or a header read that shares the last data read of
+  the previous frame, would remove it. Neither is built.
+* ``test=stalled_channels`` fails with 2 to 5 idle results and no abort
+  (seeds 1 to 3). The four deep channels keep 80 pages and the others run on
+  48, as planned. The idle results are at frame starts, of the same kind as
+  in the workload.
+* The sustained workload reaches 10,331 to 10,337 words in 20,736 cycles
+  (2.006 cycles a word) against the goal of 2.0, with 31 to 37 idle results
+  at frame starts and no underrun. The engine issues about one fetch in every
+  eight cycles and a woken channel can wait several hundred cycles for its
+  fetch, because stale candidates and landings share the engine's operation
+  register and the context pipeline. The reference model, whose engine has
+  no such cost, reaches the full rate.
+* Timing was checked only before placement. ``u_pages.free_first`` has
+  98 ps there.
+* The cell count is over the 50,000 target at 384 channels, now by about
+  36,000.

@@ -123,6 +123,13 @@ are sequenced by a handshake:
   full down phase of the fabric side before it uses the crossing.
 * The core side uses the link (``req_ready`` and ``beat_valid`` can be 1)
   only while it is out of reset, joined, not clear, and sees ``fabric_up``.
+  ``beat_valid`` leaves the synchronized core reset out of its logic. That
+  reset net reaches every core flop and arrives late, and through
+  ``beat_valid`` it started the worst core path at placement. The beat
+  register is emptied at the first edge of a core reset, and ``core_joined``
+  falls with it, so ``beat_valid`` falls one edge after ``req_ready``. No
+  beat is popped in between, and the engine behind ``beat_valid`` is reset
+  at that edge.
 
 Each flag changes only after the flag it waits for has been seen, so a stale
 value in a synchronizer delays the handshake but never lets a side clear or
@@ -131,8 +138,8 @@ alone never looks like a fabric reset.
 
 Reset behaviour:
 
-* Core reset alone. ``req_ready`` and ``beat_valid`` fall as the reset is
-  asserted, and the beat register is emptied. The fabric side sees the reset
+* Core reset alone. ``req_ready`` falls as the reset is asserted, and
+  ``beat_valid`` at the next edge, when the beat register is emptied. The fabric side sees the reset
   two or three fabric cycles later and goes down. An AR already on the bus
   stays there until ARREADY, and a request in the skid register is dropped.
   ``axi_rready`` stays 1 and every beat is dropped until ``outstanding`` is
@@ -169,8 +176,10 @@ State kept:
 * one held doorbell packet (bits 55:0) with a pending flag for a command, a
   register write or a register read;
 * the registers of the interface (``ABORTS``, ``PAGES`` peak,
-  ``FREE_EMPTY``, ``RULE_ERRORS``, ``READ_ERRORS``, ``FRAMES`` and eight
-  ``CLASS`` registers of 10 bits each);
+  ``FREE_EMPTY``, ``RULE_ERRORS``, ``READ_ERRORS``, ``FRAMES``,
+  ``DEEP_LIMIT``, a copy of ``DEEP_PAGES`` and eight ``CLASS`` registers of
+  10 bits each);
+* a two-stage ``STOP`` pulse with its channel;
 * one sticky abort flag per channel, a 16-flag snapshot of the group being
   scanned and the next group to load;
 * one ``REG_DATA`` record, one ``ABORT`` record and the output record with
@@ -179,18 +188,28 @@ State kept:
 Doorbell. A packet is taken when ``qm_db_valid`` and ``qm_db_ready`` are both
 1 and is held until it takes effect. ``qm_db_ready`` is 1 only while no packet
 is held and ``core_rst_n`` is 1, so it comes from flops and at most one packet
-is taken every two cycles. ``KICK`` and ``SETUP`` for a channel below
-``CHANNELS`` appear on ``cmd_*`` and are held until ``cmd_ready``. Other
+is taken every two cycles. ``KICK``, ``SETUP`` and ``STOP`` for a channel
+below ``CHANNELS`` appear on ``cmd_*`` (``cmd_setup`` and ``cmd_stop`` tell
+them apart) and are held until ``cmd_ready``. Other
 channels and unknown types are dropped when taken. ``WRITE_REG`` takes effect
 in the next cycle. ``READ_REG`` waits until the ``REG_DATA`` record is free,
 then captures the register value, so answers keep the order of the reads.
+
+Stop pulse. A ``STOP`` also drives ``stop_valid`` and ``stop_channel`` to the
+slot reader and the refill, from two registers, so that the pulse is seen in
+the second cycle after the edge that takes the packet. The reader clears the
+channel's rows at the end of that cycle, and a request sampled at the
+packet's edge is the first to find them gone. The pulse does not wait for
+the engine, whose command may queue behind others.
 
 Registers. Counter events, abort sets and ``pages_in_use`` are registered
 once before use, so a counter reflects an event two cycles after it. The
 ``PAGES`` peak reads as the larger of the stored peak and the current value,
 and a write to ``PAGES`` clears the stored peak. A ``CLASS`` register keeps
 bits 5:0, 9:8 and 13:12 and reads other bits as 0. ``class_depth`` is the
-stored depth with 0 read as 1 and values over 32 read as 32.
+stored depth with 0 read as 1 and values over 32 read as 32. ``DEEP_LIMIT``
+keeps 8 bits and resets to 76. The engine sees it as 7 bits, with values
+over 127 read as 127. ``DEEP_PAGES`` is the engine's count, registered once.
 
 Abort scan. Each flag is set by ``abort_set_a`` or ``abort_set_b`` for its
 channel. The scan copies one group of 16 flags into the snapshot when the
@@ -206,8 +225,8 @@ records when they are loaded. ``qm_cpl_data`` is the output record gated by
 ``qm_cpl_valid``, so it is 0 whenever no record is offered. A record takes
 two cycles at least, which is far above the completion rate of the block.
 
-Reset behaviour. A core reset clears every flag, counter and pending record
-and sets the ``CLASS`` registers to 0x0000_1001. ``qm_db_ready``,
+Reset behaviour. A core reset clears every flag, counter and pending record,
+sets the ``CLASS`` registers to 0x0000_1001 and ``DEEP_LIMIT`` to 76. ``qm_db_ready``,
 ``qm_cpl_valid`` and ``qm_cpl_data`` are also gated by ``core_rst_n``, which
 falls as soon as the reset pin is asserted, so a record still offered is
 withdrawn before the next edge. ``qm_db_ready`` is 1 at the first edge after

@@ -29,7 +29,7 @@ RUNS = [
         ("  if hold_valid then drain := drain + 1; end;", ""),
     ], "a read from before the core reset landed"),
     ("staging_lost_frame_fetched_on", STAGING, [
-        ("    if engine[c].state = DATA & engine[c].seq = page[p].seq then", "    if false then"),
+        ("  if engine[c].state = DATA & engine[c].seq = read.seq then", "  if false then"),
     ], "FRAME_DONE out of frame order"),
     ("staging_kick_forgotten", STAGING, [
         ("      engine[c].reread := true;", "      engine[c].reread := false;"),

@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 
 # BLOCK CONSTANTS
 PAGES = 128
+CHANNELS_BUILT = 384
 ROW_BYTES = 16
 SEGMENT_ROWS = 2
 HOST_ROUND_TRIP = 820
@@ -48,11 +49,12 @@ class Workload:
     classes: dict = field(default_factory=lambda: {0: RateClass(1, 32, 1)})
     channel_class: dict = field(default_factory=dict)
     stop_slots: dict = field(default_factory=dict)  # channel -> cycle after which it gets no slot
-    allocate_at_landing: bool = False
-    deep_page_limit: int = 0      # 0 for none
+    page_at_fetch: bool = False   # the first rule: a fetch takes its page, no reservation limit
+    deep_page_limit: int = 76     # pages beyond each channel's first, 0 for no limit
     start_spacing: int = 8        # cycles between the starts of consecutive channels
     open_frames_first: bool = False
-    max_outstanding: int = 0      # reads the AXI bridge may hold, 0 for no limit
+    max_outstanding: int = 256    # reads outstanding, the engine's FIFO, 0 for no limit
+    start_limit: int = 160        # outstanding reads up to which header reads and first fetches start
     repeat_row_at: int = 0        # fault injection for the scoreboard self-test
     seed: int = 1
 
@@ -231,15 +233,23 @@ class Model:
 
     def engine_slot(self):
         self.figures["engine_slots"] += self.in_window()
-        if self.w.max_outstanding and self.outstanding >= self.w.max_outstanding:
-            return
-        no_page = not self.free and not self.w.allocate_at_landing
+        if self.w.page_at_fetch:
+            no_page = not self.free
+            if no_page and self.data_ready.items:
+                self.figures["free_empty_skips"] += self.in_window()
+        else:
+            # FREE_EMPTY under the landing rule: a landing waits for a page
+            no_page = False
+            if self.landing_queue:
+                self.figures["free_empty_skips"] += self.in_window()
         if no_page and self.in_window():
             self.figures["free_empty_cycles"] += 1
-        pick_header = self.header_ready.next_after(self.engine_pointer)
-        pick_data = None if no_page else self.next_data()
-        if no_page and self.data_ready.items:
-            self.figures["free_empty_skips"] += self.in_window()
+        if self.w.max_outstanding and self.outstanding >= self.w.max_outstanding:
+            return
+        # Above the start limit only frames already being sent may fetch.
+        starting = not (self.w.start_limit and self.outstanding >= self.w.start_limit)
+        pick_header = self.header_ready.next_after(self.engine_pointer) if starting else None
+        pick_data = None if no_page else self.next_data(starting)
         choice = None
         if self.w.open_frames_first and pick_data is not None and self.frame_offset[pick_data] > 0:
             pick_header = None
@@ -256,15 +266,19 @@ class Model:
         else:
             self.request_data(choice)
 
-    def next_data(self):
+    def next_data(self, starting=True):
         pick = None
-        if self.w.open_frames_first:
+        if self.w.open_frames_first or not starting:
             pick = self.continue_ready.next_after(self.engine_pointer)
-        if pick is None:
+            if pick is not None and self.dropping[pick]:
+                pick = None
+        if pick is None and starting:
             pick = self.data_ready.next_after(self.engine_pointer)
         limit = self.w.deep_page_limit
         if pick is None or not limit or self.deep_count < limit:
             return pick
+        if not starting:
+            return None
         # over the limit only channels holding no page may fetch
         for c in self.data_ready.items[bisect.bisect_right(self.data_ready.items, self.engine_pointer):] + \
                 self.data_ready.items:
@@ -309,7 +323,7 @@ class Model:
             count = min(2, total_words - first)
             rows.append((self.seq[c], first, count, first + count == total_words))
         page = None
-        if not self.w.allocate_at_landing:
+        if self.w.page_at_fetch:
             page = self.take_page(c)
         read = (c, self.seq[c], offset == 0, rows, self.cycle)
         self.held[c] += 1
@@ -562,6 +576,7 @@ class Model:
 # WORKLOADS
 
 def sustained(trigger=1, **options):
+    options.setdefault("channels", CHANNELS_BUILT)
     return Workload(classes={0: RateClass(1, 32, trigger)}, **options)
 
 
@@ -576,11 +591,14 @@ def equal_channels(channels, depth, chunk, trigger, **options):
 
 
 def short_frames(depth=1, chunk=32, trigger=1, **options):
+    options.setdefault("channels", CHANNELS_BUILT)
     return Workload(frame_min=65, frame_max=65, classes={0: RateClass(depth, chunk, trigger)}, **options)
 
 
 def stalled_deep(stop=10000, **options):
-    deep = [0, 128, 256, 384]
+    options.setdefault("channels", CHANNELS_BUILT)
+    n = options["channels"]
+    deep = [0, n // 4, n // 2, 3 * n // 4]
     return Workload(classes={0: RateClass(1, 32, 1), 1: RateClass(32, 128, 0)},
                     channel_class={c: 1 for c in deep}, stop_slots={c: stop for c in deep}, **options)
 
@@ -630,13 +648,19 @@ def run_checks():
     except ModelError as error:
         expect(True, f"a repeated row is caught ({error})", failures)
 
-    print("sustained workload, CLASS0 = 0x00001001")
+    fetch_rule = dict(page_at_fetch=True, deep_page_limit=0, max_outstanding=160, start_limit=0,
+                      open_frames_first=True)
+
+    print("sustained workload, 384 channels, CLASS0 = 0x00001001")
     f = Model(sustained()).run()
     expect(full_rate(f), f"data on every request ({f['slot_words']} of {f['window_cycles'] // 2})", failures)
     expect(f["underruns"] == 0, f"no underrun ({f['underruns']})", failures)
-    expect(f["pages_peak"] <= PAGES, f"pages peak {f['pages_peak']}, mean {f['pages_mean']:.1f}", failures)
+    expect(f["pages_mean"] < 32, f"pages mean {f['pages_mean']:.1f}, peak {f['pages_peak']}", failures)
     expect(abs(f["pages_mean"] - f["page_rate"] * f["lifetime_mean"]) < 3,
            f"Little's law: {f['page_rate']:.4f} pages a cycle x {f['lifetime_mean']:.0f} cycles = {f['pages_mean']:.1f} pages", failures)
+    f = Model(sustained(**fetch_rule)).run()
+    expect(not full_rate(f) and f["pages_mean"] > 110,
+           f"with the page taken at the fetch it misses ({f['idles']} idles, {f['pages_mean']:.1f} pages)", failures)
 
     print("sustained workload with trigger 0 loses its slack")
     f = Model(sustained(trigger=0)).run()
@@ -644,10 +668,11 @@ def run_checks():
 
     print("sustained workload with every channel started at once")
     f = Model(sustained(start_spacing=1)).run()
-    expect(f["underruns"] > 100, f"round-robin fetch pick collapses ({f['underruns']} underruns)", failures)
-    f = Model(sustained(start_spacing=1, open_frames_first=True)).run()
     expect(f["slot_words"] > 0.99 * f["window_cycles"] // 2,
-           f"open frames first recovers ({f['slot_words']} words, {f['underruns']} underruns)", failures)
+           f"the start limit keeps it near full rate ({f['slot_words']} words, {f['underruns']} underruns)", failures)
+    f = Model(sustained(start_spacing=1, **fetch_rule)).run()
+    expect(f["slot_words"] > 0.99 * f["window_cycles"] // 2,
+           f"so did open frames first with the page taken at the fetch ({f['slot_words']} words)", failures)
 
     print("four channels at one slot in four, CLASS0 = 0x00000214")
     f = Model(four_channels(ring_bytes=16384)).run()
@@ -659,19 +684,25 @@ def run_checks():
     expect(f["idles"] > 0, f"depth 13 leaves idles at frame starts ({f['idles']})", failures)
     f = Model(four_channels(depth=16, ring_bytes=16384)).run()
     expect(f["idles"] > 0, f"depth 16 leaves idles at link records ({f['idles']})", failures)
+    f = Model(four_channels(ring_bytes=16384, deep_page_limit=64)).run()
+    expect(f["idles"] > 0, f"DEEP_LIMIT 64 is too low for depth 20 ({f['idles']} idles)", failures)
 
-    print("512 channels of 65-byte frames")
-    f = Model(short_frames()).run()
+    print("384 channels of 65-byte frames")
+    f = Model(short_frames(**fetch_rule)).run()
     expect(f["free_empty_skips"] > 0 and not full_rate(f),
-           f"the free list runs empty ({f['free_empty_skips']} skipped fetches, {f['underruns']} underruns)", failures)
-    f = Model(short_frames(allocate_at_landing=True)).run()
-    expect(full_rate(f), f"pages taken at landing reach full rate ({f['pages_mean']:.1f} pages)", failures)
+           f"page taken at the fetch: the free list runs empty ({f['free_empty_skips']} skipped fetches, {f['idles']} idles)", failures)
+    old_idles = f["idles"]
+    f = Model(short_frames()).run()
+    expect(f["idles"] < old_idles and f["pages_mean"] < 32,
+           f"page taken at landing: {f['idles']} idles, {f['pages_mean']:.1f} pages, reads outstanding peak {f['outstanding_peak']}", failures)
+    f = Model(short_frames(max_outstanding=0, start_limit=0, cycles=70000, warmup=40000)).run()
+    expect(full_rate(f), f"with unlimited reads outstanding it reaches full rate after start-up ({f['slot_words']} words, peak {f['outstanding_peak']} reads)", failures)
 
     print("four stalled channels of depth 32")
+    f = Model(stalled_deep(deep_page_limit=0)).run()
+    expect(f["slot_words"] < f["window_cycles"] // 4, f"without a limit the other channels starve ({f['slot_words']} words)", failures)
     f = Model(stalled_deep()).run()
-    expect(f["slot_words"] < f["window_cycles"] // 4, f"the other channels starve ({f['slot_words']} words)", failures)
-    f = Model(stalled_deep(deep_page_limit=8)).run()
-    expect(f["underruns"] == 0, f"a limit of 8 pages beyond the first protects them ({f['underruns']} underruns)", failures)
+    expect(full_rate(f), f"DEEP_LIMIT 76 keeps them at full rate ({f['slot_words']} words, {f['pages_mean']:.1f} pages)", failures)
 
     print("model checks passed" if not failures else f"model checks FAILED: {len(failures)}")
     return 1 if failures else 0
@@ -697,11 +728,14 @@ def main(argv=None):
         run.add_argument("--spacing", type=int, default=8, help="cycles between channel starts")
         run.add_argument("--latency", type=int, default=800)
         run.add_argument("--open-frames-first", action="store_true")
-        run.add_argument("--allocate-at-landing", action="store_true")
-        run.add_argument("--max-outstanding", type=int, default=0)
-        run.add_argument("--deep-page-limit", type=int, default=0)
+        run.add_argument("--page-at-fetch", action="store_true", help="the first page rule")
+        run.add_argument("--max-outstanding", type=int, default=256)
+        run.add_argument("--start-limit", type=int, default=160)
+        run.add_argument("--deep-page-limit", type=int, default=76)
         run.add_argument("--ring", type=int, default=0, help="bytes of each host ring closed by a link record")
         run.add_argument("--frames", type=int, default=0, help="frames of each channel before a stop record")
+    for name in ("sustained", "short", "stalled"):
+        runs[name].add_argument("--channels", type=int, default=CHANNELS_BUILT)
     runs["sustained"].add_argument("--trigger", type=int, default=1)
     runs["four"].add_argument("--depth", type=int, default=20)
     runs["four"].add_argument("--chunk", type=int, default=128)
@@ -723,9 +757,11 @@ def main(argv=None):
         return run_checks()
 
     options = dict(seed=args.seed, start_spacing=args.spacing, host_latency=args.latency,
-                   open_frames_first=args.open_frames_first, allocate_at_landing=args.allocate_at_landing,
-                   max_outstanding=args.max_outstanding, deep_page_limit=args.deep_page_limit,
-                   ring_bytes=args.ring, frames_per_channel=args.frames)
+                   open_frames_first=args.open_frames_first, page_at_fetch=args.page_at_fetch,
+                   max_outstanding=args.max_outstanding, start_limit=args.start_limit,
+                   deep_page_limit=args.deep_page_limit, ring_bytes=args.ring, frames_per_channel=args.frames)
+    if args.command in ("sustained", "short", "stalled"):
+        options["channels"] = args.channels
     if args.cycles:
         options["cycles"] = args.cycles
     if args.warmup is not None:

@@ -1,14 +1,16 @@
 -- SIZES
 const
   CHANNELS: 2;
-  PAGES: 3;
+  PAGES: 2;
   DEPTH: 2;             -- pages a channel may hold, staged or in flight
+  DEEP_LIMIT: 1;        -- pages beyond each channel's first, summed; with 2 pages a landing can wait
   PAGE_ROWS: 2;
   SEGMENT_ROWS: 2;
   SEQS: 4;              -- frame numbers are kept modulo SEQS
   AR_SLOTS: 2;          -- core-to-fabric request FIFO
   HOST_SLOTS: 6;        -- CHANNELS * (DEPTH + 1)
   FAULTS: 1;            -- fabric resets, core resets and read errors in one run
+  LOST_SLOTS: 4;        -- CHANNELS * DEPTH data reads lost in a fabric reset
 
 type
   channel_t: scalarset(CHANNELS);
@@ -18,10 +20,15 @@ type
   row_t: 0..2;
   rows_t: 1..3;
 
+  -- A data read carries what its page will need, because the page is taken when it lands.
   read_t: record
     header: boolean;
     channel: channel_t;
-    page: page_t;
+    seq: seq_t;
+    first: row_t;
+    rows: 1..PAGE_ROWS;
+    frame_start: boolean;
+    frame_end: boolean;
     stop: boolean;      -- header value sampled by the slave
     epoch: boolean;
   end;
@@ -36,7 +43,7 @@ type
     reread: boolean;
   end;
 
-  page_state_t: enum {FREE, FLIGHT, LANDED, LOST};
+  page_state_t: enum {FREE, LANDED, LOST};
   page_info_t: record
     state: page_state_t;
     channel: channel_t;
@@ -89,6 +96,9 @@ var
   hold_valid: boolean;
   host: record reads: array[0..HOST_SLOTS-1] of read_t; count: 0..HOST_SLOTS; end;
   drain: 0..HOST_SLOTS;
+  lost: record reads: array[0..LOST_SLOTS-1] of read_t; count: 0..LOST_SLOTS; end;
+  lost_any: array[channel_t] of boolean;  -- a lost read of the channel has posted its frame
+  lost_seq: array[channel_t] of seq_t;
   epoch: boolean;
   appended: array[channel_t] of boolean;
   faults: 0..FAULTS;
@@ -113,6 +123,43 @@ begin
   free.count := free.count + 1;
   undefine page[p];
   page[p].state := FREE;
+end;
+
+function take_page(): page_t;
+var p: page_t;
+begin
+  p := free.pages[0];
+  for i := 0 to PAGES - 2 do
+    if i + 1 < free.count then free.pages[i] := free.pages[i + 1]; else undefine free.pages[i]; end;
+  end;
+  undefine free.pages[PAGES - 1];
+  free.count := free.count - 1;
+  return p;
+end;
+
+-- a landed or lost read joins its channel's chain in a page of its own
+procedure land(read: read_t; p: page_t; state: page_state_t);
+begin
+  page[p].state := state;
+  page[p].channel := read.channel;
+  page[p].seq := read.seq;
+  page[p].first := read.first;
+  page[p].rows := read.rows;
+  page[p].frame_start := read.frame_start;
+  page[p].frame_end := read.frame_end;
+  page[p].copied := 0;
+  chain[read.channel].pages[chain[read.channel].count] := p;
+  chain[read.channel].count := chain[read.channel].count + 1;
+end;
+
+function deep_pages(): 0..CHANNELS * DEPTH;
+var n: 0..CHANNELS * DEPTH;
+begin
+  n := 0;
+  for c: channel_t do
+    if engine[c].state != STOPPED & engine[c].held > 1 then n := n + engine[c].held - 1; end;
+  end;
+  return n;
 end;
 
 procedure pop_chain(c: channel_t);
@@ -164,8 +211,10 @@ begin
   framer[c].done_next := next_seq(s);
 end;
 
-procedure lose_read(read: read_t; var last_lost: seq_t; var any_lost: boolean);
-var c: channel_t; p: page_t;
+-- A lost header read is settled at once. A lost data read waits in order for a page, which
+-- carries its abort marker.
+procedure lose_read(read: read_t);
+var c: channel_t;
 begin
   c := read.channel;
   if read.header then
@@ -173,22 +222,28 @@ begin
     engine[c].state := HEADER;
     engine[c].reread := false;
   else
-    p := read.page;
-    if page[p].state != FLIGHT | page[p].channel != c then error "lost read for a page not in flight"; end;
-    page[p].state := LOST;
-    if page[p].frame_start then framer[c].skip[page[p].seq] := true; end;
-    if page[p].seq = framer[c].done_next then framer[c].lost[page[p].seq] := true; end;
-    if !(any_lost & last_lost = page[p].seq) then
-      post_frame_done(c, page[p].seq, true);
-      any_lost := true;
-      last_lost := page[p].seq;
-    end;
-    -- the rest of the frame is not fetched
-    if engine[c].state = DATA & engine[c].seq = page[p].seq then
-      engine[c].state := HEADER;
-      engine[c].rec := (engine[c].rec + 1) % 3;
-      undefine engine[c].row;
-    end;
+    lost.reads[lost.count] := read;
+    lost.count := lost.count + 1;
+  end;
+end;
+
+procedure settle_lost(read: read_t; p: page_t);
+var c: channel_t;
+begin
+  c := read.channel;
+  land(read, p, LOST);
+  if read.frame_start then framer[c].skip[read.seq] := true; end;
+  if read.seq = framer[c].done_next then framer[c].lost[read.seq] := true; end;
+  if !(lost_any[c] & lost_seq[c] = read.seq) then
+    post_frame_done(c, read.seq, true);
+    lost_any[c] := true;
+    lost_seq[c] := read.seq;
+  end;
+  -- the rest of the frame is not fetched
+  if engine[c].state = DATA & engine[c].seq = read.seq then
+    engine[c].state := HEADER;
+    engine[c].rec := (engine[c].rec + 1) % 3;
+    undefine engine[c].row;
   end;
 end;
 
@@ -264,6 +319,12 @@ begin
   end;
   undefine ar;
   ar.count := 0;
+  undefine lost;
+  lost.count := 0;
+  for c: channel_t do
+    lost_any[c] := false;
+    undefine lost_seq[c];
+  end;
 end;
 
 startstate
@@ -313,7 +374,7 @@ end;
 ruleset c: channel_t do
 
   rule "header read"
-    engine[c].state = HEADER & ar.count < AR_SLOTS & drain = 0
+    engine[c].state = HEADER & ar.count < AR_SLOTS & drain = 0 & lost.count = 0
   ==>
   begin
     send_read(true, c);
@@ -321,41 +382,32 @@ ruleset c: channel_t do
     engine[c].reread := false;
   end;
 
+  -- The fetch takes no page. A page beyond the channel's first is reserved under the deep limit.
   rule "data fetch"
-    engine[c].state = DATA & engine[c].held < DEPTH & free.count > 0 & ar.count < AR_SLOTS & drain = 0
+    engine[c].state = DATA & engine[c].held < DEPTH & ar.count < AR_SLOTS & drain = 0 & lost.count = 0
+    & (engine[c].held = 0 | deep_pages() < DEEP_LIMIT)
   ==>
-  var p: page_t; left: rows_t;
+  var left: rows_t;
   begin
-    p := free.pages[0];
-    for i := 0 to PAGES - 2 do
-      if i + 1 < free.count then free.pages[i] := free.pages[i + 1]; else undefine free.pages[i]; end;
-    end;
-    undefine free.pages[PAGES - 1];
-    free.count := free.count - 1;
-
     left := frame_rows(engine[c].rec) - engine[c].row;
-    page[p].state := FLIGHT;
-    page[p].channel := c;
-    page[p].seq := engine[c].seq;
-    page[p].first := engine[c].row;
-    page[p].frame_start := engine[c].row = 0;
-    if left > PAGE_ROWS then
-      page[p].rows := PAGE_ROWS;
-      page[p].frame_end := false;
-      engine[c].row := engine[c].row + PAGE_ROWS;
-    else
-      page[p].rows := left;
-      page[p].frame_end := true;
-      engine[c].state := HEADER;
-      engine[c].rec := (engine[c].rec + 1) % 3;
-      undefine engine[c].row;
-    end;
-    page[p].copied := 0;
-    chain[c].pages[chain[c].count] := p;
-    chain[c].count := chain[c].count + 1;
-    engine[c].held := engine[c].held + 1;
     send_read(false, c);
-    ar.reads[ar.count - 1].page := p;
+    alias read: ar.reads[ar.count - 1] do
+      read.seq := engine[c].seq;
+      read.first := engine[c].row;
+      read.frame_start := engine[c].row = 0;
+      if left > PAGE_ROWS then
+        read.rows := PAGE_ROWS;
+        read.frame_end := false;
+        engine[c].row := engine[c].row + PAGE_ROWS;
+      else
+        read.rows := left;
+        read.frame_end := true;
+        engine[c].state := HEADER;
+        engine[c].rec := (engine[c].rec + 1) % 3;
+        undefine engine[c].row;
+      end;
+    end;
+    engine[c].held := engine[c].held + 1;
   end;
 
 end;
@@ -392,6 +444,7 @@ ruleset error_response: boolean do
   rule "response"
     host.count > 0
     & (!error_response | (faults < FAULTS & !host.reads[0].header & drain = 0))
+    & (host.reads[0].header | drain > 0 | host.reads[0].epoch != epoch | free.count > 0)
   ==>
   var read: read_t; c: channel_t; p: page_t;
   begin
@@ -425,17 +478,18 @@ ruleset error_response: boolean do
       end;
       engine[c].reread := false;
     else
-      p := read.page;
-      if page[p].state != FLIGHT | page[p].channel != c then error "data for a page not in flight"; end;
+      -- the landing takes the page, and waits while none is free
+      if engine[c].state = STOPPED | engine[c].held <= chain[c].count then error "data for a read not outstanding"; end;
+      p := take_page();
       if error_response then
         faults := faults + 1;
-        page[p].state := LOST;
-        if page[p].frame_start then framer[c].skip[page[p].seq] := true; end;
+        land(read, p, LOST);
+        if read.frame_start then framer[c].skip[read.seq] := true; end;
       else
-        page[p].state := LANDED;
+        land(read, p, LANDED);
       end;
-      if page[p].frame_end then
-        post_frame_done(c, page[p].seq, false);
+      if read.frame_end then
+        post_frame_done(c, read.seq, false);
       end;
     end;
   end;
@@ -531,26 +585,21 @@ end;
 rule "fabric reset"
   faults < FAULTS
 ==>
-var last_lost: array[channel_t] of seq_t; any_lost: array[channel_t] of boolean;
 begin
   faults := faults + 1;
-  for c: channel_t do
-    any_lost[c] := false;
-    last_lost[c] := 0;
-  end;
   for i := 0 to HOST_SLOTS - 1 do
     if i < host.count then
       if host.reads[i].epoch = epoch then
-        lose_read(host.reads[i], last_lost[host.reads[i].channel], any_lost[host.reads[i].channel]);
+        lose_read(host.reads[i]);
       end;
     end;
   end;
   if hold_valid & hold.epoch = epoch then
-    lose_read(hold, last_lost[hold.channel], any_lost[hold.channel]);
+    lose_read(hold);
   end;
   for i := 0 to AR_SLOTS - 1 do
     if i < ar.count then
-      lose_read(ar.reads[i], last_lost[ar.reads[i].channel], any_lost[ar.reads[i].channel]);
+      lose_read(ar.reads[i]);
     end;
   end;
   undefine host;
@@ -560,6 +609,27 @@ begin
   undefine ar;
   ar.count := 0;
   drain := 0;
+end;
+
+-- The drain after a fabric reset gives each lost data read a page, in read order.
+rule "lost read"
+  lost.count > 0 & free.count > 0
+==>
+var read: read_t;
+begin
+  read := lost.reads[0];
+  for i := 0 to LOST_SLOTS - 2 do
+    if i + 1 < lost.count then lost.reads[i] := lost.reads[i + 1]; else undefine lost.reads[i]; end;
+  end;
+  undefine lost.reads[LOST_SLOTS - 1];
+  lost.count := lost.count - 1;
+  settle_lost(read, take_page());
+  if lost.count = 0 then
+    for c: channel_t do
+      lost_any[c] := false;
+      undefine lost_seq[c];
+    end;
+  end;
 end;
 
 rule "core reset"
@@ -604,25 +674,26 @@ begin
   return false;
 end;
 
-function reads_of(p: page_t): 0..7;
-var n: 0..7;
+function reads_of(c: channel_t): 0..15;
+var n: 0..15;
 begin
   n := 0;
   for i := 0 to HOST_SLOTS - 1 do
     if i < host.count then
-      if !host.reads[i].header & host.reads[i].epoch = epoch then
-        if host.reads[i].page = p then n := n + 1; end;
-      end;
+      if !host.reads[i].header & host.reads[i].epoch = epoch & host.reads[i].channel = c then n := n + 1; end;
     end;
   end;
   if hold_valid then
-    if !hold.header & hold.epoch = epoch then
-      if hold.page = p then n := n + 1; end;
-    end;
+    if !hold.header & hold.epoch = epoch & hold.channel = c then n := n + 1; end;
   end;
   for i := 0 to AR_SLOTS - 1 do
     if i < ar.count then
-      if !ar.reads[i].header & ar.reads[i].page = p then n := n + 1; end;
+      if !ar.reads[i].header & ar.reads[i].channel = c then n := n + 1; end;
+    end;
+  end;
+  for i := 0 to LOST_SLOTS - 1 do
+    if i < lost.count then
+      if lost.reads[i].channel = c then n := n + 1; end;
     end;
   end;
   return n;
@@ -631,11 +702,11 @@ end;
 invariant "every page has exactly one owner"
   forall p: page_t do owners(p) = 1 & (page[p].state = FREE) = in_free_list(p) end;
 
-invariant "a page in flight has exactly one read"
-  forall p: page_t do (page[p].state = FLIGHT) = (reads_of(p) = 1) & reads_of(p) <= 1 end;
+invariant "pages held match the chain and the reads in flight"
+  forall c: channel_t do engine[c].state = STOPPED | engine[c].held = chain[c].count + reads_of(c) end;
 
-invariant "pages held match the chain"
-  forall c: channel_t do engine[c].state = STOPPED | engine[c].held = chain[c].count end;
+invariant "pages beyond the first stay within the deep limit"
+  deep_pages() <= DEEP_LIMIT;
 
 cover "underrun" exists c: channel_t do drop[c] end;
 cover "abort marker staged" exists c: channel_t do segment[c].count > 0 & segment[c].rows[0].marker end;
@@ -643,6 +714,9 @@ cover "first data lost" exists p: page_t do page[p].state = LOST & page[p].frame
 cover "kick during a header read" exists c: channel_t do engine[c].state = HEADER_WAIT & engine[c].reread end;
 cover "reads drained after a core reset" drain > 0;
 cover "free list empty" free.count = 0;
+cover "a landing waits for a page"
+  host.count > 0 & !host.reads[0].header & host.reads[0].epoch = epoch & drain = 0 & free.count = 0;
+cover "a lost read waits for a page" lost.count > 0 & free.count = 0;
 
 -- The reader's rule for a frame-start row in an open frame is kept as a guard, and the model never needs it.
 invariant "a frame-start row never meets an open frame"

@@ -109,6 +109,11 @@ module kemi_txbm #(
   logic            cmd_valid;
   logic            cmd_ready;
   logic            cmd_setup;
+  logic            cmd_stop;
+  logic            stop_valid;
+  logic [8:0]      stop_channel;
+  logic [6:0]      deep_limit;
+  logic [7:0]      deep_pages;
   logic [8:0]      cmd_channel;
   logic [2:0]      cmd_class;
   logic [35:0]     cmd_pointer;
@@ -142,16 +147,21 @@ module kemi_txbm #(
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_setup        (cmd_setup),
+    .cmd_stop         (cmd_stop),
     .cmd_channel      (cmd_channel),
     .cmd_class        (cmd_class),
     .cmd_pointer      (cmd_pointer),
     .cmd_start        (cmd_start),
+    .stop_valid       (stop_valid),
+    .stop_channel     (stop_channel),
     .eng_cpl_valid    (eng_cpl_valid),
     .eng_cpl_ready    (eng_cpl_ready),
     .eng_cpl_data     (eng_cpl_data),
     .class_depth      (class_depth),
     .class_chunk      (class_chunk),
     .class_trigger    (class_trigger),
+    .deep_limit       (deep_limit),
+    .deep_pages       (deep_pages),
     .abort_set_a      (abort_set_a),
     .abort_channel_a  (abort_channel_a),
     .abort_set_b      (abort_set_b),
@@ -260,14 +270,9 @@ module kemi_txbm #(
   logic [3:0]        page_landed;
   logic [2:0]        page_copied;
   logic              page_lost;
-  logic [6:0]        route_page;
-  logic [2:0]        route_beats;
-  logic              route_last;
-  logic [13:0]       route_length;
   logic              spare_valid;
   logic [6:0]        spare_page;
   logic              spare_take;
-  logic              free_none;
   logic              alloc_valid;
   logic [6:0]        alloc_page;
   logic [13:0]       alloc_length;
@@ -281,10 +286,16 @@ module kemi_txbm #(
   logic [2:0]        copy_count;
   logic              release_valid;
   logic [6:0]        release_page;
+  logic              release_empties;
+  logic              free_valid;
+  logic [6:0]        free_page;
+  logic              restart_valid;
+  logic [8:0]        restart_channel;
   logic              lose_valid;
   logic [6:0]        lose_page;
   logic              write_valid;
   logic              write_lost;
+  logic              write_pair;
   logic [6:0]        write_page;
   logic [2:0]        write_half;
   logic [127:0]      write_data;
@@ -311,14 +322,9 @@ module kemi_txbm #(
     .read_landed       (page_landed),
     .read_copied       (page_copied),
     .read_lost         (page_lost),
-    .route_page        (route_page),
-    .route_beats       (route_beats),
-    .route_last        (route_last),
-    .route_length      (route_length),
     .spare_valid       (spare_valid),
     .spare_page        (spare_page),
     .spare_take        (spare_take),
-    .free_none         (free_none),
     .alloc_valid       (alloc_valid),
     .alloc_page        (alloc_page),
     .alloc_length      (alloc_length),
@@ -332,10 +338,13 @@ module kemi_txbm #(
     .copy_count        (copy_count),
     .release_valid     (release_valid),
     .release_page      (release_page),
+    .free_valid        (free_valid),
+    .free_page         (free_page),
     .lose_valid        (lose_valid),
     .lose_page         (lose_page),
     .write_valid       (write_valid),
     .write_lost        (write_lost),
+    .write_pair        (write_pair),
     .write_page        (write_page),
     .write_half        (write_half),
     .write_data        (write_data),
@@ -412,6 +421,8 @@ module kemi_txbm #(
     .commit_meta       (commit_meta),
     .commit_double     (commit_double),
     .commit_meta_other (commit_meta_other),
+    .stop_valid        (stop_valid),
+    .stop_channel      (stop_channel),
     .segment_read      (segment_read),
     .segment_address   (segment_read_address),
     .segment_data      (segment_data),
@@ -487,6 +498,10 @@ module kemi_txbm #(
     .land_channel         (land_channel),
     .drop_set             (drop_set),
     .drop_channel         (drop_channel),
+    .stop_valid           (stop_valid),
+    .stop_channel         (stop_channel),
+    .restart_valid        (restart_valid),
+    .restart_channel      (restart_channel),
     .request_valid        (refill_request_valid),
     .request_channel      (refill_request_channel),
     .request_ready        (refill_request_ready),
@@ -495,7 +510,6 @@ module kemi_txbm #(
     .s1_channel           (s1_channel),
     .s2_valid             (s2_valid),
     .s2_refill            (s2_refill),
-    .s2_channel           (s2_channel),
     .s3_valid             (s3_valid),
     .s3_refill            (s3_refill),
     .s3_channel           (s3_channel),
@@ -516,6 +530,9 @@ module kemi_txbm #(
     .copy_count           (copy_count),
     .release_valid        (release_valid),
     .release_page         (release_page),
+    .release_empties      (release_empties),
+    .free_valid           (free_valid),
+    .free_page            (free_page),
     .phase                (phase),
     .fetch_valid          (fetch_valid),
     .fetch_address        (fetch_address),
@@ -546,6 +563,7 @@ module kemi_txbm #(
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_setup        (cmd_setup),
+    .cmd_stop         (cmd_stop),
     .cmd_channel      (cmd_channel),
     .cmd_class        (cmd_class),
     .cmd_pointer      (cmd_pointer),
@@ -556,6 +574,8 @@ module kemi_txbm #(
     .class_depth      (class_depth),
     .class_chunk      (class_chunk),
     .class_trigger    (class_trigger),
+    .deep_limit       (deep_limit),
+    .deep_pages       (deep_pages),
     .event_free_empty (event_free_empty),
     .event_read_error (event_read_error),
     .req_valid        (req_valid),
@@ -577,7 +597,11 @@ module kemi_txbm #(
     .request_valid    (engine_request_valid),
     .request_channel  (engine_request_channel),
     .request_ready    (engine_request_ready),
+    .s1_valid         (s1_valid),
     .s1_channel       (s1_channel),
+    .s2_valid         (s2_valid),
+    .s2_channel       (s2_channel),
+    .s3_valid         (s3_valid),
     .s2_word          (s2_word),
     .s3_channel       (s3_channel),
     .s3_word          (s3_word),
@@ -588,12 +612,13 @@ module kemi_txbm #(
     .context_word     (engine_context_word),
     .page_address     (engine_page),
     .refill_release   (release_valid),
+    .refill_empties   (release_empties),
+    .restart_valid    (restart_valid),
+    .restart_channel  (restart_channel),
     .page_length      (page_length),
-    .page_last        (page_last),
     .spare_valid      (spare_valid),
     .spare_page       (spare_page),
     .spare_take       (spare_take),
-    .free_none        (free_none),
     .phase            (phase),
     .alloc_valid      (alloc_valid),
     .alloc_page       (alloc_page),
@@ -605,12 +630,9 @@ module kemi_txbm #(
     .alloc_tail       (alloc_tail),
     .lose_valid       (lose_valid),
     .lose_page        (lose_page),
-    .route_page       (route_page),
-    .route_beats      (route_beats),
-    .route_last       (route_last),
-    .route_length     (route_length),
     .write_valid      (write_valid),
     .write_lost       (write_lost),
+    .write_pair       (write_pair),
     .write_page       (write_page),
     .write_half       (write_half),
     .write_data       (write_data),

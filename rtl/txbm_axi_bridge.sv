@@ -144,7 +144,10 @@ module txbm_axi_bridge (
     end
   end
 
-  assign beat_valid = core_link & beat_full;
+  // The synchronized core reset is left out, because its large net arrives late and started
+  // the longest path through the engine's router. beat_full is cleared by the reset at the next
+  // edge, and while the core is in reset nothing behind beat_valid keeps state.
+  assign beat_valid = beat_full & core_joined & !core_clear & fabric_up_seen;
   assign beat_data  = beat_word[127:0];
   assign beat_error = beat_word[128];
 

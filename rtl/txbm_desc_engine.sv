@@ -10,6 +10,7 @@ module txbm_desc_engine #(
   input  logic                      cmd_valid,
   output logic                      cmd_ready,
   input  logic                      cmd_setup,
+  input  logic                      cmd_stop,
   input  logic [8:0]                cmd_channel,
   input  logic [2:0]                cmd_class,
   input  logic [35:0]               cmd_pointer,
@@ -24,6 +25,10 @@ module txbm_desc_engine #(
   input  logic [7:0][5:0]           class_depth,
   input  logic [7:0][1:0]           class_chunk,
   input  logic [7:0][1:0]           class_trigger,
+
+  // PAGES BEYOND EACH CHANNEL'S FIRST
+  input  logic [6:0]                deep_limit,
+  output logic [7:0]                deep_pages,
 
   // COUNTER EVENTS
   output logic                      event_free_empty,
@@ -53,7 +58,11 @@ module txbm_desc_engine #(
   output logic                      request_valid,
   output logic [8:0]                request_channel,
   input  logic                      request_ready,
+  input  logic                      s1_valid,
   input  logic [8:0]                s1_channel,
+  input  logic                      s2_valid,
+  input  logic [8:0]                s2_channel,
+  input  logic                      s3_valid,
   input  logic [63:0]               s2_word,
   input  logic [8:0]                s3_channel,
   input  logic [63:0]               s3_word,
@@ -64,16 +73,17 @@ module txbm_desc_engine #(
   output logic [63:0]               context_word,
   output logic [6:0]                page_address,
   input  logic                      refill_release,      // S4 refill operation frees a page
+  input  logic                      refill_empties,      // and that page was the last of the chain
+  output logic                      restart_valid,       // S4 of an accepted SETUP
+  output logic [8:0]                restart_channel,
 
   // PAGE READ IN S2
   input  logic [13:0]               page_length,
-  input  logic                      page_last,
 
   // PAGE TABLE
   input  logic                      spare_valid,
   input  logic [6:0]                spare_page,
   output logic                      spare_take,
-  input  logic                      free_none,
   input  logic                      phase,               // marks every second cycle, one engine slot
   output logic                      alloc_valid,
   output logic [6:0]                alloc_page,
@@ -85,12 +95,9 @@ module txbm_desc_engine #(
   output logic [6:0]                alloc_tail,
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
-  output logic [6:0]                route_page,
-  input  logic [2:0]                route_beats,
-  input  logic                      route_last,
-  input  logic [13:0]               route_length,
   output logic                      write_valid,
   output logic                      write_lost,
+  output logic                      write_pair,
   output logic [6:0]                write_page,
   output logic [2:0]                write_half,
   output logic [127:0]              write_data,
@@ -103,13 +110,17 @@ module txbm_desc_engine #(
 
   import txbm_pkg::*;
 
-  localparam int FIFO_DEPTH = 160;        // reads outstanding, above the 134 of the sustained workload
+  localparam int FIFO_DEPTH = 256;        // reads outstanding, 182 on average for 65-byte frames
+  localparam int LENGTH_DEPTH = 128;      // first reads of frames outstanding
+  localparam int START_LIMIT = 160;       // entries that header reads, first fetches and drops may fill
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
   logic [CHANNELS-1:0][2:0] class_q;
   logic [CHANNELS-1:0][5:0] pages_q;     // pages held, staged or in flight
   logic [CHANNELS-1:0]      hold_q;      // full or below trigger, waits for a free or a slot read
+  logic [CHANNELS-1:0]      chain_q;     // landed pages in the chain
+  logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -117,6 +128,11 @@ module txbm_desc_engine #(
   logic [8:0]  op_channel;
   logic [6:0]  op_page;
   logic        op_posts;
+  logic        op_first;                 // landing or loss of a read: its page's flags
+  logic        op_last;
+  logic        op_lost;
+  logic [2:0]  op_beats;
+  logic [13:0] op_length;
   logic        arg_busy;                 // a header or command operation holds the argument register
   logic [42:0] arg_q;
   logic        cpl_free;
@@ -137,6 +153,21 @@ module txbm_desc_engine #(
   logic        posts2;
   logic        posts3;
   logic        posts4;
+  logic        first1;
+  logic        first2;
+  logic        first3;
+  logic        last1;
+  logic        last2;
+  logic        last3;
+  logic        lost1;
+  logic        lost2;
+  logic        lost3;
+  logic [2:0]  beats1;
+  logic [2:0]  beats2;
+  logic [2:0]  beats3;
+  logic [13:0] length1;
+  logic [13:0] length2;
+  logic [13:0] length3;
 
   // STATE READ IN S1, CARRIED TO S4
   logic [2:0]  x2_state;
@@ -145,26 +176,27 @@ module txbm_desc_engine #(
   logic [1:0]  x2_rows;
   logic        x2_half;
   logic        x2_busy;
+  logic        x2_chain;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
   logic [1:0]  x3_rows;
   logic        x3_half;
   logic        x3_busy;
+  logic        x3_chain;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
+  logic        x4_chain;
 
   // S2 ARITHMETIC
   logic [13:0] s2_count;
-  logic [9:0]  s2_units;
+  logic [10:0] s2_units;                 // up to 1,024 units of 16 bytes
   logic [8:0]  s2_boundary;
   logic [3:0]  s2_chunk;
   logic [3:0]  s2_beats;
-  logic [9:0]  y3_units;
   logic [2:0]  y3_beats;
   logic [13:0] p3_length;
-  logic        p3_last;
 
   // S3 DECISION
   logic [35:0] pointer;
@@ -197,6 +229,13 @@ module txbm_desc_engine #(
   logic [63:0] decide_record;
   logic        decide_read_error;
   logic        decide_lose;
+  logic        decide_chain;
+  logic        decide_keep;              // the write leaves the hold flag as it is
+  logic        decide_land;
+  logic        decide_restart;
+  logic        deep_block;
+  logic        deep_up;
+  logic        deep_down;
 
   logic        e_write;
   logic [2:0]  e_state;
@@ -219,6 +258,14 @@ module txbm_desc_engine #(
   logic [63:0] e_record;
   logic        e_read_error;
   logic        e_lose;
+  logic        e_chain;
+  logic        e_keep;
+  logic        e_land;
+  logic        e_restart;
+  logic        e_deep_up;
+  logic        e_deep_down;
+  logic [7:0]  deep_q;
+  logic        deep_full;
 
   // PICK
   logic [CHANNELS-1:0] header_ready;
@@ -242,34 +289,53 @@ module txbm_desc_engine #(
   logic        fetch_allowed;
   logic        pick;
   logic [2:0]  fetch_inflight;
+  logic [CHANNELS-1:0] fetch_room;       // a first page, or room under the deep limit
+  logic [CHANNELS-1:0] first_state;      // frame parsed, nothing requested yet
+  logic        length_full;
+  logic        start_full;
+  logic [1:0]  start_turn;               // counts picks, one in four is open to frame starts
+  logic        length_block;
 
   // READ QUEUE, OUTSTANDING FIFO, ROUTER
   logic [3:0][38:0] queue_q;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
-  logic [FIFO_DEPTH-1:0][16:0] fifo_q;
+  logic [FIFO_DEPTH-1:0][14:0] fifo_q;
   logic [7:0]  fifo_write;
   logic [7:0]  fifo_read;
-  logic [7:0]  fifo_count;
+  logic [8:0]  fifo_count;
   logic        fifo_load;
+  logic [LENGTH_DEPTH-1:0][13:0] length_q;
+  logic [6:0]  length_write;
+  logic [6:0]  length_read;
+  logic [7:0]  length_count;
+  logic        length_pop;
+  logic [13:0] length_head;
+  logic        behind_valid;             // entry behind the head, loaded ahead
+  logic [14:0] behind_entry;
+  logic        head_load;
+  logic        head_done;
   logic        head_valid;
-  logic        head_ready;
   logic        head_header;
   logic [8:0]  head_channel;
-  logic [6:0]  head_page;
   logic [2:0]  head_beats;
+  logic        head_first;
   logic        head_last;
-  logic [13:0] head_length;
+  logic        head_page_valid;
+  logic [6:0]  head_page;
+  logic        page_take;
+  logic        page_wait;                // a first beat waits for a free page
+  logic        data_beat;
+  logic        last_beat;
   logic [2:0]  beat_index;
   logic        error_seen;
   logic        pend_error;
-  logic        pend_done;
   logic        drain;
   logic        fabric_down_q;
-  logic        router_land;
   logic        beat_take;
   logic        header_take;
+  logic        land_take;
   logic        drain_take;
 
   // OPERATION SOURCES
@@ -277,9 +343,9 @@ module txbm_desc_engine #(
   logic        pick_go;
   logic        arg_done;
   logic [8:0]  pend_channel;
-  logic [13:0] pend_length;
-  logic        pend_lost;
   logic        router_post;
+  logic        router_op;
+  logic        router_claim;             // the router may take the operation register this cycle
 
   // WAKE
   logic        wake_valid_q;
@@ -300,6 +366,7 @@ module txbm_desc_engine #(
   logic [1:0]  read_rows;
   logic        read_half;
   logic        read_busy;
+  logic        read_chain;
   logic [2:0]  consume_class;
 
   always_comb begin
@@ -317,6 +384,7 @@ module txbm_desc_engine #(
     read_rows = '0;
     read_half = 1'b0;
     read_busy = 1'b0;
+    read_chain = 1'b0;
     consume_class = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (read_high[channel / 16] && read_low[channel % 16]) begin
@@ -326,6 +394,7 @@ module txbm_desc_engine #(
         read_rows = read_rows | status_valid[channel];
         read_half = read_half | status_half[channel];
         read_busy = read_busy | copy_busy[channel];
+        read_chain = read_chain | chain_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -340,15 +409,18 @@ module txbm_desc_engine #(
     x2_rows <= read_rows;
     x2_half <= read_half;
     x2_busy <= read_busy;
+    x2_chain <= read_chain;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
     x3_rows <= x2_rows;
     x3_half <= x2_half;
     x3_busy <= x2_busy;
+    x3_chain <= x2_chain;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
+    x4_chain <= x3_chain;
   end
 
   // SHADOW STAGES
@@ -370,19 +442,35 @@ module txbm_desc_engine #(
     kind1 <= op_kind;
     page1 <= op_page;
     posts1 <= op_posts;
+    first1 <= op_first;
+    last1 <= op_last;
+    lost1 <= op_lost;
+    beats1 <= op_beats;
+    length1 <= op_length;
     kind2 <= kind1;
     page2 <= page1;
     posts2 <= posts1;
+    first2 <= first1;
+    last2 <= last1;
+    lost2 <= lost1;
+    beats2 <= beats1;
+    length2 <= length1;
     kind3 <= kind2;
     page3 <= page2;
     posts3 <= posts2;
+    first3 <= first2;
+    last3 <= last2;
+    lost3 <= lost2;
+    beats3 <= beats2;
+    length3 <= length2;
     posts4 <= posts3;
   end
 
-  // S2: PAGE ADDRESS AND FETCH SIZE
-  assign page_address = (kind2 == OP_FETCH) ? s2_word[TAIL_LSB +: 7] : page2;
+  // S2: TAIL PAGE AND FETCH SIZE
+  // A landing takes its frame length from the tail page when the chain holds one.
+  assign page_address = s2_word[TAIL_LSB +: 7];
   assign s2_count = s2_word[COUNT_LSB +: 14];
-  assign s2_units = 10'((15'(s2_count) + 15'd15) >> 4);
+  assign s2_units = 11'((15'(s2_count) + 15'd15) >> 4);
   assign s2_boundary = 9'd256 - {1'b0, s2_word[POINTER_LSB +: 8]};
 
   always_comb begin
@@ -392,7 +480,7 @@ module txbm_desc_engine #(
       default: s2_chunk = 4'd8;
     endcase
     s2_beats = s2_chunk;
-    if (s2_units < 10'(s2_beats)) begin
+    if (s2_units < 11'(s2_beats)) begin
       s2_beats = 4'(s2_units);
     end
     if (s2_boundary < 9'(s2_beats)) begin
@@ -400,11 +488,18 @@ module txbm_desc_engine #(
     end
   end
 
+  // The pointer step is chosen in S2, so that S3 starts the 36-bit add at once.
   always_ff @(posedge clk) begin
-    y3_units <= s2_units;
+    case (kind2)
+      OP_FETCH: pointer_step <= 36'(s2_beats);
+      OP_LOST: pointer_step <= 36'(s2_units);
+      default: pointer_step <= 36'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
     y3_beats <= 3'(s2_beats - 4'd1);
     p3_length <= page_length;
-    p3_last <= page_last;
   end
 
   // S3: DECISION
@@ -424,33 +519,33 @@ module txbm_desc_engine #(
   assign fetch_bytes = {6'd0, 4'(y3_beats) + 4'd1, 4'd0};
   assign count_next = (count > fetch_bytes) ? count - fetch_bytes : 14'd0;
 
-  always_comb begin
-    case (kind3)
-      OP_FETCH: pointer_step = 36'(y3_beats) + 36'd1;
-      OP_LOST: pointer_step = 36'(y3_units);
-      default: pointer_step = 36'd1;
-    endcase
-  end
+  // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
+  assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
+  // The length queue is checked again here, because the pick's view of it is a few cycles old.
+  assign length_block = x3_state == CHANNEL_FIRST
+                     && length_count + 8'(e_push && !e_header && e_first) >= 8'(LENGTH_DEPTH);
 
   assign pointer_next = pointer + pointer_step;
 
+  // The first read of a frame brings its length, later ones find it in the tail page or,
+  // when the chain has emptied, in the head and tail fields.
   always_comb begin
-    if (x3_state == CHANNEL_FIRST) begin
-      frame_length = count;
-    end else if (x3_pages != 6'd0) begin
+    if (first3) begin
+      frame_length = length3;
+    end else if (x3_chain) begin
       frame_length = p3_length;
     end else begin
       frame_length = s3_word[13:0];
     end
   end
 
-  assign setup_accept = (x3_state == CHANNEL_NEW || (x3_state == CHANNEL_PARKED && x3_pages == 6'd0))
+  assign setup_accept = (x3_state == CHANNEL_NEW
+                         || ((x3_state == CHANNEL_PARKED || x3_state == CHANNEL_STOPPED) && x3_pages == 6'd0))
                      && x3_rows == 2'b00;
 
   always_comb begin
     context_write = 1'b0;
     context_word = s3_word;
-    spare_take = 1'b0;
     decide_write = 1'b0;
     decide_state = x3_state;
     decide_class = x3_class;
@@ -464,6 +559,12 @@ module txbm_desc_engine #(
     decide_record[8:0] = s3_channel;
     decide_read_error = 1'b0;
     decide_lose = 1'b0;
+    decide_chain = 1'b0;
+    decide_keep = 1'b0;
+    decide_land = 1'b0;
+    decide_restart = 1'b0;
+    deep_up = 1'b0;
+    deep_down = 1'b0;
     case (kind3)
       OP_FETCH: begin
         if (x3_state == CHANNEL_HEADER) begin
@@ -474,21 +575,16 @@ module txbm_desc_engine #(
         end else if (data_state && (full || !triggered)) begin
           decide_write = !woken;
           decide_hold = 1'b1;
-        end else if (data_state && spare_valid && settled) begin
-          spare_take = 1'b1;
+        end else if (data_state && settled && !deep_block && !length_block) begin
           context_write = 1'b1;
           context_word[POINTER_LSB +: 36] = pointer_next;
           context_word[COUNT_LSB +: 14] = count_next;
-          context_word[TAIL_LSB +: 7] = spare_page;
-          if (x3_pages == 6'd0) begin
-            context_word[HEAD_LSB +: 7] = spare_page;
-          end
           decide_write = 1'b1;
           decide_state = (count_next == 14'd0) ? CHANNEL_HEADER : CHANNEL_DATA;
           decide_pages = x3_pages + 6'd1;
           decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= depth;
-          decide_alloc = 1'b1;
           decide_push = 1'b1;
+          deep_up = x3_pages != 6'd0;
         end
       end
       OP_COMMAND: begin
@@ -501,9 +597,20 @@ module txbm_desc_engine #(
             decide_state = arg_q[39] ? CHANNEL_HEADER : CHANNEL_PARKED;
             decide_class = arg_q[38:36];
             decide_pages = 6'd0;
+            decide_restart = 1'b1;
           end else begin
             decide_post = 1'b1;
             decide_record[63:60] = RECORD_SETUP_REJECT;
+          end
+        end else if (arg_q[41]) begin
+          // An outstanding header read counts as a page until it returns, so SETUP waits for it.
+          decide_write = 1'b1;
+          decide_state = CHANNEL_STOPPED;
+          if (x3_state == CHANNEL_NEW) begin
+            decide_pages = 6'd0;
+          end else if (x3_state == CHANNEL_WAIT || x3_state == CHANNEL_KICKED) begin
+            decide_pages = x3_pages + 6'd1;
+            deep_up = x3_pages != 6'd0;
           end
         end else if (x3_state == CHANNEL_PARKED) begin
           decide_write = 1'b1;
@@ -516,10 +623,16 @@ module txbm_desc_engine #(
       OP_HEADER: begin
         decide_write = 1'b1;
         if (arg_q[42]) begin
-          decide_state = CHANNEL_PARKED;
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_READ_ERROR;
           decide_read_error = 1'b1;
+        end
+        if (x3_state == CHANNEL_STOPPED) begin
+          decide_pages = x3_pages - 6'd1;
+          decide_keep = 1'b1;
+          deep_down = x3_pages >= 6'd2;
+        end else if (arg_q[42]) begin
+          decide_state = CHANNEL_PARKED;
         end else if (arg_q[41:40] == 2'd1 && arg_q[13:0] != 14'd0) begin
           context_write = 1'b1;
           context_word[POINTER_LSB +: 36] = pointer_next;
@@ -533,25 +646,42 @@ module txbm_desc_engine #(
           decide_state = (x3_state == CHANNEL_KICKED) ? CHANNEL_HEADER : CHANNEL_PARKED;
         end
       end
-      OP_LOST: begin
-        decide_lose = 1'b1;
-        if (p3_last || tail == page3) begin
+      OP_LAND, OP_LOST: begin
+        context_write = 1'b1;
+        context_word[TAIL_LSB +: 7] = page3;
+        if (!x3_chain) begin
+          context_word[HEAD_LSB +: 7] = page3;
+        end
+        decide_write = 1'b1;
+        decide_keep = 1'b1;
+        decide_chain = 1'b1;
+        decide_alloc = 1'b1;
+        decide_land = 1'b1;
+        decide_lose = lost3;
+        if (last3) begin
+          decide_post = 1'b1;
+          decide_record[63:60] = RECORD_FRAME_DONE;
+          decide_record[59] = lost3;
+          decide_record[29:16] = frame_length;
+        end
+        // A lost read of a frame not yet fully requested: skip what was never requested.
+        if (kind3 == OP_LOST && !last3 && x3_state == CHANNEL_DATA) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = 1'b1;
-          decide_record[29:16] = p3_length;
-        end
-        // The newest page of an unfinished frame: skip what was never requested.
-        if (!p3_last && tail == page3) begin
-          context_write = 1'b1;
+          decide_record[29:16] = frame_length;
           context_word[POINTER_LSB +: 36] = pointer_next;
           context_word[COUNT_LSB +: 14] = 14'd0;
-          decide_write = 1'b1;
           decide_state = CHANNEL_HEADER;
+          decide_keep = 1'b0;
         end
       end
       OP_LOST_HEADER: begin
-        if (x3_state == CHANNEL_WAIT || x3_state == CHANNEL_KICKED) begin
+        if (x3_state == CHANNEL_STOPPED) begin
+          decide_write = 1'b1;
+          decide_pages = x3_pages - 6'd1;
+          deep_down = x3_pages >= 6'd2;
+        end else if (x3_state == CHANNEL_WAIT || x3_state == CHANNEL_KICKED) begin
           decide_write = 1'b1;
           decide_state = CHANNEL_HEADER;
         end
@@ -561,7 +691,6 @@ module txbm_desc_engine #(
     endcase
     if (!e3_valid) begin
       context_write = 1'b0;
-      spare_take = 1'b0;
     end
   end
 
@@ -571,22 +700,35 @@ module txbm_desc_engine #(
     e_class <= decide_class;
     e_pages <= decide_pages;
     e_hold <= decide_hold;
+    e_chain <= decide_chain;
+    e_keep <= decide_keep;
     r4_hold <= data_state && !triggered && !woken;
     e_alloc <= e3_valid && decide_alloc;
+    e_land <= e3_valid && decide_land;
+    e_restart <= e3_valid && decide_restart;
+    e_deep_up <= e3_valid && deep_up;
+    e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
     e_header <= decide_header;
     e_pointer <= pointer;
-    e_beats <= decide_header ? 3'd0 : y3_beats;
-    e_page <= decide_lose ? page3 : spare_page;
-    e_length <= frame_length;
-    e_first <= x3_state == CHANNEL_FIRST;
-    e_last <= count_next == 14'd0;
-    e_link <= x3_pages != 6'd0;
-    e_tail <= tail;
+    e_page <= page3;
     e_post <= e3_valid && decide_post;
     e_record <= decide_record;
     e_read_error <= e3_valid && decide_read_error;
     e_lose <= e3_valid && decide_lose;
+    e_link <= x3_chain;
+    e_tail <= tail;
+    if (kind3 == OP_FETCH) begin
+      e_beats <= decide_header ? 3'd0 : y3_beats;
+      e_length <= count;
+      e_first <= x3_state == CHANNEL_FIRST;
+      e_last <= count_next == 14'd0;
+    end else begin
+      e_beats <= beats3;
+      e_length <= frame_length;
+      e_first <= first3;
+      e_last <= last3;
+    end
   end
 
   // S4: STATE WRITE
@@ -595,17 +737,42 @@ module txbm_desc_engine #(
   logic [2:0]  write_class;
   logic [5:0]  write_pages;
   logic        write_hold;
+  logic        write_chain;
+  logic        hold_keep;
+  logic        refill_free;
+  logic [7:0]  deep_next;
   logic [31:0] state_high;
   logic [15:0] state_low;
   logic [31:0] wake_high;
   logic [15:0] wake_low;
 
   // A refill that frees a page writes the count back through the same port.
-  assign state_write = e_write || (s4_valid && s4_refill && refill_release);
+  assign refill_free = s4_valid && s4_refill && refill_release;
+  assign state_write = e_write || refill_free;
   assign write_state = e_write ? e_state : x4_state;
   assign write_class = e_write ? e_class : x4_class;
   assign write_pages = e_write ? e_pages : x4_pages - 6'd1;
   assign write_hold = e_write ? e_hold : r4_hold;
+  assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
+  assign hold_keep = e_write && e_keep;
+
+  // PAGES BEYOND THE FIRST
+  assign deep_next = deep_q + 8'(e_write && e_deep_up)
+                   - 8'((e_write && e_deep_down) || (refill_free && x4_pages >= 6'd2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deep_q <= '0;
+      deep_full <= 1'b0;
+    end else begin
+      deep_q <= deep_next;
+      deep_full <= deep_next >= {1'b0, deep_limit};
+    end
+  end
+
+  assign deep_pages = deep_q;
+  assign restart_valid = e_restart;
+  assign restart_channel = s4_channel;
 
   always_comb begin
     state_high = '0;
@@ -636,25 +803,32 @@ module txbm_desc_engine #(
     logic [2:0] state;
     logic [2:0] rate_class;
     logic [5:0] pages;
+    logic       chain;
 
     always_ff @(posedge state_clock) begin
       state <= rst_n ? write_state : CHANNEL_NEW;
       rate_class <= write_class;
       pages <= write_pages;
+      chain <= rst_n && write_chain;
     end
 
     assign state_q[channel] = state;
     assign class_q[channel] = rate_class;
     assign pages_q[channel] = pages;
+    assign chain_q[channel] = chain;
+    assign first_page[channel] = pages == 6'd0;
 
-    // A wake clears the hold even when a stale check sets it in the same cycle.
+    // A wake clears the hold even when a stale check sets it in the same cycle. It is ignored
+    // while the channel still holds its page, because the free that follows checks the trigger.
     always_ff @(posedge clk) begin
-      hold_q[channel] <= (state_hit ? write_hold : hold_q[channel]) && !wake_hit;
+      hold_q[channel] <= (state_hit && !hold_keep ? write_hold : hold_q[channel])
+                      && !(wake_hit && pages == 6'd0);
     end
 
-    assign header_ready[channel] = state_q[channel][2] && state_q[channel][1] && !hold_q[channel];
+    assign header_ready[channel] = state_q[channel] == CHANNEL_HEADER && !hold_q[channel];
     assign data_ready[channel] = state_q[channel][2] && !state_q[channel][1] && !hold_q[channel];
     assign continue_ready[channel] = data_ready[channel] && !state_q[channel][0] && !copy_dropping[channel];
+    assign first_state[channel] = state_q[channel][0];
   end
 
   // WAKE
@@ -677,21 +851,28 @@ module txbm_desc_engine #(
                    && wake_words_q <= {1'b0, class_trigger[wake_class_q]};
 
   // PICK
-  assign fetch_inflight = 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
+  // A fetch waiting in the operation register counts as well, since the pick does not see it.
+  assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
+                        + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
   assign fetch_allowed = !drain && !fabric_down && !eng_cpl_valid && op_free
                       && queue_count + fetch_inflight < 3'd4
-                      && fifo_count + 8'(head_valid) + 8'(fetch_inflight) < 8'(FIFO_DEPTH);
+                      && fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) < 9'(FIFO_DEPTH);
+  // First fetches also need room for their frame length, the others only a first page or room
+  // under the deep limit.
+  assign fetch_room = (first_page | {CHANNELS{!deep_full}}) & ~(first_state & {CHANNELS{length_full}});
 
   // While pages are short, frames already being fetched go before header reads and first
   // fetches, because a channel that runs dry drops its frame and then fetches it away. Channels
   // that already drop are left out for the same reason.
+  // The last entries of the outstanding-read FIFO are kept for frames already being sent, for the
+  // same reason.
   always_comb begin
     eligible = '0;
     if (continue_first) begin
-      eligible[CHANNELS-1:0] = continue_ready;
-    end else begin
-      eligible[CHANNELS-1:0] = header_ready | (data_ready & {CHANNELS{spare_valid}});
+      eligible[CHANNELS-1:0] = continue_ready & fetch_room;
+    end else if (!start_full) begin
+      eligible[CHANNELS-1:0] = header_ready | (data_ready & fetch_room);
     end
     group_any = '0;
     for (int group = 0; group < 16; group++) begin
@@ -734,6 +915,7 @@ module txbm_desc_engine #(
       channel_pointer <= '0;
       event_free_empty <= 1'b0;
       continue_first <= 1'b0;
+      start_turn <= '0;
     end else begin
       if (group_advance) begin
         next_valid <= group_pick.found;
@@ -748,8 +930,42 @@ module txbm_desc_engine #(
       if (pick_go) begin
         channel_pointer[group_q] <= channel_pick.index;
       end
-      event_free_empty <= phase && free_none && !spare_valid && |data_ready;
-      continue_first <= free_none && spare_valid && |continue_ready;
+      event_free_empty <= phase && page_wait && !spare_valid;
+      length_full <= length_count + 8'(fetch_inflight) >= 8'(LENGTH_DEPTH - 1);
+      start_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      // Every fourth pick is open to header reads and first fetches as well, so frame starts
+      // are not held back for long behind a steady stream of continuing frames.
+      continue_first <= |(continue_ready & fetch_room) && (start_turn != 2'd0);
+      if (pick_go) begin
+        start_turn <= start_turn + 2'd1;
+      end
+    end
+  end
+
+  // Channels with an operation in the register or the pipeline are left out until their state
+  // is written, because a second pick of one would only wait for the first and then find
+  // nothing to do.
+  logic [31:0] busy_next;
+  logic [31:0] busy_now;
+
+  always_comb begin
+    busy_next = '0;
+    busy_now = '0;
+    if (op_valid && op_channel[8:5] == next_group) busy_next[op_channel[4:0]] = 1'b1;
+    if (s1_valid && s1_channel[8:5] == next_group) busy_next[s1_channel[4:0]] = 1'b1;
+    if (s2_valid && s2_channel[8:5] == next_group) busy_next[s2_channel[4:0]] = 1'b1;
+    if (s3_valid && s3_channel[8:5] == next_group) busy_next[s3_channel[4:0]] = 1'b1;
+    if (s4_valid && s4_channel[8:5] == next_group) busy_next[s4_channel[4:0]] = 1'b1;
+    if (op_valid && op_channel[8:5] == group_q) busy_now[op_channel[4:0]] = 1'b1;
+    if (s1_valid && s1_channel[8:5] == group_q) busy_now[s1_channel[4:0]] = 1'b1;
+    if (s2_valid && s2_channel[8:5] == group_q) busy_now[s2_channel[4:0]] = 1'b1;
+    if (s3_valid && s3_channel[8:5] == group_q) busy_now[s3_channel[4:0]] = 1'b1;
+    if (s4_valid && s4_channel[8:5] == group_q) busy_now[s4_channel[4:0]] = 1'b1;
+    if (pick_go && group_again) begin
+      busy_next = busy_next | channel_pick.grant;
+    end
+    if (pick_go) begin
+      busy_now = busy_now | channel_pick.grant;
     end
   end
 
@@ -759,14 +975,14 @@ module txbm_desc_engine #(
     if (group_advance) begin
       next_grant <= group_pick.grant[15:0];
       next_group <= group_pick.index[3:0];
-      group_bits <= group_request;
+      group_bits <= group_request & ~busy_next;
       if (pick_go && group_again) begin
         channel_after <= channel_pick.after;
       end else begin
         channel_after <= after_index(group_pointer);
       end
     end else begin
-      group_bits <= eligible[32*group_q +: 32];
+      group_bits <= eligible[32*group_q +: 32] & ~busy_now;
     end
   end
 
@@ -779,14 +995,22 @@ module txbm_desc_engine #(
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
 
-  assign header_take = head_ready && head_header && !drain && beat_valid && op_free && !arg_busy
-                    && !pend_error && !pend_done;
-  // The router posts its own records, after any waiting operation that posts.
-  assign router_post = (pend_error || pend_done) && cpl_free && !(op_valid && op_posts);
-  assign drain_take = drain && head_valid && op_free && !pend_error && !pend_done;
-  assign cmd_ready = op_free && !arg_busy && !header_take && !drain_take;
+  assign header_take = head_valid && head_header && !drain && beat_valid && op_free && !arg_busy
+                    && !pend_error;
+  // The router posts READ_ERROR itself, after any waiting operation that posts.
+  assign router_post = pend_error && cpl_free && !(op_valid && op_posts);
+  // A lost data read needs a page for its abort marker.
+  assign drain_take = drain && head_valid && op_free && !pend_error
+                   && (head_header || head_page_valid || spare_valid);
+  assign router_op = header_take || land_take || drain_take;
+  // Commands and picks give way whenever the router is ready to take the register. The claim
+  // leaves out the register's own state, so the context admission does not reach the pick's masks.
+  assign router_claim = (head_valid && head_header && !drain && beat_valid && !arg_busy && !pend_error)
+                     || (data_beat && last_beat && (error_seen || write_ready))
+                     || (drain && head_valid && !pend_error && (head_header || head_page_valid || spare_valid));
+  assign cmd_ready = op_free && !arg_busy && !router_claim;
   assign cmd_take = cmd_valid && cmd_ready;
-  assign pick_go = pick && !header_take && !drain_take && !cmd_take;
+  assign pick_go = pick && !router_claim && !cmd_take;
   assign arg_done = e3_valid && (kind3 == OP_HEADER || kind3 == OP_COMMAND);
 
   always_ff @(posedge clk) begin
@@ -795,8 +1019,7 @@ module txbm_desc_engine #(
       arg_busy <= 1'b0;
     end else begin
       if (op_free) begin
-        op_valid <= header_take || drain_take
-                 || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
+        op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
       end
       if (header_take || (cmd_take && 32'(cmd_channel) < CHANNELS)) begin
         arg_busy <= 1'b1;
@@ -808,14 +1031,23 @@ module txbm_desc_engine #(
 
   always_ff @(posedge clk) begin
     if (op_free) begin
+      op_first <= head_first;
+      op_last <= head_last;
+      op_beats <= head_beats;
+      op_length <= length_head;
+      op_lost <= drain_take || error_seen || beat_error;
+      op_page <= head_page_valid ? head_page : spare_page;
       if (header_take) begin
         op_kind <= OP_HEADER;
         op_channel <= head_channel;
         op_posts <= beat_error;
+      end else if (land_take) begin
+        op_kind <= OP_LAND;
+        op_channel <= head_channel;
+        op_posts <= head_last;
       end else if (drain_take) begin
         op_kind <= head_header ? OP_LOST_HEADER : OP_LOST;
         op_channel <= head_channel;
-        op_page <= head_page;
         op_posts <= !head_header;
       end else if (cmd_take) begin
         op_kind <= OP_COMMAND;
@@ -833,16 +1065,18 @@ module txbm_desc_engine #(
     if (header_take) begin
       arg_q <= {beat_error, beat_data[63:62], beat_data[39:0]};
     end else if (cmd_take && !arg_busy) begin
-      arg_q <= {2'b00, cmd_setup, cmd_start, cmd_class, cmd_pointer};
+      arg_q <= {1'b0, cmd_stop, cmd_setup, cmd_start, cmd_class, cmd_pointer};
     end
   end
 
   // OUTSTANDING READS, IN REQUEST ORDER
   // An entry is written when its request enters the read queue, so a fabric reset finds
   // every read that was queued or issued.
-  assign fifo_load = !head_valid && fifo_count != 8'd0;
+  // The register behind the head is refilled in the cycle after it empties, which keeps the
+  // context admission and the router's takes off the FIFO pointers.
+  assign fifo_load = fifo_count != 9'd0 && !behind_valid;
 
-  logic [16:0]  fifo_entry;
+  logic [14:0]  fifo_entry;
   logic [FIFO_DEPTH-1:0] fifo_read_select;
   logic [FIFO_DEPTH-1:0] fifo_write_select;
 
@@ -865,12 +1099,12 @@ module txbm_desc_engine #(
       fifo_count <= '0;
     end else begin
       if (e_push) begin
-        fifo_write <= (fifo_write == 8'(FIFO_DEPTH - 1)) ? 8'd0 : fifo_write + 8'd1;
+        fifo_write <= fifo_write + 8'd1;
       end
       if (fifo_load) begin
-        fifo_read <= (fifo_read == 8'(FIFO_DEPTH - 1)) ? 8'd0 : fifo_read + 8'd1;
+        fifo_read <= fifo_read + 8'd1;
       end
-      fifo_count <= fifo_count + 8'(e_push) - 8'(fifo_load);
+      fifo_count <= fifo_count + 9'(e_push) - 9'(fifo_load);
     end
   end
 
@@ -884,74 +1118,142 @@ module txbm_desc_engine #(
       .gated_clk   (entry_clock)
     );
 
-    logic [16:0] stored;
+    logic [14:0] stored;
 
     always_ff @(posedge entry_clock) begin
-      stored <= {e_header, s4_channel, e_page};
+      stored <= {e_header, s4_channel, e_beats, e_first, e_last};
     end
 
     assign fifo_q[entry] = stored;
   end
 
-  // ROUTER
-  logic data_beat;
-  logic read_end;
+  // FRAME LENGTHS OF FIRST READS
+  // Only the first read of a frame carries its length. Later reads of the frame take it from
+  // the chain when they land, because each lands after the one before it.
+  logic length_push;
+  logic [LENGTH_DEPTH-1:0] length_read_select;
+  logic [LENGTH_DEPTH-1:0] length_write_select;
 
-  assign route_page = head_page;
-  assign data_beat = head_ready && !head_header && !drain && !pend_error && !pend_done && beat_valid;
-  assign write_valid = data_beat && !error_seen;
-  assign write_lost = beat_error;
-  assign write_page = head_page;
-  assign write_half = beat_index;
-  assign write_data = beat_data;
-  assign beat_take = data_beat && (error_seen || write_ready);
-  assign beat_ready = header_take || beat_take;
-  assign router_land = beat_take && !error_seen;
-  assign read_end = beat_take && beat_index == head_beats;
+  assign length_push = e_push && !e_header && e_first;
+  assign length_pop = (land_take || drain_take) && !head_header && head_first;
+  assign length_read_select = page_decode(length_read);
+  assign length_write_select = page_decode(length_write);
+
+  always_comb begin
+    length_head = '0;
+    for (int entry = 0; entry < LENGTH_DEPTH; entry++) begin
+      if (length_read_select[entry]) begin
+        length_head = length_head | length_q[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      length_write <= '0;
+      length_read <= '0;
+      length_count <= '0;
+    end else begin
+      if (length_push) begin
+        length_write <= length_write + 7'd1;
+      end
+      if (length_pop) begin
+        length_read <= length_read + 7'd1;
+      end
+      length_count <= length_count + 8'(length_push) - 8'(length_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < LENGTH_DEPTH; entry++) begin : g_length
+    logic length_clock;
+
+    txbm_clock_gate u_length_gate (
+      .clk         (clk),
+      .enable      (length_push && length_write_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (length_clock)
+    );
+
+    logic [13:0] stored;
+
+    always_ff @(posedge length_clock) begin
+      stored <= e_length;
+    end
+
+    assign length_q[entry] = stored;
+  end
+
+  // ROUTER
+  // The entry behind the head is loaded ahead, so a new read starts in the cycle after the last
+  // one ended. A data read takes its page with its first beat, which is kept and not written,
+  // so the page is needed only from the second beat on. The last beat is taken only together
+  // with the landing operation that links the page.
+  assign head_done = header_take || land_take || drain_take;
+  assign head_load = behind_valid && (!head_valid || head_done);
+  assign data_beat = head_valid && !head_header && !drain && !pend_error && beat_valid
+                  && (head_page_valid || spare_valid);
+  assign page_wait = head_valid && !head_header && !drain && !pend_error && beat_valid
+                  && !head_page_valid && !spare_valid;
+  assign page_take = data_beat && !head_page_valid;
+  assign spare_take = page_take || (drain_take && !head_header && !head_page_valid);
+  assign last_beat = beat_index == head_beats;
+  assign write_valid = data_beat && !error_seen;
+  assign write_lost = beat_error;
+  assign write_pair = !beat_index[0] && !last_beat;
+  assign write_page = head_page_valid ? head_page : spare_page;
+  assign write_half = beat_index;
+  assign write_data = beat_data;
+  assign beat_take = data_beat && (error_seen || write_ready) && (!last_beat || op_free);
+  assign land_take = beat_take && last_beat;
+  assign beat_ready = header_take || beat_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_valid <= 1'b0;
       head_valid <= 1'b0;
-      head_ready <= 1'b0;
+      head_page_valid <= 1'b0;
       beat_index <= '0;
       error_seen <= 1'b0;
       pend_error <= 1'b0;
-      pend_done <= 1'b0;
       drain <= 1'b0;
       fabric_down_q <= 1'b0;
     end else begin
       fabric_down_q <= fabric_down;
       if (fifo_load) begin
+        behind_valid <= 1'b1;
+      end else if (head_load) begin
+        behind_valid <= 1'b0;
+      end
+      if (head_load) begin
         head_valid <= 1'b1;
-      end else if (header_take || drain_take || read_end) begin
+      end else if (head_done) begin
         head_valid <= 1'b0;
       end
-      head_ready <= head_valid && !(header_take || drain_take || read_end);
-      if (read_end || drain_take) begin
+      if (head_done) begin
+        head_page_valid <= 1'b0;
+      end else if (page_take) begin
+        head_page_valid <= 1'b1;
+      end
+      if (head_done) begin
         beat_index <= '0;
       end else if (beat_take) begin
         beat_index <= beat_index + 3'd1;
       end
-      if (read_end || (fabric_down && !fabric_down_q)) begin
+      if (land_take || (fabric_down && !fabric_down_q)) begin
         error_seen <= 1'b0;
       end else if (beat_take && beat_error) begin
         error_seen <= 1'b1;
       end
-      if (read_end) begin
+      if (land_take) begin
         pend_error <= error_seen || beat_error;
-        pend_done <= head_last;
       end else if (fabric_down && !fabric_down_q && error_seen) begin
         pend_error <= 1'b1;
       end else if (router_post) begin
-        if (pend_error) begin
-          pend_error <= 1'b0;
-        end else begin
-          pend_done <= 1'b0;
-        end
+        pend_error <= 1'b0;
       end
       if (fabric_down && !fabric_down_q) begin
         drain <= 1'b1;
-      end else if (drain && !head_valid && fifo_count == 8'd0 && !fifo_load
+      end else if (drain && !head_valid && !behind_valid && fifo_count == 9'd0
                    && !(e1_valid && kind1 == OP_FETCH) && !(e2_valid && kind2 == OP_FETCH)
                    && !(e3_valid && kind3 == OP_FETCH) && !e_push
                    && !(op_valid && op_kind == OP_FETCH)) begin
@@ -962,17 +1264,16 @@ module txbm_desc_engine #(
 
   always_ff @(posedge clk) begin
     if (fifo_load) begin
-      {head_header, head_channel, head_page} <= fifo_entry;
+      behind_entry <= fifo_entry;
     end
-    if (head_valid && !head_ready) begin
-      head_beats <= route_beats;
-      head_last <= route_last;
-      head_length <= route_length;
+    if (head_load) begin
+      {head_header, head_channel, head_beats, head_first, head_last} <= behind_entry;
     end
-    if (read_end || (fabric_down && !fabric_down_q)) begin
+    if (page_take) begin
+      head_page <= spare_page;
+    end
+    if (land_take || (fabric_down && !fabric_down_q)) begin
       pend_channel <= head_channel;
-      pend_length <= head_length;
-      pend_lost <= error_seen || beat_error;
     end
   end
 
@@ -1019,17 +1320,11 @@ module txbm_desc_engine #(
     end else if (router_post) begin
       eng_cpl_data <= '0;
       eng_cpl_data[8:0] <= pend_channel;
-      if (pend_error) begin
-        eng_cpl_data[63:60] <= RECORD_READ_ERROR;
-      end else begin
-        eng_cpl_data[63:60] <= RECORD_FRAME_DONE;
-        eng_cpl_data[59] <= pend_lost;
-        eng_cpl_data[29:16] <= pend_length;
-      end
+      eng_cpl_data[63:60] <= RECORD_READ_ERROR;
     end
   end
 
-  assign event_read_error = e_read_error || (router_post && pend_error);
+  assign event_read_error = e_read_error || router_post;
 
   // PAGE TABLE UPDATES
   assign alloc_valid = e_alloc;
@@ -1042,7 +1337,8 @@ module txbm_desc_engine #(
   assign alloc_tail = e_tail;
   assign lose_valid = e_lose;
   assign lose_page = e_page;
-  assign land_valid = router_land || e_lose;
-  assign land_channel = router_land ? head_channel : s4_channel;
+  // The landing notice comes from S4 registers, together with the chain update it announces.
+  assign land_valid = e_land;
+  assign land_channel = s4_channel;
 
 endmodule

@@ -18,11 +18,16 @@ module txbm_host_if #(
   // CHANNEL COMMANDS TO THE ENGINE
   output logic                cmd_valid,
   input  logic                cmd_ready,
-  output logic                cmd_setup,           // 1 SETUP, 0 KICK
+  output logic                cmd_setup,           // SETUP
+  output logic                cmd_stop,            // STOP, and KICK when neither is set
   output logic [8:0]          cmd_channel,
   output logic [2:0]          cmd_class,
   output logic [35:0]         cmd_pointer,         // record address bits 39:4
   output logic                cmd_start,
+
+  // STOP PULSE TO THE READER AND THE REFILL, TWO EDGES AFTER THE PACKET
+  output logic                stop_valid,
+  output logic [8:0]          stop_channel,
 
   // COMPLETIONS FROM THE ENGINE
   input  logic                eng_cpl_valid,
@@ -33,6 +38,10 @@ module txbm_host_if #(
   output logic [7:0][5:0]     class_depth,         // 1 to 32 after clamping
   output logic [7:0][1:0]     class_chunk,
   output logic [7:0][1:0]     class_trigger,
+
+  // PAGES BEYOND EACH CHANNEL'S FIRST
+  output logic [6:0]          deep_limit,          // 127 at most after clamping
+  input  logic [7:0]          deep_pages,
 
   // ABORT FLAGS
   input  logic                abort_set_a,
@@ -56,6 +65,7 @@ module txbm_host_if #(
   localparam logic [3:0] PACKET_SETUP     = 4'h2;
   localparam logic [3:0] PACKET_WRITE_REG = 4'h3;
   localparam logic [3:0] PACKET_READ_REG  = 4'h4;
+  localparam logic [3:0] PACKET_STOP      = 4'h5;
 
   localparam logic [3:0] RECORD_FRAME_DONE = 4'h1;
   localparam logic [3:0] RECORD_ABORT      = 4'h2;
@@ -73,6 +83,9 @@ module txbm_host_if #(
   logic                   write_pending;
   logic                   read_pending;
   logic                   packet_setup;
+  logic                   packet_stop;
+  logic                   stop_first;
+  logic [8:0]             stop_channel_first;
   logic [55:0]            packet;
 
   // registers
@@ -87,6 +100,8 @@ module txbm_host_if #(
   logic [7:0]             pages_now;
   logic [7:0]             pages_peak;
   logic [7:0]             pages_peak_now;
+  logic [7:0]             deep_limit_q;
+  logic [7:0]             deep_pages_q;
   logic [7:0][5:0]        depth;
   logic [7:0][1:0]        chunk;
   logic [7:0][1:0]        trigger;
@@ -135,7 +150,8 @@ module txbm_host_if #(
       write_pending   <= 1'b0;
       read_pending    <= 1'b0;
     end else if (packet_accept) begin
-      command_pending <= (packet_type == PACKET_KICK || packet_type == PACKET_SETUP) && {1'b0, qm_db_data[8:0]} < CHANNEL_LIMIT;
+      command_pending <= (packet_type == PACKET_KICK || packet_type == PACKET_SETUP || packet_type == PACKET_STOP)
+                      && {1'b0, qm_db_data[8:0]} < CHANNEL_LIMIT;
       write_pending   <= packet_type == PACKET_WRITE_REG;
       read_pending    <= packet_type == PACKET_READ_REG;
     end else begin
@@ -149,12 +165,32 @@ module txbm_host_if #(
     if (packet_accept) begin
       packet       <= qm_db_data[55:0];
       packet_setup <= packet_type == PACKET_SETUP;
+      packet_stop  <= packet_type == PACKET_STOP;
     end
+  end
+
+  // STOP PULSE
+  // The pulse reaches the reader two edges after the packet, so that a slot request sampled at
+  // the packet's edge is the first to find the channel's rows gone.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      stop_first <= 1'b0;
+      stop_valid <= 1'b0;
+    end else begin
+      stop_first <= packet_accept && packet_type == PACKET_STOP && {1'b0, qm_db_data[8:0]} < CHANNEL_LIMIT;
+      stop_valid <= stop_first;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    stop_channel_first <= qm_db_data[8:0];
+    stop_channel       <= stop_channel_first;
   end
 
   // ENGINE COMMANDS
   assign cmd_valid   = command_pending;
   assign cmd_setup   = packet_setup;
+  assign cmd_stop    = packet_stop;
   assign cmd_channel = packet[8:0];
   assign cmd_class   = packet[11:9];
   assign cmd_pointer = packet[47:12];
@@ -181,6 +217,7 @@ module txbm_host_if #(
     abort_channel_first  <= abort_channel_a;
     abort_channel_second <= abort_channel_b;
     pages_now            <= pages_in_use;
+    deep_pages_q         <= deep_pages;
   end
 
   // REGISTERS
@@ -196,6 +233,7 @@ module txbm_host_if #(
       read_errors <= '0;
       frames      <= '0;
       pages_peak  <= '0;
+      deep_limit_q <= 8'd76;
     end else begin
       aborts      <= aborts + 32'(abort_a) + 32'(abort_b);
       free_empty  <= free_empty + 32'(free_empty_seen);
@@ -203,6 +241,9 @@ module txbm_host_if #(
       read_errors <= read_errors + 32'(read_error_seen);
       frames      <= frames + 32'(grant_engine && eng_cpl_data[63:60] == RECORD_FRAME_DONE);
       pages_peak  <= register_write && register_address == 8'h02 ? 8'h00 : pages_peak_now;
+      if (register_write && register_address == 8'h07) begin
+        deep_limit_q <= packet[7:0];
+      end
     end
   end
 
@@ -225,6 +266,9 @@ module txbm_host_if #(
     assign class_trigger[i] = trigger[i];
   end
 
+  // Values over 127 act as 127
+  assign deep_limit = deep_limit_q[7] ? 7'd127 : deep_limit_q[6:0];
+
   always_comb begin
     register_value = '0;
     case (register_address)
@@ -235,6 +279,8 @@ module txbm_host_if #(
       8'h04:   register_value = rule_errors;
       8'h05:   register_value = read_errors;
       8'h06:   register_value = frames;
+      8'h07:   register_value = {24'h0, deep_limit_q};
+      8'h08:   register_value = {24'h0, deep_pages_q};
       default: begin
         if (register_address[7:3] == 5'b00010) begin
           register_value = {18'h0, trigger[register_address[2:0]], 2'b00, chunk[register_address[2:0]], 2'b00, depth[register_address[2:0]]};

@@ -18,19 +18,12 @@ module txbm_page_table (
   output logic [2:0]        read_copied,
   output logic              read_lost,
 
-  // READ FOR THE BEAT ROUTER
-  input  logic [6:0]        route_page,
-  output logic [2:0]        route_beats,
-  output logic              route_last,
-  output logic [13:0]       route_length,
-
   // SPARE PAGE
   output logic              spare_valid,
   output logic [6:0]        spare_page,
   input  logic              spare_take,
-  output logic              free_none,           // every page is taken, the spare aside
 
-  // ALLOCATION, S4 OF A DATA FETCH
+  // CHAIN LINK, S4 OF A LANDING OR A LOST READ
   input  logic              alloc_valid,
   input  logic [6:0]        alloc_page,
   input  logic [13:0]       alloc_length,
@@ -46,6 +39,8 @@ module txbm_page_table (
   input  logic [2:0]        copy_count,
   input  logic              release_valid,
   input  logic [6:0]        release_page,
+  input  logic              free_valid,          // the released page's last row has been read
+  input  logic [6:0]        free_page,
 
   // LOSS, S4 OF A LOST READ
   input  logic              lose_valid,
@@ -54,6 +49,7 @@ module txbm_page_table (
   // FRAME-BUFFER WRITER
   input  logic              write_valid,
   input  logic              write_lost,          // error beat: mark the page, write nothing
+  input  logic              write_pair,          // even beat, kept until the odd beat writes the row
   input  logic [6:0]        write_page,
   input  logic [2:0]        write_half,
   input  logic [127:0]      write_data,
@@ -93,9 +89,9 @@ module txbm_page_table (
 
   // DECODED PAGE NUMBERS
   logic [127:0] read_select;
-  logic [127:0] route_select;
   logic [127:0] spare_select;
   logic [127:0] release_select;
+  logic [127:0] free_select;
   logic [127:0] alloc_select;
   logic [127:0] tail_select;
   logic [127:0] write_select;
@@ -103,8 +99,8 @@ module txbm_page_table (
   logic [127:0] lose_select;
 
   assign read_select = txbm_pkg::page_decode(read_page);
-  assign route_select = txbm_pkg::page_decode(route_page);
   assign release_select = txbm_pkg::page_decode(release_page);
+  assign free_select = txbm_pkg::page_decode(free_page);
   assign alloc_select = txbm_pkg::page_decode(alloc_page);
   assign tail_select = txbm_pkg::page_decode(alloc_tail);
   assign write_select = txbm_pkg::page_decode(write_page);
@@ -131,9 +127,6 @@ module txbm_page_table (
     read_landed = '0;
     read_copied = '0;
     read_lost = 1'b0;
-    route_beats = '0;
-    route_last = 1'b0;
-    route_length = '0;
     for (int page = 0; page < 128; page++) begin
       if (read_select[page]) begin
         read_next = read_next | next_q[page];
@@ -144,11 +137,6 @@ module txbm_page_table (
         read_landed = read_landed | landed_q[page];
         read_copied = read_copied | copied_q[page];
         read_lost = read_lost | lost_q[page];
-      end
-      if (route_select[page]) begin
-        route_beats = route_beats | beats_q[page];
-        route_last = route_last | last_q[page];
-        route_length = route_length | length_q[page];
       end
     end
   end
@@ -171,7 +159,6 @@ module txbm_page_table (
   assign spare_select = txbm_pkg::page_decode(free_first);
 
   assign free_any = |free_q;
-  assign free_none = !free_any;
   assign spare_load = (!spare_valid || spare_take) && candidate_valid;
 
   always_ff @(posedge clk) begin
@@ -183,7 +170,7 @@ module txbm_page_table (
       for (int page = 0; page < 128; page++) begin
         if (spare_load && spare_select[page]) begin
           free_q[page] <= 1'b0;
-        end else if (release_valid && release_select[page]) begin
+        end else if (free_valid && free_select[page]) begin
           free_q[page] <= 1'b1;
         end
       end
@@ -192,7 +179,7 @@ module txbm_page_table (
       end else if (spare_take) begin
         spare_valid <= 1'b0;
       end
-      pages_in_use <= pages_in_use + 8'(alloc_valid) - 8'(release_valid);
+      pages_in_use <= pages_in_use + 8'(spare_take) - 8'(free_valid);
     end
   end
 
@@ -214,7 +201,8 @@ module txbm_page_table (
 
     assign alloc_hit = alloc_valid && alloc_select[page];
     assign link_hit = alloc_valid && alloc_link && tail_select[page];
-    assign progress_hit = alloc_hit
+    assign progress_hit = !rst_n
+                       || (release_valid && release_select[page])
                        || (write_go && write_select[page])
                        || (copy_valid && copy_select[page])
                        || (lose_valid && lose_select[page])
@@ -261,9 +249,10 @@ module txbm_page_table (
       next <= alloc_page;
     end
 
-    // Writer, refill and loss never address one page in the same cycle as its allocation.
+    // Progress is cleared when the page is freed, because its beats land before the page is
+    // linked. The writer and loss never address a free page.
     always_ff @(posedge progress_clock) begin
-      if (alloc_hit) begin
+      if (!rst_n || (release_valid && release_select[page])) begin
         landed <= '0;
         copied <= '0;
         lost <= 1'b0;
@@ -291,16 +280,17 @@ module txbm_page_table (
   end
 
   // FRAME-BUFFER WRITER
-  // Every beat writes its whole row. An odd beat completes the row with the even beat
-  // kept from the cycle before, because the macro has no write mask.
+  // The macro has no write mask, so each write covers a whole row. An even beat followed by an
+  // odd one is only kept, and the odd beat writes the row. An even beat that ends its read writes
+  // itself into both halves.
   assign write_row = write_half[2:1];
   assign write_bank = write_row[0] ^ write_page[0];
   assign write_address = {write_page, write_row[1]};
-  assign write_ready = write_lost || write_bank == phase;
-  assign write_go = write_valid && !write_lost && write_bank == phase;
+  assign write_ready = write_lost || write_pair || write_bank == phase;
+  assign write_go = write_valid && !write_lost && !write_pair && write_bank == phase;
 
   always_ff @(posedge clk) begin
-    if (write_go && !write_half[0]) begin
+    if (write_valid && !write_half[0]) begin
       half_buffer <= write_data;
     end
   end

@@ -8,7 +8,8 @@ package txbm_pkg;
   localparam int TAIL_LSB    = 0;         // newest page, or length bits 6:0 of an empty chain
 
   // CHANNEL FETCH STATES
-  // Bit 2 marks a state that wants a read and bit 1 a header read, so the pick needs no decoder.
+  // Bit 2 marks a state that wants a read and bit 1 a header read, so the pick needs little
+  // decoding. The stopped state is the one code with all three bits set and is never picked.
   localparam logic [2:0] CHANNEL_NEW     = 3'b000;  // never set up since reset
   localparam logic [2:0] CHANNEL_PARKED  = 3'b001;  // at a stop record
   localparam logic [2:0] CHANNEL_WAIT    = 3'b010;  // header read outstanding
@@ -16,11 +17,13 @@ package txbm_pkg;
   localparam logic [2:0] CHANNEL_DATA    = 3'b100;  // frame partly requested
   localparam logic [2:0] CHANNEL_FIRST   = 3'b101;  // frame parsed, no data requested yet
   localparam logic [2:0] CHANNEL_HEADER  = 3'b110;  // next header to be read
+  localparam logic [2:0] CHANNEL_STOPPED = 3'b111;  // taken out of service by STOP
 
   // ENGINE OPERATIONS IN THE CONTEXT PIPELINE
   localparam logic [2:0] OP_FETCH        = 3'd0;  // header read or data fetch for a picked channel
-  localparam logic [2:0] OP_COMMAND      = 3'd1;  // SETUP or KICK
+  localparam logic [2:0] OP_COMMAND      = 3'd1;  // SETUP, KICK or STOP
   localparam logic [2:0] OP_HEADER       = 3'd2;  // parse a landed header
+  localparam logic [2:0] OP_LAND         = 3'd3;  // link a landed data read's page into its chain
   localparam logic [2:0] OP_LOST         = 3'd5;  // data read lost in a fabric reset
   localparam logic [2:0] OP_LOST_HEADER  = 3'd6;  // header read lost in a fabric reset
 
@@ -108,12 +111,12 @@ package txbm_pkg;
     end
   endfunction
 
-  function automatic logic [159:0] entry_decode(input logic [7:0] entry);
+  function automatic logic [255:0] entry_decode(input logic [7:0] entry);
     logic [15:0] high;
     logic [15:0] low;
     high = 16'd1 << entry[7:4];
     low = 16'd1 << entry[3:0];
-    for (int i = 0; i < 160; i++) begin
+    for (int i = 0; i < 256; i++) begin
       entry_decode[i] = high[i / 16] && low[i % 16];
     end
   endfunction

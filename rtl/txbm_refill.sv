@@ -21,6 +21,12 @@ module txbm_refill #(
   input  logic                  drop_set,
   input  logic [8:0]            drop_channel,
 
+  // STOP AND RESTART OF A CHANNEL
+  input  logic                  stop_valid,
+  input  logic [8:0]            stop_channel,
+  input  logic                  restart_valid,
+  input  logic [8:0]            restart_channel,
+
   // CONTEXT PIPELINE
   output logic                  request_valid,
   output logic [8:0]            request_channel,
@@ -30,7 +36,6 @@ module txbm_refill #(
   input  logic [8:0]            s1_channel,
   input  logic                  s2_valid,
   input  logic                  s2_refill,
-  input  logic [8:0]            s2_channel,
   input  logic                  s3_valid,
   input  logic                  s3_refill,
   input  logic [8:0]            s3_channel,
@@ -55,6 +60,11 @@ module txbm_refill #(
   output logic [2:0]            copy_count,
   output logic                  release_valid,
   output logic [6:0]            release_page,
+  output logic                  release_empties,   // the released page was the chain's last
+
+  // FREE LIST RETURN, ONCE THE PAGE'S LAST ROW HAS BEEN READ
+  output logic                  free_valid,
+  output logic [6:0]            free_page,
 
   // FRAME BUFFER
   input  logic                  phase,
@@ -94,6 +104,7 @@ module txbm_refill #(
   logic [CHANNELS-1:0] ready_q;      // head page has work for the copy loop
   logic [CHANNELS-1:0] busy_q;       // a copy is in flight
   logic [CHANNELS-1:0] dropping_q;   // rows are discarded until a frame starts
+  logic [CHANNELS-1:0] stopped_q;    // rows are discarded until the channel is set up again
   logic [511:0]        eligible;
 
   // PICK
@@ -121,7 +132,10 @@ module txbm_refill #(
   logic        r3_row;
   logic        r2_empty;
   logic        r3_empty;
-  logic        r3_dirty;
+  logic        r2_dropping;
+  logic        r3_dropping;
+  logic        r2_stopped;
+  logic        r3_stopped;
   logic [6:0]  p3_next;
   logic [13:0] p3_length;
   logic [2:0]  p3_beats;
@@ -139,6 +153,7 @@ module txbm_refill #(
   logic        last_half;
   logic        first_row;
   logic        release_page_now;
+  logic        discard_page;
   logic        double;
   logic [2:0]  copied_next;
   logic [5:0]  meta_other;
@@ -148,17 +163,18 @@ module txbm_refill #(
 
   logic        e_refill;
   logic        e_release;
+  logic        e_empties;
   logic        e_copy;
   logic [6:0]  e_page;
   logic [2:0]  e_count;
   logic        e_ready;
 
   // COPY QUEUE AND STAGES
-  logic [3:0][35:0] queue_q;
+  logic [3:0][36:0] queue_q;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
-  logic [35:0] queue_head;
+  logic [36:0] queue_head;
   logic        f1_valid;
   logic [8:0]  f1_channel;
   logic        f1_row;
@@ -170,6 +186,7 @@ module txbm_refill #(
   logic        f1_double;
   logic [5:0]  f1_meta_other;
   logic        f1_first_row;
+  logic        f1_release;
   logic        f1_bank;
   logic        f1_go;
   logic        f2_valid;
@@ -182,6 +199,8 @@ module txbm_refill #(
   logic        f2_double;
   logic [5:0]  f2_meta_other;
   logic        f2_first_row;
+  logic        f2_release;
+  logic [6:0]  f2_page;
   logic        f3_valid;
   logic [8:0]  f3_channel;
   logic        f3_row;
@@ -197,6 +216,7 @@ module txbm_refill #(
   logic        f3_blocked;
   logic        f3_go;
   logic        f3_discard;
+  logic        f3_stopped;
   logic        f4_valid;
   logic [8:0]  f4_channel;
   logic [1:0]  f4_kind;
@@ -335,7 +355,10 @@ module txbm_refill #(
     r3_row <= r2_row;
     r2_empty <= |(segment_empty & s1_hit);
     r3_empty <= r2_empty;
-    r3_dirty <= land_valid && land_channel == s2_channel;
+    r2_dropping <= |(dropping_q & s1_hit);
+    r3_dropping <= r2_dropping;
+    r2_stopped <= |(stopped_q & s1_hit);
+    r3_stopped <= r2_stopped;
     p3_next <= page_next;
     p3_length <= page_length;
     p3_beats <= page_beats;
@@ -359,13 +382,20 @@ module txbm_refill #(
                && p3_landed > {1'b0, p3_copied} + 4'd1;
   assign copied_next = p3_copied + (double ? 3'd2 : 3'd1);
   assign last_half = double ? p3_copied + 3'd1 == p3_beats : p3_copied == p3_beats;
-  assign release_page_now = (have_row && last_half) || lost_part;
+  // A page whose rows would all be discarded is released in one operation, without reading
+  // the frame buffer. The flags were read in S1 and can only have been set since, in which
+  // case the rows are copied and then discarded in F3 as before.
+  assign discard_page = have_row ? r3_stopped || (r3_dropping && !first_row && !p3_lost)
+                                 : lost_part && r3_stopped;
+  assign release_page_now = (have_row && last_half) || lost_part || discard_page;
 
   always_comb begin
     kind = KIND_NONE;
     meta = {first_row, 5'd0};
     meta_other = '0;
-    if (have_row) begin
+    if (discard_page) begin
+      kind = KIND_NONE;
+    end else if (have_row) begin
       kind = KIND_COPY;
       if (p3_last && last_half) begin
         if (double) begin
@@ -404,10 +434,11 @@ module txbm_refill #(
 
   always_ff @(posedge clk) begin
     e_release <= release_page_now;
-    e_copy <= have_row && !last_half;
+    e_empties <= release_page_now && head == tail;
+    e_copy <= have_row && !last_half && !discard_page;
     e_page <= head;
     e_count <= copied_next;
-    e_ready <= ready_after || r3_dirty || (land_valid && land_channel == s3_channel);
+    e_ready <= ready_after;
   end
 
   assign copy_valid = e_refill && e_copy;
@@ -415,6 +446,7 @@ module txbm_refill #(
   assign copy_count = e_count;
   assign release_valid = e_refill && e_release;
   assign release_page = e_page;
+  assign release_empties = e_refill && e_empties;
 
   // PER-CHANNEL FLAGS
   logic [31:0] admit_high;
@@ -427,6 +459,10 @@ module txbm_refill #(
   logic [15:0] e_low;
   logic [31:0] f4_high;
   logic [15:0] f4_low;
+  logic [31:0] stop_high;
+  logic [15:0] stop_low;
+  logic [31:0] restart_high;
+  logic [15:0] restart_low;
   logic        f4_clear_drop;
   logic        f4_set_drop;
 
@@ -441,6 +477,10 @@ module txbm_refill #(
     e_low = '0;
     f4_high = '0;
     f4_low = '0;
+    stop_high = '0;
+    stop_low = '0;
+    restart_high = '0;
+    restart_low = '0;
     admit_high[request_channel[8:4]] = request_ready;
     admit_low[request_channel[3:0]] = 1'b1;
     land_high[land_channel[8:4]] = land_valid;
@@ -451,6 +491,10 @@ module txbm_refill #(
     e_low[s4_channel[3:0]] = 1'b1;
     f4_high[f4_channel[8:4]] = f4_valid;
     f4_low[f4_channel[3:0]] = 1'b1;
+    stop_high[stop_channel[8:4]] = stop_valid;
+    stop_low[stop_channel[3:0]] = 1'b1;
+    restart_high[restart_channel[8:4]] = restart_valid;
+    restart_low[restart_channel[3:0]] = 1'b1;
   end
 
   assign f4_clear_drop = f4_kind == KIND_COPY && f4_first_row;
@@ -462,23 +506,29 @@ module txbm_refill #(
     logic drop_hit;
     logic e_hit;
     logic f4_hit;
+    logic stop_hit;
+    logic restart_hit;
 
     assign admit_hit = admit_high[channel / 16] && admit_low[channel % 16];
     assign land_hit = land_high[channel / 16] && land_low[channel % 16];
     assign drop_hit = drop_high[channel / 16] && drop_low[channel % 16];
     assign e_hit = e_high[channel / 16] && e_low[channel % 16];
     assign f4_hit = f4_high[channel / 16] && f4_low[channel % 16];
+    assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
+    assign restart_hit = restart_high[channel / 16] && restart_low[channel % 16];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[channel] <= 1'b0;
         busy_q[channel] <= 1'b0;
         dropping_q[channel] <= 1'b0;
+        stopped_q[channel] <= 1'b0;
       end else begin
         ready_q[channel] <= (e_hit ? e_ready : ready_q[channel]) || land_hit;
         busy_q[channel] <= (busy_q[channel] || admit_hit) && !f4_hit;
         dropping_q[channel] <= (dropping_q[channel] || drop_hit || (f4_hit && f4_set_drop))
                             && !(f4_hit && f4_clear_drop);
+        stopped_q[channel] <= (stopped_q[channel] || stop_hit) && !restart_hit;
       end
     end
   end
@@ -487,13 +537,13 @@ module txbm_refill #(
   // An operation leaving S3 goes straight to F1 when F1 is free and nothing is queued.
   // The pick keeps queued and in-flight operations at four or fewer, so the queue never overflows.
   logic        s3_op;
-  logic [35:0] s3_entry;
+  logic [36:0] s3_entry;
   logic        f1_free;
   logic        queue_pop;
   logic        queue_push;
 
   assign s3_op = s3_valid && s3_refill;
-  assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other};
+  assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other, release_page_now};
   assign queue_head = queue_q[queue_read];
   assign f1_free = !f1_valid || f1_go;
   assign queue_pop = f1_free && queue_count != 3'd0;
@@ -538,7 +588,7 @@ module txbm_refill #(
 
   always_ff @(posedge clk) begin
     if (f1_free) begin
-      {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other}
+      {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other, f1_release}
         <= (queue_count != 3'd0) ? queue_head : s3_entry;
     end
   end
@@ -563,7 +613,24 @@ module txbm_refill #(
       f2_double <= f1_double;
       f2_meta_other <= f1_meta_other;
       f2_first_row <= f1_first_row;
+      f2_release <= f1_release;
+      f2_page <= f1_page;
     end
+  end
+
+  // FREE LIST RETURN
+  // A released page goes back to the free list only after its last row has been captured, because
+  // a landing may take it again within a few cycles and the copy can wait in the queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= f2_valid && f2_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_page <= f2_page;
   end
 
   txbm_clock_gate u_data_gate (
@@ -621,6 +688,8 @@ module txbm_refill #(
   // Drops are sampled one cycle before the commit. A drop in the commit cycle itself cannot
   // hit this channel, because the reader then sees the forwarded row.
   assign f3_discard = |(dropping_q & f3_hit) || (drop_set && drop_channel == f3_channel);
+  // A stop in this cycle already covers the commit of the next, which the reader's clear misses.
+  assign f3_stopped = |(stopped_q & f3_hit) || (stop_valid && stop_channel == f3_channel);
 
   // F4: COMMIT
   always_ff @(posedge clk) begin
@@ -630,9 +699,10 @@ module txbm_refill #(
       abort_set <= 1'b0;
     end else begin
       f4_valid <= f3_go;
-      commit_valid <= f3_go && ((f3_kind == KIND_COPY && (f3_first_row || !f3_discard))
-                             || (f3_kind == KIND_MARKER && !f3_discard));
-      abort_set <= f3_go && f3_kind == KIND_SKIP;
+      commit_valid <= f3_go && !f3_stopped
+                   && ((f3_kind == KIND_COPY && (f3_first_row || !f3_discard))
+                       || (f3_kind == KIND_MARKER && !f3_discard));
+      abort_set <= f3_go && !f3_stopped && f3_kind == KIND_SKIP;
     end
   end
 

@@ -24,6 +24,10 @@ module txbm_slot_reader #(
   input  logic                      commit_double,       // the other row is set too
   input  logic [5:0]                commit_meta_other,
 
+  // STOP: THE CHANNEL'S ROWS ARE CLEARED, DRIVEN FROM REGISTERS
+  input  logic                      stop_valid,
+  input  logic [8:0]                stop_channel,
+
   // SEGMENT READ
   output logic [3:0]                segment_read,
   output logic [7:0]                segment_address,
@@ -62,6 +66,7 @@ module txbm_slot_reader #(
   // N+1: ENTRY READ
   logic        accept;
   logic        commit_match;
+  logic        stop_match;
   logic [1:0]  commit_set;
   logic [1:0][5:0] commit_meta_row;
   logic [31:0] request_high;
@@ -80,6 +85,8 @@ module txbm_slot_reader #(
   logic        stage_open;
 
   logic        forward;
+  logic        stop_forward;
+  logic        half_live;
   logic [1:0]  row_valid;
   logic [5:0]  row_meta;
   logic        row_present;
@@ -137,6 +144,7 @@ module txbm_slot_reader #(
   // A request one edge after an accepted one is dropped and counted.
   assign accept = request_valid_q && !stage_valid && 32'(request_channel_q) < CHANNELS;
   assign commit_match = commit_valid && commit_channel == request_channel_q;
+  assign stop_match = stop_valid && stop_channel == request_channel_q;
   assign commit_set[0] = !commit_row || commit_double;
   assign commit_set[1] = commit_row || commit_double;
   assign commit_meta_row[0] = commit_row ? commit_meta_other : commit_meta;
@@ -188,27 +196,34 @@ module txbm_slot_reader #(
   end
 
   // Refill sets committed at the end of this cycle are merged, because the array read misses them.
+  // A stop clear at the same edge is merged too, and wins.
   always_ff @(posedge clk) begin
     stage_channel <= request_channel_q;
     stage_high <= request_high;
     stage_low <= request_low;
-    stage_row_valid[0] <= entry_valid[0] || (commit_match && commit_set[0]);
-    stage_row_valid[1] <= entry_valid[1] || (commit_match && commit_set[1]);
+    stage_row_valid[0] <= !stop_match && (entry_valid[0] || (commit_match && commit_set[0]));
+    stage_row_valid[1] <= !stop_match && (entry_valid[1] || (commit_match && commit_set[1]));
     stage_meta0 <= (commit_match && commit_set[0]) ? commit_meta_row[0] : entry_meta0;
     stage_meta1 <= (commit_match && commit_set[1]) ? commit_meta_row[1] : entry_meta1;
     stage_next_row <= entry_next_row;
-    stage_half <= entry_half;
+    stage_half <= entry_half && !stop_match;
     stage_open <= entry_open;
   end
 
   // N+2: DECISION
   // A set committed at the end of this cycle is forwarded. Its segment write is already done.
+  // A stop at the end of this cycle is forwarded as well, so the request finds no rows.
   assign forward = commit_valid && commit_channel == stage_channel;
+  assign stop_forward = stop_valid && stop_channel == stage_channel;
+  assign half_live = stage_half && !stop_forward;
 
   always_comb begin
     row_valid = stage_row_valid;
     if (forward) begin
       row_valid = row_valid | commit_set;
+    end
+    if (stop_forward) begin
+      row_valid = 2'b00;
     end
     if (forward && commit_set[stage_next_row]) begin
       row_meta = commit_meta_row[stage_next_row];
@@ -223,14 +238,14 @@ module txbm_slot_reader #(
   assign row_bytes = row_meta[3:0];
   assign row_marker = !row_sop && !row_eop && row_bytes != 4'd0;
   assign row_two_words = !row_eop || row_bytes == 4'd0 || row_bytes > 4'd8;
-  assign row_end = stage_half || !row_two_words;
+  assign row_end = half_live || !row_two_words;
 
   always_comb begin
     result_data = 1'b0;
     result_abort = 1'b0;
     underrun = 1'b0;
     consume = 1'b0;
-    new_half = stage_half;
+    new_half = half_live;
     new_open = stage_open;
     if (!row_present) begin
       underrun = stage_open;
@@ -240,7 +255,7 @@ module txbm_slot_reader #(
       result_abort = 1'b1;
       consume = 1'b1;
       new_open = 1'b0;
-    end else if (row_sop && !stage_half && stage_open) begin
+    end else if (row_sop && !half_live && stage_open) begin
       // Safety rule: close the open frame and keep the new frame's first row.
       result_abort = 1'b1;
       new_open = 1'b0;
@@ -259,7 +274,7 @@ module txbm_slot_reader #(
   end
 
   assign new_next_row = stage_next_row ^ consume;
-  assign word_sop = row_sop && !stage_half;
+  assign word_sop = row_sop && !half_live;
   assign word_eop = row_eop && row_end;
   assign rows_left = 2'(row_valid[0]) + 2'(row_valid[1]) - 2'(consume);
 
@@ -269,19 +284,27 @@ module txbm_slot_reader #(
   logic [CHANNELS-1:0][1:0] row_set;
   logic [31:0] commit_high;
   logic [15:0] commit_low;
+  logic [31:0] stop_high;
+  logic [15:0] stop_low;
 
   always_comb begin
     commit_high = '0;
     commit_low = '0;
+    stop_high = '0;
+    stop_low = '0;
     commit_high[commit_channel[8:4]] = 1'b1;
     commit_low[commit_channel[3:0]] = 1'b1;
+    stop_high[stop_channel[8:4]] = stop_valid;
+    stop_low[stop_channel[3:0]] = 1'b1;
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_entry
     logic reader_clock;
     logic meta0_clock;
     logic meta1_clock;
+    logic stop_hit;
 
+    assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
     assign writeback_hit[channel] = stage_valid && stage_high[channel / 16] && stage_low[channel % 16];
     assign row_clear[channel][0] = writeback_hit[channel] && consume && !stage_next_row;
     assign row_clear[channel][1] = writeback_hit[channel] && consume && stage_next_row;
@@ -293,7 +316,7 @@ module txbm_slot_reader #(
       if (!rst_n) begin
         valid_q[channel] <= '0;
       end else begin
-        valid_q[channel] <= (valid_q[channel] | row_set[channel]) & ~row_clear[channel];
+        valid_q[channel] <= (valid_q[channel] | row_set[channel]) & ~row_clear[channel] & ~{2{stop_hit}};
       end
     end
 
@@ -312,8 +335,16 @@ module txbm_slot_reader #(
 
     always_ff @(posedge reader_clock) begin
       next_row <= new_next_row;
-      half <= rst_n && new_half;
       open <= rst_n && new_open;
+    end
+
+    // The half bit has a second writer, the stop, so it sits outside the clock gate.
+    always_ff @(posedge clk) begin
+      if (!rst_n || stop_hit) begin
+        half <= 1'b0;
+      end else if (writeback_hit[channel]) begin
+        half <= new_half;
+      end
     end
 
     assign next_row_q[channel] = next_row;
@@ -396,7 +427,7 @@ module txbm_slot_reader #(
 
   always_ff @(posedge clk) begin
     read_macro_q <= {stage_channel[8], stage_next_row};
-    p3_half <= stage_half;
+    p3_half <= half_live;
     p3_sop <= word_sop;
     p3_eop <= word_eop;
     p3_bytes <= word_eop ? row_bytes[2:0] : 3'd0;

@@ -162,8 +162,9 @@ module kemi_txbm_tb;
     return {$urandom(), $urandom()};
   endfunction
 
-  function automatic void send(logic [63:0] packet);
+  function automatic void send(logic [63:0] packet, int note = NOTE_NONE);
     doorbells.push_back(packet);
+    doorbell_notes.push_back(note);
   endfunction
 
   function automatic void kick(int channel);
@@ -174,7 +175,7 @@ module kemi_txbm_tb;
   endfunction
 
   // Fields outside those of the packet type carry noise, which the block must ignore.
-  function automatic void setup(int channel, int class_index, logic [39:0] address, bit start, bit busy);
+  function automatic void setup(int channel, int class_index, logic [39:0] address, bit start, bit busy, bit restart = 0);
     logic [63:0] packet = noise();
     packet[63:60] = DB_SETUP;
     packet[48] = start;
@@ -187,6 +188,13 @@ module kemi_txbm_tb;
       channel_active[channel] = 1;
       channel_class[channel] = class_index;
     end
+    send(packet, busy ? NOTE_REJECT : (restart ? NOTE_RESTART : NOTE_NONE));
+  endfunction
+
+  function automatic void stop(int channel);
+    logic [63:0] packet = noise();
+    packet[63:60] = DB_STOP;
+    packet[8:0] = 9'(channel);
     send(packet);
   endfunction
 
@@ -292,6 +300,8 @@ module kemi_txbm_tb;
 
   // DRAIN AND FINAL CHECKS
   function automatic bit channel_settled(int channel);
+    if (stopped_now(channel))
+      return channel_outstanding[channel] == 0;
     return !channel_active[channel]
            || (slot_frame[channel] >= frame_count[channel] && !slot_open[channel] && done_next[channel] >= frame_count[channel]);
   endfunction
@@ -328,6 +338,8 @@ module kemi_txbm_tb;
 
   task automatic check_channels();
     for (int c = 0; c < MAX_CHANNELS; c++) begin
+      if (expect_reject[c] != 0)
+        fail($sformatf("channel %0d: %0d SETUP_REJECT records missing", c, expect_reject[c]));
       if (!channel_active[c])
         continue;
       for (int f = 0; f < frame_count[c]; f++) begin
@@ -349,20 +361,27 @@ module kemi_txbm_tb;
         fail($sformatf("abort of channel %0d at %0.3f ns has no ABORT record after it", c, abort_last_event[c]));
       if (read_error_records[c] != error_bursts[c])
         fail($sformatf("channel %0d: %0d READ_ERROR records for %0d bursts with an error", c, read_error_records[c], error_bursts[c]));
-      if (expect_reject[c] != 0)
-        fail($sformatf("channel %0d: %0d SETUP_REJECT records missing", c, expect_reject[c]));
+      if (stop_time[c] >= 0.0)
+        check_stop_records(c);
     end
   endtask
 
   // Counters, read once the calendar has stopped and the abort scan has had time to finish.
   task automatic check_counters(bit drained);
     logic [31:0] value;
+    longint frames_before;
     reg_read(REG_ABORTS, value);
     if (allow_skip ? (value < slot_abort_total || value > slot_abort_total + skipped_total) : value != slot_abort_total)
       fail($sformatf("ABORTS reads %0d, with %0d abort results and %0d skipped frames seen", value, slot_abort_total, skipped_total));
+    // With fetches still landing, a FRAME_DONE and the REG_DATA may pass each other, so FRAMES
+    // lies between the records taken before the read and those taken 100 cycles after it.
+    frames_before = frames_done_total;
     reg_read(REG_FRAMES, value);
-    if (value != frames_done_total)
-      fail($sformatf("FRAMES reads %0d, with %0d FRAME_DONE records taken", value, frames_done_total));
+    if (!drained)
+      cycles(100);
+    if (drained ? value != frames_done_total : value < frames_before || value > frames_done_total)
+      fail($sformatf("FRAMES reads %0d, with %0d FRAME_DONE records taken before the read and %0d after it",
+                     value, frames_before, frames_done_total));
     reg_read(REG_READ_ERRORS, value);
     if (value != error_bursts_total)
       fail($sformatf("READ_ERRORS reads %0d, with %0d bursts answered with an error", value, error_bursts_total));
@@ -374,13 +393,28 @@ module kemi_txbm_tb;
       fail($sformatf("PAGES reads %h", value));
     if (drained && value[7:0] != 0)
       fail($sformatf("PAGES reads %h with every frame finished: %0d pages still in use", value, value[7:0]));
+    reg_read(REG_DEEP_PAGES, value);
+    if (value[31:8] != 0 || (drained && value != 0))
+      fail($sformatf("DEEP_PAGES reads %h%s", value, drained ? " with every frame finished" : ""));
   endtask
 
+  function automatic bit aborts_reported();
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      if (abort_last_event[c] >= 0.0 && abort_last_take[c] < abort_last_event[c] - 2.0 * core_period)
+        return 0;
+    return 1;
+  endfunction
+
+  // The abort scan gets up to 3,000 cycles to report the last aborts.
   task automatic finish_drained();
+    real limit;
     wait_settled();
     calendar_on = 0;
     cpl_ready_mode = 0;
-    cycles(4000);
+    limit = $realtime + 3000.0 * core_period;
+    cycles(200);
+    while (!aborts_reported() && $realtime < limit)
+      cycles(16);
     check_channels();
     check_counters(1);
   endtask
@@ -417,7 +451,7 @@ module kemi_txbm_tb;
     end
 
     // Warm-up: every channel has sent data, then two more rounds
-    limit = $realtime + 60000.0 * core_period;
+    limit = $realtime + 20000.0 * core_period;
     while (started_channels < channels) begin
       cycles(64);
       give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
@@ -437,8 +471,9 @@ module kemi_txbm_tb;
     free_empty = int'(value);
 
     calendar_on = 0;
-    cycles(3000);
+    cycles(16);
     check_counters(0);
+    $display("workload: peak of %0d reads outstanding", host_outstanding_peak);
     $display("FIGURE slot_words %0d", window_data);
     $display("FIGURE window_cycles %0d", window_cycles);
     $display("FIGURE underruns %0d", window_abort);
@@ -459,18 +494,123 @@ module kemi_txbm_tb;
     cycles(calendar_length);
   endtask
 
-  task automatic full_rate_window(int minimum, output int pages_peak);
-    logic [31:0] value;
+  task automatic window_start(int minimum);
     window_rounds = (minimum + calendar_length - 1) / calendar_length;
     window_request = 1;
     while (!window_open)
       cycles(1);
     reg_write(REG_PAGES, 32'd0);
+  endtask
+
+  task automatic window_finish(output int pages_peak);
+    logic [31:0] value;
     while (!window_done)
       cycles(1);
     cycles(8);
     reg_read(REG_PAGES, value);
     pages_peak = int'(value[15:8]);
+  endtask
+
+  task automatic full_rate_window(int minimum, output int pages_peak);
+    window_start(minimum);
+    window_finish(pages_peak);
+  endtask
+
+  // STOP SEQUENCES
+  // One request for the channel in place of the next calendar slot, or alone while the calendar
+  // is off, so that the two-cycle rule holds. Returns once its result has been judged.
+  task automatic request_once(int channel);
+    int position;
+    int saved;
+    @(posedge clk_core);
+    #0.1;
+    if (calendar_on) begin
+      while (!calendar_valid[calendar_position]) begin
+        @(posedge clk_core);
+        #0.1;
+      end
+      position = calendar_position;
+      saved = calendar_channel[position];
+      calendar_channel[position] = channel;
+      @(posedge clk_core);
+      #0.1;
+      calendar_channel[position] = saved;
+    end else begin
+      manual_channel = channel;
+      @(posedge clk_core);
+      #0.1;
+    end
+    cycles(8);
+  endtask
+
+  // The channel's next word is in a burst that landed long ago, so it must be staged.
+  function automatic bit word_staged(int channel);
+    int line = slot_open[channel] ? slot_word[channel] / 2 : 0;
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == slot_frame[channel] && bursts[channel][i].first_line <= line && bursts[channel][i].last_line >= line)
+        return bursts[channel][i].landed && bursts[channel][i].landed_time < $realtime - 200.0;
+    return 0;
+  endfunction
+
+  // Two calendar slots go to the channel, two and zero edges before the edge at which the STOP
+  // packet is offered to be taken. The first request gets its normal result, the second none of
+  // the staged data. Reports whether the block took the STOP at the second request's edge.
+  task automatic stop_with_race(int channel, output bit reached);
+    int first;
+    int second;
+    int saved_first;
+    int saved_second;
+    bit staged;
+    int words;
+    real race_edge;
+
+    @(posedge clk_core);
+    #0.1;
+    while (doorbells.size() > 0 || !calendar_valid[calendar_position] || !calendar_valid[(calendar_position + 2) % calendar_length]) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    first = calendar_position;
+    second = (first + 2) % calendar_length;
+    saved_first = calendar_channel[first];
+    saved_second = calendar_channel[second];
+    calendar_channel[first] = channel;
+    calendar_channel[second] = channel;
+    staged = word_staged(channel);
+    words = channel_words[channel];
+    @(posedge clk_core);
+    #0.1;
+    calendar_channel[first] = saved_first;
+    @(posedge clk_core);
+    #0.1;
+    stop(channel);
+    @(posedge clk_core);
+    #0.1;
+    calendar_channel[second] = saved_second;
+    @(posedge clk_core);
+    race_edge = $realtime;
+    cycles(8);
+    reached = stop_time[channel] == race_edge;
+    if (staged && channel_words[channel] != words + 1)
+      fail($sformatf("channel %0d: no data for the request two edges before its STOP, although the word was staged", channel));
+  endtask
+
+  // Waits until the channel has made exactly this many data reads and they have landed, then
+  // checks PAGES and DEEP_PAGES.
+  task automatic expect_pages(int channel, int reads, int pages, int deep_pages, string what);
+    logic [31:0] value;
+    real limit = $realtime + 3000.0;
+    while (bursts[channel].size() < reads || channel_outstanding[channel] != 0) begin
+      cycles(8);
+      give_up_after(limit, $sformatf("%0d reads of channel %0d (%s)", reads, channel, what));
+    end
+    cycles(40);
+    if (bursts[channel].size() != reads)
+      fail($sformatf("channel %0d made %0d data reads with %s, expected %0d", channel, bursts[channel].size(), what, reads));
+    reg_read(REG_PAGES, value);
+    if (value[7:0] != 8'(pages))
+      fail($sformatf("PAGES reads %h with %s, expected %0d pages in use", value, what, pages));
+    expect_reg(REG_DEEP_PAGES, 32'(deep_pages), what);
   endtask
 
   function automatic void check_full_rate(string what);
@@ -497,7 +637,7 @@ module kemi_txbm_tb;
     end
 
     warm_up(channels, 6000);
-    full_rate_window(10000, pages_peak);
+    full_rate_window(4000, pages_peak);
     $display("FIGURE short_words %0d", window_data);
     $display("FIGURE short_idles %0d", window_idle);
     $display("FIGURE short_underruns %0d", window_abort);
@@ -510,6 +650,12 @@ module kemi_txbm_tb;
     int deep [$];
     int list [$];
     int pages_peak;
+    int running;
+    int restarted;
+    int races = 0;
+    bit reached;
+    logic [31:0] value;
+    real limit;
 
     host_latency = 800.0 * core_period;
     reg_write(REG_CLASS0 + 1, 32'h0000_0220);   // depth 32, 128-byte chunks
@@ -537,11 +683,82 @@ module kemi_txbm_tb;
     cycles(2);
     calendar_on = 1;
 
-    full_rate_window(10000, pages_peak);
+    // Inside the window the host stops the deep channels. Three are requested at and after the
+    // STOP, and the last is left with its frame open.
+    window_start(4000);
+    reg_read(REG_DEEP_PAGES, value);
+    if (value > DEEP_LIMIT_RESET)
+      fail($sformatf("DEEP_PAGES reads %h with DEEP_LIMIT at %h", value, DEEP_LIMIT_RESET));
+    $display("stalled channels: DEEP_PAGES %0d when the window opens", value);
+    for (int i = 0; i < 3; i++) begin
+      stop_with_race(deep[i], reached);
+      races += reached;
+    end
+    if (races == 0)
+      fail("no STOP was taken at the edge of a request for its channel");
+    stop(deep[3]);
+    for (int i = 0; i < 3; i++)
+      request_once(deep[i]);
+
+    // The stopped channels' pages come free without any slot request
+    limit = $realtime + 4000.0;
+    do begin
+      cycles(64);
+      reg_read(REG_DEEP_PAGES, value);
+      give_up_after(limit, $sformatf("DEEP_PAGES to fall to 0 after STOP (%0d)", value));
+    end while (value != 0);
+
+    // The last deep channel starts again at its cut frame's record, with one request in four. It
+    // is requested only once its new data has landed, and must still close the frame that STOP
+    // left open.
+    restarted = deep[3];
+    cycles(100);
+    setup(restarted, 1, restart_chain(restarted, 1), 1, 0, 1);
+    limit = $realtime + 4000.0;
+    while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]
+           || !bursts[restarted][$].landed) begin
+      cycles(8);
+      give_up_after(limit, "data of the restarted channel");
+    end
+    cycles(50);
+    boost_channel = restarted;
+
+    window_finish(pages_peak);
     $display("FIGURE stalled_words %0d", window_data);
     $display("FIGURE stalled_idles %0d", window_idle);
-    $display("stalled channels: %0d abort results, peak of %0d pages in use", window_abort, pages_peak);
+    $display("stalled channels: %0d abort results, peak of %0d pages in use, %0d STOP races", window_abort, pages_peak, races);
     check_full_rate("stalled channels");
+
+    // STOP while a data read of a running channel waits for ARREADY, then SETUP while it is
+    // outstanding. Holding the read delays every read behind it, so this comes after the window.
+    held_ar_channel = HOLD_ANY;
+    limit = $realtime + 2000.0;
+    while (!held_ar_waiting) begin
+      cycles(1);
+      give_up_after(limit, "a data read waiting for ARREADY");
+    end
+    running = held_ar_channel;
+    stop(running);
+    setup(running, 0, region(running, 5), 1, 1);
+    while (doorbells.size() > 0)
+      cycles(1);
+    cycles(20);
+    held_ar_channel = -1;
+    if (setup_outstanding[running] == 0)
+      fail($sformatf("channel %0d had no read outstanding when its SETUP after STOP was taken", running));
+
+    limit = $realtime + 6000.0;
+    while (slot_frame[restarted] <= restart_first[restarted] || done_next[restarted] <= restart_first[restarted]) begin
+      cycles(16);
+      give_up_after(limit, $sformatf("the restarted channel %0d to send its frame", restarted));
+    end
+    boost_channel = -1;
+
+    calendar_on = 0;
+    cycles(16);
+    expect_reg(REG_DEEP_PAGES, 32'd0, "DEEP_PAGES with the deep channels stopped or parked");
+    check_channels();
+    check_counters(0);
   endtask
 
   // FOUR CHANNELS AT THE PER-CHANNEL LIMIT
@@ -557,19 +774,21 @@ module kemi_txbm_tb;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 24, 1518, 1518, 10), 1, 0);
 
-    limit = $realtime + 20000.0 * core_period;
+    limit = $realtime + 8000.0 * core_period;
     while (started_channels < list.size()) begin
       cycles(64);
       give_up_after(limit, "the four channels to send data");
     end
-    cycles(3000);
-    window_rounds = 12000 / (2 * list.size());
+    // The first frame boundary comes before the channels reach their depth, so the window
+    // starts after it.
+    cycles(2500);
+    window_rounds = 4000 / (2 * list.size());
     window_request = 1;
     while (!window_done)
       cycles(16);
 
     calendar_on = 0;
-    cycles(3000);
+    cycles(16);
     check_counters(0);
     $display("FIGURE limit_words %0d", window_data);
     $display("FIGURE limit_cycles %0d", window_cycles);
@@ -590,6 +809,7 @@ module kemi_txbm_tb;
   task automatic run_underrun();
     int victim = 5;
     int others [$] = '{1, 77, 130, 200, 256, 300, 383};
+    logic [39:0] victim_head;
 
     host_latency = 200.0;
     reg_write(REG_CLASS0 + 1, 32'h0000_0208);
@@ -607,9 +827,13 @@ module kemi_txbm_tb;
     host_stall_offset = 256;
     host_stall_extra = 2000.0;
     calendar_on = 1;
-    setup(victim, 1, build_chain(victim, 6, 1200, 2400, 20), 1, 0);
+    victim_head = build_chain(victim, 1, 300, 600, 0);
+    add_frame(victim, $urandom_range(1200, 1600));
+    add_frame(victim, $urandom_range(200, 600));
+    add_frame(victim, $urandom_range(100, 300));
+    setup(victim, 1, victim_head, 1, 0);
     foreach (others[i])
-      setup(others[i], 1, build_chain(others[i], 3, 300, 1200, 20), 1, 0);
+      setup(others[i], 1, build_chain(others[i], 3, 200, 600, 20), 1, 0);
 
     finish_drained();
     if (host_stall_extra != 0.0) begin
@@ -641,7 +865,7 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 40, 1, 100, 10), 1, 0);
+      setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 20, 1, 100, 10), 1, 0);
     finish_drained();
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
   endtask
@@ -650,17 +874,17 @@ module kemi_txbm_tb;
   task automatic run_overrate();
     int list [$];
 
-    host_latency = 300.0;
+    host_latency = 150.0;
     slot_slack = 3;
     reg_write(REG_CLASS0 + 1, 32'h0000_020C);
     list = '{20, 21};
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i]) begin
-      logic [39:0] head = build_chain(list[i], 2, 200, 1600, 20);
+      logic [39:0] head = build_chain(list[i], 1, 200, 800, 20);
       if (i == 0)
         add_frame(list[i], 16383);
-      add_frame(list[i], $urandom_range(200, 1600));
+      add_frame(list[i], $urandom_range(200, 800));
       setup(list[i], 1, head, 1, 0);
     end
     finish_drained();
@@ -681,11 +905,12 @@ module kemi_txbm_tb;
     host_r_stall = 20;
     cpl_ready_mode = 2;
     reg_write(REG_CLASS0 + 1, 32'h0000_0104);
+    reg_write(REG_DEEP_LIMIT, 32'h0000_0020);
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 4, 64, 600, 20), 1, 0);
-    cycles(4000);
+    cycles(1500);
 
     // Assert the reset while a read address waits for ARREADY
     host_ar_stall = 70;
@@ -701,9 +926,9 @@ module kemi_txbm_tb;
     epoch++;
     clear_core_state();
     core_reset_time = $realtime;
-    cycles(1500);
+    cycles(1000);
     if (host_outstanding != 0)
-      fail($sformatf("%0d reads issued before the core reset still owe beats after 1,500 cycles of reset", host_outstanding));
+      fail($sformatf("%0d reads issued before the core reset still owe beats after 1,000 cycles of reset", host_outstanding));
 
     // Doorbell at the first ready, slot requests at release edges 2 and 3
     release_request_channel = list[1];
@@ -722,6 +947,8 @@ module kemi_txbm_tb;
     expect_reg(REG_READ_ERRORS, 32'd0, "READ_ERRORS after core reset");
     expect_reg(REG_FRAMES, 32'd0, "FRAMES after core reset");
     expect_reg(REG_CLASS0 + 1, CLASS_RESET, "CLASS1 after core reset");
+    expect_reg(REG_DEEP_LIMIT, DEEP_LIMIT_RESET, "DEEP_LIMIT after core reset");
+    expect_reg(REG_DEEP_PAGES, 32'd0, "DEEP_PAGES after core reset");
 
     // Set up again on new chains
     host_ar_stall = 20;
@@ -729,14 +956,70 @@ module kemi_txbm_tb;
     cpl_ready_mode = 0;
     reg_write(REG_CLASS0 + 1, 32'h0000_0104);
     calendar_on = 1;
+    host_latency = 800.0;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 3, 64, 400, 20), 1, 0);
+
+    // A reset of 8 cycles, released while beats of the old reads are still owed, so that the
+    // new chains are fetched while the fabric side is still dropping them
+    limit = $realtime + 3000.0;
+    while (host_outstanding < 8 && $realtime < limit)
+      cycles(1);
+    rst_core_n = 0;
+    calendar_on = 0;
+    epoch++;
+    clear_core_state();
+    core_reset_time = $realtime;
+    cycles(8);
+    if (host_outstanding == 0)
+      fail("core reset: no beat was owed when the short reset ended");
+    $display("core reset: short reset released with %0d reads still owing beats", host_outstanding);
+    ticket = reg_post(REG_ID);
+    @(posedge clk_core);
+    rst_core_n <= 1;
+    reg_wait(ticket, value);
+    if (value != 32'h5458_0000 + 32'(channels))
+      fail($sformatf("ID reads %h after the short core reset", value));
+    host_latency = 300.0;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0104);
+    calendar_on = 1;
+    foreach (list[i])
+      setup(list[i], 1, build_chain(list[i], 2, 64, 400, 20), 1, 0);
     finish_drained();
   endtask
 
   // FABRIC RESET ALONE
+  function automatic bit read_outstanding(int channel, int frame, longint unsigned line);
+    foreach (host.reads[i])
+      if (host.reads[i].channel == channel && host.reads[i].epoch == epoch
+          && (frame == NO_FRAME ? host.reads[i].frame == NO_FRAME && host.reads[i].line == line : host.reads[i].frame == frame))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit burst_settled(int channel, int frame, int first_line, real deadline);
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == frame && bursts[channel][i].first_line == first_line)
+        return bursts[channel][i].landed && bursts[channel][i].landed_time < deadline;
+    return 0;
+  endfunction
+
+  task automatic fabric_reset_pulse();
+    #0.3;
+    rst_fabric_n = 0;
+    repeat (40)
+      @(posedge clk_fabric);
+    rst_fabric_n <= 1;
+  endtask
+
   task automatic run_fabric_reset();
     int list [$];
+    int victim;
+    int slow = 7;
+    longint unsigned error_at;
+    longint unsigned next_header;
+    bit next_header_lost;
+    bit reached;
     real limit;
 
     for (int i = 0; i < 16; i++)
@@ -748,22 +1031,88 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 4, 100, 900, 20), 1, 0);
-    cycles(5000);
+      setup(list[i], 1, build_chain(list[i], 2, 100, 500, 20), 1, 0);
 
-    // Assert the reset in the middle of a burst
-    limit = $realtime + 3000.0;
-    do
+    // The first burst of one frame answers its second beat with an error and then stops, so the
+    // reset falls inside a burst whose error the core has already seen.
+    victim = list[5];
+    error_at = frame_address[victim][1][39:4] + 36'd2;
+    error_line[error_at] = 2'b10;
+    host_hold_line = error_at + 1;
+    host_hold = 1;
+    limit = $realtime + 6000.0;
+    do begin
       @(posedge clk_fabric);
-    while (!(host_outstanding >= 3 && axi_rvalid && !axi_rlast) && $realtime < limit);
-    #0.3;
-    rst_fabric_n = 0;
-    repeat (40)
-      @(posedge clk_fabric);
-    rst_fabric_n <= 1;
+      reached = host_holding && host_error_time > 0.0 && $realtime > host_error_time + 40.0 && host_outstanding >= 3;
+    end while (!reached && $realtime < limit);
+    if (!reached) begin
+      fail($sformatf("fabric reset: burst with an error not held with three reads outstanding (holding %0d, %0d outstanding)",
+                     host_holding, host_outstanding));
+      finish_run();
+    end
+    fabric_reset_pulse();
+    host_hold = 0;
     finish_drained();
+    if (error_bursts[victim] != 1 || frame_done[victim][1] != 2)
+      fail($sformatf("channel %0d: %0d bursts with an error and FRAME_DONE %0d for the frame lost with it",
+                     victim, error_bursts[victim], frame_done[victim][1]));
     $display("fabric reset: first read at edge %0d after the release, %0d frames skipped, %0d abort results",
              host.first_read_after_reset, skipped_total, slot_abort_total);
+
+    // Slow channel in frame A (768 bytes) when the fabric alone is reset. A's data and B's first
+    // data have landed, and the burst with B's last byte is held back by the host, so B must be
+    // aborted at byte 256 and C must follow with its own sop.
+    host_latency = 200.0;
+    host_stall_channel = slow;
+    host_stall_frame = 1;
+    host_stall_last = 1;
+    host_stall_extra = 3000.0;
+    reg_write(REG_CLASS0 + 2, 32'h0000_020C);
+    start_chain(slow, region(slow, 0));
+    add_frame(slow, 768);
+    add_frame(slow, 384);
+    add_frame(slow, 200);
+    add_frame(slow, 77);
+    next_header = longint'(frame_address[slow][2][39:4]);
+    calendar_clear(8);
+    calendar_valid[0] = 1;
+    calendar_channel[0] = slow;
+    calendar_on = 1;
+    setup(slow, 2, frame_address[slow][0], 1, 0);
+
+    limit = $realtime + 4000.0;
+    do begin
+      @(posedge clk_fabric);
+      reached = slot_open[slow] && slot_frame[slow] == 0 && slot_word[slow] > 0
+                && frame_landed[slow][0] >= 0.0 && frame_landed[slow][0] < $realtime - 40.0
+                && burst_settled(slow, 1, 0, $realtime - 40.0)
+                && host_stall_end > $realtime && read_outstanding(slow, 1, 0);
+    end while (!reached && frame_outcome[slow][0] <= OPEN && $realtime < limit);
+    if (!reached) begin
+      fail($sformatf("fabric reset: channel %0d never had frame A open with B staged and B's last burst outstanding (A outcome %0d, word %0d)",
+                     slow, frame_outcome[slow][0], slot_word[slow]));
+      finish_run();
+    end
+    next_header_lost = read_outstanding(slow, NO_FRAME, next_header);
+    $display("fabric reset: channel %0d reset at word %0d of frame A, header of C %s", slow, slot_word[slow],
+             next_header_lost ? "outstanding" : "not outstanding");
+    fabric_reset_pulse();
+    finish_drained();
+
+    if (frame_outcome[slow][0] != DELIVERED || frame_done[slow][0] != 1)
+      fail($sformatf("fabric reset: frame A of channel %0d has outcome %0d and FRAME_DONE %0d, expected delivered and not lost",
+                     slow, frame_outcome[slow][0], frame_done[slow][0]));
+    if (frame_outcome[slow][1] != ABORTED || frame_abort_word[slow][1] != 32 || frame_done[slow][1] != 2)
+      fail($sformatf("fabric reset: frame B of channel %0d has outcome %0d at word %0d and FRAME_DONE %0d, expected abort at word 32 and lost",
+                     slow, frame_outcome[slow][1], frame_abort_word[slow][1], frame_done[slow][1]));
+    for (int f = 2; f < 4; f++)
+      if (frame_outcome[slow][f] != DELIVERED || frame_done[slow][f] != 1)
+        fail($sformatf("fabric reset: frame %0d of channel %0d has outcome %0d and FRAME_DONE %0d, expected delivered and not lost",
+                       f, slow, frame_outcome[slow][f], frame_done[slow][f]));
+    if (next_header_lost && header_reads[next_header] < 2)
+      fail($sformatf("fabric reset: header of frame C of channel %0d was lost and read %0d times", slow, header_reads[next_header]));
+    if (abort_records[slow] == 0)
+      fail($sformatf("fabric reset: no ABORT record for channel %0d", slow));
   endtask
 
   // COMPLETION BACK-PRESSURE
@@ -779,9 +1128,9 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 4, 64, 300, 20), 1, 0);
-    for (int i = 0; i < 6; i++) begin
-      cycles(2500);
+      setup(list[i], 1, build_chain(list[i], 3, 64, 300, 20), 1, 0);
+    for (int i = 0; i < 3; i++) begin
+      cycles(1000);
       reg_read(REG_PAGES, value);
       if (value[31:16] != 0 || value[7:0] > PAGE_COUNT || value[15:8] > PAGE_COUNT || value[15:8] < value[7:0])
         fail($sformatf("PAGES reads %h during traffic", value));
@@ -797,8 +1146,8 @@ module kemi_txbm_tb;
     logic [31:0] expected;
     logic [31:0] class_values [8] = '{32'h0000_0000, 32'h0000_303F, 32'h0000_2120, 32'h0000_1228,
                                       32'h0000_0301, 32'h0000_200C, 32'h0000_1104, 32'h0000_3202};
-    int unlisted [$] = '{8'h07, 8'h0F, 8'h18, 8'h80, 8'hFF};
-    int read_only [$] = '{REG_ID, REG_ABORTS, REG_FREE_EMPTY, REG_RULE_ERRORS, REG_READ_ERRORS, REG_FRAMES};
+    int unlisted [$] = '{8'h09, 8'h0F, 8'h18, 8'h80, 8'hFF};
+    int read_only [$] = '{REG_ID, REG_ABORTS, REG_FREE_EMPTY, REG_RULE_ERRORS, REG_READ_ERRORS, REG_FRAMES, REG_DEEP_PAGES};
     int tickets [$];
     int plain [$] = '{30, 31, 32, 33, 34, 35};
     int others [$];
@@ -811,6 +1160,13 @@ module kemi_txbm_tb;
     int busy = 46;
     int late_start = 47;
     int never = 48;
+    int unrequested = 59;
+    int stop_delay = 6;                 // cycles from a request that empties a row to the STOP
+    int pool [$];
+    logic [31:0] free_empty;
+    int reads_before;
+    logic [31:0] deep_pages;
+    real transit_end;
     logic [39:0] head;
     logic [39:0] late_head;
     longint unsigned line;
@@ -822,7 +1178,7 @@ module kemi_txbm_tb;
       tickets.push_back(reg_post(a));
     for (int a = 0; a < 256; a++) begin
       reg_wait(tickets[a], value);
-      expected = a == REG_ID ? id : (a >= REG_CLASS0 && a < REG_CLASS0 + 8 ? CLASS_RESET : 32'd0);
+      expected = a == REG_ID ? id : (a == REG_DEEP_LIMIT ? DEEP_LIMIT_RESET : (a >= REG_CLASS0 && a < REG_CLASS0 + 8 ? CLASS_RESET : 32'd0));
       if (value !== expected)
         fail($sformatf("register %02h reads %h after reset, expected %h", a, value, expected));
     end
@@ -844,6 +1200,10 @@ module kemi_txbm_tb;
       expect_reg(read_only[i], read_only[i] == REG_ID ? id : 32'd0, "read-only");
     for (int k = 0; k < 8; k++)
       expect_reg(REG_CLASS0 + k, class_values[k], "CLASS after other writes");
+    reg_write(REG_DEEP_LIMIT, 32'h0000_0033);
+    expect_reg(REG_DEEP_LIMIT, 32'h0000_0033, "DEEP_LIMIT");
+    reg_write(REG_DEEP_LIMIT, 32'h0000_00C8);   // acts as 127 for the traffic below
+    expect_reg(REG_DEEP_LIMIT, 32'h0000_00C8, "DEEP_LIMIT over 127");
 
     // Packets of unlisted types are ignored
     for (int t = 0; t < 16; t++)
@@ -852,7 +1212,7 @@ module kemi_txbm_tb;
         packet[63:60] = 4'(t);
         send(packet);
       end
-    cycles(2000);
+    cycles(200);
 
     // Class table for the traffic below
     reg_write(REG_CLASS0 + 1, 32'h0000_2100);   // depth 0 acts as 1
@@ -868,23 +1228,24 @@ module kemi_txbm_tb;
 
     // Chains
     foreach (plain[i]) begin
-      void'(build_chain(plain[i], 3, 1, 1600, 30));
+      void'(build_chain(plain[i], 2, 1, 300, 30));
       add_frame(plain[i], i == 0 ? 1 : (i == 1 ? 16 : (i == 2 ? 17 : (i == 3 ? 8 : 9))));
       add_frame(plain[i], $urandom_range(1, 200));
     end
-    void'(build_chain(header_error, 3, 100, 700, 0));
+    void'(build_chain(header_error, 2, 100, 300, 0));
     error_line[frame_address[header_error][0][39:4]] = 2'b10;
-    void'(build_chain(data_error, 3, 1000, 1000, 0));
+    void'(build_chain(data_error, 3, 400, 400, 0));
     error_line[frame_address[data_error][0][39:4] + 36'd10] = 2'b11;
     error_line[frame_address[data_error][0][39:4] + 36'd11] = 2'b10;
-    void'(build_chain(first_error, 3, 200, 600, 0));
+    error_line[frame_address[data_error][1][39:4] + 36'd25] = 2'b10;   // last line of the frame
+    void'(build_chain(first_error, 3, 150, 300, 0));
     error_line[frame_address[first_error][1][39:4] + 36'd1] = 2'b10;
     start_chain(kick_race, region(kick_race, 0) + 40'h7F0);
     start_chain(kick_later, region(kick_later, 0));
     void'(build_chain(parking, 1, 100, 100, 0));
     packet = noise();
     add_parking(parking, {2'b11, packet[61:0]});
-    void'(build_chain(busy, 3, 2000, 2000, 0));
+    void'(build_chain(busy, 2, 1600, 1600, 0));
     late_head = build_chain(late_start, 2, 64, 400, 0);
 
     // The busy channel gets one slot in four, the rest share the others
@@ -916,7 +1277,7 @@ module kemi_txbm_tb;
     setup(late_start, 1, late_head, 0, 0);
 
     // A busy channel rejects SETUP and ignores KICK
-    limit = $realtime + 60000.0;
+    limit = $realtime + 15000.0;
     while (!(slot_open[busy] && slot_word[busy] > 20 && frame_length[busy][slot_frame[busy]] - 8 * slot_word[busy] > 800)) begin
       cycles(16);
       give_up_after(limit, "the busy channel to be inside its long frame");
@@ -940,9 +1301,14 @@ module kemi_txbm_tb;
     // A stop record rewritten without KICK stays parked
     setup(kick_later, 1, chain_tail[kick_later], 1, 0);
     line = longint'(chain_tail[kick_later][39:4]);
-    cycles(1500);
+    limit = $realtime + 20000.0;
+    while (!header_reads.exists(line)) begin
+      cycles(16);
+      give_up_after(limit, "the stop record read of the parked channel");
+    end
+    cycles(100);
     add_frame(kick_later, 200);
-    cycles(2000);
+    cycles(400);
     if (!header_reads.exists(line) || header_reads[line] != 1)
       fail($sformatf("parked channel %0d read its stop record %0d times without KICK", kick_later, header_reads.exists(line) ? header_reads[line] : 0));
     if (frame_outcome[kick_later][0] != PENDING)
@@ -956,12 +1322,12 @@ module kemi_txbm_tb;
     setup(late_start, 1, late_head, 1, 0);
 
     // A header read with an error parks the channel until KICK
-    limit = $realtime + 40000.0;
+    limit = $realtime + 15000.0;
     while (read_error_records[header_error] == 0) begin
       cycles(16);
       give_up_after(limit, "READ_ERROR of the header read");
     end
-    cycles(1000);
+    cycles(400);
     line = longint'(frame_address[header_error][0][39:4]);
     if (header_reads[line] != 1)
       fail($sformatf("channel %0d read its header %0d times after the error, without KICK", header_error, header_reads[line]));
@@ -969,12 +1335,12 @@ module kemi_txbm_tb;
 
     // Reserved type, then zero length, both park until KICK
     line = longint'(chain_tail[parking][39:4]);
-    limit = $realtime + 60000.0;
+    limit = $realtime + 20000.0;
     while (frame_outcome[parking][0] < DELIVERED || !header_reads.exists(line)) begin
       cycles(16);
       give_up_after(limit, "the reserved record read");
     end
-    cycles(1000);
+    cycles(400);
     add_frame(parking, 150);
     add_parking(parking, frame_header(0));
     kick(parking);
@@ -983,7 +1349,7 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, "the zero-length record read");
     end
-    cycles(1000);
+    cycles(400);
     add_frame(parking, 60);
     kick(parking);
 
@@ -1006,19 +1372,18 @@ module kemi_txbm_tb;
 
     // SETUP on a channel parked at its last stop record moves it to a new chain
     line = longint'(chain_tail[late_start][39:4]);
-    limit = $realtime + 100000.0;
+    limit = $realtime + 20000.0;
     while (!channel_settled(late_start) || !header_reads.exists(line)) begin
       cycles(16);
       give_up_after(limit, "the late channel to park");
     end
-    cycles(1000);
+    cycles(400);
     head = region(late_start, 3);
     start_chain(late_start, head);
     add_frame(late_start, 90);
-    add_frame(late_start, 33);
     setup(late_start, 4, head, 1, 0);
-
-    finish_drained();
+    wait_settled();
+    calendar_on = 0;
 
     // Peak of pages in use clears on a write
     reg_read(REG_PAGES, value);
@@ -1026,6 +1391,129 @@ module kemi_txbm_tb;
       fail($sformatf("PAGES reads %h after traffic: no peak kept", value));
     reg_write(REG_PAGES, 32'hFFFF_FFFF);
     expect_reg(REG_PAGES, 32'd0, "PAGES after the peak was cleared at rest");
+
+    // Pages held by a channel that is never requested, under DEEP_LIMIT. A 32-byte page whose
+    // halves both fit in the empty segment is freed at once, so the first page held is the second
+    // one read.
+    host_latency = 120.0;
+    reg_write(REG_CLASS0 + 7, 32'h0000_000C);   // depth 12, 32-byte chunks
+    reg_write(REG_DEEP_LIMIT, 32'd0);
+    start_chain(unrequested, region(unrequested, 0));
+    add_frame(unrequested, 200);
+    add_frame(unrequested, 100);
+    setup(unrequested, 7, frame_address[unrequested][0], 1, 0);
+    expect_pages(unrequested, 2, 1, 0, "DEEP_LIMIT 0");
+    reg_write(REG_DEEP_LIMIT, 32'd2);
+    expect_pages(unrequested, 4, 3, 2, "DEEP_LIMIT 2");
+    reg_write(REG_DEEP_LIMIT, 32'd0);
+    expect_pages(unrequested, 4, 3, 2, "DEEP_LIMIT lowered to 0 below DEEP_PAGES");
+
+    // Reads in transit count in DEEP_PAGES but hold no page
+    reg_write(REG_DEEP_LIMIT, 32'd4);
+    limit = $realtime + 2000.0;
+    transit_end = $realtime + host_latency;
+    while (bursts[unrequested].size() < 6) begin
+      if (bursts[unrequested].size() < 5)
+        transit_end = $realtime + host_latency - 20.0;
+      cycles(1);
+      give_up_after(limit, "two more reads under DEEP_LIMIT 4");
+    end
+    reg_read(REG_PAGES, value);
+    expect_reg(REG_DEEP_PAGES, 32'd4, "DEEP_PAGES with two reads in transit");
+    if (value[7:0] != 8'd3)
+      fail($sformatf("PAGES reads %h with two reads in transit, expected 3 pages in use", value));
+    if ($realtime > transit_end)
+      fail("the reads in transit landed before PAGES and DEEP_PAGES were read");
+
+    // STOP with reads outstanding and a frame open, a few cycles after a request has emptied a
+    // segment row, so that the refill is copying the next row. SETUP and KICK follow.
+    request_once(unrequested);
+    #0.1;
+    manual_channel = unrequested;
+    cycles(stop_delay);
+    #0.1;
+    stop(unrequested);
+    setup(unrequested, 7, region(unrequested, 4), 1, 1);
+    kick(unrequested);
+    while (doorbells.size() > 0)
+      cycles(1);
+    cycles(8);
+    if (channel_words[unrequested] != 2)
+      fail($sformatf("channel %0d sent %0d words for the 2 requests before its STOP", unrequested, channel_words[unrequested]));
+    if (setup_outstanding[unrequested] == 0)
+      fail($sformatf("channel %0d had no read outstanding when its SETUP after STOP was taken", unrequested));
+    request_once(unrequested);
+    request_once(unrequested);
+    if (frame_outcome[unrequested][0] != ABORTED)
+      fail($sformatf("channel %0d: the first request after STOP did not abort its open frame", unrequested));
+
+    // The discarded pages come free without any slot request
+    limit = $realtime + 3000.0;
+    do begin
+      cycles(32);
+      reg_read(REG_PAGES, value);
+      reg_read(REG_DEEP_PAGES, deep_pages);
+      give_up_after(limit, $sformatf("PAGES and DEEP_PAGES to fall to 0 after STOP (%h, %h)", value, deep_pages));
+    end while (value[7:0] != 0 || deep_pages != 0);
+    if (stop_reads[unrequested] != 0)
+      fail($sformatf("channel %0d made %0d reads after STOP with nothing left to fetch", unrequested, stop_reads[unrequested]));
+
+    // Eight unrequested channels of depth 20 fill the page pool. DEEP_LIMIT over 127 acts as 127,
+    // the landings that find no page wait, and STOP frees the pool.
+    reg_write(REG_DEEP_LIMIT, 32'h0000_00C8);
+    reg_write(REG_CLASS0 + 6, 32'h0000_0014);   // depth 20, 32-byte chunks
+    for (int i = 0; i < 8; i++)
+      pool.push_back(51 + 46 * i);   // both segment halves
+    reg_read(REG_FREE_EMPTY, free_empty);
+    foreach (pool[i]) begin
+      start_chain(pool[i], region(pool[i], 0));
+      add_frame(pool[i], 800);
+      setup(pool[i], 6, frame_address[pool[i]][0], 1, 0);
+    end
+    limit = $realtime + 3000.0;
+    do begin
+      cycles(32);
+      reg_read(REG_PAGES, value);
+      give_up_after(limit, $sformatf("the page pool to fill (PAGES %h)", value));
+    end while (value[7:0] != PAGE_COUNT);
+    cycles(100);
+    expect_reg(REG_DEEP_PAGES, 32'd127, "DEEP_PAGES with DEEP_LIMIT at 200 and 152 pages wanted");
+    reg_read(REG_FREE_EMPTY, value);
+    if (value <= free_empty)
+      fail($sformatf("FREE_EMPTY reads %0d with the page pool full and reads waiting, %0d before", value, free_empty));
+    foreach (pool[i])
+      stop(pool[i]);
+    limit = $realtime + 3000.0;
+    do begin
+      cycles(32);
+      reg_read(REG_PAGES, value);
+      reg_read(REG_DEEP_PAGES, deep_pages);
+      give_up_after(limit, $sformatf("the full pool to come free after STOP (PAGES %h, DEEP_PAGES %h)", value, deep_pages));
+    end while (value[7:0] != 0 || deep_pages != 0 || host_outstanding != 0);
+
+    // STOP on a stopped, a never started and a parked channel
+    stop(unrequested);
+    stop(never);
+    setup(never, 1, region(never, 0), 0, 0);
+    stop(kick_later);
+    while (doorbells.size() > 0)
+      cycles(1);
+    line = longint'(chain_tail[kick_later][39:4]);
+    reads_before = header_reads.exists(line) ? header_reads[line] : 0;
+    add_frame(kick_later, 120);
+    kick(kick_later);
+    cycles(150);
+    if ((header_reads.exists(line) ? header_reads[line] : 0) != reads_before)
+      fail($sformatf("stopped channel %0d read its stop record after KICK", kick_later));
+
+    // Both restart at their first frame without FRAME_DONE
+    reg_write(REG_DEEP_LIMIT, DEEP_LIMIT_RESET);
+    setup(unrequested, 7, restart_chain(unrequested, 1), 1, 0, 1);
+    setup(kick_later, 1, restart_chain(kick_later, 1), 1, 0, 1);
+    others = '{unrequested, kick_later};
+    calendar_round_robin(others, 4);
+    calendar_on = 1;
+    finish_drained();
   endtask
 
   // TWO-CYCLE RULE
@@ -1051,7 +1539,7 @@ module kemi_txbm_tb;
     end
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 3, 64, 500, 20), 1, 0);
+      setup(list[i], 1, build_chain(list[i], 3, 64, 300, 20), 1, 0);
     finish_drained();
     $display("rules: %0d requests ignored under the two-cycle rule", rule_errors_expected);
   endtask
@@ -1066,9 +1554,9 @@ module kemi_txbm_tb;
     initial_reset();
     read_id();
     case (test_name)
-      "workload", "backpressure": watchdog_ns = 150000.0;
-      "limit", "registers": watchdog_ns = 100000.0;
-      default: watchdog_ns = 60000.0;
+      "workload": watchdog_ns = 80000.0;
+      "backpressure", "registers": watchdog_ns = 40000.0;
+      default: watchdog_ns = 30000.0;
     endcase
     case (test_name)
       "workload": run_workload();

@@ -23,6 +23,7 @@ module kemi_txbm_tb_framer (
   bit last_served = 0;
   bit drive_counted = 0;
   int rounds_left = 0;
+  int boost_turn = 0;
 
   initial begin
     slot_req_valid = 0;
@@ -42,6 +43,7 @@ module kemi_txbm_tb_framer (
     bit served;
     bit any_output;
     int position;
+    int channel;
 
     now_index = int'(edge_number % 8);
     response_index = int'((edge_number + 3) % 8);
@@ -120,8 +122,16 @@ module kemi_txbm_tb_framer (
       if (window_open)
         window_cycles++;
       drive_counted = window_open;
+      channel = calendar_channel[position];
+      if (calendar_valid[position] && boost_channel >= 0) begin
+        if (boost_turn == 0) begin
+          channel = boost_channel;
+          drive_counted = 0;
+        end
+        boost_turn = (boost_turn + 1) % 4;
+      end
       slot_req_valid <= calendar_valid[position];
-      slot_req_channel <= calendar_valid[position] ? 9'(calendar_channel[position]) : 9'($urandom_range(0, 511));
+      slot_req_channel <= calendar_valid[position] ? 9'(channel) : 9'($urandom_range(0, 511));
       calendar_position = (position + 1) % calendar_length;
     end else begin
       slot_req_valid <= 0;

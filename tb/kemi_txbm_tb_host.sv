@@ -82,6 +82,10 @@ module kemi_txbm_tb_host (
     read_number++;
     if (trace)
       $display("%0.3f read %h %0d beats", $realtime, address, beats);
+    if (reads.size() + 1 > host_outstanding_peak)
+      host_outstanding_peak = reads.size() + 1;
+    if (reads.size() + 1 > READS_MAX)
+      fail($sformatf("%s: %0d reads outstanding, more than %0d", what, reads.size() + 1, READS_MAX));
 
     if (address[3:0] != 4'd0)
       fail($sformatf("%s: address not 16-byte aligned", what));
@@ -105,6 +109,20 @@ module kemi_txbm_tb_host (
     r.channel = entry_channel(entry);
     if (!channel_active[r.channel])
       fail($sformatf("%s: channel %0d is not set up", what, r.channel));
+    channel_outstanding[r.channel]++;
+
+    // A stopped channel issues no further read, and a restarted one reads none of its old chain.
+    if (stop_time[r.channel] >= 0.0 && presented > stop_time[r.channel]
+        && !(restart_time[r.channel] > stop_time[r.channel] && presented >= restart_time[r.channel])) begin
+      stop_reads[r.channel]++;
+      if (stop_reads[r.channel] > STOP_READS_MAX)
+        fail($sformatf("%s: read %0d of channel %0d since its STOP at %0.3f ns", what, stop_reads[r.channel], r.channel, stop_time[r.channel]));
+      if (presented > stop_time[r.channel] + stop_read_window)
+        fail($sformatf("%s: channel %0d still reading %0.0f ns after its STOP", what, r.channel, presented - stop_time[r.channel]));
+    end
+    if (restart_time[r.channel] > stop_time[r.channel] && presented >= restart_time[r.channel]
+        && entry_frame(entry) != NO_FRAME && entry_frame(entry) < restart_first[r.channel])
+      fail($sformatf("%s: channel %0d reads frame %0d of the chain it had before the restart", what, r.channel, entry_frame(entry)));
 
     if (entry_kind(entry) == LINE_HEADER) begin
       if (beats != 1)
@@ -146,7 +164,7 @@ module kemi_txbm_tb_host (
       fetched_words = ((16 * r.first_line < frame_bytes ? 16 * r.first_line : frame_bytes) + 7) / 8;
       if (held + 1 > depth_of(r.channel))
         fail($sformatf("%s: channel %0d holds at least %0d pages with depth %0d", what, r.channel, held + 1, depth_of(r.channel)));
-      if (depth_of(r.channel) == 1 && slot_frame[r.channel] == r.frame && slot_open[r.channel]
+      if (depth_of(r.channel) == 1 && !stopped_now(r.channel) && slot_frame[r.channel] == r.frame && slot_open[r.channel]
           && fetched_words - consumed - slot_slack > trigger_of(r.channel))
         fail($sformatf("%s: channel %0d fetched with at least %0d words staged, trigger %0d", what, r.channel,
                        fetched_words - consumed - slot_slack, trigger_of(r.channel)));
@@ -158,7 +176,10 @@ module kemi_txbm_tb_host (
       bursts[r.channel].push_back(fresh);
       if (16 * (r.first_line + beats) > frame_fetched[r.channel][r.frame])
         frame_fetched[r.channel][r.frame] = 16 * (r.first_line + beats);
-      if (r.channel == host_stall_channel && r.frame == host_stall_frame && 16 * r.first_line >= host_stall_offset && host_stall_extra > 0.0) begin
+      if (16 * (r.first_line + beats) >= frame_bytes)
+        frame_last_present[r.channel][r.frame] = presented;
+      if (r.channel == host_stall_channel && r.frame == host_stall_frame && host_stall_extra > 0.0
+          && (host_stall_last ? 16 * (r.first_line + beats) >= frame_bytes : 16 * r.first_line >= host_stall_offset)) begin
         r.ready_time += host_stall_extra;
         host_stall_start = $realtime;
         host_stall_end = r.ready_time;
@@ -189,6 +210,8 @@ module kemi_txbm_tb_host (
     bit failed = (response >= 2'd2);
     int line_index = r.first_line + beat;
 
+    if (failed)
+      host_error_time = $realtime;
     if (r.channel >= 0 && r.epoch == epoch) begin
       if (failed && !r.error) begin
         reads[0].error = 1;
@@ -239,6 +262,8 @@ module kemi_txbm_tb_host (
     if (error_line.exists(r.line + longint'(beat)))
       error_line.delete(r.line + longint'(beat));
     if (last) begin
+      if (r.channel >= 0 && r.epoch == epoch)
+        channel_outstanding[r.channel]--;
       void'(reads.pop_front());
       beat = 0;
     end else begin
@@ -248,6 +273,9 @@ module kemi_txbm_tb_host (
 
   // FABRIC RESET
   function automatic void lose_reads();
+    foreach (reads[i])
+      if (reads[i].channel >= 0 && reads[i].epoch == epoch)
+        channel_outstanding[reads[i].channel]--;
     foreach (reads[i]) begin
       read_t r = reads[i];
       if (r.channel < 0 || r.epoch != epoch || r.frame == NO_FRAME)
@@ -261,7 +289,9 @@ module kemi_txbm_tb_host (
         continue;
       if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
         frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
-      if (frame_loss_max[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_max[r.channel][r.frame])
+      // A burst whose error beat came before the reset may keep its abort at that beat. The
+      // interface gives both the error rule and the reset rule for it and no order between them.
+      if (!r.error && (frame_loss_max[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_max[r.channel][r.frame]))
         frame_loss_max[r.channel][r.frame] = 16 * r.first_line;
       abort_excused[r.channel] = 1;
     end
@@ -273,6 +303,19 @@ module kemi_txbm_tb_host (
     beat = 0;
     fabric_reset_time = $realtime;
     awaiting_first_read = 1;
+  endfunction
+
+  function automatic bit held_address(logic [39:0] address);
+    longint unsigned line = longint'(address[39:4]);
+    longint unsigned entry;
+    if (!line_info.exists(line))
+      return 0;
+    entry = line_info[line];
+    if (entry_epoch(entry) != epoch || entry_kind(entry) != LINE_DATA)
+      return 0;
+    if (held_ar_channel == HOLD_ANY)
+      return !stopped_now(entry_channel(entry)) && entry_channel(entry) != boost_channel;
+    return entry_channel(entry) == held_ar_channel;
   endfunction
 
   always @(posedge clk_fabric) begin
@@ -346,11 +389,21 @@ module kemi_txbm_tb_host (
       axi_rresp <= 2'd0;
       axi_rlast <= 0;
     end else begin
-      axi_arready <= release_edges < 8 || $urandom_range(0, 99) >= host_ar_stall;
+      // While a channel's reads are held, ARREADY answers one waiting address at a time.
+      if (held_ar_channel >= 0) begin
+        held_ar_waiting = axi_arvalid && !axi_arready && held_address(axi_araddr);
+        axi_arready <= axi_arvalid && !axi_arready && !held_address(axi_araddr);
+        if (held_ar_waiting && held_ar_channel == HOLD_ANY)
+          held_ar_channel = entry_channel(line_info[longint'(axi_araddr[39:4])]);
+      end else begin
+        held_ar_waiting = 0;
+        axi_arready <= release_edges < 8 || $urandom_range(0, 99) >= host_ar_stall;
+      end
+      line = reads.size() > 0 ? reads[0].line + longint'(beat) : 0;
+      host_holding = host_hold && reads.size() > 0 && line == host_hold_line;
       if (axi_rvalid && !axi_rready) begin
         // hold the beat
-      end else if (reads.size() > 0 && reads[0].ready_time <= $realtime && $urandom_range(0, 99) >= host_r_stall) begin
-        line = reads[0].line + longint'(beat);
+      end else if (reads.size() > 0 && reads[0].ready_time <= $realtime && !host_holding && $urandom_range(0, 99) >= host_r_stall) begin
         axi_rvalid <= 1;
         axi_rdata <= beat_data(reads[0], beat);
         axi_rresp <= error_line.exists(line) && reads[0].epoch == epoch ? error_line[line] : 2'd0;

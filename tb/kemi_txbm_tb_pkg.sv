@@ -13,6 +13,7 @@ package kemi_txbm_tb_pkg;
   localparam logic [3:0] DB_SETUP = 4'h2;
   localparam logic [3:0] DB_WRITE_REG = 4'h3;
   localparam logic [3:0] DB_READ_REG = 4'h4;
+  localparam logic [3:0] DB_STOP = 4'h5;
 
   // COMPLETION TYPES
   localparam logic [3:0] CPL_FRAME_DONE = 4'h1;
@@ -29,6 +30,9 @@ package kemi_txbm_tb_pkg;
   localparam int REG_RULE_ERRORS = 8'h04;
   localparam int REG_READ_ERRORS = 8'h05;
   localparam int REG_FRAMES = 8'h06;
+  localparam int REG_DEEP_LIMIT = 8'h07;
+  localparam int REG_DEEP_PAGES = 8'h08;
+  localparam logic [31:0] DEEP_LIMIT_RESET = 32'h0000_004C;
   localparam int REG_CLASS0 = 8'h10;
   localparam logic [31:0] CLASS_RESET = 32'h0000_1001;
 
@@ -38,10 +42,20 @@ package kemi_txbm_tb_pkg;
   localparam byte DELIVERED = 2;
   localparam byte ABORTED = 3;
   localparam byte SKIPPED = 4;
+  localparam byte CUT = 5;           // never sent because the host stopped the channel
 
   // LINE KINDS
   localparam int LINE_HEADER = 1;
   localparam int LINE_DATA = 2;
+
+  // DOORBELL NOTES
+  localparam int NOTE_NONE = 0;
+  localparam int NOTE_REJECT = 1;    // a SETUP that must be rejected
+  localparam int NOTE_RESTART = 2;   // a SETUP that must restart a stopped channel
+
+  // READS OF A STOPPED CHANNEL
+  // Only a fetch that was already decided or queued may still reach the port after STOP.
+  localparam int STOP_READS_MAX = 10;
 
   // RUN SETTINGS
   int channels = MAX_CHANNELS;
@@ -76,6 +90,7 @@ package kemi_txbm_tb_pkg;
   bit frame_loss_required [MAX_CHANNELS][MAX_FRAMES];
   bit frame_error [MAX_CHANNELS][MAX_FRAMES];
   bit frame_read_after_loss [MAX_CHANNELS][MAX_FRAMES];
+  real frame_last_present [MAX_CHANNELS][MAX_FRAMES]; // ARVALID of the read with the last byte, or -1
   byte frame_done [MAX_CHANNELS][MAX_FRAMES];        // 1 FRAME_DONE, 2 FRAME_DONE with lost set
 
   // SLOT STATE
@@ -85,6 +100,8 @@ package kemi_txbm_tb_pkg;
   bit slot_started [MAX_CHANNELS];
   int channel_aborts [MAX_CHANNELS];
   int channel_idles [MAX_CHANNELS];
+  int channel_words [MAX_CHANNELS];
+  bit abort_owed [MAX_CHANNELS];     // a frame left open by STOP awaits its abort result
   int tail_idles [MAX_CHANNELS];     // idle count when the chain's tail first looked skipped, or -1
   int started_channels;
   longint slot_data_total;
@@ -105,6 +122,19 @@ package kemi_txbm_tb_pkg;
   longint error_bursts_total;
   int read_error_records [MAX_CHANNELS];
   int expect_reject [MAX_CHANNELS];
+
+  // STOP STATE
+  real stop_time [MAX_CHANNELS];         // edge that took the last STOP, or -1
+  real restart_time [MAX_CHANNELS];      // edge that took the SETUP restarting it, or -1
+  int stop_required [MAX_CHANNELS];      // frames below this had their last read presented before STOP
+  int stop_reads [MAX_CHANNELS];         // reads presented after STOP
+  real stop_read_window = 3000.0;        // ns after STOP in which such a read may still appear
+  int restart_first [MAX_CHANNELS];      // first frame of the restarted chain
+  int setup_outstanding [MAX_CHANNELS];  // reads presented or outstanding when the last noted SETUP was taken
+  int channel_outstanding [MAX_CHANNELS];   // reads accepted on AR and not yet complete
+  localparam int HOLD_ANY = MAX_CHANNELS;   // hold the first data read of any running channel
+  int held_ar_channel = -1;              // ARREADY stays low for data reads of this channel
+  bit held_ar_waiting = 0;               // such a read is waiting for ARREADY now
 
   // PAGE TRACKING
   typedef struct {
@@ -134,12 +164,19 @@ package kemi_txbm_tb_pkg;
   int host_stall_channel = -1;
   int host_stall_frame = 0;
   int host_stall_offset = 0;
+  bit host_stall_last = 0;           // stall the burst that carries the frame's last byte instead
   real host_stall_extra = 0.0;
   real host_stall_start = -1.0;
   real host_stall_end = -1.0;
   longint unsigned host_watch_line = 0;
   bit host_watch_hit = 0;
+  longint unsigned host_hold_line = 0;   // no beat of this line is presented while host_hold is set
+  bit host_hold = 0;
+  bit host_holding = 0;
+  real host_error_time = -1.0;           // handshake of the last beat with an error response
   int host_outstanding = 0;
+  int host_outstanding_peak = 0;
+  localparam int READS_MAX = 256;
 
   // FRAMER CALENDAR
   bit calendar_on = 0;
@@ -148,6 +185,7 @@ package kemi_txbm_tb_pkg;
   int calendar_channel [CALENDAR_SIZE];
   int calendar_position = 0;
   int manual_channel = -1;           // one request at the next edge, ahead of the calendar
+  int boost_channel = -1;            // takes every fourth calendar request, outside the window
   logic [7:0] release_request_mask = 8'd0;   // requests at these edges after a core reset release
   int release_request_channel = 0;
   bit window_request = 0;
@@ -161,6 +199,7 @@ package kemi_txbm_tb_pkg;
 
   // QUEUE MANAGER
   logic [63:0] doorbells [$];
+  int doorbell_notes [$];
   int cpl_ready_mode = 0;            // 0 always ready, 1 long stalls, 2 random
   int reg_tickets = 0;
   int reg_taken = 0;
@@ -276,6 +315,7 @@ package kemi_txbm_tb_pkg;
     frame_loss_required[channel][frame] = 0;
     frame_error[channel][frame] = 0;
     frame_read_after_loss[channel][frame] = 0;
+    frame_last_present[channel][frame] = -1.0;
     frame_done[channel][frame] = 0;
   endfunction
 
@@ -290,6 +330,8 @@ package kemi_txbm_tb_pkg;
     slot_started[channel] = 0;
     channel_aborts[channel] = 0;
     channel_idles[channel] = 0;
+    channel_words[channel] = 0;
+    abort_owed[channel] = 0;
     tail_idles[channel] = -1;
     done_next[channel] = 0;
     abort_events[channel].delete();
@@ -300,6 +342,13 @@ package kemi_txbm_tb_pkg;
     error_bursts[channel] = 0;
     read_error_records[channel] = 0;
     expect_reject[channel] = 0;
+    stop_time[channel] = -1.0;
+    restart_time[channel] = -1.0;
+    stop_required[channel] = 0;
+    stop_reads[channel] = 0;
+    restart_first[channel] = 0;
+    setup_outstanding[channel] = 0;
+    channel_outstanding[channel] = 0;
     bursts[channel].delete();
   endfunction
 
@@ -318,6 +367,8 @@ package kemi_txbm_tb_pkg;
     frames_done_total = 0;
     error_bursts_total = 0;
     doorbells.delete();
+    doorbell_notes.delete();
+    held_ar_channel = -1;
     reg_tickets = 0;
     reg_taken = 0;
     reg_answered = 0;
@@ -387,6 +438,81 @@ package kemi_txbm_tb_pkg;
     return head;
   endfunction
 
+  // STOPPED CHANNELS
+  // A request or read at time_ns finds the channel stopped: at or after the edge that took STOP,
+  // and before the edge that took the SETUP restarting it.
+  function automatic bit stopped_at(int channel, real time_ns);
+    return stop_time[channel] >= 0.0 && time_ns >= stop_time[channel]
+           && !(restart_time[channel] > stop_time[channel] && time_ns >= restart_time[channel]);
+  endfunction
+
+  function automatic bit stopped_now(int channel);
+    return stopped_at(channel, $realtime);
+  endfunction
+
+  // Frames whose last read was presented on AR before the STOP edge must still get FRAME_DONE.
+  function automatic void stop_taken(int channel, real now);
+    if (channel >= channels)
+      return;
+    stop_time[channel] = now;
+    stop_reads[channel] = 0;
+    stop_required[channel] = done_next[channel];
+    for (int f = done_next[channel]; f < frame_count[channel]; f++)
+      if (frame_last_present[channel][f] >= 0.0 && frame_last_present[channel][f] < now)
+        stop_required[channel] = f + 1;
+  endfunction
+
+  function automatic void check_stop_records(int channel);
+    if (done_next[channel] < stop_required[channel])
+      fail($sformatf("channel %0d: no FRAME_DONE for frame %0d, whose last read was issued before STOP", channel, done_next[channel]));
+  endfunction
+
+  // The host rewrites the records from the first frame without FRAME_DONE in place, with new
+  // frame data, and ends the chain after them with a stop record.
+  function automatic logic [39:0] restart_chain(int channel, int frames);
+    int from = done_next[channel];
+    int first = frame_count[channel];
+    logic [39:0] next;
+    longint unsigned stale [$];
+    check_stop_records(channel);
+    if (slot_open[channel]) begin
+      frame_outcome[channel][slot_frame[channel]] = ABORTED;
+      abort_owed[channel] = 1;
+    end
+    for (int f = slot_frame[channel]; f < first; f++)
+      if (frame_outcome[channel][f] <= OPEN)
+        frame_outcome[channel][f] = CUT;
+    foreach (final_header_reads[line])
+      if (line_info.exists(line) && entry_channel(line_info[line]) == channel)
+        stale.push_back(line);
+    foreach (stale[i])
+      final_header_reads.delete(stale[i]);
+    for (int i = 0; i < frames && from + i < first; i++) begin
+      int index = frame_count[channel];
+      int length = frame_length[channel][from + i];
+      logic [39:0] address = frame_address[channel][from + i];
+      int lines = (length + 15) / 16;
+      frame_length[channel][index] = length;
+      frame_address[channel][index] = address;
+      clear_frame(channel, index);
+      frame_count[channel] = index + 1;
+      for (int l = 0; l < lines; l++) begin
+        line_info[address[39:4] + 36'(l + 1)] = line_entry(LINE_DATA, channel, index, l);
+        data_fetched.delete(address[39:4] + 36'(l + 1));
+      end
+      put_header(address, frame_header(length), channel, index);
+      next = address + 40'd16 + 40'(16 * lines);
+    end
+    put_header(next, 64'd0, channel, NO_FRAME);
+    chain_tail[channel] = next;
+    slot_frame[channel] = first;
+    slot_open[channel] = 0;
+    slot_word[channel] = 0;
+    done_next[channel] = first;
+    restart_first[channel] = first;
+    return frame_address[channel][first];
+  endfunction
+
   // SLOT RESULTS
   function automatic bit frame_may_be_skipped(int channel, int frame);
     return allow_skip && frame_loss_min[channel][frame] == 0;
@@ -407,6 +533,11 @@ package kemi_txbm_tb_pkg;
     logic [63:0] expected;
     bit found;
     string where = $sformatf("channel %0d request at %0.3f ns", channel, request_time);
+    bit stopped = stopped_at(channel, request_time);
+
+    // Requests of a stopped channel are left out of the full-rate window.
+    if (stopped)
+      counted = 0;
 
     if (trace)
       $display("%0.3f slot %0d: valid %0d abort %0d sop %0d eop %0d bytes %0d data %h (frame %0d word %0d open %0d)",
@@ -421,6 +552,22 @@ package kemi_txbm_tb_pkg;
       return;
     end
 
+    // A frame left open by STOP is closed by the first request after it, even when the channel
+    // has been set up again and its new data has arrived.
+    if (abort_owed[channel]) begin
+      abort_owed[channel] = 0;
+      if (!abort) begin
+        fail($sformatf("%s: %s for the first request after STOP, expected abort for the frame it left open", where, valid ? "data" : "idle"));
+        return;
+      end
+      slot_abort_total++;
+      if (counted)
+        window_abort++;
+      channel_aborts[channel]++;
+      note_abort_event(channel, request_time + 2.0 * core_period);
+      return;
+    end
+
     // Idle
     if (!valid && !abort) begin
       slot_idle_total++;
@@ -428,7 +575,7 @@ package kemi_txbm_tb_pkg;
       if (counted)
         window_idle++;
       if (slot_open[channel])
-        fail($sformatf("%s: idle inside frame %0d at word %0d", where, frame, word));
+        fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
       return;
     end
 
@@ -452,7 +599,12 @@ package kemi_txbm_tb_pkg;
     end
 
     // Data
+    if (stopped) begin
+      fail($sformatf("%s: data %h after STOP at %0.3f ns (frame %0d word %0d)", where, data, stop_time[channel], frame, word));
+      return;
+    end
     slot_data_total++;
+    channel_words[channel]++;
     if (counted)
       window_data++;
     if (!slot_open[channel]) begin
@@ -517,7 +669,7 @@ package kemi_txbm_tb_pkg;
   // record, and the channel has answered TAIL_IDLES requests with idle since then.
   function automatic void accept_tail_skip(int channel);
     longint unsigned stop_line = longint'(chain_tail[channel][39:4]);
-    bit parked = channel_active[channel] && !slot_open[channel] && slot_frame[channel] < frame_count[channel]
+    bit parked = channel_active[channel] && !stopped_now(channel) && !slot_open[channel] && slot_frame[channel] < frame_count[channel]
                  && done_next[channel] >= frame_count[channel] && header_reads.exists(stop_line);
     for (int f = slot_frame[channel]; f < frame_count[channel] && parked; f++)
       if (frame_done[channel][f] != 2 || !frame_may_be_skipped(channel, f))
@@ -544,6 +696,8 @@ package kemi_txbm_tb_pkg;
   function automatic int pages_held(int channel);
     int held = 0;
     int consumed_rows;
+    if (stopped_now(channel))
+      return 0;
     foreach (bursts[channel][i]) begin
       burst_t b = bursts[channel][i];
       if (b.frame < slot_frame[channel] || frame_outcome[channel][b.frame] == ABORTED || frame_outcome[channel][b.frame] == SKIPPED

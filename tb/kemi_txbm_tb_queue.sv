@@ -150,6 +150,8 @@ module kemi_txbm_tb_queue (
     bit grace;
     bit taken;
     logic [63:0] packet;
+    int note;
+    int channel;
 
     // RESET TRACKING
     if (!rst_core_n) begin
@@ -200,9 +202,18 @@ module kemi_txbm_tb_queue (
     // DOORBELLS
     if (judged && active && qm_db_valid && qm_db_ready && doorbells.size() > 0) begin
       packet = doorbells.pop_front();
+      note = doorbell_notes.pop_front();
+      channel = int'(packet[8:0]);
       if (packet[63:60] == DB_READ_REG) begin
         reg_address[reg_taken] = int'(packet[55:48]);
         reg_taken++;
+      end
+      if (packet[63:60] == DB_STOP)
+        stop_taken(channel, $realtime);
+      if (packet[63:60] == DB_SETUP && note != NOTE_NONE) begin
+        setup_outstanding[channel] = channel_outstanding[channel] + int'(held_ar_waiting && held_ar_channel == channel);
+        if (note == NOTE_RESTART)
+          restart_time[channel] = $realtime;
       end
     end
 
@@ -218,7 +229,7 @@ module kemi_txbm_tb_queue (
       1: begin
         if (stretch <= 0) begin
           ready_level = !ready_level;
-          stretch = ready_level ? $urandom_range(20, 400) : $urandom_range(300, 3000);
+          stretch = ready_level ? $urandom_range(20, 300) : $urandom_range(200, 800);
         end
         stretch--;
         qm_cpl_ready <= ready_level;
