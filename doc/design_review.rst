@@ -93,7 +93,8 @@ Second review
 -------------
 
 A second review of the specification found the cases below. C3 to C5 are
-handled by the design as built. C1 and C2 stay open, and their runs fail.
+handled by the design as built. The fixes for C1 and C2 are built, but their
+runs still give idle results, so both stay open.
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +110,22 @@ handled by the design as built. C1 and C2 stay open, and their runs fail.
        full rate that needs about 142 pages of the 128, and the free list
        runs empty in the middle of frames.
      - Take the page when its data lands rather than when its read is
-       issued. Not built yet.
-     - open, listed as a miss. The run fails as the reference model
-       predicts (1,118 idle and 183 abort results in a 10,752-cycle window).
+       issued. Built: a read in transit holds no page, and the pages peak at
+       7 in the run.
+     - open, listed as a miss. The limit is now the reads in flight: the
+       run keeps about 182 on average, and the reference model needs about
+       340 for a clean window against the 256-entry read FIFO. 1,063 idle
+       and no abort results in a 4,608-cycle window at commit a871091.
      - ``test=short_frames``, reference model ``short``
    * - C2. Channels that stop getting slots hold all pages.
      - Four channels of depth 32 that lose their slots hold all 128 pages,
        and the other channels starve.
-     - Limit the pages that may wait for slots, and add a host command that
-       stops a channel and frees its pages. Neither is built yet.
-     - open, listed as a miss. The run fails (3,439 idle and 133 abort
-       results on the running channels in 10,640 cycles).
+     - Limit the pages beyond each channel's first (``DEEP_LIMIT``, reset
+       value 76), and add ``STOP``, which discards a channel's pages and
+       reads. Both built.
+     - open, listed as a miss. The running channels get 6 idle and no abort
+       results in 4,560 cycles at commit a871091, at frame starts; the
+       ``STOP`` checks of the run pass.
      - ``test=stalled_channels``, reference model ``stalled``
    * - C3. Row-valid timing can send stale data or data after an abort.
      - If row-valid is set with the segment write and the slot read wins
@@ -139,7 +145,8 @@ handled by the design as built. C1 and C2 stay open, and their runs fail.
      - The page of a lost read gets an abort-marker row, which the refill
        copies into the segment at the lost data.
      - handled
-     - ``test=fabric_reset``, staging model
+     - ``test=fabric_reset`` (a directed phase builds A, B and C and checks
+       all three, seeds 1 to 5), staging model
    * - C5. A frame whose last burst is lost in a fabric reset gets no
        completion.
      - The frame's last byte never lands, so no ``FRAME_DONE`` is posted

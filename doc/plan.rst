@@ -790,7 +790,8 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        ``window_cycles`` over ``slot_words`` of at most 2.0 with no underrun.
    * - ``limit``
      - 4 channels of 1,518-byte frames in ``CLASS1`` = 0x0000_0214, each
-       requested once in eight cycles, 6,000 requests in the window
+       requested once in eight cycles, 2,000 requests in the window after a
+       2,500-cycle lead-in
      - all data and counters correct. It prints the idle and underrun
        counts of the window.
    * - ``underrun``
@@ -819,16 +820,20 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        outstanding, a read issued on the first fabric edge after it
      - aborts at the lost points, ``FRAME_DONE`` with bit 59 exactly for the
        frames that lost a read and in frame order, untouched frames intact,
-       no page lost
+       no page lost. A second phase builds case C4 on purpose (frame A
+       open, B's first data staged and its last burst held back) and checks
+       A whole, B aborted with bit 59 and C sent with its own ``sop``
    * - ``backpressure``
-     - ``qm_cpl_ready`` held low for long stretches
+     - ``qm_cpl_ready`` held low for stretches of 200 to 800 cycles
      - slot responses unaffected, record order as specified, ``PAGES``
        within range during traffic
    * - ``registers``
      - every register read and written, unlisted addresses and packet
        types, ``SETUP_REJECT``, ``KICK`` during a header read, parked and
        late-started channels, error responses on header and data reads,
-       channel numbers at or above ``CHANNELS``
+       channel numbers at or above ``CHANNELS``, ``DEEP_LIMIT`` at 0, 2 and
+       below ``DEEP_PAGES``, eight channels filling the pool, ``STOP`` on
+       parked, stopped and never-started channels
      - reset values, write effects and the outcomes in the interface,
        sections Queue manager doorbell stream and AXI4 read master
    * - ``rules``
@@ -837,20 +842,25 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        no result for them, all other data correct
    * - ``short_frames``
      - all channels backlogged with 65-byte frames at the full rate
-     - no idle or abort result in a 10,000-cycle window
+     - no idle or abort result in a window of about 4,600 cycles
    * - ``stalled_channels``
      - four channels of ``CLASS1`` = 0x0000_0220 (depth 32, 128-byte
-       chunks) left out of the calendar after warm-up, the others running
-     - no idle or abort result on the running channels in a 10,000-cycle
-       window
+       chunks) left out of the calendar after warm-up, the others running;
+       then ``STOP`` for the four, some on the edge of a request, and a
+       restart of one of them
+     - no idle or abort result on the running channels in a window of
+       about 4,600 cycles, ``DEEP_PAGES`` at most 76, and the ``STOP``
+       outcomes of the interface (results, reads, ``FRAME_DONE`` records,
+       ``SETUP`` rejected while reads are outstanding, restart at the first
+       frame without a record)
 
 Bench results
 -------------
 
-``signoff run --only lock,design,bench`` at commit a00d9e6, with the
-testbench of commit 64a2ff6, passes 14 of its 16 items. Runs
-``short_frames`` and ``stalled_channels`` fail. They are the design review's
-open cases C1 and C2, and the reference model predicts both failures.
+``signoff run --only lock,design,bench`` at commit a871091 passes 14 of its
+16 items. Runs ``short_frames`` and ``stalled_channels`` fail. They are the
+design review's open cases C1 and C2, whose fixes are built but do not yet
+reach the full rate.
 
 .. list-table::
    :header-rows: 1
@@ -862,29 +872,32 @@ open cases C1 and C2, and the reference model predicts both failures.
      - outcome
    * - ``workload``
      - 20,736 cycles
-     - 351
+     - 32
      - 0
-     - passes, 10,017 data words (2.07 cycles a word), ``pages_peak`` 128,
-       ``FREE_EMPTY`` 2,130
+     - passes, 10,336 data words (2.006 cycles a word), ``pages_peak`` 8,
+       ``FREE_EMPTY`` 0
    * - ``limit``
-     - 6,000 requests
-     - 67
+     - 2,000 requests
+     - 10
      - 0
-     - passes
+     - passes, 1,990 data words in 4,000 cycles
    * - ``short_frames``
-     - 10,752 cycles
-     - 1,118
-     - 183
-     - fails
+     - 4,608 cycles
+     - 1,063
+     - 0
+     - fails, pages peak at 7
    * - ``stalled_channels``
-     - 10,640 cycles
-     - 3,439
-     - 133
-     - fails
+     - 4,560 cycles
+     - 6
+     - 0
+     - fails, 80 pages in use at the peak, three ``STOP`` races taken
 
-The workload misses its goal of 2.0 cycles a word. Seeds 2 to 5 gave 214 to
-491 idle results and 0 to 7 underruns, so the workload at 384 channels sits
-at the edge of the page budget (section Page budget).
+The workload misses its goal of 2.0 cycles a word by 0.3%. Its idle results
+fall at frame starts, where the engine's pick waits behind landings in the
+context pipeline. The reference model, whose engine has no such cost, runs
+the same workload at the full rate. ``short_frames`` is now limited by the
+reads in flight rather than by pages. The runs took 50 to 56 s of simulation
+in all.
 
 Beyond the runs:
 

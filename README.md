@@ -10,81 +10,97 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of commit a00d9e6 (run place1, macros
-hatched, cells coloured by unit: engine cyan, host interface blue, context
-purple, page table green, refill olive, AXI bridge orange, slot reader red).
-The units do not yet keep to their planned regions; see
-`runs/03_first_placement.rst`.
+The picture is the detailed placement of run place2 (RTL of commit a00d9e6;
+macros hatched, cells coloured by unit: engine cyan, host interface blue,
+context purple, page table green, refill olive, AXI bridge orange, slot
+reader red). The macros follow the plan, but the units still spread past
+their regions: the page table sits in the host region and half B, beside
+`u_seg3`, is empty.
 
 ## Status
 
-**Not signed off.** No full `signoff run` has been made yet: the design has
-not been taken past placement. The figures below come from the runs named in
-each row. Open items stand in `signoff/pending`.
+**Not signed off. SIGNOFF OPEN at best: no `signoff run` of the whole
+configuration has been made on a routed database yet.** The first pass
+reached the clock tree, the global route and the start of detailed routing
+on the RTL of commit a00d9e6 (runs cts8 and route1). The RTL has moved on
+since then (pages taken when their data lands, the `STOP` command, a
+shorter reset path), so the next pass starts again from synthesis. Open
+items stand in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slot words, cycles a word (sustained workload) | at most 2.0 | 2.07 (10,017 words in 20,736 cycles) | bench run `test=workload`, a00d9e6 |
-| underruns in the sustained workload | 0 | 0 (seeds 2 to 5: 0 to 7) | bench run `test=workload`, a00d9e6 |
-| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, a00d9e6 |
-| bench runs on RTL | all pass | 10 of 12 pass; `short_frames` and `stalled_channels` fail | `signoff run --only lock,design,bench`, a00d9e6 |
-| cells | about 50,000 | 73,413 at CHANNELS 384 (first synthesis); 75,652 after the debug fixes | `runs/01_first_synthesis.rst` |
-| core clock setup, placed (SS, 5% OCV, 37 ps uncertainty) | WNS >= -62 ps at placement | +8.9 ps worst slack (ideal clocks) | place1, a00d9e6 |
-| fabric clock setup, placed (SS, 5% OCV, 30 ps uncertainty) | WNS >= -50 ps at placement | +77.7 ps worst slack (ideal clocks) | place1, a00d9e6 |
-| outline | 4:1, 52% starting utilization | 461.2 x 115.0 um core, 52.1% at the floorplan, 56% after placement repair | place1, a00d9e6 |
-| SLVT share of instances | at most 32% | 10.0% of 94,707 at placement (one-off query) | place1, a00d9e6 |
-| static IR drop per rail | at most 3% | not run yet | |
-| hold at FF, routing, DRC, LVS, power | sign-off | not run yet | |
-
-The figures of this README come from commits a00d9e6 (RTL and placement) and
-f312dac (CI and the early run).
+| cycles a slot word, sustained workload | at most 2.0 | 2.006 (10,336 words in 20,736 cycles) | bench run `test=workload`, a871091 |
+| underruns in the sustained workload | 0 | 0 | bench run `test=workload`, a871091 |
+| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, a871091 |
+| bench runs on RTL | all pass | 10 of 12 pass; `short_frames` and `stalled_channels` give idle results | `signoff run --only lock,design,bench`, a871091 |
+| cells | about 50,000 | 86,056 (Yosys, flat, before buffering); 110,492 after the flow's synthesis | RTL of a871091 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +33.4 ps after the clock tree; -114.6 ps at global route (reset path, fixed in the RTL since) | cts8, route1 on a00d9e6 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +88.4 ps after the clock tree; +42.3 ps at global route | cts8, route1 on a00d9e6 |
+| hold (FF, 8 ps uncertainty) | 0 ps | -60.8 ps on 690 core endpoints at global route, fabric met | route1 on a00d9e6 |
+| outline | 4:1, 52% starting utilization | 477.0 x 119.1 um core for the RTL of a871091 (die 481.0 x 123.1 um); 461.2 x 115.0 um for a00d9e6 | CI flow, a871091; place2 |
+| SLVT share of instances | at most 32% | 8.7% of 112,596 after the clock tree | `make check-slvt` on cts8 |
+| routing overflow | 0 | 177 at global route, in half A | route1 |
+| static IR drop per rail | at most 3% | not run | |
+| DRC, LVS, antennas, power, gate-level runs | sign-off | not run | |
 
 Closed:
 
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
-  table (`doc/design_review.rst`) and integration notes.
-* Reference model and two Murphi models; `make model` passes (staging model
-  6.45 M states, pipeline model 21.9 M states).
-* Full RTL at full size with all eight macros; the bench's ten original runs
-  pass at seeds 1 to 5.
-* Constraints for `func` and `shift`; the flow to detailed placement with the
-  designed floorplan (macro order, orientations, pins, grid to M9, 16 scan
-  chains split by clock); placed setup timing met on both clocks; CI checks on
-  the globally placed database and `signoff run --early`.
+  table (`doc/design_review.rst`), integration notes and the own checks
+  (`doc/checks.rst`).
+* Reference model and two Murphi models; `make model` passes.
+* Full RTL at full size with all eight macros. Second review: pages are
+  taken when their data lands, a limit on pages beyond each channel's first
+  (`DEEP_LIMIT`) and a `STOP` command are built; C3 to C5 are handled, C4
+  with a directed three-frame phase in the `fabric_reset` run.
+* Constraints for `func` and `shift`, with crossing entries for every
+  synchronizer and FIFO of the bridge (`crossings` passes on the clock-tree
+  netlist).
+* The flow through global routing: designed floorplan, scan (16 chains), a
+  clock tree built from the root nets with clock gates split and sized, and
+  an own global-route stage. Detailed routing was started on it (run
+  route1) and had not finished when these figures were taken.
+* Own checks written and seen to fail once on a bad input: scan shift,
+  four-state outputs after reset, SLVT share, utilization, clock insertion;
+  hand-off targets for GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
 
 Open:
 
-* The sustained workload misses 2.0 cycles a word by 3.5%: idles at frame
-  starts while the page pool is at 128 pages.
-* Second review cases 1 and 2 (65-byte frames, stalled deep channels) fail
-  their runs; the fixes (page taken when its data lands, a limit on pages
-  waiting for slots) are not built.
-* Mutants and coverage wait for a bench that passes every run.
-* The design is 47% over the planned cell count (see
-  `runs/01_first_synthesis.rst`); the locked planned size of 100,000 cells
-  misstates the statement of work and is listed in `signoff/pending`.
-* The units do not keep to their planned regions at placement: the status
-  array is not fenced into halves A and B.
-* Clock tree, routing, scan-chain simulation, four-state simulation, IR drop,
-  DRC, LVS and the hand-off views: not run yet.
-* The bench takes about 115 s of simulation against the 40 s that keeps
-  gate-level runs and mutants short, because of the 2,079 per-entry clock
-  gates.
+* Second review C1 (65-byte frames): `short_frames` still gives idle
+  results. Pages are no longer short (peak 7); the reads in flight are. C2
+  (stalled channels): a few idle results at frame starts remain in
+  `stalled_channels`.
+* The sustained workload is 0.3% over its goal of 2.0 cycles a word.
+* Mutants wait for a bench that passes every run; coverage is measured but
+  not in CI. RTL is not frozen.
+* Clock tree: the last level leaves up to 120 ps of skew at FF, and the
+  insertion (565 ps) is over the plan's 450 ps (`check-skew` fails).
+* Routing: detailed routing, fill, extraction, GDS and the whole sign-off
+  run have not been completed; `scan_en` (29,196 pins) has no buffer tree.
+* The design is 72% over the statement of work's 50,000 cells at the
+  smallest allowed CHANNELS; the locked planned size of 100,000 misstates
+  the statement of work and is listed in `signoff/pending`.
+* The bench takes about 50 s against the 40 s that keeps gate-level runs
+  and mutants short.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Python 3, and
-for `make model` the Debian package `rumur` with gcc.
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout, Python 3, and for `make model` the Debian package `rumur`
+with gcc.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through global placement with its checks, and `signoff run --early` on the placed database (21 minutes from a clean clone of f312dac; SIGNOFF OPEN for the function checks, SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing for the early run) |
-| `make model` | the reference model's checks and both Murphi models (outside CI, about 12 minutes) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
+| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (hours) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
+| `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
+| `make handoff` | the hand-off views into `build/handoff` |
+| `make model` | the reference model's checks and both Murphi models (outside CI, about 15 minutes) |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every generated file; the repository holds none.
@@ -98,7 +114,8 @@ for `make model` the Debian package `rumur` with gcc.
 | `model/` | reference model and Murphi models |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
-| `scripts/` | the floorplan check |
-| `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, review table, integration notes |
+| `scripts/` | the own checks, the floorplan check, hand-off and bump scripts |
+| `tests/cases/` | bad inputs that the own checks are seen to fail on |
+| `signoff/` | sign-off configuration, locked limits, bump feed points, pending list |
+| `doc/` | specification, interface, review table, integration notes, own checks |
 | `runs/` | run table and run records |
