@@ -62,8 +62,23 @@ Detailed route
 --------------
 
 The detailed router ran with 8 threads and at most 20 rounds. Pin access
-took 11 minutes and the first round needs about 16.8 GB. The run had not
-finished when this record was written; its state is given in the run table.
+took 11 minutes. The first round then grew in memory with its violations
+and was stopped at 80%, to leave memory for other runs::
 
-Not run: repair at global route, the rounds after the first, fill, the
-final report, extraction, GDS and the sign-off run on a routed database.
+  Completing 60% with 39010 violations.
+  elapsed time = 00:43:53, memory = 39769.70 (MB).
+  Completing 80% with 53125 violations.
+  elapsed time = 00:49:59, memory = 43081.43 (MB).
+
+The first round of a detailed route often ends with many violations that
+later rounds clear, so the count alone does not decide. Where they lay was
+not read before the stop. Together with the overflow of the global route,
+it points to half A, where the placer packed most of the status entries.
+Before the next route the entries should be spread over both halves (a
+fence for each half, or a lower density there), and ``scan_en`` (29,196
+pins, no buffer tree because case analysis keeps repair away from it) needs
+a tree of its own.
+
+Not run: repair at global route, the end of the first round and the rounds
+after it, fill, the final report, extraction, GDS and the sign-off run on a
+routed database.

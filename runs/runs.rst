@@ -80,11 +80,11 @@ not produce the figure.
      - 04_clock_tree.rst
    * - route1, own global route
      - a00d9e6 RTL, flow of this commit
-     - global route; detailed route started
+     - global route; detailed route stopped in its first round
      - -114.6 / +42.3
      - -37,305 / 0
      - -60.8, 690 endpoints
      - 177
-     - see 05_first_route.rst
+     - 53,125 at 80% of the first round
      - -
      - 05_first_route.rst

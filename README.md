@@ -39,7 +39,7 @@ items stand in `signoff/pending`.
 | hold (FF, 8 ps uncertainty) | 0 ps | -60.8 ps on 690 core endpoints at global route, fabric met | route1 on a00d9e6 |
 | outline | 4:1, 52% starting utilization | 477.0 x 119.1 um core for the RTL of a871091 (die 481.0 x 123.1 um); 461.2 x 115.0 um for a00d9e6 | CI flow, a871091; place2 |
 | SLVT share of instances | at most 32% | 8.7% of 112,596 after the clock tree | `make check-slvt` on cts8 |
-| routing overflow | 0 | 177 at global route, in half A | route1 |
+| routing overflow and violations | 0 | 177 overflows at global route, in half A; 53,125 violations at 80% of the detailed router's first round, where the run was stopped | route1 |
 | static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas, power, gate-level runs | sign-off | not run | |
 
@@ -54,15 +54,17 @@ Closed:
   (`DEEP_LIMIT`) and a `STOP` command are built; C3 to C5 are handled, C4
   with a directed three-frame phase in the `fabric_reset` run.
 * Constraints for `func` and `shift`, with crossing entries for every
-  synchronizer and FIFO of the bridge (`crossings` passes on the clock-tree
-  netlist).
+  synchronizer and FIFO of the bridge (`crossings` passes on the netlist of
+  run cts8).
 * The flow through global routing: designed floorplan, scan (16 chains), a
   clock tree built from the root nets with clock gates split and sized, and
   an own global-route stage. Detailed routing was started on it (run
-  route1) and had not finished when these figures were taken.
+  route1) and stopped in its first round.
 * Own checks written and seen to fail once on a bad input: scan shift,
-  four-state outputs after reset, SLVT share, utilization, clock insertion;
-  hand-off targets for GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
+  four-state outputs after reset, SLVT share, utilization, clock insertion
+  (run on the database of cts8). Hand-off targets for GDS, LEF, Liberty per
+  corner, netlist, SPEF and SDC; LEF, Liberty and SDC were written from a
+  clock-tree database, and the others wait for a routed one.
 
 Open:
 
@@ -75,8 +77,12 @@ Open:
   not in CI. RTL is not frozen.
 * Clock tree: the last level leaves up to 120 ps of skew at FF, and the
   insertion (565 ps) is over the plan's 450 ps (`check-skew` fails).
-* Routing: detailed routing, fill, extraction, GDS and the whole sign-off
-  run have not been completed; `scan_en` (29,196 pins) has no buffer tree.
+* Routing: the global route overflows in half A, where the placer packs
+  the status entries, and the detailed route was stopped in its first round
+  with 53,125 violations; the entries need fences or a lower density in
+  both halves. Detailed routing, fill, extraction, GDS and the whole
+  sign-off run have not been completed. `scan_en` (29,196 pins) has no
+  buffer tree.
 * The design is 72% over the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
@@ -95,7 +101,7 @@ with gcc.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through global placement with its checks, and `signoff run --early` on the placed database (19 minutes from a clean clone of a871091: the function checks SIGNOFF PARTIAL with the bench open on the two listed runs, the floorplan check passing, the early run SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing) |
 | `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (hours) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
