@@ -2,14 +2,15 @@ Kemi-TXBM own checks and hand-off views
 =======================================
 
 The sign-off command judges function, logic, timing, layout and the decks.
-Five short scripts of our own cover what it does not measure: the scan
+Six short scripts of our own cover what it does not measure: the scan
 chains, unknown control outputs after reset, the threshold-voltage mix, the
-utilization and the clock insertion at the port registers. Each is a make
+utilization, the clock insertion at the port registers and the units'
+regions. Each is a make
 target in ``scripts/checks.mk``. By default it reads the routed database
 (``6_final.odb``, ``6_final.v`` and ``6_final.spef`` of the flow), prints one
 line that starts with ``PASS`` or ``FAIL`` and gives its figure, and exits
 non-zero on a miss. A missing file, a tool that stops or a log without a
-result line is a failure. ``make checks`` runs all five.
+result line is a failure. ``make checks`` runs all six.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +45,10 @@ result line is a failure. ``make checks`` runs all five.
        registers of each port group
      - insertion at most 450 ps on ``clk_core`` and 150 ps on
        ``clk_fabric`` (the plan, section Clock insertion)
+   * - ``check-regions``
+     - placed database (``REGIONS_DB``, ``3_place.odb`` by default)
+     - every cell of a unit stands in its region's column
+     - none outside, 1 um of play
 
 ``CHECK_DB``, ``CHECK_NETLIST`` and ``CHECK_SPEF`` move all checks to another
 stage at once. ``CHECK_THREADS`` (default 4) sets the threads of Verilator and
@@ -320,3 +325,30 @@ Each check was seen to fail once. The inputs are made by the scripts in
        SKEW_DB=.../3_place.odb SKEW_SPEF=``)
      - ``FAIL check-skew: insertion on clk_core 59524 ps, above 450 ps,
        insertion on clk_fabric 1432 ps, above 150 ps``
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` runs in CI on the globally placed database
+and at the end of ``make place`` on the legalized one. It holds the flow
+settings and the placed block to the floorplan and scan targets: routing
+layers, utilization and outline at the floorplan, macro order, orientation
+and flush edges, keep-outs, pin sides, spans and order, and the 16 chains.
+
+Unit regions
+------------
+
+``scripts/check_regions.tcl`` takes the columns between the macros from the
+placed database: the host units west of the context store, the channel
+units between the frame buffers, and each half's status entries between its
+segment macros. A cell of a unit passes when its centre lies in the column,
+with 1 um of play. Buffers that timing repair made on a unit's nets carry
+the unit's name but stand where the nets run, so they are counted and not
+judged.
+
+On the placement of run place2, made before the flow could fence a region
+(``make check-regions REGIONS_DB=.../3_place.odb``), it failed with
+``FAIL check-regions: 17679 of the 31774 cells of region host stand outside
+its column`` and the same for the channel, half A and every entry of half
+B. It fails on every placement made so far, fenced ones included (4
+entries of half A in run place3), and stands in ``signoff/pending``.

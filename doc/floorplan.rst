@@ -121,14 +121,67 @@ The widths are recomputed on every run from the cells that the run
 synthesizes, so a change of ``CHANNELS`` or of a unit moves the macros with
 it. The order, the orientations and the flush edges do not change.
 
-No fence holds a unit to its region, and the first placements show where the
-placer takes them. Above the strip the host region reached a density of
-0.45, the channel 0.53 and half A 0.31, but half B only 0.03: the whole
-slot reader settled in half A and the strip, and the page table moved into
-the south of the host region. The strip held 5,660 um2 of cells, 40% of its
-area. Setup closed at placement all the same. Whether the units need fences
-is decided at the clock tree and routing, where congestion and the long
-nets show.
+Regions and fences
+------------------
+
+The regions give the column widths, and the placer decides where each cell
+goes. Without fences it keeps the macros' neighbours close but does not keep
+the units in their columns: on the placement of run e3 (RTL of commit
+a871091) the region check (``make check-regions``) counts 17,764 of 41,620
+host cells, 15,727 of 37,210 channel cells, 1,497 of 4,608 entries of half A
+and every entry of half B outside their columns.
+
+The flow can fence regions for global placement (``KEMI_FENCES``, a list of
+region names). Each fence is an exclusive ``odb`` region over its column.
+The fences of the two halves start at the foot of the macros, so that the
+strip under them stays free for the slot reader's own pipeline next to the
+slot pins. The fences guide global placement only and are removed before
+legalization, which failed inside them (``DPL-0017`` on a page-table flop,
+and 340 buffers over the macros beyond the legalizer's reach).
+
+Fences are off by default, because every fenced placement came out much
+longer than the free one. The half-perimeter length of the placed nets was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fences
+     - placer settings
+     - length at the end (million um)
+     - outcome
+   * - e3
+     - none
+     - timing and routability driven
+     - 1.18
+     - converged at overflow 0.098
+   * - place3
+     - all four
+     - timing and routability driven
+     - 2.16
+     - diverged (``GPL-0324``), reverted to overflow 0.194
+   * - e1
+     - all four
+     - timing driven only
+     - 1.70
+     - diverged in the channel fence, reverted to overflow 0.193
+   * - e2
+     - the halves only
+     - timing and routability driven
+     - 2.06
+     - diverged in half A
+   * - e4
+     - all four
+     - timing driven only, density 0.75
+     - 2.32
+     - converged at overflow 0.100
+
+Which nets grew was not traced. The netlist has many nets that fan out to
+every channel (``alloc_beats`` and ``u_reader/commit_meta_row`` have 385 to
+388 loads each), and with fences the host and channel columns start at 52%
+while the strip under the macros stays almost empty. Sizing the regions to
+the connections as well as to the cell area is open, and so is the region
+check.
 
 Keep-outs and taps
 ------------------
@@ -254,6 +307,14 @@ stage.
   flop, so no latch is needed.
 * ``build/flow/reports/asap7/kemi_txbm/base/scan_chains.txt`` lists each
   chain's flops in shift order.
+* ``scan_en`` reaches every scan flop and clock gate (31,939 loads at the RTL
+  of commit a871091). Timing-driven placement would call repair_design on
+  it, which rebuilds the Steiner tree of the whole net for each buffer and
+  had not finished after 17 minutes. The loads are therefore taken off the
+  net for global placement and put back behind a buffer tree built from
+  their placed locations: groups of at most 24 loads, split by location,
+  each behind a ``BUFx4`` at its centre, level by level (1,390 buffers in
+  three levels).
 
 At 384 channels 25,752 flops become scan flops. The core chains hold 1,951
 or 1,952 flops and the fabric chains 582 or 583.

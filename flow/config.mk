@@ -41,6 +41,9 @@ export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# Regions that get a fence for global placement, by name (host,channel,half_a,half_b). None by
+# default: with fences the placer diverged and doubled the wirelength (runs/06_fenced_placement.rst).
+export KEMI_FENCES ?=
 # The macros stand flush with the core edges. The stock macro placer runs after the script and
 # only finds them fixed, as long as it sees no halo that would reach past the core.
 export MACRO_PLACE_HALO = 0 0
@@ -54,7 +57,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # CLOCK TREE

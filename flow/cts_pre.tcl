@@ -1,5 +1,17 @@
 source $::env(FLOW_DIR)/setup.tcl
 
+# LEGALIZATION REACH
+# The read FIFO of the engine is placed at nearly full density. Clones and tree buffers that land
+# in it found no free site within the legalizer's default reach of 500 sites and 100 rows
+# (DPL-0036 on 154 FIFO flops), so every legalization of this stage may move a cell as far as it
+# must (the limit is in um).
+if {[info commands ::kemi_legalize] eq ""} {
+  rename detailed_placement ::kemi_legalize
+  proc detailed_placement {args} {
+    ::kemi_legalize -max_displacement {2000 300} {*}$args
+  }
+}
+
 # CLOCK GATE SPLIT
 # The tree builder times a clock gate like a flop and does not count the buffers that it puts
 # behind a gate. A gate with more flops than fit one leaf would then clock them a level or more

@@ -21,7 +21,7 @@ CHECK_FLOORPLAN_RUN = env CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
   CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_PIN_ORDER=$(CURDIR)/flow/pin_order.cfg \
   openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route finish flow-ci check-floorplan flow-clean
+.PHONY: synth floorplan place cts route eco finish flow-ci check-floorplan flow-clean
 
 synth:
 	$(ORFS) synth
@@ -41,7 +41,15 @@ cts: place
 # on the databases in place, so each of these targets redoes its stages.
 route: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(MAKE) --no-print-directory eco
+
+# Timing repair on the routed and extracted design, then a detailed route of the nets it touched.
+# Its database takes the place of the routed one, so that the finish stages read it.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 finish: route
 	$(ORFS) do-finish

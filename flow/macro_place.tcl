@@ -66,3 +66,6 @@ foreach entry $::floorplan_columns {
 if {$x > [microns [$core xMax]] + 0.001} {
   utl::error FLW 905 "macro columns end at x $x, past the core"
 }
+
+# FENCES
+build_fences

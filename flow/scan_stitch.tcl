@@ -147,3 +147,15 @@ foreach chain $chains {
 close $report
 global_connect
 utl::report "$index scan chains, $lockups lockup latches"
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Its loads were taken off the net for global
+# placement, and come back here behind a tree built from their placed locations.
+set scan_enable [inner_net [$block findBTerm scan_en]]
+if {[info exists ::scan_enable_loads]} {
+  foreach iterm $::scan_enable_loads {
+    $iterm connect $scan_enable
+  }
+}
+build_buffer_tree $scan_enable [$db findMaster BUFx4_ASAP7_75t_R] 24 scan_enable_tree
+global_connect

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orientation [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -28,6 +29,9 @@ foreach inst [$block getInsts] {
   $scan_flop setOrient $orientation
   $scan_flop setLocation {*}$location
   $scan_flop setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -185,3 +185,143 @@ proc split_by_location {pins parts} {
   return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
     [split_by_location [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
+
+# West and east edge of each region, in dbu, from the macro columns on either side.
+proc region_edges {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set edges {}
+  set east [$core xMin]
+  set open ""
+  foreach entry $::floorplan_columns {
+    lassign $entry kind contents
+    if {$kind eq "region"} {
+      set open $contents
+      continue
+    }
+    set west [$core xMax]
+    set column_east [$core xMin]
+    foreach {wrapper orientation} $contents {
+      set box [[find_macro $wrapper] getBBox]
+      set west [expr {min($west, [$box xMin])}]
+      set column_east [expr {max($column_east, [$box xMax])}]
+    }
+    if {$open ne ""} {
+      dict set edges $open [list $east $west]
+      set open ""
+    }
+    set east $column_east
+  }
+  if {$open ne ""} {
+    dict set edges $open [list $east [$core xMax]]
+  }
+  return $edges
+}
+
+# The cells of a unit that go to a region: all of them, or those of a register array's range.
+proc region_members {unit share} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![string match "${unit}/*" $name]} continue
+    if {[llength $share] == 1} {
+      lappend members $inst
+    } else {
+      lassign $share array first last
+      if {[regexp "^${unit}/${array}\\\\?\\\[(\\d+)\\\\?\\\]" $name -> index] && $index >= $first && $index <= $last} {
+        lappend members $inst
+      }
+    }
+  }
+  return $members
+}
+
+# Exclusive fences over the region columns. The host and channel fences take the full core height.
+# The fences of the two halves stop at the foot of the macros, so that the slot reader's own
+# pipeline, which belongs to neither half, has the strip below them, next to the slot pins.
+set ::fences_above_strip {half_a half_b}
+
+proc build_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set strip_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  set edges [region_edges]
+  set fenced [split [expr {[info exists ::env(KEMI_FENCES)] ? $::env(KEMI_FENCES) : ""}] ", "]
+  foreach entry $::floorplan_columns {
+    lassign $entry kind name units
+    if {$kind ne "region" || $name ni $fenced} continue
+    lassign [dict get $edges $name] west east
+    set south [expr {$name in $::fences_above_strip ? $strip_top : [$core yMin]}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $west $south $east [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach {unit share} $units {
+      foreach inst [region_members $unit $share] {
+        $group addInst $inst
+        incr count
+      }
+    }
+    utl::report [format "fence %-8s x %.2f to %.2f um, %d cells" $name [microns $west] [microns $east] $count]
+  }
+}
+
+# The fences guide global placement only. Legalization inside them failed (DPL-0017 on a channel
+# flop, and 340 buffers over the macros out of its reach), and later buffers join no group.
+proc remove_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# A buffer tree for a net that repair leaves alone because case analysis holds it constant. Each
+# level splits the loads by location into groups of at most the fanout, each behind one buffer at
+# the group's centre, until the root drives no more than the fanout.
+proc build_buffer_tree {net master fanout prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  set added 0
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $fanout} break
+    set parts [expr {([llength $loads] + $fanout - 1) / $fanout}]
+    set part 0
+    foreach group [split_by_location $loads $parts] {
+      set name "${prefix}_${level}_$part"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      set x 0
+      set y 0
+      foreach load $group {
+        $load disconnect
+        $load connect $output
+        lassign [box_centre [[$load getInst] getBBox]] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr part
+      incr added
+    }
+    incr level
+  }
+  utl::report "[$net getName]: $added buffers in $level levels"
+}

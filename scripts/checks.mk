@@ -16,9 +16,9 @@ CHECK_RC_ENV = CHECK_RC=$(CHECK_RC) PLATFORM_DIR=$(CHECK_PLATFORM)
 # Prints a failure line and stops when a file that a check reads is missing.
 check_require = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
 
-.PHONY: checks check-scan check-xprop check-slvt check-util check-skew
+.PHONY: checks check-scan check-xprop check-slvt check-util check-skew check-regions
 
-checks: check-scan check-xprop check-slvt check-util check-skew
+checks: check-scan check-xprop check-slvt check-util check-skew check-regions
 
 # KIT VIEWS
 # Liberty files as the platform names them, in every flavour that the flow uses
@@ -97,6 +97,8 @@ endef
 
 SLVT_DB ?= $(CHECK_DB)
 UTIL_DB ?= $(CHECK_DB)
+# Units are judged where placement put them, before the tree and repair add their buffers
+REGIONS_DB ?= $(FLOW_RESULTS)/3_place.odb
 SKEW_DB ?= $(CHECK_DB)
 SKEW_SPEF ?= $(CHECK_SPEF)
 
@@ -110,6 +112,10 @@ check-slvt:
 check-util:
 	@$(call check_require,$(UTIL_DB),check-util)
 	$(call check_openroad,check-util,CHECK_DB=$(UTIL_DB),scripts/check_util.tcl)
+
+check-regions:
+	@$(call check_require,$(REGIONS_DB),check-regions)
+	$(call check_openroad,check-regions,REGIONS_DB=$(REGIONS_DB),scripts/check_regions.tcl)
 
 # With SKEW_SPEF empty, parasitics are estimated from placement, as on the clock-tree database.
 check-skew:

@@ -1,0 +1,4 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# FENCES
+remove_fences
