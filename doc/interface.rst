@@ -397,7 +397,8 @@ staged or in flight (1 to 32; 0 reads back as written but acts as 1, and
 values over 32 act as 32). Chunk gives the largest fetch: 0 is 32 bytes,
 1 is 64 and 2 or 3 is 128. Trigger applies only to depth 1: such a channel
 starts a data fetch only when its segment holds at most trigger words (0 to
-3) of the current frame. The specification derives the settings for the
+3) of the current frame. Words of the previous frame do not hold back the
+first fetch of a frame. The specification derives the settings for the
 standard workloads.
 
 Page limit
@@ -508,10 +509,33 @@ AXI4 read master
 The port is timed by ``clk_fabric``. Signals of AXI4 that are absent take their
 default values: ARID and RID 0 (one ID, so data returns in request order),
 ARSIZE 16 bytes, ARBURST INCR, ARLOCK, ARCACHE, ARPROT and ARQOS 0. A burst
-never crosses a 4 KB boundary. A header read is one beat. A data read is one
-burst into one page of 128 bytes, at most the class's chunk, never past the
-frame's last byte rounded up to 16. ``axi_rlast`` is not used for framing: the
-block counts beats.
+never crosses a 4 KB boundary. ``axi_rlast`` is not used for framing: the
+block counts beats. Every read is one of three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - beats
+     - content
+   * - header read
+     - 1
+     - the record at the channel's record pointer
+   * - data read
+     - 1 to 8
+     - frame bytes for one page of 128 bytes, at most the class's chunk, never
+       past the frame's last byte rounded up to 16
+   * - data read with header
+     - 2 to 8
+     - the last data read of a frame, as above, followed by one beat that
+       holds the next record
+
+The last data read of a frame always carries the next record as one more
+beat, unless that would make the burst longer than 8 beats or take it across
+a 4 KB boundary. The next header is then read alone, once the last data read
+has been issued. The extra beat does not count against the chunk. A data read
+with header is outstanding as a header read from its issue, for ``KICK`` and
+for ``SETUP``.
 
 A data read takes its page when its first beat reaches the core side. While
 no page is free that beat waits, and ``axi_rready`` falls once the crossing
@@ -522,7 +546,9 @@ A burst with any beat whose RRESP is SLVERR or DECERR counts once in
 ``READ_ERRORS`` and posts ``READ_ERROR``. A header read with an error parks the
 channel as at a stop record. A data read with an error aborts its frame at
 that point, exactly as a lost read does in a fabric reset, and the engine
-fetches the rest of the frame as usual.
+fetches the rest of the frame as usual. In a data read with header, an error
+on a data beat acts as in a data read and an error on the header beat as in a
+header read, and the burst still counts once.
 
 Scan
 ----
@@ -627,7 +653,9 @@ beats arrive. For each lost read the core side acts as follows:
   on the slot interface. The rest of the frame is not fetched, and the
   channel continues with the next record;
 * the frame's ``FRAME_DONE`` is posted with bit 59 set, in its place among the
-  channel's records.
+  channel's records;
+* a lost data read with header is both a lost data read and a lost header
+  read.
 
 Frames that had no read outstanding are not affected. The abort of a frame
 counts in ``ABORTS`` and sets its channel's abort flag like an underrun.

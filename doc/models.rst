@@ -227,9 +227,12 @@ return, header reads without a page, chunked fetches that stop at the frame
 end and at 4 KB, and the page rule of the specification: a page taken when
 the read lands, a landing that waits in order while no page is free, pages
 beyond a channel's first reserved under ``DEEP_LIMIT``, 256 reads
-outstanding, and header reads and first fetches held back above 160. The
-earlier rule, a page taken from the free list before the channel is picked,
-is kept as an option for comparison. It also has the 128 pages of 128 bytes, the refill with one copy in
+outstanding, and header reads and first fetches held back while 160 of them
+are outstanding. The last data read of a frame carries the next header when
+the burst stays within 8 beats and its 4 KB, and a frame's first fetch is
+not held by the fetch trigger. The earlier rules, a page taken from the free
+list before the channel is picked, a header always read alone and a trigger
+that also holds first fetches, are kept as options for comparison. It also has the 128 pages of 128 bytes, the refill with one copy in
 flight per channel and a round-robin pick, the two-row segments, the slot
 reader with data, idle, underrun, abort and drop to the next frame-start
 page, and the framer. Each response is checked against the frame data, so a
@@ -248,8 +251,10 @@ It leaves out:
 * the completion stream, which it takes as always ready
 * resets, read errors, ``KICK`` and ``STOP``
 * the engine's operation rate: a fetch in the model costs one engine slot,
-  while the RTL spends a context-pipeline slot on each landing as well and
-  picks some channels that then find nothing to do
+  while the RTL spends a context-pipeline slot on each landing as well, and
+  refill copies share that pipeline
+* the RTL's rule that open frames go first on every second pick (the model
+  picks round-robin over all ready channels unless ``--open-frames-first``)
 
 Commands, run from the repository root:
 
@@ -274,8 +279,8 @@ Commands, run from the repository root:
 Every run takes ``--spacing`` (cycles between channel starts, 8 by default),
 ``--ring`` (bytes of each host ring, closed by a link record), ``--latency``,
 ``--seed``, ``--open-frames-first``, ``--page-at-fetch`` (the earlier page
-rule), ``--max-outstanding`` (256), ``--start-limit`` (160) and
-``--deep-page-limit`` (76). The runs ``sustained``, ``short`` and ``stalled``
+rule), ``--header-alone``, ``--trigger-first``, ``--max-outstanding`` (256),
+``--start-limit`` (160) and ``--deep-page-limit`` (76). The runs ``sustained``, ``short`` and ``stalled``
 also take ``--channels`` (384). Each run prints ``FIGURE`` lines for a window
 that starts after 10,000 cycles. The earlier rule as built before is
 ``--page-at-fetch --deep-page-limit 0 --max-outstanding 160 --start-limit 0
@@ -391,15 +396,28 @@ and 75 underruns in 20,000 requests, with the free list empty in 6,218 engine
 slots. No class setting helps, because any page held from the fetch lives at
 least 809 cycles, and the 32-byte chunk is already the shortest.
 
-With the page taken at landing a page lives 107 cycles on average and the
-pool holds 16 pages, so pages no longer limit the run. The reads in transit
-do instead: four reads per nine words are 0.22 reads a cycle, or 182
-outstanding on average, close to the 256 of the FIFO. The model gives 1,565
-idle slots and no underrun in its window. With unlimited reads outstanding
-and 40,000 cycles of warm-up it reaches the full rate, with up to 341 reads
-outstanding. So the page rule removes the page shortage, and what remains is
-the number of reads that can be in transit, which is a matter of FIFO size
-(about 16 bits per entry) or of fewer reads per frame.
+With the page taken at landing and each header read alone, a page lives 107
+cycles on average and the pool holds 16 pages, so pages no longer limit the
+run. The reads in transit do instead: four reads per nine words are 0.22
+reads a cycle, or 182 outstanding on average. With the start limit counted on
+every read the model gave 1,565 idle slots and no underrun in its window, and
+with the limit counted on frame starts alone (``--header-alone
+--trigger-first``) it gives 712. With unlimited reads outstanding and 40,000
+cycles of warm-up it reaches the full rate, with up to 341 reads
+outstanding.
+
+The design now has the last data read of a frame carry the next header, and
+the trigger no longer holds a frame's first fetch. That is three reads per
+frame, 0.17 reads a cycle or 142 outstanding on average, and the header
+arrives with the frame's last data. The model gives 1 idle slot (seed 1; 3 and
+1 with seeds 2 and 3) and no underrun, with up to 234 reads outstanding, 34.3
+pages on average and short spells at 128 pages, where 380 to 505 engine slots
+see a landing wait. The first fetch now often lands while the previous
+frame's last row is still in the segment, which doubles the mean lifetime to
+210 cycles. The header carried by the last read is what removes the idle
+slots in the model: with it alone 1 remains, without it 712 or more. In the
+testbench the engine's operation rate matters as well (section Reference
+model, which the model leaves out).
 
 Taking the page at landing has costs that the design had to cover:
 
@@ -452,10 +470,10 @@ This was with the page taken at the fetch. With the page taken at landing
 the same collapse runs through the reads outstanding instead of the pages:
 dropping channels and new frames fill the FIFO, and continuing frames wait
 behind them. The RTL takes both remedies in the form of the specification's
-pick rules: open frames go first, and header reads, first fetches and
-dropping channels stop at 160 reads outstanding. The model's
-``--start-limit`` is the second rule, and with it ``sustained --spacing 1``
-gives 4 idle slots and no underrun. The testbench starts channels 8 cycles
+pick rules: open frames go first on every second pick, header reads and
+first fetches stop when 160 of them are outstanding, and dropping channels
+stop at 160 reads outstanding. The model's ``--start-limit`` is the limit on
+frame starts. The testbench starts channels 8 cycles
 apart.
 
 Staging model
@@ -492,6 +510,17 @@ it or, when it is the first page of its frame, skips the frame silently. The
 reader owns the drop flag and the refill owns a second flag for frames with
 lost data. Both end at the next frame-start page.
 
+The last read of the 3-row frame carries the next header, as the design's
+last data read does. The channel then waits for a header from the issue of
+that read, the response lands the data and then parses the header, and a
+fabric reset settles its header at once and queues its data as a lost read.
+The 1-row frame stands for a read whose burst would be too long, and its
+header is read alone. The model leaves out beats, so a read that loses only
+its header beat (which the RTL treats as a read lost as a whole) and an error
+on a header beat are not modelled. With the carried header the staging model
+reaches 3,363,648 states in 116 s on two threads, against 5,675,332 before,
+with every header read alone.
+
 The checks:
 
 * Ownership. Every page is exactly once in the free list or in one chain,
@@ -507,8 +536,9 @@ The checks:
   property that every channel can start a frame again from any state.
 * Covers that must be reached. An underrun, a staged abort marker, a lost
   first page, a ``KICK`` during a header read, beats drained after a core
-  reset, an empty free list, a landing that waits for a page and a lost read
-  that waits for a page.
+  reset, an empty free list, a landing that waits for a page, a lost read
+  that waits for a page, a data read that carries the next header and a
+  carried header that is lost.
 * An invariant that no frame-start row ever meets an open frame at the
   reader. The reader's rule for that case (abort without consuming the row)
   is kept as a guard, but the model never needs it.
@@ -621,8 +651,10 @@ and more channels. Two channels sit
 in different context banks, so a C1 read and a C2 write to one single-port
 bank in the same cycle cannot occur in the model. With 512 channels they
 can (for example channels 0 and 2). The context pipeline then needs one more
-rule, that a request waits when its read would meet a write to its own bank,
-and the specification must state it.
+rule, and the RTL posts a write-back that meets a read of its bank and holds
+back the channel until the posted write is done (core units, section Context
+pipeline). Posting does not reorder the operations of one channel, which is
+what the model checks, so the model is not changed for it.
 
 Findings
 ========
@@ -743,9 +775,11 @@ Runs
 with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``). A run passes when its
 outcome is the expected one, and a run longer than 300 seconds fails. A run
 that stops at an error reaches it after a different number of states each
-time, because the threads share the search. The figures below are from one
-run with three threads (``MODEL_THREADS=3``), with the staging model on the
-page rule at landing, which took 15 minutes in all.
+time, because the threads share the search. The two passing runs below are
+from the model with the carried header, ``staging`` on two threads and
+``pipeline`` on four (on two it passed the 300-second limit). The mutant
+figures are from an earlier run on three threads. Every mutant ended with
+its expected error again with the carried header.
 
 .. list-table::
    :header-rows: 1
@@ -755,12 +789,12 @@ page rule at landing, which took 15 minutes in all.
      - seconds
      - outcome
    * - ``staging``
-     - 5,675,332
-     - 158
+     - 3,363,648
+     - 116
      - no error
    * - ``pipeline``
      - 21,931,680
-     - 218
+     - 172
      - no error
    * - ``staging_engine_frees_aborted_pages``
      - 869

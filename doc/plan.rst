@@ -330,6 +330,24 @@ the frame's last byte rounded up to 16 and not across a 4 KB boundary. Header
 reads take no page. All reads use one AXI ID, so data returns in request
 order, and a 256-entry FIFO in the engine routes the beats.
 
+The last data read of a frame also reads the next record, as one more beat
+behind the data, whenever the burst stays within 8 beats and within its
+4 KB. The next record always follows the frame directly, and the engine would
+read it next anyway, so this reads no memory that the host does not own. The
+channel is then waiting for a header from the issue of that read, exactly as
+after a header read, so ``KICK`` and ``SETUP`` see no difference. The header
+arrives with the frame's last data, and one landing operation links the page
+and parses the header. For a 65-byte frame this saves one read of four, and
+two of the engine's eight context operations (a fetch and a header parse).
+A read lost in a fabric reset after its data beats but before its header beat
+is lost as a whole, so its abort never follows the frame's last word.
+
+The first fetch of a frame does not wait for the fetch trigger. The trigger
+keeps a continuing frame from landing into a full segment, but the words left
+in the segment at a frame start belong to the previous frame, and the first
+fetch has a whole host round trip to cover. A depth-1 channel still waits for
+its last page to be copied.
+
 Page rule
 ---------
 
@@ -364,30 +382,54 @@ while the framer does not request them, and it is the only reservation.
 A channel's first page needs none, so a channel can always start.
 
 Channels with an open frame that are not dropping are served before header
-reads and first fetches of a frame on three picks in four. A continuing frame
-that comes late underruns, while a late frame start costs an idle slot, and
-the fourth pick keeps frame starts from waiting too long.
+reads and first fetches of a frame on every second pick. A continuing frame
+that comes late underruns, while a late frame start costs an idle slot. The
+other pick keeps frame starts from waiting too long. A first fetch is one
+read in three of a 65-byte frame, so three picks in four for open frames, as
+we had first, were too few for frame starts.
 
 Reads outstanding
 -----------------
 
-Reads in transit now cost only a FIFO entry, so the FIFO sets how many reads
+Reads in transit cost only a FIFO entry, so the FIFO sets how many reads
 can be outstanding. The worst legal case is short frames at the full rate.
-A 65-byte frame takes a header read and three data reads (32, 32 and 16
-bytes) for nine slot words. At one word every two cycles that is
-4 / 18 = 0.22 reads a cycle, or 182 reads outstanding on average over an
-820-cycle round trip, and bursts at frame starts go well above that. We gave
-the FIFO 256 entries, against 160 before. The reference model with 384 such
-channels reaches the full rate only with about 340 reads outstanding, and
-with 256 it leaves 1,565 idle slots in 20,000 requests. The sustained
-workload peaks at 186.
+A 65-byte frame is 80 bytes of data behind its 16-byte header, read as 32,
+32 and 16 bytes, for nine slot words. The last read carries the next header.
 
-Header reads, first fetches of a frame and fetches of dropping channels are
-issued only while fewer than 160 reads are outstanding, so that at least 96
-entries stay with frames that are already being sent. Without this, the
-sustained workload collapsed at start-up in the testbench: new frames and
-dropping channels filled the FIFO, continuing frames ran dry, and each
-underrun added a dropping channel.
+.. list-table::
+   :header-rows: 1
+
+   * - reads per 65-byte frame
+     - reads a cycle at one word in two cycles
+     - outstanding over 850 cycles
+   * - 4 (separate header read)
+     - 4 / 18 = 0.22
+     - 189
+   * - 3 (header with the last data)
+     - 3 / 18 = 0.17
+     - 142
+
+The 256 entries leave 114 above the mean. Frame starts bunch, because many
+channels reach a frame end within a few hundred cycles, so the margin is
+needed. The sustained workload needs fewer reads, since its frames are 64 to
+1,518 bytes long.
+
+The engine must also issue the reads. At one word in two cycles a 65-byte
+frame gives 18 cycles for three fetches, three landings and about four copies,
+all through the one context pipeline, which admits one operation a cycle. A
+fetch that finds the channel held wastes an operation, so a channel's hold
+flag is set by every operation that leaves it unable to fetch, not only by a
+failed fetch.
+
+Header reads and first fetches of a frame are issued only while fewer than
+160 of them are outstanding, and fetches of dropping channels only while
+fewer than 160 reads of any kind are, so that at least 96 entries stay with
+frames that are already being sent. Without this, the sustained workload
+collapsed at start-up in the testbench: new frames and dropping channels
+filled the FIFO, continuing frames ran dry, and each underrun added a
+dropping channel. A data read with header counts as a fetch of a continuing
+frame. The limit first counted every read, and 65-byte frames, whose mean is
+142, then held back their frame starts whenever the FIFO passed 160.
 
 Full-rate rule
 --------------
@@ -404,6 +446,36 @@ least 4 bytes a cycle. For example:
 * 4 channels of 1,518-byte frames give 4 bytes a cycle, each held to 1 byte
   a cycle by the per-channel limit.
 
+A link record costs one more round trip, because the header behind it is
+read only once the link has been parsed. The first data behind a link
+therefore lands three round trips, about 2,500 cycles, after the last data
+read of the frame before the link was issued. Two kinds of channel notice:
+
+* A depth-1 channel with trigger 1 issues that read when its segment holds
+  one word. If the read holds a single word too, the next frame's first word
+  is requested three slot periods later (2,304 cycles at 384 channels), so
+  the link costs one idle slot. ``test=workload`` shows two in its default
+  run, both behind links.
+* A channel at the per-channel limit holds at most its depth in pages when it
+  issues that read. At depth 20 that is about 2,500 bytes, which last about
+  2,500 cycles at 1 byte a cycle, and less while the run is starting. In
+  ``test=limit`` (seed 3) channel 192 issued the last read of its frame 1 at
+  2,712 ns, 2,413 cycles before that frame's last word. The three round
+  trips took about 1,015 ns each at the ports and the block added about
+  90 ns between them, so the next frame started 100 ns after the last word
+  of the one before and 9 requests were idle. A second link right behind
+  the next frame cost 34 more.
+
+The block cannot hide a link on its own, because the link's address is
+known only from the record before it. More depth does not help either while
+a run is starting. With class 0x0000_0218 (depth 24) and ``DEEP_LIMIT`` 92 in
+a local copy of the testbench, ``test=limit`` still left 33 idle results on
+seed 3, against 43 at depth 20, because both links fall in the channels'
+first frames. On seeds 1 to 9 the run leaves 0, 0, 43, 0, 1, 0, 16, 27 and 8
+idle results, each behind a link. The interface's full-rate rule counts one
+round trip per frame and has to count one more per link record, which is a
+change to the interface and the testbench.
+
 Page budget
 ===========
 
@@ -415,11 +487,43 @@ when its segment holds one word. Its page lands about 850 cycles later into a
 segment that has room for both halves, which are then copied at once, or for
 one half, and the second half follows at the channel's next slot. The
 lifetime is therefore about 10 cycles in the first case and at most one slot
-period of the channel in the second (768 cycles at 384 channels). The
-reference model gives a mean of 20 pages for the sustained workload at 384
-channels and 16 for 65-byte frames. With the page taken at the fetch the
+period of the channel in the second (768 cycles at 384 channels). With
+separate header reads the reference model gave a mean of 20 pages for the
+sustained workload at 384 channels and 16 for 65-byte frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, 384 channels
+     - pages a cycle
+     - mean lifetime, cycles
+     - mean pages
+     - peak pages
+   * - sustained workload
+     - 0.127
+     - 179
+     - 22.7
+     - 128
+   * - 65-byte frames
+     - 0.164
+     - 210
+     - 34.3
+     - 128
+
+The lifetime grew from 107 to 210 cycles for 65-byte frames, because a first
+fetch now starts as soon as the previous page is copied (below). The
+model's engine issues every fetch at once, so its landings come in bursts
+and the pool reaches 128 for short spells; the testbench peaks at 8 to 16
+pages for the same workloads, because the engine spreads its fetches. A
+landing that finds no page waits, as in section Page rule. With the page
+taken at the fetch the
 sustained workload held 121 pages and lost about 4% of its slots to idle
 results at frame starts, and the 65-byte frames would have needed 142.
+
+The first fetch of a frame does not wait for the trigger, so its page can
+land while the segment still holds the previous frame's last row. It then
+waits for one slot of the channel at most, and the lifetime bound above still
+holds. Header reads carried by the last data read take no page.
 
 The fetch slack of a depth-1 channel with trigger 1 is
 2 x 768 - 850 = 686 cycles at 384 channels. It no longer has to cover

@@ -208,8 +208,9 @@ name the frame (see the engine).
      - work
    * - admission
      - One request is granted, from the engine or the refill. A request waits
-       while its channel is in S1 to S4, and a read yields to the S4 write of
-       its bank. The granted channel's bank is read.
+       while its channel is in S1 to S4 or has a posted write, and a read
+       yields to a posted write of its bank that must go in this cycle. The
+       granted channel's bank is read.
    * - S1
      - The macro output is captured (behind a clock gate). The engine reads
        the channel's fetch state and the reader's valid and half bits.
@@ -219,20 +220,35 @@ name the frame (see the engine).
    * - S3
      - The owner of the operation decides the new word and its side effects.
    * - S4
-     - The word is written when changed, and so are the fetch state and the
-       page state.
+     - The word is written when changed, or posted when its bank is read in
+       this cycle. The fetch state and the page state are written.
 
 Bank rule. A read and a write to one single-port context macro in the same
 cycle would collide, which the pipeline model could not show with its two
-channels. Admission therefore holds a request whose bank is written by S4 in
-that cycle, as listed above.
+channels. The read goes first. An S4 write that meets a read of its bank is
+posted in a register of that bank and written in the next cycle in which the
+bank is not read. It is forced in, and holds the bank's reads back, when the
+next S4 write of the same bank arrives or when it has already waited one
+cycle. A channel with a posted write is not admitted, so a read never finds a
+stale word. The two macros have separate write-data buses, because a posted
+write of one bank and the S4 write of the other can go in the same cycle.
+When the read simply yielded to every S4 write of its bank, as before, the
+engine's request waited on a bank in 906 of 5,120 cycles of
+``test=short_frames`` (seed 1), and in 766 cycles the admission stood idle
+while a request waited. With the post the admission stood idle in 129 of
+4,363 cycles, measured the same way.
 
-Arbitration. When both requests can enter, priority alternates, so neither
-side starves. An engine request also waits while the refill waits for the same
-channel, so a run of engine operations on one channel cannot hold back its
-copies. A channel can enter once in five cycles. The pipeline never stalls
-after admission, which lets each unit keep shadow registers aligned to the
-stages.
+Arbitration. When both requests can enter, the refill goes first. A copy
+feeds the segment directly, and at a frame start the copy of the previous
+frame's last page frees the page that the first fetch waits for. The engine
+cannot starve, because the refill has at most four operations in flight and
+passes one into F1 every two cycles. With priority alternating, as before,
+``test=short_frames`` left 71, 74 and 95 idle results on seeds 1 to 3, and
+with the refill first 59, 61 and 69. An engine request also waits while the
+refill waits for the same channel, so a run of engine operations on one
+channel cannot hold back its copies. A channel can enter once in five cycles,
+or later when its write was posted. The pipeline never stalls after
+admission, which lets each unit keep shadow registers aligned to the stages.
 
 Page table
 ~~~~~~~~~~
@@ -248,7 +264,8 @@ before its page is linked. The other fields need no reset, since linking
 writes every field that is later read.
 
 Free list: a 128-bit map, reset to all free. The lowest free page is
-registered as a candidate each cycle, and the spare register loads the
+registered as a candidate each cycle (each half of the map is encoded on its
+own and the halves are joined behind the registers), and the spare register loads the
 candidate whenever it is empty or taken. The router takes the spare with the
 first beat of a data read, or for a lost read in the drain (section Descriptor
 engine). A candidate is stale for the cycle after a load and is not used then.
@@ -266,9 +283,11 @@ Writer. The macro has no write mask, so each write covers a whole row. An even
 beat that another beat follows (``write_pair``) is only kept in a register,
 and needs neither the bank nor the page yet. The odd beat then writes the row
 with both halves. An even beat that ends its read writes itself into both
-halves. A write waits one cycle when its bank is not the writer's. Landed is
+halves. A row whose bank is not the writer's in its cycle is posted in a
+256-bit register and written in the next cycle, when the bank is, so the beat
+is taken at once. Only a row that meets a posted row waits one cycle. Landed is
 set to the half index plus one with each write. An error beat writes nothing
-and marks the page lost.
+and marks the page lost. A loss with ``lose_clear`` also sets landed to 0.
 
 Read port: the pipeline port in S2 (all fields).
 
@@ -302,7 +321,9 @@ marked busy only when the context pipeline admits it, so the bits are loaded
 without the channel picked in the same cycle and without the one waiting in
 the request register. Picks stop while four copies are queued or in the
 pipeline. The busy and dropping flags also go to the engine (see the fetch
-trigger and the engine's pick).
+trigger and the engine's pick), and so does ``copy_rows``, the number of
+segment rows that the operation in S3 copies (0, 1 or 2), which the engine's
+hold check of a freed page counts.
 
 Decision in S3, on the head page (copied *k*, landed *L*, beats *B*):
 
@@ -422,24 +443,39 @@ chain flag says whether the channel's chain holds landed pages.
 Pick. A channel is a candidate when it is in state header or in a data state
 and not held. A data candidate also needs either no page at all or room under
 ``DEEP_LIMIT``, and a first fetch needs room in the length queue (below).
-Channels in state data that are not dropping in the refill go first on three
-picks in four. The others (header reads, first fetches of a frame and fetches
-of dropping channels) are picked on those picks only when no such channel is
-ready, and at any time only while fewer than 160 reads are outstanding, so at least 96 of the 256 FIFO entries are
-left to frames already being sent. A frame whose next read comes late
-underruns, while a late frame start costs only an idle slot, and a dropping
-channel that fetches away its frame at full speed would fill the FIFO for the
-others. Without these rules the sustained workload collapsed into underruns
-at start-up, first through the page pool and, with pages taken at landing,
-through the FIFO. The pick has the same three stages as the refill's. The 32
-bits of the chosen group are loaded without the channels that have an
-operation in the operation register or in S1 to S4, which would only wait
-for their own operation and then find nothing to do. A stale candidate still
-costs only a fetch operation that finds nothing to do, because S3 decides on
-the state read in S1. The pick runs while the completion register is empty,
-no fabric reset is pending or draining, the read queue and the outstanding-read
-FIFO have room for every fetch in flight, counting one that waits in the
-operation register, and the operation register is free.
+Channels in state data that are not dropping in the refill go first on every
+second pick. The others compete with them on the other picks, under two
+limits:
+
+* Header reads and first fetches are picked only while fewer than 160 of them
+  are outstanding (``start_count``, counted from the FIFO push to the end of
+  the read's routing). This leaves at least 96 of the 256 FIFO entries to
+  frames already being sent.
+* Dropping channels fetch only while fewer than 160 reads of any kind are
+  outstanding, because a dropping channel that fetches away its frame at full
+  speed would fill the FIFO for the others.
+
+A frame whose next read comes late underruns, while a late frame start costs
+only an idle slot. Without these rules the sustained workload collapsed into
+underruns at start-up. The limit used to count every read, which held back
+frame starts of 65-byte frames whenever the FIFO passed 160, although only
+one read in three of such a frame is a start. With three picks in four kept
+for open frames, first fetches got a quarter of the picks and needed a
+third.
+
+The pick has the same three stages as the refill's. A picked channel's hold
+flag is set in the cycle after the pick (``mark_valid``, decoded from the
+operation register) and rewritten by the fetch's own S4 write, so the channel
+leaves the eligible vector at once instead of after its S4. The 32 bits of the
+chosen group are also loaded without the channels that have an operation in
+the operation register or in S1 to S4. A fetch that finds nothing to do still
+writes the state, to release the hold that the pick set. The pick runs while
+the completion register is empty, no fabric reset is pending or draining, the
+read queue and the outstanding-read FIFO have room for every fetch in flight,
+counting one that waits in the operation register, and the operation register
+is free. The FIFO check is registered with one entry to spare for the pick of
+its cycle, which keeps its 9-bit sum off the pick path (it had brought the
+pick's ``next_after`` to 146 ps in one synthesis run).
 
 Operations, decided in S3:
 
@@ -462,7 +498,10 @@ Operations, decided in S3:
        smallest of the chunk, the frame's remaining 16-byte units and the
        units to the 4 KB boundary, advance the pointer and count, count the
        read in the channel's pages, and set hold when the channel now holds
-       its depth; state header when the count reaches 0. No page is taken.
+       its depth. When the count reaches 0 the read also carries the next
+       header if it has at most 7 beats and does not end at a 4 KB boundary
+       (state wait), else state header. No page is taken. In state first the
+       trigger is not checked.
    * - command
      - host interface
      - SETUP is accepted in state new, or parked or stopped with no page, and
@@ -477,7 +516,8 @@ Operations, decided in S3:
        nonzero length sets the count and advances the pointer by one unit
        (state first); a link loads the pointer (state header); anything else
        parks the channel, or re-reads the header when kicked. In state
-       stopped only the page count drops and an error is posted.
+       stopped only the page count drops and an error is posted. State
+       first sets hold when the channel still holds its depth.
    * - land
      - router, with the last beat
      - link the read's page at the chain's tail (and head, when the chain is
@@ -485,14 +525,20 @@ Operations, decided in S3:
        frame, and later reads take it from the tail page or, in an empty
        chain, from the head and tail fields; send the landing notice to the
        refill; post ``FRAME_DONE`` for the last read of a frame, with bit 59
-       when the read had an error
+       when a data beat had an error. A read that carries the next header
+       lands with that beat and also does the header's work, as above, except
+       that its ``READ_ERROR`` comes from the router.
    * - lost
      - drain
      - as land, with the page marked lost; if the read is not the last of
        its frame and the channel is still in state data, also skip the
        unrequested rest (pointer plus the remaining units, count 0, state
        header) and post ``FRAME_DONE`` with bit 59; a lost last read posts
-       the same record
+       the same record. A lost read that carries a header also sets state
+       header, or drops the page count in state stopped. If all its data
+       beats had arrived before the reset, its landed halves are cleared
+       (``lose_clear``), so the abort takes the place of the whole read and
+       does not come after the frame's last word.
    * - lost header
      - drain
      - state header, so the header is read again; in state stopped the page
@@ -502,7 +548,14 @@ Hold and wake. A held channel is not picked. Every state write in S4 sets or
 clears hold, except a landing or a loss, which leaves it as it was. A fetch
 sets it when the channel holds its depth or is above its trigger, and a freed
 page (the refill writes the count through the same port) sets it when a
-depth-1 channel is still above its trigger and clears it otherwise. A wake
+depth-1 channel is still above its trigger and clears it otherwise. The free
+counts the rows that its own copy adds (``copy_rows`` from the refill's S3),
+because those rows are consumed later and each consumption can wake the
+channel. Without them the free cleared hold on a segment that was about to be
+full, and a third of all fetch operations found the channel above its
+trigger. A copy that a drop later discards adds no row, so the pick ignores
+the hold of a dropping channel that holds no page. A pick sets hold as well
+(section Pick). A wake
 clears it: a slot read that leaves a depth-1 channel with at most trigger
 words and no page. A wake while the channel still holds its page is ignored,
 because the free of that page checks the trigger again. The wake reads the
@@ -538,6 +591,12 @@ cycle after the previous one ended. Header beats become header operations. A
 data read takes the spare page with its first beat, which is only kept, so
 the page is needed from the second beat on. Its beats go to the frame-buffer
 writer, and its last beat is taken only together with the land operation.
+An entry with both the header flag and the last flag is a data read that
+carries the next header. Its last data beat is written and taken like any
+other (``head_on_header`` is then set), and the header beat is taken with the
+land operation, which loads the argument register with the header as a
+header operation does. An error on the header beat parks the channel but
+does not mark the page lost. The burst counts once in ``READ_ERRORS``.
 Router operations get the operation register ahead of commands and picks,
 which give way whenever the router is ready to take it. That condition leaves
 out the register's own state, so the context admission behind it does not
@@ -548,7 +607,9 @@ Fabric reset. When ``fabric_down`` rises the read queue is flushed and the
 engine drains the FIFO: every entry becomes a lost or lost-header operation,
 and a burst that had already shown an error posts its ``READ_ERROR`` first.
 A lost data read keeps the page its first beat took, with the beats delivered
-before the rise, or takes the spare, and waits while none is free. Nothing is
+before the rise, or takes the spare, and waits while none is free. A read
+that carries a header and had all its data beats taken is lost as a whole:
+its page keeps no landed half. Nothing is
 picked until the drain ends and ``fabric_down`` falls. A fetch already in the
 pipeline at the rise still pushes its entry, which the drain then treats as
 lost, so no request issued before the rise is ever used.
@@ -614,16 +675,39 @@ Beyond the decisions of the architecture plan, we took these:
   alternative, a page taken at the fetch, needed 142 pages for 65-byte frames
   and kept the sustained workload at the edge of the pool.
 * At most 256 reads are outstanding (the FIFO depth), and a fetch needs room
-  in a four-entry read queue. Header reads, first fetches and fetches of
-  dropping channels stop at 160. A fetch waiting in the operation register
-  counts as in flight, which the earlier pick did not do.
+  in a four-entry read queue. Header reads and first fetches stop when 160 of
+  them are outstanding, and fetches of dropping channels when 160 reads of
+  any kind are. A fetch waiting in the operation register counts as in
+  flight.
+* The last data read of a frame carries the next header whenever the burst
+  stays within 8 beats and its 4 KB. For 65-byte frames this takes a header
+  read and a context operation out of every frame. The bound of
+  ``test=short_frames`` was not the FIFO (its mean occupancy was about 130 of
+  256) but the engine: it pushed about 320 reads in 2,048 cycles against the
+  455 that four reads a frame need, and a third of its fetch operations found
+  the channel held.
+* The first fetch of a frame is not held by the fetch trigger, which counts
+  words of the previous frame. With the trigger, a 65-byte frame lost at
+  least one slot at every start, because its first fetch waited for the slot
+  read of the previous frame's last word.
 * Frame lengths of first reads sit in their own 128-entry queue, which keeps
   the FIFO entry at 15 bits. A first fetch waits while the queue is full.
-* Frames that are open and not dropping are fetched before header reads and
-  first fetches on three picks in four, not only while pages are short. With
-  384 channels, open frames first took the sustained workload from 291 idle
-  slots to 42, and leaving every fourth pick open took it to 32 (seed 1).
-  With every second pick open, 65-byte frames began to underrun.
+* Frames that are open and not dropping go first on every second pick. With
+  three picks in four, as before, 65-byte frames left 91 idle slots in the
+  window of ``test=short_frames`` (seed 1, on our working copy of the
+  testbench at the time, which gave 63 for the design as built), because
+  first fetches are a third of their reads. With every pick open (27 idle slots) or three in four open
+  (26 to 39), a channel of ``test=underrun`` aborted during the stall of
+  another channel's read on some seeds.
+* A picked channel is held from the cycle after its pick, and a freed page
+  counts the rows of its own copy before it clears the hold. Both remove
+  fetch operations that found nothing to do, which had been a third of all
+  fetch operations for 65-byte frames.
+* We tried a second engine port into the context pipeline, so that picks do
+  not wait behind router operations in the one operation register. It did not
+  reduce the idle slots of 65-byte frames (62 against 63, on the same
+  working copy), because the pipeline's admission, not the register, is then
+  the limit, so we left it out.
 * ``DEEP_LIMIT`` resets to 76 (specification, section Waiting-page limit).
 * The stop pulse reaches the reader and the refill two cycles after the
   packet, independent of the engine, so the interface can name the first
@@ -635,6 +719,25 @@ Beyond the decisions of the architecture plan, we took these:
   the first beat.
 * A fetch trigger counts a row still in the copy stages, so the page count
   can drop at the free in S4 and need not wait for the row's commit.
+* A frame-buffer row that meets the refill's bank phase is posted and
+  written in the next cycle. Consecutive rows of a burst alternate banks, so
+  without the post every second row waited a cycle and an 8-beat read took
+  12 cycles. In ``test=limit`` (seed 3) beats then waited on the bank in 728
+  of 6,240 cycles, the R FIFO filled, and the header carried by a frame's
+  last read came back up to 330 ns after the host had answered. With the post
+  the beats wait on the bank in 15 cycles of that window, and the run's idle
+  results fell from 76 to 43. The posted row keeps only its upper half, since
+  the lower half is still in the even-beat register when the row is written.
+* A context write-back that meets a read of its bank is posted (section
+  Context pipeline). Together with the frame-buffer post this took
+  ``test=short_frames`` from 59, 61 and 69 idle results on seeds 1 to 3 to
+  38, 57 and 47, and from 91, 57 and 91 to 52, 51 and 44 on seeds 4 to 6. The
+  frame-buffer post alone gave 104, 80, 49, 90, 100 and 83, because landings
+  then reached the engine's one operation register faster than the context
+  pipeline took them.
+* The free-list encoder works on each half of the map and joins them behind
+  the registers, after a flat synthesis gave ``u_pages.free_first`` 96.6 ps
+  with the 128-bit encoder.
 
 Cells and timing
 ~~~~~~~~~~~~~~~~
@@ -642,132 +745,114 @@ Cells and timing
 Yosys with ``read_slang``, each unit synthesized alone with the ASAP7 SS
 Liberty (LVT flops and clock gates, RVT logic, ``abc -D 1250``), at
 ``CHANNELS`` = 384 for the units that take it. The first column is the RTL
-with the page taken at the fetch, the second the RTL described here.
+with separate header reads (commit a871091), the second the RTL before the
+posted writes and the third the RTL described here. The second and third
+columns of the page table and the context were synthesized by the same
+scripts in one session.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, page at fetch
+     - cells, header read alone
+     - cells, carried header
      - cells now
-     - flops and clock gates now
-   * - ``txbm_slot_reader``
-     - 18,433
-     - 20,022
-     - 7,989
    * - ``txbm_desc_engine``
-     - 25,237
-     - 33,285
-     - 12,647
+     - 33,328
+     - 34,222
+     - 34,222
    * - ``txbm_refill``
-     - 12,343
      - 14,616
-     - 2,302
+     - 14,703
+     - 14,703
    * - ``txbm_page_table``
-     - 13,766
-     - 12,440
-     - 5,017
+     - 12,421
+     - 12,618
+     - 13,069
    * - ``txbm_context``
      - 962
-     - 962
-     - 240
-   * - ``txbm_host_if``
-     - 4,364
-     - 4,468
-     - 904
-   * - ``txbm_axi_bridge``
-     - 6,104
-     - 6,110
-     - 2,840
+     - 941
+     - 1,475
 
-The engine grew by 8,048 cells: 96 more FIFO entries (at 15 bits instead of
-17) with their clock gates and read tree, the 128-entry length queue, the
-busy masks of the pick and the land operation. The reader grew by 1,589 for
-the stop clear and the half bit outside the gate, and the refill by 2,273 for
-the stopped flags, their decoders and the reads of both flags for the
-whole-page discard. The page table lost its router read
-port. The whole block, flattened, is 86,056 cells before buffering, against
-75,652 with the page taken at the fetch.
+The other units did not change (reader 20,022, host interface 4,468, bridge
+6,110). The carried header grew the engine by 894 cells: the hold that a pick
+sets (one AND per channel behind a predecoder), the count of frame starts
+outstanding, the router's state for the header beat and the header work of
+the land operation. The refill grew by 87 for ``copy_rows`` and the page
+table by 197 for ``lose_clear``. The posted frame-buffer row added 451 cells
+to the page table (a 128-bit half row, its page and half, and the write-data
+and address multiplexers), and the two posted context writes added 534 to the
+context. The whole block, flattened, is 88,510 cells before buffering. The
+same scripts gave 87,700 for the carried header and 86,143 for a871091, in
+earlier sessions.
 
 Timing was checked only before placement: OpenSTA inside OpenROAD on the
 flattened netlist after ``repair_design`` (buffering only), with ideal clocks
-and no wire parasitics, at the SS corner. ``clk_core`` meets with a worst
-slack of 98 ps, on ``u_pages.free_first`` (the lowest free page, a path that
-this work did not change and that had 112 ps before it). Between runs
-that changed only another unit, single endpoints moved by about 50 ps, so the
-figures below are from one run of each RTL.
+and no wire parasitics, at the SS corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - slack, page at fetch, ps
+   * - endpoint
+     - slack, header read alone, ps
+     - slack, carried header, ps
      - slack now, ps
-   * - into the refill's ready flags (the landing notice)
-     - 405
-     - 730
-   * - from the bridge's beat register flag
-     - 392
-     - 453
-   * - from the core reset synchronizer
-     - 205
-     - 241
-   * - context ``s4_word`` (``store_write_data``), worst bit
-     - 41
-     - 227
-   * - engine ``channel_after``, worst bit
-     - 51
+   * - ``u_pages.free_first``
+     - 114
+     - 115
+     - over 290
+   * - ``u_reader.stage_meta0`` (slot path, unchanged)
+     - 152
      - 208
-   * - worst of all ``clk_core`` endpoints
-     - 41
-     - 98
+     - 225
+   * - context word (``s4_word``), worst bit
+     - 196
+     - 178
+     - 166
+   * - worst engine endpoint
+     - 207 (``next_group``)
+     - 226 (``behind_entry``)
+     - 209 (``channel_after``)
+   * - worst refill endpoint
+     - 229 (``r2_row``)
+     - 305 (``r2_row``)
+     - over 290
 
-The landing notice used to start at the bridge's beat register and its link
-flags (and at placement, at the core reset synchronizer behind them), run
-through the router's beat logic and fan out over the refill's 384 ready
-flags. It now starts at S4 registers of the engine, and the paths into the
-ready flags gained 325 ps before placement. The path that had +0.1 to +8.9 ps
-after placement is gone. The core reset is also out of ``beat_valid``.
-
-Two intermediate netlists showed what the new router costs. With the router's
-last beat taking the operation register directly, the engine's
-``fifo_count`` fell to -20 ps and ``channel_after`` to -10 ps, through the
-context admission and the operation register. The register behind the
-router's head is now refilled only when empty, and commands and picks give
-way to the router on its own readiness, without the register's state. The context's ``s4_word`` then had
-6 ps, through the engine's S3 decision, the 36-bit pointer add and the
-context word multiplexer. The pointer step is now chosen in S2, so the add
-starts at the S3 registers. Apart from ``free_first``, no ``clk_core``
-endpoint is left under 100 ps before placement. We did not run placement. On the old landing path it took
-about 400 ps of the slack.
-
-The count of 16-byte units left in a frame is 11 bits. With 10 bits, a frame
-of 16,369 bytes or more wrapped to 0 units at its first fetch, which gave an
-8-beat read whatever the chunk, and with the pointer step chosen in S2 a read
-of the same data twice.
+Every endpoint is now above 150 ps, the worst being the context word at
+166 ps, then the bridge's AR FIFO (178 ps). ``u_pages.free_first`` had fallen
+to 96.6 ps in a run of the frame-buffer post alone, with its logic unchanged,
+so its encoder now works on each half of the free map. Endpoints of unchanged
+logic still move by up to 100 ps between runs: ``u_reader.stage_meta1`` gave
+113 ps in a run of nearly the same RTL and 210 ps in the final one. A first
+version of the carried header wrote the pointer field through one more
+multiplexer level after the 36-bit add and gave the context word 89 ps. The
+pointer field is now an AND-OR of one-hot sources (next pointer, link
+address, ``SETUP`` address, unchanged), decided without the add.
 
 Open points
 ~~~~~~~~~~~
 
-* ``test=short_frames`` fails with 1,032 to 1,068 idle results and no abort
-  in its window of 4,608 cycles (seeds 1 to 3). Pages are no longer short
-  (peak 7), but 65-byte frames need 182 reads outstanding on average and
-  more at frame starts, against 256 FIFO entries of which header reads and
-  first fetches may use 160. The reference model needs about 340 for a clean
-  window. More entries, or a header read that shares the last data read of
-  the previous frame, would remove it. Neither is built.
-* ``test=stalled_channels`` fails with 2 to 5 idle results and no abort
-  (seeds 1 to 3). The four deep channels keep 80 pages and the others run on
-  48, as planned. The idle results are at frame starts, of the same kind as
-  in the workload.
-* The sustained workload reaches 10,331 to 10,337 words in 20,736 cycles
-  (2.006 cycles a word) against the goal of 2.0, with 31 to 37 idle results
-  at frame starts and no underrun. The engine issues about one fetch in every
-  eight cycles and a woken channel can wait several hundred cycles for its
-  fetch, because stale candidates and landings share the engine's operation
-  register and the context pipeline. The reference model, whose engine has
-  no such cost, reaches the full rate.
-* Timing was checked only before placement. ``u_pages.free_first`` has
-  98 ps there.
+* ``test=short_frames`` fails with 38, 57 and 47 idle results and no abort in
+  its window of 4,608 cycles (seeds 1 to 3). The reads are still the limit:
+  about 170 of them are outstanding on average, and the R FIFO holds
+  ``axi_rready`` low in about a third of the fabric cycles, because every read
+  ends in a landing operation that needs the engine's one operation register
+  and a context admission. In the idle clusters a first fetch had not landed
+  1,400 ns after its issue, against 1,013 ns when the reads flow. Fewer context operations per frame, or landings queued
+  behind the router so that beats keep flowing, would be the next steps.
+* ``test=stalled_channels`` fails with 81 to 86 idle and 24 abort results
+  (seeds 1 to 3; 100 to 105 and 24 before the posted writes). The aborts
+  come from the testbench's calendar change, as before.
+* ``test=underrun`` fails on seed 3 (channel 77 aborted during the stall of
+  channel 5), and the RTL before the posted writes fails it the same way on
+  seeds 9 and 10. The other channels' frames are short, and when one of them
+  is parsed just before the stalled read, part of its reads go out after that
+  read and wait behind it for 2,000 ns, so the frame underruns on its first
+  page. The testbench assumes that every such frame was fetched before the
+  stall, which the interface does not promise.
+* Link records cost one round trip each (plan, section Full-rate rule).
+  ``test=limit`` leaves 0, 0 and 43 idle results on seeds 1 to 3 (0, 6 and 76
+  before the posted writes), and ``test=workload`` two in its default run.
+* Timing was checked only before placement.
 * The cell count is over the 50,000 target at 384 channels, now by about
-  36,000.
+  38,500.

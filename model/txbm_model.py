@@ -54,7 +54,9 @@ class Workload:
     start_spacing: int = 8        # cycles between the starts of consecutive channels
     open_frames_first: bool = False
     max_outstanding: int = 256    # reads outstanding, the engine's FIFO, 0 for no limit
-    start_limit: int = 160        # outstanding reads up to which header reads and first fetches start
+    start_limit: int = 160        # header reads and first fetches outstanding, 0 for no limit
+    carry_header: bool = True     # the last data read of a frame also reads the next record
+    trigger_first: bool = False   # the earlier rule: the trigger also holds a frame's first fetch
     repeat_row_at: int = 0        # fault injection for the scoreboard self-test
     seed: int = 1
 
@@ -172,6 +174,7 @@ class Model:
         self.pages = [Page(p) for p in range(PAGES)]
         self.outstanding = 0
         self.outstanding_peak = 0
+        self.starts = 0               # header reads and first fetches outstanding
         self.landing_queue = deque()  # reads waiting for a page when pages are taken at landing
 
         # refill state
@@ -220,7 +223,8 @@ class Model:
     def update_engine(self, c):
         klass = self.klass[c]
         eligible = (self.state[c] == "data" and self.held[c] < max(1, min(klass.depth, 32)))
-        if eligible and klass.depth <= 1:
+        # Words left at a frame start belong to the previous frame.
+        if eligible and klass.depth <= 1 and (self.frame_offset[c] > 0 or self.w.trigger_first):
             eligible = self.segment_words(c) <= klass.trigger
         if eligible:
             self.data_ready.add(c)
@@ -247,7 +251,7 @@ class Model:
         if self.w.max_outstanding and self.outstanding >= self.w.max_outstanding:
             return
         # Above the start limit only frames already being sent may fetch.
-        starting = not (self.w.start_limit and self.outstanding >= self.w.start_limit)
+        starting = not (self.w.start_limit and self.starts >= self.w.start_limit)
         pick_header = self.header_ready.next_after(self.engine_pointer) if starting else None
         pick_data = None if no_page else self.next_data(starting)
         choice = None
@@ -290,10 +294,13 @@ class Model:
         self.state[c] = "header_wait"
         self.header_ready.discard(c)
         self.outstanding += 1
+        self.starts += 1
         self.at(self.cycle + self.w.host_latency + HEADER_PARSE_DELAY, ("header", c))
 
-    def header_lands(self, c):
-        self.outstanding -= 1
+    def header_lands(self, c, carried=False):
+        if not carried:
+            self.outstanding -= 1
+            self.starts -= 1
         kind, value = self.chains[c].header(self.pointer[c])
         if kind == "frame" and value > 0:
             self.seq[c] += 1
@@ -325,17 +332,22 @@ class Model:
         page = None
         if self.w.page_at_fetch:
             page = self.take_page(c)
-        read = (c, self.seq[c], offset == 0, rows, self.cycle)
         self.held[c] += 1
         if self.held[c] >= 2:
             self.deep_count += 1
         self.bytes_left[c] -= used
         self.frame_offset[c] += size
         self.pointer[c] += size // 16 * 16
+        carried = False
         if self.bytes_left[c] == 0:
-            self.state[c] = "header"
-            self.header_ready.add(c)
+            # The next record rides on the burst while it stays within 8 beats and its 4 KB.
+            carried = self.w.carry_header and size < 128 and (address + size) % 4096 != 0
+            self.state[c] = "header_wait" if carried else "header"
+            if not carried:
+                self.header_ready.add(c)
+        read = (c, self.seq[c], offset == 0, rows, self.cycle, carried)
         self.outstanding += 1
+        self.starts += offset == 0
         if self.in_window():
             self.outstanding_peak = max(self.outstanding_peak, self.outstanding)
         self.at(self.cycle + self.w.host_latency, ("data", page, read))
@@ -366,8 +378,9 @@ class Model:
             self.place(page, read)
 
     def place(self, page, read):
-        c, seq, frame_start, rows, fetched = read
+        c, seq, frame_start, rows, fetched, carried = read
         self.outstanding -= 1
+        self.starts -= frame_start
         page.seq = seq
         page.frame_start = frame_start
         page.rows = rows
@@ -377,6 +390,8 @@ class Model:
             self.at(self.cycle + 1 + index, ("row", page))
         if rows[-1][3]:
             self.figures["frames_done"] += self.in_window()
+        if carried:
+            self.header_lands(c, carried=True)
 
     def row_lands(self, page):
         page.landed += 1
@@ -691,10 +706,15 @@ def run_checks():
     f = Model(short_frames(**fetch_rule)).run()
     expect(f["free_empty_skips"] > 0 and not full_rate(f),
            f"page taken at the fetch: the free list runs empty ({f['free_empty_skips']} skipped fetches, {f['idles']} idles)", failures)
-    old_idles = f["idles"]
+    fetch_idles = f["idles"]
+    f = Model(short_frames(carry_header=False, trigger_first=True)).run()
+    expect(0 < f["idles"] < fetch_idles,
+           f"page taken at landing, header read alone: {f['idles']} idles, reads outstanding peak {f['outstanding_peak']}", failures)
+    alone_idles = f["idles"]
     f = Model(short_frames()).run()
-    expect(f["idles"] < old_idles and f["pages_mean"] < 32,
-           f"page taken at landing: {f['idles']} idles, {f['pages_mean']:.1f} pages, reads outstanding peak {f['outstanding_peak']}", failures)
+    expect(f["underruns"] == 0 and 100 * f["idles"] < alone_idles,
+           f"header carried by the last data read: {f['idles']} idles, {f['pages_mean']:.1f} pages, "
+           f"reads outstanding peak {f['outstanding_peak']}", failures)
     f = Model(short_frames(max_outstanding=0, start_limit=0, cycles=70000, warmup=40000)).run()
     expect(full_rate(f), f"with unlimited reads outstanding it reaches full rate after start-up ({f['slot_words']} words, peak {f['outstanding_peak']} reads)", failures)
 
@@ -731,6 +751,8 @@ def main(argv=None):
         run.add_argument("--page-at-fetch", action="store_true", help="the first page rule")
         run.add_argument("--max-outstanding", type=int, default=256)
         run.add_argument("--start-limit", type=int, default=160)
+        run.add_argument("--header-alone", action="store_true", help="the earlier rule: every header is its own read")
+        run.add_argument("--trigger-first", action="store_true", help="the earlier rule: the trigger holds first fetches")
         run.add_argument("--deep-page-limit", type=int, default=76)
         run.add_argument("--ring", type=int, default=0, help="bytes of each host ring closed by a link record")
         run.add_argument("--frames", type=int, default=0, help="frames of each channel before a stop record")
@@ -759,7 +781,8 @@ def main(argv=None):
     options = dict(seed=args.seed, start_spacing=args.spacing, host_latency=args.latency,
                    open_frames_first=args.open_frames_first, page_at_fetch=args.page_at_fetch,
                    max_outstanding=args.max_outstanding, start_limit=args.start_limit,
-                   deep_page_limit=args.deep_page_limit, ring_bytes=args.ring, frames_per_channel=args.frames)
+                   deep_page_limit=args.deep_page_limit, ring_bytes=args.ring, frames_per_channel=args.frames,
+                   carry_header=not args.header_alone, trigger_first=args.trigger_first)
     if args.command in ("sustained", "short", "stalled"):
         options["channels"] = args.channels
     if args.cycles:

@@ -31,6 +31,7 @@ type
     frame_end: boolean;
     stop: boolean;      -- header value sampled by the slave
     epoch: boolean;
+    with_header: boolean;   -- the last data read of a frame also reads the next record
   end;
 
   engine_state_t: enum {STOPPED, HEADER, HEADER_WAIT, DATA, PARKED};
@@ -197,6 +198,7 @@ begin
   alias read: ar.reads[ar.count] do
     undefine read;
     read.header := header;
+    read.with_header := false;
     read.channel := c;
     read.epoch := epoch;
   end;
@@ -217,14 +219,33 @@ procedure lose_read(read: read_t);
 var c: channel_t;
 begin
   c := read.channel;
-  if read.header then
+  if read.header | read.with_header then
     if engine[c].state != HEADER_WAIT then error "lost header read for a channel not waiting"; end;
     engine[c].state := HEADER;
     engine[c].reread := false;
-  else
+  end;
+  if !read.header then
     lost.reads[lost.count] := read;
     lost.count := lost.count + 1;
   end;
+end;
+
+procedure parse_header(c: channel_t; stop: boolean);
+begin
+  if engine[c].state != HEADER_WAIT then error "header for a channel not waiting"; end;
+  if engine[c].rec < 2 then
+    engine[c].seq := next_seq(engine[c].seq);
+    engine[c].row := 0;
+    engine[c].state := DATA;
+  elsif !stop then
+    engine[c].rec := 0;
+    engine[c].state := HEADER;
+  elsif engine[c].reread then
+    engine[c].state := HEADER;
+  else
+    engine[c].state := PARKED;
+  end;
+  engine[c].reread := false;
 end;
 
 procedure settle_lost(read: read_t; p: page_t);
@@ -383,6 +404,8 @@ ruleset c: channel_t do
   end;
 
   -- The fetch takes no page. A page beyond the channel's first is reserved under the deep limit.
+  -- The last read of the 3-row frame carries the next header. The 1-row frame stands for a
+  -- burst that would be too long, and its header is read alone.
   rule "data fetch"
     engine[c].state = DATA & engine[c].held < DEPTH & ar.count < AR_SLOTS & drain = 0 & lost.count = 0
     & (engine[c].held = 0 | deep_pages() < DEEP_LIMIT)
@@ -402,7 +425,13 @@ ruleset c: channel_t do
       else
         read.rows := left;
         read.frame_end := true;
-        engine[c].state := HEADER;
+        read.with_header := engine[c].rec = 0;
+        if read.with_header then
+          engine[c].state := HEADER_WAIT;
+          engine[c].reread := false;
+        else
+          engine[c].state := HEADER;
+        end;
         engine[c].rec := (engine[c].rec + 1) % 3;
         undefine engine[c].row;
       end;
@@ -432,7 +461,7 @@ rule "request accepted"
 ==>
 begin
   host.reads[host.count] := hold;
-  if hold.header then
+  if hold.header | hold.with_header then
     host.reads[host.count].stop := !appended[hold.channel];
   end;
   host.count := host.count + 1;
@@ -463,20 +492,7 @@ ruleset error_response: boolean do
     elsif read.epoch != epoch then
       error "a read from before the core reset landed";
     elsif read.header then
-      if engine[c].state != HEADER_WAIT then error "header for a channel not waiting"; end;
-      if engine[c].rec < 2 then
-        engine[c].seq := next_seq(engine[c].seq);
-        engine[c].row := 0;
-        engine[c].state := DATA;
-      elsif !read.stop then
-        engine[c].rec := 0;
-        engine[c].state := HEADER;
-      elsif engine[c].reread then
-        engine[c].state := HEADER;
-      else
-        engine[c].state := PARKED;
-      end;
-      engine[c].reread := false;
+      parse_header(c, read.stop);
     else
       -- the landing takes the page, and waits while none is free
       if engine[c].state = STOPPED | engine[c].held <= chain[c].count then error "data for a read not outstanding"; end;
@@ -490,6 +506,10 @@ ruleset error_response: boolean do
       end;
       if read.frame_end then
         post_frame_done(c, read.seq, false);
+      end;
+      -- an error response comes only on data beats here
+      if read.with_header then
+        parse_header(c, read.stop);
       end;
     end;
   end;
@@ -717,6 +737,8 @@ cover "free list empty" free.count = 0;
 cover "a landing waits for a page"
   host.count > 0 & !host.reads[0].header & host.reads[0].epoch = epoch & drain = 0 & free.count = 0;
 cover "a lost read waits for a page" lost.count > 0 & free.count = 0;
+cover "a data read carries the next header" host.count > 0 & host.reads[0].with_header;
+cover "a carried header is lost" exists c: channel_t do engine[c].state = HEADER & lost.count > 0 end;
 
 -- The reader's rule for a frame-start row in an open frame is kept as a guard, and the model never needs it.
 invariant "a frame-start row never meets an open frame"

@@ -202,7 +202,7 @@ module kemi_txbm #(
   logic [1:0]        store_enable;
   logic [1:0]        store_write;
   logic [1:0][7:0]   store_address;
-  logic [63:0]       store_write_data;
+  logic [1:0][63:0]  store_write_data;
   logic [1:0][63:0]  store_read_data;
 
   txbm_context u_context (
@@ -247,7 +247,7 @@ module kemi_txbm #(
     .enable     (store_enable[0]),
     .write      (store_write[0]),
     .address    (store_address[0]),
-    .write_data (store_write_data),
+    .write_data (store_write_data[0]),
     .read_data  (store_read_data[0])
   );
 
@@ -256,7 +256,7 @@ module kemi_txbm #(
     .enable     (store_enable[1]),
     .write      (store_write[1]),
     .address    (store_address[1]),
-    .write_data (store_write_data),
+    .write_data (store_write_data[1]),
     .read_data  (store_read_data[1])
   );
 
@@ -287,12 +287,14 @@ module kemi_txbm #(
   logic              release_valid;
   logic [6:0]        release_page;
   logic              release_empties;
+  logic [1:0]        copy_rows;
   logic              free_valid;
   logic [6:0]        free_page;
   logic              restart_valid;
   logic [8:0]        restart_channel;
   logic              lose_valid;
   logic [6:0]        lose_page;
+  logic              lose_clear;
   logic              write_valid;
   logic              write_lost;
   logic              write_pair;
@@ -342,6 +344,7 @@ module kemi_txbm #(
     .free_page         (free_page),
     .lose_valid        (lose_valid),
     .lose_page         (lose_page),
+    .lose_clear        (lose_clear),
     .write_valid       (write_valid),
     .write_lost        (write_lost),
     .write_pair        (write_pair),
@@ -531,6 +534,7 @@ module kemi_txbm #(
     .release_valid        (release_valid),
     .release_page         (release_page),
     .release_empties      (release_empties),
+    .copy_rows            (copy_rows),
     .free_valid           (free_valid),
     .free_page            (free_page),
     .phase                (phase),
@@ -613,6 +617,7 @@ module kemi_txbm #(
     .page_address     (engine_page),
     .refill_release   (release_valid),
     .refill_empties   (release_empties),
+    .refill_rows      (copy_rows),
     .restart_valid    (restart_valid),
     .restart_channel  (restart_channel),
     .page_length      (page_length),
@@ -630,6 +635,7 @@ module kemi_txbm #(
     .alloc_tail       (alloc_tail),
     .lose_valid       (lose_valid),
     .lose_page        (lose_page),
+    .lose_clear       (lose_clear),
     .write_valid      (write_valid),
     .write_lost       (write_lost),
     .write_pair       (write_pair),

@@ -42,7 +42,7 @@ module txbm_context (
   output logic [1:0]        store_enable,
   output logic [1:0]        store_write,
   output logic [1:0][7:0]   store_address,
-  output logic [63:0]       store_write_data,
+  output logic [1:0][63:0]  store_write_data,
   input  logic [1:0][63:0]  store_read_data
 );
 
@@ -51,49 +51,116 @@ module txbm_context (
   logic        engine_clear;
   logic        refill_clear;
   logic        grant_refill;
-  logic        refill_first;
   logic        grant_engine;
   logic [8:0]  grant_channel;
   logic        word_clock;
   logic        s3_word_clock;
+  logic [1:0]  bank_write;                // the S4 write of this cycle is for this bank
+  logic [1:0]  bank_read;                 // an admission reads this bank
+  logic [1:0]  bank_forced;               // the posted write must go now, so the bank takes no read
+  logic [1:0]  post_valid;                // a write-back posted behind a read of its bank
+  logic [1:0]  post_old;                  // and it has already waited one cycle
+  logic [1:0][8:0]  post_channel;
+  logic [1:0][63:0] post_word;
 
   // ADMISSION
-  // A channel already in flight waits, and a new read yields to the S4 write of its bank.
-  // An engine operation also yields to a waiting refill of its channel, so a run of engine
-  // work on one channel cannot hold back that channel's copies.
+  // A channel already in flight or with a posted write waits. A new read yields only to a posted
+  // write that must go in this cycle. An engine operation also yields to a waiting refill of its
+  // channel, so a run of engine work on one channel cannot hold back that channel's copies.
   always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_write[bank] = s4_write && s4_channel[0] == 1'(bank);
+      bank_forced[bank] = post_valid[bank] && (bank_write[bank] || post_old[bank]);
+    end
     engine_clear = 1'b1;
     refill_clear = 1'b1;
     if (s1_valid && s1_channel == engine_channel) engine_clear = 1'b0;
     if (s2_valid && s2_channel == engine_channel) engine_clear = 1'b0;
     if (s3_valid && s3_channel == engine_channel) engine_clear = 1'b0;
     if (s4_valid && s4_channel == engine_channel) engine_clear = 1'b0;
-    if (s4_write && s4_channel[0] == engine_channel[0]) engine_clear = 1'b0;
+    if (post_valid[engine_channel[0]] && post_channel[engine_channel[0]] == engine_channel) engine_clear = 1'b0;
+    if (bank_forced[engine_channel[0]]) engine_clear = 1'b0;
     if (refill_valid && refill_channel == engine_channel) engine_clear = 1'b0;
     if (s1_valid && s1_channel == refill_channel) refill_clear = 1'b0;
     if (s2_valid && s2_channel == refill_channel) refill_clear = 1'b0;
     if (s3_valid && s3_channel == refill_channel) refill_clear = 1'b0;
     if (s4_valid && s4_channel == refill_channel) refill_clear = 1'b0;
-    if (s4_write && s4_channel[0] == refill_channel[0]) refill_clear = 1'b0;
+    if (post_valid[refill_channel[0]] && post_channel[refill_channel[0]] == refill_channel) refill_clear = 1'b0;
+    if (bank_forced[refill_channel[0]]) refill_clear = 1'b0;
   end
 
-  // Priority alternates when both requests can enter, so neither side starves.
-  assign grant_refill = refill_valid && refill_clear && (refill_first || !(engine_valid && engine_clear));
+  // The refill goes first, because a copy feeds the segment directly and a late copy at a frame
+  // start delays the page free that the next first fetch waits for. The refill has at most four
+  // operations in flight and passes one into F1 every two cycles, so the engine keeps at least
+  // half of the admissions over any stretch.
+  assign grant_refill = refill_valid && refill_clear;
   assign grant_engine = engine_valid && engine_clear && !grant_refill;
   assign refill_ready = grant_refill;
   assign engine_ready = grant_engine;
   assign grant_channel = grant_refill ? refill_channel : engine_channel;
 
   // STORE PORTS
+  // A write-back that meets a read of its bank is posted and written in a later cycle in which
+  // the bank is not read, at the latest when the next write-back of the bank arrives or after one
+  // cycle of waiting. When every read yielded to the write-back of its bank, the admission
+  // stood idle in about 15% of the cycles of 65-byte frames while a request waited.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      store_write[bank] = s4_write && s4_channel[0] == 1'(bank);
-      store_enable[bank] = store_write[bank] || ((grant_refill || grant_engine) && grant_channel[0] == 1'(bank));
-      store_address[bank] = store_write[bank] ? s4_channel[8:1] : grant_channel[8:1];
+      bank_read[bank] = (grant_refill || grant_engine) && grant_channel[0] == 1'(bank);
+      store_write[bank] = bank_forced[bank] || (!bank_read[bank] && (post_valid[bank] || bank_write[bank]));
+      store_enable[bank] = store_write[bank] || bank_read[bank];
+      if (!store_write[bank]) begin
+        store_address[bank] = grant_channel[8:1];
+      end else if (post_valid[bank]) begin
+        store_address[bank] = post_channel[bank][8:1];
+      end else begin
+        store_address[bank] = s4_channel[8:1];
+      end
+      store_write_data[bank] = post_valid[bank] ? post_word[bank] : s4_word;
     end
   end
 
-  assign store_write_data = s4_word;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_valid <= '0;
+      post_old <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_forced[bank]) begin
+          post_valid[bank] <= bank_write[bank];
+          post_old[bank] <= 1'b0;
+        end else if (post_valid[bank]) begin
+          post_valid[bank] <= bank_read[bank];
+          post_old[bank] <= bank_read[bank];
+        end else begin
+          post_valid[bank] <= bank_write[bank] && bank_read[bank];
+          post_old[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_post
+    logic post_clock;
+
+    txbm_clock_gate u_post_gate (
+      .clk         (clk),
+      .enable      (bank_write[bank] && (bank_forced[bank] || bank_read[bank])),
+      .test_enable (scan_en),
+      .gated_clk   (post_clock)
+    );
+
+    logic [8:0]  channel;
+    logic [63:0] word;
+
+    always_ff @(posedge post_clock) begin
+      channel <= s4_channel;
+      word <= s4_word;
+    end
+
+    assign post_channel[bank] = channel;
+    assign post_word[bank] = word;
+  end
 
   // STAGE CONTROL
   always_ff @(posedge clk) begin
@@ -103,13 +170,7 @@ module txbm_context (
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s4_write <= 1'b0;
-      refill_first <= 1'b1;
     end else begin
-      if (grant_refill) begin
-        refill_first <= 1'b0;
-      end else if (grant_engine) begin
-        refill_first <= 1'b1;
-      end
       s1_valid <= grant_refill || grant_engine;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;

@@ -74,6 +74,7 @@ module txbm_desc_engine #(
   output logic [6:0]                page_address,
   input  logic                      refill_release,      // S4 refill operation frees a page
   input  logic                      refill_empties,      // and that page was the last of the chain
+  input  logic [1:0]                refill_rows,         // segment rows that an S3 refill operation copies
   output logic                      restart_valid,       // S4 of an accepted SETUP
   output logic [8:0]                restart_channel,
 
@@ -95,6 +96,7 @@ module txbm_desc_engine #(
   output logic [6:0]                alloc_tail,
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
+  output logic                      lose_clear,
   output logic                      write_valid,
   output logic                      write_lost,
   output logic                      write_pair,
@@ -110,9 +112,9 @@ module txbm_desc_engine #(
 
   import txbm_pkg::*;
 
-  localparam int FIFO_DEPTH = 256;        // reads outstanding, 182 on average for 65-byte frames
+  localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
   localparam int LENGTH_DEPTH = 128;      // first reads of frames outstanding
-  localparam int START_LIMIT = 160;       // entries that header reads, first fetches and drops may fill
+  localparam int START_LIMIT = 160;       // entries that frame starts may fill, and drops may reach
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -133,6 +135,9 @@ module txbm_desc_engine #(
   logic        op_lost;
   logic [2:0]  op_beats;
   logic [13:0] op_length;
+  logic        op_header;                // a landing that also carries the next header
+  logic        op_header_lost;           // and that header was lost in a fabric reset
+  logic        op_clear;                 // a lost read whose data beats had all arrived
   logic        arg_busy;                 // a header or command operation holds the argument register
   logic [42:0] arg_q;
   logic        cpl_free;
@@ -168,6 +173,16 @@ module txbm_desc_engine #(
   logic [13:0] length1;
   logic [13:0] length2;
   logic [13:0] length3;
+  logic        header1;
+  logic        header2;
+  logic        header3;
+  logic        header_lost1;
+  logic        header_lost2;
+  logic        header_lost3;
+  logic        clear1;
+  logic        clear2;
+  logic        clear3;
+  logic        e_clear;
 
   // STATE READ IN S1, CARRIED TO S4
   logic [2:0]  x2_state;
@@ -196,6 +211,8 @@ module txbm_desc_engine #(
   logic [3:0]  s2_chunk;
   logic [3:0]  s2_beats;
   logic [2:0]  y3_beats;
+  logic        s2_combine;
+  logic        y3_combine;               // the last data read can carry the next header
   logic [13:0] p3_length;
 
   // S3 DECISION
@@ -208,12 +225,17 @@ module txbm_desc_engine #(
   logic        full;
   logic [2:0]  words;
   logic        triggered;
+  logic [3:0]  words_after;
+  logic        free_triggered;
   logic [2:0]  words_coming;
   logic        settled;
   logic        data_state;
   logic        woken;
   logic [35:0] pointer_step;
   logic [35:0] pointer_next;
+  logic        pointer_from_next;        // sources of the pointer written in S4
+  logic        pointer_from_link;
+  logic        pointer_from_command;
   logic [13:0] count_next;
   logic [13:0] frame_length;
   logic        setup_accept;
@@ -225,6 +247,7 @@ module txbm_desc_engine #(
   logic        decide_alloc;
   logic        decide_push;
   logic        decide_header;
+  logic        decide_combine;
   logic        decide_post;
   logic [63:0] decide_record;
   logic        decide_read_error;
@@ -246,6 +269,7 @@ module txbm_desc_engine #(
   logic        e_alloc;
   logic        e_push;
   logic        e_header;
+  logic        e_combine;
   logic [35:0] e_pointer;
   logic [2:0]  e_beats;
   logic [6:0]  e_page;
@@ -292,8 +316,13 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0] fetch_room;       // a first page, or room under the deep limit
   logic [CHANNELS-1:0] first_state;      // frame parsed, nothing requested yet
   logic        length_full;
-  logic        start_full;
-  logic [1:0]  start_turn;               // counts picks, one in four is open to frame starts
+  logic        fifo_room;                // the outstanding-read FIFO has room for one more fetch
+  logic        start_full;               // frame starts hold START_LIMIT entries
+  logic        drop_full;                // all reads together hold START_LIMIT entries
+  logic [8:0]  start_count;              // header reads and first fetches outstanding
+  logic        start_push;
+  logic        start_done;
+  logic        start_turn;               // every second pick is open to frame starts
   logic        length_block;
 
   // READ QUEUE, OUTSTANDING FIFO, ROUTER
@@ -323,6 +352,10 @@ module txbm_desc_engine #(
   logic        head_first;
   logic        head_last;
   logic        head_page_valid;
+  logic        head_plain;               // a header read alone
+  logic        head_combine;             // a data read followed by a header beat
+  logic        head_on_header;           // the data beats of such a read are all taken
+  logic        combine_take;
   logic [6:0]  head_page;
   logic        page_take;
   logic        page_wait;                // a first beat waits for a free page
@@ -447,6 +480,9 @@ module txbm_desc_engine #(
     lost1 <= op_lost;
     beats1 <= op_beats;
     length1 <= op_length;
+    header1 <= op_header;
+    header_lost1 <= op_header_lost;
+    clear1 <= op_clear;
     kind2 <= kind1;
     page2 <= page1;
     posts2 <= posts1;
@@ -455,6 +491,9 @@ module txbm_desc_engine #(
     lost2 <= lost1;
     beats2 <= beats1;
     length2 <= length1;
+    header2 <= header1;
+    header_lost2 <= header_lost1;
+    clear2 <= clear1;
     kind3 <= kind2;
     page3 <= page2;
     posts3 <= posts2;
@@ -463,6 +502,9 @@ module txbm_desc_engine #(
     lost3 <= lost2;
     beats3 <= beats2;
     length3 <= length2;
+    header3 <= header2;
+    header_lost3 <= header_lost2;
+    clear3 <= clear2;
     posts4 <= posts3;
   end
 
@@ -497,8 +539,12 @@ module txbm_desc_engine #(
     endcase
   end
 
+  // The next header can ride on the last data read when the burst stays within 8 beats and 4 KB.
+  assign s2_combine = s2_beats != 4'd8 && s2_boundary > 9'(s2_beats);
+
   always_ff @(posedge clk) begin
     y3_beats <= 3'(s2_beats - 4'd1);
+    y3_combine <= s2_combine;
     p3_length <= page_length;
   end
 
@@ -510,10 +556,16 @@ module txbm_desc_engine #(
   assign trigger = class_trigger[x3_class];
   assign full = x3_pages >= depth;
   assign words = {2'(x3_rows[0]) + 2'(x3_rows[1]), 1'b0} - 3'(x3_half);
-  assign triggered = depth != 6'd1 || words <= {1'b0, trigger};
+  // Words left at a frame start belong to the previous frame and do not hold the first fetch.
+  assign triggered = depth != 6'd1 || x3_state == CHANNEL_FIRST || words <= {1'b0, trigger};
   // A freed page can still have its last row in the copy stages, so that row counts too.
   assign words_coming = words + {1'b0, x3_busy, 1'b0};
-  assign settled = depth != 6'd1 || words_coming <= {1'b0, trigger};
+  assign settled = depth != 6'd1 || x3_state == CHANNEL_FIRST || words_coming <= {1'b0, trigger};
+  // A refill that frees a page counts the rows that it is copying, which the slot reads will
+  // consume and so wake the channel. Rows that a later drop discards are covered by the pick,
+  // which ignores the hold of a dropping channel without pages.
+  assign words_after = {1'b0, words} + {1'b0, refill_rows, 1'b0};
+  assign free_triggered = depth != 6'd1 || x3_state == CHANNEL_FIRST || words_after <= {2'b00, trigger};
   assign data_state = x3_state == CHANNEL_FIRST || x3_state == CHANNEL_DATA;
   assign woken = wake_clear && wake_channel_q == s3_channel;
   assign fetch_bytes = {6'd0, 4'(y3_beats) + 4'd1, 4'd0};
@@ -523,7 +575,7 @@ module txbm_desc_engine #(
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
   // The length queue is checked again here, because the pick's view of it is a few cycles old.
   assign length_block = x3_state == CHANNEL_FIRST
-                     && length_count + 8'(e_push && !e_header && e_first) >= 8'(LENGTH_DEPTH);
+                     && length_count + 8'(e_push && e_first) >= 8'(LENGTH_DEPTH);
 
   assign pointer_next = pointer + pointer_step;
 
@@ -546,6 +598,9 @@ module txbm_desc_engine #(
   always_comb begin
     context_write = 1'b0;
     context_word = s3_word;
+    pointer_from_next = 1'b0;
+    pointer_from_link = 1'b0;
+    pointer_from_command = 1'b0;
     decide_write = 1'b0;
     decide_state = x3_state;
     decide_class = x3_class;
@@ -554,6 +609,7 @@ module txbm_desc_engine #(
     decide_alloc = 1'b0;
     decide_push = 1'b0;
     decide_header = 1'b0;
+    decide_combine = 1'b0;
     decide_post = 1'b0;
     decide_record = '0;
     decide_record[8:0] = s3_channel;
@@ -577,21 +633,31 @@ module txbm_desc_engine #(
           decide_hold = 1'b1;
         end else if (data_state && settled && !deep_block && !length_block) begin
           context_write = 1'b1;
-          context_word[POINTER_LSB +: 36] = pointer_next;
+          pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = count_next;
           decide_write = 1'b1;
-          decide_state = (count_next == 14'd0) ? CHANNEL_HEADER : CHANNEL_DATA;
+          decide_combine = count_next == 14'd0 && y3_combine;
+          if (count_next != 14'd0) begin
+            decide_state = CHANNEL_DATA;
+          end else if (y3_combine) begin
+            decide_state = CHANNEL_WAIT;
+          end else begin
+            decide_state = CHANNEL_HEADER;
+          end
           decide_pages = x3_pages + 6'd1;
           decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= depth;
           decide_push = 1'b1;
           deep_up = x3_pages != 6'd0;
+        end else begin
+          // Release the hold that the pick set, so the channel is picked again.
+          decide_write = 1'b1;
         end
       end
       OP_COMMAND: begin
         if (arg_q[40]) begin
           if (setup_accept) begin
             context_write = 1'b1;
-            context_word[POINTER_LSB +: 36] = arg_q[35:0];
+            pointer_from_command = 1'b1;
             context_word[COUNT_LSB +: 14] = 14'd0;
             decide_write = 1'b1;
             decide_state = arg_q[39] ? CHANNEL_HEADER : CHANNEL_PARKED;
@@ -635,12 +701,13 @@ module txbm_desc_engine #(
           decide_state = CHANNEL_PARKED;
         end else if (arg_q[41:40] == 2'd1 && arg_q[13:0] != 14'd0) begin
           context_write = 1'b1;
-          context_word[POINTER_LSB +: 36] = pointer_next;
+          pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = arg_q[13:0];
           decide_state = CHANNEL_FIRST;
+          decide_hold = full;
         end else if (arg_q[41:40] == 2'd2) begin
           context_write = 1'b1;
-          context_word[POINTER_LSB +: 36] = arg_q[39:4];
+          pointer_from_link = 1'b1;
           decide_state = CHANNEL_HEADER;
         end else begin
           decide_state = (x3_state == CHANNEL_KICKED) ? CHANNEL_HEADER : CHANNEL_PARKED;
@@ -670,7 +737,7 @@ module txbm_desc_engine #(
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = 1'b1;
           decide_record[29:16] = frame_length;
-          context_word[POINTER_LSB +: 36] = pointer_next;
+          pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = 14'd0;
           decide_state = CHANNEL_HEADER;
           decide_keep = 1'b0;
@@ -689,6 +756,42 @@ module txbm_desc_engine #(
       default: begin
       end
     endcase
+
+    // A landing that carries the next header also does the header's work. Its READ_ERROR, if
+    // any, comes from the router.
+    if ((kind3 == OP_LAND || kind3 == OP_LOST) && header3) begin
+      if (x3_state == CHANNEL_STOPPED) begin
+        decide_pages = x3_pages - 6'd1;
+        deep_down = x3_pages >= 6'd2;
+      end else if (header_lost3) begin
+        decide_keep = 1'b0;
+        if (x3_state == CHANNEL_WAIT || x3_state == CHANNEL_KICKED) begin
+          decide_state = CHANNEL_HEADER;
+        end
+      end else begin
+        decide_keep = 1'b0;
+        if (arg_q[42]) begin
+          decide_state = CHANNEL_PARKED;
+        end else if (arg_q[41:40] == 2'd1 && arg_q[13:0] != 14'd0) begin
+          pointer_from_next = 1'b1;
+          context_word[COUNT_LSB +: 14] = arg_q[13:0];
+          decide_state = CHANNEL_FIRST;
+          decide_hold = full;
+        end else if (arg_q[41:40] == 2'd2) begin
+          pointer_from_link = 1'b1;
+          decide_state = CHANNEL_HEADER;
+        end else begin
+          decide_state = (x3_state == CHANNEL_KICKED) ? CHANNEL_HEADER : CHANNEL_PARKED;
+        end
+      end
+    end
+
+    // The sources are one-hot, so the 36-bit add meets a single AND-OR level.
+    context_word[POINTER_LSB +: 36] = ({36{pointer_from_next}} & pointer_next)
+                                    | ({36{pointer_from_link}} & arg_q[39:4])
+                                    | ({36{pointer_from_command}} & arg_q[35:0])
+                                    | ({36{!pointer_from_next && !pointer_from_link && !pointer_from_command}} & pointer);
+
     if (!e3_valid) begin
       context_write = 1'b0;
     end
@@ -702,27 +805,29 @@ module txbm_desc_engine #(
     e_hold <= decide_hold;
     e_chain <= decide_chain;
     e_keep <= decide_keep;
-    r4_hold <= data_state && !triggered && !woken;
+    r4_hold <= data_state && !free_triggered && !woken;
     e_alloc <= e3_valid && decide_alloc;
     e_land <= e3_valid && decide_land;
     e_restart <= e3_valid && decide_restart;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
-    e_header <= decide_header;
+    e_header <= decide_header || decide_combine;
+    e_combine <= decide_combine;
     e_pointer <= pointer;
     e_page <= page3;
     e_post <= e3_valid && decide_post;
     e_record <= decide_record;
     e_read_error <= e3_valid && decide_read_error;
     e_lose <= e3_valid && decide_lose;
+    e_clear <= clear3;
     e_link <= x3_chain;
     e_tail <= tail;
     if (kind3 == OP_FETCH) begin
       e_beats <= decide_header ? 3'd0 : y3_beats;
       e_length <= count;
       e_first <= x3_state == CHANNEL_FIRST;
-      e_last <= count_next == 14'd0;
+      e_last <= count_next == 14'd0 && !decide_header;
     end else begin
       e_beats <= beats3;
       e_length <= frame_length;
@@ -745,6 +850,9 @@ module txbm_desc_engine #(
   logic [15:0] state_low;
   logic [31:0] wake_high;
   logic [15:0] wake_low;
+  logic        mark_valid;               // a fetch was picked in the last cycle
+  logic [31:0] mark_high;
+  logic [15:0] mark_low;
 
   // A refill that frees a page writes the count back through the same port.
   assign refill_free = s4_valid && s4_refill && refill_release;
@@ -783,15 +891,21 @@ module txbm_desc_engine #(
     state_low[s4_channel[3:0]] = 1'b1;
     wake_high[wake_channel_q[8:4]] = wake_clear;
     wake_low[wake_channel_q[3:0]] = 1'b1;
+    mark_high = '0;
+    mark_low = '0;
+    mark_high[op_channel[8:4]] = mark_valid;
+    mark_low[op_channel[3:0]] = 1'b1;
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     logic state_hit;
     logic wake_hit;
+    logic mark_hit;
     logic state_clock;
 
     assign state_hit = state_high[channel / 16] && state_low[channel % 16];
     assign wake_hit = wake_high[channel / 16] && wake_low[channel % 16];
+    assign mark_hit = mark_high[channel / 16] && mark_low[channel % 16];
 
     txbm_clock_gate u_state_gate (
       .clk         (clk),
@@ -818,15 +932,19 @@ module txbm_desc_engine #(
     assign chain_q[channel] = chain;
     assign first_page[channel] = pages == 6'd0;
 
-    // A wake clears the hold even when a stale check sets it in the same cycle. It is ignored
-    // while the channel still holds its page, because the free that follows checks the trigger.
+    // A pick holds the channel until its fetch writes the state, so that later picks skip it. A
+    // wake clears the hold even when a stale check sets it in the same cycle. It is ignored while
+    // the channel still holds its page, because the free that follows checks the trigger.
     always_ff @(posedge clk) begin
-      hold_q[channel] <= (state_hit && !hold_keep ? write_hold : hold_q[channel])
+      hold_q[channel] <= ((state_hit && !hold_keep ? write_hold : hold_q[channel]) || mark_hit)
                       && !(wake_hit && pages == 6'd0);
     end
 
-    assign header_ready[channel] = state_q[channel] == CHANNEL_HEADER && !hold_q[channel];
-    assign data_ready[channel] = state_q[channel][2] && !state_q[channel][1] && !hold_q[channel];
+    logic held;
+
+    assign held = hold_q[channel] && !(copy_dropping[channel] && pages == 6'd0);
+    assign header_ready[channel] = state_q[channel] == CHANNEL_HEADER && !held;
+    assign data_ready[channel] = state_q[channel][2] && !state_q[channel][1] && !held;
     assign continue_ready[channel] = data_ready[channel] && !state_q[channel][0] && !copy_dropping[channel];
     assign first_state[channel] = state_q[channel][0];
   end
@@ -857,22 +975,23 @@ module txbm_desc_engine #(
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
   assign fetch_allowed = !drain && !fabric_down && !eng_cpl_valid && op_free
                       && queue_count + fetch_inflight < 3'd4
-                      && fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) < 9'(FIFO_DEPTH);
+                      && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
   // under the deep limit.
   assign fetch_room = (first_page | {CHANNELS{!deep_full}}) & ~(first_state & {CHANNELS{length_full}});
 
-  // While pages are short, frames already being fetched go before header reads and first
-  // fetches, because a channel that runs dry drops its frame and then fetches it away. Channels
-  // that already drop are left out for the same reason.
-  // The last entries of the outstanding-read FIFO are kept for frames already being sent, for the
-  // same reason.
+  // Frames already being fetched go first on every second pick, because a channel that runs
+  // dry drops its frame and then fetches it away. Frame starts may fill only START_LIMIT entries
+  // of the outstanding-read FIFO, and dropping channels fetch only while all reads together hold
+  // fewer, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
-    if (continue_first) begin
-      eligible[CHANNELS-1:0] = continue_ready & fetch_room;
-    end else if (!start_full) begin
-      eligible[CHANNELS-1:0] = header_ready | (data_ready & fetch_room);
+    eligible[CHANNELS-1:0] = continue_ready & fetch_room;
+    if (!continue_first && !start_full) begin
+      eligible[CHANNELS-1:0] = eligible[CHANNELS-1:0] | header_ready | (data_ready & first_state & fetch_room);
+    end
+    if (!continue_first && !drop_full) begin
+      eligible[CHANNELS-1:0] = eligible[CHANNELS-1:0] | (data_ready & ~first_state & copy_dropping & fetch_room);
     end
     group_any = '0;
     for (int group = 0; group < 16; group++) begin
@@ -915,8 +1034,13 @@ module txbm_desc_engine #(
       channel_pointer <= '0;
       event_free_empty <= 1'b0;
       continue_first <= 1'b0;
-      start_turn <= '0;
+      start_turn <= 1'b0;
+      mark_valid <= 1'b0;
+      start_count <= '0;
+      fifo_room <= 1'b0;
     end else begin
+      mark_valid <= pick_go;
+      start_count <= start_count + 9'(start_push) - 9'(start_done);
       if (group_advance) begin
         next_valid <= group_pick.found;
         group_valid <= next_valid;
@@ -932,12 +1056,16 @@ module txbm_desc_engine #(
       end
       event_free_empty <= phase && page_wait && !spare_valid;
       length_full <= length_count + 8'(fetch_inflight) >= 8'(LENGTH_DEPTH - 1);
-      start_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(START_LIMIT);
-      // Every fourth pick is open to header reads and first fetches as well, so frame starts
+      // Registered with one entry to spare for the pick of this cycle, which keeps the 9-bit sum
+      // off the pick path.
+      fifo_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
+      start_full <= start_count + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      // Every second pick is open to header reads and first fetches as well, so frame starts
       // are not held back for long behind a steady stream of continuing frames.
-      continue_first <= |(continue_ready & fetch_room) && (start_turn != 2'd0);
+      continue_first <= |(continue_ready & fetch_room) && !start_turn;
       if (pick_go) begin
-        start_turn <= start_turn + 2'd1;
+        start_turn <= !start_turn;
       end
     end
   end
@@ -995,23 +1123,27 @@ module txbm_desc_engine #(
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
 
-  assign header_take = head_valid && head_header && !drain && beat_valid && op_free && !arg_busy
+  assign header_take = head_valid && head_plain && !drain && beat_valid && op_free && !arg_busy
                     && !pend_error;
+  assign combine_take = head_valid && head_on_header && !drain && beat_valid && op_free && !arg_busy
+                     && !pend_error;
   // The router posts READ_ERROR itself, after any waiting operation that posts.
   assign router_post = pend_error && cpl_free && !(op_valid && op_posts);
   // A lost data read needs a page for its abort marker.
   assign drain_take = drain && head_valid && op_free && !pend_error
-                   && (head_header || head_page_valid || spare_valid);
+                   && (head_plain || head_page_valid || spare_valid);
   assign router_op = header_take || land_take || drain_take;
   // Commands and picks give way whenever the router is ready to take the register. The claim
   // leaves out the register's own state, so the context admission does not reach the pick's masks.
-  assign router_claim = (head_valid && head_header && !drain && beat_valid && !arg_busy && !pend_error)
-                     || (data_beat && last_beat && (error_seen || write_ready))
-                     || (drain && head_valid && !pend_error && (head_header || head_page_valid || spare_valid));
+  assign router_claim = (head_valid && (head_plain || head_on_header) && !drain && beat_valid && !arg_busy
+                         && !pend_error)
+                     || (data_beat && last_beat && !head_combine && (error_seen || write_ready))
+                     || (drain && head_valid && !pend_error && (head_plain || head_page_valid || spare_valid));
   assign cmd_ready = op_free && !arg_busy && !router_claim;
   assign cmd_take = cmd_valid && cmd_ready;
   assign pick_go = pick && !router_claim && !cmd_take;
-  assign arg_done = e3_valid && (kind3 == OP_HEADER || kind3 == OP_COMMAND);
+  assign arg_done = e3_valid && (kind3 == OP_HEADER || kind3 == OP_COMMAND
+                                || (kind3 == OP_LAND && header3 && !header_lost3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1021,7 +1153,7 @@ module txbm_desc_engine #(
       if (op_free) begin
         op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
       end
-      if (header_take || (cmd_take && 32'(cmd_channel) < CHANNELS)) begin
+      if (header_take || combine_take || (cmd_take && 32'(cmd_channel) < CHANNELS)) begin
         arg_busy <= 1'b1;
       end else if (arg_done) begin
         arg_busy <= 1'b0;
@@ -1035,7 +1167,11 @@ module txbm_desc_engine #(
       op_last <= head_last;
       op_beats <= head_beats;
       op_length <= length_head;
-      op_lost <= drain_take || error_seen || beat_error;
+      // The error of a header beat parks the channel and leaves the data of its read alone.
+      op_lost <= drain_take || error_seen || (beat_error && !head_on_header);
+      op_header <= head_combine;
+      op_header_lost <= drain_take;
+      op_clear <= drain_take && head_on_header;
       op_page <= head_page_valid ? head_page : spare_page;
       if (header_take) begin
         op_kind <= OP_HEADER;
@@ -1046,9 +1182,9 @@ module txbm_desc_engine #(
         op_channel <= head_channel;
         op_posts <= head_last;
       end else if (drain_take) begin
-        op_kind <= head_header ? OP_LOST_HEADER : OP_LOST;
+        op_kind <= head_plain ? OP_LOST_HEADER : OP_LOST;
         op_channel <= head_channel;
-        op_posts <= !head_header;
+        op_posts <= !head_plain;
       end else if (cmd_take) begin
         op_kind <= OP_COMMAND;
         op_channel <= cmd_channel;
@@ -1062,7 +1198,7 @@ module txbm_desc_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (header_take) begin
+    if (header_take || combine_take) begin
       arg_q <= {beat_error, beat_data[63:62], beat_data[39:0]};
     end else if (cmd_take && !arg_busy) begin
       arg_q <= {1'b0, cmd_stop, cmd_setup, cmd_start, cmd_class, cmd_pointer};
@@ -1134,8 +1270,10 @@ module txbm_desc_engine #(
   logic [LENGTH_DEPTH-1:0] length_read_select;
   logic [LENGTH_DEPTH-1:0] length_write_select;
 
-  assign length_push = e_push && !e_header && e_first;
-  assign length_pop = (land_take || drain_take) && !head_header && head_first;
+  assign length_push = e_push && e_first;
+  assign start_push = e_push && (e_first || (e_header && !e_combine));
+  assign start_done = head_done && (head_plain || head_first);
+  assign length_pop = (land_take || drain_take) && !head_plain && head_first;
   assign length_read_select = page_decode(length_read);
   assign length_write_select = page_decode(length_write);
 
@@ -1188,14 +1326,17 @@ module txbm_desc_engine #(
   // one ended. A data read takes its page with its first beat, which is kept and not written,
   // so the page is needed only from the second beat on. The last beat is taken only together
   // with the landing operation that links the page.
+  // A header entry marked last is a data read that carries the next header as one more beat.
+  assign head_plain = head_header && !head_last;
+  assign head_combine = head_header && head_last;
   assign head_done = header_take || land_take || drain_take;
   assign head_load = behind_valid && (!head_valid || head_done);
-  assign data_beat = head_valid && !head_header && !drain && !pend_error && beat_valid
+  assign data_beat = head_valid && !head_plain && !head_on_header && !drain && !pend_error && beat_valid
                   && (head_page_valid || spare_valid);
-  assign page_wait = head_valid && !head_header && !drain && !pend_error && beat_valid
+  assign page_wait = head_valid && !head_plain && !head_on_header && !drain && !pend_error && beat_valid
                   && !head_page_valid && !spare_valid;
   assign page_take = data_beat && !head_page_valid;
-  assign spare_take = page_take || (drain_take && !head_header && !head_page_valid);
+  assign spare_take = page_take || (drain_take && !head_plain && !head_page_valid);
   assign last_beat = beat_index == head_beats;
   assign write_valid = data_beat && !error_seen;
   assign write_lost = beat_error;
@@ -1203,15 +1344,16 @@ module txbm_desc_engine #(
   assign write_page = head_page_valid ? head_page : spare_page;
   assign write_half = beat_index;
   assign write_data = beat_data;
-  assign beat_take = data_beat && (error_seen || write_ready) && (!last_beat || op_free);
-  assign land_take = beat_take && last_beat;
-  assign beat_ready = header_take || beat_take;
+  assign beat_take = data_beat && (error_seen || write_ready) && (!last_beat || head_combine || op_free);
+  assign land_take = (beat_take && last_beat && !head_combine) || combine_take;
+  assign beat_ready = header_take || beat_take || combine_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       behind_valid <= 1'b0;
       head_valid <= 1'b0;
       head_page_valid <= 1'b0;
+      head_on_header <= 1'b0;
       beat_index <= '0;
       error_seen <= 1'b0;
       pend_error <= 1'b0;
@@ -1233,6 +1375,11 @@ module txbm_desc_engine #(
         head_page_valid <= 1'b0;
       end else if (page_take) begin
         head_page_valid <= 1'b1;
+      end
+      if (head_done) begin
+        head_on_header <= 1'b0;
+      end else if (beat_take && last_beat && head_combine) begin
+        head_on_header <= 1'b1;
       end
       if (head_done) begin
         beat_index <= '0;
@@ -1299,7 +1446,7 @@ module txbm_desc_engine #(
 
   always_ff @(posedge clk) begin
     if (e_push) begin
-      queue_q[queue_write] <= {e_pointer, e_beats};
+      queue_q[queue_write] <= {e_pointer, e_beats + 3'(e_combine)};
     end
   end
 
@@ -1337,6 +1484,9 @@ module txbm_desc_engine #(
   assign alloc_tail = e_tail;
   assign lose_valid = e_lose;
   assign lose_page = e_page;
+  // A read that carries a header and lost only that beat would otherwise put its abort marker
+  // behind the frame's last word, so all its data is discarded.
+  assign lose_clear = e_clear;
   // The landing notice comes from S4 registers, together with the chain update it announces.
   assign land_valid = e_land;
   assign land_channel = s4_channel;

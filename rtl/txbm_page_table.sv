@@ -45,6 +45,7 @@ module txbm_page_table (
   // LOSS, S4 OF A LOST READ
   input  logic              lose_valid,
   input  logic [6:0]        lose_page,
+  input  logic              lose_clear,        // and the halves that it landed are discarded
 
   // FRAME-BUFFER WRITER
   input  logic              write_valid,
@@ -79,10 +80,22 @@ module txbm_page_table (
   logic [127:0]        lost_q;
   logic [127:0]        half_buffer;
   logic                write_bank;
+  logic                write_row_ready;     // the beat completes a row
   logic                write_go;
+  logic                post_load;
+  logic                post_valid;          // a row kept for the writer's next bank phase
+  logic                post_clock;
+  logic [6:0]          post_page;
+  logic [2:0]          post_half;
+  logic [127:0]        post_data;           // upper half of the row; the lower half stays in half_buffer
+  logic [6:0]          row_page;
+  logic [2:0]          row_half;
   logic [1:0]          write_row;
   logic [7:0]          write_address;
   logic [6:0]          free_first;
+  logic [5:0]          free_low;
+  logic [5:0]          free_high;
+  logic                free_in_low;
   logic                candidate_valid;
   logic                free_any;
   logic                spare_load;
@@ -95,6 +108,7 @@ module txbm_page_table (
   logic [127:0] alloc_select;
   logic [127:0] tail_select;
   logic [127:0] write_select;
+  logic [127:0] row_select;
   logic [127:0] copy_select;
   logic [127:0] lose_select;
 
@@ -104,6 +118,7 @@ module txbm_page_table (
   assign alloc_select = txbm_pkg::page_decode(alloc_page);
   assign tail_select = txbm_pkg::page_decode(alloc_tail);
   assign write_select = txbm_pkg::page_decode(write_page);
+  assign row_select = txbm_pkg::page_decode(row_page);
   assign copy_select = txbm_pkg::page_decode(copy_page);
   assign lose_select = txbm_pkg::page_decode(lose_page);
 
@@ -152,9 +167,15 @@ module txbm_page_table (
     end
   end
 
+  // Each half of the map is encoded on its own and the halves are joined behind the flops,
+  // which keeps the 128-bit zero test out of the encoder's path.
   always_ff @(posedge clk) begin
-    free_first <= txbm_pkg::lowest_128(free_q);
+    free_low <= txbm_pkg::lowest_64(free_q[63:0]);
+    free_high <= txbm_pkg::lowest_64(free_q[127:64]);
+    free_in_low <= |free_q[63:0];
   end
+
+  assign free_first = free_in_low ? {1'b0, free_low} : {1'b1, free_high};
 
   assign spare_select = txbm_pkg::page_decode(free_first);
 
@@ -203,7 +224,7 @@ module txbm_page_table (
     assign link_hit = alloc_valid && alloc_link && tail_select[page];
     assign progress_hit = !rst_n
                        || (release_valid && release_select[page])
-                       || (write_go && write_select[page])
+                       || (write_go && row_select[page])
                        || (copy_valid && copy_select[page])
                        || (lose_valid && lose_select[page])
                        || (write_valid && write_lost && write_select[page]);
@@ -257,14 +278,17 @@ module txbm_page_table (
         copied <= '0;
         lost <= 1'b0;
       end else begin
-        if (write_go && write_select[page]) begin
-          landed <= {1'b0, write_half} + 4'd1;
+        if (write_go && row_select[page]) begin
+          landed <= {1'b0, row_half} + 4'd1;
         end
         if (copy_valid && copy_select[page]) begin
           copied <= copy_count;
         end
         if ((lose_valid && lose_select[page]) || (write_valid && write_lost && write_select[page])) begin
           lost <= 1'b1;
+        end
+        if (lose_valid && lose_clear && lose_select[page]) begin
+          landed <= '0;
         end
       end
     end
@@ -283,11 +307,18 @@ module txbm_page_table (
   // The macro has no write mask, so each write covers a whole row. An even beat followed by an
   // odd one is only kept, and the odd beat writes the row. An even beat that ends its read writes
   // itself into both halves.
+  // Consecutive rows alternate banks, so a row that meets the refill's phase is posted and
+  // written in the next cycle, when the bank is the writer's. Without the post, the beats of a
+  // burst streamed at two in three cycles and the R FIFO backed up behind them.
   assign write_row = write_half[2:1];
   assign write_bank = write_row[0] ^ write_page[0];
   assign write_address = {write_page, write_row[1]};
-  assign write_ready = write_lost || write_pair || write_bank == phase;
-  assign write_go = write_valid && !write_lost && !write_pair && write_bank == phase;
+  assign write_row_ready = write_valid && !write_lost && !write_pair;
+  assign write_ready = write_lost || write_pair || !post_valid;
+  assign post_load = write_row_ready && !post_valid && write_bank != phase;
+  assign write_go = post_valid || (write_row_ready && write_bank == phase);
+  assign row_page = post_valid ? post_page : write_page;
+  assign row_half = post_valid ? post_half : write_half;
 
   always_ff @(posedge clk) begin
     if (write_valid && !write_half[0]) begin
@@ -295,7 +326,30 @@ module txbm_page_table (
     end
   end
 
-  assign buffer_write_data = {write_data, write_half[0] ? half_buffer : write_data};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_valid <= 1'b0;
+    end else begin
+      post_valid <= post_load;
+    end
+  end
+
+  txbm_clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (post_load),
+    .test_enable (scan_en),
+    .gated_clk   (post_clock)
+  );
+
+  always_ff @(posedge post_clock) begin
+    post_page <= write_page;
+    post_half <= write_half;
+    post_data <= write_data;
+  end
+
+  // A posted row finds its lower half still in half_buffer, because the next even beat loads it
+  // only at the end of the post's write cycle. An even beat that ends its read is in both.
+  assign buffer_write_data = post_valid ? {post_data, half_buffer} : {write_data, write_half[0] ? half_buffer : write_data};
 
   // MACRO PORTS
   always_comb begin
@@ -303,7 +357,7 @@ module txbm_page_table (
       if (phase == 1'(bank)) begin
         buffer_enable[bank] = write_go;
         buffer_write[bank] = 1'b1;
-        buffer_address[bank] = write_address;
+        buffer_address[bank] = post_valid ? {post_page, post_half[2]} : write_address;
       end else begin
         buffer_enable[bank] = fetch_valid;
         buffer_write[bank] = 1'b0;

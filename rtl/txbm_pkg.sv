@@ -36,24 +36,21 @@ package txbm_pkg;
   localparam logic [3:0] RECORD_SETUP_REJECT = 4'h5;
 
   // Index of the lowest set bit, found by halving, so the depth grows with the log of the width.
-  function automatic logic [6:0] lowest_128(input logic [127:0] request);
-    logic [63:0] part64;
+  function automatic logic [5:0] lowest_64(input logic [63:0] request);
     logic [31:0] part32;
     logic [15:0] part16;
     logic [7:0]  part8;
     logic [2:0]  part4;
-    lowest_128[6] = request[63:0] == '0;
-    part64 = lowest_128[6] ? request[127:64] : request[63:0];
-    lowest_128[5] = part64[31:0] == '0;
-    part32 = lowest_128[5] ? part64[63:32] : part64[31:0];
-    lowest_128[4] = part32[15:0] == '0;
-    part16 = lowest_128[4] ? part32[31:16] : part32[15:0];
-    lowest_128[3] = part16[7:0] == '0;
-    part8 = lowest_128[3] ? part16[15:8] : part16[7:0];
-    lowest_128[2] = part8[3:0] == '0;
-    part4 = lowest_128[2] ? part8[6:4] : part8[2:0];
-    lowest_128[1] = part4[1:0] == '0;
-    lowest_128[0] = lowest_128[1] ? !part4[2] : !part4[0];
+    lowest_64[5] = request[31:0] == '0;
+    part32 = lowest_64[5] ? request[63:32] : request[31:0];
+    lowest_64[4] = part32[15:0] == '0;
+    part16 = lowest_64[4] ? part32[31:16] : part32[15:0];
+    lowest_64[3] = part16[7:0] == '0;
+    part8 = lowest_64[3] ? part16[15:8] : part16[7:0];
+    lowest_64[2] = part8[3:0] == '0;
+    part4 = lowest_64[2] ? part8[6:4] : part8[2:0];
+    lowest_64[1] = part4[1:0] == '0;
+    lowest_64[0] = lowest_64[1] ? !part4[2] : !part4[0];
   endfunction
 
   // ROUND-ROBIN PICK

@@ -61,6 +61,7 @@ module txbm_refill #(
   output logic                  release_valid,
   output logic [6:0]            release_page,
   output logic                  release_empties,   // the released page was the chain's last
+  output logic [1:0]            copy_rows,         // segment rows the S3 operation copies
 
   // FREE LIST RETURN, ONCE THE PAGE'S LAST ROW HAS BEEN READ
   output logic                  free_valid,
@@ -440,6 +441,8 @@ module txbm_refill #(
     e_count <= copied_next;
     e_ready <= ready_after;
   end
+
+  assign copy_rows = (kind == KIND_COPY) ? (double ? 2'd2 : 2'd1) : 2'd0;
 
   assign copy_valid = e_refill && e_copy;
   assign copy_page = e_page;

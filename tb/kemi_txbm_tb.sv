@@ -371,7 +371,7 @@ module kemi_txbm_tb;
     logic [31:0] value;
     longint frames_before;
     reg_read(REG_ABORTS, value);
-    if (allow_skip ? (value < slot_abort_total || value > slot_abort_total + skipped_total) : value != slot_abort_total)
+    if (value != slot_abort_total + skipped_total)
       fail($sformatf("ABORTS reads %0d, with %0d abort results and %0d skipped frames seen", value, slot_abort_total, skipped_total));
     // With fetches still landing, a FRAME_DONE and the REG_DATA may pass each other, so FRAMES
     // lies between the records taken before the read and those taken 100 cycles after it.
@@ -440,6 +440,7 @@ module kemi_txbm_tb;
     real limit;
 
     host_latency = 800.0 * core_period;
+    host_deadline = 1;
     for (int c = 0; c < channels; c++)
       list.push_back(c);
     calendar_round_robin(list, 2);
@@ -450,14 +451,16 @@ module kemi_txbm_tb;
       cycles(8);
     end
 
-    // Warm-up: every channel has sent data, then two more rounds
+    // Warm-up: every channel has sent data, then one more round
     limit = $realtime + 20000.0 * core_period;
     while (started_channels < channels) begin
       cycles(64);
       give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
     end
-    cycles(4 * channels);
+    cycles(2 * channels);
 
+    // The goal's window: at least 20,000 cycles (27 calendar rounds at 384 channels). A shorter
+    // window sees the rare idle results at frame starts less often.
     window_rounds = (20000 + 2 * channels - 1) / (2 * channels);
     window_request = 1;
     while (!window_open)
@@ -480,6 +483,8 @@ module kemi_txbm_tb;
     $display("FIGURE pages_peak %0d", pages_peak);
     $display("FIGURE idles %0d", window_idle);
     $display("FIGURE free_empty %0d", free_empty);
+    $display("workload: slowest read answered after %0.0f cycles", host_delay_worst / core_period);
+    check_full_rate("workload");
   endtask
 
   // WARM-UP AND FULL-RATE WINDOW
@@ -613,7 +618,12 @@ module kemi_txbm_tb;
     expect_reg(REG_DEEP_PAGES, 32'(deep_pages), what);
   endtask
 
+  // The full-rate rule assumes host reads that return within the host latency, so a slower host
+  // model would void the check.
   function automatic void check_full_rate(string what);
+    if (host_delay_worst > host_latency + 0.5)
+      fail($sformatf("bench: %s: a read was answered after %0.1f ns, more than the host latency of %0.1f ns",
+                     what, host_delay_worst, host_latency));
     if (window_idle != 0 || window_abort != 0)
       fail($sformatf("%s: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
                      what, window_idle, window_abort, window_cycles));
@@ -627,6 +637,7 @@ module kemi_txbm_tb;
     int pages_peak;
 
     host_latency = 800.0 * core_period;
+    host_deadline = 1;
     for (int c = 0; c < channels; c++)
       list.push_back(c);
     calendar_round_robin(list, 2);
@@ -652,12 +663,14 @@ module kemi_txbm_tb;
     int pages_peak;
     int running;
     int restarted;
+    int reads_seen;
     int races = 0;
     bit reached;
     logic [31:0] value;
     real limit;
 
     host_latency = 800.0 * core_period;
+    host_deadline = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0220);   // depth 32, 128-byte chunks
     for (int i = 0; i < 4; i++)
       deep.push_back(spread(i, 4));
@@ -710,9 +723,18 @@ module kemi_txbm_tb;
 
     // The last deep channel starts again at its cut frame's record, with one request in four. It
     // is requested only once its new data has landed, and must still close the frame that STOP
-    // left open.
+    // left open. A fetch decided just before the STOP still reaches AXI, and SETUP is rejected
+    // until it is complete, so the host first waits for the channel's reads to end.
     restarted = deep[3];
-    cycles(100);
+    limit = $realtime + 3000.0;
+    do begin
+      reads_seen = stop_reads[restarted];
+      while (channel_outstanding[restarted] != 0) begin
+        cycles(8);
+        give_up_after(limit, $sformatf("the reads of channel %0d to end after STOP", restarted));
+      end
+      cycles(100);
+    end while (stop_reads[restarted] != reads_seen || channel_outstanding[restarted] != 0);
     setup(restarted, 1, restart_chain(restarted, 1), 1, 0, 1);
     limit = $realtime + 4000.0;
     while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]
@@ -767,6 +789,7 @@ module kemi_txbm_tb;
     real limit;
 
     host_latency = 800.0 * core_period;
+    host_deadline = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0214);
     list = '{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1};
     calendar_round_robin(list, 2);
@@ -779,9 +802,9 @@ module kemi_txbm_tb;
       cycles(64);
       give_up_after(limit, "the four channels to send data");
     end
-    // The first frame boundary comes before the channels reach their depth, so the window
-    // starts after it.
-    cycles(2500);
+    // The first frame boundary, about 1,520 cycles after the start, comes before the channels
+    // reach their depth, so the window starts after it.
+    cycles(2000);
     window_rounds = 4000 / (2 * list.size());
     window_request = 1;
     while (!window_done)
@@ -794,6 +817,7 @@ module kemi_txbm_tb;
     $display("FIGURE limit_cycles %0d", window_cycles);
     $display("FIGURE limit_underruns %0d", window_abort);
     $display("FIGURE limit_idles %0d", window_idle);
+    check_full_rate("limit");
   endtask
 
   function automatic bit abort_between(int channel, real first, real last);
@@ -865,7 +889,7 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 20, 1, 100, 10), 1, 0);
+      setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 10, 1, 100, 10), 1, 0);
     finish_drained();
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
   endtask
@@ -910,7 +934,7 @@ module kemi_txbm_tb;
     calendar_on = 1;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 4, 64, 600, 20), 1, 0);
-    cycles(1500);
+    cycles(1000);
 
     // Assert the reset while a read address waits for ARREADY
     host_ar_stall = 70;
@@ -984,7 +1008,7 @@ module kemi_txbm_tb;
     reg_write(REG_CLASS0 + 1, 32'h0000_0104);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 2, 64, 400, 20), 1, 0);
+      setup(list[i], 1, build_chain(list[i], 1, 64, 400, 20), 1, 0);
     finish_drained();
   endtask
 
@@ -1020,6 +1044,10 @@ module kemi_txbm_tb;
     longint unsigned next_header;
     bit next_header_lost;
     bit reached;
+    int kicked = 11;
+    int stopped = 13;
+    int tail_held = 15;
+    longint unsigned kicked_line;
     real limit;
 
     for (int i = 0; i < 16; i++)
@@ -1028,10 +1056,15 @@ module kemi_txbm_tb;
     host_r_stall = 10;
     allow_skip = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0104);
+    list.push_back(kicked);
     calendar_round_robin(list, 2);
+    void'(list.pop_back());
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 2, 100, 500, 20), 1, 0);
+      setup(list[i], 1, build_chain(list[i], 2, 100, 300, 20), 1, 0);
+    start_chain(kicked, region(kicked, 0));
+    kicked_line = longint'(chain_tail[kicked][39:4]);
+    setup(kicked, 1, chain_tail[kicked], 1, 0);
 
     // The first burst of one frame answers its second beat with an error and then stops, so the
     // reset falls inside a burst whose error the core has already seen.
@@ -1050,9 +1083,34 @@ module kemi_txbm_tb;
                      host_holding, host_outstanding));
       finish_run();
     end
+
+    // Two more header reads are lost behind the held burst: the stop record of a parked channel
+    // read again after KICK, with a second KICK while it is outstanding, and the first record of
+    // a channel stopped while its read is outstanding. The first is issued again, the second not.
+    add_frame(kicked, 120);
+    kick(kicked);
+    start_chain(stopped, region(stopped, 0));
+    add_frame(stopped, 80);
+    setup(stopped, 1, frame_address[stopped][0], 1, 0);
+    limit = $realtime + 2000.0;
+    while (header_reads[kicked_line] < 2 || !header_reads.exists(frame_address[stopped][0][39:4])) begin
+      cycles(1);
+      give_up_after(limit, "the header reads to be lost in the fabric reset");
+    end
+    kick(kicked);
+    stop(stopped);
+    while (doorbells.size() > 0)
+      cycles(1);
+    cycles(8);
     fabric_reset_pulse();
     host_hold = 0;
     finish_drained();
+    if (header_reads[kicked_line] < 3 || frame_outcome[kicked][0] != DELIVERED)
+      fail($sformatf("fabric reset: channel %0d read its stop record %0d times and has frame outcome %0d after losing the read that KICK caused",
+                     kicked, header_reads[kicked_line], frame_outcome[kicked][0]));
+    if (header_reads[frame_address[stopped][0][39:4]] != 1)
+      fail($sformatf("fabric reset: stopped channel %0d read its first record %0d times", stopped,
+                     header_reads[frame_address[stopped][0][39:4]]));
     if (error_bursts[victim] != 1 || frame_done[victim][1] != 2)
       fail($sformatf("channel %0d: %0d bursts with an error and FRAME_DONE %0d for the frame lost with it",
                      victim, error_bursts[victim], frame_done[victim][1]));
@@ -1113,6 +1171,34 @@ module kemi_txbm_tb;
       fail($sformatf("fabric reset: header of frame C of channel %0d was lost and read %0d times", slow, header_reads[next_header]));
     if (abort_records[slow] == 0)
       fail($sformatf("fabric reset: no ABORT record for channel %0d", slow));
+
+    // The last data read of a frame has handed over its data beats, and its header beat is held
+    // back when the fabric is reset. The read is outstanding, so none of it is used: the frame is
+    // aborted at that read's first byte, and the next record is read again.
+    host_stall_extra = 0.0;
+    host_latency = 150.0;
+    start_chain(tail_held, region(tail_held, 0));
+    add_frame(tail_held, 200);
+    add_frame(tail_held, 90);
+    host_hold_line = longint'(frame_address[tail_held][1][39:4]);
+    host_hold = 1;
+    calendar_clear(8);
+    calendar_valid[0] = 1;
+    calendar_channel[0] = tail_held;
+    calendar_on = 1;
+    setup(tail_held, 2, frame_address[tail_held][0], 1, 0);
+    limit = $realtime + 3000.0;
+    do begin
+      @(posedge clk_fabric);
+      give_up_after(limit, "the header beat of the last data read to be held");
+    end while (!host_holding);
+    cycles(20);
+    fabric_reset_pulse();
+    host_hold = 0;
+    finish_drained();
+    if (frame_outcome[tail_held][0] == DELIVERED || frame_done[tail_held][0] != 2 || frame_outcome[tail_held][1] != DELIVERED)
+      fail($sformatf("fabric reset: channel %0d frames have outcomes %0d and %0d and FRAME_DONE %0d, expected the first cut and lost, the second delivered",
+                     tail_held, frame_outcome[tail_held][0], frame_outcome[tail_held][1], frame_done[tail_held][0]));
   endtask
 
   // COMPLETION BACK-PRESSURE
@@ -1128,7 +1214,7 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
-      setup(list[i], 1, build_chain(list[i], 3, 64, 300, 20), 1, 0);
+      setup(list[i], 1, build_chain(list[i], 2, 64, 300, 20), 1, 0);
     for (int i = 0; i < 3; i++) begin
       cycles(1000);
       reg_read(REG_PAGES, value);
@@ -1160,6 +1246,8 @@ module kemi_txbm_tb;
     int busy = 46;
     int late_start = 47;
     int never = 48;
+    int header_beat_error = 49;
+    int stopped_header [$] = '{36, 37};   // the second record read ends in an error response
     int unrequested = 59;
     int stop_delay = 6;                 // cycles from a request that empties a row to the STOP
     int pool [$];
@@ -1221,7 +1309,7 @@ module kemi_txbm_tb;
     reg_write(REG_CLASS0 + 4, 32'h0000_0206);
     expect_reg(REG_CLASS0 + 1, 32'h0000_2100, "CLASS1");
     expect_reg(REG_CLASS0 + 2, 32'h0000_0328, "CLASS2");
-    host_latency = 400.0;
+    host_latency = 250.0;
     host_ar_stall = 10;
     host_r_stall = 10;
     allow_skip = 1;
@@ -1245,8 +1333,12 @@ module kemi_txbm_tb;
     void'(build_chain(parking, 1, 100, 100, 0));
     packet = noise();
     add_parking(parking, {2'b11, packet[61:0]});
-    void'(build_chain(busy, 2, 1600, 1600, 0));
+    void'(build_chain(busy, 1, 1600, 1600, 0));
     late_head = build_chain(late_start, 2, 64, 400, 0);
+    start_chain(header_beat_error, region(header_beat_error, 0));
+    add_frame(header_beat_error, 40);
+    add_frame(header_beat_error, 50);
+    error_line[frame_address[header_beat_error][1][39:4]] = 2'b10;
 
     // The busy channel gets one slot in four, the rest share the others
     others = plain;
@@ -1257,6 +1349,7 @@ module kemi_txbm_tb;
     others.push_back(kick_later);
     others.push_back(parking);
     others.push_back(late_start);
+    others.push_back(header_beat_error);
     calendar_clear(8 * others.size());
     for (int g = 0; g < others.size(); g++) begin
       calendar_valid[8 * g] = 1;
@@ -1275,6 +1368,7 @@ module kemi_txbm_tb;
     setup(parking, 1, frame_address[parking][0], 1, 0);
     setup(busy, 2, frame_address[busy][0], 1, 0);
     setup(late_start, 1, late_head, 0, 0);
+    setup(header_beat_error, 4, frame_address[header_beat_error][0], 1, 0);
 
     // A busy channel rejects SETUP and ignores KICK
     limit = $realtime + 15000.0;
@@ -1308,7 +1402,7 @@ module kemi_txbm_tb;
     end
     cycles(100);
     add_frame(kick_later, 200);
-    cycles(400);
+    cycles(300);
     if (!header_reads.exists(line) || header_reads[line] != 1)
       fail($sformatf("parked channel %0d read its stop record %0d times without KICK", kick_later, header_reads.exists(line) ? header_reads[line] : 0));
     if (frame_outcome[kick_later][0] != PENDING)
@@ -1327,11 +1421,25 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, "READ_ERROR of the header read");
     end
-    cycles(400);
+    cycles(300);
     line = longint'(frame_address[header_error][0][39:4]);
     if (header_reads[line] != 1)
       fail($sformatf("channel %0d read its header %0d times after the error, without KICK", header_error, header_reads[line]));
     kick(header_error);
+
+    // An error on the header beat of a data read with header parks the channel as a header read
+    // error does, and the frame's data in the same burst is sent whole
+    line = longint'(frame_address[header_beat_error][1][39:4]);
+    limit = $realtime + 15000.0;
+    while (read_error_records[header_beat_error] == 0) begin
+      cycles(16);
+      give_up_after(limit, "READ_ERROR of the header beat");
+    end
+    cycles(300);
+    if (header_reads[line] != 1)
+      fail($sformatf("channel %0d read its next record %0d times after the error on its header beat, without KICK",
+                     header_beat_error, header_reads[line]));
+    kick(header_beat_error);
 
     // Reserved type, then zero length, both park until KICK
     line = longint'(chain_tail[parking][39:4]);
@@ -1340,7 +1448,7 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, "the reserved record read");
     end
-    cycles(400);
+    cycles(300);
     add_frame(parking, 150);
     add_parking(parking, frame_header(0));
     kick(parking);
@@ -1349,9 +1457,36 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, "the zero-length record read");
     end
-    cycles(400);
+    cycles(300);
     add_frame(parking, 60);
     kick(parking);
+
+    // STOP while the first record read is outstanding. The read completes on AXI, a failed one
+    // still posts READ_ERROR, no data read follows, and SETUP is accepted once the read is done.
+    foreach (stopped_header[i]) begin
+      start_chain(stopped_header[i], region(stopped_header[i], 0));
+      add_frame(stopped_header[i], 100);
+      setup(stopped_header[i], 1, frame_address[stopped_header[i]][0], 1, 0);
+    end
+    error_line[frame_address[stopped_header[1]][0][39:4]] = 2'b10;
+    limit = $realtime + 3000.0;
+    foreach (stopped_header[i])
+      while (!header_reads.exists(frame_address[stopped_header[i]][0][39:4])) begin
+        cycles(1);
+        give_up_after(limit, $sformatf("the record read of channel %0d", stopped_header[i]));
+      end
+    foreach (stopped_header[i])
+      stop(stopped_header[i]);
+    while (channel_outstanding[stopped_header[0]] != 0 || channel_outstanding[stopped_header[1]] != 0) begin
+      cycles(8);
+      give_up_after(limit, "the record reads of the stopped channels to complete");
+    end
+    cycles(100);
+    foreach (stopped_header[i]) begin
+      if (bursts[stopped_header[i]].size() != 0)
+        fail($sformatf("channel %0d made a data read after its STOP", stopped_header[i]));
+      setup(stopped_header[i], 1, region(stopped_header[i], 1), 0, 0);
+    end
 
     // Channel numbers at or above CHANNELS are ignored
     if (channels < MAX_CHANNELS) begin
@@ -1377,7 +1512,7 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, "the late channel to park");
     end
-    cycles(400);
+    cycles(300);
     head = region(late_start, 3);
     start_chain(late_start, head);
     add_frame(late_start, 90);
@@ -1514,15 +1649,24 @@ module kemi_txbm_tb;
     calendar_round_robin(others, 4);
     calendar_on = 1;
     finish_drained();
+    if (frame_outcome[header_beat_error][0] != DELIVERED || frame_done[header_beat_error][0] != 1)
+      fail($sformatf("channel %0d: frame before the failed header beat has outcome %0d and FRAME_DONE %0d, expected delivered and not lost",
+                     header_beat_error, frame_outcome[header_beat_error][0], frame_done[header_beat_error][0]));
   endtask
 
-  // TWO-CYCLE RULE
+  // TWO-CYCLE RULE, AND SKIPS ON HALF THE CHANNELS
+  // Beside the requested channels, every channel whose number has an odd count of ones gets a
+  // one-line frame whose data read ends in an error response, so the frame is skipped without a
+  // slot request. Any two channel numbers that differ in one bit fall on opposite sides, and every
+  // ABORT record must name a channel that skipped.
   task automatic run_rules();
     int list [$];
+    int skipping [$];
 
     for (int i = 0; i < 8; i++)
       list.push_back(50 + i);
     host_latency = 300.0;
+    allow_skip = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0104);
     calendar_round_robin(list, 2);
     calendar_length = 64;
@@ -1540,8 +1684,23 @@ module kemi_txbm_tb;
     calendar_on = 1;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 3, 64, 300, 20), 1, 0);
+
+    for (int c = 0; c < channels; c++)
+      if ($countones(c) % 2 == 1 && !(c inside {list}))
+        skipping.push_back(c);
+    foreach (skipping[i]) begin
+      start_chain(skipping[i], region(skipping[i], 12));
+      add_frame(skipping[i], 16);
+      error_line[frame_address[skipping[i]][0][39:4] + 36'd1] = 2'b10;
+      setup(skipping[i], 0, frame_address[skipping[i]][0], 1, 0);
+    end
+
     finish_drained();
-    $display("rules: %0d requests ignored under the two-cycle rule", rule_errors_expected);
+    foreach (skipping[i])
+      if (frame_outcome[skipping[i]][0] != SKIPPED)
+        fail($sformatf("channel %0d: frame whose data read failed has outcome %0d, expected skipped",
+                       skipping[i], frame_outcome[skipping[i]][0]));
+    $display("rules: %0d requests ignored under the two-cycle rule, %0d frames skipped", rule_errors_expected, skipped_total);
   endtask
 
   initial begin

@@ -21,10 +21,14 @@ module kemi_txbm_tb_host (
     longint unsigned line;
     int beats;
     int first_line;            // line index inside the frame data
+    int data_beats;            // beats before the header beat of a data read with header
     logic [63:0] header;       // header as it was when the read was accepted
     int header_frame;
     real ready_time;
-    bit error;
+    real accept_time;
+    longint blocked_at_accept;     // host_blocked when the read was accepted
+    bit error;                     // some beat so far had an error response
+    bit data_error;                // some data beat so far had an error response
   } read_t;
 
   read_t reads [$];
@@ -40,6 +44,7 @@ module kemi_txbm_tb_host (
   logic [7:0] last_arlen = '0;
   longint read_number = 0;
   longint edge_number = 0;
+  longint host_blocked = 0;              // fabric cycles in which the block refused an offered beat
   longint first_read_after_reset = -1;   // release edge of the first read after a fabric reset
   bit awaiting_first_read = 0;
   real present_time = 0.0;
@@ -63,6 +68,7 @@ module kemi_txbm_tb_host (
     int held;
     int consumed;
     int fetched_words;
+    longint unsigned tail_line;
     burst_t fresh;
     string what = $sformatf("AXI read at %h, %0d beats", address, beats);
 
@@ -72,9 +78,13 @@ module kemi_txbm_tb_host (
     r.line = longint'(address[39:4]);
     r.beats = beats;
     r.first_line = 0;
+    r.data_beats = beats;
     r.header = 64'd0;
     r.header_frame = NO_FRAME;
     r.error = 0;
+    r.data_error = 0;
+    r.accept_time = $realtime;
+    r.blocked_at_accept = host_blocked;
     // Latency counts to the last beat, one beat per fabric cycle.
     r.ready_time = $realtime + host_latency - real'(beats - 1);
     if (host_latency_sweep > 0.0)
@@ -136,7 +146,23 @@ module kemi_txbm_tb_host (
       r.frame = entry_frame(entry);
       r.first_line = entry_line(entry);
       frame_bytes = frame_length[r.channel][r.frame];
-      for (int b = 0; b < beats; b++) begin
+
+      // The last data read of a frame carries the next record as one more beat, unless the burst
+      // would then pass 8 beats or a 4 KB boundary.
+      tail_line = r.line + longint'(beats - 1);
+      if (beats > 1 && line_info.exists(tail_line) && entry_kind(line_info[tail_line]) == LINE_HEADER
+          && entry_epoch(line_info[tail_line]) == epoch && entry_channel(line_info[tail_line]) == r.channel) begin
+        r.data_beats = beats - 1;
+        r.header = header_word[tail_line];
+        r.header_frame = entry_frame(line_info[tail_line]);
+        header_reads[tail_line] = header_reads.exists(tail_line) ? header_reads[tail_line] + 1 : 1;
+        if (tail_line == host_watch_line)
+          host_watch_hit = 1;
+      end else if (16 * (r.first_line + beats) >= frame_bytes && beats < 8 && int'(address[11:0]) + 16 * beats < 4096) begin
+        fail($sformatf("%s: last data read of channel %0d frame %0d without the next record", what, r.channel, r.frame));
+      end
+
+      for (int b = 0; b < r.data_beats; b++) begin
         longint unsigned line = r.line + longint'(b);
         longint unsigned other;
         if (!line_info.exists(line)) begin
@@ -152,6 +178,8 @@ module kemi_txbm_tb_host (
           fail($sformatf("%s: line %0d of channel %0d frame %0d read twice", what, entry_line(other), r.channel, r.frame));
         data_fetched[line] = 1;
       end
+      // The header beat counts neither against the chunk nor in the page
+      beats = r.data_beats;
       if (16 * beats > chunk_of(r.channel))
         fail($sformatf("%s: longer than the %0d-byte chunk of channel %0d", what, chunk_of(r.channel), r.channel));
       if (fabric_reset_time >= 0.0 && frame_loss_min[r.channel][r.frame] >= 0 && !frame_error[r.channel][r.frame])
@@ -195,7 +223,7 @@ module kemi_txbm_tb_host (
     longint unsigned line = r.line + longint'(index);
     if (r.channel < 0 || r.epoch != epoch)
       return {4{32'hDEAD_BEEF}};
-    if (r.frame == NO_FRAME)
+    if (r.frame == NO_FRAME || index == r.data_beats)
       return {pattern(r.channel, 16'hFFF0, int'(line)), pattern(r.channel, 16'hFFF1, int'(line)), r.header};
     if (!line_info.exists(line))
       return {4{32'hBAD0_BAD0}};
@@ -204,10 +232,14 @@ module kemi_txbm_tb_host (
   endfunction
 
   // BEAT BOOKKEEPING
+  // An error on the header beat of a data read with header acts as in a header read, an error on
+  // a data beat as in a data read, and the burst counts once.
   function automatic void beat_taken(logic [1:0] response);
     read_t r = reads[0];
     bit last = (beat == r.beats - 1);
     bit failed = (response >= 2'd2);
+    bit header_beat = r.frame == NO_FRAME || beat == r.data_beats;
+    longint unsigned line = r.line + longint'(beat);
     int line_index = r.first_line + beat;
 
     if (failed)
@@ -218,27 +250,29 @@ module kemi_txbm_tb_host (
         error_bursts[r.channel]++;
         error_bursts_total++;
         abort_excused[r.channel] = 1;
-        if (r.frame != NO_FRAME) begin
-          frame_error[r.channel][r.frame] = 1;
-          if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
-            frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
-          if (frame_loss_max[r.channel][r.frame] < 0 || 16 * line_index < frame_loss_max[r.channel][r.frame])
-            frame_loss_max[r.channel][r.frame] = 16 * line_index;
-          for (int i = bursts[r.channel].size() - 1; i >= 0; i--)
-            if (bursts[r.channel][i].frame == r.frame && bursts[r.channel][i].first_line == r.first_line && !bursts[r.channel][i].landed)
-              bursts[r.channel].delete(i);
-        end
+      end
+      if (failed && !header_beat && !r.data_error) begin
+        reads[0].data_error = 1;
+        frame_error[r.channel][r.frame] = 1;
+        note_loss(r.channel, r.frame);
+        if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
+          frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
+        if (frame_loss_max[r.channel][r.frame] < 0 || 16 * line_index < frame_loss_max[r.channel][r.frame])
+          frame_loss_max[r.channel][r.frame] = 16 * line_index;
+        for (int i = bursts[r.channel].size() - 1; i >= 0; i--)
+          if (bursts[r.channel][i].frame == r.frame && bursts[r.channel][i].first_line == r.first_line && !bursts[r.channel][i].landed)
+            bursts[r.channel].delete(i);
       end
 
-      if (r.frame == NO_FRAME) begin
+      if (header_beat) begin
         if (!failed) begin
           bit parks = r.header[63:62] == 2'd0 || r.header[63:62] == 2'd3 || (r.header[63:62] == 2'd1 && r.header[13:0] == 14'd0);
           if (!parks) begin
-            final_header_reads[r.line] = final_header_reads.exists(r.line) ? final_header_reads[r.line] + 1 : 1;
-            if (final_header_reads[r.line] > 1)
+            final_header_reads[line] = final_header_reads.exists(line) ? final_header_reads[line] + 1 : 1;
+            if (final_header_reads[line] > 1)
               fail($sformatf("header at %h of channel %0d read again after it returned a %s record",
-                             {r.line[35:0], 4'd0}, r.channel, r.header[63:62] == 2'd1 ? "frame" : "link"));
-            recent_header_line.push_back(r.line);
+                             {line[35:0], 4'd0}, r.channel, r.header[63:62] == 2'd1 ? "frame" : "link"));
+            recent_header_line.push_back(line);
             recent_header_time.push_back($realtime);
             if (recent_header_line.size() > 64) begin
               void'(recent_header_line.pop_front());
@@ -248,8 +282,8 @@ module kemi_txbm_tb_host (
           if (r.header[63:62] == 2'd1 && r.header_frame != NO_FRAME)
             frame_header_seen[r.channel][r.header_frame] = 1;
         end
-      end else if (last && !reads[0].error) begin
-        if (16 * (r.first_line + r.beats) >= frame_length[r.channel][r.frame])
+      end else if (beat == r.data_beats - 1 && !reads[0].data_error) begin
+        if (16 * (r.first_line + r.data_beats) >= frame_length[r.channel][r.frame])
           frame_landed[r.channel][r.frame] = $realtime;
         foreach (bursts[r.channel][i])
           if (bursts[r.channel][i].frame == r.frame && bursts[r.channel][i].first_line == r.first_line) begin
@@ -287,11 +321,12 @@ module kemi_txbm_tb_host (
       read_t r = reads[i];
       if (r.channel < 0 || r.epoch != epoch || r.frame == NO_FRAME)
         continue;
+      note_loss(r.channel, r.frame);
       if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
         frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
       // A burst whose error beat came before the reset may keep its abort at that beat. The
       // interface gives both the error rule and the reset rule for it and no order between them.
-      if (!r.error && (frame_loss_max[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_max[r.channel][r.frame]))
+      if (!r.data_error && (frame_loss_max[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_max[r.channel][r.frame]))
         frame_loss_max[r.channel][r.frame] = 16 * r.first_line;
       abort_excused[r.channel] = 1;
     end
@@ -316,6 +351,21 @@ module kemi_txbm_tb_host (
     if (held_ar_channel == HOLD_ANY)
       return !stopped_now(entry_channel(entry)) && entry_channel(entry) != boost_channel;
     return entry_channel(entry) == held_ar_channel;
+  endfunction
+
+  // Reads queued behind each other on R would come back later than the host latency. Under
+  // host_deadline the front read starts early once a later start would make some read's last
+  // beat late.
+  function automatic bit read_due();
+    int queued = 0;
+    if (!host_deadline)
+      return 0;
+    foreach (reads[i]) begin
+      queued += i == 0 ? reads[0].beats - beat : reads[i].beats;
+      if ($realtime + real'(queued) >= reads[i].ready_time + real'(reads[i].beats - 1))
+        return 1;
+    end
+    return 0;
   endfunction
 
   always @(posedge clk_fabric) begin
@@ -402,8 +452,11 @@ module kemi_txbm_tb_host (
       line = reads.size() > 0 ? reads[0].line + longint'(beat) : 0;
       host_holding = host_hold && reads.size() > 0 && line == host_hold_line;
       if (axi_rvalid && !axi_rready) begin
-        // hold the beat
-      end else if (reads.size() > 0 && reads[0].ready_time <= $realtime && !host_holding && $urandom_range(0, 99) >= host_r_stall) begin
+        host_blocked++;
+      end else if (reads.size() > 0 && (reads[0].ready_time <= $realtime || read_due()) && !host_holding
+                   && $urandom_range(0, 99) >= host_r_stall) begin
+        if (beat == reads[0].beats - 1 && $realtime - reads[0].accept_time - real'(host_blocked - reads[0].blocked_at_accept) > host_delay_worst)
+          host_delay_worst = $realtime - reads[0].accept_time - real'(host_blocked - reads[0].blocked_at_accept);
         axi_rvalid <= 1;
         axi_rdata <= beat_data(reads[0], beat);
         axi_rresp <= error_line.exists(line) && reads[0].epoch == epoch ? error_line[line] : 2'd0;

@@ -87,6 +87,7 @@ package kemi_txbm_tb_pkg;
   real frame_landed [MAX_CHANNELS][MAX_FRAMES];      // last byte handed over, or -1
   int frame_loss_min [MAX_CHANNELS][MAX_FRAMES];     // -1 when the frame cannot be lost
   int frame_loss_max [MAX_CHANNELS][MAX_FRAMES];
+  real frame_loss_time [MAX_CHANNELS][MAX_FRAMES];   // first error beat or fabric reset that touched the frame, or -1
   bit frame_loss_required [MAX_CHANNELS][MAX_FRAMES];
   bit frame_error [MAX_CHANNELS][MAX_FRAMES];
   bit frame_read_after_loss [MAX_CHANNELS][MAX_FRAMES];
@@ -176,6 +177,8 @@ package kemi_txbm_tb_pkg;
   real host_error_time = -1.0;           // handshake of the last beat with an error response
   int host_outstanding = 0;
   int host_outstanding_peak = 0;
+  bit host_deadline = 0;             // every read returns within host_latency, queueing included
+  real host_delay_worst = 0.0;       // ns from a read's acceptance to its last beat, refused beats left out
   localparam int READS_MAX = 256;
 
   // FRAMER CALENDAR
@@ -312,6 +315,7 @@ package kemi_txbm_tb_pkg;
     frame_landed[channel][frame] = -1.0;
     frame_loss_min[channel][frame] = -1;
     frame_loss_max[channel][frame] = -1;
+    frame_loss_time[channel][frame] = -1.0;
     frame_loss_required[channel][frame] = 0;
     frame_error[channel][frame] = 0;
     frame_read_after_loss[channel][frame] = 0;
@@ -524,6 +528,19 @@ package kemi_txbm_tb_pkg;
       abort_last_event[channel] = time_ns;
   endfunction
 
+  // A skipped frame is an abort without a slot result. Its ABORT record can only follow the loss.
+  function automatic void frame_skipped(int channel, int frame);
+    frame_outcome[channel][frame] = SKIPPED;
+    skipped_total++;
+    if (frame_loss_time[channel][frame] >= 0.0)
+      note_abort_event(channel, frame_loss_time[channel][frame]);
+  endfunction
+
+  function automatic void note_loss(int channel, int frame);
+    if (frame_loss_time[channel][frame] < 0.0)
+      frame_loss_time[channel][frame] = $realtime;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -615,8 +632,7 @@ package kemi_txbm_tb_pkg;
           for (int s = frame; s < f; s++) begin
             if (!frame_may_be_skipped(channel, s))
               fail($sformatf("%s: frame %0d was skipped (sop of frame %0d came first)", where, s, f));
-            frame_outcome[channel][s] = SKIPPED;
-            skipped_total++;
+            frame_skipped(channel, s);
           end
           frame = f;
         end
@@ -666,26 +682,29 @@ package kemi_txbm_tb_pkg;
 
   // A skipped frame at the end of a chain has no later sop to show it. The tail counts as skipped
   // once each of its frames has a FRAME_DONE with the lost bit, the channel has read its final stop
-  // record, and the channel has answered TAIL_IDLES requests with idle since then.
+  // record, and the channel has answered TAIL_IDLES requests with idle since then. A frame whose
+  // first data was certainly lost needs no such requests, because it can never be sent.
   function automatic void accept_tail_skip(int channel);
     longint unsigned stop_line = longint'(chain_tail[channel][39:4]);
     bit parked = channel_active[channel] && !stopped_now(channel) && !slot_open[channel] && slot_frame[channel] < frame_count[channel]
                  && done_next[channel] >= frame_count[channel] && header_reads.exists(stop_line);
-    for (int f = slot_frame[channel]; f < frame_count[channel] && parked; f++)
+    bit certain = 1;
+    for (int f = slot_frame[channel]; f < frame_count[channel] && parked; f++) begin
       if (frame_done[channel][f] != 2 || !frame_may_be_skipped(channel, f))
         parked = 0;
+      if (frame_loss_max[channel][f] != 0)
+        certain = 0;
+    end
     if (!parked) begin
       tail_idles[channel] = -1;
       return;
     end
     if (tail_idles[channel] < 0)
       tail_idles[channel] = channel_idles[channel];
-    if (channel_idles[channel] - tail_idles[channel] < TAIL_IDLES)
+    if (!certain && channel_idles[channel] - tail_idles[channel] < TAIL_IDLES)
       return;
-    for (int f = slot_frame[channel]; f < frame_count[channel]; f++) begin
-      frame_outcome[channel][f] = SKIPPED;
-      skipped_total++;
-    end
+    for (int f = slot_frame[channel]; f < frame_count[channel]; f++)
+      frame_skipped(channel, f);
     slot_frame[channel] = frame_count[channel];
     tail_idles[channel] = -1;
   endfunction
@@ -746,6 +765,7 @@ package kemi_txbm_tb_pkg;
         end
         if (earliest >= padded)
           continue;
+        note_loss(c, f);
         if (frame_loss_min[c][f] < 0 || earliest < frame_loss_min[c][f])
           frame_loss_min[c][f] = earliest;
         if (frame_loss_max[c][f] < 0 || latest < frame_loss_max[c][f])
