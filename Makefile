@@ -16,15 +16,16 @@ include scripts/checks.mk
 include model/model.mk
 
 # RTL LINT
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module kemi_txbm \
+# The clock gate's cell comes from the models that the own checks generate from Liberty.
+lint: $(CHECK_WORK)/models/asap7_cells.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module kemi_txbm scripts/lint.vlt \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(RTL)
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v -v $(CHECK_WORK)/models/asap7_cells.v $(RTL)
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 signoff-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/function
 
 # Constraints and taps on the globally placed database
 early: flow-ci

@@ -961,10 +961,11 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
 Bench results
 -------------
 
-``signoff run --only lock,design,bench`` at commit a871091 passes 14 of its
-16 items. Runs ``short_frames`` and ``stalled_channels`` fail. They are the
-design review's open cases C1 and C2, whose fixes are built but do not yet
-reach the full rate.
+``signoff run --only lock,design,bench,coverage`` at commit af11389 passes 13
+of the 16 bench items. Runs ``workload``, ``short_frames`` and
+``stalled_channels`` fail on idle results, and coverage waits for a bench
+that passes every run. The full-rate runs now fail on any idle or abort
+result in their window.
 
 .. list-table::
    :header-rows: 1
@@ -976,38 +977,41 @@ reach the full rate.
      - outcome
    * - ``workload``
      - 20,736 cycles
-     - 32
+     - 2
      - 0
-     - passes, 10,336 data words (2.006 cycles a word), ``pages_peak`` 8,
+     - fails, 10,366 data words (2.0004 cycles a word), ``pages_peak`` 25,
        ``FREE_EMPTY`` 0
    * - ``limit``
-     - 2,000 requests
-     - 10
+     - 4,000 cycles
      - 0
-     - passes, 1,990 data words in 4,000 cycles
+     - 0
+     - passes, 2,000 data words
    * - ``short_frames``
      - 4,608 cycles
-     - 1,063
+     - 38
      - 0
-     - fails, pages peak at 7
+     - fails, 2,266 data words, pages peak at 13
    * - ``stalled_channels``
      - 4,560 cycles
-     - 6
-     - 0
+     - 81
+     - 24
      - fails, 80 pages in use at the peak, three ``STOP`` races taken
 
-The workload misses its goal of 2.0 cycles a word by 0.3%. Its idle results
-fall at frame starts, where the engine's pick waits behind landings in the
-context pipeline. The reference model, whose engine has no such cost, runs
-the same workload at the full rate. ``short_frames`` is now limited by the
-reads in flight rather than by pages. The runs took 50 to 56 s of simulation
-in all.
+Both idle results of the workload follow link records, whose data lands one
+host round trip after the previous frame's last read. The full-rate rule
+allows one round trip a frame. ``limit`` passes at seed 1 but gave 43 idle
+results at seed 3, for the same reason. ``short_frames`` is limited by the
+reads in flight (about 170), since every read ends in a landing operation
+through the engine's one operation register. The runs took 47 s of
+simulation in all.
 
 Beyond the runs:
 
 * Mutants and coverage are judged by sign-off. The runs together must catch
-  the required share of mutants and reach 90% of lines and branches. A
-  mutant is judged only when every run passes, so none has been judged yet.
+  the required share of mutants and reach 90% of lines and branches. Both
+  are judged only when every run passes. Without the two failing runs of
+  the second review they gave 23 of 30 mutants, 16 of 20 in control logic,
+  99.2% of lines and 98.7% of branches.
 * The same runs must pass on the synthesized and the routed netlists.
 * A scan shift simulation of the netlist shifts a pattern through each of
   the 16 chains at 100 MHz and compares what comes out.

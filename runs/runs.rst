@@ -88,3 +88,43 @@ not produce the figure.
      - 53,125 at 80% of the first round
      - -
      - 05_first_route.rst
+   * - place3, cts9, route2, fences on all four regions
+     - a871091 RTL, flow of the next commit
+     - global route
+     - +57.6 / +110.6 placed; +7.4 / +30.4 after the tree
+     - 0 / 0
+     - -92.2, 260 endpoints, 12,198 hold buffers
+     - 671,995 (82% of tracks)
+     - -
+     - 4.7% more after hold repair
+     - 06_fenced_placement.rst
+   * - e1, e2, e4, keep0, fence trials
+     - a871091 RTL
+     - global placement (keep0 to legalization)
+     - keep0 -16.8 / +25.9 placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 06_fenced_placement.rst
+   * - e3, no fences
+     - a871091 RTL, flow of the next commit
+     - global route
+     - +79.4 / +58.8 placed; +32.1 / +31.0 after the tree; -217.9 / -19.3 at global route
+     - -37,303 / -162 at global route
+     - -105.6, 850 endpoints after the tree; -121.7, 1,170 at global route
+     - 18,593 (42% of tracks)
+     - -
+     - -
+     - 06_fenced_placement.rst
+   * - func4, function checks
+     - af11389
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 88,510 cells (Yosys, flat)
+     - 06_fenced_placement.rst, README
