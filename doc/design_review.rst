@@ -52,7 +52,10 @@ First review
        rule. Streaming the chain and parsing headers out of landed data was
        rejected, because it reads past stop records into memory the host
        may not own and turns link records into a recovery case. The block
-       serves hundreds of channels, which meet the rule.
+       serves hundreds of channels, which meet the rule. Since commit
+       af11389 a frame's last data read also carries the next record, one
+       beat that the chain itself names, so nothing past a stop record is
+       read. A link record still costs one more round trip.
      - ``test=workload``, ``test=limit``, reference model
    * - R4. The staging table counted only pages in transit, and the
        sustained workload fills the frame buffer.
@@ -85,9 +88,9 @@ First review
      - ``test=underrun``, staging model
 
 The runs that cover R1, R2 and R5 pass. The workload run, which covers R3
-and R4, passes its data checks but reaches 2.07 cycles a word against 2.0.
-It has no underrun at seed 1 and up to 7 at seeds 2 to 5 (specification,
-section Bench results).
+and R4, has no underrun at seed 1 but fails on 2 idle results, both right
+after link records, and reaches 2.0004 cycles a word against 2.0
+(specification, section Bench results).
 
 Second review
 -------------

@@ -172,8 +172,9 @@ the violations counted only from 30% on::
 It was stopped there, 10 GB short of the machine's memory. The growth of
 about 13 GB for each tenth of the first round was also seen in route1 and in
 route2, with 177, 18,593 and 671,995 global-route overflows, so the
-overflow is not its only cause. It has to be understood before a detailed
-route can finish on this machine.
+overflow is not its only cause. The router's memory also grows with its
+thread count, so the next detailed route runs with 4 threads and nothing
+beside it, and stops if it passes 40 GB.
 
 Not done in this pass: a detailed route to the end, the ECO stage
 (``flow/eco.tcl``, written and never run), fill, extraction, GDS and the

@@ -81,8 +81,9 @@ Open:
   macro columns, and the global route overflows over the macros; with fences
   the wirelength doubles. The regions need sizing and ordering by the nets
   that cross between units (`runs/06_fenced_placement.rst`).
-* The detailed router's memory grows by about 13 GB for each tenth of its
-  first round on this design, which would not finish on this machine.
+* The detailed router's memory grew by about 13 GB for each tenth of its
+  first round at 6 and 8 threads, which would not finish on this machine;
+  the next detailed route runs with 4 threads and nothing beside it.
 * Not run: detailed route to the end, the ECO stage (`flow/eco.tcl`,
   written, never run), fill, extraction, GDS and the whole sign-off run.
   RTL is not frozen, so no die outline joins the limits yet.
