@@ -167,13 +167,20 @@ Signals to and from the reader:
    * - ``segment_read[3:0]``, ``segment_address``
      - reader, refill
      - the slot read of this cycle, which the refill's macro mux obeys
-   * - ``segment_free``, ``segment_write_row``, ``segment_empty``
+   * - ``segment_free``
      - reader, refill
-     - per channel: a row is free, the row the next copy must use (next row
-       XOR its valid bit), both rows free
-   * - ``status_valid``, ``status_half``
+     - per channel: a row is free, for the refill's pick
+   * - ``s1_write_row``, ``s1_empty``
+     - reader, refill
+     - of the channel in S1 of the context pipeline: the row the next copy
+       must use (next row XOR its valid bit), both rows free
+   * - ``s1_rows``, ``s1_half``
      - reader, engine
-     - per channel: row valid bits and half, for the fetch trigger and SETUP
+     - of the channel in S1: row valid bits and half, for the fetch trigger
+       and SETUP
+   * - ``s1_busy``
+     - refill, engine
+     - of the channel in S1: a copy is in flight
    * - ``drop_set``, ``drop_channel``
      - reader, refill
      - an underrun, registered
@@ -188,6 +195,13 @@ Signals to and from the reader:
      - host interface, reader and refill
      - clear the channel's row-valid bits and half bit at the end of this
        cycle (from registers)
+
+The flags that are read for one channel at a time are selected in the unit
+that holds them, by the channel number in S1, and only that number and the
+selected bits run between the units. The status array stands between the
+segment macros and the refill and engine stand west of the frame-buffer
+macros, so 384-bit vectors between them crossed the macro columns, where only
+M6 runs east to west (route of run e3).
 
 Context pipeline
 ~~~~~~~~~~~~~~~~

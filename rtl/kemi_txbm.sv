@@ -390,10 +390,10 @@ module kemi_txbm #(
   logic [7:0]               segment_read_address;
   logic [3:0][127:0]        segment_data;
   logic [CHANNELS-1:0]      segment_free;
-  logic [CHANNELS-1:0]      segment_write_row;
-  logic [CHANNELS-1:0]      segment_empty;
-  logic [CHANNELS-1:0][1:0] status_valid;
-  logic [CHANNELS-1:0]      status_half;
+  logic                     s1_write_row;
+  logic                     s1_empty;
+  logic [1:0]               s1_rows;
+  logic                     s1_half;
   logic                     drop_set;
   logic [8:0]               drop_channel;
   logic                     consume_valid;
@@ -430,10 +430,11 @@ module kemi_txbm #(
     .segment_address   (segment_read_address),
     .segment_data      (segment_data),
     .segment_free      (segment_free),
-    .segment_write_row (segment_write_row),
-    .segment_empty     (segment_empty),
-    .status_valid      (status_valid),
-    .status_half       (status_half),
+    .s1_channel        (s1_channel),
+    .s1_write_row      (s1_write_row),
+    .s1_empty          (s1_empty),
+    .s1_rows           (s1_rows),
+    .s1_half           (s1_half),
     .abort_set         (abort_set_a),
     .abort_channel     (abort_channel_a),
     .drop_set          (drop_set),
@@ -483,7 +484,7 @@ module kemi_txbm #(
   // REFILL
   logic land_valid;
   logic [8:0] land_channel;
-  logic [CHANNELS-1:0] copy_busy;
+  logic s1_busy;
   logic [CHANNELS-1:0] copy_dropping;
 
   txbm_refill #(
@@ -493,9 +494,9 @@ module kemi_txbm #(
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .segment_free         (segment_free),
-    .segment_write_row    (segment_write_row),
-    .segment_empty        (segment_empty),
-    .copy_busy            (copy_busy),
+    .s1_write_row         (s1_write_row),
+    .s1_empty             (s1_empty),
+    .s1_busy              (s1_busy),
     .copy_dropping        (copy_dropping),
     .land_valid           (land_valid),
     .land_channel         (land_channel),
@@ -591,9 +592,9 @@ module kemi_txbm #(
     .beat_data        (beat_data),
     .beat_error       (beat_error),
     .fabric_down      (fabric_down),
-    .status_valid     (status_valid),
-    .status_half      (status_half),
-    .copy_busy        (copy_busy),
+    .s1_rows          (s1_rows),
+    .s1_half          (s1_half),
+    .s1_busy          (s1_busy),
     .copy_dropping    (copy_dropping),
     .consume_valid    (consume_valid),
     .consume_channel  (consume_channel),

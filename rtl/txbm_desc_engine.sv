@@ -46,9 +46,9 @@ module txbm_desc_engine #(
   input  logic                      fabric_down,
 
   // SEGMENT STATUS
-  input  logic [CHANNELS-1:0][1:0]  status_valid,
-  input  logic [CHANNELS-1:0]       status_half,
-  input  logic [CHANNELS-1:0]       copy_busy,
+  input  logic [1:0]                s1_rows,             // flags of the channel in S1
+  input  logic                      s1_half,
+  input  logic                      s1_busy,
   input  logic [CHANNELS-1:0]       copy_dropping,
   input  logic                      consume_valid,
   input  logic [8:0]                consume_channel,
@@ -414,9 +414,9 @@ module txbm_desc_engine #(
     read_state = '0;
     read_class = '0;
     read_pages = '0;
-    read_rows = '0;
-    read_half = 1'b0;
-    read_busy = 1'b0;
+    read_rows = s1_rows;
+    read_half = s1_half;
+    read_busy = s1_busy;
     read_chain = 1'b0;
     consume_class = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -424,9 +424,6 @@ module txbm_desc_engine #(
         read_state = read_state | state_q[channel];
         read_class = read_class | class_q[channel];
         read_pages = read_pages | pages_q[channel];
-        read_rows = read_rows | status_valid[channel];
-        read_half = read_half | status_half[channel];
-        read_busy = read_busy | copy_busy[channel];
         read_chain = read_chain | chain_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin

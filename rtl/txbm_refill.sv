@@ -8,9 +8,9 @@ module txbm_refill #(
 
   // SEGMENT STATUS
   input  logic [CHANNELS-1:0]   segment_free,
-  input  logic [CHANNELS-1:0]   segment_write_row,
-  input  logic [CHANNELS-1:0]   segment_empty,
-  output logic [CHANNELS-1:0]   copy_busy,         // a copy is in flight, seen by the engine
+  input  logic                  s1_write_row,      // flags of the channel in S1, from the reader
+  input  logic                  s1_empty,
+  output logic                  s1_busy,           // a copy of the channel in S1 is in flight
   output logic [CHANNELS-1:0]   copy_dropping,     // rows are discarded, seen by the engine
 
   // LANDED OR LOST DATA
@@ -229,7 +229,6 @@ module txbm_refill #(
     eligible[CHANNELS-1:0] = ready_q & ~busy_q & segment_free;
   end
 
-  assign copy_busy = busy_q;
   assign copy_dropping = dropping_q;
 
   // PICK
@@ -349,12 +348,15 @@ module txbm_refill #(
   assign s1_hit = s1_decoded[CHANNELS-1:0];
   assign f3_hit = f3_decoded[CHANNELS-1:0];
 
+  // The engine reads the busy flag of the channel in S1 only.
+  assign s1_busy = |(busy_q & s1_hit);
+
   // SHADOW STAGES
   // The write row cannot change while the copy is in flight, so it is read once here.
   always_ff @(posedge clk) begin
-    r2_row <= |(segment_write_row & s1_hit);
+    r2_row <= s1_write_row;
     r3_row <= r2_row;
-    r2_empty <= |(segment_empty & s1_hit);
+    r2_empty <= s1_empty;
     r3_empty <= r2_empty;
     r2_dropping <= |(dropping_q & s1_hit);
     r3_dropping <= r2_dropping;

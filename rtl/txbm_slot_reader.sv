@@ -34,11 +34,15 @@ module txbm_slot_reader #(
   input  logic [3:0][127:0]         segment_data,
 
   // STATUS SEEN BY THE REFILL AND THE ENGINE
+  // The refill's pick reads every channel's free flag. The other flags are read for the channel
+  // in S1 of the context pipeline only, so they are selected here and only the index and the
+  // selected bits run between the units.
   output logic [CHANNELS-1:0]       segment_free,
-  output logic [CHANNELS-1:0]       segment_write_row,
-  output logic [CHANNELS-1:0]       segment_empty,
-  output logic [CHANNELS-1:0][1:0]  status_valid,
-  output logic [CHANNELS-1:0]       status_half,
+  input  logic [8:0]                s1_channel,
+  output logic                      s1_write_row,
+  output logic                      s1_empty,
+  output logic [1:0]                s1_rows,
+  output logic                      s1_half,
 
   // EVENTS
   output logic                      abort_set,
@@ -58,6 +62,8 @@ module txbm_slot_reader #(
   logic [CHANNELS-1:0]      next_row_q;   // row the next word comes from
   logic [CHANNELS-1:0]      half_q;       // word within that row
   logic [CHANNELS-1:0]      open_q;       // a frame is open on the slot interface
+  logic [CHANNELS-1:0]      segment_write_row;
+  logic [CHANNELS-1:0]      segment_empty;
 
   // N: CAPTURE AT THE PINS
   logic        request_valid_q;
@@ -379,8 +385,27 @@ module txbm_slot_reader #(
     assign segment_free[channel] = !(valid_q[channel][0] && valid_q[channel][1]);
     assign segment_write_row[channel] = next_row_q[channel] ^ valid_q[channel][next_row_q[channel]];
     assign segment_empty[channel] = !(valid_q[channel][0] || valid_q[channel][1]);
-    assign status_valid[channel] = valid_q[channel];
-    assign status_half[channel] = half_q[channel];
+  end
+
+  // STATUS OF THE CHANNEL IN S1
+  // A channel number at or above CHANNELS selects nothing and reads zero.
+  logic [511:0] s1_decoded;
+  logic [CHANNELS-1:0] s1_hit;
+
+  assign s1_decoded = txbm_pkg::channel_decode(s1_channel);
+  assign s1_hit = s1_decoded[CHANNELS-1:0];
+
+  always_comb begin
+    s1_write_row = 1'b0;
+    s1_empty = 1'b0;
+    s1_rows = '0;
+    s1_half = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      s1_write_row = s1_write_row | (segment_write_row[channel] & s1_hit[channel]);
+      s1_empty = s1_empty | (segment_empty[channel] & s1_hit[channel]);
+      s1_rows = s1_rows | (valid_q[channel] & {2{s1_hit[channel]}});
+      s1_half = s1_half | (half_q[channel] & s1_hit[channel]);
+    end
   end
 
   // SEGMENT READ
