@@ -149,6 +149,11 @@ well when some channels are no longer requested, as long as at least 48 pages
 remain for the others. At the reset value of ``DEEP_LIMIT`` that allows four
 such channels of any depth.
 
+The rule assumes that each backlogged channel's requests are evenly spaced at
+its share of the calendar, since the class table is derived that way. When the
+framer changes its calendar, no channel may be requested again sooner than one
+period of the new calendar after its previous request.
+
 Queue manager doorbell stream
 -----------------------------
 
@@ -217,9 +222,12 @@ nothing and posts a ``SETUP_REJECT`` completion.
 
 ``KICK`` on a parked channel makes the engine read the stop record again. A
 ``KICK`` that arrives while the channel's header read is outstanding makes the
-engine read that header again if it returns a stop record. A ``KICK`` for a
-channel that is fetching a frame, that has been stopped, or that has never
-been set up, changes nothing.
+engine read that header again if it returns a stop record. A header read that
+ends in an error response parks the channel even if a ``KICK`` arrived while
+it was outstanding. That ``KICK`` changes nothing, and the host answers
+``READ_ERROR`` with a new ``KICK``. A ``KICK`` for a channel that is fetching
+a frame, that has been stopped, or that has never been set up, changes
+nothing.
 
 Stopping a channel
 ~~~~~~~~~~~~~~~~~~
@@ -308,8 +316,9 @@ record type.
      - a ``SETUP`` found the channel busy
 
 ``FRAME_DONE`` is posted once the frame's last byte has landed on chip, or once
-the read that carried it was lost in a fabric reset or returned an error
-response, in which case bit 59 is 1.
+a data beat that carried it was lost in a fabric reset or returned an error
+response, in which case bit 59 is 1. An error on the header beat of a data
+read with header leaves bit 59 at 0.
 A channel's ``FRAME_DONE`` records come in the order of its frames. The order
 between records of different channels, and between types, is free. ``REG_DATA``
 records come in the order of the ``READ_REG`` packets.
@@ -603,7 +612,8 @@ Where requests meet
    * - the frame-buffer writer and the refill want one bank
      - they own alternate banks in alternate cycles, so they never meet
    * - ``KICK`` while the channel's header read is outstanding
-     - the header is read again if it returned a stop record
+     - the header is read again if it returned a stop record; a header read
+       with an error parks the channel all the same
    * - requests at edges *k* and *k* + 1
      - the second is ignored and counted in ``RULE_ERRORS``
    * - a doorbell packet at the first edge where ``qm_db_ready`` is 1 after a

@@ -318,7 +318,7 @@ module kemi_txbm_tb;
     real limit = watchdog_ns - 2000.0;
     int channel;
     forever begin
-      cycles(64);
+      cycles(16);
       for (int c = 0; c < MAX_CHANNELS; c++)
         accept_tail_skip(c);
       channel = unsettled_channel();
@@ -451,17 +451,17 @@ module kemi_txbm_tb;
       cycles(8);
     end
 
-    // Warm-up: every channel has sent data, then one more round
+    // Warm-up: every channel has sent data
     limit = $realtime + 20000.0 * core_period;
     while (started_channels < channels) begin
       cycles(64);
       give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
     end
-    cycles(2 * channels);
 
-    // The goal's window: at least 20,000 cycles (27 calendar rounds at 384 channels). A shorter
-    // window sees the rare idle results at frame starts less often.
-    window_rounds = (20000 + 2 * channels - 1) / (2 * channels);
+    // The goal's window: 20,000 cycles. A shorter window sees the rare idle results at frame
+    // starts less often.
+    window_rounds = 0;
+    window_length = 20000;
     window_request = 1;
     while (!window_open)
       cycles(1);
@@ -496,11 +496,12 @@ module kemi_txbm_tb;
       cycles(64);
     if (started_channels < requested)
       $display("warm-up: %0d of %0d channels had sent data", started_channels, requested);
-    cycles(calendar_length);
   endtask
 
+  // Whole rounds from any position, so that every calendar slot is counted equally often
   task automatic window_start(int minimum);
-    window_rounds = (minimum + calendar_length - 1) / calendar_length;
+    window_rounds = 0;
+    window_length = calendar_length * ((minimum + calendar_length - 1) / calendar_length);
     window_request = 1;
     while (!window_open)
       cycles(1);
@@ -687,13 +688,21 @@ module kemi_txbm_tb;
     end
     warm_up(channels, 6000);
 
-    // The calendar pauses for at least one edge, so the two-cycle rule holds across the change
+    // The new calendar starts where the old one ends a round, so that no running channel is
+    // requested again sooner than one round of the new calendar. The full-rate rule rests on the
+    // class table, which leaves a depth-1 channel 686 cycles of fetch slack with evenly spaced
+    // requests, and a change in mid-round brings the channels just served about 700 cycles forward.
     list.delete();
     for (int c = 0; c < channels; c++)
       if (!(c inside {deep}))
         list.push_back(c);
+    @(posedge clk_core);
+    #0.1;
+    while (calendar_position != 0) begin
+      @(posedge clk_core);
+      #0.1;
+    end
     calendar_round_robin(list, 2);
-    cycles(2);
     calendar_on = 1;
 
     // Inside the window the host stops the deep channels. Three are requested at and after the
@@ -829,7 +838,10 @@ module kemi_txbm_tb;
 
   // UNDERRUN WITH PAGES IN FLIGHT
   // Reads return in order, so the stalled read also holds back every other channel. Those are
-  // requested slowly enough to ride out the stall on their staged pages.
+  // requested slowly enough to ride out the stall on their staged pages. A read of another channel
+  // that is issued behind the stalled one waits with it, longer than the host latency of the
+  // full-rate rule, so that channel may run dry. Its abort is accepted only in place of a word that
+  // had not landed.
   task automatic run_underrun();
     int victim = 5;
     int others [$] = '{1, 77, 130, 200, 256, 300, 383};
@@ -856,8 +868,10 @@ module kemi_txbm_tb;
     add_frame(victim, $urandom_range(200, 600));
     add_frame(victim, $urandom_range(100, 300));
     setup(victim, 1, victim_head, 1, 0);
-    foreach (others[i])
+    foreach (others[i]) begin
+      underrun_only_when_dry[others[i]] = 1;
       setup(others[i], 1, build_chain(others[i], 3, 200, 600, 20), 1, 0);
+    end
 
     finish_drained();
     if (host_stall_extra != 0.0) begin
@@ -869,9 +883,6 @@ module kemi_txbm_tb;
                      victim, frame_outcome[victim][1], host_stall_start, host_stall_end));
     if (abort_records[victim] == 0)
       fail($sformatf("channel %0d: no ABORT record", victim));
-    foreach (others[i])
-      if (abort_between(others[i], host_stall_start, host_stall_end + 2.0 * host_latency))
-        fail($sformatf("channel %0d aborted during the stall of channel %0d", others[i], victim));
     $display("underrun: %0d abort results, %0d of them on channel %0d", slot_abort_total, channel_aborts[victim], victim);
   endtask
 

@@ -102,14 +102,14 @@ module kemi_txbm_tb_framer (
       manual_channel = -1;
     end else if (calendar_on && rst_core_n) begin
       position = calendar_position;
-      if (position == 0 && window_open) begin
+      if (position == 0 && window_open && window_rounds > 0) begin
         rounds_left--;
         if (rounds_left == 0) begin
           window_open = 0;
           window_done = 1;
         end
       end
-      if (position == 0 && window_request && !window_open) begin
+      if ((position == 0 || window_rounds == 0) && window_request && !window_open) begin
         window_request = 0;
         window_open = 1;
         window_done = 0;
@@ -122,6 +122,10 @@ module kemi_txbm_tb_framer (
       if (window_open)
         window_cycles++;
       drive_counted = window_open;
+      if (window_open && window_cycles == window_length) begin
+        window_open = 0;
+        window_done = 1;
+      end
       channel = calendar_channel[position];
       if (calendar_valid[position] && boost_channel >= 0) begin
         if (boost_turn == 0) begin

@@ -254,6 +254,8 @@ module kemi_txbm_tb_host (
       if (failed && !header_beat && !r.data_error) begin
         reads[0].data_error = 1;
         frame_error[r.channel][r.frame] = 1;
+        if (16 * (r.first_line + r.data_beats) >= frame_length[r.channel][r.frame])
+          frame_last_error[r.channel][r.frame] = 1;
         note_loss(r.channel, r.frame);
         if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
           frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
@@ -322,6 +324,7 @@ module kemi_txbm_tb_host (
       if (r.channel < 0 || r.epoch != epoch || r.frame == NO_FRAME)
         continue;
       note_loss(r.channel, r.frame);
+      frame_reset_loss[r.channel][r.frame] = 1;
       if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
         frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
       // A burst whose error beat came before the reset may keep its abort at that beat. The

@@ -90,6 +90,8 @@ package kemi_txbm_tb_pkg;
   real frame_loss_time [MAX_CHANNELS][MAX_FRAMES];   // first error beat or fabric reset that touched the frame, or -1
   bit frame_loss_required [MAX_CHANNELS][MAX_FRAMES];
   bit frame_error [MAX_CHANNELS][MAX_FRAMES];
+  bit frame_last_error [MAX_CHANNELS][MAX_FRAMES];   // a data beat of the read with the last byte had an error
+  bit frame_reset_loss [MAX_CHANNELS][MAX_FRAMES];   // a fabric reset may have cost the frame data
   bit frame_read_after_loss [MAX_CHANNELS][MAX_FRAMES];
   real frame_last_present [MAX_CHANNELS][MAX_FRAMES]; // ARVALID of the read with the last byte, or -1
   byte frame_done [MAX_CHANNELS][MAX_FRAMES];        // 1 FRAME_DONE, 2 FRAME_DONE with lost set
@@ -104,6 +106,7 @@ package kemi_txbm_tb_pkg;
   int channel_words [MAX_CHANNELS];
   bit abort_owed [MAX_CHANNELS];     // a frame left open by STOP awaits its abort result
   int tail_idles [MAX_CHANNELS];     // idle count when the chain's tail first looked skipped, or -1
+  bit underrun_only_when_dry [MAX_CHANNELS];   // an abort must replace a word that had not landed
   int started_channels;
   longint slot_data_total;
   longint slot_idle_total;
@@ -192,7 +195,8 @@ package kemi_txbm_tb_pkg;
   logic [7:0] release_request_mask = 8'd0;   // requests at these edges after a core reset release
   int release_request_channel = 0;
   bit window_request = 0;
-  int window_rounds = 0;
+  int window_rounds = 0;              // 0 when the window is closed by window_length instead
+  int window_length = 0;              // cycles, 0 when the window is closed by window_rounds
   bit window_open = 0;
   bit window_done = 0;
   longint window_cycles;
@@ -318,6 +322,8 @@ package kemi_txbm_tb_pkg;
     frame_loss_time[channel][frame] = -1.0;
     frame_loss_required[channel][frame] = 0;
     frame_error[channel][frame] = 0;
+    frame_last_error[channel][frame] = 0;
+    frame_reset_loss[channel][frame] = 0;
     frame_read_after_loss[channel][frame] = 0;
     frame_last_present[channel][frame] = -1.0;
     frame_done[channel][frame] = 0;
@@ -337,6 +343,7 @@ package kemi_txbm_tb_pkg;
     channel_words[channel] = 0;
     abort_owed[channel] = 0;
     tail_idles[channel] = -1;
+    underrun_only_when_dry[channel] = 0;
     done_next[channel] = 0;
     abort_events[channel].delete();
     abort_last_event[channel] = -1.0;
@@ -605,6 +612,12 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: abort outside a frame (next frame %0d)", where, frame));
         return;
       end
+      if (underrun_only_when_dry[channel] && !stopped)
+        foreach (bursts[channel][i])
+          if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2
+              && bursts[channel][i].landed && bursts[channel][i].landed_time < request_time - 200.0)
+            fail($sformatf("%s: abort at word %0d of frame %0d, whose data had landed at %0.3f ns", where, word, frame,
+                           bursts[channel][i].landed_time));
       frame_outcome[channel][frame] = ABORTED;
       frame_abort_word[channel][frame] = word;
       channel_aborts[channel]++;
@@ -766,6 +779,7 @@ package kemi_txbm_tb_pkg;
         if (earliest >= padded)
           continue;
         note_loss(c, f);
+        frame_reset_loss[c][f] = 1;
         if (frame_loss_min[c][f] < 0 || earliest < frame_loss_min[c][f])
           frame_loss_min[c][f] = earliest;
         if (frame_loss_max[c][f] < 0 || latest < frame_loss_max[c][f])

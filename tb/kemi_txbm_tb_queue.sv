@@ -52,6 +52,9 @@ module kemi_txbm_tb_queue (
     if (lost) begin
       if (frame_loss_min[channel][frame] < 0)
         fail($sformatf("FRAME_DONE for channel %0d frame %0d is marked lost, but none of its reads was lost", channel, frame));
+      else if (!frame_reset_loss[channel][frame] && !frame_last_error[channel][frame])
+        fail($sformatf("FRAME_DONE for channel %0d frame %0d is marked lost, but only a read before its last one returned an error",
+                       channel, frame));
       if (frame_read_after_loss[channel][frame] && !frame_error[channel][frame])
         fail($sformatf("channel %0d frame %0d is marked lost, but its data was still fetched after the fabric reset", channel, frame));
       frame_done[channel][frame] = 2;
