@@ -21,7 +21,7 @@ CHECK_FLOORPLAN_RUN = env CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
   CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_PIN_ORDER=$(CURDIR)/flow/pin_order.cfg \
   openroad -exit -no_init -no_splash $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route eco finish flow-ci check-floorplan flow-clean
+.PHONY: synth floorplan place cts route stage-grt eco finish flow-ci check-floorplan flow-clean
 
 synth:
 	$(ORFS) synth
@@ -40,9 +40,12 @@ cts: place
 # The global route is the project's own stage (flow/global_route.tcl). The stages after it run
 # on the databases in place, so each of these targets redoes its stages.
 route: cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(MAKE) --no-print-directory stage-grt
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	$(MAKE) --no-print-directory eco
+
+stage-grt:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Timing repair on the routed and extracted design, then a detailed route of the nets it touched.
 # Its database takes the place of the routed one, so that the finish stages read it.

@@ -52,7 +52,11 @@ foreach entry $::floorplan_columns {
     set macro [find_macro $wrapper]
     set height [microns [[$macro getMaster] getHeight]]
     set y [expr {$top - $height - 0.047}]
-    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+    # The grid rounding adds up along the row and can take the east column a grid step past the
+    # core, so a macro is asked for no further east than its width and a grid step allow.
+    set width [microns [[$macro getMaster] getWidth]]
+    set x_macro [expr {min($x, [microns [$core xMax]] - $width - 0.047)}]
+    place_macro -macro_name [$macro getName] -location [list $x_macro $y] -orientation $orientation
     set box [$macro getBBox]
     if {[$box yMax] > [$core yMax]} {
       utl::error FLW 904 "[$macro getName] stands [microns [expr {[$box yMax] - [$core yMax]}]] um above the core"

@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 # TIMING AT SS
 report_stage_timing 3_place
+report_column_crossings $::env(REPORTS_DIR)/3_place_crossings.rpt
 
 # PICTURE
 # Cell outlines by unit, macros and signal pins, for flow/picture.py.

@@ -131,6 +131,80 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The unit that owns an instance: the first level of its name, or top for the top level's cells.
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z0-9_]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+# Nets with pins on both sides of each macro column, counted by the units that own their pins.
+# Over a column only M6 runs east to west, so these nets decide the horizontal demand there.
+proc report_column_crossings {path} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach entry $::floorplan_columns {
+    lassign $entry kind contents
+    if {$kind ne "column"} continue
+    set west {}
+    set east {}
+    set names {}
+    foreach {wrapper orientation} $contents {
+      set box [[find_macro $wrapper] getBBox]
+      lappend west [$box xMin]
+      lappend east [$box xMax]
+      lappend names $wrapper
+    }
+    lappend columns [list [join $names +] [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]]
+  }
+  set totals {}
+  set owners {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set units {}
+    foreach iterm [$net getITerms] {
+      lappend xs [lindex [box_centre [[$iterm getInst] getBBox]] 0]
+      dict set units [unit_of [[$iterm getInst] getName]] 1
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [lindex [box_centre [$bterm getBBox]] 0]
+      dict set units port 1
+    }
+    if {[llength $xs] < 2} continue
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set key [join [lsort [dict keys $units]] +]
+    foreach column $columns {
+      lassign $column name west east
+      if {$low < $west && $high > $east} {
+        dict incr totals $name
+        dict incr owners [list $name $key]
+      }
+    }
+  }
+  set report [open $path w]
+  puts $report [format "%-14s %10s %10s %8s  %s" column "west um" "east um" nets "owners of the pins"]
+  foreach column $columns {
+    lassign $column name west east
+    set total [expr {[dict exists $totals $name] ? [dict get $totals $name] : 0}]
+    set mine {}
+    dict for {pair count} $owners {
+      if {[lindex $pair 0] eq $name} {
+        lappend mine [lindex $pair 1] $count
+      }
+    }
+    set top {}
+    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $mine] {
+      if {[llength $top] >= 16} break
+      lappend top "$key $count"
+    }
+    puts $report [format "%-14s %10.2f %10.2f %8d  %s" $name [microns $west] [microns $east] $total [join $top ", "]]
+  }
+  close $report
+}
+
 # Setup at the slow corner and hold at the fast one for each clock, with the worst paths, into
 # the stage's reports.
 proc report_stage_timing {stage} {
@@ -236,6 +310,13 @@ proc region_members {unit share} {
   return $members
 }
 
+# Fences that span several regions and columns: the west end (the core or a macro's west edge),
+# the east end (a macro's east edge or the core) and the units inside. Over a macro the fence only
+# keeps other units' cells away from the macro's neighbours.
+set ::fence_spans {
+  reader {u_seg0 core {u_reader 1.0}}
+}
+
 # Exclusive fences over the region columns. The host and channel fences take the full core height.
 # The fences of the two halves stop at the foot of the macros, so that the slot reader's own
 # pipeline, which belongs to neither half, has the strip below them, next to the slot pins.
@@ -260,6 +341,24 @@ proc build_fences {} {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $west $south $east [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach {unit share} $units {
+      foreach inst [region_members $unit $share] {
+        $group addInst $inst
+        incr count
+      }
+    }
+    utl::report [format "fence %-8s x %.2f to %.2f um, %d cells" $name [microns $west] [microns $east] $count]
+  }
+  dict for {name span} $::fence_spans {
+    if {$name ni $fenced} continue
+    lassign $span from to units
+    set west [expr {$from eq "core" ? [$core xMin] : [[[find_macro $from] getBBox] xMin]}]
+    set east [expr {$to eq "core" ? [$core xMax] : [[[find_macro $to] getBBox] xMax]}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $west [$core yMin] $east [$core yMax]
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach {unit share} $units {
