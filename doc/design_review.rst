@@ -55,7 +55,10 @@ First review
        serves hundreds of channels, which meet the rule. Since commit
        af11389 a frame's last data read also carries the next record, one
        beat that the chain itself names, so nothing past a stop record is
-       read. A link record still costs one more round trip.
+       read. A link record still costs one more round trip. On a depth-1
+       channel the read before a frame's last read leaves it at least two
+       units, which cover that round trip. Deeper channels can still lose
+       slots behind a link while a run is starting.
      - ``test=workload``, ``test=limit``, reference model
    * - R4. The staging table counted only pages in transit, and the
        sustained workload fills the frame buffer.
@@ -87,17 +90,16 @@ First review
        frame to its end, so no frame identifier passes between the units.
      - ``test=underrun``, staging model
 
-The runs that cover R1, R2 and R5 pass. The workload run, which covers R3
-and R4, has no underrun at seed 1 but fails on 2 idle results, both right
-after link records, and reaches 2.0004 cycles a word against 2.0
-(specification, section Bench results).
+The runs that cover R1 to R5 pass at seed 1. The workload run gives no idle
+result on seeds 1 to 5 and reaches 2.0 cycles a word (specification, section
+Bench results).
 
 Second review
 -------------
 
-A second review of the specification found the cases below. C3 to C5 are
-handled by the design as built. The fixes for C1 and C2 are built, but their
-runs still give idle results, so both stay open.
+A second review of the specification found the cases below. C1 and C3 to C5
+are handled by the design as built. The fix for C2 is built, but its run
+still gives idle and abort results, so it stays open.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +117,12 @@ runs still give idle results, so both stay open.
      - Take the page when its data lands rather than when its read is
        issued. Built: a read in transit holds no page, and the pages peak at
        7 in the run.
-     - open, listed as a miss. The limit is now the reads in flight: the
-       run keeps about 182 on average, and the reference model needs about
-       340 for a clean window against the 256-entry read FIFO. 1,063 idle
-       and no abort results in a 4,608-cycle window at commit a871091.
+     - handled. The pages peak at 11 in the run. The limit had moved to the
+       context pipeline, which a landing, a copy and a first fetch per
+       channel overloaded at frame ends. Landings now copy their own page,
+       and header and posting operations overlap in the pipeline. No idle or
+       abort result in the 4,608-cycle window on seeds 1 to 6 (38 at commit
+       af11389, 1,063 at a871091).
      - ``test=short_frames``, reference model ``short``
    * - C2. Channels that stop getting slots hold all pages.
      - Four channels of depth 32 that lose their slots hold all 128 pages,

@@ -327,8 +327,8 @@ Aborts are reported by a scan of one sticky flag per channel, so several aborts
 of one channel before its ``ABORT`` record is posted give a single record.
 Register ``ABORTS`` counts every abort exactly. A stalled completion stream
 delays only ``FRAME_DONE``, ``READ_ERROR``, register reads and the abort scan.
-It never stalls the slot interface. Fetching stops once a ``FRAME_DONE`` is
-waiting to be posted.
+It never stalls the slot interface. Fetching stops once four ``FRAME_DONE``,
+``READ_ERROR`` or ``SETUP_REJECT`` records are waiting to be posted.
 
 Registers
 ---------
@@ -406,9 +406,9 @@ staged or in flight (1 to 32; 0 reads back as written but acts as 1, and
 values over 32 act as 32). Chunk gives the largest fetch: 0 is 32 bytes,
 1 is 64 and 2 or 3 is 128. Trigger applies only to depth 1: such a channel
 starts a data fetch only when its segment holds at most trigger words (0 to
-3) of the current frame. Words of the previous frame do not hold back the
-first fetch of a frame. The specification derives the settings for the
-standard workloads.
+3). The first fetch of a frame may start with one word more, and words of the
+previous frame count towards it. The specification derives the settings for
+the standard workloads.
 
 Page limit
 ~~~~~~~~~~
@@ -539,9 +539,11 @@ block counts beats. Every read is one of three kinds.
      - the last data read of a frame, as above, followed by one beat that
        holds the next record
 
-The last data read of a frame always carries the next record as one more
-beat, unless that would make the burst longer than 8 beats or take it across
-a 4 KB boundary. The next header is then read alone, once the last data read
+On a channel of depth 1, a data read that would leave exactly one 16-byte
+unit of the frame for the last read is one unit shorter than it could be, so
+that the last read holds two units. The last data read of a frame always
+carries the next record as one more beat, unless that would make the burst
+longer than 8 beats or take it across a 4 KB boundary. The next header is then read alone, once the last data read
 has been issued. The extra beat does not count against the chunk. A data read
 with header is outstanding as a header read from its issue, for ``KICK`` and
 for ``SETUP``.

@@ -326,9 +326,12 @@ segment and a row still in the refill's copy stages, so the channel never
 fetches on a stale segment level.
 
 A fetch is one AXI burst into one page, no longer than the chunk, not past
-the frame's last byte rounded up to 16 and not across a 4 KB boundary. Header
-reads take no page. All reads use one AXI ID, so data returns in request
-order, and a 256-entry FIFO in the engine routes the beats.
+the frame's last byte rounded up to 16 and not across a 4 KB boundary. On a
+depth-1 channel, a fetch that would leave a single 16-byte unit for the
+frame's last read takes one unit less, so the last read holds two units
+(section Full-rate rule). Header reads take no page. All reads use one AXI
+ID, so data returns in request order, and a 256-entry FIFO in the engine
+routes the beats.
 
 The last data read of a frame also reads the next record, as one more beat
 behind the data, whenever the burst stays within 8 beats and within its
@@ -342,11 +345,17 @@ two of the engine's eight context operations (a fetch and a header parse).
 A read lost in a fabric reset after its data beats but before its header beat
 is lost as a whole, so its abort never follows the frame's last word.
 
-The first fetch of a frame does not wait for the fetch trigger. The trigger
-keeps a continuing frame from landing into a full segment, but the words left
-in the segment at a frame start belong to the previous frame, and the first
-fetch has a whole host round trip to cover. A depth-1 channel still waits for
-its last page to be copied.
+The first fetch of a frame waits for the fetch trigger plus one word, and the
+words of the previous frame count. With trigger 1 it goes when two words are
+staged, so it lands about when the previous frame's last row has been read,
+and the frame still has more than a host round trip to start. The segment
+counts a staged row as two words, so a last row that holds a single word
+lets the fetch go at once. The first fetch used to ignore the trigger. Once
+the read before a frame's last read was shortened, such a fetch landed into a
+segment still holding the previous frame's words, and its page waited there
+for up to two slots of the channel. With 65-byte frames on every channel
+that ran the free list dry. A depth-1 channel still waits for its last page
+to be copied.
 
 Page rule
 ---------
@@ -415,11 +424,29 @@ needed. The sustained workload needs fewer reads, since its frames are 64 to
 1,518 bytes long.
 
 The engine must also issue the reads. At one word in two cycles a 65-byte
-frame gives 18 cycles for three fetches, three landings and about four copies,
-all through the one context pipeline, which admits one operation a cycle. A
+frame gives 18 cycles for three fetches, three landings and the copies, all
+through the one context pipeline, which admits one operation a cycle. A
 fetch that finds the channel held wastes an operation, so a channel's hold
 flag is set by every operation that leaves it unable to fetch, not only by a
 failed fetch.
+
+The channels of ``test=short_frames`` run in step, so each reaches its frame
+end in the same slot round. In that round every channel needs the landing of
+its last read, the copy that frees its page and the first fetch of its next
+frame, about 1.5 operations a cycle against the one that the pipeline
+admits. Three changes bring the load under one:
+
+* A landing into an empty chain copies its page in the same operation when
+  the segment has a free row and no copy is in flight. This removes the
+  refill's operation after most landings (1,616 refill admissions in the
+  run before, 336 after).
+* The header or command fields of an operation travel with it through the
+  stages, so several header operations can be in flight. One argument
+  register had held each header operation from its take to S3, and the
+  header beats waited on it in 1,984 cycles of the run.
+* Completion records wait in a four-entry queue, so several posting
+  operations can be in flight. With one register each ``FRAME_DONE`` held
+  back the next landing that posts for about six cycles.
 
 Header reads and first fetches of a frame are issued only while fewer than
 160 of them are outstanding, and fetches of dropping channels only while
@@ -452,10 +479,13 @@ therefore lands three round trips, about 2,500 cycles, after the last data
 read of the frame before the link was issued. Two kinds of channel notice:
 
 * A depth-1 channel with trigger 1 issues that read when its segment holds
-  one word. If the read holds a single word too, the next frame's first word
-  is requested three slot periods later (2,304 cycles at 384 channels), so
-  the link costs one idle slot. ``test=workload`` shows two in its default
-  run, both behind links.
+  one word. The next frame's first word is requested *w* + 2 slot periods
+  later, where *w* is the number of words in the read. At 384 channels three
+  round trips need *w* of at least 2. A read of one 16-byte unit can hold a
+  single word, so the fetch before it leaves two units for the last read,
+  which hold at least three words. Before this rule ``test=workload`` had
+  two idle results in its default run, both behind links, and now has none
+  on seeds 1 to 5.
 * A channel at the per-channel limit holds at most its depth in pages when it
   issues that read. At depth 20 that is about 2,500 bytes, which last about
   2,500 cycles at 1 byte a cycle, and less while the run is starting. In
@@ -471,10 +501,12 @@ known only from the record before it. More depth does not help either while
 a run is starting. With class 0x0000_0218 (depth 24) and ``DEEP_LIMIT`` 92 in
 a local copy of the testbench, ``test=limit`` still left 33 idle results on
 seed 3, against 43 at depth 20, because both links fall in the channels'
-first frames. On seeds 1 to 9 the run leaves 0, 0, 43, 0, 1, 0, 16, 27 and 8
-idle results, each behind a link. The interface's full-rate rule counts one
-round trip per frame and has to count one more per link record, which is a
-change to the interface and the testbench.
+first frames. On seeds 1 to 9 the run leaves 0, 0, 42, 0, 1, 0, 14, 24 and 8
+idle results, each behind a link (0, 0, 43, 0, 1, 0, 16, 27 and 8 before the
+changes of section Reads outstanding). For channels deeper than 1 the
+interface's full-rate rule counts one round trip per frame and would have to
+count one more per link record, which is a change to the interface and the
+testbench.
 
 Page budget
 ===========
@@ -520,10 +552,11 @@ taken at the fetch the
 sustained workload held 121 pages and lost about 4% of its slots to idle
 results at frame starts, and the 65-byte frames would have needed 142.
 
-The first fetch of a frame does not wait for the trigger, so its page can
-land while the segment still holds the previous frame's last row. It then
-waits for one slot of the channel at most, and the lifetime bound above still
-holds. Header reads carried by the last data read take no page.
+The first fetch of a frame waits for the trigger plus one word (section
+Fetch), so its page lands about when the previous frame's last row has been
+read. It then waits for one slot of the channel at most, and the lifetime
+bound above still holds. Header reads carried by the last data read take no
+page.
 
 The fetch slack of a depth-1 channel with trigger 1 is
 2 x 768 - 850 = 686 cycles at 384 channels. It no longer has to cover
@@ -961,11 +994,10 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
 Bench results
 -------------
 
-``signoff run --only lock,design,bench,coverage`` at commit af11389 passes 13
-of the 16 bench items. Runs ``workload``, ``short_frames`` and
-``stalled_channels`` fail on idle results, and coverage waits for a bench
-that passes every run. The full-rate runs now fail on any idle or abort
-result in their window.
+``signoff run --only lock,design,bench`` on the current RTL passes 15 of
+the 16 bench items. Only ``stalled_channels`` fails, on idle and abort
+results, and coverage waits for a bench that passes every run. The full-rate
+runs fail on any idle or abort result in their window.
 
 .. list-table::
    :header-rows: 1
@@ -977,9 +1009,9 @@ result in their window.
      - outcome
    * - ``workload``
      - 20,736 cycles
-     - 2
      - 0
-     - fails, 10,366 data words (2.0004 cycles a word), ``pages_peak`` 25,
+     - 0
+     - passes, 10,368 data words (2.0 cycles a word), ``pages_peak`` 22,
        ``FREE_EMPTY`` 0
    * - ``limit``
      - 4,000 cycles
@@ -988,22 +1020,22 @@ result in their window.
      - passes, 2,000 data words
    * - ``short_frames``
      - 4,608 cycles
-     - 38
      - 0
-     - fails, 2,266 data words, pages peak at 13
+     - 0
+     - passes, 2,304 data words, pages peak at 11
    * - ``stalled_channels``
      - 4,560 cycles
      - 81
      - 24
      - fails, 80 pages in use at the peak, three ``STOP`` races taken
 
-Both idle results of the workload follow link records, whose data lands one
-host round trip after the previous frame's last read. The full-rate rule
-allows one round trip a frame. ``limit`` passes at seed 1 but gave 43 idle
-results at seed 3, for the same reason. ``short_frames`` is limited by the
-reads in flight (about 170), since every read ends in a landing operation
-through the engine's one operation register. The runs took 47 s of
-simulation in all.
+At commit af11389 the workload gave 2 idle results behind link records and
+``short_frames`` 38, limited by the context operations at frame ends
+(section Reads outstanding). ``workload`` passes on seeds 1 to 5 and
+``short_frames`` on seeds 1 to 6. ``limit`` still gives idle results behind
+link records on some seeds (section Full-rate rule), and ``underrun`` fails
+on seeds 4 and 10 of 1 to 10 on an assumption of the testbench (Core units,
+section Open points). The runs took 66 s of simulation in all.
 
 Beyond the runs:
 

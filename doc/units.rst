@@ -366,6 +366,22 @@ same channel are never in the pipeline together, so the notice cannot fall
 between the refill's read of the head and its rewrite of ready, and the
 refill needs no check for it.
 
+Merged landing. In S2 of a landing operation the engine offers the page to
+the refill when the chain is empty, the segment has a free row, no copy of
+the channel is in flight, the read had no error and the channel is not
+stopped. The refill takes the offer when the channel is not dropping or
+stopped and its copy credits leave one for a pick of the same cycle. It then
+loads its S3 page registers from the engine's fields instead of the page
+table (all halves landed, none copied), decides the copy in S3 as for its own
+operations, and pushes it into the copy stages. In S4 it writes the copy
+count or releases the page, marks the channel busy and writes ready. The
+engine's S3 sees the merge and the release from refill registers, so the
+context word and the engine state are written once, by the landing. Without
+the merge every landing was followed by a refill operation on the same
+channel, and with 65-byte frames on every channel the copy that freed a
+frame's last page reached the pipeline too late for the next frame's first
+fetch.
+
 Copy stages after S3:
 
 .. list-table::
@@ -541,7 +557,10 @@ Operations, decided in S3:
        refill; post ``FRAME_DONE`` for the last read of a frame, with bit 59
        when a data beat had an error. A read that carries the next header
        lands with that beat and also does the header's work, as above, except
-       that its ``READ_ERROR`` comes from the router.
+       that its ``READ_ERROR`` comes from the router. When the refill merges
+       a copy (section Refill), no landing notice is sent, and a copy that
+       frees the page leaves the chain empty and drops the page count as a
+       free does.
    * - lost
      - drain
      - as land, with the page marked lost; if the read is not the last of
@@ -571,14 +590,17 @@ trigger. A copy that a drop later discards adds no row, so the pick ignores
 the hold of a dropping channel that holds no page. A pick sets hold as well
 (section Pick). A wake
 clears it: a slot read that leaves a depth-1 channel with at most trigger
-words and no page. A wake while the channel still holds its page is ignored,
+words and no page, or trigger plus one word when its state code ends in 1 as
+that of state first does. A wake while the channel still holds its page is ignored,
 because the free of that page checks the trigger again. The wake reads the
 channel's class two cycles after the slot read. An operation that read the
 segment before that slot read and decides in the same cycle as the wake does
 not set hold, and a wake in the cycle of the S4 write wins.
 
 Fetch trigger. The trigger counts every staged word of the channel, rows
-counted as two words, and a row still in the refill's copy stages. The refill
+counted as two words, and a row still in the refill's copy stages. The first
+fetch of a frame is allowed one word more, and a parsed frame header sets
+hold when the segment, with the rows of a merged copy, is above that level. The refill
 frees a page in S4 of the copy of its last half, and that row is committed to
 the segment up to about six cycles later. The engine reads the refill's busy
 flag of the channel in S1 and counts it as a row of two words, so a depth-1
@@ -608,8 +630,8 @@ writer, and its last beat is taken only together with the land operation.
 An entry with both the header flag and the last flag is a data read that
 carries the next header. Its last data beat is written and taken like any
 other (``head_on_header`` is then set), and the header beat is taken with the
-land operation, which loads the argument register with the header as a
-header operation does. An error on the header beat parks the channel but
+land operation, which carries the header with it as a header operation
+does. An error on the header beat parks the channel but
 does not mark the page lost. The burst counts once in ``READ_ERRORS``.
 Router operations get the operation register ahead of commands and picks,
 which give way whenever the router is ready to take it. That condition leaves
@@ -628,10 +650,18 @@ picked until the drain ends and ``fabric_down`` falls. A fetch already in the
 pipeline at the rise still pushes its entry, which the drain then treats as
 lost, so no request issued before the rise is ever used.
 
-Completion register. One record is held for the host interface. An operation
-that may post is admitted only when the register is empty and no other
-posting operation is in flight, so a posting operation never waits in the
-pipeline. Fetching stops while a record waits.
+Operation fields. The header fields of a header or landing operation, or the
+fields of a command, are loaded with the operation register and move with the
+operation through S1 to S3, next to its other shadow registers. Any number
+of header operations can therefore be in flight.
+
+Completion records. Records wait for the host interface in a four-entry
+queue, which keeps only type, lost bit, frame length and channel. An
+operation that may post is admitted only while the queue has an entry for it
+and for every posting operation already in flight, so a posting operation
+never waits in the pipeline. The router's ``READ_ERROR`` also waits until no
+posting operation is in flight, which keeps it behind the record of its
+landing. Fetching stops while all four entries are taken.
 
 ``event_free_empty`` is pulsed once per engine slot, every second cycle (on
 one phase of the frame-buffer phase flop), while the first beat of a data read
@@ -700,10 +730,32 @@ Beyond the decisions of the architecture plan, we took these:
   256) but the engine: it pushed about 320 reads in 2,048 cycles against the
   455 that four reads a frame need, and a third of its fetch operations found
   the channel held.
-* The first fetch of a frame is not held by the fetch trigger, which counts
-  words of the previous frame. With the trigger, a 65-byte frame lost at
-  least one slot at every start, because its first fetch waited for the slot
-  read of the previous frame's last word.
+* The first fetch of a frame is held at the fetch trigger plus one word,
+  counting words of the previous frame. With the plain trigger, a 65-byte
+  frame lost at least one slot at every start, because a last row of one
+  word counts as two and the first fetch waited for its slot read. With no
+  trigger at all, the shorter reads before a frame's last read (plan,
+  section Full-rate rule) made first fetches land into full segments, and
+  ``test=short_frames`` ran the free list dry (128 pages, 6 idle and 6 abort
+  results).
+* A landing into an empty chain copies its page in the same context
+  operation (section Refill). In ``test=short_frames`` every channel reaches
+  its frame end in the same slot round, and the landing, the copy and the
+  next first fetch of each channel needed about 1.5 operations a cycle in
+  that round.
+* Header and command fields move with their operation through the stages,
+  and completion records wait in a four-entry queue. With one argument
+  register and one completion register, header operations and posting
+  operations went through the pipeline one at a time, and the header beat of
+  each frame's last read waited on the argument register in 1,984 cycles of
+  ``test=short_frames`` (seed 1). Fetching stops only when the queue is full.
+  Stopping it whenever a record waited made channels of ``test=underrun``
+  abort during the stall on seed 1.
+* On a depth-1 channel, a fetch that would leave a single unit for the
+  frame's last read takes one unit less, so a link record behind the frame
+  does not cost an idle slot (plan, section Full-rate rule). Deeper channels
+  keep full chunks: with the rule on every channel, ``test=underrun`` failed
+  on seed 1.
 * Frame lengths of first reads sit in their own 128-entry queue, which keeps
   the FIFO entry at 15 bits. A first fetch waits while the queue is full.
 * Frames that are open and not dropping go first on every second pick. With
@@ -800,6 +852,16 @@ context. The whole block, flattened, is 88,510 cells before buffering. The
 same scripts gave 87,700 for the carried header and 86,143 for a871091, in
 earlier sessions.
 
+The merged landing, the operation fields, the record queue and the first
+fetch trigger were synthesized unit by unit in a separate session, with
+``read_slang``, the same SS libraries and ``abc -D 1250``, before and after
+the change. The engine went from 33,094 to 35,154 cells (flops from 11,906 to
+12,121) and the refill from 13,971 to 14,039. About 130 of the new flops carry
+operation fields through S1 to S3 and 112 hold the record queue, and the
+wake's read of the state adds an AND-OR tree over the channels. The table
+above was not rerun, and the block was not synthesized flat or timed after
+this change.
+
 Timing was checked only before placement: OpenSTA inside OpenROAD on the
 flattened netlist after ``repair_design`` (buffering only), with ideal clocks
 and no wire parasitics, at the SS corner.
@@ -846,27 +908,23 @@ address, ``SETUP`` address, unchanged), decided without the add.
 Open points
 ~~~~~~~~~~~
 
-* ``test=short_frames`` fails with 38, 57 and 47 idle results and no abort in
-  its window of 4,608 cycles (seeds 1 to 3). The reads are still the limit:
-  about 170 of them are outstanding on average, and the R FIFO holds
-  ``axi_rready`` low in about a third of the fabric cycles, because every read
-  ends in a landing operation that needs the engine's one operation register
-  and a context admission. In the idle clusters a first fetch had not landed
-  1,400 ns after its issue, against 1,013 ns when the reads flow. Fewer context operations per frame, or landings queued
-  behind the router so that beats keep flowing, would be the next steps.
-* ``test=stalled_channels`` fails with 81 to 86 idle and 24 abort results
-  (seeds 1 to 3; 100 to 105 and 24 before the posted writes). The aborts
-  come from the testbench's calendar change, as before.
-* ``test=underrun`` fails on seed 3 (channel 77 aborted during the stall of
-  channel 5), and the RTL before the posted writes fails it the same way on
-  seeds 9 and 10. The other channels' frames are short, and when one of them
-  is parsed just before the stalled read, part of its reads go out after that
-  read and wait behind it for 2,000 ns, so the frame underruns on its first
-  page. The testbench assumes that every such frame was fetched before the
-  stall, which the interface does not promise.
-* Link records cost one round trip each (plan, section Full-rate rule).
-  ``test=limit`` leaves 0, 0 and 43 idle results on seeds 1 to 3 (0, 6 and 76
-  before the posted writes), and ``test=workload`` two in its default run.
+* ``test=short_frames`` and ``test=workload`` give no idle result on seeds 1
+  to 6 and 1 to 5. Before the merged landing they gave 38, 57 and 47 idle
+  results (short frames, seeds 1 to 3) and 2 (workload, seed 1).
+* ``test=stalled_channels`` fails with 81 idle and 24 abort results on
+  seed 1, as before. The aborts come from the testbench's calendar change.
+* ``test=underrun`` fails on seeds 4 and 10 of 1 to 10 (channels 300 and 200
+  aborted during the stall of channel 5). The RTL before these changes
+  failed seeds 3 and 9 the same way. The other channels' frames are short,
+  and when one of them is parsed just before the stalled read, part of its
+  reads go out after that read and wait behind it for 2,000 ns, so the frame
+  underruns. On seed 4 channel 300 issued the first read of a frame at
+  751.9 ns and the second at 766.9 ns, and the victim's stalled read went out
+  between them at 761.9 ns. The testbench assumes that every such frame was
+  fetched before the stall, which the interface does not promise.
+* Link records still cost one round trip each on deeper channels (plan,
+  section Full-rate rule). ``test=limit`` leaves 0, 0 and 42 idle results on
+  seeds 1 to 3.
 * Timing was checked only before placement.
 * The cell count is over the 50,000 target at 384 channels, now by about
   38,500.

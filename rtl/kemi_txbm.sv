@@ -486,6 +486,14 @@ module kemi_txbm #(
   logic [8:0] land_channel;
   logic s1_busy;
   logic [CHANNELS-1:0] copy_dropping;
+  logic offer_valid;
+  logic [6:0] offer_page;
+  logic [2:0] offer_beats;
+  logic offer_first;
+  logic offer_last;
+  logic [13:0] offer_length;
+  logic merge_valid;
+  logic merge_release;
 
   txbm_refill #(
     .CHANNELS (CHANNELS)
@@ -500,6 +508,14 @@ module kemi_txbm #(
     .copy_dropping        (copy_dropping),
     .land_valid           (land_valid),
     .land_channel         (land_channel),
+    .offer_valid          (offer_valid),
+    .offer_page           (offer_page),
+    .offer_beats          (offer_beats),
+    .offer_first          (offer_first),
+    .offer_last           (offer_last),
+    .offer_length         (offer_length),
+    .merge_valid          (merge_valid),
+    .merge_release        (merge_release),
     .drop_set             (drop_set),
     .drop_channel         (drop_channel),
     .stop_valid           (stop_valid),
@@ -645,7 +661,15 @@ module kemi_txbm #(
     .write_data       (write_data),
     .write_ready      (write_ready),
     .land_valid       (land_valid),
-    .land_channel     (land_channel)
+    .land_channel     (land_channel),
+    .offer_valid      (offer_valid),
+    .offer_page       (offer_page),
+    .offer_beats      (offer_beats),
+    .offer_first      (offer_first),
+    .offer_last       (offer_last),
+    .offer_length     (offer_length),
+    .merge_valid      (merge_valid),
+    .merge_release    (merge_release)
   );
 
   // SCAN

@@ -107,7 +107,17 @@ module txbm_desc_engine #(
 
   // LANDED OR LOST DATA, TO THE REFILL
   output logic                      land_valid,
-  output logic [8:0]                land_channel
+  output logic [8:0]                land_channel,
+
+  // LANDING INTO AN EMPTY CHAIN, OFFERED TO THE REFILL IN S2
+  output logic                      offer_valid,
+  output logic [6:0]                offer_page,
+  output logic [2:0]                offer_beats,
+  output logic                      offer_first,
+  output logic                      offer_last,
+  output logic [13:0]               offer_length,
+  input  logic                      merge_valid,         // the landing in S3 also copies its page
+  input  logic                      merge_release        // and that copy frees the page
 );
 
   import txbm_pkg::*;
@@ -115,6 +125,7 @@ module txbm_desc_engine #(
   localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
   localparam int LENGTH_DEPTH = 128;      // first reads of frames outstanding
   localparam int START_LIMIT = 160;       // entries that frame starts may fill, and drops may reach
+  localparam int RECORD_DEPTH = 4;        // completion records waiting for the host interface
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -138,9 +149,8 @@ module txbm_desc_engine #(
   logic        op_header;                // a landing that also carries the next header
   logic        op_header_lost;           // and that header was lost in a fabric reset
   logic        op_clear;                 // a lost read whose data beats had all arrived
-  logic        arg_busy;                 // a header or command operation holds the argument register
-  logic [42:0] arg_q;
-  logic        cpl_free;
+  logic [42:0] op_argument;              // header or command fields
+  logic        cpl_free;                 // a posting operation has a record entry kept for it
   logic        op_free;                  // the register can take an operation this cycle
 
   // SHADOW STAGES
@@ -182,6 +192,9 @@ module txbm_desc_engine #(
   logic        clear1;
   logic        clear2;
   logic        clear3;
+  logic [42:0] argument1;
+  logic [42:0] argument2;
+  logic [42:0] argument3;
   logic        e_clear;
 
   // STATE READ IN S1, CARRIED TO S4
@@ -224,9 +237,12 @@ module txbm_desc_engine #(
   logic [1:0]  trigger;
   logic        full;
   logic [2:0]  words;
+  logic [2:0]  trigger_words;            // most words staged for a fetch of a depth-1 channel
   logic        triggered;
   logic [3:0]  words_after;
   logic        free_triggered;
+  logic [3:0]  words_landed;
+  logic        first_held;
   logic [2:0]  words_coming;
   logic        settled;
   logic        data_state;
@@ -256,6 +272,8 @@ module txbm_desc_engine #(
   logic        decide_keep;              // the write leaves the hold flag as it is
   logic        decide_land;
   logic        decide_restart;
+  logic [5:0]  pages_after;               // pages held once a merged copy has freed its page
+  logic        full_after;
   logic        deep_block;
   logic        deep_up;
   logic        deep_down;
@@ -374,9 +392,11 @@ module txbm_desc_engine #(
   // OPERATION SOURCES
   logic        cmd_take;
   logic        pick_go;
-  logic        arg_done;
   logic [8:0]  pend_channel;
   logic        router_post;
+  logic [2:0]  posts_inflight;
+  logic [2:0]  record_count;
+  logic        record_full;              // fetching stops while every record entry is taken
   logic        router_op;
   logic        router_claim;             // the router may take the operation register this cycle
 
@@ -385,6 +405,7 @@ module txbm_desc_engine #(
   logic [8:0]  wake_channel_q;
   logic [2:0]  wake_words_q;
   logic [2:0]  wake_class_q;
+  logic        wake_first_q;             // state code ends in 1, as in state first
   logic        wake_clear;
 
   // S1: STATE READ
@@ -401,6 +422,7 @@ module txbm_desc_engine #(
   logic        read_busy;
   logic        read_chain;
   logic [2:0]  consume_class;
+  logic        consume_first;
 
   always_comb begin
     read_high = '0;
@@ -419,6 +441,7 @@ module txbm_desc_engine #(
     read_busy = s1_busy;
     read_chain = 1'b0;
     consume_class = '0;
+    consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (read_high[channel / 16] && read_low[channel % 16]) begin
         read_state = read_state | state_q[channel];
@@ -428,6 +451,7 @@ module txbm_desc_engine #(
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
+        consume_first = consume_first | first_state[channel];
       end
     end
   end
@@ -502,6 +526,9 @@ module txbm_desc_engine #(
     header3 <= header2;
     header_lost3 <= header_lost2;
     clear3 <= clear2;
+    argument1 <= op_argument;
+    argument2 <= argument1;
+    argument3 <= argument2;
     posts4 <= posts3;
   end
 
@@ -519,6 +546,12 @@ module txbm_desc_engine #(
       default: s2_chunk = 4'd8;
     endcase
     s2_beats = s2_chunk;
+    // On a depth-1 channel, a read that would leave a single unit for the frame's last read takes
+    // one unit less. The last read then holds at least three words, which outlast the extra round
+    // trip of a link record behind it.
+    if (class_depth[x2_class] == 6'd1 && s2_units == 11'(s2_chunk) + 11'd1) begin
+      s2_beats = s2_chunk - 4'd1;
+    end
     if (s2_units < 11'(s2_beats)) begin
       s2_beats = 4'(s2_units);
     end
@@ -526,6 +559,16 @@ module txbm_desc_engine #(
       s2_beats = 4'(s2_boundary);
     end
   end
+
+  // A landing into an empty chain, with a segment row free and no copy in flight, is offered to
+  // the refill, which copies the page in the same operation when it has room in its copy queue.
+  assign offer_valid = e2_valid && kind2 == OP_LAND && !lost2 && !x2_chain && !x2_busy
+                    && x2_rows != 2'b11 && x2_state != CHANNEL_STOPPED;
+  assign offer_page = page2;
+  assign offer_beats = beats2;
+  assign offer_first = first2;
+  assign offer_last = last2;
+  assign offer_length = first2 ? length2 : s2_word[13:0];
 
   // The pointer step is chosen in S2, so that S3 starts the 36-bit add at once.
   always_ff @(posedge clk) begin
@@ -552,17 +595,26 @@ module txbm_desc_engine #(
   assign depth = class_depth[x3_class];
   assign trigger = class_trigger[x3_class];
   assign full = x3_pages >= depth;
+  assign pages_after = x3_pages - 6'(merge_release);
+  assign full_after = pages_after >= depth;
   assign words = {2'(x3_rows[0]) + 2'(x3_rows[1]), 1'b0} - 3'(x3_half);
-  // Words left at a frame start belong to the previous frame and do not hold the first fetch.
-  assign triggered = depth != 6'd1 || x3_state == CHANNEL_FIRST || words <= {1'b0, trigger};
+  // The first fetch of a frame may go with one word more staged than the trigger allows. It then
+  // lands about when the previous frame's last row has been read, so its page is copied and
+  // freed at once, and the frame still starts in time.
+  assign trigger_words = {1'b0, trigger} + 3'(x3_state == CHANNEL_FIRST);
+  assign triggered = depth != 6'd1 || words <= trigger_words;
   // A freed page can still have its last row in the copy stages, so that row counts too.
   assign words_coming = words + {1'b0, x3_busy, 1'b0};
-  assign settled = depth != 6'd1 || x3_state == CHANNEL_FIRST || words_coming <= {1'b0, trigger};
+  assign settled = depth != 6'd1 || words_coming <= trigger_words;
   // A refill that frees a page counts the rows that it is copying, which the slot reads will
   // consume and so wake the channel. Rows that a later drop discards are covered by the pick,
   // which ignores the hold of a dropping channel without pages.
   assign words_after = {1'b0, words} + {1'b0, refill_rows, 1'b0};
-  assign free_triggered = depth != 6'd1 || x3_state == CHANNEL_FIRST || words_after <= {2'b00, trigger};
+  assign free_triggered = depth != 6'd1 || words_after <= {1'b0, trigger_words};
+  // A parsed frame header holds a depth-1 channel while the segment is above the first fetch's
+  // level, counting the rows that a merged copy adds.
+  assign words_landed = {1'b0, words} + {1'b0, merge_valid ? refill_rows : 2'd0, 1'b0};
+  assign first_held = depth == 6'd1 && words_landed > {2'b00, trigger} + 4'd1;
   assign data_state = x3_state == CHANNEL_FIRST || x3_state == CHANNEL_DATA;
   assign woken = wake_clear && wake_channel_q == s3_channel;
   assign fetch_bytes = {6'd0, 4'(y3_beats) + 4'd1, 4'd0};
@@ -651,21 +703,21 @@ module txbm_desc_engine #(
         end
       end
       OP_COMMAND: begin
-        if (arg_q[40]) begin
+        if (argument3[40]) begin
           if (setup_accept) begin
             context_write = 1'b1;
             pointer_from_command = 1'b1;
             context_word[COUNT_LSB +: 14] = 14'd0;
             decide_write = 1'b1;
-            decide_state = arg_q[39] ? CHANNEL_HEADER : CHANNEL_PARKED;
-            decide_class = arg_q[38:36];
+            decide_state = argument3[39] ? CHANNEL_HEADER : CHANNEL_PARKED;
+            decide_class = argument3[38:36];
             decide_pages = 6'd0;
             decide_restart = 1'b1;
           end else begin
             decide_post = 1'b1;
             decide_record[63:60] = RECORD_SETUP_REJECT;
           end
-        end else if (arg_q[41]) begin
+        end else if (argument3[41]) begin
           // An outstanding header read counts as a page until it returns, so SETUP waits for it.
           decide_write = 1'b1;
           decide_state = CHANNEL_STOPPED;
@@ -685,7 +737,7 @@ module txbm_desc_engine #(
       end
       OP_HEADER: begin
         decide_write = 1'b1;
-        if (arg_q[42]) begin
+        if (argument3[42]) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_READ_ERROR;
           decide_read_error = 1'b1;
@@ -694,15 +746,15 @@ module txbm_desc_engine #(
           decide_pages = x3_pages - 6'd1;
           decide_keep = 1'b1;
           deep_down = x3_pages >= 6'd2;
-        end else if (arg_q[42]) begin
+        end else if (argument3[42]) begin
           decide_state = CHANNEL_PARKED;
-        end else if (arg_q[41:40] == 2'd1 && arg_q[13:0] != 14'd0) begin
+        end else if (argument3[41:40] == 2'd1 && argument3[13:0] != 14'd0) begin
           context_write = 1'b1;
           pointer_from_next = 1'b1;
-          context_word[COUNT_LSB +: 14] = arg_q[13:0];
+          context_word[COUNT_LSB +: 14] = argument3[13:0];
           decide_state = CHANNEL_FIRST;
-          decide_hold = full;
-        end else if (arg_q[41:40] == 2'd2) begin
+          decide_hold = full || first_held;
+        end else if (argument3[41:40] == 2'd2) begin
           context_write = 1'b1;
           pointer_from_link = 1'b1;
           decide_state = CHANNEL_HEADER;
@@ -727,6 +779,15 @@ module txbm_desc_engine #(
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = lost3;
           decide_record[29:16] = frame_length;
+        end
+        // A landing whose copy frees its page leaves the chain empty, as a free by the refill does.
+        if (merge_release) begin
+          context_word[13:0] = frame_length;
+          decide_chain = 1'b0;
+          decide_pages = pages_after;
+          decide_keep = 1'b0;
+          decide_hold = data_state && !free_triggered && !woken;
+          deep_down = x3_pages >= 6'd2;
         end
         // A lost read of a frame not yet fully requested: skip what was never requested.
         if (kind3 == OP_LOST && !last3 && x3_state == CHANNEL_DATA) begin
@@ -767,14 +828,14 @@ module txbm_desc_engine #(
         end
       end else begin
         decide_keep = 1'b0;
-        if (arg_q[42]) begin
+        if (argument3[42]) begin
           decide_state = CHANNEL_PARKED;
-        end else if (arg_q[41:40] == 2'd1 && arg_q[13:0] != 14'd0) begin
+        end else if (argument3[41:40] == 2'd1 && argument3[13:0] != 14'd0) begin
           pointer_from_next = 1'b1;
-          context_word[COUNT_LSB +: 14] = arg_q[13:0];
+          context_word[COUNT_LSB +: 14] = argument3[13:0];
           decide_state = CHANNEL_FIRST;
-          decide_hold = full;
-        end else if (arg_q[41:40] == 2'd2) begin
+          decide_hold = full_after || first_held;
+        end else if (argument3[41:40] == 2'd2) begin
           pointer_from_link = 1'b1;
           decide_state = CHANNEL_HEADER;
         end else begin
@@ -785,8 +846,8 @@ module txbm_desc_engine #(
 
     // The sources are one-hot, so the 36-bit add meets a single AND-OR level.
     context_word[POINTER_LSB +: 36] = ({36{pointer_from_next}} & pointer_next)
-                                    | ({36{pointer_from_link}} & arg_q[39:4])
-                                    | ({36{pointer_from_command}} & arg_q[35:0])
+                                    | ({36{pointer_from_link}} & argument3[39:4])
+                                    | ({36{pointer_from_command}} & argument3[35:0])
                                     | ({36{!pointer_from_next && !pointer_from_link && !pointer_from_command}} & pointer);
 
     if (!e3_valid) begin
@@ -804,7 +865,7 @@ module txbm_desc_engine #(
     e_keep <= decide_keep;
     r4_hold <= data_state && !free_triggered && !woken;
     e_alloc <= e3_valid && decide_alloc;
-    e_land <= e3_valid && decide_land;
+    e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
@@ -947,7 +1008,9 @@ module txbm_desc_engine #(
   end
 
   // WAKE
-  // A slot read that leaves a depth-1 channel at or below its trigger releases its hold.
+  // A slot read that leaves a depth-1 channel at or below its trigger releases its hold. Channels
+  // whose state code ends in 1 get one word more, for the first fetch of a frame. Of those states
+  // only first is picked for data, and the others write the hold again when they change.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_valid_q <= 1'b0;
@@ -960,17 +1023,18 @@ module txbm_desc_engine #(
     wake_channel_q <= consume_channel;
     wake_words_q <= consume_words;
     wake_class_q <= consume_class;
+    wake_first_q <= consume_first;
   end
 
   assign wake_clear = wake_valid_q && class_depth[wake_class_q] == 6'd1
-                   && wake_words_q <= {1'b0, class_trigger[wake_class_q]};
+                   && wake_words_q <= {1'b0, class_trigger[wake_class_q]} + 3'(wake_first_q);
 
   // PICK
   // A fetch waiting in the operation register counts as well, since the pick does not see it.
   assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
                         + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
-  assign fetch_allowed = !drain && !fabric_down && !eng_cpl_valid && op_free
+  assign fetch_allowed = !drain && !fabric_down && !record_full && op_free
                       && queue_count + fetch_inflight < 3'd4
                       && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
@@ -1114,47 +1178,37 @@ module txbm_desc_engine #(
   // OPERATION REGISTER
   // Router work comes first, then the drain, commands and the pick.
 
-  assign cpl_free = !eng_cpl_valid && !(e1_valid && posts1) && !(e2_valid && posts2)
-                 && !(e3_valid && posts3) && !(e4_valid && posts4);
+  // A posting operation is admitted only while the record queue has an entry for it and for every
+  // posting operation ahead of it, so it never waits in the pipeline.
+  assign posts_inflight = 3'(e1_valid && posts1) + 3'(e2_valid && posts2) + 3'(e3_valid && posts3)
+                        + 3'(e4_valid && posts4);
+  assign cpl_free = 4'(record_count) + 4'(posts_inflight) < 4'(RECORD_DEPTH);
   assign request_valid = op_valid && (!op_posts || cpl_free);
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
 
-  assign header_take = head_valid && head_plain && !drain && beat_valid && op_free && !arg_busy
-                    && !pend_error;
-  assign combine_take = head_valid && head_on_header && !drain && beat_valid && op_free && !arg_busy
-                     && !pend_error;
+  assign header_take = head_valid && head_plain && !drain && beat_valid && op_free && !pend_error;
+  assign combine_take = head_valid && head_on_header && !drain && beat_valid && op_free && !pend_error;
   // The router posts READ_ERROR itself, after any waiting operation that posts.
-  assign router_post = pend_error && cpl_free && !(op_valid && op_posts);
+  assign router_post = pend_error && cpl_free && posts_inflight == 3'd0 && !(op_valid && op_posts);
   // A lost data read needs a page for its abort marker.
   assign drain_take = drain && head_valid && op_free && !pend_error
                    && (head_plain || head_page_valid || spare_valid);
   assign router_op = header_take || land_take || drain_take;
   // Commands and picks give way whenever the router is ready to take the register. The claim
   // leaves out the register's own state, so the context admission does not reach the pick's masks.
-  assign router_claim = (head_valid && (head_plain || head_on_header) && !drain && beat_valid && !arg_busy
-                         && !pend_error)
+  assign router_claim = (head_valid && (head_plain || head_on_header) && !drain && beat_valid && !pend_error)
                      || (data_beat && last_beat && !head_combine && (error_seen || write_ready))
                      || (drain && head_valid && !pend_error && (head_plain || head_page_valid || spare_valid));
-  assign cmd_ready = op_free && !arg_busy && !router_claim;
+  assign cmd_ready = op_free && !router_claim;
   assign cmd_take = cmd_valid && cmd_ready;
   assign pick_go = pick && !router_claim && !cmd_take;
-  assign arg_done = e3_valid && (kind3 == OP_HEADER || kind3 == OP_COMMAND
-                                || (kind3 == OP_LAND && header3 && !header_lost3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-      arg_busy <= 1'b0;
-    end else begin
-      if (op_free) begin
-        op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
-      end
-      if (header_take || combine_take || (cmd_take && 32'(cmd_channel) < CHANNELS)) begin
-        arg_busy <= 1'b1;
-      end else if (arg_done) begin
-        arg_busy <= 1'b0;
-      end
+    end else if (op_free) begin
+      op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
     end
   end
 
@@ -1196,9 +1250,9 @@ module txbm_desc_engine #(
 
   always_ff @(posedge clk) begin
     if (header_take || combine_take) begin
-      arg_q <= {beat_error, beat_data[63:62], beat_data[39:0]};
-    end else if (cmd_take && !arg_busy) begin
-      arg_q <= {1'b0, cmd_stop, cmd_setup, cmd_start, cmd_class, cmd_pointer};
+      op_argument <= {beat_error, beat_data[63:62], beat_data[39:0]};
+    end else if (cmd_take) begin
+      op_argument <= {1'b0, cmd_stop, cmd_setup, cmd_start, cmd_class, cmd_pointer};
     end
   end
 
@@ -1447,26 +1501,47 @@ module txbm_desc_engine #(
     end
   end
 
-  // COMPLETIONS AND EVENTS
+  // COMPLETION RECORDS
+  // Only the type, the lost bit, the frame length and the channel of a record are kept.
+  logic [RECORD_DEPTH-1:0][27:0] record_q;
+  logic [27:0] record_entry;
+  logic [1:0]  record_write;
+  logic [1:0]  record_read;
+  logic        record_push;
+  logic        record_pop;
+
+  assign record_push = e_post || router_post;
+  assign record_pop = eng_cpl_valid && eng_cpl_ready;
+  assign record_entry = e_post ? {e_record[63:59], e_record[29:16], e_record[8:0]}
+                               : {RECORD_READ_ERROR, 1'b0, 14'd0, pend_channel};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eng_cpl_valid <= 1'b0;
-    end else if (e_post || router_post) begin
-      eng_cpl_valid <= 1'b1;
-    end else if (eng_cpl_ready) begin
-      eng_cpl_valid <= 1'b0;
+      record_write <= '0;
+      record_read <= '0;
+      record_count <= '0;
+      record_full <= 1'b0;
+    end else begin
+      if (record_push) begin
+        record_write <= record_write + 2'd1;
+      end
+      if (record_pop) begin
+        record_read <= record_read + 2'd1;
+      end
+      record_count <= record_count + 3'(record_push) - 3'(record_pop);
+      record_full <= record_count + 3'(record_push) - 3'(record_pop) == 3'(RECORD_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (e_post) begin
-      eng_cpl_data <= e_record;
-    end else if (router_post) begin
-      eng_cpl_data <= '0;
-      eng_cpl_data[8:0] <= pend_channel;
-      eng_cpl_data[63:60] <= RECORD_READ_ERROR;
+    if (record_push) begin
+      record_q[record_write] <= record_entry;
     end
   end
+
+  assign eng_cpl_valid = record_count != 3'd0;
+  assign eng_cpl_data = {record_q[record_read][27:23], 29'd0, record_q[record_read][22:9], 7'd0,
+                         record_q[record_read][8:0]};
 
   assign event_read_error = e_read_error || router_post;
 

@@ -17,6 +17,16 @@ module txbm_refill #(
   input  logic                  land_valid,
   input  logic [8:0]            land_channel,
 
+  // LANDING INTO AN EMPTY CHAIN, IN S2 OF THE ENGINE'S OPERATION
+  input  logic                  offer_valid,
+  input  logic [6:0]            offer_page,
+  input  logic [2:0]            offer_beats,
+  input  logic                  offer_first,
+  input  logic                  offer_last,
+  input  logic [13:0]           offer_length,
+  output logic                  merge_valid,       // the landing in S3 copies its page
+  output logic                  merge_release,     // and frees it
+
   // UNDERRUN DROPS FROM THE READER
   input  logic                  drop_set,
   input  logic [8:0]            drop_channel,
@@ -145,6 +155,8 @@ module txbm_refill #(
   logic [3:0]  p3_landed;
   logic [2:0]  p3_copied;
   logic        p3_lost;
+  logic        merge_take;
+  logic [6:0]  merge_page;
 
   // S3 DECISION
   logic [6:0]  head;
@@ -169,6 +181,7 @@ module txbm_refill #(
   logic [6:0]  e_page;
   logic [2:0]  e_count;
   logic        e_ready;
+  logic        e_merge;
 
   // COPY QUEUE AND STAGES
   logic [3:0][36:0] queue_q;
@@ -283,7 +296,7 @@ module txbm_refill #(
   assign channel_pick = txbm_pkg::pick_next(group_bits, channel_after);
   assign credits_used = queue_count + 3'(request_valid)
                       + 3'(s1_valid && s1_refill) + 3'(s2_valid && s2_refill)
-                      + 3'(s3_valid && s3_refill);
+                      + 3'(s3_valid && (s3_refill || merge_valid));
   assign pick_channel = {group_q, channel_pick.index};
   assign pick = group_valid && channel_pick.found && pick_room;
 
@@ -362,19 +375,56 @@ module txbm_refill #(
     r3_dropping <= r2_dropping;
     r2_stopped <= |(stopped_q & s1_hit);
     r3_stopped <= r2_stopped;
+    merge_page <= offer_page;
+    if (merge_take) begin
+      p3_length <= offer_length;
+      p3_beats <= offer_beats;
+      p3_first <= offer_first;
+      p3_last <= offer_last;
+      p3_landed <= {1'b0, offer_beats} + 4'd1;
+      p3_copied <= '0;
+      p3_lost <= 1'b0;
+    end else begin
+      p3_length <= page_length;
+      p3_beats <= page_beats;
+      p3_first <= page_first;
+      p3_last <= page_last;
+      p3_landed <= page_landed;
+      p3_copied <= page_copied;
+      p3_lost <= page_lost;
+    end
     p3_next <= page_next;
-    p3_length <= page_length;
-    p3_beats <= page_beats;
-    p3_first <= page_first;
-    p3_last <= page_last;
-    p3_landed <= page_landed;
-    p3_copied <= page_copied;
-    p3_lost <= page_lost;
+  end
+
+  // MERGED LANDING
+  // A page that lands into an empty chain is copied by its own landing operation when the
+  // channel takes its rows. This saves the refill operation that would otherwise follow every
+  // landing. The copy needs a credit like a pick, with one left for a pick in the same cycle.
+  logic r2_busy;
+
+  always_ff @(posedge clk) begin
+    r2_busy <= s1_busy;
+  end
+
+  assign merge_take = offer_valid && !r2_busy && !r2_dropping && !r2_stopped && credits_used < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= merge_take;
+    end
+  end
+
+  // All halves have landed and none is copied, so the page is freed when a single half is all
+  // it holds or when an empty segment takes both of its halves.
+  always_ff @(posedge clk) begin
+    merge_release <= merge_take && (offer_beats == 3'd0 || (r2_empty && offer_beats == 3'd1));
   end
 
   // S3 DECISION
-  assign head = s3_word[txbm_pkg::HEAD_LSB +: 7];
-  assign tail = s3_word[txbm_pkg::TAIL_LSB +: 7];
+  assign head = merge_valid ? merge_page : s3_word[txbm_pkg::HEAD_LSB +: 7];
+  assign tail = merge_valid ? merge_page : s3_word[txbm_pkg::TAIL_LSB +: 7];
   assign have_row = p3_landed > {1'b0, p3_copied};
   assign lost_part = !have_row && p3_lost;
   assign first_row = p3_first && p3_copied == 3'd0;
@@ -431,7 +481,7 @@ module txbm_refill #(
     if (!rst_n) begin
       e_refill <= 1'b0;
     end else begin
-      e_refill <= s3_valid && s3_refill;
+      e_refill <= s3_valid && (s3_refill || merge_valid);
     end
   end
 
@@ -442,6 +492,7 @@ module txbm_refill #(
     e_page <= head;
     e_count <= copied_next;
     e_ready <= ready_after;
+    e_merge <= merge_valid;
   end
 
   assign copy_rows = (kind == KIND_COPY) ? (double ? 2'd2 : 2'd1) : 2'd0;
@@ -530,7 +581,7 @@ module txbm_refill #(
         stopped_q[channel] <= 1'b0;
       end else begin
         ready_q[channel] <= (e_hit ? e_ready : ready_q[channel]) || land_hit;
-        busy_q[channel] <= (busy_q[channel] || admit_hit) && !f4_hit;
+        busy_q[channel] <= (busy_q[channel] || admit_hit || (e_hit && e_merge)) && !f4_hit;
         dropping_q[channel] <= (dropping_q[channel] || drop_hit || (f4_hit && f4_set_drop))
                             && !(f4_hit && f4_clear_drop);
         stopped_q[channel] <= (stopped_q[channel] || stop_hit) && !restart_hit;
@@ -547,7 +598,7 @@ module txbm_refill #(
   logic        queue_pop;
   logic        queue_push;
 
-  assign s3_op = s3_valid && s3_refill;
+  assign s3_op = s3_valid && (s3_refill || merge_valid);
   assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other, release_page_now};
   assign queue_head = queue_q[queue_read];
   assign f1_free = !f1_valid || f1_go;

@@ -33,10 +33,10 @@ stand in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0004 (10,366 words in 20,736 cycles, 2 idle results after link records) | bench run `test=workload`, func4, af11389 |
-| underruns in the sustained workload | 0 | 0 | bench run `test=workload`, af11389 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,368 words in 20,736 cycles, no idle result) | bench run `test=workload`, this commit |
+| underruns in the sustained workload | 0 | 0 | bench run `test=workload`, this commit |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, af11389 |
-| bench runs on RTL | all pass | 13 of 16 items; `workload` (2), `short_frames` (38) and `stalled_channels` (81 idle, 24 abort) give idle results | `signoff run --only lock,design,bench,coverage`, func4, af11389 |
+| bench runs on RTL | all pass | 15 of 16 items; `stalled_channels` gives 81 idle and 24 abort results | `signoff run --only lock,design,bench`, this commit |
 | coverage, lines and branches | at least 90% | waits for a bench that passes; 99.2% and 98.7% without the two failing runs of the second review | tb work before af11389 |
 | mutants caught | 26 of 30, 14 of 20 in control | waits for a bench that passes; 23 of 30 and 16 of 20 without those runs | tb work before af11389 |
 | cells | about 50,000 | 88,510 (Yosys, flat, before buffering); 112,409 after the flow's synthesis | af11389 |
@@ -59,7 +59,9 @@ Closed:
 * Full RTL at full size with all eight macros. Second review: pages are
   taken when their data lands, `DEEP_LIMIT` and the `STOP` command are
   built, a frame's last data read carries the next record, and context
-  write-backs no longer block reads; C3 to C5 are handled.
+  write-backs no longer block reads; C1 and C3 to C5 are handled. A landing
+  into an empty chain copies its own page, and `workload` and
+  `short_frames` give no idle result.
 * Constraints for `func` and `shift`, with crossing entries for every
   synchronizer and FIFO of the bridge.
 * The flow through global routing: designed floorplan, scan (16 chains) with
@@ -72,11 +74,12 @@ Closed:
 
 Open:
 
-* Second review C1 and C2 and the workload: `short_frames`,
-  `stalled_channels` and `workload` give idle results. Link records cost a
-  host round trip that the interface's full-rate rule does not allow for,
-  and a decision between the rule and the design is open. Mutants and
-  coverage wait for a bench that passes every run.
+* Second review C2: `stalled_channels` gives idle and abort results, and
+  whether the testbench's calendar change keeps to the interface is not
+  settled. Mutants and coverage wait for a bench that passes every run.
+* Link records still cost a host round trip on channels deeper than 1
+  (`test=limit` gives idle results on some seeds), which the interface's
+  full-rate rule does not allow for.
 * Floorplan: without fences the engine and the slot reader straddle the
   macro columns, and the global route overflows over the macros; with fences
   the wirelength doubles. The regions need sizing and ordering by the nets
