@@ -25,7 +25,7 @@ lint: $(CHECK_WORK)/models/asap7_cells.v
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 signoff-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the globally placed database
 early: flow-ci

@@ -556,7 +556,8 @@ share one ID. The block has at most 256 reads outstanding.
 A burst with any beat whose RRESP is SLVERR or DECERR counts once in
 ``READ_ERRORS`` and posts ``READ_ERROR``. A header read with an error parks the
 channel as at a stop record. A data read with an error aborts its frame at
-that point, exactly as a lost read does in a fabric reset, and the engine
+its first beat with an error, exactly as a lost read does in a fabric reset
+(the beats before it are used), and the engine
 fetches the rest of the frame as usual. In a data read with header, an error
 on a data beat acts as in a data read and an error on the header beat as in a
 header read, and the burst still counts once.
@@ -655,8 +656,10 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 While ``rst_fabric_n`` is low, ``axi_arvalid`` and ``axi_rready`` are 0. Every
-read outstanding at the reset is lost, and nothing of it is used, even if
-beats arrive. For each lost read the core side acts as follows:
+read outstanding at the reset is lost from its first beat that had not
+reached the core side, and nothing after that beat is used, even if beats
+arrive. Beats of the read that reached the core side before the reset are
+used. For each lost read the core side acts as follows:
 
 * a lost header read is issued again;
 * a lost data read aborts its frame at the point of the lost data: the frame's

@@ -17,8 +17,12 @@ if {[info commands ::kemi_legalize] eq ""} {
 # behind a gate. A gate with more flops than fit one leaf would then clock them a level or more
 # after the free flops. Each gate over the limit is cloned, and its flops are shared among the
 # clones by location, so that every gated flop is one gate from the register tree.
+# A channel's gated flops can lie far apart, and one gate then drove 7 flops through 27 fF with a
+# 139 ps slew, 226 ps after the free flops at FF (clock-tree run of commit 15e096c). A gate's
+# flops are therefore also split until each group spans at most 20 um.
 set block [ord::get_db_block]
 set limit 8
+set spread [dbu 20]
 set split 0
 set added 0
 foreach gate [$block getInsts] {
@@ -33,12 +37,24 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set parts [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set groups [split_by_spread $sinks $limit $spread]
+  set parts [llength $groups]
   if {$parts < 2} {
     continue
   }
-  set groups [split_by_location $sinks $parts]
   incr split
+
+  # The gate itself keeps the first group and moves to its centre.
+  set x 0
+  set y 0
+  foreach sink [lindex $groups 0] {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set count [llength [lindex $groups 0]]
+  $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+
   for {set part 1} {$part < $parts} {incr part} {
     set clone [odb::dbInst_create $block $master "[$gate getName]_clone$part"]
     foreach pin {CLK ENA SE} {
@@ -66,8 +82,10 @@ utl::report "$split clock gates split, $added clones added"
 
 # CLOCK GATE SIZE
 # The tree builder is given only the root nets, so each gate drives its flops directly. The gate's
-# drive follows its load, so that every gated branch sees about the same delay and slew.
-set sizes {2 ICGx2_ASAP7_75t_L 4 ICGx3_ASAP7_75t_L 6 ICGx5_ASAP7_75t_L 8 ICGx8DC_ASAP7_75t_L}
+# drive follows its load, so that every gated branch sees about the same delay and slew. The
+# ICGx8DC clock pin takes 6.8 fF against 2.5 for the others, and a leaf of twelve of them drove
+# 81 fF in 137 ps, so the gates stop at ICGx5, which their flops within 20 um allow.
+set sizes {2 ICGx2_ASAP7_75t_L 4 ICGx3_ASAP7_75t_L 8 ICGx5_ASAP7_75t_L}
 set db [ord::get_db]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {

@@ -260,6 +260,35 @@ proc split_by_location {pins parts} {
     [split_by_location [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
+# Pins split into groups of at most count pins whose locations span at most span dbu (width plus
+# height), by halving each group along its longer side.
+proc split_by_spread {pins count span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $count && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [[$pin getInst] getLocation] $axis] $pin]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [split_by_spread [lrange $sorted 0 [expr {$cut - 1}]] $count $span] \
+    [split_by_spread [lrange $sorted $cut end] $count $span]]
+}
+
 # West and east edge of each region, in dbu, from the macro columns on either side.
 proc region_edges {} {
   set block [ord::get_db_block]

@@ -128,3 +128,33 @@ not produce the figure.
      - -
      - 88,510 cells (Yosys, flat)
      - 06_fenced_placement.rst, README
+   * - place4, cts4, route4, status lookups, no fences
+     - 15e096c RTL, flow of 113e557
+     - global route (detailed route: see the record)
+     - +53.7 / +36.4 placed; +30.0 / +32.7 after the tree; -72.6 / +4.9 at global route
+     - -2,947 / 0 at global route
+     - -147.1, 1,342 endpoints after the tree, 3,508 hold buffers; -116.0, 923 at global route
+     - 5,462 (38% of tracks)
+     - -
+     - -
+     - 07_status_lookups.rst
+   * - fr4, host and reader fences
+     - 15e096c RTL, flow of 113e557
+     - detailed placement (global placement diverged)
+     - +72.1 / +119.2 placed
+     - 0 / 0
+     - -9.1, 112 endpoints (ideal clocks)
+     - -
+     - -
+     - -
+     - 07_status_lookups.rst
+   * - func_r3, mut1, function checks
+     - 4ba4517
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 114,205 cells after the flow's synthesis
+     - 07_status_lookups.rst

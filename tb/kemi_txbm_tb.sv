@@ -1262,6 +1262,7 @@ module kemi_txbm_tb;
     int unrequested = 59;
     int stop_delay = 6;                 // cycles from a request that empties a row to the STOP
     int pool [$];
+    int drained_pool [$];
     logic [31:0] free_empty;
     int reads_before;
     logic [31:0] deep_pages;
@@ -1637,6 +1638,26 @@ module kemi_txbm_tb;
       give_up_after(limit, $sformatf("the full pool to come free after STOP (PAGES %h, DEEP_PAGES %h)", value, deep_pages));
     end while (value[7:0] != 0 || deep_pages != 0 || host_outstanding != 0);
 
+    // The pool fills again with frames of one page each, this time to be drained by requests, so
+    // that every page is copied as the last page of a frame that is sent. The first read ends in
+    // an error response while nearly every page is free, and no page may keep its mark.
+    for (int i = 0; i < 8; i++)
+      drained_pool.push_back(52 + 46 * i);
+    foreach (drained_pool[i]) begin
+      start_chain(drained_pool[i], region(drained_pool[i], 0));
+      for (int f = 0; f < 18; f++)
+        add_frame(drained_pool[i], $urandom_range(1, 32));
+    end
+    error_line[frame_address[drained_pool[0]][0][39:4] + 36'd1] = 2'b10;
+    foreach (drained_pool[i])
+      setup(drained_pool[i], 6, frame_address[drained_pool[i]][0], 1, 0);
+    limit = $realtime + 3000.0;
+    do begin
+      cycles(32);
+      reg_read(REG_PAGES, value);
+      give_up_after(limit, $sformatf("the pool of one-page frames to fill (PAGES %h)", value));
+    end while (value[7:0] != PAGE_COUNT);
+
     // STOP on a stopped, a never started and a parked channel
     stop(unrequested);
     stop(never);
@@ -1657,7 +1678,9 @@ module kemi_txbm_tb;
     setup(unrequested, 7, restart_chain(unrequested, 1), 1, 0, 1);
     setup(kick_later, 1, restart_chain(kick_later, 1), 1, 0, 1);
     others = '{unrequested, kick_later};
-    calendar_round_robin(others, 4);
+    foreach (drained_pool[i])
+      others.push_back(drained_pool[i]);
+    calendar_round_robin(others, 2);
     calendar_on = 1;
     finish_drained();
     if (frame_outcome[header_beat_error][0] != DELIVERED || frame_done[header_beat_error][0] != 1)

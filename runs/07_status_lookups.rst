@@ -1,0 +1,160 @@
+Status lookups, bench closure and the third placement
+=====================================================
+
+The route of run e3 overflowed over the macro columns, where only M6 runs
+east to west. Counted on its clock-tree database, 1,464 nets crossed the
+``u_fb1`` column and 1,046 the ``u_ctx0``/``u_fb0`` column. Most of them were
+per-channel vectors between units: the slot reader sent every channel's row
+flags to the refill (``segment_write_row``, ``segment_empty``) and to the
+engine (``status_valid``, ``status_half``), and the refill sent ``copy_busy``
+to the engine, 1,920 nets in all. Each of these vectors was read for one
+channel only, the one in S1 of the context pipeline.
+
+RTL change
+----------
+
+Commit 15e096c selects those flags in the unit that holds them, by the channel
+number in S1, and passes only the number and the selected bits (``s1_rows``,
+``s1_half``, ``s1_busy``, ``s1_write_row``, ``s1_empty``). The selection stays
+in the same cycle, so the behaviour is unchanged: every bench run gave the
+same idle and abort counts as before (13 of 16 items, workload 2 idle,
+short_frames 38, stalled_channels 81 idle and 24 abort). Two per-channel
+vectors still cross a column: ``segment_free`` into the refill's pick and
+``copy_dropping`` into the engine's eligibility.
+
+The flow now writes ``3_place_crossings.rpt`` after placement: for each macro
+column, the nets with pins on both sides, by the units that own the pins.
+
+Placement
+---------
+
+Run place4 is the free placement (no fences) of commit 15e096c with the flow
+of commit 113e557. Run fr4 fenced the host units to the host region and the
+slot reader to everything east of ``u_seg0`` (``KEMI_FENCES=host,reader``),
+both with 6 threads instead of 8 for place4.
+
+.. list-table:: Nets across each macro column after placement
+   :header-rows: 1
+
+   * - column
+     - CI placement of af11389
+     - place4 (free)
+     - fr4 (fenced)
+   * - ``u_ctx0``/``u_ctx1``
+     - 351
+     - 380
+     - 685
+   * - ``u_fb0``
+     - 733
+     - 757
+     - 620
+   * - ``u_fb1``
+     - 1,234
+     - 872
+     - 779
+   * - ``u_seg0``
+     - 2,013
+     - 1,241
+     - 757
+   * - ``u_seg1``
+     - 377
+     - 595
+     - 975
+   * - ``u_seg2``
+     - 261
+     - 307
+     - 919
+
+The CI placement is neither timing nor routability driven, so it is a rough
+reference only. In place4 the slot reader still straddles ``u_seg0`` (847 of
+its own nets cross it) and the engine still straddles ``u_fb0`` (502). The
+reader fence of fr4 moved the reader's crossing from ``u_seg0`` to the pair
+``u_seg1``/``u_seg2``, between its two halves, and the host fence pushed the
+engine's crossing onto ``u_ctx0``. Global placement of fr4 diverged again
+(``GPL-0998 Divergence detected, reverting to snapshot with min hpwl``) and
+ended at 1.36 million um against 1.16 for place4. Fences stay off.
+
+.. list-table:: Placed timing (SS for setup, FF for hold, ideal clocks)
+   :header-rows: 1
+
+   * - run
+     - setup core / fabric (ps)
+     - hold core (ps)
+   * - place4
+     - +53.7 / +36.4
+     - -8.0, 134 endpoints
+   * - fr4
+     - +72.1 / +119.2
+     - -9.1, 112 endpoints
+
+Clock tree
+----------
+
+The tree of place4 (cts4, flow of commit 113e557) left hold at -147.1 ps on
+1,342 core endpoints after 3,508 hold buffers, and setup at +30.0 / +32.7 ps.
+Before repair, 19,831 endpoints missed hold, most of them scan inputs. The
+worst path runs between two engine flops whose clocks arrive 322 ps and
+548 ps after the edge at FF::
+
+     13   80.6   55.3  137.0  479.7 ^ clkbuf_leaf_283_clk_core/Y (BUFx12_ASAP7_75t_L)
+      7   27.5    9.6   22.7  502.4 ^ u_engine/g_channel[85].u_state_gate.u_cell/GCLK (ICGx8DC_ASAP7_75t_L)
+                139.1   46.0  548.4 ^ u_engine/g_channel[85].state[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The leaf buffer drives twelve clock gates of the largest size, whose clock
+pins take 6.8 fF each against 2.5 fF for the smaller gates, and the gate
+drives seven flops spread over about 100 um. The clock-tree stage now also
+splits a gate until its flops span at most 20 um, moves each gate to the
+centre of its flops, and sizes gates up to ``ICGx5`` only
+(``flow/cts_pre.tcl``).
+
+Global route
+------------
+
+The global route of cts4 (route4) overflowed 5,462 times, against 18,593 for
+e3 on the RTL before the change::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2      1103479    534724   48.46%  5 / 0 / 1560
+  M3      1630515    848597   52.04%  1 / 2 / 10
+  M4      1256359    593550   47.24%  4 / 0 / 2448
+  M5      1339263    410041   30.62%  1 / 1 / 26
+  M6       968032    370172   38.24%  6 / 1 / 1378
+  M7      1099674     84567    7.69%  1 / 5 / 40
+  Total   7397322   2841651   38.41%  18 / 9 / 5462
+
+The overflow is horizontal, and 4,725 of the 5,445 units of overflow in the
+congestion report lie between x 160 and 220 um: the east edge of ``u_fb0``,
+where all its pins leave on M4, and where the engine's part in the channel
+region meets the frame-buffer writer and the refill. The vertical layers are half
+used or less (M7 at 7.7%).
+
+Timing with global-route parasitics, before any repair at this stage: setup
+-72.6 ps on 148 core endpoints and +4.9 ps on the fabric clock, hold
+-116.0 ps on 923 core endpoints and -37.2 ps on 70 fabric endpoints.
+
+Bench
+-----
+
+Commit 058c8ad settled two bench items from the interface. The calendar
+change of ``stalled_channels`` brought channels back about 700 cycles early,
+which the full-rate rule does not cover (the interface now says so), and
+the bench now changes calendars at the end of a round. In ``underrun`` a read
+queued behind the stalled one may starve another channel, so an abort there
+is accepted only in place of a word whose data had not landed.
+
+Commit 4ba4517 fixed the idle results of ``workload`` and ``short_frames`` in
+the RTL: header and command fields travel with their operation through S3,
+completion records wait in a four-entry queue, a landing into an empty chain
+copies its page in the same operation, a depth-1 channel's last read holds
+at least three words, and a frame's first fetch waits for the trigger plus
+one word. With both, ``signoff run --only lock,design,bench,coverage`` (run
+func_r3) passed the bench, 16 of 16 items (workload 10,000 words in 20,000
+cycles, no idle, no underrun, 22 pages at the peak), and coverage, 99.8% of
+lines and 99.1% of branches. The runs take 65 s in all against the 40 s that
+keeps mutants short.
+
+``signoff run --only mutants`` (mut1, 31 minutes at 4 threads) caught 23 of
+30 mutants over all modules (bar 26) and 15 of 20 in control logic (bar 14).
+
+Not done in this pass: repair at global route, the detailed route to the
+end, the ECO stage, fill, extraction, GDS and the whole sign-off run.
