@@ -132,6 +132,67 @@ Timing with global-route parasitics, before any repair at this stage: setup
 -72.6 ps on 148 core endpoints and +4.9 ps on the fabric clock, hold
 -116.0 ps on 923 core endpoints and -37.2 ps on 70 fabric endpoints.
 
+Second placement, clock tree and global route on the new RTL
+-------------------------------------------------------------
+
+Run v4 took the RTL of commit 4ba4517 (below, 114,205 cells after synthesis)
+through the same free placement and the clock-tree stage of commit ab80a94,
+which splits gates by spread and stops at ``ICGx5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place4, cts4, route4
+     - v4
+   * - nets across ``u_ctx0`` / ``u_fb0`` / ``u_fb1`` / ``u_seg0``
+     - 380 / 757 / 872 / 1,241
+     - 914 / 894 / 798 / 1,418
+   * - setup core / fabric placed (ps)
+     - +53.7 / +36.4
+     - +51.0 / +97.5
+   * - clock gates split, clones
+     - 930, 1,431
+     - 1,827, 8,359
+   * - hold endpoints before repair
+     - 19,831
+     - 15,673
+   * - hold buffers
+     - 3,508
+     - 14,847
+   * - after the tree: setup core / fabric, hold core (ps)
+     - +30.0 / +32.7, -147.1 on 1,342
+     - +31.7 / +40.4, -122.2 on 187
+   * - global-route overflow
+     - 5,462
+     - 1,350 (M2 356, M4 501, M6 476)
+   * - at global route: setup core / fabric, hold core (ps)
+     - -72.6 / +4.9, -116.0 on 923
+     - -46.0 / +15.1, -96.6 on 162
+
+The engine of 4ba4517 straddles ``u_ctx0`` and ``u_fb0`` more than before
+(611 and 626 of its own nets), but the global route overflows a quarter as
+often. The split by spread gave six times as many gate clones, and hold
+repair added four times as many buffers, most on scan inputs, where the
+launching and capturing flops sit on leaves up to 200 ps apart at FF (the
+worst remaining path runs between two ``hold_q`` flops of the engine, 322 and
+527 ps after the edge). The register tree's own spread, not the gates, is
+now the cause, and is left for the next tree.
+
+Detailed route
+--------------
+
+The detailed router was started on route4 with 4 threads to measure its
+memory. Pin access and track assignment took 53 minutes. In the first round the memory grew from
+4.2 GB to 17.9 GB at 10% of the workers (11 minutes) and 20.3 GB a few
+minutes later, about the same as e3 with 6 threads (18.8 GB at 10%), so the
+growth does not follow the thread count. The router keeps every worker of a
+batch until the batch ends, and a batch of the first round holds a quarter of
+the die's workers, which fits the slower growth that e3 showed past 20%.
+``malloc_trim`` through gdb released nothing (17.0 GB before and after), so
+the memory is in use and not held by the allocator. The run was stopped to
+route v4 instead.
+
 Bench
 -----
 

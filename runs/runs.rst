@@ -158,3 +158,13 @@ not produce the figure.
      - -
      - 114,205 cells after the flow's synthesis
      - 07_status_lookups.rst
+   * - v4, status lookups and the new RTL, no fences
+     - 4ba4517 RTL, flow of ab80a94
+     - global route; detailed route started
+     - +51.0 / +97.5 placed; +31.7 / +40.4 after the tree; -46.0 / +15.1 at global route
+     - -533 / 0 at global route
+     - -122.2, 187 endpoints after the tree, 14,847 hold buffers; -96.6, 162 at global route
+     - 1,350 (40% of tracks)
+     - -
+     - -
+     - 07_status_lookups.rst
