@@ -556,8 +556,8 @@ share one ID. The block has at most 256 reads outstanding.
 A burst with any beat whose RRESP is SLVERR or DECERR counts once in
 ``READ_ERRORS`` and posts ``READ_ERROR``. A header read with an error parks the
 channel as at a stop record. A data read with an error aborts its frame at
-its first beat with an error, exactly as a lost read does in a fabric reset
-(the beats before it are used), and the engine
+the row of its first beat with an error, exactly as a lost read does in a
+fabric reset, and the engine
 fetches the rest of the frame as usual. In a data read with header, an error
 on a data beat acts as in a data read and an error on the header beat as in a
 header read, and the burst still counts once.
@@ -656,21 +656,23 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 While ``rst_fabric_n`` is low, ``axi_arvalid`` and ``axi_rready`` are 0. Every
-read outstanding at the reset is lost from its first beat that had not
-reached the core side, and nothing after that beat is used, even if beats
-arrive. Beats of the read that reached the core side before the reset are
-used. For each lost read the core side acts as follows:
+read outstanding at the reset whose beats have not all reached the core side
+is lost, and nothing of it after the reset is used, even if beats arrive.
+For each lost read the core side acts as follows:
 
 * a lost header read is issued again;
-* a lost data read aborts its frame at the point of the lost data: the frame's
-  earlier data is sent as usual and the abort result takes the place of the
-  lost data. A frame whose first data was lost is skipped and never appears
-  on the slot interface. The rest of the frame is not fetched, and the
-  channel continues with the next record;
+* a lost data read aborts its frame at the 32-byte row of the frame buffer
+  that holds its first beat that had not reached the core side. The frame's
+  data before that row is sent as usual, and the abort result takes the place
+  of the rest. If that row belongs to the frame's first data read, the frame
+  is skipped and never appears on the slot interface. The rest of the frame
+  is not fetched, and the channel continues with the next record;
 * the frame's ``FRAME_DONE`` is posted with bit 59 set, in its place among the
   channel's records;
 * a lost data read with header is both a lost data read and a lost header
-  read.
+  read. If all its data beats reached the core side and only the header beat
+  did not, the whole read is lost as a data read, at the row of its first
+  data beat.
 
 Frames that had no read outstanding are not affected. The abort of a frame
 counts in ``ABORTS`` and sets its channel's abort flag like an underrun.
