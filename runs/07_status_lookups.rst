@@ -177,7 +177,18 @@ repair added four times as many buffers, most on scan inputs, where the
 launching and capturing flops sit on leaves up to 200 ps apart at FF (the
 worst remaining path runs between two ``hold_q`` flops of the engine, 322 and
 527 ps after the edge). The register tree's own spread, not the gates, is
-now the cause, and is left for the next tree.
+now the cause, and is left for the next tree. On that path the capturing
+flop's leaf buffer takes 187.7 ps to drive 13 sinks and 31.7 fF, all within
+11 um of it, while the launching flop's leaf takes 19.9 ps for 19.4 fF::
+
+     13   19.4   15.7   19.9  321.3 ^ clkbuf_leaf_628_clk_core/Y (BUFx12_ASAP7_75t_L)
+     13   31.7   32.4  187.7  525.6 ^ clkbuf_leaf_584_clk_core/Y (BUFx12_ASAP7_75t_L)
+
+Why that leaf is so slow was not found in this pass.
+
+Of the 1,331 units of overflow in the global route of v4, 943 lie between x
+320 and 360 um, where the slot reader straddles ``u_seg0``, and 353 between
+x 140 and 220 um, at ``u_ctx0`` and the pin edge of ``u_fb0``.
 
 Detailed route
 --------------
