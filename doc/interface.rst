@@ -664,8 +664,8 @@ For each lost read the core side acts as follows:
 * a lost data read aborts its frame at the 32-byte row of the frame buffer
   that holds its first beat that had not reached the core side. The frame's
   data before that row is sent as usual, and the abort result takes the place
-  of the rest. If that row belongs to the frame's first data read, the frame
-  is skipped and never appears on the slot interface. The rest of the frame
+  of the rest. If that row is the frame's first row, the frame is skipped and
+  never appears on the slot interface. The rest of the frame
   is not fetched, and the channel continues with the next record;
 * the frame's ``FRAME_DONE`` is posted with bit 59 set, in its place among the
   channel's records;

@@ -601,9 +601,11 @@ its data. A read with an error response has its page from its first beat. A
 read lost in a fabric reset keeps the page that its first beat took, or
 takes one from the free list during the drain. The refill copies the marker into the segment in order,
 and the reader returns the abort result when it reaches the marker, so
-earlier data of the frame is sent as usual. A marker in the first page of a
-frame means that the framer has not seen the frame's ``sop`` word. The
-refill then discards the frame without a marker, and no abort result is sent.
+earlier data of the frame is sent as usual. The marker takes the place of
+the 32-byte row that holds the first missing or failed beat. A marker in the
+first row of a frame means that the framer has not seen the frame's ``sop``
+word. The refill then discards the frame without a marker, and no abort
+result is sent.
 
 While a channel drops, the refill takes its rows through the normal copy
 loop but writes nothing into the segment, and it frees each page at its last
