@@ -1058,6 +1058,9 @@ module kemi_txbm_tb;
     int kicked = 11;
     int stopped = 13;
     int tail_held = 15;
+    int failed = 19;
+    int first_failed = 21;
+    int cut = 23;
     longint unsigned kicked_line;
     real limit;
 
@@ -1210,6 +1213,64 @@ module kemi_txbm_tb;
     if (frame_outcome[tail_held][0] == DELIVERED || frame_done[tail_held][0] != 2 || frame_outcome[tail_held][1] != DELIVERED)
       fail($sformatf("fabric reset: channel %0d frames have outcomes %0d and %0d and FRAME_DONE %0d, expected the first cut and lost, the second delivered",
                      tail_held, frame_outcome[tail_held][0], frame_outcome[tail_held][1], frame_done[tail_held][0]));
+
+    // ROWS BEFORE A FAILED OR LOST BEAT
+    // Three channels read a 384-byte frame in three bursts of one page each. The second burst of
+    // the first channel answers its fourth beat (bytes 176 to 191) with an error, and the fourth
+    // beat of the third channel's second burst is held back until the fabric is reset. Both lose
+    // the row of bytes 160 to 191, so they send words 0 to 19 and abort at word 20. The second
+    // channel's first burst fails at its fourth beat, which lies in the frame's second row, so that
+    // frame sends words 0 to 3 and aborts at word 4 instead of being skipped. No channel is
+    // requested before its beats have long reached the core side.
+    host_latency = 100.0;
+    start_chain(failed, region(failed, 0));
+    add_frame(failed, 384);
+    add_frame(failed, 100);
+    error_line[frame_address[failed][0][39:4] + 36'd12] = 2'b10;
+    start_chain(first_failed, region(first_failed, 0));
+    add_frame(first_failed, 384);
+    add_frame(first_failed, 100);
+    error_line[frame_address[first_failed][0][39:4] + 36'd4] = 2'b10;
+    start_chain(cut, region(cut, 0));
+    add_frame(cut, 384);
+    add_frame(cut, 100);
+    setup(failed, 2, frame_address[failed][0], 1, 0);
+    setup(first_failed, 2, frame_address[first_failed][0], 1, 0);
+    limit = $realtime + 3000.0;
+    while (frame_landed[failed][1] < 0.0 || channel_outstanding[failed] != 0
+           || frame_landed[first_failed][1] < 0.0 || channel_outstanding[first_failed] != 0) begin
+      cycles(8);
+      give_up_after(limit, $sformatf("the frames of channels %0d and %0d to land", failed, first_failed));
+    end
+    host_hold_line = frame_address[cut][0][39:4] + 36'd12;
+    host_hold = 1;
+    setup(cut, 2, frame_address[cut][0], 1, 0);
+    do begin
+      @(posedge clk_fabric);
+      give_up_after(limit, $sformatf("the fourth beat of the second burst of channel %0d to be held", cut));
+    end while (!host_holding);
+    cycles(40);
+    fabric_reset_pulse();
+    host_hold = 0;
+    calendar_clear(12);
+    calendar_valid[0] = 1;
+    calendar_channel[0] = failed;
+    calendar_valid[4] = 1;
+    calendar_channel[4] = cut;
+    calendar_valid[8] = 1;
+    calendar_channel[8] = first_failed;
+    calendar_on = 1;
+    finish_drained();
+    if (frame_outcome[failed][0] != ABORTED || frame_abort_word[failed][0] != 20 || frame_outcome[failed][1] != DELIVERED)
+      fail($sformatf("channel %0d: frame with an error at byte 176 has outcome %0d at word %0d, next frame outcome %0d; expected abort at word 20, then delivered",
+                     failed, frame_outcome[failed][0], frame_abort_word[failed][0], frame_outcome[failed][1]));
+    if (frame_outcome[first_failed][0] != ABORTED || frame_abort_word[first_failed][0] != 4 || frame_outcome[first_failed][1] != DELIVERED)
+      fail($sformatf("channel %0d: frame with an error at byte 48 has outcome %0d at word %0d, next frame outcome %0d; expected abort at word 4, then delivered",
+                     first_failed, frame_outcome[first_failed][0], frame_abort_word[first_failed][0], frame_outcome[first_failed][1]));
+    if (frame_outcome[cut][0] != ABORTED || frame_abort_word[cut][0] != 20 || frame_done[cut][0] != 2
+        || frame_outcome[cut][1] != DELIVERED || frame_done[cut][1] != 1)
+      fail($sformatf("fabric reset: channel %0d frame cut at byte 176 has outcome %0d at word %0d and FRAME_DONE %0d, next frame outcome %0d and FRAME_DONE %0d; expected abort at word 20 and lost, then delivered",
+                     cut, frame_outcome[cut][0], frame_abort_word[cut][0], frame_done[cut][0], frame_outcome[cut][1], frame_done[cut][1]));
   endtask
 
   // COMPLETION BACK-PRESSURE
@@ -1234,6 +1295,152 @@ module kemi_txbm_tb;
     end
     finish_drained();
     $display("backpressure: %0d data and %0d abort results", slot_data_total, slot_abort_total);
+  endtask
+
+  // A channel at rest starts on a new chain of one frame. After STOP the frames that were never
+  // sent are cut, and the old chain must not be read again.
+  function automatic void start_fresh(int channel, int class_index, logic [39:0] head, int length);
+    bit restart = stopped_now(channel);
+    int first = frame_count[channel];
+    if (restart)
+      check_stop_records(channel);
+    if (slot_open[channel]) begin
+      frame_outcome[channel][slot_frame[channel]] = ABORTED;
+      abort_owed[channel] = 1;
+    end
+    for (int f = slot_frame[channel]; f < first; f++)
+      if (frame_outcome[channel][f] <= OPEN)
+        frame_outcome[channel][f] = CUT;
+    slot_frame[channel] = first;
+    slot_open[channel] = 0;
+    slot_word[channel] = 0;
+    done_next[channel] = first;
+    restart_first[channel] = first;
+    start_chain(channel, head);
+    add_frame(channel, length);
+    setup(channel, class_index, head, 1, 0, restart);
+  endfunction
+
+  // STOP ACROSS A ROW COPY
+  // Each channel's frame is staged before the calendar runs. The calendar requests every channel
+  // twice, and the second request empties a segment row, so the refill copies the next one. STOP
+  // is taken from 0 to 15 cycles after that request. A second round of the calendar must then
+  // find abort for the open frame and idle after it, never the copied row.
+  // The block may hold qm_db_ready low for a few cycles after a STOP, so the second requests are
+  // 6 cycles apart, each channel offers its STOP early by the lag that it last saw, and rounds go
+  // on until every delay has been taken.
+  task automatic stop_across_copy(int sweep [$]);
+    int spacing = 2 * sweep.size();
+    int length = spacing + 6 * sweep.size();
+    int first [$];
+    int target [$];
+    int lag [$];
+    int delay_seen;
+    logic [15:0] delays_seen [$];
+    bit pending;
+    int last_step;
+    real round_edge;
+    logic [31:0] value;
+    real limit;
+
+    host_latency = 20.0;
+    host_ar_stall = 0;
+    host_r_stall = 0;
+    reg_write(REG_CLASS0 + 5, 32'h0000_0202);   // depth 2, 128-byte chunks
+    calendar_clear(length);
+    foreach (sweep[i]) begin
+      calendar_valid[2 * i] = 1;
+      calendar_channel[2 * i] = sweep[i];
+      calendar_valid[spacing + 6 * i] = 1;
+      calendar_channel[spacing + 6 * i] = sweep[i];
+      delays_seen.push_back(16'd0);
+      target.push_back(0);
+      lag.push_back(0);
+    end
+
+    for (int round = 0; round < 24; round++) begin
+      pending = 0;
+      last_step = length;
+      foreach (sweep[i]) begin
+        target[i] = 0;
+        while (target[i] < 15 && delays_seen[i][target[i]])
+          target[i]++;
+        pending |= delays_seen[i] != 16'hFFFF;
+        if (spacing + 6 * i + target[i] - lag[i] + 1 > last_step)
+          last_step = spacing + 6 * i + target[i] - lag[i] + 1;
+      end
+      if (!pending)
+        break;
+
+      first.delete();
+      foreach (sweep[i]) begin
+        first.push_back(frame_count[sweep[i]]);
+        start_fresh(sweep[i], 5, region(sweep[i], 8) + 40'(4096 * round), 96);
+      end
+
+      // Staged: the frame and the stop record behind it have landed
+      limit = $realtime + 2000.0;
+      foreach (sweep[i])
+        while (channel_outstanding[sweep[i]] != 0 || frame_landed[sweep[i]][first[i]] < 0.0 || doorbells.size() > 0) begin
+          cycles(2);
+          give_up_after(limit, $sformatf("the frame of channel %0d before STOP", sweep[i]));
+        end
+      cycles(30);
+
+      // First round, with the STOPs
+      @(posedge clk_core);
+      #0.1;
+      calendar_position = 0;
+      calendar_on = 1;
+      round_edge = $realtime - 0.1 + 2.0 * core_period;
+      for (int step = 0; step < last_step; step++) begin
+        foreach (sweep[i])
+          if (step == spacing + 6 * i + target[i] - lag[i])
+            stop(sweep[i]);
+        if (step == length - 1)
+          calendar_on = 0;
+        @(posedge clk_core);
+        #0.1;
+      end
+      calendar_on = 0;
+      while (doorbells.size() > 0)
+        cycles(1);
+      cycles(8);
+      foreach (sweep[i]) begin
+        delay_seen = int'((stop_time[sweep[i]] - round_edge) / core_period) - spacing - 6 * i;
+        if (delay_seen >= 0 && delay_seen < 16)
+          delays_seen[i][delay_seen] = 1'b1;
+        lag[i] += delay_seen - target[i];
+        if (lag[i] < 0)
+          lag[i] = 0;
+        if (lag[i] > 4)
+          lag[i] = 4;
+      end
+
+      // Second round, all after the STOPs
+      @(posedge clk_core);
+      #0.1;
+      calendar_position = 0;
+      calendar_on = 1;
+      cycles(length - 1);
+      #0.1;
+      calendar_on = 0;
+      cycles(10);
+      foreach (sweep[i])
+        if (frame_outcome[sweep[i]][first[i]] != ABORTED)
+          fail($sformatf("channel %0d: frame stopped after a request has outcome %0d, expected aborted",
+                         sweep[i], frame_outcome[sweep[i]][first[i]]));
+
+      // The stopped pages come free before the next SETUP
+      limit = $realtime + 2000.0;
+      do begin
+        reg_read(REG_PAGES, value);
+        give_up_after(limit, $sformatf("PAGES to fall to 0 after STOP (%h)", value));
+      end while (value[7:0] != 0);
+    end
+    foreach (sweep[i])
+      if (delays_seen[i] != 16'hFFFF)
+        fail($sformatf("bench: STOP of channel %0d was taken at only some of the delays 0 to 15 after a request (%b)", sweep[i], delays_seen[i]));
   endtask
 
   // REGISTERS, DOORBELLS AND READ ERRORS
@@ -1686,6 +1893,9 @@ module kemi_txbm_tb;
     if (frame_outcome[header_beat_error][0] != DELIVERED || frame_done[header_beat_error][0] != 1)
       fail($sformatf("channel %0d: frame before the failed header beat has outcome %0d and FRAME_DONE %0d, expected delivered and not lost",
                      header_beat_error, frame_outcome[header_beat_error][0], frame_done[header_beat_error][0]));
+
+    stop_across_copy('{unrequested, 0, 200, channels - 1});
+    finish_drained();
   endtask
 
   // TWO-CYCLE RULE, AND SKIPS ON HALF THE CHANNELS

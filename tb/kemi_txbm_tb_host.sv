@@ -240,7 +240,6 @@ module kemi_txbm_tb_host (
     bit failed = (response >= 2'd2);
     bit header_beat = r.frame == NO_FRAME || beat == r.data_beats;
     longint unsigned line = r.line + longint'(beat);
-    int line_index = r.first_line + beat;
 
     if (failed)
       host_error_time = $realtime;
@@ -257,10 +256,10 @@ module kemi_txbm_tb_host (
         if (16 * (r.first_line + r.data_beats) >= frame_length[r.channel][r.frame])
           frame_last_error[r.channel][r.frame] = 1;
         note_loss(r.channel, r.frame);
-        if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
-          frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
-        if (frame_loss_max[r.channel][r.frame] < 0 || 16 * line_index < frame_loss_max[r.channel][r.frame])
-          frame_loss_max[r.channel][r.frame] = 16 * line_index;
+        if (frame_loss_min[r.channel][r.frame] < 0 || loss_row_byte(r.first_line, beat) < frame_loss_min[r.channel][r.frame])
+          frame_loss_min[r.channel][r.frame] = loss_row_byte(r.first_line, beat);
+        if (frame_loss_max[r.channel][r.frame] < 0 || loss_row_byte(r.first_line, beat) < frame_loss_max[r.channel][r.frame])
+          frame_loss_max[r.channel][r.frame] = loss_row_byte(r.first_line, beat);
         for (int i = bursts[r.channel].size() - 1; i >= 0; i--)
           if (bursts[r.channel][i].frame == r.frame && bursts[r.channel][i].first_line == r.first_line && !bursts[r.channel][i].landed)
             bursts[r.channel].delete(i);
@@ -321,16 +320,20 @@ module kemi_txbm_tb_host (
     mark_fabric_loss($realtime);
     foreach (reads[i]) begin
       read_t r = reads[i];
+      int row_byte;
       if (r.channel < 0 || r.epoch != epoch || r.frame == NO_FRAME)
         continue;
       note_loss(r.channel, r.frame);
       frame_reset_loss[r.channel][r.frame] = 1;
       if (frame_loss_min[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_min[r.channel][r.frame])
         frame_loss_min[r.channel][r.frame] = 16 * r.first_line;
-      // A burst whose error beat came before the reset may keep its abort at that beat. The
+      // The read in progress is lost from the row of its first beat not handed over. A read that
+      // lost only its header beat is lost from the row of its first data beat.
+      row_byte = loss_row_byte(r.first_line, (i == 0 && beat < r.data_beats) ? beat : 0);
+      // A burst whose error beat came before the reset may keep its abort at that row. The
       // interface gives both the error rule and the reset rule for it and no order between them.
-      if (!r.data_error && (frame_loss_max[r.channel][r.frame] < 0 || 16 * r.first_line < frame_loss_max[r.channel][r.frame]))
-        frame_loss_max[r.channel][r.frame] = 16 * r.first_line;
+      if (!r.data_error && (frame_loss_max[r.channel][r.frame] < 0 || row_byte < frame_loss_max[r.channel][r.frame]))
+        frame_loss_max[r.channel][r.frame] = row_byte;
       abort_excused[r.channel] = 1;
     end
     // A header that had just crossed may be read once more.

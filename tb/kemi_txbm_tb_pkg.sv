@@ -751,9 +751,17 @@ package kemi_txbm_tb_pkg;
       void'(bursts[channel].pop_front());
   endfunction
 
+  // First frame byte of the 32-byte frame-buffer row that holds the given beat of a data read. Every
+  // read starts a page, so rows pair beats 0 and 1, 2 and 3, and so on. A loss skips the frame only
+  // when its row is the frame's first row, even inside the first read.
+  function automatic int loss_row_byte(int first_line, int beat);
+    return 16 * (first_line + beat - beat % 2);
+  endfunction
+
   // Marks every frame that a fabric reset at this time may cost data. A read outstanding at the
-  // port is certainly lost. Beats handed over shortly before may still sit in the crossing, and
-  // a read not yet issued at the port may already be in flight inside the block.
+  // port is certainly lost, and the host model sets its row. Beats handed over shortly before may
+  // still sit in the crossing, and a read not yet issued at the port may already be in flight
+  // inside the block.
   function automatic void mark_fabric_loss(real now);
     real settled = now - 30.0;
     for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -771,8 +779,6 @@ package kemi_txbm_tb_pkg;
           burst_t b = bursts[c][i];
           if (b.frame != f)
             continue;
-          if (!b.landed && 16 * b.first_line < latest)
-            latest = 16 * b.first_line;
           if ((!b.landed || b.landed_time > settled) && 16 * b.first_line < earliest)
             earliest = 16 * b.first_line;
         end
