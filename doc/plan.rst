@@ -961,7 +961,11 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        frames that lost a read and in frame order, untouched frames intact,
        no page lost. A second phase builds case C4 on purpose (frame A
        open, B's first data staged and its last burst held back) and checks
-       A whole, B aborted with bit 59 and C sent with its own ``sop``
+       A whole, B aborted with bit 59 and C sent with its own ``sop``. A
+       third phase fails a later beat of a frame's second read with
+       ``SLVERR``, holds one back across a fabric reset, and fails the
+       second row of a frame's first read, and checks each abort at the
+       32-byte row of the missing beat
    * - ``backpressure``
      - ``qm_cpl_ready`` held low for stretches of 200 to 800 cycles
      - slot responses unaffected, record order as specified, ``PAGES``
@@ -972,7 +976,9 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        late-started channels, error responses on header and data reads,
        channel numbers at or above ``CHANNELS``, ``DEEP_LIMIT`` at 0, 2 and
        below ``DEEP_PAGES``, eight channels filling the pool, ``STOP`` on
-       parked, stopped and never-started channels
+       parked, stopped and never-started channels, eight channels of one
+       frame a page draining the whole pool, and ``STOP`` at every delay
+       of 0 to 15 cycles across a row copy on four channels
      - reset values, write effects and the outcomes in the interface,
        sections Queue manager doorbell stream and AXI4 read master
    * - ``rules``
@@ -996,10 +1002,9 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
 Bench results
 -------------
 
-``signoff run --only lock,design,bench`` on the current RTL passes 15 of
-the 16 bench items. Only ``stalled_channels`` fails, on idle and abort
-results, and coverage waits for a bench that passes every run. The full-rate
-runs fail on any idle or abort result in their window.
+``signoff run --only lock,design,bench,coverage`` on the current RTL passes
+all 16 bench items, with 99.8% of lines and 99.1% of branches covered. The
+full-rate runs fail on any idle or abort result in their window.
 
 .. list-table::
    :header-rows: 1
@@ -1010,10 +1015,10 @@ runs fail on any idle or abort result in their window.
      - abort results
      - outcome
    * - ``workload``
-     - 20,736 cycles
+     - 20,000 cycles
      - 0
      - 0
-     - passes, 10,368 data words (2.0 cycles a word), ``pages_peak`` 22,
+     - passes, 10,000 data words (2.0 cycles a word), ``pages_peak`` 22,
        ``FREE_EMPTY`` 0
    * - ``limit``
      - 4,000 cycles
@@ -1027,17 +1032,19 @@ runs fail on any idle or abort result in their window.
      - passes, 2,304 data words, pages peak at 11
    * - ``stalled_channels``
      - 4,560 cycles
-     - 81
-     - 24
-     - fails, 80 pages in use at the peak, three ``STOP`` races taken
+     - 0
+     - 0
+     - passes, 2,056 data words
 
 At commit af11389 the workload gave 2 idle results behind link records and
 ``short_frames`` 38, limited by the context operations at frame ends
 (section Reads outstanding). ``workload`` passes on seeds 1 to 5 and
 ``short_frames`` on seeds 1 to 6. ``limit`` still gives idle results behind
-link records on some seeds (section Full-rate rule), and ``underrun`` fails
-on seeds 4 and 10 of 1 to 10 on an assumption of the testbench (Core units,
-section Open points). The runs took 66 s of simulation in all.
+link records on some seeds (section Full-rate rule). ``stalled_channels``
+failed while the testbench changed its calendar in mid-round, which the
+full-rate rule does not cover, and ``underrun`` failed at some seeds on a
+read queued behind the stalled one. The runs take about 65 s of simulation
+in all.
 
 Beyond the runs:
 
