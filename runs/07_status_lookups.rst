@@ -204,6 +204,21 @@ the die's workers, which fits the slower growth that e3 showed past 20%.
 the memory is in use and not held by the allocator. The run was stopped to
 route v4 instead.
 
+The detailed route of v4 (8 threads, at most 10 rounds) confirmed the
+batches. Pin access took 21 minutes, and the first round then grew as
+before until about a quarter of its workers, and barely after that::
+
+  Completing 10% with 0 violations.      elapsed time = 00:06:20, memory = 19129.61 (MB)
+  Completing 20% with 0 violations.      elapsed time = 00:13:51, memory = 33262.06 (MB)
+  Completing 30% with 25374 violations.  elapsed time = 00:21:10, memory = 38230.30 (MB)
+  Completing 40% with 25374 violations.  elapsed time = 00:28:08, memory = 38345.03 (MB)
+
+So the router needs about 40 GB here whatever its thread count, and the
+first round would take about 70 minutes. With the mutant runs of a CI trial
+beside it, the machine's free memory fell to 2.3 GB, and the run was stopped
+at 40.4 GB, 30 minutes into the first round. The next detailed route runs
+with nothing else beside it.
+
 Bench
 -----
 
