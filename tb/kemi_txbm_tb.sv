@@ -351,6 +351,8 @@ module kemi_txbm_tb;
             fail($sformatf("%s: sent up to word %0d, past its lost data at byte %0d", where, frame_abort_word[c][f], frame_loss_max[c][f]));
           if (outcome == SKIPPED && frame_loss_min[c][f] != 0)
             fail($sformatf("%s: skipped, but its data was lost only from byte %0d", where, frame_loss_min[c][f]));
+          if (outcome == SKIPPED && frame_abort_row[c][f] > 0)
+            fail($sformatf("%s: skipped, but its failed or lost read starts its row at byte %0d", where, frame_abort_row[c][f]));
           if (outcome == DELIVERED)
             fail($sformatf("%s: delivered whole although %s", where, frame_error[c][f] ? "a read returned an error" : "it is marked lost"));
         end else if (outcome == SKIPPED) begin

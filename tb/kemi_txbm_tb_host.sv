@@ -48,6 +48,7 @@ module kemi_txbm_tb_host (
   longint first_read_after_reset = -1;   // release edge of the first read after a fabric reset
   bit awaiting_first_read = 0;
   real present_time = 0.0;
+  real beat_time = -1.0;                 // handshake of the last beat taken
   longint unsigned recent_header_line [$];
   real recent_header_time [$];
 
@@ -241,6 +242,7 @@ module kemi_txbm_tb_host (
     bit header_beat = r.frame == NO_FRAME || beat == r.data_beats;
     longint unsigned line = r.line + longint'(beat);
 
+    beat_time = $realtime;
     if (failed)
       host_error_time = $realtime;
     if (r.channel >= 0 && r.epoch == epoch) begin
@@ -260,6 +262,7 @@ module kemi_txbm_tb_host (
           frame_loss_min[r.channel][r.frame] = loss_row_byte(r.first_line, beat);
         if (frame_loss_max[r.channel][r.frame] < 0 || loss_row_byte(r.first_line, beat) < frame_loss_max[r.channel][r.frame])
           frame_loss_max[r.channel][r.frame] = loss_row_byte(r.first_line, beat);
+        expect_abort_row(r.channel, r.frame, loss_row_byte(r.first_line, beat), 1);
         for (int i = bursts[r.channel].size() - 1; i >= 0; i--)
           if (bursts[r.channel][i].frame == r.frame && bursts[r.channel][i].first_line == r.first_line && !bursts[r.channel][i].landed)
             bursts[r.channel].delete(i);
@@ -334,6 +337,8 @@ module kemi_txbm_tb_host (
       // interface gives both the error rule and the reset rule for it and no order between them.
       if (!r.data_error && (frame_loss_max[r.channel][r.frame] < 0 || row_byte < frame_loss_max[r.channel][r.frame]))
         frame_loss_max[r.channel][r.frame] = row_byte;
+      // Beats handed over shortly before the reset may still be in the crossing
+      expect_abort_row(r.channel, r.frame, row_byte, !(i == 0 && beat > 0) || beat_time < $realtime - 30.0);
       abort_excused[r.channel] = 1;
     end
     // A header that had just crossed may be read once more.

@@ -87,6 +87,7 @@ package kemi_txbm_tb_pkg;
   real frame_landed [MAX_CHANNELS][MAX_FRAMES];      // last byte handed over, or -1
   int frame_loss_min [MAX_CHANNELS][MAX_FRAMES];     // -1 when the frame cannot be lost
   int frame_loss_max [MAX_CHANNELS][MAX_FRAMES];
+  int frame_abort_row [MAX_CHANNELS][MAX_FRAMES];    // byte where a failed or lost read must abort, -1 none, -2 not exact
   real frame_loss_time [MAX_CHANNELS][MAX_FRAMES];   // first error beat or fabric reset that touched the frame, or -1
   bit frame_loss_required [MAX_CHANNELS][MAX_FRAMES];
   bit frame_error [MAX_CHANNELS][MAX_FRAMES];
@@ -319,6 +320,7 @@ package kemi_txbm_tb_pkg;
     frame_landed[channel][frame] = -1.0;
     frame_loss_min[channel][frame] = -1;
     frame_loss_max[channel][frame] = -1;
+    frame_abort_row[channel][frame] = -1;
     frame_loss_time[channel][frame] = -1.0;
     frame_loss_required[channel][frame] = 0;
     frame_error[channel][frame] = 0;
@@ -548,6 +550,15 @@ package kemi_txbm_tb_pkg;
       frame_loss_time[channel][frame] = $realtime;
   endfunction
 
+  // An earlier exact row keeps deciding the abort. A later row that the bench cannot place exactly
+  // leaves the frame with the bounds of its loss only.
+  function automatic void expect_abort_row(int channel, int frame, int row_byte, bit exact);
+    int known = frame_abort_row[channel][frame];
+    if (known >= 0 && known <= row_byte)
+      return;
+    frame_abort_row[channel][frame] = (exact && known != -2) ? row_byte : -2;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -618,6 +629,13 @@ package kemi_txbm_tb_pkg;
               && bursts[channel][i].landed && bursts[channel][i].landed_time < request_time - 200.0)
             fail($sformatf("%s: abort at word %0d of frame %0d, whose data had landed at %0.3f ns", where, word, frame,
                            bursts[channel][i].landed_time));
+      // Every beat ahead of the failed row was handed over before the loss, so long after it an
+      // abort ahead of that row cannot be an underrun.
+      if (frame_abort_row[channel][frame] >= 0 && frame_loss_time[channel][frame] >= 0.0 && !stopped
+          && (8 * word > frame_abort_row[channel][frame]
+              || (request_time > frame_loss_time[channel][frame] + 200.0 && 8 * word < frame_abort_row[channel][frame])))
+        fail($sformatf("%s: abort at word %0d of frame %0d, whose failed or lost read starts its row at byte %0d", where, word,
+                       frame, frame_abort_row[channel][frame]));
       frame_outcome[channel][frame] = ABORTED;
       frame_abort_word[channel][frame] = word;
       channel_aborts[channel]++;
@@ -770,20 +788,31 @@ package kemi_txbm_tb_pkg;
       for (int f = slot_frame[c]; f < frame_count[c]; f++) begin
         int earliest;
         int latest;
+        bit outstanding;
+        bit unsettled;
         int padded = 16 * ((frame_length[c][f] + 15) / 16);
         if (!frame_header_seen[c][f] || frame_outcome[c][f] >= DELIVERED)
           continue;
+        outstanding = 0;
+        unsettled = 0;
         earliest = frame_fetched[c][f];
         latest = frame_fetched[c][f];
         foreach (bursts[c][i]) begin
           burst_t b = bursts[c][i];
           if (b.frame != f)
             continue;
+          if (!b.landed)
+            outstanding = 1;
+          else if (b.landed_time > settled)
+            unsettled = 1;
           if ((!b.landed || b.landed_time > settled) && 16 * b.first_line < earliest)
             earliest = 16 * b.first_line;
         end
         if (earliest >= padded)
           continue;
+        // Only a read outstanding at the port, behind data that has settled, gives an exact row
+        if (!outstanding || unsettled)
+          expect_abort_row(c, f, earliest, 0);
         note_loss(c, f);
         frame_reset_loss[c][f] = 1;
         if (frame_loss_min[c][f] < 0 || earliest < frame_loss_min[c][f])
