@@ -39,7 +39,7 @@ with the flow of commit ab80a94.
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r3, 4ba4517 |
 | bench runs on RTL | all pass | 16 of 16 items | func_r3, 4ba4517 |
 | coverage, lines and branches | at least 90% | 99.8% and 99.1% | func_r3, 4ba4517 |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | CI dry run of c1f1f64 |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | `make signoff-function` on eea1e50 |
 | cells | about 50,000 | 114,205 after the flow's synthesis, 143,450 after the tree and hold repair | v4 |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route | v4 |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route | v4 |
@@ -84,8 +84,9 @@ Open:
 * Mutants: 25 of 30 caught against 26. Of the survivors, two change only
   one channel's fetch timing, one a channel's hold update, and one marks a
   page lost that is never read lost; no check at the ports was found for
-  them. The fifth drops the landed rows of a failed read, which the new
-  `fabric_reset` case should catch and did not in the CI dry run.
+  them. The fifth (`op_clear`) changes nothing that the `fabric_reset`
+  case sees as drawn, although a copy of the RTL with that assignment set
+  to 1 drops landed rows and fails the run.
 * The runs take 65 s of simulation in all against the 40 s that keeps
   gate-level runs and mutants short; about 4,800 clock-gate triggers at each
   edge set the simulator's speed.
