@@ -27,6 +27,16 @@ function checks pass except the mutant bar. The third pass (RTL of commit
 second pass's, and its detailed route was started in this pass
 (`runs/07_status_lookups.rst`). Open items stand in `signoff/pending`.
 
+CI (`.ci/run`, which calls `make ci`) was tried on a clean clone of commit
+6f07919 with the limits folder beside it, an empty HOME and CI=true: exit 0
+in 50 minutes, on a machine shared with other runs. The function checks gave
+SIGNOFF PARTIAL with only the mutant bar open (listed), the flow checks
+through global placement passed, and the early run gave SIGNOFF PARTIAL with
+lock, placement, constrained, exceptions and sdc passing. The later commits
+change the testbench, the documents and the pending list; `make
+signoff-function` on a clean clone of eea1e50 gave the same verdict (exit 0,
+bench 16 of 16, coverage passing, mutants 25 of 30).
+
 Figures below come from the runs named in the last column; "func_r3" and
 "mut1" are `signoff run --only lock,design,bench,coverage` and
 `--only mutants` on commit 4ba4517, and "v4" is the flow run of that RTL
