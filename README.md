@@ -24,8 +24,8 @@ fills the east of the channel region and half A, and half B stays empty.
 on a routed database yet, so the verdict of a full run is not known.** The
 function checks pass except the mutant bar. The third pass (RTL of commit
 4ba4517) reached global routing with 1,350 overflows, a quarter of the
-second pass's, and its detailed route was started in this pass
-(`runs/07_status_lookups.rst`). Open items stand in `signoff/pending`.
+second pass's, and its detailed route was stopped 30 minutes into its first
+round to leave memory for the CI trial (`runs/07_status_lookups.rst`). Open items stand in `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) was tried on a clean clone of commit
 6f07919 with the limits folder beside it, an empty HOME and CI=true: exit 0
@@ -37,10 +37,9 @@ change the testbench, the documents and the pending list; `make
 signoff-function` on a clean clone of eea1e50 gave the same verdict (exit 0,
 bench 16 of 16, coverage passing, mutants 25 of 30).
 
-Figures below come from the runs named in the last column; "func_r3" and
-"mut1" are `signoff run --only lock,design,bench,coverage` and
-`--only mutants` on commit 4ba4517, and "v4" is the flow run of that RTL
-with the flow of commit ab80a94.
+Figures below come from the runs named in the last column; "func_r3" is
+`signoff run --only lock,design,bench,coverage` on commit 4ba4517, and "v4"
+is the flow run of that RTL with the flow of commit ab80a94.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
