@@ -6,7 +6,65 @@ source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# EXTRACTED TIMING
+# Master and location of every cell, to find what a round changed.
+proc snapshot_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Cells that kept their master are locked, so that legalization moves only what the round made
+# or moved. A net then loses its detailed wires when one of its cells is new, resized or moved,
+# and the router connects it again from fresh guides.
+proc settle_changed_cells {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set cut 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
+  }
+  utl::report "[dict size $changed] nets touched, $cut detailed wires removed"
+}
+
+proc route_changed_nets {round} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${round}.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/${round}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
 # Each corner reads the extracted parasitics on its own, since one read serves only the first
 # corner and leaves fast-corner hold a few ps off.
 proc extract_both_corners {spef} {
@@ -17,67 +75,34 @@ proc extract_both_corners {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# CLOCK DRIVERS
+# A clock buffer that legalization left far from its sinks is moved back to them and its nets
+# routed again, before the timing that repair reads is extracted.
+remove_fillers
+set before [snapshot_cells]
+global_route -start_incremental
+set moved [pull_clock_drivers 40]
+utl::report "[llength $moved] clock drivers moved"
+if {[llength $moved] > 0} {
+  settle_changed_cells $before
+  route_changed_nets 5_4_eco_clock
+} else {
+  global_route -end_incremental
+}
+
 extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_stage_timing 5_4_eco_before
 
 # REPAIR
 # Setup is repaired before hold, so that hold buffers are not undone by sizing.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-remove_fillers
+set before [snapshot_cells]
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+settle_changed_cells $before
+route_changed_nets 5_4_eco
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that kept their master are locked, so that legalization moves only what repair made.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net loses its detailed wires when one of its cells is new, resized or moved, so that the
-# router connects it again from fresh guides.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-set cut 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cut
-  }
-}
-utl::report "[dict size $changed] nets touched by the repair, $cut detailed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas

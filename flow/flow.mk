@@ -1,6 +1,7 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kemi_txbm/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kemi_txbm/$(FLOW_VARIANT)
 CI_RESULTS = $(FLOW_WORK)/results/asap7/kemi_txbm/ci
 FLOW_PICTURE = $(FLOW_WORK)/kemi_txbm_place.png
 
@@ -15,7 +16,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* $(FLOW_XP_CELLS) ICG* DFFHQx4* \
 
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SET_RC_TCL=$(CURDIR)/flow/rc.tcl $(FLOW_ARGS)
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SET_RC_TCL=$(CURDIR)/flow/rc.tcl $(FLOW_ARGS)
 
 CHECK_FLOORPLAN_RUN = env CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
   CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_PIN_ORDER=$(CURDIR)/flow/pin_order.cfg \

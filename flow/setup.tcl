@@ -453,3 +453,50 @@ proc build_buffer_tree {net master fanout prefix} {
   }
   utl::report "[$net getName]: $added buffers in $level levels"
 }
+
+# Clock buffers that drive several sinks but stand far outside their sinks' box, moved to the
+# sinks' centre for the next legalization. Legalization after the tree pushed two level-7
+# drivers out of the frame-buffer macro onto its far edge, 80 um from their 13 leaves each, and
+# their slow leaves then carried most of the hold misses.
+proc pull_clock_drivers {distance} {
+  set limit [dbu $distance]
+  set moved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [box_centre [[$iterm getInst] getBBox]] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set driver_x $x
+        set driver_y $y
+      } else {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "NULL" || [llength $xs] < 2 || ![string match clkbuf_* [$driver getName]]
+        || [$driver getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set south [tcl::mathfunc::min {*}$ys]
+    set north [tcl::mathfunc::max {*}$ys]
+    set off [expr {max($west - $driver_x, $driver_x - $east, 0) + max($south - $driver_y, $driver_y - $north, 0)}]
+    if {$off <= $limit} {
+      continue
+    }
+    set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$driver getBBox]
+    $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    utl::report "clock driver [$driver getName] moved [format %.1f [microns $off]] um to its [llength $xs] sinks"
+    lappend moved $driver
+  }
+  return $moved
+}
