@@ -2,12 +2,13 @@ Outline
 -------
 
 The flow sets the core from the synthesized netlist. At 384 channels the
-cells and macros take 27,663 um2 (15,054 um2 of cells after the floorplan's
-sizing and 12,608 um2 of macros), and that area at 52% utilization and 4:1
-gives a core of 461.2 x 115.0 um. The core height is a whole number of
-0.27 um rows. The macros stand 84 um tall, so the strip of logic under them
-along the south edge is 31.0 um tall. The scan flops, put in after the
-floorplan, add another 1,900 um2 of cells.
+cells and macros take 30,065 um2 (17,456 um2 of cells and 12,608 um2 of
+macros), and that area at 52% utilization and 4:1 gives a core of
+480.8 x 119.9 um. The core height is a whole number of 0.27 um rows. The
+macros stand 84 um tall, so the strip of logic under them along the south
+edge is 35.9 um tall. The scan flops, put in after the floorplan, add another
+2,198 um2 of cells (56% of the core). These figures are from the floorplan
+of run v4, on the RTL of the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -15,15 +16,15 @@ floorplan, add another 1,900 um2 of cells.
    * - item
      - value
    * - core
-     - 461.2 x 115.0 um, 53,049 um2
+     - 480.816 x 119.880 um, 57,640 um2
    * - die
-     - core with a 2 um margin on every side
+     - 484.875 x 124.219 um, 60,231 um2 (core with a 2 um margin, snapped to the rows and sites)
    * - utilization at floorplan
-     - 52.1%, cells and macros over the core
+     - 52.2%, cells and macros over the core
    * - strip under the macros
-     - 31.0 um
+     - 35.88 um
    * - width beside the macro columns
-     - 311.1 um
+     - 330.72 um
 
 The 2 um margin between die and core holds the pin shapes and keeps the
 straps of the grid clear of the die edge.
@@ -48,7 +49,7 @@ east.
      - faces
    * - host region
      - ``u_host``, ``u_engine``, logic of ``u_context``
-     - 113.4
+     - 139.4
      -
    * - ``u_ctx0`` over ``u_ctx1``, R0
      - context store
@@ -60,7 +61,7 @@ east.
      - east
    * - channel
      - ``u_pages``, ``u_refill``, ``u_bridge``
-     - 119.0
+     - 112.8
      -
    * - ``u_fb1``, R0
      - frame buffer
@@ -72,7 +73,7 @@ east.
      - east
    * - half A
      - status entries 0 to 255 of ``u_reader``
-     - 52.5
+     - 52.4
      -
    * - ``u_seg1``, R0, and ``u_seg2``, MY
      - segments
@@ -88,10 +89,10 @@ east.
      - west
 
 Back-to-back macros touch, and ``u_seg3`` ends on the east core edge. The
-macro columns take 150.1 um. The remaining 311.1 um is shared out among the
+macro columns take 150.1 um. The remaining 330.7 um is shared out among the
 four regions in proportion to the cell area of their units in the
 netlist that reaches the floorplan, so that every region starts at the same
-density of 42%. The halves split the slot reader as the segment pairs split
+density of 44%. The halves split the slot reader as the segment pairs split
 the channels, by the part of its status entries (``g_entry``) that each
 holds: two thirds and one third at 384 channels. Cells that belong to no
 unit (the reset synchronizers and the top level's wiring) are left out of
@@ -105,16 +106,16 @@ nets and the buffers of the long nets their room.
      - cell area (um2)
      - width (um)
    * - host
-     - 5,488
-     - 113.4
+     - 7,358
+     - 139.4
    * - channel
-     - 5,757
-     - 119.0
+     - 5,951
+     - 112.8
    * - half A
-     - 2,537
-     - 52.5
+     - 2,762
+     - 52.4
    * - half B
-     - 1,269
+     - 1,381
      - 26.2
 
 The widths are recomputed on every run from the cells that the run

@@ -814,9 +814,10 @@ the slot nets between the two halves of the status array. That gives
      - 9,138
 
 This was the planning outline, for about 50,000 cells at 0.18 um2 a cell.
-The built design has about 73,000 cells, so the flow sets the outline from
-the synthesized cell area at 52% and 4:1, as derived below. The outline joins
-the locked limits only at RTL freeze.
+The built design has 114,205 cells after the flow's synthesis, so the flow
+sets the outline from the synthesized cell area at 52% and 4:1, as derived
+below. The RTL is frozen, and the die outline of that derivation
+(484.875 x 124.219 um, 60,231 um2) is the one to join the locked limits.
 
 .. include:: floorplan.rst
 

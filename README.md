@@ -37,6 +37,20 @@ change the testbench, the documents and the pending list; `make
 signoff-function` on a clean clone of eea1e50 gave the same verdict (exit 0,
 bench 16 of 16, coverage passing, mutants 25 of 30).
 
+### RTL freeze and die outline
+
+The RTL is frozen at commit 4ba4517; `rtl/` has not changed since. A later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message.
+
+The 52% starting utilization at 4:1 gives, on the frozen RTL (floorplan of
+run v4, `IFP-0100` and `IFP-0101`):
+
+| item | width x height (um) | area (um2) |
+|---|---|---|
+| die | 484.875 x 124.219 | 60,231 |
+| core | 480.816 x 119.880 (2 um margin, snapped to rows and sites) | 57,640 |
+
 Figures below come from the runs named in the last column; "func_r3" is
 `signoff run --only lock,design,bench,coverage` on commit 4ba4517, and "v4"
 is the flow run of that RTL with the flow of commit ab80a94.
