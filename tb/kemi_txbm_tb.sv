@@ -1065,6 +1065,11 @@ module kemi_txbm_tb;
     int cut = 23;
     longint unsigned kicked_line;
     real limit;
+    int busy [$];
+    bit is_busy [MAX_CHANNELS];
+    int held_channel [$];
+    int held_frame [$];
+    int held_word [$];
 
     for (int i = 0; i < 16; i++)
       list.push_back(spread(i, 16) + 3);
@@ -1273,6 +1278,67 @@ module kemi_txbm_tb;
         || frame_outcome[cut][1] != DELIVERED || frame_done[cut][1] != 1)
       fail($sformatf("fabric reset: channel %0d frame cut at byte 176 has outcome %0d at word %0d and FRAME_DONE %0d, next frame outcome %0d and FRAME_DONE %0d; expected abort at word 20 and lost, then delivered",
                      cut, frame_outcome[cut][0], frame_abort_word[cut][0], frame_done[cut][0], frame_outcome[cut][1], frame_done[cut][1]));
+
+    // LOST READS BEHIND A BUSY REFILL
+    // Sixteen channels stream 128-byte bursts at the full slot rate, so the refill keeps the
+    // context pipeline busy while the engine drains lost reads. Before each of four fabric resets
+    // the host holds back the fifth beat of one burst long enough for the first four to reach the
+    // engine, so that frame must send two rows of the burst and abort at the third. In the second
+    // and fourth round the completion stream is stopped behind five SETUP_REJECT records, one more
+    // than the record queue holds, so the lost read also waits for a record entry.
+    for (int i = 0; i < 16; i++) begin
+      busy.push_back(100 + 9 * i);
+      is_busy[100 + 9 * i] = 1;
+    end
+    host_latency = 100.0;
+    calendar_round_robin(busy, 2);
+    calendar_on = 1;
+    foreach (busy[i])
+      setup(busy[i], 2, build_chain(busy[i], 5, 160, 400, 0), 1, 0);
+    cycles(200);
+    for (int round = 0; round < 4; round++) begin
+      bit found;
+      limit = $realtime + 3000.0;
+      do begin
+        @(posedge clk_fabric);
+        give_up_after(limit, "a full burst of a streaming channel at the port");
+        found = host.reads.size() > 0 && host.reads[0].epoch == epoch && host.reads[0].frame != NO_FRAME
+                && host.reads[0].channel >= 0 && is_busy[host.reads[0].channel]
+                && host.reads[0].beats == 8 && host.reads[0].data_beats == 8 && host.beat < 2;
+      end while (!found);
+      held_channel.push_back(host.reads[0].channel);
+      held_frame.push_back(host.reads[0].frame);
+      held_word.push_back(2 * (host.reads[0].first_line + 4));
+      host_hold_line = host.reads[0].line + 4;
+      host_hold = 1;
+      do begin
+        @(posedge clk_fabric);
+        give_up_after(limit, "the fifth beat of the burst to be held");
+      end while (!host_holding);
+      cycles(48);
+      if (round % 2 == 1) begin
+        cpl_ready_mode = 3;
+        repeat (5)
+          setup(held_channel[round], 2, region(held_channel[round], 0), 1, 1);
+        while (doorbells.size() > 0)
+          cycles(1);
+        cycles(16);
+      end
+      fabric_reset_pulse();
+      host_hold = 0;
+      cycles(40);
+      cpl_ready_mode = 0;
+      cycles(300);
+    end
+    finish_drained();
+    foreach (held_channel[i])
+      if (frame_outcome[held_channel[i]][held_frame[i]] != ABORTED || frame_abort_word[held_channel[i]][held_frame[i]] != held_word[i]
+          || frame_done[held_channel[i]][held_frame[i]] != 2)
+        fail($sformatf("fabric reset: channel %0d frame %0d held at byte %0d has outcome %0d at word %0d and FRAME_DONE %0d; expected abort at word %0d and lost",
+                       held_channel[i], held_frame[i], 8 * held_word[i], frame_outcome[held_channel[i]][held_frame[i]],
+                       frame_abort_word[held_channel[i]][held_frame[i]], frame_done[held_channel[i]][held_frame[i]], held_word[i]));
+    $display("fabric reset: %0d rounds behind a busy refill, %0d frames skipped, %0d abort results", held_channel.size(),
+             skipped_total, slot_abort_total);
   endtask
 
   // COMPLETION BACK-PRESSURE

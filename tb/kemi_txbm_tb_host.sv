@@ -245,6 +245,20 @@ module kemi_txbm_tb_host (
     beat_time = $realtime;
     if (failed)
       host_error_time = $realtime;
+    handed_count++;
+    handed_time.push_back($realtime);
+    if (handed_time.size() > HANDED_RECENT)
+      void'(handed_time.pop_front());
+    if (r.channel >= 0 && r.epoch == epoch && r.frame != NO_FRAME) begin
+      if (header_beat) begin
+        for (int b = 0; b < r.data_beats; b++)
+          if (handed.exists(r.line + longint'(b)))
+            handed[r.line + longint'(b)].header_order = handed_count;
+      end else if (!failed && !r.data_error) begin
+        handed[line] = '{order: handed_count, burst_line: r.line, data_beats: r.data_beats,
+                         combined: r.data_beats < r.beats, header_order: -1};
+      end
+    end
     if (r.channel >= 0 && r.epoch == epoch) begin
       if (failed && !r.error) begin
         reads[0].error = 1;
@@ -345,6 +359,9 @@ module kemi_txbm_tb_host (
     foreach (recent_header_line[i])
       if (recent_header_time[i] > $realtime - 30.0 && final_header_reads.exists(recent_header_line[i]))
         final_header_reads[recent_header_line[i]]--;
+    // The reset edge is seen up to one fabric cycle late
+    settle_beats($realtime - 1.0);
+    note_settled_rows();
     reads.delete();
     beat = 0;
     fabric_reset_time = $realtime;

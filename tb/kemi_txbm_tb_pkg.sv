@@ -88,6 +88,7 @@ package kemi_txbm_tb_pkg;
   int frame_loss_min [MAX_CHANNELS][MAX_FRAMES];     // -1 when the frame cannot be lost
   int frame_loss_max [MAX_CHANNELS][MAX_FRAMES];
   int frame_abort_row [MAX_CHANNELS][MAX_FRAMES];    // byte where a failed or lost read must abort, -1 none, -2 not exact
+  int frame_abort_floor [MAX_CHANNELS][MAX_FRAMES];  // rows below this byte had reached the engine at a fabric reset
   real frame_loss_time [MAX_CHANNELS][MAX_FRAMES];   // first error beat or fabric reset that touched the frame, or -1
   bit frame_loss_required [MAX_CHANNELS][MAX_FRAMES];
   bit frame_error [MAX_CHANNELS][MAX_FRAMES];
@@ -140,6 +141,26 @@ package kemi_txbm_tb_pkg;
   localparam int HOLD_ANY = MAX_CHANNELS;   // hold the first data read of any running channel
   int held_ar_channel = -1;              // ARREADY stays low for data reads of this channel
   bit held_ar_waiting = 0;               // such a read is waiting for ARREADY now
+
+  // BEATS HANDED OVER
+  // Clean data beats taken at the port, by line, until a fabric reset shows that they may not have
+  // reached the engine. The bridge holds at most 18 beats (input register, 16 in the R FIFO and the
+  // beat register), so a beat followed by 18 more has left it. A beat crosses in a few core cycles,
+  // and one taken 40 ns before the reset is counted as crossed too. That margin holds only while
+  // the engine keeps taking beats.
+  localparam int BEAT_STORE = 18;
+  localparam real BEAT_SETTLE = 40.0;
+  localparam int HANDED_RECENT = 64;
+  typedef struct {
+    longint order;
+    longint unsigned burst_line;     // first line of the burst
+    int data_beats;
+    bit combined;                    // the burst ends with the next header
+    longint header_order;            // order of that header beat, or -1
+  } handed_t;
+  handed_t handed [longint unsigned];
+  longint handed_count = 0;          // beats taken at the port, of every kind
+  real handed_time [$];              // the most recent of them
 
   // PAGE TRACKING
   typedef struct {
@@ -208,7 +229,7 @@ package kemi_txbm_tb_pkg;
   // QUEUE MANAGER
   logic [63:0] doorbells [$];
   int doorbell_notes [$];
-  int cpl_ready_mode = 0;            // 0 always ready, 1 long stalls, 2 random
+  int cpl_ready_mode = 0;            // 0 always ready, 1 long stalls, 2 random, 3 stopped
   int reg_tickets = 0;
   int reg_taken = 0;
   int reg_answered = 0;
@@ -321,6 +342,7 @@ package kemi_txbm_tb_pkg;
     frame_loss_min[channel][frame] = -1;
     frame_loss_max[channel][frame] = -1;
     frame_abort_row[channel][frame] = -1;
+    frame_abort_floor[channel][frame] = 0;
     frame_loss_time[channel][frame] = -1.0;
     frame_loss_required[channel][frame] = 0;
     frame_error[channel][frame] = 0;
@@ -381,6 +403,7 @@ package kemi_txbm_tb_pkg;
     error_bursts_total = 0;
     doorbells.delete();
     doorbell_notes.delete();
+    handed.delete();
     held_ar_channel = -1;
     reg_tickets = 0;
     reg_taken = 0;
@@ -408,8 +431,10 @@ package kemi_txbm_tb_pkg;
     frame_address[channel][frame] = address;
     clear_frame(channel, frame);
     frame_count[channel] = frame + 1;
-    for (int l = 0; l < lines; l++)
+    for (int l = 0; l < lines; l++) begin
       line_info[address[39:4] + 36'(l + 1)] = line_entry(LINE_DATA, channel, frame, l);
+      handed.delete(longint'(address[39:4]) + longint'(l + 1));
+    end
     put_header(next, 64'd0, channel, NO_FRAME);
     put_header(address, frame_header(length), channel, frame);
     chain_tail[channel] = next;
@@ -512,6 +537,7 @@ package kemi_txbm_tb_pkg;
       for (int l = 0; l < lines; l++) begin
         line_info[address[39:4] + 36'(l + 1)] = line_entry(LINE_DATA, channel, index, l);
         data_fetched.delete(address[39:4] + 36'(l + 1));
+        handed.delete(longint'(address[39:4]) + longint'(l + 1));
       end
       put_header(address, frame_header(length), channel, index);
       next = address + 40'd16 + 40'(16 * lines);
@@ -528,7 +554,7 @@ package kemi_txbm_tb_pkg;
 
   // SLOT RESULTS
   function automatic bit frame_may_be_skipped(int channel, int frame);
-    return allow_skip && frame_loss_min[channel][frame] == 0;
+    return allow_skip && frame_loss_min[channel][frame] == 0 && frame_abort_floor[channel][frame] == 0;
   endfunction
 
   function automatic void note_abort_event(int channel, real time_ns);
@@ -629,6 +655,10 @@ package kemi_txbm_tb_pkg;
               && bursts[channel][i].landed && bursts[channel][i].landed_time < request_time - 200.0)
             fail($sformatf("%s: abort at word %0d of frame %0d, whose data had landed at %0.3f ns", where, word, frame,
                            bursts[channel][i].landed_time));
+      if (frame_abort_floor[channel][frame] > 8 * word && frame_loss_time[channel][frame] >= 0.0 && !stopped
+          && request_time > frame_loss_time[channel][frame] + 200.0)
+        fail($sformatf("%s: abort at word %0d of frame %0d, whose rows below byte %0d had reached the block before the fabric reset",
+                       where, word, frame, frame_abort_floor[channel][frame]));
       // Every beat ahead of the failed row was handed over before the loss, so long after it an
       // abort ahead of that row cannot be an underrun.
       if (frame_abort_row[channel][frame] >= 0 && frame_loss_time[channel][frame] >= 0.0 && !stopped
@@ -656,6 +686,7 @@ package kemi_txbm_tb_pkg;
     if (counted)
       window_data++;
     if (!slot_open[channel]) begin
+      int kept = -1;
       found = 0;
       for (int f = frame; f < frame_count[channel] && !found; f++) begin
         if (frame_word(channel, f, 0) == data) begin
@@ -667,13 +698,22 @@ package kemi_txbm_tb_pkg;
           end
           frame = f;
         end
-        if (!frame_may_be_skipped(channel, f))
+        if (!frame_may_be_skipped(channel, f)) begin
+          kept = f;
           break;
+        end
       end
       if (frame >= frame_count[channel]) begin
         fail($sformatf("%s: data %h with no frame left in the chain", where, data));
         return;
       end
+      if (!found && kept >= 0 && frame_abort_floor[channel][kept] > 0)
+        for (int f = kept + 1; f < frame_count[channel]; f++)
+          if (frame_word(channel, f, 0) == data) begin
+            fail($sformatf("%s: frame %0d was skipped (sop of frame %0d came first), but its rows below byte %0d had reached the block before the fabric reset",
+                           where, kept, f, frame_abort_floor[channel][kept]));
+            return;
+          end
       if (!found) begin
         fail($sformatf("%s: first word of frame %0d is %h, expected %h", where, frame, data, frame_word(channel, frame, 0)));
         return;
@@ -825,6 +865,72 @@ package kemi_txbm_tb_pkg;
       for (int i = bursts[c].size() - 1; i >= 0; i--)
         if (!bursts[c][i].landed)
           bursts[c].delete(i);
+    end
+  endfunction
+
+  // SETTLED BEATS AT A FABRIC RESET
+  // A data read that ends with the next header is lost as a whole when its header beat is lost, so
+  // its data counts only once that beat has settled too.
+  function automatic bit beat_settled(longint unsigned line, longint safe_order);
+    handed_t h;
+    if (!handed.exists(line))
+      return 0;
+    h = handed[line];
+    return h.order <= safe_order && (!h.combined || (h.header_order >= 0 && h.header_order <= safe_order));
+  endfunction
+
+  function automatic void settle_beats(real now);
+    longint safe_order = handed_count - BEAT_STORE;
+    longint unsigned lines [$];
+    for (int i = handed_time.size() - 1; i >= 0; i--)
+      if (handed_time[i] < now - BEAT_SETTLE) begin
+        longint timed = handed_count - longint'(handed_time.size() - 1 - i);
+        if (timed > safe_order)
+          safe_order = timed;
+        break;
+      end
+    foreach (handed[line])
+      if (!beat_settled(line, safe_order))
+        lines.push_back(line);
+    foreach (lines[i])
+      handed.delete(lines[i]);
+  endfunction
+
+  // Byte of the frame's first 32-byte row that holds a beat not known to have reached the engine
+  function automatic int settled_row_byte(int channel, int frame);
+    longint unsigned base = longint'(frame_address[channel][frame][39:4]) + 1;
+    int lines = (frame_length[channel][frame] + 15) / 16;
+    for (int n = 0; n < lines; n++) begin
+      longint unsigned line = base + longint'(n);
+      handed_t previous;
+      if (handed.exists(line))
+        continue;
+      if (n == 0)
+        return 0;
+      // Rows are counted from the first beat of each burst
+      previous = handed[line - 1];
+      if (line < previous.burst_line + longint'(previous.data_beats) && (line - previous.burst_line) % 2 == 1)
+        return 16 * (n - 1);
+      return 16 * n;
+    end
+    return 16 * lines;
+  endfunction
+
+  // Every frame that the reset cut must send its settled rows ahead of the abort
+  function automatic void note_settled_rows();
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
+      if (!channel_active[c])
+        continue;
+      for (int f = slot_frame[c]; f < frame_count[c]; f++) begin
+        int settled;
+        if (!frame_reset_loss[c][f] || frame_outcome[c][f] >= DELIVERED)
+          continue;
+        settled = settled_row_byte(c, f);
+        if (frame_loss_max[c][f] >= 0 && settled > frame_loss_max[c][f])
+          settled = frame_loss_max[c][f];
+        if (settled > frame_abort_floor[c][f])
+          frame_abort_floor[c][f] = settled;
+      end
     end
   endfunction
 

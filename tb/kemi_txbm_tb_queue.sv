@@ -238,6 +238,7 @@ module kemi_txbm_tb_queue (
         qm_cpl_ready <= ready_level;
       end
       2: qm_cpl_ready <= $urandom_range(0, 1);
+      3: qm_cpl_ready <= 0;
       default: qm_cpl_ready <= 1;
     endcase
   end
