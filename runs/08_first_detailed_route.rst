@@ -1,0 +1,81 @@
+First detailed route
+====================
+
+This pass took the global route of run v4 (RTL of commit 4ba4517, flow of
+commit ab80a94) into the detailed router, looked for the cause of the hold
+misses that repair after the tree left, and tried one global-route setting.
+
+Detailed route
+--------------
+
+Run v4b started the router on ``5_1_grt.odb`` of v4 with 12 threads and the
+flow's limit of 20 rounds. Pin access took 16 minutes and the first round
+62 minutes. The memory grew past the machine's 47 GB from 70% of the first
+round on, and the run went on in swap (up to 19 GB of it)::
+
+  [INFO DRT-0199]   Number of violations = 108315.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   1922      0    724      0    201      0     70      0
+  EOL                  0   6116      0   2013      0   1299      0    103      0     33      0     14
+  Metal Spacing      178   2729      0   5627      0   1723      0    369      0    490      0     25
+  Recheck             33   9074      0   7949      0   3006      0    744      0    237      0     36
+  Short                0   9378    484   4168    157   3039     81    613     63    630     42     37
+  eolKeepOut           0  30849      0   6671      0   6574      0    656      0    100      0     56
+  [INFO DRT-0267] cpu time = 11:19:17, elapsed time = 01:02:29, memory = 47396.46 (MB), peak = 47797.43 (MB)
+
+Half of the violations are on M2, mostly end-of-line keep-outs and shorts
+next to the cell pins. The second round ran at about 10% of its workers in
+8 to 10 minutes in swap, so twenty rounds would not end within the session,
+and the run was stopped at 20% of the second round. The router writes
+nothing until it ends, so that work is lost.
+
+Run v4c started again from the same database with
+``DETAILED_ROUTE_END_ITERATION=1`` and no antenna repair after the route,
+to reach a routed database for a first whole sign-off run however dirty.
+The setting counts the last round, not the number of rounds, so the router
+ran the first round again (the same 108,315 violations, as it repeats
+exactly at a fixed thread count) and then the second.
+
+Clock drivers far from their sinks
+----------------------------------
+
+The worst hold path after the tree ends on a leaf whose driver took 140 ps
+of wire and a 424 ps slew at FF. A scan of the clock nets of v4's tree
+database found the cause: legalization after the tree left two level-7
+drivers of the register tree on the far (west) side of the ``u_ctx0`` and
+``u_fb0`` columns, while all their leaves stand east of ``u_fb0``::
+
+  clkbuf_7_53__f_clk_core  at 139.8, 45.0 um, 14 sinks in x 212.2-230.6, y 66.6-81.9 (94 um outside)
+  clkbuf_7_51__f_clk_core  at 139.8,109.8 um, 13 sinks in x 201.3-230.5, y 89.5-108.1 (63 um outside)
+  clkbuf_leaf_689_clk_core at 453.5,121.6 um,  2 sinks in x 431.6-474.5, y 80.0 (42 um outside)
+
+The worst hold miss after the tree (-122.2 ps at ``u_engine/hold_q[70]``,
+which repair did not mend with 14,847 buffers) is captured behind the first
+of them, on ``clkbuf_leaf_584_clk_core``. How many of the 187 misses lie
+behind the 27 leaves of these two drivers was not counted. The ECO stage now moves every clock driver that stands
+more than 40 um outside its sinks' box to their centre, legalizes it alone
+and routes its nets again before the parasitics that repair reads are
+extracted (``pull_clock_drivers`` in ``flow/setup.tcl``). Moved on the tree
+database of v4, the three drivers land at 220.3, 75.2; 217.2, 96.5 and
+453.1, 80.1 um. The same step belongs after the tree in the clock-tree stage,
+which the next clock tree will take.
+
+Global-route layer adjustment
+-----------------------------
+
+Run v4g repeated the global route of v4 with a stronger reduction on the
+lower layers (M2 0.55, M3 0.35, M4 to M7 0.2, against 0.25 on all), to move
+wires off M2::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2       621637    340082   54.71%  3 / 0 / 608
+  M3      1362546    766627   56.26%  1 / 1 / 24
+  M4      1278162    705365   55.19%  3 / 0 / 800
+  M5      1354689    564934   41.70%  1 / 1 / 21
+  M6      1099048    499796   45.48%  4 / 0 / 1390
+  M7      1266943    187477   14.80%  1 / 2 / 36
+  Total   6983025   3064281   43.88%  13 / 4 / 2879
+
+The overflow doubled (1,350 on v4), and the setup slack at global route fell
+from -46.0 to -77.2 ps. The horizontal layers (M2, M4, M6) bind, and the
+vertical ones stay lightly used (M7 at 15%). The setting stays at 0.25.
