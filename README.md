@@ -20,22 +20,42 @@ fills the east of the channel region and half A, and half B stays empty.
 
 ## Status
 
-**Not signed off. No `signoff run` of the whole configuration has been made
-on a routed database yet, so the verdict of a full run is not known.** The
-function checks pass except the mutant bar. The third pass (RTL of commit
-4ba4517) reached global routing with 1,350 overflows, a quarter of the
-second pass's, and its detailed route was stopped 30 minutes into its first
-round to leave memory for the CI trial (`runs/07_status_lookups.rst`). Open items stand in `signoff/pending`.
+**Not signed off.** The function checks pass in full: bench, coverage and
+mutants (26 of 30, 15 of 20 in control logic) on commit 61a34db. The third
+pass (RTL of commit 4ba4517, the frozen RTL) now has a detailed route
+(run v4c), two rounds long and left with 31,645 violations, and the layout
+checks of a first whole sign-off run on it are in progress. Open items stand
+in `signoff/pending`; the verdict of the layout checks is not known yet.
 
-CI (`.ci/run`, which calls `make ci`) was tried on a clean clone of commit
-6f07919 with the limits folder beside it, an empty HOME and CI=true: exit 0
-in 50 minutes, on a machine shared with other runs. The function checks gave
-SIGNOFF PARTIAL with only the mutant bar open (listed), the flow checks
-through global placement passed, and the early run gave SIGNOFF PARTIAL with
-lock, placement, constrained, exceptions and sdc passing. The later commits
-change the testbench, the documents and the pending list; `make
-signoff-function` on a clean clone of eea1e50 gave the same verdict (exit 0,
-bench 16 of 16, coverage passing, mutants 25 of 30).
+CI (`.ci/run`, which calls `make ci`) was last tried on a clean clone of
+commit 6f07919 with the limits folder beside it, an empty HOME and CI=true:
+exit 0 in 50 minutes. Since then the bench, the flow's ECO stage and the
+documents changed; `signoff run --only lock,design,bench,coverage,mutants`
+on the working tree of 61a34db (run func_r4) passed every item.
+
+Figures below come from the runs named in the last column; "func_r4" is
+`signoff run --only lock,design,bench,coverage,mutants` on commit 61a34db,
+"v4" is the flow run of RTL 4ba4517 with the flow of commit ab80a94, and
+"v4c" is its detailed route (`runs/08_first_detailed_route.rst`).
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload`, func_r4, 61a34db |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench run `test=workload`, func_r4, 61a34db |
+| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
+| bench runs on RTL | all pass | 16 of 16 items | func_r4, 61a34db |
+| coverage, lines and branches | at least 90% | passing (3 of 3 items) | func_r4, 61a34db |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | func_r4, 61a34db |
+| cells | about 50,000 | 114,205 after the flow's synthesis, 143,450 after the tree and hold repair | v4 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route | v4 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route | v4 |
+| hold (FF, 8 ps uncertainty) | 0 ps | -122.2 ps on 187 core endpoints after the tree, -96.6 ps on 162 at global route | v4 |
+| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64% after the tree and repair | v4 |
+| routing overflow and violations | 0 | 1,350 overflows at global route; 31,645 violations after two rounds of detailed routing | v4, v4c |
+| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4 |
+| SLVT share of instances | at most 32% | 11.4% at global route | `make check-slvt` on v4 |
+| static IR drop per rail | at most 3% | not judged yet | |
+| DRC, LVS, antennas, power, gate-level runs | sign-off | not judged yet | |
 
 ### RTL freeze and die outline
 
@@ -51,83 +71,58 @@ run v4, `IFP-0100` and `IFP-0101`):
 | die | 484.875 x 124.219 | 60,231 |
 | core | 480.816 x 119.880 (2 um margin, snapped to rows and sites) | 57,640 |
 
-Figures below come from the runs named in the last column; "func_r3" is
-`signoff run --only lock,design,bench,coverage` on commit 4ba4517, and "v4"
-is the flow run of that RTL with the flow of commit ab80a94.
-
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload`, func_r3, 4ba4517 |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench run `test=workload`, func_r3, 4ba4517 |
-| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r3, 4ba4517 |
-| bench runs on RTL | all pass | 16 of 16 items | func_r3, 4ba4517 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.1% | func_r3, 4ba4517 |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | `make signoff-function` on eea1e50 |
-| cells | about 50,000 | 114,205 after the flow's synthesis, 143,450 after the tree and hold repair | v4 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route | v4 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route | v4 |
-| hold (FF, 8 ps uncertainty) | 0 ps | -122.2 ps on 187 core endpoints after the tree, -96.6 ps on 162 at global route | v4 |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64.3% after the tree and repair | v4 |
-| routing overflow and violations | 0 | 1,350 overflows at global route (M2 356, M4 501, M6 476) | v4 |
-| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4 |
-| SLVT share of instances | at most 32% | 11.4% at global route | `make check-slvt` on v4 |
-| static IR drop per rail | at most 3% | not run | |
-| DRC, LVS, antennas, power, gate-level runs | sign-off | not run | |
-
-Closed:
+### Closed
 
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
   table (`doc/design_review.rst`), integration notes and the own checks
   (`doc/checks.rst`).
 * Reference model and two Murphi models.
-* Full RTL at full size with all eight macros. Second review cases C1 to C5
-  are handled: pages are taken when their data lands, `DEEP_LIMIT` and the
-  `STOP` command are built, a frame's last data read carries the next record,
-  context write-backs no longer block reads, a landing into an empty chain
-  copies its own page, and a depth-1 channel's last read holds at least
-  three words.
-* The bench passes every run and coverage passes; both run in CI, and so
-  do the mutants.
-* Per-channel flags that one unit reads for one channel at a time are
-  selected in the unit that holds them, so that 1,920 nets no longer cross
-  the macro columns.
+* Full RTL at full size with all eight macros, frozen. Second review cases
+  C1 to C5 are handled: pages are taken when their data lands, `DEEP_LIMIT`
+  and the `STOP` command are built, a frame's last data read carries the
+  next record, context write-backs no longer block reads, a landing into an
+  empty chain copies its own page, and a depth-1 channel's last read holds
+  at least three words.
+* The function checks: bench, coverage and mutants pass, and all three run
+  in CI.
 * Constraints for `func` and `shift`, with crossing entries for every
   synchronizer and FIFO of the bridge.
-* The flow through global routing: designed floorplan, scan (16 chains) with
-  a buffer tree on `scan_en`, a clock tree built from the root nets with
-  clock gates split by count and spread, an own global-route stage, and a
-  report of the nets across each macro column after placement.
+* The flow through detailed routing: designed floorplan, scan (16 chains)
+  with a buffer tree on `scan_en`, a clock tree built from the root nets
+  with clock gates split by count and spread, an own global-route stage, a
+  report of the nets across each macro column after placement, and an ECO
+  stage (written, not yet run).
 * Own checks, each seen to fail once on a bad input: scan shift, four-state
   outputs after reset, SLVT share, utilization, clock insertion and unit
   regions. Hand-off targets for GDS, LEF, Liberty per corner, netlist, SPEF
   and SDC.
 
-Open:
+### Open
 
-* Mutants: 25 of 30 caught against 26. Of the survivors, two change only
-  one channel's fetch timing, one a channel's hold update, and one marks a
-  page lost that is never read lost; no check at the ports was found for
-  them. The fifth (`op_clear`) changes nothing that the `fabric_reset`
-  case sees as drawn, although a copy of the RTL with that assignment set
-  to 1 drops landed rows and fails the run.
-* The runs take 65 s of simulation in all against the 40 s that keeps
+* Detailed route: 31,645 violations after two rounds (108,315 after the
+  first), half of them on M2 next to cell pins. The router needs about 47 GB
+  with 12 threads and ran partly in swap; a round takes 60 to 90 minutes
+  here, so the flow's 20 rounds do not fit in one session.
+* Clock tree: legalization after the tree left two level-7 drivers of the
+  register tree 63 and 94 um from their leaves, on the far side of
+  `u_ctx0` and `u_fb0`; the worst hold miss (-122 ps) lies behind one of
+  them. The ECO stage now moves such drivers; the clock-tree stage does not
+  yet. Hold repair adds about 15,000 buffers. Insertion is over the plan's
+  budget (`check-skew` on v4, pending).
+* ECO, the remaining layout checks and the own checks on the routed design
+  (`make checks`, `bumps-check`, `handoff`) are not run yet.
+* Surviving mutants 16, 22 and 29 change one channel's wake or hold update
+  in the engine, and 28 marks page 21 lost when another page takes an error
+  beat; no check at the ports was found for them. The bar is met.
+* The runs take 90 s of simulation in all against the 40 s that keeps
   gate-level runs and mutants short; about 4,800 clock-gate triggers at each
   edge set the simulator's speed.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
-* Detailed route: the router holds about 38 GB from a quarter of its first
-  round on, whatever the thread count, and the detailed route of v4 was
-  stopped 30 minutes into its first round when other runs beside it left
-  2.3 GB free. No detailed route has finished yet. Not run: the ECO stage (`flow/eco.tcl`, written, never run), fill,
-  extraction, GDS and the whole sign-off run. RTL is not frozen, so no die
-  outline joins the limits yet.
-* Clock tree: scan-input hold misses of about 100 ps at FF remain after
-  repair, where leaves of the register tree lie up to 200 ps apart, and hold
-  repair adds about 15,000 buffers. Insertion was over the plan's budget on
-  the last measurement (`check-skew` on cts8).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
   the units do not keep to their regions; fences lengthened the wirelength
-  or made global placement diverge in every try.
+  or made global placement diverge in every try. The horizontal layers bind
+  the global route (runs/08).
 * The design is about 2.3 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
