@@ -34,7 +34,55 @@ Run v4c started again from the same database with
 to reach a routed database for a first whole sign-off run however dirty.
 The setting counts the last round, not the number of rounds, so the router
 ran the first round again (the same 108,315 violations, as it repeats
-exactly at a fixed thread count) and then the second.
+exactly at a fixed thread count) and then the second. The run took 2 hours
+47 minutes in all, with a peak of 47.6 GB::
+
+  [INFO DRT-0199]   Number of violations = 31645.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    939      0    445      0     52      0     28      0
+  EOL                  0   1902      0    809      0    719      0     93      0     11      0      1
+  Metal Spacing       95    657      0   3368      0    697      0     80      0    292      0      1
+  Recheck             22    846      0    663      0    108      0      4      0      0      0      0
+  Short                0   1843    108   1289     18   1283     18    128      2    101      0      0
+  eolKeepOut           0   8334      0   2623      0   3513      0    488      0     61      0      3
+  Total wire length = 1753692 um.
+  [INFO ANT-0002] Found 0 net violations.
+
+Fill, the final stage (extraction and the flow's own drop analysis) and the
+GDS followed without the ECO stage, which needs another detailed route and
+did not fit in the session. Timing of the final database, with the flow's
+extracted parasitics read at both corners (``6_final_timing.rpt``)::
+
+  clk_core   setup slow worst   -148.1 ps  tns    -4643.4 ps  violations 106
+  clk_core   hold  fast worst   -101.8 ps  tns    -6329.0 ps  violations 175
+  clk_fabric setup slow worst     26.0 ps  tns        0.0 ps  violations 0
+  clk_fabric hold  fast worst     -2.2 ps  tns       -8.6 ps  violations 7
+
+Setup lost 102 ps against the global route. The worst path runs from the
+context pipeline's S1 channel into the engine's per-channel page count
+(``u_context/s1_channel[5]`` to ``u_engine/x2_pages[5]``), through an OR4
+that drives 37.6 fF with a 408 ps slew, and its capturing clock arrives 70 ps
+before the launching one.
+
+.. list-table:: Stages of the detailed route and finish
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - pin access (12 threads)
+     - 16 min
+     - 2.4 GB
+   * - first round
+     - 62 min
+     - 47.8 GB, 19 GB of swap
+   * - second round
+     - 87 min
+     - 47.6 GB
+   * - fill, final stage (extraction, drop analysis) and GDS
+     - 23 min
+     - -
+
 
 Clock drivers far from their sinks
 ----------------------------------
@@ -79,3 +127,33 @@ wires off M2::
 The overflow doubled (1,350 on v4), and the setup slack at global route fell
 from -46.0 to -77.2 ps. The horizontal layers (M2, M4, M6) bind, and the
 vertical ones stay lightly used (M7 at 15%). The setting stays at 0.25.
+
+Bench and mutants
+-----------------
+
+Mutant 18 of the sign-off draw sets the engine's loss flag whenever its
+operation register waits for the context pipeline. A lost read whose earlier
+rows had landed then has those rows discarded, and its frame aborts at the
+start of the read. The ``fabric_reset`` run bounded such an abort only from
+below, at the start of the read, so the mutant passed. Commit 61a34db
+records the clean data beats handed over at the port and derives a floor at
+each fabric reset: a beat followed by 18 more has left the bridge (input
+register, 16-entry FIFO, beat register), and one taken 40 ns before the
+reset has crossed. An abort below that floor fails, and so does a skipped
+frame whose rows had reached the block. A new phase streams 16 channels at
+the full slot rate and resets the fabric four times, each time with the
+fifth beat of one burst held back, twice with the completion stream stopped
+behind rejected ``SETUP`` packets. The 40 ns rule holds only while the
+engine keeps taking beats, which it does in this run at seeds 1 to 5.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on 61a34db (run
+func_r4, 42 minutes at 3 threads beside the detailed route) passed the bench
+(16 of 16) and coverage, and caught 26 of 30 mutants (bar 26) and 15 of 20 in
+control logic (bar 14). Survivors 16, 22 and 29 change one channel's wake or
+hold update in the engine, and 28 marks page 21 lost when another page takes
+an error beat. A lab phase aimed at page 21 did not catch 28 at seeds 1 to 5:
+a page's loss flag is read only once all its rows are copied, and a clean
+page is linked only when all its beats have landed.
+
+Not done in this pass: the ECO stage, more rounds of detailed routing, and
+a clock tree with the drivers kept near their sinks.

@@ -168,3 +168,43 @@ not produce the figure.
      - -
      - -
      - 07_status_lookups.rst
+   * - v4b, detailed route of v4, 20 rounds
+     - 4ba4517 RTL, flow of ab80a94
+     - detailed route, stopped at 20% of the second round
+     - -
+     - -
+     - -
+     - -
+     - 108,315 after the first round
+     - -
+     - 08_first_detailed_route.rst
+   * - v4c, detailed route of v4, two rounds, then fill, final stage and GDS
+     - 4ba4517 RTL, flow of ab80a94
+     - GDS (no ECO)
+     - -148.1 / +26.0 routed and extracted
+     - -4,643 / 0
+     - -101.8, 175 core endpoints; -2.2, 7 fabric endpoints
+     - -
+     - 31,645 after the second round
+     - 37,041 um2 of cells and macros, 64%
+     - 08_first_detailed_route.rst
+   * - v4g, global route of v4 with M2 0.55, M3 0.35, M4 to M7 0.2
+     - 4ba4517 RTL, flow of ab80a94
+     - global route
+     - -77.2 / +10.2 at global route
+     - -1,033 / 0
+     - -96.1, 149 endpoints
+     - 2,879
+     - -
+     - -
+     - 08_first_detailed_route.rst
+   * - func_r4, function checks with the new fabric_reset checks
+     - 61a34db
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 08_first_detailed_route.rst
