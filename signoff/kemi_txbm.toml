@@ -21,6 +21,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are inserted after synthesis; function holds scan_en and test_mode at 0"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+         "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every read is 16-byte aligned and at most 8 beats long (interface specification, AXI read master), so ARADDR bits 3:0 and ARLEN bits 7:3 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "qm_db_data[56]", "qm_db_data[57]", "qm_db_data[58]", "qm_db_data[59]"]
+reason = "the block counts beats instead of reading RLAST, an error is RRESP bit 1 set (SLVERR or DECERR), and no doorbell packet has a field in bits 59:56 (interface specification, AXI read master and queue manager doorbell stream)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
