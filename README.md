@@ -23,9 +23,16 @@ fills the east of the channel region and half A, and half B stays empty.
 **Not signed off.** The function checks pass in full: bench, coverage and
 mutants (26 of 30, 15 of 20 in control logic) on commit 61a34db. The third
 pass (RTL of commit 4ba4517, the frozen RTL) now has a detailed route
-(run v4c), two rounds long and left with 31,645 violations, and the layout
-checks of a first whole sign-off run on it are in progress. Open items stand
-in `signoff/pending`; the verdict of the layout checks is not known yet.
+(run v4c), two rounds long and left with 31,645 violations, and a GDS. The
+first sign-off run of every group on that layout (`signoff run --only` with
+every check but coverage and mutants, which func_r4 ran) was still running
+at this commit. It had passed lock, size, design, placement, grid, bench,
+equiv and crossings; antenna is N/A (the kit has no antenna rules); and
+structure failed on nine constant AXI output bits and six unread input bits
+that the interface specification leaves unused, which the configuration now
+lists, so that `--only structure` passes. Its other verdicts are not known
+yet. The routed timing (own report, below) and the router's violations
+already fail, and stand in `signoff/pending` with the own checks that fail.
 
 CI (`.ci/run`, which calls `make ci`) was last tried on a clean clone of
 commit 6f07919 with the limits folder beside it, an empty HOME and CI=true:
@@ -47,15 +54,16 @@ Figures below come from the runs named in the last column; "func_r4" is
 | coverage, lines and branches | at least 90% | passing (3 of 3 items) | func_r4, 61a34db |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | func_r4, 61a34db |
 | cells | about 50,000 | 114,205 after the flow's synthesis, 143,450 after the tree and hold repair | v4 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route | v4 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route | v4 |
-| hold (FF, 8 ps uncertainty) | 0 ps | -122.2 ps on 187 core endpoints after the tree, -96.6 ps on 162 at global route | v4 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route, -148.1 ps routed (106 endpoints, no ECO) | v4, v4c |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route, +26.0 ps routed | v4, v4c |
+| hold (FF, 8 ps uncertainty) | 0 ps | -122.2 ps on 187 core endpoints after the tree, -96.6 ps on 162 at global route, -101.8 ps on 175 core and -2.2 ps on 7 fabric endpoints routed | v4, v4c |
 | outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64% after the tree and repair | v4 |
 | routing overflow and violations | 0 | 1,350 overflows at global route; 31,645 violations after two rounds of detailed routing | v4, v4c |
-| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4 |
-| SLVT share of instances | at most 32% | 11.4% at global route | `make check-slvt` on v4 |
-| static IR drop per rail | at most 3% | not judged yet | |
-| DRC, LVS, antennas, power, gate-level runs | sign-off | not judged yet | |
+| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4c |
+| SLVT share of instances | at most 32% | 11.4% (15,656 of 137,687) | `make check-slvt` on v4c |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 697 ps and 256 ps (`check-skew` fails); port-register spreads 35 and 42 ps | `make check-skew` on v4c |
+| static IR drop per rail | at most 3% | sign-off's figure not known yet; the flow's own analysis (fed over the straps) gave 1.36% on VDD | v4c final stage |
+| DRC, LVS, power, gate-level runs, sign-off timing | sign-off | not judged yet (run in progress at this commit) | |
 
 ### RTL freeze and die outline
 
@@ -108,9 +116,11 @@ run v4, `IFP-0100` and `IFP-0101`):
   `u_ctx0` and `u_fb0`; the worst hold miss (-122 ps) lies behind one of
   them. The ECO stage now moves such drivers; the clock-tree stage does not
   yet. Hold repair adds about 15,000 buffers. Insertion is over the plan's
-  budget (`check-skew` on v4, pending).
-* ECO, the remaining layout checks and the own checks on the routed design
-  (`make checks`, `bumps-check`, `handoff`) are not run yet.
+  budget (`check-skew` on v4c: 697 and 256 ps, pending).
+* Not run yet: the ECO stage, the hand-off views and one `make signoff`
+  from a clean checkout end to end (the stages ran one by one on the
+  databases in place). On the routed design `check-slvt`, `check-util` and
+  `bumps-check` pass, and `check-skew` and `check-regions` fail.
 * Surviving mutants 16, 22 and 29 change one channel's wake or hold update
   in the engine, and 28 marks page 21 lost when another page takes an error
   beat; no check at the ports was found for them. The bar is met.
