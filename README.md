@@ -18,6 +18,14 @@ units do not keep to their regions: the page table sits in the host region,
 the engine spreads past `u_fb0` into the channel region, the slot reader
 fills the east of the channel region and half A, and half B stays empty.
 
+![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
+
+The second picture is the final GDS of run v4c (two rounds of detailed
+routing, 31,645 violations left), drawn by `flow/route_picture.py` with M4
+(red), M5 (orange), M6 (purple) and M7 (cyan); M2, M3 and the M8 and M9
+grid are left out. Over the macro columns only M6 runs east to west, and it
+is full there.
+
 ## Status
 
 **Not signed off.** The function checks pass in full: bench, coverage and
