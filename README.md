@@ -35,7 +35,10 @@ pass (RTL of commit 4ba4517, the frozen RTL) now has a detailed route
 first sign-off run of every group on that layout (`signoff run --only` with
 every check but coverage and mutants, which func_r4 ran) was still running
 at this commit. It had passed lock, size, design, placement, grid, bench,
-equiv and crossings; antenna is N/A (the kit has no antenna rules); and
+equiv, crossings, macros and gatesim (24 of 24 runs on the synthesized and
+the final netlist); antenna is N/A (the kit has no antenna rules); lvs
+failed on 1,180 shorts (VDD to VSS among them) that the unfinished detailed
+route left; and
 structure failed on nine constant AXI output bits and six unread input bits
 that the interface specification leaves unused, which the configuration now
 lists, so that `--only structure` passes. Its other verdicts are not known
@@ -71,7 +74,11 @@ Figures below come from the runs named in the last column; "func_r4" is
 | SLVT share of instances | at most 32% | 11.4% (15,656 of 137,687) | `make check-slvt` on v4c |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 697 ps and 256 ps (`check-skew` fails); port-register spreads 35 and 42 ps | `make check-skew` on v4c |
 | static IR drop per rail | at most 3% | sign-off's figure not known yet; the flow's own analysis (fed over the straps) gave 1.36% on VDD | v4c final stage |
-| DRC, LVS, power, gate-level runs, sign-off timing | sign-off | not judged yet (run in progress at this commit) | |
+| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | sign-off run on v4c |
+| LVS | clean | 1,180 shorts | sign-off run on v4c |
+| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | v4c |
+| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c |
+| DRC, power, sign-off timing | sign-off | not judged yet (run in progress at this commit) | |
 
 ### RTL freeze and die outline
 
@@ -127,8 +134,9 @@ run v4, `IFP-0100` and `IFP-0101`):
   budget (`check-skew` on v4c: 697 and 256 ps, pending).
 * Not run yet: the ECO stage, the hand-off views and one `make signoff`
   from a clean checkout end to end (the stages ran one by one on the
-  databases in place). On the routed design `check-slvt`, `check-util` and
-  `bumps-check` pass, and `check-skew` and `check-regions` fail.
+  databases in place). On the routed design `check-scan`, `check-xprop`, `check-slvt`,
+  `check-util` and `bumps-check` pass, and `check-skew` and `check-regions`
+  fail.
 * Surviving mutants 16, 22 and 29 change one channel's wake or hold update
   in the engine, and 28 marks page 21 lost when another page takes an error
   beat; no check at the ports was found for them. The bar is met.
