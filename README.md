@@ -38,7 +38,11 @@ at this commit. It had passed lock, size, design, placement, grid, bench,
 equiv, crossings, macros and gatesim (24 of 24 runs on the synthesized and
 the final netlist); antenna is N/A (the kit has no antenna rules); lvs
 failed on 1,180 shorts (VDD to VSS among them) that the unfinished detailed
-route left; and
+route left; power, parasitics and corners passed; slack failed (setup
+-148.2 ps on 106 endpoints at SS, hold -101.8 ps on 179 at FF, and one
+shift-mode reset path at -657 ps); and electrical failed on 14,265 slew
+misses, most on the test-enable pins of clock-gate clones that the tree
+stage adds after the `scan_en` buffer tree is built; and
 structure failed on nine constant AXI output bits and six unread input bits
 that the interface specification leaves unused, which the configuration now
 lists, so that `--only structure` passes. Its other verdicts are not known
@@ -78,7 +82,9 @@ Figures below come from the runs named in the last column; "func_r4" is
 | LVS | clean | 1,180 shorts | sign-off run on v4c |
 | scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | v4c |
 | control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c |
-| DRC, power, sign-off timing | sign-off | not judged yet (run in progress at this commit) | |
+| sign-off timing, electrical | no miss | slack fails in func and shift; 14,265 slew and 94 capacitance misses | sign-off run on v4c |
+| power | within the limits | passes | sign-off run on v4c |
+| DRC, static IR drop, RTL match, routing | sign-off | not judged yet (run in progress at this commit) | |
 
 ### RTL freeze and die outline
 
