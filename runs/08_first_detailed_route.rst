@@ -157,3 +157,51 @@ page is linked only when all its beats have landed.
 
 Not done in this pass: the ECO stage, more rounds of detailed routing, and
 a clock tree with the drivers kept near their sinks.
+
+First sign-off run on the layout
+--------------------------------
+
+``signoff run --only`` with every check but coverage and mutants (which
+func_r4 ran) started on the GDS of v4c at 19:44 with 10 jobs. When this
+record was written, 66 minutes in, it had given these verdicts; drc, ir, rtl,
+routing, clocks, sdc, constrained, exceptions, goals, faults and record were
+still running or waiting, and the run was stopped with the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - lock, size, design, placement, grid, bench, equiv, crossings, macros
+     - pass
+   * - gatesim
+     - pass, 24 of 24 runs on the synthesized and the final netlist
+   * - power, parasitics, corners
+     - pass
+   * - antenna
+     - N/A, the kit has no antenna rules
+   * - structure
+     - fail on nine constant AXI output bits and six unread input bits that
+       the interface leaves unused; listed under ``[[allow]]`` since, and
+       ``--only structure`` then passed
+   * - lvs
+     - fail, 1,180 shorts, VDD to VSS among them
+   * - slack
+     - fail, setup -148.2 ps (func, SS), hold -101.8 ps (FF), and
+       -657 ps in shift mode at SS from ``rst_core_n`` to the first stage of
+       the bridge's core reset synchronizer
+   * - electrical
+     - fail, 14,265 pins over the slew limit at SS and 94 over the
+       capacitance limit
+
+The worst slews (5.6 ns) are on the ``SE`` pins of the engine's clock-gate
+clones. The clock-tree stage splits gates after the placement stage has
+built the buffer tree of ``scan_en``, so the roughly 8,000 clones hang on
+that net without buffers. The tree of ``scan_en`` has to be built again
+after the split.
+
+The own checks on the routed database: ``check-scan`` (16 chains, 30,151
+flops, 4,766 shift cycles), ``check-xprop``, ``check-slvt`` (11.4%),
+``check-util`` (64.3%) and ``bumps-check`` pass; ``check-skew`` (insertion
+697 ps on ``clk_core`` and 256 ps on ``clk_fabric``) and ``check-regions``
+fail.

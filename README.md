@@ -128,6 +128,10 @@ run v4, `IFP-0100` and `IFP-0101`):
 
 ### Open
 
+* Scan enable: the tree stage clones about 8,000 clock gates after the
+  buffer tree of `scan_en` is built, so their test-enable pins hang on it
+  unbuffered (slews up to 5.6 ns); the tree must be built again after the
+  split.
 * Detailed route: 31,645 violations after two rounds (108,315 after the
   first), half of them on M2 next to cell pins. The router needs about 47 GB
   with 12 threads and ran partly in swap; a round takes 60 to 90 minutes
