@@ -163,9 +163,9 @@ First sign-off run on the layout
 
 ``signoff run --only`` with every check but coverage and mutants (which
 func_r4 ran) started on the GDS of v4c at 19:44 with 10 jobs. When this
-record was written, 66 minutes in, it had given these verdicts; drc, ir, rtl,
-routing, clocks, sdc, constrained, exceptions, goals, faults and record were
-still running or waiting, and the run was stopped with the session.
+record was written, 55 minutes in, it had given these verdicts; routing,
+clocks, sdc, constrained, exceptions, goals, faults and record were still
+running or waiting, and the run was stopped with the session.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +176,12 @@ still running or waiting, and the run was stopped with the session.
      - pass
    * - gatesim
      - pass, 24 of 24 runs on the synthesized and the final netlist
-   * - power, parasitics, corners
-     - pass
+   * - power, parasitics, corners, rtl, ir
+     - pass (rtl: 21 of 92,039 compare points by 20,000 random cycles)
+   * - drc
+     - fail, 14 of 17 rule items on the 128 of 637 windows that the deck
+       ran (M4 bends, M4 and M5 spacing, V3 and V4 spacing, most near the
+       ``u_ctx0`` column)
    * - antenna
      - N/A, the kit has no antenna rules
    * - structure

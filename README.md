@@ -42,7 +42,8 @@ route left; power, parasitics and corners passed; slack failed (setup
 -148.2 ps on 106 endpoints at SS, hold -101.8 ps on 179 at FF, and one
 shift-mode reset path at -657 ps); and electrical failed on 14,265 slew
 misses, most on the test-enable pins of clock-gate clones that the tree
-stage adds after the `scan_en` buffer tree is built; and
+stage adds after the `scan_en` buffer tree is built; rtl and ir passed,
+and drc failed on 14 of 17 rule items in the windows it ran; and
 structure failed on nine constant AXI output bits and six unread input bits
 that the interface specification leaves unused, which the configuration now
 lists, so that `--only structure` passes. Its other verdicts are not known
@@ -77,14 +78,16 @@ Figures below come from the runs named in the last column; "func_r4" is
 | units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4c |
 | SLVT share of instances | at most 32% | 11.4% (15,656 of 137,687) | `make check-slvt` on v4c |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 697 ps and 256 ps (`check-skew` fails); port-register spreads 35 and 42 ps | `make check-skew` on v4c |
-| static IR drop per rail | at most 3% | sign-off's figure not known yet; the flow's own analysis (fed over the straps) gave 1.36% on VDD | v4c final stage |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | sign-off run on v4c |
 | LVS | clean | 1,180 shorts | sign-off run on v4c |
 | scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | v4c |
 | control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c |
 | sign-off timing, electrical | no miss | slack fails in func and shift; 14,265 slew and 94 capacitance misses | sign-off run on v4c |
 | power | within the limits | passes | sign-off run on v4c |
-| DRC, static IR drop, RTL match, routing | sign-off | not judged yet (run in progress at this commit) | |
+| static IR drop per rail (sign-off, at the bump sites) | at most 3% | passes | sign-off run on v4c |
+| final netlist against the RTL | match | passes (21 of 92,039 compare points by 20,000 random cycles) | sign-off run on v4c |
+| DRC | clean | 14 of 17 rule items fail (128 of 637 windows run) | sign-off run on v4c |
+| routing, clocks, constraints, exceptions, goals, faults | sign-off | not judged: the run was stopped with the session before these ended | |
 
 ### RTL freeze and die outline
 
