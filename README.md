@@ -33,8 +33,8 @@ mutants (26 of 30, 15 of 20 in control logic) on commit 61a34db. The third
 pass (RTL of commit 4ba4517, the frozen RTL) now has a detailed route
 (run v4c), two rounds long and left with 31,645 violations, and a GDS. The
 first sign-off run of every group on that layout (`signoff run --only` with
-every check but coverage and mutants, which func_r4 ran) was still running
-at this commit. It had passed lock, size, design, placement, grid, bench,
+every check but coverage and mutants, which func_r4 ran) started at
+19:44 on commit 23c8494 with 10 jobs. It had passed lock, size, design, placement, grid, bench,
 equiv, crossings, macros and gatesim (24 of 24 runs on the synthesized and
 the final netlist); antenna is N/A (the kit has no antenna rules); lvs
 failed on 1,180 shorts (VDD to VSS among them) that the unfinished detailed
@@ -46,8 +46,9 @@ stage adds after the `scan_en` buffer tree is built; rtl and ir passed,
 and drc failed on 14 of 17 rule items in the windows it ran; and
 structure failed on nine constant AXI output bits and six unread input bits
 that the interface specification leaves unused, which the configuration now
-lists, so that `--only structure` passes. Its other verdicts are not known
-yet. The routed timing (own report, below) and the router's violations
+lists, so that `--only structure` passes. Routing, clocks, sdc,
+constrained, exceptions, goals, faults and record had not ended when the
+session stopped the run, so their verdicts are not known. The routed timing (own report, below) and the router's violations
 already fail, and stand in `signoff/pending` with the own checks that fail.
 
 CI (`.ci/run`, which calls `make ci`) was last tried on a clean clone of
