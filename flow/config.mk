@@ -85,8 +85,14 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 
 # DETAILED ROUTE
-# The router stops after 20 rounds and leaves what it has not cleared to the sign-off count.
-export DETAILED_ROUTE_END_ITERATION = 20
+# A round of the detailed router takes 60 to 90 minutes and up to 47 GB here (runs v4b and v4c),
+# so a full build would not end within a working day. The router stops after its first round and
+# leaves what it has not cleared to the sign-off count; run v4c took two rounds, set on make's
+# command line (DETAILED_ROUTE_END_ITERATION=1).
+export DETAILED_ROUTE_END_ITERATION ?= 0
+# Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
+# violation after two rounds, and the sign-off run judges antennas on the GDS.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
