@@ -1,5 +1,13 @@
 source $::env(FLOW_DIR)/setup.tcl
 
+# CLOCK DRIVERS
+# Legalization after the tree can push a tree buffer far from the sinks that it drives: two
+# level-7 drivers of run v4 stood 63 and 94 um from their leaves, and those leaves carried most
+# of the hold misses. Such drivers go back to their sinks' centre before repair.
+if {[llength [pull_clock_drivers 40]] > 0} {
+  detailed_placement
+}
+
 # TIMING AFTER THE TREE
 # The committed SDC is read again, so that port delays count from the mean arrival at the
 # port registers.
@@ -12,6 +20,10 @@ report_stage_timing 4_cts_tree
 if {[info exists ::env(KEMI_TREE_ONLY)]} {
   exit 1
 }
+# DESIGN RULES
+# The clock-gate clones share their gates' enable nets, which placement repaired before they
+# existed: 4,324 ENA pins were over the slew limit at SS in run v4c.
+repair_design_helper
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -80,6 +80,36 @@ foreach gate [$block getInsts] {
 }
 utl::report "$split clock gates split, $added clones added"
 
+# SCAN ENABLE OF THE CLONES
+# A clone shares its gate's scan-enable net, a leaf of the tree that the stitch script built.
+# Repair leaves that tree alone, since case analysis holds scan_en constant, and the leaves of the
+# clones then drove their loads with up to 5.6 ns of slew at SS (sign-off run on the layout of
+# run v4c). Each leaf that now has more loads than the stitch script allowed gets a tree of its
+# own. The clock enables that the clones share are repaired after the tree.
+set leaves {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set net [[$gate findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set leaves [$net getName] $net
+    }
+  }
+}
+set rebuilt 0
+dict for {name net} $leaves {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 24} {
+    build_buffer_tree $net [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] 24 scan_enable_clones_$rebuilt
+    incr rebuilt
+  }
+}
+utl::report "$rebuilt scan-enable leaves rebuilt for the clones"
+
 # CLOCK GATE SIZE
 # The tree builder is given only the root nets, so each gate drives its flops directly. The gate's
 # drive follows its load, so that every gated branch sees about the same delay and slew. The
