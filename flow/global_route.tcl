@@ -5,8 +5,8 @@ source $::env(FLOW_DIR)/setup.tcl
 
 # GLOBAL ROUTE
 # The stock stage reroutes after each repair with no leave for overflow, and stops on the few
-# overflows that remain. This stage routes once, leaves the overflow to the detailed router, and
-# repairs nothing: timing was repaired after the tree, and again in the ECO stage.
+# overflows that remain. This stage leaves the overflow to the detailed router, and repairs once
+# on the routed estimate (below).
 source $::env(FASTROUTE_TCL)
 
 # CLOCK RULES
@@ -21,6 +21,24 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 5 -allow_congestion -verbose
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_routed
+
+# REPAIR ON THE ROUTED ESTIMATE
+# Placement estimates miss the detours of the global route. Hold repair after the tree put a
+# delay cell (HB4xp67) ahead of a long net to two segment macros, which the global route then
+# made 23 fF: 530 ps of slew and the worst setup path, -160 ps (trial v5 of runs/09). Design
+# rules are repaired on the routed estimate, then setup without removing buffers, so that the
+# hold buffers stay, then hold; the changed nets are routed again. As in the stock stage, repair
+# runs before the incremental route is opened: inside it, each parasitic update searched the
+# congested nets again, and repair_design had not passed 6,000 nets after 25 minutes.
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 
