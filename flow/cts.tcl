@@ -22,8 +22,14 @@ if {[info exists ::env(KEMI_TREE_ONLY)]} {
 }
 # DESIGN RULES
 # The clock-gate clones share their gates' enable nets, which placement repaired before they
-# existed: 4,324 ENA pins were over the slew limit at SS in run v4c.
+# existed: 4,324 ENA pins were over the slew limit at SS in run v4c. Case analysis holds scan_en
+# and test_mode constant in this SDC, so repair would leave their nets alone, though they switch
+# in the tester's modes: the port drove the top of the scan-enable tree with up to 1.2 ns of slew,
+# and test_mode its reset bypass with 1.4 ns (placement estimate on the tree of trial v5c).
+# Repair runs with their case analysis lifted, and the SDC's values come back after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
