@@ -208,3 +208,53 @@ not produce the figure.
      - -
      - -
      - 08_first_detailed_route.rst
+   * - v5, tree stage with scan-enable trees for the clones, design-rule repair and clock drivers pulled back, from the placement of v4
+     - 4ba4517 RTL, flow of ee61978
+     - global route
+     - -159.8 / +14.2 at global route (+11.9 / +40.4 after the tree)
+     - -2,308 / 0
+     - -25.2, 75 endpoints (-60.5, 104 after the tree)
+     - 1,745
+     - -
+     - -
+     - 09_clean_build.rst
+   * - v5b, global route of v5 with repair on the routed estimate
+     - 4ba4517 RTL, flow of 129322e
+     - global route
+     - +30.2 / +33.8 at global route
+     - 0 / 0
+     - -7.8, 2 endpoints
+     - 1,907 (separate global route of the final database)
+     - -
+     - -
+     - 09_clean_build.rst
+   * - v5c, tree stage of v5 with every clock gate moved to its flops, then the global route of v5b
+     - 4ba4517 RTL, flow of 7ddcf88
+     - global route
+     - +16.7 / +33.8 at global route (+10.8 / +40.4 after the tree)
+     - 0 / 0
+     - -2.4, 2 endpoints (-70.7, 118 after the tree)
+     - 1,916 before repair
+     - -
+     - -
+     - 09_clean_build.rst
+   * - r91396cc, clean build by make signoff, detailed router stopped after its first round; sign-off run so_clean
+     - 91396cc (RTL 4ba4517)
+     - GDS and the whole sign-off run (no ECO)
+     - -148.1 / met, sign-off at SS
+     - -4,645 / 0
+     - -102.3, 174 endpoints at FF
+     - 1,350
+     - 108,315 after the first round
+     - 64.3% (check-util)
+     - 09_clean_build.rst
+   * - v5d, tree stage of v5c with design repair of the constant nets
+     - 4ba4517 RTL, flow of 9f00e6e
+     - clock tree
+     - +10.8 / +40.4 after the tree
+     - 0 / 0
+     - -70.7, 118 endpoints after the tree
+     - -
+     - -
+     - -
+     - 09_clean_build.rst
