@@ -66,6 +66,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # Repair after the tree runs in the hook, once the SDC has been read again with the tree built.
 export KEMI_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_GATE_SPREAD ?= 20
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Most flops sit behind one of about 2,000 clock gates. The builder takes each gate for a macro
@@ -80,9 +81,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 # TIMING REPAIR
 # Setup is repaired to 30 ps, which the late kit update's wire capacitance is expected to take.
-# Hold is repaired to 10 ps at the fast corner.
+# Hold is repaired to 10 ps at the fast corner, and to 4 ps on the scan inputs (flow/setup.tcl).
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
+export SCAN_HOLD_SLACK_MARGIN ?= 4
 
 # DETAILED ROUTE
 # A round of the detailed router takes 60 to 90 minutes and up to 47 GB here (runs v4b and v4c),

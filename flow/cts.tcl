@@ -30,7 +30,8 @@ if {[info exists ::env(KEMI_TREE_ONLY)]} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing_helper -max_buffer_percent 30
+repair_timing_helper -setup
+repair_hold_with_scan_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,10 +19,10 @@ if {[info commands ::kemi_legalize] eq ""} {
 # clones by location, so that every gated flop is one gate from the register tree.
 # A channel's gated flops can lie far apart, and one gate then drove 7 flops through 27 fF with a
 # 139 ps slew, 226 ps after the free flops at FF (clock-tree run of commit 15e096c). A gate's
-# flops are therefore also split until each group spans at most 20 um.
+# flops are therefore also split until each group spans at most CLOCK_GATE_SPREAD (20 um).
 set block [ord::get_db_block]
 set limit 8
-set spread [dbu 20]
+set spread [dbu $::env(CLOCK_GATE_SPREAD)]
 set split 0
 set added 0
 foreach gate [$block getInsts] {

@@ -34,7 +34,7 @@ report_stage_timing 5_1_grt_routed
 # congested nets again, and repair_design had not passed 6,000 nets after 25 minutes.
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
-repair_timing_helper -hold
+repair_hold_with_scan_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

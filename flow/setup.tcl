@@ -500,3 +500,19 @@ proc pull_clock_drivers {distance} {
   }
   return $moved
 }
+
+# Hold repair with a smaller margin on the scan inputs. An SI pin takes its chain neighbour's
+# output over a short local wire, yet with the 10 ps margin nearly every hold buffer of trial v5c
+# (13,749 of 14,249) stood in front of one. Functional paths are repaired to the full margin first,
+# with the SI pins set aside by a hold exception that is taken off right after; then every endpoint
+# is repaired to SCAN_HOLD_SLACK_MARGIN. A miss left after routing goes to the ECO stage.
+proc repair_hold_with_scan_margin {args} {
+  set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
+  set_false_path -hold -to $scan_inputs
+  repair_timing_helper -hold {*}$args
+  unset_path_exceptions -hold -to $scan_inputs
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
+  repair_timing_helper -hold {*}$args
+  set ::env(HOLD_SLACK_MARGIN) $margin
+}
