@@ -258,3 +258,33 @@ not produce the figure.
      - -
      - -
      - 09_clean_build.rst
+   * - v6a, hold repaired to 4 ps on the SI pins and 10 ps elsewhere, from the placement of v4
+     - 4ba4517 RTL, flow of 3e6e007
+     - global route
+     - +21.6 / +33.9
+     - 0 / 0
+     - -3.0, 2 endpoints
+     - 1,868 (first route)
+     - -
+     - 23,967 um2 of cells (9,425 hold buffers)
+     - 10_hold_buffers_and_hotspots.rst
+   * - v6b, v6a with clock gates split at 40 um
+     - 4ba4517 RTL, flow of 3e6e007 with CLOCK_GATE_SPREAD=40
+     - global route, stopped in repair
+     - +28.5 / +30.2 after the tree
+     - 0 / 0
+     - -10.2, 1 endpoint after the tree
+     - 2,004 (first route)
+     - -
+     - 22,709 um2 of cells after the tree
+     - 10_hold_buffers_and_hotspots.rst
+   * - p1, v6a with a global placement padding of 2 sites
+     - 4ba4517 RTL, flow of 3e6e007 with CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=2
+     - global route, stopped in repair
+     - +34.1 / +31.2 after the tree
+     - 0 / 0
+     - +2.4 after the tree
+     - 3,552 (first route)
+     - -
+     - 24,499 um2 of cells after the tree
+     - 10_hold_buffers_and_hotspots.rst
