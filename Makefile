@@ -36,10 +36,12 @@ ci: signoff-function early
 
 # FULL SIGN-OFF
 # Every stage to GDS, the sign-off run and the own checks. Each check runs even when an earlier
-# one fails, and the target fails if any did.
+# one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv, which the record check compares later runs with.
+SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k bumps-check checks handoff || status=1; \
 	exit $$status
 

@@ -32,6 +32,7 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
 repair_hold_with_scan_margin -max_buffer_percent 30
+keep_sequential_lvt 4_cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

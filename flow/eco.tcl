@@ -100,6 +100,7 @@ set before [snapshot_cells]
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+keep_sequential_lvt 5_4_eco
 settle_changed_cells $before
 route_changed_nets 5_4_eco
 

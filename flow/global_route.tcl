@@ -35,6 +35,7 @@ report_stage_timing 5_1_grt_routed
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_hold_with_scan_margin
+keep_sequential_lvt 5_1_grt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

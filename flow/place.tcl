@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # SETUP REPAIR
 # Hold waits for the clock tree.
 repair_timing_helper -setup
+keep_sequential_lvt 3_place
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -516,3 +516,28 @@ proc repair_hold_with_scan_margin {args} {
   repair_timing_helper -hold {*}$args
   set ::env(HOLD_SLACK_MARGIN) $margin
 }
+
+# The plan keeps every flop, latch and clock gate LVT. DONT_USE_CELLS bars the other flavours, yet
+# the clean build of commit d0d1a9a ended with one RVT scan flop (u_host/stop_valid, SDFHx2_R),
+# from a repair step that did not honour the list. After each repair, any sequential cell of
+# another flavour is put back on its LVT twin, which has the same footprint and pins, and each one
+# is named in the log so that the step is known.
+proc keep_sequential_lvt {step} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^((?:SDF|DFF|DLL|DHL|ICG)[A-Za-z0-9]*_ASAP7_75t_)(R|SL)$} $name -> stem flavour]} {
+      continue
+    }
+    set twin [$db findMaster ${stem}L]
+    if {$twin eq "NULL"} {
+      error "keep_sequential_lvt: no LVT twin of $name for [$inst getName]"
+    }
+    puts "keep_sequential_lvt $step: [$inst getName] $name -> ${stem}L"
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "keep_sequential_lvt $step: $swapped sequential cells put back on LVT"
+  return $swapped
+}
