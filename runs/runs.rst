@@ -288,3 +288,13 @@ not produce the figure.
      - -
      - 24,499 um2 of cells after the tree
      - 10_hold_buffers_and_hotspots.rst
+   * - rd0d1a9a, one uninterrupted make signoff from a clean checkout, detailed router stopped after its first round; sign-off run so_rd0d1a9a
+     - d0d1a9a (RTL 4ba4517)
+     - GDS, the whole sign-off run, own checks and hand-off views (no ECO)
+     - -77.8 / met, sign-off at SS (+30.3 / +33.8 at global route)
+     - -
+     - -4.2, 2 endpoints at FF (+5.4 at global route)
+     - 2,128 (first route)
+     - 115,557 after the first round
+     - 24,633 um2 of cells, 64.9% (check-util)
+     - 12_clean_make_signoff.rst

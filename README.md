@@ -20,102 +20,88 @@ fills the east of the channel region and half A, and half B stays empty.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
-The second picture is the final GDS of run v4c (two rounds of detailed
-routing, 31,645 violations left), drawn by `flow/route_picture.py` with M4
-(red), M5 (orange), M6 (purple) and M7 (cyan); M2, M3 and the M8 and M9
-grid are left out. Over the macro columns only M6 runs east to west, and it
-is full there.
+The second picture is the final GDS of run rd0d1a9a (the clean `make
+signoff` of commit d0d1a9a, one round of detailed routing, 115,557 router
+violations left), drawn by `flow/route_picture.py` with M4 (red), M5
+(orange), M6 (purple) and M7 (cyan); M2, M3 and the M8 and M9 grid are left
+out. Over the macro columns only M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF FAIL).** The function checks pass in full:
-bench, coverage and mutants (26 of 30, 15 of 20 in control logic) on
-commit 61a34db. The frozen RTL (commit 4ba4517) has a detailed route two
-rounds long (run v4c, 31,645 router violations left, no ECO) and a GDS,
-and every sign-off check has now run on that layout, in two runs: so_full
-(stopped with a session after most checks) and so_rest (the checks so_full
-had not ended).
-
-A build from a clean checkout of commit 91396cc (run r91396cc: `make
-signoff`, the detailed router stopped after its first round) reproduced
-v4 exactly up to the global route and left 108,315 router violations. Its
-finish stage stopped on a copy step that `make route` lacked (added in
-commit cffdcf4); the clone's own stage targets took the routed database on,
-and the rest of the recipe of `make signoff` ran by hand. Its sign-off run
-(so_clean) ended SIGNOFF FAIL: 22 checks passed, clocks and record
-failed (the record file came after that commit), and routing, drc, lvs,
-slack and electrical are open on the pending list. So every check of `make signoff` has run on
-a layout built from a clean checkout, but not yet in one uninterrupted
-`make signoff`.
-
-Verdicts on the layout of v4c:
+**Not signed off (SIGNOFF FAIL).** One uninterrupted `make signoff` from
+a clean checkout of commit d0d1a9a (run rd0d1a9a, 330 minutes, 12 threads,
+`runs/12_clean_make_signoff.rst`) built the frozen RTL (commit 4ba4517) to
+GDS with one round of detailed routing and no ECO, and ran the whole
+sign-off (run so_rd0d1a9a), the bump check, the own checks and the hand-off
+views, with no step by hand. The verdict is SIGNOFF FAIL with 22 checks
+passed:
 
 | verdict | checks |
 |---|---|
-| pass | lock, size, design, placement, grid, bench, equiv, crossings, macros, gatesim (24 of 24), power, parasitics, corners, rtl, ir, sdc, constrained, exceptions; structure since the unused AXI and doorbell bits are listed |
-| fail, all but clocks now listed in `signoff/pending` | slack (setup -148.2 ps at SS, hold -101.8 ps at FF), electrical (14,265 slew and 94 capacitance misses), lvs (1,180 shorts), drc (14 of 17 rule items), routing (36 of 40 rule items, the router's violations), clocks (11 clock pins over 60 ps at TT) |
-| N/A | antenna (the kit has no antenna rules), faults (no project fault listed), record (so_rest wrote `runs/signoff.csv`) |
-| not judged | goals: so_rest ran without the bench, which gives its figures; func_r4 measured them within their bounds |
+| pass | lock, size, design, placement, grid, structure, bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, macros, power, ir, parasitics, corners, goals, sdc, constrained, exceptions |
+| fail | clocks: only its pending row failed, since nothing under it failed any more (the row is now removed); record: 25 of the run's figures are not in `runs/signoff.csv`, which holds five figures of run v4c (pending) |
+| open, in `signoff/pending` | routing (90,482 router violations), drc (22 of 25 rule items), lvs (4,422 shorts), slack (setup -77.8 ps on 13 endpoints at SS, hold -4.2 ps on 2 at FF), electrical (1,220 slew misses at SS, 16 scan ports without a buffer) |
+| N/A | frozen, antenna, rebuilt, levels, faults |
 
-The misses stand in `signoff/pending` with their causes. The shift-mode
-reset path of so_full (-657 ps) is gone: the shift mode now holds the resets
-inactive, as the tester does while the chains shift (commit 91396cc), and
-shift-mode setup is +658 ps at SS in so_clean.
+Every open item follows from the detailed route: one round of the router
+(about 90 minutes at 47 GB here) leaves the congested engine and slot-reader
+areas unfinished, and the long detours cost about 108 ps of setup against the
+global-route estimate, where the same build met setup (+30.3 ps) and hold
+(+5.4 ps). The ECO stage is written and has not run.
 
-The tree and global-route stages were changed after v4c (commits ee61978,
-129322e, 7ddcf88 and 9f00e6e): scan-enable trees for the clock-gate clones,
-design-rule repair after the tree (constant test nets included), clock
-drivers and gates moved back to their sinks, and repair on the routed
-estimate at global route. Judged at global route on
-the placed database of v4 (trial v5b), core setup is +30.2 ps, hold -7.8 ps on
-2 endpoints and 4 pins miss the slew limit (against -46.0 ps, -96.6 ps and
-495 pins for v4), but the overflow grew from 1,350 to 1,907. These stages
-have not been through the detailed router yet (`runs/09_clean_build.rst`).
+After d0d1a9a the flow changed twice, and neither change has been routed:
+
+* commit 3e6e007 repairs hold to 4 ps on the scan inputs and 10 ps elsewhere
+  (trial v6a on the placed database of v4: hold buffers 15,912 to 9,425 at
+  global route, cell area -2.7%, first-route overflow 2,128 to 1,868, setup
+  +21.6 / +33.9 ps, hold -3.0 ps on 2 endpoints;
+  `runs/10_hold_buffers_and_hotspots.rst`);
+* commit ac09dac puts any sequential cell of another flavour back on its LVT
+  twin after each repair, for the one RVT scan flop that failed
+  `check-slvt` in rd0d1a9a.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landing of commit
-5cced52 (3,428 s). Since then only the shift mode's constraints changed of
-what CI runs; the CI's checks of the shift mode on the placed database of
-v4 (`flow/ci.tcl` and `signoff run --early`) pass with them.
+d0d1a9a (2,892 s). Since then the RTL, testbench and constraints have not
+changed; `make early` (the flow through global placement with its checks and
+`signoff run --early`) passed on commit 3e6e007 in a clean clone.
 
-Figures below come from the runs named in the last column; "func_r4" is
-`signoff run --only lock,design,bench,coverage,mutants` on commit 61a34db,
-"v4" is the flow run of RTL 4ba4517 with the flow of commit ab80a94, "v4c"
-is its detailed route (`runs/08_first_detailed_route.rst`), so_full and
-so_rest are the sign-off runs on v4c, and v5b the trial of the new tree and
-global-route stages (`runs/09_clean_build.rst`).
+Figures below come from the runs named in the last column: "rd0d1a9a" is the
+clean `make signoff` of commit d0d1a9a and "so_rd0d1a9a" its sign-off run,
+"func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
+commit 61a34db, "v4" is the flow run of RTL 4ba4517 with the flow of commit
+ab80a94 and "v4c" its earlier detailed route (`runs/08_first_detailed_route.rst`),
+and v6a the trial of commit 3e6e007.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload`, func_r4, 61a34db |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench run `test=workload`, func_r4, 61a34db |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload`, func_r4, 61a34db; goals pass in so_rd0d1a9a |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench run `test=workload`, func_r4, 61a34db; goals pass in so_rd0d1a9a |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass | 16 of 16 items | func_r4, 61a34db |
-| coverage, lines and branches | at least 90% | passing (3 of 3 items) | func_r4, 61a34db |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | func_r4, 61a34db |
-| cells | about 50,000 | 114,205 after the flow's synthesis, 143,450 after the tree and hold repair | v4 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.0 ps placed, +31.7 ps after the tree, -46.0 ps at global route, -148.2 ps routed (106 endpoints, no ECO); +30.2 ps at global route with the new stages | v4, v4c, so_full; v5b |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +97.5 ps placed, +40.4 ps after the tree, +15.1 ps at global route, +26.0 ps routed; +33.8 ps at global route with the new stages | v4, v4c; v5b |
-| hold (FF, 8 ps uncertainty) | 0 ps | -122.2 ps on 187 core endpoints after the tree, -96.6 ps on 162 at global route, -101.8 ps routed; -7.8 ps on 2 at global route with the new stages | v4, v4c, so_full; v5b |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64% after the tree and repair | v4 |
-| routing overflow and violations | 0 | 1,350 overflows at global route; 31,645 violations after two rounds of detailed routing; 1,907 overflows with the new stages | v4, v4c; v5b |
-| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | v4c |
-| SLVT share of instances | at most 32% | 11.4% (15,656 of 137,687) | `make check-slvt` on v4c |
-| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 697 ps and 256 ps (`check-skew` fails); port-register spreads 35 and 42 ps | `make check-skew` on v4c |
-| port-register spread (sign-off) | 62.5 ps core, 50 ps fabric at SS | 58.5 ps and 47.0 ps | so_rest on v4c |
-| clock-pin slew at TT | at most 60 ps | 108 ps, 11 of 30,155 pins over | so_rest on v4c |
-| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_full on v4c |
-| LVS | clean | 1,180 shorts | so_full on v4c |
-| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | v4c |
-| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c |
-| sign-off timing, electrical | no miss | slack fails in func; 14,265 slew and 94 capacitance misses; 4 slew misses at global route with the new stages | so_full on v4c; v5b |
-| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_full, so_rest on v4c |
-| power | within the limits | passes | so_full on v4c |
-| static IR drop per rail (sign-off, at the bump sites) | at most 3% | passes | so_full on v4c |
-| final netlist against the RTL | match | passes (21 of 92,039 compare points by 20,000 random cycles) | so_full on v4c |
-| DRC | clean | 14 of 17 rule items fail (128 of 637 windows run) | so_full on v4c |
-| routing rules | clean | 36 of 40 rule items fail (8,331 M2 end-of-line keep-outs among them) | so_rest on v4c |
-| sign-off run of the clean build | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; clocks and record fail; routing (85,775 router violations after one round), drc, lvs (4,130 shorts), slack (setup -148.1 ps, hold -102.3 ps) and electrical (14,366 slew misses) open | so_clean, r91396cc |
-| power, static drop (clean build) | within the limits, 3% a rail | 72.1 mW; 14.9 mV (2.37%) | so_clean, r91396cc |
+| bench runs on RTL | all pass | 16 of 16 items | so_rd0d1a9a, d0d1a9a |
+| coverage, lines and branches | at least 90% | passing (3 of 3 items) | func_r4, 61a34db; passes in so_rd0d1a9a |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | func_r4, 61a34db; passes in so_rd0d1a9a |
+| cells | about 50,000 | 114,197 after the flow's synthesis, 140,754 placed at the end | rd0d1a9a |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +10.8 ps after the tree, +30.3 ps at global route, -77.8 ps routed (13 endpoints, one router round, no ECO) | rd0d1a9a, so_rd0d1a9a |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.8 ps at global route, met routed | rd0d1a9a, so_rd0d1a9a |
+| hold (FF, 8 ps uncertainty) | 0 ps | -70.7 ps on 118 endpoints after the tree, +5.4 ps at global route, -4.2 ps routed (2 SI pins) | rd0d1a9a, so_rd0d1a9a |
+| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64.9% at the end | v4; `check-util` on rd0d1a9a |
+| routing overflow and violations | 0 | 2,128 overflows at the first global route, 115,557 violations after one router round; 1,868 first-route overflows with commit 3e6e007 | rd0d1a9a; v6a |
+| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rd0d1a9a |
+| SLVT share of instances | at most 32% | 11.0% (15,550 of 140,754); one RVT scan flop fails `check-slvt` | rd0d1a9a |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 636 ps and 264 ps (`check-skew` fails) | rd0d1a9a |
+| port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 58.9 ps | so_rd0d1a9a |
+| clock-pin slew | at most 60 ps | 52.8 ps at the worst pin | so_rd0d1a9a |
+| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_rd0d1a9a |
+| LVS | clean | 4,422 shorts, VDD to VSS among them | so_rd0d1a9a |
+| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | rd0d1a9a |
+| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c; passes on rd0d1a9a |
+| sign-off electrical | no miss | 1,220 slew misses at SS (worst 424 ps); 16 scan ports without a buffer | so_rd0d1a9a |
+| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_rd0d1a9a |
+| power | within the limits | 72.5 mW, passes | so_rd0d1a9a |
+| static IR drop per rail (sign-off, at the bump sites) | at most 3% | 14.97 mV (2.38%), passes | so_rd0d1a9a |
+| final netlist against the RTL | match | passes | so_rd0d1a9a |
+| DRC | clean | 22 of 25 rule items fail (3,325 violations) | so_rd0d1a9a |
+| routing rules | clean | 90,482 router violations, 16,488 shorts, 29,334 M2 end-of-line keep-outs | so_rd0d1a9a |
 
 ### RTL freeze and die outline
 
@@ -160,50 +146,57 @@ run v4, `IFP-0100` and `IFP-0101`):
   regions.
 * Hand-off targets for GDS, LEF, Liberty per corner (each corner in a
   session of its own, from the functional SDC without `set_driving_cell`),
-  netlist, SPEF and SDC of both modes; `make handoff` wrote all of them from
-  v4c in 20 minutes. The views were not read back by another tool.
-* Every sign-off check has run on the routed design of v4c (so_full and
-  so_rest), and each miss stands in `signoff/pending`.
+  netlist, SPEF and SDC of both modes; `make signoff` of rd0d1a9a wrote all
+  of them. The views were not read back by another tool.
+* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a) ran
+  every stage, every sign-off check and every own check on the routed
+  design, and each miss stands in `signoff/pending`.
 
 ### Open
 
-* Detailed route: 31,645 violations after two rounds (108,315 after the
-  first), half of them on M2 next to cell pins. The router needs about 47 GB
-  with 12 threads and ran partly in swap; a round takes 60 to 90 minutes
-  here, so the flow stops the router after its first round
-  (`DETAILED_ROUTE_END_ITERATION`, two rounds on make's command line for
-  v4c). The overflow at global route grows with every repair (1,350 in v4,
-  1,907 in v5b), nearly all on the horizontal layers M2, M4 and M6, while
-  M7 stays under 10% used: the 4:1 outline sends most long wires east to
-  west.
-* The new tree and global-route stages (v5b) have not been routed; their
-  figures hold at global route only. The `scan_en` port drove the top of its
-  tree across the core (500 ps of slew, 4 pins at global route of v5b); the
-  tree stage now repairs the constant test nets too (trial v5d, 14 pins over
-  a limit after the tree against 86), which has not been through the global
-  route.
-* Clock tree: hold repair adds about 15,000 buffers. Insertion is over the
-  plan's budget (`check-skew` on v4c: 697 and 256 ps, pending), and 11 clock
-  pins of v4c had more than 60 ps of slew at TT behind gates far from their
-  flops, which the tree stage now moves (trial v5c, not yet routed).
-* Not run yet: the ECO stage, and one uninterrupted `make signoff` from a
-  clean checkout (the clean build of 91396cc needed the copy step of
-  cffdcf4 by hand, `runs/09_clean_build.rst`). On the routed designs of v4c
-  and r91396cc `check-scan`, `check-xprop`, `check-slvt`, `check-util` and
-  `bumps-check` pass, and `check-skew` and `check-regions` fail.
+* Detailed route: 115,557 violations after the router's first round in
+  rd0d1a9a, and with them the open drc, lvs, slack and electrical items. The
+  router needs about 47 GB with 12 threads and a round takes 60 to 90
+  minutes here, so the flow stops it after one round
+  (`DETAILED_ROUTE_END_ITERATION`). The first global route overflows 2,128
+  times, nearly all on the horizontal layers, in two hotspots below the
+  macros: the engine (x 120 to 220 um) and the slot reader (x 300 to 360 um).
+  What fills them: hold buffers on scan inputs (13,749 of 14,249 hold buffers
+  of trial v5c drove SI pins) and the clock-gate clones (10,697 gates,
+  11,388 clock nets for 30,151 flops, 12% of the cell area)
+  (`runs/10_hold_buffers_and_hotspots.rst`). Commit 3e6e007 takes the
+  overflow to 1,868 at global route (trial v6a) and has not been routed.
+  Fewer clock-gate clones (v6b) broke the clock-pin slew, and a global
+  placement padding (p1) pushed cells east of the segment macros; neither
+  was kept.
+* The ECO stage is written and has never run.
+* Clock insertion is over the plan's budget (`check-skew` on rd0d1a9a: 636
+  and 264 ps against 450 and 150 ps).
+* One RVT scan flop on rd0d1a9a (`check-slvt` fails); commit ac09dac puts
+  such cells back on LVT, not yet measured on a routed build.
+* `runs/signoff.csv` holds only five figures of v4c (record fails); it needs a
+  full sign-off run with `--record` on a routed build (`make signoff
+  SIGNOFF_ARGS=--record`), which CI cannot do.
+* The bench runs take about 74 s of simulation (so_clean) against the 40 s that keeps
+  gate-level runs and mutants short. A study (`runs/11_bench_time.rst`)
+  found 94% of the time in the RTL model and about 54,000 cycles that the
+  plan's windows fix (about 30 s); 40 s needs shorter plan windows. A
+  bench change that cut 5.2% of the cycles was not landed, since the mutants
+  were not run again with it.
+* Bench defect: `test=registers` fails at `+seed=3` on the unchanged bench.
+  Its loop over "unlisted" packet types includes type 5, `STOP`, sent to a
+  random channel (190), so the bench's expectation is wrong, not the
+  design. The bench's own seed passes; the fix (leave type 5 out of the
+  loop) is not made yet.
 * The configuration lists no project fault, so the faults check is N/A.
 * Surviving mutants 16, 22 and 29 change one channel's wake or hold update
   in the engine, and 28 marks page 21 lost when another page takes an error
   beat; no check at the ports was found for them. The bar is met.
-* The bench runs take 74 s of simulation in all (so_clean) against the 40 s
-  that keeps gate-level runs and mutants short; about 4,800 clock-gate triggers at each
-  edge set the simulator's speed.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
-  the units do not keep to their regions; fences lengthened the wirelength
-  or made global placement diverge in every try. The horizontal layers bind
-  the global route (runs/08).
+  the units do not keep to their regions (`check-regions` fails); fences
+  lengthened the wirelength or made global placement diverge in every try.
 * The design is about 2.3 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
@@ -221,7 +214,7 @@ with gcc.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (hours) |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 5.5 hours with 12 threads); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (not yet run, and not part of `make route`) |
