@@ -298,3 +298,13 @@ not produce the figure.
      - 115,557 after the first round
      - 24,633 um2 of cells, 64.9% (check-util)
      - 12_clean_make_signoff.rst
+   * - rac09dac, clean make signoff with --record, detailed router stopped after its first round; sign-off run so_rac09dac
+     - ac09dac (RTL 4ba4517)
+     - GDS, the whole sign-off run, own checks and hand-off views (no ECO)
+     - -87.2 / met, sign-off at SS (+21.6 / +33.9 at global route)
+     - -
+     - -10.4, 26 endpoints at FF (-3.0, 2 endpoints at global route)
+     - 1,868 (first route)
+     - 111,058 after the first round
+     - 23,970 um2 of cells, 63.8% (check-util)
+     - 13_clean_make_signoff_recorded.rst

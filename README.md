@@ -20,88 +20,82 @@ fills the east of the channel region and half A, and half B stays empty.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
-The second picture is the final GDS of run rd0d1a9a (the clean `make
-signoff` of commit d0d1a9a, one round of detailed routing, 115,557 router
+The second picture is the final GDS of run rac09dac (the clean `make
+signoff` of commit ac09dac, one round of detailed routing, 111,058 router
 violations left), drawn by `flow/route_picture.py` with M4 (red), M5
 (orange), M6 (purple) and M7 (cyan); M2, M3 and the M8 and M9 grid are left
 out. Over the macro columns only M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF FAIL).** One uninterrupted `make signoff` from
-a clean checkout of commit d0d1a9a (run rd0d1a9a, 330 minutes, 12 threads,
-`runs/12_clean_make_signoff.rst`) built the frozen RTL (commit 4ba4517) to
-GDS with one round of detailed routing and no ECO, and ran the whole
-sign-off (run so_rd0d1a9a), the bump check, the own checks and the hand-off
-views, with no step by hand. The verdict is SIGNOFF FAIL with 22 checks
-passed:
+**Not signed off (SIGNOFF FAIL).** Two uninterrupted `make signoff` runs,
+each from a clean checkout with an empty `build/`, built the frozen RTL
+(commit 4ba4517) to GDS with one round of detailed routing and no ECO, and
+ran the whole sign-off, the bump check, the own checks and the hand-off
+views with no step by hand:
+
+* rd0d1a9a, commit d0d1a9a, 330 minutes beside other runs
+  (`runs/12_clean_make_signoff.rst`);
+* rac09dac, commit ac09dac, about 2 h 25 min alone on the machine, with
+  `SIGNOFF_ARGS=--record` (`runs/13_clean_make_signoff_recorded.rst`). The
+  figures below come from it unless the table says otherwise.
+
+Verdicts of its sign-off run so_rac09dac (SIGNOFF FAIL, 22 passed):
 
 | verdict | checks |
 |---|---|
 | pass | lock, size, design, placement, grid, structure, bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, macros, power, ir, parasitics, corners, goals, sdc, constrained, exceptions |
-| fail | clocks: only its pending row failed, since nothing under it failed any more (the row is now removed); record: 25 of the run's figures are not in `runs/signoff.csv`, which holds five figures of run v4c (pending) |
-| open, in `signoff/pending` | routing (90,482 router violations), drc (22 of 25 rule items), lvs (4,422 shorts), slack (setup -77.8 ps on 13 endpoints at SS, hold -4.2 ps on 2 at FF), electrical (1,220 slew misses at SS, 16 scan ports without a buffer) |
-| N/A | frozen, antenna, rebuilt, levels, faults |
+| fail | clocks: only its pending row failed, since nothing under it fails any more (the row was still in commit ac09dac and is removed since) |
+| open, in `signoff/pending` | routing (85,776 router violations), drc (23 of 26 rule items), lvs (4,126 shorts), slack (setup -87.2 ps on 25 endpoints at SS, hold -10.4 ps on 26 at FF), electrical (1,157 slew misses at SS, 16 scan ports without a buffer) |
+| N/A | frozen, antenna, rebuilt, levels, faults; record, since this run wrote its 30 figures to `runs/signoff.csv` |
 
 Every open item follows from the detailed route: one round of the router
-(about 90 minutes at 47 GB here) leaves the congested engine and slot-reader
-areas unfinished, and the long detours cost about 108 ps of setup against the
-global-route estimate, where the same build met setup (+30.3 ps) and hold
-(+5.4 ps). The ECO stage is written and has not run.
-
-After d0d1a9a the flow changed twice, and neither change has been routed:
-
-* commit 3e6e007 repairs hold to 4 ps on the scan inputs and 10 ps elsewhere
-  (trial v6a on the placed database of v4: hold buffers 15,912 to 9,425 at
-  global route, cell area -2.7%, first-route overflow 2,128 to 1,868, setup
-  +21.6 / +33.9 ps, hold -3.0 ps on 2 endpoints;
-  `runs/10_hold_buffers_and_hotspots.rst`);
-* commit ac09dac puts any sequential cell of another flavour back on its LVT
-  twin after each repair, for the one RVT scan flop that failed
-  `check-slvt` in rd0d1a9a.
+leaves the congested engine and slot-reader areas unfinished, and the
+detours cost about 109 ps of setup against the global-route estimate, where
+the same build met setup (+21.6 ps) and missed hold by 3.0 ps on 2
+endpoints. The ECO stage is written and has not run.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landing of commit
 d0d1a9a (2,892 s). Since then the RTL, testbench and constraints have not
 changed; `make early` (the flow through global placement with its checks and
-`signoff run --early`) passed on commit 3e6e007 in a clean clone.
+`signoff run --early`) passed on commit e80472a in a clean clone with an
+empty environment.
 
-Figures below come from the runs named in the last column: "rd0d1a9a" is the
-clean `make signoff` of commit d0d1a9a and "so_rd0d1a9a" its sign-off run,
+In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
 "func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
-commit 61a34db, "v4" is the flow run of RTL 4ba4517 with the flow of commit
-ab80a94 and "v4c" its earlier detailed route (`runs/08_first_detailed_route.rst`),
-and v6a the trial of commit 3e6e007.
+commit 61a34db; "v4" is the flow run of RTL 4ba4517 with the flow of commit
+ab80a94.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload`, func_r4, 61a34db; goals pass in so_rd0d1a9a |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench run `test=workload`, func_r4, 61a34db; goals pass in so_rd0d1a9a |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload` in so_rac09dac, ac09dac |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | so_rac09dac, ac09dac |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass | 16 of 16 items | so_rd0d1a9a, d0d1a9a |
-| coverage, lines and branches | at least 90% | passing (3 of 3 items) | func_r4, 61a34db; passes in so_rd0d1a9a |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | func_r4, 61a34db; passes in so_rd0d1a9a |
-| cells | about 50,000 | 114,197 after the flow's synthesis, 140,754 placed at the end | rd0d1a9a |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +10.8 ps after the tree, +30.3 ps at global route, -77.8 ps routed (13 endpoints, one router round, no ECO) | rd0d1a9a, so_rd0d1a9a |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.8 ps at global route, met routed | rd0d1a9a, so_rd0d1a9a |
-| hold (FF, 8 ps uncertainty) | 0 ps | -70.7 ps on 118 endpoints after the tree, +5.4 ps at global route, -4.2 ps routed (2 SI pins) | rd0d1a9a, so_rd0d1a9a |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 64.9% at the end | v4; `check-util` on rd0d1a9a |
-| routing overflow and violations | 0 | 2,128 overflows at the first global route, 115,557 violations after one router round; 1,868 first-route overflows with commit 3e6e007 | rd0d1a9a; v6a |
-| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rd0d1a9a |
-| SLVT share of instances | at most 32% | 11.0% (15,550 of 140,754); one RVT scan flop fails `check-slvt` | rd0d1a9a |
-| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 636 ps and 264 ps (`check-skew` fails) | rd0d1a9a |
-| port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 58.9 ps | so_rd0d1a9a |
-| clock-pin slew | at most 60 ps | 52.8 ps at the worst pin | so_rd0d1a9a |
-| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_rd0d1a9a |
-| LVS | clean | 4,422 shorts, VDD to VSS among them | so_rd0d1a9a |
-| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | rd0d1a9a |
-| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | v4c; passes on rd0d1a9a |
-| sign-off electrical | no miss | 1,220 slew misses at SS (worst 424 ps); 16 scan ports without a buffer | so_rd0d1a9a |
-| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_rd0d1a9a |
-| power | within the limits | 72.5 mW, passes | so_rd0d1a9a |
-| static IR drop per rail (sign-off, at the bump sites) | at most 3% | 14.97 mV (2.38%), passes | so_rd0d1a9a |
-| final netlist against the RTL | match | passes | so_rd0d1a9a |
-| DRC | clean | 22 of 25 rule items fail (3,325 violations) | so_rd0d1a9a |
-| routing rules | clean | 90,482 router violations, 16,488 shorts, 29,334 M2 end-of-line keep-outs | so_rd0d1a9a |
+| bench runs on RTL | all pass | 16 of 16 items, 49 s of simulation | so_rac09dac, ac09dac |
+| coverage, lines and branches | at least 90% | 99.8% and 99.3% | so_rac09dac, ac09dac |
+| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), 75% in control (15 of 20) | so_rac09dac, ac09dac |
+| cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_rac09dac |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -87.2 ps routed (25 endpoints, one router round, no ECO) | rac09dac, so_rac09dac |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
+| hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.4 ps routed (26 endpoints, SI pins) | rac09dac, so_rac09dac |
+| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_rac09dac; `check-util` on rac09dac |
+| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round | rac09dac |
+| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
+| SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
+| port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 59.2 ps and 49.9 ps | so_rac09dac |
+| clock-pin slew | at most 60 ps | 55.3 ps at the worst pin | so_rac09dac |
+| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_rac09dac |
+| LVS | clean | 4,126 shorts, VDD to VSS among them | so_rac09dac |
+| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | rac09dac |
+| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | rac09dac |
+| sign-off electrical | no miss | 1,157 slew misses at SS (worst 561 ps); 16 scan ports without a buffer | so_rac09dac |
+| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_rac09dac |
+| power | within the limits | 72.4 mW, passes | so_rac09dac |
+| static IR drop per rail (sign-off, at the bump sites) | at most 3% | 14.97 mV (2.38%), passes | so_rac09dac |
+| final netlist against the RTL | match | passes (21 of 92,039 compare points by 20,000 random cycles) | so_rac09dac |
+| DRC | clean | 23 of 26 rule items fail (3,187 markers on 128 of 637 windows) | so_rac09dac |
+| routing rules | clean | 41 of 45 items fail, 85,776 router violations, no open net | so_rac09dac |
 
 ### RTL freeze and die outline
 
@@ -146,43 +140,42 @@ run v4, `IFP-0100` and `IFP-0101`):
   regions.
 * Hand-off targets for GDS, LEF, Liberty per corner (each corner in a
   session of its own, from the functional SDC without `set_driving_cell`),
-  netlist, SPEF and SDC of both modes; `make signoff` of rd0d1a9a wrote all
+  netlist, SPEF and SDC of both modes; `make signoff` of rac09dac wrote all
   of them. The views were not read back by another tool.
-* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a) ran
+* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a, then rac09dac) ran
   every stage, every sign-off check and every own check on the routed
   design, and each miss stands in `signoff/pending`.
 
 ### Open
 
-* Detailed route: 115,557 violations after the router's first round in
-  rd0d1a9a, and with them the open drc, lvs, slack and electrical items. The
-  router needs about 47 GB with 12 threads and a round takes 60 to 90
-  minutes here, so the flow stops it after one round
-  (`DETAILED_ROUTE_END_ITERATION`). The first global route overflows 2,128
-  times, nearly all on the horizontal layers, in two hotspots below the
+* Detailed route: 111,058 violations after the router's first round in
+  rac09dac (115,557 in rd0d1a9a), and with them the open drc, lvs, slack and electrical items. The
+  router needs about 47 GB with 12 threads and a round takes 30 minutes
+  alone on the machine (rac09dac) and up to 90 beside other runs, so the flow stops it after one round
+  (`DETAILED_ROUTE_END_ITERATION`). The first global route overflows 1,868
+  times (2,128 before commit 3e6e007), nearly all on the horizontal layers, in two hotspots below the
   macros: the engine (x 120 to 220 um) and the slot reader (x 300 to 360 um).
   What fills them: hold buffers on scan inputs (13,749 of 14,249 hold buffers
   of trial v5c drove SI pins) and the clock-gate clones (10,697 gates,
   11,388 clock nets for 30,151 flops, 12% of the cell area)
-  (`runs/10_hold_buffers_and_hotspots.rst`). Commit 3e6e007 takes the
-  overflow to 1,868 at global route (trial v6a) and has not been routed.
+  (`runs/10_hold_buffers_and_hotspots.rst`).
   Fewer clock-gate clones (v6b) broke the clock-pin slew, and a global
   placement padding (p1) pushed cells east of the segment macros; neither
   was kept.
 * The ECO stage is written and has never run.
-* Clock insertion is over the plan's budget (`check-skew` on rd0d1a9a: 636
-  and 264 ps against 450 and 150 ps).
-* One RVT scan flop on rd0d1a9a (`check-slvt` fails); commit ac09dac puts
-  such cells back on LVT, not yet measured on a routed build.
-* `runs/signoff.csv` holds only five figures of v4c (record fails); it needs a
-  full sign-off run with `--record` on a routed build (`make signoff
-  SIGNOFF_ARGS=--record`), which CI cannot do.
-* The bench runs take about 74 s of simulation (so_clean) against the 40 s that keeps
+* Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
+  and 274 ps against 450 and 150 ps), and the fabric clock's port-register
+  skew (49.9 ps) is 0.1 ps inside its 50 ps limit.
+* The bench runs take 49 s of simulation (so_rac09dac; 74 s in so_clean, beside other runs) against the 40 s that keeps
   gate-level runs and mutants short. A study (`runs/11_bench_time.rst`)
   found 94% of the time in the RTL model and about 54,000 cycles that the
   plan's windows fix (about 30 s); 40 s needs shorter plan windows. A
   bench change that cut 5.2% of the cycles was not landed, since the mutants
   were not run again with it.
+* LVT flops: the repair on the routed estimate at global route swapped two
+  scan flops to RVT in rac09dac; the guard of commit ac09dac put them back,
+  and `check-slvt` passes. Why that repair ignores the barred cells is not
+  known.
 * Bench defect: `test=registers` fails at `+seed=3` on the unchanged bench.
   Its loop over "unlisted" packet types includes type 5, `STOP`, sent to a
   random channel (190), so the bench's expectation is wrong, not the
@@ -191,7 +184,10 @@ run v4, `IFP-0100` and `IFP-0101`):
 * The configuration lists no project fault, so the faults check is N/A.
 * Surviving mutants 16, 22 and 29 change one channel's wake or hold update
   in the engine, and 28 marks page 21 lost when another page takes an error
-  beat; no check at the ports was found for them. The bar is met.
+  beat; no check at the ports was found for them. In the control draw,
+  mutants 94, 99, 100, 103 and 109 survive (engine drain, page-table write
+  select and loss progress, slot-reader stage open and empty flag;
+  so_rac09dac); they have no better test yet. The bar is met.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
