@@ -87,11 +87,11 @@ export HOLD_SLACK_MARGIN = 10
 export SCAN_HOLD_SLACK_MARGIN ?= 4
 
 # DETAILED ROUTE
-# A round of the detailed router takes 60 to 90 minutes and up to 47 GB here (runs v4b and v4c),
-# so a full build would not end within a working day. The router stops after its first round and
-# leaves what it has not cleared to the sign-off count; run v4c took two rounds, set on make's
-# command line (DETAILED_ROUTE_END_ITERATION=1).
-export DETAILED_ROUTE_END_ITERATION ?= 0
+# The first round alone left 111,058 violations (run rac09dac), and the second cut them to about
+# a third in run v4c. The router now stops after six rounds: the first three pass over the whole
+# block at about 30 minutes each with 12 threads and up to 48 GB, and the later ones only around
+# what is left. The ECO stage's route of the nets it touches takes the same limit.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -95,11 +95,56 @@ extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_stage_timing 5_4_eco_before
 
 # REPAIR
-# Setup is repaired before hold, so that hold buffers are not undone by sizing.
+# The scan ports are joined to their chains after the flow has buffered the ports, so they meet
+# a flop with no buffer between. Each gets a buffer of its own, so that the flop's functional
+# loads keep their wire. Slew and capacitance are repaired next, then setup without removing
+# buffers, so that the hold buffers stay, then hold.
 set before [snapshot_cells]
 global_route -start_incremental
-repair_timing_helper -setup
-repair_timing_helper -hold
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {![string match scan_* $port] || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  regsub -all {\W+} $port _ stem
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$stem]
+  set new_net [odb::dbNet_create $block port_buffer_${stem}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  }
+  lassign [box_centre [$bterm getBBox]] x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+utl::report "$port_buffers port buffers added"
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+repair_hold_with_scan_margin
 keep_sequential_lvt 5_4_eco
 settle_changed_cells $before
 route_changed_nets 5_4_eco
