@@ -36,11 +36,13 @@ proc settle_changed_cells {before} {
   check_placement -verbose
 
   set changed {}
+  set ::changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
+    lappend ::changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -59,10 +61,56 @@ proc settle_changed_cells {before} {
   utl::report "[dict size $changed] nets touched, $cut detailed wires removed"
 }
 
+# The router can stop on a pin without an access point (DRT-1231) beside a changed cell, on a net
+# that kept its wires. The wires of every net of the cells around a changed cell (3 um buckets)
+# are then removed as well, and the route runs once more on their guides.
 proc route_changed_nets {round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${round}.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/${round}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set arguments [list -output_drc $::env(REPORTS_DIR)/${round}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  if {![catch {detailed_route {*}$arguments} message]} {
+    return
+  }
+  utl::warn FLW 910 "detailed route of $round stopped ($message), routing the neighbours' nets again"
+  set block [ord::get_db_block]
+  set bucket [dbu 3]
+  set cells {}
+  foreach inst [$block getInsts] {
+    lassign [box_centre [$inst getBBox]] x y
+    dict lappend cells [list [expr {$x / $bucket}] [expr {$y / $bucket}]] $inst
+  }
+  set neighbours {}
+  foreach inst $::changed_insts {
+    lassign [box_centre [$inst getBBox]] x y
+    set column [expr {$x / $bucket}]
+    set row [expr {$y / $bucket}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        if {![dict exists $cells $key]} {
+          continue
+        }
+        foreach near [dict get $cells $key] {
+          foreach iterm [$near getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set neighbours [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  set cut 0
+  dict for {name net} $neighbours {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
+  }
+  utl::report "[dict size $neighbours] neighbouring nets, $cut detailed wires removed"
+  detailed_route {*}$arguments
 }
 
 # Each corner reads the extracted parasitics on its own, since one read serves only the first
