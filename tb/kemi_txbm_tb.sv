@@ -1582,7 +1582,7 @@ module kemi_txbm_tb;
 
     // Packets of unlisted types are ignored
     for (int t = 0; t < 16; t++)
-      if (t == 0 || t > 4) begin
+      if (!(4'(t) inside {DB_KICK, DB_SETUP, DB_WRITE_REG, DB_READ_REG, DB_STOP})) begin
         packet = noise();
         packet[63:60] = 4'(t);
         send(packet);
