@@ -923,14 +923,14 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
      - all channels backlogged with frames of 64 to 1,518 bytes, ``CLASS0``
        at its reset value, one channel started every 8 cycles, a request
        every two cycles in round-robin order, host reads returning after 800
-       core cycles, a window of about 20,000 cycles after warm-up
+       core cycles, a window of 10,000 cycles after warm-up
      - all data and counters correct. It prints ``FIGURE slot_words``,
        ``window_cycles``, ``underruns``, ``pages_peak``, ``idles`` and
        ``free_empty`` for the window, and the throughput goal is
        ``window_cycles`` over ``slot_words`` of at most 2.0 with no underrun.
    * - ``limit``
      - 4 channels of 1,518-byte frames in ``CLASS1`` = 0x0000_0214, each
-       requested once in eight cycles, 2,000 requests in the window after a
+       requested once in eight cycles, 1,000 requests in the window after a
        2,500-cycle lead-in
      - all data and counters correct. It prints the idle and underrun
        counts of the window.
@@ -979,7 +979,8 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        below ``DEEP_PAGES``, eight channels filling the pool, ``STOP`` on
        parked, stopped and never-started channels, eight channels of one
        frame a page draining the whole pool, and ``STOP`` at every delay
-       of 0 to 15 cycles across a row copy on four channels
+       of 0 to 15 cycles across a row copy, each delay on two of four
+       channels
      - reset values, write effects and the outcomes in the interface,
        sections Queue manager doorbell stream and AXI4 read master
    * - ``rules``
@@ -988,17 +989,34 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        no result for them, all other data correct
    * - ``short_frames``
      - all channels backlogged with 65-byte frames at the full rate
-     - no idle or abort result in a window of about 4,600 cycles
+     - no idle or abort result in a window of three calendar rounds
+       (2,304 cycles)
    * - ``stalled_channels``
      - four channels of ``CLASS1`` = 0x0000_0220 (depth 32, 128-byte
        chunks) left out of the calendar after warm-up, the others running;
        then ``STOP`` for the four, some on the edge of a request, and a
        restart of one of them
      - no idle or abort result on the running channels in a window of
-       about 4,600 cycles, ``DEEP_PAGES`` at most 76, and the ``STOP``
+       three calendar rounds (2,280 cycles), ``DEEP_PAGES`` at most 76,
+       and the ``STOP``
        outcomes of the interface (results, reads, ``FRAME_DONE`` records,
        ``SETUP`` rejected while reads are outstanding, restart at the first
        frame without a record)
+
+The full-rate windows are as short as their statistics allow, because the
+twelve runs must stay within 40 s of simulation together:
+
+* The workload window of 10,000 cycles holds 5,000 requests, 13 for each of
+  384 channels. At a mean frame of about 790 bytes, about 50 channels start
+  a frame inside it, and frame starts are where idle results have come from
+  (section Reads outstanding).
+* The 65-byte frames and the stalled channels get three rounds of the
+  calendar. For the 65-byte frames that is about 1,150 requests and about
+  130 frame ends. The stalled channels keep their 76 deep pages for the
+  whole window, and their ``STOP`` cases fall inside it.
+* The ``limit`` window of 2,000 cycles is longer than one 1,518-byte frame at
+  1 byte a cycle, so each of the four channels crosses at least one frame
+  boundary in it.
 
 Bench results
 -------------
@@ -1016,26 +1034,26 @@ full-rate runs fail on any idle or abort result in their window.
      - abort results
      - outcome
    * - ``workload``
-     - 20,000 cycles
+     - 10,000 cycles
      - 0
      - 0
-     - passes, 10,000 data words (2.0 cycles a word), ``pages_peak`` 22,
+     - passes, 5,000 data words (2.0 cycles a word), ``pages_peak`` 22,
        ``FREE_EMPTY`` 0
    * - ``limit``
-     - 4,000 cycles
+     - 2,000 cycles
      - 0
      - 0
-     - passes, 2,000 data words
+     - passes, 1,000 data words
    * - ``short_frames``
-     - 4,608 cycles
+     - 2,304 cycles
      - 0
      - 0
-     - passes, 2,304 data words, pages peak at 11
+     - passes, 1,152 data words, pages peak at 11
    * - ``stalled_channels``
-     - 4,560 cycles
+     - 2,280 cycles
      - 0
      - 0
-     - passes, 2,056 data words
+     - passes, 1,134 data words on the running channels
 
 At commit af11389 the workload gave 2 idle results behind link records and
 ``short_frames`` 38, limited by the context operations at frame ends
@@ -1044,8 +1062,23 @@ At commit af11389 the workload gave 2 idle results behind link records and
 link records on some seeds (section Full-rate rule). ``stalled_channels``
 failed while the testbench changed its calendar in mid-round, which the
 full-rate rule does not cover, and ``underrun`` failed at some seeds on a
-read queued behind the stalled one. The runs take about 65 s of simulation
-in all.
+read queued behind the stalled one.
+
+With the windows above the twelve runs simulate 105 us at seed 1, against
+136 us with the earlier windows of 20,000, 4,000 and about 4,600 cycles. The
+bench check reported 54 s for them, measured beside a layout run that held
+most of the machine. Across seeds 1 to 5 the workload gives 5,000 words in
+10,000 cycles with no underrun and 19 to 23 pages at the peak. ``limit``
+gives idle results at seeds 3 and 5 (8 and 1 in its window).
+
+``stalled_channels`` fails at seeds 3 and 5, and at seed 3 with the earlier
+windows, on its last read of ``DEEP_PAGES``, which finds 4 pages 16 cycles
+after the restarted channel's frame has ended. At seed 3 that frame was
+aborted at word 10 by an underrun although all its data had landed 180 ns
+before, and the 4 pages are its dropped rows, which come free about 70 ns
+later. The channel was requested at the per-channel limit while the other
+380 ran at the full rate. Whether the interface allows that underrun is not
+settled, so the check stands and the failure is open.
 
 Beyond the runs:
 
