@@ -1001,7 +1001,8 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        and the ``STOP``
        outcomes of the interface (results, reads, ``FRAME_DONE`` records,
        ``SETUP`` rejected while reads are outstanding, restart at the first
-       frame without a record)
+       frame without a record), and no underrun of the restarted channel,
+       requested at the per-channel limit, on a row that has landed
 
 The full-rate windows are as short as their statistics allow, because the
 twelve runs must stay within 40 s of simulation together:
@@ -1071,14 +1072,17 @@ most of the machine. Across seeds 1 to 5 the workload gives 5,000 words in
 10,000 cycles with no underrun and 19 to 23 pages at the peak. ``limit``
 gives idle results at seeds 3 and 5 (8 and 1 in its window).
 
-``stalled_channels`` fails at seeds 3 and 5, and at seed 3 with the earlier
-windows, on its last read of ``DEEP_PAGES``, which finds 4 pages 16 cycles
-after the restarted channel's frame has ended. At seed 3 that frame was
-aborted at word 10 by an underrun although all its data had landed 180 ns
-before, and the 4 pages are its dropped rows, which come free about 70 ns
-later. The channel was requested at the per-channel limit while the other
-380 ran at the full rate. Whether the interface allows that underrun is not
-settled, so the check stands and the failure is open.
+``stalled_channels`` fails at seeds 2, 3 and 5. The restarted channel,
+requested once in eight cycles while the other 380 run at the full rate,
+underruns on rows that landed 260 to 1,280 ns before the request::
+
+    BENCH FAIL at 12375.725 ns: channel 288 request at 12369.475 ns: abort at word 10 of frame 13, whose data had landed at 12059.870 ns
+
+The interface allows an underrun only when the staged data has run out, so
+this is an open failure of the block or of the per-channel limit as the
+interface states it. At seeds 3 and 5 the dropped rows still hold 4 pages
+when ``DEEP_PAGES`` is read 16 cycles later, which is how the run failed at
+seed 3 before the underrun was checked.
 
 Beyond the runs:
 

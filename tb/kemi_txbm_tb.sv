@@ -733,8 +733,9 @@ module kemi_txbm_tb;
 
     // The last deep channel starts again at its cut frame's record, with one request in four. It
     // is requested only once its new data has landed, and must still close the frame that STOP
-    // left open. A fetch decided just before the STOP still reaches AXI, and SETUP is rejected
-    // until it is complete, so the host first waits for the channel's reads to end.
+    // left open. One request in four is the per-channel limit, so it may not underrun on a row
+    // that has landed. A fetch decided just before the STOP still reaches AXI, and SETUP is
+    // rejected until it is complete, so the host first waits for the channel's reads to end.
     restarted = deep[3];
     limit = $realtime + 3000.0;
     do begin
@@ -753,6 +754,7 @@ module kemi_txbm_tb;
       give_up_after(limit, "data of the restarted channel");
     end
     cycles(50);
+    underrun_only_when_dry[restarted] = 1;
     boost_channel = restarted;
 
     window_finish(pages_peak);
