@@ -308,3 +308,13 @@ not produce the figure.
      - 111,058 after the first round
      - 23,970 um2 of cells, 63.8% (check-util)
      - 13_clean_make_signoff_recorded.rst
+   * - func_final, function checks on the shorter bench
+     - 2745e4e
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14_bench_time_and_survivors.rst
