@@ -21,7 +21,7 @@ later, and the bench then judged that channel's reads as reads after
     BENCH FAIL at 11722.870 ns: AXI read at 30be000000, 1 beats: channel 190 still reading 10798 ns after its STOP
 
 The loop now sends only types 0 and 6 to 15, the ones that the interface
-leaves unlisted (commit 73df2c0). ``registers`` passes at seeds 1 to 5.
+leaves unlisted (commit ef94f8d). ``registers`` passes at seeds 1 to 5.
 
 Shorter runs
 ------------
@@ -114,7 +114,7 @@ at seed 1 (load average about 12):
    * - commit 1845f90 (bench unchanged)
      - 135.5 us
      - 71.2 s
-   * - commit 2745e4e
+   * - commit 653d84d
      - 105.0 us
      - 54.4 s
 
@@ -132,7 +132,7 @@ Failures at seeds 1 to 5
 
 Every run was repeated at ``+seed=1`` to ``+seed=5`` on the bench as the
 bench check builds it. Seed 1, the one that sign-off runs, passes
-everywhere. Two runs fail at other seeds, both already at commit 73df2c0
+everywhere. Two runs fail at other seeds, both already at commit ef94f8d
 with the plan's earlier windows:
 
 - ``limit`` at seeds 3 and 5, idle results behind link records on channels
@@ -150,7 +150,7 @@ with the plan's earlier windows:
   aborted at word 10 of its frame although every row of that frame had
   landed 180 ns before. The 4 pages were its dropped rows, free about 70 ns
   later. The interface allows an underrun only when the staged data has run
-  out, so commit 2745e4e checks that channel for it. The run now fails at
+  out, so commit 653d84d checks that channel for it. The run now fails at
   the underrun itself, at seeds 2, 3 and 5::
 
       BENCH FAIL at 12375.725 ns: channel 288 request at 12369.475 ns: abort at word 10 of frame 13, whose data had landed at 12059.870 ns
@@ -163,8 +163,10 @@ Mutants
 -------
 
 ``signoff run --only lock,design,bench,coverage,mutants -j 3`` ran twice on
-the shorter bench: func_a0aa5f5 on commit a0aa5f5 and func_final on commit
-2745e4e, with the draw of the earlier runs.
+the shorter bench: func_58c1b28 on commit 58c1b28 and func_final on commit
+653d84d, with the draw of the earlier runs. Both ran in a working copy
+whose RTL, bench, constraints and sign-off files equal those of the named
+commits, which differ from it only in the layout flow.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +174,7 @@ the shorter bench: func_a0aa5f5 on commit a0aa5f5 and func_final on commit
    * - mutant
      - change
      - so_rac09dac
-     - func_a0aa5f5
+     - func_58c1b28
      - func_final
    * - 16 (all)
      - engine, ``wake_hit`` of channel 199 inverted

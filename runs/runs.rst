@@ -309,7 +309,7 @@ not produce the figure.
      - 23,970 um2 of cells, 63.8% (check-util)
      - 13_clean_make_signoff_recorded.rst
    * - func_final, function checks on the shorter bench
-     - 2745e4e
+     - 653d84d
      - RTL simulation
      - -
      - -
