@@ -1,20 +1,20 @@
 name,figure,value
 kemi_txbm,bench_free_empty,0
 kemi_txbm,bench_idles,0
-kemi_txbm,bench_limit_cycles,4000
+kemi_txbm,bench_limit_cycles,2000
 kemi_txbm,bench_limit_idles,0
 kemi_txbm,bench_limit_underruns,0
-kemi_txbm,bench_limit_words,2000
+kemi_txbm,bench_limit_words,1000
 kemi_txbm,bench_pages_peak,22
 kemi_txbm,bench_short_idles,0
 kemi_txbm,bench_short_pages_peak,11
 kemi_txbm,bench_short_underruns,0
-kemi_txbm,bench_short_words,2304
-kemi_txbm,bench_slot_words,10000
+kemi_txbm,bench_short_words,1152
+kemi_txbm,bench_slot_words,5000
 kemi_txbm,bench_stalled_idles,0
-kemi_txbm,bench_stalled_words,2056
+kemi_txbm,bench_stalled_words,1134
 kemi_txbm,bench_underruns,0
-kemi_txbm,bench_window_cycles,20000
+kemi_txbm,bench_window_cycles,10000
 kemi_txbm,cell_area_um2,23969.8
 kemi_txbm,core_area_um2,57640.2
 kemi_txbm,die_area_um2,60230.7
