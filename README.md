@@ -63,17 +63,19 @@ empty environment.
 
 In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
 "func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
-commit 61a34db; "v4" is the flow run of RTL 4ba4517 with the flow of commit
-ab80a94.
+commit 61a34db; "func_final" is the same on the shorter bench of commit
+653d84d; "bench_record" is `signoff run --only lock,design,bench --record`
+on commit 106a792; "v4" is the flow run of RTL 4ba4517 with the flow of
+commit ab80a94.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (10,000 words in 20,000 cycles, no idle result) | bench run `test=workload` in so_rac09dac, ac09dac |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | so_rac09dac, ac09dac |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | bench run `test=workload` in bench_record, 106a792 |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench_record, 106a792 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass | 16 of 16 items, 49 s of simulation | so_rac09dac, ac09dac |
-| coverage, lines and branches | at least 90% | 99.8% and 99.3% | so_rac09dac, ac09dac |
-| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), 75% in control (15 of 20) | so_rac09dac, ac09dac |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; 105 us of simulated time (136 before); 57 s beside a layout run (func_final), 185 s beside the detailed router in swap (bench_record); about 38 s on an idle machine by scaling so_rac09dac's 49 s, not measured | func_final, 653d84d; bench_record, 106a792 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_final, 653d84d |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20) | func_final, 653d84d |
 | cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_rac09dac |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -87.2 ps routed (25 endpoints, one router round, no ECO) | rac09dac, so_rac09dac |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
@@ -166,28 +168,31 @@ run v4, `IFP-0100` and `IFP-0101`):
 * Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
   and 274 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.9 ps) is 0.1 ps inside its 50 ps limit.
-* The bench runs take 49 s of simulation (so_rac09dac; 74 s in so_clean, beside other runs) against the 40 s that keeps
-  gate-level runs and mutants short. A study (`runs/11_bench_time.rst`)
-  found 94% of the time in the RTL model and about 54,000 cycles that the
-  plan's windows fix (about 30 s); 40 s needs shorter plan windows. A
-  bench change that cut 5.2% of the cycles was not landed, since the mutants
-  were not run again with it.
+* Bench time: the plan's windows are now shorter (workload 10,000 cycles,
+  `limit` 1,000 requests, `short_frames` and `stalled_channels` three
+  calendar rounds), which cut the simulated time from 136 to 105 us
+  (`runs/14_bench_time_and_survivors.rst`). Scaled from so_rac09dac that is
+  about 38 s against the 40 s goal, but every measurement so far ran beside
+  a layout job (57 s in func_final, 185 s in bench_record beside the router
+  in swap), so the goal is not shown on an idle machine.
+* `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes):
+  the restarted deep channel, requested at the per-channel limit while 380
+  channels run at the full rate, underruns on rows that landed 260 to
+  1,280 ns before. The interface allows an underrun only when the staged
+  data has run out, so either the block misses its per-channel limit under
+  full load or the interface states the limit too widely. The RTL is not
+  changed yet. Mutants 16, 22, 29 and 109 are caught only through this
+  underrun.
 * LVT flops: the repair on the routed estimate at global route swapped two
   scan flops to RVT in rac09dac; the guard of commit ac09dac put them back,
   and `check-slvt` passes. Why that repair ignores the barred cells is not
   known.
-* Bench defect: `test=registers` fails at `+seed=3` on the unchanged bench.
-  Its loop over "unlisted" packet types includes type 5, `STOP`, sent to a
-  random channel (190), so the bench's expectation is wrong, not the
-  design. The bench's own seed passes; the fix (leave type 5 out of the
-  loop) is not made yet.
 * The configuration lists no project fault, so the faults check is N/A.
-* Surviving mutants 16, 22 and 29 change one channel's wake or hold update
-  in the engine, and 28 marks page 21 lost when another page takes an error
-  beat; no check at the ports was found for them. In the control draw,
-  mutants 94, 99, 100, 103 and 109 survive (engine drain, page-table write
-  select and loss progress, slot-reader stage open and empty flag;
-  so_rac09dac); they have no better test yet. The bar is met.
+* Surviving mutants (func_final): 28 in the whole draw, and 94, 99, 100
+  and 103 in the control draw. 28, 94, 99 and 103 change nothing that the
+  ports can show; 100 shows only when a fabric reset cuts a read landing in
+  page 97, which would take about 128 resets to reach
+  (`runs/14_bench_time_and_survivors.rst`). The bar is met.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
