@@ -87,11 +87,12 @@ export HOLD_SLACK_MARGIN = 10
 export SCAN_HOLD_SLACK_MARGIN ?= 4
 
 # DETAILED ROUTE
-# The first round alone left 111,058 violations (run rac09dac), and the second cut them to about
-# a third in run v4c. The router now stops after six rounds: the first three pass over the whole
-# block at about 30 minutes each with 12 threads and up to 48 GB, and the later ones only around
-# what is left. The ECO stage's route of the nets it touches takes the same limit.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# Run rc2269bf gave the router six rounds with 12 threads. Each of the first three passed over
+# the whole block in 50 to 65 minutes at up to 47 GB and 20 GB of swap. The violations fell
+# from 111,058 after the first round to 35,646 after the second, and the third took them only
+# to 32,782. The router stops after the second round, so that make signoff ends within a
+# working day. The ECO stage's route of the nets that it touches takes the same limit.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
