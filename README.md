@@ -55,11 +55,21 @@ detours cost about 109 ps of setup against the global-route estimate, where
 the same build met setup (+21.6 ps) and missed hold by 3.0 ps on 2
 endpoints. The ECO stage is written and has not run.
 
+Run rc2269bf (`runs/15_router_rounds.rst`) rebuilt the same design on a
+new machine and gave the router more rounds: 111,058 violations after the
+first, 35,646 after the second and 32,782 after the third, each round about
+an hour at 47 GB with up to 22 GB of swap. It was still in its fourth round
+when this work landed, so it wrote no routed database and no sign-off run
+followed. The flow now stops the router after two rounds (commit 1291c4c).
+
 CI (`.ci/run`, which calls `make ci`) passed on the landing of commit
-d0d1a9a (2,892 s). Since then the RTL, testbench and constraints have not
-changed; `make early` (the flow through global placement with its checks and
+d0d1a9a (2,892 s) and on that of commit 1845f90. Since then the RTL and
+constraints have not changed. The testbench has, and its part of CI
+(`signoff run --only lock,design,bench,coverage,mutants`) passed as
+func_final on the same bench; the full `.ci/run` has not been run on it.
+`make early` (the flow through global placement with its checks and
 `signoff run --early`) passed on commit e80472a in a clean clone with an
-empty environment.
+empty environment, and the flow up to placement has not changed since.
 
 In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
 "func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
@@ -81,7 +91,7 @@ commit ab80a94.
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
 | hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.4 ps routed (26 endpoints, SI pins) | rac09dac, so_rac09dac |
 | outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_rac09dac; `check-util` on rac09dac |
-| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round | rac09dac |
+| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round; 35,646 after two and 32,782 after three | rac09dac; rc2269bf |
 | units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
@@ -151,10 +161,12 @@ run v4, `IFP-0100` and `IFP-0101`):
 ### Open
 
 * Detailed route: 111,058 violations after the router's first round in
-  rac09dac (115,557 in rd0d1a9a), and with them the open drc, lvs, slack and electrical items. The
-  router needs about 47 GB with 12 threads and a round takes 30 minutes
-  alone on the machine (rac09dac) and up to 90 beside other runs, so the flow stops it after one round
-  (`DETAILED_ROUTE_END_ITERATION`). The first global route overflows 1,868
+  rac09dac (115,557 in rd0d1a9a), and with them the open drc, lvs, slack
+  and electrical items. In rc2269bf the second round left 35,646 and the
+  third 32,782, about 40% of them on M2 beside the cell pins. The router
+  needs 47 GB or more with 12 threads, and a round takes 30 minutes to an
+  hour, so the flow stops it after two rounds (`DETAILED_ROUTE_END_ITERATION`).
+  A build with two rounds has not run to its end yet. The first global route overflows 1,868
   times (2,128 before commit 3e6e007), nearly all on the horizontal layers, in two hotspots below the
   macros: the engine (x 120 to 220 um) and the slot reader (x 300 to 360 um).
   What fills them: hold buffers on scan inputs (13,749 of 14,249 hold buffers
@@ -164,7 +176,11 @@ run v4, `IFP-0100` and `IFP-0101`):
   Fewer clock-gate clones (v6b) broke the clock-pin slew, and a global
   placement padding (p1) pushed cells east of the segment macros; neither
   was kept.
-* The ECO stage is written and has never run.
+* The ECO stage (`make eco`) buffers the scan ports, repairs slew,
+  capacitance, setup and hold on the routed and extracted design and routes
+  what it changed. Its port buffers were tried on a placed database (30
+  added); the stage has never run on a routed one, and is not part of
+  `make route`.
 * Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
   and 274 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.9 ps) is 0.1 ps inside its 50 ps limit.
@@ -215,7 +231,7 @@ with gcc.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 5.5 hours with 12 threads); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 4 to 5 hours with 12 threads, estimated from the stage times of rac09dac and rc2269bf; not yet run with two router rounds); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (not yet run, and not part of `make route`) |
