@@ -87,12 +87,11 @@ export HOLD_SLACK_MARGIN = 10
 export SCAN_HOLD_SLACK_MARGIN ?= 4
 
 # DETAILED ROUTE
-# Run rc2269bf gave the router six rounds with 12 threads. Each of the first three passed over
-# the whole block in 50 to 65 minutes at up to 47 GB and 20 GB of swap. The violations fell
-# from 111,058 after the first round to 35,646 after the second, and the third took them only
-# to 32,782. The router stops after the second round, so that make signoff ends within a
-# working day. The ECO stage's route of the nets that it touches takes the same limit.
-export DETAILED_ROUTE_END_ITERATION ?= 1
+# Run rc2269bf gave the router six rounds with 12 threads, at up to 47 GB and 22 GB of swap.
+# The first three pass over the whole block, 50 to 65 minutes each, and left 111,058, 35,646
+# and 32,782 violations. The fourth works only around the violations and cut them to 5,547 in
+# 38 minutes. The ECO stage's route of the nets that it touches takes the same limit.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

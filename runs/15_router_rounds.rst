@@ -41,6 +41,8 @@ Pin access took 12 minutes. From the router's log
   [INFO DRT-0267] cpu time = 10:30:50, elapsed time = 01:04:44, memory = 45357.86 (MB), peak = 47420.68 (MB)
   [INFO DRT-0199]   Number of violations = 32782.
   [INFO DRT-0267] cpu time = 09:29:40, elapsed time = 00:55:38, memory = 43430.53 (MB), peak = 47420.68 (MB)
+  [INFO DRT-0199]   Number of violations = 5547.
+  [INFO DRT-0267] cpu time = 06:15:56, elapsed time = 00:37:37, memory = 41446.18 (MB), peak = 47420.68 (MB)
 
 .. list-table::
    :header-rows: 1
@@ -65,22 +67,27 @@ Pin access took 12 minutes. From the router's log
      - 7,935
      - 5,139
      - 56 min
+   * - 4
+     - 5,547
+     - 1,083
+     - 1,203
+     - 38 min
 
 The first round took 31 minutes in rac09dac. Here the router held about
 47 GB and up to 22 GB of swap, and every round slowed to about an hour. The
-second round removed two thirds of the violations, and the third only 8%.
-About 40% of what is left sits on M2 next to the cell pins
-(end-of-line keep-outs, shorts, spacing), and most of the rest on M3 and
-M4. The fourth round, the first that works only around the violations, was
-still running when this work landed and stopped with the session, so the
-run wrote no database. Its
-gain, and the timing, DRC and LVS of a longer route, are unknown.
+first three rounds pass over the whole block. The second removed two thirds
+of the violations and the third only 8%. The fourth, the first that works
+only around the violations, cut them by 83% to 5,547, about 40% of them on
+M2 next to the cell pins. The fifth round was still running when this work
+landed and stopped with the session, so the run wrote no database, and the
+timing, DRC and LVS of the longer route are unknown.
 
-The flow now stops the router after two rounds (commit 1291c4c). Three
-rounds cost an hour more for 8% fewer violations, and the violations that
-stay are the congestion of the engine and slot-reader hotspots
-(``runs/10_hold_buffers_and_hotspots.rst``), which more rounds do not
-remove.
+The flow keeps six rounds (commit 1291c4c had set two after the third
+round's small gain, and is undone). With the stage times of this run a
+whole ``make signoff`` would take about 6 to 7 hours, so the next release
+run has to start at the beginning of a working day. Less swap (fewer
+threads for the router) or less congestion in the engine and slot-reader
+hotspots (``runs/10_hold_buffers_and_hotspots.rst``) would shorten it.
 
 ECO stage
 ---------
