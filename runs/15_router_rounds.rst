@@ -43,6 +43,11 @@ Pin access took 12 minutes. From the router's log
   [INFO DRT-0267] cpu time = 09:29:40, elapsed time = 00:55:38, memory = 43430.53 (MB), peak = 47420.68 (MB)
   [INFO DRT-0199]   Number of violations = 5547.
   [INFO DRT-0267] cpu time = 06:15:56, elapsed time = 00:37:37, memory = 41446.18 (MB), peak = 47420.68 (MB)
+  [INFO DRT-0199]   Number of violations = 2395.
+  [INFO DRT-0267] cpu time = 01:30:36, elapsed time = 00:09:40, memory = 41625.68 (MB), peak = 47420.68 (MB)
+  [INFO DRT-0199]   Number of violations = 1563.
+  [INFO DRT-0267] cpu time = 00:36:55, elapsed time = 00:05:49, memory = 40949.75 (MB), peak = 47420.68 (MB)
+  Took 14324 seconds: detailed_route ... -droute_end_iter 5 -verbose 1 -drc_report_iter_step 5
 
 .. list-table::
    :header-rows: 1
@@ -72,19 +77,32 @@ Pin access took 12 minutes. From the router's log
      - 1,083
      - 1,203
      - 38 min
+   * - 5
+     - 2,395
+     - 441
+     - 568
+     - 10 min
+   * - 6
+     - 1,563
+     - 285
+     - 376
+     - 6 min
 
 The first round took 31 minutes in rac09dac. Here the router held about
-47 GB and up to 22 GB of swap, and every round slowed to about an hour. The
-first three rounds pass over the whole block. The second removed two thirds
-of the violations and the third only 8%. The fourth, the first that works
-only around the violations, cut them by 83% to 5,547, about 40% of them on
-M2 next to the cell pins. The fifth round was still running when this work
-landed and stopped with the session, so the run wrote no database, and the
-timing, DRC and LVS of the longer route are unknown.
+47 GB and up to 22 GB of swap, and the first three rounds, which pass over
+the whole block, took about an hour each. The second removed two thirds of
+the violations and the third only 8%. The fourth, the first that works only
+around the violations, cut them by 83% to 5,547, and the fifth and sixth
+took them to 2,395 and 1,563 in 16 minutes together, with 1,769,261 um of
+wire. About 40% of what is left sits on M2 next to the cell pins. The
+router took 14,324 s in all, pin access included. It wrote its database as
+this work landed, and fill, the finish stage, the GDS and the sign-off run
+stopped with the session, so the timing, DRC and LVS of this route are
+unknown.
 
 The flow keeps six rounds (commit 1291c4c had set two after the third
 round's small gain, and is undone). With the stage times of this run a
-whole ``make signoff`` would take about 6 to 7 hours, so the next release
+whole ``make signoff`` would take about 6 hours, so the next release
 run has to start at the beginning of a working day. Less swap (fewer
 threads for the router) or less congestion in the engine and slot-reader
 hotspots (``runs/10_hold_buffers_and_hotspots.rst``) would shorten it.

@@ -318,13 +318,13 @@ not produce the figure.
      - -
      - -
      - 14_bench_time_and_survivors.rst
-   * - rc2269bf, six router rounds asked, stopped in the fifth with the session
+   * - rc2269bf, six router rounds, stopped before the finish stage with the session
      - 1845f90 and c2269bf (RTL 4ba4517)
-     - detailed route, fourth round (no database written)
+     - detailed route, six rounds
      - +21.6 / +33.9 at global route
      - 0 / 0 at global route
      - -3.0, 2 endpoints at FF (global route)
      - 1,868 (first route)
-     - 111,058, 35,646, 32,782 and 5,547 after rounds one to four
+     - 111,058, 35,646, 32,782, 5,547, 2,395 and 1,563 after rounds one to six
      - -
      - 15_router_rounds.rst

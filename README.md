@@ -57,11 +57,13 @@ endpoints. The ECO stage is written and has not run.
 
 Run rc2269bf (`runs/15_router_rounds.rst`) rebuilt the same design on a
 new machine and gave the router more rounds: 111,058 violations after the
-first, 35,646 after the second, 32,782 after the third and 5,547 after the
-fourth, the first round that works only around the violations. The rounds
-took 38 to 65 minutes at 47 GB with up to 22 GB of swap. It was still in
-its fifth round when this work landed, so it wrote no routed database and
-no sign-off run followed. The flow gives the router six rounds.
+first, then 35,646, 32,782, 5,547 and 2,395, and 1,563 after the sixth.
+The first three rounds pass over the whole block and took 51 to 65 minutes
+each at 47 GB with up to 22 GB of swap. The last three work only around the
+violations and took 38, 10 and 6 minutes. The router ended as this work
+landed, so the finish stage and the sign-off run of this route did not run,
+and its timing, DRC and LVS are unknown. The flow gives the router six
+rounds.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landing of commit
 d0d1a9a (2,892 s) and on that of commit 1845f90. Since then the RTL and
@@ -92,7 +94,7 @@ commit ab80a94.
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
 | hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.4 ps routed (26 endpoints, SI pins) | rac09dac, so_rac09dac |
 | outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_rac09dac; `check-util` on rac09dac |
-| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round; 35,646, 32,782 and 5,547 after two, three and four | rac09dac; rc2269bf |
+| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round; 1,563 after six | rac09dac; rc2269bf |
 | units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
@@ -163,12 +165,11 @@ run v4, `IFP-0100` and `IFP-0101`):
 
 * Detailed route: 111,058 violations after the router's first round in
   rac09dac (115,557 in rd0d1a9a), and with them the open drc, lvs, slack
-  and electrical items. In rc2269bf the second round left 35,646, the
-  third 32,782 and the fourth 5,547, about 40% of them on M2 beside the
-  cell pins. The router needs 47 GB or more with 12 threads and went into
-  swap, and a round took 38 to 65 minutes. The flow gives it six rounds
-  (`DETAILED_ROUTE_END_ITERATION`); a build with six rounds has not run to
-  its end yet. The first global route overflows 1,868
+  and electrical items. In rc2269bf six rounds left 1,563, about 40% of
+  them on M2 beside the cell pins, in 4 hours with 12 threads at 47 GB and
+  up to 22 GB of swap. The flow gives the router six rounds
+  (`DETAILED_ROUTE_END_ITERATION`); a build with six rounds has not yet
+  reached the sign-off run. The first global route overflows 1,868
   times (2,128 before commit 3e6e007), nearly all on the horizontal layers, in two hotspots below the
   macros: the engine (x 120 to 220 um) and the slot reader (x 300 to 360 um).
   What fills them: hold buffers on scan inputs (13,749 of 14,249 hold buffers
@@ -233,7 +234,7 @@ with gcc.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 6 to 7 hours with 12 threads, estimated from the stage times of rac09dac and rc2269bf; not yet run with six router rounds); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 6 hours with 12 threads, estimated from the stage times of rac09dac and rc2269bf; not yet run with six router rounds); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (not yet run, and not part of `make route`) |
