@@ -89,8 +89,9 @@ export SCAN_HOLD_SLACK_MARGIN ?= 4
 # DETAILED ROUTE
 # Run rc2269bf gave the router six rounds with 12 threads, at up to 47 GB and 22 GB of swap.
 # The first three pass over the whole block, 50 to 65 minutes each, and left 111,058, 35,646
-# and 32,782 violations. The fourth works only around the violations and cut them to 5,547 in
-# 38 minutes. The ECO stage's route of the nets that it touches takes the same limit.
+# and 32,782 violations. The later rounds work only around the violations and took them to
+# 5,547, 2,395 and 1,563 in 38, 10 and 6 minutes. The ECO stage's route of the nets that it
+# touches takes the same limit.
 export DETAILED_ROUTE_END_ITERATION ?= 5
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
