@@ -1071,6 +1071,9 @@ module kemi_txbm_tb;
     int held_channel [$];
     int held_frame [$];
     int held_word [$];
+    int holders [$];
+    int high_page_channel = 45;
+    logic [31:0] value;
 
     for (int i = 0; i < 16; i++)
       list.push_back(spread(i, 16) + 3);
@@ -1340,6 +1343,73 @@ module kemi_txbm_tb;
                        frame_abort_word[held_channel[i]][held_frame[i]], frame_done[held_channel[i]][held_frame[i]], held_word[i]));
     $display("fabric reset: %0d rounds behind a busy refill, %0d frames skipped, %0d abort results", held_channel.size(),
              skipped_total, slot_abort_total);
+
+    // CUT READ IN PAGE 97
+    // Pages are taken lowest first, so the data read that follows 97 takes from an empty pool
+    // lands in page 97, which the random resets above never reach. Four channels that are never
+    // requested hold those pages, one each and 93 more under DEEP_LIMIT. The first burst of a
+    // 384-byte frame then lands two rows in page 97 and is held at its fifth beat across the
+    // reset, so that frame must abort at word 8 and the next one must follow with its own sop.
+    // The spare page was loaded when no more pages than the peak were in use, so a peak of 97 or
+    // more would move the read to a lower page.
+    reg_read(REG_PAGES, value);
+    if (value[7:0] != 8'd0 || value[15:8] >= 8'd97)
+      fail($sformatf("bench: PAGES reads %h before the pool fills, so the next read need not land in page 97", value));
+    reg_write(REG_CLASS0 + 3, 32'h0000_0120);   // depth 32, 64-byte chunks
+    reg_write(REG_DEEP_LIMIT, 32'd93);
+    for (int i = 0; i < 4; i++) begin
+      holders.push_back(40 + i);
+      start_chain(40 + i, region(40 + i, 0));
+      add_frame(40 + i, 6000);
+      setup(40 + i, 3, frame_address[40 + i][0], 1, 0);
+    end
+    limit = $realtime + 4000.0;
+    do begin
+      cycles(64);
+      give_up_after(limit, "four unrequested channels to hold 97 pages");
+      reg_read(REG_PAGES, value);
+    end while (value[7:0] < 8'd97 || host_outstanding != 0);
+    cycles(40);
+    reg_read(REG_PAGES, value);
+    if (value[7:0] != 8'd97)
+      fail($sformatf("PAGES reads %h with four unrequested channels of depth 32 and DEEP_LIMIT 93, expected 97 pages in use", value));
+    expect_reg(REG_DEEP_PAGES, 32'd93, "four unrequested channels of depth 32 and DEEP_LIMIT 93");
+
+    start_chain(high_page_channel, region(high_page_channel, 0));
+    add_frame(high_page_channel, 384);
+    add_frame(high_page_channel, 100);
+    host_hold_line = frame_address[high_page_channel][0][39:4] + 36'd5;
+    host_hold = 1;
+    setup(high_page_channel, 2, frame_address[high_page_channel][0], 1, 0);
+    do begin
+      @(posedge clk_fabric);
+      give_up_after(limit, $sformatf("the fifth beat of the first burst of channel %0d to be held", high_page_channel));
+    end while (!host_holding);
+    cycles(40);
+    reg_read(REG_PAGES, value);
+    if (value[7:0] != 8'd98)
+      fail($sformatf("PAGES reads %h with the first beats of channel %0d landed, expected 98 pages in use", value, high_page_channel));
+    fabric_reset_pulse();
+    host_hold = 0;
+    foreach (holders[i])
+      stop(holders[i]);
+    calendar_clear(8);
+    calendar_valid[0] = 1;
+    calendar_channel[0] = high_page_channel;
+    calendar_on = 1;
+
+    // Bounded, so that a channel stuck behind page 97 fails here and not at the watchdog
+    limit = $realtime + 3000.0;
+    while (frame_outcome[high_page_channel][1] != DELIVERED) begin
+      cycles(16);
+      give_up_after(limit, $sformatf("channel %0d to send the frame after the one cut in page 97", high_page_channel));
+    end
+    finish_drained();
+    if (frame_outcome[high_page_channel][0] != ABORTED || frame_abort_word[high_page_channel][0] != 8 || frame_done[high_page_channel][0] != 2
+        || frame_done[high_page_channel][1] != 1)
+      fail($sformatf("fabric reset: channel %0d frame cut at byte 64 of page 97 has outcome %0d at word %0d and FRAME_DONE %0d, next frame FRAME_DONE %0d; expected abort at word 8 and lost, then not lost",
+                     high_page_channel, frame_outcome[high_page_channel][0], frame_abort_word[high_page_channel][0], frame_done[high_page_channel][0],
+                     frame_done[high_page_channel][1]));
   endtask
 
   // COMPLETION BACK-PRESSURE
