@@ -966,7 +966,11 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        third phase fails a later beat of a frame's second read with
        ``SLVERR``, holds one back across a fabric reset, and fails the
        second row of a frame's first read, and checks each abort at the
-       32-byte row of the missing beat
+       32-byte row of the missing beat. A last phase lets four channels
+       that are never requested hold 97 pages, so that the next data read
+       lands in page 97 (pages are taken lowest first), cuts that read
+       once two of its rows have landed, and checks the abort at word 8,
+       ``FRAME_DONE`` with bit 59, the next frame and every page returned
    * - ``backpressure``
      - ``qm_cpl_ready`` held low for stretches of 200 to 800 cycles
      - slot responses unaffected, record order as specified, ``PAGES``
@@ -1070,7 +1074,10 @@ read queued behind the stalled one.
 With the windows above the twelve runs simulate 105 us at seed 1, against
 136 us with the earlier windows of 20,000, 4,000 and about 4,600 cycles.
 Run one at a time beside a layout job, they took 54 s against 71 s before,
-which scales the 49 s measured on an idle machine to about 38 s. Across seeds 1 to 5 the workload gives 5,000 words in
+which scales the 49 s measured on an idle machine to about 38 s. The page-97
+phase of ``fabric_reset`` adds 2.0 us, for 107 us in all. Summed over the
+twelve run logs of the bench check, Verilator's CPU time goes from 37.3 s
+to 38.1 and 38.2 s (two runs) with it. Across seeds 1 to 5 the workload gives 5,000 words in
 10,000 cycles with no underrun and 19 to 23 pages at the peak. ``limit``
 gives idle results at seeds 3 and 5 (8 and 1 in its window).
 

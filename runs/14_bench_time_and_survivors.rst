@@ -234,8 +234,8 @@ of 20 in control logic, against the bars of 26 and 14, with 99.8% of lines
 and 99.3% of branches covered. func_final took 1,781 s for the mutants at 3
 threads.
 
-No test was written for the four control survivors, because no sequence at
-the ports tells them apart from the design:
+No test was written for three of the four control survivors, because no
+sequence at the ports tells them apart from the design:
 
 - 94 changes only when the engine may end its drain after a fabric reset:
   it ends with a fetch still in stage E2, which happens only when a fetch is
@@ -249,17 +249,57 @@ the ports tells them apart from the design:
   reads the lost flag only when no landed half is left to copy, which for a
   whole page is never before its release clears the flag. The page with the
   error beat is marked through the loss operation as well.
-- 100 stops a loss operation from marking page 97. It shows only when a
-  fabric reset cuts a read that has landed part of its beats in page 97.
-  Pages are taken lowest first and the reset runs hold few pages, so their
-  cut reads land in low pages. Reaching every page would take a reset per
-  page, about 128 resets and 60 us of simulation, which the 40 s budget
-  cannot carry.
 - 103 changes the open flag only for a row that is neither a frame's first
   row nor inside an open frame. The refill never stages such a row: the
   branch that drops it (slot reader, lines 273 to 275) is the one line of
   the reader that no run reaches, and a trace of ``landing`` with and without
   the mutant gave the same 1,080 results.
+
+Mutant 100 stops a loss operation from marking page 97. Random resets do
+not show it, because pages are taken lowest first and the reset runs hold
+few pages, so their cut reads land in low pages. A last phase of
+``test=fabric_reset`` now puts the cut in page 97 on purpose:
+
+- four channels that are never requested hold 97 pages, one each and 93
+  more under ``DEEP_LIMIT`` (``PAGES`` and ``DEEP_PAGES`` are checked at
+  97 and 93), so the next data read lands in page 97;
+- the first burst of a 384-byte frame on channel 45 is held at its fifth
+  beat across a fabric reset (``PAGES`` reads 98 before it);
+- the four channels are stopped, and channel 45 must abort the frame at
+  word 8 with ``FRAME_DONE`` bit 59, send its next frame within 3,000 ns
+  and leave ``PAGES`` and ``DEEP_PAGES`` at 0.
+
+We applied the mutation by hand to a copy of the RTL (the loss term of
+``progress_hit`` disabled for page 97 alone) and ran the bench check on it.
+With the old bench all twelve runs pass. With the new phase
+``fabric_reset`` fails at seeds 1 to 5, and the other eleven runs pass at
+seed 1::
+
+    BENCH FAIL at 16060.725 ns: timed out waiting for channel 45 to send the frame after the one cut in page 97
+
+A trace of the mutant shows why only the next frame tells. The cut frame
+still ends with an abort result at word 8 and both ``FRAME_DONE`` records
+are posted, but the next frame never reaches the slot interface: channel 45 answers 293 requests with idle
+until the bench gives up. The same change on page 96 passes every run, so
+the phase reaches page 97 and no other. Without the mutation
+``fabric_reset`` passes at seeds 1 to 5 and all twelve runs pass at seed 1.
+The machine ran at a load average of about 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - ``fabric_reset`` simulated
+     - ``fabric_reset`` CPU
+     - CPU of the twelve runs
+   * - before the phase
+     - 11.8 us
+     - 4.2 s
+     - 37.3 s
+   * - with the phase
+     - 13.8 us
+     - 4.9 s
+     - 38.1 and 38.2 s
 
 Not done
 --------
@@ -267,4 +307,5 @@ Not done
 - The bench time was not measured on an idle machine.
 - Gate-level runs were not repeated with the shorter bench.
 - ``limit`` and ``stalled_channels`` still fail at some seeds other than 1.
-- Mutant 100 stays without a test, for the cost given above.
+- The mutant check was not run again with the page-97 phase, so mutant
+  100 is shown caught only by the mutation applied by hand.

@@ -209,9 +209,11 @@ run v4, `IFP-0100` and `IFP-0101`):
 * The configuration lists no project fault, so the faults check is N/A.
 * Surviving mutants (func_final): 28 in the whole draw, and 94, 99, 100
   and 103 in the control draw. 28, 94, 99 and 103 change nothing that the
-  ports can show; 100 shows only when a fabric reset cuts a read landing in
-  page 97, which would take about 128 resets to reach
-  (`runs/14_bench_time_and_survivors.rst`). The bar is met.
+  ports can show. 100 shows only when a fabric reset cuts a read landing in
+  page 97. A last phase of `test=fabric_reset` now does that, and the run
+  fails on the RTL with that mutation applied by hand, but the mutant check
+  has not been run again since (`runs/14_bench_time_and_survivors.rst`).
+  The bar is met.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
