@@ -65,19 +65,17 @@ landed, so the finish stage and the sign-off run of this route did not run,
 and its timing, DRC and LVS are unknown. The flow gives the router six
 rounds.
 
-CI (`.ci/run`, which calls `make ci`) passed on the landing of commit
-d0d1a9a (2,892 s) and on that of commit 1845f90. Since then the RTL and
-constraints have not changed. The testbench has, and its part of CI
-(`signoff run --only lock,design,bench,coverage,mutants`) passed as
-func_final on the same bench; the full `.ci/run` has not been run on it.
-`make early` (the flow through global placement with its checks and
-`signoff run --early`) passed on commit e80472a in a clean clone with an
-empty environment, and the flow up to placement has not changed since.
+CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
+d0d1a9a (2,892 s), 1845f90 and a561026 (2,826 s). Since then the RTL,
+constraints and flow up to placement have not changed, and the bench has
+gained the page-97 phase, whose function checks passed as func_359bb46.
 
 In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
 "func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
 commit 61a34db; "func_final" is the same on the shorter bench of commit
-653d84d; "bench_record" is `signoff run --only lock,design,bench --record`
+653d84d, and "func_359bb46" on commit 359bb46; "bench_idle" is
+`signoff run --only lock,design,bench` on commit a561026 with nothing else
+running; "bench_record" is `signoff run --only lock,design,bench --record`
 on commit 106a792; "v4" is the flow run of RTL 4ba4517 with the flow of
 commit ab80a94.
 
@@ -86,16 +84,16 @@ commit ab80a94.
 | cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | bench run `test=workload` in bench_record, 106a792 |
 | underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench_record, 106a792 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; 105 us of simulated time (136 before); 57 s beside a layout run (func_final), 185 s beside the detailed router in swap (bench_record); about 38 s on an idle machine by scaling so_rac09dac's 49 s, not measured | func_final, 653d84d; bench_record, 106a792 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_final, 653d84d |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20) | func_final, 653d84d |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; the twelve runs take 37.0 s of CPU together on an idle machine (`rtl_simulation_s` of bench_idle), 38.0 s with the page-97 phase of `fabric_reset` (func_359bb46) | bench_idle, a561026; func_359bb46, 359bb46 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_359bb46, 359bb46 |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_359bb46, 359bb46 |
 | cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_rac09dac |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -87.2 ps routed (25 endpoints, one router round, no ECO) | rac09dac, so_rac09dac |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
 | hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.4 ps routed (26 endpoints, SI pins) | rac09dac, so_rac09dac |
 | outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_rac09dac; `check-util` on rac09dac |
 | routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round; 1,563 after six | rac09dac; rc2269bf |
-| units in their regions | every unit cell in its column | 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
+| units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
 | port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 59.2 ps and 49.9 ps | so_rac09dac |
@@ -187,13 +185,6 @@ run v4, `IFP-0100` and `IFP-0101`):
 * Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
   and 274 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.9 ps) is 0.1 ps inside its 50 ps limit.
-* Bench time: the plan's windows are now shorter (workload 10,000 cycles,
-  `limit` 1,000 requests, `short_frames` and `stalled_channels` three
-  calendar rounds), which cut the simulated time from 136 to 105 us
-  (`runs/14_bench_time_and_survivors.rst`). Scaled from so_rac09dac that is
-  about 38 s against the 40 s goal, but every measurement so far ran beside
-  a layout job (57 s in func_final, 185 s in bench_record beside the router
-  in swap), so the goal is not shown on an idle machine.
 * `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes):
   the restarted deep channel, requested at the per-channel limit while 380
   channels run at the full rate, underruns on rows that landed 260 to
@@ -207,18 +198,17 @@ run v4, `IFP-0100` and `IFP-0101`):
   and `check-slvt` passes. Why that repair ignores the barred cells is not
   known.
 * The configuration lists no project fault, so the faults check is N/A.
-* Surviving mutants (func_final): 28 in the whole draw, and 94, 99, 100
-  and 103 in the control draw. 28, 94, 99 and 103 change nothing that the
-  ports can show. 100 shows only when a fabric reset cuts a read landing in
-  page 97. A last phase of `test=fabric_reset` now does that, and the run
-  fails on the RTL with that mutation applied by hand, but the mutant check
-  has not been run again since (`runs/14_bench_time_and_survivors.rst`).
-  The bar is met.
+* Surviving mutants (func_359bb46): 28 in the whole draw, and 94, 99 and
+  103 in the control draw. None of them changes anything that the ports
+  can show (`runs/14_bench_time_and_survivors.rst`). Mutant 100 is caught
+  since the page-97 phase of `test=fabric_reset`.
 * Link records still cost a host round trip on channels deeper than 1
   (`test=limit` gives idle results at some seeds other than the bench's).
 * Floorplan: the engine and the slot reader straddle the macro columns, and
-  the units do not keep to their regions (`check-regions` fails); fences
-  lengthened the wirelength or made global placement diverge in every try.
+  the units do not keep to their regions (`check-regions` fails). Six
+  fenced placements diverged or ended 17 to 97% longer than the free one,
+  because fences lengthen the nets between units, so this target is listed
+  as missed with its best figure in `signoff/pending`.
 * The design is about 2.3 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
