@@ -1,0 +1,130 @@
+Refill loop under full load
+===========================
+
+``test=stalled_channels`` passes at the bench's seed but fails at seeds 2, 3
+and 5. A channel restarted after ``STOP`` is requested once in eight cycles,
+the per-channel limit, while 380 other channels run at the full rate, and it
+underruns on rows that landed long before::
+
+    BENCH FAIL at 12375.725 ns: channel 288 request at 12369.475 ns: abort at word 10 of frame 13, whose data had landed at 12059.870 ns
+
+We traced seed 3 in a Verilator build of commit a561026 with extra
+monitors, and seeds 2 and 5 more briefly.
+
+Cause
+-----
+
+The refill lets a channel have one copy in flight (``busy_q`` in
+``txbm_refill``, set at admission and cleared at F4). A copy moves one
+16-byte row, so at one request in eight cycles the loop from eligible to
+commit must average 16 cycles at most. Unloaded it takes 10 to 11 cycles,
+as the plan expects.
+
+The running channels are in step, so in a burst every request (one each 2
+cycles) empties a depth-1 channel's segment and asks for a double copy of
+32 bytes. F1 waits for F2 to clear and for its bank phase, so the copy
+pipeline delivers one copy every 2.4 to 2.7 cycles instead of one every 2.
+In the burst of seed 3 from cycle 9,755 to 9,930 it made 68 copies in 175
+cycles, 63 of them double. The copy queue then holds 2 or 3 copies, and the
+pick stalls while fewer than 4 credits are left (``pick_room``). Each loop of
+channel 288 grows to 17 cycles, 5 to 7 of them in the queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - eligible
+     - picked
+     - admitted
+     - at F1
+     - committed
+   * - 1
+     - 9,827
+     - 9,830
+     - 9,831
+     - 9,841
+     - 9,844
+   * - 2
+     - 9,845
+     - 9,847
+     - 9,849
+     - 9,859
+     - 9,862
+   * - 3
+     - 9,863
+     - 9,865
+     - 9,867
+     - 9,876
+     - 9,880
+   * - 4
+     - 9,881
+     - 9,884
+     - 9,885
+     - 9,898
+     - dropped
+
+The levels seen by the slot reads fell from two rows to one, then to none at
+cycle 9,898, when the fourth copy reached F1 in the cycle of the reader's
+decision for word 10. Both rows were empty, so the reader returned abort and
+the copy was discarded at F3. No copy was lost, stalled for good or
+repeated, and the bench requested the channel exactly once in eight cycles.
+Seeds 2 and 5 show the same mechanism, with loops of up to 21 and 22
+cycles, and underrun at words 16 and 108.
+
+This is a limit of the block's design, not a logic fault and not a fault of
+the bench. Under full load the refill does not hold the per-channel limit of
+one slot in four, which the plan and the interface state. The idle results
+of ``test=limit`` at seeds 3 and 5 have other causes: the data of the frame
+behind a link record came late (seed 3), and one landing came two cycles
+before its request (seed 5).
+
+Trial fix
+---------
+
+A trial on branch ``refill-second-copy`` (two commits on a561026, not
+merged) changes the refill in two steps:
+
+- a 2-bit count of rows held per channel replaces ``busy_q``, so that a
+  second single-row copy may start while the first is in flight, once the
+  reader has emptied the segment. A frame's last row, markers, double copies
+  and discarded pages still hold both rows, so drops and ``STOP`` cannot
+  leave a hole in the row order;
+- a channel whose segment ran dry behind a copy is flagged until its next
+  admission, and while any channel is flagged the group and channel picks
+  choose among flagged channels only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - the twelve runs at seeds 1 to 5
+     - failures
+   * - a561026
+     - 55 of 60
+     - ``stalled_channels`` at 2, 3 and 5, ``limit`` at 3 and 5
+   * - first step
+     - 58 of 60
+     - ``stalled_channels`` at 2 (word 26), ``limit`` at 3
+   * - both steps
+     - 59 of 60
+     - ``limit`` at 3, the link record
+
+``signoff run --only lock,design,bench`` passed on the trial. By a Yosys
+synthesis of ``txbm_refill`` alone at the slow corner, the unit grows from
+14,115 to 22,235 cells (2,312 to 3,084 flops), about 7% of the block, and
+its worst path moves to the group pick, from 461 to 662 ps of arrival
+without wires.
+
+Not done
+--------
+
+The trial is not merged. It changes the refill's protocol, so the pipeline
+model, the plan (sections Refill and Per-channel limit) and the review table
+must follow it, and the row-order invariant under drops, ``STOP`` and
+fabric reset rests only on the runs that passed. The engine's depth-1
+trigger still counts one row in flight and would undercount by one. Flow
+timing, gate-level runs, coverage and mutants were not run on it, and seeds
+above 5 were not tried. The bench's boost falls on the same calendar
+positions in every round (380 channels are a multiple of 4), so only 285 of
+the 380 running channels were requested while it was on, which lowers the
+load of that run.
