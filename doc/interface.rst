@@ -149,6 +149,14 @@ well when some channels are no longer requested, as long as at least 48 pages
 remain for the others. At the reset value of ``DEEP_LIMIT`` that allows four
 such channels of any depth.
 
+A link record costs its channel one more host round trip, because the record
+behind it is read only once the link has been parsed. A channel deeper than 1
+that is requested at the per-channel limit can therefore run dry between two
+frames with link records between them. The first word of the later frame
+then comes at most 820 cycles after the last word of the earlier one for each
+such link record, and the channel's requests in that time may be idle. Every
+other request gets data under the rule above.
+
 The rule assumes that each backlogged channel's requests are evenly spaced at
 its share of the calendar, since the class table is derived that way. When the
 framer changes its calendar, no channel may be requested again sooner than one

@@ -626,10 +626,33 @@ module kemi_txbm_tb;
     if (host_delay_worst > host_latency + 0.5)
       fail($sformatf("bench: %s: a read was answered after %0.1f ns, more than the host latency of %0.1f ns",
                      what, host_delay_worst, host_latency));
-    if (window_idle != 0 || window_abort != 0)
+    if (window_idle != window_idle_linked || window_abort != 0)
       fail($sformatf("%s: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
-                     what, window_idle, window_abort, window_cycles));
+                     what, window_idle - window_idle_linked, window_abort, window_cycles));
   endfunction
+
+  // LINK GAPS
+  function automatic real link_gap_end(int channel);
+    int links = slot_frame[channel] < frame_count[channel] ? frame_links[channel][slot_frame[channel]] : 0;
+    return gap_start[channel] + real'(LINK_GAP_CYCLES * links) * core_period;
+  endfunction
+
+  function automatic bit link_gap_waiting();
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      if (gap_idles[c] > 0 && gap_start[c] >= 0.0 && $realtime < link_gap_end(c) + 16.0 * core_period)
+        return 1;
+    return 0;
+  endfunction
+
+  // The calendar must still be running, because a gap closes only with the next frame's first word.
+  task automatic finish_link_gaps();
+    while (link_gap_waiting())
+      cycles(16);
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      if (gap_idles[c] > 0)
+        fail($sformatf("channel %0d: %0d idle results before frame %0d, which had not started at %0.3f ns",
+                       c, gap_idles[c], slot_frame[c], $realtime));
+  endtask
 
   // SHORT FRAMES ON EVERY CHANNEL
   // Each channel supplies 65 / 820 bytes a cycle, 30 bytes a cycle over 384 channels, so the
@@ -802,6 +825,7 @@ module kemi_txbm_tb;
 
     host_latency = 800.0 * core_period;
     host_deadline = 1;
+    link_gaps = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0214);
     list = '{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1};
     calendar_round_robin(list, 2);
@@ -821,6 +845,7 @@ module kemi_txbm_tb;
     window_request = 1;
     while (!window_done)
       cycles(16);
+    finish_link_gaps();
 
     calendar_on = 0;
     cycles(16);
@@ -829,6 +854,7 @@ module kemi_txbm_tb;
     $display("FIGURE limit_cycles %0d", window_cycles);
     $display("FIGURE limit_underruns %0d", window_abort);
     $display("FIGURE limit_idles %0d", window_idle);
+    $display("limit: %0d of %0d idle results between frames with link records between them", window_idle_linked, window_idle);
     check_full_rate("limit");
   endtask
 

@@ -117,6 +117,7 @@ module kemi_txbm_tb_framer (
         window_cycles = 0;
         window_data = 0;
         window_idle = 0;
+        window_idle_linked = 0;
         window_abort = 0;
       end
       if (window_open)

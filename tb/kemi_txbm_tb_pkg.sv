@@ -7,6 +7,7 @@ package kemi_txbm_tb_pkg;
   localparam int CALENDAR_SIZE = 4096;
   localparam int NO_FRAME = 16'hFFFF;
   localparam int TAIL_IDLES = 16;      // idle results that confirm a skipped last frame
+  localparam int LINK_GAP_CYCLES = 820; // longest gap between two frames for each link record
 
   // DOORBELL TYPES
   localparam logic [3:0] DB_KICK = 4'h1;
@@ -67,6 +68,7 @@ package kemi_txbm_tb_pkg;
   int slot_slack = 2;            // slot words that requests in flight may have taken
   real core_reset_time = -1.0;
   real fabric_reset_time = -1.0;
+  bit link_gaps = 0;             // idle results may fall between frames with link records between them
 
   // CLASS TABLE
   logic [31:0] class_register [8];
@@ -78,6 +80,8 @@ package kemi_txbm_tb_pkg;
   logic [39:0] chain_tail [MAX_CHANNELS];
   int frame_length [MAX_CHANNELS][MAX_FRAMES];
   logic [39:0] frame_address [MAX_CHANNELS][MAX_FRAMES];
+  int frame_links [MAX_CHANNELS][MAX_FRAMES];        // link records between the frame before and this one
+  int links_pending [MAX_CHANNELS];
 
   // FRAME STATE
   byte frame_outcome [MAX_CHANNELS][MAX_FRAMES];
@@ -109,6 +113,8 @@ package kemi_txbm_tb_pkg;
   bit abort_owed [MAX_CHANNELS];     // a frame left open by STOP awaits its abort result
   int tail_idles [MAX_CHANNELS];     // idle count when the chain's tail first looked skipped, or -1
   bit underrun_only_when_dry [MAX_CHANNELS];   // an abort must replace a word that had not landed
+  real gap_start [MAX_CHANNELS];     // request of the last word of the last frame sent, or -1
+  int gap_idles [MAX_CHANNELS];      // idle results in the window since then
   int started_channels;
   longint slot_data_total;
   longint slot_idle_total;
@@ -224,6 +230,7 @@ package kemi_txbm_tb_pkg;
   longint window_cycles;
   longint window_data;
   longint window_idle;
+  longint window_idle_linked;
   longint window_abort;
 
   // QUEUE MANAGER
@@ -351,6 +358,7 @@ package kemi_txbm_tb_pkg;
     frame_read_after_loss[channel][frame] = 0;
     frame_last_present[channel][frame] = -1.0;
     frame_done[channel][frame] = 0;
+    frame_links[channel][frame] = 0;
   endfunction
 
   function automatic void clear_channel(int channel);
@@ -358,6 +366,7 @@ package kemi_txbm_tb_pkg;
     channel_class[channel] = 0;
     frame_count[channel] = 0;
     chain_tail[channel] = 40'd0;
+    links_pending[channel] = 0;
     slot_frame[channel] = 0;
     slot_word[channel] = 0;
     slot_open[channel] = 0;
@@ -368,6 +377,8 @@ package kemi_txbm_tb_pkg;
     abort_owed[channel] = 0;
     tail_idles[channel] = -1;
     underrun_only_when_dry[channel] = 0;
+    gap_start[channel] = -1.0;
+    gap_idles[channel] = 0;
     done_next[channel] = 0;
     abort_events[channel].delete();
     abort_last_event[channel] = -1.0;
@@ -414,6 +425,7 @@ package kemi_txbm_tb_pkg;
 
   function automatic void start_chain(int channel, logic [39:0] address);
     chain_tail[channel] = address;
+    links_pending[channel] = 0;
     put_header(address, 64'd0, channel, NO_FRAME);
   endfunction
 
@@ -430,6 +442,8 @@ package kemi_txbm_tb_pkg;
     frame_length[channel][frame] = length;
     frame_address[channel][frame] = address;
     clear_frame(channel, frame);
+    frame_links[channel][frame] = links_pending[channel];
+    links_pending[channel] = 0;
     frame_count[channel] = frame + 1;
     for (int l = 0; l < lines; l++) begin
       line_info[address[39:4] + 36'(l + 1)] = line_entry(LINE_DATA, channel, frame, l);
@@ -445,6 +459,7 @@ package kemi_txbm_tb_pkg;
     put_header(target, 64'd0, channel, NO_FRAME);
     put_header(address, link_header(target), channel, NO_FRAME);
     chain_tail[channel] = target;
+    links_pending[channel]++;
   endfunction
 
   // A record that parks the channel like a stop record (reserved type or zero length).
@@ -547,6 +562,8 @@ package kemi_txbm_tb_pkg;
     slot_frame[channel] = first;
     slot_open[channel] = 0;
     slot_word[channel] = 0;
+    gap_start[channel] = -1.0;
+    gap_idles[channel] = 0;
     done_next[channel] = first;
     restart_first[channel] = first;
     return frame_address[channel][first];
@@ -583,6 +600,31 @@ package kemi_txbm_tb_pkg;
     if (known >= 0 && known <= row_byte)
       return;
     frame_abort_row[channel][frame] = (exact && known != -2) ? row_byte : -2;
+  endfunction
+
+  // Idle results before the first word of frame. Frames from to frame - 1 were skipped.
+  function automatic void judge_link_gap(int channel, int from, int frame, real request_time);
+    int links = 0;
+    int gap;
+    if (!link_gaps || gap_idles[channel] == 0) begin
+      gap_idles[channel] = 0;
+      return;
+    end
+    for (int f = from; f <= frame; f++)
+      links += frame_links[channel][f];
+    gap = int'((request_time - gap_start[channel]) / core_period);
+    if (gap_start[channel] < 0.0)
+      fail($sformatf("channel %0d: %0d idle results before frame %0d, with no frame sent whole before them",
+                     channel, gap_idles[channel], frame));
+    else if (links == 0 || gap > LINK_GAP_CYCLES * links)
+      fail($sformatf("channel %0d: %0d idle results before frame %0d, whose first word came %0d cycles after the last word before it, with %0d link records between (at most %0d cycles)",
+                     channel, gap_idles[channel], frame, gap, links, LINK_GAP_CYCLES * links));
+    else begin
+      window_idle_linked += gap_idles[channel];
+      $display("channel %0d: %0d idle results before frame %0d, %0d cycles after the last word before it, with %0d link records between",
+               channel, gap_idles[channel], frame, gap, links);
+    end
+    gap_idles[channel] = 0;
   endfunction
 
   // Judges one served request for channel at its response edge.
@@ -625,6 +667,7 @@ package kemi_txbm_tb_pkg;
       if (counted)
         window_abort++;
       channel_aborts[channel]++;
+      gap_start[channel] = -1.0;
       note_abort_event(channel, request_time + 2.0 * core_period);
       return;
     end
@@ -633,8 +676,10 @@ package kemi_txbm_tb_pkg;
     if (!valid && !abort) begin
       slot_idle_total++;
       channel_idles[channel]++;
-      if (counted)
+      if (counted) begin
         window_idle++;
+        gap_idles[channel]++;
+      end
       if (slot_open[channel])
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
       return;
@@ -669,6 +714,7 @@ package kemi_txbm_tb_pkg;
       frame_outcome[channel][frame] = ABORTED;
       frame_abort_word[channel][frame] = word;
       channel_aborts[channel]++;
+      gap_start[channel] = -1.0;
       slot_open[channel] = 0;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
@@ -718,6 +764,7 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: first word of frame %0d is %h, expected %h", where, frame, data, frame_word(channel, frame, 0)));
         return;
       end
+      judge_link_gap(channel, slot_frame[channel], frame, request_time);
       slot_frame[channel] = frame;
       slot_open[channel] = 1;
       word = 0;
@@ -743,6 +790,8 @@ package kemi_txbm_tb_pkg;
 
     if (8 * word + 8 >= length) begin
       frame_outcome[channel][frame] = DELIVERED;
+      gap_start[channel] = request_time;
+      gap_idles[channel] = 0;
       slot_open[channel] = 0;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
