@@ -501,7 +501,7 @@ known only from the record before it. More depth does not help either while
 a run is starting. With class 0x0000_0218 (depth 24) and ``DEEP_LIMIT`` 92 in
 a local copy of the testbench, ``test=limit`` still left 33 idle results on
 seed 3, against 43 at depth 20, because both links fall in the channels'
-first frames. On seeds 1 to 9 the run leaves 0, 0, 42, 0, 1, 0, 14, 24 and 8
+first frames. With the earlier window of 2,000 requests, seeds 1 to 9 left 0, 0, 42, 0, 1, 0, 14, 24 and 8
 idle results, each behind a link (0, 0, 43, 0, 1, 0, 16, 27 and 8 before the
 changes of section Reads outstanding). The interface's full-rate rule
 therefore allows a channel deeper than 1 at the per-channel limit to run dry
