@@ -94,3 +94,110 @@ channel in ``stalled_channels``. The mutant check took 1,012 s at 3
 threads. The twelve runs take 38.0 s of CPU together with the new phase,
 still under 40 s. That figure comes from a run beside the layout job, but
 it counts CPU time, which the other job changes little.
+
+Release run ra561026
+--------------------
+
+Run ra561026 is ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12
+SIGNOFF_ARGS=--record`` in a fresh clone of commit a561026 (RTL 4ba4517)
+with an empty ``build/``, the first whole build with six router rounds. The
+stages up to the global route repeated rc2269bf and rac09dac exactly. The
+router took its six rounds to the same counts as in rc2269bf, 111,058 down
+to 1,563, in 6,037 s instead of 14,324 s, because nothing else ran beside
+it and it swapped less (at most about 22 GB of swap, 47.8 GB peak in the
+router's own count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended after (min)
+     - result
+   * - synthesis
+     - 4
+     - 114,197 cells
+   * - floorplan and placement
+     - 18
+     -
+   * - clock tree
+     - 25
+     - setup +14.6 / +40.4 ps, hold -7.1 ps on 2 endpoints
+   * - global route
+     - 38
+     - setup +21.6 / +33.9 ps, hold -3.0 ps on 2 endpoints
+   * - detailed route, six rounds
+     - 140
+     - rounds of 21, 29, 23, 14, 4 and 3 minutes; 1,563 violations
+   * - fill, finish, GDS
+     - 149
+     - 134,277 placed cells, 63.8% utilization
+   * - sign-off run so_ra561026
+     - 205
+     - SIGNOFF OPEN, 23 passed
+
+Sign-off run so_ra561026 gave SIGNOFF OPEN (not signed off): every item
+that fails stands in ``signoff/pending``, and ``clocks`` now passes. Against
+so_rac09dac, whose router had stopped after one round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - so_rac09dac (one round)
+     - so_ra561026 (six rounds)
+   * - router violations (routing)
+     - 85,776, 4 of 45 items pass
+     - 1,546, 4 of 34 items pass, 338 shorts
+   * - LVS shorts
+     - 4,126
+     - 138
+   * - DRC
+     - 23 of 26 rule items fail, 3,187 markers
+     - 6 of 9 rule items fail, 34 markers
+   * - setup, func, SS
+     - -87.2 ps on 25 endpoints
+     - -106.8 ps on 33 endpoints
+   * - hold, FF
+     - -10.4 ps on 26 endpoints
+     - -10.2 ps on 27 endpoints
+   * - slew misses at SS
+     - 1,157
+     - 1,309
+   * - wire length
+     - 1.755 million um
+     - 1.769 million um
+   * - power, IR drop
+     - 72.4 mW, 2.38%
+     - 72.4 mW, 2.38%
+
+The remaining router violations lie in the two hotspots of the first
+global route: 1,246 of 1,546 in the engine between x 145 and 172 um below
+y 32 um, and 288 in the slot reader between x 320 and 352 um. The worst
+setup path is the one of so_rac09dac, ``u_context/s1_channel[5]`` to the
+engine's ``x2_pages``. The fabric clock's port-register skew is 49.5 ps
+against 50 ps.
+
+ECO stage on the routed database
+--------------------------------
+
+The ECO stage ran for the first time on a routed database, a copy of
+``5_3_fillcell.odb`` of ra561026 (``make eco FLOW_VARIANT=eco1
+FLOW_THREADS=12``), while the sign-off run was still going. Its own
+extraction read setup -106.8 ps on 33 endpoints and hold -10.2 ps on 25,
+the figures of so_ra561026. It then added the 30 scan-port buffers,
+repaired 168 slew misses with 178 buffers, repaired setup (156 cells
+resized, 120 of them to a faster flavour), added 27 and 447 hold buffers,
+set 24 sequential cells back to LVT, and removed the detailed wires of
+1,069 of the 1,752 nets that it touched. In its detailed route the pin
+access took 8 minutes, and the first round grew as in the full route. At
+20% of that round the kernel stopped the process for lack of memory (76 GB
+of address space with the sign-off run beside it)::
+
+    Out of memory: Killed process 23594 (openroad.bin) total-vm:76657848kB, anon-rss:36079396kB
+
+Two lessons follow. The router's first round after an ECO covers the whole
+block again and needs the memory of a full route, so the stage must run
+alone, and it will take about as long as the full route. Its slew repair
+ran on wire-load estimates (``EST-0027 no estimated parasitics``) instead
+of the extracted parasitics, so it saw 168 of the 1,309 slew misses that
+sign-off counts. Neither is fixed yet.

@@ -20,12 +20,12 @@ kemi_txbm,core_area_um2,57640.2
 kemi_txbm,die_area_um2,60230.7
 kemi_txbm,excepted_endpoints,766
 kemi_txbm,exceptions,23
-kemi_txbm,hold_slack_ns,-0.010423
+kemi_txbm,hold_slack_ns,-0.010236
 kemi_txbm,max_delays_ns,1
 kemi_txbm,period_ns,1.25
-kemi_txbm,power_mw,72.4338
-kemi_txbm,setup_slack_ns,-0.087179
+kemi_txbm,power_mw,72.3818
+kemi_txbm,setup_slack_ns,-0.106785
 kemi_txbm,slot_cycles_per_word,2
 kemi_txbm,synth_cells,114197
 kemi_txbm,timed_endpoints,144859
-kemi_txbm,wire_length_um,1.76982e+06
+kemi_txbm,wire_length_um,1.76926e+06
