@@ -187,7 +187,7 @@ extraction read setup -106.8 ps on 33 endpoints and hold -10.2 ps on 25,
 the figures of so_ra561026. It then added the 30 scan-port buffers,
 repaired 168 slew misses with 178 buffers, repaired setup (156 cells
 resized, 120 of them to a faster flavour), added 27 and 447 hold buffers,
-set 24 sequential cells back to LVT, and removed the detailed wires of
+set 11 sequential cells back to LVT, and removed the detailed wires of
 1,069 of the 1,752 nets that it touched. In its detailed route the pin
 access took 8 minutes, and the first round grew as in the full route. At
 20% of that round the kernel stopped the process for lack of memory (76 GB
@@ -197,7 +197,8 @@ of address space with the sign-off run beside it)::
 
 Two lessons follow. The router's first round after an ECO covers the whole
 block again and needs the memory of a full route, so the stage must run
-alone, and it will take about as long as the full route. Its slew repair
-ran on wire-load estimates (``EST-0027 no estimated parasitics``) instead
-of the extracted parasitics, so it saw 168 of the 1,309 slew misses that
-sign-off counts. Neither is fixed yet.
+alone, and it will take about as long as the full route. Its repairs also
+warned that no parasitics were estimated (``EST-0027``, wire-load models
+for the nets they change) and found 168 slew misses where sign-off counts
+1,309 on the same layout. Why the two counts differ is not known yet.
+Neither point is settled, and the stage stays out of ``make route``.
