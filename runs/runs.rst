@@ -328,3 +328,33 @@ not produce the figure.
      - 111,058, 35,646, 32,782, 5,547, 2,395 and 1,563 after rounds one to six
      - -
      - 15_router_rounds.rst
+   * - bench_idle and func_359bb46, bench time on an idle machine and function checks with the page-97 phase
+     - a561026 and 359bb46
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16_idle_bench_and_release.rst
+   * - ra561026, clean make signoff with six router rounds and --record; sign-off run so_ra561026; ECO stage eco1 on its routed database
+     - a561026 (RTL 4ba4517)
+     - GDS, the whole sign-off run (SIGNOFF OPEN), own checks and hand-off views; the ECO stage stopped for memory in its detailed route
+     - -106.8 / met, sign-off at SS (+21.6 / +33.9 at global route)
+     - -1,035 ps core (33 endpoints)
+     - -10.2, 27 endpoints at FF
+     - 1,868 (first route)
+     - 1,563 after six rounds; sign-off 1,546 router violations, 138 LVS shorts, 34 DRC markers
+     - 23,970 um2 of cells, 63.8%
+     - 16_idle_bench_and_release.rst
+   * - stalled_channels traces and the refill trial (branch refill-second-copy)
+     - a561026 and the trial
+     - RTL simulation, seeds 1 to 5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17_refill_under_load.rst
