@@ -128,3 +128,46 @@ above 5 were not tried. The bench's boost falls on the same calendar
 positions in every round (380 channels are a multiple of 4), so only 285 of
 the 380 running channels were requested while it was on, which lowers the
 load of that run.
+
+Finished trial
+--------------
+
+The branch was reviewed line by line and finished in two more commits
+(branch ``refill-second-copy``, head ac70eb1, on 14ce943). The review
+found three cases that the first trial missed:
+
+- a second copy behind a frame's first row while the channel was still
+  dropping would discard the new frame's page. A dropping channel now gets
+  no second copy;
+- ``SETUP`` is accepted once the engine's page count reaches zero, which
+  happens when the last copy is decided in S3, so a row of the old chain
+  still in the copy stages could be committed into the restarted channel.
+  This hazard is in the merged RTL as well. No run has shown it, and it
+  rests on reading the RTL. The branch makes ``SETUP`` also wait for no
+  copy in flight;
+- the depth-1 fetch trigger counted one row for any copy in flight, and a
+  double copy (also in the merged RTL) or a second copy brings two. In the
+  60 runs the old count would have let 4 fetches go on a stale level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the finished branch
+     - result
+   * - the twelve runs at seeds 1 to 5
+     - 59 of 60, only ``limit`` at seed 3 (before the link-record rule)
+   * - ``signoff run --only lock,design,bench,coverage,mutants``
+     - bench 16 of 16, 99.8% of lines and 99.3% of branches, mutants 24 of
+       30 over all (the bar is 26) and 17 of 20 in control
+   * - ``txbm_refill`` alone (Yosys and OpenROAD, SS, no wires)
+     - 22,105 cells against 14,115, arrival at ``next_after`` 594 ps
+   * - ``make cts`` on the branch
+     - 126,752 cells against 114,205, core 491.3 x 122.6 um, setup +27.8 ps
+
+The mutant check fails on the branch. Mutants 17, 23 and 32 of its draw
+(engine wake and hold) were caught before only through the underrun that
+the fix removes, and 4 and 28 sit in the new urgent pick, which no run
+stresses across several groups. So the branch is not merged. Before it can
+be, the bench needs cases for those mutants, the pipeline model must allow
+the second copy, and the flow must be run past the clock tree (``r2_empty``
+kept 30.7 ps of setup after the tree, at the 30 ps margin).
