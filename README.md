@@ -20,50 +20,47 @@ fills the east of the channel region and half A, and half B stays empty.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
-The second picture is the final GDS of run rac09dac (the clean `make
-signoff` of commit ac09dac, one round of detailed routing, 111,058 router
+The second picture is the final GDS of run ra561026 (the clean `make
+signoff` of commit a561026, six rounds of detailed routing, 1,563 router
 violations left), drawn by `flow/route_picture.py` with M4 (red), M5
-(orange), M6 (purple) and M7 (cyan); M2, M3 and the M8 and M9 grid are left
-out. Over the macro columns only M6 runs east to west, and it is full there.
+(orange), M6 (purple) and M7 (cyan); M2 and M3 are left out. Over the macro
+columns only M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF FAIL).** Two uninterrupted `make signoff` runs,
+**Not signed off (SIGNOFF OPEN).** Three uninterrupted `make signoff` runs,
 each from a clean checkout with an empty `build/`, built the frozen RTL
-(commit 4ba4517) to GDS with one round of detailed routing and no ECO, and
-ran the whole sign-off, the bump check, the own checks and the hand-off
-views with no step by hand:
+(commit 4ba4517) to GDS with no ECO, and ran the whole sign-off, the bump
+check, the own checks and the hand-off views with no step by hand. The
+figures below come from the last one unless the table says otherwise:
 
-* rd0d1a9a, commit d0d1a9a, 330 minutes beside other runs
-  (`runs/12_clean_make_signoff.rst`);
-* rac09dac, commit ac09dac, about 2 h 25 min alone on the machine, with
-  `SIGNOFF_ARGS=--record` (`runs/13_clean_make_signoff_recorded.rst`). The
-  figures below come from it unless the table says otherwise.
+* rd0d1a9a, commit d0d1a9a, one router round (`runs/12_clean_make_signoff.rst`);
+* rac09dac, commit ac09dac, one router round (`runs/13_clean_make_signoff_recorded.rst`);
+* ra561026, commit a561026, six router rounds, 205 minutes to the end of
+  the sign-off run with 12 threads, with `SIGNOFF_ARGS=--record`
+  (`runs/16_idle_bench_and_release.rst`).
 
-Verdicts of its sign-off run so_rac09dac (SIGNOFF FAIL, 22 passed):
+Verdicts of its sign-off run so_ra561026 (SIGNOFF OPEN, 23 passed; every
+failing item stands in `signoff/pending`):
 
 | verdict | checks |
 |---|---|
-| pass | lock, size, design, placement, grid, structure, bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, macros, power, ir, parasitics, corners, goals, sdc, constrained, exceptions |
-| fail | clocks: only its pending row failed, since nothing under it fails any more (the row was still in commit ac09dac and is removed since) |
-| open, in `signoff/pending` | routing (85,776 router violations), drc (23 of 26 rule items), lvs (4,126 shorts), slack (setup -87.2 ps on 25 endpoints at SS, hold -10.4 ps on 26 at FF), electrical (1,157 slew misses at SS, 16 scan ports without a buffer) |
+| pass | lock, size, design, placement, grid, structure, bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, macros, power, ir, parasitics, corners, clocks, goals, sdc, constrained, exceptions |
+| open, in `signoff/pending` | routing (1,546 router violations, 338 shorts), drc (6 of 9 rule items, 34 markers), lvs (138 shorts), slack (setup -106.8 ps on 33 endpoints at SS, hold -10.2 ps on 27 at FF), electrical (1,309 slew misses at SS, 16 scan ports without a buffer) |
 | N/A | frozen, antenna, rebuilt, levels, faults; record, since this run wrote its 30 figures to `runs/signoff.csv` |
 
-Every open item follows from the detailed route: one round of the router
-leaves the congested engine and slot-reader areas unfinished, and the
-detours cost about 109 ps of setup against the global-route estimate, where
-the same build met setup (+21.6 ps) and missed hold by 3.0 ps on 2
-endpoints. The ECO stage is written and has not run.
-
-Run rc2269bf (`runs/15_router_rounds.rst`) rebuilt the same design on a
-new machine and gave the router more rounds: 111,058 violations after the
-first, then 35,646, 32,782, 5,547 and 2,395, and 1,563 after the sixth.
-The first three rounds pass over the whole block and took 51 to 65 minutes
-each at 47 GB with up to 22 GB of swap. The last three work only around the
-violations and took 38, 10 and 6 minutes. The router ended as this work
-landed, so the finish stage and the sign-off run of this route did not run,
-and its timing, DRC and LVS are unknown. The flow gives the router six
-rounds.
+Six router rounds took the layout from 85,776 router violations and 4,126
+LVS shorts (so_rac09dac, one round) to 1,546 and 138. What is left sits in
+the two hotspots of the first global route, 1,246 violations in the engine
+between x 145 and 172 um and 288 in the slot reader between x 320 and
+352 um. The routed nets cost setup about 128 ps against the global-route
+estimate, where the same build met setup (+21.6 ps) and missed hold by
+3.0 ps on 2 endpoints. The ECO stage, which is meant to repair slack and
+slew on the routed design, ran for the first time on the routed database
+of ra561026. Its extraction read the figures of sign-off exactly, but its
+detailed route needs the memory of a full route, and the kernel stopped it
+for memory with the sign-off run beside it. It is still not part of
+`make route`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a (2,892 s), 1845f90 and a561026 (2,826 s). Since then the RTL,
@@ -87,28 +84,28 @@ commit ab80a94.
 | bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; the twelve runs take 37.0 s of CPU together on an idle machine (`rtl_simulation_s` of bench_idle), 38.0 s with the page-97 phase of `fabric_reset` (func_359bb46) | bench_idle, a561026; func_359bb46, 359bb46 |
 | coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_359bb46, 359bb46 |
 | mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_359bb46, 359bb46 |
-| cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_rac09dac |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -87.2 ps routed (25 endpoints, one router round, no ECO) | rac09dac, so_rac09dac |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | rac09dac, so_rac09dac |
-| hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.4 ps routed (26 endpoints, SI pins) | rac09dac, so_rac09dac |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_rac09dac; `check-util` on rac09dac |
-| routing overflow and violations | 0 | 1,868 overflows at the first global route, 111,058 violations after one router round; 1,563 after six | rac09dac; rc2269bf |
+| cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_ra561026 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -106.8 ps routed (33 endpoints, six router rounds, no ECO) | ra561026, so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | ra561026, so_ra561026 |
+| hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.2 ps routed (27 endpoints, SI pins) | ra561026, so_ra561026 |
+| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_ra561026 |
+| routing overflow and violations | 0 | 1,868 overflows at the first global route; 1,563 violations after six router rounds, 1,546 router violations and 338 shorts at sign-off | ra561026, so_ra561026 |
 | units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
-| port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 59.2 ps and 49.9 ps | so_rac09dac |
-| clock-pin slew | at most 60 ps | 55.3 ps at the worst pin | so_rac09dac |
-| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_rac09dac |
-| LVS | clean | 4,126 shorts, VDD to VSS among them | so_rac09dac |
+| port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 60.9 ps and 49.5 ps | so_ra561026 |
+| clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
+| gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
+| LVS | clean | 138 shorts, VDD to VSS among them | so_ra561026 |
 | scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | rac09dac |
 | control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | rac09dac |
-| sign-off electrical | no miss | 1,157 slew misses at SS (worst 561 ps); 16 scan ports without a buffer | so_rac09dac |
-| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_rac09dac |
-| power | within the limits | 72.4 mW, passes | so_rac09dac |
-| static IR drop per rail (sign-off, at the bump sites) | at most 3% | 14.97 mV (2.38%), passes | so_rac09dac |
-| final netlist against the RTL | match | passes (21 of 92,039 compare points by 20,000 random cycles) | so_rac09dac |
-| DRC | clean | 23 of 26 rule items fail (3,187 markers on 128 of 637 windows) | so_rac09dac |
-| routing rules | clean | 41 of 45 items fail, 85,776 router violations, no open net | so_rac09dac |
+| sign-off electrical | no miss | 1,309 slew misses at SS (worst 537.5 ps); 16 scan ports without a buffer | so_ra561026 |
+| constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_ra561026 |
+| power | within the limits | 72.4 mW, passes | so_ra561026 |
+| static IR drop per rail (sign-off, at the bump sites) | at most 3% | 14.98 mV (2.38%), passes | so_ra561026 |
+| final netlist against the RTL | match | passes (final netlist proved equal to the synthesized one; that one against the RTL: 187 of 187 outputs, 30,231 of 30,252 register next states proved and the rest matched in 64 random runs of 20,000 cycles) | so_ra561026 |
+| DRC | clean | 6 of 9 rule items fail (34 markers on 128 of 637 windows) | so_ra561026 |
+| routing rules | clean | 30 of 34 items fail, 1,546 router violations | so_ra561026 |
 
 ### RTL freeze and die outline
 
@@ -153,46 +150,51 @@ run v4, `IFP-0100` and `IFP-0101`):
   regions.
 * Hand-off targets for GDS, LEF, Liberty per corner (each corner in a
   session of its own, from the functional SDC without `set_driving_cell`),
-  netlist, SPEF and SDC of both modes; `make signoff` of rac09dac wrote all
+  netlist, SPEF and SDC of both modes; `make signoff` of ra561026 wrote all
   of them. The views were not read back by another tool.
-* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a, then rac09dac) ran
+* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a, rac09dac, then ra561026) ran
   every stage, every sign-off check and every own check on the routed
   design, and each miss stands in `signoff/pending`.
 
 ### Open
 
-* Detailed route: 111,058 violations after the router's first round in
-  rac09dac (115,557 in rd0d1a9a), and with them the open drc, lvs, slack
-  and electrical items. In rc2269bf six rounds left 1,563, about 40% of
-  them on M2 beside the cell pins, in 4 hours with 12 threads at 47 GB and
-  up to 22 GB of swap. The flow gives the router six rounds
-  (`DETAILED_ROUTE_END_ITERATION`); a build with six rounds has not yet
-  reached the sign-off run. The first global route overflows 1,868
-  times (2,128 before commit 3e6e007), nearly all on the horizontal layers, in two hotspots below the
-  macros: the engine (x 120 to 220 um) and the slot reader (x 300 to 360 um).
-  What fills them: hold buffers on scan inputs (13,749 of 14,249 hold buffers
-  of trial v5c drove SI pins) and the clock-gate clones (10,697 gates,
-  11,388 clock nets for 30,151 flops, 12% of the cell area)
-  (`runs/10_hold_buffers_and_hotspots.rst`).
-  Fewer clock-gate clones (v6b) broke the clock-pin slew, and a global
-  placement padding (p1) pushed cells east of the segment macros; neither
-  was kept.
+* Detailed route: six rounds leave 1,563 violations (1,546 at sign-off), in
+  1 h 41 min with 12 threads at up to 47.8 GB and some swap (ra561026), and
+  with them the open drc, lvs, slack and electrical items. The first global
+  route overflows 1,868 times, nearly all on the horizontal layers, in two
+  hotspots below the macros: the engine (x 120 to 220 um) and the slot
+  reader (x 300 to 360 um). What fills them: hold buffers on scan inputs
+  (13,749 of 14,249 hold buffers of trial v5c drove SI pins) and the
+  clock-gate clones (10,697 gates, 11,388 clock nets for 30,151 flops, 12%
+  of the cell area) (`runs/10_hold_buffers_and_hotspots.rst`). Fewer
+  clock-gate clones (v6b) broke the clock-pin slew, and a global placement
+  padding (p1) pushed cells east of the segment macros; neither was kept.
 * The ECO stage (`make eco`) buffers the scan ports, repairs slew,
   capacitance, setup and hold on the routed and extracted design and routes
-  what it changed. Its port buffers were tried on a placed database (30
-  added); the stage has never run on a routed one, and is not part of
-  `make route`.
+  what it changed. On the routed database of ra561026 it read sign-off's
+  slack exactly and made its repairs, but its detailed route needs the
+  memory of a full route and was stopped by the kernel beside the sign-off
+  run. Its repairs also found 168 slew misses where sign-off counts 1,309.
+  It is not part of `make route`.
 * Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
   and 274 ps against 450 and 150 ps), and the fabric clock's port-register
-  skew (49.9 ps) is 0.1 ps inside its 50 ps limit.
-* `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes):
-  the restarted deep channel, requested at the per-channel limit while 380
-  channels run at the full rate, underruns on rows that landed 260 to
-  1,280 ns before. The interface allows an underrun only when the staged
-  data has run out, so either the block misses its per-channel limit under
-  full load or the interface states the limit too widely. The RTL is not
-  changed yet. Mutants 16, 22, 29 and 109 are caught only through this
-  underrun.
+  skew (49.5 ps in so_ra561026) is 0.5 ps inside its 50 ps limit.
+* `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes).
+  Under full load the refill's loop for one channel grows to 17 to 22
+  cycles, past the 16 that the per-channel limit of one slot in four needs,
+  so a channel at that limit underruns on rows that have landed
+  (`runs/17_refill_under_load.rst`). This is a limit of the block's design.
+  A fix with a second copy in flight per channel and a priority for
+  channels that ran dry passes seeds 1 to 5 on branch `refill-second-copy`,
+  but it is not merged: its mutant check misses the bar (24 of 30), the
+  pipeline model does not yet allow the second copy, and the flow has not
+  been run past the clock tree on it. Mutants 16, 22, 29 and 109 of the
+  present draw are caught only through this underrun.
+* `SETUP` is accepted once the engine's page count reaches zero, while a
+  row of the old chain may still be in the refill's copy stages, so that row
+  could be committed into the restarted channel. This was found by reading
+  the RTL during the refill work, no run has shown it, and the branch above
+  fixes it.
 * LVT flops: the repair on the routed estimate at global route swapped two
   scan flops to RVT in rac09dac; the guard of commit ac09dac put them back,
   and `check-slvt` passes. Why that repair ignores the barred cells is not
@@ -202,8 +204,10 @@ run v4, `IFP-0100` and `IFP-0101`):
   103 in the control draw. None of them changes anything that the ports
   can show (`runs/14_bench_time_and_survivors.rst`). Mutant 100 is caught
   since the page-97 phase of `test=fabric_reset`.
-* Link records still cost a host round trip on channels deeper than 1
-  (`test=limit` gives idle results at some seeds other than the bench's).
+* Link records cost a host round trip on channels deeper than 1. The
+  interface now allows such a channel at the per-channel limit to run dry
+  for at most 820 cycles a link record between two frames, and `test=limit`
+  checks each idle result against that bound; it passes at seeds 1 to 9.
 * Floorplan: the engine and the slot reader straddle the macro columns, and
   the units do not keep to their regions (`check-regions` fails). Six
   fenced placements diverged or ended 17 to 97% longer than the free one,
@@ -226,7 +230,7 @@ with gcc.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (about 6 hours with 12 threads, estimated from the stage times of rac09dac and rc2269bf; not yet run with six router rounds); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (not yet run, and not part of `make route`) |
