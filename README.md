@@ -88,17 +88,17 @@ commit ab80a94.
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -106.8 ps routed (33 endpoints, six router rounds, no ECO) | ra561026, so_ra561026 |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | ra561026, so_ra561026 |
 | hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.2 ps routed (27 endpoints, SI pins) | ra561026, so_ra561026 |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end | so_ra561026 |
+| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end (`check-util`) | so_ra561026, ra561026 |
 | routing overflow and violations | 0 | 1,868 overflows at the first global route; 1,563 violations after six router rounds, 1,546 router violations and 338 shorts at sign-off | ra561026, so_ra561026 |
-| units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | rac09dac |
-| SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | rac09dac |
-| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 638 ps and 274 ps (`check-skew` fails) | rac09dac |
+| units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | ra561026 |
+| SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps (`check-skew` fails) | ra561026 |
 | port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 60.9 ps and 49.5 ps | so_ra561026 |
 | clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
 | LVS | clean | 138 shorts, VDD to VSS among them | so_ra561026 |
-| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | rac09dac |
-| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | rac09dac |
+| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | ra561026 |
+| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | ra561026 |
 | sign-off electrical | no miss | 1,309 slew misses at SS (worst 537.5 ps); 16 scan ports without a buffer | so_ra561026 |
 | constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_ra561026 |
 | power | within the limits | 72.4 mW, passes | so_ra561026 |
@@ -176,8 +176,8 @@ run v4, `IFP-0100` and `IFP-0101`):
   memory of a full route and was stopped by the kernel beside the sign-off
   run. Its repairs also found 168 slew misses where sign-off counts 1,309.
   It is not part of `make route`.
-* Clock insertion is over the plan's budget (`check-skew` on rac09dac: 638
-  and 274 ps against 450 and 150 ps), and the fabric clock's port-register
+* Clock insertion is over the plan's budget (`check-skew` on ra561026: 634
+  and 275 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.5 ps in so_ra561026) is 0.5 ps inside its 50 ps limit.
 * `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes).
   Under full load the refill's loop for one channel grows to 17 to 22
