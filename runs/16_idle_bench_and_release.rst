@@ -189,16 +189,25 @@ repaired 168 slew misses with 178 buffers, repaired setup (156 cells
 resized, 120 of them to a faster flavour), added 27 and 447 hold buffers,
 set 11 sequential cells back to LVT, and removed the detailed wires of
 1,069 of the 1,752 nets that it touched. In its detailed route the pin
-access took 8 minutes, and the first round grew as in the full route. At
+access took 8 minutes, and the memory then grew through the first round. At
 20% of that round the kernel stopped the process for lack of memory (76 GB
 of address space with the sign-off run beside it)::
 
     Out of memory: Killed process 23594 (openroad.bin) total-vm:76657848kB, anon-rss:36079396kB
 
-Two lessons follow. The router's first round after an ECO covers the whole
-block again and needs the memory of a full route, so the stage must run
-alone, and it will take about as long as the full route. Its repairs also
+A second attempt (eco2) started once the sign-off run had ended, with only
+function runs beside it. Its repairs came out the same. At 20% of the
+router's first round the process held 44 GB and 77 GB of address space,
+against about 34 GB at the same point of the full route, and the machine
+had 31 GB in swap, so we stopped it before the kernel did.
+
+Three lessons follow. The process that routes also holds the timing graph
+and the extracted parasitics of both corners, which the full route's
+process does not, so the route of the changed nets should run in a process
+of its own on the repaired database. The router's first round after the ECO covers the whole
+block again, so it needs at least the memory and time of a full route and
+must run alone. Its repairs also
 warned that no parasitics were estimated (``EST-0027``, wire-load models
 for the nets they change) and found 168 slew misses where sign-off counts
 1,309 on the same layout. Why the two counts differ is not known yet.
-Neither point is settled, and the stage stays out of ``make route``.
+None of these is settled yet, and the stage stays out of ``make route``.

@@ -58,8 +58,8 @@ estimate, where the same build met setup (+21.6 ps) and missed hold by
 3.0 ps on 2 endpoints. The ECO stage, which is meant to repair slack and
 slew on the routed design, ran for the first time on the routed database
 of ra561026. Its extraction read the figures of sign-off exactly, but its
-detailed route needs the memory of a full route, and the kernel stopped it
-for memory with the sign-off run beside it. It is still not part of
+detailed route ran out of memory in its first round, twice, since its
+process also holds the timing graph and both corners' parasitics. It is still not part of
 `make route`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
@@ -172,9 +172,10 @@ run v4, `IFP-0100` and `IFP-0101`):
 * The ECO stage (`make eco`) buffers the scan ports, repairs slew,
   capacitance, setup and hold on the routed and extracted design and routes
   what it changed. On the routed database of ra561026 it read sign-off's
-  slack exactly and made its repairs, but its detailed route needs the
-  memory of a full route and was stopped by the kernel beside the sign-off
-  run. Its repairs also found 168 slew misses where sign-off counts 1,309.
+  slack exactly and made its repairs, but its detailed route, which runs in
+  the same process as the timing graph and both corners' parasitics, grew
+  past the machine's memory in its first round, twice. The route of the
+  changed nets needs a process of its own. Its repairs also found 168 slew misses where sign-off counts 1,309.
   It is not part of `make route`.
 * Clock insertion is over the plan's budget (`check-skew` on ra561026: 634
   and 275 ps against 450 and 150 ps), and the fabric clock's port-register
