@@ -171,3 +171,50 @@ stresses across several groups. So the branch is not merged. Before it can
 be, the bench needs cases for those mutants, the pipeline model must allow
 the second copy, and the flow must be run past the clock tree (``r2_empty``
 kept 30.7 ps of setup after the tree, at the 30 ps margin).
+
+We then looked for bench cases that tell the five survivors apart at the
+ports, and found none. Each changes which channel a pick serves first, never
+what a decision does:
+
+- 17, 23 and 32 act on the engine's hold flag of channels 199, 262 and 216.
+  The flag only keeps a channel out of the fetch pick until its fetch has
+  been decided. Every decision checks depth, trigger and rows in flight
+  again in S3, so a channel picked too often makes decisions that find
+  nothing to do. With 17 and 23 the flag is ignored whenever the channel
+  holds no page, so no wake can be lost. With 32 the flag takes the hold
+  written for any channel, which a later write with the hold clear undoes.
+- 4 and 28 act on the refill's urgent pick of channels 347 and 46. In the
+  netlist of the draw, 28 keeps ``hurry_q`` of channel 46 at 1 for good, not
+  only at reset. Both only move one channel ahead of the round robin, or
+  back into it, while it is eligible.
+
+We tried a lone depth-1 channel (216 in a class with trigger 3, one request
+in 64 cycles, 60 ns host reads) beside a depth-1 channel that waited on a
+full segment and was sent ``KICK`` every 32 cycles, so that its hold writes
+would reach 216. Mutant 32 was applied by hand to a copy of the RTL and the
+engine's picks and wakes of channel 216 were printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - picks of channel 216
+     - wakes
+     - idle or abort results of channel 216
+   * - refill fix
+     - 4 (header and three data fetches)
+     - 10
+     - 0
+   * - with mutant 32
+     - 31
+     - 10
+     - 0
+
+The 80-byte frame was sent whole in both. The phase took 2 us of
+simulation, 0.65 s of CPU in ``landing``, which the 40 s budget cannot carry
+for a case that catches nothing, so it was not kept. Mutant 17 also passes
+``stalled_channels`` and ``short_frames`` at seed 1. A catch would need a
+run that loads the fetch or copy picks to the edge of the full-rate rule, so
+that a few lost picks turn into an idle result. Mutants 4, 23 and 28 were not
+simulated, and the mutant check was not run again, so it still stands at 24
+of 30.
