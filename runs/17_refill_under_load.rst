@@ -180,9 +180,10 @@ what a decision does:
   The flag only keeps a channel out of the fetch pick until its fetch has
   been decided. Every decision checks depth, trigger and rows in flight
   again in S3, so a channel picked too often makes decisions that find
-  nothing to do. With 17 and 23 the flag is ignored whenever the channel
-  holds no page, so no wake can be lost. With 32 the flag takes the hold
-  written for any channel, which a later write with the hold clear undoes.
+  nothing to do. With 17 and 23 the flag is cleared in nearly every cycle
+  in which the channel holds no page, so no wake can be lost. With 32 the
+  flag takes the hold written for any channel, which a later write with the
+  hold clear undoes.
 - 4 and 28 act on the refill's urgent pick of channels 347 and 46. In the
   netlist of the draw, 28 keeps ``hurry_q`` of channel 46 at 1 for good, not
   only at reset. Both only move one channel ahead of the round robin, or
@@ -211,10 +212,20 @@ engine's picks and wakes of channel 216 were printed:
      - 0
 
 The 80-byte frame was sent whole in both. The phase took 2 us of
-simulation, 0.65 s of CPU in ``landing``, which the 40 s budget cannot carry
-for a case that catches nothing, so it was not kept. Mutant 17 also passes
-``stalled_channels`` and ``short_frames`` at seed 1. A catch would need a
-run that loads the fetch or copy picks to the edge of the full-rate rule, so
-that a few lost picks turn into an idle result. Mutants 4, 23 and 28 were not
-simulated, and the mutant check was not run again, so it still stands at 24
-of 30.
+simulation, about 0.65 s of CPU in ``landing``, which the 40 s budget cannot
+carry for a case that catches nothing, so it was not kept. Mutants 17 and 32
+also pass ``stalled_channels`` and ``short_frames`` at seed 1, and 32 passes
+``stalled_channels`` at seed 2. A catch would need a run that loads the
+fetch or copy picks to the edge of the full-rate rule, so that a few lost
+picks turn into an idle result. Mutants 4, 23 and 28 were not
+simulated.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the branch
+head, with the bench unchanged, left the same nine survivors::
+
+    FAIL  mutants      1 of 2 items passed, 1074 s
+            fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+Control logic gave 17 of 20, and coverage 99.8% of lines and 99.3% of
+branches. The twelve runs took 40.6 s of CPU in that run, at a load average
+of about 17, against 38.2 s measured before on a quieter machine.
