@@ -61,58 +61,6 @@ proc settle_changed_cells {before} {
   utl::report "[dict size $changed] nets touched, $cut detailed wires removed"
 }
 
-# The router can stop on a pin without an access point (DRT-1231) beside a changed cell, on a net
-# that kept its wires. The wires of every net of the cells around a changed cell (3 um buckets)
-# are then removed as well, and the route runs once more on their guides.
-proc route_changed_nets {round} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${round}.rpt
-  set arguments [list -output_drc $::env(REPORTS_DIR)/${round}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {![catch {detailed_route {*}$arguments} message]} {
-    return
-  }
-  utl::warn FLW 910 "detailed route of $round stopped ($message), routing the neighbours' nets again"
-  set block [ord::get_db_block]
-  set bucket [dbu 3]
-  set cells {}
-  foreach inst [$block getInsts] {
-    lassign [box_centre [$inst getBBox]] x y
-    dict lappend cells [list [expr {$x / $bucket}] [expr {$y / $bucket}]] $inst
-  }
-  set neighbours {}
-  foreach inst $::changed_insts {
-    lassign [box_centre [$inst getBBox]] x y
-    set column [expr {$x / $bucket}]
-    set row [expr {$y / $bucket}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-        if {![dict exists $cells $key]} {
-          continue
-        }
-        foreach near [dict get $cells $key] {
-          foreach iterm [$near getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set neighbours [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  set cut 0
-  dict for {name net} $neighbours {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cut
-    }
-  }
-  utl::report "[dict size $neighbours] neighbouring nets, $cut detailed wires removed"
-  detailed_route {*}$arguments
-}
-
 # Each corner reads the extracted parasitics on its own, since one read serves only the first
 # corner and leaves fast-corner hold a few ps off.
 proc extract_both_corners {spef} {
@@ -134,10 +82,11 @@ set moved [pull_clock_drivers 40]
 utl::report "[llength $moved] clock drivers moved"
 if {[llength $moved] > 0} {
   settle_changed_cells $before
-  route_changed_nets 5_4_eco_clock
+  set clock_changed $::changed_insts
 } else {
-  global_route -end_incremental
+  set clock_changed {}
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_clock.rpt
 
 extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_stage_timing 5_4_eco_before
@@ -195,22 +144,14 @@ repair_timing_helper -setup -skip_buffer_removal
 repair_hold_with_scan_margin
 keep_sequential_lvt 5_4_eco
 settle_changed_cells $before
-route_changed_nets 5_4_eco
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  incr antenna_rounds
+# The detailed route runs in a process of its own (flow/eco_route.tcl). Beside this session's
+# timing graph and both corners' parasitics, its first round outgrew the machine's memory.
+set changed_file [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+foreach inst [concat $clock_changed $::changed_insts] {
+  puts $changed_file [$inst getName]
 }
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_both_corners $::env(RESULTS_DIR)/5_4_eco.spef
-report_stage_timing 5_4_eco
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+close $changed_file
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc
