@@ -54,6 +54,37 @@ The twelve runs together take 37.0 s, under the 40 s of the goal, with
 longer than the runs, and it is what made the earlier figures of 49 to
 185 s, each taken beside a layout job.
 
+Repeats of the bench time
+-------------------------
+
+Three hours later, after the release run and with nothing else running, we
+repeated the bench check (``--only lock,design,bench -j 3``) on the same
+machine. Swap had been cleared first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - ``rtl_simulation_s``
+   * - bench_idle, at the start of the session
+     - a561026
+     - 37.04 s
+   * - bench_a561026_again
+     - a561026
+     - 41.07 s
+   * - bench_a561026_b
+     - a561026
+     - 43.79 s
+   * - bench_idle5, right after bench_a561026_b
+     - 4445b7d (page-97 phase and link-record rule)
+     - 42.93 s
+
+The same bench took 11 to 18% longer than at the start, so the machine's
+own speed varies by more than the 3 s of margin. The later changes of the
+bench cost no time that these repeats can show. The 40 s goal is met on
+the first measurement only, and is not met reliably.
+
 Function checks with the page-97 phase
 --------------------------------------
 

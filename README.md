@@ -81,7 +81,7 @@ commit ab80a94.
 | cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | bench run `test=workload` in bench_record, 106a792 |
 | underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench_record, 106a792 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; the twelve runs take 37.0 s of CPU together on an idle machine (`rtl_simulation_s` of bench_idle), 38.0 s with the page-97 phase of `fabric_reset` (func_359bb46) | bench_idle, a561026; func_359bb46, 359bb46 |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; the twelve runs took 37.0 s of CPU together (`rtl_simulation_s`) on the idle machine at the start of the session, but the same bench took 41.1 and 43.8 s when repeated three hours later with nothing else running, and commit 4445b7d 42.9 s beside it, so the goal is not met reliably | bench_idle, a561026; bench_a561026_b and bench_idle5, 4445b7d |
 | coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_359bb46, 359bb46 |
 | mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_359bb46, 359bb46 |
 | cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_ra561026 |
@@ -196,6 +196,10 @@ run v4, `IFP-0100` and `IFP-0101`):
   could be committed into the restarted channel. This was found by reading
   the RTL during the refill work, no run has shown it, and the branch above
   fixes it.
+* Bench time: the twelve runs took 37.0 s of CPU on an idle machine once,
+  and 41 to 44 s when the same bench was repeated later on the same machine
+  with nothing beside it (`runs/16_idle_bench_and_release.rst`). The
+  margin under the 40 s goal is smaller than the machine's own spread.
 * LVT flops: the repair on the routed estimate at global route swapped two
   scan flops to RVT in rac09dac; the guard of commit ac09dac put them back,
   and `check-slvt` passes. Why that repair ignores the barred cells is not
