@@ -232,12 +232,22 @@ router's first round the process held 44 GB and 77 GB of address space,
 against about 34 GB at the same point of the full route, and the machine
 had 31 GB in swap, so we stopped it before the kernel did.
 
+A third attempt (eco3) ran the route in a process of its own (commit
+4445b7d, ``flow/eco_route.tcl``) on the repaired database, with the 845
+changed cells read from a file. That process started the router at 5.4 GB
+against about 10 GB inside the repair session, but its first round still
+grew faster than the full route's: 31 GB at 10% and 46 GB at 20%, against
+20 and 34 GB. With 22 GB in swap and the function checks beside it, we
+stopped it. The repairs of eco3 equalled those of eco1 and eco2, but its
+legalization moved one cell 27 um.
+
 Three lessons follow. The process that routes also holds the timing graph
 and the extracted parasitics of both corners, which the full route's
-process does not, so the route of the changed nets should run in a process
-of its own on the repaired database. The router's first round after the ECO covers the whole
-block again, so it needs at least the memory and time of a full route and
-must run alone. Its repairs also
+process does not, so the route of the changed nets now runs in a process
+of its own, which lowers the start but not the growth. The router's first round after the ECO covers the whole
+block again and grows faster than the full route's, so the stage must run
+alone and may still not fit in 47 GB. A route of the changed nets alone
+needs a smaller router region or fewer changed nets. Its repairs also
 warned that no parasitics were estimated (``EST-0027``, wire-load models
 for the nets they change) and found 168 slew misses where sign-off counts
 1,309 on the same layout. Why the two counts differ is not known yet.
