@@ -174,8 +174,10 @@ run v4, `IFP-0100` and `IFP-0101`):
   what it changed. On the routed database of ra561026 it read sign-off's
   slack exactly and made its repairs, but its detailed route, which runs in
   the same process as the timing graph and both corners' parasitics, grew
-  past the machine's memory in its first round, twice. The route of the
-  changed nets needs a process of its own. Its repairs also found 168 slew misses where sign-off counts 1,309.
+  past the machine's memory in its first round, twice. In a process of its
+  own (commit 4445b7d) it started smaller but still held 46 GB at 20% of
+  its first round, more than the full route at that point, and was
+  stopped. Its repairs also found 168 slew misses where sign-off counts 1,309.
   It is not part of `make route`.
 * Clock insertion is over the plan's budget (`check-skew` on ra561026: 634
   and 275 ps against 450 and 150 ps), and the fabric clock's port-register
