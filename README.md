@@ -58,14 +58,16 @@ estimate, where the same build met setup (+21.6 ps) and missed hold by
 3.0 ps on 2 endpoints. The ECO stage, which is meant to repair slack and
 slew on the routed design, ran for the first time on the routed database
 of ra561026. Its extraction read the figures of sign-off exactly, but its
-detailed route ran out of memory in its first round, twice, since its
-process also holds the timing graph and both corners' parasitics. It is still not part of
+detailed route outgrew the machine's memory in its first round in three
+attempts, the last in a process of its own. It is still not part of
 `make route`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a (2,892 s), 1845f90 and a561026 (2,826 s). Since then the RTL,
-constraints and flow up to placement have not changed, and the bench has
-gained the page-97 phase, whose function checks passed as func_359bb46.
+constraints and flow up to placement have not changed. The bench has gained
+the page-97 phase and the link-record rule, and `make signoff-function`
+passed on commit 4445b7d in a clean clone (bench 16 of 16, 99.8% and 99.3%
+coverage, mutants 29 of 30 and 17 of 20).
 
 In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
 "func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
