@@ -229,3 +229,21 @@ head, with the bench unchanged, left the same nine survivors::
 Control logic gave 17 of 20, and coverage 99.8% of lines and 99.3% of
 branches. The twelve runs took 40.6 s of CPU in that run, at a load average
 of about 17, against 38.2 s measured before on a quieter machine.
+
+Pipeline model
+--------------
+
+The pipeline model was extended to the finished trial on branch
+``refill-model`` (not merged): rows held per channel, the second copy and
+its row, the cases that hold both rows, the urgent pick, a four-entry copy
+queue, ``STOP`` and ``SETUP`` through the context pipeline. Cut down to fit
+five minutes a run, the correct model passes (10.7 million states in 172 s,
+and 11.4 and 6.7 million for the ``STOP`` and lost-read runs), every
+earlier fault variant still fails, and six new ones for the second copy
+fail as expected. On the first trial it found two faults, both fixed on the
+finished branch: a second copy that reads the drop flag one cycle before
+the frame start ahead of it ends the drop (25 cycles), and ``SETUP``
+accepted while a copy of the stopped chain is still in flight (16 cycles).
+The second one also fails with the merged one-copy rule, so it is a fault
+of the merged RTL (``setup_accept`` in ``txbm_desc_engine`` checks only
+pages and staged rows). No bench case reproduces it yet.

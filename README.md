@@ -197,9 +197,11 @@ run v4, `IFP-0100` and `IFP-0101`):
   present draw are caught only through this underrun.
 * `SETUP` is accepted once the engine's page count reaches zero, while a
   row of the old chain may still be in the refill's copy stages, so that row
-  could be committed into the restarted channel. This was found by reading
-  the RTL during the refill work, no run has shown it, and the branch above
-  fixes it.
+  can be committed into the restarted channel. It was found by reading the
+  RTL, and a pipeline model extended for the refill fix (branch
+  `refill-model`) then gave a 16-cycle counterexample, which also fails with
+  the merged one-copy rule. No bench run shows it yet, and only the
+  unmerged branch fixes it.
 * Bench time: the twelve runs took 37.0 s of CPU on an idle machine once,
   and 41 to 44 s when the same bench was repeated later on the same machine
   with nothing beside it (`runs/16_idle_bench_and_release.rst`). The
