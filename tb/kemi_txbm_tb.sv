@@ -175,7 +175,8 @@ module kemi_txbm_tb;
   endfunction
 
   // Fields outside those of the packet type carry noise, which the block must ignore.
-  function automatic void setup(int channel, int class_index, logic [39:0] address, bit start, bit busy, bit restart = 0);
+  function automatic void setup(int channel, int class_index, logic [39:0] address, bit start, bit busy, bit restart = 0,
+                                bit retry = 0);
     logic [63:0] packet = noise();
     packet[63:60] = DB_SETUP;
     packet[48] = start;
@@ -188,7 +189,7 @@ module kemi_txbm_tb;
       channel_active[channel] = 1;
       channel_class[channel] = class_index;
     end
-    send(packet, busy ? NOTE_REJECT : (restart ? NOTE_RESTART : NOTE_NONE));
+    send(packet, busy ? NOTE_REJECT : (retry ? NOTE_RETRY : (restart ? NOTE_RESTART : NOTE_NONE)));
   endfunction
 
   function automatic void stop(int channel);
@@ -1462,12 +1463,9 @@ module kemi_txbm_tb;
     $display("backpressure: %0d data and %0d abort results", slot_data_total, slot_abort_total);
   endtask
 
-  // A channel at rest starts on a new chain of one frame. After STOP the frames that were never
-  // sent are cut, and the old chain must not be read again.
-  function automatic void start_fresh(int channel, int class_index, logic [39:0] head, int length);
-    bit restart = stopped_now(channel);
-    int first = frame_count[channel];
-    if (restart)
+  // After STOP the frames that were never sent are cut, and the next frame sent is first.
+  function automatic void cut_chain(int channel, int first);
+    if (stopped_now(channel))
       check_stop_records(channel);
     if (slot_open[channel]) begin
       frame_outcome[channel][slot_frame[channel]] = ABORTED;
@@ -1481,6 +1479,13 @@ module kemi_txbm_tb;
     slot_word[channel] = 0;
     done_next[channel] = first;
     restart_first[channel] = first;
+  endfunction
+
+  // A channel at rest starts on a new chain of one frame. After STOP the old chain must not be
+  // read again.
+  function automatic void start_fresh(int channel, int class_index, logic [39:0] head, int length);
+    bit restart = stopped_now(channel);
+    cut_chain(channel, frame_count[channel]);
     start_chain(channel, head);
     add_frame(channel, length);
     setup(channel, class_index, head, 1, 0, restart);

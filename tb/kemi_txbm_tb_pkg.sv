@@ -53,6 +53,7 @@ package kemi_txbm_tb_pkg;
   localparam int NOTE_NONE = 0;
   localparam int NOTE_REJECT = 1;    // a SETUP that must be rejected
   localparam int NOTE_RESTART = 2;   // a SETUP that must restart a stopped channel
+  localparam int NOTE_RETRY = 3;     // a restarting SETUP that is sent again after SETUP_REJECT
 
   // READS OF A STOPPED CHANNEL
   // Only a fetch that was already decided or queued may still reach the port after STOP.
@@ -143,6 +144,9 @@ package kemi_txbm_tb_pkg;
   real stop_read_window = 3000.0;        // ns after STOP in which such a read may still appear
   int restart_first [MAX_CHANNELS];      // first frame of the restarted chain
   int setup_outstanding [MAX_CHANNELS];  // reads presented or outstanding when the last noted SETUP was taken
+  bit retry_open [MAX_CHANNELS];         // a SETUP under NOTE_RETRY was taken and may still be rejected
+  logic [63:0] retry_packet [MAX_CHANNELS];
+  int setup_retries = 0;                 // SETUP packets sent again after SETUP_REJECT
   int channel_outstanding [MAX_CHANNELS];   // reads accepted on AR and not yet complete
   localparam int HOLD_ANY = MAX_CHANNELS;   // hold the first data read of any running channel
   int held_ar_channel = -1;              // ARREADY stays low for data reads of this channel
@@ -394,6 +398,7 @@ package kemi_txbm_tb_pkg;
     stop_reads[channel] = 0;
     restart_first[channel] = 0;
     setup_outstanding[channel] = 0;
+    retry_open[channel] = 0;
     channel_outstanding[channel] = 0;
     bursts[channel].delete();
   endfunction
@@ -627,6 +632,21 @@ package kemi_txbm_tb_pkg;
     gap_idles[channel] = 0;
   endfunction
 
+  // Finds data among the words of the frames before the last restart. It is searched only for a
+  // result that is already wrong, to name the stale word.
+  function automatic bit old_chain_word(int channel, logic [63:0] data, output int frame, output int word);
+    frame = -1;
+    word = -1;
+    for (int f = 0; f < restart_first[channel]; f++)
+      for (int w = 0; 8 * w < frame_length[channel][f]; w++)
+        if (frame_word(channel, f, w) == data) begin
+          frame = f;
+          word = w;
+          return 1;
+        end
+    return 0;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -637,6 +657,9 @@ package kemi_txbm_tb_pkg;
     bit found;
     string where = $sformatf("channel %0d request at %0.3f ns", channel, request_time);
     bit stopped = stopped_at(channel, request_time);
+    bit restarted;
+    int old_frame;
+    int old_word;
 
     // Requests of a stopped channel are left out of the full-rate window.
     if (stopped)
@@ -652,6 +675,15 @@ package kemi_txbm_tb_pkg;
     end
     if (!valid && !abort && (data != 0 || sop || eop || bytes != 0)) begin
       fail($sformatf("%s: idle result with data %h sop %0d eop %0d bytes %0d", where, data, sop, eop, bytes));
+      return;
+    end
+
+    // Once a SETUP has restarted the channel, no word of its old chain may come back
+    restarted = restart_time[channel] > stop_time[channel] && request_time >= restart_time[channel];
+    if (valid && restarted && (abort_owed[channel] || data !== frame_word(channel, frame, word))
+        && old_chain_word(channel, data, old_frame, old_word)) begin
+      fail($sformatf("%s: word %0d of frame %0d of the chain before the SETUP at %0.3f ns (STOP at %0.3f ns)",
+                     where, old_word, old_frame, restart_time[channel], stop_time[channel]));
       return;
     end
 

@@ -137,7 +137,14 @@ module kemi_txbm_tb_queue (
       CPL_SETUP_REJECT: begin
         if (record[59:9] != 0)
           fail($sformatf("SETUP_REJECT %h has bits set outside its fields", record));
-        if (channel >= channels || expect_reject[channel] == 0)
+        // A restarting SETUP that was rejected is sent again, as a host would
+        if (channel < channels && expect_reject[channel] == 0 && retry_open[channel]) begin
+          retry_open[channel] = 0;
+          restart_time[channel] = -1.0;
+          doorbells.push_back(retry_packet[channel]);
+          doorbell_notes.push_back(NOTE_RETRY);
+          setup_retries++;
+        end else if (channel >= channels || expect_reject[channel] == 0)
           fail($sformatf("SETUP_REJECT for channel %0d, whose SETUP should have been accepted", channel));
         else
           expect_reject[channel]--;
@@ -215,8 +222,12 @@ module kemi_txbm_tb_queue (
         stop_taken(channel, $realtime);
       if (packet[63:60] == DB_SETUP && note != NOTE_NONE) begin
         setup_outstanding[channel] = channel_outstanding[channel] + int'(held_ar_waiting && held_ar_channel == channel);
-        if (note == NOTE_RESTART)
+        if (note == NOTE_RESTART || note == NOTE_RETRY)
           restart_time[channel] = $realtime;
+        if (note == NOTE_RETRY) begin
+          retry_open[channel] = 1;
+          retry_packet[channel] = packet;
+        end
       end
     end
 
