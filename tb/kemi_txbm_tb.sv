@@ -1614,6 +1614,126 @@ module kemi_txbm_tb;
         fail($sformatf("bench: STOP of channel %0d was taken at only some of its delays after a request (%b)", sweep[i], delays_seen[i]));
   endtask
 
+  // SETUP ACROSS A ROW COPY
+  // Each channel holds a 40-byte frame in one page, two rows in its segment and the third row still
+  // in the page. The nine channels of a group are requested twice in turn, every two cycles, and
+  // each second request makes the refill copy the last row of a page. The copies come faster than
+  // the refill passes them on, so the copy of the last channel waits behind the others. That channel
+  // is stopped 3 to 10 cycles after its second request and set up onto a new chain 0 to 3 cycles
+  // after the STOP, again after each SETUP_REJECT. The row that was being copied must never be
+  // returned. The other eight channels are stopped.
+  // A block of 32 channels is fetched only after the one before, so that its pages are taken in
+  // channel order and alternate between the frame-buffer banks, and each copy then takes three
+  // cycles.
+  task automatic setup_across_copy(int base, int groups);
+    int size = 9;                      // eight channels ahead of the one stopped
+    int period = 4 * size + 16;
+    int length = groups * period;
+    int list [$];
+    int victims [$];
+    int first [$];
+    int stop_step [$];
+    real round_edge;
+    real limit;
+    logic [63:0] spacer;               // packet of an ignored type
+
+    host_latency = 20.0;
+    host_ar_stall = 0;
+    host_r_stall = 0;
+    reg_write(REG_CLASS0 + 5, 32'h0000_0202);   // depth 2, 128-byte chunks
+    for (int g = 0; g < groups; g++) begin
+      int start = base + 32 * (g / 3) + size * (g % 3);
+      for (int j = 0; j < size; j++)
+        list.push_back(start + j);
+      victims.push_back(start + size - 1);
+      first.push_back(0);
+      stop_step.push_back(period * g + 4 * size + 1 + g);
+    end
+
+    // Staged
+    limit = $realtime + 4000.0;
+    foreach (list[i]) begin
+      if (i > 0 && list[i] / 32 != list[i - 1] / 32)
+        for (int k = 0; k < i; k++)
+          while (frame_fetched[list[k]][frame_count[list[k]] - 1] == 0) begin
+            cycles(2);
+            give_up_after(limit, $sformatf("the data read of channel %0d", list[k]));
+          end
+      start_fresh(list[i], 5, region(list[i], 10), 40);
+    end
+    foreach (list[i])
+      while (channel_outstanding[list[i]] != 0 || frame_landed[list[i]][frame_count[list[i]] - 1] < 0.0 || doorbells.size() > 0) begin
+        cycles(2);
+        give_up_after(limit, $sformatf("the frame of channel %0d to land", list[i]));
+      end
+    cycles(30);
+
+    // Two requests for each channel of a group, then STOP and SETUP of the last one
+    calendar_clear(length);
+    for (int g = 0; g < groups; g++)
+      for (int j = 0; j < size; j++) begin
+        calendar_valid[period * g + 2 * j] = 1;
+        calendar_channel[period * g + 2 * j] = list[size * g + j];
+        calendar_valid[period * g + 2 * size + 2 * j] = 1;
+        calendar_channel[period * g + 2 * size + 2 * j] = list[size * g + j];
+      end
+    @(posedge clk_core);
+    #0.1;
+    calendar_position = 0;
+    calendar_on = 1;
+    round_edge = $realtime - 0.1 + 2.0 * core_period;
+    for (int step = 0; step < length + 16; step++) begin
+      foreach (victims[g]) begin
+        if (step == stop_step[g]) begin
+          stop(victims[g]);
+          for (int k = 0; k < g % 4; k++) begin
+            spacer = noise();
+            spacer[63:60] = 4'h0;
+            send(spacer);
+          end
+          first[g] = frame_count[victims[g]];
+          start_chain(victims[g], region(victims[g], 11));
+          add_frame(victims[g], 24);
+          setup(victims[g], 5, frame_address[victims[g]][first[g]], 1, 0, 1, 1);
+        end
+        // The second request has been judged by now
+        if (step == stop_step[g] + 8)
+          cut_chain(victims[g], first[g]);
+        if (step == period * (g + 1))
+          for (int j = 0; j < size - 1; j++)
+            stop(list[size * g + j]);
+      end
+      if (step == length - 1)
+        calendar_on = 0;
+      @(posedge clk_core);
+      #0.1;
+    end
+    do begin
+      while (doorbells.size() > 0)
+        cycles(1);
+      cycles(24);
+    end while (doorbells.size() > 0);
+    foreach (victims[g]) begin
+      int delay = int'((stop_time[victims[g]] - round_edge) / core_period) - period * g - 4 * size + 2;
+      if (delay != 3 + g)
+        fail($sformatf("bench: STOP of channel %0d taken %0d cycles after its second request, planned %0d", victims[g], delay, 3 + g));
+    end
+
+    // Abort for the open frame, then the new frame
+    calendar_round_robin(victims, 2);
+    calendar_on = 1;
+    limit = $realtime + 3000.0;
+    foreach (victims[g])
+      while (slot_frame[victims[g]] < frame_count[victims[g]]) begin
+        cycles(8);
+        give_up_after(limit, $sformatf("channel %0d to send its new frame", victims[g]));
+      end
+    calendar_on = 0;
+    foreach (victims[g])
+      retry_open[victims[g]] = 0;
+    $display("setup across copy: %0d groups, %0d SETUP sent again after SETUP_REJECT", groups, setup_retries);
+  endtask
+
   // REGISTERS, DOORBELLS AND READ ERRORS
   task automatic run_registers();
     logic [31:0] id = 32'h5458_0000 + 32'(channels);
@@ -2067,6 +2187,7 @@ module kemi_txbm_tb;
                      header_beat_error, frame_outcome[header_beat_error][0], frame_done[header_beat_error][0]));
 
     stop_across_copy('{unrequested, 0, 200, channels - 1});
+    setup_across_copy(96, 8);
     finish_drained();
   endtask
 
