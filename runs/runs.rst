@@ -358,3 +358,13 @@ not produce the figure.
      - -
      - -
      - 17_refill_under_load.rst
+   * - bench_setup_copy, the SETUP across a row copy phase on the merged RTL and on branch setup-busy
+     - 0797277
+     - RTL simulation, seeds 1 to 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18_setup_across_copy.rst
