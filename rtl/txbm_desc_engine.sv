@@ -640,9 +640,11 @@ module txbm_desc_engine #(
     end
   end
 
+  // A row of the old chain can still wait in the copy queue after its page is released, and
+  // SETUP clears the refill's stopped flag, so SETUP also waits until no copy is in flight.
   assign setup_accept = (x3_state == CHANNEL_NEW
                          || ((x3_state == CHANNEL_PARKED || x3_state == CHANNEL_STOPPED) && x3_pages == 6'd0))
-                     && x3_rows == 2'b00;
+                     && x3_rows == 2'b00 && !x3_busy;
 
   always_comb begin
     context_write = 1'b0;
