@@ -724,8 +724,15 @@ fabric chains hold only the fabric side of the bridge.
 
 Clock gates come from ``txbm_clock_gate``, a wrapper around the kit's ICG
 cell, with ``scan_en`` on its test enable, so gated flops also shift in
-``shift``. The kit's scan flops have no asynchronous reset. All flops
-therefore use a synchronous reset, and only the two ``txbm_reset_sync``
+``shift``. They sit on registers that load once in several cycles:
+pipeline rows and words, FIFO entries, posted writes, the fields of each
+page and each channel's state in the engine. The slot reader's per-channel
+fields (2 and two times 6 bits a channel) load on an enable instead. The
+1,152 gates that they once had took most of the RTL simulation time, and
+the flow cloned them by spread into the slot reader's routing hotspot.
+
+The kit's scan flops have no asynchronous reset. All flops therefore use a
+synchronous reset, and only the two ``txbm_reset_sync``
 instances use flops with an asynchronous reset. Each asserts its reset at
 once and releases it after two edges of its clock, and ``test_mode``
 bypasses it so that the reset pin reaches the reset net directly in test.

@@ -305,9 +305,6 @@ module txbm_slot_reader #(
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_entry
-    logic reader_clock;
-    logic meta0_clock;
-    logic meta1_clock;
     logic stop_hit;
 
     assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
@@ -326,22 +323,17 @@ module txbm_slot_reader #(
       end
     end
 
-    txbm_clock_gate u_reader_gate (
-      .clk         (clk),
-      .enable      (writeback_hit[channel] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (reader_clock)
-    );
-
     logic next_row;
     logic half;
     logic open;
     logic [5:0] meta0;
     logic [5:0] meta1;
 
-    always_ff @(posedge reader_clock) begin
-      next_row <= new_next_row;
-      open <= rst_n && new_open;
+    always_ff @(posedge clk) begin
+      if (writeback_hit[channel] || !rst_n) begin
+        next_row <= new_next_row;
+        open <= rst_n && new_open;
+      end
     end
 
     // The half bit has a second writer, the stop, so it sits outside the clock gate.
@@ -357,26 +349,13 @@ module txbm_slot_reader #(
     assign half_q[channel] = half;
     assign open_q[channel] = open;
 
-    txbm_clock_gate u_meta0_gate (
-      .clk         (clk),
-      .enable      (row_set[channel][0]),
-      .test_enable (scan_en),
-      .gated_clk   (meta0_clock)
-    );
-
-    txbm_clock_gate u_meta1_gate (
-      .clk         (clk),
-      .enable      (row_set[channel][1]),
-      .test_enable (scan_en),
-      .gated_clk   (meta1_clock)
-    );
-
-    always_ff @(posedge meta0_clock) begin
-      meta0 <= commit_meta_row[0];
-    end
-
-    always_ff @(posedge meta1_clock) begin
-      meta1 <= commit_meta_row[1];
+    always_ff @(posedge clk) begin
+      if (row_set[channel][0]) begin
+        meta0 <= commit_meta_row[0];
+      end
+      if (row_set[channel][1]) begin
+        meta1 <= commit_meta_row[1];
+      end
     end
 
     assign meta0_q[channel] = meta0;
