@@ -13,6 +13,12 @@ TIME_LIMIT = 300
 STAGING = "txbm_staging.m"
 PIPELINE = "txbm_pipeline.m"
 
+# The STOP run gives channel 0 a depth of 1 to stay within the time limit.
+STOP = [
+    ("  STOPS: 0;             -- STOP packets for channel 0 in one run", "  STOPS: 1;"),
+    ("  STOP_DEPTH: 2;        -- depth of channel 0, the channel that STOP takes", "  STOP_DEPTH: 1;"),
+]
+
 # RUNS
 # Each run is a model, the lines a mutant replaces (each must occur exactly once) and the outcome:
 # "pass", or text that the first error must contain.
@@ -20,6 +26,7 @@ PIPELINE = "txbm_pipeline.m"
 RUNS = [
     ("staging", STAGING, [], "pass"),
     ("pipeline", PIPELINE, [], "pass"),
+    ("pipeline_stop", PIPELINE, STOP, "pass"),
 
     ("staging_engine_frees_aborted_pages", STAGING, [
         ("      drop[c] := true;",
@@ -47,7 +54,7 @@ RUNS = [
         ("  return (c1.valid & c1.channel = c) | (c2.valid & c2.channel = c);", "  return false;"),
     ], 'invariant "context matches the chain" failed'),
     ("pipeline_copies_back_to_back", PIPELINE, [
-        ("     & !refill_in_c1 then", "     then"),
+        ("  if queue.count > 0 & !in_f2 then", "  if queue.count > 0 then"),
     ], "segment write stage busy"),
     ("pipeline_no_forward_n2_no_same_cycle_discard", PIPELINE, [
         ("      now := set_valid & set_channel = c & set_slot = slot & (set_stage.sop | !dropping[c]);",
@@ -63,6 +70,10 @@ RUNS = [
         ("      now := set_valid & set_channel = c & set_slot = slot & (set_stage.sop | !dropping[c]);",
          "      now := false;"),
     ], "pass"),
+    ("pipeline_setup_during_copy", PIPELINE, STOP + [
+        ("      c1_allowed := held[c] = 0 & segment_empty(c) & !copying[c];",
+         "      c1_allowed := held[c] = 0 & segment_empty(c);"),
+    ], "row of the stopped chain committed after SETUP"),
 ]
 
 
@@ -84,13 +95,13 @@ def first_error(log):
     return match.group(1) if match else ""
 
 
-def run(name, model, replacements, expect, build, threads):
+def run(name, model, replacements, expect, build, threads, memory):
     source = (HERE / model).read_text()
     if replacements:
         source = mutate(source, replacements)
     model_file = build / f"{name}.m"
     model_file.write_text(source)
-    options = ["--threads", str(threads)]
+    options = ["--threads", str(threads), "--set-capacity", str(memory)]
     if model == PIPELINE:
         # every cycle has an enabled input, so stalls are bounded by invariants instead
         options += ["--deadlock-detection", "off"]
@@ -126,7 +137,8 @@ def run(name, model, replacements, expect, build, threads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/model")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--memory", type=int, default=2 << 30, help="bytes of Rumur's state set")
     parser.add_argument("--only", nargs="*", help="names of the runs to do")
     args = parser.parse_args()
 
@@ -139,7 +151,7 @@ def main():
     for name, model, replacements, expect in RUNS:
         if args.only and name not in args.only:
             continue
-        ok, line = run(name, model, replacements, expect, build, args.threads)
+        ok, line = run(name, model, replacements, expect, build, args.threads, args.memory)
         print(line, flush=True)
         failures += not ok
     print("murphi checks passed" if failures == 0 else f"murphi checks FAILED: {failures}")
