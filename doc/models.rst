@@ -583,8 +583,10 @@ Pipeline model
 
 ``model/txbm_pipeline.m`` models the status, refill and context pipelines
 cycle by cycle. One rule is one core cycle. Its inputs are a slot request
-(for no channel or one, never in two consecutive cycles) and a fetch start
-(for no channel or one). Everything else follows from the state:
+(for no channel or one, never in two consecutive cycles), an engine
+operation (none, a landing for either channel or, in the ``STOP`` run,
+``SETUP`` for channel 0) and, in the ``STOP`` run, one ``STOP`` of channel 0.
+Everything else follows from the state:
 
 .. list-table::
    :header-rows: 1
@@ -597,23 +599,25 @@ cycle by cycle. One rule is one core cycle. Its inputs are a slot request
        (*n*\ +2), segment macro read and data check (*n*\ +3)
    * - refill
      - round-robin pick every second cycle into a pick register, context
-       accept (C0), context read (C1), frame-buffer read with context
-       write-back and page free (C2), segment write (waits one cycle when
-       the slot read uses the macro), row-valid set one cycle after the
-       write is accepted
+       accept (C0), context read with the channel's write row and stopped
+       flag (C1), decision with context write-back and page release (C2), a
+       two-entry copy queue whose head is F1, segment write (F3, waits one
+       cycle when the slot read uses the macro), row-valid commit (F4)
    * - context
      - one context word (head, tail) per channel, empty flags in flops, page
        links, free list. A request whose channel is in C1 or C2 waits, and a
-       copy has priority over a fetch.
+       copy has priority over a landing or ``SETUP``.
    * - tables
      - status entry per channel (two rows of valid, ``sop`` and ``eop``, read
-       and write pointers, open, drop), segment rows, context store, page
-       table
+       pointer, open, drop), segment rows, context store, page table, and
+       per channel the busy and stopped flags of the refill
 
 Both channels lie in one segment pair, so their rows share macros, and each
 has a depth of 2 with 3 pages in all. Every frame is one page of two rows.
-A page lands as soon as its fetch leaves C2, because the landing time only
-moves the refill's eligibility. The stall and bypass rules are the plan's:
+A page lands as soon as its landing leaves C2, because the landing time only
+moves the refill's eligibility. C2 stands for S3 and S4 of the context
+pipeline, and the copy stages after it are the RTL's without F2. The stall and
+bypass rules are the plan's:
 
 * forwarding into the decision of refill sets committed at the end of
   *n*\ +1 (a register) and at the end of *n*\ +2 (the same cycle)
@@ -622,8 +626,27 @@ moves the refill's eligibility. The stall and bypass rules are the plan's:
 * the slot read wins the segment macro
 * a context request waits while its channel is in the pipeline
 
-One rule is ours, from finding M1 below. C0 accepts a copy only if no copy
-entered C1 in the previous cycle.
+The refill keeps one copy in flight per channel. A channel is busy from its
+pick to F4. C1 takes the reader's next row as the write row, or the row
+after it when the next row is valid. C2 releases a page at the decision of
+its last row, and the page returns to the free list when that copy leaves
+F1. A copy leaves F1 only if none left it in the cycle before, as in the
+RTL (finding M1).
+
+``STOP`` and ``SETUP`` follow the RTL:
+
+* ``STOP`` clears the channel's rows at the end of its cycle, after every
+  other write. A status read in the same cycle merges the clear, and a
+  decision in the same cycle sees it. It also sets the stopped flag.
+* C1 reads the stopped flag, and C2 then releases the head page of a stopped
+  channel without a copy. A flag set after C1 lets the copy go on.
+* F3 samples the stopped flag together with a ``STOP`` of the same cycle, and
+  F4 commits no row of a copy that saw it. A frame-start row still ends the
+  channel's drop.
+* ``SETUP`` goes through the context pipeline like a landing. C1 reads the
+  page count, the row-valid bits and the busy flag, and C2 clears the
+  stopped flag when the channel holds no page, has no row staged and has no
+  copy in flight (finding M6).
 
 The checks:
 
@@ -631,23 +654,52 @@ The checks:
   not yet consumed.
 * No stale row. The row read at *n*\ +3 must be the next row of the frame, a
   consumed row is undefined afterwards so that reading it again is an error,
-  and neither a segment write nor a row set may land on a staged row.
+  and neither a segment write nor a row set may land on a staged row. After
+  a ``STOP`` no row fetched before it may be committed or sent.
+* Order. A row is never staged behind an empty next row.
 * Context. Head, tail, links and the empty flag match the chain of pages.
-* Ownership. Every page is in the free list, in a fetch, or in one chain.
+* Ownership. Every page is in the free list, in a landing, in one chain, or
+  released by a copy that has not left F1.
 * Deadlock. Every request in the model is answered within a bounded time. A
-  channel that is ready for a copy is picked, and a fetch is accepted by the
-  context pipeline, in less than 4 cycles. Rumur's own check cannot see a
-  stall here, because the cycle rule is always enabled.
+  channel that is ready for a copy is picked, and a landing or ``SETUP`` is
+  accepted by the context pipeline, in less than 4 cycles. Rumur's own check
+  cannot see a stall here, because the cycle rule is always enabled.
 * Covers. Both forwarding paths used, a segment write waiting for the slot
-  read, a copy and a fetch waiting in the context pipeline, a row discarded
-  while dropping, a drop ended by a frame-start row, and an empty free list.
+  read, a copy and a landing waiting in the context pipeline, a row discarded
+  while dropping, a drop ended by a frame-start row, an empty free list and
+  a copy waiting in F1. The ``STOP`` run must also reach a ``STOP`` with a
+  copy in flight, a page released without a copy, a ``SETUP`` held back by a
+  copy in flight and a ``SETUP`` accepted after the ``STOP``.
 
-Under the page rule at landing the model's fetch stands for the land
+``make model`` runs the model twice. ``pipeline`` is the model as above,
+without ``STOP``. ``pipeline_stop`` adds one ``STOP`` of channel 0 in any
+cycle and ``SETUP`` for it in any cycle while it is stopped, as often as the
+host likes. To stay within the time limit this run is cut down:
+
+* Channel 0 has a depth of 1, so a ``STOP`` never meets two pages of its
+  chain, or a landed page and a second landing.
+* Channel 0 lands nothing after its ``STOP``, so the run ends with the
+  restart and does not check the first frame of the new chain. The commit
+  check above still sees any row of the old chain.
+
+Without these cuts the run passed 300 seconds at 20.4 million states
+without finishing, and with the first cut alone it passed 317 seconds at
+21.2 million states. With 2 pages and neither cut it finished in 155 seconds
+(12,865,856 states), but the old ``SETUP`` rule passed it too. A copy comes
+one cycle behind the other channel's copy, and then waits in F1, only when
+that copy has waited in C0 for a landing of its own channel, and that
+landing needs a third page.
+
+Under the page rule at landing the model's landing stands for the land
 operation, which links a landed page into its chain through the same
 pipeline and makes it eligible for the refill in the same S4. It leaves out
-the bank phase of the frame buffer, the frame buffer writer, the AXI side,
-frames longer than a page, the ``STOP`` clear in the reader and the refill,
-and more channels. Two channels sit
+the pick's three stages and its credit limit, F2 and the bank phase of the
+frame buffer, double copies, the merged landing, the frame buffer writer,
+the AXI side, frames longer than a page, and more channels. It also leaves
+out the engine's ``STOP`` command operation, so ``SETUP`` can follow the
+``STOP`` sooner than in the RTL, and the release of a dropping channel's
+page without a copy, whose rows the model copies and discards at the
+commit. Two channels sit
 in different context banks, so a C1 read and a C2 write to one single-port
 bank in the same cycle cannot occur in the model. With 512 channels they
 can (for example channels 0 and 2). The context pipeline then needs one more
@@ -659,8 +711,9 @@ what the model checks, so the model is not changed for it.
 Findings
 ========
 
-The models found one gap in the plan (M1) and one redundancy (M2), and
-writing the pipeline model showed the context bank rule above. They also
+The models found one gap in the plan (M1), one redundancy (M2) and one
+fault of the RTL (M6), and writing the pipeline model showed the context
+bank rule above. They also
 reproduce the failures that the plan's decisions prevent. Each run of ``make model`` repeats them as mutants, which are
 copies of a model with one decision undone that must fail with the stated
 error. Each trace below is what the testbench should reproduce.
@@ -679,13 +732,15 @@ Found by the pipeline model with only the plan's stalls (mutant
 #. A slot request for channel 0, sampled two cycles earlier, reads
    segment row 0 in the cycle in which channel 1's copy wants to write its
    row 0. This is the same macro, so the write waits.
-#. In that cycle channel 0's copy leaves C2 for the segment write register,
+#. In that cycle channel 0's copy leaves F1 for the segment write register,
    which is still full.
 
 The plan allows a write to wait one cycle but does not say what happens to
-the copy behind it. The model makes C0 accept a copy only if none entered C1
-in the cycle before, which keeps copies two cycles apart. A second write
-register would also work. The specification must choose one. For the
+the copy behind it. The first model made C0 accept a copy only if none
+entered C1 in the cycle before. The RTL keeps the copies two cycles apart
+at F1 instead, where a copy waits while the one before it is in F2, and the
+model now does the same. The mutant lets copies leave F1 in consecutive
+cycles. For the
 testbench, channels 0 and 1 (one segment pair) run at one slot in four each,
 with two more channels filling the calendar, and with ``CLASS`` depth 2 and
 32-byte chunks so that fetches and copies of a channel meet in the context
@@ -697,8 +752,8 @@ M2: forwarding at *n*\ +2 and the same-cycle discard
 ----------------------------------------------------
 
 This is the design review's case C3. Either protection alone is enough. The
-model passes without the same-cycle discard (21,931,680 states) and without
-forwarding at *n*\ +2 (20,922,432 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
+model passes without the same-cycle discard (4,547,312 states) and without
+forwarding at *n*\ +2 (4,304,000 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
 serves a stale row:
 
 #. Channel 0 has sent row 0 of a frame, and row 1 is written to the segment
@@ -768,18 +823,80 @@ give these traces for the testbench:
        host has rewritten it and sent ``KICK``, and the engine reads the
        header again
 
+M6: ``SETUP`` with a copy of the stopped chain in flight
+--------------------------------------------------------
+
+Found by the ``STOP`` run (mutant ``pipeline_setup_during_copy``, which has
+the rule of the present RTL). ``SETUP`` is accepted once the channel holds no
+page and has no row staged. A page is released, and the page count drops,
+at the decision of its last row, but the copy of that row can still wait in
+the copy queue, F1 and F3. An accepted ``SETUP`` clears the stopped flag
+before F3 samples it, so the row of the stopped chain is committed. The
+shortest trace has 24 cycles:
+
+#. Each channel lands a one-page frame, and the refill copies row 0 of both.
+   A slot request takes channel 0's row 0 in cycle 15, so its frame is open.
+   Channel 1's landing of its next frame is in C1 in cycle 15.
+#. The refill picks channel 1 for row 1. Its copy waits in C0 in cycle 15,
+   because channel 1 is in C1, and is accepted in cycle 16. Channel 0 is
+   picked next and accepted in cycle 17, one cycle behind.
+#. Channel 0's copy reads its flags in C1 in cycle 18, the cycle of the
+   ``STOP``, so it sees the channel running. In cycle 19 C2 decides to copy
+   row 1, the last row of the page, and releases the page. Channel 0 now
+   holds no page.
+#. ``SETUP`` for channel 0 arrives in cycle 19. It reads the page count,
+   which is 0, and the row-valid bits, which the ``STOP`` cleared, in C1 in
+   cycle 21, and clears the stopped flag in C2 in cycle 22.
+#. The copy waits in F1 in cycle 20, because channel 1's copy left F1 in
+   cycle 19, and in F3 in cycle 22, because a slot read of channel 1 holds
+   the macro of segment row 1. F3 samples the cleared flag in cycle 23, and
+   F4 commits the row of the stopped chain in cycle 24.
+
+In the RTL the signals are these. ``setup_accept`` in ``txbm_desc_engine``
+takes ``x3_pages`` and ``x3_rows``, which S1 reads, and the accepted
+``SETUP`` raises ``restart_valid`` in S4. In ``txbm_refill`` this is
+``restart_hit``, which clears ``stopped_q``. ``f3_stopped`` samples
+``stopped_q`` together with ``stop_valid`` of the same cycle, and
+``commit_valid`` follows from it one cycle later. ``busy_q`` is set when the
+context pipeline admits the copy and cleared in F4, and it reaches the
+engine in S1 as ``s1_busy`` and then in S3 as ``x3_busy``. The fix is to
+add ``!x3_busy`` to ``setup_accept``, so that ``SETUP`` is rejected with
+``SETUP_REJECT`` while a copy of the channel is in flight. The model has this
+rule already and reads the busy flag in C1 for it. A rejected ``SETUP`` is
+sent again by the host, as after any other reject.
+
+The gap in the RTL is wider than in the model. ``SETUP`` follows the
+engine's ``STOP`` command operation, which cannot enter the context
+pipeline until the copy has left S4. ``SETUP`` therefore reaches S4 at
+least eleven cycles after the copy's S3, and ``stopped_q`` is cleared at the
+end of that cycle. Without a wait the copy reaches F3 three cycles after
+S3, so it must wait at least nine cycles in the copy queue, F1 and F3 to be
+committed. F1 passes one copy every two cycles, and one more when the bank
+phase does not match, so this takes about three copies of other channels
+ahead of it in the queue, which the pick's four credits allow. We have not
+seen it in a simulation of the RTL.
+
+The testbench's ``STOP``-under-load run of ``test=stalled_channels`` must
+reproduce it. Every channel runs at the full rate, so that the copy queue
+stays loaded, and a channel is stopped so that the ``STOP`` pulse reaches
+the refill just after the copy of the last row of its last page has passed
+S1, with ``SETUP`` for it sent right after the ``STOP``. It checks that no word of the old chain is sent after the restart,
+that every ``SETUP`` before the copy's commit is answered by
+``SETUP_REJECT``, and that the channel's first frame after an accepted
+``SETUP`` starts with its own first word.
+
 Runs
 ====
 
 ``make model`` runs the reference model's checks and then every Murphi run
-with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``). A run passes when its
-outcome is the expected one, and a run longer than 300 seconds fails. A run
-that stops at an error reaches it after a different number of states each
-time, because the threads share the search. The two passing runs below are
-from the model with the carried header, ``staging`` on two threads and
-``pipeline`` on four (on two it passed the 300-second limit). The mutant
-figures are from an earlier run on three threads. Every mutant ended with
-its expected error again with the carried header.
+with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``), on three threads
+(``MODEL_THREADS``) and with a state set of 2 GB (``MODEL_MEMORY``, Rumur's
+``--set-capacity``). A run passes when its outcome is the expected one, and
+a run longer than 300 seconds fails. A run that stops at an error reaches it
+after a different number of states each time, because the threads share the
+search. The figures below are from one run of ``make model``, which took
+11.5 minutes in all on a machine shared with other work. The largest run,
+``pipeline_stop``, held 1.1 GB and is the closest to the limit.
 
 .. list-table::
    :header-rows: 1
@@ -790,56 +907,64 @@ its expected error again with the carried header.
      - outcome
    * - ``staging``
      - 3,363,648
-     - 116
+     - 97
      - no error
    * - ``pipeline``
-     - 21,931,680
-     - 172
+     - 4,547,312
+     - 56
+     - no error
+   * - ``pipeline_stop``
+     - 15,075,016
+     - 261
      - no error
    * - ``staging_engine_frees_aborted_pages``
-     - 869
+     - 591
      - 0.0
      - a page with two owners
    * - ``staging_drain_misses_handshake``
-     - 269
+     - 111
      - 0.0
      - a read from before the core reset landed
    * - ``staging_lost_frame_fetched_on``
-     - 678
+     - 487
      - 0.0
      - ``FRAME_DONE`` out of frame order
    * - ``staging_kick_forgotten``
-     - 707,975
-     - 9
+     - 319,840
+     - 4.7
      - deadlock
    * - ``pipeline_whole_entry_written_back``
-     - 11,024
+     - 3,797
      - 0.1
      - a row lost
    * - ``pipeline_no_forward_from_n1``
-     - 124,662
-     - 0.7
+     - 125,862
+     - 1.2
      - a stale row
    * - ``pipeline_context_no_wait``
-     - 12,507
+     - 4,921
      - 0.1
      - context does not match the chain
    * - ``pipeline_copies_back_to_back``
-     - 13,838
-     - 0.1
+     - 25,097
+     - 0.3
      - segment write register full
    * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 11,808
-     - 0.1
+     - 66,703
+     - 0.7
      - a stale row
    * - ``pipeline_no_same_cycle_discard``
-     - 21,931,680
-     - 210
+     - 4,547,312
+     - 60
      - no error
    * - ``pipeline_no_forward_n2``
-     - 20,922,432
-     - 210
+     - 4,304,000
+     - 55
      - no error
+   * - ``pipeline_setup_during_copy``
+     - 768,322
+     - 10
+     - a row of the stopped chain committed after ``SETUP``
 
 The first cut of the staging model kept the lost-read flag of each frame
 number until the number was reused, and ran 25.9 million states in 471
@@ -849,4 +974,7 @@ and 3-row frames. It explored 65 million states in 15 minutes without an
 error and without finishing. Without the landing input it finished its 44
 million states, but its liveness property did not finish in 10 minutes. With
 one-page frames, and bounded waits in place of the liveness property, it
-runs in under 3 minutes.
+ran 21.9 million states in under 4 minutes. The copy queue, F1 spacing and
+the write row from C1 then took it past 300 seconds. Declaring the pages a
+scalarset, so that Rumur counts states that differ only in page numbers
+once, brought it to the size above.
