@@ -420,8 +420,7 @@ The segment write register F3 cannot be overrun (model finding M1). F1 starts
 a read only while F2 is empty, so copies reach F3 at least two cycles apart,
 and a slot read holds a segment macro at most every second cycle, so a write
 waits at most one cycle and F3 is free again when the next copy arrives. The
-pipeline model's rule (a copy enters only if none entered the cycle before)
-is therefore not needed here.
+pipeline model keeps the copies apart at F1 in the same way.
 
 The copy loop takes nine cycles from pick to commit when nothing waits, and
 about thirteen from one pick of a channel to its next. A channel at the
