@@ -895,7 +895,7 @@ with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``), on three threads
 a run longer than 300 seconds fails. A run that stops at an error reaches it
 after a different number of states each time, because the threads share the
 search. The figures below are from one run of ``make model``, which took
-11.5 minutes in all on a machine shared with other work. The largest run,
+12 minutes in all on a machine shared with other work. The largest run,
 ``pipeline_stop``, held 1.1 GB and is the closest to the limit.
 
 .. list-table::
@@ -911,59 +911,59 @@ search. The figures below are from one run of ``make model``, which took
      - no error
    * - ``pipeline``
      - 4,547,312
-     - 56
+     - 59
      - no error
    * - ``pipeline_stop``
      - 15,075,016
-     - 261
+     - 260
      - no error
    * - ``staging_engine_frees_aborted_pages``
-     - 591
+     - 610
      - 0.0
      - a page with two owners
    * - ``staging_drain_misses_handshake``
-     - 111
+     - 173
      - 0.0
      - a read from before the core reset landed
    * - ``staging_lost_frame_fetched_on``
-     - 487
+     - 684
      - 0.0
      - ``FRAME_DONE`` out of frame order
    * - ``staging_kick_forgotten``
-     - 319,840
-     - 4.7
+     - 659,679
+     - 9.7
      - deadlock
    * - ``pipeline_whole_entry_written_back``
-     - 3,797
-     - 0.1
+     - 23,238
+     - 0.2
      - a row lost
    * - ``pipeline_no_forward_from_n1``
-     - 125,862
-     - 1.2
+     - 126,339
+     - 1.1
      - a stale row
    * - ``pipeline_context_no_wait``
-     - 4,921
-     - 0.1
+     - 22,739
+     - 0.2
      - context does not match the chain
    * - ``pipeline_copies_back_to_back``
-     - 25,097
-     - 0.3
+     - 42,595
+     - 0.4
      - segment write register full
    * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 66,703
-     - 0.7
+     - 11,111
+     - 0.1
      - a stale row
    * - ``pipeline_no_same_cycle_discard``
      - 4,547,312
-     - 60
+     - 63
      - no error
    * - ``pipeline_no_forward_n2``
      - 4,304,000
-     - 55
+     - 60
      - no error
    * - ``pipeline_setup_during_copy``
-     - 768,322
-     - 10
+     - 762,762
+     - 11
      - a row of the stopped chain committed after ``SETUP``
 
 The first cut of the staging model kept the lost-read flag of each frame
