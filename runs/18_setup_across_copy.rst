@@ -2,13 +2,13 @@ SETUP across a row copy
 =======================
 
 The pipeline model's counterexample for ``SETUP`` after ``STOP`` now has a
-bench case. On the merged RTL (commit 8d2dfa4) ``test=registers`` fails with
+bench case. On the RTL of commit 8d2dfa4 ``test=registers`` fails with
 a row of the stopped chain returned after the ``SETUP``::
 
     BENCH FAIL at 16536.975 ns: channel 113 request at 16530.725 ns: word 4 of frame 0 of the chain before the SETUP at 16015.725 ns (STOP at 16011.975 ns)
 
-With the RTL of branch ``setup-busy`` (commit 4f7170b, ``SETUP`` also waits
-until no copy of the channel is in flight) all twelve runs pass.
+With the fix of commit b727d7a (``SETUP`` also waits until no copy of the
+channel is in flight) all twelve runs pass.
 
 Cause
 -----
@@ -64,11 +64,11 @@ Results
      - ``test=registers``, seed 1
      - seeds 2 and 3
      - other eleven runs, seed 1
-   * - main, 8d2dfa4
+   * - 8d2dfa4, before the fix
      - fails, old row returned to channels 113, 122, 145, 154 and 168
      - fail, 5 and 4 channels
      - pass
-   * - ``setup-busy``, 4f7170b
+   * - b727d7a, with the fix
      - passes, 8 ``SETUP`` sent again after ``SETUP_REJECT``
      - pass
      - pass
@@ -111,5 +111,5 @@ twelve runs stay over the 40 s goal on this machine.
 Not checked
 -----------
 
-The gate-level runs, coverage and mutants were not run on the new bench.
-The bench fails on the merged RTL until the ``setup-busy`` change is merged.
+The gate-level runs were not run on the new bench. Coverage and mutants ran
+on it with the later RTL of commit 379614e (run record 19, func_379614e).

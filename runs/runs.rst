@@ -358,7 +358,7 @@ not produce the figure.
      - -
      - -
      - 17_refill_under_load.rst
-   * - bench_setup_copy, the SETUP across a row copy phase on the merged RTL and on branch setup-busy
+   * - bench_setup_copy, the SETUP across a row copy phase before and with the SETUP fix (8d2dfa4 and b727d7a)
      - 0797277
      - RTL simulation, seeds 1 to 3
      - -
@@ -368,3 +368,23 @@ not produce the figure.
      - -
      - -
      - 18_setup_across_copy.rst
+   * - so_bench_s13a, g1 and b, bench time and synthesis with per-channel clock gates removed from one, two or three units
+     - 8d2dfa4 and trials
+     - RTL simulation, synthesis; b to its first global route
+     - +43.3 / +36.4 after the tree (b)
+     - 0 / 0
+     - +3.1 after the tree (b)
+     - 10,244 (b, first route)
+     - -
+     - 137,437 cells (b), 143,945 (g1)
+     - 19_per_channel_clock_gates.rst
+   * - func_379614e and gr379614e, function checks and the flow to global route with the slot reader's per-channel fields on enables
+     - 379614e
+     - global route with repair
+     - +3.1 / +34.5
+     - 0 / 0
+     - -2.4 (1 endpoint)
+     - 4,445 (first route)
+     - -
+     - 125,778 cells after synthesis
+     - 19_per_channel_clock_gates.rst
