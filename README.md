@@ -10,38 +10,52 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run v4 (RTL of commit 4ba4517,
-flow of commit ab80a94, no fences; macros hatched, cells coloured by unit:
-engine cyan, host interface blue, context purple, page table green, refill
-olive, AXI bridge orange, slot reader red). The macros follow the plan. The
-units do not keep to their regions: the page table sits in the host region,
-the engine spreads past `u_fb0` into the channel region, the slot reader
-fills the east of the channel region and half A, and half B stays empty.
+The picture is the detailed placement of run gr379614e (the flow to global
+route of commit 379614e; macros hatched, cells coloured by unit: engine
+cyan, host interface blue, context purple, page table green, refill olive,
+AXI bridge orange, slot reader red). The macros follow the plan. The units
+do not keep to their regions: the engine straddles the column of `u_ctx0`,
+`u_ctx1` and `u_fb0`, and the slot reader fills the east of the channel
+region and half A.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
 The second picture is the final GDS of run ra561026 (the clean `make
-signoff` of commit a561026, six rounds of detailed routing, 1,563 router
-violations left), drawn by `flow/route_picture.py` with M4 (red), M5
-(orange), M6 (purple) and M7 (cyan); M2 and M3 are left out. Over the macro
-columns only M6 runs east to west, and it is full there.
+signoff` of commit a561026, RTL of commit 4ba4517, six rounds of detailed
+routing, 1,563 router violations left), drawn by `flow/route_picture.py`
+with M4 (red), M5 (orange), M6 (purple) and M7 (cyan); M2 and M3 are left
+out. Over the macro columns only M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN).** Three uninterrupted `make signoff` runs,
-each from a clean checkout with an empty `build/`, built the frozen RTL
-(commit 4ba4517) to GDS with no ECO, and ran the whole sign-off, the bump
-check, the own checks and the hand-off views with no step by hand. The
-figures below come from the last one unless the table says otherwise:
+**Not signed off (SIGNOFF OPEN).** The RTL changed twice since the last
+routed build, so the figures below come from three sources, each named in
+the table:
 
-* rd0d1a9a, commit d0d1a9a, one router round (`runs/12_clean_make_signoff.rst`);
-* rac09dac, commit ac09dac, one router round (`runs/13_clean_make_signoff_recorded.rst`);
-* ra561026, commit a561026, six router rounds, 205 minutes to the end of
-  the sign-off run with 12 threads, with `SIGNOFF_ARGS=--record`
-  (`runs/16_idle_bench_and_release.rst`).
+* the function checks and the flow to global route of commit 379614e, the
+  present RTL (func_379614e, gr379614e, `runs/19_per_channel_clock_gates.rst`);
+* the clean `make signoff` of commit a561026 (RTL 4ba4517), six router
+  rounds, 205 minutes to the end of the sign-off run with 12 threads (ra561026
+  and its sign-off run so_ra561026, `runs/16_idle_bench_and_release.rst`);
+* older runs where a figure has not been measured again.
 
-Verdicts of its sign-off run so_ra561026 (SIGNOFF OPEN, 23 passed; every
-failing item stands in `signoff/pending`):
+The two RTL changes are:
+
+* `SETUP` now waits until no copy of the channel is in flight (commit
+  b727d7a). The pipeline model found that a copy of a stopped chain can
+  commit its row after `SETUP` clears the stopped flag (finding M6 of
+  `doc/models.rst`), and the bench phase "SETUP across a row copy" of
+  `test=registers` returned such a row on the RTL before the fix and passes
+  with it (`runs/18_setup_across_copy.rst`).
+* The slot reader's per-channel fields load on an enable instead of behind
+  1,152 clock gates of their own (commit 379614e). Verilator spent 64% of
+  the bench's time scheduling the design's 1,920 per-channel and per-page
+  gated clocks, and the twelve runs fell from 47.1 s to 20.4 s of CPU. The
+  layout's timing is unchanged at global route, but its first global route
+  overflowed 4,445 times against 1,868 (`runs/19_per_channel_clock_gates.rst`).
+
+Verdicts of so_ra561026 (SIGNOFF OPEN, 23 passed; every failing item stands
+in `signoff/pending`):
 
 | verdict | checks |
 |---|---|
@@ -49,49 +63,37 @@ failing item stands in `signoff/pending`):
 | open, in `signoff/pending` | routing (1,546 router violations, 338 shorts), drc (6 of 9 rule items, 34 markers), lvs (138 shorts), slack (setup -106.8 ps on 33 endpoints at SS, hold -10.2 ps on 27 at FF), electrical (1,309 slew misses at SS, 16 scan ports without a buffer) |
 | N/A | frozen, antenna, rebuilt, levels, faults; record, since this run wrote its 30 figures to `runs/signoff.csv` |
 
-Six router rounds took the layout from 85,776 router violations and 4,126
-LVS shorts (so_rac09dac, one round) to 1,546 and 138. What is left sits in
-the two hotspots of the first global route, 1,246 violations in the engine
-between x 145 and 172 um and 288 in the slot reader between x 320 and
-352 um. The routed nets cost setup about 128 ps against the global-route
-estimate, where the same build met setup (+21.6 ps) and missed hold by
-3.0 ps on 2 endpoints. The ECO stage, which is meant to repair slack and
-slew on the routed design, ran for the first time on the routed database
-of ra561026. Its extraction read the figures of sign-off exactly, but its
-detailed route outgrew the machine's memory in its first round in three
-attempts, the last in a process of its own. It is still not part of
+What is left of routing sits in the two hotspots of the first global route,
+1,246 router violations in the engine between x 145 and 172 um and 288 in
+the slot reader between x 320 and 352 um. The ECO stage, which is meant to
+repair slack and slew on the routed design, read sign-off's figures exactly
+on the routed database of ra561026, but its detailed route outgrew the
+machine's memory in its first round in three attempts. It is not part of
 `make route`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a (2,892 s), 1845f90 and a561026 (2,826 s). Since then the RTL,
-constraints and flow up to placement have not changed. The bench has gained
-the page-97 phase and the link-record rule, and `make signoff-function`
-passed on commit 4445b7d in a clean clone (bench 16 of 16, 99.8% and 99.3%
-coverage, mutants 29 of 30 and 17 of 20).
+d0d1a9a, 1845f90 and a561026 (2,826 s).
 
-In the table, "rac09dac" is the flow run and "so_rac09dac" its sign-off run;
-"func_r4" is `signoff run --only lock,design,bench,coverage,mutants` on
-commit 61a34db; "func_final" is the same on the shorter bench of commit
-653d84d, and "func_359bb46" on commit 359bb46; "bench_idle" is
-`signoff run --only lock,design,bench` on commit a561026 with nothing else
-running; "bench_record" is `signoff run --only lock,design,bench --record`
-on commit 106a792; "v4" is the flow run of RTL 4ba4517 with the flow of
-commit ab80a94.
+In the table, "func_379614e" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 379614e; "gr379614e" is `make
+cts` and `make stage-grt` of the same commit with 8 threads; "ra561026" is
+the flow run and "so_ra561026" its sign-off run; "bench_record" is
+`signoff run --only lock,design,bench --record` on commit 106a792.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | bench run `test=workload` in bench_record, 106a792 |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | bench_record, 106a792 |
-| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_r4, 61a34db |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items at the bench's seed; the twelve runs took 37.0 s of CPU together (`rtl_simulation_s`) on the idle machine at the start of the session, but the same bench took 41.1 and 43.8 s when repeated three hours later with nothing else running, and commit 4445b7d 42.9 s beside it, so the goal is not met reliably | bench_idle, a561026; bench_a561026_b and bench_idle5, 4445b7d |
-| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_359bb46, 359bb46 |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_359bb46, 359bb46 |
-| cells | about 50,000 | 114,197 after the flow's synthesis, 134,277 placed at the end | so_ra561026 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +14.6 ps after the tree, +21.6 ps at global route, -106.8 ps routed (33 endpoints, six router rounds, no ECO) | ra561026, so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +40.4 ps after the tree, +33.9 ps at global route, met routed | ra561026, so_ra561026 |
-| hold (FF, 8 ps uncertainty) | 0 ps | -7.1 ps on 2 endpoints after the tree, -3.0 ps on 2 at global route, -10.2 ps routed (27 endpoints, SI pins) | ra561026, so_ra561026 |
-| outline | 4:1, 52% starting utilization | core 480.8 x 119.9 um, die 484.9 x 124.2 um; 63.8% at the end (`check-util`) | so_ra561026, ra561026 |
-| routing overflow and violations | 0 | 1,868 overflows at the first global route; 1,563 violations after six router rounds, 1,546 router violations and 338 shorts at sign-off | ra561026, so_ra561026 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | func_379614e, 379614e |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | func_379614e, 379614e |
+| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_379614e |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; the twelve runs took 20.4 s of CPU together (47.1 s on commit 8d2dfa4, the same machine) | func_379614e, 379614e |
+| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_379614e, 379614e |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_379614e, 379614e |
+| cells | about 50,000 | 125,778 after the flow's synthesis (114,197 on RTL 4ba4517), 134,277 placed at the end of ra561026 | gr379614e; so_ra561026 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.5 ps placed, +12.9 ps after the tree, +3.1 ps at global route (gr379614e); -106.8 ps routed on 33 endpoints (ra561026, no ECO) | gr379614e; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +93.2 ps placed, +46.1 ps after the tree, +34.5 ps at global route; met routed in ra561026 | gr379614e; so_ra561026 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree, -2.4 ps on 1 endpoint at global route (gr379614e); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | gr379614e; so_ra561026 |
+| outline | 4:1, 52% starting utilization | die 491.2 x 125.8 um, core 487.1 x 121.5 um (gr379614e); 63.8% at the end of ra561026 (`check-util`) | gr379614e; ra561026 |
+| routing overflow and violations | 0 | 4,445 overflows at the first global route (gr379614e, 1,868 in ra561026); 1,563 violations after six router rounds and 1,546 router violations with 338 shorts at sign-off (ra561026) | gr379614e; ra561026, so_ra561026 |
 | units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | ra561026 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps (`check-skew` fails) | ra561026 |
@@ -109,34 +111,38 @@ commit ab80a94.
 | DRC | clean | 6 of 9 rule items fail (34 markers on 128 of 637 windows) | so_ra561026 |
 | routing rules | clean | 30 of 34 items fail, 1,546 router violations | so_ra561026 |
 
-### RTL freeze and die outline
+### RTL and die outline
 
-The RTL is frozen at commit 4ba4517; `rtl/` has not changed since. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit message.
+The RTL was frozen at commit 4ba4517 and has changed twice since, each
+time for a reason named in its commit message: a failing bench run (commit
+b727d7a) and a profile of the bench (commit 379614e). A later RTL change
+needs the same.
 
-The 52% starting utilization at 4:1 gives, on the frozen RTL (floorplan of
-run v4, `IFP-0100` and `IFP-0101`):
+The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
+(floorplan of gr379614e, `IFP-0100` and `IFP-0101`):
 
 | item | width x height (um) | area (um2) |
 |---|---|---|
-| die | 484.875 x 124.219 | 60,231 |
-| core | 480.816 x 119.880 (2 um margin, snapped to rows and sites) | 57,640 |
+| die | 491.218 x 125.805 | 61,798 |
+| core | 487.134 x 121.500 (2 um margin, snapped to rows and sites) | 59,187 |
 
 ### Closed
 
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
   table (`doc/design_review.rst`), integration notes and the own checks
   (`doc/checks.rst`).
-* Reference model and two Murphi models.
-* Full RTL at full size with all eight macros, frozen. Second review cases
-  C1 to C5 are handled: pages are taken when their data lands, `DEEP_LIMIT`
-  and the `STOP` command are built, a frame's last data read carries the
-  next record, context write-backs no longer block reads, a landing into an
-  empty chain copies its own page, and a depth-1 channel's last read holds
-  at least three words.
+* Reference model and two Murphi models. The pipeline model now covers
+  `STOP` and `SETUP` (finding M6), and `make model` passed on three threads
+  in 12 minutes, every fault variant failing as expected.
+* Full RTL at full size with all eight macros. Second review cases C1 to C5
+  are handled: pages are taken when their data lands, `DEEP_LIMIT` and the
+  `STOP` command are built, a frame's last data read carries the next record,
+  context write-backs no longer block reads, a landing into an empty chain
+  copies its own page, and a depth-1 channel's last read holds at least
+  three words. `SETUP` waits for copies in flight (finding M6).
 * The function checks: bench, coverage and mutants pass, and all three run
-  in CI.
+  in CI. The pipeline model's counterexample M6 has its bench phase.
+* Bench time: 20.4 s of CPU for the twelve runs, half the goal.
 * Constraints for `func` and `shift`, with crossing entries for every
   synchronizer and FIFO of the bridge.
 * The flow through detailed routing: designed floorplan, scan (16 chains)
@@ -146,7 +152,7 @@ run v4, `IFP-0100` and `IFP-0101`):
   clock drivers kept near their sinks, design-rule repair after the tree, an
   own global-route stage that repairs on the routed estimate, a report of
   the nets across each macro column after placement, and an ECO stage
-  (written, not yet run, and not part of `make route`).
+  (run once, not part of `make route`).
 * Own checks, each seen to fail once on a bad input: scan shift, four-state
   outputs after reset, SLVT share, utilization, clock insertion and unit
   regions.
@@ -154,77 +160,60 @@ run v4, `IFP-0100` and `IFP-0101`):
   session of its own, from the functional SDC without `set_driving_cell`),
   netlist, SPEF and SDC of both modes; `make signoff` of ra561026 wrote all
   of them. The views were not read back by another tool.
-* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a, rac09dac, then ra561026) ran
-  every stage, every sign-off check and every own check on the routed
-  design, and each miss stands in `signoff/pending`.
+* One uninterrupted `make signoff` from a clean checkout (rd0d1a9a,
+  rac09dac, then ra561026) ran every stage, every sign-off check and every
+  own check on the routed design, and each miss stands in `signoff/pending`.
 
 ### Open
 
-* Detailed route: six rounds leave 1,563 violations (1,546 at sign-off), in
-  1 h 41 min with 12 threads at up to 47.8 GB and some swap (ra561026), and
-  with them the open drc, lvs, slack and electrical items. The first global
-  route overflows 1,868 times, nearly all on the horizontal layers, in two
-  hotspots below the macros: the engine (x 120 to 220 um) and the slot
-  reader (x 300 to 360 um). What fills them: hold buffers on scan inputs
-  (13,749 of 14,249 hold buffers of trial v5c drove SI pins) and the
-  clock-gate clones (10,697 gates, 11,388 clock nets for 30,151 flops, 12%
-  of the cell area) (`runs/10_hold_buffers_and_hotspots.rst`). Fewer
-  clock-gate clones (v6b) broke the clock-pin slew, and a global placement
-  padding (p1) pushed cells east of the segment macros; neither was kept.
+* No routed build of the present RTL. The flow of commit 379614e was run to
+  global route only (gr379614e), and `make signoff` has not run on it.
+* Routing: the first global route of gr379614e overflows 4,445 times, in the
+  engine's hotspot below `u_fb0` and the slot reader's below the context
+  macros. The slot reader's enables add about two cells a flop, since the
+  kit has no enable flop. The planned next step keeps the enables in the
+  RTL and lets synthesis put the gates back (Yosys `clockgate`, with the
+  test enable joined to `scan_en`), so that the bench stays fast and the
+  layout keeps its gated structure (`runs/19_per_channel_clock_gates.rst`).
+* Detailed route of ra561026: six rounds leave 1,563 violations (1,546 at
+  sign-off), in 1 h 41 min with 12 threads at up to 47.8 GB, and with them
+  the open drc, lvs, slack and electrical items. What fills the hotspots:
+  hold buffers on scan inputs and the clock-gate clones
+  (`runs/10_hold_buffers_and_hotspots.rst`).
 * The ECO stage (`make eco`) buffers the scan ports, repairs slew,
   capacitance, setup and hold on the routed and extracted design and routes
-  what it changed. On the routed database of ra561026 it read sign-off's
-  slack exactly and made its repairs, but its detailed route, which runs in
-  the same process as the timing graph and both corners' parasitics, grew
-  past the machine's memory in its first round, twice. In a process of its
-  own (commit 4445b7d) it started smaller but still held 46 GB at 20% of
-  its first round, more than the full route at that point, and was
-  stopped. Its repairs also found 168 slew misses where sign-off counts 1,309.
-  It is not part of `make route`.
+  what it changed. On the routed database of ra561026 its detailed route
+  grew past the machine's memory in its first round, three times, the last
+  in a process of its own. Its repairs also found 168 slew misses where
+  sign-off counts 1,309. It is not part of `make route`.
 * Clock insertion is over the plan's budget (`check-skew` on ra561026: 634
   and 275 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.5 ps in so_ra561026) is 0.5 ps inside its 50 ps limit.
-* `stalled_channels` fails at seeds 2, 3 and 5 (the bench's seed 1 passes).
-  Under full load the refill's loop for one channel grows to 17 to 22
-  cycles, past the 16 that the per-channel limit of one slot in four needs,
-  so a channel at that limit underruns on rows that have landed
-  (`runs/17_refill_under_load.rst`). This is a limit of the block's design.
-  A fix with a second copy in flight per channel and a priority for
-  channels that ran dry passes seeds 1 to 5 on branch `refill-second-copy`,
-  but it is not merged: its mutant check misses the bar (24 of 30), the
-  pipeline model does not yet allow the second copy, and the flow has not
-  been run past the clock tree on it. Mutants 16, 22, 29 and 109 of the
-  present draw are caught only through this underrun.
-* `SETUP` is accepted once the engine's page count reaches zero, while a
-  row of the old chain may still be in the refill's copy stages, so that row
-  can be committed into the restarted channel. It was found by reading the
-  RTL, and a pipeline model extended for the refill fix (branch
-  `refill-model`) then gave a 16-cycle counterexample, which also fails with
-  the merged one-copy rule. No bench run shows it yet, and only the
-  unmerged branch fixes it.
-* Bench time: the twelve runs took 37.0 s of CPU on an idle machine once,
-  and 41 to 44 s when the same bench was repeated later on the same machine
-  with nothing beside it (`runs/16_idle_bench_and_release.rst`). The
-  margin under the 40 s goal is smaller than the machine's own spread.
-* LVT flops: the repair on the routed estimate at global route swapped two
-  scan flops to RVT in rac09dac; the guard of commit ac09dac put them back,
-  and `check-slvt` passes. Why that repair ignores the barred cells is not
-  known.
+* The per-channel limit under full load. `stalled_channels` passes at the
+  bench's seed but fails at 14 of seeds 2 to 20 on commit 379614e: under
+  full load the refill's loop for one channel grows to 17 to 22 cycles, past
+  the 16 that the limit of one slot in four needs
+  (`runs/17_refill_under_load.rst`). A fix with a second copy in flight and
+  an urgent pick by request rate passed `stalled_channels`, `limit` and
+  `workload` at seeds 1 to 20 in its trials (`stalled_channels` and `limit`
+  also at 21 to 40) and meets the mutant bar (26 of 30). It is on
+  branch `second-copy` and not merged: a review of its plan text found that
+  a channel at the limit can still get idle results at frame boundaries
+  under that load, and that the text must say which copies allow a second
+  one; its pipeline model and its flow run are not finished.
+* Surviving mutants (func_379614e): 28 in the whole draw (a page decode bit
+  of the frame-buffer writer), and 95, 100 and 104 in the control draw.
 * The configuration lists no project fault, so the faults check is N/A.
-* Surviving mutants (func_359bb46): 28 in the whole draw, and 94, 99 and
-  103 in the control draw. None of them changes anything that the ports
-  can show (`runs/14_bench_time_and_survivors.rst`). Mutant 100 is caught
-  since the page-97 phase of `test=fabric_reset`.
 * Link records cost a host round trip on channels deeper than 1. The
-  interface now allows such a channel at the per-channel limit to run dry
-  for at most 820 cycles a link record between two frames, and `test=limit`
-  checks each idle result against that bound; it passes at seeds 1 to 9.
+  interface allows such a channel at the per-channel limit to run dry for at
+  most 820 cycles a link record between two frames, and `test=limit` checks
+  each idle result against that bound.
 * Floorplan: the engine and the slot reader straddle the macro columns, and
   the units do not keep to their regions (`check-regions` fails). Six
   fenced placements diverged or ended 17 to 97% longer than the free one,
   because fences lengthen the nets between units, so this target is listed
   as missed with its best figure in `signoff/pending`.
-* The design is about 2.3 times the statement of work's 50,000 cells at the
+* The design is about 2.5 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
 
@@ -244,9 +233,9 @@ with gcc.
 | `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
-| `make eco` | the ECO stage on the routed database (not yet run, and not part of `make route`) |
+| `make eco` | the ECO stage on the routed database (run once on ra561026, where its route outgrew the memory; not part of `make route`) |
 | `make handoff` | the hand-off views into `build/handoff` |
-| `make model` | the reference model's checks and both Murphi models (outside CI, about 15 minutes) |
+| `make model` | the reference model's checks and both Murphi models (outside CI, about 12 minutes on three threads) |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every generated file; the repository holds none.
