@@ -959,6 +959,9 @@ module kemi_txbm_tb;
   // CORE RESET ALONE
   task automatic run_core_reset();
     int list [$];
+    int all_channels [$];
+    int first [MAX_CHANNELS];
+    int odd;
     logic [31:0] value;
     int ticket;
     real limit;
@@ -1051,6 +1054,72 @@ module kemi_txbm_tb;
     foreach (list[i])
       setup(list[i], 1, build_chain(list[i], 1, 64, 200, 20), 1, 0);
     finish_drained();
+
+    // EVERY CHANNEL AT AN ODD WORD
+    // Every channel sends word 0 of a frame of two segment rows and is then left out of the
+    // calendar, so at the core reset each one has its frame open and its next word in the upper
+    // half of a row. After the reset each channel's first data must be word 0 of its new frame.
+    host_latency = 40.0;
+    host_ar_stall = 0;
+    host_r_stall = 0;
+    for (int c = 0; c < channels; c++) begin
+      all_channels.push_back(c);
+      first[c] = frame_count[c];
+      start_chain(c, region(c, 9));
+      add_frame(c, $urandom_range(17, 32));
+      setup(c, c % 2, frame_address[c][first[c]], 1, 0);
+    end
+    calendar_round_robin(all_channels, 2);
+    calendar_on = 1;
+    limit = $realtime + 8000.0;
+    do begin
+      cycles(16);
+      odd = 0;
+      for (int c = 0; c < channels; c++)
+        if (slot_open[c] && slot_frame[c] == first[c]) begin
+          calendar_valid[2 * c] = 0;
+          odd++;
+        end
+      give_up_after(limit, $sformatf("every channel to send word 0 before the core reset (%0d of %0d did)", odd, channels));
+    end while (odd < channels);
+    calendar_on = 0;
+    cycles(8);
+    odd = 0;
+    for (int c = 0; c < channels; c++)
+      odd += slot_open[c] && slot_frame[c] == first[c] && slot_word[c] == 1;
+    if (odd != channels)
+      fail($sformatf("bench: %0d of %0d channels had sent exactly word 0 of their frame at the core reset", odd, channels));
+
+    #0.2;
+    rst_core_n = 0;
+    epoch++;
+    clear_core_state();
+    core_reset_time = $realtime;
+    cycles(8);
+    @(posedge clk_core);
+    rst_core_n <= 1;
+
+    // One-word frames, requested from the release on. A depth-1 channel fetches only while its
+    // segment is nearly empty, so there a stale word position can also stop the fetch.
+    reg_write(REG_CLASS0 + 1, 32'h0000_0104);
+    for (int c = 0; c < channels; c++) begin
+      start_chain(c, region(c, 9));
+      add_frame(c, $urandom_range(1, 8));
+      setup(c, c % 2, frame_address[c][0], 1, 0);
+    end
+    calendar_round_robin(all_channels, 2);
+    calendar_on = 1;
+    limit = $realtime + 8000.0;
+    for (int c = 0; c < channels; c++)
+      while (frame_outcome[c][0] < DELIVERED) begin
+        cycles(16);
+        give_up_after(limit, $sformatf("channel %0d to send its first frame after the core reset", c));
+      end
+    finish_drained();
+    for (int c = 0; c < channels; c++)
+      if (frame_outcome[c][0] != DELIVERED)
+        fail($sformatf("channel %0d: first frame after the core reset has outcome %0d, expected delivered", c, frame_outcome[c][0]));
+    $display("core reset: %0d channels reset at word 1 of an open frame", channels);
   endtask
 
   // FABRIC RESET ALONE
