@@ -388,3 +388,13 @@ not produce the figure.
      - -
      - 125,778 cells after synthesis
      - 19_per_channel_clock_gates.rst
+   * - func_5be023f, surviving mutants and the core reset phase with every channel at an odd word
+     - 5be023f (bench of a974766 on an earlier RTL)
+     - RTL simulation and the mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20_mutant_survivors.rst
