@@ -725,11 +725,16 @@ fabric chains hold only the fabric side of the bridge.
 Clock gates come from ``txbm_clock_gate``, a wrapper around the kit's ICG
 cell, with ``scan_en`` on its test enable, so gated flops also shift in
 ``shift``. They sit on registers that load once in several cycles:
-pipeline rows and words, FIFO entries, posted writes, the fields of each
-page and each channel's state in the engine. The slot reader's per-channel
-fields (2 and two times 6 bits a channel) load on an enable instead. The
-1,152 gates that they once had took most of the RTL simulation time, and
-the flow cloned them by spread into the slot reader's routing hotspot.
+pipeline rows and words, FIFO entries and posted writes. Per-channel state
+(13 bits a channel in the engine, 14 in the slot reader) and the fields of
+each page are written on an enable in the RTL, and synthesis gives each
+such enable its own gate (``clockgate`` in the flow's synthesis script, one
+ICG for each distinct enable). The flow then joins those gates' test
+enables to ``scan_en``, as the RTL does for its own gates. In RTL
+simulation the 1,920 per-channel and per-page gated clocks took most of the
+time, and an enable mux in their place costs about two cells a flop, since
+the kit has no enable flop. The slot reader's half bit has the stop as a
+second writer and stays on a plain enable.
 
 The kit's scan flops have no asynchronous reset. All flops therefore use a
 synchronous reset, and only the two ``txbm_reset_sync``

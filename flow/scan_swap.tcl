@@ -38,5 +38,26 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# CLOCK GATES FROM SYNTHESIS
+# The gates that synthesis adds for per-channel state come with their test enable tied low, so
+# their flops would not shift. Each joins scan_en like the gates of the RTL.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm L] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
-utl::report "$swapped flops swapped to scan flops"
+utl::report "$swapped flops swapped to scan flops, $joined clock gates joined to scan_en"

@@ -961,29 +961,23 @@ module txbm_desc_engine #(
     logic state_hit;
     logic wake_hit;
     logic mark_hit;
-    logic state_clock;
 
     assign state_hit = state_high[channel / 16] && state_low[channel % 16];
     assign wake_hit = wake_high[channel / 16] && wake_low[channel % 16];
     assign mark_hit = mark_high[channel / 16] && mark_low[channel % 16];
-
-    txbm_clock_gate u_state_gate (
-      .clk         (clk),
-      .enable      (state_hit || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (state_clock)
-    );
 
     logic [2:0] state;
     logic [2:0] rate_class;
     logic [5:0] pages;
     logic       chain;
 
-    always_ff @(posedge state_clock) begin
-      state <= rst_n ? write_state : CHANNEL_NEW;
-      rate_class <= write_class;
-      pages <= write_pages;
-      chain <= rst_n && write_chain;
+    always_ff @(posedge clk) begin
+      if (state_hit || !rst_n) begin
+        state <= rst_n ? write_state : CHANNEL_NEW;
+        rate_class <= write_class;
+        pages <= write_pages;
+        chain <= rst_n && write_chain;
+      end
     end
 
     assign state_q[channel] = state;

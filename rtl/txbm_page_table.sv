@@ -211,44 +211,12 @@ module txbm_page_table (
   end
 
   // PAGE STATE
-  // Fields set at allocation sit behind one clock gate per page, so they need no enable mux.
   for (genvar page = 0; page < 128; page++) begin : g_page
     logic alloc_hit;
     logic link_hit;
-    logic alloc_clock;
-    logic link_clock;
-    logic progress_clock;
-    logic progress_hit;
 
     assign alloc_hit = alloc_valid && alloc_select[page];
     assign link_hit = alloc_valid && alloc_link && tail_select[page];
-    assign progress_hit = !rst_n
-                       || (release_valid && release_select[page])
-                       || (write_go && row_select[page])
-                       || (copy_valid && copy_select[page])
-                       || (lose_valid && lose_select[page])
-                       || (write_valid && write_lost && write_select[page]);
-
-    txbm_clock_gate u_alloc_gate (
-      .clk         (clk),
-      .enable      (alloc_hit),
-      .test_enable (scan_en),
-      .gated_clk   (alloc_clock)
-    );
-
-    txbm_clock_gate u_link_gate (
-      .clk         (clk),
-      .enable      (link_hit),
-      .test_enable (scan_en),
-      .gated_clk   (link_clock)
-    );
-
-    txbm_clock_gate u_progress_gate (
-      .clk         (clk),
-      .enable      (progress_hit),
-      .test_enable (scan_en),
-      .gated_clk   (progress_clock)
-    );
 
     logic [13:0] length;
     logic [2:0]  beats;
@@ -259,20 +227,24 @@ module txbm_page_table (
     logic [2:0]  copied;
     logic        lost;
 
-    always_ff @(posedge alloc_clock) begin
-      length <= alloc_length;
-      beats <= alloc_beats;
-      first <= alloc_first;
-      last <= alloc_last;
+    always_ff @(posedge clk) begin
+      if (alloc_hit) begin
+        length <= alloc_length;
+        beats <= alloc_beats;
+        first <= alloc_first;
+        last <= alloc_last;
+      end
     end
 
-    always_ff @(posedge link_clock) begin
-      next <= alloc_page;
+    always_ff @(posedge clk) begin
+      if (link_hit) begin
+        next <= alloc_page;
+      end
     end
 
     // Progress is cleared when the page is freed, because its beats land before the page is
     // linked. The writer and loss never address a free page.
-    always_ff @(posedge progress_clock) begin
+    always_ff @(posedge clk) begin
       if (!rst_n || (release_valid && release_select[page])) begin
         landed <= '0;
         copied <= '0;
