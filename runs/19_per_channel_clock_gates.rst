@@ -68,10 +68,14 @@ route with 8 threads.
      - 13.9
      - 137,437
      - 10,244
-   * - slot reader on enables (kept, commit 379614e)
+   * - slot reader on enables (commit 379614e)
      - 20.5 (20.4 in func_379614e)
      - 125,778
      - 4,445
+   * - all three on enables, gates put back by synthesis (kept, commit 4e97cf4)
+     - 14.2 (11.2 in func_ig)
+     - 112,756
+     - 1,496
 
 Without a gate, each flop needs its own hold path. The kit has no enable
 flop and its scan flop has only QN, so synthesis builds each bit from an
@@ -90,9 +94,9 @@ further past the macro column, and 1,327 of its nets cross the column of
 repair at global route.
 
 The page table gates cost nothing measurable in the bench (13.3 s against
-13.9 s) and would cost 6,883 cells, so they stay. The engine's gates cost
-6.6 s of bench time but keep its cells and its hotspot as they were, so
-they stay too. Only the slot reader's 1,152 gates went (commit 379614e).
+13.9 s) and would have cost 6,883 cells as muxes. The engine's gates cost
+6.6 s of bench time, but as muxes they grew its hotspot. Commit 379614e
+therefore took only the slot reader's 1,152 gates out.
 
 Run gr379614e is ``make cts`` and ``make stage-grt`` of commit 379614e with
 8 threads, on this worktree. Against ra561026, the clean build of the RTL
@@ -142,16 +146,84 @@ place moves by a factor of four between placements. The overflow was not
 yet relieved, and the routed and signed-off figures of the README still come
 from ra561026.
 
-The next step is to keep the enables in the RTL and let synthesis put the
-gates back (Yosys ``clockgate``, with the test enable joined to
-``scan_en`` in the flow). The bench then stays fast and the layout gets the
-gated structure it had. A trial of the pass on the engine alone converted
-1,569 flops and added 390 gates, so the sync-reset registers and the test
-enable need more work before it can be built.
+Gates from synthesis
+--------------------
+
+The enables stay in the RTL, and synthesis puts the gates back (commit
+4e97cf4). Before the coarse synthesis, ``opt_dff -nosdff`` turns the
+feedback muxes of the per-channel and per-page registers (cells
+``$driver$g_channel*``, ``$driver$g_entry*`` and ``$driver$g_page*``, the
+slot reader's half bit excepted) into enables, with the reset kept in the
+data path, and ``clockgate -min_net_size 1`` on the engine, slot reader and
+page table gives each distinct enable an ICG with its test enable tied low.
+Yosys's pass skips a flop with a synchronous reset, which is why the reset
+must stay out of the flop at that point, and it ignores a selection of
+cells, so it runs on the three modules, where no other register has an
+enable yet. The scan swap then joins the 2,176 new test enables to
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ra561026 (RTL gates)
+     - gr379614e (slot reader enables)
+     - gr4e97cf4 (gates from synthesis)
+   * - cells after synthesis
+     - 114,197
+     - 125,778
+     - 112,756
+   * - ICGs after synthesis
+     - 2,338
+     - 1,186
+     - 2,594
+   * - die (52% starting utilization)
+     - 484.9 x 124.2 um
+     - 491.2 x 125.8 um
+     - 483.6 x 123.9 um
+   * - setup core / fabric, placed
+     - +51.0 / +97.5 ps
+     - +51.5 / +93.2 ps
+     - +104.0 / +47.1 ps
+   * - setup core / fabric, after the tree
+     - +14.6 / +40.4 ps
+     - +12.9 / +46.1 ps
+     - -0.6 (1 endpoint) / +35.1 ps
+   * - hold after the tree
+     - -7.1 ps, 2 endpoints
+     - +3.1 ps
+     - -0.4 ps, 1 endpoint
+   * - gates split by the tree stage
+     - 1,827 into 8,359 clones
+     - 1,052 into 6,994 clones
+     - 1,792 into 8,464 clones
+   * - first global-route overflow
+     - 1,868
+     - 4,445
+     - 1,496
+   * - congestion markers, engine (x 120 to 200 um) / slot reader (x 280 to 360 um)
+     - 504 / 845
+     - 1,284 / 1,867
+     - 398 / 563
+   * - wire length at global route
+     - 2,079,922 um
+     - 2,140,893 um
+     - 2,041,754 um
+   * - setup core / fabric and hold after repair at global route
+     - +21.6 / +33.9 ps, -3.0 ps (2)
+     - +3.1 / +34.5 ps, -2.4 ps (1)
+     - +0.5 / +31.2 ps, +3.3 ps
+
+Run gr4e97cf4 is ``make cts`` and ``make stage-grt`` of commit 4e97cf4
+with 8 threads. The page table now has 641 gates instead of 385, because
+its progress fields got one gate for each of their three enables where the
+RTL had one gate for all three. ``make check-scan`` on a netlist written
+from the tree database of gr4e97cf4 passed (16 chains, 30,151 flops, 4,766
+shift cycles), so the joined test enables shift.
 
 Not checked
 -----------
 
-The power of the kept change was not measured; the slot reader's 5,376
-flops that now take every clock edge add clock-pin power that the sign-off
-power run will show.
+No routed build and no sign-off run of commit 4e97cf4 exist yet, so its
+equivalence proof of the inserted gates, its power and its detailed route
+are not known.

@@ -398,3 +398,13 @@ not produce the figure.
      - -
      - -
      - 20_mutant_survivors.rst
+   * - func_ig and gr4e97cf4, function checks and the flow to global route with every per-channel and per-page register on an enable and its gate from synthesis
+     - 4e97cf4
+     - global route with repair
+     - +0.5 / +31.2
+     - 0 / 0
+     - +3.3
+     - 1,496 (first route)
+     - -
+     - 112,756 cells after synthesis
+     - 19_per_channel_clock_gates.rst
