@@ -10,8 +10,8 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run gr379614e (the flow to global
-route of commit 379614e; macros hatched, cells coloured by unit: engine
+The picture is the detailed placement of run gr4e97cf4 (the flow to global
+route of commit 4e97cf4; macros hatched, cells coloured by unit: engine
 cyan, host interface blue, context purple, page table green, refill olive,
 AXI bridge orange, slot reader red). The macros follow the plan. The units
 do not keep to their regions: the engine straddles the column of `u_ctx0`,
@@ -28,18 +28,18 @@ out. Over the macro columns only M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN).** The RTL changed twice since the last
-routed build, so the figures below come from three sources, each named in
-the table:
+**Not signed off (SIGNOFF OPEN).** The RTL changed since the last routed
+build, so the figures below come from three sources, each named in the
+table:
 
-* the function checks and the flow to global route of commit 379614e, the
-  present RTL (func_379614e, gr379614e, `runs/19_per_channel_clock_gates.rst`);
+* the function checks and the flow to global route of commit 4e97cf4, the
+  present RTL (func_ig, gr4e97cf4, `runs/19_per_channel_clock_gates.rst`);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517), six router
   rounds, 205 minutes to the end of the sign-off run with 12 threads (ra561026
   and its sign-off run so_ra561026, `runs/16_idle_bench_and_release.rst`);
 * older runs where a figure has not been measured again.
 
-The two RTL changes are:
+The RTL changes are:
 
 * `SETUP` now waits until no copy of the channel is in flight (commit
   b727d7a). The pipeline model found that a copy of a stopped chain can
@@ -47,12 +47,14 @@ The two RTL changes are:
   `doc/models.rst`), and the bench phase "SETUP across a row copy" of
   `test=registers` returned such a row on the RTL before the fix and passes
   with it (`runs/18_setup_across_copy.rst`).
-* The slot reader's per-channel fields load on an enable instead of behind
-  1,152 clock gates of their own (commit 379614e). Verilator spent 64% of
-  the bench's time scheduling the design's 1,920 per-channel and per-page
-  gated clocks, and the twelve runs fell from 47.1 s to 20.4 s of CPU. The
-  layout's timing is unchanged at global route, but its first global route
-  overflowed 4,445 times against 1,868 (`runs/19_per_channel_clock_gates.rst`).
+* Per-channel state of the engine and the slot reader and the fields of
+  each page load on an enable in the RTL, and synthesis puts a clock gate
+  on each enable (commit 4e97cf4, after the slot reader alone in commit
+  379614e). Verilator spent 64% of the bench's time scheduling the 1,920
+  per-channel and per-page gated clocks of the RTL, and the twelve runs
+  fell from 47.1 s to 11.2 s of CPU. The layout keeps its gated structure,
+  and its first global route overflowed 1,496 times against 1,868 before
+  (`runs/19_per_channel_clock_gates.rst`).
 
 Verdicts of so_ra561026 (SIGNOFF OPEN, 23 passed; every failing item stands
 in `signoff/pending`):
@@ -74,26 +76,26 @@ machine's memory in its first round in three attempts. It is not part of
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90 and a561026 (2,826 s).
 
-In the table, "func_379614e" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit 379614e; "gr379614e" is `make
-cts` and `make stage-grt` of the same commit with 8 threads; "ra561026" is
+In the table, "func_ig" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 4e97cf4; "gr4e97cf4" is `make cts` and `make
+stage-grt` of commit 4e97cf4 with 8 threads; "ra561026" is
 the flow run and "so_ra561026" its sign-off run; "bench_record" is
 `signoff run --only lock,design,bench --record` on commit 106a792.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | func_379614e, 379614e |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | func_379614e, 379614e |
-| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_379614e |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; the twelve runs took 20.4 s of CPU together (47.1 s on commit 8d2dfa4, the same machine) | func_379614e, 379614e |
-| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_379614e, 379614e |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_379614e, 379614e |
-| cells | about 50,000 | 125,778 after the flow's synthesis (114,197 on RTL 4ba4517), 134,277 placed at the end of ra561026 | gr379614e; so_ra561026 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +51.5 ps placed, +12.9 ps after the tree, +3.1 ps at global route (gr379614e); -106.8 ps routed on 33 endpoints (ra561026, no ECO) | gr379614e; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +93.2 ps placed, +46.1 ps after the tree, +34.5 ps at global route; met routed in ra561026 | gr379614e; so_ra561026 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree, -2.4 ps on 1 endpoint at global route (gr379614e); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | gr379614e; so_ra561026 |
-| outline | 4:1, 52% starting utilization | die 491.2 x 125.8 um, core 487.1 x 121.5 um (gr379614e); 63.8% at the end of ra561026 (`check-util`) | gr379614e; ra561026 |
-| routing overflow and violations | 0 | 4,445 overflows at the first global route (gr379614e, 1,868 in ra561026); 1,563 violations after six router rounds and 1,546 router violations with 338 shorts at sign-off (ra561026) | gr379614e; ra561026, so_ra561026 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | func_ig, 4e97cf4 |
+| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | func_ig, 4e97cf4 |
+| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_ig |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; the twelve runs took 11.2 s of CPU together (47.1 s on commit 8d2dfa4, the same machine) | func_ig, 4e97cf4 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_ig, 4e97cf4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_ig, 4e97cf4 |
+| cells | about 50,000 | 112,756 after the flow's synthesis (114,197 on RTL 4ba4517), 134,277 placed at the end of ra561026 | gr4e97cf4; so_ra561026 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +104.0 ps placed, -0.6 ps on 1 endpoint after the tree, +0.5 ps at global route (gr4e97cf4); -106.8 ps routed on 33 endpoints (ra561026, no ECO) | gr4e97cf4; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +47.1 ps placed, +35.1 ps after the tree, +31.2 ps at global route; met routed in ra561026 | gr4e97cf4; so_ra561026 |
+| hold (FF, 8 ps uncertainty) | 0 ps | -0.4 ps on 1 endpoint after the tree, +3.3 ps at global route (gr4e97cf4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | gr4e97cf4; so_ra561026 |
+| outline | 4:1, 52% starting utilization | die 483.6 x 123.9 um, core 479.5 x 119.6 um (gr4e97cf4); 63.8% at the end of ra561026 (`check-util`) | gr4e97cf4; ra561026 |
+| routing overflow and violations | 0 | 1,496 overflows at the first global route (gr4e97cf4, 1,868 in ra561026); 1,563 violations after six router rounds and 1,546 router violations with 338 shorts at sign-off (ra561026) | gr4e97cf4; ra561026, so_ra561026 |
 | units in their regions | every unit cell in its column | missed after six fenced placements: 18,932 host and 15,692 channel cells, 1,426 of half A and 2,217 of half B outside (`check-regions` fails) | ra561026 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps (`check-skew` fails) | ra561026 |
@@ -101,7 +103,7 @@ the flow run and "so_ra561026" its sign-off run; "bench_record" is
 | clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
 | LVS | clean | 138 shorts, VDD to VSS among them | so_ra561026 |
-| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | ra561026 |
+| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes; also on the tree netlist of gr4e97cf4) | ra561026; gr4e97cf4 |
 | control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | ra561026 |
 | sign-off electrical | no miss | 1,309 slew misses at SS (worst 537.5 ps); 16 scan ports without a buffer | so_ra561026 |
 | constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_ra561026 |
@@ -113,18 +115,18 @@ the flow run and "so_ra561026" its sign-off run; "bench_record" is
 
 ### RTL and die outline
 
-The RTL was frozen at commit 4ba4517 and has changed twice since, each
-time for a reason named in its commit message: a failing bench run (commit
-b727d7a) and a profile of the bench (commit 379614e). A later RTL change
-needs the same.
+The RTL was frozen at commit 4ba4517 and has changed since, each time for
+a reason named in its commit message: a failing bench run (commit b727d7a)
+and a profile of the bench (commits 379614e and 4e97cf4). A later RTL
+change needs the same.
 
-The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
-(floorplan of gr379614e, `IFP-0100` and `IFP-0101`):
+The 52% starting utilization at 4:1 gives, on the RTL of commit 4e97cf4
+(floorplan of gr4e97cf4, `IFP-0100` and `IFP-0101`):
 
 | item | width x height (um) | area (um2) |
 |---|---|---|
-| die | 491.218 x 125.805 | 61,798 |
-| core | 487.134 x 121.500 (2 um margin, snapped to rows and sites) | 59,187 |
+| die | 483.559 x 123.890 | 59,908 |
+| core | 479.466 x 119.610 (2 um margin, snapped to rows and sites) | 57,349 |
 
 ### Closed
 
@@ -142,7 +144,10 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
   three words. `SETUP` waits for copies in flight (finding M6).
 * The function checks: bench, coverage and mutants pass, and all three run
   in CI. The pipeline model's counterexample M6 has its bench phase.
-* Bench time: 20.4 s of CPU for the twelve runs, half the goal.
+* Bench time: 11.2 s of CPU for the twelve runs, under a third of the goal.
+* Clock gates of per-channel and per-page state come from synthesis
+  (Yosys `clockgate` in `flow/synth.tcl`), and the scan swap joins their
+  test enables to `scan_en`.
 * Constraints for `func` and `shift`, with crossing entries for every
   synchronizer and FIFO of the bridge.
 * The flow through detailed routing: designed floorplan, scan (16 chains)
@@ -166,15 +171,11 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
 
 ### Open
 
-* No routed build of the present RTL. The flow of commit 379614e was run to
-  global route only (gr379614e), and `make signoff` has not run on it.
-* Routing: the first global route of gr379614e overflows 4,445 times, in the
-  engine's hotspot below `u_fb0` and the slot reader's below the context
-  macros. The slot reader's enables add about two cells a flop, since the
-  kit has no enable flop. The planned next step keeps the enables in the
-  RTL and lets synthesis put the gates back (Yosys `clockgate`, with the
-  test enable joined to `scan_en`), so that the bench stays fast and the
-  layout keeps its gated structure (`runs/19_per_channel_clock_gates.rst`).
+* No routed build of the present RTL. The flow of commit 4e97cf4 was run to
+  global route only (gr4e97cf4), and `make signoff` has not run on it, so
+  the equivalence proof of the gates that synthesis inserts is not yet
+  seen. Its first global route overflows 1,496 times, in the engine's
+  hotspot below `u_fb0` and the slot reader's below the context macros.
 * Detailed route of ra561026: six rounds leave 1,563 violations (1,546 at
   sign-off), in 1 h 41 min with 12 threads at up to 47.8 GB, and with them
   the open drc, lvs, slack and electrical items. What fills the hotspots:
@@ -190,7 +191,7 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
   and 275 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.5 ps in so_ra561026) is 0.5 ps inside its 50 ps limit.
 * The per-channel limit under full load. `stalled_channels` passes at the
-  bench's seed but fails at 14 of seeds 2 to 20 on commit 379614e: under
+  bench's seed but fails at 14 of seeds 2 to 20 on commit 4e97cf4: under
   full load the refill's loop for one channel grows to 17 to 22 cycles, past
   the 16 that the limit of one slot in four needs
   (`runs/17_refill_under_load.rst`). A fix with a second copy in flight and
@@ -201,8 +202,20 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
   a channel at the limit can still get idle results at frame boundaries
   under that load, and that the text must say which copies allow a second
   one; its pipeline model and its flow run are not finished.
-* Surviving mutants (func_379614e): 28 in the whole draw (a page decode bit
-  of the frame-buffer writer), and 95, 100 and 104 in the control draw.
+* Surviving mutants (func_ig): 27 in the whole draw and 100 in the control
+  draw (page decode bits of the frame-buffer writer, which only mark pages
+  lost that no later step reads), and 95 and 103 in the control draw
+  (`runs/20_mutant_survivors.rst`, where they are numbered 26, 100, 95 and
+  104). The core reset phase of `test=core_reset` now checks every channel
+  at an odd word across a core reset.
+* Weaknesses found and not yet tested: the fabric reset section of the
+  interface does not say whether a fetch picked in the cycle before the
+  fabric is reported down counts as lost; an abort marker may not be held
+  back by the reader's segment read as a row copy is, which could give a
+  second abort outside a frame; and a tighter check of the depth-1 first
+  fetch at the AXI port (on branch `second-copy`) fails `test=landing` on
+  the present RTL, with a first fetch going with three words of the frame
+  before staged where the plan allows two.
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip on channels deeper than 1. The
   interface allows such a channel at the per-channel limit to run dry for at
@@ -213,7 +226,7 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 379614e
   fenced placements diverged or ended 17 to 97% longer than the free one,
   because fences lengthen the nets between units, so this target is listed
   as missed with its best figure in `signoff/pending`.
-* The design is about 2.5 times the statement of work's 50,000 cells at the
+* The design is about 2.3 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
 
