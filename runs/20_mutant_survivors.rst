@@ -1,6 +1,13 @@
 Surviving mutants of the 41fc912 draw
 =====================================
 
+Commits 41fc912 and 5be023f were trials of this pass, with the engine's
+and the slot reader's per-channel state on enable muxes (run b of run
+record 19). The per-channel registers of the landed RTL (commit 4e97cf4)
+are written the same way, and its draw (func_ig) leaves 27, 95, 100 and
+103, the mutants numbered 26, 95, 100 and 104 below. The bench phase of
+5be023f landed as commit cb364b2.
+
 The sign-off mutant check on commit 41fc912 met its bars with 28 of 30
 mutants caught over all and 17 of 20 in control logic. Five mutants
 survived. The mutants are drawn on a gate model of the RTL, and each is
