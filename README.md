@@ -74,7 +74,9 @@ machine's memory in its first round in three attempts. It is not part of
 `make route`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90 and a561026 (2,826 s).
+d0d1a9a, 1845f90 and a561026 (2,826 s). A trial of `.ci/run` on commit
+e8d48e8, in a clean clone with an empty `HOME`, passed in 22 minutes, the
+function checks taking 10 of them.
 
 In the table, "func_ig" is `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4e97cf4; "gr4e97cf4" is `make cts` and `make
