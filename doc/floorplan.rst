@@ -1,7 +1,9 @@
 Outline
 -------
 
-The flow sets the core from the synthesized netlist. At 384 channels the
+The outline is fixed. It was set once from the synthesized netlist of the
+RTL freeze, and the flow gives it as ``DIE_AREA`` and ``CORE_AREA`` so that
+later changes fill it and never resize it. At 384 channels the
 cells and macros take 30,065 um2 (17,456 um2 of cells and 12,608 um2 of
 macros), and that area at 52% utilization and 4:1 gives a core of
 480.8 x 119.9 um. The core height is a whole number of 0.27 um rows. The

@@ -682,5 +682,9 @@ For each lost read the core side acts as follows:
   did not, the whole read is lost as a data read, at the row of its first
   data beat.
 
-Frames that had no read outstanding are not affected. The abort of a frame
-counts in ``ABORTS`` and sets its channel's abort flag like an underrun.
+A read that the block has decided on but not yet presented on AR when
+``rst_fabric_n`` goes low is either lost in the same way or issued after the
+reset, as if it had been decided then. Which of the two happens is not fixed,
+and both are correct. Frames with no read outstanding or decided are not
+affected. The abort of a frame counts in ``ABORTS`` and sets its channel's
+abort flag like an underrun.

@@ -36,9 +36,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_UNITS = txbm_host_if txbm_desc_engine txbm_context txbm_page_table txbm_refill txbm_slot_reader txbm_axi_bridge
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2
+# The outline is fixed at the one that 52% and 4:1 gave on the RTL of the freeze (doc/floorplan.rst).
+# The core keeps a 2 um margin, snapped to the rows and sites.
+export DIE_AREA = 0 0 484.875 124.219
+export CORE_AREA = 2.052 2.160 482.868 122.040
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 # Regions that get a fence for global placement, by name (host,channel,half_a,half_b). None by

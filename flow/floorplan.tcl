@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # OUTLINE
-# The core comes from CORE_UTILIZATION over the synthesized cells and macros, at 4:1.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]

@@ -23,7 +23,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach {name expected} {CORE_UTILIZATION 52 CORE_ASPECT_RATIO 0.25 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {name expected} {DIE_AREA {0 0 484.875 124.219} CORE_AREA {2.052 2.160 482.868 122.040} MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
     fail "setting $name is [expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}], expected $expected"
   }
@@ -46,14 +46,20 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $area * $per_micron * $per_micron / ([$core dx] * [$core dy])}]
-if {abs($utilization - 52) > 1.5} {
-  fail [format "utilization at floorplan is %.1f%%, expected 52%%" $utilization]
+# The outline is fixed since the freeze, so the design may only fill it further.
+if {$utilization < 50.5} {
+  fail [format "utilization at floorplan is %.1f%%, so the fixed outline is larger than 52%% at the freeze needs" $utilization]
 }
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 4) > 0.1} {
   fail [format "core outline is %.2f:1, expected 4:1" $ratio]
 }
-puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%" [expr {[$core dx] / $per_micron}] [expr {[$core dy] / $per_micron}] $utilization]
+set die [$block getDieArea]
+set die_area [expr {[$die dx] * [$die dy] / $per_micron / $per_micron}]
+if {$die_area > 60300} {
+  fail [format "die area is %.0f um2, at most 60,300 um2" $die_area]
+}
+puts [format "floorplan: die %.0f um2, core %.1f x %.1f um, utilization %.1f%%" $die_area [expr {[$core dx] / $per_micron}] [expr {[$core dy] / $per_micron}] $utilization]
 
 read_db $::env(CHECK_PLACED)
 set block [ord::get_db_block]

@@ -72,3 +72,9 @@ max = 2.0
 [[goal]]
 figure = "bench_underruns"
 max = 0
+
+# Outline at RTL freeze: 4:1 and 52% starting utilization give a die of
+# 484.875 x 124.219 um (60,231 um2). The die must not grow to ease closure.
+[[goal]]
+figure = "die_area_um2"
+max = 60300
