@@ -631,7 +631,9 @@ pick to F4. C1 takes the reader's next row as the write row, or the row
 after it when the next row is valid. C2 releases a page at the decision of
 its last row, and the page returns to the free list when that copy leaves
 F1. A copy leaves F1 only if none left it in the cycle before, as in the
-RTL (finding M1).
+RTL (finding M1). The RTL has since allowed a second copy in flight and
+urgent copies (specification, sections Rows held and Urgent copies), which
+this model does not have.
 
 ``STOP`` and ``SETUP`` follow the RTL:
 

@@ -288,31 +288,234 @@ same cycle. A row of a dropping channel is not marked valid.
 Refill and fetch
 ================
 
-A channel is eligible for a copy when its segment has a free row, its head
-page holds landed data (or an abort marker) not yet copied, and no copy is
-in flight for it. A two-level round-robin pick over 16 groups of 32 channels
-runs in three registered stages, so it can pick every cycle. The copy
-pipeline accepts one copy every two cycles. That moves 8 bytes a cycle, twice
-the 4 bytes a cycle that the slot rate takes.
+A channel is eligible for a copy when its head page holds landed data (or an
+abort marker) not yet copied and its segment has room for the copy (section
+Rows held). A two-level round-robin pick over 16 groups of 32 channels runs
+in four registered stages, so it can pick every cycle. The copy pipeline
+accepts one copy every two cycles. That moves 8 bytes a cycle, twice the
+4 bytes a cycle that the slot rate takes.
 
 A copy reads the channel's head through the context pipeline, reads the
 256-bit frame-buffer row in the refill's bank phase, writes one 128-bit half
-into the segment, and commits the row-valid bit. When the segment is empty
-and both halves of the row have landed, the copy moves both halves in one
-cycle, one into each segment row. When the page's last half has been copied,
-the page is freed and the head advances in the same context operation. A
-copy takes about nine cycles from pick to commit when nothing waits, and one
-channel is picked again about thirteen cycles after its last pick.
+into the segment, and commits the row-valid bit. When the segment is empty,
+no other copy of the channel is in flight and both halves of the row have
+landed, the copy moves both halves in one cycle, one into each segment row
+(a double copy). When the page's last half has been copied, the page is
+freed and the head advances in the same context operation. A copy takes 11
+to 14 cycles from the cycle in which its channel becomes eligible to its
+commit when nothing else waits (section Per-channel limit).
+
+Rows held
+---------
+
+A channel may have two copies in flight, so that a channel requested at the
+per-channel limit can start the copy of its next row before the copy of the
+row ahead has committed. Besides ready, dropping and stopped, the refill
+keeps three flags per channel for this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - set
+     - cleared
+   * - busy
+     - at admission of a refill operation, or in S4 of a landing that
+       copies its page
+     - in F4 of a copy, unless another copy of the channel is in S1 to S3,
+       the copy queue or F1 to F3
+   * - single
+     - in S4 of an operation that holds one row, when no other copy of the
+       channel is in the copy queue or F1 to F3 during its S3; in F4 of a
+       copy, when the other copy of the channel is past S3 and holds one row
+     - at admission; in F4 of a copy, otherwise
+   * - urgent
+     - when the reader sends a data word of the channel while the channel is
+       busy and neither dropping nor stopped, and no drop or ``STOP`` for it
+       comes in the same cycle
+     - at admission, in S4 of a landing that copies a page of the channel,
+       when the channel starts dropping (an underrun, or an abort marker or
+       skip in F4), and by ``STOP``
+
+Admission wins over an F4 of the same channel in the same cycle. Single
+therefore means that exactly one copy is in flight and that it holds a
+single row.
+
+Each operation of the refill holds either one segment row or both. It holds
+one row when it copies a single half that is not the last half of its frame,
+and the channel was neither dropping nor stopped when S1 read its flags.
+Every other operation holds both rows:
+
+* a double copy;
+* the copy of a frame's last half, because the first row of the next frame
+  is committed even while the channel drops, and must never be staged
+  behind a row that a drop discarded;
+* an abort marker and a skipped frame, which end in a drop;
+* a page released without a copy, and an operation that finds nothing to
+  copy.
+
+A channel is eligible for a first copy when it is ready, not busy and its
+segment has a free row. It is eligible for a second copy when it is ready and
+single, its segment is empty, and it is neither dropping nor stopped. A
+dropping channel gets no second copy, because that copy could sit behind a
+frame's first row: it would read the drop flag in S1 before that row's
+commit ends the drop, and its page would be released without a copy. No
+third copy starts while two are in flight.
+
+The first copy took the reader's next row, since the segment is empty when
+the second copy becomes eligible. S1 of the second copy reads the reader's
+write row (the next row, or the other row when the next row is valid). When
+the first copy is still in the copy queue or in F1 to F4 during that S1, the
+second copy takes the other row. Once the first has committed, the reader's
+write row is already the right one. A second copy is never a double copy.
+
+The first copy of a pair is not the last half of its frame, so the second is
+never a frame's first row, and a drop or ``STOP`` sampled at F3 discards
+both. A drop that comes between their F3 stages commits the first and
+discards the second, which leaves the second row empty with nothing staged
+behind it. Copies of one channel reach F3 in the order of their admission
+(section Urgent copies).
+
+Urgent copies
+-------------
+
+The urgent flag marks a channel that is requested faster than its copies
+complete. A channel at the per-channel limit is sent a word every eight
+cycles, and once a copy stays in flight for eight cycles or more, every
+copy of such a channel sets the flag for the next one. A channel that is
+requested once per calendar round finds a copy in flight at a request only
+when a landing started that copy just before, and it loses the flag at its
+next admission. A dropping or stopped channel is never urgent.
+
+Urgent copies come first at every step where copies wait:
+
+* The group stage works from two registered summaries of each group, one of
+  its eligible channels and one of its eligible urgent channels. While any
+  group has an eligible urgent channel, the stage picks round-robin among
+  those groups only, and the grant is urgent. It then also moves past a
+  loaded group that is not urgent and cannot pick.
+* The grant of an urgent group loads only the group's eligible urgent
+  channels, and the channel stage picks among them as usual.
+* Operations in the request register, S1 to S3 and the copy queue take
+  credits. A plain pick needs fewer than four taken, an urgent pick fewer
+  than five, and a landing's copy fewer than three. The copy queue has five
+  entries, one more than plain picks alone can fill.
+* An urgent pick replaces a plain request that the context pipeline did not
+  admit in that cycle. The replaced channel was never marked busy and stays
+  eligible.
+* The copy queue keeps its operations in age order. F1 takes the oldest
+  urgent operation if there is one, else the oldest operation.
+* An urgent operation that enters the queue marks the older queued
+  operations of its channel urgent, so copies of one channel never pass each
+  other.
+* An urgent operation leaving S3 goes straight into F1 when no urgent
+  operation and no operation of its channel is queued, and F1 is either free
+  or holds a plain operation of another channel that does not start its read
+  in that cycle. That operation goes back to the head of the queue.
 
 Per-channel limit
 -----------------
 
-With one copy in flight, a channel can be refilled with about 16 bytes
-every thirteen cycles. We set the limit at one slot in four per channel,
-1 byte a cycle, so that pick waits and segment conflicts fit in the time that
-the second row covers. This is the block's per-channel rate limit, and the
-framer's calendar must keep to it. A channel requested faster gets its data
-in order but can run dry and underrun.
+We set the limit at one slot in four per channel, 1 byte a cycle. This is
+the block's per-channel rate limit, and the framer's calendar must keep to
+it. A channel requested faster gets its data in order but can run dry and
+underrun. The limit sets how long a copy may take, which we derive here.
+
+Requirement. A channel at the limit has a request decided (cycle *n* + 2 of
+the slot path) every eight cycles, and a row of two words is consumed with
+its second word. A commit in a decision cycle is forwarded into that
+decision. Let *m* be the decision cycle of the first word of a row and *B*
+the loop bound, counted from the first cycle in which the copy's channel is
+eligible to the cycle of its commit.
+
+* Inside a frame the segment row for a row is freed when the row two ahead
+  of it is consumed, in *m* - 24, and is free from *m* - 23. The row may
+  take 23 cycles, so *B* must be at most 23.
+* At a frame end, the first row *F* of the next frame waits for the commit
+  of the last row *L*, which holds both rows. *L* is eligible from *m* - 23
+  and commits by *m* - 23 + *B*. *F* is eligible from the cycle after that
+  commit, or from *m* - 7 when the row ahead of *L* is consumed later. With
+  *L* of two words, *F* is needed in *m* + 16, so 2 *B* - 22 and *B* - 7 must
+  both be at most 16, which gives *B* at most 19.
+* With *L* of one word, *F* is needed in *m* + 8, which gives *B* at most 15.
+
+Loop of an urgent copy. A copy whose channel becomes eligible and is urgent
+in cycle *E* goes through these steps when no older copy that is urgent or
+of its own channel is ahead of it, and its channel has no operation in the
+context pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - *E*
+     - eligibility and urgency enter the registered group summaries
+   * - *E* + 1
+     - the group stage grants the channel's group
+   * - *E* + 2
+     - the group's eligible urgent channels are loaded
+   * - *E* + 3
+     - the channel stage picks the channel and loads the request register
+   * - *E* + 4
+     - the context pipeline admits the request
+   * - *E* + 5 to *E* + 7
+     - S1 to S3
+   * - *E* + 8 to *E* + 10
+     - F1 starts the frame-buffer read: the copy is in F1 at *E* + 8 by the
+       queue and F1 rules, F2 can hold a copy that started in *E* + 7, and
+       the bank phase can cost one more cycle
+   * - up to *E* + 11
+     - F2
+   * - up to *E* + 13
+     - F3, one cycle more when the slot read holds the segment macro
+   * - *E* + 11 to *E* + 14
+     - F4, the commit
+
+The loop therefore takes at most 14 cycles, which meets all three cases.
+Two things can add to it:
+
+* Each older copy ahead of it that is urgent or belongs to its own channel
+  adds up to 3 cycles, one start of F1 every two cycles plus the bank phase.
+  A second copy counts the first copy of its channel here. A plain copy
+  that an urgent copy has sent back from F1 to the queue can hold the fifth
+  credit until F1 takes the next operation, which the same 3 cycles cover.
+* The context pipeline admits nothing for a channel in S1 to S4 or with a
+  posted write. An engine operation of the channel admitted in *E* + 3
+  delays the admission by 4 cycles, 5 when its write-back is posted and 6
+  when the post has to wait a cycle. A forced write-back of another channel
+  in the same context bank holds the admission one cycle more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - *B* at most
+     - met with
+   * - a row inside a frame
+     - 23 cycles
+     - one older copy ahead and any admission wait, or two and a wait of up
+       to 3 cycles
+   * - first row after a last row of two words
+     - 19 cycles
+     - no older copy ahead and a wait of up to 5 cycles, or one and a wait
+       of up to 2 cycles
+   * - first row after a last row of one word
+     - 15 cycles
+     - no older copy ahead and a wait of at most 1 cycle
+
+Plain copies add nothing to the 14 cycles, so under full load a channel at
+the limit keeps its rows inside a frame whatever the other channels do. The
+calendar takes one request every two cycles, so at most four channels can be
+at the limit. The bound leaves open two cases at frame ends, each of which
+can cost one idle result between two frames:
+
+* an engine operation of the same channel (a fetch or a landing, one of each
+  for every read of the channel) admitted just before the first row's copy
+  is requested, after a last row of one word, or with a posted write-back
+  after a last row of two words;
+* several channels at the limit whose first rows become eligible within a
+  few cycles of each other.
 
 Fetch
 -----
@@ -322,8 +525,10 @@ The host gives each channel a 3-bit rate class with ``SETUP``. The eight
 a chunk size and, for depth 1, a fetch trigger. The engine fetches for a
 channel when it holds fewer pages than its depth and its frame has bytes
 left. For a depth-1 channel the trigger counts the words staged in the
-segment and a row still in the refill's copy stages, so the channel never
-fetches on a stale segment level.
+segment and the rows that copies in flight will stage, so the channel never
+fetches on a stale segment level. A single copy and an abort marker stage
+one row, a double copy two, and two copies in flight stage one row each.
+Every row counts as two words.
 
 A fetch is one AXI burst into one page, no longer than the chunk, not past
 the frame's last byte rounded up to 16 and not across a 4 KB boundary. On a

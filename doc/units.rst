@@ -167,9 +167,9 @@ Signals to and from the reader:
    * - ``segment_read[3:0]``, ``segment_address``
      - reader, refill
      - the slot read of this cycle, which the refill's macro mux obeys
-   * - ``segment_free``
+   * - ``segment_free``, ``segment_empty``
      - reader, refill
-     - per channel: a row is free, for the refill's pick
+     - per channel: a row is free, both rows are free, for the refill's pick
    * - ``s1_write_row``, ``s1_empty``
      - reader, refill
      - of the channel in S1 of the context pipeline: the row the next copy
@@ -178,14 +178,15 @@ Signals to and from the reader:
      - reader, engine
      - of the channel in S1: row valid bits and half, for the fetch trigger
        and SETUP
-   * - ``s1_busy``
+   * - ``s1_busy``, ``s1_coming``
      - refill, engine
-     - of the channel in S1: a copy is in flight
+     - of the channel in S1: a copy is in flight, and the rows (0 to 2) that
+       the copies in flight will stage, from the copy queue and F1 to F4
    * - ``drop_set``, ``drop_channel``
      - reader, refill
      - an underrun, registered
    * - ``consume_valid``, ``consume_channel``, ``consume_words``
-     - reader, engine
+     - reader, engine and refill
      - a data word was sent and this many words are left (rows counted as two
        words), registered
    * - ``abort_set_a``, ``abort_channel_a``, ``event_rule_error``
@@ -308,20 +309,30 @@ Read port: the pipeline port in S2 (all fields).
 Refill
 ~~~~~~
 
-``txbm_refill`` keeps four flags per channel: ready (the head page has work
-for the copy loop), busy (a copy is in flight), dropping, and stopped (set by
-a ``STOP`` pulse, cleared when a ``SETUP`` for the channel is accepted). A
-channel is eligible when ready, not busy and its segment has a free row. A
-stopped channel's segment is cleared by the same pulse, so it stays eligible
-until its pages are gone.
+``txbm_refill`` keeps six flags per channel: ready (the head page has work
+for the copy loop), busy, single and urgent (specification, sections Rows held
+and Urgent copies), dropping, and stopped (set by a ``STOP`` pulse, cleared
+when a ``SETUP`` for the channel is accepted). A stopped channel's segment is
+cleared by the same pulse, so it stays eligible until its pages are gone.
+Whether the segment is empty comes from the reader as a per-channel vector
+(``segment_empty``), next to ``segment_free``.
 
-Pick. Three stages overlap, so a pick can come every cycle:
+The per-channel logic of busy, single and urgent only applies sets and
+clears on decoded channel numbers. Whether another copy of the same channel
+is in flight is decided centrally, by comparing one channel number with the
+operations in S1 to S3, the five queue entries and F1 to F4.
 
-* The next group of 32 is chosen round-robin over 16 groups from a registered
-  summary of the live vector (one OR per group) and registered as a one-hot
-  grant.
+Pick. Four stages overlap, so a pick can come every cycle:
+
+* Every cycle, two summaries of the live vector are registered, one OR per
+  group over its eligible channels and one over its eligible urgent
+  channels.
+* The next group of 32 is chosen round-robin over 16 groups from the
+  registered summaries, among the urgent groups only while there is one, and
+  registered as a one-hot grant with an urgent bit.
 * On the next advance, that grant selects the group's 32 live eligibility
-  bits and its pointer, which are registered.
+  bits (only the urgent ones for an urgent grant) and its pointer, which are
+  registered.
 * A channel is picked from the registered bits, round-robin with a pointer
   per group that holds the last grant.
 
@@ -330,14 +341,15 @@ else the lowest request. The requests above the last grant are placed below
 all requests in one 64-bit vector, so a six-level prefix OR finds the winner
 without comparators, an adder or a zero test, and the prefix is also the mask
 of the next pick in that group, which is loaded directly when the same group
-comes round again. A channel is
-marked busy only when the context pipeline admits it, so the bits are loaded
-without the channel picked in the same cycle and without the one waiting in
-the request register. Picks stop while four copies are queued or in the
-pipeline. The busy and dropping flags also go to the engine (see the fetch
-trigger and the engine's pick), and so does ``copy_rows``, the number of
-segment rows that the operation in S3 copies (0, 1 or 2), which the engine's
-hold check of a freed page counts.
+comes round again. A channel is marked busy only when the context pipeline
+admits it, so the bits are loaded without the channel picked in the same
+cycle and without the one waiting in the request register. A plain pick
+waits while four credits are taken (request register, S1 to S3 and the copy
+queue), an urgent pick while five are, and an urgent pick replaces a plain
+request that was not admitted. The busy and dropping flags also go to the
+engine (see the fetch trigger and the engine's pick), and so does
+``copy_rows``, the number of segment rows that the operation in S3 copies
+(0, 1 or 2), which the engine's hold check of a freed page counts.
 
 Decision in S3, on the head page (copied *k*, landed *L*, beats *B*):
 
@@ -374,7 +386,8 @@ stopped and its copy credits leave one for a pick of the same cycle. It then
 loads its S3 page registers from the engine's fields instead of the page
 table (all halves landed, none copied), decides the copy in S3 as for its own
 operations, and pushes it into the copy stages. In S4 it writes the copy
-count or releases the page, marks the channel busy and writes ready. The
+count or releases the page, sets busy (and single when the copy holds one
+row), clears urgent and writes ready. The
 engine's S3 sees the merge and the release from refill registers, so the
 context word and the engine state are written once, by the landing. Without
 the merge every landing was followed by a refill operation on the same
@@ -391,30 +404,37 @@ Copy stages after S3:
      - work
    * - F1
      - Frame-buffer read in the refill's bank phase; waits while F2 is full,
-       so F3 is always free when data arrives. A four-entry queue in front
-       of F1 takes operations that find it busy.
+       so F3 is always free when data arrives. A five-entry queue in age
+       order takes operations that do not go straight in, and F1 takes its
+       oldest urgent entry first (specification, section Urgent copies).
    * - F2
      - The 256-bit row is captured; the copied half (and the other half of a
        double copy) are kept.
    * - F3
      - Segment write, to macro {channel bit 8, row}. The slot read wins the
        macro and comes at most every other cycle, so a write waits at most
-       one cycle. The drop and stopped flags are sampled here, together with
-       a drop or a stop pulse of the same cycle. A released page goes back
-       to the free list from here.
+       one cycle. An abort marker writes no data but waits for the slot read
+       of its row's macro in the same way. The drop and stopped flags are
+       sampled here, together with a drop or a stop pulse of the same cycle.
+       A released page goes back to the free list from here.
    * - F4
-     - Commit to the status array, one cycle after the write. Busy is
-       cleared. A first row of a frame clears dropping and is always
-       committed; an abort row or a skip sets dropping; other rows are
-       discarded while dropping. Nothing of a stopped channel is committed,
-       and its skips are not reported.
+     - Commit to the status array, one cycle after the write. Busy and
+       single are updated. A first row of a frame clears dropping and is
+       always committed; an abort row or a skip sets dropping; other rows
+       are discarded while dropping. Nothing of a stopped channel is
+       committed, and its skips are not reported.
 
-A drop decided by the reader in the commit cycle cannot concern this channel,
-because the reader then sees the forwarded row and does not underrun. A stop
-pulse clears the reader's rows at the end of its cycle. A commit in that
-cycle is cleared with them, and the F3 check of the same cycle covers the
-commit after it. The page is released in S4 while its last half is read in
-F1 one or more cycles later, so it returns to the free list only from F3.
+An underrun decided in the cycle in which a row of the same channel is in
+F3 does not see that row, whose commit comes a cycle later, and its drop
+reaches F3 only in the next cycle. That request reads the segment macro of
+the channel's next row in the same cycle, and the row in F3 is that next
+row, so a copy waits for the read and then samples the drop. An abort marker
+waits in the same way. Without the wait, a marker committed after the
+underrun gave a second abort result after the frame was closed. A stop pulse clears the reader's rows at the end of
+its cycle. A commit in that cycle is cleared with them, and the F3 check of
+the same cycle covers the commit after it. The page is released in S4 while
+its last half is read in F1 one or more cycles later, so it returns to the
+free list only from F3.
 
 The segment write register F3 cannot be overrun (model finding M1). F1 starts
 a read only while F2 is empty, so copies reach F3 at least two cycles apart,
@@ -422,13 +442,9 @@ and a slot read holds a segment macro at most every second cycle, so a write
 waits at most one cycle and F3 is free again when the next copy arrives. The
 pipeline model keeps the copies apart at F1 in the same way.
 
-The copy loop takes nine cycles from pick to commit when nothing waits, and
-about thirteen from one pick of a channel to its next. A channel at the
-per-channel limit (one slot in four) consumes a row every 16 cycles, so the
-margin is small. An engine operation on the same channel adds up to five
-cycles, and the round-robin wait adds more when many channels are eligible.
-The double copy restores the margin at frame starts, where the segment is
-empty.
+Unloaded, a copy commits 11 to 14 cycles after its channel becomes eligible.
+The specification (section Per-channel limit) derives what a channel at the
+limit needs and what urgent copies are guaranteed under load.
 
 Descriptor engine
 ~~~~~~~~~~~~~~~~~
@@ -520,8 +536,8 @@ Operations, decided in S3:
    * - fetch, data state
      - pick
      - if the channel holds its class depth, or depth is 1 and the segment
-       holds more than trigger words, set hold; if a copy for the channel is
-       in flight and its row would take the segment above the trigger, or
+       holds more than trigger words, set hold; if the rows of the channel's
+       copies in flight would take the segment above the trigger, or
        the fetch would pass ``DEEP_LIMIT`` or the length queue, do nothing
        (the channel is picked again); otherwise issue a burst of the
        smallest of the chunk, the frame's remaining 16-byte units and the
@@ -597,14 +613,20 @@ segment before that slot read and decides in the same cycle as the wake does
 not set hold, and a wake in the cycle of the S4 write wins.
 
 Fetch trigger. The trigger counts every staged word of the channel, rows
-counted as two words, and a row still in the refill's copy stages. The first
+counted as two words, and the rows that the refill's copies in flight will
+stage. The first
 fetch of a frame is allowed one word more, and a parsed frame header sets
 hold when the segment, with the rows of a merged copy, is above that level. The refill
 frees a page in S4 of the copy of its last half, and that row is committed to
-the segment up to about six cycles later. The engine reads the refill's busy
-flag of the channel in S1 and counts it as a row of two words, so a depth-1
-channel never fetches on a stale segment level. A fetch that is refused only
-for this row sets no hold, because the copy may turn out to carry no data for
+the segment up to about six cycles later. The engine reads ``s1_coming``
+for the channel in S1 and counts each row as two words, so a depth-1 channel
+never fetches on a stale segment level. No refill operation of the channel
+is in S1 to S4 then, so every copy of it is in the copy queue or in F1 to
+F4. A double copy, or two copies in flight, count two rows. When the busy
+flag stood for a single row, a first fetch went with a double copy of the
+previous frame's last two halves in flight, and three words of that frame
+were staged when it was issued. A fetch that is refused only for these rows
+sets no hold, because the copy may turn out to carry no data for
 the segment (a drop), and no slot read would then wake the channel.
 
 Pages beyond the first. ``deep_pages`` counts, over all channels, the pages
@@ -706,6 +728,12 @@ Beyond the decisions of the architecture plan, we took these:
 * A double copy moves both halves of a frame-buffer row when the segment is
   empty. The plan's copy moves one half; without the double copy, a channel
   at the per-channel limit underran at frame starts in our simulations.
+* A channel may have a second copy in flight once its segment is empty, and
+  channels that are requested faster than their copies complete are picked
+  and queued first (specification, sections Rows held and Urgent copies).
+  With one copy in flight, ``test=stalled_channels`` failed at 14 of seeds 2
+  to 20, because under full load the loop of the restarted channel grew to
+  17 to 22 cycles, past the 16 that one copy in flight allows at the limit.
 * The refill pick can run every cycle; the F1 stage accepts one copy every
   two cycles, which sets the refill bandwidth at 8 bytes a cycle (16 for
   double copies).
