@@ -394,15 +394,18 @@ Urgent copies come first at every step where copies wait:
   group has an eligible urgent channel, the stage picks round-robin among
   those groups only, and the grant is urgent. It then also moves past a
   loaded group that is not urgent and cannot pick.
+* The summary still shows an urgent channel for a few cycles after it has
+  been granted, so a group is left out of the urgent summary while an urgent
+  grant, load, request or S1 operation of that group is on its way. Without
+  this the stage granted the same group again and again, and a plain channel
+  at the limit that was not urgent at that moment went without a pick for
+  over 20 cycles (``test=limit``, seed 1).
 * The grant of an urgent group loads only the group's eligible urgent
   channels, and the channel stage picks among them as usual.
 * Operations in the request register, S1 to S3 and the copy queue take
   credits. A plain pick needs fewer than four taken, an urgent pick fewer
   than five, and a landing's copy fewer than three. The copy queue has five
   entries, one more than plain picks alone can fill.
-* An urgent pick replaces a plain request that the context pipeline did not
-  admit in that cycle. The replaced channel was never marked busy and stays
-  eligible.
 * The copy queue keeps its operations in age order. F1 takes the oldest
   urgent operation if there is one, else the oldest operation.
 * An urgent operation that enters the queue marks the older queued
@@ -456,7 +459,8 @@ context pipeline:
    * - *E* + 2
      - the group's eligible urgent channels are loaded
    * - *E* + 3
-     - the channel stage picks the channel and loads the request register
+     - the channel stage picks the channel and loads the request register,
+       which is free or admitted in that cycle
    * - *E* + 4
      - the context pipeline admits the request
    * - *E* + 5 to *E* + 7
@@ -473,7 +477,7 @@ context pipeline:
      - F4, the commit
 
 The loop therefore takes at most 14 cycles, which meets all three cases.
-Two things can add to it:
+Three things can add to it:
 
 * Each older copy ahead of it that is urgent or belongs to its own channel
   adds up to 3 cycles, one start of F1 every two cycles plus the bank phase.
@@ -485,6 +489,10 @@ Two things can add to it:
   delays the admission by 4 cycles, 5 when its write-back is posted and 6
   when the post has to wait a cycle. A forced write-back of another channel
   in the same context bank holds the admission one cycle more.
+* A plain request that waits in the request register for its own admission,
+  by the same rule, holds the urgent pick back as long.
+
+We call the sum of the last two the admission wait.
 
 .. list-table::
    :header-rows: 1
@@ -494,28 +502,32 @@ Two things can add to it:
      - met with
    * - a row inside a frame
      - 23 cycles
-     - one older copy ahead and any admission wait, or two and a wait of up
-       to 3 cycles
+     - one older copy ahead and an admission wait of up to 6 cycles, or two
+       and up to 3 cycles
    * - first row after a last row of two words
      - 19 cycles
-     - no older copy ahead and a wait of up to 5 cycles, or one and a wait
-       of up to 2 cycles
+     - no older copy ahead and an admission wait of up to 5 cycles, or one
+       and up to 2 cycles
    * - first row after a last row of one word
      - 15 cycles
-     - no older copy ahead and a wait of at most 1 cycle
+     - no older copy ahead and an admission wait of at most 1 cycle
 
-Plain copies add nothing to the 14 cycles, so under full load a channel at
-the limit keeps its rows inside a frame whatever the other channels do. The
-calendar takes one request every two cycles, so at most four channels can be
-at the limit. The bound leaves open two cases at frame ends, each of which
-can cost one idle result between two frames:
+Plain copies in the queue and in F1 add nothing to the 14 cycles, so under
+full load a channel at the limit keeps its rows inside a frame unless its
+copy meets an engine operation of its own channel and a held plain request
+together. The calendar takes one request every two cycles, so at most four
+channels can be at the limit. The bound leaves open these cases, each of
+which can cost one idle result between two frames, or an underrun inside a
+frame in the last one:
 
 * an engine operation of the same channel (a fetch or a landing, one of each
   for every read of the channel) admitted just before the first row's copy
   is requested, after a last row of one word, or with a posted write-back
   after a last row of two words;
-* several channels at the limit whose first rows become eligible within a
-  few cycles of each other.
+* a plain request held in the request register at that moment, in the same
+  two cases;
+* several channels at the limit whose rows become eligible within a few
+  cycles of each other, or both of the above inside a frame.
 
 Fetch
 -----

@@ -345,8 +345,7 @@ comes round again. A channel is marked busy only when the context pipeline
 admits it, so the bits are loaded without the channel picked in the same
 cycle and without the one waiting in the request register. A plain pick
 waits while four credits are taken (request register, S1 to S3 and the copy
-queue), an urgent pick while five are, and an urgent pick replaces a plain
-request that was not admitted. The busy and dropping flags also go to the
+queue), and an urgent pick while five are. The busy and dropping flags also go to the
 engine (see the fetch trigger and the engine's pick), and so does
 ``copy_rows``, the number of segment rows that the operation in S3 copies
 (0, 1 or 2), which the engine's hold check of a freed page counts.

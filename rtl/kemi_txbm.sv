@@ -390,6 +390,7 @@ module kemi_txbm #(
   logic [7:0]               segment_read_address;
   logic [3:0][127:0]        segment_data;
   logic [CHANNELS-1:0]      segment_free;
+  logic [CHANNELS-1:0]      segment_empty;
   logic                     s1_write_row;
   logic                     s1_empty;
   logic [1:0]               s1_rows;
@@ -430,6 +431,7 @@ module kemi_txbm #(
     .segment_address   (segment_read_address),
     .segment_data      (segment_data),
     .segment_free      (segment_free),
+    .segment_empty     (segment_empty),
     .s1_channel        (s1_channel),
     .s1_write_row      (s1_write_row),
     .s1_empty          (s1_empty),
@@ -485,6 +487,7 @@ module kemi_txbm #(
   logic land_valid;
   logic [8:0] land_channel;
   logic s1_busy;
+  logic [1:0] s1_coming;
   logic [CHANNELS-1:0] copy_dropping;
   logic offer_valid;
   logic [6:0] offer_page;
@@ -502,9 +505,13 @@ module kemi_txbm #(
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .segment_free         (segment_free),
+    .segment_empty        (segment_empty),
     .s1_write_row         (s1_write_row),
     .s1_empty             (s1_empty),
     .s1_busy              (s1_busy),
+    .s1_coming            (s1_coming),
+    .consume_valid        (consume_valid),
+    .consume_channel      (consume_channel),
     .copy_dropping        (copy_dropping),
     .land_valid           (land_valid),
     .land_channel         (land_channel),
@@ -611,6 +618,7 @@ module kemi_txbm #(
     .s1_rows          (s1_rows),
     .s1_half          (s1_half),
     .s1_busy          (s1_busy),
+    .s1_coming        (s1_coming),
     .copy_dropping    (copy_dropping),
     .consume_valid    (consume_valid),
     .consume_channel  (consume_channel),

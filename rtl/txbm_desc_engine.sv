@@ -49,6 +49,7 @@ module txbm_desc_engine #(
   input  logic [1:0]                s1_rows,             // flags of the channel in S1
   input  logic                      s1_half,
   input  logic                      s1_busy,
+  input  logic [1:0]                s1_coming,           // rows that copies in flight will stage
   input  logic [CHANNELS-1:0]       copy_dropping,
   input  logic                      consume_valid,
   input  logic [8:0]                consume_channel,
@@ -204,6 +205,8 @@ module txbm_desc_engine #(
   logic [1:0]  x2_rows;
   logic        x2_half;
   logic        x2_busy;
+  logic [1:0]  x2_coming;
+  logic [1:0]  x3_coming;
   logic        x2_chain;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
@@ -243,7 +246,7 @@ module txbm_desc_engine #(
   logic        free_triggered;
   logic [3:0]  words_landed;
   logic        first_held;
-  logic [2:0]  words_coming;
+  logic [3:0]  words_coming;
   logic        settled;
   logic        data_state;
   logic        woken;
@@ -463,6 +466,8 @@ module txbm_desc_engine #(
     x2_rows <= read_rows;
     x2_half <= read_half;
     x2_busy <= read_busy;
+    x2_coming <= s1_coming;
+    x3_coming <= x2_coming;
     x2_chain <= read_chain;
     x3_state <= x2_state;
     x3_class <= x2_class;
@@ -603,9 +608,10 @@ module txbm_desc_engine #(
   // freed at once, and the frame still starts in time.
   assign trigger_words = {1'b0, trigger} + 3'(x3_state == CHANNEL_FIRST);
   assign triggered = depth != 6'd1 || words <= trigger_words;
-  // A freed page can still have its last row in the copy stages, so that row counts too.
-  assign words_coming = words + {1'b0, x3_busy, 1'b0};
-  assign settled = depth != 6'd1 || words_coming <= trigger_words;
+  // A freed page can still have its last rows in the copy stages, so they count too. A double
+  // copy or two copies in flight bring two rows.
+  assign words_coming = {1'b0, words} + {1'b0, x3_coming, 1'b0};
+  assign settled = depth != 6'd1 || words_coming <= {1'b0, trigger_words};
   // A refill that frees a page counts the rows that it is copying, which the slot reads will
   // consume and so wake the channel. Rows that a later drop discards are covered by the pick,
   // which ignores the hold of a dropping channel without pages.

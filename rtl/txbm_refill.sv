@@ -8,10 +8,16 @@ module txbm_refill #(
 
   // SEGMENT STATUS
   input  logic [CHANNELS-1:0]   segment_free,
+  input  logic [CHANNELS-1:0]   segment_empty,
   input  logic                  s1_write_row,      // flags of the channel in S1, from the reader
   input  logic                  s1_empty,
   output logic                  s1_busy,           // a copy of the channel in S1 is in flight
+  output logic [1:0]            s1_coming,         // rows that its copies in flight will stage
   output logic [CHANNELS-1:0]   copy_dropping,     // rows are discarded, seen by the engine
+
+  // WORDS SENT BY THE READER
+  input  logic                  consume_valid,
+  input  logic [8:0]            consume_channel,
 
   // LANDED OR LOST DATA
   input  logic                  land_valid,
@@ -114,13 +120,24 @@ module txbm_refill #(
   // PER-CHANNEL FLAGS
   logic [CHANNELS-1:0] ready_q;      // head page has work for the copy loop
   logic [CHANNELS-1:0] busy_q;       // a copy is in flight
+  logic [CHANNELS-1:0] single_q;     // one copy is in flight and it holds one row
+  logic [CHANNELS-1:0] urgent_q;     // requested faster than its copies complete
   logic [CHANNELS-1:0] dropping_q;   // rows are discarded until a frame starts
   logic [CHANNELS-1:0] stopped_q;    // rows are discarded until the channel is set up again
   logic [511:0]        eligible;
+  logic [511:0]        candidate;    // eligible, and urgent when the next grant is urgent
 
   // PICK
   logic [15:0][4:0] channel_pointer;     // last grant in each group
   logic [15:0] group_any;
+  logic [15:0] group_hurry;
+  logic [15:0] summary_any;              // registered group summaries
+  logic [15:0] summary_hurry;
+  logic        urgent_mode;
+  logic [15:0] group_requests;
+  logic        next_urgent;
+  logic        group_urgent;             // the loaded group holds urgent channels only
+  logic        request_urgent;
   txbm_pkg::pick_t group_pick;
   logic        next_valid;               // group chosen for the next load
   logic [15:0] next_grant;
@@ -136,7 +153,7 @@ module txbm_refill #(
   txbm_pkg::pick_t channel_pick;
   logic        pick;
   logic [8:0]  pick_channel;
-  logic [2:0]  credits_used;
+  logic [3:0]  credits_used;
 
   // SHADOW STAGES OF REFILL OPERATIONS
   logic        r2_row;
@@ -147,6 +164,12 @@ module txbm_refill #(
   logic        r3_dropping;
   logic        r2_stopped;
   logic        r3_stopped;
+  logic        r2_busy;
+  logic        r3_busy;
+  logic [8:0]  r2_channel;
+  logic        r1_urgent;
+  logic        r2_urgent;
+  logic        r3_urgent;
   logic [6:0]  p3_next;
   logic [13:0] p3_length;
   logic [2:0]  p3_beats;
@@ -173,6 +196,7 @@ module txbm_refill #(
   logic [1:0]  kind;
   logic [5:0]  meta;
   logic        ready_after;
+  logic        hold_one;                 // the operation holds a single segment row
 
   logic        e_refill;
   logic        e_release;
@@ -182,13 +206,18 @@ module txbm_refill #(
   logic [2:0]  e_count;
   logic        e_ready;
   logic        e_merge;
+  logic        e_single;
 
   // COPY QUEUE AND STAGES
-  logic [3:0][36:0] queue_q;
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
+  localparam int QUEUE_DEPTH = 5;
+  localparam int ENTRY_BITS = 38;
+
+  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_q;   // oldest first
+  logic [QUEUE_DEPTH-1:0] queue_urgent;
+  logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [2:0]  queue_count;
-  logic [36:0] queue_head;
+  logic [ENTRY_BITS-1:0] queue_head;
+  logic        queue_head_urgent;
   logic        f1_valid;
   logic [8:0]  f1_channel;
   logic        f1_row;
@@ -201,6 +230,8 @@ module txbm_refill #(
   logic [5:0]  f1_meta_other;
   logic        f1_first_row;
   logic        f1_release;
+  logic        f1_hold;
+  logic        f1_urgent;
   logic        f1_bank;
   logic        f1_go;
   logic        f2_valid;
@@ -214,6 +245,7 @@ module txbm_refill #(
   logic [5:0]  f2_meta_other;
   logic        f2_first_row;
   logic        f2_release;
+  logic        f2_hold;
   logic [6:0]  f2_page;
   logic        f3_valid;
   logic [8:0]  f3_channel;
@@ -224,6 +256,7 @@ module txbm_refill #(
   logic [5:0]  f3_meta_other;
   logic [127:0] f3_other;
   logic        f3_first_row;
+  logic        f3_hold;
   logic [127:0] f3_data;
   logic        f3_clock;
   logic [1:0]  f3_macro;
@@ -237,41 +270,88 @@ module txbm_refill #(
   logic        f4_first_row;
 
   // ELIGIBILITY
+  // A second copy may start behind a copy that holds one row, once the reader has emptied the
+  // segment, unless the channel drops or is stopped.
   always_comb begin
     eligible = '0;
-    eligible[CHANNELS-1:0] = ready_q & ~busy_q & segment_free;
+    eligible[CHANNELS-1:0] = ready_q & ((~busy_q & segment_free)
+                                        | (single_q & segment_empty & ~dropping_q & ~stopped_q));
+    candidate = '0;
+    candidate[CHANNELS-1:0] = eligible[CHANNELS-1:0] & (urgent_q | {CHANNELS{!next_urgent}});
   end
 
   assign copy_dropping = dropping_q;
 
   // PICK
-  // Three stages overlap, so a pick can come every cycle. The group after the current one is
-  // chosen from the live summary and registered as a one-hot grant. On the next advance that
-  // grant selects the group's 32 live eligibility bits and its pointer, and the channel is picked
-  // from them in the cycle after. A channel is marked busy only when it is admitted, so the bits
-  // are loaded without the channel picked in the same cycle and the one waiting for admission.
+  // Four stages overlap, so a pick can come every cycle. The group summaries are registered, the
+  // next group is chosen from them and registered as a one-hot grant, that grant selects the
+  // group's 32 live bits and its pointer on the next advance, and the channel is picked from
+  // them in the cycle after. While a summary shows an urgent channel, only urgent groups are
+  // granted and only their urgent channels are loaded. A channel is marked busy only when it is
+  // admitted, so the bits are loaded without the channel picked in the same cycle and the one
+  // waiting for admission.
   logic        pick_room;
+  logic        request_open;
   logic        group_advance;
   logic [31:0] group_bits;
   logic [31:0] channel_after;             // mask of the registered group's pointer
 
   always_comb begin
     group_any = '0;
+    group_hurry = '0;
     for (int group = 0; group < GROUPS; group++) begin
       group_any[group] = |eligible[32*group +: 32];
+      group_hurry[group] = |(eligible[32*group +: 32] & urgent_q[32*group +: 32]);
     end
   end
 
-  assign pick_room = (!request_valid || request_ready) && credits_used < 3'd4;
-  assign group_advance = !group_valid || pick_room;
-  assign group_pick = txbm_pkg::pick_next({16'd0, group_any}, {16'd0, next_after});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      summary_any <= '0;
+      summary_hurry <= '0;
+    end else begin
+      summary_any <= group_any;
+      summary_hurry <= group_hurry;
+    end
+  end
+
+  // A group whose urgent channel is already on its way through the pick or into S1 is left out,
+  // because the registered summary still shows that channel for a few cycles.
+  logic [15:0] hurry_taken;
+  logic [15:0] hurry_open;
+
+  always_comb begin
+    hurry_taken = '0;
+    if (next_valid && next_urgent) begin
+      hurry_taken[next_group] = 1'b1;
+    end
+    if (group_valid && group_urgent) begin
+      hurry_taken[group_q] = 1'b1;
+    end
+    if (request_valid && request_urgent) begin
+      hurry_taken[request_channel[8:5]] = 1'b1;
+    end
+    if (s1_valid && s1_refill && r1_urgent) begin
+      hurry_taken[s1_channel[8:5]] = 1'b1;
+    end
+  end
+
+  assign hurry_open = summary_hurry & ~hurry_taken;
+  assign urgent_mode = |hurry_open;
+  assign group_requests = urgent_mode ? hurry_open : summary_any;
+
+  // Credits: the request register, S1 to S3 and the queue. The fifth is left to urgent picks.
+  assign request_open = !request_valid || request_ready;
+  assign pick_room = request_open && credits_used < (group_urgent ? 4'd5 : 4'd4);
+  assign group_advance = !group_valid || pick_room || (urgent_mode && !group_urgent);
+  assign group_pick = txbm_pkg::pick_next({16'd0, group_requests}, {16'd0, next_after});
 
   always_comb begin
     group_request = '0;
     group_pointer = '0;
     for (int group = 0; group < 16; group++) begin
       if (next_grant[group]) begin
-        group_request = group_request | eligible[32*group +: 32];
+        group_request = group_request | candidate[32*group +: 32];
         group_pointer = group_pointer | channel_pointer[group];
       end
     end
@@ -294,9 +374,9 @@ module txbm_refill #(
   end
 
   assign channel_pick = txbm_pkg::pick_next(group_bits, channel_after);
-  assign credits_used = queue_count + 3'(request_valid)
-                      + 3'(s1_valid && s1_refill) + 3'(s2_valid && s2_refill)
-                      + 3'(s3_valid && (s3_refill || merge_valid));
+  assign credits_used = 4'(queue_count) + 4'(request_valid)
+                      + 4'(s1_valid && s1_refill) + 4'(s2_valid && s2_refill)
+                      + 4'(s3_valid && (s3_refill || merge_valid));
   assign pick_channel = {group_q, channel_pick.index};
   assign pick = group_valid && channel_pick.found && pick_room;
 
@@ -328,24 +408,28 @@ module txbm_refill #(
     end
   end
 
+  // A stalled group keeps its bits, less those that are no longer eligible.
   always_ff @(posedge clk) begin
     if (group_advance) begin
       next_grant <= group_pick.grant[15:0];
       next_group <= group_pick.index[3:0];
+      next_urgent <= urgent_mode;
       group_bits <= group_request & ~waiting_next;
+      group_urgent <= next_urgent;
       if (pick && group_again) begin
         channel_after <= channel_pick.after;
       end else begin
         channel_after <= txbm_pkg::after_index(group_pointer);
       end
     end else begin
-      group_bits <= eligible[32*group_q +: 32] & ~waiting;
+      group_bits <= group_bits & eligible[32*group_q +: 32] & ~waiting;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
       request_channel <= pick_channel;
+      request_urgent <= group_urgent;
     end
   end
 
@@ -361,16 +445,97 @@ module txbm_refill #(
   assign s1_hit = s1_decoded[CHANNELS-1:0];
   assign f3_hit = f3_decoded[CHANNELS-1:0];
 
-  // The engine reads the busy flag of the channel in S1 only.
-  assign s1_busy = |(busy_q & s1_hit);
+  // COPIES IN FLIGHT
+  // Copies of one channel are found by comparing its number with the queue entries and the copy
+  // stages, which costs far less than a count of rows per channel.
+  localparam int FLIGHT = QUEUE_DEPTH + 4;
+
+  logic [FLIGHT-1:0]      flight_valid;     // queue entries, then F1 to F4
+  logic [FLIGHT-1:0][8:0] flight_channel;
+  logic [FLIGHT-1:0][1:0] flight_rows;      // rows the copy will stage
+  logic [FLIGHT-1:0]      flight_hold;      // the copy holds one row
+  logic [FLIGHT-1:0]      s1_match;
+  logic [FLIGHT-1:0]      s3_match;
+  logic [FLIGHT-1:0]      f4_match;
+  logic [2:0]             s1_rows_sum;
+  logic                   s3_alone;
+  logic                   f4_early;         // another copy of the F4 channel in S1 to S3
+  logic                   f4_late;          // or in the queue or F1 to F3
+  logic                   f4_late_single;
+
+  function automatic logic [1:0] rows_of(input logic [1:0] entry_kind, input logic entry_double);
+    if (entry_kind == KIND_COPY) begin
+      rows_of = entry_double ? 2'd2 : 2'd1;
+    end else begin
+      rows_of = 2'(entry_kind == KIND_MARKER);
+    end
+  endfunction
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      flight_valid[entry] = queue_valid[entry];
+      flight_channel[entry] = queue_q[entry][37:29];
+      flight_rows[entry] = rows_of(queue_q[entry][17:16], queue_q[entry][8]);
+      flight_hold[entry] = queue_q[entry][0];
+    end
+    flight_valid[QUEUE_DEPTH] = f1_valid;
+    flight_channel[QUEUE_DEPTH] = f1_channel;
+    flight_rows[QUEUE_DEPTH] = rows_of(f1_kind, f1_double);
+    flight_hold[QUEUE_DEPTH] = f1_hold;
+    flight_valid[QUEUE_DEPTH+1] = f2_valid;
+    flight_channel[QUEUE_DEPTH+1] = f2_channel;
+    flight_rows[QUEUE_DEPTH+1] = rows_of(f2_kind, f2_double);
+    flight_hold[QUEUE_DEPTH+1] = f2_hold;
+    flight_valid[QUEUE_DEPTH+2] = f3_valid;
+    flight_channel[QUEUE_DEPTH+2] = f3_channel;
+    flight_rows[QUEUE_DEPTH+2] = rows_of(f3_kind, f3_double);
+    flight_hold[QUEUE_DEPTH+2] = f3_hold;
+    flight_valid[QUEUE_DEPTH+3] = f4_valid;
+    flight_channel[QUEUE_DEPTH+3] = f4_channel;
+    flight_rows[QUEUE_DEPTH+3] = commit_valid ? (commit_double ? 2'd2 : 2'd1) : 2'd0;
+    flight_hold[QUEUE_DEPTH+3] = 1'b0;
+  end
+
+  always_comb begin
+    s1_rows_sum = '0;
+    for (int entry = 0; entry < FLIGHT; entry++) begin
+      s1_match[entry] = flight_valid[entry] && flight_channel[entry] == s1_channel;
+      s3_match[entry] = flight_valid[entry] && flight_channel[entry] == s3_channel;
+      f4_match[entry] = flight_valid[entry] && flight_channel[entry] == f4_channel;
+      if (s1_match[entry]) begin
+        s1_rows_sum = s1_rows_sum + 3'(flight_rows[entry]);
+      end
+    end
+  end
+
+  // Copies of the channel in S1 to S3 cannot exist when the engine is in S1, so for the engine
+  // every copy of it is found here.
+  assign s1_busy = |s1_match;
+  assign s1_coming = (s1_rows_sum > 3'd2) ? 2'd2 : s1_rows_sum[1:0];
+
+  // A copy that leaves F4 in this cycle no longer counts at S4.
+  assign s3_alone = !(|s3_match[QUEUE_DEPTH+2:0]);
+
+  assign f4_early = (s1_valid && s1_refill && s1_channel == f4_channel)
+                 || (s2_valid && s2_refill && r2_channel == f4_channel)
+                 || (s3_valid && (s3_refill || merge_valid) && s3_channel == f4_channel);
+  assign f4_late = |f4_match[QUEUE_DEPTH+2:0];
+  assign f4_late_single = |(f4_match[QUEUE_DEPTH+2:0] & flight_hold[QUEUE_DEPTH+2:0]);
 
   // SHADOW STAGES
-  // The write row cannot change while the copy is in flight, so it is read once here.
+  // The write row cannot change while the copy is in flight, so it is read once here. A second
+  // copy takes the row after the first while the first has not committed.
   always_ff @(posedge clk) begin
-    r2_row <= s1_write_row;
+    r2_row <= s1_write_row ^ s1_busy;
     r3_row <= r2_row;
     r2_empty <= s1_empty;
     r3_empty <= r2_empty;
+    r2_busy <= s1_busy;
+    r3_busy <= r2_busy;
+    r2_channel <= s1_channel;
+    r1_urgent <= request_urgent;
+    r2_urgent <= r1_urgent;
+    r3_urgent <= r2_urgent;
     r2_dropping <= |(dropping_q & s1_hit);
     r3_dropping <= r2_dropping;
     r2_stopped <= |(stopped_q & s1_hit);
@@ -400,13 +565,7 @@ module txbm_refill #(
   // A page that lands into an empty chain is copied by its own landing operation when the
   // channel takes its rows. This saves the refill operation that would otherwise follow every
   // landing. The copy needs a credit like a pick, with one left for a pick in the same cycle.
-  logic r2_busy;
-
-  always_ff @(posedge clk) begin
-    r2_busy <= s1_busy;
-  end
-
-  assign merge_take = offer_valid && !r2_busy && !r2_dropping && !r2_stopped && credits_used < 3'd3;
+  assign merge_take = offer_valid && !r2_busy && !r2_dropping && !r2_stopped && credits_used < 4'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,7 +590,7 @@ module txbm_refill #(
 
   // An empty segment takes both halves of a frame-buffer row in one copy, so a frame
   // start or a drained channel refills twice as fast.
-  assign double = r3_empty && !p3_copied[0] && p3_copied != p3_beats
+  assign double = r3_empty && !r3_busy && !p3_copied[0] && p3_copied != p3_beats
                && p3_landed > {1'b0, p3_copied} + 4'd1;
   assign copied_next = p3_copied + (double ? 3'd2 : 3'd1);
   assign last_half = double ? p3_copied + 3'd1 == p3_beats : p3_copied == p3_beats;
@@ -474,6 +633,8 @@ module txbm_refill #(
     end
   end
 
+  assign hold_one = kind == KIND_COPY && !double && !(p3_last && last_half) && !r3_dropping && !r3_stopped;
+
   assign ready_after = release_page_now ? head != tail
                                         : p3_landed > {1'b0, copied_next} || p3_lost;
 
@@ -493,6 +654,7 @@ module txbm_refill #(
     e_count <= copied_next;
     e_ready <= ready_after;
     e_merge <= merge_valid;
+    e_single <= hold_one && (merge_valid || s3_alone);
   end
 
   assign copy_rows = (kind == KIND_COPY) ? (double ? 2'd2 : 2'd1) : 2'd0;
@@ -519,6 +681,8 @@ module txbm_refill #(
   logic [15:0] stop_low;
   logic [31:0] restart_high;
   logic [15:0] restart_low;
+  logic [31:0] consume_high;
+  logic [15:0] consume_low;
   logic        f4_clear_drop;
   logic        f4_set_drop;
 
@@ -537,6 +701,8 @@ module txbm_refill #(
     stop_low = '0;
     restart_high = '0;
     restart_low = '0;
+    consume_high = '0;
+    consume_low = '0;
     admit_high[request_channel[8:4]] = request_ready;
     admit_low[request_channel[3:0]] = 1'b1;
     land_high[land_channel[8:4]] = land_valid;
@@ -551,6 +717,8 @@ module txbm_refill #(
     stop_low[stop_channel[3:0]] = 1'b1;
     restart_high[restart_channel[8:4]] = restart_valid;
     restart_low[restart_channel[3:0]] = 1'b1;
+    consume_high[consume_channel[8:4]] = consume_valid;
+    consume_low[consume_channel[3:0]] = 1'b1;
   end
 
   assign f4_clear_drop = f4_kind == KIND_COPY && f4_first_row;
@@ -564,6 +732,7 @@ module txbm_refill #(
     logic f4_hit;
     logic stop_hit;
     logic restart_hit;
+    logic consume_hit;
 
     assign admit_hit = admit_high[channel / 16] && admit_low[channel % 16];
     assign land_hit = land_high[channel / 16] && land_low[channel % 16];
@@ -572,16 +741,24 @@ module txbm_refill #(
     assign f4_hit = f4_high[channel / 16] && f4_low[channel % 16];
     assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
     assign restart_hit = restart_high[channel / 16] && restart_low[channel % 16];
+    assign consume_hit = consume_high[channel / 16] && consume_low[channel % 16];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[channel] <= 1'b0;
         busy_q[channel] <= 1'b0;
+        single_q[channel] <= 1'b0;
+        urgent_q[channel] <= 1'b0;
         dropping_q[channel] <= 1'b0;
         stopped_q[channel] <= 1'b0;
       end else begin
         ready_q[channel] <= (e_hit ? e_ready : ready_q[channel]) || land_hit;
-        busy_q[channel] <= (busy_q[channel] || admit_hit || (e_hit && e_merge)) && !f4_hit;
+        busy_q[channel] <= admit_hit || (e_hit && e_merge) || (busy_q[channel] && !(f4_hit && !f4_early && !f4_late));
+        single_q[channel] <= !admit_hit && ((e_hit && e_single) || (f4_hit && f4_late_single && !f4_early)
+                                            || (single_q[channel] && !f4_hit));
+        urgent_q[channel] <= !(admit_hit || (e_hit && e_merge) || drop_hit || (f4_hit && f4_set_drop) || stop_hit)
+                          && (urgent_q[channel]
+                              || (consume_hit && busy_q[channel] && !dropping_q[channel] && !stopped_q[channel]));
         dropping_q[channel] <= (dropping_q[channel] || drop_hit || (f4_hit && f4_set_drop))
                             && !(f4_hit && f4_clear_drop);
         stopped_q[channel] <= (stopped_q[channel] || stop_hit) && !restart_hit;
@@ -590,40 +767,111 @@ module txbm_refill #(
   end
 
   // COPY QUEUE
-  // An operation leaving S3 goes straight to F1 when F1 is free and nothing is queued.
-  // The pick keeps queued and in-flight operations at four or fewer, so the queue never overflows.
+  // The queue keeps its operations in age order, and F1 takes the oldest urgent one first. An
+  // urgent operation marks the older queued ones of its channel urgent, so copies of one channel
+  // never pass each other. The credits of the pick keep the queue at five or fewer.
   logic        s3_op;
-  logic [36:0] s3_entry;
+  logic        s3_urgent;
+  logic [ENTRY_BITS-1:0] s3_entry;
+  logic [ENTRY_BITS-1:0] f1_entry;
   logic        f1_free;
   logic        queue_pop;
   logic        queue_push;
+  logic        queue_front;              // F1's operation goes back to the head
+  logic        s3_direct;
+  logic        queue_hurry;
+  logic        queue_same;
+  logic [QUEUE_DEPTH-1:0] queue_match;
+  logic [QUEUE_DEPTH-1:0] queue_marked;
+  logic [QUEUE_DEPTH-1:0] pop_select;    // one-hot
+  logic [QUEUE_DEPTH-1:0] pop_above;     // at or above the popped entry
+  logic [2:0]  queue_left;               // entries left after the pop
 
   assign s3_op = s3_valid && (s3_refill || merge_valid);
-  assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other, release_page_now};
-  assign queue_head = queue_q[queue_read];
+  assign s3_urgent = s3_valid && s3_refill && r3_urgent;
+  assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other, release_page_now,
+                     hold_one};
+  assign f1_entry = {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double,
+                     f1_meta_other, f1_release, f1_hold};
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_valid[entry] = 3'(entry) < queue_count;
+      queue_match[entry] = queue_valid[entry] && queue_q[entry][37:29] == s3_channel;
+    end
+  end
+
+  assign queue_hurry = |(queue_urgent & queue_valid);
+  assign queue_same = |queue_match;
+  assign queue_marked = queue_urgent | (queue_match & {QUEUE_DEPTH{s3_urgent}});
+
+  always_comb begin
+    pop_select = '0;
+    pop_above = '0;
+    if (queue_hurry) begin
+      for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
+        if (queue_urgent[entry] && queue_valid[entry]) begin
+          pop_select = '0;
+          pop_select[entry] = 1'b1;
+        end
+      end
+    end else begin
+      pop_select[0] = 1'b1;
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      pop_above[entry] = |(pop_select & QUEUE_DEPTH'((1 << (entry + 1)) - 1));
+    end
+  end
+
+  always_comb begin
+    queue_head = '0;
+    queue_head_urgent = 1'b0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_head = queue_head | ({ENTRY_BITS{pop_select[entry]}} & queue_q[entry]);
+      queue_head_urgent = queue_head_urgent | (pop_select[entry] && queue_urgent[entry]);
+    end
+  end
+
+  // An urgent operation takes F1 ahead of queued plain ones, and from a plain operation of another
+  // channel that cannot start its read in this cycle. That operation goes back to the head.
   assign f1_free = !f1_valid || f1_go;
-  assign queue_pop = f1_free && queue_count != 3'd0;
-  assign queue_push = s3_op && !(f1_free && queue_count == 3'd0);
+  assign s3_direct = s3_op && (s3_urgent ? !queue_hurry && !queue_same
+                                           && (f1_free || (!f1_urgent && f1_channel != s3_channel))
+                                         : f1_free && queue_count == 3'd0);
+  assign queue_front = s3_direct && !f1_free;
+  assign queue_pop = f1_free && queue_count != 3'd0 && !s3_direct;
+  assign queue_push = s3_op && !s3_direct;
+  assign queue_left = queue_count - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
       queue_count <= '0;
+      queue_urgent <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+      queue_count <= queue_count + 3'(queue_push || queue_front) - 3'(queue_pop);
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (queue_front) begin
+          queue_urgent[entry] <= (entry == 0) ? 1'b0 : queue_marked[entry - 1];
+        end else if (queue_push && 3'(entry) == queue_left) begin
+          queue_urgent[entry] <= s3_urgent;
+        end else if (queue_pop && pop_above[entry]) begin
+          queue_urgent[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : queue_marked[entry + 1];
+        end else begin
+          queue_urgent[entry] <= queue_marked[entry];
+        end
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_q[queue_write] <= s3_entry;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_front) begin
+        queue_q[entry] <= (entry == 0) ? f1_entry : queue_q[entry - 1];
+      end else if (queue_push && 3'(entry) == queue_left) begin
+        queue_q[entry] <= s3_entry;
+      end else if (queue_pop && pop_above[entry] && entry != QUEUE_DEPTH - 1) begin
+        queue_q[entry] <= queue_q[entry + 1];
+      end
     end
   end
 
@@ -637,15 +885,22 @@ module txbm_refill #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f1_valid <= 1'b0;
+    end else if (s3_direct) begin
+      f1_valid <= 1'b1;
     end else if (f1_free) begin
-      f1_valid <= queue_count != 3'd0 || s3_op;
+      f1_valid <= queue_count != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f1_free) begin
-      {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other, f1_release}
-        <= (queue_count != 3'd0) ? queue_head : s3_entry;
+    if (s3_direct) begin
+      {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other,
+       f1_release, f1_hold} <= s3_entry;
+      f1_urgent <= s3_urgent;
+    end else if (f1_free) begin
+      {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other,
+       f1_release, f1_hold} <= queue_head;
+      f1_urgent <= queue_head_urgent;
     end
   end
 
@@ -670,6 +925,7 @@ module txbm_refill #(
       f2_meta_other <= f1_meta_other;
       f2_first_row <= f1_first_row;
       f2_release <= f1_release;
+      f2_hold <= f1_hold;
       f2_page <= f1_page;
     end
   end
@@ -703,8 +959,12 @@ module txbm_refill #(
 
   // F3: SEGMENT WRITE
   // The slot read wins the macro, and it comes at most every other cycle, so a write waits one cycle.
+  // An abort marker writes no data but waits as well. A request of its channel that reads the
+  // macro now decides without the marker, and its underrun reaches the drop check only in the
+  // next cycle. Committed, the marker would give a second abort after the frame was closed.
   assign f3_macro = {f3_channel[8], f3_row};
-  assign f3_blocked = f3_kind == KIND_COPY && (segment_read[f3_macro] || (f3_double && segment_read[f3_macro ^ 2'd1]));
+  assign f3_blocked = (f3_kind == KIND_COPY || f3_kind == KIND_MARKER)
+                   && (segment_read[f3_macro] || (f3_double && segment_read[f3_macro ^ 2'd1]));
   assign f3_go = f3_valid && !f3_blocked;
 
   always_ff @(posedge clk) begin
@@ -726,6 +986,7 @@ module txbm_refill #(
       f3_double <= f2_double;
       f3_meta_other <= f2_meta_other;
       f3_first_row <= f2_first_row;
+      f3_hold <= f2_hold;
     end
   end
 

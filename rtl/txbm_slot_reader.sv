@@ -34,10 +34,11 @@ module txbm_slot_reader #(
   input  logic [3:0][127:0]         segment_data,
 
   // STATUS SEEN BY THE REFILL AND THE ENGINE
-  // The refill's pick reads every channel's free flag. The other flags are read for the channel
-  // in S1 of the context pipeline only, so they are selected here and only the index and the
-  // selected bits run between the units.
+  // The refill's pick reads every channel's free and empty flags. The other flags are read for the
+  // channel in S1 of the context pipeline only, so they are selected here and only the index and
+  // the selected bits run between the units.
   output logic [CHANNELS-1:0]       segment_free,
+  output logic [CHANNELS-1:0]       segment_empty,
   input  logic [8:0]                s1_channel,
   output logic                      s1_write_row,
   output logic                      s1_empty,
@@ -63,7 +64,6 @@ module txbm_slot_reader #(
   logic [CHANNELS-1:0]      half_q;       // word within that row
   logic [CHANNELS-1:0]      open_q;       // a frame is open on the slot interface
   logic [CHANNELS-1:0]      segment_write_row;
-  logic [CHANNELS-1:0]      segment_empty;
 
   // N: CAPTURE AT THE PINS
   logic        request_valid_q;
