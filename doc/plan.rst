@@ -355,12 +355,14 @@ Every other operation holds both rows:
   copy.
 
 A channel is eligible for a first copy when it is ready, not busy and its
-segment has a free row. It is eligible for a second copy when it is ready and
-single, its segment is empty, and it is neither dropping nor stopped. A
-dropping channel gets no second copy, because that copy could sit behind a
-frame's first row: it would read the drop flag in S1 before that row's
-commit ends the drop, and its page would be released without a copy. No
-third copy starts while two are in flight.
+segment has a free row. It is eligible for a second copy when it is ready,
+single and urgent, and its segment is empty. A channel whose segment runs
+dry behind a single copy has just been sent a word with that copy in
+flight, so it is urgent unless it drops or is stopped. A dropping channel
+must get no second copy, because that copy could sit behind a frame's first
+row: it would read the drop flag in S1 before that row's commit ends the
+drop, and its page would be released without a copy. No third copy starts
+while two are in flight.
 
 The first copy took the reader's next row, since the segment is empty when
 the second copy becomes eligible. S1 of the second copy reads the reader's
@@ -412,9 +414,13 @@ Urgent copies come first at every step where copies wait:
   operations of its channel urgent, so copies of one channel never pass each
   other.
 * An urgent operation leaving S3 goes straight into F1 when no urgent
-  operation and no operation of its channel is queued, and F1 is either free
-  or holds a plain operation of another channel that does not start its read
-  in that cycle. That operation goes back to the head of the queue.
+  operation is queued, no operation of its channel was queued or in F1 in
+  the cycle before (its S2), and F1 is either free or holds a plain
+  operation of another channel that does not start its read in that cycle.
+  That operation goes back to the head of the queue. Looking up the channel
+  a cycle early keeps the comparison off the queue's control path. A copy
+  of the channel that leaves in between only sends the urgent operation
+  through the queue.
 
 Per-channel limit
 -----------------

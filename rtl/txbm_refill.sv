@@ -134,7 +134,6 @@ module txbm_refill #(
   logic [15:0] summary_any;              // registered group summaries
   logic [15:0] summary_hurry;
   logic        urgent_mode;
-  logic [15:0] group_requests;
   logic        next_urgent;
   logic        group_urgent;             // the loaded group holds urgent channels only
   logic        request_urgent;
@@ -271,11 +270,10 @@ module txbm_refill #(
 
   // ELIGIBILITY
   // A second copy may start behind a copy that holds one row, once the reader has emptied the
-  // segment, unless the channel drops or is stopped.
+  // segment. The urgent flag is never set while the channel drops or is stopped.
   always_comb begin
     eligible = '0;
-    eligible[CHANNELS-1:0] = ready_q & ((~busy_q & segment_free)
-                                        | (single_q & segment_empty & ~dropping_q & ~stopped_q));
+    eligible[CHANNELS-1:0] = ready_q & ((~busy_q & segment_free) | (single_q & segment_empty & urgent_q));
     candidate = '0;
     candidate[CHANNELS-1:0] = eligible[CHANNELS-1:0] & (urgent_q | {CHANNELS{!next_urgent}});
   end
@@ -336,15 +334,30 @@ module txbm_refill #(
     end
   end
 
+  // Both picks run in parallel and the urgent one wins when it finds a group. The advance past a
+  // plain loaded group uses the mode of the cycle before, which keeps the mode off that path.
+  txbm_pkg::pick_t hurry_pick;
+  txbm_pkg::pick_t plain_pick;
+  logic        mode_q;
+
   assign hurry_open = summary_hurry & ~hurry_taken;
-  assign urgent_mode = |hurry_open;
-  assign group_requests = urgent_mode ? hurry_open : summary_any;
+  assign hurry_pick = txbm_pkg::pick_next({16'd0, hurry_open}, {16'd0, next_after});
+  assign plain_pick = txbm_pkg::pick_next({16'd0, summary_any}, {16'd0, next_after});
+  assign urgent_mode = hurry_pick.found;
+  assign group_pick = urgent_mode ? hurry_pick : plain_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_q <= 1'b0;
+    end else begin
+      mode_q <= urgent_mode;
+    end
+  end
 
   // Credits: the request register, S1 to S3 and the queue. The fifth is left to urgent picks.
   assign request_open = !request_valid || request_ready;
   assign pick_room = request_open && credits_used < (group_urgent ? 4'd5 : 4'd4);
-  assign group_advance = !group_valid || pick_room || (urgent_mode && !group_urgent);
-  assign group_pick = txbm_pkg::pick_next({16'd0, group_requests}, {16'd0, next_after});
+  assign group_advance = !group_valid || pick_room || (mode_q && !group_urgent);
 
   always_comb begin
     group_request = '0;
@@ -457,7 +470,8 @@ module txbm_refill #(
   logic [FLIGHT-1:0]      s1_match;
   logic [FLIGHT-1:0]      s3_match;
   logic [FLIGHT-1:0]      f4_match;
-  logic [2:0]             s1_rows_sum;
+  logic [FLIGHT-1:0]      s1_one;           // a matching copy that stages a row
+  logic                   s1_two;           // or two rows in all
   logic                   s3_alone;
   logic                   f4_early;         // another copy of the F4 channel in S1 to S3
   logic                   f4_late;          // or in the queue or F1 to F3
@@ -497,13 +511,17 @@ module txbm_refill #(
   end
 
   always_comb begin
-    s1_rows_sum = '0;
+    s1_two = 1'b0;
     for (int entry = 0; entry < FLIGHT; entry++) begin
       s1_match[entry] = flight_valid[entry] && flight_channel[entry] == s1_channel;
       s3_match[entry] = flight_valid[entry] && flight_channel[entry] == s3_channel;
       f4_match[entry] = flight_valid[entry] && flight_channel[entry] == f4_channel;
-      if (s1_match[entry]) begin
-        s1_rows_sum = s1_rows_sum + 3'(flight_rows[entry]);
+      s1_one[entry] = s1_match[entry] && flight_rows[entry] != 2'd0;
+      s1_two = s1_two || (s1_match[entry] && flight_rows[entry][1]);
+    end
+    for (int first = 0; first < FLIGHT; first++) begin
+      for (int second = first + 1; second < FLIGHT; second++) begin
+        s1_two = s1_two || (s1_one[first] && s1_one[second]);
       end
     end
   end
@@ -511,7 +529,7 @@ module txbm_refill #(
   // Copies of the channel in S1 to S3 cannot exist when the engine is in S1, so for the engine
   // every copy of it is found here.
   assign s1_busy = |s1_match;
-  assign s1_coming = (s1_rows_sum > 3'd2) ? 2'd2 : s1_rows_sum[1:0];
+  assign s1_coming = {s1_two, !s1_two && |s1_one};
 
   // A copy that leaves F4 in this cycle no longer counts at S4.
   assign s3_alone = !(|s3_match[QUEUE_DEPTH+2:0]);
@@ -785,7 +803,10 @@ module txbm_refill #(
   logic [QUEUE_DEPTH-1:0] queue_marked;
   logic [QUEUE_DEPTH-1:0] pop_select;    // one-hot
   logic [QUEUE_DEPTH-1:0] pop_above;     // at or above the popped entry
-  logic [2:0]  queue_left;               // entries left after the pop
+  logic [QUEUE_DEPTH-1:0] tail_free;     // first free entry
+  logic [QUEUE_DEPTH-1:0] tail_last;     // last valid entry
+  logic [QUEUE_DEPTH-1:0] tail_select;   // where a push goes
+  logic        same_q;                   // the channel in S3 has a copy queued or in F1
 
   assign s3_op = s3_valid && (s3_refill || merge_valid);
   assign s3_urgent = s3_valid && s3_refill && r3_urgent;
@@ -794,15 +815,26 @@ module txbm_refill #(
   assign f1_entry = {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double,
                      f1_meta_other, f1_release, f1_hold};
 
+  logic [QUEUE_DEPTH-1:0] early_match;
+
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      queue_valid[entry] = 3'(entry) < queue_count;
       queue_match[entry] = queue_valid[entry] && queue_q[entry][37:29] == s3_channel;
+      early_match[entry] = queue_valid[entry] && queue_q[entry][37:29] == r2_channel;
     end
+    tail_free = queue_valid ^ {queue_valid[QUEUE_DEPTH-2:0], 1'b1};
+    tail_last = queue_valid ^ {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
+  end
+
+  // The copies of the channel in S2 are looked up a cycle early. A copy that leaves in between only
+  // sends the urgent operation through the queue, and F1's copy, which could go back to the queue,
+  // is looked up as well.
+  always_ff @(posedge clk) begin
+    same_q <= |early_match || (f1_valid && f1_channel == r2_channel);
   end
 
   assign queue_hurry = |(queue_urgent & queue_valid);
-  assign queue_same = |queue_match;
+  assign queue_same = same_q;
   assign queue_marked = queue_urgent | (queue_match & {QUEUE_DEPTH{s3_urgent}});
 
   always_comb begin
@@ -841,18 +873,24 @@ module txbm_refill #(
   assign queue_front = s3_direct && !f1_free;
   assign queue_pop = f1_free && queue_count != 3'd0 && !s3_direct;
   assign queue_push = s3_op && !s3_direct;
-  assign queue_left = queue_count - 3'(queue_pop);
+  assign tail_select = queue_pop ? tail_last : tail_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_valid <= '0;
       queue_urgent <= '0;
     end else begin
       queue_count <= queue_count + 3'(queue_push || queue_front) - 3'(queue_pop);
+      if ((queue_push || queue_front) && !queue_pop) begin
+        queue_valid <= queue_valid | tail_free;
+      end else if (queue_pop && !queue_push) begin
+        queue_valid <= queue_valid & ~tail_last;
+      end
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         if (queue_front) begin
           queue_urgent[entry] <= (entry == 0) ? 1'b0 : queue_marked[entry - 1];
-        end else if (queue_push && 3'(entry) == queue_left) begin
+        end else if (queue_push && tail_select[entry]) begin
           queue_urgent[entry] <= s3_urgent;
         end else if (queue_pop && pop_above[entry]) begin
           queue_urgent[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : queue_marked[entry + 1];
@@ -867,7 +905,7 @@ module txbm_refill #(
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (queue_front) begin
         queue_q[entry] <= (entry == 0) ? f1_entry : queue_q[entry - 1];
-      end else if (queue_push && 3'(entry) == queue_left) begin
+      end else if (queue_push && tail_select[entry]) begin
         queue_q[entry] <= s3_entry;
       end else if (queue_pop && pop_above[entry] && entry != QUEUE_DEPTH - 1) begin
         queue_q[entry] <= queue_q[entry + 1];
