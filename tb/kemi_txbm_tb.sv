@@ -1880,6 +1880,9 @@ module kemi_txbm_tb;
         send(packet);
       end
     cycles(200);
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_CLASS0 + k, class_values[k], "CLASS after packets of unlisted types");
+    expect_reg(REG_DEEP_LIMIT, 32'h0000_00C8, "DEEP_LIMIT after packets of unlisted types");
 
     // Class table for the traffic below
     reg_write(REG_CLASS0 + 1, 32'h0000_2100);   // depth 0 acts as 1
