@@ -146,6 +146,9 @@ module kemi_txbm_tb;
 
   function automatic void finish_run();
     finished = 1;
+    if (first_fetches_seen > 0)
+      $display("first fetches of depth-1 frames: %0d checked, at most %0d words of earlier frames staged at one", first_fetches_seen,
+               first_fetch_most);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -218,6 +218,19 @@ module kemi_txbm_tb_host (
     reads.push_back(r);
   endfunction
 
+  // READ PRESENTED ON AR
+  function automatic void read_presented(logic [39:0] address);
+    longint unsigned line = longint'(address[39:4]);
+    longint unsigned entry;
+    if (!line_info.exists(line))
+      return;
+    entry = line_info[line];
+    if (entry_epoch(entry) != epoch || entry_kind(entry) != LINE_DATA)
+      return;
+    if (entry_line(entry) == 0)
+      note_first_fetch(entry_channel(entry), entry_frame(entry), $realtime);
+  endfunction
+
   // BEAT CONTENT
   function automatic logic [127:0] beat_data(read_t r, int index);
     longint unsigned entry;
@@ -435,6 +448,8 @@ module kemi_txbm_tb_host (
     new_request = axi_arvalid && (!last_arvalid || last_arready);
     if (new_request)
       present_time = $realtime;
+    if (judged && active && new_request)
+      read_presented(axi_araddr);
     if (judged && active && new_request && core_reset_edges > 6)
       fail($sformatf("read at %h issued during the core reset", axi_araddr));
 

@@ -123,6 +123,22 @@ package kemi_txbm_tb_pkg;
   longint skipped_total;
   longint rule_errors_expected;
 
+  // FIRST FETCHES OF DEPTH-1 FRAMES
+  // Words of earlier frames that had landed before the fetch was presented on AR and were requested
+  // after it. A depth-1 channel decides a fetch only while it holds no page and no read, so all of
+  // them sat in its segment when the fetch was decided.
+  typedef struct {
+    int frame;
+    real presented;
+    int trigger;
+    int landed_frame;      // data had landed up to this frame
+    int landed_bytes;      // and up to this byte of it
+    int unread;
+  } first_fetch_t;
+  first_fetch_t first_fetches [MAX_CHANNELS][$];
+  int first_fetches_seen = 0;
+  int first_fetch_most = 0;          // most unread words counted against one fetch
+
   // COMPLETION STATE
   int done_next [MAX_CHANNELS];
   longint frames_done_total;
@@ -382,6 +398,7 @@ package kemi_txbm_tb_pkg;
     tail_idles[channel] = -1;
     underrun_only_when_dry[channel] = 0;
     gap_start[channel] = -1.0;
+    first_fetches[channel].delete();
     gap_idles[channel] = 0;
     done_next[channel] = 0;
     abort_events[channel].delete();
@@ -514,6 +531,7 @@ package kemi_txbm_tb_pkg;
       return;
     stop_time[channel] = now;
     stop_reads[channel] = 0;
+    first_fetches[channel].delete();
     stop_required[channel] = done_next[channel];
     for (int f = done_next[channel]; f < frame_count[channel]; f++)
       if (frame_last_present[channel][f] >= 0.0 && frame_last_present[channel][f] < now)
@@ -647,6 +665,50 @@ package kemi_txbm_tb_pkg;
     return 0;
   endfunction
 
+  // FIRST FETCH OF A DEPTH-1 FRAME
+  // Reads land in order, so the last burst that had landed when the fetch was presented marks how
+  // far the data of earlier frames had landed.
+  function automatic void note_first_fetch(int channel, int frame, real presented);
+    first_fetch_t check;
+    if (depth_of(channel) != 1 || stopped_at(channel, presented) || slot_frame[channel] >= frame)
+      return;
+    check.frame = frame;
+    check.presented = presented;
+    check.trigger = trigger_of(channel);
+    check.landed_frame = -1;
+    check.landed_bytes = 0;
+    check.unread = 0;
+    for (int i = bursts[channel].size() - 1; i >= 0; i--)
+      if (bursts[channel][i].landed && bursts[channel][i].landed_time < presented && bursts[channel][i].frame < frame) begin
+        check.landed_frame = bursts[channel][i].frame;
+        check.landed_bytes = 16 * (bursts[channel][i].last_line + 1);
+        break;
+      end
+    first_fetches[channel].push_back(check);
+    first_fetches_seen++;
+  endfunction
+
+  function automatic void count_first_fetch(int channel, int frame, int word, real request_time);
+    foreach (first_fetches[channel][i]) begin
+      first_fetch_t check = first_fetches[channel][i];
+      if (frame >= check.frame || request_time <= check.presented)
+        continue;
+      if (frame > check.landed_frame || (frame == check.landed_frame && 8 * word >= check.landed_bytes))
+        continue;
+      first_fetches[channel][i].unread++;
+      if (check.unread + 1 > first_fetch_most)
+        first_fetch_most = check.unread + 1;
+      if (check.unread + 1 == check.trigger + 2)
+        fail($sformatf("channel %0d: first fetch of frame %0d presented at %0.3f ns with at least %0d words of earlier frames staged and unread, trigger %0d",
+                       channel, check.frame, check.presented, check.trigger + 2, check.trigger));
+    end
+  endfunction
+
+  function automatic void retire_first_fetches(int channel);
+    while (first_fetches[channel].size() > 0 && first_fetches[channel][0].frame <= slot_frame[channel])
+      void'(first_fetches[channel].pop_front());
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -664,6 +726,7 @@ package kemi_txbm_tb_pkg;
     // Requests of a stopped channel are left out of the full-rate window.
     if (stopped)
       counted = 0;
+    retire_first_fetches(channel);
 
     if (trace)
       $display("%0.3f slot %0d: valid %0d abort %0d sop %0d eop %0d bytes %0d data %h (frame %0d word %0d open %0d)",
@@ -751,6 +814,7 @@ package kemi_txbm_tb_pkg;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
       note_abort_event(channel, request_time + 2.0 * core_period);
+      retire_first_fetches(channel);
       return;
     end
 
@@ -807,6 +871,8 @@ package kemi_txbm_tb_pkg;
       end
     end
 
+    count_first_fetch(channel, frame, word, request_time);
+
     length = frame_length[channel][frame];
     expected = frame_word(channel, frame, word);
     if (data !== expected)
@@ -827,6 +893,7 @@ package kemi_txbm_tb_pkg;
       slot_open[channel] = 0;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
+      retire_first_fetches(channel);
     end else begin
       slot_word[channel] = word + 1;
     end
