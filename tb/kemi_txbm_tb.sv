@@ -758,11 +758,12 @@ module kemi_txbm_tb;
       give_up_after(limit, $sformatf("DEEP_PAGES to fall to 0 after STOP (%0d)", value));
     end while (value != 0);
 
-    // The last deep channel starts again at its cut frame's record, with one request in four. It
-    // is requested only once its new data has landed, and must still close the frame that STOP
-    // left open. One request in four is the per-channel limit, so it may not underrun on a row
-    // that has landed. A fetch decided just before the STOP still reaches AXI, and SETUP is
-    // rejected until it is complete, so the host first waits for the channel's reads to end.
+    // The last deep channel starts again at its cut frame's record, on three frames of 1,518 bytes,
+    // with one request in four. It is requested only once its new data has landed, and must still
+    // close the frame that STOP left open. Such a channel supplies 1 byte a cycle, its share of the
+    // calendar, so from its first word on every request must get data, at frame boundaries too. A
+    // fetch decided just before the STOP still reaches AXI, and SETUP is rejected until it is
+    // complete, so the host first waits for the channel's reads to end.
     restarted = deep[3];
     limit = $realtime + 3000.0;
     do begin
@@ -773,7 +774,7 @@ module kemi_txbm_tb;
       end
       cycles(100);
     end while (stop_reads[restarted] != reads_seen || channel_outstanding[restarted] != 0);
-    setup(restarted, 1, restart_chain(restarted, 1), 1, 0, 1);
+    setup(restarted, 1, restart_chain(restarted, 3, 1518), 1, 0, 1);
     limit = $realtime + 4000.0;
     while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]
            || !bursts[restarted][$].landed) begin
@@ -781,7 +782,7 @@ module kemi_txbm_tb;
       give_up_after(limit, "data of the restarted channel");
     end
     cycles(50);
-    underrun_only_when_dry[restarted] = 1;
+    full_rate_from[restarted] = restart_first[restarted];
     boost_channel = restarted;
 
     window_finish(pages_peak);
@@ -808,12 +809,14 @@ module kemi_txbm_tb;
     if (setup_outstanding[running] == 0)
       fail($sformatf("channel %0d had no read outstanding when its SETUP after STOP was taken", running));
 
-    limit = $realtime + 6000.0;
-    while (slot_frame[restarted] <= restart_first[restarted] || done_next[restarted] <= restart_first[restarted]) begin
+    limit = $realtime + 9000.0;
+    while (slot_frame[restarted] < frame_count[restarted] || done_next[restarted] < frame_count[restarted]) begin
       cycles(16);
-      give_up_after(limit, $sformatf("the restarted channel %0d to send its frame", restarted));
+      give_up_after(limit, $sformatf("the restarted channel %0d to send its frames", restarted));
     end
     boost_channel = -1;
+    full_rate_from[restarted] = -1;
+    full_rate_started[restarted] = 0;
 
     calendar_on = 0;
     cycles(16);

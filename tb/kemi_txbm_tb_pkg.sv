@@ -116,6 +116,8 @@ package kemi_txbm_tb_pkg;
   bit underrun_only_when_dry [MAX_CHANNELS];   // an abort must replace a word that had not landed
   real gap_start [MAX_CHANNELS];     // request of the last word of the last frame sent, or -1
   int gap_idles [MAX_CHANNELS];      // idle results in the window since then
+  int full_rate_from [MAX_CHANNELS]; // frame from which every request must get data, or -1
+  bit full_rate_started [MAX_CHANNELS];
   int started_channels;
   longint slot_data_total;
   longint slot_idle_total;
@@ -398,6 +400,8 @@ package kemi_txbm_tb_pkg;
     tail_idles[channel] = -1;
     underrun_only_when_dry[channel] = 0;
     gap_start[channel] = -1.0;
+    full_rate_from[channel] = -1;
+    full_rate_started[channel] = 0;
     first_fetches[channel].delete();
     gap_idles[channel] = 0;
     done_next[channel] = 0;
@@ -544,11 +548,12 @@ package kemi_txbm_tb_pkg;
   endfunction
 
   // The host rewrites the records from the first frame without FRAME_DONE in place, with new
-  // frame data, and ends the chain after them with a stop record.
-  function automatic logic [39:0] restart_chain(int channel, int frames);
+  // frame data, and ends the chain after them with a stop record. With a length the new frames
+  // follow each other from that record on, with no link between them.
+  function automatic logic [39:0] restart_chain(int channel, int frames, int length = 0);
     int from = done_next[channel];
     int first = frame_count[channel];
-    logic [39:0] next;
+    logic [39:0] next = frame_address[channel][from];
     longint unsigned stale [$];
     check_stop_records(channel);
     if (slot_open[channel]) begin
@@ -563,12 +568,12 @@ package kemi_txbm_tb_pkg;
         stale.push_back(line);
     foreach (stale[i])
       final_header_reads.delete(stale[i]);
-    for (int i = 0; i < frames && from + i < first; i++) begin
+    for (int i = 0; i < frames && (length > 0 || from + i < first); i++) begin
       int index = frame_count[channel];
-      int length = frame_length[channel][from + i];
-      logic [39:0] address = frame_address[channel][from + i];
-      int lines = (length + 15) / 16;
-      frame_length[channel][index] = length;
+      int bytes = length > 0 ? length : frame_length[channel][from + i];
+      logic [39:0] address = length > 0 ? next : frame_address[channel][from + i];
+      int lines = (bytes + 15) / 16;
+      frame_length[channel][index] = bytes;
       frame_address[channel][index] = address;
       clear_frame(channel, index);
       frame_count[channel] = index + 1;
@@ -577,11 +582,12 @@ package kemi_txbm_tb_pkg;
         data_fetched.delete(address[39:4] + 36'(l + 1));
         handed.delete(longint'(address[39:4]) + longint'(l + 1));
       end
-      put_header(address, frame_header(length), channel, index);
+      put_header(address, frame_header(bytes), channel, index);
       next = address + 40'd16 + 40'(16 * lines);
     end
     put_header(next, 64'd0, channel, NO_FRAME);
     chain_tail[channel] = next;
+    links_pending[channel] = 0;
     slot_frame[channel] = first;
     slot_open[channel] = 0;
     slot_word[channel] = 0;
@@ -709,6 +715,23 @@ package kemi_txbm_tb_pkg;
       void'(first_fetches[channel].pop_front());
   endfunction
 
+  // FULL RATE AT THE PER-CHANNEL LIMIT
+  function automatic string word_landing(int channel, int frame, int word, real request_time);
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2)
+        return bursts[channel][i].landed
+               ? $sformatf("its data landed at %0.3f ns, %0.0f cycles before the request", bursts[channel][i].landed_time,
+                           (request_time - bursts[channel][i].landed_time) / core_period)
+               : "its data had not landed";
+    return "its data was not fetched yet";
+  endfunction
+
+  // An idle result between frames is allowed only behind link records, within their bound
+  function automatic bit link_gap_allowed(int channel, int frame, real request_time);
+    int links = frame < frame_count[channel] ? frame_links[channel][frame] : 0;
+    return links > 0 && gap_start[channel] >= 0.0 && request_time - gap_start[channel] <= real'(LINK_GAP_CYCLES * links) * core_period;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -777,6 +800,10 @@ package kemi_txbm_tb_pkg;
       end
       if (slot_open[channel])
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
+      else if (full_rate_started[channel] && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
+               && !link_gap_allowed(channel, frame, request_time))
+        fail($sformatf("%s: idle before frame %0d at the per-channel limit, %0.0f cycles after the last word before it, with %0d link records between",
+                       where, frame, (request_time - gap_start[channel]) / core_period, frame_links[channel][frame]));
       return;
     end
 
@@ -789,7 +816,10 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: abort outside a frame (next frame %0d)", where, frame));
         return;
       end
-      if (underrun_only_when_dry[channel] && !stopped)
+      if (full_rate_started[channel] && !stopped)
+        fail($sformatf("%s: abort at word %0d of frame %0d at the per-channel limit, where every request must get data (%s)",
+                       where, word, frame, word_landing(channel, frame, word, request_time)));
+      else if (underrun_only_when_dry[channel] && !stopped)
         foreach (bursts[channel][i])
           if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2
               && bursts[channel][i].landed && bursts[channel][i].landed_time < request_time - 200.0)
@@ -871,6 +901,8 @@ package kemi_txbm_tb_pkg;
       end
     end
 
+    if (full_rate_from[channel] >= 0 && frame >= full_rate_from[channel])
+      full_rate_started[channel] = 1;
     count_first_fetch(channel, frame, word, request_time);
 
     length = frame_length[channel][frame];
