@@ -939,6 +939,68 @@ module kemi_txbm_tb;
       setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 10, 1, 100, 10), 1, 0);
     finish_drained();
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
+    marker_against_read();
+  endtask
+
+  // ABORT MARKER AGAINST A SLOT READ
+  // Depth-1 channels with trigger 3 fetch their 96-byte frames one 32-byte row at a time, so the
+  // second read of a frame goes once word 0 has been sent. That read fails at its first beat, and
+  // the refill copies its abort marker into the free segment row while words 1 to 3 are read. The
+  // host latency steps by 0.37 ns a read over 55 steps, about two request periods, so the failed
+  // beat lands in every cycle of the channel's request period, and the run fails unless it did.
+  // The four channels make 12 reads a round, so the step count must share no factor with 12. Each
+  // frame must end with one abort, at the marker's row or before it, and no abort may follow
+  // outside a frame.
+  task automatic marker_against_read();
+    int list [$] = '{14, 15, 16, 17};
+    int first [$];
+    int at_marker = 0;
+    int before_marker = 0;
+    string phases = "";
+
+    host_latency = 5.0;
+    host_latency_sweep = 0.37;
+    host_latency_span = 55.0 * 0.37;
+    reg_write(REG_CLASS0 + 2, 32'h0000_3001);   // depth 1, 32-byte chunks, trigger 3
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    marker_watch = 1;
+    foreach (list[i]) begin
+      first.push_back(frame_count[list[i]]);
+      start_chain(list[i], region(list[i], 1));
+      for (int f = 0; f < 16; f++) begin
+        add_frame(list[i], 96);
+        error_line[frame_address[list[i]][first[i] + f][39:4] + 36'd3] = 2'b10;
+      end
+      setup(list[i], 2, frame_address[list[i]][first[i]], 1, 0);
+    end
+    finish_drained();
+    marker_watch = 0;
+
+    foreach (list[i]) begin
+      int ended = 0;
+      for (int f = first[i]; f < frame_count[list[i]]; f++) begin
+        if (frame_outcome[list[i]][f] != ABORTED) begin
+          fail($sformatf("channel %0d: frame %0d with a failed second read has outcome %0d, expected aborted", list[i], f,
+                         frame_outcome[list[i]][f]));
+          continue;
+        end
+        ended++;
+        if (frame_abort_row[list[i]][f] >= 0 && 8 * frame_abort_word[list[i]][f] == frame_abort_row[list[i]][f])
+          at_marker++;
+        else
+          before_marker++;
+      end
+      if (channel_aborts[list[i]] != ended)
+        fail($sformatf("channel %0d: %0d abort results for %0d aborted frames", list[i], channel_aborts[list[i]], ended));
+    end
+    for (int p = 0; p < 8; p++) begin
+      phases = {phases, $sformatf(" %0d", marker_phases[p])};
+      if (marker_phases[p] == 0)
+        fail($sformatf("bench: no failed beat landed in cycle %0d after its channel's request while the frame was open", p));
+    end
+    $display("marker: failed beats by cycle after the request:%s", phases);
+    $display("marker: %0d frames aborted at the marker row, %0d before it", at_marker, before_marker);
   endtask
 
   // CHANNELS ABOVE THEIR LIMIT

@@ -282,6 +282,7 @@ module kemi_txbm_tb_host (
       if (failed && !header_beat && !r.data_error) begin
         reads[0].data_error = 1;
         frame_error[r.channel][r.frame] = 1;
+        note_marker_beat(r.channel, r.frame);
         if (16 * (r.first_line + r.data_beats) >= frame_length[r.channel][r.frame])
           frame_last_error[r.channel][r.frame] = 1;
         note_loss(r.channel, r.frame);

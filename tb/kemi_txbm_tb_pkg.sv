@@ -116,6 +116,7 @@ package kemi_txbm_tb_pkg;
   bit underrun_only_when_dry [MAX_CHANNELS];   // an abort must replace a word that had not landed
   real gap_start [MAX_CHANNELS];     // request of the last word of the last frame sent, or -1
   int gap_idles [MAX_CHANNELS];      // idle results in the window since then
+  real last_request [MAX_CHANNELS];  // latest request judged, or -1
   int full_rate_from [MAX_CHANNELS]; // frame from which every request must get data, or -1
   bit full_rate_started [MAX_CHANNELS];
   int started_channels;
@@ -140,6 +141,10 @@ package kemi_txbm_tb_pkg;
   first_fetch_t first_fetches [MAX_CHANNELS][$];
   int first_fetches_seen = 0;
   int first_fetch_most = 0;          // most unread words counted against one fetch
+
+  // ABORT MARKERS AROUND A REQUEST
+  bit marker_watch = 0;
+  int marker_phases [8];             // failed beats by core cycle after the channel's last request
 
   // COMPLETION STATE
   int done_next [MAX_CHANNELS];
@@ -400,6 +405,7 @@ package kemi_txbm_tb_pkg;
     tail_idles[channel] = -1;
     underrun_only_when_dry[channel] = 0;
     gap_start[channel] = -1.0;
+    last_request[channel] = -1.0;
     full_rate_from[channel] = -1;
     full_rate_started[channel] = 0;
     first_fetches[channel].delete();
@@ -732,6 +738,15 @@ package kemi_txbm_tb_pkg;
     return links > 0 && gap_start[channel] >= 0.0 && request_time - gap_start[channel] <= real'(LINK_GAP_CYCLES * links) * core_period;
   endfunction
 
+  // ABORT MARKERS
+  function automatic void note_marker_beat(int channel, int frame);
+    int phase;
+    if (!marker_watch || !slot_open[channel] || slot_frame[channel] != frame || last_request[channel] < 0.0)
+      return;
+    phase = int'($floor(($realtime - last_request[channel]) / core_period)) % 8;
+    marker_phases[phase]++;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -749,6 +764,7 @@ package kemi_txbm_tb_pkg;
     // Requests of a stopped channel are left out of the full-rate window.
     if (stopped)
       counted = 0;
+    last_request[channel] = request_time;
     retire_first_fetches(channel);
 
     if (trace)
