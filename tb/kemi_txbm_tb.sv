@@ -1206,8 +1206,12 @@ module kemi_txbm_tb;
     return 0;
   endfunction
 
+  // A read on AR when the reset begins has been presented, so the host model counts it as lost
   task automatic fabric_reset_pulse();
     #0.3;
+    ar_waiting_at_reset = axi_arvalid;
+    ar_waiting_address = axi_araddr;
+    ar_waiting_length = axi_arlen;
     rst_fabric_n = 0;
     repeat (40)
       @(posedge clk_fabric);
@@ -1237,6 +1241,8 @@ module kemi_txbm_tb;
     int held_word [$];
     int holders [$];
     int high_page_channel = 45;
+    int streaming [$];
+    longint unsigned waiting_entry;
     logic [31:0] value;
 
     for (int i = 0; i < 16; i++)
@@ -1507,6 +1513,58 @@ module kemi_txbm_tb;
                        frame_abort_word[held_channel[i]][held_frame[i]], frame_done[held_channel[i]][held_frame[i]], held_word[i]));
     $display("fabric reset: %0d rounds behind a busy refill, %0d frames skipped, %0d abort results", held_channel.size(),
              skipped_total, slot_abort_total);
+
+    // READ WAITING ON AR
+    // Eight streaming channels queue their reads behind a data read that waits for ARREADY when
+    // the fabric is reset. That read was presented, so it is lost: its frame aborts at the read's
+    // row, or is skipped at its first row, with FRAME_DONE lost, and the read never comes again.
+    // Each read decided behind it may be lost the same way or be issued after the reset, and the
+    // host model accepts either for every frame in progress.
+    for (int i = 0; i < 8; i++)
+      streaming.push_back(250 + 2 * i);
+    host_latency = 100.0;
+    calendar_round_robin(streaming, 2);
+    calendar_on = 1;
+    foreach (streaming[i])
+      setup(streaming[i], 2, build_chain(streaming[i], 2, 200, 500, 0), 1, 0);
+    cycles(300);
+    held_ar_channel = HOLD_ANY;
+    limit = $realtime + 2000.0;
+    while (!held_ar_waiting) begin
+      cycles(1);
+      give_up_after(limit, "a data read waiting for ARREADY");
+    end
+    waiting_entry = line_info[longint'(axi_araddr[39:4])];
+    cycles(250);
+    if (!axi_arvalid || line_info[longint'(axi_araddr[39:4])] != waiting_entry)
+      fail("bench: the held data read left AR before the fabric reset");
+    fabric_reset_pulse();
+    held_ar_channel = -1;
+    finish_drained();
+    begin
+      int channel = entry_channel(waiting_entry);
+      int frame = entry_frame(waiting_entry);
+      int word = 2 * entry_line(waiting_entry);
+      int affected = 0;
+      int lost = 0;
+      // An underrun before the read's row is allowed, since the hold also starves the channel
+      if (word == 0 ? frame_outcome[channel][frame] != SKIPPED
+                    : frame_outcome[channel][frame] != ABORTED || frame_abort_word[channel][frame] > word)
+        fail($sformatf("fabric reset: channel %0d frame %0d, whose read of byte %0d waited on AR, has outcome %0d at word %0d; expected %s",
+                       channel, frame, 8 * word, frame_outcome[channel][frame], frame_abort_word[channel][frame],
+                       word == 0 ? "skipped" : $sformatf("abort by word %0d", word)));
+      if (frame_done[channel][frame] != 2)
+        fail($sformatf("fabric reset: channel %0d frame %0d, whose read waited on AR, has FRAME_DONE %0d, expected lost",
+                       channel, frame, frame_done[channel][frame]));
+      foreach (streaming[i])
+        for (int f = 0; f < frame_count[streaming[i]]; f++)
+          if (frame_reset_loss[streaming[i]][f] && !(streaming[i] == channel && f == frame)) begin
+            affected++;
+            lost += frame_done[streaming[i]][f] == 2;
+          end
+      $display("fabric reset: read of channel %0d frame %0d byte %0d lost on AR; of %0d other frames in progress, %0d lost a read",
+               channel, frame, 8 * word, affected, lost);
+    end
 
     // CUT READ IN PAGE 97
     // Pages are taken lowest first, so the data read that follows 97 takes from an empty pool

@@ -227,8 +227,41 @@ module kemi_txbm_tb_host (
     entry = line_info[line];
     if (entry_epoch(entry) != epoch || entry_kind(entry) != LINE_DATA)
       return;
+    if (lost_presented.exists(line) && lost_presented[line] == entry)
+      fail($sformatf("AXI read at %h of channel %0d frame %0d was on AR when the fabric reset began, so it is lost, but it is presented again",
+                     address, entry_channel(entry), entry_frame(entry)));
     if (entry_line(entry) == 0)
       note_first_fetch(entry_channel(entry), entry_frame(entry), $realtime);
+  endfunction
+
+  // A read that waited on AR when the reset began is lost like an accepted one that has no beat
+  // handed over. It is put behind the accepted reads.
+  function automatic void add_waiting_read();
+    read_t r;
+    longint unsigned entry;
+    r.line = longint'(ar_waiting_address[39:4]);
+    if (!line_info.exists(r.line))
+      return;
+    entry = line_info[r.line];
+    if (entry_epoch(entry) != epoch)
+      return;
+    r.epoch = epoch;
+    r.channel = entry_channel(entry);
+    r.frame = entry_kind(entry) == LINE_DATA ? entry_frame(entry) : NO_FRAME;
+    r.beats = int'(ar_waiting_length) + 1;
+    r.first_line = entry_kind(entry) == LINE_DATA ? entry_line(entry) : 0;
+    r.data_beats = r.beats;
+    r.header = 64'd0;
+    r.header_frame = NO_FRAME;
+    r.ready_time = $realtime;
+    r.accept_time = $realtime;
+    r.blocked_at_accept = host_blocked;
+    r.error = 0;
+    r.data_error = 0;
+    if (r.frame != NO_FRAME)
+      lost_presented[r.line] = entry;
+    channel_outstanding[r.channel]++;
+    reads.push_back(r);
   endfunction
 
   // BEAT CONTENT
@@ -339,6 +372,9 @@ module kemi_txbm_tb_host (
 
   // FABRIC RESET
   function automatic void lose_reads();
+    if (ar_waiting_at_reset)
+      add_waiting_read();
+    ar_waiting_at_reset = 0;
     foreach (reads[i])
       if (reads[i].channel >= 0 && reads[i].epoch == epoch)
         channel_outstanding[reads[i].channel]--;

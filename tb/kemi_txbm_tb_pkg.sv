@@ -146,6 +146,12 @@ package kemi_txbm_tb_pkg;
   bit marker_watch = 0;
   int marker_phases [8];             // failed beats by core cycle after the channel's last request
 
+  // READ ON AR AT A FABRIC RESET
+  bit ar_waiting_at_reset = 0;
+  logic [39:0] ar_waiting_address;
+  logic [7:0] ar_waiting_length;
+  longint unsigned lost_presented [longint unsigned];   // line entry of a lost read that had been presented
+
   // COMPLETION STATE
   int done_next [MAX_CHANNELS];
   longint frames_done_total;
