@@ -926,6 +926,21 @@ counters against what the testbench saw. Sign-off allows at most twelve
 runs, together under 40 seconds, so related cases share a run. A run is
 chosen with ``+test=NAME`` and takes the channel count from ``ID``.
 
+Two checks apply in every run:
+
+* The first fetch of a depth-1 channel's frame. The testbench cannot see
+  the segment, so it counts the words of earlier frames that had landed on
+  AXI before the fetch was presented on AR and were requested after it. A
+  depth-1 channel decides a fetch only while it holds no page and no read,
+  so all of these words were staged at the decision, and more than the
+  trigger plus one fails the run. Words read between the decision and AR
+  are not counted, so the check is a lower bound.
+* Reads at a fabric reset. A read on AR when ``rst_fabric_n`` falls counts
+  as lost, whether or not ``axi_arready`` was high, and it fails the run if
+  it is presented again. A read that the block may have decided but not
+  presented cannot be seen, so every frame in progress may either lose its
+  next read or go on, and each outcome is then held to its own rules.
+
 .. list-table::
    :header-rows: 1
 
@@ -958,7 +973,12 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
      - 4 channels of short frames, host latency stepped in 0.37 ns so that
        rows land in every cycle of a channel's request period
      - the row's data or the result without the row, never stale or
-       repeated data
+       repeated data. A second phase fails the second read of every 96-byte
+       frame on four depth-1 channels (trigger 3, 32-byte chunks), so that
+       its abort marker is copied while the frame's first row is read, and
+       sweeps the failed beat over every cycle of the request period. Each
+       frame must end with exactly one abort, and no abort may follow
+       outside a frame
    * - ``overrate``
      - two channels requested every fourth cycle each, one of them with a
        16,383-byte frame
@@ -985,7 +1005,11 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        that are never requested hold 97 pages, so that the next data read
        lands in page 97 (pages are taken lowest first), cuts that read
        once two of its rows have landed, and checks the abort at word 8,
-       ``FRAME_DONE`` with bit 59, the next frame and every page returned
+       ``FRAME_DONE`` with bit 59, the next frame and every page returned.
+       Before it, the fabric is reset while a data read of eight streaming
+       channels waits for ``axi_arready`` with others decided behind it.
+       That read must be lost (abort at its row, or the frame skipped at
+       its first row, and bit 59) and never presented again
    * - ``backpressure``
      - ``qm_cpl_ready`` held low for stretches of 200 to 800 cycles
      - slot responses unaffected, record order as specified, ``PAGES``
@@ -1020,8 +1044,10 @@ chosen with ``+test=NAME`` and takes the channel count from ``ID``.
        and the ``STOP``
        outcomes of the interface (results, reads, ``FRAME_DONE`` records,
        ``SETUP`` rejected while reads are outstanding, restart at the first
-       frame without a record), and no underrun of the restarted channel,
-       requested at the per-channel limit, on a row that has landed
+       frame without a record). The restarted channel gets three
+       1,518-byte frames without link records and is requested at the
+       per-channel limit, so from its first word every request must get
+       data, with no abort and no idle result at a frame boundary
 
 The full-rate windows are as short as their statistics allow, because the
 twelve runs must stay within 40 s of simulation together:
@@ -1115,6 +1141,17 @@ this is an open failure of the block or of the per-channel limit as the
 interface states it. At seeds 3 and 5 the dropped rows still hold 4 pages
 when ``DEEP_PAGES`` is read 16 cycles later, which is how the run failed at
 seed 3 before the underrun was checked.
+
+With the checks of the run record Four new bench checks, on the RTL of
+commit 4e97cf4, 210 of the 240 runs at seeds 1 to 20 pass:
+
+* ``stalled_channels`` fails at 19 seeds, every time on an abort of the
+  restarted channel at the per-channel limit on data that landed 136 to
+  1,508 cycles before the request. No idle result at a frame boundary was
+  seen.
+* ``landing`` fails at 11 seeds on a second abort result after the abort
+  marker's, outside a frame, and at seed 1 also on a first fetch with three
+  words of the previous frame staged at trigger 1.
 
 Beyond the runs:
 

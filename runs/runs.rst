@@ -408,3 +408,13 @@ not produce the figure.
      - -
      - 112,756 cells after synthesis
      - 19_per_channel_clock_gates.rst
+   * - bench_checks, the twelve runs at seeds 1 to 20 with checks of the depth-1 first fetch, the per-channel limit, abort markers and reads on AR at a fabric reset
+     - dea2b38 (bench), RTL 4e97cf4
+     - RTL simulation, seeds 1 to 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22_bench_checks.rst
