@@ -146,6 +146,9 @@ module kemi_txbm_tb;
 
   function automatic void finish_run();
     finished = 1;
+    if (first_fetches_seen > 0)
+      $display("first fetches of depth-1 frames: %0d checked, at most %0d words of earlier frames staged at one", first_fetches_seen,
+               first_fetch_most);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -755,11 +758,12 @@ module kemi_txbm_tb;
       give_up_after(limit, $sformatf("DEEP_PAGES to fall to 0 after STOP (%0d)", value));
     end while (value != 0);
 
-    // The last deep channel starts again at its cut frame's record, with one request in four. It
-    // is requested only once its new data has landed, and must still close the frame that STOP
-    // left open. One request in four is the per-channel limit, so it may not underrun on a row
-    // that has landed. A fetch decided just before the STOP still reaches AXI, and SETUP is
-    // rejected until it is complete, so the host first waits for the channel's reads to end.
+    // The last deep channel starts again at its cut frame's record, on three frames of 1,518 bytes,
+    // with one request in four. It is requested only once its new data has landed, and must still
+    // close the frame that STOP left open. Such a channel supplies 1 byte a cycle, its share of the
+    // calendar, so from its first word on every request must get data, at frame boundaries too. A
+    // fetch decided just before the STOP still reaches AXI, and SETUP is rejected until it is
+    // complete, so the host first waits for the channel's reads to end.
     restarted = deep[3];
     limit = $realtime + 3000.0;
     do begin
@@ -770,7 +774,7 @@ module kemi_txbm_tb;
       end
       cycles(100);
     end while (stop_reads[restarted] != reads_seen || channel_outstanding[restarted] != 0);
-    setup(restarted, 1, restart_chain(restarted, 1), 1, 0, 1);
+    setup(restarted, 1, restart_chain(restarted, 3, 1518), 1, 0, 1);
     limit = $realtime + 4000.0;
     while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]
            || !bursts[restarted][$].landed) begin
@@ -778,7 +782,7 @@ module kemi_txbm_tb;
       give_up_after(limit, "data of the restarted channel");
     end
     cycles(50);
-    underrun_only_when_dry[restarted] = 1;
+    full_rate_from[restarted] = restart_first[restarted];
     boost_channel = restarted;
 
     window_finish(pages_peak);
@@ -805,12 +809,14 @@ module kemi_txbm_tb;
     if (setup_outstanding[running] == 0)
       fail($sformatf("channel %0d had no read outstanding when its SETUP after STOP was taken", running));
 
-    limit = $realtime + 6000.0;
-    while (slot_frame[restarted] <= restart_first[restarted] || done_next[restarted] <= restart_first[restarted]) begin
+    limit = $realtime + 9000.0;
+    while (slot_frame[restarted] < frame_count[restarted] || done_next[restarted] < frame_count[restarted]) begin
       cycles(16);
-      give_up_after(limit, $sformatf("the restarted channel %0d to send its frame", restarted));
+      give_up_after(limit, $sformatf("the restarted channel %0d to send its frames", restarted));
     end
     boost_channel = -1;
+    full_rate_from[restarted] = -1;
+    full_rate_started[restarted] = 0;
 
     calendar_on = 0;
     cycles(16);
@@ -933,6 +939,68 @@ module kemi_txbm_tb;
       setup(list[i], i < 2 ? 0 : 1, build_chain(list[i], 10, 1, 100, 10), 1, 0);
     finish_drained();
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
+    marker_against_read();
+  endtask
+
+  // ABORT MARKER AGAINST A SLOT READ
+  // Depth-1 channels with trigger 3 fetch their 96-byte frames one 32-byte row at a time, so the
+  // second read of a frame goes once word 0 has been sent. That read fails at its first beat, and
+  // the refill copies its abort marker into the free segment row while words 1 to 3 are read. The
+  // host latency steps by 0.37 ns a read over 55 steps, about two request periods, so the failed
+  // beat lands in every cycle of the channel's request period, and the run fails unless it did.
+  // The four channels make 12 reads a round, so the step count must share no factor with 12. Each
+  // frame must end with one abort, at the marker's row or before it, and no abort may follow
+  // outside a frame.
+  task automatic marker_against_read();
+    int list [$] = '{14, 15, 16, 17};
+    int first [$];
+    int at_marker = 0;
+    int before_marker = 0;
+    string phases = "";
+
+    host_latency = 5.0;
+    host_latency_sweep = 0.37;
+    host_latency_span = 55.0 * 0.37;
+    reg_write(REG_CLASS0 + 2, 32'h0000_3001);   // depth 1, 32-byte chunks, trigger 3
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    marker_watch = 1;
+    foreach (list[i]) begin
+      first.push_back(frame_count[list[i]]);
+      start_chain(list[i], region(list[i], 1));
+      for (int f = 0; f < 16; f++) begin
+        add_frame(list[i], 96);
+        error_line[frame_address[list[i]][first[i] + f][39:4] + 36'd3] = 2'b10;
+      end
+      setup(list[i], 2, frame_address[list[i]][first[i]], 1, 0);
+    end
+    finish_drained();
+    marker_watch = 0;
+
+    foreach (list[i]) begin
+      int ended = 0;
+      for (int f = first[i]; f < frame_count[list[i]]; f++) begin
+        if (frame_outcome[list[i]][f] != ABORTED) begin
+          fail($sformatf("channel %0d: frame %0d with a failed second read has outcome %0d, expected aborted", list[i], f,
+                         frame_outcome[list[i]][f]));
+          continue;
+        end
+        ended++;
+        if (frame_abort_row[list[i]][f] >= 0 && 8 * frame_abort_word[list[i]][f] == frame_abort_row[list[i]][f])
+          at_marker++;
+        else
+          before_marker++;
+      end
+      if (channel_aborts[list[i]] != ended)
+        fail($sformatf("channel %0d: %0d abort results for %0d aborted frames", list[i], channel_aborts[list[i]], ended));
+    end
+    for (int p = 0; p < 8; p++) begin
+      phases = {phases, $sformatf(" %0d", marker_phases[p])};
+      if (marker_phases[p] == 0)
+        fail($sformatf("bench: no failed beat landed in cycle %0d after its channel's request while the frame was open", p));
+    end
+    $display("marker: failed beats by cycle after the request:%s", phases);
+    $display("marker: %0d frames aborted at the marker row, %0d before it", at_marker, before_marker);
   endtask
 
   // CHANNELS ABOVE THEIR LIMIT
@@ -1138,8 +1206,12 @@ module kemi_txbm_tb;
     return 0;
   endfunction
 
+  // A read on AR when the reset begins has been presented, so the host model counts it as lost
   task automatic fabric_reset_pulse();
     #0.3;
+    ar_waiting_at_reset = axi_arvalid;
+    ar_waiting_address = axi_araddr;
+    ar_waiting_length = axi_arlen;
     rst_fabric_n = 0;
     repeat (40)
       @(posedge clk_fabric);
@@ -1169,6 +1241,8 @@ module kemi_txbm_tb;
     int held_word [$];
     int holders [$];
     int high_page_channel = 45;
+    int streaming [$];
+    longint unsigned waiting_entry;
     logic [31:0] value;
 
     for (int i = 0; i < 16; i++)
@@ -1439,6 +1513,58 @@ module kemi_txbm_tb;
                        frame_abort_word[held_channel[i]][held_frame[i]], frame_done[held_channel[i]][held_frame[i]], held_word[i]));
     $display("fabric reset: %0d rounds behind a busy refill, %0d frames skipped, %0d abort results", held_channel.size(),
              skipped_total, slot_abort_total);
+
+    // READ WAITING ON AR
+    // Eight streaming channels queue their reads behind a data read that waits for ARREADY when
+    // the fabric is reset. That read was presented, so it is lost: its frame aborts at the read's
+    // row, or is skipped at its first row, with FRAME_DONE lost, and the read never comes again.
+    // Each read decided behind it may be lost the same way or be issued after the reset, and the
+    // host model accepts either for every frame in progress.
+    for (int i = 0; i < 8; i++)
+      streaming.push_back(250 + 2 * i);
+    host_latency = 100.0;
+    calendar_round_robin(streaming, 2);
+    calendar_on = 1;
+    foreach (streaming[i])
+      setup(streaming[i], 2, build_chain(streaming[i], 2, 200, 500, 0), 1, 0);
+    cycles(300);
+    held_ar_channel = HOLD_ANY;
+    limit = $realtime + 2000.0;
+    while (!held_ar_waiting) begin
+      cycles(1);
+      give_up_after(limit, "a data read waiting for ARREADY");
+    end
+    waiting_entry = line_info[longint'(axi_araddr[39:4])];
+    cycles(250);
+    if (!axi_arvalid || line_info[longint'(axi_araddr[39:4])] != waiting_entry)
+      fail("bench: the held data read left AR before the fabric reset");
+    fabric_reset_pulse();
+    held_ar_channel = -1;
+    finish_drained();
+    begin
+      int channel = entry_channel(waiting_entry);
+      int frame = entry_frame(waiting_entry);
+      int word = 2 * entry_line(waiting_entry);
+      int affected = 0;
+      int lost = 0;
+      // An underrun before the read's row is allowed, since the hold also starves the channel
+      if (word == 0 ? frame_outcome[channel][frame] != SKIPPED
+                    : frame_outcome[channel][frame] != ABORTED || frame_abort_word[channel][frame] > word)
+        fail($sformatf("fabric reset: channel %0d frame %0d, whose read of byte %0d waited on AR, has outcome %0d at word %0d; expected %s",
+                       channel, frame, 8 * word, frame_outcome[channel][frame], frame_abort_word[channel][frame],
+                       word == 0 ? "skipped" : $sformatf("abort by word %0d", word)));
+      if (frame_done[channel][frame] != 2)
+        fail($sformatf("fabric reset: channel %0d frame %0d, whose read waited on AR, has FRAME_DONE %0d, expected lost",
+                       channel, frame, frame_done[channel][frame]));
+      foreach (streaming[i])
+        for (int f = 0; f < frame_count[streaming[i]]; f++)
+          if (frame_reset_loss[streaming[i]][f] && !(streaming[i] == channel && f == frame)) begin
+            affected++;
+            lost += frame_done[streaming[i]][f] == 2;
+          end
+      $display("fabric reset: read of channel %0d frame %0d byte %0d lost on AR; of %0d other frames in progress, %0d lost a read",
+               channel, frame, 8 * word, affected, lost);
+    end
 
     // CUT READ IN PAGE 97
     // Pages are taken lowest first, so the data read that follows 97 takes from an empty pool
@@ -1880,6 +2006,9 @@ module kemi_txbm_tb;
         send(packet);
       end
     cycles(200);
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_CLASS0 + k, class_values[k], "CLASS after packets of unlisted types");
+    expect_reg(REG_DEEP_LIMIT, 32'h0000_00C8, "DEEP_LIMIT after packets of unlisted types");
 
     // Class table for the traffic below
     reg_write(REG_CLASS0 + 1, 32'h0000_2100);   // depth 0 acts as 1

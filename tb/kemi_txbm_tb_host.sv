@@ -218,6 +218,52 @@ module kemi_txbm_tb_host (
     reads.push_back(r);
   endfunction
 
+  // READ PRESENTED ON AR
+  function automatic void read_presented(logic [39:0] address);
+    longint unsigned line = longint'(address[39:4]);
+    longint unsigned entry;
+    if (!line_info.exists(line))
+      return;
+    entry = line_info[line];
+    if (entry_epoch(entry) != epoch || entry_kind(entry) != LINE_DATA)
+      return;
+    if (lost_presented.exists(line) && lost_presented[line] == entry)
+      fail($sformatf("AXI read at %h of channel %0d frame %0d was on AR when the fabric reset began, so it is lost, but it is presented again",
+                     address, entry_channel(entry), entry_frame(entry)));
+    if (entry_line(entry) == 0)
+      note_first_fetch(entry_channel(entry), entry_frame(entry), $realtime);
+  endfunction
+
+  // A read that waited on AR when the reset began is lost like an accepted one that has no beat
+  // handed over. It is put behind the accepted reads.
+  function automatic void add_waiting_read();
+    read_t r;
+    longint unsigned entry;
+    r.line = longint'(ar_waiting_address[39:4]);
+    if (!line_info.exists(r.line))
+      return;
+    entry = line_info[r.line];
+    if (entry_epoch(entry) != epoch)
+      return;
+    r.epoch = epoch;
+    r.channel = entry_channel(entry);
+    r.frame = entry_kind(entry) == LINE_DATA ? entry_frame(entry) : NO_FRAME;
+    r.beats = int'(ar_waiting_length) + 1;
+    r.first_line = entry_kind(entry) == LINE_DATA ? entry_line(entry) : 0;
+    r.data_beats = r.beats;
+    r.header = 64'd0;
+    r.header_frame = NO_FRAME;
+    r.ready_time = $realtime;
+    r.accept_time = $realtime;
+    r.blocked_at_accept = host_blocked;
+    r.error = 0;
+    r.data_error = 0;
+    if (r.frame != NO_FRAME)
+      lost_presented[r.line] = entry;
+    channel_outstanding[r.channel]++;
+    reads.push_back(r);
+  endfunction
+
   // BEAT CONTENT
   function automatic logic [127:0] beat_data(read_t r, int index);
     longint unsigned entry;
@@ -269,6 +315,7 @@ module kemi_txbm_tb_host (
       if (failed && !header_beat && !r.data_error) begin
         reads[0].data_error = 1;
         frame_error[r.channel][r.frame] = 1;
+        note_marker_beat(r.channel, r.frame);
         if (16 * (r.first_line + r.data_beats) >= frame_length[r.channel][r.frame])
           frame_last_error[r.channel][r.frame] = 1;
         note_loss(r.channel, r.frame);
@@ -325,6 +372,9 @@ module kemi_txbm_tb_host (
 
   // FABRIC RESET
   function automatic void lose_reads();
+    if (ar_waiting_at_reset)
+      add_waiting_read();
+    ar_waiting_at_reset = 0;
     foreach (reads[i])
       if (reads[i].channel >= 0 && reads[i].epoch == epoch)
         channel_outstanding[reads[i].channel]--;
@@ -435,6 +485,8 @@ module kemi_txbm_tb_host (
     new_request = axi_arvalid && (!last_arvalid || last_arready);
     if (new_request)
       present_time = $realtime;
+    if (judged && active && new_request)
+      read_presented(axi_araddr);
     if (judged && active && new_request && core_reset_edges > 6)
       fail($sformatf("read at %h issued during the core reset", axi_araddr));
 

@@ -116,12 +116,41 @@ package kemi_txbm_tb_pkg;
   bit underrun_only_when_dry [MAX_CHANNELS];   // an abort must replace a word that had not landed
   real gap_start [MAX_CHANNELS];     // request of the last word of the last frame sent, or -1
   int gap_idles [MAX_CHANNELS];      // idle results in the window since then
+  real last_request [MAX_CHANNELS];  // latest request judged, or -1
+  int full_rate_from [MAX_CHANNELS]; // frame from which every request must get data, or -1
+  bit full_rate_started [MAX_CHANNELS];
   int started_channels;
   longint slot_data_total;
   longint slot_idle_total;
   longint slot_abort_total;
   longint skipped_total;
   longint rule_errors_expected;
+
+  // FIRST FETCHES OF DEPTH-1 FRAMES
+  // Words of earlier frames that had landed before the fetch was presented on AR and were requested
+  // after it. A depth-1 channel decides a fetch only while it holds no page and no read, so all of
+  // them sat in its segment when the fetch was decided.
+  typedef struct {
+    int frame;
+    real presented;
+    int trigger;
+    int landed_frame;      // data had landed up to this frame
+    int landed_bytes;      // and up to this byte of it
+    int unread;
+  } first_fetch_t;
+  first_fetch_t first_fetches [MAX_CHANNELS][$];
+  int first_fetches_seen = 0;
+  int first_fetch_most = 0;          // most unread words counted against one fetch
+
+  // ABORT MARKERS AROUND A REQUEST
+  bit marker_watch = 0;
+  int marker_phases [8];             // failed beats by core cycle after the channel's last request
+
+  // READ ON AR AT A FABRIC RESET
+  bit ar_waiting_at_reset = 0;
+  logic [39:0] ar_waiting_address;
+  logic [7:0] ar_waiting_length;
+  longint unsigned lost_presented [longint unsigned];   // line entry of a lost read that had been presented
 
   // COMPLETION STATE
   int done_next [MAX_CHANNELS];
@@ -382,6 +411,10 @@ package kemi_txbm_tb_pkg;
     tail_idles[channel] = -1;
     underrun_only_when_dry[channel] = 0;
     gap_start[channel] = -1.0;
+    last_request[channel] = -1.0;
+    full_rate_from[channel] = -1;
+    full_rate_started[channel] = 0;
+    first_fetches[channel].delete();
     gap_idles[channel] = 0;
     done_next[channel] = 0;
     abort_events[channel].delete();
@@ -514,6 +547,7 @@ package kemi_txbm_tb_pkg;
       return;
     stop_time[channel] = now;
     stop_reads[channel] = 0;
+    first_fetches[channel].delete();
     stop_required[channel] = done_next[channel];
     for (int f = done_next[channel]; f < frame_count[channel]; f++)
       if (frame_last_present[channel][f] >= 0.0 && frame_last_present[channel][f] < now)
@@ -526,11 +560,12 @@ package kemi_txbm_tb_pkg;
   endfunction
 
   // The host rewrites the records from the first frame without FRAME_DONE in place, with new
-  // frame data, and ends the chain after them with a stop record.
-  function automatic logic [39:0] restart_chain(int channel, int frames);
+  // frame data, and ends the chain after them with a stop record. With a length the new frames
+  // follow each other from that record on, with no link between them.
+  function automatic logic [39:0] restart_chain(int channel, int frames, int length = 0);
     int from = done_next[channel];
     int first = frame_count[channel];
-    logic [39:0] next;
+    logic [39:0] next = frame_address[channel][from];
     longint unsigned stale [$];
     check_stop_records(channel);
     if (slot_open[channel]) begin
@@ -545,12 +580,12 @@ package kemi_txbm_tb_pkg;
         stale.push_back(line);
     foreach (stale[i])
       final_header_reads.delete(stale[i]);
-    for (int i = 0; i < frames && from + i < first; i++) begin
+    for (int i = 0; i < frames && (length > 0 || from + i < first); i++) begin
       int index = frame_count[channel];
-      int length = frame_length[channel][from + i];
-      logic [39:0] address = frame_address[channel][from + i];
-      int lines = (length + 15) / 16;
-      frame_length[channel][index] = length;
+      int bytes = length > 0 ? length : frame_length[channel][from + i];
+      logic [39:0] address = length > 0 ? next : frame_address[channel][from + i];
+      int lines = (bytes + 15) / 16;
+      frame_length[channel][index] = bytes;
       frame_address[channel][index] = address;
       clear_frame(channel, index);
       frame_count[channel] = index + 1;
@@ -559,11 +594,12 @@ package kemi_txbm_tb_pkg;
         data_fetched.delete(address[39:4] + 36'(l + 1));
         handed.delete(longint'(address[39:4]) + longint'(l + 1));
       end
-      put_header(address, frame_header(length), channel, index);
+      put_header(address, frame_header(bytes), channel, index);
       next = address + 40'd16 + 40'(16 * lines);
     end
     put_header(next, 64'd0, channel, NO_FRAME);
     chain_tail[channel] = next;
+    links_pending[channel] = 0;
     slot_frame[channel] = first;
     slot_open[channel] = 0;
     slot_word[channel] = 0;
@@ -647,6 +683,76 @@ package kemi_txbm_tb_pkg;
     return 0;
   endfunction
 
+  // FIRST FETCH OF A DEPTH-1 FRAME
+  // Reads land in order, so the last burst that had landed when the fetch was presented marks how
+  // far the data of earlier frames had landed.
+  function automatic void note_first_fetch(int channel, int frame, real presented);
+    first_fetch_t check;
+    if (depth_of(channel) != 1 || stopped_at(channel, presented) || slot_frame[channel] >= frame)
+      return;
+    check.frame = frame;
+    check.presented = presented;
+    check.trigger = trigger_of(channel);
+    check.landed_frame = -1;
+    check.landed_bytes = 0;
+    check.unread = 0;
+    for (int i = bursts[channel].size() - 1; i >= 0; i--)
+      if (bursts[channel][i].landed && bursts[channel][i].landed_time < presented && bursts[channel][i].frame < frame) begin
+        check.landed_frame = bursts[channel][i].frame;
+        check.landed_bytes = 16 * (bursts[channel][i].last_line + 1);
+        break;
+      end
+    first_fetches[channel].push_back(check);
+    first_fetches_seen++;
+  endfunction
+
+  function automatic void count_first_fetch(int channel, int frame, int word, real request_time);
+    foreach (first_fetches[channel][i]) begin
+      first_fetch_t check = first_fetches[channel][i];
+      if (frame >= check.frame || request_time <= check.presented)
+        continue;
+      if (frame > check.landed_frame || (frame == check.landed_frame && 8 * word >= check.landed_bytes))
+        continue;
+      first_fetches[channel][i].unread++;
+      if (check.unread + 1 > first_fetch_most)
+        first_fetch_most = check.unread + 1;
+      if (check.unread + 1 == check.trigger + 2)
+        fail($sformatf("channel %0d: first fetch of frame %0d presented at %0.3f ns with at least %0d words of earlier frames staged and unread, trigger %0d",
+                       channel, check.frame, check.presented, check.trigger + 2, check.trigger));
+    end
+  endfunction
+
+  function automatic void retire_first_fetches(int channel);
+    while (first_fetches[channel].size() > 0 && first_fetches[channel][0].frame <= slot_frame[channel])
+      void'(first_fetches[channel].pop_front());
+  endfunction
+
+  // FULL RATE AT THE PER-CHANNEL LIMIT
+  function automatic string word_landing(int channel, int frame, int word, real request_time);
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2)
+        return bursts[channel][i].landed
+               ? $sformatf("its data landed at %0.3f ns, %0.0f cycles before the request", bursts[channel][i].landed_time,
+                           (request_time - bursts[channel][i].landed_time) / core_period)
+               : "its data had not landed";
+    return "its data was not fetched yet";
+  endfunction
+
+  // An idle result between frames is allowed only behind link records, within their bound
+  function automatic bit link_gap_allowed(int channel, int frame, real request_time);
+    int links = frame < frame_count[channel] ? frame_links[channel][frame] : 0;
+    return links > 0 && gap_start[channel] >= 0.0 && request_time - gap_start[channel] <= real'(LINK_GAP_CYCLES * links) * core_period;
+  endfunction
+
+  // ABORT MARKERS
+  function automatic void note_marker_beat(int channel, int frame);
+    int phase;
+    if (!marker_watch || !slot_open[channel] || slot_frame[channel] != frame || last_request[channel] < 0.0)
+      return;
+    phase = int'($floor(($realtime - last_request[channel]) / core_period)) % 8;
+    marker_phases[phase]++;
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -664,6 +770,8 @@ package kemi_txbm_tb_pkg;
     // Requests of a stopped channel are left out of the full-rate window.
     if (stopped)
       counted = 0;
+    last_request[channel] = request_time;
+    retire_first_fetches(channel);
 
     if (trace)
       $display("%0.3f slot %0d: valid %0d abort %0d sop %0d eop %0d bytes %0d data %h (frame %0d word %0d open %0d)",
@@ -714,6 +822,10 @@ package kemi_txbm_tb_pkg;
       end
       if (slot_open[channel])
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
+      else if (full_rate_started[channel] && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
+               && !link_gap_allowed(channel, frame, request_time))
+        fail($sformatf("%s: idle before frame %0d at the per-channel limit, %0.0f cycles after the last word before it, with %0d link records between",
+                       where, frame, (request_time - gap_start[channel]) / core_period, frame_links[channel][frame]));
       return;
     end
 
@@ -726,7 +838,10 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: abort outside a frame (next frame %0d)", where, frame));
         return;
       end
-      if (underrun_only_when_dry[channel] && !stopped)
+      if (full_rate_started[channel] && !stopped)
+        fail($sformatf("%s: abort at word %0d of frame %0d at the per-channel limit, where every request must get data (%s)",
+                       where, word, frame, word_landing(channel, frame, word, request_time)));
+      else if (underrun_only_when_dry[channel] && !stopped)
         foreach (bursts[channel][i])
           if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2
               && bursts[channel][i].landed && bursts[channel][i].landed_time < request_time - 200.0)
@@ -751,6 +866,7 @@ package kemi_txbm_tb_pkg;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
       note_abort_event(channel, request_time + 2.0 * core_period);
+      retire_first_fetches(channel);
       return;
     end
 
@@ -807,6 +923,10 @@ package kemi_txbm_tb_pkg;
       end
     end
 
+    if (full_rate_from[channel] >= 0 && frame >= full_rate_from[channel])
+      full_rate_started[channel] = 1;
+    count_first_fetch(channel, frame, word, request_time);
+
     length = frame_length[channel][frame];
     expected = frame_word(channel, frame, word);
     if (data !== expected)
@@ -827,6 +947,7 @@ package kemi_txbm_tb_pkg;
       slot_open[channel] = 0;
       slot_word[channel] = 0;
       slot_frame[channel] = frame + 1;
+      retire_first_fetches(channel);
     end else begin
       slot_word[channel] = word + 1;
     end
