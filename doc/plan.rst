@@ -394,8 +394,9 @@ Urgent copies come first at every step where copies wait:
 * The group stage works from two registered summaries of each group, one of
   its eligible channels and one of its eligible urgent channels. While any
   group has an eligible urgent channel, the stage picks round-robin among
-  those groups only, and the grant is urgent. It then also moves past a
-  loaded group that is not urgent and cannot pick.
+  those groups only, and the grant is urgent. When it had such a group in
+  the cycle before, it also moves past a loaded group that is not urgent and
+  cannot pick.
 * The summary still shows an urgent channel for a few cycles after it has
   been granted, so a group is left out of the urgent summary while an urgent
   grant, load, request or S1 operation of that group is on its way. Without
@@ -1327,17 +1328,16 @@ long against a bound of 820. The idle result of seed 5 is one of them
 (channel 0, a gap of 16 cycles). With the check the twelve runs at seed 1
 take 38.2 s of CPU.
 
-``stalled_channels`` fails at seeds 2, 3 and 5. The restarted channel,
-requested once in eight cycles while the other 380 run at the full rate,
-underruns on rows that landed 260 to 1,280 ns before the request::
+``stalled_channels`` failed at 14 of seeds 2 to 20 while a channel could
+have only one copy in flight. The restarted channel, requested once in eight
+cycles while the other 380 run at the full rate, underran on rows that had
+landed 260 to 1,280 ns before the request::
 
     BENCH FAIL at 12375.725 ns: channel 288 request at 12369.475 ns: abort at word 10 of frame 13, whose data had landed at 12059.870 ns
 
-The interface allows an underrun only when the staged data has run out, so
-this is an open failure of the block or of the per-channel limit as the
-interface states it. At seeds 3 and 5 the dropped rows still hold 4 pages
-when ``DEEP_PAGES`` is read 16 cycles later, which is how the run failed at
-seed 3 before the underrun was checked.
+With the second copy and urgent copies (sections Rows held and Urgent
+copies) it passes at seeds 1 to 20, and so do ``limit`` and ``workload``.
+The idle results of ``limit`` all lie behind link records.
 
 Beyond the runs:
 

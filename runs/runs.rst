@@ -408,3 +408,13 @@ not produce the figure.
      - -
      - 112,756 cells after synthesis
      - 19_per_channel_clock_gates.rst
+   * - so_func, function checks with a second copy in flight and urgent copies
+     - 48acbf6
+     - RTL simulation, coverage and the mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``txbm_refill`` 20,061 cells alone (14,039 before)
+     - 21_per_channel_limit.rst
