@@ -32,8 +32,10 @@ out. Over the macro columns only M6 runs east to west, and it is full there.
 build, so the figures below come from three sources, each named in the
 table:
 
-* the function checks and the flow to global route of commit 4e97cf4, the
-  present RTL (func_ig, gr4e97cf4, `runs/19_per_channel_clock_gates.rst`);
+* the function checks of commit 48acbf6, the present RTL (so_func, run
+  record Per-channel limit under full load), and the flow to global route
+  of commit 4e97cf4, the RTL before the second copy (gr4e97cf4,
+  `runs/19_per_channel_clock_gates.rst`);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517), six router
   rounds, 205 minutes to the end of the sign-off run with 12 threads (ra561026
   and its sign-off run so_ra561026, `runs/16_idle_bench_and_release.rst`);
@@ -41,6 +43,15 @@ table:
 
 The RTL changes are:
 
+* A channel may have a second copy in flight once its segment is empty,
+  and channels that are sent a word while a copy of theirs is in flight are
+  urgent: they are picked, queued and started first (commits c4f552b and
+  48acbf6, specification sections Rows held, Urgent copies and Per-channel
+  limit). `stalled_channels` now passes at seeds 1 to 20 (6 of 20 before),
+  and `limit` and `workload` at 1 to 20. The same commits count two rows for
+  a double copy in the depth-1 fetch trigger and hold an abort marker at F3
+  behind the slot read like a row copy. `txbm_refill` alone grew from 14,039
+  to 20,061 cells.
 * `SETUP` now waits until no copy of the channel is in flight (commit
   b727d7a). The pipeline model found that a copy of a stopped chain can
   commit its row after `SETUP` clears the stopped flag (finding M6 of
@@ -78,20 +89,20 @@ d0d1a9a, 1845f90 and a561026 (2,826 s). A trial of `.ci/run` on commit
 e8d48e8, in a clean clone with an empty `HOME`, passed in 22 minutes, the
 function checks taking 10 of them.
 
-In the table, "func_ig" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit 4e97cf4; "gr4e97cf4" is `make cts` and `make
+In the table, "so_func" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 48acbf6; "gr4e97cf4" is `make cts` and `make
 stage-grt` of commit 4e97cf4 with 8 threads; "ra561026" is
 the flow run and "so_ra561026" its sign-off run; "bench_record" is
 `signoff run --only lock,design,bench --record` on commit 106a792.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | func_ig, 4e97cf4 |
-| underruns in the sustained workload | 0 | 0 (22 pages at the peak) | func_ig, 4e97cf4 |
-| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, func_ig |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; the twelve runs took 11.2 s of CPU together (47.1 s on commit 8d2dfa4, the same machine) | func_ig, 4e97cf4 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.3% | func_ig, 4e97cf4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 85% in control (17 of 20) | func_ig, 4e97cf4 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func, 48acbf6 |
+| underruns in the sustained workload | 0 | 0 (16 pages at the peak) | so_func, 48acbf6 |
+| slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run, so_func |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 12.3 s of RTL simulation (`rtl_simulation_s`) | so_func, 48acbf6 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func, 48acbf6 |
+| mutants caught | 26 of 30, 14 of 20 in control | missed: 83.3% (25 of 30); 80% in control (16 of 20) | so_func, 48acbf6 |
 | cells | about 50,000 | 112,756 after the flow's synthesis (114,197 on RTL 4ba4517), 134,277 placed at the end of ra561026 | gr4e97cf4; so_ra561026 |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off | +104.0 ps placed, -0.6 ps on 1 endpoint after the tree, +0.5 ps at global route (gr4e97cf4); -106.8 ps routed on 33 endpoints (ra561026, no ECO) | gr4e97cf4; so_ra561026 |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off | +47.1 ps placed, +35.1 ps after the tree, +31.2 ps at global route; met routed in ra561026 | gr4e97cf4; so_ra561026 |
@@ -144,8 +155,9 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 4e97cf4
   context write-backs no longer block reads, a landing into an empty chain
   copies its own page, and a depth-1 channel's last read holds at least
   three words. `SETUP` waits for copies in flight (finding M6).
-* The function checks: bench, coverage and mutants pass, and all three run
-  in CI. The pipeline model's counterexample M6 has its bench phase.
+* The function checks: bench and coverage pass, and with the mutant check
+  all three run in CI. The pipeline model's counterexample M6 has its bench
+  phase.
 * Bench time: 11.2 s of CPU for the twelve runs, under a third of the goal.
 * Clock gates of per-channel and per-page state come from synthesis
   (Yosys `clockgate` in `flow/synth.tcl`), and the scan swap joins their
@@ -192,32 +204,25 @@ The 52% starting utilization at 4:1 gives, on the RTL of commit 4e97cf4
 * Clock insertion is over the plan's budget (`check-skew` on ra561026: 634
   and 275 ps against 450 and 150 ps), and the fabric clock's port-register
   skew (49.5 ps in so_ra561026) is 0.5 ps inside its 50 ps limit.
-* The per-channel limit under full load. `stalled_channels` passes at the
-  bench's seed but fails at 14 of seeds 2 to 20 on commit 4e97cf4: under
-  full load the refill's loop for one channel grows to 17 to 22 cycles, past
-  the 16 that the limit of one slot in four needs
-  (`runs/17_refill_under_load.rst`). A fix with a second copy in flight and
-  an urgent pick by request rate passed `stalled_channels`, `limit` and
-  `workload` at seeds 1 to 20 in its trials (`stalled_channels` and `limit`
-  also at 21 to 40) and meets the mutant bar (26 of 30). It is on
-  branch `second-copy` and not merged: a review of its plan text found that
-  a channel at the limit can still get idle results at frame boundaries
-  under that load, and that the text must say which copies allow a second
-  one; its pipeline model and its flow run are not finished.
-* Surviving mutants (func_ig): 27 in the whole draw and 100 in the control
-  draw (page decode bits of the frame-buffer writer, which only mark pages
-  lost that no later step reads), and 95 and 103 in the control draw
-  (`runs/20_mutant_survivors.rst`, where they are numbered 26, 100, 95 and
-  104). The core reset phase of `test=core_reset` now checks every channel
-  at an odd word across a core reset.
-* Weaknesses found and not yet tested: the fabric reset section of the
-  interface does not say whether a fetch picked in the cycle before the
-  fabric is reported down counts as lost; an abort marker may not be held
-  back by the reader's segment read as a row copy is, which could give a
-  second abort outside a frame; and a tighter check of the depth-1 first
-  fetch at the AXI port (on branch `second-copy`) fails `test=landing` on
-  the present RTL, with a first fetch going with three words of the frame
-  before staged where the plan allows two.
+* The per-channel limit under full load. The second copy and urgent copies
+  pass the runs at every seed tried, but the specification's bound on the
+  loop of an urgent copy leaves open a frame start that meets an engine
+  operation of the same channel or a held plain request, and several
+  channels at the limit whose rows become eligible together. The pipeline
+  model does not have the second copy, and the flow has not been run on
+  the new RTL.
+* The mutant check misses its bar by one mutant (so_func: 25 of 30). The
+  engine's wake of channels 199 and 262 (mutants 16 and 21) was caught
+  before only through the underrun that the second copy removes, and the
+  urgent flag set while dropping (23) only reorders copies of a dropping
+  channel. The others are of the kinds found before: page decode bits of
+  the frame-buffer writer (29, 101), the drain (95), the reader's open bit
+  (104), the engine's hold rewrite (30) and a write row of channel 314 (97).
+  The run record Per-channel limit under full load gives each one.
+* The fabric reset section of the interface does not name the few core
+  cycles in which the core side has not yet seen a fabric reset. The RTL
+  loses every read decided before it has seen the reset, which the section
+  allows for reads decided before the reset.
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip on channels deeper than 1. The
   interface allows such a channel at the per-channel limit to run dry for at
