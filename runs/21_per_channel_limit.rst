@@ -138,7 +138,11 @@ Loops above 14 cycles are those with an older urgent copy ahead or a wait
 at admission. In ``limit`` the four channels are urgent together and their
 copies queue behind each other, which the bound counts at 3 cycles each.
 
-The 105 runs took 105.8 s of CPU before and 112.2 s after. ``limit`` gave 22
+At seeds 21 to 40, ``stalled_channels`` passes 5 times on 35189fb and 20
+times on 48acbf6, and ``limit``, ``overrate``, ``underrun``, ``registers``,
+``fabric_reset``, ``landing`` and ``short_frames`` pass at all 20 seeds on
+48acbf6. The 105 runs at seeds 1 to 20 and 1 to 5 took 105.8 s of CPU
+before and 112.2 s after. ``limit`` gave 22
 more idle results over the 20 seeds, all in the gaps that the interface
 allows behind link records, and no idle or abort result elsewhere.
 
