@@ -408,6 +408,16 @@ not produce the figure.
      - -
      - 112,756 cells after synthesis
      - 19_per_channel_clock_gates.rst
+   * - so_func, function checks with a second copy in flight and urgent copies
+     - 48acbf6
+     - RTL simulation, coverage and the mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``txbm_refill`` 20,061 cells alone (14,039 before)
+     - 21_per_channel_limit.rst
    * - bench_checks, the twelve runs at seeds 1 to 20 with checks of the depth-1 first fetch, the per-channel limit, abort markers and reads on AR at a fabric reset
      - dea2b38 (bench), RTL 4e97cf4
      - RTL simulation, seeds 1 to 20
