@@ -34,13 +34,47 @@ straps of the grid clear of the die edge.
 Macro placement
 ---------------
 
-Every macro stands flush with the north core edge, and ``u_ctx0`` stands on
-``u_ctx1``. The script finds each macro as the one block instance below its
-wrapper (``u_fb0`` and so on) and places it with ``place_macro``. That
-command rounds the origin up to the pin grid, so each macro is asked for
-just under one grid step lower and lands at most 48 nm below the edge. The
-fakeram pins are all on the west edge on M4, so R0 faces west and MY faces
-east.
+Every macro stands flush with the north core edge in a column, and
+``u_ctx0`` stands on ``u_ctx1``. The macros are 84 um tall (the context
+macros 42 um each), so every column leaves a strip of 35.9 um under it, and
+each net between the logic on its two sides must pass through that strip or
+over the column on M6. The columns are therefore placed so that no large
+unit has partners on both sides of one.
+
+We counted the nets between units, and between units and macros, in the
+synthesized netlist of commit 4e97cf4 (nets with two to four owners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - nets
+   * - ``u_engine`` and ``u_refill``
+     - 547
+   * - ``u_reader`` and ``u_refill``
+     - 451
+   * - ``u_pages`` and each frame-buffer macro
+     - 266
+   * - ``u_refill`` and each frame-buffer macro
+     - 256
+   * - ``u_engine`` and ``u_context``, ``u_host``, ``u_pages``, ``u_bridge``
+     - 224, 216, 211, 173
+   * - ``u_refill`` and ``u_context``
+     - 173
+   * - ``u_refill`` and each segment macro
+     - 138
+   * - ``u_reader`` and each segment macro
+     - 128
+   * - ``u_context`` and each context macro
+     - 138
+
+The engine is the largest unit (7,358 um2 of the 19,486 um2 of cells at the
+floorplan), and its largest partner is the refill. The refill and the page
+table must face both frame-buffer macros, and the refill and the slot reader
+must face the segment macros. The frame-buffer macros therefore stand on
+either side of one wide channel region that holds the engine, the refill,
+the page table and the AXI bridge, and the context column stands at the
+west edge, away from that traffic, facing the small host region.
 
 .. list-table::
    :header-rows: 1
@@ -49,33 +83,29 @@ east.
      - contents
      - width (um)
      - faces
-   * - host region
-     - ``u_host``, ``u_engine``, logic of ``u_context``
-     - 139.4
-     -
-   * - ``u_ctx0`` over ``u_ctx1``, R0
+   * - ``u_ctx0`` over ``u_ctx1``, MY
      - context store
      - 16.72
-     - west
+     - east
+   * - host region
+     - ``u_host``, ``u_context``
+     - 52.0
+     -
    * - ``u_fb0``, MY
      - frame buffer
      - 33.25
      - east
    * - channel
-     - ``u_pages``, ``u_refill``, ``u_bridge``
-     - 112.8
+     - ``u_engine``, ``u_bridge``, ``u_pages``, ``u_refill``
+     - 207.9
      -
-   * - ``u_fb1``, R0
-     - frame buffer
-     - 33.25
-     - west
-   * - ``u_seg0``, MY
-     - segments of channels 0 to 255
-     - 16.72
-     - east
+   * - ``u_fb1``, R0, and ``u_seg0``, MY
+     - frame buffer, segments of channels 0 to 255
+     - 33.25 + 16.72
+     - west, east
    * - half A
      - status entries 0 to 255 of ``u_reader``
-     - 52.4
+     - 47.2
      -
    * - ``u_seg1``, R0, and ``u_seg2``, MY
      - segments
@@ -83,46 +113,100 @@ east.
      - west, east
    * - half B
      - status entries 256 and up of ``u_reader``
-     - 26.2
+     - 23.6
      -
    * - ``u_seg3``, R0
      - segments of channels 256 to 511
      - 16.72
      - west
 
-Back-to-back macros touch, and ``u_seg3`` ends on the east core edge. The
-macro columns take 150.1 um. The remaining 330.7 um is shared out among the
-four regions in proportion to the cell area of their units in the
-netlist that reaches the floorplan, so that every region starts at the same
-density of 44%. The halves split the slot reader as the segment pairs split
-the channels, by the part of its status entries (``g_entry``) that each
-holds: two thirds and one third at 384 channels. Cells that belong to no
-unit (the reset synchronizers and the top level's wiring) are left out of
-the shares. The strip under the macros is not counted, and it gives the slot
-nets and the buffers of the long nets their room.
+The script finds each macro as the one block instance below its wrapper
+(``u_fb0`` and so on) and places it with ``place_macro``. That command
+rounds the origin up to the pin grid, so each macro is asked for just under
+one grid step lower and lands at most 48 nm below the edge. The fakeram pins
+are all on the west edge on M4, so R0 faces west and MY faces east. The
+fakeram views allow a quarter turn, but a turned macro has its M4 pins on a
+horizontal edge, and the detailed router found no access point for them in
+a trial with one turned ``fakeram_256x64`` (``DRT-0073``), so every macro
+stays upright.
+
+Back-to-back macros touch, ``u_ctx0`` starts on the west core edge and
+``u_seg3`` ends on the east one. The macro columns take 150.1 um. The host
+region is given 52 um, the width of the queue manager's pins above it. The
+remaining 278.7 um is shared out among the other three regions in
+proportion to the cell area of their units in the netlist that reaches the
+floorplan. The halves split the slot reader as the segment pairs split the
+channels, by the part of its status entries (``g_entry``) that each holds:
+two thirds and one third at 384 channels. Cells that belong to no unit (the
+reset synchronizers and the top level's wiring) are left out of the shares.
+The strip under the macros is not counted, and it gives the slot nets and
+the buffers of the long nets their room.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - cell area (um2)
+     - cell area at the floorplan (um2)
      - width (um)
    * - host
-     - 7,358
-     - 139.4
+     - 915
+     - 52.0 (its minimum)
    * - channel
-     - 5,951
-     - 112.8
+     - 12,281
+     - 207.9
    * - half A
-     - 2,762
-     - 52.4
+     - 2,791
+     - 47.2
    * - half B
-     - 1,381
-     - 26.2
+     - 1,396
+     - 23.6
 
 The widths are recomputed on every run from the cells that the run
 synthesizes, so a change of ``CHANNELS`` or of a unit moves the macros with
 it. The order, the orientations and the flush edges do not change.
+
+Nets across the columns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After placement the flow counts the nets whose pins lie on both sides of
+each column (``3_place_crossings.rpt``) against the east-west tracks that
+such a net can take: M4 and M6 in the strip below the column and M6 over
+it, less the M6 straps (0.672 um in every 5.4 um). Each column offers 2,387
+tracks, and the plan keeps every column under 70% of them. In run gr4e97cf4,
+with the context column between the host region and ``u_fb0``, the engine
+straddled both columns. In run fp1 the engine stays in the channel region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - nets, gr4e97cf4
+     - nets, fp1
+     - tracks used, fp1
+   * - ``u_ctx0`` and ``u_ctx1``
+     - 954
+     - 34
+     - 1.4%
+   * - ``u_fb0``
+     - 990
+     - 339
+     - 14.2%
+   * - ``u_fb1``
+     - 806
+     - 609
+     - 25.5%
+   * - ``u_seg0``
+     - 1,344
+     - 410
+     - 17.2%
+   * - ``u_seg1``
+     - 710
+     - 399
+     - 16.7%
+   * - ``u_seg2``
+     - 351
+     - 278
+     - 11.6%
 
 Regions and fences
 ------------------
@@ -213,7 +297,7 @@ span it is centred on and its pitch. The script places them with
      - pins
    * - ``slot_*``, ``clk_core``, ``rst_core_n``
      - south, M5
-     - the line where ``u_seg1`` meets ``u_seg2`` (x = 403.6 um)
+     - the line where ``u_seg1`` meets ``u_seg2`` (x = 425.8 um)
      - 0.192
      - 83
    * - ``qm_*``
@@ -228,8 +312,8 @@ span it is centred on and its pitch. The script places them with
      - 185
    * - ``scan_*``, ``test_mode``
      - west, M4
-     - the core height
-     - 1.056
+     - the strip under the context column
+     - 0.96
      - 34
 
 The clock and reset pins sit in the middle of their groups. ``scan_in[k]``

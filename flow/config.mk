@@ -67,6 +67,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # Repair after the tree runs in the hook, once the SDC has been read again with the tree built.
 export KEMI_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_GATE_LIMIT ?= 8
 export CLOCK_GATE_SPREAD ?= 20
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,7 +21,7 @@ if {[info commands ::kemi_legalize] eq ""} {
 # 139 ps slew, 226 ps after the free flops at FF (clock-tree run of commit 15e096c). A gate's
 # flops are therefore also split until each group spans at most CLOCK_GATE_SPREAD (20 um).
 set block [ord::get_db_block]
-set limit 8
+set limit $::env(CLOCK_GATE_LIMIT)
 set spread [dbu $::env(CLOCK_GATE_SPREAD)]
 set split 0
 set added 0

@@ -10,6 +10,7 @@ set core_north [microns [$core yMax]]
 # region, so that every region starts at the same density.
 set columns_width 0
 set total_area 0
+set region_minimum {}
 foreach entry $::floorplan_columns {
   lassign $entry kind contents
   if {$kind eq "column"} {
@@ -19,7 +20,10 @@ foreach entry $::floorplan_columns {
     }
     set columns_width [expr {$columns_width + $width}]
   } else {
-    lassign $entry kind name units
+    lassign $entry kind name units minimum
+    if {$minimum ne ""} {
+      dict set region_minimum $name $minimum
+    }
     set area 0
     foreach {unit share} $units {
       set area [expr {$area + [unit_share $unit $share] * [unit_area $unit]}]
@@ -33,6 +37,24 @@ if {$total_area <= 0} {
 }
 set free_width [expr {[microns [$core dx]] - $columns_width}]
 
+# A region that needs more width than its cells, for its pins, gets its minimum, and the others
+# share the rest by area.
+set region_widths {}
+set shared_width $free_width
+set shared_area $total_area
+dict for {name area} $region_areas {
+  if {[dict exists $region_minimum $name] && $free_width * $area / $total_area < [dict get $region_minimum $name]} {
+    dict set region_widths $name [dict get $region_minimum $name]
+    set shared_width [expr {$shared_width - [dict get $region_minimum $name]}]
+    set shared_area [expr {$shared_area - $area}]
+  }
+}
+dict for {name area} $region_areas {
+  if {![dict exists $region_widths $name]} {
+    dict set region_widths $name [expr {$shared_width * $area / $shared_area}]
+  }
+}
+
 # PLACEMENT
 # Columns are stacked from the north edge down. place_macro rounds the origin up to the pin
 # grid, so each macro is asked for just under a grid step lower and must not stand out.
@@ -41,7 +63,7 @@ foreach entry $::floorplan_columns {
   lassign $entry kind contents
   if {$kind eq "region"} {
     set area [dict get $region_areas $contents]
-    set width [expr {$free_width * $area / $total_area}]
+    set width [dict get $region_widths $contents]
     utl::report [format "region %-8s %8.1f um2 of cells, %6.2f um wide from x %.2f" $contents $area $width $x]
     set x [expr {$x + $width}]
     continue

@@ -11,7 +11,14 @@ foreach group [read_pin_order $::env(PIN_ORDER)] {
   lassign $group edge span pitch pins
   set count [llength $pins]
   if {$edge eq "west"} {
-    set centre [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+    # The context column stands at the west edge, so the scan pins take the strip below it.
+    set strip_top [$core yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+      }
+    }
+    set centre [expr {([microns [$core yMin]] + [microns $strip_top]) / 2}]
   } else {
     lassign [span_edges $span] x0 x1
     set centre [expr {($x0 + $x1) / 2}]

@@ -5,10 +5,10 @@
 # A column holds macros stacked from the north edge down, each with its orientation. The macro
 # pins are on the west edge, so R0 faces west and MY faces east.
 set ::floorplan_columns {
-  {region host {u_host 1.0 u_engine 1.0 u_context 1.0}}
-  {column {u_ctx0 R0 u_ctx1 R0}}
+  {column {u_ctx0 MY u_ctx1 MY}}
+  {region host {u_host 1.0 u_context 1.0} 52}
   {column {u_fb0 MY}}
-  {region channel {u_pages 1.0 u_refill 1.0 u_bridge 1.0}}
+  {region channel {u_engine 1.0 u_bridge 1.0 u_pages 1.0 u_refill 1.0}}
   {column {u_fb1 R0}}
   {column {u_seg0 MY}}
   {region half_a {u_reader {g_entry 0 255}}}
@@ -21,7 +21,7 @@ set ::floorplan_columns {
 # Named spans along the north and south edges, for pins. Each runs from the east edge of its
 # first macro to the west edge of its second, so the slot span is the line where u_seg1 meets u_seg2.
 set ::floorplan_spans {
-  host    {core u_ctx0}
+  host    {u_ctx0 u_fb0}
   channel {u_fb0 u_fb1}
   half_a  {u_seg0 u_seg1}
   half_b  {u_seg2 u_seg3}
@@ -156,8 +156,14 @@ proc report_column_crossings {path} {
       lappend east [$box xMax]
       lappend names $wrapper
     }
-    lappend columns [list [join $names +] [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]]
+    lappend columns [list [join $names +] [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east] \
+      [tcl::mathfunc::min {*}[lmap wrapper $names { [[find_macro $wrapper] getBBox] yMin }]]]
   }
+
+  # East-west tracks for a net that crosses a column: M4 and M6 in the strip below it, and M6 over
+  # it. The M6 straps take 0.672 um of every 5.4 um.
+  set core [$block getCoreArea]
+  set m6_free [expr {1 - 0.672 / 5.4}]
   set totals {}
   set owners {}
   foreach net [$block getNets] {
@@ -185,9 +191,12 @@ proc report_column_crossings {path} {
     }
   }
   set report [open $path w]
-  puts $report [format "%-14s %10s %10s %8s  %s" column "west um" "east um" nets "owners of the pins"]
+  puts $report [format "%-14s %10s %10s %8s %8s %6s  %s" column "west um" "east um" nets tracks use "owners of the pins"]
   foreach column $columns {
-    lassign $column name west east
+    lassign $column name west east south
+    set strip [microns [expr {$south - [$core yMin]}]]
+    set over [microns [expr {[$core yMax] - $south}]]
+    set tracks [expr {int($strip / 0.048 + ($strip + $over) / 0.064 * $m6_free)}]
     set total [expr {[dict exists $totals $name] ? [dict get $totals $name] : 0}]
     set mine {}
     dict for {pair count} $owners {
@@ -200,7 +209,8 @@ proc report_column_crossings {path} {
       if {[llength $top] >= 16} break
       lappend top "$key $count"
     }
-    puts $report [format "%-14s %10.2f %10.2f %8d  %s" $name [microns $west] [microns $east] $total [join $top ", "]]
+    puts $report [format "%-14s %10.2f %10.2f %8d %8d %5.1f%%  %s" $name [microns $west] [microns $east] $total $tracks \
+      [expr {100.0 * $total / $tracks}] [join $top ", "]]
   }
   close $report
 }

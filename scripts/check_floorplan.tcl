@@ -68,9 +68,9 @@ set die [$block getDieArea]
 
 # MACROS, WEST TO EAST
 # Each group stands flush with the north edge, stacked from the top, and touches the next group
-# where the plan has them back to back. u_seg3 is flush with the east edge.
+# where the plan has them back to back. u_ctx0 is flush with the west edge and u_seg3 with the east edge.
 set plan {
-  {{u_ctx0 R0} {u_ctx1 R0}}
+  {{u_ctx0 MY} {u_ctx1 MY}}
   {{u_fb0 MY}}
   {{u_fb1 R0}}
   {{u_seg0 MY}}
@@ -78,7 +78,7 @@ set plan {
   {{u_seg2 MY}}
   {{u_seg3 R0}}
 }
-set back_to_back {{u_ctx0 u_fb0} {u_fb1 u_seg0} {u_seg1 u_seg2}}
+set back_to_back {{u_fb1 u_seg0} {u_seg1 u_seg2}}
 set tolerance 50
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^(u_\w+)[./]} [$inst getName] -> wrapper]} {
@@ -117,6 +117,9 @@ foreach pair $back_to_back {
       fail "macros $left and $right stand [microns $gap] um apart, expected back to back"
     }
   }
+}
+if {[info exists macro(u_ctx0)] && abs([[$macro(u_ctx0) getBBox] xMin] - [$core xMin]) > $tolerance} {
+  fail "macro u_ctx0 is not flush with the west edge"
 }
 if {[info exists macro(u_seg3)] && abs([$core xMax] - [[$macro(u_seg3) getBBox] xMax]) > $tolerance} {
   fail "macro u_seg3 is not flush with the east edge"
@@ -164,7 +167,7 @@ set groups {
   test     west  {scan_* test_mode}
 }
 if {[info exists macro(u_ctx0)] && [info exists macro(u_fb0)] && [info exists macro(u_fb1)] && [info exists macro(u_seg1)] && [info exists macro(u_seg2)]} {
-  set span(host) [list [$core xMin] [[$macro(u_ctx0) getBBox] xMin]]
+  set span(host) [list [[$macro(u_ctx0) getBBox] xMax] [[$macro(u_fb0) getBBox] xMin]]
   set span(channel) [list [[$macro(u_fb0) getBBox] xMax] [[$macro(u_fb1) getBBox] xMin]]
   set span(slot) [list [[$macro(u_seg1) getBBox] xMin] [[$macro(u_seg2) getBBox] xMax]]
 }
