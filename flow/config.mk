@@ -71,6 +71,8 @@ export CLOCK_GATE_LIMIT ?= 8
 export CLOCK_GATE_SPREAD ?= 20
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Flops of a chain are put in clock-tree order within windows of this many (flow/cts.tcl).
+export SCAN_RESTITCH_WINDOW ?= 64
 # Most flops sit behind one of about 2,000 clock gates. The builder takes each gate for a macro
 # with its own insertion delay and puts the gates on a separate tree, which ended 150 ps ahead of
 # the free flops. Without insertion delays the gates join the register tree. Only the root nets

@@ -8,6 +8,9 @@ if {[llength [pull_clock_drivers 40]] > 0} {
   detailed_placement
 }
 
+# SCAN ORDER
+restitch_chains_by_clock_tree $::env(REPORTS_DIR)/scan_chains.txt $::env(SCAN_RESTITCH_WINDOW)
+
 # TIMING AFTER THE TREE
 # The committed SDC is read again, so that port delays count from the mean arrival at the
 # port registers.

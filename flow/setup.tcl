@@ -551,3 +551,130 @@ proc keep_sequential_lvt {step} {
   puts "keep_sequential_lvt $step: $swapped sequential cells put back on LVT"
   return $swapped
 }
+
+# Clock path of a flop from the root down, as a sort key: each driver's x position and name, and
+# the flop's own x last. With descending set, positions count from the east.
+proc clock_path_key {flop descending} {
+  set key {}
+  set net [[$flop findITerm CLK] getNet]
+  set seen 0
+  while {$net ne "NULL" && $seen < 40} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lassign [$driver getLocation] x y
+    set position [expr {$descending ? 10000000 - $x : $x}]
+    set key [linsert $key 0 [format %08d $position] [$driver getName]]
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} break
+    set net $input
+    incr seen
+  }
+  lassign [$flop getLocation] x y
+  lappend key [format %08d [expr {$descending ? 10000000 - $x : $x}]]
+  return [join $key " "]
+}
+
+
+# The chains again in an order that keeps neighbours on near branches of the clock tree. Hold on
+# a scan input is judged with the clock path that the two flops do not share derated by 5% each
+# way, so a link between distant branches of a 600 ps tree missed hold by up to 30 ps and took a
+# hold buffer. Within each window of consecutive flops, each half of a chain takes its flops in
+# the order of a walk of the tree, with the branches of each node taken west to east (east to
+# west on the way back). The last flop of a chain stays last, since the stitch chose it to end
+# the chain. The chain report is written again in the new order.
+proc restitch_chains_by_clock_tree {path window} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set report [open $path w]
+  set before 0
+  set after 0
+  foreach line $lines {
+    set fields [split $line " "]
+    if {[lindex $fields 0] ne "chain" || [lindex $fields 4] ne "flops:"} continue
+    lassign $fields - index clock count
+    set names [lrange $fields 5 end]
+    set flops [lmap name $names { $block findInst $name }]
+    set last [lindex $flops end]
+    set body [lrange $flops 0 end-1]
+    set half [expr {[llength $body] / 2}]
+    set order {}
+    set position 0
+    foreach flop $body {
+      set descending [expr {$position >= $half}]
+      lappend keyed($descending,[expr {$position / $window}]) [list [clock_path_key $flop $descending] $flop]
+      incr position
+    }
+    for {set group 0} {$group * $window < [llength $body]} {incr group} {
+      foreach descending {0 1} {
+        if {![info exists keyed($descending,$group)]} continue
+        foreach entry [lsort -index 0 $keyed($descending,$group)] {
+          lappend order [lindex $entry 1]
+        }
+      }
+    }
+    array unset keyed
+    lappend order $last
+
+    # Neighbours on one clock net, before and after
+    foreach list [list $flops $order] counter {before after} {
+      set previous ""
+      foreach flop $list {
+        if {$previous ne "" && [[$flop findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
+          incr $counter
+        }
+        set previous $flop
+      }
+    }
+
+    # Each SI moves to the QN net of its new predecessor. A buffer that drove only the old scan
+    # input goes with it.
+    set source [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      set old [$si getNet]
+      if {$old ne $source} {
+        $si disconnect
+        $si connect $source
+        remove_unloaded_buffers $old
+      }
+      set source [[$flop findITerm QN] getNet]
+    }
+    puts $report "chain $index $clock [llength $order] flops: [join [lmap flop $order { $flop getName }] { }]"
+  }
+  close $report
+  utl::report "scan chains in clock-tree order: $before links on one clock net before, $after after"
+}
+
+# Buffers left without a load, from the net up.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} return
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
