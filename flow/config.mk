@@ -67,9 +67,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # Repair after the tree runs in the hook, once the SDC has been read again with the tree built.
 export KEMI_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_GATE_LIMIT ?= 8
 export CLOCK_GATE_SPREAD ?= 20
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Flops of a chain are put in clock-tree order within windows of this many (flow/cts.tcl).
+export SCAN_RESTITCH_WINDOW ?= 64
 # Most flops sit behind one of about 2,000 clock gates. The builder takes each gate for a macro
 # with its own insertion delay and puts the gates on a separate tree, which ended 150 ps ahead of
 # the free flops. Without insertion delays the gates join the register tree. Only the root nets
