@@ -408,3 +408,33 @@ not produce the figure.
      - -
      - 112,756 cells after synthesis
      - 19_per_channel_clock_gates.rst
+   * - fp1, the flow to global route with the floorplan drawn from the measured connections
+     - eda52c8 (RTL 4e97cf4)
+     - global route with repair
+     - +18.4 / +44.2
+     - 0 / 0
+     - +0.2
+     - 84 (first route)
+     - -
+     - wire length 2,024,778 um
+     - 23_floorplan_and_scan_order.rst
+   * - fp3, fp1 with the scan chains in clock-tree order after the tree
+     - 4a9463d (RTL 4e97cf4)
+     - global route with repair
+     - +11.2 / +44.6
+     - 0 / 0
+     - +4.0
+     - 125 (first route)
+     - -
+     - 1,331 hold buffers on scan inputs (7,356 in fp1)
+     - 23_floorplan_and_scan_order.rst
+   * - gg and fp2, flops of each clock gate packed after global placement (trials, not in the flow)
+     - eda52c8 with the trial's stitch script
+     - global placement (gg, GPL-0305); first global route (fp2)
+     - -85.2 / - (fp2, routed estimate before repair)
+     - -
+     - -
+     - 17,731 (fp2, first route)
+     - -
+     - 3,097 gate instances (fp2), wire length 2,565,829 um
+     - 23_floorplan_and_scan_order.rst
