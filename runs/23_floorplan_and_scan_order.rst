@@ -173,6 +173,18 @@ The packing is not in the flow. The clock-gate clones remain at 7% of the
 cells, against the goal of 3%, and the clock tree's insertion was not
 measured in these runs.
 
+Floorplan check
+---------------
+
+The floorplan check (``scripts/check_floorplan.tcl``) now holds the fixed
+outline: ``DIE_AREA`` and ``CORE_AREA`` as set, a die of at most 60,300 um2
+at 4:1, and the new macro order with ``u_ctx0`` on the west edge. On the
+databases of fp1 it passes with ``flow/config.mk``, and with the settings of
+commit 9a69a3c, which sized the core from ``CORE_UTILIZATION``, it fails::
+
+    FLOORPLAN CHECK FAIL: setting DIE_AREA is unset, expected 0 0 484.875 124.219
+    FLOORPLAN CHECK FAIL: setting CORE_AREA is unset, expected 2.052 2.160 482.868 122.040
+
 Not run
 -------
 
