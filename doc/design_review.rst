@@ -162,3 +162,46 @@ still gives idle and abort results, so it stays open.
        order.
      - handled
      - ``test=fabric_reset`` (seeds 1 to 8 pass)
+
+Review of the second copy
+-------------------------
+
+The refill's second copy and urgent picks (specification, sections Refill and
+fetch and Per-channel limit) were reviewed from the statement of work and the
+text of an earlier draft of those sections. Two of its findings needed
+changes of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D3. Under full load, an urgent copy still waits behind the pick
+       stages and a full copy queue.
+     - A channel restarted after ``STOP`` is requested once in eight cycles
+       while 380 channels run at the full rate. Its copy is urgent, but the
+       four queue entries are held by plain copies, so the pick stalls and
+       the loop from eligible to commit grows past the 16 cycles that the
+       limit allows. At a frame boundary the request then finds no row and
+       gets an idle result.
+     - moderate
+     - A fifth queue entry and credit are reserved for urgent copies, and
+       urgent copies are granted, queued and started in F1 ahead of plain
+       ones. The specification derives the bound of 14 cycles for an
+       urgent copy.
+     - ``test=stalled_channels`` (every request of the restarted channel
+       must get data from its first word, seeds 1 to 20 on the merged RTL),
+       ``test=limit``
+   * - D4. A dropping channel stays urgent.
+     - A channel that underran keeps its urgent flag while it drops the
+       rest of its frame, so its discarded rows are copied ahead of other
+       channels' urgent rows.
+     - minor
+     - The urgent flag is never set while a channel drops or is stopped,
+       and a second copy needs the flag.
+     - no port shows the order of copies. Mutant 23 of the draw on the
+       merged RTL (urgent flag set while dropping) survives for that
+       reason.
