@@ -205,3 +205,106 @@ changes of the design.
      - no port shows the order of copies. Mutant 23 of the draw on the
        merged RTL (urgent flag set while dropping) survives for that
        reason.
+
+Review of the floorplan
+-----------------------
+
+The redrawn floorplan (specification, section Floorplan) was reviewed from
+the statement of work and that section alone. The review worked the track
+counts at each column, the slot path across the outline, the refill rows
+from the frame-buffer macros to the segment macros, and the area and pin
+counts. Outline, utilization, region shares, pin spans and pitches, keep-outs,
+taps, the power grid's gaps and the scan chain counts were recomputed and
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1. The fences of the halves are sized on the full core height but
+       start at the foot of the macros.
+     - Half A holds 2,791 um2 of cells in 47.24 um. On 84 um of height,
+       less the keep-outs, that is 74% before scan and about 83% after,
+       and half B 77% and 87%.
+     - minor, since fences are off
+     - None in the flow: fences are off by default and only guide global
+       placement when asked for. The section now states the fill.
+     - no run uses the fences
+   * - F2. The crossing figures do not follow from the drawn regions, and
+       the refill has partners on both sides of ``u_fb1`` and ``u_seg0``.
+     - With the refill in the channel region, its 552 nets to the segment
+       macros and its 451 to the slot reader cross that pair, at least
+       1,003 nets, where fp1 counted 609 and 410.
+     - moderate
+     - The section gives the demand that the regions imply and says that
+       the counts after placement come from a free placement.
+     - crossing report of each placement (``3_place_crossings.rpt``)
+   * - F3. The 2,387 tracks of a column are an upper bound.
+     - Spacing beside the M6 straps, the M6 pads of the stacks to M8 and
+       the M4 pads of the rail stacks take at least about 320 tracks, so
+       at most about 2,066 are left, and 1,003 nets use 49% of them.
+     - moderate
+     - The section states the bound and holds the 70% rule against the
+       lower figure. The global router's own capacity over each column was
+       not read.
+     - first global route of each run (overflow by layer)
+   * - F4. Macros that touch were counted as separate columns, and a net
+       that ends on a pin on a column's far face was not counted.
+     - A refill net to a pin on the east face of ``u_seg0`` from west of
+       ``u_fb1`` crossed neither column in the report.
+     - minor
+     - The report now takes touching macros as one column and puts each
+       macro pin just outside the face that it is on.
+     - crossing report from the next placement on
+   * - F5. The region widths, and with them the macros and the slot pins,
+       move with every change of the cell areas.
+     - 10% more cells in half B moves the ``u_seg1``/``u_seg2`` line and
+       the slot pins by 2.1 um, about 11 pin pitches, but the framer abuts
+       the south edge and the ECO must keep pins and macros.
+     - moderate
+     - Open: the widths, macro origins and pin places are to be written
+       into the scripts as fixed figures at the first sign-off, and the
+       floorplan check to compare them.
+     - not yet
+   * - F6. The cell areas in the section disagree.
+     - 19,486 um2 beside the Outline's 17,456 um2.
+     - minor
+     - The first is after the scan swap on a later RTL; the section says so.
+     - none needed
+   * - F7. A region-check count looks impossible for the host region.
+     - 41,620 host cells in a region of 915 um2.
+     - minor
+     - The count is from run e3, when the host region held the engine; the
+       section says so.
+     - none needed
+   * - F8. The power grid was tried on a test cell with only a small
+       macro.
+     - A 44 x 54 um cell cannot hold a frame-buffer or segment macro or a
+       touching pair.
+     - minor
+     - The grid check of sign-off passed on the full block in so_ra561026
+       (old columns). The new columns have not been through sign-off.
+     - ``grid`` and ``ir`` of the next sign-off run
+   * - F9. The die is said to be snapped to rows and sites, but it is not.
+     - 484.875 um is 8,979.17 sites and 124.219 um is 460.07 rows, so the
+       margins are not exactly 2 um.
+     - minor
+     - The section gives the four margins.
+     - none needed
+   * - F10. Clock wires are estimated on M5 alone, though the trunks run
+       east to west.
+     - The tree runs about 424 um east to west from its root near the slot
+       pins, so its trunks must use M4 or M6.
+     - minor
+     - Open. The estimate was set from the M5 resistance that the router
+       used; the extracted insertion of the next routed build will show
+       the error.
+     - ``check-skew`` of the next sign-off run
+
+The review also noted that the segment macros' address may come from the
+refill, which would make the slot read run through the channel region. That
+is checked on the timing paths of the next run with the new columns.

@@ -20,7 +20,7 @@ of run v4, on the RTL of the freeze.
    * - core
      - 480.816 x 119.880 um, 57,640 um2
    * - die
-     - 484.875 x 124.219 um, 60,231 um2 (core with a 2 um margin, snapped to the rows and sites)
+     - 484.875 x 124.219 um, 60,231 um2 (the core with margins of 2.05 and 2.16 um west and south, 2.01 and 2.18 um east and north)
    * - utilization at floorplan
      - 52.2%, cells and macros over the core
    * - strip under the macros
@@ -68,13 +68,16 @@ synthesized netlist of commit 4e97cf4 (nets with two to four owners):
    * - ``u_context`` and each context macro
      - 138
 
-The engine is the largest unit (7,358 um2 of the 19,486 um2 of cells at the
-floorplan), and its largest partner is the refill. The refill and the page
+The engine is the largest unit (7,358 um2 of the 19,486 um2 of cells after
+the scan swap on RTL 4e97cf4), and its largest partner is the refill. The refill and the page
 table must face both frame-buffer macros, and the refill and the slot reader
 must face the segment macros. The frame-buffer macros therefore stand on
 either side of one wide channel region that holds the engine, the refill,
 the page table and the AXI bridge, and the context column stands at the
-west edge, away from that traffic, facing the small host region.
+west edge, away from that traffic, facing the small host region. The refill
+still has partners on both sides of the ``u_fb1`` and ``u_seg0`` pair: its
+552 nets to the segment macros and its 451 to the slot reader cross it, so
+the drawn regions put at least 1,003 nets over that pair.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +174,17 @@ Nets across the columns
 After placement the flow counts the nets whose pins lie on both sides of
 each column (``3_place_crossings.rpt``) against the east-west tracks that
 such a net can take: M4 and M6 in the strip below the column and M6 over
-it, less the M6 straps (0.672 um in every 5.4 um). Each column offers 2,387
-tracks, and the plan keeps every column under 70% of them. In run gr4e97cf4,
-with the context column between the host region and ``u_fb0``, the engine
-straddled both columns. In run fp1 the engine stays in the channel region:
+it, less the M6 straps (0.672 um in every 5.4 um). Macros that touch count as
+one column. That gives 2,387 tracks a column, an upper bound: the spacing
+beside the straps, the M6 pads of the stacks to M8 and the M4 pads of the
+rail stacks take at least about 320 more, which leaves about 2,066. The
+plan keeps every column under 70% of the lower figure. The 1,003 nets that
+the regions imply over ``u_fb1`` and ``u_seg0`` use 49% of it. The placer
+does not keep the units in their regions (below), so the counts after
+placement differ from what the regions imply. In run gr4e97cf4, with the
+context column between the host region and ``u_fb0``, the engine straddled
+both columns. In run fp1, a free placement in the new columns (counted with
+each macro on its own), the engine stays in the channel region:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +192,7 @@ straddled both columns. In run fp1 the engine stays in the channel region:
    * - column
      - nets, gr4e97cf4
      - nets, fp1
-     - tracks used, fp1
+     - of 2,387 tracks, fp1
    * - ``u_ctx0`` and ``u_ctx1``
      - 954
      - 34
@@ -214,17 +224,20 @@ Regions and fences
 The regions give the column widths, and the placer decides where each cell
 goes. Without fences it keeps the macros' neighbours close but does not keep
 the units in their columns: on the placement of run e3 (RTL of commit
-a871091) the region check (``make check-regions``) counts 17,764 of 41,620
-host cells, 15,727 of 37,210 channel cells, 1,497 of 4,608 entries of half A
-and every entry of half B outside their columns.
+a871091, when the host region held the engine as well) the region check
+(``make check-regions``) counts 17,764 of 41,620 host cells, 15,727 of
+37,210 channel cells, 1,497 of 4,608 entries of half A and every entry of
+half B outside their columns.
 
 The flow can fence regions for global placement (``KEMI_FENCES``, a list of
 region names). Each fence is an exclusive ``odb`` region over its column.
-The fences of the two halves start at the foot of the macros, so that the
-strip under them stays free for the slot reader's own pipeline next to the
-slot pins. The fences guide global placement only and are removed before
-legalization, which failed inside them (``DPL-0017`` on a page-table flop,
-and 340 buffers over the macros beyond the legalizer's reach).
+The fences of the two halves are sized like the regions, on the full core
+height, but start at the foot of the macros, so they are filled to about 74%
+before scan. The strip under them stays free for the slot reader's own
+pipeline next to the slot pins. The fences guide global placement only and
+are removed before legalization, which failed inside them (``DPL-0017`` on a
+page-table flop, and 340 buffers over the macros beyond the legalizer's
+reach).
 
 Fences are off by default, because every fenced placement came out much
 longer than the free one. The half-perimeter length of the placed nets was:

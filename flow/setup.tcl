@@ -160,6 +160,19 @@ proc report_column_crossings {path} {
       [tcl::mathfunc::min {*}[lmap wrapper $names { [[find_macro $wrapper] getBBox] yMin }]]]
   }
 
+  # Macros that touch are one obstacle.
+  set merged {}
+  foreach column $columns {
+    lassign $column name west east south
+    if {[llength $merged] > 0 && abs($west - [lindex $merged end 2]) <= 1} {
+      lassign [lindex $merged end] last_name last_west last_east last_south
+      lset merged end [list $last_name+$name $last_west $east [expr {min($south, $last_south)}]]
+    } else {
+      lappend merged $column
+    }
+  }
+  set columns $merged
+
   # East-west tracks for a net that crosses a column: M4 and M6 in the strip below it, and M6 over
   # it. The M6 straps take 0.672 um of every 5.4 um.
   set core [$block getCoreArea]
@@ -171,7 +184,15 @@ proc report_column_crossings {path} {
     set xs {}
     set units {}
     foreach iterm [$net getITerms] {
-      lappend xs [lindex [box_centre [[$iterm getInst] getBBox]] 0]
+      # A macro pin counts just outside the edge that it faces, so that a net that must go round
+      # the column to reach it is counted.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set x [lindex [box_centre [$iterm getBBox]] 0]
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 1000 : [$box xMax] + 1000}]
+      } else {
+        lappend xs [lindex [box_centre [[$iterm getInst] getBBox]] 0]
+      }
       dict set units [unit_of [[$iterm getInst] getName]] 1
     }
     foreach bterm [$net getBTerms] {
