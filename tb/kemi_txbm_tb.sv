@@ -940,6 +940,7 @@ module kemi_txbm_tb;
     finish_drained();
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
     marker_against_read();
+    held_channels();
   endtask
 
   // ABORT MARKER AGAINST A SLOT READ
@@ -1001,6 +1002,86 @@ module kemi_txbm_tb;
     end
     $display("marker: failed beats by cycle after the request:%s", phases);
     $display("marker: %0d frames aborted at the marker row, %0d before it", at_marker, before_marker);
+  endtask
+
+  // WORKING GROUP BESIDE HELD CHANNELS
+  // Each listed channel starts a 96-byte frame in a depth-1 class and is left out of the
+  // calendar. Once its first 32 bytes are staged its segment stays above the trigger and it
+  // holds no page, so it has nothing to fetch until it is requested.
+  task automatic park(int list [$], int part, ref int first [MAX_CHANNELS]);
+    real limit = $realtime + 20000.0;
+    foreach (list[i]) begin
+      first[list[i]] = frame_count[list[i]];
+      start_chain(list[i], region(list[i], part));
+      add_frame(list[i], 96);
+      setup(list[i], 3, frame_address[list[i]][first[list[i]]], 1, 0);
+    end
+    foreach (list[i])
+      while (bursts[list[i]].size() == 0 || bursts[list[i]][$].frame != first[list[i]] || !bursts[list[i]][$].landed) begin
+        cycles(16);
+        give_up_after(limit, $sformatf("the first read of held channel %0d", list[i]));
+      end
+    cycles(100);
+  endtask
+
+  // One group of 32 channels runs at the full rate while every other channel is held, so
+  // the engine must leave the held channels alone and keep up with the group's fetches. The
+  // group's frames of 128 to 256 bytes supply at least 5 bytes a cycle. Groups 0 and 1 work
+  // in turn, so every channel is held in one of the two rounds.
+  task automatic held_channels();
+    int first [MAX_CHANNELS];
+    int all [$];
+    int working [$];
+    int pages_peak;
+    real limit;
+
+    host_latency = 80.0;
+    host_latency_sweep = 0.0;
+    reg_write(REG_CLASS0 + 3, 32'h0000_1001);   // depth 1, 32-byte chunks, trigger 1
+    for (int c = 0; c < channels; c++)
+      all.push_back(c);
+    park(all, 12, first);
+
+    for (int group = 0; group < 2; group++) begin
+      working.delete();
+      for (int c = 32 * group; c < 32 * group + 32; c++) begin
+        working.push_back(c);
+        for (int f = 0; f < 3; f++)
+          add_frame(c, $urandom_range(128, 256));
+      end
+      calendar_round_robin(working, 2);
+      calendar_on = 1;
+
+      // The window opens once every channel of the group is past its parked frame
+      limit = $realtime + 4000.0;
+      foreach (working[i])
+        while (slot_frame[working[i]] <= first[working[i]]) begin
+          cycles(16);
+          give_up_after(limit, $sformatf("channel %0d of the working group to finish its parked frame", working[i]));
+        end
+      // The 32 reads of a round return in order and can queue a few ns past the latency, so
+      // the host is held to the rule's 800 cycles here instead.
+      host_delay_worst = 0.0;
+      full_rate_window(1024, pages_peak);
+      if (host_delay_worst > 800.0 * core_period)
+        fail($sformatf("bench: group %0d beside held channels: a read was answered after %0.1f ns", group, host_delay_worst));
+      if (window_idle != window_idle_linked || window_abort != 0)
+        fail($sformatf("group %0d beside held channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
+                       group, window_idle - window_idle_linked, window_abort, window_cycles));
+      $display("held channels: group %0d sent %0d words in %0d cycles, %0d idle and %0d abort results", group, window_data,
+               window_cycles, window_idle, window_abort);
+
+      calendar_on = 0;
+      foreach (working[i])
+        stop(working[i]);
+      cycles(200);
+      if (group == 0)
+        park(working, 13, first);
+    end
+    foreach (all[i])
+      if (all[i] < 32 || all[i] >= 64)
+        stop(all[i]);
+    cycles(400);
   endtask
 
   // CHANNELS ABOVE THEIR LIMIT
