@@ -1202,7 +1202,11 @@ Two checks apply in every run:
        its abort marker is copied while the frame's first row is read, and
        sweeps the failed beat over every cycle of the request period. Each
        frame must end with exactly one abort, and no abort may follow
-       outside a frame
+       outside a frame. A third phase holds every channel on a staged
+       depth-1 frame with its segment above the trigger and no page, and
+       runs groups 0 and 1 in turn at the full rate (32 channels of 128- to
+       256-byte frames, host reads after 80 ns). Every request of the
+       working group must get data
    * - ``overrate``
      - two channels requested every fourth cycle each, one of them with a
        16,383-byte frame
