@@ -428,3 +428,13 @@ not produce the figure.
      - -
      - -
      - 22_bench_checks.rst
+   * - mutant_tests, the phase working group beside held channels, hand-applied mutants, twelve runs at seeds 1 to 20 and the sign-off mutant check
+     - e31b5f0 (bench), RTL 48acbf6
+     - RTL simulation, seeds 1 to 20; mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24_mutant_tests.rst
