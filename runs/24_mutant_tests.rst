@@ -112,7 +112,8 @@ Mutant 30 replaces one channel's hold flag by the hold value of whatever
 operation writes the state, in every cycle. Because the hold only filters
 the pick, this moves the channel's picks by a few cycles in either
 direction. With it on channel 199 by hand, that channel alone on a 128-byte
-frame presented its data reads 3 to 4 ns earlier and sent the same results.
+frame, requested every two cycles, presented its data reads 3 to 4 ns
+earlier and sent the same data and abort results as without it.
 The drawn mutant's channel is not named in the check's report.
 
 Mutant 23 lets a channel become urgent when it is sent a word while its
