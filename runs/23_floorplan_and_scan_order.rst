@@ -173,6 +173,64 @@ The packing is not in the flow. The clock-gate clones remain at 7% of the
 cells, against the goal of 3%, and the clock tree's insertion was not
 measured in these runs.
 
+The present RTL in the new floorplan
+------------------------------------
+
+Run cand is the same flow on commit d09ffe1, with the RTL of the per-channel
+limit fix (commit 48acbf6, 121,662 cells after synthesis against 112,756),
+which fills 53.9% of the fixed core at the floorplan. Run cand2 is cand with
+minimum widths of 60 and 30 um for the halves of the slot reader (44.96 and
+22.48 um by area in cand), taken from the channel region (211.3 down to
+188.7 um), because in cand the slot reader spilled west under ``u_fb1`` and
+``u_seg0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cand
+     - cand2
+   * - nets over ``u_fb1``, ``u_seg0`` / ``u_seg1``, ``u_seg2``
+     - 824, 859 / 535, 281 (each macro on its own)
+     - 662 / 551 (touching macros as one column)
+   * - setup core / fabric, placed
+     - +11.7 / +114.9 ps
+     - +55.2 / +96.1 ps
+   * - setup after the tree, hold
+     - +28.1 / +46.2 ps, -7.5 ps (3 endpoints)
+     - +13.7 / +39.3 ps, -11.6 ps (7 endpoints)
+   * - gates split by the tree stage, hold buffers on scan inputs
+     - 1,786 into 8,610 clones, 1,355
+     - 1,774 into 8,346 clones, 2,266
+   * - first global-route overflow (M2, M4, M6)
+     - 476 (133, 172, 169)
+     - 358 (20, 128, 197)
+   * - wire length at global route
+     - 2,224,491 um
+     - 2,237,954 um
+   * - setup and hold after repair at global route
+     - -14.3 ps (1 endpoint) / +32.0 ps, +1.4 ps
+     - -70.2 ps (30 endpoints) / +39.6 ps, +4.0 ps
+
+In cand, 80% of the congestion markers lie between x 300 and 340 um, where
+the slot reader's own nets fill the strip under ``u_fb1`` and ``u_seg0``, and
+the worst path after repair at global route is the segment write data from
+``u_refill/f3_other`` to ``u_seg3``. Its path carries five hold buffers
+(``HB4xp67``), one of them driving 19.7 fF with a slew of 467 ps, because
+the segment macros are clocked 88 to 97 ps after the refill's flops (clock
+network delay 557 ps at the flop, 645 and 655 ps at ``u_seg3`` and
+``u_seg1``) and each fakeram input needs its own hold time on top. In cand2
+the reader keeps to its halves and the overflow falls by a quarter, but the
+worst paths are now the refill's abort channel to the reader's row-valid
+flags of every channel (``u_refill/abort_channel`` to
+``u_reader/valid_q``), which span the wider halves. After the tree the
+worst path of cand2 starts at the core reset synchronizer, whose clock pin
+is reached 309 ps after the capturing flop's.
+
+Neither run meets the goal for detailed routing (no overflow, +30 ps on both
+clocks, hold met). The flow keeps the widths by area (cand), which has the
+better timing, and the minimum widths of the halves stay a trial.
+
 Floorplan check
 ---------------
 
@@ -188,6 +246,5 @@ commit 9a69a3c, which sized the core from ``CORE_UTILIZATION``, it fails::
 Not run
 -------
 
-No detailed route, sign-off or ``check-regions`` on any of these runs, and
-none on the RTL of the per-channel limit fix. The window of 64 was chosen on
+No detailed route, sign-off or ``check-regions`` on any of these runs. The window of 64 was chosen on
 one database, and other windows were not run through the flow.

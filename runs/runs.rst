@@ -468,3 +468,23 @@ not produce the figure.
      - -
      - -
      - 24_mutant_tests.rst
+   * - cand, the present RTL in the new floorplan with the scan order by the clock tree
+     - d09ffe1 (RTL 48acbf6)
+     - global route with repair
+     - -14.3 / +32.0
+     - -14.3 / 0
+     - +1.4
+     - 476 (first route)
+     - -
+     - 121,662 cells after synthesis, 53.9% at the floorplan
+     - 23_floorplan_and_scan_order.rst
+   * - cand2, cand with the halves of the slot reader at 60 and 30 um (trial)
+     - d09ffe1 with the trial's widths
+     - global route with repair
+     - -70.2 / +39.6
+     - -1,355.5 / 0
+     - +4.0
+     - 358 (first route)
+     - -
+     - wire length 2,237,954 um
+     - 23_floorplan_and_scan_order.rst
