@@ -13,10 +13,19 @@ TIME_LIMIT = 300
 STAGING = "txbm_staging.m"
 PIPELINE = "txbm_pipeline.m"
 
-# The STOP run gives channel 0 a depth of 1 to stay within the time limit.
+# The marker and STOP runs give both channels a depth of 1 and take out the bank phase to stay within
+# the time limit.
+MARKER = [
+    ("  PAGES: 3;", "  PAGES: 2;"),
+    ("  DEPTH_0: 2;           -- depth of channel 0, the channel that STOP takes", "  DEPTH_0: 1;"),
+    ("  LOSSES: 0;            -- 1 when a landing of channel 1 may lose its second half", "  LOSSES: 1;"),
+    ("  BANK_HOLDS: 1;        -- 1 when the bank phase may hold F1", "  BANK_HOLDS: 0;"),
+]
 STOP = [
+    ("  PAGES: 3;", "  PAGES: 2;"),
+    ("  DEPTH_0: 2;           -- depth of channel 0, the channel that STOP takes", "  DEPTH_0: 1;"),
+    ("  BANK_HOLDS: 1;        -- 1 when the bank phase may hold F1", "  BANK_HOLDS: 0;"),
     ("  STOPS: 0;             -- STOP packets for channel 0 in one run", "  STOPS: 1;"),
-    ("  STOP_DEPTH: 2;        -- depth of channel 0, the channel that STOP takes", "  STOP_DEPTH: 1;"),
 ]
 
 # RUNS
@@ -26,6 +35,7 @@ STOP = [
 RUNS = [
     ("staging", STAGING, [], "pass"),
     ("pipeline", PIPELINE, [], "pass"),
+    ("pipeline_marker", PIPELINE, MARKER, "pass"),
     ("pipeline_stop", PIPELINE, STOP, "pass"),
 
     ("staging_engine_frees_aborted_pages", STAGING, [
@@ -47,17 +57,17 @@ RUNS = [
          "    status[staged.channel].rows := staged.entry.rows; status[staged.channel].rows[slot].valid := false;"),
     ], 'invariant "no row lost" failed'),
     ("pipeline_no_forward_from_n1", PIPELINE, [
-        ("        rows[s] := e.rows[s].valid | (forward.valid & forward.channel = c & forward.slot = s);",
+        ("        rows[s] := e.rows[s].valid | (forward.valid & forward.channel = c & (forward.slot = s | forward.double));",
          "        rows[s] := e.rows[s].valid;"),
     ], "stale or repeated row"),
     ("pipeline_context_no_wait", PIPELINE, [
         ("  return (c1.valid & c1.channel = c) | (c2.valid & c2.channel = c);", "  return false;"),
     ], 'invariant "context matches the chain" failed'),
     ("pipeline_copies_back_to_back", PIPELINE, [
-        ("  if queue.count > 0 & !in_f2 then", "  if queue.count > 0 then"),
+        ("  if f1.valid & !in_f2 & !bank_held then", "  if f1.valid & !bank_held then"),
     ], "segment write stage busy"),
     ("pipeline_no_forward_n2_no_same_cycle_discard", PIPELINE, [
-        ("      now := set_valid & set_channel = c & set_slot = slot & (set_stage.sop | !dropping[c]);",
+        ("      now := set_valid & set_channel = c & (set_slot = slot | set_stage.double) & (set_stage.sop | !dropping[c]);",
          "      now := false;"),
         ("    if !set_stage.sop & (dropping[set_channel] | (drop_now & drop_channel = set_channel)) then",
          "    if !set_stage.sop & dropping[set_channel] then"),
@@ -67,13 +77,51 @@ RUNS = [
          "    if !set_stage.sop & dropping[set_channel] then"),
     ], "pass"),
     ("pipeline_no_forward_n2", PIPELINE, [
-        ("      now := set_valid & set_channel = c & set_slot = slot & (set_stage.sop | !dropping[c]);",
+        ("      now := set_valid & set_channel = c & (set_slot = slot | set_stage.double) & (set_stage.sop | !dropping[c]);",
          "      now := false;"),
     ], "pass"),
     ("pipeline_setup_during_copy", PIPELINE, STOP + [
-        ("      c1_allowed := held[c] = 0 & segment_empty(c) & !copying[c];",
+        ("      c1_allowed := held[c] = 0 & segment_empty(c) & !busy[c];",
          "      c1_allowed := held[c] = 0 & segment_empty(c);"),
     ], "row of the stopped chain committed after SETUP"),
+
+    ("pipeline_second_copy_before_empty", PIPELINE, [
+        ("  return single[c] & segment_empty(c) & !status[c].drop & !stopped[c];",
+         "  return single[c] & !status[c].drop & !stopped[c];"),
+    ], "over a staged row"),
+    ("pipeline_second_copy_same_row", PIPELINE, [
+        ("      if other_after_s3[c] then c1_slot := 1 - c1_slot; end;", ""),
+    ], "failed"),
+    ("pipeline_second_copy_while_dropping", PIPELINE, [
+        ("  return single[c] & segment_empty(c) & !status[c].drop & !stopped[c];",
+         "  return single[c] & segment_empty(c) & !stopped[c];"),
+    ], "pass"),
+    ("pipeline_busy_cleared_at_any_commit", PIPELINE, [
+        ("      busy[c] := other_busy[c];", "      busy[c] := false;"),
+    ], "failed"),
+    ("pipeline_urgent_kept_while_dropping", PIPELINE, [
+        ("        urgent[c] := false;", ""),
+    ], 'invariant "a dropping or stopped channel is never urgent" failed'),
+    ("pipeline_urgent_kept_after_marker", PIPELINE, MARKER + [
+        ("        urgent[set_channel] := false;", ""),
+    ], 'invariant "a dropping or stopped channel is never urgent" failed'),
+    ("pipeline_urgent_passes_own_channel", PIPELINE, [
+        ("        if op.urgent & !queued_urgent() & !queued(c) & (!f1.valid | (!f1.urgent & f1.channel != c)) then",
+         "        if op.urgent & !queued_urgent() & (!f1.valid | (!f1.urgent & f1.channel != c)) then"),
+    ], "failed"),
+    ("pipeline_urgent_marks_no_older_copy", PIPELINE, [
+        ("                if queue.copies[i].channel = c then queue.copies[i].urgent := true; end;", ""),
+    ], "failed"),
+    ("pipeline_no_urgent_queue_entry", PIPELINE, [
+        ("  QUEUE: 3;             -- copy queue, one entry more than plain picks can fill", "  QUEUE: 2;"),
+    ], "pass"),
+    ("pipeline_marker_not_held_in_f3", PIPELINE, MARKER + [
+        ("      wait := k.copy & macro_busy & (read_slot = k.slot | k.double);",
+         "      wait := k.copy & !k.marker & macro_busy & (read_slot = k.slot | k.double);"),
+    ], "pass"),
+    ("pipeline_trigger_counts_double_once", PIPELINE, [
+        ("            op.rows := 2;", "            op.rows := 1;"),
+    ], "depth-1 fetch above its level"),
 ]
 
 
@@ -93,6 +141,11 @@ def first_error(log):
         return match.group(1).strip()
     match = re.search(r"^\s*(cover .* not hit)", log, re.M)
     return match.group(1) if match else ""
+
+
+def trace_length(log):
+    start = log.find("error trace for the error")
+    return log.count("\nRule ", start) if start >= 0 else 0
 
 
 def run(name, model, replacements, expect, build, threads, memory):
@@ -130,7 +183,7 @@ def run(name, model, replacements, expect, build, threads, memory):
         outcome, ok = ("pass" if clean else f"error: {error}"), clean
     else:
         ok = not clean and expect in error
-        outcome = f"error: {error}" if error else "no error"
+        outcome = f"error after {trace_length(log)} steps: {error}" if error else "no error"
     return ok, f"{'ok  ' if ok else 'FAIL'} {name:46s} {states:>10s} states {seconds:7.1f} s  {outcome}"
 
 
