@@ -28,6 +28,16 @@ STOP = [
     ("  STOPS: 0;             -- STOP packets for channel 0 in one run", "  STOPS: 1;"),
 ]
 
+# The RTL samples the drop in F3, together with a drop decided in the same cycle, and F4 follows
+# that sample.
+F3_DROP = MARKER + [
+    ("    stopped: boolean;   -- sampled in F3", "    stopped: boolean; dropped: boolean;"),
+    ("        set_stage.stopped := stopped[c];",
+     "        set_stage.stopped := stopped[c]; set_stage.dropped := dropping[c] | (drop_now & drop_channel = c);"),
+    ("    if !set_stage.sop & (dropping[set_channel] | (drop_now & drop_channel = set_channel)) then",
+     "    if !set_stage.sop & set_stage.dropped then"),
+]
+
 # RUNS
 # Each run is a model, the lines a mutant replaces (each must occur exactly once) and the outcome:
 # "pass", or text that the first error must contain.
@@ -116,6 +126,11 @@ RUNS = [
         ("  QUEUE: 3;             -- copy queue, one entry more than plain picks can fill", "  QUEUE: 2;"),
     ], "pass"),
     ("pipeline_marker_not_held_in_f3", PIPELINE, MARKER + [
+        ("      wait := k.copy & macro_busy & (read_slot = k.slot | k.double);",
+         "      wait := k.copy & !k.marker & macro_busy & (read_slot = k.slot | k.double);"),
+    ], "pass"),
+    ("pipeline_drop_sampled_in_f3", PIPELINE, F3_DROP, "pass"),
+    ("pipeline_drop_sampled_in_f3_marker_not_held", PIPELINE, F3_DROP + [
         ("      wait := k.copy & macro_busy & (read_slot = k.slot | k.double);",
          "      wait := k.copy & !k.marker & macro_busy & (read_slot = k.slot | k.double);"),
     ], "pass"),
