@@ -585,8 +585,10 @@ Pipeline model
 cycle by cycle. One rule is one core cycle. Its inputs are a slot request
 (for no channel or one, never in two consecutive cycles), an engine
 operation (none, a landing for either channel or, in the ``STOP`` run,
-``SETUP`` for channel 0) and, in the ``STOP`` run, one ``STOP`` of channel 0.
-Everything else follows from the state:
+``SETUP`` for channel 0), the bank phase, which can hold the copy in F1 for
+a cycle, and, in the ``STOP`` run, one ``STOP`` of channel 0. In the marker
+run a landing of channel 1 may also have lost its second half. Everything
+else follows from the state:
 
 .. list-table::
    :header-rows: 1
@@ -598,48 +600,110 @@ Everything else follows from the state:
        decision with forwarding and write-back of the reader's own fields
        (*n*\ +2), segment macro read and data check (*n*\ +3)
    * - refill
-     - round-robin pick every second cycle into a pick register, context
-       accept (C0), context read with the channel's write row and stopped
-       flag (C1), decision with context write-back and page release (C2), a
-       two-entry copy queue whose head is F1, segment write (F3, waits one
-       cycle when the slot read uses the macro), row-valid commit (F4)
+     - pick into the request register, urgent channels first and under the
+       credits, context accept (C0), context read with the channel's write
+       row and flags (C1), decision with context write-back and page release
+       (C2), copy queue in age order, F1 with its one-cycle spacing and bank
+       hold, segment write (F3, waits while the slot read holds the macro),
+       row-valid commit (F4)
    * - context
      - one context word (head, tail) per channel, empty flags in flops, page
        links, free list. A request whose channel is in C1 or C2 waits, and a
        copy has priority over a landing or ``SETUP``.
    * - tables
-     - status entry per channel (two rows of valid, ``sop`` and ``eop``, read
-       pointer, open, drop), segment rows, context store, page table, and
-       per channel the busy and stopped flags of the refill
+     - status entry per channel (two rows of valid, ``sop``, ``eop`` and
+       abort mark, read pointer, open, drop), segment rows, context store,
+       page table, and per channel the busy, single, urgent and stopped
+       flags of the refill and the count of rows that copies in flight will
+       stage
 
-Both channels lie in one segment pair, so their rows share macros, and each
-has a depth of 2 with 3 pages in all. Every frame is one page of two rows.
-A page lands as soon as its landing leaves C2, because the landing time only
-moves the refill's eligibility. C2 stands for S3 and S4 of the context
-pipeline, and the copy stages after it are the RTL's without F2. The stall and
-bypass rules are the plan's:
+Both channels lie in one segment pair, so their rows share macros. Every
+frame is one page of two halves, and a page lands as soon as its landing
+leaves C2. C2 stands for S3 and S4 of the context pipeline, and the copy
+stages after it are the RTL's with F2 folded into the spacing of F1. The
+stall and bypass rules are the plan's:
 
 * forwarding into the decision of refill sets committed at the end of
-  *n*\ +1 (a register) and at the end of *n*\ +2 (the same cycle)
+  *n*\ +1 (a register) and at the end of *n*\ +2 (the same cycle), for one
+  row or for both rows of a double copy
 * a row set is discarded while the channel drops, including a drop decided
   in the same cycle, and a frame-start row ends the drop
-* the slot read wins the segment macro
+* the slot read wins the segment macro, and a copy or an abort marker in F3
+  waits for it
 * a context request waits while its channel is in the pipeline
 
-The refill keeps one copy in flight per channel. A channel is busy from its
-pick to F4. C1 takes the reader's next row as the write row, or the row
-after it when the next row is valid. C2 releases a page at the decision of
-its last row, and the page returns to the free list when that copy leaves
-F1. A copy leaves F1 only if none left it in the cycle before, as in the
-RTL (finding M1). The RTL has since allowed a second copy in flight and
-urgent copies (specification, sections Rows held and Urgent copies), which
-this model does not have.
+Rows held and two copies
+------------------------
 
-``STOP`` and ``SETUP`` follow the RTL:
+The refill keeps busy, single and urgent per channel as the specification's
+table gives them (section Rows held). Busy is set at admission and cleared
+in F4 unless another operation of the channel is in C1, C2, the queue, F1 or
+F3. Single is set in C2 by an operation that holds one row when no other
+copy of the channel is past C2, and in F4 when the copy left behind holds one
+row. Admission clears single and wins over an F4 of the same cycle.
+
+An operation holds one row when it copies a single half that is not the
+last half of its frame and C1 saw the channel neither dropping nor stopped.
+A double copy, the last half, an abort marker and a release without a copy
+hold both rows. A channel is eligible for a first copy when its head page
+has work, it is not busy and its segment has a free row, and for a second
+copy when it is single, its segment is empty and it is neither dropping nor
+stopped. The channel in the request register is not eligible. C1 takes the
+reader's write row, and the other row when a copy of the channel is in the
+queue or F1 to F4. It also decides a double copy: the segment is empty, no
+other copy is in flight, the page's first half is next and neither half is
+lost.
+
+Urgent copies
+-------------
+
+A data word sent while the channel is busy, neither dropping nor stopped,
+and with no drop or ``STOP`` of it in the same cycle, sets urgent.
+Admission, an underrun, an abort marker committed in F4 and ``STOP`` clear
+it, and a clear wins over a set in the same cycle. The pick loads the
+request register when it is free or admitted in that cycle. While any
+eligible channel is urgent it picks round-robin among those only, and only
+while fewer than ``URGENT_CREDITS`` are taken, otherwise round-robin among
+all eligible channels while fewer than ``PLAIN_CREDITS`` are taken. The
+credits count the request register, C1, C2 and the copy queue at the start
+of the cycle. A copy leaving C2 goes straight into F1 when F1 is free and
+the queue empty, and an urgent copy also when no urgent copy and no copy of
+its channel is queued and F1 holds a plain copy of the other channel, which
+goes back to the head of the queue. Otherwise it joins the queue, and an
+urgent copy marks the queued copies of its channel urgent. F1 takes the
+oldest urgent entry, else the oldest.
+
+The model's context pipeline has three places for refill operations
+(request register, C1 and C2) against the RTL's four (request register, S1
+to S3). It scales the credits to 2 and 3 and the queue to 3 entries, one
+more than plain picks can fill. Before the bank hold was added, the model
+reached the same 6,324,016 states with 3 and 4 credits and 4 entries, so the
+credits never hold back a pick at this size.
+
+Abort markers and the fetch level
+---------------------------------
+
+A page of channel 1 may land with its second half lost. Its first half is
+copied as usual, and the copy of the second half becomes an abort marker,
+which holds both rows, writes no data, waits in F3 for the slot read of its
+row's macro and is discarded like any other row of a dropping channel. When
+it is committed it stages a row with the abort mark, starts the drop and
+clears urgent. The reader answers abort at the marker, consumes it and
+closes the frame.
+
+A depth-1 channel fetches only when its staged rows and the rows that
+copies in flight will stage are at most ``FETCH_LEVEL`` (1). The refill
+keeps that count per channel: a single copy and a marker add one row, a
+double copy two and a release nothing, from C2 to F4. Every frame of the
+model is one page, so every fetch is a frame's first fetch, and one row
+stands for trigger 1 plus the word that a first fetch may add.
+
+``STOP`` and ``SETUP`` are as before:
 
 * ``STOP`` clears the channel's rows at the end of its cycle, after every
   other write. A status read in the same cycle merges the clear, and a
-  decision in the same cycle sees it. It also sets the stopped flag.
+  decision in the same cycle sees it. It sets the stopped flag and clears
+  urgent.
 * C1 reads the stopped flag, and C2 then releases the head page of a stopped
   channel without a copy. A flag set after C1 lets the copy go on.
 * F3 samples the stopped flag together with a ``STOP`` of the same cycle, and
@@ -650,72 +714,156 @@ this model does not have.
   stopped flag when the channel holds no page, has no row staged and has no
   copy in flight (finding M6).
 
-The checks:
+Checks
+------
 
 * No row lost. The valid bits of each channel match a count of rows set and
   not yet consumed.
 * No stale row. The row read at *n*\ +3 must be the next row of the frame, a
   consumed row is undefined afterwards so that reading it again is an error,
   and neither a segment write nor a row set may land on a staged row. After
-  a ``STOP`` no row fetched before it may be committed or sent.
+  a ``STOP`` no row fetched before it may be committed or sent. An idle
+  result comes only between frames and an abort only inside one, so a second
+  abort for one frame is an error.
 * Order. A row is never staged behind an empty next row.
 * Context. Head, tail, links and the empty flag match the chain of pages.
 * Ownership. Every page is in the free list, in a landing, in one chain, or
   released by a copy that has not left F1.
-* Deadlock. Every request in the model is answered within a bounded time. A
-  channel that is ready for a copy is picked, and a landing or ``SETUP`` is
-  accepted by the context pipeline, in less than 4 cycles. Rumur's own check
-  cannot see a stall here, because the cycle rule is always enabled.
+* Copies in flight. At most two operations of a channel are past admission,
+  busy is set while any is, and single only while exactly one is.
+* Urgent. A dropping or stopped channel is never urgent.
+* Fetch level. When a depth-1 channel fetches, its staged rows and the rows
+  of its copies in flight, counted from the copies themselves, are at most
+  ``FETCH_LEVEL``.
+* Deadlock. A channel that is eligible for a copy is picked, and a landing
+  or ``SETUP`` is accepted by the context pipeline, in less than 6 cycles.
+  Rumur's own check cannot see a stall here, because the cycle rule is
+  always enabled. The bound was 4 before urgent picks and credits, and we
+  did not look for the smallest one that passes now.
 * Covers. Both forwarding paths used, a segment write waiting for the slot
-  read, a copy and a landing waiting in the context pipeline, a row discarded
-  while dropping, a drop ended by a frame-start row, an empty free list and
-  a copy waiting in F1. The ``STOP`` run must also reach a ``STOP`` with a
-  copy in flight, a page released without a copy, a ``SETUP`` held back by a
-  copy in flight and a ``SETUP`` accepted after the ``STOP``.
+  read, a copy and a landing waiting in the context pipeline, a row
+  discarded while dropping, a drop ended by a frame-start row, an empty free
+  list, a copy waiting in F1, a committed double copy, a second copy
+  admitted behind the first, an urgent pick, an urgent copy in the queue and
+  one that sends a plain copy back from F1. The marker run must reach a
+  staged marker and a marker waiting for the slot read, and the ``STOP`` run
+  a ``STOP`` with a copy in flight, a page released without a copy, a
+  ``SETUP`` held back by a copy in flight and a ``SETUP`` accepted after the
+  ``STOP``.
 
-``make model`` runs the model twice. ``pipeline`` is the model as above,
-without ``STOP``. ``pipeline_stop`` adds one ``STOP`` of channel 0 in any
-cycle and ``SETUP`` for it in any cycle while it is stopped, as often as the
-host likes. To stay within the time limit this run is cut down:
+Runs and cuts
+-------------
 
-* Channel 0 has a depth of 1, so a ``STOP`` never meets two pages of its
-  chain, or a landed page and a second landing.
-* Channel 0 lands nothing after its ``STOP``, so the run ends with the
-  restart and does not check the first frame of the new chain. The commit
-  check above still sees any row of the old chain.
+``make model`` runs the model three times:
 
-Without these cuts the run passed 300 seconds at 20.4 million states
-without finishing, and with the first cut alone it passed 317 seconds at
-21.2 million states. With 2 pages and neither cut it finished in 155 seconds
-(12,865,856 states), but the old ``SETUP`` rule passed it too. A copy comes
-one cycle behind the other channel's copy, and then waits in F1, only when
-that copy has waited in C0 for a landing of its own channel, and that
-landing needs a third page.
+.. list-table::
+   :header-rows: 1
 
-Under the page rule at landing the model's landing stands for the land
-operation, which links a landed page into its chain through the same
-pipeline and makes it eligible for the refill in the same S4. It leaves out
-the pick's three stages and its credit limit, F2 and the bank phase of the
-frame buffer, double copies, the merged landing, the frame buffer writer,
-the AXI side, frames longer than a page, and more channels. It also leaves
-out the engine's ``STOP`` command operation, so ``SETUP`` can follow the
-``STOP`` sooner than in the RTL, and the release of a dropping channel's
-page without a copy, whose rows the model copies and discards at the
-commit. Two channels sit
-in different context banks, so a C1 read and a C2 write to one single-port
-bank in the same cycle cannot occur in the model. With 512 channels they
-can (for example channels 0 and 2). The context pipeline then needs one more
-rule, and the RTL posts a write-back that meets a read of its bank and holds
-back the channel until the posted write is done (core units, section Context
-pipeline). Posting does not reorder the operations of one channel, which is
-what the model checks, so the model is not changed for it.
+   * - run
+     - pages
+     - depths (channel 0, 1)
+     - bank hold
+     - lost halves
+     - ``STOP``
+   * - ``pipeline``
+     - 3
+     - 2, 1
+     - yes
+     - no
+     - no
+   * - ``pipeline_marker``
+     - 2
+     - 1, 1
+     - no
+     - channel 1
+     - no
+   * - ``pipeline_stop``
+     - 2
+     - 1, 1
+     - no
+     - no
+     - one, with ``SETUP`` in any cycle while stopped
+
+The bank phase holds F1 for one cycle only while a copy leaves C2 behind
+it, which is the one case in which the hold lets the queue take an entry.
+Without the hold the queue stays empty. With holds in every cycle the
+``pipeline`` run took 291 seconds (11,500,240 states), and the restricted
+hold brings it to the figure below. With channel 0 at depth 2 and 3 pages
+the marker run passed 300 seconds without finishing, even with lost halves
+on channel 1 alone. At depth 1 with lost halves on both channels it took
+235 seconds (11,566,976 states), so we kept them on channel 1. The ``STOP``
+run with channel 1 at depth 2 and 3 pages also passed 300 seconds, and with
+both channels at depth 1 it still finds M6. As before, channel 0 lands
+nothing after its ``STOP``, so the run ends with the restart.
+
+The model leaves out:
+
+* the pick's four stages and its group summaries, including the rule that
+  keeps a group out of the urgent summary while its grant is on the way
+* the merged landing, so no landing copies its page and the landing's
+  credit limit of three is not modelled
+* F2 as a stage, the bank phase except as above, the frame-buffer writer and
+  the AXI side
+* frames longer than a page, skipped frames (a frame whose first half is
+  lost) and the release of a dropping channel's page without a copy, whose
+  rows the model copies and discards at the commit
+* the engine's ``STOP`` command operation, so ``SETUP`` can follow the
+  ``STOP`` sooner than in the RTL
+* more channels, and with them a copy queue deeper than one entry
+  (finding M7)
+* the loop bound of the specification (section Per-channel limit). The
+  model's copy loop lacks the pick's stages, F2 and posted writes, so a
+  bound shown on it would say nothing about the 14 cycles, and its framer
+  may request a channel in any slot, where underruns are legal. No idle or
+  underrun property is stated.
+
+Two channels sit in different context banks, so a C1 read and a C2 write to
+one single-port bank in the same cycle cannot occur in the model. With 512
+channels they can (for example channels 0 and 2). The RTL posts a
+write-back that meets a read of its bank and holds back the channel until
+the posted write is done (core units, section Context pipeline). Posting
+does not reorder the operations of one channel, which is what the model
+checks, so the model is not changed for it.
+
+What we decided where the plan is silent
+----------------------------------------
+
+Each point below is a candidate for the plan's text.
+
+* Every slot request reads the segment macro of its channel's next row in
+  *n*\ +3, whatever its result, so an idle or abort result also makes a
+  copy in F3 wait. The plan says that the slot read wins the macro but not
+  which results read it.
+* The commit checks the drop (section Forwarding and row-valid timing),
+  while section Rows held says that F3 samples it. The model checks at the
+  commit, including a drop decided in the same cycle. The plan should name
+  one place, and with it say whether a frame-start row committed in F4
+  counts for a copy sampled in F3 in the same cycle.
+* An abort marker starts the drop when it is committed, is discarded like
+  any other row that is not a frame start while the channel drops, and is
+  consumed by the reader with the abort result.
+* A first copy needs a free segment row even while the channel drops. The
+  first cut let a dropping channel copy into a full segment, as the earlier
+  model did, and a marker that started the drop with two rows staged then
+  had the next frame's first row written over a staged row.
+* A clear of urgent wins over a set in the same cycle, for admission as for
+  a drop. The RTL does the same.
+* The second copy takes the other row while the first copy is in F4 as well,
+  because C1 reads the status before that cycle's commit.
+* A double copy is decided from the segment and the copies in flight as C1
+  saw them, and is never a second copy.
+* The credits are counted at the start of the cycle, before the copy in C2
+  leaves for F1.
 
 Findings
 ========
 
 The models found one gap in the plan (M1), one redundancy (M2) and one
 fault of the RTL (M6), and writing the pipeline model showed the context
-bank rule above. They also
+bank rule above. With two copies in flight and urgent copies the pipeline
+model found no fault of the new rules that it reaches. It cannot reach the
+copy queue's rules (M7), it does not need two of the rules (M8, M9), and
+the plan gives two places for the drop check (M9). The models also
 reproduce the failures that the plan's decisions prevent. Each run of ``make model`` repeats them as mutants, which are
 copies of a model with one decision undone that must fail with the stated
 error. Each trace below is what the testbench should reproduce.
@@ -754,8 +902,9 @@ M2: forwarding at *n*\ +2 and the same-cycle discard
 ----------------------------------------------------
 
 This is the design review's case C3. Either protection alone is enough. The
-model passes without the same-cycle discard (4,547,312 states) and without
-forwarding at *n*\ +2 (4,304,000 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
+model passes without the same-cycle discard (8,436,080 states, exactly the
+states of ``pipeline``, so the discard is never used) and without forwarding
+at *n*\ +2 (8,158,528 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
 serves a stale row:
 
 #. Channel 0 has sent row 0 of a frame, and row 1 is written to the segment
@@ -887,6 +1036,121 @@ that every ``SETUP`` before the copy's commit is answered by
 ``SETUP_REJECT``, and that the channel's first frame after an accepted
 ``SETUP`` starts with its own first word.
 
+The trace above is from the model before two copies in flight. The present
+``STOP`` run has both channels at depth 1, and the mutant fails there after
+28 to 41 cycles, depending on how the threads share the search.
+
+M7: the copy queue is out of the model's reach
+----------------------------------------------
+
+With two channels the copy queue never holds more than one entry. A
+channel's second copy leaves C2 at least four cycles after its first, since
+single is set in the first copy's C2 and the second still has to be picked,
+admitted and read, and F1 starts a copy every two cycles, or three with the
+bank phase. Three rules of section Urgent copies are therefore not checked,
+and their mutants pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - rule taken out
+   * - ``pipeline_no_urgent_queue_entry``
+     - the queue entry that only urgent picks reach (3 entries cut to 2)
+   * - ``pipeline_urgent_marks_no_older_copy``
+     - an urgent copy that joins the queue marks the older copies of its
+       channel urgent
+   * - ``pipeline_urgent_passes_own_channel``
+     - the urgent copy goes straight into F1 only when no copy of its channel
+       is queued
+
+An earlier cut with a bank hold in every cycle reached the same limit
+(11,500,240 states). We did not try a third channel, because the
+two-channel runs already take most of the time limit. These rules rest on the credit arithmetic of the specification and
+on the testbench. We recommend two assertions in ``txbm_refill``: the queue
+is never loaded while full, and copies of one channel reach F3 in the order
+of their admission. The RTL has neither at present. ``test=limit`` and the
+load phase of ``test=stalled_channels`` are the runs that fill the queue.
+
+M8: the second copy's drop condition is not needed in the model
+---------------------------------------------------------------
+
+``pipeline_second_copy_while_dropping`` lets a dropping channel take a
+second copy and passes (8,436,080 states, the same as ``pipeline``). In the
+model a channel cannot start dropping while a copy that holds one row is in
+flight. That copy is the first half of a one-page frame, and it is admitted
+only after the previous frame's last half has been committed. The previous
+frame is then either still staged, so no underrun is possible, or closed.
+A marker starts a drop only at its own commit, and it is the second copy.
+The specification's reason for the rule needs a frame longer than a page and
+the release of a dropping channel's page without a copy, both of which the
+model leaves out. The rule stays, and the model does not confirm it.
+
+M9: where the drop is sampled, and the abort marker's wait
+----------------------------------------------------------
+
+``pipeline_marker_not_held_in_f3`` lets an abort marker go through F3 while
+the slot read holds its macro, and passes (4,420,680 states). Under the rule
+of section Forwarding and row-valid timing, where the commit checks the drop
+including a drop decided in that cycle, a marker that reaches F4 after an
+underrun is discarded whether it waited or not. A marker committed in the
+decision cycle is forwarded into the decision like a row, which then
+answers abort at the marker and decides no underrun.
+
+Section Rows held says instead that a drop is sampled at F3, and the RTL
+does this (``f3_discard`` in ``txbm_refill``, with the reader's drop of the
+same cycle). The run ``pipeline_drop_sampled_in_f3`` models that sampling
+and passes, and with the marker's wait taken out as well
+(``pipeline_drop_sampled_in_f3_marker_not_held``) it still passes. The
+core units describe a case in which the underrun reaches the drop check of
+F3 only a cycle after its decision, which the wait covers. That timing is
+finer than the plan's stage list, so the model cannot show it. The plan
+should state one sampling point for the drop and, if it is F3, the cycle in
+which an underrun reaches it. The marker's wait costs at most one cycle and
+is kept.
+
+New mutants
+-----------
+
+Every mutant of the new rules that the model reaches fails, each with a
+short trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - error
+     - trace
+   * - ``pipeline_second_copy_before_empty``
+     - a segment write over a staged row
+     - channel 0 holds one row, a one-row copy is in flight and the second
+       copy starts, taking the other row, which is the staged one
+   * - ``pipeline_second_copy_same_row``
+     - a segment write over a staged row
+     - the second copy takes the reader's write row while the first copy is
+       still on its way to that row
+   * - ``pipeline_busy_cleared_at_any_commit``
+     - busy clear while a copy is in flight
+     - the first copy's F4 clears busy while the second copy of the channel
+       is in C1
+   * - ``pipeline_urgent_kept_while_dropping``
+     - a dropping channel that is urgent
+     - channel 0 sends row 0 while its next copy is in flight, which sets
+       urgent, and the next request underruns
+   * - ``pipeline_urgent_kept_after_marker``
+     - a dropping channel that is urgent
+     - channel 1 sends row 0 while its marker is in F3, and the marker's
+       commit starts the drop
+   * - ``pipeline_trigger_counts_double_once``
+     - a depth-1 fetch above its level
+     - channel 1's landed page goes into its empty segment as a double copy,
+       which releases the page in C2, and the engine, counting one row,
+       fetches with two rows on their way
+
+The last one is the shortest trace of the model and a simple case for the
+testbench: a depth-1 channel with trigger 1 whose page lands into an empty
+segment must not fetch until a row has been read.
+
 Runs
 ====
 
@@ -895,78 +1159,15 @@ with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``), on three threads
 (``MODEL_THREADS``) and with a state set of 2 GB (``MODEL_MEMORY``, Rumur's
 ``--set-capacity``). A run passes when its outcome is the expected one, and
 a run longer than 300 seconds fails. A run that stops at an error reaches it
-after a different number of states each time, because the threads share the
-search. The figures below are from one run of ``make model``, which took
-12 minutes in all on a machine shared with other work. The largest run,
-``pipeline_stop``, held 1.1 GB and is the closest to the limit.
+after a different number of states, and with a different trace length, each
+time, because the threads share the search. The trace length counts cycles
+from the start state. The figures below are from one run of ``make model``
+on a machine shared with other work. The largest run, ``pipeline_stop``,
+stores 8.6 million states of 66 bytes, about 0.6 GB.
 
-.. list-table::
-   :header-rows: 1
+Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
 
-   * - run
-     - states
-     - seconds
-     - outcome
-   * - ``staging``
-     - 3,363,648
-     - 97
-     - no error
-   * - ``pipeline``
-     - 4,547,312
-     - 59
-     - no error
-   * - ``pipeline_stop``
-     - 15,075,016
-     - 260
-     - no error
-   * - ``staging_engine_frees_aborted_pages``
-     - 610
-     - 0.0
-     - a page with two owners
-   * - ``staging_drain_misses_handshake``
-     - 173
-     - 0.0
-     - a read from before the core reset landed
-   * - ``staging_lost_frame_fetched_on``
-     - 684
-     - 0.0
-     - ``FRAME_DONE`` out of frame order
-   * - ``staging_kick_forgotten``
-     - 659,679
-     - 9.7
-     - deadlock
-   * - ``pipeline_whole_entry_written_back``
-     - 23,238
-     - 0.2
-     - a row lost
-   * - ``pipeline_no_forward_from_n1``
-     - 126,339
-     - 1.1
-     - a stale row
-   * - ``pipeline_context_no_wait``
-     - 22,739
-     - 0.2
-     - context does not match the chain
-   * - ``pipeline_copies_back_to_back``
-     - 42,595
-     - 0.4
-     - segment write register full
-   * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 11,111
-     - 0.1
-     - a stale row
-   * - ``pipeline_no_same_cycle_discard``
-     - 4,547,312
-     - 63
-     - no error
-   * - ``pipeline_no_forward_n2``
-     - 4,304,000
-     - 60
-     - no error
-   * - ``pipeline_setup_during_copy``
-     - 762,762
-     - 11
-     - a row of the stopped chain committed after ``SETUP``
+RUNS_TABLE
 
 The first cut of the staging model kept the lost-read flag of each frame
 number until the number was reused, and ran 25.9 million states in 471

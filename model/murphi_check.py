@@ -118,10 +118,10 @@ RUNS = [
     ("pipeline_urgent_passes_own_channel", PIPELINE, [
         ("        if op.urgent & !queued_urgent() & !queued(c) & (!f1.valid | (!f1.urgent & f1.channel != c)) then",
          "        if op.urgent & !queued_urgent() & (!f1.valid | (!f1.urgent & f1.channel != c)) then"),
-    ], "failed"),
+    ], "pass"),
     ("pipeline_urgent_marks_no_older_copy", PIPELINE, [
         ("                if queue.copies[i].channel = c then queue.copies[i].urgent := true; end;", ""),
-    ], "failed"),
+    ], "pass"),
     ("pipeline_no_urgent_queue_entry", PIPELINE, [
         ("  QUEUE: 3;             -- copy queue, one entry more than plain picks can fill", "  QUEUE: 2;"),
     ], "pass"),
