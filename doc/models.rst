@@ -1161,13 +1161,135 @@ with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``), on three threads
 a run longer than 300 seconds fails. A run that stops at an error reaches it
 after a different number of states, and with a different trace length, each
 time, because the threads share the search. The trace length counts cycles
-from the start state. The figures below are from one run of ``make model``
-on a machine shared with other work. The largest run, ``pipeline_stop``,
+from the start state. The figures below are from one run of ``make model``,
+which took 39 minutes in all on a machine shared with other work. The largest run, ``pipeline_stop``,
 stores 8.6 million states of 66 bytes, about 0.6 GB.
 
 Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
 
-RUNS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - seconds
+     - outcome
+   * - ``staging``
+     - 3,363,648
+     - 90
+     - no error
+   * - ``pipeline``
+     - 8,436,080
+     - 186
+     - no error
+   * - ``pipeline_marker``
+     - 4,593,552
+     - 88
+     - no error
+   * - ``pipeline_stop``
+     - 8,570,272
+     - 206
+     - no error
+   * - ``staging_engine_frees_aborted_pages``
+     - 832
+     - 0.0
+     - a page with two owners after 13 cycles
+   * - ``staging_drain_misses_handshake``
+     - 97
+     - 0.0
+     - a read from before the core reset landed after 8 cycles
+   * - ``staging_lost_frame_fetched_on``
+     - 882
+     - 0.0
+     - ``FRAME_DONE`` out of frame order after 13 cycles
+   * - ``staging_kick_forgotten``
+     - 1,664,315
+     - 23
+     - deadlock after 47 cycles
+   * - ``pipeline_whole_entry_written_back``
+     - 651
+     - 0.0
+     - a row lost after 11 cycles
+   * - ``pipeline_no_forward_from_n1``
+     - 374,901
+     - 5.7
+     - a stale row after 27 cycles
+   * - ``pipeline_context_no_wait``
+     - 652
+     - 0.0
+     - context does not match the chain after 11 cycles
+   * - ``pipeline_copies_back_to_back``
+     - 14,162
+     - 0.2
+     - segment write register full after 17 cycles
+   * - ``pipeline_no_forward_n2_no_same_cycle_discard``
+     - 176,865
+     - 2.7
+     - a stale row after 26 cycles
+   * - ``pipeline_no_same_cycle_discard``
+     - 8,436,080
+     - 186
+     - no error
+   * - ``pipeline_no_forward_n2``
+     - 8,158,528
+     - 180
+     - no error
+   * - ``pipeline_setup_during_copy``
+     - 670,147
+     - 12
+     - a row of the stopped chain committed after ``SETUP`` after 29 cycles
+   * - ``pipeline_second_copy_before_empty``
+     - 195,848
+     - 3.1
+     - a segment write over a staged row after 21 cycles
+   * - ``pipeline_second_copy_same_row``
+     - 170,434
+     - 2.5
+     - a segment write over a staged row after 21 cycles
+   * - ``pipeline_second_copy_while_dropping``
+     - 8,436,080
+     - 188
+     - no error
+   * - ``pipeline_busy_cleared_at_any_commit``
+     - 75,744
+     - 1.1
+     - busy clear while a copy is in flight after 21 cycles
+   * - ``pipeline_urgent_kept_while_dropping``
+     - 144,778
+     - 2.1
+     - a dropping channel that is urgent after 20 cycles
+   * - ``pipeline_urgent_kept_after_marker``
+     - 21,834
+     - 0.3
+     - a dropping channel that is urgent after 15 cycles
+   * - ``pipeline_urgent_passes_own_channel``
+     - 8,436,080
+     - 186
+     - no error
+   * - ``pipeline_urgent_marks_no_older_copy``
+     - 8,436,080
+     - 193
+     - no error
+   * - ``pipeline_no_urgent_queue_entry``
+     - 8,436,080
+     - 180
+     - no error
+   * - ``pipeline_marker_not_held_in_f3``
+     - 4,420,680
+     - 84
+     - no error
+   * - ``pipeline_drop_sampled_in_f3``
+     - 4,593,552
+     - 86
+     - no error
+   * - ``pipeline_drop_sampled_in_f3_marker_not_held``
+     - 4,420,680
+     - 87
+     - no error
+   * - ``pipeline_trigger_counts_double_once``
+     - 933
+     - 0.0
+     - a depth-1 fetch above its level after 10 cycles
 
 The first cut of the staging model kept the lost-read flag of each frame
 number until the number was reused, and ran 25.9 million states in 471
