@@ -135,7 +135,11 @@ equivalence or four-state runs.
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
   table (`doc/design_review.rst`, with the second copy and the floorplan),
   integration notes and the own checks (`doc/checks.rst`).
-* Reference model and two Murphi models. MODEL_STATUS
+* Reference model and two Murphi models. The pipeline model now has the
+  second copy, urgent copies, abort markers and the depth-1 fetch level;
+  `make model` on three threads gave every run as expected in 39 minutes,
+  and the six new fault variants fail (`doc/models.rst`, findings M7 to
+  M9).
 * Full RTL at full size with all eight macros, with the per-channel limit
   held under full load in every run at seeds 1 to 20.
 * Bench and coverage pass; the bench covers the weaknesses listed at the last
@@ -190,6 +194,10 @@ equivalence or four-state runs.
   frame start that meets an engine operation of the same channel or a held
   plain request, and several channels at the limit whose rows become
   eligible together; no run showed an idle result from either.
+* The pipeline model cannot fill the copy queue with two channels, so the
+  fifth queue entry and the age order of urgent copies are not model-checked
+  (finding M7); RTL assertions for them are proposed, not written. The
+  specification names two places for the drop check of a copy (finding M9).
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip on channels deeper than 1. The
   interface allows such a channel at the per-channel limit to run dry for at
