@@ -225,7 +225,7 @@ with gcc.
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (run once on ra561026, where its route outgrew the memory; not part of `make route`) |
 | `make handoff` | the hand-off views into `build/handoff` |
-| `make model` | the reference model's checks and both Murphi models (outside CI, about 12 minutes on three threads) |
+| `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every generated file; the repository holds none.
