@@ -189,3 +189,21 @@ handoff-sdc:
 	    || { echo "FAIL handoff-sdc: $$mode mode, see $(HANDOFF_DIR)/logs/sdc_$$mode.log"; exit 1; }; \
 	  test -s $(HANDOFF_DIR)/kemi_txbm_$$mode.sdc || { echo "FAIL handoff-sdc: no $$mode constraints written"; exit 1; }; \
 	done
+
+# LATE KIT UPDATE
+# The updated kit is written for the ECO only. The first sign-off reads the platform's own files.
+KIT_DIR ?= $(CURDIR)/build/kit
+KIT_NETLIST ?= $(CHECK_NETLIST)
+
+.PHONY: kit-update check-kit-netlist check-kit-rc
+
+kit-update:
+	rm -rf $(KIT_DIR)
+	python3 scripts/kit_update.py build --kit $(KIT_DIR) --slow $(call check_liberty,SS) --fast $(call check_liberty,FF)
+
+check-kit-netlist:
+	@$(call check_require,$(KIT_NETLIST),check-kit-netlist)
+	@python3 scripts/kit_update.py check $(KIT_NETLIST) --kit $(KIT_DIR)
+
+check-kit-rc:
+	@python3 scripts/kit_update.py check-rc --kit $(KIT_DIR)
