@@ -317,23 +317,28 @@ def check_rules(source, updated):
     return faults
 
 
-INSTANCE_RE = re.compile(r"(?:^|;)\s*([A-Za-z_][\w$]*)\s+(?:#\s*\([^;]*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.S)
+INSTANCE_RE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.S)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 
 
 def check_netlist(netlist, banned_list):
     banned = set(read_text(banned_list).split())
     if not banned:
         raise KitError(f"{banned_list} lists no cells")
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(netlist), flags=re.S)
+
+    # Comments and attributes go first, since Yosys puts an attribute ahead of many instances.
+    text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", read_text(netlist), flags=re.S)
     if not re.search(r"\bmodule\b", text):
         raise KitError(f"{netlist}: no module found")
+
     found = {}
     total = 0
-    for match in INSTANCE_RE.finditer(text):
-        cell = match.group(1)
-        if cell in ("module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"):
+    for statement in text.split(";"):
+        match = INSTANCE_RE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
             continue
         total += 1
+        cell = match.group(1)
         if cell in banned:
             found.setdefault(cell, []).append(match.group(2))
     if total == 0:
@@ -388,7 +393,8 @@ def main():
               "other layers and every resistance unchanged")
         return 0
     except (KitError, OSError, ValueError, IndexError) as error:
-        print(f"FAIL {arguments.command}: {error}")
+        names = {"build": "kit-update", "check": "check-kit-netlist", "check-rc": "check-kit-rc"}
+        print(f"FAIL {names[arguments.command]}: {error}")
         return 1
 
 
