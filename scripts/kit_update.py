@@ -127,6 +127,7 @@ def strip_cells(text, banned):
 def update_liberty(corners, kit, log):
     banned = {}
     written = {}
+    by_corner = {}
     for corner, paths in corners.items():
         if not paths:
             raise KitError(f"no Liberty files given for corner {corner}")
@@ -151,8 +152,14 @@ def update_liberty(corners, kit, log):
             write_text(output, stripped)
             written[corner].append(output)
             banned.update(found)
+            by_corner.setdefault(corner, set()).update(found)
             log(f"liberty {corner} {os.path.basename(path)}: {count} cells, {len(found)} removed"
                 + (" (" + " ".join(sorted(found)) + ")" if found else ""))
+
+    # Both corners come from the same cell list, so a difference means a file was missed.
+    slow, fast = by_corner.get("slow", set()), by_corner.get("fast", set())
+    if slow != fast:
+        raise KitError(f"corners ban different cells: {' '.join(sorted(slow ^ fast))}")
     return banned, written
 
 
@@ -387,7 +394,7 @@ def main():
         for fault in faults:
             print(fault)
         if faults:
-            print(f"FAIL check-kit-rc: {len(faults)} faults in {set_rc} and {rules}")
+            print(f"FAIL check-kit-rc: {len(faults)} {'fault' if len(faults) == 1 else 'faults'} in {set_rc} and {rules}")
             return 1
         print("PASS check-kit-rc: M1 to M3 at x1.10, M4 to M7 at x1.06, signal wires x1.08, clock wires x1.06, "
               "other layers and every resistance unchanged")
