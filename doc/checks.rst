@@ -352,3 +352,149 @@ On the placement of run place2, made before the flow could fence a region
 its column`` and the same for the channel, half A and every entry of half
 B. It fails on every placement made so far, fenced ones included (4
 entries of half A in run place3), and stands in ``signoff/pending``.
+
+Late kit update
+---------------
+
+``make kit-update`` writes the kit of the late kit update (statement of
+work, section Late kit update) into ``build/kit`` from the installed ASAP7
+files, in about a minute. The first sign-off never reads it. It serves the
+ECO, which can take ``build/kit/kit.mk`` for its Liberty lists, don't-use
+list (``KIT_DONT_USE``), layer RC and extraction rules.
+``scripts/kit_update.py`` writes:
+
+* the SS and FF Liberty files of the three flavours, as the flow reads
+  them (15 a corner, compressed where the platform's are), into
+  ``lib/slow`` and ``lib/fast``, with the banned cell groups cut out and
+  every other byte kept,
+* ``banned_cells.txt`` (one cell a line), ``dont_use.txt`` (one line for
+  ``DONT_USE_CELLS``) and ``kit.mk``,
+* ``setRC.tcl`` and ``rcx_patterns.rules``, with the wire capacitance
+  scaled,
+* ``changes.txt``, the lines that the script prints.
+
+The banned cells are found in Liberty. A cell is banned when it is
+sequential and SLVT, which means a name ending in ``_ASAP7_75t_SL`` and an
+``ff``, ``latch`` or ``clock_gating_integrated_cell`` entry (or an ICG
+name). An AOI or OAI cell is banned when its output function uses four or
+more input pins and its drive is x1. The drive is the part of the name
+between the last ``x`` and ``_ASAP7``, and only ``x1`` itself counts, so
+``x1p5``, ``xp5``, ``xp33`` and ``xp67`` are not banned. The kit has its
+other and-or-invert gates (``A2O1A1I``, ``O2A1O1I``) in xp drives only. The
+script stops when the two corners ban different cells, because that means
+a file is missing from one list.
+
+In ``setRC.tcl`` the capacitance of every ``set_layer_rc`` line is
+multiplied by 1.10 on M1 to M3 and by 1.06 on M4 to M7. Resistance and vias
+stay as they are, and the platform's file has no line for M8 or M9. The
+``set_wire_rc`` lines are scaled as well, because ``estimate_parasitics
+-placement`` takes its wire values from them and not from the layers. Signal
+wires get 1.08, the plan's mix of half M1 to M3 and half M4 to M7, and
+clock wires get 1.06, the factor of M5 and M6. The flow's ``flow/rc.tcl``
+sets the clock wire from M5 in any case.
+
+In ``rcx_patterns.rules`` a row of an ``OVER``, ``UNDER``, ``OVERUNDER`` or
+``DIAGUNDER`` table holds spacing, coupling capacitance, fringe capacitance
+and resistance. Columns 2 and 3 of every table of ``Metal 1`` to ``Metal 7``
+are scaled and written with six significant digits, as in the platform's
+file. ``RESOVER`` tables hold resistance only and are not touched. A row
+that is not four numbers, or a number outside a table, stops the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - checks
+     - limit
+   * - ``check-kit-netlist``
+     - Verilog netlist (``KIT_NETLIST``, ``6_final.v`` by default) and
+       ``banned_cells.txt``
+     - no instance of a banned cell
+     - none
+   * - ``check-kit-rc``
+     - ``setRC.tcl`` and ``rcx_patterns.rules`` of ``KIT_DIR`` against the
+       platform's
+     - every capacitance at its layer's factor, every other value and line
+       unchanged, and every layer from M1 to M7 present
+     - 1e-5 of the factor
+
+A netlist without a module or without instances, a missing file and a line
+that cannot be read fail both checks. Neither is part of ``make checks``,
+because the first sign-off is built with the full kit and may use the
+cells that the update bans.
+
+We ran ``make kit-update`` on the installed platform. Note that the Liberty
+copies were read back only by OpenSTA (``read_liberty`` of the 15 files of
+each corner, 561 cells of the 606 in the platform's, none of them banned),
+and the rules file has not yet been read by ``extract_parasitics``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - banned cells
+     - 45: 33 SLVT sequential (9 flops, 8 scan flops, 6 latches, 10 ICGs)
+       and 12 AOI and OAI x1 (``AOI211x1``, ``AOI221x1``, ``AOI22x1`` and
+       ``OAI22x1`` in each flavour)
+   * - Liberty files
+     - 30 written, 14 of them with cells removed (AO and OA of each
+       flavour and SEQ of SLVT, in each corner)
+   * - ``setRC.tcl``
+     - M1 to M7 scaled (M2 0.184542 to 0.202996, M5 0.171593 to 0.181889),
+       signal wire 0.173323 to 0.187189, clock wire 0.144549 to 0.153222
+   * - ``rcx_patterns.rules``
+     - M1 to M7 scaled, 2,005 rows of capacitance tables, 1,821 lines
+       changed (rows with no capacitance stay as they are)
+   * - ``check-kit-rc``
+     - ``PASS check-kit-rc: M1 to M3 at x1.10, M4 to M7 at x1.06, signal
+       wires x1.08, clock wires x1.06, other layers and every resistance
+       unchanged``
+   * - ``check-kit-netlist`` on the synthesized netlist of run cand
+       (``KIT_NETLIST=.../1_2_yosys.v``)
+     - ``FAIL check-kit-netlist: 1350 of 121662 instances are banned
+       cells``, all of them AOI and OAI x1 (820 ``OAI22x1_ASAP7_75t_R``,
+       261 ``AOI22x1_ASAP7_75t_R``), no SLVT sequential cell
+
+Each check was seen to fail on a bad input and to pass on a good one. The
+inputs are in ``tests/cases``, and the unscaled kit is made from
+``build/kit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input and command
+     - result
+   * - ``check-kit-netlist``
+     - five cells, one of them an SLVT flop (``make check-kit-netlist
+       KIT_NETLIST=tests/cases/kit_banned.v``)
+     - ``banned: DFFHQNx1_ASAP7_75t_SL u_flop1`` and ``FAIL
+       check-kit-netlist: 1 of 5 instances are banned cells:
+       DFFHQNx1_ASAP7_75t_SL (1)``
+   * - ``check-kit-netlist``
+     - the same with the LVT flop (``KIT_NETLIST=tests/cases/kit_allowed.v``)
+     - ``PASS check-kit-netlist: none of 5 instances is a banned cell``
+   * - ``check-kit-netlist``
+     - a kit folder without ``banned_cells.txt``
+       (``KIT_DIR=build/kit_cases/missing``)
+     - ``FAIL check-kit-netlist: [Errno 2] No such file or directory:
+       'build/kit_cases/missing/banned_cells.txt'``
+   * - ``check-kit-rc``
+     - M5 of ``setRC.tcl`` and every table of ``Metal 2`` set back to the
+       platform's values (``python3 tests/cases/kit_unscaled.py build/kit
+       build/kit_cases/unscaled``, then ``make check-kit-rc
+       KIT_DIR=build/kit_cases/unscaled``)
+     - ``setRC M5: capacitance 1.71593E-01, expected 1.81889E-01 (x1.06 of
+       1.71593E-01)``, ``rules M2: 213 rows not at x1.10 capacitance and
+       unchanged resistance`` and ``FAIL check-kit-rc: 2 faults``
+   * - ``check-kit-rc``
+     - the rules cut off after 50,000 bytes (``head -c 50000`` into
+       ``build/kit_cases/truncated``, with the written ``setRC.tcl``)
+     - ``build/kit_cases/truncated/rcx_patterns.rules: 1913 lines against
+       4368 in the platform file``
+       and ``FAIL check-kit-rc: 1 fault``
+   * - ``check-kit-rc``
+     - the written kit (``make check-kit-rc``)
+     - ``PASS check-kit-rc``

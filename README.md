@@ -223,6 +223,7 @@ with gcc.
 | `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
+| `make kit-update` | the kit of the late kit update into `build/kit` for the ECO (Liberty without the banned cells, scaled layer RC and extraction rules); `make check-kit-netlist` and `make check-kit-rc` check a netlist and the written kit (`doc/checks.rst`) |
 | `make eco` | the ECO stage on the routed database (run once on ra561026, where its route outgrew the memory; not part of `make route`) |
 | `make handoff` | the hand-off views into `build/handoff` |
 | `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
