@@ -427,7 +427,7 @@ cells that the update bans.
 We ran ``make kit-update`` on the installed platform. Note that the Liberty
 copies were read back only by OpenSTA (``read_liberty`` of the 15 files of
 each corner, 561 cells of the 606 in the platform's, none of them banned),
-and the rules file has not yet been read by ``extract_parasitics``.
+and no database of this block has been extracted with the new rules yet.
 
 .. list-table::
    :header-rows: 1

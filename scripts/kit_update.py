@@ -82,7 +82,7 @@ def pins_of(body):
 # Drive strength is the token between the last "x" and "_ASAP7". The kit has x1, x2 and so on,
 # fractional drives xp25, xp33, xp5 and xp67, and mixed ones such as x1p5. Only a token of
 # exactly "x1" is the x1 drive, so AOI22x1 is banned and NAND2x1p5 or AOI22xp5 are not.
-DRIVE_RE = re.compile(r"x(\w+?)_ASAP7_75t_(L|R|SL)$")
+DRIVE_RE = re.compile(r"x([0-9p]+)_ASAP7_75t_(L|R|SL)$")
 
 
 def ban_reason(name, body):
