@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 
 # Capacitance factors of the late kit update, by routing layer. M8 and M9 carry power only.
 CAP_FACTOR = {1: 1.10, 2: 1.10, 3: 1.10, 4: 1.06, 5: 1.06, 6: 1.06, 7: 1.06}
