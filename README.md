@@ -72,6 +72,13 @@ Changes since the last landing:
   between the frame-buffer macros (`doc/floorplan.rst`, reviewed as findings
   F1 to F10 of `doc/design_review.rst`). On RTL 4e97cf4 the first global
   route overflowed 84 times against 1,496 (fp1 against gr4e97cf4).
+* **Late kit update script:** `make kit-update` writes the updated kit for
+  the ECO into `build/kit` (45 banned cells found in the Liberty files, 30
+  Liberty copies without them, M1 to M7 capacitance scaled in the layer RC
+  and the extraction rules), and two checks hold a netlist and the written
+  kit to it (`doc/checks.rst`, section Late kit update). The ECO itself is
+  not written yet. The synthesized netlist of run cand holds 1,350 banned
+  instances, all AOI and OAI cells of drive x1.
 * **Scan order by the clock tree:** after the tree the chains are stitched
   again in clock-tree order within windows of 64 flops, and the hold buffers
   on scan inputs fell from 7,356 to 1,331 (fp3 against fp1,
