@@ -85,7 +85,10 @@ Changes since the last landing:
   `runs/23_floorplan_and_scan_order.rst`).
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026 and 9a69a3c.
+d0d1a9a, 1845f90, a561026 and 9a69a3c. A trial of `.ci/run` on commit
+f3c3f4c, in a clean clone with an empty `HOME`, passed in 31 minutes, the
+function checks (with the mutant check, 27 of 30 and 16 of 20) taking 15 of
+them.
 
 In the table, "so_func" is `signoff run --only
 lock,design,bench,coverage,mutants`; "seeds" is the twelve runs at seeds 1
