@@ -59,6 +59,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
+# A soft blockage keeps global placement out of the strip under u_fb1 and u_seg0, which the nets
+# between the channel region and the slot reader cross (flow/global_place_pre.tcl).
+export STRIP_BLOCKAGE ?= 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -71,8 +74,10 @@ export CLOCK_GATE_LIMIT ?= 8
 export CLOCK_GATE_SPREAD ?= 20
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Flops of a chain are put in clock-tree order within windows of this many (flow/cts.tcl).
-export SCAN_RESTITCH_WINDOW ?= 64
+# Flops of a chain are put in clock-tree order within windows of this many (flow/cts.tcl). On the
+# placement of run bksoft, windows of 128 left 1,090 hold buffers after the tree against 1,546 with
+# 64, for 0.8% more wire at global route (runs/25_congestion_closure.rst).
+export SCAN_RESTITCH_WINDOW ?= 128
 # Most flops sit behind one of about 2,000 clock gates. The builder takes each gate for a macro
 # with its own insertion delay and puts the gates on a separate tree, which ended 150 ps ahead of
 # the free flops. Without insertion delays the gates join the register tree. Only the root nets
@@ -96,7 +101,9 @@ export SCAN_HOLD_SLACK_MARGIN ?= 4
 # and 32,782 violations. The later rounds work only around the violations and took them to
 # 5,547, 2,395 and 1,563 in 38, 10 and 6 minutes. The ECO stage's route of the nets that it
 # touches takes the same limit.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# The router stops at the round that leaves no violation, so the limit only ends a route that does
+# not converge. On the floorplan of commit eda52c8 it is raised to 20.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

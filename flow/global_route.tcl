@@ -18,8 +18,10 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# The router's extra rounds move nets off overflowed cells. On the tree of run cand, 5 rounds left
+# 476 overflows and 40 left 20, for 4.5% more wire (runs/25_congestion_closure.rst).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 5 -allow_congestion -verbose
+  -congestion_iterations 40 -allow_congestion -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_routed

@@ -21,16 +21,16 @@ foreach inst [$block getInsts] {
 }
 
 # UNIT REGIONS
-# The logic of each unit stands in its column between the macros: the host units west of the
-# context store, the channel units between the frame buffers, and each half of the status
-# entries between its segment macros. A cell counts by its centre, with 1 um of play. Buffers
-# that timing repair made on a unit's nets carry its name too, but stand where their nets run,
-# so they are counted and not judged.
+# The logic of each unit stands in its column between the macros (the plan, section Macro
+# placement): the host units between the context column and u_fb0, the channel units between the
+# frame buffers, and each half of the status entries between its segment macros. A cell counts by
+# its centre, with 1 um of play. Buffers that timing repair made on a unit's nets carry its name
+# too, but stand where their nets run, so they are counted and not judged.
 set regions {
-  host    {{} u_ctx0}     {u_host u_engine u_context} {}
-  channel {u_fb0 u_fb1}   {u_pages u_refill u_bridge} {}
-  half_a  {u_seg0 u_seg1} {u_reader}                  {0 255}
-  half_b  {u_seg2 u_seg3} {u_reader}                  {256 511}
+  host    {u_ctx0 u_fb0}  {u_host u_context}                   {}
+  channel {u_fb0 u_fb1}   {u_engine u_pages u_refill u_bridge} {}
+  half_a  {u_seg0 u_seg1} {u_reader}                           {0 255}
+  half_b  {u_seg2 u_seg3} {u_reader}                           {256 511}
 }
 set play [expr {round([$block getDbUnitsPerMicron])}]
 foreach {region edges units entries} $regions {
