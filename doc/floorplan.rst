@@ -218,6 +218,28 @@ each macro on its own), the engine stays in the channel region:
      - 278
      - 11.6%
 
+Strip under ``u_fb1`` and ``u_seg0``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between the channel region and the slot reader or the segment
+macros crosses the ``u_fb1`` and ``u_seg0`` column, in the strip under it
+or over it on M6. Left free, global placement spread the slot reader into
+that strip towards the refill, and 80% of the first global route's overflow
+lay there (run cand). The flow therefore puts a soft placement blockage over
+the strip (``STRIP_BLOCKAGE``, ``flow/global_place_pre.tcl``): global
+placement keeps out of it, while legalization and the repair buffers of
+later stages may still use it. A partial blockage that allows 30% of cells
+cannot be used, because the detailed placer takes it for a hard one and
+stopped on 11 slot-reader cells (``DPL-0034``).
+
+With the blockage the placer splits the slot reader in two, one part west
+of ``u_fb1`` beside the refill, and the nets between its parts cross the
+column: 1,671 nets, 70.0% of the column's 2,387 tracks, against 859 without
+the blockage. That meets the plan's limit of 70% only at its edge, and over
+the lower track count (about 2,066) it is 81%. The global route has room
+for them all the same, since they now cross over the whole height of the
+strip (runs/25_congestion_closure.rst).
+
 Regions and fences
 ------------------
 
@@ -415,6 +437,15 @@ stage.
   their placed locations: groups of at most 24 loads, split by location,
   each behind a ``BUFx4`` at its centre, level by level (1,390 buffers in
   three levels).
+
+After the tree the chains are stitched again in clock-tree order
+(``restitch_chains_by_clock_tree`` in ``flow/setup.tcl``): within each
+window of 128 consecutive flops, each half of a chain takes its flops in the
+order of a walk of the clock tree, so that neighbours share most of their
+clock path and their scan-input hold is met by the tree rather than by
+buffers. ``scan_chains.txt`` is rewritten in the new order. The window
+was 64 until run bkw128, which left 1,090 hold buffers after the tree
+against 1,546 (runs 23 and 25).
 
 At 384 channels 25,752 flops become scan flops. The core chains hold 1,951
 or 1,952 flops and the fabric chains 582 or 583.

@@ -43,14 +43,15 @@ cts: place
 route: cts
 	$(MAKE) --no-print-directory stage-grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory eco
 
 stage-grt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Port buffers and repair on the routed and extracted design, then, in a process of its own, a
 # detailed route of the nets it touched. Its database takes the place of the routed one
-# (5_route.odb), so that the finish stages read it. Not yet part of 'route', since it has not run
-# to its end.
+# (5_route.odb), so that the finish stages read it. 'route' ends with it; 'make eco' runs it alone
+# on the routed database in place.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
