@@ -339,9 +339,10 @@ Unit regions
 ------------
 
 ``scripts/check_regions.tcl`` takes the columns between the macros from the
-placed database: the host units west of the context store, the channel
-units between the frame buffers, and each half's status entries between its
-segment macros. A cell of a unit passes when its centre lies in the column,
+placed database, as the plan draws them (section Macro placement): the host
+units (``u_host``, ``u_context``) between the context column and ``u_fb0``,
+the channel units (engine, page table, refill, AXI bridge) between the frame
+buffers, and each half's status entries between its segment macros. A cell of a unit passes when its centre lies in the column,
 with 1 um of play. Buffers that timing repair made on a unit's nets carry
 the unit's name but stand where the nets run, so they are counted and not
 judged.
@@ -352,6 +353,16 @@ On the placement of run place2, made before the flow could fence a region
 its column`` and the same for the channel, half A and every entry of half
 B. It fails on every placement made so far, fenced ones included (4
 entries of half A in run place3), and stands in ``signoff/pending``.
+
+Until commit f081fd7 the script still named the regions of the old
+floorplan (the host units west of the context store), so on the new
+floorplan it judged the wrong columns. With the new regions, on the
+placement of run bkw128 it fails with::
+
+    region host       6431 cells, 4121 outside, x 18.8 to 70.8 um, ...
+    region channel   79890 cells, 17431 outside, x 104.0 to 315.3 um, ...
+    region half_a     3840 cells, 1558 outside, x 365.3 to 410.2 um, ...
+    region half_b     1920 cells, 1734 outside, x 443.7 to 466.1 um, ...
 
 Late kit update
 ---------------

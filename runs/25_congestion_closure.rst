@@ -125,3 +125,38 @@ route has room for them. On bksoft's tree, 30 rounds of the global router
 The flow takes all three: the soft blockage (``STRIP_BLOCKAGE``), windows of
 128 (``SCAN_RESTITCH_WINDOW``) and 40 rounds at global route (commit
 f081fd7).
+
+The goal before detailed routing
+--------------------------------
+
+Run bkw128 was then routed globally again with the flow of commit f081fd7
+(40 rounds, 8 threads) on its own tree. The router stopped after 27 rounds
+with no overflow (29 minutes, wire 2,422,574 um). Before repair the routed
+estimate read -389.4 ps, on slew behind long nets; after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bkw128, 40 rounds
+   * - first global-route overflow
+     - 0
+   * - setup core / fabric after repair
+     - -61.5 ps (3 endpoints, -114.4 ps in all) / +45.0 ps
+   * - hold core / fabric
+     - +4.0 / +3.8 ps
+
+The three misses are one path, from ``u_reader/abort_channel[8]`` to the
+engine's wake registers (``wake_class_q[0]``, ``wake_class_q[1]``,
+``wake_first_q``): about 200 um of wire from the slot reader's part east of
+the column to the engine, behind 64 ps of clock skew (the engine's flops are
+clocked at 546 ps, the reader's at 610 ps). The next path has +8.7 ps. So
+the first goal (no overflow, hold met) is reached and the setup goal of
++30 ps is not: detailed routing was started on this database with the
+three endpoints open, for the ECO stage to repair on the routed design.
+
+Run cw128 checked the other way round: cand's placement, without the
+blockage, with windows of 128 and 40 rounds. The tree was as good (+30.9 /
++46.2 ps, hold -7.5 ps on three endpoints, 969 hold buffers after the tree),
+but 40 rounds left 26 overflows, so the blockage stays. The run was stopped
+in its repair, to free the memory for the detailed route.

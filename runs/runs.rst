@@ -488,3 +488,53 @@ not produce the figure.
      - -
      - wire length 2,237,954 um
      - 23_floorplan_and_scan_order.rst
+   * - x_grt40, cand's tree with 40 rounds of the global router against overflow
+     - d09ffe1 with 40 rounds
+     - first global route
+     - -
+     - -
+     - -
+     - 20 (first route)
+     - -
+     - wire length 2,324,289 um
+     - 25_congestion_closure.rst
+   * - hang1 and hang2, macro clock pins hung on the register tree after it (trials, not in the flow)
+     - cdb4a4d with the trial's scripts
+     - clock tree with repair
+     - +21.1 / +45.8 (hang1), +9.4 / +45.8 (hang2)
+     - -
+     - -4.5 (hang1), -18.7 (hang2)
+     - -
+     - -
+     - -
+     - 25_congestion_closure.rst
+   * - bk30 and bksoft, a partial (at most 30% of cells) and a soft placement blockage under u_fb1 and u_seg0
+     - cdb4a4d with the blockage
+     - legalization (bk30, DPL-0034); global route with repair (bksoft)
+     - +16.4 / +35.5 (bksoft)
+     - -
+     - -0.3 (bksoft)
+     - 154 (bksoft, 5 rounds); 0 after 29 of 30 rounds on its tree (x_grt30)
+     - -
+     - wire length 2,346,065 um (5 rounds), 2,410,752 um (30 rounds)
+     - 25_congestion_closure.rst
+   * - bkw128, bksoft's placement with the scan restitch in windows of 128
+     - f081fd7
+     - global route with repair (5 rounds, then 40)
+     - +32.1 / +37.5 (5 rounds); -61.5 / +45.0 (40 rounds)
+     - -114.4 / 0 (40 rounds)
+     - +4.0 (both)
+     - 204 (5 rounds); 0 after 27 of 40 rounds
+     - -
+     - 1,090 hold buffers after the tree; wire length 2,422,574 um (40 rounds)
+     - 25_congestion_closure.rst
+   * - cw128, cand's placement with the scan restitch in windows of 128 and 40 rounds (trial)
+     - f081fd7 without the blockage
+     - first global route (stopped in its repair)
+     - +30.9 / +46.2 (after the tree)
+     - -
+     - -7.5 (after the tree)
+     - 26 after 40 rounds
+     - -
+     - 969 hold buffers after the tree; wire length 2,351,037 um
+     - 25_congestion_closure.rst

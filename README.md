@@ -10,13 +10,14 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run cand (the flow to global route
-of commit d09ffe1, the present RTL in the floorplan drawn from the measured
-connections; macros hatched, cells coloured by unit: engine cyan, host
+The picture is the detailed placement of run bkw128 (the present RTL in the
+floorplan drawn from the measured connections, with the flow's settings of
+commit f081fd7; macros hatched, cells coloured by unit: engine cyan, host
 interface blue, context purple, page table green, refill olive, AXI bridge
-orange, slot reader red). The engine, refill and bridge stand between the
-frame-buffer macros. The page table goes west of `u_fb0`, and the slot
-reader spills west under `u_fb1` and `u_seg0`.
+orange, slot reader red), drawn by `flow/picture.py`. The engine, refill and
+bridge stand between the frame-buffer macros, and the page table goes west
+of `u_fb0`. The strip under `u_fb1` and `u_seg0` is kept free by a soft
+placement blockage, so the slot reader stands on both sides of it.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
@@ -29,74 +30,52 @@ M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN).** The RTL changed since the last routed
-build, so the figures below come from three sources, each named in the
-table:
+**Not signed off (SIGNOFF OPEN).** No build of the present RTL and
+floorplan has been routed to its end or signed off yet, so the figures come
+from three sources, each named in the table:
 
 * the function checks and bench seeds of the present RTL, frozen at commit
   48acbf6 (so_func, seeds, mutant_tests; run records 21, 22 and 24);
-* the flow to global route of the present RTL in the new floorplan (cand,
-  run record 23) and of the RTL before it (fp1, fp3, gr4e97cf4);
+* the flow to global route of the present RTL (bkw128 on the flow of commit
+  f081fd7, and cand, bksoft before it; run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
   ra561026 and its sign-off run so_ra561026,
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing:
+Changes since the last landing (`runs/25_congestion_closure.rst`):
 
-* **Per-channel limit under full load.** A channel may have a second copy in
-  flight once its segment is empty, and a channel that is sent a word while
-  a copy of its own is in flight is urgent: its copies are picked, queued
-  (in a fifth queue entry that only urgent copies reach) and started first.
-  A dropping or stopped channel is never urgent (review findings D3 and D4).
-  The depth-1 fetch trigger counts the rows that copies in flight will
-  stage, and an abort marker waits at F3 behind the slot read like a row
-  copy (commits 3686242, c4f552b and 48acbf6; specification sections Rows
-  held, Urgent copies and Per-channel limit; `runs/21_per_channel_limit.rst`).
-  `txbm_refill` grew from 14,039 to 20,061 cells.
-* **Bench checks** written from the specification: the depth-1 first fetch at
-  the AXI port, every request of a channel restarted at the per-channel
-  limit under full load, an abort marker against a slot read, and a read on
-  AR at a fabric reset (`runs/22_bench_checks.rst`). On the RTL before the
-  fix they fail `landing` at 11 seeds and `stalled_channels` at 19 of 20;
-  on the present RTL all twelve runs pass at seeds 1 to 20 (240 of 240,
-  run seeds).
-* **Fabric reset:** the interface now says that a read decided but not yet
-  on AR at the reset may be lost or issued after it.
-* **Fixed outline:** the die stays at 484.875 x 124.219 um (60,231 um2, the
-  locked goal is at most 60,300 um2), set as `DIE_AREA` and `CORE_AREA`
-  and held by the floorplan check. On the present RTL the cells fill 53.9%
-  of the core at the floorplan.
-* **Floorplan from the measured connections:** the context column stands at
-  the west edge and the engine joins the page table, refill and bridge
-  between the frame-buffer macros (`doc/floorplan.rst`, reviewed as findings
-  F1 to F10 of `doc/design_review.rst`). On RTL 4e97cf4 the first global
-  route overflowed 84 times against 1,496 (fp1 against gr4e97cf4).
-* **Late kit update script:** `make kit-update` writes the updated kit for
-  the ECO into `build/kit` (45 banned cells found in the Liberty files, 30
-  Liberty copies without them, M1 to M7 capacitance scaled in the layer RC
-  and the extraction rules), and two checks hold a netlist and the written
-  kit to it (`doc/checks.rst`, section Late kit update). The ECO itself is
-  not written yet. The synthesized netlist of run cand holds 1,350 banned
-  instances, all AOI and OAI cells of drive x1.
-* **Scan order by the clock tree:** after the tree the chains are stitched
-  again in clock-tree order within windows of 64 flops, and the hold buffers
-  on scan inputs fell from 7,356 to 1,331 (fp3 against fp1,
-  `runs/23_floorplan_and_scan_order.rst`).
+* **Strip under `u_fb1` and `u_seg0`.** A soft placement blockage keeps
+  global placement out of the strip under that column, which every net
+  between the channel region and the slot reader crosses. The first global
+  route's overflow fell from 476 to 154 with the stock 5 rounds (cand
+  against bksoft), and core setup at global route from -14.3 to +16.4 ps.
+* **Global route** gets 40 rounds against overflow instead of 5; on the tree
+  of run bkw128 it stopped after 27 rounds with no overflow (29 minutes).
+* **Scan restitch in windows of 128 flops** instead of 64: 1,090 hold
+  buffers in the scan-input pass after the tree against 1,546.
+* **`make route` ends with the ECO stage** (port buffers, slew, capacitance,
+  setup and hold on the routed and extracted design, then a detailed route
+  of the touched nets in a process of its own). It has not run on this
+  floorplan yet.
+* **`check-regions`** now holds the regions of the new floorplan; it fails
+  on bkw128 as listed below.
+* **Detailed route of bkw128** (8 threads) was started and had not finished
+  at this landing: see Open.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026 and 9a69a3c. A trial of `.ci/run` on commit
-f3c3f4c, in a clean clone with an empty `HOME`, passed in 31 minutes, the
-function checks (with the mutant check, 27 of 30 and 16 of 20) taking 15 of
-them.
+d0d1a9a, 1845f90, a561026, 9a69a3c and cdb4a4d.
 
 In the table, "so_func" is `signoff run --only
 lock,design,bench,coverage,mutants`; "seeds" is the twelve runs at seeds 1
 to 20 with the bench binary; "mutant_tests" is so_func and the seeds again
-with the phase for the engine's wake (bench commit e31b5f0); "cand" is `make cts` and `make stage-grt` of
-commit d09ffe1 (RTL 48acbf6, new floorplan, scan order) with 8 threads;
-"fp1" and "fp3" are the same on RTL 4e97cf4 (run record 23); "ra561026" is
-the last routed flow run and "so_ra561026" its sign-off run.
+with the phase for the engine's wake (bench commit e31b5f0); "cand" is `make
+cts` and `make stage-grt` of commit d09ffe1 (RTL 48acbf6); "bksoft" is the
+same with the strip blockage (run before commit f081fd7, which then took
+it), scan windows of 64 and 5 router rounds, and "bkw128" is bksoft's
+placement with the tree and global route of commit f081fd7 (windows of 128,
+40 rounds), 4 or 8 threads; "ra561026" is the last
+routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -107,19 +86,19 @@ the last routed flow run and "so_ra561026" its sign-off run.
 | bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 12.9 s of CPU for the twelve runs; all twelve runs at seeds 1 to 20 | mutant_tests |
 | coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func |
 | mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 80% in control (16 of 20); survivors 23, 29, 30 and 95, 97, 101, 104 | mutant_tests, bench e31b5f0, RTL 48acbf6 |
-| cells | about 50,000 | 121,662 after the flow's synthesis (112,756 on RTL 4e97cf4) | cand; gr4e97cf4 |
+| cells | about 50,000 | 121,662 after the flow's synthesis, 137,623 after repair at global route (bkw128) | cand; bkw128 |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 53.9% at the floorplan | cand |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +11.7 ps placed, +28.1 ps after the tree, -14.3 ps on 1 endpoint after repair at global route (cand); -106.8 ps routed on 33 endpoints (ra561026, no ECO) | cand; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +114.9 ps placed, +46.2 ps after the tree, +32.0 ps at global route | cand |
-| hold (FF, 8 ps uncertainty) | 0 ps | -7.5 ps on 3 endpoints after the tree, +1.4 ps at global route (cand); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | cand; so_ra561026 |
-| routing overflow | 0 at the first global route | 476 (cand: 133 on M2, 172 on M4, 169 on M6, in the slot reader west of and under `u_fb1` and `u_seg0`); 84 on RTL 4e97cf4 (fp1), 1,496 in the old floorplan (gr4e97cf4) | cand; fp1; gr4e97cf4 |
-| hold buffers on scan inputs | under 1,000 | 1,355 after the tree (cand); 1,331 (fp3) against 7,356 (fp1) | cand; fp3 |
-| clock-gate instances and clones | under 3% of cells | 10,815 after the tree (1,786 gates split into 8,610 clones), about 8%; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | cand; run record 23 |
-| nets over each macro column | under 70% of its tracks | at most 36.0% of 2,387 (`u_seg0`, 859 nets) | cand |
-| routing violations | 0 | 1,546 router violations with 338 shorts at sign-off, old floorplan | so_ra561026 |
-| units in their regions | every unit cell in its column | not run on the new floorplan; missed in the old one (`check-regions`) | ra561026 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +31.7 ps after the tree; -61.5 ps on 3 endpoints after repair at global route (one path, slot reader to the engine's wake registers; the next is +8.7 ps) (bkw128); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | bkw128; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +45.9 ps after the tree, +45.0 ps at global route | bkw128 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +4.0 ps after the tree and at global route (bkw128); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | bkw128; so_ra561026 |
+| routing overflow | 0 at the first global route | 0 after 27 rounds of the global router (bkw128); 204 with 5 rounds on the same tree, 476 in cand (no strip blockage) | bkw128; cand |
+| hold buffers on scan inputs | under 1,000 | 1,090 in the scan-input pass of hold repair after the tree, and 129 more at global route (bkw128); 1,546 with windows of 64 (bksoft) | bkw128; bksoft |
+| clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
+| nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
+| routing violations | 0 | detailed route of bkw128 not finished at this landing (see Open); 1,546 router violations with 338 shorts at sign-off in the old floorplan | bkw128; so_ra561026 |
+| units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,121 of 6,431 host cells, 17,431 of 79,890 channel cells, 1,558 of 3,840 and 1,734 of 1,920 entries of the halves outside their columns | bkw128 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
-| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps (`check-skew` fails); at global route in cand the worst path's clock network delay is 557 to 655 ps | ra561026; cand |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps on the routed old floorplan (`check-skew` fails); at global route in bkw128 the worst path's clock network delay is 546 to 610 ps | ra561026; bkw128 |
 | port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 60.9 ps and 49.5 ps | so_ra561026 |
 | clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
@@ -160,9 +139,10 @@ equivalence or four-state runs.
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
   synchronizer and FIFO of the bridge.
-* The flow through detailed routing as before, with the scan chains now
-  stitched again in clock-tree order after the tree, and an ECO stage (run
-  once, not part of `make route`).
+* The flow through detailed routing, with the scan chains stitched again
+  in clock-tree order after the tree, the strip under `u_fb1` and `u_seg0`
+  kept free for global placement, and the ECO stage as the last step of
+  `make route` (run once, on ra561026, before it joined `make route`).
 * Own checks, each seen to fail once on a bad input: scan shift, four-state
   outputs after reset, SLVT share, utilization, clock insertion, unit
   regions and the floorplan (fixed outline).
@@ -173,22 +153,33 @@ equivalence or four-state runs.
 ### Open
 
 * No routed build of the present RTL or floorplan, and no sign-off run of
-  them. The first global route of cand overflows 476 times, mostly where
-  the slot reader spills west under `u_fb1` and `u_seg0` (about 80% of the
-  congestion markers), and core setup after repair at global route is
-  -14.3 ps on the segment write data, whose path carries hold buffers on
-  long wires because the segment macros are clocked about 90 ps after the
-  refill's flops. The goal before detailed routing (no overflow, +30 ps on
-  both clocks, hold met) is not reached.
+  them. The goal before detailed routing is reached for overflow and hold
+  (bkw128: no overflow at the first global route, hold +4.0 ps) and missed
+  for setup: core setup after repair at global route is -61.5 ps on three
+  endpoints, one path from `u_reader/abort_channel[8]` to the engine's wake
+  registers, about 200 um of wire behind 64 ps of clock skew; the next path
+  has +8.7 ps, against the goal of +30 ps.
+* The detailed route of bkw128 (8 threads) was started on that database with
+  the three endpoints left to the ECO stage. Its first round took 45 minutes
+  and left 120,447 violations (the old floorplan's first round left
+  111,058), and the router's memory rose to 47.8 GB, 12 to 21 GB of it in
+  swap, against the goal of 40 GB without swap. ROUND1
+  It was stopped by the landing, so the ECO stage has not run on this
+  floorplan and its memory in the route of the touched nets is not known.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
-* Hold buffers on scan inputs: 1,355 against the goal of 1,000.
+* Hold buffers on scan inputs: 1,090 after the tree against the goal of
+  1,000.
+* The strip blockage makes the slot reader stand on both sides of the
+  `u_fb1` and `u_seg0` column, so 1,671 nets cross it, 70.0% of its
+  upper-bound track count, at the plan's limit.
 * The region widths, macro origins and pin places follow the cell areas of
   each run; they are to be fixed in the scripts at first sign-off (review
   finding F5), and the clock wire estimate on M5 alone (F10) is open.
-* Detailed route, ECO memory, drc, lvs, slack, electrical, check-skew and
-  check-regions stay open as in `signoff/pending`, from the last routed
-  build (old floorplan).
+* Detailed route, ECO memory, drc, lvs, slack, electrical and check-skew
+  stay open as in `signoff/pending`, from the last routed build (old
+  floorplan); check-regions fails on the placement of bkw128 with the
+  figures in the table.
 * Surviving mutants (mutant_tests): the urgent flag set while dropping (23),
   which only lets one copy jump the queue by up to 3 cycles; the engine's
   hold rewrite (30), which moves one channel's picks by a few cycles; page
@@ -234,7 +225,7 @@ with gcc.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make kit-update` | the kit of the late kit update into `build/kit` for the ECO (Liberty without the banned cells, scaled layer RC and extraction rules); `make check-kit-netlist` and `make check-kit-rc` check a netlist and the written kit (`doc/checks.rst`) |
-| `make eco` | the ECO stage on the routed database (run once on ra561026, where its route outgrew the memory; not part of `make route`) |
+| `make eco` | the ECO stage alone on the routed database in place; `make route` ends with it (run once, on ra561026, where its route outgrew the memory) |
 | `make handoff` | the hand-off views into `build/handoff` |
 | `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
 | `make lint` | Verilator lint of the RTL |
