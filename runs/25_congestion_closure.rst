@@ -160,3 +160,40 @@ blockage, with windows of 128 and 40 rounds. The tree was as good (+30.9 /
 +46.2 ps, hold -7.5 ps on three endpoints, 969 hold buffers after the tree),
 but 40 rounds left 26 overflows, so the blockage stays. The run was stopped
 in its repair, to free the memory for the detailed route.
+
+Detailed route of bkw128
+------------------------
+
+``do-5_2_route`` of the stock flow on bkw128's global route, 8 threads,
+router limit 20 rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - time
+     - violations left
+     - old floorplan (rc2269bf, 12 threads)
+   * - 0
+     - 44 min 51 s
+     - 120,447
+     - 111,058
+   * - 1
+     - 57 min 42 s
+     - 34,991
+     - 35,646
+
+After the second round the violations were mostly on M2 to M4: 8,961
+``eolKeepOut`` on M2, 4,011 metal spacing on M3, 4,323 ``eolKeepOut`` on M4,
+and 1,880, 1,411 and 1,302 shorts on M2, M3 and M4. Where they lie was not
+read: the router writes its marker file only every fifth round. The router
+reported a peak of 47,780 MB after its first round, and the machine held
+11 to 21 GB in swap from then on (a minute-by-minute log of ``free``), so
+the second round ran partly from swap. The route was stopped in its third
+round by the landing, so there is no routed database, no ECO and no
+sign-off run of this floorplan.
+
+What the first two rounds show is that the overflow-free global route did
+not make the first rounds cheaper: they left as many violations as in the
+old floorplan, whose global route overflowed 1,868 times. Its memory is the
+bar to the ECO's route on this machine as well.
