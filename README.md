@@ -64,7 +64,11 @@ Changes since the last landing (`runs/25_congestion_closure.rst`):
   at this landing: see Open.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c and cdb4a4d.
+d0d1a9a, 1845f90, a561026, 9a69a3c and cdb4a4d. On commit f9fc683, `make
+early` (the flow part of `make ci`: synthesis to global placement with the
+strip blockage, its checks and `signoff run --early`) passed in a clean
+clone; the function part was not run again, since no RTL, bench or
+constraint file changed after the CI trial of commit f3c3f4c.
 
 In the table, "so_func" is `signoff run --only
 lock,design,bench,coverage,mutants`; "seeds" is the twelve runs at seeds 1
