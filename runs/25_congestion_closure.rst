@@ -182,6 +182,10 @@ router limit 20 rounds:
      - 57 min 42 s
      - 34,991
      - 35,646
+   * - 2
+     - 47 min 23 s
+     - 31,150
+     - 32,782
 
 After the second round the violations were mostly on M2 to M4: 8,961
 ``eolKeepOut`` on M2, 4,011 metal spacing on M3, 4,323 ``eolKeepOut`` on M4,
@@ -189,11 +193,13 @@ and 1,880, 1,411 and 1,302 shorts on M2, M3 and M4. Where they lie was not
 read: the router writes its marker file only every fifth round. The router
 reported a peak of 47,780 MB after its first round, and the machine held
 11 to 21 GB in swap from then on (a minute-by-minute log of ``free``), so
-the second round ran partly from swap. The route was stopped in its third
-round by the landing, so there is no routed database, no ECO and no
+the second round ran partly from swap. The third round left 31,150, in the
+same layers (7,977 ``eolKeepOut`` on M2, 3,586 metal spacing on M3). The
+route was stopped in its fourth round, the first that works only around the
+violations, by the landing, so there is no routed database, no ECO and no
 sign-off run of this floorplan.
 
-What the first two rounds show is that the overflow-free global route did
+What the first three rounds show is that the overflow-free global route did
 not make the first rounds cheaper: they left as many violations as in the
 old floorplan, whose global route overflowed 1,868 times. Its memory is the
 bar to the ECO's route on this machine as well.

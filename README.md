@@ -165,11 +165,13 @@ equivalence or four-state runs.
   has +8.7 ps, against the goal of +30 ps.
 * The detailed route of bkw128 (8 threads) was started on that database with
   the three endpoints left to the ECO stage. Its first round took 45 minutes
-  and left 120,447 violations, the second 58 minutes and 34,991 (the old
-  floorplan's first rounds left 111,058 and 35,646). The router's peak was
+  and left 120,447 violations, the second 58 minutes and 34,991, the third
+  47 minutes and 31,150 (the old floorplan's first three rounds left
+  111,058, 35,646 and 32,782). The router's peak was
   47.8 GB (its own report), and the machine held 11 to 21 GB in swap
   meanwhile, against the goal of 40 GB without swap. The route was stopped
-  by the landing in its third round, so the ECO stage has not run on this
+  by the landing in its fourth round, the first that works only around the
+  violations, so the ECO stage has not run on this
   floorplan and its memory in the route of the touched nets is not known.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
