@@ -199,7 +199,8 @@ KIT_NETLIST ?= $(CHECK_NETLIST)
 
 kit-update:
 	rm -rf $(KIT_DIR)
-	python3 scripts/kit_update.py build --kit $(KIT_DIR) --slow $(call check_liberty,SS) --fast $(call check_liberty,FF)
+	python3 scripts/kit_update.py build --kit $(KIT_DIR) --slow $(call check_liberty,SS) --fast $(call check_liberty,FF) \
+	  --typical $(call check_liberty,TT)
 
 check-kit-netlist:
 	@$(call check_require,$(KIT_NETLIST),check-kit-netlist)

@@ -109,6 +109,73 @@ def ban_reason(name, body):
     return None
 
 
+# Cell names read as family, drive and flavour, such as AOI22 xp5 R or ICG x2p67 (DC) SL.
+NAME_RE = re.compile(r"^([A-Z0-9]+?)x(\d*p?\d+)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$")
+SEQUENTIAL_ATTRIBUTE_RE = re.compile(
+    r'^\s*((?:ff|latch|statetable)\s*\(.*?\)|(?:next_state|clocked_on|clear|preset|enable|data_in'
+    r'|clear_preset_var1|clear_preset_var2|clock_gating_integrated_cell)\s*:.*?;)', re.M)
+
+# A banned cell is replaced by the nearest cell of its family with the same function: the same drive
+# in another flavour first, then the next stronger drive and then the next weaker one, both in its own
+# flavour. The flavours are tried in the order of their speed, nearest first.
+OTHER_FLAVOURS = {"SL": ["L", "R"], "L": ["R", "SL"], "R": ["L", "SL"]}
+
+
+def drive_value(token):
+    return float(("0" + token if token.startswith("p") else token).replace("p", "."))
+
+
+def signature(body):
+    pins = []
+    for match in PIN_RE.finditer(body):
+        opening = body.index("{", match.start())
+        pin_body = body[opening:group_end(body, opening)]
+        direction = re.search(r'\bdirection\s*:\s*"?(\w+)', pin_body)
+        function = re.search(r'\b(?:state_)?function\s*:\s*"([^"]*)"', pin_body)
+        pins.append((match.group(1), direction.group(1) if direction else None,
+                     re.sub(r"\s+", "", function.group(1)) if function else None))
+    attributes = [re.sub(r"\s+", "", found) for found in SEQUENTIAL_ATTRIBUTE_RE.findall(body)]
+    return tuple(sorted(pins)), tuple(attributes)
+
+
+def choose_replacements(bodies, banned):
+    # bodies: every cell of one corner by name, banned ones included
+    replacements = {}
+    for name in sorted(banned):
+        parts = NAME_RE.match(name)
+        if not parts:
+            raise KitError(f"{name}: family, drive and flavour not found in the name")
+        family, drive, suffix, flavour = parts.groups()
+        wanted = signature(bodies[name])
+        same = {}
+        for other, body in bodies.items():
+            other_parts = NAME_RE.match(other)
+            if other in banned or not other_parts:
+                continue
+            if other_parts.group(1) != family or other_parts.group(3) != suffix:
+                continue
+            if signature(body) == wanted:
+                same[other] = other_parts.group(2), other_parts.group(4)
+        choice = None
+        for other_flavour in OTHER_FLAVOURS[flavour]:
+            choice = next((other for other, key in same.items() if key == (drive, other_flavour)), None)
+            if choice:
+                rule = f"same drive, {other_flavour} flavour"
+                break
+        if not choice:
+            own = sorted(((drive_value(key[0]), other) for other, key in same.items() if key[1] == flavour))
+            stronger = [other for value, other in own if value > drive_value(drive)]
+            weaker = [other for value, other in own if value < drive_value(drive)]
+            if stronger:
+                choice, rule = stronger[0], "next stronger drive"
+            elif weaker:
+                choice, rule = weaker[-1], "next weaker drive"
+        if not choice:
+            raise KitError(f"{name}: no allowed cell of the same function")
+        replacements[name] = (choice, rule)
+    return replacements
+
+
 def strip_cells(text, banned):
     # Each removed group takes its line's indent and the newline after its brace with it.
     pieces = []
@@ -128,6 +195,7 @@ def update_liberty(corners, kit, log):
     banned = {}
     written = {}
     by_corner = {}
+    bodies = {}
     for corner, paths in corners.items():
         if not paths:
             raise KitError(f"no Liberty files given for corner {corner}")
@@ -141,6 +209,8 @@ def update_liberty(corners, kit, log):
             for name, start, end in cells_of(text):
                 count += 1
                 reason = ban_reason(name, text[start:end])
+                if corner == "slow":
+                    bodies[name] = text[start:end]
                 if reason:
                     found[name] = reason
             if count == 0:
@@ -156,11 +226,12 @@ def update_liberty(corners, kit, log):
             log(f"liberty {corner} {os.path.basename(path)}: {count} cells, {len(found)} removed"
                 + (" (" + " ".join(sorted(found)) + ")" if found else ""))
 
-    # Both corners come from the same cell list, so a difference means a file was missed.
-    slow, fast = by_corner.get("slow", set()), by_corner.get("fast", set())
-    if slow != fast:
-        raise KitError(f"corners ban different cells: {' '.join(sorted(slow ^ fast))}")
-    return banned, written
+    # Every corner comes from the same cell list, so a difference means a file was missed.
+    slow = by_corner.get("slow", set())
+    for corner, found in by_corner.items():
+        if found != slow:
+            raise KitError(f"corners slow and {corner} ban different cells: {' '.join(sorted(slow ^ found))}")
+    return banned, written, choose_replacements(bodies, banned)
 
 
 # PLACEMENT LAYER RC
@@ -362,6 +433,7 @@ def main():
     build.add_argument("--kit", required=True)
     build.add_argument("--slow", nargs="+", default=[])
     build.add_argument("--fast", nargs="+", default=[])
+    build.add_argument("--typical", nargs="+", default=[])
     netlist = commands.add_parser("check")
     netlist.add_argument("netlist")
     netlist.add_argument("--kit", default="build/kit")
@@ -413,7 +485,8 @@ def build_kit(arguments):
         print(line)
         changes.append(line)
 
-    banned, written = update_liberty({"slow": arguments.slow, "fast": arguments.fast}, arguments.kit, log)
+    corners = {"slow": arguments.slow, "fast": arguments.fast, "typical": arguments.typical}
+    banned, written, replacements = update_liberty(corners, arguments.kit, log)
     if not banned:
         raise KitError("no banned cells found")
     names = sorted(banned)
@@ -425,10 +498,17 @@ def build_kit(arguments):
         handle.write(f"KIT_DONT_USE = {' '.join(names)}\n")
         handle.write(f"KIT_SLOW_LIB_FILES = {' '.join(written['slow'])}\n")
         handle.write(f"KIT_FAST_LIB_FILES = {' '.join(written['fast'])}\n")
+        handle.write(f"KIT_TYPICAL_LIB_FILES = {' '.join(written['typical'])}\n")
         handle.write(f"KIT_SET_RC = {os.path.abspath(os.path.join(arguments.kit, 'setRC.tcl'))}\n")
         handle.write(f"KIT_RCX_RULES = {os.path.abspath(os.path.join(arguments.kit, 'rcx_patterns.rules'))}\n")
     with open(os.path.join(arguments.kit, "dont_use.txt"), "w") as handle:
         handle.write(" ".join(names) + "\n")
+
+    # Replacement of each banned cell for the ECO: banned cell, replacement, ban, rule
+    with open(os.path.join(arguments.kit, "replacements.txt"), "w") as handle:
+        for name in names:
+            choice, rule = replacements[name]
+            handle.write(f"{name}\t{choice}\t{banned[name]}\t{rule}\n")
 
     update_set_rc(os.path.join(PLATFORM, "setRC.tcl"), os.path.join(arguments.kit, "setRC.tcl"), log)
     update_rules(os.path.join(PLATFORM, "rcx_patterns.rules"), os.path.join(arguments.kit, "rcx_patterns.rules"), log)
@@ -441,7 +521,7 @@ def build_kit(arguments):
     log(f"banned cells: {len(banned)} ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
         f"Liberty files written: {files}")
     for name in names:
-        log(f"banned {name}: {banned[name]}")
+        log(f"banned {name}: {banned[name]}, replaced by {replacements[name][0]} ({replacements[name][1]})")
     with open(os.path.join(arguments.kit, "changes.txt"), "w") as handle:
         handle.write("".join(line + "\n" for line in changes))
     return 0
