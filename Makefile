@@ -13,6 +13,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/kit_eco.mk
 include model/model.mk
 
 # RTL LINT
