@@ -374,12 +374,13 @@ ECO, which can take ``build/kit/kit.mk`` for its Liberty lists, don't-use
 list (``KIT_DONT_USE``), layer RC and extraction rules.
 ``scripts/kit_update.py`` writes:
 
-* the SS and FF Liberty files of the three flavours, as the flow reads
+* the SS, FF and TT Liberty files of the three flavours, as the flow reads
   them (15 a corner, compressed where the platform's are), into
-  ``lib/slow`` and ``lib/fast``, with the banned cell groups cut out and
-  every other byte kept,
+  ``lib/slow``, ``lib/fast`` and ``lib/typical``, with the banned cell
+  groups cut out and every other byte kept,
 * ``banned_cells.txt`` (one cell a line), ``dont_use.txt`` (one line for
   ``DONT_USE_CELLS``) and ``kit.mk``,
+* ``replacements.txt``, the replacement of each banned cell for the ECO,
 * ``setRC.tcl`` and ``rcx_patterns.rules``, with the wire capacitance
   scaled,
 * ``changes.txt``, the lines that the script prints.
@@ -394,6 +395,19 @@ between the last ``x`` and ``_ASAP7``, and only ``x1`` itself counts, so
 other and-or-invert gates (``A2O1A1I``, ``O2A1O1I``) in xp drives only. The
 script stops when the two corners ban different cells, because that means
 a file is missing from one list.
+
+The replacement of a banned cell is chosen from the SS Liberty. Its
+candidates are the allowed cells of the same family (the name up to the
+drive, such as ``AOI22`` or ``ICG`` with ``DC``) whose pins have the same
+names, directions and functions, with the same ``ff``, ``latch``,
+``statetable`` and clock-gate entries. The same drive in another flavour is
+taken first (LVT, then RVT, for an SLVT cell), then the next stronger drive
+and then the next weaker one in the cell's own flavour. Every SLVT
+sequential cell gets its LVT twin. AOI and OAI cells have no x1 in any
+flavour and no stronger drive, so ``AOI22x1``, ``AOI211x1``, ``AOI221x1``
+and ``OAI22x1`` go to ``xp5`` of their own flavour, a weaker cell that the
+ECO's setup repair must make up for. The script stops when a banned cell
+has no candidate.
 
 In ``setRC.tcl`` the capacitance of every ``set_layer_rc`` line is
 multiplied by 1.10 on M1 to M3 and by 1.06 on M4 to M7. Resistance and vias
@@ -429,11 +443,21 @@ that is not four numbers, or a number outside a table, stops the script.
      - every capacitance at its layer's factor, every other value and line
        unchanged, and every layer from M1 to M7 present
      - 1e-5 of the factor
+   * - ``check-kit-macros``
+     - start database (``KIT_MACROS_START``, the first sign-off's
+       ``6_final.odb`` by default) and ECO database (``KIT_MACROS_ECO``,
+       ``6_final.odb`` of variant ``kit_eco``)
+     - every macro of either database is in the other with the same
+       master, origin, orientation and placement status
+     - none differs
 
 A netlist without a module or without instances, a missing file and a line
-that cannot be read fail both checks. Neither is part of ``make checks``,
-because the first sign-off is built with the full kit and may use the
-cells that the update bans.
+that cannot be read fail the first two checks, and a start database without
+a macro fails ``check-kit-macros``. After the ECO, ``make eco-signoff`` runs
+``check-kit-macros`` and ``check-kit-netlist`` on the ECO's netlist, where
+no banned instance may remain. None of the three is part of ``make
+checks``, because the first sign-off is built with the full kit and may use
+the cells that the update bans.
 
 We ran ``make kit-update`` on the installed platform. Note that the Liberty
 copies were read back only by OpenSTA (``read_liberty`` of the 15 files of
@@ -509,3 +533,23 @@ inputs are in ``tests/cases``, and the unscaled kit is made from
    * - ``check-kit-rc``
      - the written kit (``make check-kit-rc``)
      - ``PASS check-kit-rc``
+   * - ``check-kit-macros``
+     - the floorplan database of the block with its eight macros placed
+       (a copy of ``2_2_floorplan_macro.odb`` in
+       ``build/kit_cases/macro_start.odb``), one macro moved a row up and
+       another mirrored (``tests/cases/kit_macro_move.tcl`` with
+       ``CASE_INPUT`` and ``CASE_OUTPUT``, then ``make check-kit-macros
+       KIT_MACROS_START=build/kit_cases/macro_start.odb
+       KIT_MACROS_ECO=build/kit_cases/macro_moved.odb``)
+     - ``macro u_ctx0.u_macro: fakeram_256x64, 18.772 80.016, MY, LOCKED at
+       the start, fakeram_256x64, 18.772 80.286, MY, LOCKED after the
+       ECO``, the same for the orientation of ``u_ctx1.u_macro``, and
+       ``FAIL check-kit-macros: 2 of 8 macros differ between the start and
+       the ECO database``
+   * - ``check-kit-macros``
+     - the floorplan database against itself
+     - ``PASS check-kit-macros: 8 macros keep master, origin, orientation
+       and status``
+   * - ``check-kit-macros``
+     - a start database without macros (the ECO trial of run record 26)
+     - ``FAIL check-kit-macros: no macro in ...``

@@ -208,3 +208,15 @@ check-kit-netlist:
 
 check-kit-rc:
 	@python3 scripts/kit_update.py check-rc --kit $(KIT_DIR)
+
+# Macros of the ECO database against its start. Both default to the kit ECO's databases
+# (flow/kit_eco.mk).
+KIT_MACROS_START ?= $(KIT_ECO_START)
+KIT_MACROS_ECO ?= $(KIT_ECO_RESULTS)/6_final.odb
+
+.PHONY: check-kit-macros
+
+check-kit-macros:
+	@$(call check_require,$(KIT_MACROS_START),check-kit-macros)
+	@$(call check_require,$(KIT_MACROS_ECO),check-kit-macros)
+	$(call check_openroad,check-kit-macros,KIT_START_DB=$(KIT_MACROS_START) KIT_ECO_DB=$(KIT_MACROS_ECO),scripts/check_kit_macros.tcl)
