@@ -206,6 +206,11 @@ equivalence or four-state runs.
   fifth queue entry and the age order of urgent copies are not model-checked
   (finding M7); RTL assertions for them are proposed, not written. The
   specification names two places for the drop check of a copy (finding M9).
+* The late kit update ECO (`make kit-eco`, `signoff/kemi_txbm_eco.toml`)
+  has run only on the flow's gcd example with ten forced banned cells,
+  where it replaced all of them and routed the touched nets clean
+  (`runs/26_kit_eco_mechanics.rst`). It waits for a routed database of the
+  block.
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip on channels deeper than 1. The
   interface allows such a channel at the per-channel limit to run dry for at
@@ -231,7 +236,9 @@ with gcc.
 | `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
-| `make kit-update` | the kit of the late kit update into `build/kit` for the ECO (Liberty without the banned cells, scaled layer RC and extraction rules); `make check-kit-netlist` and `make check-kit-rc` check a netlist and the written kit (`doc/checks.rst`) |
+| `make kit-update` | the kit of the late kit update into `build/kit` for the ECO (Liberty without the banned cells at SS, TT and FF, a replacement for each banned cell, scaled layer RC and extraction rules); `make check-kit-netlist` and `make check-kit-rc` check a netlist and the written kit (`doc/checks.rst`) |
+| `make kit-eco` | the late kit update ECO on the first sign-off database, into variant `kit_eco`: banned cells replaced, repair with the updated kit, route of the touched nets, fill, final views and GDS (`flow/kit_eco.mk`); tried only on the flow's gcd example so far (`runs/26_kit_eco_mechanics.rst`) |
+| `make eco-signoff` | `finish`, then `make kit-eco`, `signoff run signoff/kemi_txbm_eco.toml --record`, `check-kit-macros` and `check-kit-netlist` on the ECO's netlist |
 | `make eco` | the ECO stage alone on the routed database in place; `make route` ends with it (run once, on ra561026, where its route outgrew the memory) |
 | `make handoff` | the hand-off views into `build/handoff` |
 | `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
