@@ -1131,6 +1131,15 @@ macros, pins or the outline:
   resized by the ban on x1 AOI and OAI cells of four or more inputs, and
   buffers added by the ECO, fit in place.
 
+The ECO (``make kit-eco``) starts from the first sign-off database and
+writes its own flow variant. Each banned cell is replaced by the allowed
+cell of its family with the same pins and functions: an SLVT flop, latch or
+clock gate by its LVT twin, and an AOI or OAI x1 cell by the ``xp5`` drive,
+since no flavour keeps x1 and none is stronger. Setup, hold, slew and
+capacitance are then repaired with the updated kit by sizing and buffers
+only. Unchanged cells stay where they are, and only the nets of new and
+changed cells are routed again.
+
 Verification
 ============
 

@@ -538,3 +538,13 @@ not produce the figure.
      - -
      - 969 hold buffers after the tree; wire length 2,351,037 um
      - 25_congestion_closure.rst
+   * - kit ECO trial on the flow's gcd example (not the block), ten forced banned cells, clock at 1,000 ps
+     - a3983b6
+     - ECO route, fill and GDS
+     - +14.9 (one clock)
+     - 0
+     - +18.1
+     - -
+     - 0 router violations after four rounds
+     - 389 instances (376 at the start)
+     - 26_kit_eco_mechanics.rst
