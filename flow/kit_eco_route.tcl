@@ -18,9 +18,10 @@ close $changed_file
 utl::report "[llength $changed] changed cells"
 
 # ROUTE
-# Only the nets without detailed wires are routed. If the router stops on a pin without an access
-# point (DRT-1231) beside a changed cell, the nets of the cells around each changed cell (3 um
-# buckets) lose their wires too, and the route runs once more.
+# The router connects the nets that lost their wires and keeps the others, though it may move
+# wires beside them. If it stops on a pin without an access point (DRT-1231) beside a changed
+# cell, the nets of the cells around each changed cell (3 um buckets) lose their wires too, and
+# the route runs once more.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_kit_eco_drc.rpt -verbose 1]
 append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 if {[catch {detailed_route {*}$route_arguments} message]} {
