@@ -108,8 +108,8 @@ from 66 violations to 0 in four rounds, 254 fill cells were placed, and
 the GDS step reported ``All LEF cells have matching GDS/OAS cells``.
 
 The whole target, with ``make kit-update``, took 4 min 8 s on two threads,
-and no process of it held more than 1.4 GB. A second run of the whole
-target gave the same figures and the same change list.
+and no process of it held more than 1.4 GB. An earlier run of the same
+steps, with the kit already written, gave the same figures and change list.
 
 Repair times the nets that it makes without wire (``[WARNING EST-0027] no
 estimated parasitics. Using wire load models.``), since the other nets carry
