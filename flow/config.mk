@@ -104,6 +104,9 @@ export SCAN_HOLD_SLACK_MARGIN ?= 4
 # The router stops at the round that leaves no violation, so the limit only ends a route that does
 # not converge. On the floorplan of commit eda52c8 it is raised to 20.
 export DETAILED_ROUTE_END_ITERATION ?= 20
+# The router writes its markers after every round, so that the place of each round's violations
+# can be read from a route that is stopped.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 # Antenna repair after routing reruns the router. Run v4c, which skipped it, had no antenna
 # violation after two rounds, and the sign-off run judges antennas on the GDS.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
