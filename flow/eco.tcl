@@ -1,95 +1,26 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_4_eco_clock.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/setup.tcl
-source $::env(FASTROUTE_TCL)
+apply_routing_layer_adjustments
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Master and location of every cell, to find what a round changed.
-proc snapshot_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $cells
+# The parasitics come from flow/eco_extract.tcl, which extracted the wires of this database after
+# writing it. Each corner reads them on its own, since one read serves only the first corner and
+# leaves fast-corner hold a few ps off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
-
-# Cells that kept their master are locked, so that legalization moves only what the round made
-# or moved. A net then loses its detailed wires when one of its cells is new, resized or moved,
-# and the router connects it again from fresh guides.
-proc settle_changed_cells {before} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed {}
-  set ::changed_insts {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    lappend ::changed_insts $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  set cut 0
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cut
-    }
-  }
-  utl::report "[dict size $changed] nets touched, $cut detailed wires removed"
-}
-
-# Each corner reads the extracted parasitics on its own, since one read serves only the first
-# corner and leaves fast-corner hold a few ps off.
-proc extract_both_corners {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+set clock_changed {}
+set clock_file [open $::env(RESULTS_DIR)/5_4_eco_clock_changed.txt r]
+foreach name [split [string trim [read $clock_file]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend clock_changed $inst
   }
 }
-
-# CLOCK DRIVERS
-# A clock buffer that legalization left far from its sinks is moved back to them and its nets
-# routed again, before the timing that repair reads is extracted.
-remove_fillers
-set before [snapshot_cells]
-global_route -start_incremental
-set moved [pull_clock_drivers 40]
-utl::report "[llength $moved] clock drivers moved"
-if {[llength $moved] > 0} {
-  settle_changed_cells $before
-  set clock_changed $::changed_insts
-} else {
-  set clock_changed {}
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_clock.rpt
-
-extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_stage_timing 5_4_eco_before
+close $clock_file
 
 # REPAIR
 # The scan ports are joined to their chains after the flow has buffered the ports, so they meet

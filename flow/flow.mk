@@ -48,11 +48,13 @@ route: cts
 stage-grt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# Port buffers and repair on the routed and extracted design, then, in a process of its own, a
-# detailed route of the nets it touched. Its database takes the place of the routed one
-# (5_route.odb), so that the finish stages read it. 'route' ends with it; 'make eco' runs it alone
+# Clock drivers pulled back to their sinks and extraction, then port buffers and repair on the
+# routed and extracted design, then a detailed route of the nets it touched, each in a process of
+# its own. Its database takes the place of the routed one (5_route.odb), so that the finish stages
+# read it. 'route' ends with it; 'make eco' runs it alone
 # on the routed database in place.
 eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb

@@ -7,10 +7,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # The stock stage reroutes after each repair with no leave for overflow, and stops on the few
 # overflows that remain. This stage leaves the overflow to the detailed router, and repairs once
 # on the routed estimate (below).
-source $::env(FASTROUTE_TCL)
-foreach {layer adjustment} [expr {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] ? $::env(GRT_LAYER_ADJUSTMENTS) : {}}] {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_routing_layer_adjustments
 
 # CLOCK RULES
 # The tree builder gives its root nets and the clock port's buffers double spacing. With a few

@@ -7,18 +7,9 @@ source $::env(FLOW_DIR)/setup.tcl
 # before any Liberty is read, because swapMaster crashes in the timer's callback when the old
 # master has no Liberty cell, as a banned cell has none in the updated kit.
 read_db $::env(KIT_ECO_START)
-source $::env(FASTROUTE_TCL)
+apply_routing_layer_adjustments
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Master and location of every cell
-proc snapshot_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $cells
-}
 
 # Every cell that was added, removed, resized or moved since the snapshot goes to the change list.
 proc record_changes {before reason} {

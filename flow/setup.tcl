@@ -699,3 +699,67 @@ proc remove_unloaded_buffers {net} {
     set net $input
   }
 }
+
+# Master and location of every cell, to find what a round changed.
+proc snapshot_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Cells that kept their master are locked, so that legalization moves only what the round made
+# or moved. A net then loses its detailed wires when one of its cells is new, resized or moved,
+# and the router connects it again from fresh guides.
+proc settle_changed_cells {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set ::changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    lappend ::changed_insts $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set cut 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
+  }
+  utl::report "[dict size $changed] nets touched, $cut detailed wires removed"
+}
+
+# Global-route layer adjustments of the platform, then the flow's own (GRT_LAYER_ADJUSTMENTS), for
+# every stage that routes globally.
+proc apply_routing_layer_adjustments {} {
+  source $::env(FASTROUTE_TCL)
+  foreach {layer adjustment} [expr {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] ? $::env(GRT_LAYER_ADJUSTMENTS) : {}}] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
