@@ -37,9 +37,9 @@ ci: signoff-function early
 
 # FULL SIGN-OFF
 # Every stage to GDS, the sign-off run and the own checks. Each check runs even when an earlier
-# one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv, which the record check compares later runs with.
-SIGNOFF_ARGS ?=
+# one fails, and the target fails if any did. --record writes the run's figures to runs/signoff.csv,
+# which the record check compares later runs with.
+SIGNOFF_ARGS ?= --record
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \

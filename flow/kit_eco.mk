@@ -25,11 +25,12 @@ kit-eco: kit-update
 	$(KIT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/kit_eco_route.tcl RUN_LOG_NAME_STEM=6_kit_eco_route
 	$(KIT_ECO_ORFS) do-gds
 
-# The first sign-off database is rebuilt, then the ECO, its sign-off run and the own checks of the
-# ECO. Each check runs even when an earlier one fails, and the target fails if any did.
-eco-signoff: finish
-	$(MAKE) --no-print-directory kit-eco
+# The first sign-off database is rebuilt and signed off, then the ECO, its sign-off run and the own
+# checks of the ECO. Each check runs even when an earlier one fails, and the target fails if any did.
+eco-signoff:
 	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory kit-eco || exit 1; \
 	signoff run $(KIT_ECO_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-kit-macros check-kit-netlist KIT_NETLIST=$(KIT_ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status
