@@ -112,6 +112,10 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -v
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ROUTING LAYERS
+# The detailed router's violations gather on M2 to M4, which the platform's flat adjustment of 0.25
+# filled to about 60% at global route while M7 stayed at 12%. Larger adjustments on M2 and M3 move
+# the global route's wires up (runs/27_router_layers.rst).
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
