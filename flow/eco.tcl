@@ -2,6 +2,9 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_clock.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/setup.tcl
+# The stock stage scripts bar the flow's cells themselves, and this one must do the same, or repair
+# takes the weak xp cells and non-LVT flops that keep_sequential_lvt then swaps back after timing.
+set_dont_use $::env(DONT_USE_CELLS)
 apply_routing_layer_adjustments
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -2,6 +2,9 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/setup.tcl
+# The stock stage scripts bar the flow's cells themselves, and this one must do the same, or repair
+# takes the weak xp cells and non-LVT flops that keep_sequential_lvt then swaps back after timing.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL ROUTE
 # The stock stage reroutes after each repair with no leave for overflow, and stops on the few
