@@ -38,18 +38,11 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# The detailed router runs with jemalloc (Debian's libjemalloc2). With glibc's allocator its
-# resident memory grew with each share of the first round, to 39 GB at 30% (runs/27_router_layers.rst).
-ROUTER_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTER_ENV = env LD_PRELOAD=$(ROUTER_MALLOC)
-
 # The global route is the project's own stage (flow/global_route.tcl). The stages after it run
 # on the databases in place, so each of these targets redoes its stages.
 route: cts
 	$(MAKE) --no-print-directory stage-grt
-	@test -s $(ROUTER_MALLOC) || { echo "route: $(ROUTER_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
-	$(ROUTER_ENV) $(ORFS) do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory eco
 
 stage-grt:
@@ -63,7 +56,7 @@ stage-grt:
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
