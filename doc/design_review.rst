@@ -302,7 +302,9 @@ hold.
      - minor
      - Open. The estimate was set from the M5 resistance that the router
        used; the extracted insertion of the next routed build will show
-       the error.
+       the error. The flow passed the estimate under a name that the stock
+       flow does not read until commit c4fcbc2, so every tree before it
+       was built with the platform's clock wire.
      - ``check-skew`` of the next sign-off run
 
 The review also noted that the segment macros' address may come from the

@@ -548,3 +548,23 @@ not produce the figure.
      - 0 router violations after four rounds
      - 389 instances (376 at the start)
      - 26_kit_eco_mechanics.rst
+   * - e0, the tree with M5 clock wires and the platform's layer adjustments (new machine)
+     - 5596d1c
+     - global route with repair, then 60% of the router's first round
+     - +4.7 / +38.5
+     - 0 / 0
+     - +2.7
+     - 0 after 24 rounds
+     - 56,747 router violations at 60% of the first round
+     - 1,839 hold buffers after the tree (769 on scan inputs); wire length 2,425,746 um
+     - 27_router_layers.rst
+   * - e1, e0's tree with layer adjustments 0.5 / 0.4 / 0.2 / 0.15 on M2 to M7
+     - fc4e8b6 (before the set_dont_use fix)
+     - global route with repair, then the router's first round
+     - -38.8 / +40.1
+     - -97.8 / 0
+     - -20.2 (3 endpoints)
+     - 0 after 39 rounds
+     - 90,079 router violations after the first round
+     - wire length 2,472,339 um; router peak 45.3 GB
+     - 27_router_layers.rst

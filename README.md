@@ -36,35 +36,48 @@ from three sources, each named in the table:
 
 * the function checks and bench seeds of the present RTL, frozen at commit
   48acbf6 (so_func, seeds, mutant_tests; run records 21, 22 and 24);
-* the flow to global route of the present RTL (bkw128 on the flow of commit
-  f081fd7, and cand, bksoft before it; run records 23 and 25);
+* the flow of this landing, built again on a new machine: the tree of
+  commit c4fcbc2 and the global routes e0 (commit 5596d1c, the platform's
+  layer adjustments), e1 (the adjustments of commit fc4e8b6, without the
+  `set_dont_use` fix) and e3 (commit b8445c6), and the first rounds of the
+  detailed route of e1 (`runs/27_router_layers.rst`);
+* the flow to global route of the present RTL before it (bkw128 on the flow
+  of commit f081fd7, and cand, bksoft before it; run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
   ra561026 and its sign-off run so_ra561026,
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (`runs/25_congestion_closure.rst`):
+Changes since the last landing (`runs/27_router_layers.rst`; the machine
+was replaced, so every stage was built again):
 
-* **Strip under `u_fb1` and `u_seg0`.** A soft placement blockage keeps
-  global placement out of the strip under that column, which every net
-  between the channel region and the slot reader crosses. The first global
-  route's overflow fell from 476 to 154 with the stock 5 rounds (cand
-  against bksoft), and core setup at global route from -14.3 to +16.4 ps.
-* **Global route** gets 40 rounds against overflow instead of 5; on the tree
-  of run bkw128 it stopped after 27 rounds with no overflow (29 minutes).
-* **Scan restitch in windows of 128 flops** instead of 64: 1,090 hold
-  buffers in the scan-input pass after the tree against 1,546.
-* **`make route` ends with the ECO stage** (port buffers, slew, capacitance,
-  setup and hold on the routed and extracted design, then a detailed route
-  of the touched nets in a process of its own). It has not run on this
-  floorplan yet.
-* **`check-regions`** now holds the regions of the new floorplan; it fails
-  on bkw128 as listed below.
-* **Detailed route of bkw128** (8 threads) was started and had not finished
-  at this landing: see Open.
+* **Clock wire model.** `flow/rc.tcl` (M5 for clock wires) was passed under
+  a name that this version of the stock flow does not read, so every tree
+  before commit c4fcbc2 was built with the platform's 51 ohm/um. With M5,
+  the scan-input pass of hold repair after the tree put 769 buffers (1,090
+  in bkw128), and the functional pass 1,070 (401).
+* **Cells barred in the own stages.** The global-route and ECO stages now
+  call `set_dont_use` as the stock stages do. Without it, repair at global
+  route chose non-LVT flops that `keep_sequential_lvt` swapped back
+  afterwards (run e1: -38.8 ps setup and -20.2 ps hold on a few endpoints).
+* **ECO extraction in a process of its own** (`flow/eco_extract.tcl`),
+  since a database written after `extract_parasitics` stops the router
+  (`DRT-0206`, seen on the kit ECO trial).
+* **Global-route layer adjustments** of 0.5 on M2, 0.4 on M3, 0.2 on M4 and
+  0.15 above, instead of 0.25 everywhere: M2 demand fell by 29% and M3's by
+  18%, with no overflow after 39 rounds (112 minutes against 45).
+* **First router round of e1** (8 threads): 90,079 violations against
+  120,447 in bkw128, mostly `eolKeepOut` on M2. Its memory peaked at 45.3 GB
+  with glibc and with jemalloc alike (jemalloc was tried and taken out
+  again). The route was stopped as its second round began, so this landing
+  has no routed database.
+* **Late kit update ECO** (`make kit-eco`, `make eco-signoff`,
+  `signoff/kemi_txbm_eco.toml`, `check-kit-macros`), tried on the flow's gcd
+  example only (`runs/26_kit_eco_mechanics.rst`).
+* `make signoff` records its sign-off run by default.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c and cdb4a4d. On commit f9fc683, `make
+d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d and ac8f1dd. On commit f9fc683, `make
 early` (the flow part of `make ci`: synthesis to global placement with the
 strip blockage, its checks and `signoff run --early`) passed in a clean
 clone; the function part was not run again, since no RTL, bench or
@@ -92,17 +105,17 @@ routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 | mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 80% in control (16 of 20); survivors 23, 29, 30 and 95, 97, 101, 104 | mutant_tests, bench e31b5f0, RTL 48acbf6 |
 | cells | about 50,000 | 121,662 after the flow's synthesis, 137,623 after repair at global route (bkw128) | cand; bkw128 |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 53.9% at the floorplan | cand |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +31.7 ps after the tree; -61.5 ps on 3 endpoints after repair at global route (one path, slot reader to the engine's wake registers; the next is +8.7 ps) (bkw128); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | bkw128; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +45.9 ps after the tree, +45.0 ps at global route | bkw128 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +4.0 ps after the tree and at global route (bkw128); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | bkw128; so_ra561026 |
-| routing overflow | 0 at the first global route | 0 after 27 rounds of the global router (bkw128); 204 with 5 rounds on the same tree, 476 in cand (no strip blockage) | bkw128; cand |
-| hold buffers on scan inputs | under 1,000 | 1,090 in the scan-input pass of hold repair after the tree, and 129 more at global route (bkw128); 1,546 with windows of 64 (bksoft) | bkw128; bksoft |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.3 ps after the tree (commit c4fcbc2); +4.7 ps after repair at global route with the platform's layer adjustments (e0); -38.8 ps on 4 endpoints with the new adjustments before the `set_dont_use` fix (e1); -61.5 ps in bkw128; -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | tree of c4fcbc2; e0; e1; bkw128; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +48.5 ps after the tree, +38.5 ps (e0) and +40.1 ps (e1) at global route | tree of c4fcbc2; e0; e1 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.6 ps after the tree, +2.7 ps at global route (e0), -20.2 ps on 3 endpoints before the `set_dont_use` fix (e1); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | tree of c4fcbc2; e0; e1; so_ra561026 |
+| routing overflow | 0 at the first global route | 0 after 24 rounds with the platform's adjustments (e0), 0 after 39 rounds with the flow's (e1); 476 with 5 rounds in cand | e0; e1; cand |
+| hold buffers on scan inputs | under 1,000 | 769 in the scan-input pass after the tree (1,070 in the functional pass); 1,090 in bkw128 | tree of c4fcbc2; bkw128 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
-| routing violations | 0 | detailed route of bkw128 not finished at this landing (see Open); 1,546 router violations with 338 shorts at sign-off in the old floorplan | bkw128; so_ra561026 |
+| routing violations | 0 | 90,079 after the first router round of e1 (120,447 in bkw128), no round after it; 1,546 router violations with 338 shorts at sign-off in the old floorplan | e1; bkw128; so_ra561026 |
 | units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,121 of 6,431 host cells, 17,431 of 79,890 channel cells, 1,558 of 3,840 and 1,734 of 1,920 entries of the halves outside their columns | bkw128 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
-| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 634 ps and 275 ps on the routed old floorplan (`check-skew` fails); at global route in bkw128 the worst path's clock network delay is 546 to 610 ps | ra561026; bkw128 |
+| clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 454 to 593 ps core and 175 to 227 ps fabric after the tree, placement estimate (`check-skew` fails); 634 ps and 275 ps on the routed old floorplan | tree of c4fcbc2; ra561026 |
 | port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 60.9 ps and 49.5 ps | so_ra561026 |
 | clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
@@ -157,22 +170,21 @@ equivalence or four-state runs.
 ### Open
 
 * No routed build of the present RTL or floorplan, and no sign-off run of
-  them. The goal before detailed routing is reached for overflow and hold
-  (bkw128: no overflow at the first global route, hold +4.0 ps) and missed
-  for setup: core setup after repair at global route is -61.5 ps on three
-  endpoints, one path from `u_reader/abort_channel[8]` to the engine's wake
-  registers, about 200 um of wire behind 64 ps of clock skew; the next path
-  has +8.7 ps, against the goal of +30 ps.
-* The detailed route of bkw128 (8 threads) was started on that database with
-  the three endpoints left to the ECO stage. Its first round took 45 minutes
-  and left 120,447 violations, the second 58 minutes and 34,991, the third
-  47 minutes and 31,150 (the old floorplan's first three rounds left
-  111,058, 35,646 and 32,782). The router's peak was
-  47.8 GB (its own report), and the machine held 11 to 21 GB in swap
-  meanwhile, against the goal of 40 GB without swap. The route was stopped
-  by the landing in its fourth round, the first that works only around the
-  violations, so the ECO stage has not run on this
-  floorplan and its memory in the route of the touched nets is not known.
+  them. The goal before detailed routing (no overflow, hold met, setup at
+  least +30 ps) was met for overflow and hold and missed for core setup in
+  e0 (+4.7 ps); run e1, with the new layer adjustments, missed setup and hold
+  on a few endpoints because of the `set_dont_use` fault, and run e3 repeats
+  it with the fix (see `runs/27_router_layers.rst` for its result).
+* A full build to global route takes about three hours on this machine
+  (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
+  112 and its repair 25), and the router's first round 70 minutes, so a
+  clean `make signoff` does not fit in one working session. The router's
+  peak memory (45.3 GB in e1, 47.8 GB in bkw128) is over the goal of 40 GB
+  without swap, and the ECO stage has not run on this floorplan.
+* The detailed route of bkw128 left 120,447, 34,991 and 31,150 violations
+  after its first three rounds (45, 58 and 47 minutes) before the last
+  landing stopped it; the old floorplan's first three rounds left 111,058,
+  35,646 and 32,782.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
 * Hold buffers on scan inputs: 1,090 after the tree against the goal of
@@ -182,7 +194,8 @@ equivalence or four-state runs.
   upper-bound track count, at the plan's limit.
 * The region widths, macro origins and pin places follow the cell areas of
   each run; they are to be fixed in the scripts at first sign-off (review
-  finding F5), and the clock wire estimate on M5 alone (F10) is open.
+  finding F5), and the clock wire estimate on M5 alone (F10) is open; it
+  is in effect only from commit c4fcbc2 on.
 * Detailed route, ECO memory, drc, lvs, slack, electrical and check-skew
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
@@ -233,13 +246,13 @@ with gcc.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff run`, the bump check, the own checks and the hand-off views (205 minutes to the end of the sign-off run with 12 threads and six router rounds in ra561026, when nothing else runs beside the router); the run's figures go to `runs/signoff.csv` (`SIGNOFF_ARGS=` leaves them out) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; `make stage-NAME` redoes one stage of the stock flow on the databases in place |
 | `make checks`, `make check-scan` and the other `check-*` | the own checks (`doc/checks.rst`) |
 | `make kit-update` | the kit of the late kit update into `build/kit` for the ECO (Liberty without the banned cells at SS, TT and FF, a replacement for each banned cell, scaled layer RC and extraction rules); `make check-kit-netlist` and `make check-kit-rc` check a netlist and the written kit (`doc/checks.rst`) |
 | `make kit-eco` | the late kit update ECO on the first sign-off database, into variant `kit_eco`: banned cells replaced, repair with the updated kit, route of the touched nets, fill, final views and GDS (`flow/kit_eco.mk`); tried only on the flow's gcd example so far (`runs/26_kit_eco_mechanics.rst`) |
-| `make eco-signoff` | `finish`, then `make kit-eco`, `signoff run signoff/kemi_txbm_eco.toml --record`, `check-kit-macros` and `check-kit-netlist` on the ECO's netlist |
-| `make eco` | the ECO stage alone on the routed database in place; `make route` ends with it (run once, on ra561026, where its route outgrew the memory) |
+| `make eco-signoff` | `make signoff`, then `make kit-eco`, `signoff run signoff/kemi_txbm_eco.toml --record`, `check-kit-macros` and `check-kit-netlist` on the ECO's netlist |
+| `make eco` | the ECO stage alone on the routed database in place, in three processes (clock drivers and extraction, repair, route of the touched nets); `make route` ends with it (run once, on ra561026, in one process before the route, where its route outgrew the memory) |
 | `make handoff` | the hand-off views into `build/handoff` |
 | `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
 | `make lint` | Verilator lint of the RTL |
