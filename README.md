@@ -68,8 +68,9 @@ was replaced, so every stage was built again):
   18%, with no overflow after 39 rounds (112 minutes against 45).
 * **First router round of e1** (8 threads): 90,079 violations against
   120,447 in bkw128, mostly `eolKeepOut` on M2. Its memory peaked at 45.3 GB
-  with glibc and with jemalloc alike (jemalloc was tried and taken out
-  again). The route was stopped as its second round began, so this landing
+  with jemalloc, no lower than with glibc's allocator (47.8 GB in bkw128,
+  44.9 GB resident and swapping at 60% of e0's first round), so jemalloc
+  was taken out again. The route was stopped as its second round began, so this landing
   has no routed database.
 * **Late kit update ECO** (`make kit-eco`, `make eco-signoff`,
   `signoff/kemi_txbm_eco.toml`, `check-kit-macros`), tried on the flow's gcd
@@ -77,11 +78,11 @@ was replaced, so every stage was built again):
 * `make signoff` records its sign-off run by default.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d and ac8f1dd. On commit f9fc683, `make
-early` (the flow part of `make ci`: synthesis to global placement with the
-strip blockage, its checks and `signoff run --early`) passed in a clean
-clone; the function part was not run again, since no RTL, bench or
-constraint file changed after the CI trial of commit f3c3f4c.
+d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d and ac8f1dd. On commit b8445c6,
+`make early` (the flow part of `make ci`: synthesis to global placement, its
+checks and `signoff run --early`) passed in a clean clone; the function part
+was not run again, since no RTL, bench or constraint file changed after the
+CI trial of commit f3c3f4c.
 
 In the table, "so_func" is `signoff run --only
 lock,design,bench,coverage,mutants`; "seeds" is the twelve runs at seeds 1
