@@ -21,10 +21,12 @@ Faults found in the flow
   ``set_dont_use``, which the stock stage scripts do on their own. Repair
   at global route was free to take the weak ``xp`` cells and RVT or SLVT
   flops, and ``keep_sequential_lvt`` then swapped the flops back to LVT
-  after repair had timed them. In run e1 it swapped 19 flops, among them
+  after repair had timed them. In run e1 it swapped 36 flops (24 in e0), among them
   ``u_reader/stage_valid`` (SDFHx4 SLVT to LVT), and the stage ended with
   -38.8 ps of setup on 4 endpoints and -20.2 ps of hold on 3. Fixed in
-  commit b8445c6; run e3 repeats the global route with the fix.
+  commit b8445c6. A global route with the fix (run e3, 4 threads, on the
+  same tree) had reached its 38th round of 40 after 2 hours beside the
+  other runs at the landing, so the fix is not measured yet.
 - ``flow/eco.tcl`` extracted the routed wires in the session whose database
   the ECO route reads. On the kit ECO trial (record 26) such a database
   stopped the router with ``DRT-0206``, because ``extract_parasitics``
@@ -160,7 +162,8 @@ What was not done
 - No detailed route finished, so there is no ECO, final database or
   sign-off run of this flow, and the ECO stage's new extraction process has
   not run on the block.
-- Run e3 (the global route with ``set_dont_use``) ran with 4 threads, not
-  the 8 of ``make route``.
+- Run e3 (the global route with ``set_dont_use``) did not finish, so
+  neither the fix nor the committed flow's timing at global route is
+  measured.
 - The router's time per round with nothing beside it was not measured on
   this machine.

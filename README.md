@@ -39,8 +39,7 @@ from three sources, each named in the table:
 * the flow of this landing, built again on a new machine: the tree of
   commit c4fcbc2 and the global routes e0 (commit 5596d1c, the platform's
   layer adjustments), e1 (the adjustments of commit fc4e8b6, without the
-  `set_dont_use` fix) and e3 (commit b8445c6), and the first rounds of the
-  detailed route of e1 (`runs/27_router_layers.rst`);
+  `set_dont_use` fix), and the first round of the detailed route of e1 (`runs/27_router_layers.rst`);
 * the flow to global route of the present RTL before it (bkw128 on the flow
   of commit f081fd7, and cand, bksoft before it; run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
@@ -174,8 +173,9 @@ equivalence or four-state runs.
   them. The goal before detailed routing (no overflow, hold met, setup at
   least +30 ps) was met for overflow and hold and missed for core setup in
   e0 (+4.7 ps); run e1, with the new layer adjustments, missed setup and hold
-  on a few endpoints because of the `set_dont_use` fault, and run e3 repeats
-  it with the fix (see `runs/27_router_layers.rst` for its result).
+  on a few endpoints because of the `set_dont_use` fault, and the global route
+  with the fix (commit b8445c6) had reached its 38th round at this
+  landing, so the fix is not yet measured.
 * A full build to global route takes about three hours on this machine
   (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
   112 and its repair 25), and the router's first round 70 minutes, so a
