@@ -126,7 +126,11 @@ module txbm_desc_engine #(
   localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
   localparam int LENGTH_DEPTH = 128;      // first reads of frames outstanding
   localparam int START_LIMIT = 160;       // entries that frame starts may fill, and drops may reach
-  localparam int RECORD_DEPTH = 4;        // completion records waiting for the host interface
+  localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
+  localparam int RECORD_STOP = 4;         // records waiting that stop fetching
+  // Frame ends outstanding and records waiting, for fetches. At the full rate, 64-byte frames
+  // keep about 55 frame ends outstanding with 800 cycles of host latency.
+  localparam int END_LIMIT = 88;
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -135,6 +139,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      hold_q;      // full or below trigger, waits for a free or a slot read
   logic [CHANNELS-1:0]      chain_q;     // landed pages in the chain
   logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
+  logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -208,6 +213,7 @@ module txbm_desc_engine #(
   logic [1:0]  x2_coming;
   logic [1:0]  x3_coming;
   logic        x2_chain;
+  logic        x2_lost;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -215,10 +221,12 @@ module txbm_desc_engine #(
   logic        x3_half;
   logic        x3_busy;
   logic        x3_chain;
+  logic        x3_lost;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
   logic        x4_chain;
+  logic        x4_lost;
 
   // S2 ARITHMETIC
   logic [13:0] s2_count;
@@ -275,6 +283,7 @@ module txbm_desc_engine #(
   logic        decide_keep;              // the write leaves the hold flag as it is
   logic        decide_land;
   logic        decide_restart;
+  logic        decide_frame_lost;
   logic [5:0]  pages_after;               // pages held once a merged copy has freed its page
   logic        full_after;
   logic        deep_block;
@@ -300,6 +309,7 @@ module txbm_desc_engine #(
   logic        e_link;
   logic [6:0]  e_tail;
   logic        e_post;
+  logic        e_end;                    // the post is the FRAME_DONE of a frame-ending read
   logic [63:0] e_record;
   logic        e_read_error;
   logic        e_lose;
@@ -307,6 +317,7 @@ module txbm_desc_engine #(
   logic        e_keep;
   logic        e_land;
   logic        e_restart;
+  logic        e_frame_lost;
   logic        e_deep_up;
   logic        e_deep_down;
   logic [7:0]  deep_q;
@@ -398,8 +409,13 @@ module txbm_desc_engine #(
   logic [8:0]  pend_channel;
   logic        router_post;
   logic [2:0]  posts_inflight;
-  logic [2:0]  record_count;
-  logic        record_full;              // fetching stops while every record entry is taken
+  logic [6:0]  record_count;
+  logic        record_full;              // fetching stops while RECORD_STOP records wait
+  logic [6:0]  end_count;                // frame-ending reads pushed and not yet posted
+  logic        end_full;
+  logic        end_push;
+  logic        end_post;
+  logic        setup_room;
   logic        router_op;
   logic        router_claim;             // the router may take the operation register this cycle
 
@@ -424,6 +440,7 @@ module txbm_desc_engine #(
   logic        read_half;
   logic        read_busy;
   logic        read_chain;
+  logic        read_lost;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -443,6 +460,7 @@ module txbm_desc_engine #(
     read_half = s1_half;
     read_busy = s1_busy;
     read_chain = 1'b0;
+    read_lost = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -451,6 +469,7 @@ module txbm_desc_engine #(
         read_class = read_class | class_q[channel];
         read_pages = read_pages | pages_q[channel];
         read_chain = read_chain | chain_q[channel];
+        read_lost = read_lost | lost_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -469,6 +488,7 @@ module txbm_desc_engine #(
     x2_coming <= s1_coming;
     x3_coming <= x2_coming;
     x2_chain <= read_chain;
+    x2_lost <= read_lost;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -476,10 +496,12 @@ module txbm_desc_engine #(
     x3_half <= x2_half;
     x3_busy <= x2_busy;
     x3_chain <= x2_chain;
+    x3_lost <= x2_lost;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
     x4_chain <= x3_chain;
+    x4_lost <= x3_lost;
   end
 
   // SHADOW STAGES
@@ -622,6 +644,9 @@ module txbm_desc_engine #(
   assign words_landed = {1'b0, words} + {1'b0, merge_valid ? refill_rows : 2'd0, 1'b0};
   assign first_held = depth == 6'd1 && words_landed > {2'b00, trigger} + 4'd1;
   assign data_state = x3_state == CHANNEL_FIRST || x3_state == CHANNEL_DATA;
+  // The slot reader updates its row flags a cycle before the wake, so S1 has already read the
+  // level of a wake that arrives in S1 or S2. A wake in S3 makes the level stale, and one in S4
+  // clears the hold as it is written.
   assign woken = wake_clear && wake_channel_q == s3_channel;
   assign fetch_bytes = {6'd0, 4'(y3_beats) + 4'd1, 4'd0};
   assign count_next = (count > fetch_bytes) ? count - fetch_bytes : 14'd0;
@@ -676,6 +701,7 @@ module txbm_desc_engine #(
     decide_keep = 1'b0;
     decide_land = 1'b0;
     decide_restart = 1'b0;
+    decide_frame_lost = x3_lost;
     deep_up = 1'b0;
     deep_down = 1'b0;
     case (kind3)
@@ -721,6 +747,7 @@ module txbm_desc_engine #(
             decide_class = argument3[38:36];
             decide_pages = 6'd0;
             decide_restart = 1'b1;
+            decide_frame_lost = 1'b0;
           end else begin
             decide_post = 1'b1;
             decide_record[63:60] = RECORD_SETUP_REJECT;
@@ -761,7 +788,7 @@ module txbm_desc_engine #(
           pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = argument3[13:0];
           decide_state = CHANNEL_FIRST;
-          decide_hold = full || first_held;
+          decide_hold = full || (first_held && !woken);
         end else if (argument3[41:40] == 2'd2) begin
           context_write = 1'b1;
           pointer_from_link = 1'b1;
@@ -782,11 +809,13 @@ module txbm_desc_engine #(
         decide_alloc = 1'b1;
         decide_land = 1'b1;
         decide_lose = lost3;
+        decide_frame_lost = x3_lost || lost3;
         if (last3) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_FRAME_DONE;
-          decide_record[59] = lost3;
+          decide_record[59] = x3_lost || lost3;
           decide_record[29:16] = frame_length;
+          decide_frame_lost = 1'b0;
         end
         // A landing whose copy frees its page leaves the chain empty, as a free by the refill does.
         if (merge_release) begin
@@ -803,6 +832,7 @@ module txbm_desc_engine #(
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = 1'b1;
           decide_record[29:16] = frame_length;
+          decide_frame_lost = 1'b0;
           pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = 14'd0;
           decide_state = CHANNEL_HEADER;
@@ -842,7 +872,7 @@ module txbm_desc_engine #(
           pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = argument3[13:0];
           decide_state = CHANNEL_FIRST;
-          decide_hold = full_after || first_held;
+          decide_hold = full_after || (first_held && !woken);
         end else if (argument3[41:40] == 2'd2) begin
           pointer_from_link = 1'b1;
           decide_state = CHANNEL_HEADER;
@@ -875,6 +905,7 @@ module txbm_desc_engine #(
     e_alloc <= e3_valid && decide_alloc;
     e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
+    e_frame_lost <= decide_frame_lost;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
@@ -883,6 +914,7 @@ module txbm_desc_engine #(
     e_pointer <= pointer;
     e_page <= page3;
     e_post <= e3_valid && decide_post;
+    e_end <= (kind3 == OP_LAND || kind3 == OP_LOST) && last3;
     e_record <= decide_record;
     e_read_error <= e3_valid && decide_read_error;
     e_lose <= e3_valid && decide_lose;
@@ -909,6 +941,7 @@ module txbm_desc_engine #(
   logic [5:0]  write_pages;
   logic        write_hold;
   logic        write_chain;
+  logic        write_frame_lost;
   logic        hold_keep;
   logic        refill_free;
   logic [7:0]  deep_next;
@@ -928,6 +961,7 @@ module txbm_desc_engine #(
   assign write_pages = e_write ? e_pages : x4_pages - 6'd1;
   assign write_hold = e_write ? e_hold : r4_hold;
   assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
+  assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
   assign hold_keep = e_write && e_keep;
 
   // PAGES BEYOND THE FIRST
@@ -976,6 +1010,7 @@ module txbm_desc_engine #(
     logic [2:0] rate_class;
     logic [5:0] pages;
     logic       chain;
+    logic       frame_lost;
 
     always_ff @(posedge clk) begin
       if (state_hit || !rst_n) begin
@@ -983,6 +1018,7 @@ module txbm_desc_engine #(
         rate_class <= write_class;
         pages <= write_pages;
         chain <= rst_n && write_chain;
+        frame_lost <= rst_n && write_frame_lost;
       end
     end
 
@@ -990,6 +1026,7 @@ module txbm_desc_engine #(
     assign class_q[channel] = rate_class;
     assign pages_q[channel] = pages;
     assign chain_q[channel] = chain;
+    assign lost_q[channel] = frame_lost;
     assign first_page[channel] = pages == 6'd0;
 
     // A pick holds the channel until its fetch writes the state, so that later picks skip it. A
@@ -1013,6 +1050,8 @@ module txbm_desc_engine #(
   // A slot read that leaves a depth-1 channel at or below its trigger releases its hold. Channels
   // whose state code ends in 1 get one word more, for the first fetch of a frame. Of those states
   // only first is picked for data, and the others write the hold again when they change.
+  // Every slot read of a deeper channel wakes it, so a hold set under a depth-1 class is released
+  // after a CLASS write has made the class deeper.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_valid_q <= 1'b0;
@@ -1028,15 +1067,15 @@ module txbm_desc_engine #(
     wake_first_q <= consume_first;
   end
 
-  assign wake_clear = wake_valid_q && class_depth[wake_class_q] == 6'd1
-                   && wake_words_q <= {1'b0, class_trigger[wake_class_q]} + 3'(wake_first_q);
+  assign wake_clear = wake_valid_q && (class_depth[wake_class_q] != 6'd1
+                   || wake_words_q <= {1'b0, class_trigger[wake_class_q]} + 3'(wake_first_q));
 
   // PICK
   // A fetch waiting in the operation register counts as well, since the pick does not see it.
   assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
                         + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
-  assign fetch_allowed = !drain && !fabric_down && !record_full && op_free
+  assign fetch_allowed = !drain && !fabric_down && !record_full && !end_full && op_free
                       && queue_count + fetch_inflight < 3'd4
                       && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
@@ -1184,8 +1223,28 @@ module txbm_desc_engine #(
   // posting operation ahead of it, so it never waits in the pipeline.
   assign posts_inflight = 3'(e1_valid && posts1) + 3'(e2_valid && posts2) + 3'(e3_valid && posts3)
                         + 3'(e4_valid && posts4);
-  assign cpl_free = 4'(record_count) + 4'(posts_inflight) < 4'(RECORD_DEPTH);
+  assign cpl_free = 7'(record_count) + 7'(posts_inflight) < 7'(RECORD_DEPTH);
   assign request_valid = op_valid && (!op_posts || cpl_free);
+
+  // A frame-ending read posts FRAME_DONE when it lands, and its landing must not wait for a record
+  // entry, because the R channel would wait with it. Such reads are counted from their push to
+  // their post, and fetching stops while they and the records waiting reach END_LIMIT. The
+  // entries above it are left for READ_ERROR, SETUP_REJECT and FRAME_DONE of a skipped frame.
+  assign end_push = e_push && e_last;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_count <= '0;
+      end_full <= 1'b0;
+    end else begin
+      end_count <= end_count + 7'(end_push) - 7'(end_post);
+      end_full <= 8'(end_count) + 8'(record_count) + 8'(fetch_inflight) >= 8'(END_LIMIT);
+    end
+  end
+
+  // A SETUP is taken only when its SETUP_REJECT would find an entry, so it never waits in the
+  // operation register in front of a landing.
+  assign setup_room = 8'(record_count) + 8'(posts_inflight) + 8'(end_count) + 8'(op_valid && op_posts)
+                    < 8'(RECORD_DEPTH);
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
 
@@ -1202,7 +1261,7 @@ module txbm_desc_engine #(
   assign router_claim = (head_valid && (head_plain || head_on_header) && !drain && beat_valid && !pend_error)
                      || (data_beat && last_beat && !head_combine && (error_seen || write_ready))
                      || (drain && head_valid && !pend_error && (head_plain || head_page_valid || spare_valid));
-  assign cmd_ready = op_free && !router_claim;
+  assign cmd_ready = op_free && !router_claim && (!cmd_setup || setup_room);
   assign cmd_take = cmd_valid && cmd_ready;
   assign pick_go = pick && !router_claim && !cmd_take;
 
@@ -1505,15 +1564,17 @@ module txbm_desc_engine #(
 
   // COMPLETION RECORDS
   // Only the type, the lost bit, the frame length and the channel of a record are kept.
-  logic [RECORD_DEPTH-1:0][27:0] record_q;
   logic [27:0] record_entry;
-  logic [1:0]  record_write;
-  logic [1:0]  record_read;
+  logic [6:0]  record_write;
+  logic [6:0]  record_read;
   logic        record_push;
   logic        record_pop;
+  logic [RECORD_DEPTH-1:0][27:0] record_q;
+  logic [27:0] record_head;
 
   assign record_push = e_post || router_post;
   assign record_pop = eng_cpl_valid && eng_cpl_ready;
+  assign end_post = e_post && e_end;
   assign record_entry = e_post ? {e_record[63:59], e_record[29:16], e_record[8:0]}
                                : {RECORD_READ_ERROR, 1'b0, 14'd0, pend_channel};
 
@@ -1525,25 +1586,46 @@ module txbm_desc_engine #(
       record_full <= 1'b0;
     end else begin
       if (record_push) begin
-        record_write <= record_write + 2'd1;
+        record_write <= (record_write == 7'(RECORD_DEPTH - 1)) ? 7'd0 : record_write + 7'd1;
       end
       if (record_pop) begin
-        record_read <= record_read + 2'd1;
+        record_read <= (record_read == 7'(RECORD_DEPTH - 1)) ? 7'd0 : record_read + 7'd1;
       end
-      record_count <= record_count + 3'(record_push) - 3'(record_pop);
-      record_full <= record_count + 3'(record_push) - 3'(record_pop) == 3'(RECORD_DEPTH);
+      record_count <= record_count + 7'(record_push) - 7'(record_pop);
+      record_full <= record_count + 7'(record_push) - 7'(record_pop) >= 7'(RECORD_STOP);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_q[record_write] <= record_entry;
+  for (genvar entry = 0; entry < RECORD_DEPTH; entry++) begin : g_record
+    logic record_clock;
+
+    txbm_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_push && record_write == 7'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clock)
+    );
+
+    logic [27:0] stored;
+
+    always_ff @(posedge record_clock) begin
+      stored <= record_entry;
+    end
+
+    assign record_q[entry] = stored;
+  end
+
+  always_comb begin
+    record_head = '0;
+    for (int entry = 0; entry < RECORD_DEPTH; entry++) begin
+      if (record_read == 7'(entry)) begin
+        record_head = record_head | record_q[entry];
+      end
     end
   end
 
-  assign eng_cpl_valid = record_count != 3'd0;
-  assign eng_cpl_data = {record_q[record_read][27:23], 29'd0, record_q[record_read][22:9], 7'd0,
-                         record_q[record_read][8:0]};
+  assign eng_cpl_valid = record_count != 7'd0;
+  assign eng_cpl_data = {record_head[27:23], 29'd0, record_head[22:9], 7'd0, record_head[8:0]};
 
   assign event_read_error = e_read_error || router_post;
 
