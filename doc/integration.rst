@@ -23,15 +23,21 @@ Clocks and resets
   two releases need no particular order. A port works from the third rising
   edge of its clock after its reset pin rises.
 * Keep both clocks running while a reset is asserted. The flops reset
-  synchronously, so outputs reach their reset values only on clock edges.
+  synchronously, so the state and the ``slot_rsp_*`` outputs reach their
+  reset values only on clock edges. The handshake outputs fall with their
+  reset pin (interface, section Clocks and resets).
 * After a core reset all channels are stopped. The host must write the
   ``CLASS`` registers and set up each channel again, and the framer treats
   all open frames as aborted. The interconnect must still complete the
   reads that were outstanding, because the block takes and drops their
   beats.
-* A fabric reset alone needs no action. Frames that lost data are reported
-  by ``FRAME_DONE`` with the lost bit and by ``ABORT``, and their buffers may
-  be reused.
+* ``rst_fabric_n`` must be the ARESETn of the interconnect's port that the
+  block's AXI4 master connects to, so that both ends of the interface are
+  reset together and no beat of an old read arrives after the reset. The
+  block has one ID and cannot tell such a beat from a beat of a new read.
+  Beyond that, a fabric reset alone needs no action. Frames that lost data
+  are reported by ``FRAME_DONE`` with the lost bit and by ``ABORT``, and their
+  buffers may be reused.
 
 Framer
 ------

@@ -36,8 +36,12 @@ its own clock. Every port described below is inactive while the logic behind
 it is in reset, and for the two cycles of its clock that follow the release
 of the reset pin: outputs named ``*valid`` and ``*ready`` are 0 and inputs are
 ignored. From the third rising edge of its clock after the reset pin rises, a
-port works normally. Sections `Core reset alone`_ and `Fabric reset alone`_
-say what a reset of one domain does to the other.
+port works normally. ``qm_db_ready`` and ``qm_cpl_valid`` are 0 from the
+moment ``rst_core_n`` falls, and ``axi_arvalid`` and ``axi_rready`` from the
+moment ``rst_fabric_n`` falls. At the first rising edge of ``clk_core`` after
+``rst_core_n`` falls, ``slot_rsp_*`` may still hold the response due at that
+edge. Sections `Core reset alone`_ and `Fabric reset alone`_ say what a reset
+of one domain does to the other.
 
 Framer slot interface
 ---------------------
@@ -126,7 +130,8 @@ Rules for the framer
 * Two requests are at least two cycles apart. A request sampled at edge *k* + 1
   after a request at edge *k* is ignored: it gets no result (all outputs 0 at
   edge *k* + 6) and increments register ``RULE_ERRORS``. The request at edge *k*
-  is served normally. A request at edge *k* + 2 is legal again.
+  is served normally. A request at edge *k* + 2 is legal again. An ignored
+  request does not count for this rule, so the request at *k* + 2 is served.
 * One channel is requested at most once in eight cycles (one slot in four, or
   1 byte a cycle). This is the per-channel rate limit. A channel requested
   faster gets correct data in order, but may underrun, which aborts its frame
@@ -143,8 +148,11 @@ Full rate
 The block returns data on every legal request when the backlogged channels
 together supply at least 4 bytes a cycle, each channel counted as the smaller
 of 1 byte a cycle and its mean frame length divided by 820 cycles, and host
-reads return within 800 core cycles. The class table and ``DEEP_LIMIT`` must
-be set as in the specification for the channel count in use. This holds as
+reads return within 800 core cycles, measured from the AR handshake to the
+last beat's R handshake, without the cycles in which ``axi_rready`` is 0. The
+promise holds from one calendar period after every backlogged channel has
+sent its first word. The class table and ``DEEP_LIMIT`` must be set as in the
+specification for the channel count in use. This holds as
 well when some channels are no longer requested, as long as at least 48 pages
 remain for the others. At the reset value of ``DEEP_LIMIT`` that allows four
 such channels of any depth.
@@ -226,16 +234,18 @@ give the packet type. Fields not listed are ignored. Channels are in bits 8:0.
 ``SETUP`` is accepted only when the channel is at rest: parked at a stop
 record, stopped by ``STOP``, or never started since reset, with no staged
 data, no page and no read outstanding. For any other channel it changes
-nothing and posts a ``SETUP_REJECT`` completion.
+nothing and posts a ``SETUP_REJECT`` completion. A ``SETUP`` is judged when the
+engine takes it, which can be later than the packet.
 
 ``KICK`` on a parked channel makes the engine read the stop record again. A
 ``KICK`` that arrives while the channel's header read is outstanding makes the
 engine read that header again if it returns a stop record. A header read that
 ends in an error response parks the channel even if a ``KICK`` arrived while
 it was outstanding. That ``KICK`` changes nothing, and the host answers
-``READ_ERROR`` with a new ``KICK``. A ``KICK`` for a channel that is fetching
-a frame, that has been stopped, or that has never been set up, changes
-nothing.
+``READ_ERROR`` with a new ``KICK``. A ``KICK`` that arrives between a header
+read's error beat and its parse either changes nothing or makes a re-read,
+and both are correct. A ``KICK`` for a channel that is fetching a frame, that
+has been stopped, or that has never been set up, changes nothing.
 
 Stopping a channel
 ~~~~~~~~~~~~~~~~~~
@@ -259,8 +269,9 @@ itself.
 * A frame whose last data read had been issued before the engine took the
   ``STOP`` still gets its ``FRAME_DONE``, in frame order, once that read has
   landed. The frame that the ``STOP`` cut short, and every later frame, get
-  none. The engine takes the ``STOP`` a few cycles after the packet, so the
-  host learns from the records which frame was cut.
+  none. The time from the ``STOP`` packet to the last AR that can still be
+  presented for the channel is free, since reads already decided wait for
+  ARREADY. The host learns from the records which frame was cut.
 * ``SETUP`` for the channel is rejected until no read of the channel is
   outstanding and its pages are free, and is accepted from then on. An
   accepted ``SETUP`` therefore also tells the host that the block reads none
@@ -325,8 +336,9 @@ record type.
 
 ``FRAME_DONE`` is posted once the frame's last byte has landed on chip, or once
 a data beat that carried it was lost in a fabric reset or returned an error
-response, in which case bit 59 is 1. An error on the header beat of a data
-read with header leaves bit 59 at 0.
+response. Bit 59 is 1 for every frame that a read error or a lost read
+aborted or skipped. An error on the header beat of a data read with header
+leaves bit 59 at 0.
 A channel's ``FRAME_DONE`` records come in the order of its frames. The order
 between records of different channels, and between types, is free. ``REG_DATA``
 records come in the order of the ``READ_REG`` packets.
@@ -342,7 +354,8 @@ Registers
 ---------
 
 Registers are 32 bits. A read of an unlisted address returns 0 and a write to
-it changes nothing.
+it changes nothing. Bits outside the listed fields read as 0, and unlisted
+record bits are 0.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +374,8 @@ it changes nothing.
      - ``ABORTS``
      - read
      - 0
-     - frames aborted, from every cause
+     - frames aborted, from every cause. A skipped frame counts in
+       ``ABORTS`` and sets the abort flag, though no abort result is sent.
    * - 0x02
      - ``PAGES``
      - read, write clears peak
@@ -469,8 +483,8 @@ Bits 63:62 give the type.
 
 A frame record of length 0 is treated as stop. The next record after a frame
 starts at the header address plus 16 plus the length rounded up to 16. Bytes
-8 to 15 of a header are not read for any purpose. The block never writes host
-memory.
+8 to 15 of a header are not read for any purpose, and header bits not listed
+are ignored. The block never writes host memory.
 
 The host appends a frame by writing its bytes and a new stop record after
 them, then rewriting the old stop record's header in one 16-byte write, and
@@ -549,9 +563,10 @@ block counts beats. Every read is one of three kinds.
 
 On a channel of depth 1, a data read that would leave exactly one 16-byte
 unit of the frame for the last read is one unit shorter than it could be, so
-that the last read holds two units. The last data read of a frame always
-carries the next record as one more beat, unless that would make the burst
-longer than 8 beats or take it across a 4 KB boundary. The next header is then read alone, once the last data read
+that the last read holds two units. The shortening is decided before the 4 KB
+cut. The last data read of a frame always carries the next record as one more
+beat, unless that would make the burst longer than 8 beats or take it across
+a 4 KB boundary. The next header is then read alone, once the last data read
 has been issued. The extra beat does not count against the chunk. A data read
 with header is outstanding as a header read from its issue, for ``KICK`` and
 for ``SETUP``.
@@ -614,6 +629,9 @@ Where requests meet
      - the request returns either that row's data or the result it would have
        had without the row (idle between frames, abort in a frame); never
        stale or repeated data
+   * - a row lands while its channel's segment has room, and the full-rate
+       rule does not hold
+     - the row is staged after a time that is free
    * - a slot read and a row copy want the same segment memory
      - the slot read goes first, the copy one cycle later; only the copy's
        latency changes
@@ -663,9 +681,11 @@ withdrawn.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-While ``rst_fabric_n`` is low, ``axi_arvalid`` and ``axi_rready`` are 0. Every
+While ``rst_fabric_n`` is low, ``axi_arvalid`` and ``axi_rready`` are 0.
+``rst_fabric_n`` is the AXI port's ARESETn, so the interconnect's port is
+reset with it and no beat of a read from before the reset arrives. Every
 read outstanding at the reset whose beats have not all reached the core side
-is lost, and nothing of it after the reset is used, even if beats arrive.
+is lost, and nothing of it after the reset is used.
 For each lost read the core side acts as follows:
 
 * a lost header read is issued again;
