@@ -672,15 +672,19 @@ admits. Three changes bring the load under one:
   operations can be in flight. With one register each ``FRAME_DONE`` held
   back the next landing that posts for about six cycles.
 
-Header reads and first fetches of a frame are issued only while fewer than
+Header reads and first fetches of a frame are picked only while fewer than
 160 of them are outstanding, and fetches of dropping channels only while
-fewer than 160 reads of any kind are, so that at least 96 entries stay with
-frames that are already being sent. Without this, the sustained workload
-collapsed at start-up in the testbench: new frames and dropping channels
-filled the FIFO, continuing frames ran dry, and each underrun added a
-dropping channel. A data read with header counts as a fetch of a continuing
-frame. The limit first counted every read, and 65-byte frames, whose mean is
-142, then held back their frame starts whenever the FIFO passed 160.
+fewer than 160 reads of any kind are, to keep FIFO entries for frames that
+are already being sent. The channel pick sees these limits on counts that
+are two cycles old and leave out the two picks just before it. Up to 162
+header reads and first fetches can therefore be outstanding, and a dropping
+channel can fetch while 161 reads are. Without these limits the sustained
+workload collapsed at start-up in the testbench: new frames and dropping
+channels filled the FIFO, continuing frames ran dry, and each underrun added
+a dropping channel. A data read with header counts as a fetch of a
+continuing frame. The limit first counted every read, and 65-byte frames,
+whose mean is 142, then held back their frame starts whenever the FIFO
+passed 160.
 
 Full-rate rule
 --------------
