@@ -493,11 +493,15 @@ limits:
 
 * Header reads and first fetches are picked only while fewer than 160 of them
   are outstanding (``start_count``, counted from the FIFO push to the end of
-  the read's routing). This leaves at least 96 of the 256 FIFO entries to
-  frames already being sent.
+  the read's routing).
 * Dropping channels fetch only while fewer than 160 reads of any kind are
   outstanding, because a dropping channel that fetches away its frame at full
   speed would fill the FIFO for the others.
+
+Both flags (``start_full``, ``drop_full``) are registered and reach the
+channel pick through the group summary and the loaded group bits, so they
+leave out the two picks just before it. Up to 162 header reads and first
+fetches can be outstanding.
 
 A frame whose next read comes late underruns, while a late frame start costs
 only an idle slot. Without these rules the sustained workload collapsed into
@@ -535,17 +539,18 @@ Operations, decided in S3:
    * - fetch, data state
      - pick
      - if the channel holds its class depth, or depth is 1 and the segment
-       holds more than trigger words, set hold; if the rows of the channel's
-       copies in flight would take the segment above the trigger, or
-       the fetch would pass ``DEEP_LIMIT`` or the length queue, do nothing
-       (the channel is picked again); otherwise issue a burst of the
-       smallest of the chunk, the frame's remaining 16-byte units and the
-       units to the 4 KB boundary, advance the pointer and count, count the
-       read in the channel's pages, and set hold when the channel now holds
-       its depth. When the count reaches 0 the read also carries the next
-       header if it has at most 7 beats and does not end at a 4 KB boundary
-       (state wait), else state header. No page is taken. In state first the
-       trigger is not checked.
+       holds more than trigger words (trigger plus one in state first), set
+       hold; if the rows of the channel's copies in flight would take the
+       segment above that level, or the fetch would pass ``DEEP_LIMIT`` or
+       the length queue, do nothing (the channel is picked again); otherwise
+       issue a burst of the smallest of the chunk, the frame's remaining
+       16-byte units and the units to the 4 KB boundary, with the chunk one
+       unit less on a depth-1 channel whose frame has exactly one unit more
+       than the chunk left, advance the pointer and count, count the read in
+       the channel's pages, and set hold when the channel now holds its
+       depth. When the count reaches 0 the read also carries the next header
+       if it has at most 7 beats and does not end at a 4 KB boundary (state
+       wait), else state header. No page is taken.
    * - command
      - host interface
      - SETUP is accepted in state new, or parked or stopped with no page, and
@@ -737,8 +742,7 @@ Beyond the decisions of the architecture plan, we took these:
   two cycles, which sets the refill bandwidth at 8 bytes a cycle (16 for
   double copies).
 * ``FRAME_DONE`` bit 59 is set when the frame's last page was lost, either in
-  a fabric reset or by an error response on its read. The interface names
-  only the fabric reset for this bit.
+  a fabric reset or by an error response on its read.
 * A page is taken when the first beat of its read reaches the router and is
   linked into its chain by a land operation in the context pipeline, so the
   chain, the page fields and the landing notice change in one S4 write. The
