@@ -550,12 +550,13 @@ part of this model, and it finds no fault in them.
 What we decided while writing it:
 
 * The model posts ``FRAME_DONE`` without the lost bit after a data read with
-  an error response, because its beats did arrive. The interface and the RTL
-  took the other reading and set the bit whenever the frame's last data is
-  unusable, so this point of the model differs from the design.
+  an error response, because its beats did arrive. The interface took the
+  other reading and sets the bit for every frame that a read error or a lost
+  read aborted or skipped, so this point of the model differs from the
+  design.
 * A fabric reset also resets the AXI slave, so no beat of an old read
   arrives afterwards. With one ID an old beat cannot be told from a new one,
-  and the interface should state this assumption.
+  so the interface makes ``rst_fabric_n`` the AXI port's ARESETn.
 * Requests still in the core-to-fabric FIFO count as lost in a fabric reset,
   and in a core reset they are flushed. Only the request being handed over
   is completed and drained.
