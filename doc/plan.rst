@@ -668,9 +668,11 @@ admits. Three changes bring the load under one:
   stages, so several header operations can be in flight. One argument
   register had held each header operation from its take to S3, and the
   header beats waited on it in 1,984 cycles of the run.
-* Completion records wait in a four-entry queue, so several posting
-  operations can be in flight. With one register each ``FRAME_DONE`` held
-  back the next landing that posts for about six cycles.
+* Completion records wait in a 96-entry queue, so several posting
+  operations can be in flight and the frame ends outstanding at a completion
+  stall can still land (interface, Queue manager completion stream). With
+  one register each ``FRAME_DONE`` held back the next landing that posts for
+  about six cycles.
 
 Header reads and first fetches of a frame are picked only while fewer than
 160 of them are outstanding, and fetches of dropping channels only while

@@ -610,11 +610,16 @@ the hold of a dropping channel that holds no page. A pick sets hold as well
 (section Pick). A wake
 clears it: a slot read that leaves a depth-1 channel with at most trigger
 words and no page, or trigger plus one word when its state code ends in 1 as
-that of state first does. A wake while the channel still holds its page is ignored,
-because the free of that page checks the trigger again. The wake reads the
-channel's class two cycles after the slot read. An operation that read the
-segment before that slot read and decides in the same cycle as the wake does
-not set hold, and a wake in the cycle of the S4 write wins.
+that of state first does. Every slot read of a channel whose class is deeper
+than 1 wakes it, so a hold set under a depth-1 class is released after a
+``CLASS`` write has made the class deeper. A wake while the channel still
+holds its page is ignored, because the free of that page checks the trigger
+again. The wake reads the channel's class two cycles after the slot read.
+The slot reader updates its row flags one cycle before the wake, so an
+operation in S1 or S2 at the wake has read the new level. An operation in S3
+at the wake read the old level, and it sets no hold from that level (fetch,
+header parse, landing with header and freed page alike). A wake in the cycle
+of the S4 write wins.
 
 Fetch trigger. The trigger counts every staged word of the channel, rows
 counted as two words, and the rows that the refill's copies in flight will
@@ -680,13 +685,30 @@ fields of a command, are loaded with the operation register and move with the
 operation through S1 to S3, next to its other shadow registers. Any number
 of header operations can therefore be in flight.
 
-Completion records. Records wait for the host interface in a four-entry
+Completion records. Records wait for the host interface in a 96-entry
 queue, which keeps only type, lost bit, frame length and channel. An
 operation that may post is admitted only while the queue has an entry for it
 and for every posting operation already in flight, so a posting operation
 never waits in the pipeline. The router's ``READ_ERROR`` also waits until no
 posting operation is in flight, which keeps it behind the record of its
-landing. Fetching stops while all four entries are taken.
+landing. Fetching stops while four records wait.
+
+A frame-ending read (``e_last`` at its push) is counted in ``end_count`` from
+its push until its landing posts ``FRAME_DONE``. Fetching also stops while
+``end_count``, the records waiting and the fetches in flight reach 88, so the
+landing of every frame end that is outstanding when a completion stall begins
+finds an entry, and the operation register and the R channel never wait for
+a record of a landing. At the full rate
+64-byte frames keep about 55 frame ends outstanding with 800 cycles of host
+latency. The eight entries above 88 are left for ``READ_ERROR``,
+``SETUP_REJECT`` and the ``FRAME_DONE`` of a skipped frame. A ``SETUP`` is
+taken from the host interface only while its ``SETUP_REJECT`` would find an
+entry, so it never holds the operation register either.
+
+Lost frames. A flag per channel (``lost_q``) records that a read of the
+current frame was lost or returned an error. The landing of the frame's last
+read puts it in bit 59 of ``FRAME_DONE`` and clears it, and an accepted
+``SETUP`` clears it too.
 
 ``event_free_empty`` is pulsed once per engine slot, every second cycle (on
 one phase of the frame-buffer phase flop), while the first beat of a data read
