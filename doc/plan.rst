@@ -678,9 +678,18 @@ Header reads and first fetches of a frame are picked only while fewer than
 160 of them are outstanding, and fetches of dropping channels only while
 fewer than 160 reads of any kind are, to keep FIFO entries for frames that
 are already being sent. The channel pick sees these limits on counts that
-are two cycles old and leave out the two picks just before it. Up to 162
-header reads and first fetches can therefore be outstanding, and a dropping
-channel can fetch while 161 reads are. Without these limits the sustained
+are two cycles old and leave out the two picks just before it, so the pick
+alone lets up to 162 header reads and first fetches be outstanding.
+
+The limits can hold a channel back for as long as continuing frames keep the
+FIFO above 160, which with 512 channels set up lasted for the whole of a
+loaded run. A sweep therefore steps over the channels, one a cycle, and stops
+at a channel that waits for a frame start or a drop fetch. That fetch goes
+ahead of the pick whatever the limits, and the sweep rests for 16 cycles
+after it, so at most one read in 17 cycles passes the limits this way. Each
+channel is reached within CHANNELS x (18 + W) cycles, where W, the wait for
+the operation register and a read queue entry, is a few cycles while the AR
+channel accepts reads. The interface states CHANNELS x 20. Without the limits the sustained
 workload collapsed at start-up in the testbench: new frames and dropping
 channels filled the FIFO, continuing frames ran dry, and each underrun added
 a dropping channel. A data read with header counts as a fetch of a

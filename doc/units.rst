@@ -500,8 +500,18 @@ limits:
 
 Both flags (``start_full``, ``drop_full``) are registered and reach the
 channel pick through the group summary and the loaded group bits, so they
-leave out the two picks just before it. Up to 162 header reads and first
-fetches can be outstanding.
+leave out the two picks just before it. The pick alone lets up to 162 header
+reads and first fetches be outstanding.
+
+Sweep. ``sweep_q`` steps over the channels, one a cycle, and registers
+whether its channel is in ``limited_ready`` (header ready, or data ready with
+fetch room and either in state first or dropping). At such a channel the
+sweep stops and promotes it: its fetch operation enters the operation
+register ahead of the pick (``promote_go``), as soon as fetches are allowed,
+no router operation or command claims the register, and the channel is not
+in the operation register or in S1 to S4. The sweep then rests for 16 cycles
+(``SWEEP_GAP``) and goes on with the next channel. A promotion that has gone
+stale only costs a fetch operation that finds nothing to do.
 
 A frame whose next read comes late underruns, while a late frame start costs
 only an idle slot. Without these rules the sustained workload collapsed into

@@ -128,6 +128,7 @@ module txbm_desc_engine #(
   localparam int START_LIMIT = 160;       // entries that frame starts may fill, and drops may reach
   localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
+  localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
   // Frame ends outstanding and records waiting, for fetches. At the full rate, 64-byte frames
   // keep about 55 frame ends outstanding with 800 cycles of host latency.
   localparam int END_LIMIT = 88;
@@ -356,6 +357,15 @@ module txbm_desc_engine #(
   logic        start_done;
   logic        start_turn;               // every second pick is open to frame starts
   logic        length_block;
+  logic [CHANNELS-1:0] limited_ready;    // wants a fetch that the start or drop limit gates
+  logic [8:0]  sweep_q;                  // channel that the sweep looks at
+  logic        sweep_ready;              // it wanted such a fetch in the last cycle
+  logic [8:0]  sweep_channel;
+  logic [4:0]  sweep_gap;
+  logic        promote_valid;
+  logic [8:0]  promote_channel;
+  logic        promote_busy;
+  logic        promote_go;
 
   // READ QUEUE, OUTSTANDING FIFO, ROUTER
   logic [3:0][38:0] queue_q;
@@ -1141,7 +1151,7 @@ module txbm_desc_engine #(
       start_count <= '0;
       fifo_room <= 1'b0;
     end else begin
-      mark_valid <= pick_go;
+      mark_valid <= pick_go || promote_go;
       start_count <= start_count + 9'(start_push) - 9'(start_done);
       if (group_advance) begin
         next_valid <= group_pick.found;
@@ -1263,13 +1273,55 @@ module txbm_desc_engine #(
                      || (drain && head_valid && !pend_error && (head_plain || head_page_valid || spare_valid));
   assign cmd_ready = op_free && !router_claim && (!cmd_setup || setup_room);
   assign cmd_take = cmd_valid && cmd_ready;
-  assign pick_go = pick && !router_claim && !cmd_take;
+  assign pick_go = pick && !router_claim && !cmd_take && !promote_go;
+
+  // SWEEP
+  // The start and drop limits can hold a channel back for as long as the outstanding-read FIFO
+  // stays full of continuing frames. A sweep steps over the channels, one a cycle, and stops at
+  // one that waits for such a fetch. Its fetch then goes ahead of the pick, whatever the limits,
+  // and the sweep rests for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the
+  // limits this way. A stale promotion only costs a fetch operation that finds nothing to do.
+  assign limited_ready = header_ready | (data_ready & fetch_room & (first_state | copy_dropping));
+
+  always_comb begin
+    promote_busy = (op_valid && op_channel == promote_channel) || (s1_valid && s1_channel == promote_channel)
+                || (s2_valid && s2_channel == promote_channel) || (s3_valid && s3_channel == promote_channel)
+                || (s4_valid && s4_channel == promote_channel);
+  end
+
+  assign promote_go = promote_valid && fetch_allowed && !promote_busy && !router_claim && !cmd_take;
+
+  always_ff @(posedge clk) begin
+    sweep_ready <= 32'(sweep_q) < CHANNELS && limited_ready[sweep_q];
+    sweep_channel <= sweep_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_q <= '0;
+      sweep_gap <= '0;
+      promote_valid <= 1'b0;
+      promote_channel <= '0;
+    end else if (promote_valid) begin
+      if (promote_go) begin
+        promote_valid <= 1'b0;
+        sweep_gap <= 5'(SWEEP_GAP);
+      end
+    end else if (sweep_gap != 5'd0) begin
+      sweep_gap <= sweep_gap - 5'd1;
+    end else if (sweep_ready) begin
+      promote_valid <= 1'b1;
+      promote_channel <= sweep_channel;
+    end else begin
+      sweep_q <= (32'(sweep_q) >= CHANNELS - 1) ? 9'd0 : sweep_q + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else if (op_free) begin
-      op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go;
+      op_valid <= router_op || (cmd_take && 32'(cmd_channel) < CHANNELS) || pick_go || promote_go;
     end
   end
 
@@ -1303,7 +1355,7 @@ module txbm_desc_engine #(
         op_posts <= cmd_setup;
       end else begin
         op_kind <= OP_FETCH;
-        op_channel <= {group_q, channel_pick.index};
+        op_channel <= promote_go ? promote_channel : {group_q, channel_pick.index};
         op_posts <= 1'b0;
       end
     end
