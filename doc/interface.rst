@@ -121,7 +121,7 @@ A request for a channel inside a frame (after its ``sop`` word and before its
 abort, and the rest of that frame is dropped. The channel then continues with
 the next frame, which starts with ``sop``. A channel that drops a frame gets
 its next read, and a channel at a frame start its header read or first
-fetch, within CHANNELS x 20 core cycles under any load. Cycles in which
+fetch, within CHANNELS x 25 core cycles under any load. Cycles in which
 fetching is stopped (a completion stall, or a read queue held full by the AR
 channel) and cycles in which the engine takes a last or header beat from R
 are not counted. A frame can also be aborted by the

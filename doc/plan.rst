@@ -684,12 +684,14 @@ alone lets up to 162 header reads and first fetches be outstanding.
 The limits can hold a channel back for as long as continuing frames keep the
 FIFO above 160, which with 512 channels set up lasted for the whole of a
 loaded run. A sweep therefore steps over the channels, one a cycle, and stops
-at a channel that waits for a frame start or a drop fetch. That fetch goes
-ahead of the pick whatever the limits, and the sweep rests for 16 cycles
-after it, so at most one read in 17 cycles passes the limits this way. Each
-channel is reached within CHANNELS x (18 + W) cycles, where W, the wait for
-the operation register and a read queue entry, is a few cycles while the AR
-channel accepts reads. The interface states CHANNELS x 20. Without the limits the sustained
+at a channel that a limit holds back from a frame start or a drop fetch.
+That fetch goes ahead of the pick, and the sweep rests for 16 cycles after
+it, so at most one read in 19 cycles passes the limits this way. Each channel
+is reached within CHANNELS x (19 + W) cycles, where W is the wait for the
+operation register, a read queue entry and the channel's own operations in
+S1 to S4, at most about 6 cycles while the AR channel accepts reads. The
+interface states CHANNELS x 25. While no limit is reached the sweep leaves
+the pick alone, and such a channel competes on every second pick. Without the limits the sustained
 workload collapsed at start-up in the testbench: new frames and dropping
 channels filled the FIFO, continuing frames ran dry, and each underrun added
 a dropping channel. A data read with header counts as a fetch of a

@@ -504,14 +504,16 @@ leave out the two picks just before it. The pick alone lets up to 162 header
 reads and first fetches be outstanding.
 
 Sweep. ``sweep_q`` steps over the channels, one a cycle, and registers
-whether its channel is in ``limited_ready`` (header ready, or data ready with
-fetch room and either in state first or dropping). At such a channel the
-sweep stops and promotes it: its fetch operation enters the operation
-register ahead of the pick (``promote_go``), as soon as fetches are allowed,
-no router operation or command claims the register, and the channel is not
-in the operation register or in S1 to S4. The sweep then rests for 16 cycles
-(``SWEEP_GAP``) and goes on with the next channel. A promotion that has gone
-stale only costs a fetch operation that finds nothing to do.
+whether its channel is in ``limited_ready``: header ready or in state first
+with fetch room while ``start_full`` is set, or dropping with fetch room while
+``drop_full`` is set. At such a channel the sweep stops and promotes it. The
+channel is checked again a cycle later (``promote_still``), and its fetch
+operation then enters the operation register ahead of the pick
+(``promote_go``) as soon as fetches are allowed, no router operation or
+command claims the register, and the channel is not in the operation
+register or in S1 to S4. The sweep then rests for 16 cycles (``SWEEP_GAP``)
+and goes on with the next channel. A promotion whose channel is no longer
+held back is dropped without a fetch.
 
 A frame whose next read comes late underruns, while a late frame start costs
 only an idle slot. Without these rules the sustained workload collapsed into

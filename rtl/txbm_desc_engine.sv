@@ -366,6 +366,8 @@ module txbm_desc_engine #(
   logic [8:0]  promote_channel;
   logic        promote_busy;
   logic        promote_go;
+  logic        promote_still;            // the promoted channel is still held back
+  logic        promote_checked;          // and that flag is of the promoted channel
 
   // READ QUEUE, OUTSTANDING FIFO, ROUTER
   logic [3:0][38:0] queue_q;
@@ -1278,10 +1280,12 @@ module txbm_desc_engine #(
   // SWEEP
   // The start and drop limits can hold a channel back for as long as the outstanding-read FIFO
   // stays full of continuing frames. A sweep steps over the channels, one a cycle, and stops at
-  // one that waits for such a fetch. Its fetch then goes ahead of the pick, whatever the limits,
-  // and the sweep rests for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the
-  // limits this way. A stale promotion only costs a fetch operation that finds nothing to do.
-  assign limited_ready = header_ready | (data_ready & fetch_room & (first_state | copy_dropping));
+  // one that such a limit holds back. Its fetch then goes ahead of the pick, and the sweep rests
+  // for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the limits this way. The
+  // channel is checked again before its fetch, so the pick order is left alone while no limit
+  // is reached.
+  assign limited_ready = ((header_ready | (data_ready & first_state & fetch_room)) & {CHANNELS{start_full}})
+                       | (data_ready & ~first_state & copy_dropping & fetch_room & {CHANNELS{drop_full}});
 
   always_comb begin
     promote_busy = (op_valid && op_channel == promote_channel) || (s1_valid && s1_channel == promote_channel)
@@ -1289,11 +1293,13 @@ module txbm_desc_engine #(
                 || (s4_valid && s4_channel == promote_channel);
   end
 
-  assign promote_go = promote_valid && fetch_allowed && !promote_busy && !router_claim && !cmd_take;
+  assign promote_go = promote_valid && promote_checked && promote_still && fetch_allowed && !promote_busy
+                   && !router_claim && !cmd_take;
 
   always_ff @(posedge clk) begin
     sweep_ready <= 32'(sweep_q) < CHANNELS && limited_ready[sweep_q];
     sweep_channel <= sweep_q;
+    promote_still <= limited_ready[promote_channel];
   end
 
   always_ff @(posedge clk) begin
@@ -1301,11 +1307,17 @@ module txbm_desc_engine #(
       sweep_q <= '0;
       sweep_gap <= '0;
       promote_valid <= 1'b0;
+      promote_checked <= 1'b0;
       promote_channel <= '0;
     end else if (promote_valid) begin
+      promote_checked <= 1'b1;
       if (promote_go) begin
         promote_valid <= 1'b0;
+        promote_checked <= 1'b0;
         sweep_gap <= 5'(SWEEP_GAP);
+      end else if (promote_checked && !promote_still && !promote_busy) begin
+        promote_valid <= 1'b0;
+        promote_checked <= 1'b0;
       end
     end else if (sweep_gap != 5'd0) begin
       sweep_gap <= sweep_gap - 5'd1;
