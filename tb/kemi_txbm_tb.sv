@@ -437,6 +437,14 @@ module kemi_txbm_tb;
     end
   endtask
 
+  // Host latency of the workload and stalled-channel runs
+  function automatic real full_rate_latency();
+    int latency;
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = 800;
+    return real'(latency) * core_period;
+  endfunction
+
   // SUSTAINED WORKLOAD
   task automatic run_workload();
     int list [$];
@@ -445,7 +453,7 @@ module kemi_txbm_tb;
     int free_empty;
     real limit;
 
-    host_latency = 800.0 * core_period;
+    host_latency = full_rate_latency();
     host_deadline = 1;
     for (int c = 0; c < channels; c++)
       list.push_back(c);
@@ -698,7 +706,7 @@ module kemi_txbm_tb;
     logic [31:0] value;
     real limit;
 
-    host_latency = 800.0 * core_period;
+    host_latency = full_rate_latency();
     host_deadline = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0220);   // depth 32, 128-byte chunks
     for (int i = 0; i < 4; i++)
