@@ -757,18 +757,24 @@ A page is in use from the first beat of its read until the refill copies
 its last half (section Page rule). By Little's law, the pages in use equal
 the page rate times that lifetime. At the full slot rate with 32-byte chunks
 a page is taken every 8 cycles. A depth-1 channel with trigger 1 fetches
-when its segment holds one word. Its page lands about 850 cycles later into a
-segment that has room for both halves, which are then copied at once, or for
-one half, and the second half follows at the channel's next slot. The
-lifetime is therefore about 10 cycles in the first case and at most one slot
-period of the channel in the second (768 cycles at 384 channels). With
-separate header reads the reference model gave a mean of 20 pages for the
-sustained workload at 384 channels and 16 for 65-byte frames.
+when its segment holds one word. When its page lands after the channel's
+next request, the segment has room for both halves, which are copied at
+once, and the page lives about 10 cycles. When it lands before that
+request, the segment still holds the word and takes one half. The second
+half then waits for the channel's next slot, and the page lives up to one
+slot period of the channel (768 cycles at 384 channels). At 800 cycles of
+host latency the round trip of about 850 cycles is longer than that slot
+period, so most pages live briefly. A faster host brings the landing ahead
+of the next request, and page use grows as the host latency falls.
+
+At 800 cycles and with separate header reads, the reference model gave a
+mean of 20 pages for the sustained workload at 384 channels and 16 for
+65-byte frames.
 
 .. list-table::
    :header-rows: 1
 
-   * - run, 384 channels
+   * - model run, 384 channels
      - pages a cycle
      - mean lifetime, cycles
      - mean pages
@@ -787,12 +793,50 @@ sustained workload at 384 channels and 16 for 65-byte frames.
 The lifetime grew from 107 to 210 cycles for 65-byte frames, because a first
 fetch now starts as soon as the previous page is copied (below). The
 model's engine issues every fetch at once, so its landings come in bursts
-and the pool reaches 128 for short spells; the testbench peaks at 8 to 16
-pages for the same workloads, because the engine spreads its fetches. A
+and the pool reaches 128 for short spells. The engine in the RTL spreads its
+fetches. At 800 cycles the testbench peaks at 17 to 21 pages for the
+sustained workload and at 9 to 10 for 65-byte frames (seeds 1 to 5). A
 landing that finds no page waits, as in section Page rule. With the page
-taken at the fetch the
-sustained workload held 121 pages and lost about 4% of its slots to idle
-results at frame starts, and the 65-byte frames would have needed 142.
+taken at the fetch the sustained workload held 121 pages and lost about 4%
+of its slots to idle results at frame starts, and the 65-byte frames would
+have needed 142.
+
+The testbench plusarg ``+host_latency_cycles=N`` sets the host latency of
+``test=workload`` and ``test=stalled_channels`` in core cycles (800 without
+it). We ran the workload at six latencies within the interface's bound, at
+seeds 1 to 5 each, on the RTL of commit cadfddc with the testbench of commit
+4156499. The table gives ``pages_peak`` and ``free_empty`` of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - host latency, cycles
+     - ``pages_peak``
+     - ``free_empty``
+   * - 800
+     - 17 to 21
+     - 0
+   * - 740
+     - 28 to 34
+     - 0
+   * - 680
+     - 84 to 91
+     - 0
+   * - 620
+     - 102 to 108
+     - 0
+   * - 560
+     - 116 to 119
+     - 0
+   * - 500
+     - 128
+     - 32 to 98
+
+All 30 runs pass with 5,000 words in the 10,000-cycle window and no idle or
+underrun result. The peak triples between 740 and 680 cycles, where the
+round trip falls below the slot period of 768 cycles. At 500 cycles the
+pool runs dry and first beats wait for a page, yet no request goes without
+data.
 
 The first fetch of a frame waits for the trigger plus one word (section
 Fetch), so its page lands about when the previous frame's last row has been
@@ -815,14 +859,78 @@ The reset value of ``DEEP_LIMIT`` is set by two cases:
   their first. With 64 the reference model leaves idle slots at link records.
 * Channels that the framer stops requesting keep at most one page each plus
   ``DEEP_LIMIT``. With four such channels of depth 32 among 384, they keep
-  4 + 76 = 80 pages and leave 48 to the others. The reference model runs the
-  other 380 channels at the full rate on those 48 pages, since they need 20
-  on average.
+  4 + 76 = 80 pages and leave 48 to the others.
 
 So ``DEEP_LIMIT`` resets to 76. A workload with more deep channels raises it
 and accepts fewer channels left out of the calendar, or the host stops those
 channels. The limit is a register like the class table, because the trade
 depends on the workload.
+
+The 48 pages cover the peak of the sustained workload (384 channels) at
+host latencies of 740 cycles and above, where it needs at most 34 pages. At
+680 cycles and below it peaks at 84 pages or more, so the 380 running
+channels can take every page left to them. ``test=stalled_channels`` shows
+both cases. Its four deep channels hold their pages (``DEEP_PAGES`` at 70 or
+more) for 827 to 836 cycles after warm-up, and only 185 at 800 cycles and
+seed 2. That time ends 63 to 72 cycles into the judged window, once the
+``STOP`` packets have freed the deep pages. On the same commits and seeds
+we sampled ``PAGES`` less ``DEEP_PAGES`` and counted ``FREE_EMPTY`` in that
+time, in a local copy of the testbench that samples them every cycle. The
+figure includes the first pages of the deep channels, and with
+``DEEP_PAGES`` at 76 a figure of 52 means that all 128 pages were in use.
+The ``PAGES`` peak covers the whole window, most of it after the ``STOP``
+packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - host latency, cycles
+     - ``PAGES`` less ``DEEP_PAGES``, peak while held
+     - ``FREE_EMPTY`` while held
+     - ``PAGES`` peak in the window
+     - runs passing
+   * - 800
+     - 1 to 16
+     - 0
+     - 71 to 80
+     - 5 of 5
+   * - 740
+     - 9 to 18
+     - 0
+     - 80 to 81
+     - 4 of 5
+   * - 680
+     - 23 to 52
+     - 0 to 8
+     - 80 to 81
+     - 3 of 5
+   * - 620
+     - 52 to 55
+     - 38 to 56
+     - 101 to 103
+     - 3 of 5
+   * - 560
+     - 52
+     - 20 to 92
+     - 110 to 127
+     - 4 of 5
+   * - 500
+     - 52
+     - 81 to 96
+     - 120 to 126
+     - 3 of 5
+
+The running channels had no idle or abort result while the deep channels
+held their pages, at every latency, and none in any window that completed.
+At 620 cycles and below first beats waited for a free page, and the running
+channels still got data on every request. This covers about one calendar
+round with the pages held, not a sustained state.
+
+Every failing run failed on the restarted channel 288 after its ``STOP``.
+Three runs got ``SETUP_REJECT`` for its restart, and five an abort at the
+per-channel limit on data that had landed 236 to 1,140 cycles before the
+request. At 800 cycles ``stalled_channels`` passes at seeds 1 to 20, at 740
+cycles at 19 of them (seed 1 fails) and at 680 cycles at 9 of them.
 
 .. include:: models.rst
 
