@@ -115,6 +115,8 @@ module kemi_txbm_tb;
     .qm_cpl_ready (qm_cpl_ready)
   );
 
+  int header_offsets [int];        // header returns by cycle from the request for the last word
+
   string test_name = "workload";
   int seed = 1;
   real watchdog_ns = 60000.0;
@@ -146,6 +148,8 @@ module kemi_txbm_tb;
 
   function automatic void finish_run();
     finished = 1;
+    if (lost_bit_missing > 0)
+      $display("%0d FRAME_DONE records of frames with a failed data beat had bit 59 at 0", lost_bit_missing);
     if (first_fetches_seen > 0)
       $display("first fetches of depth-1 frames: %0d checked, at most %0d words of earlier frames staged at one", first_fetches_seen,
                first_fetch_most);
@@ -826,11 +830,14 @@ module kemi_txbm_tb;
   endtask
 
   // FOUR CHANNELS AT THE PER-CHANNEL LIMIT
-  task automatic run_limit();
+  // Reads return after the latency given, in cycles, or after a latency drawn for each read
+  // between the floor and it.
+  task automatic run_limit(int latency = 800, int floor = -1);
     int list [$];
     real limit;
 
-    host_latency = 800.0 * core_period;
+    host_latency = real'(latency) * core_period;
+    host_latency_floor = floor < 0 ? -1.0 : real'(floor) * core_period;
     host_deadline = 1;
     link_gaps = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0214);
@@ -863,6 +870,88 @@ module kemi_txbm_tb;
     $display("FIGURE limit_idles %0d", window_idle);
     $display("limit: %0d of %0d idle results between frames with link records between them", window_idle_linked, window_idle);
     check_full_rate("limit");
+  endtask
+
+  // DEEP CHANNELS DROPPED FROM THE CALENDAR
+  // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
+  // with reads returning after a latency fixed for the run between 400 and 800 cycles. Once every
+  // channel has sent data, the four leave the calendar, keeping their pages, and the others must
+  // get data on every request.
+  task automatic run_deep_dropped();
+    int deep [$];
+    int list [$];
+    int pages_peak;
+    int latency = $urandom_range(400, 800);
+
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0220);   // depth 32, 128-byte chunks
+    for (int i = 0; i < 4; i++)
+      deep.push_back(spread(i, 4) + 1);
+    for (int c = 0; c < channels; c++)
+      list.push_back(c);
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    for (int c = 0; c < channels; c++) begin
+      if (c inside {deep})
+        setup(c, 1, chain_of_bytes(c, 12000, 1518, 1518, 0), 1, 0);
+      else
+        setup(c, 0, chain_of_bytes(c, 600, 64, 1518, 10), 1, 0);
+      cycles(8);
+    end
+    warm_up(channels, 6000);
+
+    // The new calendar starts at the end of a round of the old one
+    list.delete();
+    for (int c = 0; c < channels; c++)
+      if (!(c inside {deep}))
+        list.push_back(c);
+    @(posedge clk_core);
+    #0.1;
+    while (calendar_position != 0) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+
+    full_rate_window(6000, pages_peak);
+    $display("deep channels dropped: latency %0d cycles, %0d data, %0d idle and %0d abort results, peak of %0d pages in use",
+             latency, window_data, window_idle, window_abort, pages_peak);
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    check_full_rate("deep channels dropped");
+  endtask
+
+  // ROWS OF THE CLASS TABLE
+  // A number of channels run at the full rate in CLASS0 of the table's row for that number,
+  // on chains of 40 frames of 64 to 1,518 bytes with a link record in one of ten, with reads
+  // returning after a latency fixed for the run between 400 and 800 cycles.
+  task automatic run_class_row(int count, logic [31:0] class_value);
+    int list [$];
+    int pages_peak;
+    int latency = $urandom_range(400, 800);
+
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    reg_write(REG_CLASS0, class_value);
+    for (int i = 0; i < count; i++)
+      list.push_back(spread(i, count));
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      setup(list[i], 0, build_chain(list[i], 40, 64, 1518, 10), 1, 0);
+      cycles(8);
+    end
+    warm_up(count, 10000);
+    full_rate_window(12000, pages_peak);
+    $display("class row for %0d channels: CLASS0 %h, latency %0d cycles, %0d data, %0d idle and %0d abort results, peak of %0d pages in use",
+             count, class_value, latency, window_data, window_idle, window_abort, pages_peak);
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    check_full_rate($sformatf("class row for %0d channels", count));
   endtask
 
   function automatic bit abort_between(int channel, real first, real last);
@@ -941,6 +1030,7 @@ module kemi_txbm_tb;
     $display("landing: %0d data, %0d idle and %0d abort results", slot_data_total, slot_idle_total, slot_abort_total);
     marker_against_read();
     held_channels();
+    header_against_last_word();
   endtask
 
   // ABORT MARKER AGAINST A SLOT READ
@@ -1082,6 +1172,94 @@ module kemi_txbm_tb;
       if (all[i] < 32 || all[i] >= 64)
         stop(all[i]);
     cycles(400);
+  endtask
+
+  // HEADER AGAINST THE LAST WORD
+  // A depth-1 channel with trigger 0 gets frames of 113 to 128 bytes, each read as one 8-beat
+  // burst, so the stop record behind each frame is read alone. Once word 2 of a frame is sent, the
+  // host appends the next frame and sends KICK, and the stop record is read again. Its beat, which
+  // now holds the new frame's header, is held back and let go so that it returns from 10 cycles
+  // before to 10 cycles after the request for the last word, one cycle further each frame. The
+  // next frame must be fetched once the last word is taken.
+  task automatic header_against_last_word();
+    int channel = 100;
+    string seen = "";
+    real limit = $realtime + 3000.0;
+
+    host_latency = 30.0;
+    host_latency_sweep = 0.0;
+    reg_write(REG_CLASS0 + 4, 32'h0000_0201);   // depth 1, 128-byte chunks, trigger 0
+    while (channel_outstanding[channel] != 0) begin
+      cycles(8);
+      give_up_after(limit, $sformatf("the reads of channel %0d to end", channel));
+    end
+    cycles(50);
+    calendar_clear(8);
+    calendar_valid[0] = 1;
+    calendar_channel[0] = channel;
+    cut_chain(channel, frame_count[channel]);
+    start_chain(channel, region(channel, 14));
+    add_frame(channel, $urandom_range(113, 128));
+    setup(channel, 4, frame_address[channel][frame_count[channel] - 1], 1, 0, 1, 1);
+    calendar_on = 1;
+
+    for (int target = -10; target <= 10; target++) begin
+      int frame = frame_count[channel] - 1;
+      int words = (frame_length[channel][frame] + 7) / 8;
+      longint unsigned stop_line = longint'(chain_tail[channel][39:4]);
+      real release_time;
+      real beat_time;
+      real last_time;
+      real due;
+      int offset;
+
+      limit = $realtime + 3000.0;
+      while (!(slot_frame[channel] == frame && slot_open[channel] && slot_word[channel] >= 3)) begin
+        cycles(1);
+        give_up_after(limit, $sformatf("word 2 of frame %0d of channel %0d", frame, channel));
+      end
+      release_time = last_request[channel] + real'(8 * (words - 3) + target) * core_period;
+      if (channel_outstanding[channel] != 0 || !header_reads.exists(stop_line))
+        fail($sformatf("bench: the stop record of channel %0d frame %0d had not returned by word 2", channel, frame));
+      host_hold_line = stop_line;
+      host_hold = 1;
+      add_frame(channel, $urandom_range(113, 128));
+      kick(channel);
+      while ($realtime < release_time)
+        #0.25;
+      host_hold = 0;
+
+      while (!(header_landed.exists(stop_line) && header_landed[stop_line] >= release_time)) begin
+        cycles(1);
+        give_up_after(limit, $sformatf("the stop record of channel %0d to be read again after KICK", channel));
+      end
+      beat_time = header_landed[stop_line];
+      while (slot_frame[channel] <= frame) begin
+        cycles(1);
+        give_up_after(limit, $sformatf("the last word of frame %0d of channel %0d", frame, channel));
+      end
+      last_time = gap_start[channel];
+      offset = int'((beat_time - last_time) / core_period);
+      header_offsets[offset] = header_offsets.exists(offset) ? header_offsets[offset] + 1 : 1;
+
+      due = (beat_time > last_time ? beat_time : last_time) + 600.0 * core_period;
+      while (frame_fetched[channel][frame + 1] == 0) begin
+        cycles(1);
+        if ($realtime > due) begin
+          fail($sformatf("channel %0d: no read of frame %0d in 600 cycles after the last word of frame %0d, requested at %0.3f ns, with the header returned %0d cycles from that request",
+                         channel, frame + 1, frame, last_time, offset));
+          finish_run();
+        end
+      end
+    end
+    for (int o = -8; o <= 8; o++)
+      if (!header_offsets.exists(o))
+        fail($sformatf("bench: no header returned %0d cycles from the request for the last word", o));
+    foreach (header_offsets[o])
+      seen = {seen, $sformatf(" %0d:%0d", o, header_offsets[o])};
+    $display("header against last word: returns by cycle from the request%s", seen);
+    finish_drained();
+    retry_open[channel] = 0;
   endtask
 
   // CHANNELS ABOVE THEIR LIMIT
@@ -1737,6 +1915,42 @@ module kemi_txbm_tb;
     end
     finish_drained();
     $display("backpressure: %0d data and %0d abort results", slot_data_total, slot_abort_total);
+    completion_stopped();
+  endtask
+
+  // COMPLETION STREAM STOPPED UNDER LOAD
+  // Thirty-two channels in three classes send short frames while reads return after 240 to 720
+  // cycles. After 2,000 cycles the queue manager stops taking records for 3,000 cycles. Fetching
+  // may stop, but data that has landed must still reach the slot interface, so a request finds
+  // no idle or abort result where its data landed more than 800 cycles before.
+  task automatic completion_stopped();
+    int list [$];
+    logic [31:0] value;
+    longint data_before;
+
+    for (int i = 0; i < 32; i++)
+      list.push_back(12 * i + 7);
+    reg_write(REG_CLASS0 + 1, 32'h0000_0104);
+    reg_write(REG_CLASS0 + 2, 32'h0000_0002);
+    reg_write(REG_CLASS0 + 3, 32'h0000_1001);
+    host_latency = 720.0 * core_period;
+    host_latency_floor = 240.0 * core_period;
+    staged_bound = 800.0 * core_period;
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i])
+      setup(list[i], 1 + i % 3, build_chain(list[i], 6, 1, 100, 0), 1, 0);
+    cycles(2000);
+
+    cpl_ready_mode = 3;
+    data_before = slot_data_total;
+    cycles(3000);
+    $display("completion stopped: %0d data words sent in 3,000 cycles without a record taken", slot_data_total - data_before);
+    cpl_ready_mode = 0;
+
+    finish_drained();
+    staged_bound = -1.0;
+    host_latency_floor = -1.0;
   endtask
 
   // After STOP the frames that were never sent are cut, and the next frame sent is first.
@@ -2468,6 +2682,99 @@ module kemi_txbm_tb;
     stop_across_copy('{unrequested, 0, 200, channels - 1});
     setup_across_copy(96, 8);
     finish_drained();
+    error_before_last_read();
+    class_under_hold();
+  endtask
+
+  // ERRORS IN EARLIER READS OF A FRAME
+  // Frames of 400 bytes are read in four bursts of at most 128 bytes. One data beat of the first,
+  // second, third or last burst returns an error response, and FRAME_DONE of every such frame must
+  // have bit 59 set. A clean frame follows each one.
+  task automatic error_before_last_read();
+    int list [$] = '{310, 311, 312, 313};
+    int lines [$] = '{3, 12, 17, 24};
+    logic [1:0] responses [$] = '{2'b10, 2'b11, 2'b10, 2'b10};
+
+    host_latency = 40.0;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0208);   // depth 8, 128-byte chunks
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      start_chain(list[i], region(list[i], 0));
+      add_frame(list[i], 400);
+      add_frame(list[i], $urandom_range(50, 200));
+      error_line[frame_address[list[i]][0][39:4] + 36'(lines[i] + 1)] = responses[i];
+      setup(list[i], 1, frame_address[list[i]][0], 1, 0);
+    end
+    finish_drained();
+    foreach (list[i])
+      if (frame_done[list[i]][0] != 2)
+        fail($sformatf("channel %0d: FRAME_DONE of a frame whose read %0d of 4 returned an error at byte %0d has bit 59 at 0",
+                       list[i], lines[i] / 8 + 1, 16 * lines[i]));
+  endtask
+
+  // CLASS REWRITTEN UNDER A HELD CHANNEL
+  // Each channel lands a frame of 25 to 32 bytes in a depth-1 class, in one read that also brings
+  // the header of a frame of 300 bytes. The header is parsed while the short frame's four words
+  // are staged, above the first fetch's level, so the channel waits for the framer. The class
+  // register is then rewritten to a deeper class, and the framer takes the four words. The long
+  // frame's first read must follow under either setting.
+  task automatic class_under_hold();
+    int list [$] = '{300, 301, 302, 303, 304, 305, 306};
+    logic [31:0] old_class [$] = '{32'h0000_0201, 32'h0000_0201, 32'h0000_0201, 32'h0000_1001, 32'h0000_0101, 32'h0000_0001,
+                                32'h0000_2001};
+    logic [31:0] new_class [$] = '{32'h0000_0104, 32'h0000_0002, 32'h0000_0210, 32'h0000_0104, 32'h0000_0002, 32'h0000_0210,
+                               32'h0000_0104};
+    real limit = $realtime + 4000.0;
+    real due;
+    int stuck = 0;
+
+    host_latency = 40.0;
+    foreach (list[i]) begin
+      reg_write(REG_CLASS0 + 1 + i, old_class[i]);
+      start_chain(list[i], region(list[i], 0));
+      add_frame(list[i], $urandom_range(25, 32));
+      add_frame(list[i], 300);
+      setup(list[i], 1 + i, frame_address[list[i]][0], 1, 0);
+    end
+    foreach (list[i])
+      while (channel_outstanding[list[i]] != 0 || frame_landed[list[i]][0] < 0.0) begin
+        cycles(8);
+        give_up_after(limit, $sformatf("the short frame of channel %0d to land", list[i]));
+      end
+    cycles(100);
+    foreach (list[i])
+      if (frame_fetched[list[i]][1] != 0)
+        fail($sformatf("bench: channel %0d fetched its long frame before its short frame was sent", list[i]));
+    foreach (list[i])
+      reg_write(REG_CLASS0 + 1 + i, new_class[i]);
+    while (doorbells.size() > 0)
+      cycles(1);
+    cycles(20);
+
+    calendar_clear(16);
+    foreach (list[i]) begin
+      calendar_valid[2 * i] = 1;
+      calendar_channel[2 * i] = list[i];
+    end
+    calendar_on = 1;
+    foreach (list[i]) begin
+      while (slot_frame[list[i]] < 1) begin
+        cycles(4);
+        give_up_after(limit, $sformatf("the short frame of channel %0d to be sent", list[i]));
+      end
+      due = gap_start[list[i]] + 600.0 * core_period;
+      while (frame_fetched[list[i]][1] == 0 && $realtime <= due)
+        cycles(4);
+      if (frame_fetched[list[i]][1] == 0) begin
+        fail($sformatf("channel %0d: no read of its 300-byte frame in 600 cycles after the last word of the frame before, with CLASS%0d rewritten from %h to %h while the channel waited",
+                       list[i], 1 + i, old_class[i], new_class[i]));
+        stuck++;
+      end
+    end
+    if (stuck > 0)
+      finish_run();
+    finish_drained();
   endtask
 
   // TWO-CYCLE RULE, AND SKIPS ON HALF THE CHANNELS
@@ -2517,6 +2824,102 @@ module kemi_txbm_tb;
         fail($sformatf("channel %0d: frame whose data read failed has outcome %0d, expected skipped",
                        skipping[i], frame_outcome[skipping[i]][0]));
     $display("rules: %0d requests ignored under the two-cycle rule, %0d frames skipped", rule_errors_expected, skipped_total);
+    fetch_waits();
+  endtask
+
+  // FETCH WAITS UNDER FULL LOAD
+  // Every channel gets a chain of three frames of 1 to 400 bytes in one of eight classes, one SETUP
+  // every 8 cycles, and a request every two cycles in turn, with reads returning after up to 760
+  // cycles. The first frame of one channel in eight is 200 to 400 bytes long and its third line
+  // returns SLVERR, so it is aborted at word 4 and dropped while the engine fetches the rest. Once
+  // every channel has been set up, eight channels in turn are stopped and set up on a new chain.
+  // A SETUP, the header of a new chain's first frame, and a dropping channel with no read
+  // outstanding each owe a read on AR within FETCH_WAIT_CYCLES.
+  task automatic watch_fetches(int count);
+    repeat (count) begin
+      cycles(64);
+      check_fetch_waits();
+    end
+  endtask
+
+  task automatic fetch_waits();
+    logic [31:0] classes [8] = '{32'h0000_1001, 32'h0000_2001, 32'h0000_0201, 32'h0000_0002, 32'h0000_0104, 32'h0000_0203,
+                                 32'h0000_0210, 32'h0000_3001};
+    int list [$];
+    int dropping = 0;
+    real limit;
+
+    for (int k = 0; k < 8; k++)
+      reg_write(REG_CLASS0 + k, classes[k]);
+    host_latency = 760.0 * core_period;
+    host_latency_floor = 0.0;
+    host_outstanding_peak = 0;
+    for (int c = 0; c < channels; c++)
+      list.push_back(c);
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    for (int c = 0; c < channels; c++) begin
+      logic [39:0] head = region(c, 13) + 40'(16 * $urandom_range(0, 255));
+      cut_chain(c, frame_count[c]);
+      start_chain(c, head);
+      if (c % 8 == 3) begin
+        add_frame(c, $urandom_range(200, 400));
+        error_line[head[39:4] + 36'd3] = 2'b10;
+      end else begin
+        add_frame(c, $urandom_range(1, 400));
+      end
+      add_frame(c, $urandom_range(1, 400));
+      add_frame(c, $urandom_range(1, 400));
+      setup(c, c % 8, head, 1, 0);
+      cycles(8);
+    end
+    cycles(1000);
+
+    fetch_watch = 1;
+    for (int round = 0; round < 8; round++) begin
+      int channel = (40 * round + 5) % channels;
+      logic [39:0] head = region(channel, 14) + 40'(16 * $urandom_range(0, 255));
+      stop(channel);
+      watch_fetches(4);
+      limit = $realtime + 3000.0;
+      while (channel_outstanding[channel] != 0) begin
+        watch_fetches(1);
+        give_up_after(limit, $sformatf("the reads of channel %0d to end after STOP", channel));
+      end
+      watch_fetches(6);
+      cut_chain(channel, frame_count[channel]);
+      start_chain(channel, head);
+      add_frame(channel, $urandom_range(1, 400));
+      add_frame(channel, $urandom_range(1, 400));
+      fetch_first[channel] = frame_count[channel] - 2;
+      setup(channel, channel % 8, head, 1, 0, 1);
+      watch_fetches(6);
+    end
+    watch_fetches(16);
+    for (int c = 0; c < channels; c++)
+      if (c % 8 == 3 && frame_outcome[c][frame_count[c] - 3] == ABORTED)
+        dropping++;
+    $display("fetch waits: %0d owed reads came, the longest after %0.0f cycles, %0d frames dropped, peak of %0d reads outstanding",
+             fetch_waits_seen, fetch_wait_longest / core_period, dropping, host_outstanding_peak);
+    if (dropping == 0)
+      fail("bench: no frame was aborted by its read error while the channels were watched");
+
+    // Every channel stops, and its reads come back
+    fetch_watch = 0;
+    calendar_on = 0;
+    for (int c = 0; c < channels; c++)
+      stop(c);
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads to end after STOP");
+    end
+    limit = $realtime + 3000.0 * core_period;
+    cycles(200);
+    while (!aborts_reported() && $realtime < limit)
+      cycles(16);
+    check_channels();
+    host_latency_floor = -1.0;
   endtask
 
   initial begin
@@ -2530,7 +2933,7 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers": watchdog_ns = 40000.0;
+      "backpressure", "registers", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
       default: watchdog_ns = 30000.0;
     endcase
     case (test_name)
@@ -2546,6 +2949,11 @@ module kemi_txbm_tb;
       "rules": run_rules();
       "short_frames": run_short_frames();
       "stalled_channels": run_stalled_channels();
+      "limit_fixed": run_limit($urandom_range(240, 800));
+      "limit_drawn": run_limit(760, 240);
+      "deep_dropped": run_deep_dropped();
+      "class_row_128": run_class_row(128, 32'h0000_3001);
+      "class_row_32": run_class_row(32, 32'h0000_0203);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -90,6 +90,8 @@ module kemi_txbm_tb_host (
     r.ready_time = $realtime + host_latency - real'(beats - 1);
     if (host_latency_sweep > 0.0)
       r.ready_time += host_latency_sweep * real'(read_number % longint'(host_latency_span / host_latency_sweep));
+    if (host_latency_floor >= 0.0)
+      r.ready_time -= real'($urandom_range(0, int'(1000.0 * (host_latency - host_latency_floor)))) / 1000.0;
     read_number++;
     if (trace)
       $display("%0.3f read %h %0d beats", $realtime, address, beats);
@@ -225,6 +227,8 @@ module kemi_txbm_tb_host (
     if (!line_info.exists(line))
       return;
     entry = line_info[line];
+    if (entry_epoch(entry) == epoch)
+      fetch_presented(entry_channel(entry));
     if (entry_epoch(entry) != epoch || entry_kind(entry) != LINE_DATA)
       return;
     if (lost_presented.exists(line) && lost_presented[line] == entry)
@@ -330,6 +334,11 @@ module kemi_txbm_tb_host (
       end
 
       if (header_beat) begin
+        header_landed[line] = $realtime;
+        if (!failed && r.header[63:62] == 2'd1 && r.header_frame != NO_FRAME && r.header_frame == fetch_first[r.channel]) begin
+          owe_fetch(r.channel, $sformatf("frame %0d, whose header returned", r.header_frame));
+          fetch_first[r.channel] = -1;
+        end
         if (!failed) begin
           bit parks = r.header[63:62] == 2'd0 || r.header[63:62] == 2'd3 || (r.header[63:62] == 2'd1 && r.header[13:0] == 14'd0);
           if (!parks) begin

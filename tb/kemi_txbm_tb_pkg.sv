@@ -8,6 +8,7 @@ package kemi_txbm_tb_pkg;
   localparam int NO_FRAME = 16'hFFFF;
   localparam int TAIL_IDLES = 16;      // idle results that confirm a skipped last frame
   localparam int LINK_GAP_CYCLES = 820; // longest gap between two frames for each link record
+  localparam int FETCH_WAIT_CYCLES = 1640; // two host round trips: longest wait of a frame start or a dropping channel for its read
 
   // DOORBELL TYPES
   localparam logic [3:0] DB_KICK = 4'h1;
@@ -70,6 +71,7 @@ package kemi_txbm_tb_pkg;
   real core_reset_time = -1.0;
   real fabric_reset_time = -1.0;
   bit link_gaps = 0;             // idle results may fall between frames with link records between them
+  real staged_bound = -1.0;      // ns after which landed data must reach the slot interface, -1 unchecked
 
   // CLASS TABLE
   logic [31:0] class_register [8];
@@ -141,6 +143,17 @@ package kemi_txbm_tb_pkg;
   first_fetch_t first_fetches [MAX_CHANNELS][$];
   int first_fetches_seen = 0;
   int first_fetch_most = 0;          // most unread words counted against one fetch
+
+  // FETCH WAITS
+  // A read is owed from the time given until the channel presents any read on AR.
+  bit fetch_watch = 0;
+  real fetch_owed [MAX_CHANNELS];
+  string fetch_owed_cause [MAX_CHANNELS];
+  int fetch_first [MAX_CHANNELS];    // frame whose header starts a read owed, or -1
+  int drop_frame [MAX_CHANNELS];     // aborted frame still to be fetched, or -1
+  int fetch_waits_seen = 0;
+  int lost_bit_missing = 0;          // FRAME_DONE records without bit 59 after an error in an earlier read
+  real fetch_wait_longest = 0.0;     // ns
 
   // ABORT MARKERS AROUND A REQUEST
   bit marker_watch = 0;
@@ -224,6 +237,7 @@ package kemi_txbm_tb_pkg;
   real host_latency = 1000.0;
   real host_latency_sweep = 0.0;     // latency grows by this much per read, modulo the span
   real host_latency_span = 1.0;
+  real host_latency_floor = -1.0;    // each read's latency is drawn between this and host_latency, -1 fixed
   int host_ar_stall = 0;             // percent of fabric cycles with ARREADY low
   int host_r_stall = 0;              // percent of fabric cycles that hold back a beat
   int host_stall_channel = -1;
@@ -241,6 +255,7 @@ package kemi_txbm_tb_pkg;
   real host_error_time = -1.0;           // handshake of the last beat with an error response
   int host_outstanding = 0;
   int host_outstanding_peak = 0;
+  real header_landed [longint unsigned];   // latest header beat taken at the port, by line
   bit host_deadline = 0;             // every read returns within host_latency, queueing included
   real host_delay_worst = 0.0;       // ns from a read's acceptance to its last beat, refused beats left out
   localparam int READS_MAX = 256;
@@ -434,6 +449,9 @@ package kemi_txbm_tb_pkg;
     retry_open[channel] = 0;
     channel_outstanding[channel] = 0;
     bursts[channel].delete();
+    fetch_owed[channel] = -1.0;
+    fetch_first[channel] = -1;
+    drop_frame[channel] = -1;
   endfunction
 
   // Everything that a core reset clears, on both sides of the bench.
@@ -753,6 +771,64 @@ package kemi_txbm_tb_pkg;
     marker_phases[phase]++;
   endfunction
 
+  // LANDED DATA
+  // Time at which the burst holding the word landed at the port, or -1
+  function automatic real word_landed(int channel, int frame, int word);
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == frame && bursts[channel][i].first_line <= word / 2 && bursts[channel][i].last_line >= word / 2)
+        return bursts[channel][i].landed ? bursts[channel][i].landed_time : -1.0;
+    return -1.0;
+  endfunction
+
+  function automatic void check_staged(string where, string result, int channel, int frame, int word, real request_time);
+    real landed;
+    if (staged_bound < 0.0 || frame >= frame_count[channel])
+      return;
+    landed = word_landed(channel, frame, word);
+    if (landed >= 0.0 && landed < request_time - staged_bound)
+      fail($sformatf("%s: %s %s frame %0d, whose word %0d landed at %0.3f ns, %0.0f cycles before the request",
+                     where, result, word == 0 ? "before" : "inside", frame, word, landed, (request_time - landed) / core_period));
+  endfunction
+
+  // FETCH WAITS
+  function automatic void owe_fetch(int channel, string cause);
+    if (!fetch_watch || channel >= channels || fetch_owed[channel] >= 0.0)
+      return;
+    fetch_owed[channel] = $realtime;
+    fetch_owed_cause[channel] = cause;
+  endfunction
+
+  function automatic void fetch_presented(int channel);
+    if (fetch_owed[channel] >= 0.0) begin
+      fetch_waits_seen++;
+      if ($realtime - fetch_owed[channel] > fetch_wait_longest)
+        fetch_wait_longest = $realtime - fetch_owed[channel];
+    end
+    fetch_owed[channel] = -1.0;
+  endfunction
+
+  // A dropping channel with nothing outstanding owes the read of the rest of its frame.
+  function automatic void check_fetch_waits();
+    for (int c = 0; c < channels; c++) begin
+      if (drop_frame[c] >= 0) begin
+        int frame = drop_frame[c];
+        if (stopped_now(c) || frame_fetched[c][frame] >= 16 * ((frame_length[c][frame] + 15) / 16))
+          drop_frame[c] = -1;
+        else if (channel_outstanding[c] == 0)
+          owe_fetch(c, $sformatf("dropping frame %0d with %0d of its %0d bytes fetched and no read outstanding", frame,
+                                 frame_fetched[c][frame], frame_length[c][frame]));
+      end
+      if (fetch_owed[c] >= 0.0 && stopped_now(c))
+        fetch_owed[c] = -1.0;
+      if (fetch_owed[c] >= 0.0 && $realtime - fetch_owed[c] > real'(FETCH_WAIT_CYCLES) * core_period) begin
+        fail($sformatf("channel %0d: no read on AR for %0.0f cycles since %0.3f ns, when it started %s (%0d reads outstanding at the port)",
+                       c, ($realtime - fetch_owed[c]) / core_period, fetch_owed[c], fetch_owed_cause[c], host_outstanding));
+        fetch_owed[c] = -1.0;
+        drop_frame[c] = -1;
+      end
+    end
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -820,6 +896,8 @@ package kemi_txbm_tb_pkg;
         window_idle++;
         gap_idles[channel]++;
       end
+      if (!slot_open[channel] && !stopped)
+        check_staged(where, "idle", channel, frame, 0, request_time);
       if (slot_open[channel])
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
       else if (full_rate_started[channel] && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
@@ -858,6 +936,10 @@ package kemi_txbm_tb_pkg;
               || (request_time > frame_loss_time[channel][frame] + 200.0 && 8 * word < frame_abort_row[channel][frame])))
         fail($sformatf("%s: abort at word %0d of frame %0d, whose failed or lost read starts its row at byte %0d", where, word,
                        frame, frame_abort_row[channel][frame]));
+      if (!stopped)
+        check_staged(where, "abort", channel, frame, word, request_time);
+      if (fetch_watch && !stopped)
+        drop_frame[channel] = frame;
       frame_outcome[channel][frame] = ABORTED;
       frame_abort_word[channel][frame] = word;
       channel_aborts[channel]++;

@@ -52,15 +52,19 @@ module kemi_txbm_tb_queue (
     if (lost) begin
       if (frame_loss_min[channel][frame] < 0)
         fail($sformatf("FRAME_DONE for channel %0d frame %0d is marked lost, but none of its reads was lost", channel, frame));
-      else if (!frame_reset_loss[channel][frame] && !frame_last_error[channel][frame])
-        fail($sformatf("FRAME_DONE for channel %0d frame %0d is marked lost, but only a read before its last one returned an error",
-                       channel, frame));
       if (frame_read_after_loss[channel][frame] && !frame_error[channel][frame])
         fail($sformatf("channel %0d frame %0d is marked lost, but its data was still fetched after the fabric reset", channel, frame));
       frame_done[channel][frame] = 2;
     end else begin
       if (frame_loss_required[channel][frame])
         fail($sformatf("FRAME_DONE for channel %0d frame %0d is not marked lost, but its read was lost in the fabric reset", channel, frame));
+      // Only the first record is reported, so that the later phases of a run still get judged
+      if (frame_error[channel][frame]) begin
+        if (lost_bit_missing == 0)
+          fail($sformatf("FRAME_DONE for channel %0d frame %0d is not marked lost, but a data beat of its %s returned an error response",
+                         channel, frame, frame_last_error[channel][frame] ? "last read" : "reads before the last"));
+        lost_bit_missing++;
+      end
       if (frame_landed[channel][frame] < 0.0 || frame_landed[channel][frame] > offer)
         fail($sformatf("FRAME_DONE for channel %0d frame %0d posted before its last byte was read", channel, frame));
       frame_done[channel][frame] = 1;
@@ -220,6 +224,8 @@ module kemi_txbm_tb_queue (
       end
       if (packet[63:60] == DB_STOP)
         stop_taken(channel, $realtime);
+      if (packet[63:60] == DB_SETUP && packet[48] && note != NOTE_REJECT)
+        owe_fetch(channel, "its SETUP");
       if (packet[63:60] == DB_SETUP && note != NOTE_NONE) begin
         setup_outstanding[channel] = channel_outstanding[channel] + int'(held_ar_waiting && held_ar_channel == channel);
         if (note == NOTE_RESTART || note == NOTE_RETRY)
