@@ -832,7 +832,8 @@ module kemi_txbm_tb;
   // FOUR CHANNELS AT THE PER-CHANNEL LIMIT
   // Reads return after the latency given, in cycles, or after a latency drawn for each read
   // between the floor and it.
-  task automatic run_limit(int latency = 800, int floor = -1);
+  // With a longer window each result of the window is judged as it comes, as at the limit.
+  task automatic run_limit(int latency = 800, int floor = -1, int window = 2000);
     int list [$];
     real limit;
 
@@ -855,8 +856,14 @@ module kemi_txbm_tb;
     // The first frame boundary, about 1,520 cycles after the start, comes before the channels
     // reach their depth, so the window starts after it.
     cycles(2000);
-    window_rounds = 2000 / (2 * list.size());
+    window_rounds = window / (2 * list.size());
     window_request = 1;
+    if (window > 2000) begin
+      while (!window_open)
+        cycles(1);
+      foreach (list[i])
+        full_rate_from[list[i]] = slot_frame[list[i]];
+    end
     while (!window_done)
       cycles(16);
     finish_link_gaps();
@@ -915,7 +922,7 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
 
-    full_rate_window(6000, pages_peak);
+    full_rate_window(12000, pages_peak);
     $display("deep channels dropped: latency %0d cycles, %0d data, %0d idle and %0d abort results, peak of %0d pages in use",
              latency, window_data, window_idle, window_abort, pages_peak);
     calendar_on = 0;
@@ -951,7 +958,13 @@ module kemi_txbm_tb;
     calendar_on = 0;
     cycles(16);
     check_counters(0);
-    check_full_rate($sformatf("class row for %0d channels", count));
+    // Reads that queue behind each other on R may pass the drawn latency, so the host is held
+    // to the rule's 800 cycles instead.
+    if (host_delay_worst > 800.0 * core_period)
+      fail($sformatf("bench: class row for %0d channels: a read was answered after %0.1f ns", count, host_delay_worst));
+    if (window_idle != 0 || window_abort != 0)
+      fail($sformatf("class row for %0d channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
+                     count, window_idle, window_abort, window_cycles));
   endtask
 
   function automatic bit abort_between(int channel, real first, real last);
@@ -1175,12 +1188,13 @@ module kemi_txbm_tb;
   endtask
 
   // HEADER AGAINST THE LAST WORD
-  // A depth-1 channel with trigger 0 gets frames of 113 to 128 bytes, each read as one 8-beat
-  // burst, so the stop record behind each frame is read alone. Once word 2 of a frame is sent, the
-  // host appends the next frame and sends KICK, and the stop record is read again. Its beat, which
-  // now holds the new frame's header, is held back and let go so that it returns from 10 cycles
-  // before to 10 cycles after the request for the last word, one cycle further each frame. The
-  // next frame must be fetched once the last word is taken.
+  // A depth-1 channel with trigger 0 gets frames of 113 to 120 bytes, each read as one 8-beat
+  // burst, so the stop record behind each frame is read alone and the frame's last row holds a
+  // single word. Once word 2 of a frame is sent, the host appends the next frame and sends KICK,
+  // and the stop record is read again. Its beat, which now holds the new frame's header, is held
+  // back and let go from 14 ns before to 14 ns after the request for the last word, one fabric
+  // cycle further each frame, so that it reaches the core in every cycle around that request.
+  // The next frame must be fetched once the last word is taken.
   task automatic header_against_last_word();
     int channel = 100;
     string seen = "";
@@ -1199,11 +1213,11 @@ module kemi_txbm_tb;
     calendar_channel[0] = channel;
     cut_chain(channel, frame_count[channel]);
     start_chain(channel, region(channel, 14));
-    add_frame(channel, $urandom_range(113, 128));
+    add_frame(channel, $urandom_range(113, 120));
     setup(channel, 4, frame_address[channel][frame_count[channel] - 1], 1, 0, 1, 1);
     calendar_on = 1;
 
-    for (int target = -10; target <= 10; target++) begin
+    for (int target = -14; target <= 14; target++) begin
       int frame = frame_count[channel] - 1;
       int words = (frame_length[channel][frame] + 7) / 8;
       longint unsigned stop_line = longint'(chain_tail[channel][39:4]);
@@ -1218,12 +1232,12 @@ module kemi_txbm_tb;
         cycles(1);
         give_up_after(limit, $sformatf("word 2 of frame %0d of channel %0d", frame, channel));
       end
-      release_time = last_request[channel] + real'(8 * (words - 3) + target) * core_period;
+      release_time = last_request[channel] + real'(8 * (words - 3)) * core_period + real'(target);
       if (channel_outstanding[channel] != 0 || !header_reads.exists(stop_line))
         fail($sformatf("bench: the stop record of channel %0d frame %0d had not returned by word 2", channel, frame));
       host_hold_line = stop_line;
       host_hold = 1;
-      add_frame(channel, $urandom_range(113, 128));
+      add_frame(channel, $urandom_range(113, 120));
       kick(channel);
       while ($realtime < release_time)
         #0.25;
@@ -1252,7 +1266,7 @@ module kemi_txbm_tb;
         end
       end
     end
-    for (int o = -8; o <= 8; o++)
+    for (int o = -9; o <= 9; o++)
       if (!header_offsets.exists(o))
         fail($sformatf("bench: no header returned %0d cycles from the request for the last word", o));
     foreach (header_offsets[o])
@@ -2949,8 +2963,8 @@ module kemi_txbm_tb;
       "rules": run_rules();
       "short_frames": run_short_frames();
       "stalled_channels": run_stalled_channels();
-      "limit_fixed": run_limit($urandom_range(240, 800));
-      "limit_drawn": run_limit(760, 240);
+      "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
+      "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
       "class_row_128": run_class_row(128, 32'h0000_3001);
       "class_row_32": run_class_row(32, 32'h0000_0203);
