@@ -1192,9 +1192,10 @@ module kemi_txbm_tb;
   // burst, so the stop record behind each frame is read alone and the frame's last row holds a
   // single word. Once word 2 of a frame is sent, the host appends the next frame and sends KICK,
   // and the stop record is read again. Its beat, which now holds the new frame's header, is held
-  // back and let go from 14 ns before to 14 ns after the request for the last word, one fabric
+  // back and let go from 13 ns before to 13 ns after the request for the last word, one fabric
   // cycle further each frame, so that it reaches the core in every cycle around that request.
-  // The next frame must be fetched once the last word is taken.
+  // The next frame must be fetched once the last word is taken. The 28 frames of 144 bytes and the
+  // stop record stay inside one 4 KB page, since a split read would change the pattern.
   task automatic header_against_last_word();
     int channel = 100;
     string seen = "";
@@ -1217,7 +1218,7 @@ module kemi_txbm_tb;
     setup(channel, 4, frame_address[channel][frame_count[channel] - 1], 1, 0, 1, 1);
     calendar_on = 1;
 
-    for (int target = -14; target <= 14; target++) begin
+    for (int target = -13; target <= 13; target++) begin
       int frame = frame_count[channel] - 1;
       int words = (frame_length[channel][frame] + 7) / 8;
       longint unsigned stop_line = longint'(chain_tail[channel][39:4]);
