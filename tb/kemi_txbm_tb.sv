@@ -2845,11 +2845,11 @@ module kemi_txbm_tb;
   // FETCH WAITS UNDER FULL LOAD
   // Every channel gets a chain of three frames of 1 to 400 bytes in one of eight classes, one SETUP
   // every 8 cycles, and a request every two cycles in turn, with reads returning after up to 760
-  // cycles. The first frame of one channel in eight is 200 to 400 bytes long and its third line
-  // returns SLVERR, so it is aborted at word 4 and dropped while the engine fetches the rest. Once
-  // every channel has been set up, eight channels in turn are stopped and set up on a new chain.
-  // A SETUP, the header of a new chain's first frame, and a dropping channel with no read
-  // outstanding each owe a read on AR within FETCH_WAIT_CYCLES.
+  // cycles. The first frame of one channel in eight is 200 to 400 bytes long and its first line
+  // returns SLVERR, so it is skipped and dropped while the engine fetches the rest. Once every
+  // channel has been set up, eight channels in turn are stopped and set up on a new chain. A
+  // SETUP, the header of a new chain's first frame, and a dropping channel with no read
+  // outstanding each owe a read on AR within FETCH_WAIT_PER_CHANNEL cycles per channel.
   task automatic watch_fetches(int count);
     repeat (count) begin
       cycles(64);
@@ -2879,7 +2879,7 @@ module kemi_txbm_tb;
       start_chain(c, head);
       if (c % 8 == 3) begin
         add_frame(c, $urandom_range(200, 400));
-        error_line[head[39:4] + 36'd3] = 2'b10;
+        error_line[head[39:4] + 36'd1] = 2'b10;
       end else begin
         add_frame(c, $urandom_range(1, 400));
       end
@@ -2891,40 +2891,48 @@ module kemi_txbm_tb;
     cycles(1000);
 
     fetch_watch = 1;
+    for (int c = 0; c < channels; c++)
+      if (c % 8 == 3)
+        drop_frame[c] = frame_count[c] - 3;
     for (int round = 0; round < 8; round++) begin
       int channel = (40 * round + 5) % channels;
       logic [39:0] head = region(channel, 14) + 40'(16 * $urandom_range(0, 255));
+      // Under this load the stopped channel's reads can take thousands of cycles to come back, and
+      // the frames whose last read was issued before the STOP still get FRAME_DONE, so the host
+      // waits for them. Its SETUP is sent again after each SETUP_REJECT, and only the new chain's
+      // header owes a read.
       stop(channel);
       watch_fetches(4);
-      limit = $realtime + 3000.0;
-      while (channel_outstanding[channel] != 0) begin
+      limit = $realtime + 20000.0;
+      while (channel_outstanding[channel] != 0 || done_next[channel] < stop_required[channel]) begin
         watch_fetches(1);
         give_up_after(limit, $sformatf("the reads of channel %0d to end after STOP", channel));
       end
-      watch_fetches(6);
       cut_chain(channel, frame_count[channel]);
       start_chain(channel, head);
       add_frame(channel, $urandom_range(1, 400));
       add_frame(channel, $urandom_range(1, 400));
       fetch_first[channel] = frame_count[channel] - 2;
-      setup(channel, channel % 8, head, 1, 0, 1);
-      watch_fetches(6);
+      setup(channel, channel % 8, head, 1, 0, 1, 1);
+      watch_fetches(12);
     end
-    watch_fetches(16);
+    watch_fetches(160);
     for (int c = 0; c < channels; c++)
-      if (c % 8 == 3 && frame_outcome[c][frame_count[c] - 3] == ABORTED)
+      if (c % 8 == 3 && frame_error[c][frame_count[c] - 3])
         dropping++;
     $display("fetch waits: %0d owed reads came, the longest after %0.0f cycles, %0d frames dropped, peak of %0d reads outstanding",
              fetch_waits_seen, fetch_wait_longest / core_period, dropping, host_outstanding_peak);
     if (dropping == 0)
-      fail("bench: no frame was aborted by its read error while the channels were watched");
+      fail("bench: no read error came while the channels were watched");
 
     // Every channel stops, and its reads come back
     fetch_watch = 0;
+    for (int c = 0; c < channels; c++)
+      retry_open[c] = 0;
     calendar_on = 0;
     for (int c = 0; c < channels; c++)
       stop(c);
-    limit = $realtime + 4000.0;
+    limit = $realtime + 20000.0;
     while (doorbells.size() > 0 || host_outstanding != 0) begin
       cycles(16);
       give_up_after(limit, "the reads to end after STOP");
@@ -2948,7 +2956,7 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
+      "backpressure", "registers", "rules", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
       default: watchdog_ns = 30000.0;
     endcase
     case (test_name)

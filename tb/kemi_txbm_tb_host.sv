@@ -293,6 +293,8 @@ module kemi_txbm_tb_host (
     longint unsigned line = r.line + longint'(beat);
 
     beat_time = $realtime;
+    if (last || header_beat)
+      ending_beats++;
     if (failed)
       host_error_time = $realtime;
     handed_count++;

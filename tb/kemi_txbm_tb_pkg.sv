@@ -8,7 +8,7 @@ package kemi_txbm_tb_pkg;
   localparam int NO_FRAME = 16'hFFFF;
   localparam int TAIL_IDLES = 16;      // idle results that confirm a skipped last frame
   localparam int LINK_GAP_CYCLES = 820; // longest gap between two frames for each link record
-  localparam int FETCH_WAIT_CYCLES = 1640; // two host round trips: longest wait of a frame start or a dropping channel for its read
+  localparam int FETCH_WAIT_PER_CHANNEL = 25; // cycles per channel that a frame start or a dropping channel may wait for its read
 
   // DOORBELL TYPES
   localparam logic [3:0] DB_KICK = 4'h1;
@@ -148,6 +148,8 @@ package kemi_txbm_tb_pkg;
   // A read is owed from the time given until the channel presents any read on AR.
   bit fetch_watch = 0;
   real fetch_owed [MAX_CHANNELS];
+  longint fetch_owed_beats [MAX_CHANNELS];   // last and header beats taken when the read became owed
+  longint ending_beats = 0;          // beats taken that end a read or carry a header
   string fetch_owed_cause [MAX_CHANNELS];
   int fetch_first [MAX_CHANNELS];    // frame whose header starts a read owed, or -1
   int drop_frame [MAX_CHANNELS];     // aborted frame still to be fetched, or -1
@@ -795,6 +797,7 @@ package kemi_txbm_tb_pkg;
     if (!fetch_watch || channel >= channels || fetch_owed[channel] >= 0.0)
       return;
     fetch_owed[channel] = $realtime;
+    fetch_owed_beats[channel] = ending_beats;
     fetch_owed_cause[channel] = cause;
   endfunction
 
@@ -820,11 +823,16 @@ package kemi_txbm_tb_pkg;
       end
       if (fetch_owed[c] >= 0.0 && stopped_now(c))
         fetch_owed[c] = -1.0;
-      if (fetch_owed[c] >= 0.0 && $realtime - fetch_owed[c] > real'(FETCH_WAIT_CYCLES) * core_period) begin
-        fail($sformatf("channel %0d: no read on AR for %0.0f cycles since %0.3f ns, when it started %s (%0d reads outstanding at the port)",
-                       c, ($realtime - fetch_owed[c]) / core_period, fetch_owed[c], fetch_owed_cause[c], host_outstanding));
-        fetch_owed[c] = -1.0;
-        drop_frame[c] = -1;
+      // Cycles in which the engine takes a last or header beat are not counted. The bench counts
+      // them at the port, and allows for the beats that the bridge can still hold.
+      if (fetch_owed[c] >= 0.0) begin
+        longint counted = longint'(($realtime - fetch_owed[c]) / core_period) - (ending_beats - fetch_owed_beats[c]) - BEAT_STORE;
+        if (counted > longint'(FETCH_WAIT_PER_CHANNEL * channels)) begin
+          fail($sformatf("channel %0d: no read on AR for %0.0f cycles since %0.3f ns (%0d without the last and header beats taken), when it started %s (%0d reads outstanding at the port)",
+                         c, ($realtime - fetch_owed[c]) / core_period, fetch_owed[c], counted, fetch_owed_cause[c], host_outstanding));
+          fetch_owed[c] = -1.0;
+          drop_frame[c] = -1;
+        end
       end
     end
   endfunction

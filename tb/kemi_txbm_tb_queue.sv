@@ -224,7 +224,7 @@ module kemi_txbm_tb_queue (
       end
       if (packet[63:60] == DB_STOP)
         stop_taken(channel, $realtime);
-      if (packet[63:60] == DB_SETUP && packet[48] && note != NOTE_REJECT)
+      if (packet[63:60] == DB_SETUP && packet[48] && (note == NOTE_NONE || note == NOTE_RESTART))
         owe_fetch(channel, "its SETUP");
       if (packet[63:60] == DB_SETUP && note != NOTE_NONE) begin
         setup_outstanding[channel] = channel_outstanding[channel] + int'(held_ar_waiting && held_ar_channel == channel);
