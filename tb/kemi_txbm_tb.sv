@@ -2847,7 +2847,6 @@ module kemi_txbm_tb;
         fail($sformatf("channel %0d: frame whose data read failed has outcome %0d, expected skipped",
                        skipping[i], frame_outcome[skipping[i]][0]));
     $display("rules: %0d requests ignored under the two-cycle rule, %0d frames skipped", rule_errors_expected, skipped_total);
-    fetch_waits();
   endtask
 
   // FETCH WAITS UNDER FULL LOAD
@@ -2964,7 +2963,7 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers", "rules", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
+      "backpressure", "registers", "rules", "fetch_waits", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
       default: watchdog_ns = 30000.0;
     endcase
     case (test_name)
@@ -2980,6 +2979,7 @@ module kemi_txbm_tb;
       "rules": run_rules();
       "short_frames": run_short_frames();
       "stalled_channels": run_stalled_channels();
+      "fetch_waits": fetch_waits();
       "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
