@@ -92,12 +92,25 @@ RTL at 384 channels:
      - 0x0000_0214
      - 20, 128 bytes, not used
 
-The results are given in the specification, section Bench results. The
-block does not yet reach the full slot rate on the sustained workload. Two
-cases still give idle and abort results. These are frames of 65 bytes on
-every channel, and deep channels that stop getting slots and starve the
-others. The other rows of the
-class table in the specification, section Class table, come from the
+The results are given in the specification, section Bench results. On the
+sustained workload the block reaches the full slot rate: ``test=workload``
+gave 5,000 data words in 10,000 cycles (2.0 cycles a word) with no idle or
+abort result at seeds 1 to 20 on the RTL of commit cadfddc, and 65-byte
+frames on every channel (``test=short_frames``) did the same. These cases
+still give idle or abort results on that RTL (seeds 1 to 10 of each run):
+
+* four channels at the per-channel limit (class 0x0000_0214) with a host
+  latency of 240 to 800 cycles, at 1 seed with one latency per run and 2
+  with a latency drawn for each read;
+* the class table's row for 128 channels at 7 seeds, and for 32 channels at
+  4 seeds (idle results only);
+* the restarted channel of ``test=stalled_channels`` with host reads after
+  680 cycles, at 11 of 20 seeds.
+
+Deep channels that stop getting slots and starve the others were seen on an
+earlier RTL, and the bench's run of that case (four depth-32 channels leave
+the calendar) passed at seeds 1 to 10 without reproducing it. The other rows
+of the class table in the specification, section Class table, come from the
 reference model alone and have not been run on the RTL.
 
 Port timing

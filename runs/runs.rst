@@ -568,3 +568,33 @@ not produce the figure.
      - 90,079 router violations after the first round
      - wire length 2,472,339 um; router peak 45.3 GB
      - 27_router_layers.rst
+   * - n1, the mended engine without its sweep
+     - 1c7c20a
+     - clock tree (4 threads)
+     - +30.6 / +31.1
+     - 0 / 0
+     - +3.8
+     - -
+     - -
+     - 126,854 cells after synthesis; 34,647 um2, 60% at placement
+     - 28_port_defects.rst
+   * - e4, the tree and global route of the freeze's RTL with the set_dont_use fix
+     - fe39525
+     - global route with repair; the router was stopped in its pin access
+     - -12.6 / +40.3
+     - -21.9 / 0
+     - -20.9 (3 endpoints)
+     - 0 (1 h 52 min of rounds)
+     - -
+     - wire length 2,472,339 um, as in e1; 0 flops put back on LVT
+     - 28_port_defects.rst
+   * - so_func28, function checks of the mended RTL
+     - beb0a30
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16; 99.8% lines, 99.4% branches; mutants 28 of 30, 16 of 20 in control
+     - 28_port_defects.rst

@@ -32,49 +32,48 @@ M6 runs east to west, and it is full there.
 
 **Not signed off (SIGNOFF OPEN).** No build of the present RTL and
 floorplan has been routed to its end or signed off yet, so the figures come
-from three sources, each named in the table:
+from these sources, each named in the table:
 
-* the function checks and bench seeds of the present RTL, frozen at commit
-  48acbf6 (so_func, seeds, mutant_tests; run records 21, 22 and 24);
-* the flow of this landing, built again on a new machine: the tree of
-  commit c4fcbc2 and the global routes e0 (commit 5596d1c, the platform's
-  layer adjustments), e1 (the adjustments of commit fc4e8b6, without the
-  `set_dont_use` fix), and the first round of the detailed route of e1 (`runs/27_router_layers.rst`);
-* the flow to global route of the present RTL before it (bkw128 on the flow
-  of commit f081fd7, and cand, bksoft before it; run records 23 and 25);
+* the function checks and bench seeds of the present RTL (the engine of
+  commit cadfddc, testbench of commit beb0a30; so_func28 and the seeds of
+  `runs/28_port_defects.rst`);
+* the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
+  route e4 with the `set_dont_use` fix, and before it e0 and e1
+  (`runs/27_router_layers.rst`); synthesis and the tree of the mended engine
+  without its sweep (n1, commit 1c7c20a);
+* the flow to global route of bkw128 and cand (run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
   ra561026 and its sign-off run so_ra561026,
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (`runs/27_router_layers.rst`; the machine
-was replaced, so every stage was built again):
+Changes since the last landing (`runs/28_port_defects.rst`):
 
-* **Clock wire model.** `flow/rc.tcl` (M5 for clock wires) was passed under
-  a name that this version of the stock flow does not read, so every tree
-  before commit c4fcbc2 was built with the platform's 51 ohm/um. With M5,
-  the scan-input pass of hold repair after the tree put 769 buffers (1,090
-  in bkw128), and the functional pass 1,070 (401).
-* **Cells barred in the own stages.** The global-route and ECO stages now
-  call `set_dont_use` as the stock stages do. Without it, repair at global
-  route chose non-LVT flops that `keep_sequential_lvt` swapped back
-  afterwards (run e1: -38.8 ps setup and -20.2 ps hold on a few endpoints).
-* **ECO extraction in a process of its own** (`flow/eco_extract.tcl`),
-  since a database written after `extract_parasitics` stops the router
-  (`DRT-0206`, seen on the kit ECO trial).
-* **Global-route layer adjustments** of 0.5 on M2, 0.4 on M3, 0.2 on M4 and
-  0.15 above, instead of 0.25 everywhere: M2 demand fell by 29% and M3's by
-  18%, with no overflow after 39 rounds (112 minutes against 45).
-* **First router round of e1** (8 threads): 90,079 violations against
-  120,447 in bkw128, mostly `eolKeepOut` on M2. Its memory peaked at 45.3 GB
-  with jemalloc, no lower than with glibc's allocator (47.8 GB in bkw128,
-  44.9 GB resident and swapping at 60% of e0's first round), so jemalloc
-  was taken out again. The route was stopped as its second round began, so this landing
-  has no routed database.
-* **Late kit update ECO** (`make kit-eco`, `make eco-signoff`,
-  `signoff/kemi_txbm_eco.toml`, `check-kit-macros`), tried on the flow's gcd
-  example only (`runs/26_kit_eco_mechanics.rst`).
-* `make signoff` records its sign-off run by default.
+* **Engine mends of port defects**, each with a directed testbench phase
+  that fails on fe39525 and passes now:
+  * a depth-1 channel no longer hangs when its next header is parsed in the
+    cycle in which its last word is taken (no hold from a stale level);
+  * a `CLASS` write that makes a class deeper no longer strands a held
+    channel (every slot read of a deeper class wakes it);
+  * a stalled completion stream no longer stops landings and the R channel
+    (96 record entries, fetching stops while frame ends outstanding and
+    records waiting reach 88);
+  * `FRAME_DONE` carries bit 59 for a frame whose earlier read failed.
+* **Held-back fetches.** A sweep promotes one channel in 19 cycles that the
+  start or drop limit holds back. The interface states a bound of CHANNELS x
+  25 cycles, which `test=fetch_waits` still misses by up to 49 cycles.
+* **Tests of the full-rate cases** (`limit_fixed`, `limit_drawn`,
+  `deep_dropped`, `class_row_128`, `class_row_32`, `fetch_waits`) run on
+  their own, outside the twelve sign-off runs; the failing ones are listed
+  misses.
+* **Documents.** The interface, plan, units, models and integration notes
+  are corrected where they were false or left a reader to guess (reset
+  edges, ARESETn, record bits, bounds left free, the two-cycle rule, page use
+  over host latency).
+* **Sign-off rows.** `signoff/pending` keys the slack and electrical rows by
+  the items that their reasons name.
+* **Global route with the `set_dont_use` fix (e4):** 0 overflow, 0 flops
+  swapped back; setup -12.6 ps on 2 endpoints and hold -20.9 ps on 3 remain.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d and ac8f1dd. On commit b8445c6,
@@ -96,19 +95,21 @@ routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func, RTL 48acbf6 |
-| underruns in the sustained workload | 0 | 0 (16 pages at the peak) | so_func |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) at seeds 1 to 20 | seeds of RTL cadfddc |
+| underruns in the sustained workload | 0 | 0 at seeds 1 to 20 (17 to 22 pages at the peak at 800 cycles of host latency) | seeds of RTL cadfddc |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `stalled_channels` passes at seeds 1 to 20 (1 of 20 with the new check on RTL 4e97cf4) | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 12.9 s of CPU for the twelve runs; all twelve runs at seeds 1 to 20 | mutant_tests |
-| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 80% in control (16 of 20); survivors 23, 29, 30 and 95, 97, 101, 104 | mutant_tests, bench e31b5f0, RTL 48acbf6 |
-| cells | about 50,000 | 121,662 after the flow's synthesis, 137,623 after repair at global route (bkw128) | cand; bkw128 |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `stalled_channels` and `limit` pass at seeds 1 to 20; `limit_fixed` fails at 1 (seed 10) of seeds 1 to 10 and `limit_drawn` at 2 (seeds 5 and 6) (four channels at the limit, host latency below 800 cycles); `stalled_channels` passes only 9 of 20 seeds at 680 cycles of host latency | seeds of RTL cadfddc |
+| class table rows on the RTL | no idle result or underrun | `class_row_128` fails at 7 and `class_row_32` at 4 of seeds 1 to 10; the other rows not run | seeds of RTL cadfddc |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` fails at 9 of seeds 1 to 10, up to 49 cycles over | seeds of RTL cadfddc |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 27.0 s of CPU for the twelve runs; the twelve runs pass at seeds 1 to 3 | so_func28; seeds of RTL cadfddc |
+| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func28 |
+| mutants caught | 26 of 30, 14 of 20 in control | 93.3% (28 of 30, 3 proved equivalent), 80% in control (16 of 20); survivors 23, 29 and 96, 98, 102, 105 of this draw | so_func28 |
+| cells | about 50,000 | 126,854 after the flow's synthesis of the mended engine without its sweep; 121,662 for the RTL of the freeze, 137,623 after repair at global route (bkw128) | n1; cand; bkw128 |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 53.9% at the floorplan | cand |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.3 ps after the tree (commit c4fcbc2); +4.7 ps after repair at global route with the platform's layer adjustments (e0); -38.8 ps on 4 endpoints with the new adjustments before the `set_dont_use` fix (e1); -61.5 ps in bkw128; -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | tree of c4fcbc2; e0; e1; bkw128; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +48.5 ps after the tree, +38.5 ps (e0) and +40.1 ps (e1) at global route | tree of c4fcbc2; e0; e1 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.6 ps after the tree, +2.7 ps at global route (e0), -20.2 ps on 3 endpoints before the `set_dont_use` fix (e1); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | tree of c4fcbc2; e0; e1; so_ra561026 |
-| routing overflow | 0 at the first global route | 0 after 24 rounds with the platform's adjustments (e0), 0 after 39 rounds with the flow's (e1); 476 with 5 rounds in cand | e0; e1; cand |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.3 ps after the tree (+30.6 ps in n1); -12.6 ps on 2 endpoints after repair at global route with the `set_dont_use` fix (e4); +4.7 ps with the platform's layer adjustments (e0); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | e4; n1; e0; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +48.5 ps after the tree (+31.1 ps in n1), +40.3 ps at global route (e4) | e4; n1 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.6 ps after the tree, -20.9 ps on 3 endpoints at global route (e4, `u_reader/g_entry[213].open`), +2.7 ps in e0; -10.2 ps routed on 27 endpoints, SI pins (ra561026) | e4; e0; so_ra561026 |
+| routing overflow | 0 at the first global route | 0 with the flow's adjustments after 1 h 52 min of rounds (e4, the same route as e1), 0 after 24 rounds with the platform's (e0) | e4; e0 |
 | hold buffers on scan inputs | under 1,000 | 769 in the scan-input pass after the tree (1,070 in the functional pass); 1,090 in bkw128 | tree of c4fcbc2; bkw128 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
@@ -131,10 +132,15 @@ routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 
 ### RTL freeze
 
-The RTL is frozen at commit 48acbf6. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message. The RTL
-has not yet been through the flow past global route, gate-level runs,
-equivalence or four-state runs.
+The RTL was frozen at commit 48acbf6. The descriptor engine changed after
+it, for port defects that directed tests show (commits 20d3100, 38384a6
+and cadfddc, `runs/28_port_defects.rst`); no other unit changed. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message. The present RTL has been through synthesis and the
+clock tree only without its sweep (n1), and not through gate-level runs,
+equivalence, four-state runs or `make model`. The layout scripts need no
+ECO or patch for the change, since no layout of it exists yet: the next
+build runs from synthesis.
 
 ### Closed
 
@@ -169,13 +175,18 @@ equivalence or four-state runs.
 
 ### Open
 
+* Port defects without a mend (tests listed as misses, outside the twelve
+  sign-off runs): four channels at the per-channel limit (`limit_fixed`,
+  `limit_drawn`), the class rows for 128 and 32 channels (`class_row_128`,
+  `class_row_32`), deep channels dropped from the calendar (`deep_dropped`
+  passes at seeds 1 to 10 and does not reproduce the case), and the bound on
+  held-back fetches (`fetch_waits`). `stalled_channels` fails below 800
+  cycles of host latency on its restarted channel (also on fe39525), not
+  diagnosed.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
-  least +30 ps) was met for overflow and hold and missed for core setup in
-  e0 (+4.7 ps); run e1, with the new layer adjustments, missed setup and hold
-  on a few endpoints because of the `set_dont_use` fault, and the global route
-  with the fix (commit b8445c6) had reached its 38th round at this
-  landing, so the fix is not yet measured.
+  least +30 ps) was met for overflow and missed for core setup and hold in
+  e4 (-12.6 ps on 2 endpoints, -20.9 ps on 3), on the RTL of the freeze.
 * A full build to global route takes about three hours on this machine
   (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
   112 and its repair 25), and the router's first round 70 minutes, so a
@@ -201,13 +212,13 @@ equivalence or four-state runs.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
   figures in the table.
-* Surviving mutants (mutant_tests): the urgent flag set while dropping (23),
-  which only lets one copy jump the queue by up to 3 cycles; the engine's
-  hold rewrite (30), which moves one channel's picks by a few cycles; page
-  decode bits of the frame-buffer writer (29, 101), of the kind that run
-  record 20 showed no port can see; the drain (95), whose outcome the
-  interface now leaves free; the reader's open bit (104) and a write row of
-  channel 314 (97), not analysed again (`runs/24_mutant_tests.rst`).
+* Surviving mutants (so_func28, the draw of the present RTL): the urgent
+  flag set while dropping (23), which only lets one copy jump the queue by
+  up to 3 cycles; page decode bits of the frame-buffer writer (29, 102), of
+  the kind that run record 20 showed no port can see; the drain's wait for a
+  fetch in S2 (96), whose outcome the interface leaves free; the reader's
+  open bit (105) and a write row of channel 314 (98), not analysed again.
+  The same kinds survived the draw of the freeze (`runs/24_mutant_tests.rst`).
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
