@@ -1482,8 +1482,9 @@ Run one at a time beside a layout job, they took 54 s against 71 s before,
 which scales the 49 s measured on an idle machine to about 38 s. The page-97
 phase of ``fabric_reset`` adds 2.0 us, for 107 us in all. Summed over the
 twelve run logs of the bench check, Verilator's CPU time goes from 37.3 s
-to 38.1 and 38.2 s (two runs) with it. Across seeds 1 to 5 the workload gives 5,000 words in
-10,000 cycles with no underrun and 19 to 23 pages at the peak.
+to 38.1 and 38.2 s (two runs) with it. On the RTL of commit cadfddc the
+workload gives 5,000 words in 10,000 cycles with no underrun and 15 to 24
+pages at the peak across seeds 1 to 20.
 
 ``limit`` passes on seeds 1 to 9. Its window holds 0, 0, 8, 0, 1, 0, 0, 17
 and 8 idle results. Each gap with idle results lies between frames 1 and 2

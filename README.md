@@ -96,7 +96,7 @@ routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) at seeds 1 to 20 | seeds of RTL cadfddc |
-| underruns in the sustained workload | 0 | 0 at seeds 1 to 20 (17 to 22 pages at the peak at 800 cycles of host latency) | seeds of RTL cadfddc |
+| underruns in the sustained workload | 0 | 0 at seeds 1 to 20 (15 to 24 pages at the peak at 800 cycles of host latency) | seeds of RTL cadfddc |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
 | per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `stalled_channels` and `limit` pass at seeds 1 to 20; `limit_fixed` fails at 1 (seed 10) of seeds 1 to 10 and `limit_drawn` at 2 (seeds 5 and 6) (four channels at the limit, host latency below 800 cycles); `stalled_channels` passes only 9 of 20 seeds at 680 cycles of host latency | seeds of RTL cadfddc |
 | class table rows on the RTL | no idle result or underrun | `class_row_128` fails at 7 and `class_row_32` at 4 of seeds 1 to 10; the other rows not run | seeds of RTL cadfddc |
