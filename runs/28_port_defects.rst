@@ -73,7 +73,10 @@ Cases, tests and mends
      - a sweep promotes one held-back channel in 19 cycles ahead of the pick
      - **fails** at seeds 2 and 3 by 9 to 49 cycles over the bound (for
        example "channel 315: no read on AR for 10048 cycles ... (9609
-       without the last and header beats taken)"); see below
+       without the last and header beats taken)"); see below. Run on its
+       own, the phase needs the skip allowance that ``rules`` sets before
+       it, without which a frame skipped for a read error was taken for a
+       wrong first word
    * - four channels at the per-channel limit
      - ``limit_fixed`` and ``limit_drawn`` (own runs)
      - fail at 1 and 2 of seeds 1 to 10
@@ -203,28 +206,7 @@ beb0a30), against the same seeds on fe39525:
    * - ``fetch_waits``
      - the bound on held-back fetches
      - 10 of 10 (every seed, over 10,000 cycles)
-     - 9 of 10 (9,609 to 9,646 cycles against 9,600); seed 4 also fails on data, below
-
-A data mismatch in ``fetch_waits``
------------------------------------
-
-At seed 4 (also with the error limit of the bench raised, and with
-``+trace``) channel 11 fails on data::
-
-   BENCH FAIL at 37510.725 ns: channel 11 request at 37504.475 ns: first word of frame 0 is ba3b9cd6c6cf0d6e, expected 53e11217594b39a2
-
-Its frame 0 (205 bytes at 0x300bd00780) returns SLVERR on its first data
-line, so no word of it is sent and the frame is skipped. The channel then
-drops the frame and fetches it away, one 2-beat read per sweep promotion,
-5,000 to 11,000 cycles apart (0x...7c0 at 1,954 ns to 0x...840 at 23,687
-ns). ``FRAME_DONE`` with bit 59 and length 205 follows the last read
-(29,068 ns), and frame 1 is read from 0x...860 (29,094 ns) and 0x...880
-(37,377 ns). Every request for the channel from 30,790 to 36,550 ns is
-idle, and the first word sent (sop, 37,510 ns) is not the first word of
-frame 0 that the bench still expects. Whether the block sends a wrong word
-or the bench misses the skip of frame 0 was not found. On fe39525 the run
-never gets there, because dropping channels do not fetch at all under this
-load. Listed as open.
+     - 9 of 10 (9,604 to 9,646 cycles against 9,600; 8 of them also reach the run's watchdog)
 
 Host latency below 800 cycles
 -----------------------------

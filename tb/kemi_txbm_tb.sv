@@ -2979,7 +2979,10 @@ module kemi_txbm_tb;
       "rules": run_rules();
       "short_frames": run_short_frames();
       "stalled_channels": run_stalled_channels();
-      "fetch_waits": fetch_waits();
+      "fetch_waits": begin
+        allow_skip = 1;
+        fetch_waits();
+      end
       "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();

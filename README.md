@@ -182,10 +182,7 @@ build runs from synthesis.
   passes at seeds 1 to 10 and does not reproduce the case), and the bound on
   held-back fetches (`fetch_waits`). `stalled_channels` fails below 800
   cycles of host latency on its restarted channel (also on fe39525), not
-  diagnosed. At seed 4 of `fetch_waits` a channel whose frame was skipped
-  for a read error then sends a sop word that the bench does not expect;
-  whether the block or the bench is wrong was not found
-  (`runs/28_port_defects.rst`).
+  diagnosed.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
   least +30 ps) was met for overflow and missed for core setup and hold in
