@@ -71,7 +71,7 @@ Cases, tests and mends
      - seeds 1 to 3: "channel 3: no read on AR for 10112 cycles ... when it
        started dropping frame 0"
      - a sweep promotes one held-back channel in 19 cycles ahead of the pick
-     - **fails** at seeds 2 and 3 by 9 to 49 cycles over the bound (for
+     - **fails** at seeds 2 and 3 by 4 to 46 cycles over the bound (for
        example "channel 315: no read on AR for 10048 cycles ... (9609
        without the last and header beats taken)"); see below. Run on its
        own, the phase needs the skip allowance that ``rules`` sets before
@@ -156,7 +156,7 @@ sweep were run (twelve runs at seeds 1 to 3, and ``workload``,
    * - one channel a cycle, only channels that a limit holds back, checked
        again before the fetch, rest of 16 cycles (cadfddc, kept)
      - all 80 full-rate runs pass; ``fetch_waits`` misses CHANNELS x 25 by
-       up to 49 cycles at seeds 2 and 3
+       up to 46 cycles at 9 of seeds 1 to 10
    * - a group of 32 a cycle, rest of 4 cycles (not kept)
      - ``short_frames`` fails at seeds 6 and 20 (23 aborts), ``workload`` at
        seed 16 (1 idle)

@@ -61,7 +61,7 @@ Changes since the last landing (`runs/28_port_defects.rst`):
   * `FRAME_DONE` carries bit 59 for a frame whose earlier read failed.
 * **Held-back fetches.** A sweep promotes one channel in 19 cycles that the
   start or drop limit holds back. The interface states a bound of CHANNELS x
-  25 cycles, which `test=fetch_waits` still misses by up to 49 cycles.
+  25 cycles, which `test=fetch_waits` still misses by up to 46 cycles.
 * **Tests of the full-rate cases** (`limit_fixed`, `limit_drawn`,
   `deep_dropped`, `class_row_128`, `class_row_32`, `fetch_waits`) run on
   their own, outside the twelve sign-off runs; the failing ones are listed
@@ -100,7 +100,7 @@ routed flow run (old floorplan) and "so_ra561026" its sign-off run.
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
 | per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `stalled_channels` and `limit` pass at seeds 1 to 20; `limit_fixed` fails at 1 (seed 10) of seeds 1 to 10 and `limit_drawn` at 2 (seeds 5 and 6) (four channels at the limit, host latency below 800 cycles); `stalled_channels` passes only 9 of 20 seeds at 680 cycles of host latency | seeds of RTL cadfddc |
 | class table rows on the RTL | no idle result or underrun | `class_row_128` fails at 7 and `class_row_32` at 4 of seeds 1 to 10; the other rows not run | seeds of RTL cadfddc |
-| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` fails at 9 of seeds 1 to 10, up to 49 cycles over | seeds of RTL cadfddc |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` fails at 9 of seeds 1 to 10, up to 46 cycles over | seeds of RTL cadfddc |
 | bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 27.0 s of CPU for the twelve runs; the twelve runs pass at seeds 1 to 3 | so_func28; seeds of RTL cadfddc |
 | coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func28 |
 | mutants caught | 26 of 30, 14 of 20 in control | 93.3% (28 of 30, 3 proved equivalent), 80% in control (16 of 20); survivors 23, 29 and 96, 98, 102, 105 of this draw | so_func28 |
