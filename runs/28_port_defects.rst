@@ -71,7 +71,7 @@ Cases, tests and mends
      - seeds 1 to 3: "channel 3: no read on AR for 10112 cycles ... when it
        started dropping frame 0"
      - a sweep promotes one held-back channel in 19 cycles ahead of the pick
-     - **fails** at seeds 2 and 3 by 4 to 46 cycles over the bound (for
+     - **fails** at 9 of seeds 1 to 10 by 4 to 46 cycles over the bound (for
        example "channel 315: no read on AR for 10048 cycles ... (9609
        without the last and header beats taken)"); see below. Run on its
        own, the phase needs the skip allowance that ``rules`` sets before
