@@ -76,14 +76,17 @@ Changes since the last landing (`runs/28_port_defects.rst`):
   swapped back; setup -12.6 ps on 2 endpoints and hold -20.9 ps on 3 remain.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d and ac8f1dd. On commit b8445c6,
-`make early` (the flow part of `make ci`: synthesis to global placement, its
-checks and `signoff run --early`) passed in a clean clone; the function part
-was not run again, since no RTL, bench or constraint file changed after the
-CI trial of commit f3c3f4c.
+d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd and fe39525. On commit
+beb0a30, `make early` (the flow part of `make ci`: synthesis to global
+placement, its checks and `signoff run --early`) passed in a clean clone, and
+the function part passed as so_func28 in the working tree of the same commit.
+The later commits change documents, `signoff/pending` and the own run
+`fetch_waits`, which is not among the sign-off runs.
 
-In the table, "so_func" is `signoff run --only
-lock,design,bench,coverage,mutants`; "seeds" is the twelve runs at seeds 1
+In the table, "so_func28" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit beb0a30; "seeds of RTL
+cadfddc" are the bench runs of `runs/28_port_defects.rst`; "so_func" is the
+same check on the RTL of the freeze; "seeds" is the twelve runs at seeds 1
 to 20 with the bench binary; "mutant_tests" is so_func and the seeds again
 with the phase for the engine's wake (bench commit e31b5f0); "cand" is `make
 cts` and `make stage-grt` of commit d09ffe1 (RTL 48acbf6); "bksoft" is the
