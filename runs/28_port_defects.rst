@@ -206,7 +206,7 @@ beb0a30), against the same seeds on fe39525:
    * - ``fetch_waits``
      - the bound on held-back fetches
      - 10 of 10 (every seed, over 10,000 cycles)
-     - 9 of 10 (9,604 to 9,646 cycles against 9,600; 8 of them also reach the run's watchdog)
+     - 9 of 10 with the testbench of commit d31ffb9 (9,604 to 9,646 cycles against 9,600; 8 of them also reach the run's watchdog)
 
 Host latency below 800 cycles
 -----------------------------
