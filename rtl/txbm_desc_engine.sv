@@ -129,6 +129,7 @@ module txbm_desc_engine #(
   localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
+  localparam int SWEEP_RESERVE = 2;       // FIFO entries that only promoted fetches may take
   // Frame ends outstanding and records waiting, for fetches. At the full rate, 64-byte frames
   // keep about 55 frame ends outstanding with 800 cycles of host latency.
   localparam int END_LIMIT = 88;
@@ -350,6 +351,9 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0] first_state;      // frame parsed, nothing requested yet
   logic        length_full;
   logic        fifo_room;                // the outstanding-read FIFO has room for one more fetch
+  logic        promote_room;             // and for a promoted fetch, which may take the reserve
+  logic        fetch_open;               // fetching is not stopped
+  logic        promote_ready;
   logic        start_full;               // frame starts hold START_LIMIT entries
   logic        drop_full;                // all reads together hold START_LIMIT entries
   logic [8:0]  start_count;              // header reads and first fetches outstanding
@@ -357,7 +361,7 @@ module txbm_desc_engine #(
   logic        start_done;
   logic        start_turn;               // every second pick is open to frame starts
   logic        length_block;
-  logic [CHANNELS-1:0] limited_ready;    // wants a fetch that the start or drop limit gates
+  logic [CHANNELS-1:0] start_waiting;    // wants a frame start's read or a drop fetch
   logic [8:0]  sweep_q;                  // channel that the sweep looks at
   logic        sweep_ready;              // it wanted such a fetch in the last cycle
   logic [8:0]  sweep_channel;
@@ -1087,9 +1091,9 @@ module txbm_desc_engine #(
   assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
                         + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
-  assign fetch_allowed = !drain && !fabric_down && !record_full && !end_full && op_free
-                      && queue_count + fetch_inflight < 3'd4
-                      && fifo_room;
+  assign fetch_open = !drain && !fabric_down && !record_full && !end_full && op_free
+                   && queue_count + fetch_inflight < 3'd4;
+  assign fetch_allowed = fetch_open && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
   // under the deep limit.
   assign fetch_room = (first_page | {CHANNELS{!deep_full}}) & ~(first_state & {CHANNELS{length_full}});
@@ -1152,6 +1156,7 @@ module txbm_desc_engine #(
       mark_valid <= 1'b0;
       start_count <= '0;
       fifo_room <= 1'b0;
+      promote_room <= 1'b0;
     end else begin
       mark_valid <= pick_go || promote_go;
       start_count <= start_count + 9'(start_push) - 9'(start_done);
@@ -1172,7 +1177,9 @@ module txbm_desc_engine #(
       length_full <= length_count + 8'(fetch_inflight) >= 8'(LENGTH_DEPTH - 1);
       // Registered with one entry to spare for the pick of this cycle, which keeps the 9-bit sum
       // off the pick path.
-      fifo_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
+      fifo_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1
+                   < 9'(FIFO_DEPTH - SWEEP_RESERVE);
+      promote_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
       start_full <= start_count + 9'(fetch_inflight) >= 9'(START_LIMIT);
       drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(START_LIMIT);
       // Every second pick is open to header reads and first fetches as well, so frame starts
@@ -1273,19 +1280,22 @@ module txbm_desc_engine #(
   assign router_claim = (head_valid && (head_plain || head_on_header) && !drain && beat_valid && !pend_error)
                      || (data_beat && last_beat && !head_combine && (error_seen || write_ready))
                      || (drain && head_valid && !pend_error && (head_plain || head_page_valid || spare_valid));
-  assign cmd_ready = op_free && !router_claim && (!cmd_setup || setup_room);
+  assign cmd_ready = op_free && !router_claim && !promote_ready && (!cmd_setup || setup_room);
   assign cmd_take = cmd_valid && cmd_ready;
   assign pick_go = pick && !router_claim && !cmd_take && !promote_go;
 
   // SWEEP
   // The start and drop limits can hold a channel back for as long as the outstanding-read FIFO
-  // stays full of continuing frames. A sweep steps over the channels, one a cycle, and stops at
-  // one that such a limit holds back. Its fetch then goes ahead of the pick, and the sweep rests
-  // for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the limits this way. The
-  // channel is checked again before its fetch, so the pick order is left alone while no limit
-  // is reached.
-  assign limited_ready = ((header_ready | (data_ready & first_state & fetch_room)) & {CHANNELS{start_full}})
-                       | (data_ready & ~first_state & copy_dropping & fetch_room & {CHANNELS{drop_full}});
+  // stays full of continuing frames, and while the limits come and go within a few cycles the
+  // pick can miss a channel as well. A sweep therefore steps over the channels, one a cycle, and
+  // stops at every channel that waits for a frame start's read or a drop fetch, whether a limit
+  // holds it or not. Its fetch goes ahead of the pick and of doorbell commands, and the sweep
+  // then rests for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the limits
+  // this way. Picks leave the last SWEEP_RESERVE FIFO entries to these fetches, so that under a
+  // load that keeps the FIFO full a promoted fetch waits for an entry only when no read has
+  // returned since the one before it. The channel is checked again before its fetch.
+  assign start_waiting = header_ready | (data_ready & first_state & fetch_room)
+                       | (data_ready & ~first_state & copy_dropping & fetch_room);
 
   always_comb begin
     promote_busy = (op_valid && op_channel == promote_channel) || (s1_valid && s1_channel == promote_channel)
@@ -1293,13 +1303,14 @@ module txbm_desc_engine #(
                 || (s4_valid && s4_channel == promote_channel);
   end
 
-  assign promote_go = promote_valid && promote_checked && promote_still && fetch_allowed && !promote_busy
-                   && !router_claim && !cmd_take;
+  assign promote_ready = promote_valid && promote_checked && promote_still && fetch_open && promote_room
+                      && !promote_busy && !router_claim;
+  assign promote_go = promote_ready;
 
   always_ff @(posedge clk) begin
-    sweep_ready <= 32'(sweep_q) < CHANNELS && limited_ready[sweep_q];
+    sweep_ready <= 32'(sweep_q) < CHANNELS && start_waiting[sweep_q];
     sweep_channel <= sweep_q;
-    promote_still <= limited_ready[promote_channel];
+    promote_still <= start_waiting[promote_channel];
   end
 
   always_ff @(posedge clk) begin
