@@ -683,15 +683,24 @@ alone lets up to 162 header reads and first fetches be outstanding.
 
 The limits can hold a channel back for as long as continuing frames keep the
 FIFO above 160, which with 512 channels set up lasted for the whole of a
-loaded run. A sweep therefore steps over the channels, one a cycle, and stops
-at a channel that a limit holds back from a frame start or a drop fetch.
-That fetch goes ahead of the pick, and the sweep rests for 16 cycles after
-it, so at most one read in 19 cycles passes the limits this way. Each channel
-is reached within CHANNELS x (19 + W) cycles, where W is the wait for the
-operation register, a read queue entry and the channel's own operations in
-S1 to S4, at most about 6 cycles while the AR channel accepts reads. The
-interface states CHANNELS x 25. While no limit is reached the sweep leaves
-the pick alone, and such a channel competes on every second pick. Without the limits the sustained
+loaded run. While the start limit came and went every few cycles, the pick
+also missed channels whose windows were too short for its pipeline. A sweep
+therefore steps over the channels, one a cycle, and stops at every channel
+that waits for a frame start's read or a drop fetch, held back or not. That
+fetch goes ahead of the pick and of doorbell commands, and the sweep rests
+for 16 cycles after it, so at most one read in 18 cycles passes the limits
+this way. Picks leave the last two FIFO entries to these fetches, so that a
+promoted fetch waits for an entry only when two promoted fetches have been
+issued since a read last returned. Each channel is reached within CHANNELS x (18 + W)
+cycles, where W is the mean wait of a promoted fetch for the operation
+register, a read queue entry, a FIFO entry and the channel's own operations
+in S1 to S4. In ``test=fetch_waits`` (seeds 1 to 6) 70 to 76% of promotions
+waited 0 cycles and 9 to 12% more than 8, almost all for a FIFO entry, with a
+mean of 13 to 17 cycles that the long waits of the start-up, before the
+first reads return, dominate. The interface states CHANNELS x 25, which
+seeds 1 to 20 met (longest wait 9,247 cycles at 384 channels, before the
+exclusions). The figure rests on those runs: W has no bound of its own while
+the FIFO stays full. Without the limits the sustained
 workload collapsed at start-up in the testbench: new frames and dropping
 channels filled the FIFO, continuing frames ran dry, and each underrun added
 a dropping channel. A data read with header counts as a fetch of a

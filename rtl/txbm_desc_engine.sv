@@ -1292,8 +1292,8 @@ module txbm_desc_engine #(
   // holds it or not. Its fetch goes ahead of the pick and of doorbell commands, and the sweep
   // then rests for SWEEP_GAP cycles, so that at most one fetch in SWEEP_GAP passes the limits
   // this way. Picks leave the last SWEEP_RESERVE FIFO entries to these fetches, so that under a
-  // load that keeps the FIFO full a promoted fetch waits for an entry only when no read has
-  // returned since the one before it. The channel is checked again before its fetch.
+  // load that keeps the FIFO full a promoted fetch waits for an entry only when two of them have
+  // been issued since a read last returned. The channel is checked again before its fetch.
   assign start_waiting = header_ready | (data_ready & first_state & fetch_room)
                        | (data_ready & ~first_state & copy_dropping & fetch_room);
 
