@@ -42,7 +42,13 @@ module kemi_txbm_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // A bench for another channel count is built with TB_CHANNELS defined. The default build leaves
+  // the parameter alone, since a netlist has none.
+`ifdef TB_CHANNELS
+  kemi_txbm #(.CHANNELS(`TB_CHANNELS)) dut (
+`else
   kemi_txbm dut (
+`endif
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .clk_fabric       (clk_fabric),
@@ -142,7 +148,7 @@ module kemi_txbm_tb;
       fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
       finish_run();
     end
-    if (!finished && errors >= 12)
+    if (!finished && error_stop > 0 && errors >= error_stop)
       finish_run();
   end
 
@@ -650,7 +656,7 @@ module kemi_txbm_tb;
   // LINK GAPS
   function automatic real link_gap_end(int channel);
     int links = slot_frame[channel] < frame_count[channel] ? frame_links[channel][slot_frame[channel]] : 0;
-    return gap_start[channel] + real'(LINK_GAP_CYCLES * links) * core_period;
+    return gap_start[channel] + real'(link_gap_cycles * links) * core_period;
   endfunction
 
   function automatic bit link_gap_waiting();
@@ -940,29 +946,75 @@ module kemi_txbm_tb;
   endtask
 
   // ROWS OF THE CLASS TABLE
-  // A number of channels run at the full rate in CLASS0 of the table's row for that number,
-  // on chains of 40 frames of 64 to 1,518 bytes with a link record in one of ten, with reads
-  // returning after a latency fixed for the run between 400 and 800 cycles.
-  task automatic run_class_row(int count, logic [31:0] class_value);
+  // A number of channels run at the full rate in CLASS0 and DEEP_LIMIT of the table's row for that
+  // number, on chains of 40 frames with a link record in one of ten, with reads returning after a
+  // latency fixed for the run between 400 and 800 cycles. The shortest frame is given per row so
+  // that the full-rate rule covers the load, which the bench confirms from the chains. Every
+  // request in the window must get data, except idle results behind link records on channels
+  // deeper than 1. The run goes on to the window's end after a failure, so that its figures are
+  // whole.
+  task automatic run_class_row(int count, logic [31:0] class_value, int deep_limit, int shortest, int longest);
     int list [$];
     int pages_peak;
-    int latency = $urandom_range(400, 800);
+    int latency;
+    real supply = 0.0;
+    logic [31:0] deep_pages;
+    logic [31:0] free_empty_before;
+    logic [31:0] free_empty_after;
 
+    if (count > channels) begin
+      fail($sformatf("bench: the class row for %0d channels needs a block of that many channels, this one has %0d", count, channels));
+      return;
+    end
+    void'($value$plusargs("class0=%h", class_value));
+    void'($value$plusargs("deep_limit=%d", deep_limit));
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = $urandom_range(400, 800);
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
+    link_gaps = 1;
+    error_stop = 0;
     reg_write(REG_CLASS0, class_value);
+    reg_write(REG_DEEP_LIMIT, 32'(deep_limit));
     for (int i = 0; i < count; i++)
       list.push_back(spread(i, count));
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i]) begin
-      setup(list[i], 0, build_chain(list[i], 40, 64, 1518, 10), 1, 0);
+      setup(list[i], 0, build_chain(list[i], 40, shortest, longest, 10), 1, 0);
       cycles(8);
     end
+
+    // Each channel is served 4 / count bytes a cycle, which the rule must cover
+    foreach (list[i])
+      supply += channel_supply(list[i], 0);
+    if (supply < 4.0)
+      fail($sformatf("bench: class row for %0d channels: the chains supply %0.2f bytes a cycle under the full-rate rule, below 4",
+                     count, supply));
+
+    // The promise holds from one calendar period after every channel has sent data
     warm_up(count, 10000);
-    full_rate_window(12000, pages_peak);
-    $display("class row for %0d channels: CLASS0 %h, latency %0d cycles, %0d data, %0d idle and %0d abort results, peak of %0d pages in use",
-             count, class_value, latency, window_data, window_idle, window_abort, pages_peak);
+    cycles(2 * count);
+    window_start(12000);
+    foreach (list[i])
+      full_rate_from[list[i]] = slot_frame[list[i]];
+    reg_read(REG_FREE_EMPTY, free_empty_before);
+    window_finish(pages_peak);
+    reg_read(REG_FREE_EMPTY, free_empty_after);
+    reg_read(REG_DEEP_PAGES, deep_pages);
+    finish_link_gaps();
+
+    $display("class row for %0d channels: CLASS0 %h, DEEP_LIMIT %0d, frames of %0d to %0d bytes, rule supply %0.2f bytes a cycle, latency %0d cycles",
+             count, class_value, deep_limit, shortest, longest, supply, latency);
+    $display("class row for %0d channels: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles, peak of %0d pages in use, FREE_EMPTY up by %0d, DEEP_PAGES %0d at the end",
+             count, window_data, window_idle, window_idle_linked, window_abort, window_cycles, pages_peak,
+             free_empty_after - free_empty_before, deep_pages);
+    $display("FIGURE row_idles %0d", window_idle);
+    $display("FIGURE row_idles_linked %0d", window_idle_linked);
+    $display("FIGURE row_aborts %0d", window_abort);
+    $display("FIGURE row_pages_peak %0d", pages_peak);
+    $display("FIGURE row_free_empty %0d", free_empty_after - free_empty_before);
+    $display("FIGURE row_latency %0d", latency);
     calendar_on = 0;
     cycles(16);
     check_counters(0);
@@ -970,9 +1022,9 @@ module kemi_txbm_tb;
     // to the rule's 800 cycles instead.
     if (host_delay_worst > 800.0 * core_period)
       fail($sformatf("bench: class row for %0d channels: a read was answered after %0.1f ns", count, host_delay_worst));
-    if (window_idle != 0 || window_abort != 0)
+    if (window_idle != window_idle_linked || window_abort != 0)
       fail($sformatf("class row for %0d channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
-                     count, window_idle, window_abort, window_cycles));
+                     count, window_idle - window_idle_linked, window_abort, window_cycles));
   endtask
 
   function automatic bit abort_between(int channel, real first, real last);
@@ -2955,6 +3007,7 @@ module kemi_txbm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("link_gap_cycles=%d", link_gap_cycles));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     else
@@ -2963,8 +3016,8 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers", "rules", "fetch_waits", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
-      default: watchdog_ns = 30000.0;
+      "backpressure", "registers", "rules", "fetch_waits", "deep_dropped": watchdog_ns = 40000.0;
+      default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
       "workload": run_workload();
@@ -2986,8 +3039,17 @@ module kemi_txbm_tb;
       "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
-      "class_row_128": run_class_row(128, 32'h0000_3001);
-      "class_row_32": run_class_row(32, 32'h0000_0203);
+      // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
+      // that over two round trips (1,640 cycles), because a header may be read alone. Four
+      // channels at 1 byte a cycle therefore need frames of 1,640 bytes or more.
+      "class_row_512": run_class_row(512, 32'h0000_1001, 76, 64, 1518);
+      "class_row_256": run_class_row(256, 32'h0000_2001, 76, 64, 1518);
+      "class_row_128": run_class_row(128, 32'h0000_3001, 76, 64, 1518);
+      "class_row_64": run_class_row(64, 32'h0000_0102, 76, 128, 1518);
+      "class_row_32": run_class_row(32, 32'h0000_0203, 76, 256, 1518);
+      "class_row_16": run_class_row(16, 32'h0000_0205, 76, 512, 1518);
+      "class_row_8": run_class_row(8, 32'h0000_0210, 120, 1024, 1518);
+      "class_row_4": run_class_row(4, 32'h0000_0214, 76, 1640, 2048);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -8,6 +8,7 @@ package kemi_txbm_tb_pkg;
   localparam int NO_FRAME = 16'hFFFF;
   localparam int TAIL_IDLES = 16;      // idle results that confirm a skipped last frame
   localparam int LINK_GAP_CYCLES = 820; // longest gap between two frames for each link record
+  localparam int ROUND_TRIP_CYCLES = 820; // header read to the next fetch of the channel
   localparam int FETCH_WAIT_PER_CHANNEL = 25; // cycles per channel that a frame start or a dropping channel may wait for its read
 
   // DOORBELL TYPES
@@ -71,6 +72,8 @@ package kemi_txbm_tb_pkg;
   real core_reset_time = -1.0;
   real fabric_reset_time = -1.0;
   bit link_gaps = 0;             // idle results may fall between frames with link records between them
+  int link_gap_cycles = LINK_GAP_CYCLES;   // allowance per link record, +link_gap_cycles overrides it
+  int error_stop = 12;           // errors that end the run early, 0 never
   real staged_bound = -1.0;      // ns after which landed data must reach the slot interface, -1 unchecked
 
   // CLASS TABLE
@@ -677,9 +680,12 @@ package kemi_txbm_tb_pkg;
     if (gap_start[channel] < 0.0)
       fail($sformatf("channel %0d: %0d idle results before frame %0d, with no frame sent whole before them",
                      channel, gap_idles[channel], frame));
-    else if (links == 0 || gap > LINK_GAP_CYCLES * links)
+    else if (depth_of(channel) == 1)
+      fail($sformatf("channel %0d: %0d idle results before frame %0d, %0d cycles after the last word before it, on a depth-1 channel",
+                     channel, gap_idles[channel], frame, gap));
+    else if (links == 0 || gap > link_gap_cycles * links)
       fail($sformatf("channel %0d: %0d idle results before frame %0d, whose first word came %0d cycles after the last word before it, with %0d link records between (at most %0d cycles)",
-                     channel, gap_idles[channel], frame, gap, links, LINK_GAP_CYCLES * links));
+                     channel, gap_idles[channel], frame, gap, links, link_gap_cycles * links));
     else begin
       window_idle_linked += gap_idles[channel];
       $display("channel %0d: %0d idle results before frame %0d, %0d cycles after the last word before it, with %0d link records between",
@@ -758,10 +764,50 @@ package kemi_txbm_tb_pkg;
     return "its data was not fetched yet";
   endfunction
 
-  // An idle result between frames is allowed only behind link records, within their bound
+  // An idle result between frames is allowed only behind link records on a channel deeper than 1,
+  // within their bound
   function automatic bit link_gap_allowed(int channel, int frame, real request_time);
     int links = frame < frame_count[channel] ? frame_links[channel][frame] : 0;
-    return links > 0 && gap_start[channel] >= 0.0 && request_time - gap_start[channel] <= real'(LINK_GAP_CYCLES * links) * core_period;
+    return links > 0 && depth_of(channel) > 1 && gap_start[channel] >= 0.0
+           && request_time - gap_start[channel] <= real'(link_gap_cycles * links) * core_period;
+  endfunction
+
+  // FULL-RATE RULE
+  // Cycles that a frame costs its channel: one round trip when the next header rides on the last
+  // data read, two when it is read alone. The reads are split as the engine splits them, in chunks
+  // from the first data line, cut at each 4 KB boundary.
+  function automatic int frame_cost(int channel, int frame);
+    int chunk = chunk_of(channel) / 16;
+    int units = (frame_length[channel][frame] + 15) / 16;
+    int line = int'(frame_address[channel][frame][11:4]) + 1;
+    bit alone = 0;
+    while (units > 0) begin
+      int boundary = 256 - line % 256;
+      int beats = chunk;
+      // A depth-1 channel keeps at least two units for the last read
+      if (depth_of(channel) == 1 && units == chunk + 1)
+        beats = chunk - 1;
+      if (units < beats)
+        beats = units;
+      if (boundary < beats)
+        beats = boundary;
+      alone = beats == 8 || beats == boundary;
+      units -= beats;
+      line += beats;
+    end
+    return alone ? 2 * ROUND_TRIP_CYCLES : ROUND_TRIP_CYCLES;
+  endfunction
+
+  // Bytes a cycle that the rule counts for a backlogged channel. Every frame of the chain is taken,
+  // so a longer frame whose header is read alone counts when it gives less than the shortest.
+  function automatic real channel_supply(int channel, int from);
+    real supply = 1.0;
+    for (int f = from; f < frame_count[channel]; f++) begin
+      real rate = real'(frame_length[channel][f]) / real'(frame_cost(channel, f));
+      if (rate < supply)
+        supply = rate;
+    end
+    return supply;
   endfunction
 
   // ABORT MARKERS
@@ -910,7 +956,7 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
       else if (full_rate_started[channel] && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
                && !link_gap_allowed(channel, frame, request_time))
-        fail($sformatf("%s: idle before frame %0d at the per-channel limit, %0.0f cycles after the last word before it, with %0d link records between",
+        fail($sformatf("%s: idle before frame %0d, where every request must get data, %0.0f cycles after the last word before it, with %0d link records between",
                        where, frame, (request_time - gap_start[channel]) / core_period, frame_links[channel][frame]));
       return;
     end
@@ -925,7 +971,7 @@ package kemi_txbm_tb_pkg;
         return;
       end
       if (full_rate_started[channel] && !stopped)
-        fail($sformatf("%s: abort at word %0d of frame %0d at the per-channel limit, where every request must get data (%s)",
+        fail($sformatf("%s: abort at word %0d of frame %0d, where every request must get data (%s)",
                        where, word, frame, word_landing(channel, frame, word, request_time)));
       else if (underrun_only_when_dry[channel] && !stopped)
         foreach (bursts[channel][i])
