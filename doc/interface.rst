@@ -151,24 +151,27 @@ Full rate
 ~~~~~~~~~
 
 The block returns data on every legal request when the backlogged channels
-together supply at least 4 bytes a cycle, each channel counted as the smaller
-of 1 byte a cycle and its mean frame length divided by 820 cycles, and host
-reads return within 800 core cycles, measured from the AR handshake to the
-last beat's R handshake, without the cycles in which ``axi_rready`` is 0. The
-promise holds from one calendar period after every backlogged channel has
-sent its first word. The class table and ``DEEP_LIMIT`` must be set as in the
-specification for the channel count in use. This holds as
-well when some channels are no longer requested, as long as at least 48 pages
-remain for the others. At the reset value of ``DEEP_LIMIT`` that allows four
-such channels of any depth.
+together supply at least 4 bytes a cycle and host reads return within 800
+core cycles, measured from the AR handshake to the last beat's R handshake,
+without the cycles in which ``axi_rready`` is 0. A channel gets at most one
+frame per host round trip of 820 cycles, and two round trips when the next
+header is read alone, which happens when the frame's last data read has 8
+beats or ends at a 4 KB boundary. Each backlogged channel is therefore
+counted as the smaller of 1 byte a cycle and its shortest frame's length
+divided by the cycles that frame costs, 820 or 1,640. The promise holds from
+one calendar period after every backlogged channel has sent its first word.
+The class table and ``DEEP_LIMIT`` must be set as in the specification for
+the channel count in use. This holds as well when some channels are no
+longer requested, as long as at least 48 pages remain for the others. At the
+reset value of ``DEEP_LIMIT`` that allows four such channels of any depth.
 
 A link record costs its channel one more host round trip, because the record
-behind it is read only once the link has been parsed. A channel deeper than 1
-that is requested at the per-channel limit can therefore run dry between two
-frames with link records between them. The first word of the later frame
-then comes at most 820 cycles after the last word of the earlier one for each
-such link record, and the channel's requests in that time may be idle. Every
-other request gets data under the rule above.
+behind it is read only once the link has been parsed. Any channel deeper
+than 1 can therefore run dry between two frames with link records between
+them, whatever its rate. The first word of the later frame then comes at
+most 820 cycles after the last word of the earlier one for each such link
+record, and the channel's requests in that time may be idle. Every other
+request gets data under the rule above.
 
 The rule assumes that each backlogged channel's requests are evenly spaced at
 its share of the calendar, since the class table is derived that way. When the

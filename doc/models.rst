@@ -93,108 +93,105 @@ is at least 1,670 cycles, which fails below about 210 channels even with
 ``trigger`` 3. Channels with a larger share get depth 2 or more, and because
 they hold their depth at all times while backlogged, the sum of the depths
 must stay within 128 pages, and the sum of the depths beyond each channel's
-first within ``DEEP_LIMIT``. We checked each row with the reference model.
-The first row is the sustained run, and the others are ``equal`` runs with
-frames of 64 to 1,518 bytes and a 40,000-cycle window after 20,000 cycles of
-warm-up. The last two columns are for the page taken at landing with
-``DEEP_LIMIT`` 76, except where the row says otherwise.
+first within ``DEEP_LIMIT``.
+
+Each row below is a testbench run on the RTL (``test=class_row_N``, seeds 1
+to 10, host latency drawn for each run between 400 and 800 cycles, 40-frame
+chains with a link record in about one record of ten, every channel requested
+in turn every 2 cycles). Its frames are long enough for the full-rate rule of
+the interface at that channel count, counted by the shortest frame at 1,640
+cycles. A run passes when the 12,032-cycle window after warm-up has no abort
+and no idle result beyond the link allowance. The 512-channel row runs on a
+512-channel build of the testbench, the others at 384 channels.
 
 .. list-table::
    :header-rows: 1
 
    * - channels at the full rate
-     - depth
-     - chunk
-     - trigger
-     - ``CLASS`` value
-     - pages, page at fetch
-     - idle / underrun, page at fetch
-     - pages, page at landing
-     - idle / underrun, page at landing
+     - ``CLASS`` value (depth, chunk, trigger)
+     - ``DEEP_LIMIT``
+     - frames, bytes
+     - runs passed
+     - failing runs (idle / abort results)
+     - peak pages
    * - 512
-     - 1
-     - 32
-     - 1
-     - 0x0000_1001
-     - 120 mean, 128 peak
-     - 0 / 0
-     - 32 mean, 128 peak
-     - 0 / 0
+     - 0x0000_1001 (1, 32, 1)
+     - 76
+     - 64 to 1,518
+     - 10 of 10
+     - none
+     - 118 to 128
    * - 256
-     - 1
-     - 32
-     - 2
-     - 0x0000_2001
-     - 128 mean
-     - 614 / 7
-     - 120 mean, 128 peak
-     - 3 / 0
+     - 0x0000_2001 (1, 32, 2)
+     - 76
+     - 64 to 1,518
+     - 10 of 10, and 10 of 10 at 512 channels
+     - none
+     - 89 to 112
    * - 128
-     - 1
-     - 32
-     - 3
-     - 0x0000_3001
-     - 122 mean
-     - 275 / 7
-     - 21 mean, 40 peak
-     - 275 / 7
+     - 0x0000_3001 (1, 32, 3)
+     - 76
+     - 64 to 1,518
+     - 2 of 10
+     - seeds 1, 4 and 10 (190 to 265 / 20 to 29), seeds 2, 5, 7, 8 and 9
+       (1 to 3 / 0, one abort at seed 7)
+     - 13 to 51
    * - 64
-     - 2
-     - 64
-     - 0
-     - 0x0000_0102
-     - 128
-     - 74 / 0
-     - 76 mean, 88 peak
-     - 74 / 0
+     - 0x0000_0103 (3, 64, 0)
+     - 127
+     - 128 to 1,518
+     - 19 of 20 (seeds 1 to 20)
+     - seed 20 (7 / 0, a link gap of 896 cycles)
+     - 128, with ``FREE_EMPTY`` counting
    * - 32
-     - 3
-     - 128
-     - 0
-     - 0x0000_0203
-     - 96
-     - 10 / 0
-     - 68 mean, 78 peak
-     - 10 / 0
+     - 0x0000_0203 (3, 128, 0)
+     - 76
+     - 256 to 1,518
+     - 10 of 10
+     - none
+     - 87 to 91
    * - 16
-     - 5
-     - 128
-     - 0
-     - 0x0000_0205
-     - 80
-     - 0 / 0
-     - 51 mean, 57 peak
-     - 0 / 0
+     - 0x0000_0205 (5, 128, 0)
+     - 76
+     - 512 to 1,518
+     - 10 of 10
+     - none
+     - 69 to 71
    * - 8
-     - 16
-     - 128
-     - 0
-     - 0x0000_0210
-     - 128
-     - 0 / 0
-     - 94 mean, 103 peak, with ``DEEP_LIMIT`` 120
-     - 0 / 0 (355 / 0 at 76)
-   * - 4 (1,518-byte frames)
-     - 20
-     - 128
-     - 0
-     - 0x0000_0214
-     - 80
-     - 0 / 0
-     - 48 mean, 56 peak
-     - 0 / 0
+     - 0x0000_0210 (16, 128, 0)
+     - 120
+     - 1,024 to 1,518
+     - 10 of 10
+     - none
+     - 104 to 116
+   * - 4
+     - 0x0000_0214 (20, 128, 0)
+     - 76
+     - 1,640 to 2,048
+     - 7 of 10
+     - seeds 5 (22 / 2), 7 (71 / 1) and 8 (2 / 0)
+     - 56 to 68
 
-With the page taken at the fetch, only the first row and the last three reach
-the full rate in the model. Between 32 and 256 channels no setting we tried
-gave a clean run, for two reasons. At 128 and 256 channels the fetch slack of
-depth 1 is 174 and 686 cycles and the frame boundary is not covered. Below
-that, a channel gets at most one frame per round trip, so a run of short
-frames on a fast channel outlasts the data it holds ahead, even when its mean
-frame length meets the full-rate rule. With the page taken at landing the
-256-channel row is nearly clean, because a fetch no longer waits for a page,
-and the others keep their results. The 8-channel row needs ``DEEP_LIMIT``
-raised to 8 x 15 = 120, which leaves room for no channel that stops being
-requested.
+Two rows miss the full rate on the RTL:
+
+* At 128 channels no class fits. Depth 1 covers at most 1,024 cycles at a
+  frame boundary with ``trigger`` 3. Depth 2 needs 128 pages beyond each
+  channel's first, one more than ``DEEP_LIMIT`` can hold, and about 156
+  landed pages at 800 cycles of latency. A trial with 0x0000_0002 and
+  ``DEEP_LIMIT`` 127 passed 5 of 10, every miss a link gap of 1,024 cycles
+  while landings waited for free pages. Inside a frame, a depth-1 read of one
+  16-byte unit leaves only two words of cover, and a read that follows it is
+  issued too late for a latency near 800 cycles.
+* At 4 channels the data has landed long before the miss. A row that holds
+  one word, or a copy that waits behind the landings of its own channel and
+  the copies of the other three, is not staged within the refill's bound
+  (plan, Per-channel limit).
+
+At 64 channels the earlier setting 0x0000_0102 with ``DEEP_LIMIT`` 76 passed
+4 of 10: a depth-2 channel ran dry at a frame whose last read was one unit
+long. Depth 3 with 64-byte chunks covers that, but it holds the pool at 128
+pages, so ``DEEP_LIMIT`` 127 leaves no page for a channel that stops being
+requested. The 8-channel row needs ``DEEP_LIMIT`` 120 for the same reason.
 
 For the testbench we recommend:
 
@@ -263,7 +260,7 @@ Commands, run from the repository root:
 
    * - command
      - what it runs
-   * - ``model/txbm_model.py rule --channels 52 --mean-length 64``
+   * - ``model/txbm_model.py rule --channels 52 --shortest-length 64``
      - the full-rate rule for equal channels
    * - ``model/txbm_model.py sustained``
      - 384 channels, frames of 64 to 1,518 bytes, ``CLASS0`` = 0x0000_1001
@@ -290,13 +287,17 @@ Full-rate rule
 --------------
 
 The rule of the interface, section Full rate, adds the smaller of 1 byte a
-cycle and the mean frame length over 820 cycles for each backlogged
-channel. ``txbm_model.py rule`` computes it, and the checks confirm these
-cases:
+cycle and the shortest frame's length over 820 cycles, or 1,640 when its
+next header is read alone, for each backlogged channel. ``txbm_model.py
+rule`` computes it (``--header-alone`` for the second case), and the checks
+confirm these cases:
 
-* 4 channels of 1,518-byte frames give 4.0 bytes a cycle.
-* 50 channels of 64-byte frames give 3.90 bytes a cycle, and 52 are needed.
-* The sustained workload gives 512 x 0.96 = 494 bytes a cycle.
+* 4 channels of 1,518-byte frames give 4.0 bytes a cycle, and 3.70 when every
+  header is read alone. Frames of 1,640 bytes give 4.0 in either case.
+* 50 channels of 64-byte frames give 3.90 bytes a cycle, and 52 are needed,
+  or 103 when every header is read alone.
+* The sustained workload, whose shortest frame is 64 bytes, gives
+  512 x 0.039 = 20 bytes a cycle even with every header read alone.
 
 Throughput runs
 ---------------

@@ -714,14 +714,21 @@ Full-rate rule
 The next header address is known only once the current header has been
 read, so a channel gets at most one frame per host round trip. With 800
 cycles of host latency and about 20 cycles for the crossings and the header
-parse, the round trip is about 820 cycles. Each backlogged channel therefore
-supplies the smaller of 1 byte a cycle and its mean frame length divided by
-820 cycles. The block reaches the full slot rate when these add up to at
-least 4 bytes a cycle. For example:
+parse, the round trip is about 820 cycles. When the frame's last data read
+has 8 beats or ends at a 4 KB boundary, the next header is read alone after
+it, and the frame costs two round trips. A channel's mean frame length does
+not bound what it needs: a run of short frames on a channel with a large
+share of the calendar outlasts the data it holds ahead, because each of them
+costs a round trip. Each backlogged channel is therefore counted as the
+smaller of 1 byte a cycle and its shortest frame's length divided by 820 or
+1,640 cycles, and the block reaches the full slot rate when these add up to
+at least 4 bytes a cycle. For example:
 
-* 52 channels of 64-byte frames give 4.06 bytes a cycle (50 give only 3.9).
-* 4 channels of 1,518-byte frames give 4 bytes a cycle, each held to 1 byte
-  a cycle by the per-channel limit.
+* 52 channels of 64-byte frames whose headers ride on their last reads give
+  4.06 bytes a cycle, and 103 are needed when every header is read alone.
+* 4 channels of frames of 1,640 bytes or more give 4 bytes a cycle, each held
+  to 1 byte a cycle by the per-channel limit. Frames of 1,518 bytes qualify
+  only while no header is read alone.
 
 A link record costs one more round trip, because the header behind it is
 read only once the link has been parsed. The first data behind a link

@@ -61,8 +61,11 @@ class Workload:
     seed: int = 1
 
 
-def full_rate_sum(mean_lengths):
-    return sum(min(CHANNEL_LIMIT_BYTES_PER_CYCLE, length / HOST_ROUND_TRIP) for length in mean_lengths)
+# Each channel counts with its shortest frame, which costs one round trip, or two when the next
+# header is read alone.
+def full_rate_sum(shortest_lengths, header_alone=False):
+    cost = HOST_ROUND_TRIP * (2 if header_alone else 1)
+    return sum(min(CHANNEL_LIMIT_BYTES_PER_CYCLE, length / cost) for length in shortest_lengths)
 
 
 # HOST MEMORY
@@ -652,9 +655,14 @@ def run_checks():
 
     print("full-rate rule")
     expect(abs(full_rate_sum([1518] * 4) - 4.0) < 1e-9, "4 channels of 1,518-byte frames supply 4.0 bytes a cycle", failures)
+    expect(full_rate_sum([1518] * 4, header_alone=True) < 4.0,
+           "with every header read alone they supply 3.70, short of 4", failures)
+    expect(full_rate_sum([1640] * 4, header_alone=True) >= 4.0, "4 channels of 1,640-byte frames reach 4 in any case", failures)
     expect(full_rate_sum([64] * 50) < 4.0, "50 channels of 64-byte frames supply 3.90 bytes a cycle, short of 4", failures)
     expect(full_rate_sum([64] * 52) >= 4.0, "52 channels of 64-byte frames reach 4 bytes a cycle", failures)
-    expect(full_rate_sum([791] * 512) >= 4.0, "the sustained workload meets the rule", failures)
+    expect(full_rate_sum([64] * 102, header_alone=True) < 4.0, "with every header read alone 102 channels are short", failures)
+    expect(full_rate_sum([64] * 103, header_alone=True) >= 4.0, "and 103 reach 4 bytes a cycle", failures)
+    expect(full_rate_sum([64] * 512, header_alone=True) >= 4.0, "the sustained workload meets the rule", failures)
 
     print("scoreboard")
     try:
@@ -736,7 +744,8 @@ def main(argv=None):
 
     rule = sub.add_parser("rule", help="full-rate rule for equal channels")
     rule.add_argument("--channels", type=int, required=True)
-    rule.add_argument("--mean-length", type=float, required=True)
+    rule.add_argument("--shortest-length", type=float, required=True)
+    rule.add_argument("--header-alone", action="store_true", help="every frame's next header is read alone")
     sub.add_parser("check", help="the checks of make model")
 
     runs = {}
@@ -771,7 +780,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.command == "rule":
-        total = full_rate_sum([args.mean_length] * args.channels)
+        total = full_rate_sum([args.shortest_length] * args.channels, args.header_alone)
         print(f"FIGURE supply_bytes_per_cycle {total:.3f}")
         print("full rate" if total >= SLOT_BYTES_PER_CYCLE else "below full rate")
         return 0
