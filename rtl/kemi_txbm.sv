@@ -179,6 +179,9 @@ module kemi_txbm #(
   logic              refill_request_valid;
   logic [8:0]        refill_request_channel;
   logic              refill_request_ready;
+  logic              refill_request_urgent;
+  logic [15:0]       urgent_groups;
+  logic              engine_urgent;
   logic              s1_valid;
   logic              s1_refill;
   logic [8:0]        s1_channel;
@@ -214,7 +217,10 @@ module kemi_txbm #(
     .engine_ready     (engine_request_ready),
     .refill_valid     (refill_request_valid),
     .refill_channel   (refill_request_channel),
+    .refill_urgent    (refill_request_urgent),
     .refill_ready     (refill_request_ready),
+    .urgent_groups    (urgent_groups),
+    .engine_urgent    (engine_urgent),
     .s1_valid         (s1_valid),
     .s1_refill        (s1_refill),
     .s1_channel       (s1_channel),
@@ -531,7 +537,11 @@ module kemi_txbm #(
     .restart_channel      (restart_channel),
     .request_valid        (refill_request_valid),
     .request_channel      (refill_request_channel),
+    .request_urgent       (refill_request_urgent),
     .request_ready        (refill_request_ready),
+    .urgent_groups        (urgent_groups),
+    .engine_channel       (engine_request_channel),
+    .engine_urgent        (engine_urgent),
     .s1_valid             (s1_valid),
     .s1_refill            (s1_refill),
     .s1_channel           (s1_channel),

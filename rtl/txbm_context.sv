@@ -10,7 +10,10 @@ module txbm_context (
   output logic              engine_ready,
   input  logic              refill_valid,
   input  logic [8:0]        refill_channel,
+  input  logic              refill_urgent,
   output logic              refill_ready,
+  input  logic [15:0]       urgent_groups,      // groups with an eligible urgent copy
+  input  logic              engine_urgent,      // the engine's channel had one in the cycle before
 
   // PIPELINE STAGES
   output logic              s1_valid,
@@ -60,6 +63,9 @@ module txbm_context (
   logic [1:0]  bank_forced;               // the posted write must go now, so the bank takes no read
   logic [1:0]  post_valid;                // a write-back posted behind a read of its bank
   logic [1:0]  post_old;                  // and it has already waited one cycle
+  logic        engine_yield;
+  logic        engine_waited;             // the engine operation was offered and refused in the cycle before
+  logic        refill_behind;             // the urgent refill's channel is writing back in S4 or posted
   logic [1:0][8:0]  post_channel;
   logic [1:0][63:0] post_word;
 
@@ -67,6 +73,25 @@ module txbm_context (
   // A channel already in flight or with a posted write waits. A new read yields only to a posted
   // write that must go in this cycle. An engine operation also yields to a waiting refill of its
   // channel, so a run of engine work on one channel cannot hold back that channel's copies.
+  // It yields as well to an eligible urgent copy of its channel that is not yet requested, because
+  // admitted first it would hold that copy back for four to six cycles. The refill looks the
+  // channel up a cycle late, so in its first cycle the operation yields to the copy's whole group.
+  assign engine_yield = engine_waited ? engine_urgent : urgent_groups[engine_channel[8:5]];
+
+  // An urgent refill that waits for the write-back of its own channel gets that write at once. An
+  // engine read of the same bank yields, so the write is neither posted nor kept behind another read.
+  assign refill_behind = refill_valid && refill_urgent
+                      && ((s4_write && s4_channel == refill_channel)
+                          || (post_valid[refill_channel[0]] && post_channel[refill_channel[0]] == refill_channel));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_waited <= 1'b0;
+    end else begin
+      engine_waited <= engine_valid && !grant_engine;
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_write[bank] = s4_write && s4_channel[0] == 1'(bank);
@@ -81,6 +106,8 @@ module txbm_context (
     if (post_valid[engine_channel[0]] && post_channel[engine_channel[0]] == engine_channel) engine_clear = 1'b0;
     if (bank_forced[engine_channel[0]]) engine_clear = 1'b0;
     if (refill_valid && refill_channel == engine_channel) engine_clear = 1'b0;
+    if (engine_yield) engine_clear = 1'b0;
+    if (refill_behind && engine_channel[0] == refill_channel[0]) engine_clear = 1'b0;
     if (s1_valid && s1_channel == refill_channel) refill_clear = 1'b0;
     if (s2_valid && s2_channel == refill_channel) refill_clear = 1'b0;
     if (s3_valid && s3_channel == refill_channel) refill_clear = 1'b0;

@@ -46,7 +46,11 @@ module txbm_refill #(
   // CONTEXT PIPELINE
   output logic                  request_valid,
   output logic [8:0]            request_channel,
+  output logic                  request_urgent,
   input  logic                  request_ready,
+  output logic [15:0]           urgent_groups,     // registered summary of eligible urgent channels
+  input  logic [8:0]            engine_channel,    // channel of the engine's waiting operation
+  output logic                  engine_urgent,     // has an eligible urgent copy
   input  logic                  s1_valid,
   input  logic                  s1_refill,
   input  logic [8:0]            s1_channel,
@@ -126,6 +130,7 @@ module txbm_refill #(
   logic [CHANNELS-1:0] stopped_q;    // rows are discarded until the channel is set up again
   logic [511:0]        eligible;
   logic [511:0]        candidate;    // eligible, and urgent when the next grant is urgent
+  logic [511:0]        hurry;        // eligible and urgent
 
   // PICK
   logic [15:0][4:0] channel_pointer;     // last grant in each group
@@ -136,7 +141,6 @@ module txbm_refill #(
   logic        urgent_mode;
   logic        next_urgent;
   logic        group_urgent;             // the loaded group holds urgent channels only
-  logic        request_urgent;
   txbm_pkg::pick_t group_pick;
   logic        next_valid;               // group chosen for the next load
   logic [15:0] next_grant;
@@ -145,6 +149,8 @@ module txbm_refill #(
   logic [3:0]  group_q;
   logic        group_valid;
   logic [31:0] group_request;
+  logic [31:0] group_hurry_request;
+  logic [31:0] group_hurry_bits;         // loaded channels that are urgent
   logic [4:0]  group_pointer;
   logic        group_again;
   logic [31:0] waiting;                  // channel in the request register, not yet busy
@@ -276,6 +282,8 @@ module txbm_refill #(
     eligible[CHANNELS-1:0] = ready_q & ((~busy_q & segment_free) | (single_q & segment_empty & urgent_q));
     candidate = '0;
     candidate[CHANNELS-1:0] = eligible[CHANNELS-1:0] & (urgent_q | {CHANNELS{!next_urgent}});
+    hurry = '0;
+    hurry[CHANNELS-1:0] = eligible[CHANNELS-1:0] & urgent_q;
   end
 
   assign copy_dropping = dropping_q;
@@ -299,7 +307,7 @@ module txbm_refill #(
     group_hurry = '0;
     for (int group = 0; group < GROUPS; group++) begin
       group_any[group] = |eligible[32*group +: 32];
-      group_hurry[group] = |(eligible[32*group +: 32] & urgent_q[32*group +: 32]);
+      group_hurry[group] = |hurry[32*group +: 32];
     end
   end
 
@@ -341,6 +349,7 @@ module txbm_refill #(
   logic        mode_q;
 
   assign hurry_open = summary_hurry & ~hurry_taken;
+  assign urgent_groups = summary_hurry;
   assign hurry_pick = txbm_pkg::pick_next({16'd0, hurry_open}, {16'd0, next_after});
   assign plain_pick = txbm_pkg::pick_next({16'd0, summary_any}, {16'd0, next_after});
   assign urgent_mode = hurry_pick.found;
@@ -355,16 +364,21 @@ module txbm_refill #(
   end
 
   // Credits: the request register, S1 to S3 and the queue. The fifth is left to urgent picks.
-  assign request_open = !request_valid || request_ready;
+  // An urgent pick replaces a plain request that is not admitted in this cycle. The plain channel
+  // is not yet busy, so it stays eligible and is picked again later, and an urgent copy never
+  // waits behind a plain request that its own channel holds back.
+  assign request_open = !request_valid || request_ready || (group_urgent && !request_urgent);
   assign pick_room = request_open && credits_used < (group_urgent ? 4'd5 : 4'd4);
   assign group_advance = !group_valid || pick_room || (mode_q && !group_urgent);
 
   always_comb begin
     group_request = '0;
+    group_hurry_request = '0;
     group_pointer = '0;
     for (int group = 0; group < 16; group++) begin
       if (next_grant[group]) begin
         group_request = group_request | candidate[32*group +: 32];
+        group_hurry_request = group_hurry_request | hurry[32*group +: 32];
         group_pointer = group_pointer | channel_pointer[group];
       end
     end
@@ -428,6 +442,7 @@ module txbm_refill #(
       next_group <= group_pick.index[3:0];
       next_urgent <= urgent_mode;
       group_bits <= group_request & ~waiting_next;
+      group_hurry_bits <= group_hurry_request;
       group_urgent <= next_urgent;
       if (pick && group_again) begin
         channel_after <= channel_pick.after;
@@ -439,10 +454,12 @@ module txbm_refill #(
     end
   end
 
+  // A channel picked from a plain load still carries its own urgency, because the group stage
+  // grants a group in plain mode while the urgent summary leaves it out for an earlier copy.
   always_ff @(posedge clk) begin
     if (pick) begin
       request_channel <= pick_channel;
-      request_urgent <= group_urgent;
+      request_urgent <= |(channel_pick.grant[31:0] & group_hurry_bits);
     end
   end
 
@@ -452,11 +469,17 @@ module txbm_refill #(
 
   logic [511:0] s1_decoded;
   logic [511:0] f3_decoded;
+  logic [511:0] engine_decoded;
 
   assign s1_decoded = txbm_pkg::channel_decode(s1_channel);
   assign f3_decoded = txbm_pkg::channel_decode(f3_channel);
+  assign engine_decoded = txbm_pkg::channel_decode(engine_channel);
   assign s1_hit = s1_decoded[CHANNELS-1:0];
   assign f3_hit = f3_decoded[CHANNELS-1:0];
+
+  always_ff @(posedge clk) begin
+    engine_urgent <= |(eligible[CHANNELS-1:0] & urgent_q & engine_decoded[CHANNELS-1:0]);
+  end
 
   // COPIES IN FLIGHT
   // Copies of one channel are found by comparing its number with the queue entries and the copy
@@ -774,9 +797,10 @@ module txbm_refill #(
         busy_q[channel] <= admit_hit || (e_hit && e_merge) || (busy_q[channel] && !(f4_hit && !f4_early && !f4_late));
         single_q[channel] <= !admit_hit && ((e_hit && e_single) || (f4_hit && f4_late_single && !f4_early)
                                             || (single_q[channel] && !f4_hit));
-        urgent_q[channel] <= !(admit_hit || (e_hit && e_merge) || drop_hit || (f4_hit && f4_set_drop) || stop_hit)
-                          && (urgent_q[channel]
-                              || (consume_hit && busy_q[channel] && !dropping_q[channel] && !stopped_q[channel]));
+        urgent_q[channel] <= !(drop_hit || (f4_hit && f4_set_drop) || stop_hit)
+                          && ((urgent_q[channel] && !admit_hit)
+                              || (consume_hit && (busy_q[channel] || admit_hit)
+                                  && !dropping_q[channel] && !stopped_q[channel]));
         dropping_q[channel] <= (dropping_q[channel] || drop_hit || (f4_hit && f4_set_drop))
                             && !(f4_hit && f4_clear_drop);
         stopped_q[channel] <= (stopped_q[channel] || stop_hit) && !restart_hit;
