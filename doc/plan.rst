@@ -331,11 +331,12 @@ keeps three flags per channel for this:
      - at admission; in F4 of a copy, otherwise
    * - urgent
      - when the reader sends a data word of the channel while the channel is
-       busy and neither dropping nor stopped, and no drop or ``STOP`` for it
-       comes in the same cycle
-     - at admission, in S4 of a landing that copies a page of the channel,
-       when the channel starts dropping (an underrun, or an abort marker or
-       skip in F4), and by ``STOP``
+       busy or its refill operation is admitted, and the channel is neither
+       dropping nor stopped, and no drop or ``STOP`` for it comes in the same
+       cycle
+     - at admission unless a word is sent in that cycle, when the channel
+       starts dropping (an underrun, or an abort marker or skip in F4), and
+       by ``STOP``
 
 Admission wins over an F4 of the same channel in the same cycle. Single
 therefore means that exactly one copy is in flight and that it holds a
@@ -382,12 +383,19 @@ Urgent copies
 -------------
 
 The urgent flag marks a channel that is requested faster than its copies
-complete. A channel at the per-channel limit is sent a word every eight
-cycles, and once a copy stays in flight for eight cycles or more, every
-copy of such a channel sets the flag for the next one. A channel that is
-requested once per calendar round finds a copy in flight at a request only
-when a landing started that copy just before, and it loses the flag at its
-next admission. A dropping or stopped channel is never urgent.
+complete. A copy is admitted in one cycle and its channel stays busy until
+F4, at least seven cycles later. A channel at the per-channel limit is sent
+a word every eight cycles, so one of its words always falls in those eight
+cycles, and every copy of such a channel sets the flag for the next one.
+The flag first counted only the busy cycles, and a copy that went straight
+through F1 then left a word in its admission cycle uncounted. The next copy
+was plain, and behind the urgent copies of three other channels it
+committed 25 cycles after its channel became eligible (``test=limit_drawn``,
+seed 5). A landing that copies its page keeps the flag, so the copy after a
+frame's first row stays urgent as well. A channel that is requested once
+per calendar round finds a copy in flight at a request only when a landing
+started that copy just before, and it loses the flag at its next admission.
+A dropping or stopped channel is never urgent.
 
 Urgent copies come first at every step where copies wait:
 
@@ -404,7 +412,14 @@ Urgent copies come first at every step where copies wait:
   at the limit that was not urgent at that moment went without a pick for
   over 20 cycles (``test=limit``, seed 1).
 * The grant of an urgent group loads only the group's eligible urgent
-  channels, and the channel stage picks among them as usual.
+  channels, and the channel stage picks among them as usual. A plain grant
+  loads every eligible channel of its group and marks the urgent ones, so
+  an urgent channel picked from it is still requested as urgent. While the
+  summary leaves a group out, a second urgent channel of that group is
+  often picked this way.
+* An urgent pick replaces a plain request that waits in the request
+  register and is not admitted in that cycle. The plain channel is not busy
+  yet, so it stays eligible and is picked again later.
 * Operations in the request register, S1 to S3 and the copy queue take
   credits. A plain pick needs fewer than four taken, an urgent pick fewer
   than five, and a landing's copy fewer than three. The copy queue has five
@@ -483,58 +498,86 @@ context pipeline:
    * - *E* + 11 to *E* + 14
      - F4, the commit
 
-The loop therefore takes at most 14 cycles, which meets all three cases.
-Three things can add to it:
+The loop therefore takes at most 14 cycles when nothing waits ahead of it.
+Two things can add to it:
 
-* Each older copy ahead of it that is urgent or belongs to its own channel
-  adds up to 3 cycles, one start of F1 every two cycles plus the bank phase.
-  A second copy counts the first copy of its channel here. A plain copy
-  that an urgent copy has sent back from F1 to the queue can hold the fifth
-  credit until F1 takes the next operation, which the same 3 cycles cover.
-* The context pipeline admits nothing for a channel in S1 to S4 or with a
-  posted write. An engine operation of the channel admitted in *E* + 3
-  delays the admission by 4 cycles, 5 when its write-back is posted and 6
-  when the post has to wait a cycle. A forced write-back of another channel
-  in the same context bank holds the admission one cycle more.
-* A plain request that waits in the request register for its own admission,
-  by the same rule, holds the urgent pick back as long.
+* Each older urgent copy ahead of it in F1 adds up to 3 cycles, one start of
+  F1 every two cycles plus the bank phase. A plain copy that an urgent copy
+  has sent back from F1 to the queue can hold the fifth credit until F1
+  takes the next operation, which the same 3 cycles cover.
+* The admission wait *W*, from *E* + 4 to the admission. The context
+  pipeline admits nothing for a channel in S1 to S4 or with a posted write.
+  From *E* + 1 an engine operation of the channel yields until the copy is
+  admitted. In its first cycle it yields to the registered group summary,
+  which shows the copy's group, and after that to a lookup of its own
+  channel's eligible urgent copy, which the refill registers a cycle late.
+  Another channel of the group loses at most its first cycle. Only an engine
+  operation admitted in *E* or earlier can therefore hold the copy, and its
+  S4 comes in *E* + 4 at the latest. While an urgent request waits for the
+  write-back of its own channel, in S4 or posted, an engine read of that
+  context bank yields, so the write goes in that cycle and the copy is
+  admitted by *E* + 5. A forced write-back of another channel in the same
+  bank adds at most one cycle, so *W* is at most 2. A plain request in the
+  request register never holds an urgent pick back, because the pick
+  replaces it.
 
-We call the sum of the last two the admission wait.
+The calendar takes one request every two cycles, so at most four channels
+can be at the limit. Their requests fall in distinct even cycles, and each
+frees a row every 16 cycles, so their copies become eligible in distinct
+even cycles. Every copy of these channels is urgent, except the first after
+start-up or a drop. For a copy that becomes eligible in *E*:
+
+* The request register holds one request, and the group stage takes the
+  groups with urgent channels in round-robin order, not in the order in
+  which they became eligible. The copy can therefore wait in the register
+  behind the copies of the other three channels, each of which leaves it
+  once its own admission wait is over.
+* A copy of another channel that became eligible 16 or more cycles earlier
+  has started F1 before this copy reaches it, so at most one copy of each
+  other channel is ahead, three in all. A second copy becomes eligible 16
+  cycles after the first copy of its channel, which has committed before
+  the second reaches F1.
+* Copies reach F1 four cycles after their admission, in admission order.
+  The first of a run of copies can wait 2 cycles (a plain read in F2 and
+  the bank phase) and each later one starts 3 cycles after the one before.
+
+We counted every placement of the other three channels' eligibility
+cycles, every admission wait of 0 to 2 cycles and every order of picks.
+The longest loop is 19 cycles. It comes when copies of the other three
+channels became eligible 6, 4 and 2 cycles before the copy, one of them
+waited 2 cycles, and F1 starts the four of them 3 cycles apart behind a
+plain read.
 
 .. list-table::
    :header-rows: 1
 
-   * - case
-     - *B* at most
-     - met with
-   * - a row inside a frame
-     - 23 cycles
-     - one older copy ahead and an admission wait of up to 6 cycles, or two
-       and up to 3 cycles
-   * - first row after a last row of two words
-     - 19 cycles
-     - no older copy ahead and an admission wait of up to 5 cycles, or one
-       and up to 2 cycles
-   * - first row after a last row of one word
-     - 15 cycles
-     - no older copy ahead and an admission wait of at most 1 cycle
+   * - other channels at the limit
+     - longest loop, no admission wait
+     - every *W* at most 1
+     - at most 2
+   * - none
+     - 14
+     - 15
+     - 16
+   * - one
+     - 15
+     - 16
+     - 17
+   * - two
+     - 16
+     - 17
+     - 18
+   * - three
+     - 17
+     - 18
+     - 19
 
-Plain copies in the queue and in F1 add nothing to the 14 cycles, so under
-full load a channel at the limit keeps its rows inside a frame unless its
-copy meets an engine operation of its own channel and a held plain request
-together. The calendar takes one request every two cycles, so at most four
-channels can be at the limit. The bound leaves open these cases, each of
-which can cost one idle result between two frames, or an underrun inside a
-frame in the last one:
-
-* an engine operation of the same channel (a fetch or a landing, one of each
-  for every read of the channel) admitted just before the first row's copy
-  is requested, after a last row of one word, or with a posted write-back
-  after a last row of two words;
-* a plain request held in the request register at that moment, in the same
-  two cases;
-* several channels at the limit whose rows become eligible within a few
-  cycles of each other, or both of the above inside a frame.
+The bound of 23 cycles inside a frame therefore holds for every row of the
+four channels, and so does the bound of 19 cycles for a first row after a
+last row of two words. After a last row of one word, the 15 cycles hold for
+a channel that is alone at the limit with waits of at most one cycle, or
+with one other channel and no wait. Otherwise such a frame end can still
+cost one idle result between two frames.
 
 Fetch
 -----
@@ -1503,6 +1546,50 @@ landed 260 to 1,280 ns before the request::
 With the second copy and urgent copies (sections Rows held and Urgent
 copies) it passes at seeds 1 to 20, and so do ``limit`` and ``workload``.
 The idle results of ``limit`` all lie behind link records.
+
+``limit_fixed`` and ``limit_drawn`` run four channels of ``CLASS`` 0x0000_0214
+at the limit. On the RTL of commit 96e939e they aborted inside frames at
+seeds 10 (``limit_fixed``), 5 and 6 (``limit_drawn``) of 1 to 20::
+
+    BENCH FAIL at 4545.725 ns: channel 96 request at 4539.475 ns: abort at word 178 of frame 1 at the per-channel limit, where every request must get data (its data landed at 1823.870 ns, 2172 cycles before the request)
+
+A trace of that case showed a plain copy of channel 96. Its request waited
+four cycles in the request register behind a landing of the same channel,
+with the urgent copies of the other three channels behind it, and in F1
+those three went first. The copy would have committed 25 cycles after the
+channel became eligible, and the request two words later found the segment
+empty. The copy was plain because the channel's word sent in the admission
+cycle of its previous copy had not set the urgent flag. With the admission rules of
+section Per-channel limit we measured the loop of every copy of the four
+channels in a local copy of the RTL that records eligibility and commit,
+over seeds 1 to 20 of both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - urgent copies, longest loop
+     - plain copies, longest loop
+     - runs with an abort
+   * - commit 96e939e
+     - 99,811, 21 cycles
+     - 1,050, 26 cycles
+     - 3 of 40
+   * - with the mend
+     - 100,749, 16 cycles
+     - 162, 19 cycles
+     - 0 of 40
+
+The plain copies left are the first ones of each channel after start-up.
+A local copy of the testbench that puts the four channels in one group
+(channels 0 to 3), or in two (94 to 97), gives no abort at seeds 1 to 20
+of either run, with urgent loops of at most 16 and 19 cycles. ``limit_fixed``
+still fails at seeds 11 and 19 on the testbench's own check of its host
+model, which answered a read after 358 and 355 ns against a latency of 315
+and 310 ns, with no idle or abort result. The same check fails on the
+earlier RTL. The twelve sign-off runs pass at seeds 1 to 3, and
+``fetch_waits`` passes at seed 1 and fails at seeds 2 and 3 with the same
+figures as before.
 
 With the checks of the run record Four new bench checks, on the RTL of
 commit 4e97cf4, 210 of the 240 runs at seeds 1 to 20 pass:
