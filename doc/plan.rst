@@ -542,8 +542,9 @@ start-up or a drop. For a copy that becomes eligible in *E*:
   the bank phase) and each later one starts 3 cycles after the one before.
 
 We counted every placement of the other three channels' eligibility
-cycles, every admission wait of 0 to 2 cycles and every order of picks.
-The longest loop is 19 cycles. It comes when copies of the other three
+cycles, every admission wait of 0 to 2 cycles and every order of picks
+(``model/copy_loop_bound.py``). The longest loop is 19 cycles, and with
+waits of up to 3 cycles it would be 25. It comes when copies of the other three
 channels became eligible 6, 4 and 2 cycles before the copy, one of them
 waited 2 cycles, and F1 starts the four of them 3 cycles apart behind a
 plain read.
