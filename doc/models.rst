@@ -95,8 +95,8 @@ they hold their depth at all times while backlogged, the sum of the depths
 must stay within 128 pages, and the sum of the depths beyond each channel's
 first within ``DEEP_LIMIT``.
 
-Each row below is a testbench run on the RTL (``test=class_row_N``, seeds 1
-to 10, host latency drawn for each run between 400 and 800 cycles, 40-frame
+Each row below is a testbench run on the RTL of commit a408cca
+(``test=class_row_N``, seeds 1 to 10, host latency drawn for each run between 400 and 800 cycles, 40-frame
 chains with a link record in about one record of ten, every channel requested
 in turn every 2 cycles). Its frames are long enough for the full-rate rule of
 the interface at that channel count, counted by the shortest frame at 1,640
@@ -120,13 +120,14 @@ and no idle result beyond the link allowance. The 512-channel row runs on a
      - 64 to 1,518
      - 10 of 10
      - none
-     - 118 to 128
+     - 117 to 128, with ``FREE_EMPTY`` counting
    * - 256
      - 0x0000_2001 (1, 32, 2)
      - 76
      - 64 to 1,518
-     - 10 of 10, and 10 of 10 at 512 channels
-     - none
+     - 10 of 10; 9 of 10 at 512 channels
+     - at 512 channels seed 1 (1 / 0, behind a link record on a depth-1
+       channel)
      - 89 to 112
    * - 128
      - 0x0000_3001 (1, 32, 3)
@@ -168,24 +169,19 @@ and no idle result beyond the link allowance. The 512-channel row runs on a
      - 0x0000_0214 (20, 128, 0)
      - 76
      - 1,640 to 2,048
-     - 7 of 10
-     - seeds 5 (22 / 2), 7 (71 / 1) and 8 (2 / 0)
+     - 10 of 10
+     - none
      - 56 to 68
 
-Two rows miss the full rate on the RTL:
-
-* At 128 channels no class fits. Depth 1 covers at most 1,024 cycles at a
-  frame boundary with ``trigger`` 3. Depth 2 needs 128 pages beyond each
-  channel's first, one more than ``DEEP_LIMIT`` can hold, and about 156
-  landed pages at 800 cycles of latency. A trial with 0x0000_0002 and
-  ``DEEP_LIMIT`` 127 passed 5 of 10, every miss a link gap of 1,024 cycles
-  while landings waited for free pages. Inside a frame, a depth-1 read of one
-  16-byte unit leaves only two words of cover, and a read that follows it is
-  issued too late for a latency near 800 cycles.
-* At 4 channels the data has landed long before the miss. A row that holds
-  one word, or a copy that waits behind the landings of its own channel and
-  the copies of the other three, is not staged within the refill's bound
-  (plan, Per-channel limit).
+The 128-channel row misses the full rate on the RTL, and no class fits it.
+Depth 1 covers at most 1,024 cycles at a frame boundary with ``trigger`` 3.
+Depth 2 needs 128 pages beyond each channel's first, one more than
+``DEEP_LIMIT`` can hold, and about 156 landed pages at 800 cycles of
+latency. A trial with 0x0000_0002 and ``DEEP_LIMIT`` 127 passed 5 of 10,
+every miss a link gap of 1,024 cycles while landings waited for free pages.
+Inside a frame, a depth-1 read of one 16-byte unit leaves only two words of
+cover, and a read that follows it is issued too late for a latency near 800
+cycles.
 
 At 64 channels the earlier setting 0x0000_0102 with ``DEEP_LIMIT`` 76 passed
 4 of 10: a depth-2 channel ran dry at a frame whose last read was one unit

@@ -1,0 +1,176 @@
+Fetch waits, the copy bound and the class table on the RTL
+==========================================================
+
+This record continues record 28 on the defects seen at the ports. Three
+changes are made: the engine's sweep now reaches every channel that waits
+for a frame start or a drop fetch, every copy of a channel at the
+per-channel limit is urgent with an admission wait of at most 2 cycles, and
+the full-rate rule counts each channel by its shortest frame, with every row
+of the class table run on the RTL. All runs use Verilator 5.046 with the
+bench binary unless a row says otherwise.
+
+Fetch waits
+-----------
+
+``test=fetch_waits`` missed the interface's bound of CHANNELS x 25 cycles by
+4 to 46 cycles on the RTL of commit cadfddc. A probe in a local copy of the
+engine counted, for every promoted fetch, the cycles from its check to its
+issue and what held it (seeds 1 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cadfddc
+     - commit 175e726
+   * - promotions
+     - 537 to 590
+     - 678 to 827
+   * - mean wait, cycles
+     - 26.8 to 29.3
+     - 13.1 to 16.6
+   * - wait cycles without FIFO room
+     - 15,370 to 15,783 of 15,529 to 15,914
+     - 10,137 to 13,081, most of them in the start-up, before the first
+       reads return
+   * - promotions that waited 0 cycles
+     - not counted
+     - 70 to 76%
+
+The FIFO was full for two thirds of the run, so a promoted fetch waited for
+the next read to end, and the picks took the entries freed during the
+sweep's rest. The failing channels (379, 315, 323 and 347, seeds 2 and 5)
+were a different case. A second probe on channel 379 (seed 2) showed it
+waiting for its first fetch from cycle 8,034 while the start limit came and
+went every few cycles. When the sweep reached it (cycle 10,294) the limit
+was off, so the sweep passed it, and the pick missed it in the short windows
+in which it was eligible::
+
+    cyc 10294 ch379 state 5 ... start_full 0 limited 0 eligible 0 ... sweep_q 379
+    cyc 10295 ch379 state 5 ... start_full 0 limited 0 eligible 1 ... sweep_q 380
+    cyc 10296 ch379 state 5 ... start_full 0 limited 0 eligible 0 ... sweep_q 381
+
+The first change (two FIFO entries that picks leave to promoted fetches,
+which also go ahead of doorbell commands) left the same four channels over
+the bound. Commit 175e726 therefore stops the sweep at every channel that
+waits, held back or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test=fetch_waits``, seeds 1 to 20
+     - cadfddc
+     - 175e726
+   * - waits over CHANNELS x 25
+     - at 9 of seeds 1 to 10
+     - none
+   * - longest wait, before the exclusions
+     - 9,794 cycles (seed 1)
+     - 9,247 cycles
+   * - ends on its watchdog (40,000 ns)
+     - 8 of 10
+     - 11 of 20
+
+The watchdog ends are the test's own length under this load, and are left
+to the testbench. ``workload``, ``short_frames`` and ``limit`` passed at
+seeds 1 to 10 and the twelve sign-off runs at seeds 1 to 3 on 175e726. The
+bound rests on these runs: a promoted fetch can still wait for a FIFO entry
+for as long as no read returns, so W has no bound of its own while the FIFO
+stays full.
+
+Copies at the per-channel limit
+-------------------------------
+
+``limit_drawn`` (seed 5) traced cycle by cycle: channel 96's copy was
+plain, because both of its words fell outside the busy cycles that set the
+urgent flag (one in the admission cycle). Its request then waited five
+cycles in the request register behind a landing of its own channel, while
+the urgent copies of channels 0, 192 and 383 waited behind it, and F1 sent
+it back to the queue three times. It had not committed 24 cycles after it
+became eligible, and the request at cycle 3,634 found the segment empty.
+
+Commit f31497d makes a word in the admission cycle set the flag, keeps the
+flag through a plain group load and a landing that copies its page, lets an
+urgent pick replace a plain request that is not admitted, makes engine
+operations yield to an urgent copy of their own channel, and holds an
+engine read of a context bank while an urgent request waits for its own
+channel's write-back. The plan's section Per-channel limit derives the new
+bound: an admission wait of at most 2 cycles and a loop of at most 19 cycles
+with four channels at the limit (``model/copy_loop_bound.py``; 25 cycles if
+the wait were 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, seeds 1 to 20
+     - 96e939e
+     - f31497d
+   * - ``limit_drawn``
+     - 18 pass (aborts at seeds 5 and 6)
+     - 20 pass
+   * - ``limit_fixed``
+     - 17 pass (abort at seed 10; host check at 11 and 19)
+     - 18 pass (host check at 11 and 19)
+   * - longest urgent / plain loop, both tests (probe)
+     - 21 / 26 cycles (99,811 / 1,050 copies)
+     - 16 / 19 cycles (100,749 / 162 copies)
+
+The host check at seeds 11 and 19 is the testbench's own host answering a
+read later than the latency it was set to, with no idle or abort result.
+
+Class table on the RTL
+----------------------
+
+Every row of the Models document's table is now a test (``class_row_N``,
+testbench commit 2612c09), judged by the restated rule: frames long enough
+for the row's share counted by the shortest frame at 1,640 cycles, and idle
+results only behind link records on channels deeper than 1, within 820
+cycles a link. The check was seen to fail with the allowance set to 0
+(``class_row_16``, seed 4: 6 mismatches against a pass). Seeds 1 to 10, host
+latency drawn between 400 and 800 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - 96e939e
+     - a408cca
+   * - 512 (512-channel build)
+     - 10 of 10
+     - 10 of 10
+   * - 256
+     - 10 of 10; 9 of 10 at 512 channels
+     - 10 of 10; 9 of 10 at 512 channels (seed 1, one idle result behind a
+       link record on a depth-1 channel)
+   * - 128, 0x0000_3001
+     - 2 of 10
+     - 2 of 10
+   * - 64, 0x0000_0102 / 76
+     - 5 of 10
+     - 4 of 10 (175e726)
+   * - 64, 0x0000_0103 / 127
+     - 10 of 10
+     - 19 of 20, pool at 128 pages
+   * - 32, 16, 8
+     - 10 of 10 each
+     - 10 of 10 each
+   * - 4, 0x0000_0214
+     - 6 of 10
+     - 10 of 10
+
+At 128 channels no class fits the 128-page pool, and the row stays a miss
+(Models, Table for other channel counts). The earlier misses at 32 channels
+came from 64-byte frames, which the restated rule does not cover at that
+channel count.
+
+Layout
+------
+
+Run m29 is ``make cts`` and ``make stage-grt`` of main at 96e939e (the
+engine of cadfddc, before the changes above), 8 threads. Run m30 is
+``make cts`` of a408cca.
+
+What was not run
+----------------
+
+TODO
