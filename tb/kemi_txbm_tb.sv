@@ -2870,6 +2870,7 @@ module kemi_txbm_tb;
     int list [$];
     int dropping = 0;
     real limit;
+    real stopped;
 
     for (int k = 0; k < 8; k++)
       reg_write(REG_CLASS0 + k, classes[k]);
@@ -2909,12 +2910,15 @@ module kemi_txbm_tb;
       // waits for them. Its SETUP is sent again after each SETUP_REJECT, and only the new chain's
       // header owes a read.
       stop(channel);
+      stopped = $realtime;
       watch_fetches(4);
       limit = $realtime + 20000.0;
       while (channel_outstanding[channel] != 0 || done_next[channel] < stop_required[channel]) begin
         watch_fetches(1);
         give_up_after(limit, $sformatf("the reads of channel %0d to end after STOP", channel));
       end
+      $display("fetch waits: round %0d, channel %0d had its reads and records %0.0f cycles after STOP, %0d reads outstanding",
+               round, channel, ($realtime - stopped) / core_period, host_outstanding);
       cut_chain(channel, frame_count[channel]);
       start_chain(channel, head);
       add_frame(channel, $urandom_range(1, 400));
@@ -2939,11 +2943,13 @@ module kemi_txbm_tb;
     calendar_on = 0;
     for (int c = 0; c < channels; c++)
       stop(c);
+    stopped = $realtime;
     limit = $realtime + 20000.0;
     while (doorbells.size() > 0 || host_outstanding != 0) begin
       cycles(16);
       give_up_after(limit, "the reads to end after STOP");
     end
+    $display("fetch waits: every channel stopped, the last read ended %0.0f cycles after the first STOP", ($realtime - stopped) / core_period);
     limit = $realtime + 3000.0 * core_period;
     cycles(200);
     while (!aborts_reported() && $realtime < limit)
@@ -2963,7 +2969,8 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers", "rules", "fetch_waits", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
+      "backpressure", "registers", "rules", "deep_dropped", "class_row_128", "class_row_32": watchdog_ns = 40000.0;
+      "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       default: watchdog_ns = 30000.0;
     endcase
     case (test_name)
