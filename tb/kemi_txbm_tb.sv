@@ -889,15 +889,25 @@ module kemi_txbm_tb;
 
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
   // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
-  // with reads returning after a latency fixed for the run between 400 and 800 cycles. Once every
-  // channel has sent data, the four leave the calendar, keeping their pages, and the others must
-  // get data on every request.
+  // with reads returning after a latency fixed for the run, up to 800 cycles. Once every channel
+  // has sent data, the four leave the calendar and keep their pages. From one calendar period
+  // later every request of the others must get data.
   task automatic run_deep_dropped();
     int deep [$];
     int list [$];
+    int latency;
+    int pages_before;
     int pages_peak;
-    int latency = $urandom_range(400, 800);
+    int pages_ticket;
+    int free_ticket;
+    logic [31:0] value;
+    logic [31:0] free_empty;
+    real limit;
+    real first_setup;
+    real dropped;
 
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = $urandom_range(0, 800);
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0220);   // depth 32, 128-byte chunks
@@ -907,22 +917,34 @@ module kemi_txbm_tb;
       list.push_back(c);
     calendar_round_robin(list, 2);
     calendar_on = 1;
+    // A link before 11% of frames makes one record in ten a link
+    first_setup = $realtime;
     for (int c = 0; c < channels; c++) begin
       if (c inside {deep})
         setup(c, 1, chain_of_bytes(c, 12000, 1518, 1518, 0), 1, 0);
       else
-        setup(c, 0, chain_of_bytes(c, 600, 64, 1518, 10), 1, 0);
+        setup(c, 0, chain_of_bytes(c, 600, 64, 1518, 11), 1, 0);
       cycles(8);
     end
-    warm_up(channels, 6000);
 
-    // The new calendar starts at the end of a round of the old one
+    // Drop at the first edge after the last channel's first word
+    limit = $realtime + 12000.0 * core_period;
+    while (started_channels < channels) begin
+      cycles(1);
+      give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
+    end
+    #0.1;
+    dropped = $realtime;
+    for (int p = 0; p < calendar_length; p++)
+      if (calendar_channel[p] inside {deep})
+        calendar_valid[p] = 0;
+
+    // The others close up at the end of the round, so that none is requested sooner than one
+    // period of the shorter calendar.
     list.delete();
     for (int c = 0; c < channels; c++)
       if (!(c inside {deep}))
         list.push_back(c);
-    @(posedge clk_core);
-    #0.1;
     while (calendar_position != 0) begin
       @(posedge clk_core);
       #0.1;
@@ -930,13 +952,37 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
 
-    full_rate_window(12000, pages_peak);
-    $display("deep channels dropped: latency %0d cycles, %0d data, %0d idle and %0d abort results, peak of %0d pages in use",
-             latency, window_data, window_idle, window_abort, pages_peak);
+    // The full-rate rule holds from one period of the old calendar after the drop
+    while ($realtime < dropped + real'(2 * channels) * core_period)
+      cycles(1);
+    pages_ticket = reg_post(REG_PAGES);
+    free_ticket = reg_post(REG_FREE_EMPTY);
+    window_named = 4;
+    window_start(12000);
+    reg_wait(pages_ticket, value);
+    pages_before = int'(value[15:8]);
+    reg_wait(free_ticket, free_empty);
+    window_finish(pages_peak);
+    window_named = 0;
+    reg_read(REG_FREE_EMPTY, value);
+    free_empty = value - free_empty;
+    reg_read(REG_DEEP_PAGES, value);
+    if (value > DEEP_LIMIT_RESET)
+      fail($sformatf("DEEP_PAGES reads %h with DEEP_LIMIT at %h", value, DEEP_LIMIT_RESET));
+    $display("deep channels dropped: latency %0d cycles, drop %0.0f cycles after the first SETUP, %0d abort results outside the window",
+             latency, (dropped - first_setup) / core_period, slot_abort_total - window_abort);
+    $display("deep channels dropped: %0d data, %0d idle and %0d abort results in the window, peak of %0d pages in use before it and %0d in it, FREE_EMPTY %0d in it, DEEP_PAGES %0d",
+             window_data, window_idle, window_abort, pages_before, pages_peak, free_empty, value);
     calendar_on = 0;
     cycles(16);
     check_counters(0);
-    check_full_rate("deep channels dropped");
+    // Reads that queue behind each other on R may pass a short latency, so the host is held to
+    // the rule's 800 cycles instead.
+    if (host_delay_worst > 800.0 * core_period)
+      fail($sformatf("bench: deep channels dropped: a read was answered after %0.1f ns", host_delay_worst));
+    if (window_idle != 0 || window_abort != 0)
+      fail($sformatf("deep channels dropped: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
+                     window_idle, window_abort, window_cycles));
   endtask
 
   // ROWS OF THE CLASS TABLE

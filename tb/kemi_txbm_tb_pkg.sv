@@ -282,6 +282,7 @@ package kemi_txbm_tb_pkg;
   longint window_idle;
   longint window_idle_linked;
   longint window_abort;
+  int window_named = 0;               // idle and abort results of the window still to be failed one by one
 
   // QUEUE MANAGER
   logic [63:0] doorbells [$];
@@ -903,6 +904,11 @@ package kemi_txbm_tb_pkg;
       if (counted) begin
         window_idle++;
         gap_idles[channel]++;
+        if (window_named > 0) begin
+          window_named--;
+          fail($sformatf("%s: idle %s frame %0d (%0d bytes) in the full-rate window", where, slot_open[channel] ? "inside" : "before",
+                         frame, frame < frame_count[channel] ? frame_length[channel][frame] : 0));
+        end
       end
       if (!slot_open[channel] && !stopped)
         check_staged(where, "idle", channel, frame, 0, request_time);
@@ -920,6 +926,11 @@ package kemi_txbm_tb_pkg;
       slot_abort_total++;
       if (counted)
         window_abort++;
+      if (counted && window_named > 0 && slot_open[channel]) begin
+        window_named--;
+        fail($sformatf("%s: abort at word %0d of frame %0d (%0d bytes) in the full-rate window, %s", where, word, frame,
+                       frame_length[channel][frame], word_landing(channel, frame, word, request_time)));
+      end
       if (!slot_open[channel]) begin
         fail($sformatf("%s: abort outside a frame (next frame %0d)", where, frame));
         return;
