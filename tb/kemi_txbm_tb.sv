@@ -642,12 +642,13 @@ module kemi_txbm_tb;
     expect_reg(REG_DEEP_PAGES, 32'(deep_pages), what);
   endtask
 
-  // The full-rate rule assumes host reads that return within the host latency, so a slower host
-  // model would void the check.
+  // The full-rate rule assumes host reads that return within 800 cycles, so a slower host model
+  // would void the check. The host is held to the rule rather than to its own latency, because
+  // reads that come faster than R can return them queue past a latency below 800 cycles.
   function automatic void check_full_rate(string what);
-    if (host_delay_worst > host_latency + 0.5)
-      fail($sformatf("bench: %s: a read was answered after %0.1f ns, more than the host latency of %0.1f ns",
-                     what, host_delay_worst, host_latency));
+    if (host_delay_worst > real'(RULE_LATENCY) * core_period + 0.5)
+      fail($sformatf("bench: %s: a read was answered after %0.1f ns, more than the %0d cycles of the full-rate rule",
+                     what, host_delay_worst, RULE_LATENCY));
     if (window_idle != window_idle_linked || window_abort != 0)
       fail($sformatf("%s: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
                      what, window_idle - window_idle_linked, window_abort, window_cycles));
@@ -890,6 +891,8 @@ module kemi_txbm_tb;
     $display("FIGURE limit_underruns %0d", window_abort);
     $display("FIGURE limit_idles %0d", window_idle);
     $display("limit: %0d of %0d idle results between frames with link records between them", window_idle_linked, window_idle);
+    $display("limit: host latency %0.0f cycles, slowest read answered after %0.0f cycles", host_latency / core_period,
+             host_delay_worst / core_period);
     check_full_rate("limit");
   endtask
 
@@ -1020,7 +1023,7 @@ module kemi_txbm_tb;
     check_counters(0);
     // Reads that queue behind each other on R may pass the drawn latency, so the host is held
     // to the rule's 800 cycles instead.
-    if (host_delay_worst > 800.0 * core_period)
+    if (host_delay_worst > real'(RULE_LATENCY) * core_period + 0.5)
       fail($sformatf("bench: class row for %0d channels: a read was answered after %0.1f ns", count, host_delay_worst));
     if (window_idle != window_idle_linked || window_abort != 0)
       fail($sformatf("class row for %0d channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
@@ -1226,7 +1229,7 @@ module kemi_txbm_tb;
       // the host is held to the rule's 800 cycles here instead.
       host_delay_worst = 0.0;
       full_rate_window(1024, pages_peak);
-      if (host_delay_worst > 800.0 * core_period)
+      if (host_delay_worst > real'(RULE_LATENCY) * core_period + 0.5)
         fail($sformatf("bench: group %0d beside held channels: a read was answered after %0.1f ns", group, host_delay_worst));
       if (window_idle != window_idle_linked || window_abort != 0)
         fail($sformatf("group %0d beside held channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",

@@ -444,7 +444,8 @@ module kemi_txbm_tb_host (
 
   // Reads queued behind each other on R would come back later than the host latency. Under
   // host_deadline the front read starts early once a later start would make some read's last
-  // beat late.
+  // beat late. Only reads already taken are counted, so reads that arrive faster than R returns
+  // them can still pass the latency.
   function automatic bit read_due();
     int queued = 0;
     if (!host_deadline)

@@ -261,8 +261,9 @@ package kemi_txbm_tb_pkg;
   int host_outstanding = 0;
   int host_outstanding_peak = 0;
   real header_landed [longint unsigned];   // latest header beat taken at the port, by line
-  bit host_deadline = 0;             // every read returns within host_latency, queueing included
+  bit host_deadline = 0;             // the front read starts early when a read taken would be late
   real host_delay_worst = 0.0;       // ns from a read's acceptance to its last beat, refused beats left out
+  localparam int RULE_LATENCY = 800;   // core cycles, host reads under the full-rate rule
   localparam int READS_MAX = 256;
 
   // FRAMER CALENDAR
