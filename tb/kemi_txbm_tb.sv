@@ -3048,7 +3048,7 @@ module kemi_txbm_tb;
       "class_row_512": run_class_row(512, 32'h0000_1001, 76, 64, 1518);
       "class_row_256": run_class_row(256, 32'h0000_2001, 76, 64, 1518);
       "class_row_128": run_class_row(128, 32'h0000_3001, 76, 64, 1518);
-      "class_row_64": run_class_row(64, 32'h0000_0102, 76, 128, 1518);
+      "class_row_64": run_class_row(64, 32'h0000_0103, 127, 128, 1518);
       "class_row_32": run_class_row(32, 32'h0000_0203, 76, 256, 1518);
       "class_row_16": run_class_row(16, 32'h0000_0205, 76, 512, 1518);
       "class_row_8": run_class_row(8, 32'h0000_0210, 120, 1024, 1518);
