@@ -715,6 +715,7 @@ module kemi_txbm_tb;
     bit reached;
     logic [31:0] value;
     real limit;
+    real window_from;
 
     host_latency = full_rate_latency();
     host_deadline = 1;
@@ -754,6 +755,7 @@ module kemi_txbm_tb;
     // Inside the window the host stops the deep channels. Three are requested at and after the
     // STOP, and the last is left with its frame open.
     window_start(2000);
+    window_from = $realtime;
     reg_read(REG_DEEP_PAGES, value);
     if (value > DEEP_LIMIT_RESET)
       fail($sformatf("DEEP_PAGES reads %h with DEEP_LIMIT at %h", value, DEEP_LIMIT_RESET));
@@ -779,8 +781,9 @@ module kemi_txbm_tb;
     // The last deep channel starts again at its cut frame's record, on three frames of 1,518 bytes,
     // with one request in four. It is requested only once its new data has landed, and must still
     // close the frame that STOP left open. Such a channel supplies 1 byte a cycle, its share of the
-    // calendar, so from its first word on every request must get data, at frame boundaries too. A
-    // fetch decided just before the STOP still reaches AXI, and SETUP is rejected until it is
+    // calendar. It is newly backlogged, so the full-rate promise covers it from one calendar period
+    // after its first word, and from then on every request must get data, at frame boundaries too.
+    // A fetch decided just before the STOP still reaches AXI, and SETUP is rejected until it is
     // complete, so the host first waits for the channel's reads to end.
     restarted = deep[3];
     limit = $realtime + 3000.0;
@@ -801,6 +804,7 @@ module kemi_txbm_tb;
     end
     cycles(50);
     full_rate_from[restarted] = restart_first[restarted];
+    full_rate_settle[restarted] = real'(calendar_length) * core_period;
     boost_channel = restarted;
 
     window_finish(pages_peak);
@@ -832,9 +836,13 @@ module kemi_txbm_tb;
       cycles(16);
       give_up_after(limit, $sformatf("the restarted channel %0d to send its frames", restarted));
     end
+    $display("stalled channels: window of %0d cycles from %0.3f ns, channel %0d set up again at %0.3f ns, first word at %0.3f ns",
+             window_length, window_from, restarted, restart_time[restarted], full_rate_first[restarted]);
     boost_channel = -1;
     full_rate_from[restarted] = -1;
     full_rate_started[restarted] = 0;
+    full_rate_settle[restarted] = 0.0;
+    full_rate_first[restarted] = -1.0;
 
     calendar_on = 0;
     cycles(16);

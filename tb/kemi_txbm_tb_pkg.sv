@@ -124,6 +124,8 @@ package kemi_txbm_tb_pkg;
   real last_request [MAX_CHANNELS];  // latest request judged, or -1
   int full_rate_from [MAX_CHANNELS]; // frame from which every request must get data, or -1
   bit full_rate_started [MAX_CHANNELS];
+  real full_rate_settle [MAX_CHANNELS];   // ns from the first word of full_rate_from to the promise
+  real full_rate_first [MAX_CHANNELS];    // request of that first word, or -1
   int started_channels;
   longint slot_data_total;
   longint slot_idle_total;
@@ -434,6 +436,8 @@ package kemi_txbm_tb_pkg;
     last_request[channel] = -1.0;
     full_rate_from[channel] = -1;
     full_rate_started[channel] = 0;
+    full_rate_settle[channel] = 0.0;
+    full_rate_first[channel] = -1.0;
     first_fetches[channel].delete();
     gap_idles[channel] = 0;
     done_next[channel] = 0;
@@ -883,6 +887,13 @@ package kemi_txbm_tb_pkg;
     end
   endfunction
 
+  // FULL-RATE START
+  function automatic bit full_rate_owed(int channel, real request_time);
+    if (full_rate_first[channel] >= 0.0 && request_time >= full_rate_first[channel] + full_rate_settle[channel])
+      full_rate_started[channel] = 1;
+    return full_rate_started[channel];
+  endfunction
+
   // Judges one served request for channel at its response edge.
   function automatic void slot_result(int channel, logic valid, logic abort, logic [63:0] data, logic sop, logic eop,
                                       logic [2:0] bytes, real request_time, bit counted);
@@ -954,7 +965,7 @@ package kemi_txbm_tb_pkg;
         check_staged(where, "idle", channel, frame, 0, request_time);
       if (slot_open[channel])
         fail($sformatf("%s: idle inside frame %0d at word %0d%s", where, frame, word, stopped ? ", the first request after STOP" : ""));
-      else if (full_rate_started[channel] && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
+      else if (full_rate_owed(channel, request_time) && !stopped && frame < frame_count[channel] && gap_start[channel] >= 0.0
                && !link_gap_allowed(channel, frame, request_time))
         fail($sformatf("%s: idle before frame %0d, where every request must get data, %0.0f cycles after the last word before it, with %0d link records between",
                        where, frame, (request_time - gap_start[channel]) / core_period, frame_links[channel][frame]));
@@ -970,7 +981,8 @@ package kemi_txbm_tb_pkg;
         fail($sformatf("%s: abort outside a frame (next frame %0d)", where, frame));
         return;
       end
-      if (full_rate_started[channel] && !stopped)
+      // The full-rate promise holds from one calendar period after the channel's first word
+      if (full_rate_owed(channel, request_time) && !stopped)
         fail($sformatf("%s: abort at word %0d of frame %0d, where every request must get data (%s)",
                        where, word, frame, word_landing(channel, frame, word, request_time)));
       else if (underrun_only_when_dry[channel] && !stopped)
@@ -1059,8 +1071,9 @@ package kemi_txbm_tb_pkg;
       end
     end
 
-    if (full_rate_from[channel] >= 0 && frame >= full_rate_from[channel])
-      full_rate_started[channel] = 1;
+    if (full_rate_from[channel] >= 0 && frame >= full_rate_from[channel] && full_rate_first[channel] < 0.0)
+      full_rate_first[channel] = request_time;
+    void'(full_rate_owed(channel, request_time));
     count_first_fetch(channel, frame, word, request_time);
 
     length = frame_length[channel][frame];
