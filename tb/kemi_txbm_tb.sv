@@ -844,9 +844,16 @@ module kemi_txbm_tb;
     full_rate_settle[restarted] = 0.0;
     full_rate_first[restarted] = -1.0;
 
+    // Pages of a dropped frame are freed by the refill without a request, in a time that is not
+    // fixed, so DEEP_PAGES gets the same bound as after STOP.
     calendar_on = 0;
-    cycles(16);
-    expect_reg(REG_DEEP_PAGES, 32'd0, "DEEP_PAGES with the deep channels stopped or parked");
+    limit = $realtime + 4000.0;
+    do begin
+      cycles(16);
+      reg_read(REG_DEEP_PAGES, value);
+    end while (value != 0 && $realtime < limit);
+    if (value != 0)
+      fail($sformatf("DEEP_PAGES reads %h with the deep channels stopped or parked, 4,000 ns after the calendar stopped", value));
     check_channels();
     check_counters(0);
   endtask
