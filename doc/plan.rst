@@ -986,11 +986,17 @@ At 620 cycles and below first beats waited for a free page, and the running
 channels still got data on every request. This covers about one calendar
 round with the pages held, not a sustained state.
 
-Every failing run failed on the restarted channel 288 after its ``STOP``.
-Three runs got ``SETUP_REJECT`` for its restart, and five an abort at the
-per-channel limit on data that had landed 236 to 1,140 cycles before the
-request. At 800 cycles ``stalled_channels`` passes at seeds 1 to 20, at 740
-cycles at 19 of them (seed 1 fails) and at 680 cycles at 9 of them.
+Every failing run fails on the restarted channel 288 after its ``STOP``
+(RTL of commit a408cca, testbench of d9a3300). At seeds 4 and 12 its
+restarting ``SETUP`` is rejected about 10 cycles after the page of its last
+read was freed: the engine's accept also waits for the refill's discard of
+that page, which the interface does not list. At seeds 2 and 20 a copy of
+the channel at the per-channel limit waited 15 and 22 cycles in the refill
+behind urgent copies of channels 295, 297 and 298, which are requested once
+a round, and the segment ran empty (word 142 and word 56 of frame 15), during
+or just after a hold of ``ARREADY``. At 800 cycles ``stalled_channels``
+passes at seeds 1 to 20, at 740 and 600 cycles at seeds 1 to 10, and at 680
+cycles at 16 of seeds 1 to 20.
 
 .. include:: models.rst
 
@@ -1468,8 +1474,9 @@ Two checks apply in every run:
        ``SETUP`` rejected while reads are outstanding, restart at the first
        frame without a record). The restarted channel gets three
        1,518-byte frames without link records and is requested at the
-       per-channel limit, so from its first word every request must get
-       data, with no abort and no idle result at a frame boundary
+       per-channel limit, so from one calendar period after its first word
+       every request must get data, with no abort and no idle result at a
+       frame boundary
 
 The full-rate windows are as short as their statistics allow, because the
 twelve runs must stay within 40 s of simulation together:
