@@ -122,9 +122,10 @@ abort, and the rest of that frame is dropped. The channel then continues with
 the next frame, which starts with ``sop``. A channel that drops a frame gets
 its next read, and a channel at a frame start its header read or first
 fetch, within CHANNELS x 25 core cycles under any load. Cycles in which
-fetching is stopped (a completion stall, or a read queue held full by the AR
-channel) and cycles in which the engine takes a last or header beat from R
-are not counted. A frame can also be aborted by the
+fetching is stopped (a completion stall, a read queue held full by the AR
+channel, or ``axi_rready`` at 0, as while a landing waits for a free page) and
+cycles in which the engine takes a last or header beat from R are not
+counted. A frame can also be aborted by the
 block, after a read error or a fabric reset, as described below. Every abort
 appears on the slot interface as one abort result in place of a data word,
 and only for a frame whose ``sop`` word was sent.
