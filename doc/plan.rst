@@ -741,10 +741,13 @@ register, a read queue entry, a FIFO entry and the channel's own operations
 in S1 to S4. In ``test=fetch_waits`` (seeds 1 to 6) 70 to 76% of promotions
 waited 0 cycles and 9 to 12% more than 8, almost all for a FIFO entry, with a
 mean of 13 to 17 cycles that the long waits of the start-up, before the
-first reads return, dominate. The interface states CHANNELS x 25, which
-seeds 1 to 20 met (longest wait 9,247 cycles at 384 channels, before the
-exclusions). The figure rests on those runs: W has no bound of its own while
-the FIFO stays full. Without the limits the sustained
+first reads return, dominate. Long waits come when no read ends: at seed
+28 the head of the R channel waited for a free page for about 6,000 of the
+7,000 cycles of channel 323's wait, and reads ended once in about 88 cycles.
+No channel can fetch then, so the interface leaves the cycles with
+``axi_rready`` at 0 out of its bound of CHANNELS x 25. Outside them the
+figure rests on the runs: W has no bound of its own while the FIFO stays
+full. Without the limits the sustained
 workload collapsed at start-up in the testbench: new frames and dropping
 channels filled the FIFO, continuing frames ran dry, and each underrun added
 a dropping channel. A data read with header counts as a fetch of a
