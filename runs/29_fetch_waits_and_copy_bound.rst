@@ -71,12 +71,30 @@ waits, held back or not.
      - 8 of 10
      - 11 of 20
 
-The watchdog ends are the test's own length under this load, and are left
-to the testbench. ``workload``, ``short_frames`` and ``limit`` passed at
-seeds 1 to 10 and the twelve sign-off runs at seeds 1 to 3 on 175e726. The
-bound rests on these runs: a promoted fetch can still wait for a FIFO entry
-for as long as no read returns, so W has no bound of its own while the FIFO
-stays full.
+The watchdog ends were the test's own length under this load: complete
+runs take 35 to 57 us, and the test now has a watchdog of 120 us (testbench
+commit a3faa11), with which seeds 1 to 20 pass. ``workload``,
+``short_frames`` and ``limit`` passed at seeds 1 to 10 and the twelve
+sign-off runs at seeds 1 to 3 on 175e726.
+
+At seeds 21 to 60, seeds 28 and 58 still missed the bound by 7 cycles
+(9,607 counted), on dropping channels 323 and 379. A trial with a sweep rest
+of 12 cycles missed at seed 48 instead, so the rest was left at 16. A probe
+of seed 28 (channel 323, waiting from cycle 5,177, reached by the sweep at
+cycle 15,965) showed the sweep crossing 130 channels in 10,800 cycles. In
+the 5,000 cycles from 5,750 the FIFO held 253 reads, a beat waited on R in
+every cycle, and only 57 reads ended. The beats that waited were data beats
+whose landing had no free page (``page_wait``)::
+
+    PS cyc 5750 sweep_q 241 fifo 253 loads 586 beats 4265 ...
+    PS cyc 10750 sweep_q 285 fifo 253 loads 643 beats 9265 ...
+    PQ cyc 5000 held beats: pend_error 53 drain 0 header 34 data 0 last 46 other 1968
+    PQ cyc 11000 held beats: pend_error 59 drain 0 header 78 data 0 last 76 other 7565
+
+("other" counts the page waits.) No channel can fetch while the pool is
+empty and the FIFO full, and the block then holds ``axi_rready`` at 0. The
+interface (commit 5e5bb3f) leaves those cycles out of the bound, as it
+already does for host latency, and the testbench's check counts them.
 
 Copies at the per-channel limit
 -------------------------------
@@ -115,8 +133,35 @@ the wait were 3).
      - 21 / 26 cycles (99,811 / 1,050 copies)
      - 16 / 19 cycles (100,749 / 162 copies)
 
-The host check at seeds 11 and 19 is the testbench's own host answering a
-read later than the latency it was set to, with no idle or abort result.
+The host check at seeds 11 and 19 was the testbench's own host answering a
+read later than the short latency it was set to, because reads queued
+behind each other on R. The check now holds the host to the rule's 800
+cycles (testbench commit 78d5736), and both tests pass at seeds 1 to 20.
+
+Restarted channel at 680 cycles of host latency
+-----------------------------------------------
+
+``stalled_channels`` with ``+host_latency_cycles=680`` failed at 8 of seeds
+1 to 20 on a408cca. Six of the failures were aborts at word 4 of the
+restarted channel's first frame: its first copies after the restart are
+plain, as the plan states. The interface promises data from one calendar
+period after a channel's first word, so the test now judges the restarted
+channel from then (testbench commit of branch ``stalled-680``). Four
+failures remain, at seeds 2, 4, 12 and 20, and they are defects of the
+block:
+
+* seeds 4 and 12: ``SETUP_REJECT`` for the restart, judged about 10 cycles
+  after the page of the channel's last read was freed. The engine's accept
+  also waits for the refill's discard of that page (``x3_busy``), which the
+  interface does not list among the conditions of rest;
+* seeds 2 and 20: an abort at word 142 and word 56 of frame 15, with the
+  data on chip 2,571 and 444 cycles before. The copy waited 15 and 22 cycles
+  in the refill behind the urgent copies of channels 295, 297 and 298, which
+  are requested once a round, during or just after the test's hold of
+  ``ARREADY``. Why those channels were urgent was not found.
+
+At 600 and 740 cycles (seeds 1 to 10) and at the default latency (seeds 1
+to 20) the test passes.
 
 Class table on the RTL
 ----------------------
