@@ -76,8 +76,9 @@ Rate classes
 The eight ``CLASS`` registers reset to 0x0000_1001 (depth 1, 32-byte
 chunks, trigger 1). Program them before the first ``SETUP`` and give each
 channel the class of its rate and frame size. A deeper class than a channel
-needs takes pages from the other channels. Two settings have been run on the
-RTL at 384 channels:
+needs takes pages from the other channels. The specification's class table
+gives a setting for each channel count, and each has been run on the RTL.
+The two most used are:
 
 .. list-table::
    :header-rows: 1
@@ -92,26 +93,33 @@ RTL at 384 channels:
      - 0x0000_0214
      - 20, 128 bytes, not used
 
-The results are given in the specification, section Bench results. On the
-sustained workload the block reaches the full slot rate: ``test=workload``
-gave 5,000 data words in 10,000 cycles (2.0 cycles a word) with no idle or
-abort result at seeds 1 to 20 on the RTL of commit cadfddc, and 65-byte
-frames on every channel (``test=short_frames``) did the same. These cases
-still give idle or abort results on that RTL (seeds 1 to 10 of each run):
+The results are given in the specification, section Bench results, and
+each row of the class table is run on the RTL (specification, section Table
+for other channel counts). On the sustained workload the block reaches the
+full slot rate: ``test=workload`` gave 5,000 data words in 10,000 cycles
+(2.0 cycles a word) with no idle or abort result at seeds 1 to 10 on the RTL
+of commit a408cca, and 65-byte frames on every channel
+(``test=short_frames``) did the same. Four channels at the per-channel
+limit (class 0x0000_0214) gave data on every request at seeds 1 to 20, with
+the host latency fixed for the run or drawn for each read. These cases still
+give idle or abort results on that RTL:
 
-* four channels at the per-channel limit (class 0x0000_0214) with a host
-  latency of 240 to 800 cycles, at 1 seed with one latency per run and 2
-  with a latency drawn for each read;
-* the class table's row for 128 channels at 7 seeds, and for 32 channels at
-  4 seeds (idle results only);
+* the class table's row for 128 channels (0x0000_3001) at 8 of seeds 1 to
+  10, since no class fits that share in the 128-page pool;
+* the row for 64 channels (0x0000_0103, ``DEEP_LIMIT`` 127) at 1 of seeds
+  1 to 20, a link gap of 1,024 cycles against the 820 allowed;
+* the row for 256 channels on a 512-channel build at 1 of seeds 1 to 10, an
+  idle result behind a link record on a depth-1 channel;
 * the restarted channel of ``test=stalled_channels`` with host reads after
-  680 cycles, at 11 of 20 seeds.
+  680 cycles, at 4 of seeds 1 to 20: two aborts at the per-channel limit,
+  and two ``SETUP_REJECT`` records for a restart sent about 10 cycles after
+  the channel's last page was freed, which the host has to send again.
 
-Deep channels that stop getting slots and starve the others were seen on an
-earlier RTL, and the bench's run of that case (four depth-32 channels leave
-the calendar) passed at seeds 1 to 10 without reproducing it. The other rows
-of the class table in the specification, section Class table, come from the
-reference model alone and have not been run on the RTL.
+Deep channels that stop getting slots, with the others at the reset class,
+gave no idle or abort result in 100 runs between 0 and 800 cycles of host
+latency, although the pool reached 128 pages at every latency below 760
+cycles. The 64-channel row holds the pool at 128 pages, so it leaves no page
+for a channel that stops being requested.
 
 Port timing
 -----------
