@@ -808,10 +808,13 @@ seed 3, against 43 at depth 20, because both links fall in the channels'
 first frames. With the earlier window of 2,000 requests, seeds 1 to 9 left 0, 0, 42, 0, 1, 0, 14, 24 and 8
 idle results, each behind a link (0, 0, 43, 0, 1, 0, 16, 27 and 8 before the
 changes of section Reads outstanding). The interface's full-rate rule
-therefore allows a channel deeper than 1 at the per-channel limit to run dry
-between two frames with link records between them, for at most 820 cycles a
-link record between the last word of one frame and the first of the next,
-and ``test=limit`` checks each idle result against that bound.
+therefore allows any channel deeper than 1 to run dry between two frames
+with link records between them, for at most 820 cycles a link record
+between the last word of one frame and the first of the next. A channel
+with a smaller share holds its depth ahead for longer, but a link can still
+fall where its pages have gone (16 channels of 0x0000_0205 showed such idle
+results within the bound). ``test=limit`` and the class rows check each idle
+result against that bound.
 
 Page budget
 ===========
