@@ -603,11 +603,12 @@ else follows from the state:
        (*n*\ +2), segment macro read and data check (*n*\ +3)
    * - refill
      - pick into the request register, urgent channels first and under the
-       credits, context accept (C0), context read with the channel's write
-       row and flags (C1), decision with context write-back and page release
-       (C2), copy queue in age order, F1 with its one-cycle spacing and bank
-       hold, segment write (F3, waits while the slot read holds the macro),
-       row-valid commit (F4)
+       credits, an urgent pick in place of a waiting plain request, context
+       accept (C0) with landings yielding to urgent copies, context read
+       with the channel's write row and flags (C1), decision with context
+       write-back and page release (C2), copy queue in age order, F1 with
+       its one-cycle spacing and bank hold, segment write (F3, waits while
+       the slot read holds the macro), row-valid commit (F4)
    * - context
      - one context word (head, tail) per channel, empty flags in flops, page
        links, free list. A request whose channel is in C1 or C2 waits, and a
@@ -649,31 +650,43 @@ last half of its frame and C1 saw the channel neither dropping nor stopped.
 A double copy, the last half, an abort marker and a release without a copy
 hold both rows. A channel is eligible for a first copy when its head page
 has work, it is not busy and its segment has a free row, and for a second
-copy when it is single, its segment is empty and it is neither dropping nor
-stopped. The channel in the request register is not eligible. C1 takes the
-reader's write row, and the other row when a copy of the channel is in the
-queue or F1 to F4. It also decides a double copy: the segment is empty, no
-other copy is in flight, the page's first half is next and neither half is
-lost.
+copy when it is single and urgent and its segment is empty. The channel in
+the request register is not eligible for a pick. C1 takes the reader's
+write row, and the other row when a copy of the channel is in the queue or
+F1 to F4. It also decides a double copy: the segment is empty, no other
+copy is in flight, the page's first half is next and neither half is lost.
 
 Urgent copies
 -------------
 
-A data word sent while the channel is busy, neither dropping nor stopped,
-and with no drop or ``STOP`` of it in the same cycle, sets urgent.
-Admission, an underrun, an abort marker committed in F4 and ``STOP`` clear
-it, and a clear wins over a set in the same cycle. The pick loads the
-request register when it is free or admitted in that cycle. While any
-eligible channel is urgent it picks round-robin among those only, and only
-while fewer than ``URGENT_CREDITS`` are taken, otherwise round-robin among
-all eligible channels while fewer than ``PLAIN_CREDITS`` are taken. The
-credits count the request register, C1, C2 and the copy queue at the start
-of the cycle. A copy leaving C2 goes straight into F1 when F1 is free and
-the queue empty, and an urgent copy also when no urgent copy and no copy of
-its channel is queued and F1 holds a plain copy of the other channel, which
+A data word sets urgent when it is sent while the channel is busy or in
+the cycle in which a copy of the channel is admitted, the channel is neither
+dropping nor stopped, and no drop or ``STOP`` of it comes in the same cycle.
+An underrun, an abort marker committed in F4 and ``STOP`` clear the flag and
+win over a set. Admission clears it unless a word is sent in that cycle.
+
+The pick loads the request register when it is free or admitted in that
+cycle. While any eligible channel is urgent it picks round-robin among those
+only, while fewer than ``URGENT_CREDITS`` are taken, and an urgent pick also
+replaces a plain request that is not admitted in that cycle. Otherwise it
+picks round-robin among all eligible channels while fewer than
+``PLAIN_CREDITS`` are taken. A request is urgent when its own channel is.
+The credits count the request register, C1, C2 and the copy queue at the
+start of the cycle.
+
+A copy leaving C2 goes straight into F1 when F1 is free and the queue
+empty, and an urgent copy also when no urgent copy and no copy of its
+channel is queued and F1 holds a plain copy of the other channel, which
 goes back to the head of the queue. Otherwise it joins the queue, and an
 urgent copy marks the queued copies of its channel urgent. F1 takes the
 oldest urgent entry, else the oldest.
+
+A landing or ``SETUP`` yields to an eligible urgent copy, including one in
+the request register. In its first cycle it yields to such a copy of either
+channel, which stands for the copy's group, and after that to one of its
+own channel. The model takes both from the flags at the start of the cycle,
+where the RTL registers them a cycle earlier. The yield lengthens the waits
+of landings (section Checks below).
 
 The model's context pipeline has three places for refill operations
 (request register, C1 and C2) against the RTL's four (request register, S1
@@ -733,25 +746,39 @@ Checks
   released by a copy that has not left F1.
 * Copies in flight. At most two operations of a channel are past admission,
   busy is set while any is, and single only while exactly one is.
-* Urgent. A dropping or stopped channel is never urgent.
+* Urgent. A dropping or stopped channel is never urgent. A copy is
+  requested as urgent when a word of its channel was sent while an earlier
+  copy of the channel was in flight, counted from the copies in the
+  pipeline and from the cycle of their admission, and no admission, drop or
+  ``STOP`` of the channel has come since. The plan's loop bound rests on
+  this (section Per-channel limit). A copy of the model in which a landing
+  clears urgent, as a landing that copied its page did in the RTL before,
+  fails here after 13 cycles. A word of channel 0 sent while its double
+  copy commits sets the flag, the landing of its next page clears it, and
+  the copy of that page is requested as plain. A copy in which admission
+  clears urgent even when a word is sent in its cycle fails after 21
+  cycles. Neither copy is kept as a mutant.
 * Fetch level. When a depth-1 channel fetches, its staged rows and the rows
   of its copies in flight, counted from the copies themselves, are at most
   ``FETCH_LEVEL``.
-* Deadlock. A channel that is eligible for a copy is picked, and a landing
-  or ``SETUP`` is accepted by the context pipeline, in less than 6 cycles.
-  Rumur's own check cannot see a stall here, because the cycle rule is
-  always enabled. The bound was 4 before urgent picks and credits, and we
-  did not look for the smallest one that passes now.
+* Deadlock. A channel that is eligible for a copy is picked in less than 6
+  cycles, and a landing or ``SETUP`` is accepted by the context pipeline in
+  less than 10. Rumur's own check cannot see a stall here, because the cycle
+  rule is always enabled. The pick's bound was 4 before urgent picks and
+  credits, and we did not look for the smallest one that passes now. The
+  landing's bound of 10 is the smallest that passes, and 9 fails after 24
+  cycles.
 * Covers. Both forwarding paths used, a segment write waiting for the slot
   read, a copy and a landing waiting in the context pipeline, a row
   discarded while dropping, a drop ended by a frame-start row, an empty free
   list, a copy waiting in F1, a committed double copy, a second copy
-  admitted behind the first, an urgent pick, an urgent copy in the queue and
-  one that sends a plain copy back from F1. The marker run must reach a
-  staged marker and a marker waiting for the slot read, and the ``STOP`` run
-  a ``STOP`` with a copy in flight, a page released without a copy, a
-  ``SETUP`` held back by a copy in flight and a ``SETUP`` accepted after the
-  ``STOP``.
+  admitted behind the first, an urgent pick, an urgent pick that replaces a
+  plain request, a landing that yields to an urgent copy, an urgent copy in
+  the queue and one that sends a plain copy back from F1. The marker run
+  must reach a staged marker and a marker waiting for the slot read, and
+  the ``STOP`` run a ``STOP`` with a copy in flight, a page released without
+  a copy, a ``SETUP`` held back by a copy in flight and a ``SETUP`` accepted
+  after the ``STOP``.
 
 Runs and cuts
 -------------
@@ -802,8 +829,9 @@ The model leaves out:
 
 * the pick's four stages and its group summaries, including the rule that
   keeps a group out of the urgent summary while its grant is on the way
-* the merged landing, so no landing copies its page and the landing's
-  credit limit of three is not modelled
+* the merged landing, so no landing copies its page, and neither the
+  landing's credit limit of three nor the rule that such a landing keeps
+  urgent is modelled
 * F2 as a stage, the bank phase except as above, the frame-buffer writer and
   the AXI side
 * frames longer than a page, skipped frames (a frame whose first half is
@@ -813,11 +841,11 @@ The model leaves out:
   ``STOP`` sooner than in the RTL
 * more channels, and with them a copy queue deeper than one entry
   (finding M7)
-* the loop bound of the specification (section Per-channel limit). The
-  model's copy loop lacks the pick's stages, F2 and posted writes, so a
-  bound shown on it would say nothing about the 14 cycles, and its framer
-  may request a channel in any slot, where underruns are legal. No idle or
-  underrun property is stated.
+* the loop bound of the specification (section Per-channel limit) and the
+  admission wait *W* in it. The model's copy loop lacks the pick's stages,
+  F2 and posted writes, so a bound shown on it would say nothing about the
+  19 cycles, and its framer may request a channel in any slot, where
+  underruns are legal. No idle or underrun property is stated.
 
 Two channels sit in different context banks, so a C1 read and a C2 write to
 one single-port bank in the same cycle cannot occur in the model. With 512
@@ -825,7 +853,9 @@ channels they can (for example channels 0 and 2). The RTL posts a
 write-back that meets a read of its bank and holds back the channel until
 the posted write is done (core units, section Context pipeline). Posting
 does not reorder the operations of one channel, which is what the model
-checks, so the model is not changed for it.
+checks, so the model is not changed for it. For the same reason the model
+cannot reach the rule that an engine read of a bank yields while an urgent
+request waits for the write-back of its own channel in that bank.
 
 What we decided where the plan is silent
 ----------------------------------------
@@ -848,8 +878,8 @@ Each point below is a candidate for the plan's text.
   first cut let a dropping channel copy into a full segment, as the earlier
   model did, and a marker that started the drop with two rows staged then
   had the next frame's first row written over a staged row.
-* A clear of urgent wins over a set in the same cycle, for admission as for
-  a drop. The RTL does the same.
+* A drop or ``STOP`` wins over a set of urgent in the same cycle, and a set
+  wins over the clear at admission. The RTL does the same.
 * The second copy takes the other row while the first copy is in F4 as well,
   because C1 reads the status before that cycle's commit.
 * A double copy is decided from the segment and the copies in flight as C1
@@ -863,8 +893,9 @@ Findings
 The models found one gap in the plan (M1), one redundancy (M2) and one
 fault of the RTL (M6), and writing the pipeline model showed the context
 bank rule above. With two copies in flight and urgent copies the pipeline
-model found no fault of the new rules that it reaches. It cannot reach the
-copy queue's rules (M7), it does not need two of the rules (M8, M9), and
+model found no fault of the new rules that it reaches, and none with the
+urgency and admission rules of section Per-channel limit. It cannot reach
+the copy queue's rules (M7), it does not need two of the rules (M8, M9), and
 the plan gives two places for the drop check (M9). The models also
 reproduce the failures that the plan's decisions prevent. Each run of ``make model`` repeats them as mutants, which are
 copies of a model with one decision undone that must fail with the stated
@@ -904,9 +935,9 @@ M2: forwarding at *n*\ +2 and the same-cycle discard
 ----------------------------------------------------
 
 This is the design review's case C3. Either protection alone is enough. The
-model passes without the same-cycle discard (8,436,080 states, exactly the
+model passes without the same-cycle discard (9,482,224 states, exactly the
 states of ``pipeline``, so the discard is never used) and without forwarding
-at *n*\ +2 (8,158,528 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
+at *n*\ +2 (9,214,296 states). Without both (``pipeline_no_forward_n2_no_same_cycle_discard``) it
 serves a stale row:
 
 #. Channel 0 has sent row 0 of a frame, and row 1 is written to the segment
@@ -1040,7 +1071,7 @@ that every ``SETUP`` before the copy's commit is answered by
 
 The trace above is from the model before two copies in flight. The present
 ``STOP`` run has both channels at depth 1, and the mutant fails there after
-28 to 41 cycles, depending on how the threads share the search.
+28 to 42 cycles, depending on how the threads share the search.
 
 M7: the copy queue is out of the model's reach
 ----------------------------------------------
@@ -1077,22 +1108,23 @@ load phase of ``test=stalled_channels`` are the runs that fill the queue.
 M8: the second copy's drop condition is not needed in the model
 ---------------------------------------------------------------
 
-``pipeline_second_copy_while_dropping`` lets a dropping channel take a
-second copy and passes (8,436,080 states, the same as ``pipeline``). In the
-model a channel cannot start dropping while a copy that holds one row is in
-flight. That copy is the first half of a one-page frame, and it is admitted
-only after the previous frame's last half has been committed. The previous
-frame is then either still staged, so no underrun is possible, or closed.
-A marker starts a drop only at its own commit, and it is the second copy.
-The specification's reason for the rule needs a frame longer than a page and
-the release of a dropping channel's page without a copy, both of which the
-model leaves out. The rule stays, and the model does not confirm it.
+``pipeline_second_copy_while_dropping`` takes urgency out of the second
+copy's rule, so that a dropping channel can take a second copy, and passes
+(9,482,224 states, the same as ``pipeline``). In the model a channel cannot
+start dropping while a copy that holds one row is in flight. That copy is
+the first half of a one-page frame, and it is admitted only after the
+previous frame's last half has been committed. The previous frame is then
+either still staged, so no underrun is possible, or closed. A marker starts
+a drop only at its own commit, and it is the second copy. The
+specification's reason for the rule needs a frame longer than a page and the
+release of a dropping channel's page without a copy, both of which the model
+leaves out. The rule stays, and the model does not confirm it.
 
 M9: where the drop is sampled, and the abort marker's wait
 ----------------------------------------------------------
 
 ``pipeline_marker_not_held_in_f3`` lets an abort marker go through F3 while
-the slot read holds its macro, and passes (4,420,680 states). Under the rule
+the slot read holds its macro, and passes (4,570,624 states). Under the rule
 of section Forwarding and row-valid timing, where the commit checks the drop
 including a drop decided in that cycle, a marker that reaches F4 after an
 underrun is discarded whether it waited or not. A marker committed in the
@@ -1124,9 +1156,11 @@ short trace:
      - error
      - trace
    * - ``pipeline_second_copy_before_empty``
-     - a segment write over a staged row
-     - channel 0 holds one row, a one-row copy is in flight and the second
-       copy starts, taking the other row, which is the staged one
+     - a copy after a word sent in flight requested as plain
+     - the second copy needs neither urgency nor an empty segment. Channel 0
+       holds one row and a one-row copy is in flight when its second copy is
+       picked as plain. The word that empties the segment makes the channel
+       urgent while the request waits, and the request is admitted as plain
    * - ``pipeline_second_copy_same_row``
      - a segment write over a staged row
      - the second copy takes the reader's write row while the first copy is
@@ -1153,6 +1187,14 @@ The last one is the shortest trace of the model and a simple case for the
 testbench: a depth-1 channel with trigger 1 whose page lands into an empty
 segment must not fetch until a row has been read.
 
+With urgency in the second copy's rule, taking out the empty segment alone
+passes (9,482,224 states, the same as ``pipeline``). In the model a single
+channel becomes urgent only through the word that empties its segment, so
+``pipeline_second_copy_before_empty`` takes urgency out as well. The same
+rule failed on the model before the present urgency rules with a segment
+write over a staged row, because the second copy took the other row, which
+was the staged one.
+
 Runs
 ====
 
@@ -1163,9 +1205,20 @@ with Rumur 2025.02.02 (C compiled with ``-O2 -mcx16``), on three threads
 a run longer than 300 seconds fails. A run that stops at an error reaches it
 after a different number of states, and with a different trace length, each
 time, because the threads share the search. The trace length counts cycles
-from the start state. The figures below are from one run of ``make model``,
-which took 39 minutes in all on a machine shared with other work. The largest run, ``pipeline_stop``,
-stores 8.6 million states of 66 bytes, about 0.6 GB.
+from the start state.
+
+The figures below are from one run of ``make model``, which took 51 minutes
+in all on a machine shared with other work. The largest run, ``pipeline``,
+stores 9.5 million states of 68 bytes, about 0.65 GB. The same machine ran
+``pipeline_marker`` of the model before the present urgency rules in 112
+seconds, against the 88 seconds of the earlier record, so the main runs came
+close to the time limit. Rumur therefore runs with unpacked states and
+without scalarset schedules (``--pack-state off --scalarset-schedules
+off``), which took ``pipeline_marker`` from 120 to 109 seconds. A trace may
+then rename the pages between two steps. In that run of ``make model`` the
+mutant ``pipeline_second_copy_before_empty`` still expected the error of the
+earlier model. It failed with the error in the table, and the figures for
+it are from a run of that mutant alone with the expectation corrected.
 
 Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
 
@@ -1178,120 +1231,120 @@ Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
      - outcome
    * - ``staging``
      - 3,363,648
-     - 90
+     - 99
      - no error
    * - ``pipeline``
-     - 8,436,080
-     - 186
+     - 9,482,224
+     - 259
      - no error
    * - ``pipeline_marker``
-     - 4,593,552
-     - 88
+     - 4,761,864
+     - 109
      - no error
    * - ``pipeline_stop``
-     - 8,570,272
-     - 206
+     - 8,623,536
+     - 246
      - no error
    * - ``staging_engine_frees_aborted_pages``
-     - 832
+     - 679
      - 0.0
-     - a page with two owners after 13 cycles
+     - a page with two owners after 14 cycles
    * - ``staging_drain_misses_handshake``
-     - 97
+     - 125
      - 0.0
      - a read from before the core reset landed after 8 cycles
    * - ``staging_lost_frame_fetched_on``
-     - 882
+     - 866
      - 0.0
      - ``FRAME_DONE`` out of frame order after 13 cycles
    * - ``staging_kick_forgotten``
-     - 1,664,315
-     - 23
-     - deadlock after 47 cycles
+     - 339,868
+     - 4.5
+     - deadlock after 63 cycles
    * - ``pipeline_whole_entry_written_back``
-     - 651
+     - 1,048
      - 0.0
-     - a row lost after 11 cycles
+     - a row lost after 12 cycles
    * - ``pipeline_no_forward_from_n1``
-     - 374,901
-     - 5.7
-     - a stale row after 27 cycles
+     - 462,531
+     - 8.1
+     - a stale row after 26 cycles
    * - ``pipeline_context_no_wait``
-     - 652
+     - 631
      - 0.0
      - context does not match the chain after 11 cycles
    * - ``pipeline_copies_back_to_back``
-     - 14,162
-     - 0.2
-     - segment write register full after 17 cycles
+     - 40,045
+     - 0.7
+     - segment write register full after 16 cycles
    * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 176,865
-     - 2.7
+     - 185,192
+     - 3.4
      - a stale row after 26 cycles
    * - ``pipeline_no_same_cycle_discard``
-     - 8,436,080
-     - 186
+     - 9,482,224
+     - 233
      - no error
    * - ``pipeline_no_forward_n2``
-     - 8,158,528
-     - 180
+     - 9,214,296
+     - 255
      - no error
    * - ``pipeline_setup_during_copy``
-     - 670,147
-     - 12
-     - a row of the stopped chain committed after ``SETUP`` after 29 cycles
+     - 1,052,276
+     - 25
+     - a row of the stopped chain committed after ``SETUP`` after 42 cycles
    * - ``pipeline_second_copy_before_empty``
-     - 195,848
-     - 3.1
-     - a segment write over a staged row after 21 cycles
+     - 85,682
+     - 1.5
+     - a copy after a word sent in flight requested as plain after 20 cycles
    * - ``pipeline_second_copy_same_row``
-     - 170,434
-     - 2.5
+     - 204,834
+     - 3.8
      - a segment write over a staged row after 21 cycles
    * - ``pipeline_second_copy_while_dropping``
-     - 8,436,080
-     - 188
+     - 9,482,224
+     - 257
      - no error
    * - ``pipeline_busy_cleared_at_any_commit``
-     - 75,744
-     - 1.1
-     - busy clear while a copy is in flight after 21 cycles
+     - 34,953
+     - 0.6
+     - busy clear while a copy is in flight after 19 cycles
    * - ``pipeline_urgent_kept_while_dropping``
-     - 144,778
-     - 2.1
+     - 163,653
+     - 2.5
      - a dropping channel that is urgent after 20 cycles
    * - ``pipeline_urgent_kept_after_marker``
-     - 21,834
-     - 0.3
-     - a dropping channel that is urgent after 15 cycles
+     - 49,449
+     - 0.7
+     - a dropping channel that is urgent after 20 cycles
    * - ``pipeline_urgent_passes_own_channel``
-     - 8,436,080
-     - 186
+     - 9,482,224
+     - 240
      - no error
    * - ``pipeline_urgent_marks_no_older_copy``
-     - 8,436,080
-     - 193
+     - 9,482,224
+     - 245
      - no error
    * - ``pipeline_no_urgent_queue_entry``
-     - 8,436,080
-     - 180
+     - 9,482,224
+     - 238
      - no error
    * - ``pipeline_marker_not_held_in_f3``
-     - 4,420,680
-     - 84
+     - 4,570,624
+     - 98
      - no error
    * - ``pipeline_drop_sampled_in_f3``
-     - 4,593,552
-     - 86
+     - 4,761,864
+     - 102
      - no error
    * - ``pipeline_drop_sampled_in_f3_marker_not_held``
-     - 4,420,680
-     - 87
+     - 4,570,624
+     - 105
      - no error
    * - ``pipeline_trigger_counts_double_once``
-     - 933
+     - 305
      - 0.0
-     - a depth-1 fetch above its level after 10 cycles
+     - a depth-1 fetch above its level after 9 cycles
 
 The first cut of the staging model kept the lost-read flag of each frame
 number until the number was reused, and ran 25.9 million states in 471

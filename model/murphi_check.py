@@ -96,14 +96,14 @@ RUNS = [
     ], "row of the stopped chain committed after SETUP"),
 
     ("pipeline_second_copy_before_empty", PIPELINE, [
-        ("  return single[c] & segment_empty(c) & !status[c].drop & !stopped[c];",
+        ("  return single[c] & segment_empty(c) & urgent[c];",
          "  return single[c] & !status[c].drop & !stopped[c];"),
-    ], "over a staged row"),
+    ], "requested as plain"),
     ("pipeline_second_copy_same_row", PIPELINE, [
         ("      if other_after_s3[c] then c1_slot := 1 - c1_slot; end;", ""),
     ], "failed"),
     ("pipeline_second_copy_while_dropping", PIPELINE, [
-        ("  return single[c] & segment_empty(c) & !status[c].drop & !stopped[c];",
+        ("  return single[c] & segment_empty(c) & urgent[c];",
          "  return single[c] & segment_empty(c) & !stopped[c];"),
     ], "pass"),
     ("pipeline_busy_cleared_at_any_commit", PIPELINE, [
@@ -169,7 +169,10 @@ def run(name, model, replacements, expect, build, threads, memory):
         source = mutate(source, replacements)
     model_file = build / f"{name}.m"
     model_file.write_text(source)
-    options = ["--threads", str(threads), "--set-capacity", str(memory)]
+    # Unpacked states and no scalarset schedules save about a tenth of the time. A trace may then
+    # rename the pages between two steps.
+    options = ["--threads", str(threads), "--set-capacity", str(memory), "--pack-state", "off",
+               "--scalarset-schedules", "off"]
     if model == PIPELINE:
         # every cycle has an enabled input, so stalls are bounded by invariants instead
         options += ["--deadlock-detection", "off"]

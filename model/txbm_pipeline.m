@@ -8,7 +8,8 @@ const
   FETCH_LEVEL: 1;       -- rows staged or on their way at which a depth-1 channel may fetch
   ROWS: 2;              -- every frame is one page of two rows
   SEQS: 2;
-  WAIT_LIMIT: 6;        -- cycles any request may wait
+  WAIT_LIMIT: 6;        -- cycles an eligible channel may wait for its pick
+  ENGINE_WAIT_LIMIT: 10; -- cycles a landing or SETUP may wait, since it yields to urgent copies
   PLAIN_CREDITS: 2;     -- a plain pick needs fewer taken
   URGENT_CREDITS: 3;    -- an urgent pick needs fewer taken
   QUEUE: 3;             -- copy queue, one entry more than plain picks can fill
@@ -136,7 +137,8 @@ var
   stops: 0..STOPS;
   epoch: array[channel_t] of boolean;
   pick_wait: array[channel_t] of wait_t;
-  engine_wait: wait_t;
+  owed: array[channel_t] of boolean;     -- a word was sent while a copy was in flight, so the next copy is urgent
+  engine_wait: 0..ENGINE_WAIT_LIMIT;
   chain: array[channel_t] of record pages: array[0..DEPTH-1] of page_t; count: 0..DEPTH; end;
   staged_rows: array[channel_t] of 0..2;
   framer: array[channel_t] of record
@@ -168,14 +170,20 @@ begin
   return page[h].state = LANDED & page[h].copied < ROWS;
 end;
 
-function eligible(c: channel_t): boolean;
+-- the request register's channel counts here, as in the refill's eligible bits
+function wants_copy(c: channel_t): boolean;
 begin
-  if !has_work(c) | (picked.valid & picked.channel = c) then return false; end;
+  if !has_work(c) then return false; end;
   if !busy[c] then
     return !(status[c].rows[0].valid & status[c].rows[1].valid);
   end;
   -- second copy
-  return single[c] & segment_empty(c) & !status[c].drop & !stopped[c];
+  return single[c] & segment_empty(c) & urgent[c];
+end;
+
+function eligible(c: channel_t): boolean;
+begin
+  return wants_copy(c) & !(picked.valid & picked.channel = c);
 end;
 
 function in_context_pipeline(c: channel_t): boolean;
@@ -241,6 +249,23 @@ begin
   if f1.valid & f1.channel = c then n := n + copy_rows(f1); end;
   if write_stage.valid & write_stage.channel = c then n := n + copy_rows(write_stage); end;
   if set_stage.valid & set_stage.channel = c then n := n + copy_rows(set_stage); end;
+  return n;
+end;
+
+function operations(c: channel_t): 0..9;
+var n: 0..9;
+begin
+  n := 0;
+  if c1.valid & c1.refill & c1.channel = c then n := n + 1; end;
+  if c2.valid & c2.refill & c2.channel = c then n := n + 1; end;
+  for i := 0 to QUEUE - 1 do
+    if i < queue.count then
+      if queue.copies[i].channel = c then n := n + 1; end;
+    end;
+  end;
+  if f1.valid & f1.channel = c then n := n + 1; end;
+  if write_stage.valid & write_stage.channel = c then n := n + 1; end;
+  if set_stage.valid & set_stage.channel = c then n := n + 1; end;
   return n;
 end;
 
@@ -330,6 +355,7 @@ begin
     chain[c].count := 0;
     staged_rows[c] := 0;
     pick_wait[c] := 0;
+    owed[c] := false;
     undefine framer[c];
     framer[c].open := false;
     framer[c].next := 0;
@@ -408,7 +434,11 @@ var
   wait: boolean;
   op: copy_t;
   pick: 0..CHANNELS;
-  pick_urgent: boolean;
+  sent: boolean;
+  sent_channel: channel_t;
+  owed_before: array[channel_t] of boolean;
+  hurry: array[channel_t] of boolean;
+  engine_yield: boolean;
   taken: 0..8;
   any_urgent: boolean;
   oldest: 0..QUEUE;
@@ -446,6 +476,8 @@ begin
   for c: channel_t do
     dropping[c] := status[c].drop;
     ready[c] := eligible(c);
+    hurry[c] := wants_copy(c) & urgent[c];
+    owed_before[c] := owed[c];
     -- another operation of the channel in S1 to S3, the queue or F1 to F3, seen from F4
     other_busy[c] := (c1.valid & c1.refill & c1.channel = c) | (c2.valid & c2.refill & c2.channel = c) | past_s3(c);
     other_past_s3[c] := past_s3(c);
@@ -506,6 +538,7 @@ begin
 
   -- n+2 decision with refill sets from the end of n+1 and n+2 forwarded
   drop_now := false;
+  sent := false;
   next_macro := false;
   if staged.valid then
     alias c: staged.channel; e: staged.entry do
@@ -549,14 +582,18 @@ begin
         consume := true;
         status[c].open := !eop;
         status[c].read := 1 - slot;
-        if busy[c] & !dropping[c] & !stopped[c] & stop != c & !(set_marker & set_channel = c) then
-          urgent[c] := true;
+        if !dropping[c] & !stopped[c] & stop != c & !(set_marker & set_channel = c) then
+          sent := true;
+          sent_channel := c;
+          if busy[c] then urgent[c] := true; end;
+          if operations(c) > 0 then owed[c] := true; end;
         end;
       elsif e.open then
         result := ABORT;
         status[c].open := false;
         status[c].drop := true;
         urgent[c] := false;
+        owed[c] := false;
         drop_now := true;
         drop_channel := c;
       else
@@ -612,6 +649,7 @@ begin
       if set_stage.marker then
         status[set_channel].drop := true;
         urgent[set_channel] := false;
+        owed[set_channel] := false;
       end;
       forward.valid := true;
       forward.channel := set_channel;
@@ -639,6 +677,7 @@ begin
     staged_rows[stop] := 0;
     stopped[stop] := true;
     urgent[stop] := false;
+    owed[stop] := false;
     epoch[stop] := true;
     framer[stop].any := true;
     stops := stops + 1;
@@ -839,16 +878,29 @@ begin
     c1.setup := false;
     c1.urgent := picked.urgent;
     c1.channel := picked.channel;
-    -- admission wins over an F4 of the channel in the same cycle
+    assert picked.urgent | !owed_before[picked.channel] "copy after a word sent in flight requested as plain";
+    -- admission wins over an F4 of the channel in the same cycle, and a word sent now sets urgent
     busy[picked.channel] := true;
     single[picked.channel] := false;
-    urgent[picked.channel] := false;
+    urgent[picked.channel] := sent & sent_channel = picked.channel;
+    owed[picked.channel] := sent & sent_channel = picked.channel;
     undefine picked;
     picked.valid := false;
     accepted := true;
   end;
+  -- an engine operation yields to an urgent copy of its group in its first cycle, then of its channel
+  if engine_op.valid then
+    if engine_wait = 0 then
+      engine_yield := exists c: channel_t do hurry[c] end;
+    else
+      engine_yield := hurry[engine_op.channel];
+    end;
+  end;
   if !accepted & engine_op.valid then
-    if !in_context_pipeline(engine_op.channel) then
+    if !in_context_pipeline(engine_op.channel) & engine_yield then
+      cover "engine operation yields to an urgent copy" true;
+    end;
+    if !in_context_pipeline(engine_op.channel) & !engine_yield then
       c1.valid := true;
       c1.refill := false;
       c1.setup := engine_op.setup;
@@ -860,10 +912,10 @@ begin
     end;
   end;
 
-  -- refill pick into a free request register, urgent channels first
+  -- refill pick into a free request register, urgent channels first; an urgent pick also
+  -- replaces a plain request that was not admitted
   pick := CHANNELS;
-  pick_urgent := false;
-  if !picked.valid then
+  if !picked.valid | !picked.urgent then
     any_urgent := false;
     for c: channel_t do
       if ready[c] & urgent[c] then any_urgent := true; end;
@@ -875,9 +927,8 @@ begin
             pick := (pointer + i) % CHANNELS;
           end;
         end;
-        pick_urgent := true;
       end;
-    elsif taken < PLAIN_CREDITS then
+    elsif !picked.valid & taken < PLAIN_CREDITS then
       for i := 1 to CHANNELS do
         if pick = CHANNELS & ready[(pointer + i) % CHANNELS] then
           pick := (pointer + i) % CHANNELS;
@@ -885,9 +936,11 @@ begin
       end;
     end;
   end;
+  -- a plain request waits only behind its own channel's landing, which needs a depth above 1
+  cover "urgent pick replaces a plain request" DEPTH_0 + DEPTH_1 = 2 | (pick != CHANNELS & picked.valid);
   if pick != CHANNELS then
     picked.valid := true;
-    picked.urgent := pick_urgent;
+    picked.urgent := urgent[pick];
     picked.channel := pick;
     pointer := pick;
   end;
@@ -1000,23 +1053,6 @@ end;
 invariant "every page has exactly one owner"
   forall p: page_t do owners(p) = 1 end;
 
-function operations(c: channel_t): 0..9;
-var n: 0..9;
-begin
-  n := 0;
-  if c1.valid & c1.refill & c1.channel = c then n := n + 1; end;
-  if c2.valid & c2.refill & c2.channel = c then n := n + 1; end;
-  for i := 0 to QUEUE - 1 do
-    if i < queue.count then
-      if queue.copies[i].channel = c then n := n + 1; end;
-    end;
-  end;
-  if f1.valid & f1.channel = c then n := n + 1; end;
-  if write_stage.valid & write_stage.channel = c then n := n + 1; end;
-  if set_stage.valid & set_stage.channel = c then n := n + 1; end;
-  return n;
-end;
-
 invariant "at most two copies of a channel in flight, and busy while any is"
   forall c: channel_t do
     operations(c) <= 2 & (operations(c) > 0 -> busy[c]) & (single[c] -> operations(c) = 1)
@@ -1028,7 +1064,7 @@ invariant "a dropping or stopped channel is never urgent"
   end;
 
 invariant "no request waits without bound"
-  engine_wait < WAIT_LIMIT & forall c: channel_t do pick_wait[c] < WAIT_LIMIT end;
+  engine_wait < ENGINE_WAIT_LIMIT & forall c: channel_t do pick_wait[c] < WAIT_LIMIT end;
 
 cover "set from the end of n+1 forwarded"
   staged.valid & forward.valid & forward.channel = staged.channel;
