@@ -253,6 +253,11 @@ It leaves out:
 * the RTL's rule that open frames go first on every second pick (the model
   picks round-robin over all ready channels unless ``--open-frames-first``)
 
+No model has the engine's sweep, which promotes every channel waiting for a
+frame start's read or a drop fetch past the start and drop limits into two
+FIFO entries that picks leave free, or the 96-entry completion record queue
+with its stop of fetching at 88 frame ends.
+
 Commands, run from the repository root:
 
 .. list-table::
