@@ -212,8 +212,38 @@ Layout
 ------
 
 Run m29 is ``make cts`` and ``make stage-grt`` of main at 96e939e (the
-engine of cadfddc, before the changes above), 8 threads. Run m30 is
-``make cts`` of a408cca.
+engine of cadfddc, before the changes above), 8 threads. Run m30 is the
+same of a408cca, which holds every RTL change of this record. Both ran
+beside the bench runs and the helpers' builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - m29 (96e939e)
+     - m30 (a408cca)
+   * - cells after synthesis
+     - 129,249
+     - 130,512
+   * - design area at placement
+     - 34,956 um2, 61%
+     - 35,102 um2, 61%
+   * - setup core / fabric after the tree's repair
+     - +30.5 / +55.6 ps
+     - +29.9 / +36.3 ps
+   * - hold core / fabric after the tree's repair
+     - +3.7 / +4.1 ps
+     - +3.1 / +4.0 ps
+   * - hold buffers, functional / scan-input pass
+     - 592 / 1,044
+     - 422 / 1,101
+   * - global route
+     - «M29GRT»
+     - «M30GRT»
+
+The refill's new urgency logic cost about 1,260 cells and took 19 ps of the
+fabric clock's margin after the tree, which the tree's repair leaves at
++36.3 ps.
 
 What was not run
 ----------------

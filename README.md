@@ -100,7 +100,7 @@ f081fd7; "ra561026" is the last routed flow run (old floorplan) and
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +36.3 ps after the tree (m30), +55.6 ps (m29); «GRTFABRIC» | m30; m29 |
 | hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree (m30), +3.7 ps (m29); «GRTHOLD»; -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m30; m29; so_ra561026 |
 | routing overflow | 0 at the first global route | «OVERFLOW» | m29; m30; e4 |
-| hold buffers on scan inputs | under 1,000 | 769 in the scan-input pass after the tree (1,070 in the functional pass); 1,090 in bkw128 | tree of c4fcbc2; bkw128 |
+| hold buffers on scan inputs | under 1,000 | missed: 1,101 in the scan-input pass after the tree (422 in the functional pass) in m30, 1,044 (592) in m29; 769 in the tree of c4fcbc2 | m30; m29; tree of c4fcbc2 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
 | routing violations | 0 | 90,079 after the first router round of e1 (120,447 in bkw128), no round after it; 1,546 router violations with 338 shorts at sign-off in the old floorplan | e1; bkw128; so_ra561026 |
@@ -192,8 +192,8 @@ next build runs from synthesis.
   35,646 and 32,782.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
-* Hold buffers on scan inputs: 1,090 after the tree against the goal of
-  1,000.
+* Hold buffers on scan inputs: 1,101 after the tree (m30) against the goal
+  of 1,000.
 * The strip blockage makes the slot reader stand on both sides of the
   `u_fb1` and `u_seg0` column, so 1,671 nets cross it, 70.0% of its
   upper-bound track count, at the plan's limit.
