@@ -241,9 +241,11 @@ beside the bench runs and the helpers' builds.
      - «M29GRT»
      - «M30GRT»
 
-The refill's new urgency logic cost about 1,260 cells and took 19 ps of the
-fabric clock's margin after the tree, which the tree's repair leaves at
-+36.3 ps.
+The sweep and the refill's urgency logic add 1,263 cells. In m30 the worst
+core paths after the tree start at ``u_engine/posts2`` and end at the R
+queue's read side in the bridge (``u_r_fifo.read_binary[3]``) and at its
+beat gate, the landing's take path. The fabric clock's margin fell from
++55.6 to +36.3 ps; its paths were not read.
 
 What was not run
 ----------------
