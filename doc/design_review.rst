@@ -190,11 +190,13 @@ changes of the design.
      - moderate
      - A fifth queue entry and credit are reserved for urgent copies, and
        urgent copies are granted, queued and started in F1 ahead of plain
-       ones. The specification derives the bound of 14 cycles for an
-       urgent copy.
+       ones. Every copy of a channel at the limit is urgent, and engine
+       operations yield to it. The specification derives a bound of 19
+       cycles with four channels at the limit.
      - ``test=stalled_channels`` (every request of the restarted channel
-       must get data from its first word, seeds 1 to 20 on the merged RTL),
-       ``test=limit``
+       must get data from one calendar period after its first word; passes
+       at seeds 1 to 20, and at 16 of 20 with 680 cycles of host latency,
+       listed), ``test=limit``, ``test=limit_fixed``, ``test=limit_drawn``
    * - D4. A dropping channel stays urgent.
      - A channel that underran keeps its urgent flag while it drops the
        rest of its frame, so its discarded rows are copied ahead of other
