@@ -893,6 +893,59 @@ module kemi_txbm_tb;
     check_full_rate("limit");
   endtask
 
+  // FOUR CHANNELS AT THE LIMIT ON SHORT FRAMES
+  // Frames of 297 to 400 bytes end in a row of two words, and reads return after 100 cycles, so
+  // each channel reaches a frame end about every 350 cycles. Every copy of these channels is
+  // urgent and must meet the loop bound, so no request may find its word missing once that word
+  // has landed 160 cycles or more before.
+  task automatic limit_short_frames(int previous [$], int list [$]);
+    int first [MAX_CHANNELS];
+    int pages_peak;
+    real limit;
+
+    foreach (previous[i])
+      stop(previous[i]);
+    calendar_on = 0;
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads of the stopped channels to end");
+    end
+    cycles(200);
+
+    host_latency = 100.0 * core_period;
+    host_latency_floor = -1.0;
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      first[list[i]] = frame_count[list[i]];
+      start_chain(list[i], region(list[i], 14));
+      for (int f = 0; f < 12; f++)
+        add_frame(list[i], 16 * $urandom_range(18, 24) + $urandom_range(9, 16));
+      setup(list[i], 1, frame_address[list[i]][first[list[i]]], 1, 0);
+    end
+    limit = $realtime + 2000.0 * core_period;
+    foreach (list[i])
+      while (slot_frame[list[i]] == first[list[i]] && !slot_open[list[i]]) begin
+        cycles(16);
+        give_up_after(limit, $sformatf("channel %0d at the limit to send data", list[i]));
+      end
+    cycles(64);
+
+    host_delay_worst = 0.0;
+    staged_bound = 160.0 * core_period;
+    window_start(3000);
+    window_finish(pages_peak);
+    staged_bound = -1.0;
+    $display("limit on short frames, channels %0d %0d %0d %0d: %0d data, %0d idle and %0d abort results in %0d cycles, frames %0d %0d %0d %0d reached",
+             list[0], list[1], list[2], list[3], window_data, window_idle, window_abort, window_cycles,
+             slot_frame[list[0]] - first[list[0]], slot_frame[list[1]] - first[list[1]], slot_frame[list[2]] - first[list[2]],
+             slot_frame[list[3]] - first[list[3]]);
+    if (host_delay_worst > 800.0 * core_period)
+      fail($sformatf("bench: limit on short frames: a read was answered after %0.1f ns", host_delay_worst));
+    calendar_on = 0;
+  endtask
+
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
   // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
   // with reads returning after a latency fixed for the run, up to 800 cycles. Once every channel
@@ -3074,7 +3127,11 @@ module kemi_txbm_tb;
     endcase
     case (test_name)
       "workload": run_workload();
-      "limit": run_limit();
+      "limit": begin
+        run_limit();
+        limit_short_frames('{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1}, '{20, 150, 292, 380});
+        limit_short_frames('{20, 150, 292, 380}, '{60, 200, 314, 350});
+      end
       "underrun": run_underrun();
       "landing": run_landing();
       "overrate": run_overrate();
