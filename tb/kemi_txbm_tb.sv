@@ -2980,6 +2980,17 @@ module kemi_txbm_tb;
     end
   endtask
 
+  // Fetching counts as stopped from each edge until the next one of either clock.
+  always @(posedge clk_fabric) begin
+    note_fetch_stops();
+    fabric_stopped = !axi_rready || (axi_arvalid && !axi_arready);
+  end
+
+  always @(posedge clk_core) begin
+    note_fetch_stops();
+    core_stopped = qm_cpl_valid && !qm_cpl_ready;
+  end
+
   task automatic fetch_waits();
     logic [31:0] classes [8] = '{32'h0000_1001, 32'h0000_2001, 32'h0000_0201, 32'h0000_0002, 32'h0000_0104, 32'h0000_0203,
                                  32'h0000_0210, 32'h0000_3001};
@@ -3047,8 +3058,9 @@ module kemi_txbm_tb;
     for (int c = 0; c < channels; c++)
       if (c % 8 == 3 && frame_error[c][frame_count[c] - 3])
         dropping++;
-    $display("fetch waits: %0d owed reads came, the longest after %0.0f cycles, %0d frames dropped, peak of %0d reads outstanding",
-             fetch_waits_seen, fetch_wait_longest / core_period, dropping, host_outstanding_peak);
+    $display("fetch waits: %0d owed reads came, the longest after %0.0f cycles, the longest counted %0d of %0d cycles, %0d frames dropped, peak of %0d reads outstanding",
+             fetch_waits_seen, fetch_wait_longest / core_period, fetch_counted_longest, fetch_wait_bound * channels, dropping,
+             host_outstanding_peak);
     if (dropping == 0)
       fail("bench: no read error came while the channels were watched");
 
@@ -3078,6 +3090,7 @@ module kemi_txbm_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("link_gap_cycles=%d", link_gap_cycles));
+    void'($value$plusargs("fetch_wait_per_channel=%d", fetch_wait_bound));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     else

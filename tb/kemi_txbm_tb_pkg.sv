@@ -155,12 +155,19 @@ package kemi_txbm_tb_pkg;
   real fetch_owed [MAX_CHANNELS];
   longint fetch_owed_beats [MAX_CHANNELS];   // last and header beats taken when the read became owed
   longint ending_beats = 0;          // beats taken that end a read or carry a header
+  real fetch_owed_stopped [MAX_CHANNELS];   // stopped time when the read became owed
+  real fetch_stopped = 0.0;          // ns in which fetching was stopped
+  real fetch_stop_edge = 0.0;        // last clock edge that added to it
+  bit fabric_stopped = 0;            // RREADY low or a read waiting on AR, last fabric edge
+  bit core_stopped = 0;              // a completion waiting on the queue manager, last core edge
+  int fetch_wait_bound = FETCH_WAIT_PER_CHANNEL;
   string fetch_owed_cause [MAX_CHANNELS];
   int fetch_first [MAX_CHANNELS];    // frame whose header starts a read owed, or -1
   int drop_frame [MAX_CHANNELS];     // aborted frame still to be fetched, or -1
   int fetch_waits_seen = 0;
   int lost_bit_missing = 0;          // FRAME_DONE records without bit 59 after an error in an earlier read
   real fetch_wait_longest = 0.0;     // ns
+  longint fetch_counted_longest = 0; // cycles, as the bound counts them
 
   // ABORT MARKERS AROUND A REQUEST
   bit marker_watch = 0;
@@ -850,14 +857,37 @@ package kemi_txbm_tb_pkg;
       return;
     fetch_owed[channel] = $realtime;
     fetch_owed_beats[channel] = ending_beats;
+    fetch_owed_stopped[channel] = fetch_stopped;
     fetch_owed_cause[channel] = cause;
+  endfunction
+
+  // The two clock domains are joined in time, so a stretch stopped on both sides is left out once.
+  function automatic void note_fetch_stops();
+    if (fabric_stopped || core_stopped)
+      fetch_stopped += $realtime - fetch_stop_edge;
+    fetch_stop_edge = $realtime;
+  endfunction
+
+  // Cycles in which the engine takes a last or header beat are not counted. The bench counts
+  // them at the port, and allows for the beats that the bridge can still hold.
+  function automatic longint counted_wait(int channel);
+    real waited = $realtime - fetch_owed[channel];
+    // Nor are those in which fetching is stopped: a completion stall, a read queue held full by
+    // the AR channel, or axi_rready at 0.
+    real stopped = fetch_stopped - fetch_owed_stopped[channel];
+
+    return longint'((waited - stopped) / core_period) - (ending_beats - fetch_owed_beats[channel]) - BEAT_STORE;
   endfunction
 
   function automatic void fetch_presented(int channel);
     if (fetch_owed[channel] >= 0.0) begin
+      longint counted = counted_wait(channel);
+
       fetch_waits_seen++;
       if ($realtime - fetch_owed[channel] > fetch_wait_longest)
         fetch_wait_longest = $realtime - fetch_owed[channel];
+      if (counted > fetch_counted_longest)
+        fetch_counted_longest = counted;
     end
     fetch_owed[channel] = -1.0;
   endfunction
@@ -875,13 +905,12 @@ package kemi_txbm_tb_pkg;
       end
       if (fetch_owed[c] >= 0.0 && stopped_now(c))
         fetch_owed[c] = -1.0;
-      // Cycles in which the engine takes a last or header beat are not counted. The bench counts
-      // them at the port, and allows for the beats that the bridge can still hold.
       if (fetch_owed[c] >= 0.0) begin
-        longint counted = longint'(($realtime - fetch_owed[c]) / core_period) - (ending_beats - fetch_owed_beats[c]) - BEAT_STORE;
-        if (counted > longint'(FETCH_WAIT_PER_CHANNEL * channels)) begin
-          fail($sformatf("channel %0d: no read on AR for %0.0f cycles since %0.3f ns (%0d without the last and header beats taken), when it started %s (%0d reads outstanding at the port)",
-                         c, ($realtime - fetch_owed[c]) / core_period, fetch_owed[c], counted, fetch_owed_cause[c], host_outstanding));
+        longint counted = counted_wait(c);
+        if (counted > longint'(fetch_wait_bound * channels)) begin
+          fail($sformatf("channel %0d: no read on AR for %0.0f cycles since %0.3f ns (%0d without the last and header beats taken and the %0.0f stopped cycles), when it started %s (%0d reads outstanding at the port)",
+                         c, ($realtime - fetch_owed[c]) / core_period, fetch_owed[c], counted,
+                         (fetch_stopped - fetch_owed_stopped[c]) / core_period, fetch_owed_cause[c], host_outstanding));
           fetch_owed[c] = -1.0;
           drop_frame[c] = -1;
         end
