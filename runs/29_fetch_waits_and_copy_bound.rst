@@ -238,16 +238,66 @@ beside the bench runs and the helpers' builds.
      - 592 / 1,044
      - 422 / 1,101
    * - global route
-     - «M29GRT»
-     - «M30GRT»
+     - 314 overflows after 40 rounds (3 h 15 min): M6 156, M4 101, M2 47;
+       wire length 2,897,587 um
+     - not ended at the landing
 
-The sweep and the refill's urgency logic add 1,263 cells. In m30 the worst
+The global route of m29 ended with congestion (``GRT-0115``) where e4, on
+the freeze's RTL with the same flow, had reached 0 overflows after 39 rounds
+with 2,472,339 um of wire. The mended engine of cadfddc (96 record entries,
+a lost flag for each channel, the sweep) adds about 7,600 cells and 17% of
+wire length, and the congestion map was not read. The sweep and the refill's
+urgency logic add 1,263 cells more in m30. In m30 the worst
 core paths after the tree start at ``u_engine/posts2`` and end at the R
 queue's read side in the bridge (``u_r_fifo.read_binary[3]``) and at its
 beat gate, the landing's take path. The fabric clock's margin fell from
 +55.6 to +36.3 ps; its paths were not read.
 
+Fetch-wait check
+----------------
+
+The testbench's fetch-wait check now leaves out the cycles that the
+interface leaves out (testbench commit 8c242e6): ``axi_rready`` at 0, an
+AR waiting for ``axi_arready`` and a record waiting for ``qm_cpl_ready``.
+``fetch_waits`` passes at seeds 1 to 60, and the longest counted wait is
+994 cycles (seed 58) against 9,600. ``axi_rready`` was 0 for 36,423 of
+41,440 ns of the watched time at seed 1 (23,785 of 26,720 at seed 28), so
+under this load the count tests the sweep only in the rest. The check was
+seen to fail with the bound lowered to 1 cycle a channel (seed 28: "387
+without the last and header beats taken and the 7966 stopped cycles"); with
+10 cycles a channel it still passed. The AR and completion terms were never
+true in these runs.
+
+Function checks
+---------------
+
+so_func29 is ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit c1b51d4, 8 jobs, beside the flow runs: bench 16 of 16 (30.4 s of CPU
+for the twelve runs; 22.2 s in so_func29a of a408cca, before ``limit`` got
+its two windows of four channels at the limit), lines 99.8% and branches
+99.4%, mutants 26 of 30 (3 proved equivalent) and 17 of 20 in control.
+Survivors 2 and 18 are in the refill's new urgency logic and change only
+the order of copies; two windows of four channels at the limit, one with
+channel 292, gave no idle result on hand-made copies of both. Survivor 98 of
+so_func29a (a write row of channel 314) is caught by the second window.
+
+The bench of c1b51d4 at the end: the twelve runs and ``deep_dropped`` pass at
+seeds 1 to 3, ``limit_fixed`` and ``limit_drawn`` at seeds 1 to 20,
+``fetch_waits`` at seeds 1 to 10, the class rows for 256, 32, 16, 8 and 4
+channels at seeds 1 to 10; ``class_row_128`` fails at 8 of 10,
+``class_row_64`` at seed 20 of 1 to 20, and ``stalled_channels`` at 680
+cycles at seeds 2, 4, 12 and 20.
+
 What was not run
 ----------------
 
-TODO
+- No detailed route, ECO or sign-off run of the present RTL; the global
+  route of m30 had not ended at the landing.
+- Gate-level runs, equivalence and four-state runs of the present RTL.
+- ``make model`` ran once in full on the merged models (commit 958e5e7,
+  «MODEL»).
+- The trial host that returns each read one fabric cycle earlier (outside
+  the repository) made ``short_frames`` fail at 18 of 20 seeds; not
+  diagnosed.
+- Why channels requested once a round were urgent in ``stalled_channels``
+  at 680 cycles was not found.

@@ -598,3 +598,43 @@ not produce the figure.
      - -
      - bench 16 of 16; 99.8% lines, 99.4% branches; mutants 28 of 30, 16 of 20 in control
      - 28_port_defects.rst
+   * - m29, tree and global route of main before this landing
+     - 96e939e
+     - global route, 40 rounds; its repair had not ended at the landing
+     - +30.5 / +55.6 after the tree
+     - 0 / 0 after the tree
+     - +3.7 after the tree
+     - 314 (3 h 15 min of rounds), wire length 2,897,587 um
+     - -
+     - 129,249 cells after synthesis; 34,956 um2, 61% at placement
+     - 29_fetch_waits_and_copy_bound.rst
+   * - m30, tree and global route of the present RTL
+     - a408cca
+     - clock tree; the global route had not ended at the landing
+     - +29.9 / +36.3 after the tree
+     - 0 / 0 after the tree
+     - +3.1 after the tree
+     - -
+     - -
+     - 130,512 cells after synthesis; 35,102 um2, 61% at placement
+     - 29_fetch_waits_and_copy_bound.rst
+   * - so_func29a, function checks of a408cca
+     - a408cca
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (22.2 s); 99.8% lines, 99.4% branches; mutants 26 of 30, 16 of 20 in control
+     - 29_fetch_waits_and_copy_bound.rst
+   * - so_func29, function checks of the landing's RTL and testbench
+     - c1b51d4
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (30.4 s, loaded); 99.8% lines, 99.4% branches; mutants 26 of 30, 17 of 20 in control
+     - 29_fetch_waits_and_copy_bound.rst

@@ -70,10 +70,14 @@ Changes since the last landing (`runs/29_fetch_waits_and_copy_bound.rst`):
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525 and 96e939e.
-«CI29»
+On commit a533770 (the RTL of a408cca), `make early` (the flow part of
+`make ci`: synthesis to global placement, its checks and `signoff run
+--early`) passed in a clean clone, and the function part passed as
+so_func29 on commit c1b51d4 in the working tree. The commits after it change
+documents, run records and `signoff/pending`.
 
 In the table, "so_func29" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit «SOFUNC»; "seeds" are the
+lock,design,bench,coverage,mutants` on commit c1b51d4; "seeds" are the
 bench runs of `runs/29_fetch_waits_and_copy_bound.rst` on the RTL of commit
 a408cca; "so_func28" is the same check on commit beb0a30; "m30" is `make
 cts` and `make stage-grt` of a408cca and "m29" the same of 96e939e, 8
@@ -90,16 +94,16 @@ f081fd7; "ra561026" is the last routed flow run (old floorplan) and
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
 | per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 20, the class row for 4 channels at 1 to 10; `stalled_channels` passes at seeds 1 to 20, and at 680 cycles of host latency at 16 of 20 (two aborts at the limit and two `SETUP_REJECT`s of its restarted channel, listed) | seeds |
 | class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 512, 256, 32, 16, 8 and 4 channels pass at seeds 1 to 10 (256 at 9 of 10 on a 512-channel build), 64 channels at 19 of 20, 128 channels at 2 of 10 (no class fits the pool) | seeds |
-| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | «FETCHWAITS» | seeds |
-| bench runs on RTL | all pass, under 40 s together | «BENCH» | so_func29 |
-| coverage, lines and branches | at least 90% | «COVERAGE» | so_func29 |
-| mutants caught | 26 of 30, 14 of 20 in control | «MUTANTS» | so_func29 |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 60, the longest counted wait 994 cycles against 9,600; under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 30.4 s of CPU for the twelve runs on a loaded machine (22.2 s in so_func29a of a408cca, before `limit` grew by a window); the twelve pass at seeds 1 to 3 | so_func29 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func29 |
+| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 18, 30, 31 and 96, 102, 105 of this draw | so_func29 |
 | cells | about 50,000 | 130,512 after the flow's synthesis (m30); 129,249 for 96e939e (m29), 121,662 for the RTL of the freeze | m30; m29; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m30) | cand; m30 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +29.9 ps after the tree (m30), +30.5 ps (m29); «GRTSETUP»; -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m30; m29; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +36.3 ps after the tree (m30), +55.6 ps (m29); «GRTFABRIC» | m30; m29 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree (m30), +3.7 ps (m29); «GRTHOLD»; -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m30; m29; so_ra561026 |
-| routing overflow | 0 at the first global route | «OVERFLOW» | m29; m30; e4 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +29.9 ps after the tree (m30), +30.5 ps (m29); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m30; m29; e4; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +36.3 ps after the tree (m30), +55.6 ps (m29); +40.3 ps at global route (e4) | m30; m29; e4 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree (m30), +3.7 ps (m29); -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m30; m29; e4; so_ra561026 |
+| routing overflow | 0 at the first global route | missed: 314 overflows (M6 156, M4 101, M2 47) after 40 rounds and 3 h 15 min in m29, wire length 2,897,587 um against 2,472,339 in e4 (0 overflows); the global route of m30 had not ended at the landing | m29; e4 |
 | hold buffers on scan inputs | under 1,000 | missed: 1,101 in the scan-input pass after the tree (422 in the functional pass) in m30, 1,044 (592) in m29; 769 in the tree of c4fcbc2 | m30; m29; tree of c4fcbc2 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
@@ -149,7 +153,7 @@ next build runs from synthesis.
 * Bench and coverage pass; the bench covers the weaknesses listed at the last
   landing (abort marker against the slot read, fetch decided before a
   fabric reset, the depth-1 first fetch).
-* Bench time: «BENCHTIME» of RTL simulation for the twelve runs (so_func29).
+* Bench time: 30.4 s on a loaded machine of RTL simulation for the twelve runs (so_func29).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -179,7 +183,7 @@ next build runs from synthesis.
   reaches 128 pages below 760 cycles.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
-  least +30 ps): «GRTGOAL».
+  least +30 ps): missed for overflow in m29 (314 after 40 rounds, on the engine of cadfddc), whose repair had not ended at the landing, and not yet measured for the present RTL.
 * A full build to global route takes about three hours on this machine
   (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
   112 and its repair 25), and the router's first round 70 minutes, so a
@@ -205,7 +209,17 @@ next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
   figures in the table.
-* Surviving mutants (so_func29, the draw of the present RTL): «SURVIVORS»
+* Surviving mutants (so_func29, the draw of the present RTL): 2 and 18 change only the order of the refill's
+  copies (urgency kept, or channel 292 left out of its group's urgent
+  summary), and windows with four channels at the limit, one of them channel
+  292, gave no idle result on hand-made copies of both; 30 and 102 are
+  page decode bits of the frame-buffer writer, of the kind that run record
+  20 showed no port can see; 31 changes the pick hold of one channel that
+  the draw does not name (the same change on every channel fails four
+  runs); 96 is the drain's wait for a fetch in S2, whose outcome the
+  interface leaves free; 105 is the reader's open bit, not analysed again.
+  Survivor 98 of the earlier draw is now caught by a window of `limit` with
+  channel 314 at the limit.
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
