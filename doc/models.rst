@@ -142,7 +142,7 @@ and no idle result beyond the link allowance. The 512-channel row runs on a
      - 127
      - 128 to 1,518
      - 19 of 20 (seeds 1 to 20)
-     - seed 20 (7 / 0, a link gap of 896 cycles)
+     - seed 20 (7 / 0, a link gap of 1,024 cycles against 820)
      - 128, with ``FREE_EMPTY`` counting
    * - 32
      - 0x0000_0203 (3, 128, 0)

@@ -214,7 +214,7 @@ Layout
 Run m29 is ``make cts`` and ``make stage-grt`` of main at 96e939e (the
 engine of cadfddc, before the changes above), 8 threads. Run m30 is the
 same of a408cca, which holds every RTL change of this record. Both ran
-beside the bench runs and the helpers' builds.
+beside the bench runs and other builds.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +294,10 @@ What was not run
 - No detailed route, ECO or sign-off run of the present RTL; the global
   route of m30 had not ended at the landing.
 - Gate-level runs, equivalence and four-state runs of the present RTL.
-- ``make model`` ran once in full on the merged models (commit 958e5e7,
-  «MODEL»).
+- ``make model`` ran once in full on the merged models (commit 958e5e7):
+  the reference model's checks and every Murphi run gave their expected
+  outcome ("murphi checks passed") in about 50 minutes on three threads.
+  It does not model the sweep or the record queue's budget.
 - The trial host that returns each read one fabric cycle earlier (outside
   the repository) made ``short_frames`` fail at 18 of 20 seeds; not
   diagnosed.

@@ -142,11 +142,12 @@ next build runs from synthesis.
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
   table (`doc/design_review.rst`, with the second copy and the floorplan),
   integration notes and the own checks (`doc/checks.rst`).
-* Reference model and two Murphi models. The pipeline model now has the
-  second copy, urgent copies, abort markers and the depth-1 fetch level;
-  `make model` on three threads gave every run as expected in 39 minutes,
-  and the six new fault variants fail (`doc/models.rst`, findings M7 to
-  M9).
+* Reference model and two Murphi models. The pipeline model has the second
+  copy, urgent copies with the present urgency and admission rules, abort
+  markers and the depth-1 fetch level; `make model` of commit 958e5e7 on
+  three threads gave every run as expected in about 50 minutes beside other
+  runs (`doc/models.rst`). No model has the engine's sweep or the record
+  queue's budget.
 * Full RTL at full size with all eight macros, with the per-channel limit
   held under full load at 800 cycles of host latency in every run at seeds
   1 to 20.
@@ -275,7 +276,7 @@ with gcc.
 | `make eco-signoff` | `make signoff`, then `make kit-eco`, `signoff run signoff/kemi_txbm_eco.toml --record`, `check-kit-macros` and `check-kit-netlist` on the ECO's netlist |
 | `make eco` | the ECO stage alone on the routed database in place, in three processes (clock drivers and extraction, repair, route of the touched nets); `make route` ends with it (run once, on ra561026, in one process before the route, where its route outgrew the memory) |
 | `make handoff` | the hand-off views into `build/handoff` |
-| `make model` | the reference model's checks and both Murphi models (outside CI, about 40 minutes on three threads) |
+| `make model` | the reference model's checks and both Murphi models (outside CI, about 50 minutes on three threads) |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every generated file; the repository holds none.
