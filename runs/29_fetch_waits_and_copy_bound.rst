@@ -246,7 +246,13 @@ The global route of m29 ended with congestion (``GRT-0115``) where e4, on
 the freeze's RTL with the same flow, had reached 0 overflows after 39 rounds
 with 2,472,339 um of wire. The mended engine of cadfddc (96 record entries,
 a lost flag for each channel, the sweep) adds about 7,600 cells and 17% of
-wire length, and the congestion map was not read. The sweep and the refill's
+wire length. The congestion report lists 303 horizontal overflows: 165 in
+the engine's column at x = 200 to 240 um over the whole height, and 125 in
+the slot reader's at x = 360 to 440 um; their nets are the engine's in
+2,087 entries and the reader's in 858. Before its repair, the routed
+estimate of m29 gave -1,517.9 ps of core setup on 3,368 endpoints (worst
+end ``u_engine/x2_chain``) and -260.3 ps of hold; the repair had not ended at
+the landing. The sweep and the refill's
 urgency logic add 1,263 cells more in m30. In m30 the worst
 core paths after the tree start at ``u_engine/posts2`` and end at the R
 queue's read side in the bridge (``u_r_fifo.read_binary[3]``) and at its

@@ -184,7 +184,7 @@ next build runs from synthesis.
   reaches 128 pages below 760 cycles.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
-  least +30 ps): missed for overflow in m29 (314 after 40 rounds, on the engine of cadfddc), whose repair had not ended at the landing, and not yet measured for the present RTL.
+  least +30 ps): missed for overflow in m29 (314 after 40 rounds, on the engine of cadfddc, in the engine's and the slot reader's columns, with -1,517.9 ps of core setup before repair), whose repair had not ended at the landing, and not yet measured for the present RTL.
 * A full build to global route takes about three hours on this machine
   (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
   112 and its repair 25), and the router's first round 70 minutes, so a
