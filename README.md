@@ -36,9 +36,10 @@ from these sources, each named in the table:
 * the function checks and bench seeds of the present RTL (commit a408cca
   and later testbench commits; so_func29 and the seeds of
   `runs/29_fetch_waits_and_copy_bound.rst`);
-* the flow of the present RTL to the clock tree and global route (m30,
-  commit a408cca), and of main before this landing (m29, commit 96e939e,
-  the engine of cadfddc without the later changes) to global route;
+* the flow of the present RTL to the clock tree (m30, commit a408cca,
+  whose global route had not ended at the landing), and of main before this
+  landing to global route (m29, commit 96e939e, the engine of cadfddc
+  without the later changes);
 * the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
   route e4 and before it e0 and e1 (`runs/27_router_layers.rst`);
 * the flow to global route of bkw128 and cand (run records 23 and 25);
@@ -132,7 +133,7 @@ cadfddc and 175e726), and so did the refill and context admission (commit
 f31497d, `runs/29_fetch_waits_and_copy_bound.rst`); no other unit changed.
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The present RTL has been through
-synthesis, the clock tree and global route (m30), and not through
+synthesis and the clock tree (m30), and not through
 gate-level runs, equivalence or four-state runs. The layout scripts need no
 ECO or patch for the change, since no routed layout of it exists yet: the
 next build runs from synthesis.
