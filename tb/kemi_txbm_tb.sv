@@ -964,6 +964,167 @@ module kemi_txbm_tb;
     calendar_on = 0;
   endtask
 
+  // A CHANNEL AT THE LIMIT BESIDE DISCARDED PAGES
+  // Channel 292 runs alone at the per-channel limit. In each wave one unrequested channel in every
+  // group of 32 fetches six pages, and the sixteen are then stopped together. The refill releases
+  // their pages with plain operations, more of them than it can pick, so every group has an
+  // eligible channel for a while. The copies of channel 292 are urgent and must come first, so no
+  // request may find its word missing once that word has landed 160 cycles or more before.
+  task automatic limit_beside_discards(int previous [$], int channel, int waves);
+    int held [$];
+    int first;
+    int words;
+    int idles;
+    int aborts;
+    logic [31:0] value;
+    real limit;
+
+    foreach (previous[i])
+      stop(previous[i]);
+    calendar_on = 0;
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads of the stopped channels to end");
+    end
+    cycles(200);
+
+    host_latency = 100.0 * core_period;
+    host_latency_floor = -1.0;
+    reg_write(REG_CLASS0 + 2, 32'h0000_0206);   // depth 6, 128-byte chunks
+    reg_write(REG_DEEP_LIMIT, 32'd127);
+    setup(channel, 1, restart_chain(channel, 4 + 2 * waves, 1518), 1, 0, 0, 1);
+    first = restart_first[channel];
+    calendar_round_robin('{channel}, 8);
+    calendar_on = 1;
+    limit = $realtime + 2000.0 * core_period;
+    while (slot_frame[channel] == first && !slot_open[channel]) begin
+      cycles(16);
+      give_up_after(limit, $sformatf("channel %0d at the limit to send data", channel));
+    end
+    cycles(400);
+
+    staged_bound = 160.0 * core_period;
+    words = channel_words[channel];
+    idles = channel_idles[channel];
+    aborts = channel_aborts[channel];
+    for (int wave = 0; wave < waves; wave++) begin
+      held.delete();
+      for (int group = 0; group < channels / 32; group++)
+        held.push_back(32 * group + 7 + 18 * wave);
+      foreach (held[i]) begin
+        start_chain(held[i], region(held[i], 0));
+        add_frame(held[i], 2000);
+        setup(held[i], 2, frame_address[held[i]][0], 1, 0);
+      end
+      limit = $realtime + 3000.0 * core_period;
+      foreach (held[i])
+        while (bursts[held[i]].size() < 6 || channel_outstanding[held[i]] != 0) begin
+          cycles(8);
+          give_up_after(limit, $sformatf("channel %0d to fetch six pages", held[i]));
+        end
+      cycles(20);
+      foreach (held[i])
+        stop(held[i]);
+      limit = $realtime + 3000.0 * core_period;
+      do begin
+        cycles(32);
+        reg_read(REG_DEEP_PAGES, value);
+        give_up_after(limit, $sformatf("DEEP_PAGES to fall to %0d after STOP (%0d)", depth_of(channel) - 1, value));
+      end while (value > 32'(depth_of(channel) - 1));
+    end
+    staged_bound = -1.0;
+    $display("limit beside discarded pages, channel %0d: %0d data, %0d idle and %0d abort results during %0d waves",
+             channel, channel_words[channel] - words, channel_idles[channel] - idles, channel_aborts[channel] - aborts, waves);
+    reg_write(REG_DEEP_LIMIT, DEEP_LIMIT_RESET);
+  endtask
+
+  // A CHANNEL AT THE LIMIT BESIDE ONCE-URGENT CHANNELS OF ITS GROUP
+  // The channel keeps running at the limit. The unused channels of its group of 32 are each
+  // requested at the limit for five slots, which makes them urgent, and then once in about 75
+  // cycles. Their next admission must clear the flag, or an urgent grant of the group loads them
+  // beside the channel at the limit and each pick leaves the group out of the urgent summary
+  // until it has passed S1. Every request whose word landed 160 cycles or more before must get it.
+  task automatic limit_beside_urgent_once(int channel, int rounds);
+    int group [$];
+    int words;
+    int idles;
+    int aborts;
+    int slot;
+    real limit;
+
+    for (int c = 32 * (channel / 32); c < 32 * (channel / 32) + 32; c++)
+      if (c != channel && !channel_active[c])
+        group.push_back(c);
+    reg_write(REG_CLASS0 + 3, 32'h0000_0202);   // depth 2, 128-byte chunks
+    foreach (group[i]) begin
+      start_chain(group[i], region(group[i], 0));
+      add_frame(group[i], 800);
+      setup(group[i], 3, frame_address[group[i]][0], 1, 0);
+    end
+    limit = $realtime + 3000.0 * core_period;
+    foreach (group[i])
+      while (bursts[group[i]].size() < 2 || channel_outstanding[group[i]] != 0) begin
+        cycles(8);
+        give_up_after(limit, $sformatf("channel %0d to fetch two pages", group[i]));
+      end
+
+    staged_bound = 160.0 * core_period;
+    words = channel_words[channel];
+    idles = channel_idles[channel];
+    aborts = channel_aborts[channel];
+
+    // Five requests eight cycles apart, three channels at a time
+    for (int first = 0; first < group.size(); first += 3) begin
+      @(posedge clk_core);
+      #0.1;
+      while (calendar_position != 0) begin
+        @(posedge clk_core);
+        #0.1;
+      end
+      calendar_clear(8);
+      calendar_valid[0] = 1;
+      calendar_channel[0] = channel;
+      for (int i = 0; i < 3 && first + i < group.size(); i++) begin
+        calendar_valid[2 + 2 * i] = 1;
+        calendar_channel[2 + 2 * i] = group[first + i];
+      end
+      calendar_on = 1;
+      cycles(40);
+    end
+
+    // The channel in every fourth slot, the others of the group in turn in the slots between
+    @(posedge clk_core);
+    #0.1;
+    while (calendar_position != 0) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    calendar_clear(8 * group.size());
+    slot = 0;
+    for (int p = 0; p < 8 * group.size(); p += 2) begin
+      calendar_valid[p] = 1;
+      if (p % 8 == 0) begin
+        calendar_channel[p] = channel;
+      end else begin
+        calendar_channel[p] = group[slot % group.size()];
+        slot++;
+      end
+    end
+    calendar_on = 1;
+    cycles(rounds * 8 * group.size());
+
+    staged_bound = -1.0;
+    $display("limit beside once-urgent channels, channel %0d and %0d others of its group: %0d data, %0d idle and %0d abort results in %0d rounds",
+             channel, group.size(), channel_words[channel] - words, channel_idles[channel] - idles, channel_aborts[channel] - aborts,
+             rounds);
+
+    foreach (group[i])
+      stop(group[i]);
+    stop(channel);
+    calendar_on = 0;
+  endtask
+
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
   // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
   // with reads returning after a latency fixed for the run, up to 800 cycles. Once every channel
@@ -3162,6 +3323,8 @@ module kemi_txbm_tb;
         run_limit();
         limit_short_frames('{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1}, '{20, 150, 292, 380});
         limit_short_frames('{20, 150, 292, 380}, '{60, 200, 314, 350});
+        limit_beside_discards('{60, 200, 314, 350}, 292, 1);
+        limit_beside_urgent_once(292, 8);
       end
       "underrun": run_underrun();
       "landing": run_landing();
