@@ -727,6 +727,34 @@ module txbm_refill #(
   logic        f4_clear_drop;
   logic        f4_set_drop;
 
+  // RECENT WORDS
+  // Only a channel whose previous word was sent at most eight cycles before, one at the per-channel
+  // limit, is marked urgent. A copy that waited in the queue used to mark a channel requested once
+  // a round as well, and the urgent copies of such channels then held back those at the limit.
+  // Two words are at least two cycles apart, so the word of the cycle before is not compared.
+  logic [7:0]      recent_valid;         // words sent 1 to 8 cycles ago
+  logic [7:0][8:0] recent_channel;
+  logic            consume_again;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[6:0], consume_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_channel <= {recent_channel[6:0], consume_channel};
+  end
+
+  always_comb begin
+    consume_again = 1'b0;
+    for (int age = 1; age < 8; age++) begin
+      consume_again = consume_again || (recent_valid[age] && recent_channel[age] == consume_channel);
+    end
+  end
+
   always_comb begin
     admit_high = '0;
     admit_low = '0;
@@ -758,7 +786,7 @@ module txbm_refill #(
     stop_low[stop_channel[3:0]] = 1'b1;
     restart_high[restart_channel[8:4]] = restart_valid;
     restart_low[restart_channel[3:0]] = 1'b1;
-    consume_high[consume_channel[8:4]] = consume_valid;
+    consume_high[consume_channel[8:4]] = consume_valid && consume_again;
     consume_low[consume_channel[3:0]] = 1'b1;
   end
 
@@ -799,8 +827,7 @@ module txbm_refill #(
                                             || (single_q[channel] && !f4_hit));
         urgent_q[channel] <= !(drop_hit || (f4_hit && f4_set_drop) || stop_hit)
                           && ((urgent_q[channel] && !admit_hit)
-                              || (consume_hit && (busy_q[channel] || admit_hit)
-                                  && !dropping_q[channel] && !stopped_q[channel]));
+                              || (consume_hit && !dropping_q[channel] && !stopped_q[channel]));
         dropping_q[channel] <= (dropping_q[channel] || drop_hit || (f4_hit && f4_set_drop))
                             && !(f4_hit && f4_clear_drop);
         stopped_q[channel] <= (stopped_q[channel] || stop_hit) && !restart_hit;
