@@ -285,6 +285,10 @@ itself.
   outstanding and its pages are free, and is accepted from then on. An
   accepted ``SETUP`` therefore also tells the host that the block reads none
   of the old chain any more.
+* The refill frees a stopped channel's staged pages in its round-robin over
+  the channels, so the time from the last read's data to the free pages is
+  not fixed. The host learns that the channel is at rest only from an
+  accepted ``SETUP``, and sends ``SETUP`` again after ``SETUP_REJECT``.
 * ``STOP`` for a channel that is parked, never started or already stopped
   leaves it stopped and discards whatever it still holds.
 
