@@ -705,6 +705,11 @@ module kemi_txbm_tb;
   endtask
 
   // FOUR DEEP CHANNELS LEFT OUT OF THE CALENDAR
+  // The host restarting a stopped channel gives up after this many SETUP_REJECT records. The
+  // interface sets no bound on the time the refill takes to free the channel's pages, so this is
+  // the test's own limit.
+  localparam int RESTART_RETRIES = 64;
+
   task automatic run_stalled_channels();
     int deep [$];
     int list [$];
@@ -713,10 +718,13 @@ module kemi_txbm_tb;
     int restarted;
     int reads_seen;
     int races = 0;
+    int retries_before;
+    int restart_retries;
     bit reached;
     logic [31:0] value;
     real limit;
     real window_from;
+    real first_setup;
 
     host_latency = full_rate_latency();
     host_deadline = 1;
@@ -784,8 +792,8 @@ module kemi_txbm_tb;
     // close the frame that STOP left open. Such a channel supplies 1 byte a cycle, its share of the
     // calendar. It is newly backlogged, so the full-rate promise covers it from one calendar period
     // after its first word, and from then on every request must get data, at frame boundaries too.
-    // A fetch decided just before the STOP still reaches AXI, and SETUP is rejected until it is
-    // complete, so the host first waits for the channel's reads to end.
+    // A fetch decided just before the STOP still reaches AXI, so the host waits for the channel's
+    // reads to end before it rewrites the records in place.
     restarted = deep[3];
     limit = $realtime + 3000.0;
     do begin
@@ -796,10 +804,30 @@ module kemi_txbm_tb;
       end
       cycles(100);
     end while (stop_reads[restarted] != reads_seen || channel_outstanding[restarted] != 0);
-    setup(restarted, 1, restart_chain(restarted, 3, 1518), 1, 0, 1);
+
+    // The refill frees the stopped channel's pages in its own time, so the SETUP may be rejected
+    // and is then sent again.
+    first_setup = $realtime;
+    retries_before = setup_retries;
+    setup(restarted, 1, restart_chain(restarted, 3, 1518), 1, 0, 1, 1);
     limit = $realtime + 4000.0;
-    while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]
-           || !bursts[restarted][$].landed) begin
+    while (bursts[restarted].size() == 0 || bursts[restarted][$].frame != restart_first[restarted]) begin
+      cycles(2);
+      if (setup_retries - retries_before > RESTART_RETRIES) begin
+        fail($sformatf("channel %0d: SETUP after STOP still rejected after %0d retries, %0.0f cycles after the first was sent",
+                       restarted, setup_retries - retries_before, ($realtime - first_setup) / core_period));
+        finish_run();
+      end
+      give_up_after(limit, "the restarted channel to fetch data");
+    end
+    restart_retries = setup_retries - retries_before;
+    retry_open[restarted] = 0;
+    if (setup_outstanding[restarted] != 0)
+      fail($sformatf("channel %0d: SETUP accepted at %0.3f ns with %0d reads of its old chain outstanding", restarted,
+                     restart_time[restarted], setup_outstanding[restarted]));
+    $display("stalled channels: SETUP of channel %0d accepted %0.0f cycles after the first was sent, after %0d SETUP_REJECT",
+             restarted, (restart_time[restarted] - first_setup) / core_period, restart_retries);
+    while (!bursts[restarted][$].landed) begin
       cycles(8);
       give_up_after(limit, "data of the restarted channel");
     end
