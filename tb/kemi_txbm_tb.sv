@@ -1153,6 +1153,136 @@ module kemi_txbm_tb;
     calendar_on = 0;
   endtask
 
+  // FOUR CHANNELS JUST BELOW THE PER-CHANNEL LIMIT
+  // Four fresh channels run on the chains, class and host latency of the first limit window and
+  // are requested in turn. Each request follows the same channel's previous one by a gap between
+  // 8 and 12 cycles, and requests stay at least two cycles apart. Every request is legal, so from
+  // each channel's first word in the window every request must get data, except idle results
+  // behind link records. The run goes on to the window's end after a failure, and the gaps before
+  // requests without data are counted.
+  task automatic limit_drawn_gaps(int list [$], int length);
+    int recent [$] = '{2, 2, 2};
+    int previous [MAX_CHANNELS];
+    int gaps_all [13];
+    int gaps_missed [13];
+    int due [$];
+    int due_channel [$];
+    int due_gap [$];
+    int due_words [$];
+    int turn = 0;
+    int target = 10;
+    int next_request = 0;
+    int opened = -1;
+    int cycle = 0;
+    bit requesting = 1;
+    int stop_after = error_stop;
+    int step;
+    int channel;
+    real limit;
+
+    foreach (previous[i])
+      previous[i] = -1;
+    for (int g = 0; g < 13; g++) begin
+      gaps_all[g] = 0;
+      gaps_missed[g] = 0;
+    end
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads of the stopped channels to end");
+    end
+    cycles(200);
+
+    host_latency = real'(RULE_LATENCY) * core_period;
+    host_latency_floor = -1.0;
+    host_delay_worst = 0.0;
+    error_stop = 0;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0214);
+    foreach (list[i])
+      setup(list[i], 1, build_chain(list[i], 24, 1518, 1518, 10), 1, 0);
+    calendar_clear(1);
+    calendar_on = 1;
+
+    // The framer takes the one calendar entry at the next edge, so each cycle here sets it or
+    // clears it. Requests go on past the window while a gap behind link records is still open.
+    forever begin
+      @(posedge clk_core);
+      #0.1;
+      calendar_valid[0] = 0;
+
+      // Results of requests made 7 cycles before have been judged
+      while (due.size() > 0 && due[0] <= cycle) begin
+        void'(due.pop_front());
+        channel = due_channel.pop_front();
+        step = due_gap.pop_front();
+        if (channel_words[channel] == due_words.pop_front() && step >= 0)
+          gaps_missed[step]++;
+      end
+
+      // Window from 2,000 cycles after all four have sent data, as in the first limit window
+      if (opened < 0 && slot_started[list[0]] && slot_started[list[1]] && slot_started[list[2]] && slot_started[list[3]])
+        opened = cycle + 2000;
+      if (opened < 0 && cycle > 8000) begin
+        fail("limit at drawn gaps: the four channels did not all send data within 8,000 cycles");
+        finish_run();
+      end
+      if (cycle == opened) begin
+        window_rounds = 0;
+        window_length = length;
+        window_request = 1;
+        foreach (list[i])
+          full_rate_from[list[i]] = slot_frame[list[i]];
+      end
+      if (requesting && opened >= 0 && cycle >= opened + length && !link_gap_waiting())
+        requesting = 0;
+      if (!requesting && due.size() == 0)
+        break;
+
+      if (requesting && cycle == next_request) begin
+        channel = list[turn % list.size()];
+        calendar_valid[0] = 1;
+        calendar_channel[0] = channel;
+        step = -1;
+        if (opened >= 0 && previous[channel] >= opened) begin
+          step = cycle - previous[channel];
+          gaps_all[step]++;
+        end
+        previous[channel] = cycle;
+        due.push_back(cycle + 9);
+        due_channel.push_back(channel);
+        due_gap.push_back(step);
+        due_words.push_back(channel_words[channel]);
+        turn++;
+
+        // A channel's gap is the sum of the last four steps, so a gap below the one before needs a
+        // step above 2 four requests back. A target drawn anew at one request in ten lets the gaps
+        // follow it and spreads them about evenly over 8 to 12 cycles.
+        if ($urandom_range(0, 9) == 0)
+          target = $urandom_range(8, 12);
+        step = target - recent[0] - recent[1] - recent[2];
+        if (step < 2)
+          step = 2;
+        void'(recent.pop_front());
+        recent.push_back(step);
+        next_request = cycle + step;
+      end
+      cycle++;
+    end
+    calendar_on = 0;
+    error_stop = stop_after;
+    finish_link_gaps();
+    cycles(16);
+    check_counters(0);
+
+    $display("limit at drawn gaps, channels %0d %0d %0d %0d: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles",
+             list[0], list[1], list[2], list[3], window_data, window_idle, window_idle_linked, window_abort, window_cycles);
+    $display("limit at drawn gaps: requests by gap from 8 to 12 cycles %0d %0d %0d %0d %0d, of them without data %0d %0d %0d %0d %0d",
+             gaps_all[8], gaps_all[9], gaps_all[10], gaps_all[11], gaps_all[12],
+             gaps_missed[8], gaps_missed[9], gaps_missed[10], gaps_missed[11], gaps_missed[12]);
+    $display("limit at drawn gaps: slowest read answered after %0.0f cycles", host_delay_worst / core_period);
+    check_full_rate("limit at drawn gaps");
+  endtask
+
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
   // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
   // with reads returning after a latency fixed for the run, up to 800 cycles. Once every channel
@@ -3341,7 +3471,7 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
+      "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
@@ -3353,6 +3483,7 @@ module kemi_txbm_tb;
         limit_short_frames('{20, 150, 292, 380}, '{60, 200, 314, 350});
         limit_beside_discards('{60, 200, 314, 350}, 292, 1);
         limit_beside_urgent_once(292, 8);
+        limit_drawn_gaps('{40, 170, 230, 340}, 4000);
       end
       "underrun": run_underrun();
       "landing": run_landing();
