@@ -97,27 +97,24 @@ The results are given in the specification, section Bench results, and
 each row of the class table is run on the RTL (specification, section Table
 for other channel counts). On the sustained workload the block reaches the
 full slot rate: ``test=workload`` gave 5,000 data words in 10,000 cycles
-(2.0 cycles a word) with no idle or abort result at seeds 1 to 10 on the RTL
-of commit a408cca, and 65-byte frames on every channel
+(2.0 cycles a word) with no idle or abort result at seeds 1 to 20 on the RTL
+of commit 3a0a58f, and 65-byte frames on every channel
 (``test=short_frames``) did the same. Four channels at the per-channel
 limit (class 0x0000_0214) gave data on every request at seeds 1 to 20, with
-the host latency fixed for the run or drawn for each read. These cases still
-give idle or abort results on that RTL:
-
-* the class table's row for 128 channels (0x0000_3001) at 8 of seeds 1 to
-  10, since no class fits that share in the 128-page pool;
-* the row for 64 channels (0x0000_0103, ``DEEP_LIMIT`` 127) at 1 of seeds
-  1 to 20, a link gap of 1,024 cycles against the 820 allowed;
-* the row for 256 channels on a 512-channel build at 1 of seeds 1 to 10, an
-  idle result behind a link record on a depth-1 channel;
-* the restarted channel of ``test=stalled_channels`` with host reads after
-  680 cycles, at 4 of seeds 1 to 20: two aborts at the per-channel limit,
-  and two ``SETUP_REJECT`` records for a restart sent about 10 cycles after
-  the channel's last page was freed, which the host has to send again.
+the host latency fixed for the run or drawn for each read, and so did four
+channels requested at gaps drawn from 8 to 12 cycles. A channel stopped and
+set up again under full load with host reads after 680 cycles got data on
+every request at seeds 1 to 20, once its ``SETUP`` was sent again after a
+``SETUP_REJECT``. Only the class table's row for 128 channels (0x0000_3001)
+still gives idle or abort results on that RTL, at 8 of seeds 1 to 10: at
+three seeds 190 to 265 idle and 20 to 29 abort results, mostly on first
+frames whose data had not landed, and at five seeds 1 to 4 idle results
+behind link records on depth-1 channels. No class fits that share in the
+128-page pool.
 
 Deep channels that stop getting slots, with the others at the reset class,
 gave no idle or abort result in 100 runs between 0 and 800 cycles of host
-latency, although the pool reached 128 pages at every latency below 760
+latency on the RTL of commit a408cca and at seeds 1 to 5 on 3a0a58f, although the pool reached 128 pages at every latency below 760
 cycles. The 64-channel row holds the pool at 128 pages, so it leaves no page
 for a channel that stops being requested.
 

@@ -638,3 +638,33 @@ not produce the figure.
      - -
      - bench 16 of 16 (30.4 s, loaded); 99.8% lines, 99.4% branches; mutants 26 of 30, 17 of 20 in control
      - 29_fetch_waits_and_copy_bound.rst
+   * - m31, global route of m30's tree with the reserve on M5 to M7 cut to 0.1, 0.05 and 0.05
+     - a408cca (flow e148f05)
+     - global route, 40 rounds in 3 h 49 min; stopped in repair
+     - -1,402.2 / -4.8 before repair
+     - -285,740.9 / -4.8 before repair
+     - -172.2 before repair
+     - 6,944 (M6 4,834, M4 1,057, M2 579), wire length 2,986,784 um
+     - -
+     - 130,512 cells after synthesis
+     - 30_upper_layer_reserve.rst
+   * - m32, tree of the present RTL
+     - 0642159 (RTL 3a0a58f)
+     - clock tree; its global route was stopped to free the machine
+     - +30.4 / +32.4 after the tree
+     - 0 / 0 after the tree
+     - +3.9 after the tree
+     - -
+     - -
+     - 130,598 cells after synthesis; 35,135 um2, 61% at placement
+     - 30_upper_layer_reserve.rst
+   * - so_func31, function checks of the present RTL
+     - 965fafb
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (31.8 s, loaded); 99.8% lines, 99.4% branches; mutants 27 of 30, 17 of 20 in control
+     - 30_upper_layer_reserve.rst

@@ -10,8 +10,8 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run m30 (the present RTL, commit
-a408cca, in the floorplan drawn from the measured connections; macros hatched, cells coloured by unit: engine cyan, host
+The picture is the detailed placement of run m32 (the present RTL, commit
+3a0a58f, flow of commit 0642159, in the floorplan drawn from the measured connections; macros hatched, cells coloured by unit: engine cyan, host
 interface blue, context purple, page table green, refill olive, AXI bridge
 orange, slot reader red), drawn by `flow/picture.py`. The engine, refill and
 bridge stand between the frame-buffer macros, and the page table goes west
@@ -33,13 +33,13 @@ M6 runs east to west, and it is full there.
 floorplan has been routed to its end or signed off yet, so the figures come
 from these sources, each named in the table:
 
-* the function checks and bench seeds of the present RTL (commit a408cca
-  and later testbench commits; so_func29 and the seeds of
-  `runs/29_fetch_waits_and_copy_bound.rst`);
-* the flow of the present RTL to the clock tree (m30, commit a408cca,
-  whose global route had not ended at the landing), and of main before this
-  landing to global route (m29, commit 96e939e, the engine of cadfddc
-  without the later changes);
+* the function checks and bench seeds of the present RTL (commit 3a0a58f
+  and later testbench commits; so_func31 and the seeds of
+  `runs/30_upper_layer_reserve.rst`);
+* the flow of the present RTL to the clock tree (m32, commit 0642159), of
+  the RTL before 3a0a58f to the clock tree (m30, commit a408cca) and to a
+  global route with a smaller reserve on M5 to M7 (m31), and of commit
+  96e939e (the engine of cadfddc) to global route (m29);
 * the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
   route e4 and before it e0 and e1 (`runs/27_router_layers.rst`);
 * the flow to global route of bkw128 and cand (run records 23 and 25);
@@ -48,64 +48,61 @@ from these sources, each named in the table:
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (`runs/29_fetch_waits_and_copy_bound.rst`):
+Changes since the last landing (`runs/30_upper_layer_reserve.rst`):
 
-* **Held-back fetches.** The engine's sweep stops at every channel that
-  waits for a frame start's read or a drop fetch, ahead of the pick and of
-  doorbell commands, with two FIFO entries that picks leave to it. The
-  interface's bound of CHANNELS x 25 cycles leaves out the cycles in which
-  `axi_rready` is 0, as while a landing waits for a free page.
-* **Copies at the per-channel limit.** Every copy of a channel at the limit
-  is urgent, and its admission waits at most 2 cycles, which bounds its loop
-  at 19 cycles with four channels at the limit (plan, Per-channel limit).
-* **Full-rate rule.** Each channel counts by its shortest frame against the
-  round trips that frame costs (820 cycles, 1,640 when its next header is
-  read alone), and every channel deeper than 1 has the link allowance. Every
-  row of the class table is a bench run, and the 64-channel row takes class
-  0x0000_0103 with `DEEP_LIMIT` 127.
-* **Testbench.** A test for each class row; `stalled_channels` judges its
-  restarted channel from one calendar period after its first word;
-  `fetch_waits` gets a watchdog of its own length; `deep_dropped` follows
-  the dropped-deep-channels case; the limit runs hold the host to the
-  rule's 800 cycles.
+* **Urgency of slow channels.** A word marks its channel urgent only when
+  the channel's previous word was sent at most eight cycles before, so only
+  channels at the per-channel limit are urgent. A channel requested once a
+  round used to become urgent when its request found a queued plain copy,
+  and such copies held a channel at the limit for 21 cycles.
+* **Restart after `STOP`.** The interface states that the refill frees a
+  stopped channel's pages in its round-robin, in a time that is not fixed,
+  so the host sends `SETUP` again after `SETUP_REJECT`.
+* **Testbench.** `test=limit` ends with channel 292 alone at the
+  per-channel limit beside plain copies in every group and beside
+  once-urgent channels of its own group, which catches survivor 18.
+* **Global-route reserve.** A smaller reserve on M5 to M7 was tried (m31)
+  and taken back, since it ended with 6,944 overflows.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525 and 96e939e.
-On commit a533770 (the RTL of a408cca), `make early` (the flow part of
-`make ci`: synthesis to global placement, its checks and `signoff run
+d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e and
+b60db9a. On commit 965fafb (the present RTL), `make early` (the flow part
+of `make ci`: synthesis to global placement, its checks and `signoff run
 --early`) passed in a clean clone, and the function part passed as
-so_func29 on commit c1b51d4 in the working tree. The commits after it change
-documents, run records and `signoff/pending`.
+so_func31 in the working tree. The commits after it change the testbench,
+documents, models, run records, `signoff/pending` and the global-route
+setting, which CI does not run.
 
-In the table, "so_func29" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit c1b51d4; "seeds" are the
-bench runs of `runs/29_fetch_waits_and_copy_bound.rst` on the RTL of commit
-a408cca; "so_func28" is the same check on commit beb0a30; "m30" is `make
-cts` and `make stage-grt` of a408cca and "m29" the same of 96e939e, 8
-threads; "e4" is the tree and global route of fe39525; "cand" is `make
-cts` and `make stage-grt` of commit d09ffe1 (RTL 48acbf6); "bkw128" is the
-placement with the strip blockage and the tree and global route of commit
-f081fd7; "ra561026" is the last routed flow run (old floorplan) and
-"so_ra561026" its sign-off run.
+In the table, "so_func31" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 965fafb and "so_func29" the
+same on c1b51d4; "seeds" are the bench runs of
+`runs/30_upper_layer_reserve.rst` on the present RTL; "m32" is `make cts`
+of 0642159, "m30" the same of a408cca, "m31" `make stage-grt` on m30's
+tree with the reserve of e148f05, and "m29" `make cts` and `make
+stage-grt` of 96e939e, 8 threads; "e4" is the tree and global route of
+fe39525; "cand" is `make cts` and `make stage-grt` of commit d09ffe1 (RTL
+48acbf6); "bkw128" is the placement with the strip blockage and the tree
+and global route of commit f081fd7; "ra561026" is the last routed flow run
+(old floorplan) and "so_ra561026" its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func29; seeds at 1 to 10 |
-| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func29; seeds at 1 to 10 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func31; seeds at 1 to 20 |
+| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func31; seeds at 1 to 20 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 20, the class row for 4 channels at 1 to 10; `stalled_channels` passes at seeds 1 to 20, and at 680 cycles of host latency at 16 of 20 (two aborts at the limit and two `SETUP_REJECT`s of its restarted channel, listed) | seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 512, 256, 32, 16, 8 and 4 channels pass at seeds 1 to 10 (256 at 9 of 10 on a 512-channel build), 64 channels at 19 of 20, 128 channels at 2 of 10 (no class fits the pool) | seeds |
-| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 60, the longest counted wait 994 cycles against 9,600; under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 30.4 s of CPU for the twelve runs on a loaded machine (22.2 s in so_func29a of a408cca, before `limit` grew by a window); the twelve pass at seeds 1 to 3 | so_func29 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func29 |
-| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 18, 30, 31 and 96, 102, 105 of this draw | so_func29 |
-| cells | about 50,000 | 130,512 after the flow's synthesis (m30); 129,249 for 96e939e (m29), 121,662 for the RTL of the freeze | m30; m29; cand |
-| outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m30) | cand; m30 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +29.9 ps after the tree (m30), +30.5 ps (m29); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m30; m29; e4; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +36.3 ps after the tree (m30), +55.6 ps (m29); +40.3 ps at global route (e4) | m30; m29; e4 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.1 ps after the tree (m30), +3.7 ps (m29); -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m30; m29; e4; so_ra561026 |
-| routing overflow | 0 at the first global route | missed: 314 overflows (M6 156, M4 101, M2 47) after 40 rounds and 3 h 15 min in m29, wire length 2,897,587 um against 2,472,339 in e4 (0 overflows); the global route of m30 had not ended at the landing | m29; e4 |
-| hold buffers on scan inputs | under 1,000 | missed: 1,101 in the scan-input pass after the tree (422 in the functional pass) in m30, 1,044 (592) in m29; 769 in the tree of c4fcbc2 | m30; m29; tree of c4fcbc2 |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a window of four channels at gaps drawn from 8 to 12 cycles), `limit_fixed` and `limit_drawn` pass at seeds 1 to 20, the class row for 4 channels at 1 to 10; `stalled_channels` passes at seeds 1 to 20 at its default host latency and at 680 cycles | seeds |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 512 (on a 512-channel build), 256, 64, 32, 16, 8 and 4 channels pass at seeds 1 to 10; 128 channels at 2 of 10 (no class fits the pool) | seeds |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 31.8 s of CPU for the twelve runs beside the flow (so_func31; 30.4 s in so_func29 before `limit` grew by two windows) | so_func31 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func31 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 30, 31, 96, 102 and 105 of this draw | so_func31 |
+| cells | about 50,000 | 130,598 after the flow's synthesis (m32); 130,512 for a408cca (m30), 121,662 for the RTL of the freeze | m32; m30; cand |
+| outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m32) | cand; m32 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.4 ps after the tree (m32), +29.9 ps (m30); -1,402.2 ps before repair at the global route of m31 (6,944 overflows); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m32; m30; m31; e4; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.4 ps after the tree (m32), +36.3 ps (m30); +40.3 ps at global route (e4) | m32; m30; e4 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.9 ps after the tree (m32), +3.1 ps (m30); -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m32; m30; e4; so_ra561026 |
+| routing overflow | 0 at the first global route | missed: 314 overflows (M6 156, M4 101, M2 47) after 40 rounds and 3 h 15 min in m29, wire length 2,897,587 um against 2,472,339 in e4 (0 overflows); 6,944 after 40 rounds in m31 with a smaller reserve on M5 to M7, taken back; no global route of the present RTL | m29; m31; e4 |
+| hold buffers on scan inputs | under 1,000 | missed: 1,104 in the scan-input pass after the tree (687 in the functional pass) in m32, 1,101 (422) in m30; 769 in the tree of c4fcbc2 | m32; m30; tree of c4fcbc2 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
 | routing violations | 0 | 90,079 after the first router round of e1 (120,447 in bkw128), no round after it; 1,546 router violations with 338 shorts at sign-off in the old floorplan | e1; bkw128; so_ra561026 |
@@ -116,8 +113,8 @@ f081fd7; "ra561026" is the last routed flow run (old floorplan) and
 | clock-pin slew | at most 60 ps | 54.8 ps at the worst pin | so_ra561026 |
 | gate-level runs | all pass | 24 of 24 (synthesized and final netlist, three random starts and all ones) | so_ra561026 |
 | LVS | clean | 138 shorts, VDD to VSS among them | so_ra561026 |
-| scan shift through every chain | all chains | 16 chains, 30,151 flops, 4,766 shift cycles (`check-scan` passes) | ra561026 |
-| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset (`check-xprop` passes) | ra561026 |
+| scan shift through every chain | all chains | 16 chains, 33,900 flops, 5,390 shift cycles on the tree netlist of m30 (`check-scan` passes); 16 chains, 30,151 flops on the routed old floorplan | m30; ra561026 |
+| control outputs known after reset (four-state) | all | 139 bits known from cycle 4 of reset on the tree netlist of m30 (`check-xprop` passes) | m30; ra561026 |
 | sign-off electrical | no miss | 1,309 slew misses at SS (worst 537.5 ps); 16 scan ports without a buffer | so_ra561026 |
 | constraints, exceptions, crossings | sign-off | sdc, constrained, exceptions and crossings pass | so_ra561026 |
 | power | within the limits | 72.4 mW, passes | so_ra561026 |
@@ -129,12 +126,14 @@ f081fd7; "ra561026" is the last routed flow run (old floorplan) and
 
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
-cadfddc and 175e726), and so did the refill and context admission (commit
-f31497d, `runs/29_fetch_waits_and_copy_bound.rst`); no other unit changed.
+cadfddc and 175e726), and so did the refill and context admission (commits
+f31497d and 3a0a58f, `runs/29_fetch_waits_and_copy_bound.rst` and
+`runs/30_upper_layer_reserve.rst`); no other unit changed.
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The present RTL has been through
-synthesis and the clock tree (m30), and not through
-gate-level runs, equivalence or four-state runs. The layout scripts need no
+synthesis and the clock tree (m32), and not through gate-level runs or
+equivalence. The scan shift and four-state checks passed on the tree
+netlist of the RTL before 3a0a58f (m30). The layout scripts need no
 ECO or patch for the change, since no routed layout of it exists yet: the
 next build runs from synthesis.
 
@@ -173,32 +172,38 @@ next build runs from synthesis.
 
 ### Open
 
-* Port defects left (tests listed as misses, outside the twelve sign-off
+* Port defects left (test listed as a miss, outside the twelve sign-off
   runs, `signoff/pending`): the class row for 128 channels, which no class
-  fits in the 128-page pool; the 64-channel row at 1 of 20 seeds; the
-  restarted channel of `stalled_channels` at 680 cycles of host latency
-  (a `SETUP_REJECT` while the refill still discards the channel's last page,
-  and a copy at the per-channel limit held behind urgent copies of channels
-  that are requested once a round). Deep channels dropped from the calendar
-  (`deep_dropped`, now with the case's input) pass at 100 runs from 0 to 800
-  cycles of host latency and do not reproduce the case, although the pool
-  reaches 128 pages below 760 cycles.
+  fits in the 128-page pool. Deep channels dropped from the calendar
+  (`deep_dropped`, with the case's input) pass at 100 runs from 0 to 800
+  cycles of host latency on a408cca and at seeds 1 to 5 on the present RTL,
+  and do not reproduce the case, although the pool reaches 128 pages below
+  760 cycles.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
-  least +30 ps): missed for overflow in m29 (314 after 40 rounds, on the engine of cadfddc, in the engine's and the slot reader's columns, with -1,517.9 ps of core setup before repair), whose repair had not ended at the landing, and not yet measured for the present RTL.
-* A full build to global route takes about three hours on this machine
-  (synthesis 20 minutes, placement 25, tree 15, the global route's 39 rounds
-  112 and its repair 25), and the router's first round 70 minutes, so a
-  clean `make signoff` does not fit in one working session. The router's
-  peak memory (45.3 GB in e1, 47.8 GB in bkw128) is over the goal of 40 GB
-  without swap, and the ECO stage has not run on this floorplan.
+  least +30 ps) is missed for overflow in every global route since the
+  freeze: 314 after 40 rounds in m29 and 6,944 in m31 (the smaller reserve
+  on M5 to M7, taken back), in the engine's and the slot reader's columns,
+  with -1,517.9 and -1,402.2 ps of core setup before repair. The present
+  RTL reached its tree (m32); its global route with the reserve of 0.15 has
+  not run. The horizontal layers carry 65% of their tracks at the first
+  route against 39% for the vertical ones, and only M6 crosses a macro
+  column, so the remedy lies in the floorplan or the RTL rather than in the
+  router's settings.
+* A full build to global route takes three to five hours on this machine
+  (synthesis 20 minutes, placement 25, tree 15, the global route's 40 rounds
+  112 minutes in e1 and 3 h 49 min in m31, and its repair 25), and the
+  router's first round 70 minutes, so a clean `make signoff` does not fit
+  in one working session. The router's peak memory (45.3 GB in e1, 47.8 GB
+  in bkw128) is over the goal of 40 GB without swap, and the ECO stage has
+  not run on this floorplan.
 * The detailed route of bkw128 left 120,447, 34,991 and 31,150 violations
   after its first three rounds (45, 58 and 47 minutes) before the last
   landing stopped it; the old floorplan's first three rounds left 111,058,
   35,646 and 32,782.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
-* Hold buffers on scan inputs: 1,101 after the tree (m30) against the goal
+* Hold buffers on scan inputs: 1,104 after the tree (m32) against the goal
   of 1,000.
 * The strip blockage makes the slot reader stand on both sides of the
   `u_fb1` and `u_seg0` column, so 1,671 nets cross it, 70.0% of its
@@ -211,26 +216,25 @@ next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
   figures in the table.
-* Surviving mutants (so_func29, the draw of the present RTL): 2 and 18 change only the order of the refill's
-  copies (urgency kept, or channel 292 left out of its group's urgent
-  summary), and windows with four channels at the limit, one of them channel
-  292, gave no idle result on hand-made copies of both; 30 and 102 are
-  page decode bits of the frame-buffer writer, of the kind that run record
-  20 showed no port can see; 31 changes the pick hold of one channel that
-  the draw does not name (the same change on every channel fails four
-  runs); 96 is the drain's wait for a fetch in S2, whose outcome the
-  interface leaves free; 105 is the reader's open bit, not analysed again.
-  Survivor 98 of the earlier draw is now caught by a window of `limit` with
-  channel 314 at the limit.
+* Surviving mutants (so_func31, the draw of the present RTL): 2 keeps one
+  channel's urgent flag, on a channel that the draw does not name, and the
+  same change by hand on channels 289, 300 and 310 was not caught (on every
+  channel it is caught by `limit`); 30 and 102 are page decode bits of the
+  frame-buffer writer, which only write a page's lost mark that the loss
+  operation writes again in the same cycle; 31 changes the pick hold of one
+  channel that the draw does not name (`landing` catches it on channels 199
+  and 350, not on 14 of 16 others sampled); 96 is the drain's wait for a
+  fetch in S2, whose outcome the interface leaves free; 105 is the reader's
+  open bit for a row outside any frame, which the refill never stages.
+  Survivor 18 of so_func29 is now caught by `limit`.
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
   allows for reads decided before the reset.
-* The bound on the loop of an urgent copy counts at most four urgent
-  channels. A channel that is requested once a round can be urgent for a
-  copy when a landing started its previous copy just before a request, and
-  in `stalled_channels` at 680 cycles such copies of channels 295, 297 and
-  298 held a channel at the limit for 15 and 22 cycles.
+* Only a channel whose previous word came at most eight cycles before is
+  urgent, so a channel requested a little below the per-channel limit gets
+  plain copies only. A window of four channels at gaps drawn from 8 to 12
+  cycles passes at seeds 1 to 20, but no bound for plain copies is derived.
 * The fetch-wait bound of the interface rests on runs, not on a proof: a
   promoted fetch waits for a FIFO entry for as long as no read ends.
 * The testbench's host answers each read one fabric cycle later than the
