@@ -330,11 +330,10 @@ keeps three flags per channel for this:
        copy, when the other copy of the channel is past S3 and holds one row
      - at admission; in F4 of a copy, otherwise
    * - urgent
-     - when the reader sends a data word of the channel while the channel is
-       busy or its refill operation is admitted, and the channel is neither
-       dropping nor stopped, and no drop or ``STOP`` for it comes in the same
-       cycle
-     - at admission unless a word is sent in that cycle, when the channel
+     - when the reader sends a data word of the channel 2 to 8 cycles after
+       the channel's previous data word, and the channel is neither dropping
+       nor stopped, and no drop or ``STOP`` for it comes in the same cycle
+     - at admission unless a word sets it in that cycle, when the channel
        starts dropping (an underrun, or an abort marker or skip in F4), and
        by ``STOP``
 
@@ -357,9 +356,9 @@ Every other operation holds both rows:
 
 A channel is eligible for a first copy when it is ready, not busy and its
 segment has a free row. It is eligible for a second copy when it is ready,
-single and urgent, and its segment is empty. A channel whose segment runs
-dry behind a single copy has just been sent a word with that copy in
-flight, so it is urgent unless it drops or is stopped. A dropping channel
+single and urgent, and its segment is empty. Only a channel requested at
+the per-channel limit is urgent, so a slower channel whose segment runs dry
+behind a single copy waits for the commit of that copy. A dropping channel
 must get no second copy, because that copy could sit behind a frame's first
 row: it would read the drop flag in S1 before that row's commit ends the
 drop, and its page would be released without a copy. No third copy starts
@@ -382,20 +381,23 @@ behind it. Copies of one channel reach F3 in the order of their admission
 Urgent copies
 -------------
 
-The urgent flag marks a channel that is requested faster than its copies
-complete. A copy is admitted in one cycle and its channel stays busy until
-F4, at least seven cycles later. A channel at the per-channel limit is sent
-a word every eight cycles, so one of its words always falls in those eight
-cycles, and every copy of such a channel sets the flag for the next one.
-The flag first counted only the busy cycles, and a copy that went straight
-through F1 then left a word in its admission cycle uncounted. The next copy
-was plain, and behind the urgent copies of three other channels it
-committed 25 cycles after its channel became eligible (``test=limit_drawn``,
-seed 5). A landing that copies its page keeps the flag, so the copy after a
-frame's first row stays urgent as well. A channel that is requested once
-per calendar round finds a copy in flight at a request only when a landing
-started that copy just before, and it loses the flag at its next admission.
-A dropping or stopped channel is never urgent.
+The urgent flag marks a channel that is requested at the per-channel limit.
+The refill keeps the channels of the data words sent in the last eight
+cycles, and a word sets the flag when its channel was also sent a word 2 to
+8 cycles before. Two words are at least two cycles apart, so the word of
+the cycle before is not compared. A channel at the limit is sent a word
+every eight cycles, so every one of its words sets the flag, and a slower
+channel is never urgent.
+
+The flag used to be set by any word sent while a copy of its channel was
+in flight or admitted. Under host latency of 680 cycles in
+``test=stalled_channels``, channels requested once per calendar round were
+sent a word while a plain copy of theirs still waited in the copy queue.
+They became urgent, their segments ran dry behind one copy, and their
+urgent second copies came ahead of the copy of the channel at the limit,
+which then waited 21 cycles. A landing that copies its page keeps the flag,
+so the copy after a frame's first row stays urgent as well. A dropping or
+stopped channel is never urgent.
 
 Urgent copies come first at every step where copies wait:
 
@@ -522,10 +524,12 @@ Two things can add to it:
   replaces it.
 
 The calendar takes one request every two cycles, so at most four channels
-can be at the limit. Their requests fall in distinct even cycles, and each
-frees a row every 16 cycles, so their copies become eligible in distinct
-even cycles. Every copy of these channels is urgent, except the first after
-start-up or a drop. For a copy that becomes eligible in *E*:
+can be at the limit, and at most four channels can be sent words eight
+cycles apart. Only these channels are urgent, so at most four are urgent at
+once. Their requests fall in distinct even cycles, and each frees a row
+every 16 cycles, so their copies become eligible in distinct even cycles.
+Every copy of these channels is urgent, except the first after start-up or
+a drop. For a copy that becomes eligible in *E*:
 
 * The request register holds one request, and the group stage takes the
   groups with urgent channels in round-robin order, not in the order in
@@ -543,16 +547,16 @@ start-up or a drop. For a copy that becomes eligible in *E*:
 
 We counted every placement of the other three channels' eligibility
 cycles, every admission wait of 0 to 2 cycles and every order of picks
-(``model/copy_loop_bound.py``). The longest loop is 19 cycles, and with
-waits of up to 3 cycles it would be 25. It comes when copies of the other three
-channels became eligible 6, 4 and 2 cycles before the copy, one of them
-waited 2 cycles, and F1 starts the four of them 3 cycles apart behind a
-plain read.
+(``model/copy_loop_bound.py``). When the four channels are in four
+different groups, the longest loop is 19 cycles, and with waits of up to 3
+cycles it would be 25. It comes when copies of the other three channels
+became eligible 6, 4 and 2 cycles before the copy, one of them waited 2
+cycles, and F1 starts the four of them 3 cycles apart behind a plain read.
 
 .. list-table::
    :header-rows: 1
 
-   * - other channels at the limit
+   * - other channels at the limit, each in its own group
      - longest loop, no admission wait
      - every *W* at most 1
      - at most 2
@@ -573,12 +577,77 @@ plain read.
      - 18
      - 19
 
-The bound of 23 cycles inside a frame therefore holds for every row of the
-four channels, and so does the bound of 19 cycles for a first row after a
-last row of two words. After a last row of one word, the 15 cycles hold for
-a channel that is alone at the limit with waits of at most one cycle, or
-with one other channel and no wait. Otherwise such a frame end can still
-cost one idle result between two frames.
+Urgent channels of one group are picked further apart. A group is left out
+of the urgent summary from its urgent grant until that copy leaves S1, so
+after an urgent copy admitted in cycle *A* the group is granted again in
+*A* + 2 at the earliest and its next urgent copy is in the request register
+in *A* + 5. Through urgent grants, two urgent channels of one group are
+therefore picked at least 5 cycles apart, and 5 + *W* apart when the first
+waits *W* cycles for its admission, while the round-robin takes every other
+urgent group first. A plain grant of the group can pick the second channel
+sooner, but under full load the plain round-robin comes back to the group
+only after the other groups with eligible channels, so the bound does not
+count on it. With this rule added, the count gives for four channels at the
+limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channels per group
+     - longest loop, no admission wait
+     - every *W* at most 1
+     - at most 2
+   * - 1, 1, 1, 1
+     - 17
+     - 18
+     - 19
+   * - 2, 2
+     - 19
+     - 21
+     - 22
+   * - 2, 1, 1
+     - 19
+     - 24
+     - 25
+   * - 3, 1
+     - 24
+     - no bound
+     - no bound
+   * - 4
+     - no bound
+     - no bound
+     - no bound
+
+The longest loop with two in one group comes when the copy's group was
+granted for the other channel of its group, which waited 1 cycle, and the
+copies of the other two groups, eligible 4 and 6 cycles after the copy,
+take the register first, one of them after a wait of 2 cycles. "No bound"
+means that the count does not close: a copy can still hold its group or the
+register when the next copies of the same channels become eligible 16
+cycles later, so the loop can grow from round to round. Urgent grants give
+a group at most one pick every 5 cycles, or every 7 with waits of 2, while
+four channels at the limit need one every 4 cycles and three one every 5.3.
+
+The segment covers the loop as follows:
+
+* When the four channels are in four groups, the bound of 23 cycles inside
+  a frame holds for every row, and so does the bound of 19 cycles for a
+  first row after a last row of two words. After a last row of one word,
+  the 15 cycles hold for a channel that is alone at the limit with waits of
+  at most one cycle, or with one other channel in another group and no
+  wait. Otherwise such a frame end can still cost one idle result between
+  two frames.
+* When two pairs share two groups, the 23 cycles hold, but the 19 cycles
+  hold only without admission waits.
+* When two channels share a group and the other two are in groups of their
+  own, the 23 and 19 cycles hold only without admission waits. With waits
+  a copy can take 25 cycles and a row can run dry inside a frame.
+* With three or four channels at the limit in one group the segment does
+  not cover the loop.
+
+The pick therefore meets the per-channel limit for four channels only when
+they are in different groups of 32 channels. Two channels at the limit with
+no other urgent channel take at most 18 cycles even in one group.
 
 Fetch
 -----

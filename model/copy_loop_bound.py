@@ -3,8 +3,13 @@
 # become eligible in distinct even cycles, wait W cycles for their admission, pass the one request
 # register in any order that the pick allows, and reach F1 four cycles after their admission, where
 # the first of a run can wait one cycle for the bank phase and later ones start two cycles apart.
+# With groups, a copy enters the register no earlier than GROUP_GAP cycles after the admission of
+# the last urgent copy of its group, because the group stays out of the urgent summary from its
+# grant until that copy leaves S1.
 import itertools
 import sys
+
+GROUP_GAP = 5
 
 
 def f1_loops(eligible, admitted, bank_wait):
@@ -17,35 +22,82 @@ def f1_loops(eligible, admitted, bank_wait):
     return loops
 
 
-def admissions(eligible, waits, pending, register_free, admitted, found):
+def admissions(eligible, waits, groups, pending, register_free, group_free, admitted, entered, found):
     if not pending:
-        found.append(dict(admitted))
+        found.append((dict(admitted), dict(entered)))
         return
-    now = max(register_free, min(eligible[c] + 4 for c in pending))
-    for copy in [c for c in pending if eligible[c] + 4 <= now]:
+
+    # earliest cycle in which a copy may enter the register
+    def earliest(copy):
+        return max(eligible[copy] + 4, group_free.get(groups[copy], -100))
+
+    now = max(register_free, min(earliest(c) for c in pending))
+    for copy in [c for c in pending if earliest(c) <= now]:
+        entered[copy] = now
         admitted[copy] = max(now, eligible[copy] + 4 + waits[copy])
-        admissions(eligible, waits, pending - {copy}, admitted[copy] + 1, admitted, found)
+        group = groups[copy]
+        held = group_free.get(group)
+        group_free[group] = admitted[copy] + GROUP_GAP
+        admissions(eligible, waits, groups, pending - {copy}, admitted[copy] + 1, group_free, admitted,
+                   entered, found)
+        if held is None:
+            del group_free[group]
+        else:
+            group_free[group] = held
         del admitted[copy]
+        del entered[copy]
 
 
-def worst_loop(max_wait, others):
+def group_labels(count):
+    # every way to place the channels in groups, each placement once
+    labels = [[0]]
+    for _ in range(count - 1):
+        labels = [label + [g] for label in labels for g in range(max(label) + 2)]
+    return labels
+
+
+def worst_loop(max_wait, others, placements):
     worst = (0, None)
+    longest_entry = 0
+    longest_admission = 0
     offsets = [o for o in range(-14, 15, 2) if o != 0]
     for placement in itertools.combinations(offsets, others):
         eligible = [0] + list(placement)
-        for waits in itertools.product(range(max_wait + 1), repeat=len(eligible)):
-            found = []
-            admissions(eligible, waits, set(range(len(eligible))), -100, {}, found)
-            for admitted in found:
-                for bank_wait in (0, 1):
-                    loop = f1_loops(eligible, admitted, bank_wait)[0]
-                    if loop > worst[0]:
-                        worst = (loop, (eligible, waits, bank_wait, admitted))
-    return worst
+        for groups in placements:
+            for waits in itertools.product(range(max_wait + 1), repeat=len(eligible)):
+                found = []
+                admissions(eligible, waits, groups, set(range(len(eligible))), -100, {}, {}, {}, found)
+                for admitted, entered in found:
+                    longest_entry = max(longest_entry, entered[0] - eligible[0])
+                    longest_admission = max(longest_admission,
+                                            max(admitted[c] - eligible[c] for c in admitted))
+                    for bank_wait in (0, 1):
+                        loop = f1_loops(eligible, admitted, bank_wait)[0]
+                        if loop > worst[0]:
+                            worst = (loop, (eligible, groups, waits, bank_wait, admitted))
+    return worst, longest_entry, longest_admission
+
+
+def shape(groups):
+    sizes = sorted((groups.count(g) for g in set(groups)), reverse=True)
+    return "+".join(str(size) for size in sizes)
 
 
 if __name__ == "__main__":
     max_wait = int(sys.argv[1]) if len(sys.argv) > 1 else 2
     for others in range(4):
-        loop, case = worst_loop(max_wait, others)
-        print(f"FIGURE worst_loop W={max_wait} others={others} {loop} cycles, case {case}")
+        channels = others + 1
+        runs = [("no_groups", [list(range(channels))])]
+        shapes = {}
+        for groups in group_labels(channels):
+            shapes.setdefault(shape(groups), []).append(groups)
+        runs += [(f"groups={name}", labels) for name, labels in sorted(shapes.items())]
+        for mode, placements in runs:
+            (loop, case), entry, admission = worst_loop(max_wait, others, placements)
+
+            # The copies of the other channels that became eligible 16 cycles earlier or later must
+            # stay out of the way: admitted, with their group free again, before this copy can enter
+            # the register, and never entering it ahead of this copy.
+            closed = admission - 16 + GROUP_GAP <= 4 and entry < 20
+            state = "" if closed else f", not closed: admissions up to {admission} and entry up to {entry} cycles late"
+            print(f"FIGURE worst_loop {mode} W={max_wait} others={others} {loop} cycles{state}, case {case}")
