@@ -589,9 +589,10 @@ cycle by cycle. One rule is one core cycle. Its inputs are a slot request
 (for no channel or one, never in two consecutive cycles), an engine
 operation (none, a landing for either channel or, in the ``STOP`` run,
 ``SETUP`` for channel 0), the bank phase, which can hold the copy in F1 for
-a cycle, and, in the ``STOP`` run, one ``STOP`` of channel 0. In the marker
-run a landing of channel 1 may also have lost its second half. Everything
-else follows from the state:
+a cycle when ``BANK_HOLDS`` is 1, whether a data word sets urgent, and, in
+the ``STOP`` run, one ``STOP`` of channel 0. In the marker run a landing of
+channel 1 may also have lost its second half. Everything else follows from
+the state:
 
 .. list-table::
    :header-rows: 1
@@ -660,11 +661,21 @@ copy is in flight, the page's first half is next and neither half is lost.
 Urgent copies
 -------------
 
-A data word sets urgent when it is sent while the channel is busy or in
-the cycle in which a copy of the channel is admitted, the channel is neither
-dropping nor stopped, and no drop or ``STOP`` of it comes in the same cycle.
+In the RTL a data word sets urgent when the reader sent the channel's
+previous word 2 to 8 cycles before it. The model's cycles are not the
+RTL's, because its context pipeline has three places where the RTL has four
+and F2 is folded into F1, so the model takes the window as an input. Every
+data word of a channel that is neither dropping nor stopped, with no drop,
+``STOP`` or committed abort marker of the channel in the same cycle, may or
+may not set urgent. The RTL's rule is one choice of that input, so what the
+model proves holds for it, whether or not the channel has a copy in flight.
 An underrun, an abort marker committed in F4 and ``STOP`` clear the flag and
-win over a set. Admission clears it unless a word is sent in that cycle.
+win over a set. Admission clears it unless a word sets it in that cycle.
+
+We first modelled the window exactly, with the age of each channel's last
+word in the state. The ``pipeline`` run then passed 300 seconds at 12.9
+million states without finishing, and so did the same run with channel 0
+at depth 1 (13.7 million states).
 
 The pick loads the request register when it is free or admitted in that
 cycle. While any eligible channel is urgent it picks round-robin among those
@@ -747,18 +758,17 @@ Checks
   released by a copy that has not left F1.
 * Copies in flight. At most two operations of a channel are past admission,
   busy is set while any is, and single only while exactly one is.
-* Urgent. A dropping or stopped channel is never urgent. A copy is
-  requested as urgent when a word of its channel was sent while an earlier
-  copy of the channel was in flight, counted from the copies in the
-  pipeline and from the cycle of their admission, and no admission, drop or
-  ``STOP`` of the channel has come since. The plan's loop bound rests on
-  this (section Per-channel limit). A copy of the model in which a landing
-  clears urgent, as a landing that copied its page did in the RTL before,
-  fails here after 13 cycles. A word of channel 0 sent while its double
-  copy commits sets the flag, the landing of its next page clears it, and
-  the copy of that page is requested as plain. A copy in which admission
-  clears urgent even when a word is sent in its cycle fails after 21
-  cycles. Neither copy is kept as a mutant.
+* Urgent. A dropping or stopped channel is never urgent, and a request
+  whose channel has a copy in flight, which is a second copy, is urgent. A
+  copy is requested as urgent when a word of its channel that set the flag
+  was sent while an earlier copy of the channel was in flight, counted from
+  the copies in the pipeline and from the cycle of their admission, and no
+  admission, drop or ``STOP`` of the channel has come since. The plan's loop
+  bound rests on this (section Per-channel limit), because a channel at the
+  limit is sent such a word while each of its copies is in flight. A word
+  now sets urgent with no copy in flight as well, so the drop and ``STOP``
+  conditions of the set are all that keeps a dropping channel from a second
+  copy.
 * Fetch level. When a depth-1 channel fetches, its staged rows and the rows
   of its copies in flight, counted from the copies themselves, are at most
   ``FETCH_LEVEL``.
@@ -784,7 +794,8 @@ Checks
 Runs and cuts
 -------------
 
-``make model`` runs the model three times:
+``make model`` runs the model three times, none of them with the bank
+hold:
 
 .. list-table::
    :header-rows: 1
@@ -792,33 +803,33 @@ Runs and cuts
    * - run
      - pages
      - depths (channel 0, 1)
-     - bank hold
      - lost halves
      - ``STOP``
    * - ``pipeline``
      - 3
      - 2, 1
-     - yes
      - no
      - no
    * - ``pipeline_marker``
      - 2
      - 1, 1
-     - no
      - channel 1
      - no
    * - ``pipeline_stop``
      - 2
      - 1, 1
      - no
-     - no
      - one, with ``SETUP`` in any cycle while stopped
 
-The bank phase holds F1 for one cycle only while a copy leaves C2 behind
-it, which is the one case in which the hold lets the queue take an entry.
-Without the hold the queue stays empty. With holds in every cycle the
+The bank phase can hold F1 for one cycle while a copy leaves C2 behind it,
+which is the one case in which the hold lets the queue take an entry.
+With the urgency input the ``pipeline`` run with that hold passed 300
+seconds at 8.5 million states without finishing, so ``BANK_HOLDS`` is now 0
+in every run. The queue then stays empty, and the covers of an urgent copy
+in the queue and of an urgent copy that sends a plain copy back from F1
+are not reached. Before the urgency input, with holds in every cycle the
 ``pipeline`` run took 291 seconds (11,500,240 states), and the restricted
-hold brings it to the figure below. With channel 0 at depth 2 and 3 pages
+hold took 259 seconds (9,482,224 states). With channel 0 at depth 2 and 3 pages
 the marker run passed 300 seconds without finishing, even with lost halves
 on channel 1 alone. At depth 1 with lost halves on both channels it took
 235 seconds (11,566,976 states), so we kept them on channel 1. The ``STOP``
@@ -829,12 +840,15 @@ nothing after its ``STOP``, so the run ends with the restart.
 The model leaves out:
 
 * the pick's four stages and its group summaries, including the rule that
-  keeps a group out of the urgent summary while its grant is on the way
+  keeps a group out of the urgent summary while its grant is on the way.
+  Its effect on the copy loop is counted in the specification (section
+  Per-channel limit).
+* the window of eight cycles in which a word sets urgent, which is an input
+  (section Urgent copies above)
 * the merged landing, so no landing copies its page, and neither the
   landing's credit limit of three nor the rule that such a landing keeps
   urgent is modelled
-* F2 as a stage, the bank phase except as above, the frame-buffer writer and
-  the AXI side
+* F2 as a stage, the bank phase, the frame-buffer writer and the AXI side
 * frames longer than a page, skipped frames (a frame whose first half is
   lost) and the release of a dropping channel's page without a copy, whose
   rows the model copies and discards at the commit
@@ -1157,11 +1171,10 @@ short trace:
      - error
      - trace
    * - ``pipeline_second_copy_before_empty``
-     - a copy after a word sent in flight requested as plain
+     - a request with a copy of its channel in flight is not urgent
      - the second copy needs neither urgency nor an empty segment. Channel 0
        holds one row and a one-row copy is in flight when its second copy is
-       picked as plain. The word that empties the segment makes the channel
-       urgent while the request waits, and the request is admitted as plain
+       picked as plain (16 cycles)
    * - ``pipeline_second_copy_same_row``
      - a segment write over a staged row
      - the second copy takes the reader's write row while the first copy is
@@ -1188,10 +1201,11 @@ The last one is the shortest trace of the model and a simple case for the
 testbench: a depth-1 channel with trigger 1 whose page lands into an empty
 segment must not fetch until a row has been read.
 
-With urgency in the second copy's rule, taking out the empty segment alone
-passes (9,482,224 states, the same as ``pipeline``). In the model a single
-channel becomes urgent only through the word that empties its segment, so
-``pipeline_second_copy_before_empty`` takes urgency out as well. The same
+Before the urgency input, with urgency in the second copy's rule, taking
+out the empty segment alone passed (9,482,224 states, the same as
+``pipeline``). In that model a single channel became urgent only through
+the word that empties its segment, so ``pipeline_second_copy_before_empty``
+takes urgency out as well. The same
 rule failed on the model before the present urgency rules with a segment
 write over a staged row, because the second copy took the other row, which
 was the staged one.
@@ -1208,20 +1222,13 @@ after a different number of states, and with a different trace length, each
 time, because the threads share the search. The trace length counts cycles
 from the start state.
 
-The figures below are from one run of ``make model``, which took 51 minutes
-in all on a machine shared with other work. The largest run, ``pipeline``,
-stores 9.5 million states of 68 bytes, about 0.65 GB. The same machine ran
-``pipeline_marker`` of the model before the present urgency rules in 112
-seconds, against the 88 seconds of the earlier record, so the main runs came
-close to the time limit. Rumur therefore runs with unpacked states and
-without scalarset schedules (``--pack-state off --scalarset-schedules
-off``), which took ``pipeline_marker`` from 120 to 109 seconds. A trace may
-then rename the pages between two steps. In that run of ``make model`` the
-mutant ``pipeline_second_copy_before_empty`` still expected the error of the
-earlier model. It failed with the error in the table, and the figures for
-it are from a run of that mutant alone with the expectation corrected.
+Rumur runs with unpacked states and without scalarset schedules
+(``--pack-state off --scalarset-schedules off``), which took
+``pipeline_marker`` of an earlier model from 120 to 109 seconds. A trace may
+then rename the pages between two steps.
 
-Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
+The model with the urgency input does not yet pass ``make model``. On a
+machine shared with other work, the run of the present model gave:
 
 .. list-table::
    :header-rows: 1
@@ -1232,120 +1239,47 @@ Expected ``pass`` outcomes of mutants are findings M2, M7, M8 and M9.
      - outcome
    * - ``staging``
      - 3,363,648
-     - 99
+     - 110
      - no error
    * - ``pipeline``
-     - 9,482,224
-     - 259
-     - no error
+     - over 9.3 million
+     - 300
+     - time-out, no error up to then
    * - ``pipeline_marker``
-     - 4,761,864
-     - 109
+     - 8,176,232
+     - 250
      - no error
    * - ``pipeline_stop``
-     - 8,623,536
-     - 246
-     - no error
-   * - ``staging_engine_frees_aborted_pages``
-     - 679
-     - 0.0
-     - a page with two owners after 14 cycles
-   * - ``staging_drain_misses_handshake``
-     - 125
-     - 0.0
-     - a read from before the core reset landed after 8 cycles
-   * - ``staging_lost_frame_fetched_on``
-     - 866
-     - 0.0
-     - ``FRAME_DONE`` out of frame order after 13 cycles
-   * - ``staging_kick_forgotten``
-     - 339,868
-     - 4.5
-     - deadlock after 63 cycles
-   * - ``pipeline_whole_entry_written_back``
-     - 1,048
-     - 0.0
-     - a row lost after 12 cycles
-   * - ``pipeline_no_forward_from_n1``
-     - 462,531
-     - 8.1
-     - a stale row after 26 cycles
-   * - ``pipeline_context_no_wait``
-     - 631
-     - 0.0
-     - context does not match the chain after 11 cycles
-   * - ``pipeline_copies_back_to_back``
-     - 40,045
-     - 0.7
-     - segment write register full after 16 cycles
-   * - ``pipeline_no_forward_n2_no_same_cycle_discard``
-     - 185,192
-     - 3.4
-     - a stale row after 26 cycles
-   * - ``pipeline_no_same_cycle_discard``
-     - 9,482,224
-     - 233
-     - no error
-   * - ``pipeline_no_forward_n2``
-     - 9,214,296
-     - 255
-     - no error
-   * - ``pipeline_setup_during_copy``
-     - 1,052,276
-     - 25
-     - a row of the stopped chain committed after ``SETUP`` after 42 cycles
-   * - ``pipeline_second_copy_before_empty``
-     - 85,682
-     - 1.5
-     - a copy after a word sent in flight requested as plain after 20 cycles
-   * - ``pipeline_second_copy_same_row``
-     - 204,834
-     - 3.8
-     - a segment write over a staged row after 21 cycles
-   * - ``pipeline_second_copy_while_dropping``
-     - 9,482,224
-     - 257
-     - no error
-   * - ``pipeline_busy_cleared_at_any_commit``
-     - 34,953
-     - 0.6
-     - busy clear while a copy is in flight after 19 cycles
-   * - ``pipeline_urgent_kept_while_dropping``
-     - 163,653
-     - 2.5
-     - a dropping channel that is urgent after 20 cycles
-   * - ``pipeline_urgent_kept_after_marker``
-     - 49,449
-     - 0.7
-     - a dropping channel that is urgent after 20 cycles
-   * - ``pipeline_urgent_passes_own_channel``
-     - 9,482,224
-     - 240
-     - no error
-   * - ``pipeline_urgent_marks_no_older_copy``
-     - 9,482,224
-     - 245
-     - no error
-   * - ``pipeline_no_urgent_queue_entry``
-     - 9,482,224
-     - 238
-     - no error
-   * - ``pipeline_marker_not_held_in_f3``
-     - 4,570,624
-     - 98
-     - no error
-   * - ``pipeline_drop_sampled_in_f3``
-     - 4,761,864
-     - 102
-     - no error
-   * - ``pipeline_drop_sampled_in_f3_marker_not_held``
-     - 4,570,624
-     - 105
-     - no error
-   * - ``pipeline_trigger_counts_double_once``
-     - 305
-     - 0.0
-     - a depth-1 fetch above its level after 9 cycles
+     - 380,587
+     - 11
+     - a request with a copy of its channel in flight is not urgent
+
+We stopped that run before the first mutant that is expected to pass. The
+nine mutants before it failed as expected (the four staging mutants,
+``pipeline_whole_entry_written_back``, ``pipeline_no_forward_from_n1``,
+``pipeline_context_no_wait``, ``pipeline_copies_back_to_back`` and
+``pipeline_no_forward_n2_no_same_cycle_discard``), and so did
+``pipeline_second_copy_before_empty``, ``pipeline_busy_cleared_at_any_commit``
+and ``pipeline_urgent_kept_while_dropping`` run alone. The others were not
+run. The ``pipeline`` run needs a further cut, and the mutants that are
+expected to pass (findings M2, M7, M8 and M9) run at its size or at the
+marker run's, so they are near the limit as well. Until then the figures of M2 and M7 to M9 and of the mutants above
+are those of the model before the urgency input, which passed every run,
+with ``pipeline`` at 9,482,224 states in 259 seconds.
+
+The ``pipeline_stop`` failure is in the model. Channel 0 is single and
+urgent with its first copy in F1, and its second copy is picked in the
+cycle of a ``STOP`` (20 cycles, 380,587 states). The pick reads the urgent
+flag after the ``STOP`` of that cycle has cleared it, so the second copy is
+requested as plain. The
+RTL takes the request's urgency from the group bits loaded a cycle before,
+so the model's pick should read the flags from the start of the cycle. That
+fix and a new run are still to be done.
+
+A copy of the model in which admission clears urgent even when a word sets
+it in that cycle fails the urgent check (a copy after a word sent in flight
+requested as plain) after 20 cycles and 286,864 states. The copy is not
+kept as a mutant.
 
 The first cut of the staging model kept the lost-read flag of each frame
 number until the number was reused, and ran 25.9 million states in 471

@@ -13,18 +13,15 @@ TIME_LIMIT = 300
 STAGING = "txbm_staging.m"
 PIPELINE = "txbm_pipeline.m"
 
-# The marker and STOP runs give both channels a depth of 1 and take out the bank phase to stay within
-# the time limit.
+# The marker and STOP runs give both channels a depth of 1 to stay within the time limit.
 MARKER = [
     ("  PAGES: 3;", "  PAGES: 2;"),
     ("  DEPTH_0: 2;           -- depth of channel 0, the channel that STOP takes", "  DEPTH_0: 1;"),
     ("  LOSSES: 0;            -- 1 when a landing of channel 1 may lose its second half", "  LOSSES: 1;"),
-    ("  BANK_HOLDS: 1;        -- 1 when the bank phase may hold F1", "  BANK_HOLDS: 0;"),
 ]
 STOP = [
     ("  PAGES: 3;", "  PAGES: 2;"),
     ("  DEPTH_0: 2;           -- depth of channel 0, the channel that STOP takes", "  DEPTH_0: 1;"),
-    ("  BANK_HOLDS: 1;        -- 1 when the bank phase may hold F1", "  BANK_HOLDS: 0;"),
     ("  STOPS: 0;             -- STOP packets for channel 0 in one run", "  STOPS: 1;"),
 ]
 
@@ -98,7 +95,7 @@ RUNS = [
     ("pipeline_second_copy_before_empty", PIPELINE, [
         ("  return single[c] & segment_empty(c) & urgent[c];",
          "  return single[c] & !status[c].drop & !stopped[c];"),
-    ], "requested as plain"),
+    ], 'invariant "a request with a copy of its channel in flight is urgent" failed'),
     ("pipeline_second_copy_same_row", PIPELINE, [
         ("      if other_after_s3[c] then c1_slot := 1 - c1_slot; end;", ""),
     ], "failed"),

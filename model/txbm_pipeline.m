@@ -14,7 +14,7 @@ const
   URGENT_CREDITS: 3;    -- an urgent pick needs fewer taken
   QUEUE: 3;             -- copy queue, one entry more than plain picks can fill
   LOSSES: 0;            -- 1 when a landing of channel 1 may lose its second half
-  BANK_HOLDS: 1;        -- 1 when the bank phase may hold F1
+  BANK_HOLDS: 0;        -- 1 when the bank phase may hold F1
   STOPS: 0;             -- STOP packets for channel 0 in one run
 
 type
@@ -137,7 +137,7 @@ var
   stops: 0..STOPS;
   epoch: array[channel_t] of boolean;
   pick_wait: array[channel_t] of wait_t;
-  owed: array[channel_t] of boolean;     -- a word was sent while a copy was in flight, so the next copy is urgent
+  owed: array[channel_t] of boolean;     -- a word that set urgent was sent with a copy in flight
   engine_wait: 0..ENGINE_WAIT_LIMIT;
   chain: array[channel_t] of record pages: array[0..DEPTH-1] of page_t; count: 0..DEPTH; end;
   staged_rows: array[channel_t] of 0..2;
@@ -378,17 +378,18 @@ end;
 
 -- ONE CORE CYCLE
 -- The inputs are a slot request, an engine operation (a fetch for either channel, a page of
--- channel 1 that lost its second half, or SETUP for channel 0), the bank phase and a STOP of
--- channel 0. Values that a stage needs
+-- channel 1 that lost its second half, or SETUP for channel 0), the bank phase, a STOP of
+-- channel 0 and whether a data word sets urgent. Values that a stage needs
 -- after another stage has written them are taken at the top of the rule, so every stage sees the
 -- registers and tables as they were at the start of the cycle.
 -- Channel 0 lands nothing after its STOP, which keeps the STOP run within the time limit. The bank
 -- phase holds F1 for one cycle only while a copy leaves C2 behind it, the one case in which the
 -- hold lets the copy queue fill.
 
-ruleset req: 0..CHANNELS; operation: 0..CHANNELS + STOPS; loss: 0..LOSSES; bank: 0..1; stop_now: 0..STOPS do
+ruleset req: 0..CHANNELS; operation: 0..CHANNELS + STOPS; loss: 0..LOSSES; bank: 0..1; stop_now: 0..STOPS; repeat: 0..1 do
 rule "cycle"
   (req = CHANNELS | !request.valid)
+  & (repeat = 0 | (staged.valid & (!urgent[staged.channel] | !owed[staged.channel] | (picked.valid & picked.channel = staged.channel))))
   & (operation >= CHANNELS | (!engine_op.valid & free.count > 0 & fetch_allowed(operation) & (operation != 0 | stops = 0)))
   & (operation <= CHANNELS | (!engine_op.valid & stopped[0]))
   & (loss = 0 | operation = CHANNELS - 1)
@@ -436,6 +437,7 @@ var
   pick: 0..CHANNELS;
   sent: boolean;
   sent_channel: channel_t;
+  again: boolean;
   owed_before: array[channel_t] of boolean;
   hurry: array[channel_t] of boolean;
   engine_yield: boolean;
@@ -539,6 +541,7 @@ begin
   -- n+2 decision with refill sets from the end of n+1 and n+2 forwarded
   drop_now := false;
   sent := false;
+  again := false;
   next_macro := false;
   if staged.valid then
     alias c: staged.channel; e: staged.entry do
@@ -582,11 +585,14 @@ begin
         consume := true;
         status[c].open := !eop;
         status[c].read := 1 - slot;
+        -- The RTL sets urgent for a word 2 to 8 cycles after the channel's previous one. The model's
+        -- cycles are not the RTL's, so the window is an input.
         if !dropping[c] & !stopped[c] & stop != c & !(set_marker & set_channel = c) then
           sent := true;
           sent_channel := c;
-          if busy[c] then urgent[c] := true; end;
-          if operations(c) > 0 then owed[c] := true; end;
+          again := repeat = 1;
+          if again then urgent[c] := true; end;
+          if again & operations(c) > 0 then owed[c] := true; end;
         end;
       elsif e.open then
         result := ABORT;
@@ -879,11 +885,11 @@ begin
     c1.urgent := picked.urgent;
     c1.channel := picked.channel;
     assert picked.urgent | !owed_before[picked.channel] "copy after a word sent in flight requested as plain";
-    -- admission wins over an F4 of the channel in the same cycle, and a word sent now sets urgent
+    -- admission wins over an F4 of the channel in the same cycle, and a word sent now may set urgent
     busy[picked.channel] := true;
     single[picked.channel] := false;
-    urgent[picked.channel] := sent & sent_channel = picked.channel;
-    owed[picked.channel] := sent & sent_channel = picked.channel;
+    urgent[picked.channel] := sent & sent_channel = picked.channel & again;
+    owed[picked.channel] := sent & sent_channel = picked.channel & again;
     undefine picked;
     picked.valid := false;
     accepted := true;
@@ -1057,6 +1063,9 @@ invariant "at most two copies of a channel in flight, and busy while any is"
   forall c: channel_t do
     operations(c) <= 2 & (operations(c) > 0 -> busy[c]) & (single[c] -> operations(c) = 1)
   end;
+
+invariant "a request with a copy of its channel in flight is urgent"
+  picked.valid -> picked.urgent | operations(picked.channel) = 0;
 
 invariant "a dropping or stopped channel is never urgent"
   forall c: channel_t do
