@@ -891,8 +891,13 @@ module kemi_txbm_tb;
   // Reads return after the latency given, in cycles, or after a latency drawn for each read
   // between the floor and it.
   // With a longer window each result of the window is judged as it comes, as at the limit.
+  // The four channels lie in four refill groups of 32 unless +limit_groups=1 places them in one
+  // group (288 to 291) or +limit_groups=2 in two (288, 289, 320, 321). Packing them loads the
+  // refill rule of one urgent pick per group every 5 cycles, while the full-rate promise holds for
+  // any four channels.
   task automatic run_limit(int latency = 800, int floor = -1, int window = 2000);
     int list [$];
+    int groups = 4;
     real limit;
 
     host_latency = real'(latency) * core_period;
@@ -900,7 +905,25 @@ module kemi_txbm_tb;
     host_deadline = 1;
     link_gaps = 1;
     reg_write(REG_CLASS0 + 1, 32'h0000_0214);
-    list = '{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1};
+
+    // Channel placement
+    void'($value$plusargs("limit_groups=%d", groups));
+    case (groups)
+      1: list = '{288, 289, 290, 291};
+      2: list = '{288, 289, 320, 321};
+      4: list = '{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1};
+      default: begin
+        fail($sformatf("limit_groups=%0d, expected 1, 2 or 4", groups));
+        finish_run();
+      end
+    endcase
+    foreach (list[i])
+      if (list[i] >= channels) begin
+        fail($sformatf("limit_groups=%0d needs channel %0d of %0d", groups, list[i], channels));
+        finish_run();
+      end
+    $display("limit: channels %0d %0d %0d %0d in %0d refill groups", list[0], list[1], list[2], list[3], groups);
+
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i])
