@@ -115,8 +115,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The detailed router's violations gather on M2 to M4, which the platform's flat adjustment of 0.25
 # filled to about 60% at global route while M7 stayed at 12%. Larger adjustments on M2 and M3 move
 # the global route's wires up (runs/27_router_layers.rst). A smaller reserve on M5 to M7 (0.1, 0.05
-# and 0.05) left 6,944 overflows after 40 rounds in run m31, most of them in the slot reader's
-# columns, against 314 with these values in m29 (runs/30_upper_layer_reserve.rst).
+# and 0.05) led after 10 and 20 rounds on the tree of m32, but ended 40 rounds with 6,944
+# overflows in run m31, against 314 with these values in m29 on an earlier RTL
+# (runs/30_upper_layer_reserve.rst).
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

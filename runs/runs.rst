@@ -668,3 +668,13 @@ not produce the figure.
      - -
      - bench 16 of 16 (31.8 s, loaded); 99.8% lines, 99.4% branches; mutants 27 of 30, 17 of 20 in control
      - 30_upper_layer_reserve.rst
+   * - so_func32, function checks of the present RTL and testbench
+     - dca5bed
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (32.4 s, loaded); 99.8% lines, 99.4% branches; mutants 27 of 30, 17 of 20 in control
+     - 30_upper_layer_reserve.rst

@@ -34,7 +34,7 @@ floorplan has been routed to its end or signed off yet, so the figures come
 from these sources, each named in the table:
 
 * the function checks and bench seeds of the present RTL (commit 3a0a58f
-  and later testbench commits; so_func31 and the seeds of
+  and later testbench commits; so_func32 and the seeds of
   `runs/30_upper_layer_reserve.rst`);
 * the flow of the present RTL to the clock tree (m32, commit 0642159), of
   the RTL before 3a0a58f to the clock tree (m30, commit a408cca) and to a
@@ -62,20 +62,25 @@ Changes since the last landing (`runs/30_upper_layer_reserve.rst`):
   per-channel limit beside plain copies in every group and beside
   once-urgent channels of its own group, which catches survivor 18.
 * **Global-route reserve.** A smaller reserve on M5 to M7 was tried (m31)
-  and taken back, since it ended with 6,944 overflows.
+  and taken back, since it ended with 6,944 overflows. On the tree of m32 it
+  led the old reserve after 10 rounds (2,097 overflows against 7,159) and
+  after 20 (5,770 against 18,108), while the overflow rose with both, so
+  neither reserve is shown to reach 0 and a 40-round comparison on one
+  tree is still to be run.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e and
 b60db9a. On commit 965fafb (the present RTL), `make early` (the flow part
 of `make ci`: synthesis to global placement, its checks and `signoff run
 --early`) passed in a clean clone, and the function part passed as
-so_func31 in the working tree. The commits after it change the testbench,
-documents, models, run records, `signoff/pending` and the global-route
-setting, which CI does not run.
+so_func32 on commit dca5bed (the present testbench) in the working tree.
+The other commits after 965fafb change documents, models, run records,
+`signoff/pending` and the global-route setting, which CI does not run.
 
-In the table, "so_func31" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit 965fafb and "so_func29" the
-same on c1b51d4; "seeds" are the bench runs of
+In the table, "so_func32" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit dca5bed, "so_func31" the same
+on 965fafb (the testbench before the restart retry and the drawn-gap
+window) and "so_func29" on c1b51d4; "seeds" are the bench runs of
 `runs/30_upper_layer_reserve.rst` on the present RTL; "m32" is `make cts`
 of 0642159, "m30" the same of a408cca, "m31" `make stage-grt` on m30's
 tree with the reserve of e148f05, and "m29" `make cts` and `make
@@ -87,15 +92,15 @@ and global route of commit f081fd7; "ra561026" is the last routed flow run
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func31; seeds at 1 to 20 |
-| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func31; seeds at 1 to 20 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func32; seeds at 1 to 20 |
+| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func32; seeds at 1 to 20 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
 | per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a window of four channels at gaps drawn from 8 to 12 cycles), `limit_fixed` and `limit_drawn` pass at seeds 1 to 20, the class row for 4 channels at 1 to 10; `stalled_channels` passes at seeds 1 to 20 at its default host latency and at 680 cycles | seeds |
 | class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 512 (on a 512-channel build), 256, 64, 32, 16, 8 and 4 channels pass at seeds 1 to 10; 128 channels at 2 of 10 (no class fits the pool) | seeds |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 31.8 s of CPU for the twelve runs beside the flow (so_func31; 30.4 s in so_func29 before `limit` grew by two windows) | so_func31 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func31 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 30, 31, 96, 102 and 105 of this draw | so_func31 |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 32.4 s of CPU for the twelve runs beside the flow (so_func32; 31.8 s in so_func31 and 30.4 s in so_func29, before `limit` grew by three windows) | so_func32 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func32 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 30, 31, 96, 102 and 105 of this draw (the same in so_func31) | so_func32 |
 | cells | about 50,000 | 130,598 after the flow's synthesis (m32); 130,512 for a408cca (m30), 121,662 for the RTL of the freeze | m32; m30; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m32) | cand; m32 |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.4 ps after the tree (m32), +29.9 ps (m30); -1,402.2 ps before repair at the global route of m31 (6,944 overflows); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m32; m30; m31; e4; so_ra561026 |
@@ -142,19 +147,17 @@ next build runs from synthesis.
 * Port specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
   table (`doc/design_review.rst`, with the second copy and the floorplan),
   integration notes and the own checks (`doc/checks.rst`).
-* Reference model and two Murphi models. The pipeline model has the second
-  copy, urgent copies with the present urgency and admission rules, abort
-  markers and the depth-1 fetch level; `make model` of commit 958e5e7 on
-  three threads gave every run as expected in about 50 minutes beside other
-  runs (`doc/models.rst`). No model has the engine's sweep or the record
-  queue's budget.
+* Reference model and two Murphi models, with the second copy, urgent
+  copies, abort markers and the depth-1 fetch level in the pipeline model
+  (`doc/models.rst`). No model has the engine's sweep or the record queue's
+  budget.
 * Full RTL at full size with all eight macros, with the per-channel limit
-  held under full load at 800 cycles of host latency in every run at seeds
-  1 to 20.
+  held under full load at 800 cycles of host latency, and at 680 cycles for
+  a restarted channel, in every run at seeds 1 to 20.
 * Bench and coverage pass; the bench covers the weaknesses listed at the last
   landing (abort marker against the slot read, fetch decided before a
   fabric reset, the depth-1 first fetch).
-* Bench time: 30.4 s on a loaded machine of RTL simulation for the twelve runs (so_func29).
+* Bench time: 32.4 s of RTL simulation for the twelve runs beside the flow (so_func32).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -216,7 +219,7 @@ next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
   figures in the table.
-* Surviving mutants (so_func31, the draw of the present RTL): 2 keeps one
+* Surviving mutants (so_func32, the draw of the present RTL): 2 keeps one
   channel's urgent flag, on a channel that the draw does not name, and the
   same change by hand on channels 289, 300 and 310 was not caught (on every
   channel it is caught by `limit`); 30 and 102 are page decode bits of the
@@ -235,6 +238,24 @@ next build runs from synthesis.
   urgent, so a channel requested a little below the per-channel limit gets
   plain copies only. A window of four channels at gaps drawn from 8 to 12
   cycles passes at seeds 1 to 20, but no bound for plain copies is derived.
+* `make model` does not pass on the present models (commit 5288bbe, three
+  threads): the pipeline model now takes the urgent mark of a word as an
+  input, to cover the RTL's window of 2 to 8 cycles, and `pipeline` ran
+  into its 300 s limit after 9.3 million states, while `pipeline_stop`
+  fails the new invariant that a request with a copy of its channel in
+  flight is urgent, because the model's pick reads the flag after a `STOP`
+  of the same cycle has cleared it (a fault of the model). `staging` and
+  `pipeline_marker` pass. The mutants that the list expects to pass were
+  not run.
+* The refill grants urgent copies of one group of 32 channels at most once
+  every 5 cycles. The plan's count (`model/copy_loop_bound.py`) therefore
+  covers four channels at the per-channel limit in four groups (19 cycles),
+  two in one group only without admission waits, and three or four in one
+  group not at all, while the interface promises data to any four channels
+  at the limit. With `+limit_groups`, `limit_fixed` and `limit_drawn` put
+  the four channels in one group (288 to 291) or in two groups of two, and
+  both placements pass at seeds 1 to 100 with frames of 1,518 bytes; no
+  test builds the count's worst case.
 * The fetch-wait bound of the interface rests on runs, not on a proof: a
   promoted fetch waits for a FIFO entry for as long as no read ends.
 * The testbench's host answers each read one fabric cycle later than the
@@ -281,7 +302,7 @@ with gcc.
 | `make eco-signoff` | `make signoff`, then `make kit-eco`, `signoff run signoff/kemi_txbm_eco.toml --record`, `check-kit-macros` and `check-kit-netlist` on the ECO's netlist |
 | `make eco` | the ECO stage alone on the routed database in place, in three processes (clock drivers and extraction, repair, route of the touched nets); `make route` ends with it (run once, on ra561026, in one process before the route, where its route outgrew the memory) |
 | `make handoff` | the hand-off views into `build/handoff` |
-| `make model` | the reference model's checks and both Murphi models (outside CI, about 50 minutes on three threads) |
+| `make model` | the reference model's checks and both Murphi models (outside CI, about 50 minutes on three threads; it does not pass at present, see Open) |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every generated file; the repository holds none.
