@@ -73,9 +73,11 @@ d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e and
 b60db9a. On commit 965fafb (the present RTL), `make early` (the flow part
 of `make ci`: synthesis to global placement, its checks and `signoff run
 --early`) passed in a clean clone, and the function part passed as
-so_func32 on commit dca5bed (the present testbench) in the working tree.
-The other commits after 965fafb change documents, models, run records,
-`signoff/pending` and the global-route setting, which CI does not run.
+so_func32 on commit dca5bed in the working tree. The testbench commit
+after it (635b3e8) adds a plusarg that the sign-off runs leave at its
+default, and the other commits after 965fafb change documents, models, run
+records, `signoff/pending` and the global-route setting, which CI does not
+run.
 
 In the table, "so_func32" is `signoff run --only
 lock,design,bench,coverage,mutants` on commit dca5bed, "so_func31" the same
