@@ -268,13 +268,14 @@ without any slot request. No completion record is posted for the ``STOP``
 itself.
 
 * A slot request for the channel sampled at the edge that takes the ``STOP``
-  packet, or at any later edge, finds no staged data. The first such request
-  gets abort if a frame of the channel is open on the slot interface (its
-  ``sop`` word sent and its ``eop`` word not), and idle otherwise. That abort
-  counts in ``ABORTS`` and sets the channel's abort flag like an underrun.
-  Every later request is idle until the channel has been set up again and its
-  new data has arrived. A request sampled before that edge gets its normal
-  result.
+  packet, or at any later edge, finds no data of the old chain. The first such
+  request gets abort if a frame of the channel is open on the slot interface
+  (its ``sop`` word sent and its ``eop`` word not), and idle otherwise, or the
+  new chain's data once the channel has been set up again and that data has
+  arrived. That abort counts in ``ABORTS`` and sets the channel's abort flag
+  like an underrun. Every later request is idle until the channel has been set
+  up again and its new data has arrived. A request sampled before that edge
+  gets its normal result.
 * A frame whose last data read had been issued before the engine took the
   ``STOP`` still gets its ``FRAME_DONE``, in frame order, once that read has
   landed. The frame that the ``STOP`` cut short, and every later frame, get

@@ -1121,7 +1121,7 @@ Stopping a channel
   The reader merges the clear into a request read in the same cycle and
   forwards it into a decision in the same cycle, exactly as it does for a
   refill commit, so a request sampled at the packet's edge or later finds no
-  staged data. The open bit is kept, so the first request after the
+  row of the old chain. The open bit is kept, so the first request after the
   ``STOP`` closes an open frame with an abort, through the usual underrun
   path.
 * While the stopped flag is set, the refill copies the channel's pages in the
