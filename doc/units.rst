@@ -775,8 +775,6 @@ Beyond the decisions of the architecture plan, we took these:
 * The refill pick can run every cycle; the F1 stage accepts one copy every
   two cycles, which sets the refill bandwidth at 8 bytes a cycle (16 for
   double copies).
-* ``FRAME_DONE`` bit 59 is set when the frame's last page was lost, either in
-  a fabric reset or by an error response on its read.
 * A page is taken when the first beat of its read reaches the router and is
   linked into its chain by a land operation in the context pipeline, so the
   chain, the page fields and the landing notice change in one S4 write. The
