@@ -47,8 +47,8 @@ The framer's calendar must keep to three rules:
 * Two requests are at least two cycles apart.
 * One channel is requested at most once in eight cycles (one slot in four,
   1 byte a cycle).
-* The backlogged channels together meet the full-rate rule of the
-  interface, section Full rate, wherever full throughput is needed.
+* Every backlogged channel meets the full-rate rule of the interface,
+  section Full rate, wherever full throughput is needed.
 
 The response comes five cycles after the request. A channel number at or
 above the channel count is ignored.

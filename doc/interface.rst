@@ -151,20 +151,20 @@ Rules for the framer
 Full rate
 ~~~~~~~~~
 
-The block returns data on every legal request when the backlogged channels
-together supply at least 4 bytes a cycle and host reads return within 800
-core cycles, measured from the AR handshake to the last beat's R handshake,
-without the cycles in which ``axi_rready`` is 0. A channel gets at most one
-frame per host round trip of 820 cycles, and two round trips when the next
-header is read alone, which happens when the frame's last data read has 8
-beats or ends at a 4 KB boundary. Each backlogged channel is therefore
-counted as the smaller of 1 byte a cycle and its shortest frame's length
-divided by the cycles that frame costs, 820 or 1,640. The promise holds from
-one calendar period after every backlogged channel has sent its first word.
-The class table and ``DEEP_LIMIT`` must be set as in the specification for
-the channel count in use. This holds as well when some channels are no
-longer requested, as long as at least 48 pages remain for the others. At the
-reset value of ``DEEP_LIMIT`` that allows four such channels of any depth.
+The block returns data on every legal request when each backlogged channel's
+count is at least 8 bytes times its requests a cycle and host reads return
+within 800 core cycles, measured from the AR handshake to the last beat's R
+handshake, without the cycles in which ``axi_rready`` is 0. A channel gets at
+most one frame per host round trip of 820 cycles, and two round trips when the
+next header is read alone, which happens when the frame's last data read has 8
+beats or ends at a 4 KB boundary. A channel's count is therefore the smaller
+of 1 byte a cycle and its shortest frame's length divided by the cycles that
+frame costs, 820 or 1,640. The promise holds from one calendar period after
+every backlogged channel has sent its first word. The class table and
+``DEEP_LIMIT`` must be set as in the specification for the channel count in
+use. This holds as well when some channels are no longer requested, as long as
+at least 48 pages remain for the others. At the reset value of ``DEEP_LIMIT``
+that allows four such channels of any depth.
 
 A link record costs its channel one more host round trip, because the record
 behind it is read only once the link has been parsed. Any channel deeper

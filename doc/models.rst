@@ -287,11 +287,13 @@ that starts after 10,000 cycles. The earlier rule as built before is
 Full-rate rule
 --------------
 
-The rule of the interface, section Full rate, adds the smaller of 1 byte a
-cycle and the shortest frame's length over 820 cycles, or 1,640 when its
-next header is read alone, for each backlogged channel. ``txbm_model.py
-rule`` computes it (``--header-alone`` for the second case), and the checks
-confirm these cases:
+The rule of the interface, section Full rate, counts each backlogged
+channel as the smaller of 1 byte a cycle and the shortest frame's length
+over 820 cycles, or 1,640 when its next header is read alone, and asks at
+least 8 bytes times the channel's requests a cycle. For equal channels that
+share the slots evenly this is a sum of at least 4 bytes a cycle, which
+``txbm_model.py rule`` computes (``--header-alone`` for the second case),
+and the checks confirm these cases:
 
 * 4 channels of 1,518-byte frames give 4.0 bytes a cycle, and 3.70 when every
   header is read alone. Frames of 1,640 bytes give 4.0 in either case.

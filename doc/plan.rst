@@ -837,8 +837,11 @@ not bound what it needs: a run of short frames on a channel with a large
 share of the calendar outlasts the data it holds ahead, because each of them
 costs a round trip. Each backlogged channel is therefore counted as the
 smaller of 1 byte a cycle and its shortest frame's length divided by 820 or
-1,640 cycles, and the block reaches the full slot rate when these add up to
-at least 4 bytes a cycle. For example:
+1,640 cycles, and the block reaches the full slot rate when every channel's
+count is at least 8 bytes times its requests a cycle. A sum is not enough,
+because channels of long frames cannot stand in for one whose own frames
+fall behind its share of the calendar. With the slots shared evenly at the
+full rate, the counts add up to at least 4 bytes a cycle. For example:
 
 * 52 channels of 64-byte frames whose headers ride on their last reads give
   4.06 bytes a cycle, and 103 are needed when every header is read alone.
