@@ -57,8 +57,9 @@ First review
        beat that the chain itself names, so nothing past a stop record is
        read. A link record still costs one more round trip. On a depth-1
        channel the read before a frame's last read leaves it at least two
-       units, which cover that round trip. Deeper channels can still lose
-       slots behind a link while a run is starting.
+       units, which cover one link at 384 channels. Channels of every depth
+       can still lose slots behind links, within the interface's
+       allowance.
      - ``test=workload``, ``test=limit``, reference model
    * - R4. The staging table counted only pages in transit, and the
        sustained workload fills the frame buffer.

@@ -167,12 +167,15 @@ at least 48 pages remain for the others. At the reset value of ``DEEP_LIMIT``
 that allows four such channels of any depth.
 
 A link record costs its channel one more host round trip, because the record
-behind it is read only once the link has been parsed. Any channel deeper
-than 1 can therefore run dry between two frames with link records between
-them, whatever its rate. The first word of the later frame then comes at
+behind it is read only once the link has been parsed. Any channel can
+therefore run dry between two frames with link records between them,
+whatever its rate. The first word of the later frame then comes at
 most 820 cycles after the last word of the earlier one for each such link
 record, and the channel's requests in that time may be idle. Every other
-request gets data under the rule above.
+request gets data under the rule above. At seeds 1 to 10 the class rows for
+512, 256, 64, 32, 16, 8 and 4 channels stay within this allowance, and the
+row for 128 channels does not (specification, section Table for other
+channel counts).
 
 The rule assumes that each backlogged channel's requests are evenly spaced at
 its share of the calendar, since the class table is derived that way. When the

@@ -101,7 +101,8 @@ chains with a link record in about one record of ten, every channel requested
 in turn every 2 cycles). Its frames are long enough for the full-rate rule of
 the interface at that channel count, counted by the shortest frame at 1,640
 cycles. A run passes when the 12,032-cycle window after warm-up has no abort
-and no idle result beyond the link allowance. The 512-channel row runs on a
+and no idle result beyond the link allowance, which the testbench grants only
+to channels deeper than 1. The 512-channel row runs on a
 512-channel build of the testbench, the others at 384 channels.
 
 .. list-table::
@@ -174,6 +175,10 @@ and no idle result beyond the link allowance. The 512-channel row runs on a
      - 56 to 68
 
 The 128-channel row misses the full rate on the RTL, and no class fits it.
+Seeds 1, 4 and 10 end with aborts, so the row misses under the link
+allowance as well. The idle results of seeds 2, 5, 7, 8 and 9 lie behind
+link records on depth-1 channels, and their gaps were not measured against
+820 cycles a link.
 Depth 1 covers at most 1,024 cycles at a frame boundary with ``trigger`` 3.
 Depth 2 needs 128 pages beyond each channel's first, one more than
 ``DEEP_LIMIT`` can hold, and about 156 landed pages at 800 cycles of

@@ -861,7 +861,8 @@ read of the frame before the link was issued. Two kinds of channel notice:
   single word, so the fetch before it leaves two units for the last read,
   which hold at least three words. Before this rule ``test=workload`` had
   two idle results in its default run, both behind links, and now has none
-  on seeds 1 to 5.
+  on seeds 1 to 5. Two links in a row, or a larger share of the calendar,
+  still leave the channel short.
 * A channel at the per-channel limit holds at most its depth in pages when it
   issues that read. At depth 20 that is about 2,500 bytes, which last about
   2,500 cycles at 1 byte a cycle, and less while the run is starting. In
@@ -880,13 +881,13 @@ seed 3, against 43 at depth 20, because both links fall in the channels'
 first frames. With the earlier window of 2,000 requests, seeds 1 to 9 left 0, 0, 42, 0, 1, 0, 14, 24 and 8
 idle results, each behind a link (0, 0, 43, 0, 1, 0, 16, 27 and 8 before the
 changes of section Reads outstanding). The interface's full-rate rule
-therefore allows any channel deeper than 1 to run dry between two frames
-with link records between them, for at most 820 cycles a link record
-between the last word of one frame and the first of the next. A channel
+therefore allows any channel to run dry between two frames with link
+records between them, for at most 820 cycles a link record between the
+last word of one frame and the first of the next. A channel
 with a smaller share holds its depth ahead for longer, but a link can still
 fall where its pages have gone (16 channels of 0x0000_0205 showed such idle
 results within the bound). ``test=limit`` and the class rows check each idle
-result against that bound.
+result of a channel deeper than 1 against that bound.
 
 Page budget
 ===========

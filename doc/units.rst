@@ -984,7 +984,7 @@ Open points
   751.9 ns and the second at 766.9 ns, and the victim's stalled read went out
   between them at 761.9 ns. The testbench assumes that every such frame was
   fetched before the stall, which the interface does not promise.
-* Link records still cost one round trip each on deeper channels (plan,
+* Link records still cost one round trip each on every channel (plan,
   section Full-rate rule). ``test=limit`` leaves 0, 0 and 42 idle results on
   seeds 1 to 3.
 * Timing was checked only before placement.

@@ -276,9 +276,10 @@ next build runs from synthesis.
   block.
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip. The interface allows any channel
-  deeper than 1 to run dry for at most 820 cycles a link record between two
-  frames, and `test=limit` and the class rows check each idle result
-  against that bound. A depth-1 channel has no such allowance.
+  to run dry for at most 820 cycles a link record between two frames.
+  `test=limit` and the class rows check each idle result against that bound
+  only on channels deeper than 1, and fail every idle result between frames
+  of a depth-1 channel.
 * The design is about 2.4 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
