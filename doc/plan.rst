@@ -92,7 +92,7 @@ Units
      - contents
    * - ``txbm_slot_reader``
      - core
-     - status array (one entry of about 17 bits per channel), slot pipeline
+     - status array (one entry of about 18 bits per channel), slot pipeline
    * - ``txbm_context``
      - core
      - context store and its read-modify-write pipeline
@@ -232,7 +232,7 @@ The status read in *n* + 1 sets the pace.
      - estimate
    * - clock to output of the channel register
      - 80 ps
-   * - fan-out of 9 bits to up to 256 entries of 17 bits in each half
+   * - fan-out of 9 bits to up to 256 entries of 18 bits in each half
        (256 and 128 at 384 channels), six buffer levels and about 100 um of
        wire
      - 260 ps

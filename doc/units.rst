@@ -20,7 +20,7 @@ Slot reader
 ``txbm_slot_reader`` holds the status array and answers the framer at a fixed
 latency of five cycles.
 
-State kept, per channel (17 bits):
+State kept, per channel (18 bits):
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +50,14 @@ State kept, per channel (17 bits):
      - 1
      - reader
      - a frame's sop word has been sent and its eop word has not
+   * - held
+     - 1
+     - engine, cleared by a stop
+     - the next frame may not be opened yet
 
 The reader's write-back changes only its own fields and the valid bit of the
 row it consumes. It never writes a whole entry (review finding R1). Row
-valid, half and open are reset. Metadata and next row are not, because a
+valid, half, open and held are reset. Metadata and next row are not, because a
 valid bit guards the metadata, and the refill derives its write row from the
 next-row field, so any start value is consistent.
 
@@ -70,7 +74,7 @@ Pipeline, for a request sampled at edge *k* (the end of cycle n):
    * - n+1
      - The request is accepted unless the previous edge accepted one
        (``RULE_ERRORS`` is pulsed then) or the channel is at or above
-       ``CHANNELS``. The channel is predecoded and the 17-bit entry is read
+       ``CHANNELS``. The channel is predecoded and the 18-bit entry is read
        into the stage register. A refill commit in this cycle for the same
        channel is merged into the stage register, and a stop clear of this
        cycle is merged after it and wins.
@@ -120,6 +124,10 @@ forwarded set):
      - abort
      - close the frame and keep the row, which starts the next frame; pulse
        ``abort_set_a`` (safety rule, decision 4)
+   * - sop, word 0
+     - no, held
+     - idle
+     - keep the row
    * - sop, or frame open
      - as listed
      - data
@@ -149,6 +157,32 @@ takes the ``STOP`` packet, or later, finds no row, and an earlier one gets its
 normal result. The clear leaves the open bit alone, so the first request after
 a ``STOP`` closes an open frame with an abort through the underrun path. The
 clear wins over a commit and over the write-back in its cycle.
+
+Frame start. A frame is opened with its sop row unless the channel is held.
+The engine sets held when a frame's first read, not its last, lands into an
+empty chain while later reads of the channel are in flight. It clears held at
+the first later landing or loss of the channel that:
+
+* lands the frame's last read,
+* leaves no read of the channel in flight, or
+* brings the chain to half the channel's depth, rounded up, and at most 8
+  pages.
+
+Until then the sop row stays staged and the channel's requests are idle.
+Reads return in order, but each can take the full host latency, so a frame
+opened on its first row could underrun at word 16 when its second read lands
+more than 128 cycles after the first. Eight pages (1,024 bytes) outlast a
+host round trip at the per-channel limit, and half the depth covers one at
+the rate for which the class table sizes the depth. Only a gap leaves the
+chain empty at a frame's first landing (a channel's first frame, a link
+record, a ``STOP`` and ``SETUP``, or reads that came late), because a running
+channel still holds pages of the frame before.
+
+The held bit is written from S4 registers in the cycle after the landing's
+S3. A copy merged into that landing commits its row three cycles later at the
+earliest, so no request sees the sop row before the bit. A bit left set by a
+``STOP`` that met the landing is overwritten by the first landing of the new
+chain, which always lands into an empty chain.
 
 Signals to and from the reader:
 
@@ -192,10 +226,14 @@ Signals to and from the reader:
    * - ``abort_set_a``, ``abort_channel_a``, ``event_rule_error``
      - reader, host interface
      - one abort result sent; one request ignored
+   * - ``start_valid``, ``start_hold``, ``start_channel``
+     - engine, reader
+     - set (``start_hold`` 1) or clear the channel's held bit (from
+       registers)
    * - ``stop_valid``, ``stop_channel``
      - host interface, reader and refill
-     - clear the channel's row-valid bits and half bit at the end of this
-       cycle (from registers)
+     - clear the channel's row-valid bits, half bit and held bit at the end
+       of this cycle (from registers)
 
 The flags that are read for one channel at a time are selected in the unit
 that holds them, by the channel number in S1, and only that number and the
@@ -268,11 +306,12 @@ admission, which lets each unit keep shadow registers aligned to the stages.
 Page table
 ~~~~~~~~~~
 
-``txbm_page_table`` holds, per page (34 bits): next page (7), frame length
+``txbm_page_table`` holds, per page (37 bits): next page (7), frame length
 (14), beats minus one (3), first page of its frame, last page of its frame,
-halves landed (4), halves copied (3) and lost. The length, beat count and
-flags are written when the page is linked into its chain, behind one clock
-gate per page, the next field behind another, and the progress fields
+pages ahead of it in its chain since the chain was last empty (3, up to 7),
+halves landed (4), halves copied (3) and lost. The length, beat count, run of
+pages and flags are written when the page is linked into its chain, behind one
+clock gate per page, the next field behind another, and the progress fields
 (landed, copied, lost) behind a third. The progress fields are cleared when
 the refill releases the page and at reset, because the beats of a read land
 before its page is linked. The other fields need no reset, since linking
@@ -591,7 +630,9 @@ Operations, decided in S3:
        that its ``READ_ERROR`` comes from the router. When the refill merges
        a copy (section Refill), no landing notice is sent, and a copy that
        frees the page leaves the chain empty and drops the page count as a
-       free does.
+       free does. The page's run of pages is the tail's plus one, or 0 in an
+       empty chain, and from it and the page count the landing sets or
+       clears the reader's held bit (section Slot reader).
    * - lost
      - drain
      - as land, with the page marked lost; if the read is not the last of
@@ -925,6 +966,14 @@ operation fields through S1 to S3 and 112 hold the record queue, and the
 wake's read of the state adds an AND-OR tree over the channels. The table
 above was not rerun, and the block was not synthesized flat or timed after
 this change.
+
+The frame start hold (section Slot reader) adds 385 flops to the reader, 384
+to the page table and 8 to the engine. Each unit was synthesized alone before
+and after it with ``read_slang``, the same SS libraries, ``abc -D 1250`` and
+no clock gating, so enables stay multiplexers and the totals are higher than
+above: the reader went from 31,128 to 33,077 cells, the page table from
+19,287 to 20,681 and the engine from 49,988 to 50,072. The table above and
+the timing below were not rerun.
 
 Timing was checked only before placement: OpenSTA inside OpenROAD on the
 flattened netlist after ``repair_design`` (buffering only), with ideal clocks

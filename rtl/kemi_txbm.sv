@@ -270,6 +270,7 @@ module kemi_txbm #(
   logic              phase;
   logic [6:0]        page_next;
   logic [13:0]       page_length;
+  logic [2:0]        page_run;
   logic [2:0]        page_beats;
   logic              page_first;
   logic              page_last;
@@ -287,6 +288,7 @@ module kemi_txbm #(
   logic              alloc_last;
   logic              alloc_link;
   logic [6:0]        alloc_tail;
+  logic [2:0]        alloc_run;
   logic              copy_valid;
   logic [6:0]        copy_page;
   logic [2:0]        copy_count;
@@ -324,6 +326,7 @@ module kemi_txbm #(
     .read_page         (page_address),
     .read_next         (page_next),
     .read_length       (page_length),
+    .read_run          (page_run),
     .read_beats        (page_beats),
     .read_first        (page_first),
     .read_last         (page_last),
@@ -341,6 +344,7 @@ module kemi_txbm #(
     .alloc_last        (alloc_last),
     .alloc_link        (alloc_link),
     .alloc_tail        (alloc_tail),
+    .alloc_run         (alloc_run),
     .copy_valid        (copy_valid),
     .copy_page         (copy_page),
     .copy_count        (copy_count),
@@ -406,6 +410,9 @@ module kemi_txbm #(
   logic                     consume_valid;
   logic [8:0]               consume_channel;
   logic [2:0]               consume_words;
+  logic                     start_valid;
+  logic                     start_hold;
+  logic [8:0]               start_channel;
   logic [3:0]               segment_enable;
   logic [3:0]               segment_write;
   logic [3:0][7:0]          segment_address;
@@ -433,6 +440,9 @@ module kemi_txbm #(
     .commit_meta_other (commit_meta_other),
     .stop_valid        (stop_valid),
     .stop_channel      (stop_channel),
+    .start_valid       (start_valid),
+    .start_hold        (start_hold),
+    .start_channel     (start_channel),
     .segment_read      (segment_read),
     .segment_address   (segment_read_address),
     .segment_data      (segment_data),
@@ -656,6 +666,7 @@ module kemi_txbm #(
     .restart_valid    (restart_valid),
     .restart_channel  (restart_channel),
     .page_length      (page_length),
+    .page_run         (page_run),
     .spare_valid      (spare_valid),
     .spare_page       (spare_page),
     .spare_take       (spare_take),
@@ -668,6 +679,7 @@ module kemi_txbm #(
     .alloc_last       (alloc_last),
     .alloc_link       (alloc_link),
     .alloc_tail       (alloc_tail),
+    .alloc_run        (alloc_run),
     .lose_valid       (lose_valid),
     .lose_page        (lose_page),
     .lose_clear       (lose_clear),
@@ -687,7 +699,10 @@ module kemi_txbm #(
     .offer_last       (offer_last),
     .offer_length     (offer_length),
     .merge_valid      (merge_valid),
-    .merge_release    (merge_release)
+    .merge_release    (merge_release),
+    .start_valid      (start_valid),
+    .start_hold       (start_hold),
+    .start_channel    (start_channel)
   );
 
   // SCAN

@@ -81,6 +81,7 @@ module txbm_desc_engine #(
 
   // PAGE READ IN S2
   input  logic [13:0]               page_length,
+  input  logic [2:0]                page_run,
 
   // PAGE TABLE
   input  logic                      spare_valid,
@@ -95,6 +96,7 @@ module txbm_desc_engine #(
   output logic                      alloc_last,
   output logic                      alloc_link,
   output logic [6:0]                alloc_tail,
+  output logic [2:0]                alloc_run,
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
   output logic                      lose_clear,
@@ -118,7 +120,12 @@ module txbm_desc_engine #(
   output logic                      offer_last,
   output logic [13:0]               offer_length,
   input  logic                      merge_valid,         // the landing in S3 also copies its page
-  input  logic                      merge_release        // and that copy frees the page
+  input  logic                      merge_release,       // and that copy frees the page
+
+  // FRAME STARTS HELD, TO THE SLOT READER
+  output logic                      start_valid,
+  output logic                      start_hold,          // 1 holds the channel's next frame start, 0 lets it go
+  output logic [8:0]                start_channel
 );
 
   import txbm_pkg::*;
@@ -949,6 +956,43 @@ module txbm_desc_engine #(
       e_last <= last3;
     end
   end
+
+  // FRAME START HOLD
+  // Reads return in order, but each can take the full host latency. A frame whose first page lands
+  // into an empty chain is therefore held on the slot interface until its last read has landed, no
+  // read of the channel is in flight, or the chain holds half the depth (at most 8 pages).
+  logic [2:0]  p3_run;
+  logic [2:0]  run_next;
+  logic [3:0]  chain_pages;
+  logic [3:0]  start_pages;
+  logic        start_land;
+  logic        start_begin;
+  logic        start_end;
+  logic [2:0]  e_run;
+  logic        e_start;
+  logic        e_start_hold;
+
+  always_ff @(posedge clk) begin
+    p3_run <= page_run;
+  end
+
+  assign run_next = !x3_chain ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
+  assign chain_pages = {1'b0, run_next} + 4'd1;
+  assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
+  assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
+  assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
+  assign start_begin = kind3 == OP_LAND && first3 && !x3_chain && x3_state != CHANNEL_STOPPED && !start_end;
+
+  always_ff @(posedge clk) begin
+    e_run <= run_next;
+    e_start <= e3_valid && start_land && (start_begin || start_end);
+    e_start_hold <= start_begin;
+  end
+
+  assign alloc_run = e_run;
+  assign start_valid = e_start;
+  assign start_hold = e_start_hold;
+  assign start_channel = s4_channel;
 
   // S4: STATE WRITE
   logic        state_write;

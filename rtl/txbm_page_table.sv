@@ -17,6 +17,7 @@ module txbm_page_table (
   output logic [3:0]        read_landed,
   output logic [2:0]        read_copied,
   output logic              read_lost,
+  output logic [2:0]        read_run,
 
   // SPARE PAGE
   output logic              spare_valid,
@@ -32,6 +33,7 @@ module txbm_page_table (
   input  logic              alloc_last,
   input  logic              alloc_link,          // chain not empty, link the old tail
   input  logic [6:0]        alloc_tail,
+  input  logic [2:0]        alloc_run,
 
   // COPY PROGRESS AND RELEASE, S4 OF A REFILL
   input  logic              copy_valid,
@@ -78,6 +80,7 @@ module txbm_page_table (
   logic [127:0][3:0]   landed_q;
   logic [127:0][2:0]   copied_q;
   logic [127:0]        lost_q;
+  logic [127:0][2:0]   run_q;               // pages ahead of it since its chain was last empty, up to 7
   logic [127:0]        half_buffer;
   logic                write_bank;
   logic                write_row_ready;     // the beat completes a row
@@ -142,6 +145,7 @@ module txbm_page_table (
     read_landed = '0;
     read_copied = '0;
     read_lost = 1'b0;
+    read_run = '0;
     for (int page = 0; page < 128; page++) begin
       if (read_select[page]) begin
         read_next = read_next | next_q[page];
@@ -152,6 +156,7 @@ module txbm_page_table (
         read_landed = read_landed | landed_q[page];
         read_copied = read_copied | copied_q[page];
         read_lost = read_lost | lost_q[page];
+        read_run = read_run | run_q[page];
       end
     end
   end
@@ -226,6 +231,7 @@ module txbm_page_table (
     logic [3:0]  landed;
     logic [2:0]  copied;
     logic        lost;
+    logic [2:0]  run;
 
     always_ff @(posedge clk) begin
       if (alloc_hit) begin
@@ -233,6 +239,7 @@ module txbm_page_table (
         beats <= alloc_beats;
         first <= alloc_first;
         last <= alloc_last;
+        run <= alloc_run;
       end
     end
 
@@ -273,6 +280,7 @@ module txbm_page_table (
     assign landed_q[page] = landed;
     assign copied_q[page] = copied;
     assign lost_q[page] = lost;
+    assign run_q[page] = run;
   end
 
   // FRAME-BUFFER WRITER

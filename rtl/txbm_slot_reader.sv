@@ -28,6 +28,11 @@ module txbm_slot_reader #(
   input  logic                      stop_valid,
   input  logic [8:0]                stop_channel,
 
+  // FRAME STARTS HELD BY THE ENGINE, DRIVEN FROM REGISTERS
+  input  logic                      start_valid,
+  input  logic                      start_hold,
+  input  logic [8:0]                start_channel,
+
   // SEGMENT READ
   output logic [3:0]                segment_read,
   output logic [7:0]                segment_address,
@@ -63,6 +68,7 @@ module txbm_slot_reader #(
   logic [CHANNELS-1:0]      next_row_q;   // row the next word comes from
   logic [CHANNELS-1:0]      half_q;       // word within that row
   logic [CHANNELS-1:0]      open_q;       // a frame is open on the slot interface
+  logic [CHANNELS-1:0]      held_q;       // the next frame may not open yet
   logic [CHANNELS-1:0]      segment_write_row;
 
   // N: CAPTURE AT THE PINS
@@ -89,6 +95,7 @@ module txbm_slot_reader #(
   logic        stage_next_row;
   logic        stage_half;
   logic        stage_open;
+  logic        stage_held;
 
   logic        forward;
   logic        stop_forward;
@@ -181,6 +188,7 @@ module txbm_slot_reader #(
   logic       entry_next_row;
   logic       entry_half;
   logic       entry_open;
+  logic       entry_held;
 
   always_comb begin
     entry_valid = '0;
@@ -189,6 +197,7 @@ module txbm_slot_reader #(
     entry_next_row = 1'b0;
     entry_half = 1'b0;
     entry_open = 1'b0;
+    entry_held = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (request_high[channel / 16] && request_low[channel % 16]) begin
         entry_valid = entry_valid | valid_q[channel];
@@ -197,6 +206,7 @@ module txbm_slot_reader #(
         entry_next_row = entry_next_row | next_row_q[channel];
         entry_half = entry_half | half_q[channel];
         entry_open = entry_open | open_q[channel];
+        entry_held = entry_held | held_q[channel];
       end
     end
   end
@@ -214,6 +224,7 @@ module txbm_slot_reader #(
     stage_next_row <= entry_next_row;
     stage_half <= entry_half && !stop_match;
     stage_open <= entry_open;
+    stage_held <= entry_held;
   end
 
   // N+2: DECISION
@@ -265,6 +276,8 @@ module txbm_slot_reader #(
       // Safety rule: close the open frame and keep the new frame's first row.
       result_abort = 1'b1;
       new_open = 1'b0;
+    end else if (row_sop && !half_live && stage_held) begin
+      // The frame waits, idle, until enough of it has landed.
     end else if (row_sop || stage_open) begin
       result_data = 1'b1;
       consume = row_end;
@@ -292,6 +305,8 @@ module txbm_slot_reader #(
   logic [15:0] commit_low;
   logic [31:0] stop_high;
   logic [15:0] stop_low;
+  logic [31:0] start_high;
+  logic [15:0] start_low;
 
   always_comb begin
     commit_high = '0;
@@ -302,6 +317,10 @@ module txbm_slot_reader #(
     commit_low[commit_channel[3:0]] = 1'b1;
     stop_high[stop_channel[8:4]] = stop_valid;
     stop_low[stop_channel[3:0]] = 1'b1;
+    start_high = '0;
+    start_low = '0;
+    start_high[start_channel[8:4]] = start_valid;
+    start_low[start_channel[3:0]] = 1'b1;
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_entry
@@ -333,6 +352,15 @@ module txbm_slot_reader #(
       if (writeback_hit[channel] || !rst_n) begin
         next_row <= new_next_row;
         open <= rst_n && new_open;
+      end
+    end
+
+    // The engine alone writes the held bit, and a stop clears it.
+    always_ff @(posedge clk) begin
+      if (!rst_n || stop_hit) begin
+        held_q[channel] <= 1'b0;
+      end else if (start_high[channel / 16] && start_low[channel % 16]) begin
+        held_q[channel] <= start_hold;
       end
     end
 
