@@ -704,6 +704,75 @@ module kemi_txbm_tb;
     check_full_rate("short frames");
   endtask
 
+  // SHORT FRAMES TO THE END OF LONGER CHAINS
+  // Every channel runs 14 frames of 65 bytes at the reset class, and reads return after a fixed
+  // 749 cycles unless +host_latency_cycles gives another. Each channel is judged from one
+  // calendar period after the last channel's first word. The window ends before the first chain
+  // can end, since the rule's 4 bytes a cycle need 51 channels still backlogged.
+  localparam real NOT_YET = 1.0e12;
+
+  task automatic run_short_frames_full();
+    int list [$];
+    int latency;
+    int pages_peak;
+    real supply = 0.0;
+    real promise = 0.0;
+    real limit;
+
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = 749;
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    for (int c = 0; c < channels; c++)
+      list.push_back(c);
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    for (int c = 0; c < channels; c++) begin
+      full_rate_from[c] = 0;
+      full_rate_settle[c] = NOT_YET;
+      setup(c, 0, build_chain(c, 14, 65, 65, 0), 1, 0);
+      cycles(8);
+    end
+    foreach (list[i])
+      supply += channel_supply(list[i], 0);
+    if (supply < 4.0)
+      fail($sformatf("bench: short frames on full chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (started_channels < channels) begin
+      cycles(1);
+      give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("short frames on full chains: latency %0d cycles, rule supply %0.2f bytes a cycle, every request judged from %0.3f ns",
+             latency, supply, promise);
+    while ($realtime < promise)
+      cycles(1);
+
+    // 13 frames of 9 words at one request in 768 cycles outlast 88,000 cycles
+    window_start(88000);
+    window_finish(pages_peak);
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = -1;
+      full_rate_started[list[i]] = 0;
+      full_rate_first[list[i]] = -1.0;
+      full_rate_settle[list[i]] = 0.0;
+    end
+    $display("short frames on full chains: %0d data, %0d idle and %0d abort results in %0d cycles from %0.3f ns, peak of %0d pages in use",
+             window_data, window_idle, window_abort, window_cycles, promise, pages_peak);
+    $display("FIGURE short_full_words %0d", window_data);
+    $display("FIGURE short_full_idles %0d", window_idle);
+    $display("FIGURE short_full_underruns %0d", window_abort);
+    check_full_rate("short frames on full chains");
+    finish_drained();
+  endtask
+
   // FOUR DEEP CHANNELS LEFT OUT OF THE CALENDAR
   // The host restarting a stopped channel gives up after this many SETUP_REJECT records. The
   // interface sets no bound on the time the refill takes to free the channel's pages, so this is
@@ -3496,6 +3565,7 @@ module kemi_txbm_tb;
       "workload": watchdog_ns = 80000.0;
       "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
+      "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3525,6 +3595,7 @@ module kemi_txbm_tb;
       "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
+      "short_frames_full": run_short_frames_full();
       // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
       // that over two round trips (1,640 cycles), because a header may be read alone. Four
       // channels at 1 byte a cycle therefore need frames of 1,640 bytes or more.
