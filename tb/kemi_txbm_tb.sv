@@ -2069,13 +2069,13 @@ module kemi_txbm_tb;
   endfunction
 
   // A read on AR when the reset begins has been presented, so the host model counts it as lost
-  task automatic fabric_reset_pulse();
+  task automatic fabric_reset_pulse(int length = 40);
     #0.3;
     ar_waiting_at_reset = axi_arvalid;
     ar_waiting_address = axi_araddr;
     ar_waiting_length = axi_arlen;
     rst_fabric_n = 0;
-    repeat (40)
+    repeat (length)
       @(posedge clk_fabric);
     rst_fabric_n <= 1;
   endtask
@@ -2494,6 +2494,116 @@ module kemi_txbm_tb;
       fail($sformatf("fabric reset: channel %0d frame cut at byte 64 of page 97 has outcome %0d at word %0d and FRAME_DONE %0d, next frame FRAME_DONE %0d; expected abort at word 8 and lost, then not lost",
                      high_page_channel, frame_outcome[high_page_channel][0], frame_abort_word[high_page_channel][0], frame_done[high_page_channel][0],
                      frame_done[high_page_channel][1]));
+  endtask
+
+  // TWO LOST READS OF ONE FRAME
+  // A channel of depth 4 with 128-byte chunks is not requested while its reads are in flight.
+  // Frame A (129 to 256 bytes) lands in two pages, and frame B (257 to 800 bytes) gets its first
+  // two reads of 8 beats each. The channel then waits at its depth with the last read of B not
+  // issued. Both reads of B are lost in one fabric reset of 2 to 60 cycles, or both return an
+  // error response, the first in B's first row. B must be skipped with bit 59 set, and frame C
+  // after it, which no loss or error touched, must get bit 59 at 0.
+  // One channel requested once in 8 cycles is not covered by the full-rate rule, so the later
+  // frames may underrun, but only in place of a word that had not landed.
+  function automatic int frame_reads(int channel, int frame);
+    int count = 0;
+    foreach (host.reads[i])
+      if (host.reads[i].channel == channel && host.reads[i].epoch == epoch && host.reads[i].frame == frame)
+        count++;
+    return count;
+  endfunction
+
+  // Both reads of frame 1 wait at the port with no beat taken, and nothing else of it was issued
+  function automatic bit two_reads_waiting(int channel);
+    int lines [$];
+    foreach (host.reads[i])
+      if (host.reads[i].channel == channel && host.reads[i].epoch == epoch && host.reads[i].frame == 1) begin
+        if (host.reads[i].data_beats != 8 || (i == 0 && host.beat > 0))
+          return 0;
+        lines.push_back(host.reads[i].first_line);
+      end
+    return lines.size() == 2 && lines[0] == 0 && lines[1] == 8 && frame_fetched[channel][1] == 256
+           && !(axi_arvalid && line_info.exists(longint'(axi_araddr[39:4])) && entry_channel(line_info[longint'(axi_araddr[39:4])]) == channel);
+  endfunction
+
+  task automatic run_lost_twice(bit errors, int rounds);
+    logic [1:0] responses [2];
+    int beats [2];
+    real limit;
+
+    allow_skip = 1;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0204);   // depth 4, 128-byte chunks
+    for (int round = 0; round < rounds; round++) begin
+      int channel = 30 + 37 * round;
+      int latency = $urandom_range(300, 800);
+      int pulse = $urandom_range(2, 60);
+      logic [39:0] head;
+      longint unsigned data_line;
+
+      // A, B and the first 256 bytes of B lie below one 4 KB boundary
+      host_latency = real'(latency) * core_period;
+      head = region(channel, 0) + 40'(16 * $urandom_range(0, 256 - 34));
+      start_chain(channel, head);
+      add_frame(channel, $urandom_range(129, 256));
+      add_frame(channel, $urandom_range(257, 800));
+      add_frame(channel, $urandom_range(33, 800));
+      add_frame(channel, $urandom_range(33, 800));
+      data_line = longint'(frame_address[channel][1][39:4]) + 1;
+      if (errors) begin
+        beats[0] = $urandom_range(0, 1);
+        beats[1] = 8 + $urandom_range(0, 7);
+        for (int i = 0; i < 2; i++) begin
+          responses[i] = $urandom_range(0, 1) ? 2'b10 : 2'b11;
+          error_line[data_line + longint'(beats[i])] = responses[i];
+        end
+      end
+      underrun_only_when_dry[channel] = 1;
+      setup(channel, 1, head, 1, 0);
+
+      // Frame A landed, both reads of B accepted
+      limit = $realtime + 4000.0 * core_period;
+      do begin
+        @(posedge clk_fabric);
+        give_up_after(limit, $sformatf("channel %0d to land frame A and fetch the first two reads of frame B", channel));
+      end while (frame_reads(channel, 1) < 2 || frame_landed[channel][0] < 0.0 || $realtime < frame_landed[channel][0] + 40.0);
+      if (!two_reads_waiting(channel)) begin
+        fail($sformatf("bench: channel %0d does not have exactly its reads of B at bytes 0 and 128 waiting with no beat taken (%0d reads of B, %0d bytes of B fetched)",
+                       channel, frame_reads(channel, 1), frame_fetched[channel][1]));
+        finish_run();
+      end
+
+      if (errors) begin
+        while (frame_reads(channel, 1) > 0) begin
+          @(posedge clk_fabric);
+          give_up_after(limit, $sformatf("the reads of frame B of channel %0d to return", channel));
+        end
+        $display("lost twice: channel %0d frame B (%0d bytes), reads at bytes 0 and 128 answered with RRESP %0d at beat %0d and RRESP %0d at beat %0d, %0d bytes of B fetched, %0d bursts with an error",
+                 channel, frame_length[channel][1], responses[0], beats[0], responses[1], beats[1] - 8, frame_fetched[channel][1],
+                 error_bursts[channel]);
+        if (error_bursts[channel] != 2)
+          fail($sformatf("bench: channel %0d took %0d bursts with an error, expected the two reads of frame B", channel, error_bursts[channel]));
+      end else begin
+        $display("lost twice: channel %0d frame B (%0d bytes), reads at bytes 0 and 128 outstanding with no beat taken at the fabric reset of %0d cycles at %0.3f ns, %0d bytes of B fetched",
+                 channel, frame_length[channel][1], pulse, $realtime, frame_fetched[channel][1]);
+        fabric_reset_pulse(pulse);
+      end
+
+      calendar_clear(8);
+      calendar_valid[0] = 1;
+      calendar_channel[0] = channel;
+      calendar_on = 1;
+      finish_drained();
+      if (frame_outcome[channel][1] != SKIPPED || frame_done[channel][1] != 2)
+        fail($sformatf("lost twice: channel %0d frame B has outcome %0d and FRAME_DONE %0d, expected skipped and lost",
+                       channel, frame_outcome[channel][1], frame_done[channel][1]));
+      if (frame_outcome[channel][0] != DELIVERED || frame_done[channel][0] != 1)
+        fail($sformatf("lost twice: channel %0d frame A has outcome %0d and FRAME_DONE %0d, expected delivered and bit 59 at 0",
+                       channel, frame_outcome[channel][0], frame_done[channel][0]));
+      for (int f = 2; f < 4; f++)
+        if (!(frame_outcome[channel][f] inside {DELIVERED, ABORTED}) || frame_done[channel][f] != 1)
+          fail($sformatf("lost twice: channel %0d frame %0d (%0d bytes) has outcome %0d and FRAME_DONE %0d, expected sent and bit 59 at 0",
+                         channel, f, frame_length[channel][f], frame_outcome[channel][f], frame_done[channel][f]));
+    end
   endtask
 
   // COMPLETION BACK-PRESSURE
@@ -3566,6 +3676,7 @@ module kemi_txbm_tb;
       "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
+      "lost_twice_reset", "lost_twice_error": watchdog_ns = 60000.0;
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3596,6 +3707,8 @@ module kemi_txbm_tb;
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
       "short_frames_full": run_short_frames_full();
+      "lost_twice_reset": run_lost_twice(0, 4);
+      "lost_twice_error": run_lost_twice(1, 4);
       // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
       // that over two round trips (1,640 cycles), because a header may be read alone. Four
       // channels at 1 byte a cycle therefore need frames of 1,640 bytes or more.
