@@ -1031,6 +1031,141 @@ module kemi_txbm_tb;
     check_full_rate("limit");
   endtask
 
+  // FOUR GIVEN CHANNELS AT THE LIMIT FROM THEIR FIRST FRAME
+  // The four channels run frames of 1,640 to 2,048 bytes with a link record before every tenth
+  // frame, set up one every 8 cycles while the framer already requests them in turn. Reads return
+  // after the latency given, in cycles, or after one drawn for each read between the floor and
+  // it. Every request from one calendar period after the last channel's first word is judged,
+  // the channels' first frames included, for a window of the length given.
+  //
+  // A late channel is set up under load, 2,000 cycles after the other three have sent their first
+  // words, and the latencies around its first frame are placed at the ends of their range. Reads
+  // take the floor from 400 cycles before its SETUP, so that nothing older holds back its first
+  // read. That read returns after the floor and the second after the full latency, as does every
+  // read in the 600 cycles after the second, so that the host starts no read early in between.
+  // The two reads of the frame thus return about 500 cycles apart, and the late channel is the
+  // last to send its first word, so the promise covers its first frame.
+  function automatic logic [39:0] chain_linked_every(int channel, int frames, int minimum, int maximum, int spacing);
+    // A head at most 239 lines into its 4 KB page keeps the first two reads whole
+    logic [39:0] head = region(channel, 0) + 40'(16 * $urandom_range(0, 239));
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f > 0 && f % spacing == 0)
+        add_link(channel, ((f / spacing) % 2 ? far_region(channel, f / spacing) : region(channel, f / spacing))
+                          + 40'(16 * $urandom_range(0, 239)));
+      add_frame(channel, $urandom_range(minimum, maximum));
+    end
+    return head;
+  endfunction
+
+  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1);
+    logic [39:0] heads [$];
+    real supply = 0.0;
+    real promise = 0.0;
+    real late_setup = -1.0;
+    real limit;
+    int frames = length / 1640 + 8;
+    int pages_peak;
+    longint unsigned first_line;
+
+    host_latency = real'(latency) * core_period;
+    host_latency_floor = floor < 0 ? -1.0 : real'(floor) * core_period;
+    host_deadline = 1;
+    link_gaps = 1;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0214);
+    reg_write(REG_DEEP_LIMIT, 32'd76);
+    foreach (list[i])
+      if (list[i] >= channels) begin
+        fail($sformatf("bench: channel %0d of a block of %0d channels", list[i], channels));
+        finish_run();
+      end
+
+    // Chains
+    foreach (list[i]) begin
+      heads.push_back(chain_linked_every(list[i], frames, 1640, 2048, 10));
+      supply += channel_supply(list[i], 0);
+    end
+    if (supply < 4.0)
+      fail($sformatf("bench: the four chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
+    if (late >= 0) begin
+      first_line = longint'(frame_address[late][0][39:4]) + 1;
+      host_line_latency[first_line] = real'(floor) * core_period;
+      host_line_latency[first_line + 8] = real'(latency) * core_period;
+      host_line_hold[first_line + 8] = 600.0 * core_period;
+    end
+
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = 0;
+      full_rate_settle[list[i]] = NOT_YET;
+      if (list[i] != late) begin
+        setup(list[i], 1, heads[i], 1, 0);
+        cycles(8);
+      end
+    end
+
+    // Late channel
+    if (late >= 0) begin
+      limit = $realtime + 8000.0 * core_period;
+      while (started_channels < list.size() - 1) begin
+        cycles(1);
+        give_up_after(limit, "the three channels to send data");
+      end
+      cycles(2000);
+      host_held_latency = real'(floor) * core_period;
+      host_held_until = 1.0e12;
+      cycles(400);
+      late_setup = $realtime;
+      foreach (list[i])
+        if (list[i] == late)
+          setup(late, 1, heads[i], 1, 0);
+    end
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (started_channels < list.size()) begin
+      cycles(1);
+      give_up_after(limit, "the four channels to send data");
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("limit from the first frame: channels %0d %0d %0d %0d, first words at %0.3f %0.3f %0.3f %0.3f ns, every request judged from %0.3f ns",
+             list[0], list[1], list[2], list[3], full_rate_first[list[0]], full_rate_first[list[1]], full_rate_first[list[2]],
+             full_rate_first[list[3]], promise);
+    if (late >= 0)
+      $display("limit from the first frame: channel %0d set up at %0.3f ns, the first read of its first frame (%0d bytes) landed at %0.3f ns, the reads of that frame planned at %0d and %0d cycles",
+               late, late_setup, frame_length[late][0], word_landed(late, 0, 0), floor, latency);
+    while ($realtime < promise)
+      cycles(1);
+
+    window_start(length);
+    window_finish(pages_peak);
+    finish_link_gaps();
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    host_line_latency.delete();
+    host_line_hold.delete();
+    host_held_until = -1.0;
+    $display("limit from the first frame: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles, peak of %0d pages in use",
+             window_data, window_idle, window_idle_linked, window_abort, window_cycles, pages_peak);
+    if (floor < 0)
+      $display("limit from the first frame: host latency %0d cycles, slowest read answered after %0.0f cycles", latency,
+               host_delay_worst / core_period);
+    else
+      $display("limit from the first frame: host latency drawn from %0d to %0d cycles, slowest read answered after %0.0f cycles",
+               floor, latency, host_delay_worst / core_period);
+    $display("FIGURE limit_start_words %0d", window_data);
+    $display("FIGURE limit_start_idles %0d", window_idle);
+    $display("FIGURE limit_start_underruns %0d", window_abort);
+    check_full_rate("limit from the first frame");
+  endtask
+
   // FOUR CHANNELS AT THE LIMIT ON SHORT FRAMES
   // Frames of 297 to 400 bytes end in a row of two words, and reads return after 100 cycles, so
   // each channel reaches a frame end about every 350 cycles. Every copy of these channels is
@@ -3676,7 +3811,7 @@ module kemi_txbm_tb;
       "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
-      "lost_twice_reset", "lost_twice_error": watchdog_ns = 60000.0;
+      "lost_twice_reset", "lost_twice_error", "limit_first_frame", "limit_one_group": watchdog_ns = 60000.0;
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3709,6 +3844,19 @@ module kemi_txbm_tb;
       "short_frames_full": run_short_frames_full();
       "lost_twice_reset": run_lost_twice(0, 4);
       "lost_twice_error": run_lost_twice(1, 4);
+      // Channel 277 starts last, and the two reads of its first frame return far apart
+      "limit_first_frame": begin : first_frame
+        int late = 277;
+        void'($value$plusargs("late_channel=%d", late));
+        run_limit_from_start('{6, 277, 82, 152}, 760, 240, 8000, late);
+      end : first_frame
+      // Four channels of refill group 7, read at one latency for the run
+      "limit_one_group": begin : one_group
+        int latency;
+        if (!$value$plusargs("host_latency_cycles=%d", latency))
+          latency = $urandom_range(240, 800);
+        run_limit_from_start('{225, 232, 246, 253}, latency, -1, 24000);
+      end : one_group
       // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
       // that over two round trips (1,640 cycles), because a header may be read alone. Four
       // channels at 1 byte a cycle therefore need frames of 1,640 bytes or more.

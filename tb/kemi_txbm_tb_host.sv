@@ -92,6 +92,15 @@ module kemi_txbm_tb_host (
       r.ready_time += host_latency_sweep * real'(read_number % longint'(host_latency_span / host_latency_sweep));
     if (host_latency_floor >= 0.0)
       r.ready_time -= real'($urandom_range(0, int'(1000.0 * (host_latency - host_latency_floor)))) / 1000.0;
+    if (host_line_latency.exists(r.line)) begin
+      r.ready_time = $realtime + host_line_latency[r.line] - real'(beats - 1);
+      if (host_line_hold.exists(r.line)) begin
+        host_held_latency = host_line_latency[r.line];
+        host_held_until = $realtime + host_line_hold[r.line];
+      end
+    end else if ($realtime < host_held_until) begin
+      r.ready_time = $realtime + host_held_latency - real'(beats - 1);
+    end
     read_number++;
     if (trace)
       $display("%0.3f read %h %0d beats", $realtime, address, beats);

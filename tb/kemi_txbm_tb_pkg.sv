@@ -252,6 +252,10 @@ package kemi_txbm_tb_pkg;
   real host_latency_sweep = 0.0;     // latency grows by this much per read, modulo the span
   real host_latency_span = 1.0;
   real host_latency_floor = -1.0;    // each read's latency is drawn between this and host_latency, -1 fixed
+  real host_line_latency [longint unsigned];   // latency of the read at this line, in place of the above
+  real host_line_hold [longint unsigned];      // ns after the read at this line in which reads take its latency
+  real host_held_latency = 0.0;      // latency of the other reads accepted before host_held_until
+  real host_held_until = -1.0;
   int host_ar_stall = 0;             // percent of fabric cycles with ARREADY low
   int host_r_stall = 0;              // percent of fabric cycles that hold back a beat
   int host_stall_channel = -1;
