@@ -1615,11 +1615,15 @@ module kemi_txbm_tb;
   // that the full-rate rule covers the load, which the bench confirms from the chains. Every
   // request in the window must get data, except idle results behind link records on channels
   // deeper than 1. The run goes on to the window's end after a failure, so that its figures are
-  // whole.
-  task automatic run_class_row(int count, logic [31:0] class_value, int deep_limit, int shortest, int longest);
+  // whole. With boundary_cut the chains are steered to frames whose first read is cut at a 4 KB
+  // boundary while the frame before still holds the channel's pages, and the latency is drawn
+  // from 560 to 800 cycles. The read after such a cut has been seen to land too late after 558.
+  task automatic run_class_row(int count, logic [31:0] class_value, int deep_limit, int shortest, int longest, bit boundary_cut = 0);
     int list [$];
     int pages_peak;
     int latency;
+    int cut_frames = 0;
+    int cut_here;
     real supply = 0.0;
     logic [31:0] deep_pages;
     logic [31:0] free_empty_before;
@@ -1632,7 +1636,7 @@ module kemi_txbm_tb;
     void'($value$plusargs("class0=%h", class_value));
     void'($value$plusargs("deep_limit=%d", deep_limit));
     if (!$value$plusargs("host_latency_cycles=%d", latency))
-      latency = $urandom_range(400, 800);
+      latency = $urandom_range(boundary_cut ? 560 : 400, 800);
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
     link_gaps = 1;
@@ -1644,9 +1648,16 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i]) begin
-      setup(list[i], 0, build_chain(list[i], 40, shortest, longest, 10), 1, 0);
+      if (boundary_cut) begin
+        setup(list[i], 0, build_boundary_chain(list[i], 40, shortest, longest, 10, cut_here), 1, 0);
+        cut_frames += cut_here;
+      end else begin
+        setup(list[i], 0, build_chain(list[i], 40, shortest, longest, 10), 1, 0);
+      end
       cycles(8);
     end
+    if (boundary_cut)
+      $display("class row for %0d channels: %0d frames start with a read of one unit at a 4 KB boundary", count, cut_frames);
 
     // Each channel is served 4 / count bytes a cycle, which the rule must cover
     foreach (list[i])
@@ -1689,6 +1700,60 @@ module kemi_txbm_tb;
       fail($sformatf("class row for %0d channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
                      count, window_idle - window_idle_linked, window_abort, window_cycles));
   endtask
+
+  // A chain like build_chain, steered so that frames start 16 bytes below a 4 KB boundary. Such
+  // a frame starts with a read of one unit, cut at the boundary, while the frame before it still
+  // holds the channel's other pages. That frame is 256 bytes or more and is steered to end in a
+  // read of one or two units, so that little of it is left to send once its second-last page is
+  // freed. Frames between are drawn so that the next such pair fits.
+  function automatic logic [39:0] build_boundary_chain(int channel, int frames, int minimum, int maximum, int link_percent,
+                                                        output int cut_frames);
+    logic [39:0] head = region(channel, 0) + 40'(16 * $urandom_range(0, 255));
+    int lowest = 16 * ((minimum + 15) / 16);
+    int highest = 16 * ((maximum + 15) / 16);
+    int part = 1;
+    int gap;
+    int padded;
+    int length;
+    int options [$];
+    cut_frames = 0;
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f > 0 && $urandom_range(0, 99) < link_percent) begin
+        add_link(channel, (part % 2 ? far_region(channel, part) : region(channel, part)) + 40'(16 * $urandom_range(0, 255)));
+        part++;
+      end else if (f > 0 && int'(chain_tail[channel][11:0]) == 4064) begin
+        cut_frames++;
+      end
+
+      // Bytes from this header to the next header slot 32 bytes below a boundary
+      gap = (4064 - int'(chain_tail[channel][11:0]) + 4096) % 4096;
+      if (gap < 16 + lowest)
+        gap += 4096;
+
+      // The frame that ends at the slot, or one that leaves room for it
+      options.delete();
+      if (gap - 16 <= highest && (gap - 16) % 128 inside {16, 32})
+        options.push_back(gap - 16);
+      else
+        for (int last = lowest; last <= highest; last += 16)
+          if (last % 128 inside {16, 32} && gap - 32 - last >= lowest && gap - 32 - last <= highest)
+            options.push_back(gap - 32 - last);
+      if (options.size() > 0)
+        padded = options[$urandom_range(0, options.size() - 1)];
+      else if (gap - 16 <= highest)
+        padded = gap - 16;
+      else
+        padded = 16 * $urandom_range(lowest / 16, (gap - 32 - lowest < highest ? gap - 32 - lowest : highest) / 16);
+      length = padded - $urandom_range(0, 15);
+      if (length < minimum)
+        length = minimum;
+      if (length > maximum)
+        length = maximum;
+      add_frame(channel, length);
+    end
+    return head;
+  endfunction
 
   function automatic bit abort_between(int channel, real first, real last);
     foreach (abort_events[channel][i])
@@ -3865,6 +3930,7 @@ module kemi_txbm_tb;
       "class_row_128": run_class_row(128, 32'h0000_3001, 76, 64, 1518);
       "class_row_64": run_class_row(64, 32'h0000_0103, 127, 128, 1518);
       "class_row_32": run_class_row(32, 32'h0000_0203, 76, 256, 1518);
+      "class_row_32_cut": run_class_row(32, 32'h0000_0203, 76, 256, 1518, 1);
       "class_row_16": run_class_row(16, 32'h0000_0205, 76, 512, 1518);
       "class_row_8": run_class_row(8, 32'h0000_0210, 120, 1024, 1518);
       "class_row_4": run_class_row(4, 32'h0000_0214, 76, 1640, 2048);
