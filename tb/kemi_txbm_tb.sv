@@ -704,6 +704,75 @@ module kemi_txbm_tb;
     check_full_rate("short frames");
   endtask
 
+  // SHORT FRAMES TO THE END OF LONGER CHAINS
+  // Every channel runs 14 frames of 65 bytes at the reset class, and reads return after a fixed
+  // 749 cycles unless +host_latency_cycles gives another. Each channel is judged from one
+  // calendar period after the last channel's first word. The window ends before the first chain
+  // can end, since the rule's 4 bytes a cycle need 51 channels still backlogged.
+  localparam real NOT_YET = 1.0e12;
+
+  task automatic run_short_frames_full();
+    int list [$];
+    int latency;
+    int pages_peak;
+    real supply = 0.0;
+    real promise = 0.0;
+    real limit;
+
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = 749;
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    for (int c = 0; c < channels; c++)
+      list.push_back(c);
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    for (int c = 0; c < channels; c++) begin
+      full_rate_from[c] = 0;
+      full_rate_settle[c] = NOT_YET;
+      setup(c, 0, build_chain(c, 14, 65, 65, 0), 1, 0);
+      cycles(8);
+    end
+    foreach (list[i])
+      supply += channel_supply(list[i], 0);
+    if (supply < 4.0)
+      fail($sformatf("bench: short frames on full chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (started_channels < channels) begin
+      cycles(1);
+      give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("short frames on full chains: latency %0d cycles, rule supply %0.2f bytes a cycle, every request judged from %0.3f ns",
+             latency, supply, promise);
+    while ($realtime < promise)
+      cycles(1);
+
+    // 13 frames of 9 words at one request in 768 cycles outlast 88,000 cycles
+    window_start(88000);
+    window_finish(pages_peak);
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = -1;
+      full_rate_started[list[i]] = 0;
+      full_rate_first[list[i]] = -1.0;
+      full_rate_settle[list[i]] = 0.0;
+    end
+    $display("short frames on full chains: %0d data, %0d idle and %0d abort results in %0d cycles from %0.3f ns, peak of %0d pages in use",
+             window_data, window_idle, window_abort, window_cycles, promise, pages_peak);
+    $display("FIGURE short_full_words %0d", window_data);
+    $display("FIGURE short_full_idles %0d", window_idle);
+    $display("FIGURE short_full_underruns %0d", window_abort);
+    check_full_rate("short frames on full chains");
+    finish_drained();
+  endtask
+
   // FOUR DEEP CHANNELS LEFT OUT OF THE CALENDAR
   // The host restarting a stopped channel gives up after this many SETUP_REJECT records. The
   // interface sets no bound on the time the refill takes to free the channel's pages, so this is
@@ -960,6 +1029,141 @@ module kemi_txbm_tb;
     $display("limit: host latency %0.0f cycles, slowest read answered after %0.0f cycles", host_latency / core_period,
              host_delay_worst / core_period);
     check_full_rate("limit");
+  endtask
+
+  // FOUR GIVEN CHANNELS AT THE LIMIT FROM THEIR FIRST FRAME
+  // The four channels run frames of 1,640 to 2,048 bytes with a link record before every tenth
+  // frame, set up one every 8 cycles while the framer already requests them in turn. Reads return
+  // after the latency given, in cycles, or after one drawn for each read between the floor and
+  // it. Every request from one calendar period after the last channel's first word is judged,
+  // the channels' first frames included, for a window of the length given.
+  //
+  // A late channel is set up under load, 2,000 cycles after the other three have sent their first
+  // words, and the latencies around its first frame are placed at the ends of their range. Reads
+  // take the floor from 400 cycles before its SETUP, so that nothing older holds back its first
+  // read. That read returns after the floor and the second after the full latency, as does every
+  // read in the 600 cycles after the second, so that the host starts no read early in between.
+  // The two reads of the frame thus return about 500 cycles apart, and the late channel is the
+  // last to send its first word, so the promise covers its first frame.
+  function automatic logic [39:0] chain_linked_every(int channel, int frames, int minimum, int maximum, int spacing);
+    // A head at most 239 lines into its 4 KB page keeps the first two reads whole
+    logic [39:0] head = region(channel, 0) + 40'(16 * $urandom_range(0, 239));
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f > 0 && f % spacing == 0)
+        add_link(channel, ((f / spacing) % 2 ? far_region(channel, f / spacing) : region(channel, f / spacing))
+                          + 40'(16 * $urandom_range(0, 239)));
+      add_frame(channel, $urandom_range(minimum, maximum));
+    end
+    return head;
+  endfunction
+
+  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1);
+    logic [39:0] heads [$];
+    real supply = 0.0;
+    real promise = 0.0;
+    real late_setup = -1.0;
+    real limit;
+    int frames = length / 1640 + 8;
+    int pages_peak;
+    longint unsigned first_line;
+
+    host_latency = real'(latency) * core_period;
+    host_latency_floor = floor < 0 ? -1.0 : real'(floor) * core_period;
+    host_deadline = 1;
+    link_gaps = 1;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0214);
+    reg_write(REG_DEEP_LIMIT, 32'd76);
+    foreach (list[i])
+      if (list[i] >= channels) begin
+        fail($sformatf("bench: channel %0d of a block of %0d channels", list[i], channels));
+        finish_run();
+      end
+
+    // Chains
+    foreach (list[i]) begin
+      heads.push_back(chain_linked_every(list[i], frames, 1640, 2048, 10));
+      supply += channel_supply(list[i], 0);
+    end
+    if (supply < 4.0)
+      fail($sformatf("bench: the four chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
+    if (late >= 0) begin
+      first_line = longint'(frame_address[late][0][39:4]) + 1;
+      host_line_latency[first_line] = real'(floor) * core_period;
+      host_line_latency[first_line + 8] = real'(latency) * core_period;
+      host_line_hold[first_line + 8] = 600.0 * core_period;
+    end
+
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = 0;
+      full_rate_settle[list[i]] = NOT_YET;
+      if (list[i] != late) begin
+        setup(list[i], 1, heads[i], 1, 0);
+        cycles(8);
+      end
+    end
+
+    // Late channel
+    if (late >= 0) begin
+      limit = $realtime + 8000.0 * core_period;
+      while (started_channels < list.size() - 1) begin
+        cycles(1);
+        give_up_after(limit, "the three channels to send data");
+      end
+      cycles(2000);
+      host_held_latency = real'(floor) * core_period;
+      host_held_until = 1.0e12;
+      cycles(400);
+      late_setup = $realtime;
+      foreach (list[i])
+        if (list[i] == late)
+          setup(late, 1, heads[i], 1, 0);
+    end
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (started_channels < list.size()) begin
+      cycles(1);
+      give_up_after(limit, "the four channels to send data");
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("limit from the first frame: channels %0d %0d %0d %0d, first words at %0.3f %0.3f %0.3f %0.3f ns, every request judged from %0.3f ns",
+             list[0], list[1], list[2], list[3], full_rate_first[list[0]], full_rate_first[list[1]], full_rate_first[list[2]],
+             full_rate_first[list[3]], promise);
+    if (late >= 0)
+      $display("limit from the first frame: channel %0d set up at %0.3f ns, the first read of its first frame (%0d bytes) landed at %0.3f ns, the reads of that frame planned at %0d and %0d cycles",
+               late, late_setup, frame_length[late][0], word_landed(late, 0, 0), floor, latency);
+    while ($realtime < promise)
+      cycles(1);
+
+    window_start(length);
+    window_finish(pages_peak);
+    finish_link_gaps();
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    host_line_latency.delete();
+    host_line_hold.delete();
+    host_held_until = -1.0;
+    $display("limit from the first frame: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles, peak of %0d pages in use",
+             window_data, window_idle, window_idle_linked, window_abort, window_cycles, pages_peak);
+    if (floor < 0)
+      $display("limit from the first frame: host latency %0d cycles, slowest read answered after %0.0f cycles", latency,
+               host_delay_worst / core_period);
+    else
+      $display("limit from the first frame: host latency drawn from %0d to %0d cycles, slowest read answered after %0.0f cycles",
+               floor, latency, host_delay_worst / core_period);
+    $display("FIGURE limit_start_words %0d", window_data);
+    $display("FIGURE limit_start_idles %0d", window_idle);
+    $display("FIGURE limit_start_underruns %0d", window_abort);
+    check_full_rate("limit from the first frame");
   endtask
 
   // FOUR CHANNELS AT THE LIMIT ON SHORT FRAMES
@@ -1411,11 +1615,15 @@ module kemi_txbm_tb;
   // that the full-rate rule covers the load, which the bench confirms from the chains. Every
   // request in the window must get data, except idle results behind link records on channels
   // deeper than 1. The run goes on to the window's end after a failure, so that its figures are
-  // whole.
-  task automatic run_class_row(int count, logic [31:0] class_value, int deep_limit, int shortest, int longest);
+  // whole. With boundary_cut the chains are steered to frames whose first read is cut at a 4 KB
+  // boundary while the frame before still holds the channel's pages, and the latency is drawn
+  // from 560 to 800 cycles. The read after such a cut has been seen to land too late after 558.
+  task automatic run_class_row(int count, logic [31:0] class_value, int deep_limit, int shortest, int longest, bit boundary_cut = 0);
     int list [$];
     int pages_peak;
     int latency;
+    int cut_frames = 0;
+    int cut_here;
     real supply = 0.0;
     logic [31:0] deep_pages;
     logic [31:0] free_empty_before;
@@ -1428,7 +1636,7 @@ module kemi_txbm_tb;
     void'($value$plusargs("class0=%h", class_value));
     void'($value$plusargs("deep_limit=%d", deep_limit));
     if (!$value$plusargs("host_latency_cycles=%d", latency))
-      latency = $urandom_range(400, 800);
+      latency = $urandom_range(boundary_cut ? 560 : 400, 800);
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
     link_gaps = 1;
@@ -1440,9 +1648,16 @@ module kemi_txbm_tb;
     calendar_round_robin(list, 2);
     calendar_on = 1;
     foreach (list[i]) begin
-      setup(list[i], 0, build_chain(list[i], 40, shortest, longest, 10), 1, 0);
+      if (boundary_cut) begin
+        setup(list[i], 0, build_boundary_chain(list[i], 40, shortest, longest, 10, cut_here), 1, 0);
+        cut_frames += cut_here;
+      end else begin
+        setup(list[i], 0, build_chain(list[i], 40, shortest, longest, 10), 1, 0);
+      end
       cycles(8);
     end
+    if (boundary_cut)
+      $display("class row for %0d channels: %0d frames start with a read of one unit at a 4 KB boundary", count, cut_frames);
 
     // Each channel is served 4 / count bytes a cycle, which the rule must cover
     foreach (list[i])
@@ -1485,6 +1700,60 @@ module kemi_txbm_tb;
       fail($sformatf("class row for %0d channels: %0d idle and %0d abort results in a window of %0d cycles, where every request must get data",
                      count, window_idle - window_idle_linked, window_abort, window_cycles));
   endtask
+
+  // A chain like build_chain, steered so that frames start 16 bytes below a 4 KB boundary. Such
+  // a frame starts with a read of one unit, cut at the boundary, while the frame before it still
+  // holds the channel's other pages. That frame is 256 bytes or more and is steered to end in a
+  // read of one or two units, so that little of it is left to send once its second-last page is
+  // freed. Frames between are drawn so that the next such pair fits.
+  function automatic logic [39:0] build_boundary_chain(int channel, int frames, int minimum, int maximum, int link_percent,
+                                                        output int cut_frames);
+    logic [39:0] head = region(channel, 0) + 40'(16 * $urandom_range(0, 255));
+    int lowest = 16 * ((minimum + 15) / 16);
+    int highest = 16 * ((maximum + 15) / 16);
+    int part = 1;
+    int gap;
+    int padded;
+    int length;
+    int options [$];
+    cut_frames = 0;
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f > 0 && $urandom_range(0, 99) < link_percent) begin
+        add_link(channel, (part % 2 ? far_region(channel, part) : region(channel, part)) + 40'(16 * $urandom_range(0, 255)));
+        part++;
+      end else if (f > 0 && int'(chain_tail[channel][11:0]) == 4064) begin
+        cut_frames++;
+      end
+
+      // Bytes from this header to the next header slot 32 bytes below a boundary
+      gap = (4064 - int'(chain_tail[channel][11:0]) + 4096) % 4096;
+      if (gap < 16 + lowest)
+        gap += 4096;
+
+      // The frame that ends at the slot, or one that leaves room for it
+      options.delete();
+      if (gap - 16 <= highest && (gap - 16) % 128 inside {16, 32})
+        options.push_back(gap - 16);
+      else
+        for (int last = lowest; last <= highest; last += 16)
+          if (last % 128 inside {16, 32} && gap - 32 - last >= lowest && gap - 32 - last <= highest)
+            options.push_back(gap - 32 - last);
+      if (options.size() > 0)
+        padded = options[$urandom_range(0, options.size() - 1)];
+      else if (gap - 16 <= highest)
+        padded = gap - 16;
+      else
+        padded = 16 * $urandom_range(lowest / 16, (gap - 32 - lowest < highest ? gap - 32 - lowest : highest) / 16);
+      length = padded - $urandom_range(0, 15);
+      if (length < minimum)
+        length = minimum;
+      if (length > maximum)
+        length = maximum;
+      add_frame(channel, length);
+    end
+    return head;
+  endfunction
 
   function automatic bit abort_between(int channel, real first, real last);
     foreach (abort_events[channel][i])
@@ -2000,13 +2269,13 @@ module kemi_txbm_tb;
   endfunction
 
   // A read on AR when the reset begins has been presented, so the host model counts it as lost
-  task automatic fabric_reset_pulse();
+  task automatic fabric_reset_pulse(int length = 40);
     #0.3;
     ar_waiting_at_reset = axi_arvalid;
     ar_waiting_address = axi_araddr;
     ar_waiting_length = axi_arlen;
     rst_fabric_n = 0;
-    repeat (40)
+    repeat (length)
       @(posedge clk_fabric);
     rst_fabric_n <= 1;
   endtask
@@ -2425,6 +2694,116 @@ module kemi_txbm_tb;
       fail($sformatf("fabric reset: channel %0d frame cut at byte 64 of page 97 has outcome %0d at word %0d and FRAME_DONE %0d, next frame FRAME_DONE %0d; expected abort at word 8 and lost, then not lost",
                      high_page_channel, frame_outcome[high_page_channel][0], frame_abort_word[high_page_channel][0], frame_done[high_page_channel][0],
                      frame_done[high_page_channel][1]));
+  endtask
+
+  // TWO LOST READS OF ONE FRAME
+  // A channel of depth 4 with 128-byte chunks is not requested while its reads are in flight.
+  // Frame A (129 to 256 bytes) lands in two pages, and frame B (257 to 800 bytes) gets its first
+  // two reads of 8 beats each. The channel then waits at its depth with the last read of B not
+  // issued. Both reads of B are lost in one fabric reset of 2 to 60 cycles, or both return an
+  // error response, the first in B's first row. B must be skipped with bit 59 set, and frame C
+  // after it, which no loss or error touched, must get bit 59 at 0.
+  // One channel requested once in 8 cycles is not covered by the full-rate rule, so the later
+  // frames may underrun, but only in place of a word that had not landed.
+  function automatic int frame_reads(int channel, int frame);
+    int count = 0;
+    foreach (host.reads[i])
+      if (host.reads[i].channel == channel && host.reads[i].epoch == epoch && host.reads[i].frame == frame)
+        count++;
+    return count;
+  endfunction
+
+  // Both reads of frame 1 wait at the port with no beat taken, and nothing else of it was issued
+  function automatic bit two_reads_waiting(int channel);
+    int lines [$];
+    foreach (host.reads[i])
+      if (host.reads[i].channel == channel && host.reads[i].epoch == epoch && host.reads[i].frame == 1) begin
+        if (host.reads[i].data_beats != 8 || (i == 0 && host.beat > 0))
+          return 0;
+        lines.push_back(host.reads[i].first_line);
+      end
+    return lines.size() == 2 && lines[0] == 0 && lines[1] == 8 && frame_fetched[channel][1] == 256
+           && !(axi_arvalid && line_info.exists(longint'(axi_araddr[39:4])) && entry_channel(line_info[longint'(axi_araddr[39:4])]) == channel);
+  endfunction
+
+  task automatic run_lost_twice(bit errors, int rounds);
+    logic [1:0] responses [2];
+    int beats [2];
+    real limit;
+
+    allow_skip = 1;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0204);   // depth 4, 128-byte chunks
+    for (int round = 0; round < rounds; round++) begin
+      int channel = 30 + 37 * round;
+      int latency = $urandom_range(300, 800);
+      int pulse = $urandom_range(2, 60);
+      logic [39:0] head;
+      longint unsigned data_line;
+
+      // A, B and the first 256 bytes of B lie below one 4 KB boundary
+      host_latency = real'(latency) * core_period;
+      head = region(channel, 0) + 40'(16 * $urandom_range(0, 256 - 34));
+      start_chain(channel, head);
+      add_frame(channel, $urandom_range(129, 256));
+      add_frame(channel, $urandom_range(257, 800));
+      add_frame(channel, $urandom_range(33, 800));
+      add_frame(channel, $urandom_range(33, 800));
+      data_line = longint'(frame_address[channel][1][39:4]) + 1;
+      if (errors) begin
+        beats[0] = $urandom_range(0, 1);
+        beats[1] = 8 + $urandom_range(0, 7);
+        for (int i = 0; i < 2; i++) begin
+          responses[i] = $urandom_range(0, 1) ? 2'b10 : 2'b11;
+          error_line[data_line + longint'(beats[i])] = responses[i];
+        end
+      end
+      underrun_only_when_dry[channel] = 1;
+      setup(channel, 1, head, 1, 0);
+
+      // Frame A landed, both reads of B accepted
+      limit = $realtime + 4000.0 * core_period;
+      do begin
+        @(posedge clk_fabric);
+        give_up_after(limit, $sformatf("channel %0d to land frame A and fetch the first two reads of frame B", channel));
+      end while (frame_reads(channel, 1) < 2 || frame_landed[channel][0] < 0.0 || $realtime < frame_landed[channel][0] + 40.0);
+      if (!two_reads_waiting(channel)) begin
+        fail($sformatf("bench: channel %0d does not have exactly its reads of B at bytes 0 and 128 waiting with no beat taken (%0d reads of B, %0d bytes of B fetched)",
+                       channel, frame_reads(channel, 1), frame_fetched[channel][1]));
+        finish_run();
+      end
+
+      if (errors) begin
+        while (frame_reads(channel, 1) > 0) begin
+          @(posedge clk_fabric);
+          give_up_after(limit, $sformatf("the reads of frame B of channel %0d to return", channel));
+        end
+        $display("lost twice: channel %0d frame B (%0d bytes), reads at bytes 0 and 128 answered with RRESP %0d at beat %0d and RRESP %0d at beat %0d, %0d bytes of B fetched, %0d bursts with an error",
+                 channel, frame_length[channel][1], responses[0], beats[0], responses[1], beats[1] - 8, frame_fetched[channel][1],
+                 error_bursts[channel]);
+        if (error_bursts[channel] != 2)
+          fail($sformatf("bench: channel %0d took %0d bursts with an error, expected the two reads of frame B", channel, error_bursts[channel]));
+      end else begin
+        $display("lost twice: channel %0d frame B (%0d bytes), reads at bytes 0 and 128 outstanding with no beat taken at the fabric reset of %0d cycles at %0.3f ns, %0d bytes of B fetched",
+                 channel, frame_length[channel][1], pulse, $realtime, frame_fetched[channel][1]);
+        fabric_reset_pulse(pulse);
+      end
+
+      calendar_clear(8);
+      calendar_valid[0] = 1;
+      calendar_channel[0] = channel;
+      calendar_on = 1;
+      finish_drained();
+      if (frame_outcome[channel][1] != SKIPPED || frame_done[channel][1] != 2)
+        fail($sformatf("lost twice: channel %0d frame B has outcome %0d and FRAME_DONE %0d, expected skipped and lost",
+                       channel, frame_outcome[channel][1], frame_done[channel][1]));
+      if (frame_outcome[channel][0] != DELIVERED || frame_done[channel][0] != 1)
+        fail($sformatf("lost twice: channel %0d frame A has outcome %0d and FRAME_DONE %0d, expected delivered and bit 59 at 0",
+                       channel, frame_outcome[channel][0], frame_done[channel][0]));
+      for (int f = 2; f < 4; f++)
+        if (!(frame_outcome[channel][f] inside {DELIVERED, ABORTED}) || frame_done[channel][f] != 1)
+          fail($sformatf("lost twice: channel %0d frame %0d (%0d bytes) has outcome %0d and FRAME_DONE %0d, expected sent and bit 59 at 0",
+                         channel, f, frame_length[channel][f], frame_outcome[channel][f], frame_done[channel][f]));
+    end
   endtask
 
   // COMPLETION BACK-PRESSURE
@@ -3496,6 +3875,8 @@ module kemi_txbm_tb;
       "workload": watchdog_ns = 80000.0;
       "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
+      "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
+      "lost_twice_reset", "lost_twice_error", "limit_first_frame", "limit_one_group": watchdog_ns = 60000.0;
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3525,6 +3906,22 @@ module kemi_txbm_tb;
       "limit_fixed": run_limit($urandom_range(240, 800), -1, 8000);
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
+      "short_frames_full": run_short_frames_full();
+      "lost_twice_reset": run_lost_twice(0, 4);
+      "lost_twice_error": run_lost_twice(1, 4);
+      // Channel 277 starts last, and the two reads of its first frame return far apart
+      "limit_first_frame": begin : first_frame
+        int late = 277;
+        void'($value$plusargs("late_channel=%d", late));
+        run_limit_from_start('{6, 277, 82, 152}, 760, 240, 8000, late);
+      end : first_frame
+      // Four channels of refill group 7, read at one latency for the run
+      "limit_one_group": begin : one_group
+        int latency;
+        if (!$value$plusargs("host_latency_cycles=%d", latency))
+          latency = $urandom_range(240, 800);
+        run_limit_from_start('{225, 232, 246, 253}, latency, -1, 24000);
+      end : one_group
       // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
       // that over two round trips (1,640 cycles), because a header may be read alone. Four
       // channels at 1 byte a cycle therefore need frames of 1,640 bytes or more.
@@ -3533,6 +3930,7 @@ module kemi_txbm_tb;
       "class_row_128": run_class_row(128, 32'h0000_3001, 76, 64, 1518);
       "class_row_64": run_class_row(64, 32'h0000_0103, 127, 128, 1518);
       "class_row_32": run_class_row(32, 32'h0000_0203, 76, 256, 1518);
+      "class_row_32_cut": run_class_row(32, 32'h0000_0203, 76, 256, 1518, 1);
       "class_row_16": run_class_row(16, 32'h0000_0205, 76, 512, 1518);
       "class_row_8": run_class_row(8, 32'h0000_0210, 120, 1024, 1518);
       "class_row_4": run_class_row(4, 32'h0000_0214, 76, 1640, 2048);
