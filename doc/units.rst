@@ -594,12 +594,13 @@ Operations, decided in S3:
        free does.
    * - lost
      - drain
-     - as land, with the page marked lost; if the read is not the last of
-       its frame and the channel is still in state data, also skip the
-       unrequested rest (pointer plus the remaining units, count 0, state
-       header) and post ``FRAME_DONE`` with bit 59; a lost last read posts
-       the same record. A lost read that carries a header also sets state
-       header, or drops the page count in state stopped. If all its data
+     - as land, with the page marked lost but the lost flag left as it is;
+       if the read is not the last of its frame and the channel is still in
+       state data, also skip the unrequested rest (pointer plus the remaining
+       units, count 0, state header) and post ``FRAME_DONE`` with bit 59; a
+       lost last read posts the same record. A lost read that carries a
+       header also sets state header, or drops the page count in state
+       stopped. If all its data
        beats had arrived before the reset, its landed halves are cleared
        (``lose_clear``), so the abort takes the place of the whole read and
        does not come after the frame's last word.
@@ -717,10 +718,14 @@ latency. The eight entries above 88 are left for ``READ_ERROR``,
 taken from the host interface only while its ``SETUP_REJECT`` would find an
 entry, so it never holds the operation register either.
 
-Lost frames. A flag per channel (``lost_q``) records that a read of the
-current frame was lost or returned an error. The landing of the frame's last
-read puts it in bit 59 of ``FRAME_DONE`` and clears it, and an accepted
-``SETUP`` clears it too.
+Lost frames. A flag per channel (``lost_q``) records that a data beat of the
+current frame returned an error. The landing of the frame's last read puts it
+in bit 59 of ``FRAME_DONE`` and clears it, and an accepted ``SETUP`` clears
+it too. A lost read never sets it. Every read behind a lost read is drained
+as lost as well, so the frame's last read carries bit 59 itself when it was
+issued, and otherwise the frame is skipped at the first lost read. Later
+lost reads of a skipped frame land in state header and leave the flag alone,
+so they cannot mark the next frame.
 
 ``event_free_empty`` is pulsed once per engine slot, every second cycle (on
 one phase of the frame-buffer phase flop), while the first beat of a data read

@@ -825,7 +825,10 @@ module txbm_desc_engine #(
         decide_alloc = 1'b1;
         decide_land = 1'b1;
         decide_lose = lost3;
-        decide_frame_lost = x3_lost || lost3;
+        // Only a failed beat marks the frame. A lost read never needs to, because every read
+        // of its frame behind it is drained as lost too, and the frame's last read then carries
+        // the mark. Reads of a frame already skipped land here in state header.
+        decide_frame_lost = x3_lost || (lost3 && kind3 == OP_LAND);
         if (last3) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_FRAME_DONE;
