@@ -361,11 +361,12 @@ of one channel before its ``ABORT`` record is posted give a single record.
 Register ``ABORTS`` counts every abort exactly. A stalled completion stream
 delays only ``FRAME_DONE``, ``READ_ERROR``, register reads and the abort scan.
 It never stalls the slot interface. Fetching stops once four ``FRAME_DONE``,
-``READ_ERROR`` or ``SETUP_REJECT`` records are waiting to be posted, and
-while the records waiting and the frames whose last read is outstanding
-reach 88 together. The block holds 96 records, so every frame that has a read
-outstanding can still land and post its ``FRAME_DONE`` during a stall. A read
-error that finds all 96 entries taken holds the R channel until one is free.
+``READ_ERROR`` or ``SETUP_REJECT`` records are waiting to be posted. The
+block holds 96 records. Every frame that has a read outstanding still lands
+during a stall: a ``FRAME_DONE`` that finds all 96 entries taken is kept for
+its channel, which then issues no read until that record has been posted, and
+a ``SETUP`` of that channel gets ``SETUP_REJECT`` until then. A read error
+that finds all 96 entries taken holds the R channel until one is free.
 
 Registers
 ---------

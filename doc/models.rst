@@ -252,7 +252,8 @@ It leaves out:
 No model has the engine's sweep, which promotes every channel waiting for a
 frame start's read or a drop fetch past the start and drop limits into two
 FIFO entries that picks leave free, or the 96-entry completion record queue
-with its stop of fetching at 88 frame ends.
+with the owed flag that keeps a channel's ``FRAME_DONE`` when the queue is
+full.
 
 Commands, run from the repository root:
 

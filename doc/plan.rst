@@ -782,10 +782,46 @@ admits. Three changes bring the load under one:
   register had held each header operation from its take to S3, and the
   header beats waited on it in 1,984 cycles of the run.
 * Completion records wait in a 96-entry queue, so several posting
-  operations can be in flight and the frame ends outstanding at a completion
-  stall can still land (interface, Queue manager completion stream). With
-  one register each ``FRAME_DONE`` held back the next landing that posts for
-  about six cycles.
+  operations can be in flight. With one register each ``FRAME_DONE`` held
+  back the next landing that posts for about six cycles.
+
+A completion stall must not hold a landing, because the R channel and every
+read behind it would wait with it (interface, Queue manager completion
+stream). Fetching stops once four records wait, and every frame whose last
+read is outstanding at that moment still lands and posts a ``FRAME_DONE``.
+Their number is not small:
+
+* At the full rate a frame of *W* slot words ends every 2\ *W* cycles, so
+  about 820 / 2\ *W* frame ends are outstanding on average, 46 for 65-byte
+  frames (*W* = 9).
+* Channels that start together reach their frame ends in step. Every
+  channel whose last read went out within one round trip then has it
+  outstanding at the same time. With 65-byte frames on 384 channels, one
+  ``SETUP`` every 8 cycles and 749 cycles of host latency, the frame ends
+  outstanding and the records waiting reached 126 together, and at 512
+  channels they passed the 127 that the count could hold.
+* The full-rate rule admits shorter frames. At 384 channels frames of 9
+  bytes already give 4.2 bytes a cycle, which is one frame end every 4
+  cycles and about 205 outstanding. At 512 channels 7-byte frames qualify,
+  with one frame end every 2 cycles. Only the 256 entries of the
+  outstanding-read FIFO bound the count. Such frames do not reach the full
+  rate in this design for another reason: a frame of one read is all frame
+  start, and the start limit (160) and the length queue (128 first reads)
+  hold such reads well below 205. Frames of 9 to 16 bytes on 384 channels at
+  800 cycles of latency gave an idle result before a channel's third frame.
+
+A stop of fetching below that bound starves frames that are already being
+sent. A stop at 88 frame ends aborted 65-byte frames at both channel counts.
+A queue of 264 entries would cover the FIFO, but its 28-bit entries are
+flops. A landing that finds no entry therefore leaves its record owed. The
+channel keeps one flag, fetches nothing until the record is posted, and its
+next pick posts it. A channel that fetches nothing cannot end another frame,
+so it owes at most one record, and one flag per channel holds every record
+that the queue cannot take. The record's length is still in the chain's tail
+page, or in its head and tail fields once the chain has emptied, and bit 59
+is kept in the lost flag. The 96 entries are then needed only for records
+waiting in normal operation and for ``READ_ERROR`` and ``SETUP_REJECT``,
+which still wait for an entry.
 
 Header reads and first fetches of a frame are picked only while fewer than
 160 of them are outstanding, and fetches of dropping channels only while

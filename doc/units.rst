@@ -449,9 +449,11 @@ Descriptor engine
 ~~~~~~~~~~~~~~~~~
 
 ``txbm_desc_engine`` keeps, per channel, a fetch state (3 bits), a rate class
-(3), a page count (6) and a chain flag behind one clock gate per channel, and
-a hold flag. The page count covers pages staged and reads in flight, and the
-chain flag says whether the channel's chain holds landed pages.
+(3), a page count (6), a chain flag, a lost flag and an owed flag behind one
+clock gate per channel, and a hold flag. The page count covers pages staged
+and reads in flight, and the chain flag says whether the channel's chain
+holds landed pages. The owed flag marks a ``FRAME_DONE`` that found no record
+entry (section Completion records below).
 
 .. list-table::
    :header-rows: 1
@@ -586,21 +588,22 @@ Operations, decided in S3:
        frame, and later reads take it from the tail page or, in an empty
        chain, from the head and tail fields; send the landing notice to the
        refill; post ``FRAME_DONE`` for the last read of a frame, with bit 59
-       when a data beat had an error. A read that carries the next header
-       lands with that beat and also does the header's work, as above, except
-       that its ``READ_ERROR`` comes from the router. When the refill merges
-       a copy (section Refill), no landing notice is sent, and a copy that
-       frees the page leaves the chain empty and drops the page count as a
-       free does.
+       when a data beat of the frame had an error, or set the owed flag when
+       the record queue has no entry for it. A read that carries the next
+       header lands with that beat and also does the header's work, as
+       above, except that its ``READ_ERROR`` comes from the router. When the
+       refill merges a copy (section Refill), no landing notice is sent, and
+       a copy that frees the page leaves the chain empty and drops the page
+       count as a free does.
    * - lost
      - drain
      - as land, with the page marked lost but the lost flag left as it is;
        if the read is not the last of its frame and the channel is still in
        state data, also skip the unrequested rest (pointer plus the remaining
        units, count 0, state header) and post ``FRAME_DONE`` with bit 59; a
-       lost last read posts the same record. A lost read that carries a
-       header also sets state header, or drops the page count in state
-       stopped. If all its data
+       lost last read posts the same record. Either record is owed like a
+       landing's when no entry is free. A lost read that carries a header
+       also sets state header, or drops the page count in state stopped. If all its data
        beats had arrived before the reset, its landed halves are cleared
        (``lose_clear``), so the abort takes the place of the whole read and
        does not come after the frame's last word.
@@ -608,6 +611,13 @@ Operations, decided in S3:
      - drain
      - state header, so the header is read again; in state stopped the page
        count drops
+   * - fetch, owed flag set
+     - pick
+     - post the owed ``FRAME_DONE`` with the entry that the operation's
+       admission kept, with bit 59 from the lost flag and the length from the
+       tail page or, in an empty chain, from the head and tail fields; clear
+       both flags and the hold. A promoted fetch, which keeps no entry, only
+       releases the hold.
 
 Hold and wake. A held channel is not picked. Every state write in S4 sets or
 clears hold, except a landing or a loss, which leaves it as it was. A fetch
@@ -699,33 +709,37 @@ operation through S1 to S3, next to its other shadow registers. Any number
 of header operations can therefore be in flight.
 
 Completion records. Records wait for the host interface in a 96-entry
-queue, which keeps only type, lost bit, frame length and channel. An
-operation that may post is admitted only while the queue has an entry for it
-and for every posting operation already in flight, so a posting operation
-never waits in the pipeline. The router's ``READ_ERROR`` also waits until no
-posting operation is in flight, which keeps it behind the record of its
-landing. Fetching stops while four records wait.
+queue, which keeps only type, lost bit, frame length and channel. Fetching
+stops while four records wait. Every operation that may post counts in
+``posts_inflight`` from its admission to its S4. A header error, a
+``SETUP`` and an owed post are admitted only while the queue has an entry
+for them and for every posting operation in flight, and the router's
+``READ_ERROR`` also waits until no posting operation is in flight, which
+keeps it behind the record of its landing. A ``SETUP`` is taken from the host
+interface only while its ``SETUP_REJECT`` would find an entry, so it never
+holds the operation register.
 
-A frame-ending read (``e_last`` at its push) is counted in ``end_count`` from
-its push until its landing posts ``FRAME_DONE``. Fetching also stops while
-``end_count``, the records waiting and the fetches in flight reach 88, so the
-landing of every frame end that is outstanding when a completion stall begins
-finds an entry, and the operation register and the R channel never wait for
-a record of a landing. At the full rate
-64-byte frames keep about 55 frame ends outstanding with 800 cycles of host
-latency. The eight entries above 88 are left for ``READ_ERROR``,
-``SETUP_REJECT`` and the ``FRAME_DONE`` of a skipped frame. A ``SETUP`` is
-taken from the host interface only while its ``SETUP_REJECT`` would find an
-entry, so it never holds the operation register either.
+Landings and lost reads are admitted without an entry, because the R channel
+would wait with them. In S3 such an operation posts only while
+``record_count`` and ``posts_inflight`` together are at most 96. Otherwise
+it sets the channel's owed flag, keeps the lost flag for bit 59, and does
+the rest of its work as usual. An owed channel leaves the pick's ready
+vectors and enters its eligible vector instead, and its next fetch operation
+posts the record (``op_posts`` is set from the owed flags of the picked
+group). Its chain still ends in a page of the finished frame, or its head and
+tail fields hold that frame's length, because no read of the next frame is
+issued before the post. A ``SETUP`` of an owed channel is rejected. The plan
+(section Reads outstanding) derives why a stop of fetching cannot size the
+queue instead.
 
 Lost frames. A flag per channel (``lost_q``) records that a data beat of the
 current frame returned an error. The landing of the frame's last read puts it
 in bit 59 of ``FRAME_DONE`` and clears it, and an accepted ``SETUP`` clears
-it too. A lost read never sets it. Every read behind a lost read is drained
-as lost as well, so the frame's last read carries bit 59 itself when it was
-issued, and otherwise the frame is skipped at the first lost read. Later
-lost reads of a skipped frame land in state header and leave the flag alone,
-so they cannot mark the next frame.
+it too. A lost read sets it only to keep bit 59 of an owed record. Every
+read behind a lost read is drained as lost as well, so the frame's last read
+carries bit 59 itself when it was issued, and otherwise the frame is skipped
+at the first lost read. Later lost reads of a skipped frame land in state
+header and leave the flag alone, so they cannot mark the next frame.
 
 ``event_free_empty`` is pulsed once per engine slot, every second cycle (on
 one phase of the frame-buffer phase flop), while the first beat of a data read

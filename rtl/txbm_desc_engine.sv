@@ -130,9 +130,6 @@ module txbm_desc_engine #(
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
   localparam int SWEEP_RESERVE = 2;       // FIFO entries that only promoted fetches may take
-  // Frame ends outstanding and records waiting, for fetches. At the full rate, 64-byte frames
-  // keep about 55 frame ends outstanding with 800 cycles of host latency.
-  localparam int END_LIMIT = 88;
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -142,6 +139,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      chain_q;     // landed pages in the chain
   logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
   logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
+  logic [CHANNELS-1:0]      owed_q;      // FRAME_DONE of the last frame waits for a record entry
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -216,6 +214,7 @@ module txbm_desc_engine #(
   logic [1:0]  x3_coming;
   logic        x2_chain;
   logic        x2_lost;
+  logic        x2_owed;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -224,11 +223,13 @@ module txbm_desc_engine #(
   logic        x3_busy;
   logic        x3_chain;
   logic        x3_lost;
+  logic        x3_owed;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
   logic        x4_chain;
   logic        x4_lost;
+  logic        x4_owed;
 
   // S2 ARITHMETIC
   logic [13:0] s2_count;
@@ -267,6 +268,8 @@ module txbm_desc_engine #(
   logic        pointer_from_command;
   logic [13:0] count_next;
   logic [13:0] frame_length;
+  logic [13:0] done_length;              // length of the frame whose pages the chain holds
+  logic        record_room;              // an entry for every posting operation, this one too
   logic        setup_accept;
   logic        decide_write;
   logic [2:0]  decide_state;
@@ -286,6 +289,7 @@ module txbm_desc_engine #(
   logic        decide_land;
   logic        decide_restart;
   logic        decide_frame_lost;
+  logic        decide_owed;
   logic [5:0]  pages_after;               // pages held once a merged copy has freed its page
   logic        full_after;
   logic        deep_block;
@@ -311,7 +315,6 @@ module txbm_desc_engine #(
   logic        e_link;
   logic [6:0]  e_tail;
   logic        e_post;
-  logic        e_end;                    // the post is the FRAME_DONE of a frame-ending read
   logic [63:0] e_record;
   logic        e_read_error;
   logic        e_lose;
@@ -320,6 +323,7 @@ module txbm_desc_engine #(
   logic        e_land;
   logic        e_restart;
   logic        e_frame_lost;
+  logic        e_owed;
   logic        e_deep_up;
   logic        e_deep_down;
   logic [7:0]  deep_q;
@@ -343,6 +347,10 @@ module txbm_desc_engine #(
   logic [3:0]  group_q;
   logic        group_valid;
   logic [31:0] group_request;
+  logic [511:0] owed_all;
+  logic [31:0] owed_request;             // owed flags of the next group
+  logic [31:0] group_owed;               // and of the registered group
+  logic        pick_owed;
   pick_t       channel_pick;
   logic        fetch_allowed;
   logic        pick;
@@ -427,10 +435,6 @@ module txbm_desc_engine #(
   logic [2:0]  posts_inflight;
   logic [6:0]  record_count;
   logic        record_full;              // fetching stops while RECORD_STOP records wait
-  logic [6:0]  end_count;                // frame-ending reads pushed and not yet posted
-  logic        end_full;
-  logic        end_push;
-  logic        end_post;
   logic        setup_room;
   logic        router_op;
   logic        router_claim;             // the router may take the operation register this cycle
@@ -457,6 +461,7 @@ module txbm_desc_engine #(
   logic        read_busy;
   logic        read_chain;
   logic        read_lost;
+  logic        read_owed;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -477,6 +482,7 @@ module txbm_desc_engine #(
     read_busy = s1_busy;
     read_chain = 1'b0;
     read_lost = 1'b0;
+    read_owed = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -486,6 +492,7 @@ module txbm_desc_engine #(
         read_pages = read_pages | pages_q[channel];
         read_chain = read_chain | chain_q[channel];
         read_lost = read_lost | lost_q[channel];
+        read_owed = read_owed | owed_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -505,6 +512,7 @@ module txbm_desc_engine #(
     x3_coming <= x2_coming;
     x2_chain <= read_chain;
     x2_lost <= read_lost;
+    x2_owed <= read_owed;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -513,11 +521,13 @@ module txbm_desc_engine #(
     x3_busy <= x2_busy;
     x3_chain <= x2_chain;
     x3_lost <= x2_lost;
+    x3_owed <= x2_owed;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
     x4_chain <= x3_chain;
     x4_lost <= x3_lost;
+    x4_owed <= x3_owed;
   end
 
   // SHADOW STAGES
@@ -677,21 +687,19 @@ module txbm_desc_engine #(
 
   // The first read of a frame brings its length, later ones find it in the tail page or,
   // when the chain has emptied, in the head and tail fields.
-  always_comb begin
-    if (first3) begin
-      frame_length = length3;
-    end else if (x3_chain) begin
-      frame_length = p3_length;
-    end else begin
-      frame_length = s3_word[13:0];
-    end
-  end
+  assign done_length = x3_chain ? p3_length : s3_word[13:0];
+  assign frame_length = first3 ? length3 : done_length;
+
+  // A landing or loss is admitted without a record entry, so that it never holds the operation
+  // register. Its post counts in posts_inflight all the same, and it posts only while the queue
+  // also has an entry for every other posting operation in flight.
+  assign record_room = 8'(record_count) + 8'(posts_inflight) <= 8'(RECORD_DEPTH);
 
   // A row of the old chain can still wait in the copy queue after its page is released, and
   // SETUP clears the refill's stopped flag, so SETUP also waits until no copy is in flight.
   assign setup_accept = (x3_state == CHANNEL_NEW
                          || ((x3_state == CHANNEL_PARKED || x3_state == CHANNEL_STOPPED) && x3_pages == 6'd0))
-                     && x3_rows == 2'b00 && !x3_busy;
+                     && x3_rows == 2'b00 && !x3_busy && !x3_owed;
 
   always_comb begin
     context_write = 1'b0;
@@ -718,11 +726,24 @@ module txbm_desc_engine #(
     decide_land = 1'b0;
     decide_restart = 1'b0;
     decide_frame_lost = x3_lost;
+    decide_owed = x3_owed;
     deep_up = 1'b0;
     deep_down = 1'b0;
     case (kind3)
       OP_FETCH: begin
-        if (x3_state == CHANNEL_HEADER) begin
+        // A channel that owes a FRAME_DONE is picked only to post it, with the entry that its
+        // admission kept. A fetch that finds the flag without an entry only releases its hold.
+        if (x3_owed) begin
+          decide_write = 1'b1;
+          if (posts3) begin
+            decide_post = 1'b1;
+            decide_record[63:60] = RECORD_FRAME_DONE;
+            decide_record[59] = x3_lost;
+            decide_record[29:16] = done_length;
+            decide_frame_lost = 1'b0;
+            decide_owed = 1'b0;
+          end
+        end else if (x3_state == CHANNEL_HEADER) begin
           decide_write = 1'b1;
           decide_state = CHANNEL_WAIT;
           decide_push = 1'b1;
@@ -829,12 +850,16 @@ module txbm_desc_engine #(
         // of its frame behind it is drained as lost too, and the frame's last read then carries
         // the mark. Reads of a frame already skipped land here in state header.
         decide_frame_lost = x3_lost || (lost3 && kind3 == OP_LAND);
-        if (last3) begin
+        // With no entry free the record is owed, and the lost flag keeps bit 59 for it.
+        if (last3 && record_room) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = x3_lost || lost3;
           decide_record[29:16] = frame_length;
           decide_frame_lost = 1'b0;
+        end else if (last3) begin
+          decide_owed = 1'b1;
+          decide_frame_lost = x3_lost || lost3;
         end
         // A landing whose copy frees its page leaves the chain empty, as a free by the refill does.
         if (merge_release) begin
@@ -847,11 +872,12 @@ module txbm_desc_engine #(
         end
         // A lost read of a frame not yet fully requested: skip what was never requested.
         if (kind3 == OP_LOST && !last3 && x3_state == CHANNEL_DATA) begin
-          decide_post = 1'b1;
+          decide_post = record_room;
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = 1'b1;
           decide_record[29:16] = frame_length;
-          decide_frame_lost = 1'b0;
+          decide_frame_lost = !record_room;
+          decide_owed = !record_room;
           pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = 14'd0;
           decide_state = CHANNEL_HEADER;
@@ -925,6 +951,7 @@ module txbm_desc_engine #(
     e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
     e_frame_lost <= decide_frame_lost;
+    e_owed <= decide_owed;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
@@ -933,7 +960,6 @@ module txbm_desc_engine #(
     e_pointer <= pointer;
     e_page <= page3;
     e_post <= e3_valid && decide_post;
-    e_end <= (kind3 == OP_LAND || kind3 == OP_LOST) && last3;
     e_record <= decide_record;
     e_read_error <= e3_valid && decide_read_error;
     e_lose <= e3_valid && decide_lose;
@@ -961,6 +987,7 @@ module txbm_desc_engine #(
   logic        write_hold;
   logic        write_chain;
   logic        write_frame_lost;
+  logic        write_owed;
   logic        hold_keep;
   logic        refill_free;
   logic [7:0]  deep_next;
@@ -981,6 +1008,7 @@ module txbm_desc_engine #(
   assign write_hold = e_write ? e_hold : r4_hold;
   assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
   assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
+  assign write_owed = e_write ? e_owed : x4_owed;
   assign hold_keep = e_write && e_keep;
 
   // PAGES BEYOND THE FIRST
@@ -1030,6 +1058,7 @@ module txbm_desc_engine #(
     logic [5:0] pages;
     logic       chain;
     logic       frame_lost;
+    logic       owed;
 
     always_ff @(posedge clk) begin
       if (state_hit || !rst_n) begin
@@ -1038,6 +1067,7 @@ module txbm_desc_engine #(
         pages <= write_pages;
         chain <= rst_n && write_chain;
         frame_lost <= rst_n && write_frame_lost;
+        owed <= rst_n && write_owed;
       end
     end
 
@@ -1046,6 +1076,7 @@ module txbm_desc_engine #(
     assign pages_q[channel] = pages;
     assign chain_q[channel] = chain;
     assign lost_q[channel] = frame_lost;
+    assign owed_q[channel] = owed;
     assign first_page[channel] = pages == 6'd0;
 
     // A pick holds the channel until its fetch writes the state, so that later picks skip it. A
@@ -1058,7 +1089,7 @@ module txbm_desc_engine #(
 
     logic held;
 
-    assign held = hold_q[channel] && !(copy_dropping[channel] && pages == 6'd0);
+    assign held = (hold_q[channel] && !(copy_dropping[channel] && pages == 6'd0)) || owed;
     assign header_ready[channel] = state_q[channel] == CHANNEL_HEADER && !held;
     assign data_ready[channel] = state_q[channel][2] && !state_q[channel][1] && !held;
     assign continue_ready[channel] = data_ready[channel] && !state_q[channel][0] && !copy_dropping[channel];
@@ -1094,7 +1125,7 @@ module txbm_desc_engine #(
   assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
                         + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
-  assign fetch_open = !drain && !fabric_down && !record_full && !end_full && op_free
+  assign fetch_open = !drain && !fabric_down && !record_full && op_free
                    && queue_count + fetch_inflight < 3'd4;
   assign fetch_allowed = fetch_open && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
@@ -1107,7 +1138,7 @@ module txbm_desc_engine #(
   // fewer, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
-    eligible[CHANNELS-1:0] = continue_ready & fetch_room;
+    eligible[CHANNELS-1:0] = (continue_ready & fetch_room) | owed_q;
     if (!continue_first && !start_full) begin
       eligible[CHANNELS-1:0] = eligible[CHANNELS-1:0] | header_ready | (data_ready & first_state & fetch_room);
     end
@@ -1132,15 +1163,23 @@ module txbm_desc_engine #(
   assign group_pick = pick_next({16'd0, group_any_q}, {16'd0, next_after});
 
   always_comb begin
+    owed_all = '0;
+    owed_all[CHANNELS-1:0] = owed_q;
     group_request = '0;
     group_pointer = '0;
+    owed_request = '0;
     for (int group = 0; group < 16; group++) begin
       if (next_grant[group]) begin
         group_request = group_request | eligible[32*group +: 32];
         group_pointer = group_pointer | channel_pointer[group];
+        owed_request = owed_request | owed_all[32*group +: 32];
       end
     end
   end
+
+  // The owed flags are registered with the group's bits. A channel whose flag changed in the
+  // last cycle had its write in S4 then and is masked as busy.
+  assign pick_owed = |(channel_pick.grant & group_owed);
 
   assign group_again = next_valid && next_group == group_q;
   assign channel_pick = pick_next(group_bits, channel_after);
@@ -1228,6 +1267,7 @@ module txbm_desc_engine #(
       next_grant <= group_pick.grant[15:0];
       next_group <= group_pick.index[3:0];
       group_bits <= group_request & ~busy_next;
+      group_owed <= owed_request;
       if (pick_go && group_again) begin
         channel_after <= channel_pick.after;
       end else begin
@@ -1235,6 +1275,7 @@ module txbm_desc_engine #(
       end
     end else begin
       group_bits <= eligible[32*group_q +: 32] & ~busy_now;
+      group_owed <= owed_all[32*group_q +: 32];
     end
   end
 
@@ -1246,26 +1287,12 @@ module txbm_desc_engine #(
   assign posts_inflight = 3'(e1_valid && posts1) + 3'(e2_valid && posts2) + 3'(e3_valid && posts3)
                         + 3'(e4_valid && posts4);
   assign cpl_free = 7'(record_count) + 7'(posts_inflight) < 7'(RECORD_DEPTH);
-  assign request_valid = op_valid && (!op_posts || cpl_free);
-
-  // A frame-ending read posts FRAME_DONE when it lands, and its landing must not wait for a record
-  // entry, because the R channel would wait with it. Such reads are counted from their push to
-  // their post, and fetching stops while they and the records waiting reach END_LIMIT. The
-  // entries above it are left for READ_ERROR, SETUP_REJECT and FRAME_DONE of a skipped frame.
-  assign end_push = e_push && e_last;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_count <= '0;
-      end_full <= 1'b0;
-    end else begin
-      end_count <= end_count + 7'(end_push) - 7'(end_post);
-      end_full <= 8'(end_count) + 8'(record_count) + 8'(fetch_inflight) >= 8'(END_LIMIT);
-    end
-  end
+  assign request_valid = op_valid && (!op_posts || cpl_free || op_kind == OP_LAND || op_kind == OP_LOST);
 
   // A SETUP is taken only when its SETUP_REJECT would find an entry, so it never waits in the
-  // operation register in front of a landing.
-  assign setup_room = 8'(record_count) + 8'(posts_inflight) + 8'(end_count) + 8'(op_valid && op_posts)
+  // operation register in front of a landing. A READ_ERROR that the router is about to post
+  // counts as well.
+  assign setup_room = 8'(record_count) + 8'(posts_inflight) + 8'(op_valid && op_posts) + 8'(pend_error)
                     < 8'(RECORD_DEPTH);
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
@@ -1382,7 +1409,7 @@ module txbm_desc_engine #(
       end else begin
         op_kind <= OP_FETCH;
         op_channel <= promote_go ? promote_channel : {group_q, channel_pick.index};
-        op_posts <= 1'b0;
+        op_posts <= !promote_go && pick_owed;
       end
     end
   end
@@ -1652,7 +1679,6 @@ module txbm_desc_engine #(
 
   assign record_push = e_post || router_post;
   assign record_pop = eng_cpl_valid && eng_cpl_ready;
-  assign end_post = e_post && e_end;
   assign record_entry = e_post ? {e_record[63:59], e_record[29:16], e_record[8:0]}
                                : {RECORD_READ_ERROR, 1'b0, 14'd0, pend_channel};
 
