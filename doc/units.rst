@@ -613,11 +613,10 @@ Operations, decided in S3:
        count drops
    * - fetch, owed flag set
      - pick
-     - post the owed ``FRAME_DONE`` with the entry that the operation's
-       admission kept, with bit 59 from the lost flag and the length from the
-       tail page or, in an empty chain, from the head and tail fields; clear
-       both flags and the hold. A promoted fetch, which keeps no entry, only
-       releases the hold.
+     - post the owed ``FRAME_DONE``, with bit 59 from the lost flag and the
+       length from the tail page or, in an empty chain, from the head and
+       tail fields, and clear both flags and the hold; without a spare record
+       entry only release the hold
 
 Hold and wake. A held channel is not picked. Every state write in S4 sets or
 clears hold, except a landing or a loss, which leaves it as it was. A fetch
@@ -711,9 +710,9 @@ of header operations can therefore be in flight.
 Completion records. Records wait for the host interface in a 96-entry
 queue, which keeps only type, lost bit, frame length and channel. Fetching
 stops while four records wait. Every operation that may post counts in
-``posts_inflight`` from its admission to its S4. A header error, a
-``SETUP`` and an owed post are admitted only while the queue has an entry
-for them and for every posting operation in flight, and the router's
+``posts_inflight`` from its admission to its S4. A header error and a
+``SETUP`` are admitted only while the queue has an entry for them and for
+every posting operation in flight, and the router's
 ``READ_ERROR`` also waits until no posting operation is in flight, which
 keeps it behind the record of its landing. A ``SETUP`` is taken from the host
 interface only while its ``SETUP_REJECT`` would find an entry, so it never
@@ -725,10 +724,14 @@ would wait with them. In S3 such an operation posts only while
 it sets the channel's owed flag, keeps the lost flag for bit 59, and does
 the rest of its work as usual. An owed channel leaves the pick's ready
 vectors and enters its eligible vector instead, and its next fetch operation
-posts the record (``op_posts`` is set from the owed flags of the picked
-group). Its chain still ends in a page of the finished frame, or its head and
-tail fields hold that frame's length, because no read of the next frame is
-issued before the post. A ``SETUP`` of an owed channel is rejected. The plan
+posts the record. That operation keeps no entry at its admission, so it
+posts only while the queue has two entries beyond those of the posting
+operations in flight, one of them for an admission in the same cycle, and
+it counts in ``posts_inflight`` from its S4. Picks run only while fewer than
+four records wait, so the entries are there. The channel's chain still ends
+in a page of the finished frame, or its head and tail fields hold that
+frame's length, because no read of the next frame is issued before the
+post. A ``SETUP`` of an owed channel is rejected. The plan
 (section Reads outstanding) derives why a stop of fetching cannot size the
 queue instead.
 
@@ -944,6 +947,15 @@ operation fields through S1 to S3 and 112 hold the record queue, and the
 wake's read of the state adds an AND-OR tree over the channels. The table
 above was not rerun, and the block was not synthesized flat or timed after
 this change.
+
+The owed flag was synthesized on the engine alone, with ``read_slang``, the
+same SS libraries (LVT flops, RVT logic) and ``abc -D 1250``, but with a
+script that maps every flop enable to a multiplexer, so its counts lie above
+those of the table. The engine went from 49,988 cells at commit cb1048b to
+52,105 (flops and clock gates from 15,445 to 15,824). Per channel the flag
+costs a flop, its enable, one input of the S1 read tree and two OR gates in
+the pick's vectors, and the frame-end count that it replaces was 7 bits. The
+block was not synthesized flat or timed after this change.
 
 Timing was checked only before placement: OpenSTA inside OpenROAD on the
 flattened netlist after ``repair_design`` (buffering only), with ideal clocks

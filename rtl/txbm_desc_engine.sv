@@ -270,6 +270,7 @@ module txbm_desc_engine #(
   logic [13:0] frame_length;
   logic [13:0] done_length;              // length of the frame whose pages the chain holds
   logic        record_room;              // an entry for every posting operation, this one too
+  logic        owed_room;                // and one more, for an owed post that kept none
   logic        setup_accept;
   logic        decide_write;
   logic [2:0]  decide_state;
@@ -347,10 +348,6 @@ module txbm_desc_engine #(
   logic [3:0]  group_q;
   logic        group_valid;
   logic [31:0] group_request;
-  logic [511:0] owed_all;
-  logic [31:0] owed_request;             // owed flags of the next group
-  logic [31:0] group_owed;               // and of the registered group
-  logic        pick_owed;
   pick_t       channel_pick;
   logic        fetch_allowed;
   logic        pick;
@@ -582,7 +579,7 @@ module txbm_desc_engine #(
     argument1 <= op_argument;
     argument2 <= argument1;
     argument3 <= argument2;
-    posts4 <= posts3;
+    posts4 <= posts3 || decide_post;
   end
 
   // S2: TAIL PAGE AND FETCH SIZE
@@ -694,6 +691,8 @@ module txbm_desc_engine #(
   // register. Its post counts in posts_inflight all the same, and it posts only while the queue
   // also has an entry for every other posting operation in flight.
   assign record_room = 8'(record_count) + 8'(posts_inflight) <= 8'(RECORD_DEPTH);
+  // An owed post counts from S4 on, so it leaves a spare entry for an admission in its S3 cycle.
+  assign owed_room = 8'(record_count) + 8'(posts_inflight) + 8'd2 <= 8'(RECORD_DEPTH);
 
   // A row of the old chain can still wait in the copy queue after its page is released, and
   // SETUP clears the refill's stopped flag, so SETUP also waits until no copy is in flight.
@@ -731,11 +730,11 @@ module txbm_desc_engine #(
     deep_down = 1'b0;
     case (kind3)
       OP_FETCH: begin
-        // A channel that owes a FRAME_DONE is picked only to post it, with the entry that its
-        // admission kept. A fetch that finds the flag without an entry only releases its hold.
+        // A channel that owes a FRAME_DONE is picked only to post it. Without an entry the
+        // fetch only releases its hold, and the channel is picked again.
         if (x3_owed) begin
           decide_write = 1'b1;
-          if (posts3) begin
+          if (owed_room) begin
             decide_post = 1'b1;
             decide_record[63:60] = RECORD_FRAME_DONE;
             decide_record[59] = x3_lost;
@@ -1163,23 +1162,15 @@ module txbm_desc_engine #(
   assign group_pick = pick_next({16'd0, group_any_q}, {16'd0, next_after});
 
   always_comb begin
-    owed_all = '0;
-    owed_all[CHANNELS-1:0] = owed_q;
     group_request = '0;
     group_pointer = '0;
-    owed_request = '0;
     for (int group = 0; group < 16; group++) begin
       if (next_grant[group]) begin
         group_request = group_request | eligible[32*group +: 32];
         group_pointer = group_pointer | channel_pointer[group];
-        owed_request = owed_request | owed_all[32*group +: 32];
       end
     end
   end
-
-  // The owed flags are registered with the group's bits. A channel whose flag changed in the
-  // last cycle had its write in S4 then and is masked as busy.
-  assign pick_owed = |(channel_pick.grant & group_owed);
 
   assign group_again = next_valid && next_group == group_q;
   assign channel_pick = pick_next(group_bits, channel_after);
@@ -1267,7 +1258,6 @@ module txbm_desc_engine #(
       next_grant <= group_pick.grant[15:0];
       next_group <= group_pick.index[3:0];
       group_bits <= group_request & ~busy_next;
-      group_owed <= owed_request;
       if (pick_go && group_again) begin
         channel_after <= channel_pick.after;
       end else begin
@@ -1275,7 +1265,6 @@ module txbm_desc_engine #(
       end
     end else begin
       group_bits <= eligible[32*group_q +: 32] & ~busy_now;
-      group_owed <= owed_all[32*group_q +: 32];
     end
   end
 
@@ -1409,7 +1398,7 @@ module txbm_desc_engine #(
       end else begin
         op_kind <= OP_FETCH;
         op_channel <= promote_go ? promote_channel : {group_q, channel_pick.index};
-        op_posts <= !promote_go && pick_owed;
+        op_posts <= 1'b0;
       end
     end
   end
