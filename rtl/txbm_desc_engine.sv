@@ -137,9 +137,6 @@ module txbm_desc_engine #(
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
   localparam int SWEEP_RESERVE = 2;       // FIFO entries that only promoted fetches may take
-  // Frame ends outstanding and records waiting, for fetches. At the full rate, 64-byte frames
-  // keep about 55 frame ends outstanding with 800 cycles of host latency.
-  localparam int END_LIMIT = 88;
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -149,6 +146,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      chain_q;     // landed pages in the chain
   logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
   logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
+  logic [CHANNELS-1:0]      owed_q;      // FRAME_DONE of the last frame waits for a record entry
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -223,6 +221,7 @@ module txbm_desc_engine #(
   logic [1:0]  x3_coming;
   logic        x2_chain;
   logic        x2_lost;
+  logic        x2_owed;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -231,11 +230,13 @@ module txbm_desc_engine #(
   logic        x3_busy;
   logic        x3_chain;
   logic        x3_lost;
+  logic        x3_owed;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
   logic        x4_chain;
   logic        x4_lost;
+  logic        x4_owed;
 
   // S2 ARITHMETIC
   logic [13:0] s2_count;
@@ -274,6 +275,9 @@ module txbm_desc_engine #(
   logic        pointer_from_command;
   logic [13:0] count_next;
   logic [13:0] frame_length;
+  logic [13:0] done_length;              // length of the frame whose pages the chain holds
+  logic        record_room;              // an entry for every posting operation, this one too
+  logic        owed_room;                // and one more, for an owed post that kept none
   logic        setup_accept;
   logic        decide_write;
   logic [2:0]  decide_state;
@@ -293,6 +297,7 @@ module txbm_desc_engine #(
   logic        decide_land;
   logic        decide_restart;
   logic        decide_frame_lost;
+  logic        decide_owed;
   logic [5:0]  pages_after;               // pages held once a merged copy has freed its page
   logic        full_after;
   logic        deep_block;
@@ -318,7 +323,6 @@ module txbm_desc_engine #(
   logic        e_link;
   logic [6:0]  e_tail;
   logic        e_post;
-  logic        e_end;                    // the post is the FRAME_DONE of a frame-ending read
   logic [63:0] e_record;
   logic        e_read_error;
   logic        e_lose;
@@ -327,6 +331,7 @@ module txbm_desc_engine #(
   logic        e_land;
   logic        e_restart;
   logic        e_frame_lost;
+  logic        e_owed;
   logic        e_deep_up;
   logic        e_deep_down;
   logic [7:0]  deep_q;
@@ -434,10 +439,6 @@ module txbm_desc_engine #(
   logic [2:0]  posts_inflight;
   logic [6:0]  record_count;
   logic        record_full;              // fetching stops while RECORD_STOP records wait
-  logic [6:0]  end_count;                // frame-ending reads pushed and not yet posted
-  logic        end_full;
-  logic        end_push;
-  logic        end_post;
   logic        setup_room;
   logic        router_op;
   logic        router_claim;             // the router may take the operation register this cycle
@@ -464,6 +465,7 @@ module txbm_desc_engine #(
   logic        read_busy;
   logic        read_chain;
   logic        read_lost;
+  logic        read_owed;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -484,6 +486,7 @@ module txbm_desc_engine #(
     read_busy = s1_busy;
     read_chain = 1'b0;
     read_lost = 1'b0;
+    read_owed = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -493,6 +496,7 @@ module txbm_desc_engine #(
         read_pages = read_pages | pages_q[channel];
         read_chain = read_chain | chain_q[channel];
         read_lost = read_lost | lost_q[channel];
+        read_owed = read_owed | owed_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -512,6 +516,7 @@ module txbm_desc_engine #(
     x3_coming <= x2_coming;
     x2_chain <= read_chain;
     x2_lost <= read_lost;
+    x2_owed <= read_owed;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -520,11 +525,13 @@ module txbm_desc_engine #(
     x3_busy <= x2_busy;
     x3_chain <= x2_chain;
     x3_lost <= x2_lost;
+    x3_owed <= x2_owed;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
     x4_chain <= x3_chain;
     x4_lost <= x3_lost;
+    x4_owed <= x3_owed;
   end
 
   // SHADOW STAGES
@@ -579,7 +586,7 @@ module txbm_desc_engine #(
     argument1 <= op_argument;
     argument2 <= argument1;
     argument3 <= argument2;
-    posts4 <= posts3;
+    posts4 <= posts3 || decide_post;
   end
 
   // S2: TAIL PAGE AND FETCH SIZE
@@ -684,21 +691,21 @@ module txbm_desc_engine #(
 
   // The first read of a frame brings its length, later ones find it in the tail page or,
   // when the chain has emptied, in the head and tail fields.
-  always_comb begin
-    if (first3) begin
-      frame_length = length3;
-    end else if (x3_chain) begin
-      frame_length = p3_length;
-    end else begin
-      frame_length = s3_word[13:0];
-    end
-  end
+  assign done_length = x3_chain ? p3_length : s3_word[13:0];
+  assign frame_length = first3 ? length3 : done_length;
+
+  // A landing or loss is admitted without a record entry, so that it never holds the operation
+  // register. Its post counts in posts_inflight all the same, and it posts only while the queue
+  // also has an entry for every other posting operation in flight.
+  assign record_room = 8'(record_count) + 8'(posts_inflight) <= 8'(RECORD_DEPTH);
+  // An owed post counts from S4 on, so it leaves a spare entry for an admission in its S3 cycle.
+  assign owed_room = 8'(record_count) + 8'(posts_inflight) + 8'd2 <= 8'(RECORD_DEPTH);
 
   // A row of the old chain can still wait in the copy queue after its page is released, and
   // SETUP clears the refill's stopped flag, so SETUP also waits until no copy is in flight.
   assign setup_accept = (x3_state == CHANNEL_NEW
                          || ((x3_state == CHANNEL_PARKED || x3_state == CHANNEL_STOPPED) && x3_pages == 6'd0))
-                     && x3_rows == 2'b00 && !x3_busy;
+                     && x3_rows == 2'b00 && !x3_busy && !x3_owed;
 
   always_comb begin
     context_write = 1'b0;
@@ -725,11 +732,24 @@ module txbm_desc_engine #(
     decide_land = 1'b0;
     decide_restart = 1'b0;
     decide_frame_lost = x3_lost;
+    decide_owed = x3_owed;
     deep_up = 1'b0;
     deep_down = 1'b0;
     case (kind3)
       OP_FETCH: begin
-        if (x3_state == CHANNEL_HEADER) begin
+        // A channel that owes a FRAME_DONE is picked only to post it. Without an entry the
+        // fetch only releases its hold, and the channel is picked again.
+        if (x3_owed) begin
+          decide_write = 1'b1;
+          if (owed_room) begin
+            decide_post = 1'b1;
+            decide_record[63:60] = RECORD_FRAME_DONE;
+            decide_record[59] = x3_lost;
+            decide_record[29:16] = done_length;
+            decide_frame_lost = 1'b0;
+            decide_owed = 1'b0;
+          end
+        end else if (x3_state == CHANNEL_HEADER) begin
           decide_write = 1'b1;
           decide_state = CHANNEL_WAIT;
           decide_push = 1'b1;
@@ -832,13 +852,20 @@ module txbm_desc_engine #(
         decide_alloc = 1'b1;
         decide_land = 1'b1;
         decide_lose = lost3;
-        decide_frame_lost = x3_lost || lost3;
-        if (last3) begin
+        // Only a failed beat marks the frame. A lost read never needs to, because every read
+        // of its frame behind it is drained as lost too, and the frame's last read then carries
+        // the mark. Reads of a frame already skipped land here in state header.
+        decide_frame_lost = x3_lost || (lost3 && kind3 == OP_LAND);
+        // With no entry free the record is owed, and the lost flag keeps bit 59 for it.
+        if (last3 && record_room) begin
           decide_post = 1'b1;
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = x3_lost || lost3;
           decide_record[29:16] = frame_length;
           decide_frame_lost = 1'b0;
+        end else if (last3) begin
+          decide_owed = 1'b1;
+          decide_frame_lost = x3_lost || lost3;
         end
         // A landing whose copy frees its page leaves the chain empty, as a free by the refill does.
         if (merge_release) begin
@@ -851,11 +878,12 @@ module txbm_desc_engine #(
         end
         // A lost read of a frame not yet fully requested: skip what was never requested.
         if (kind3 == OP_LOST && !last3 && x3_state == CHANNEL_DATA) begin
-          decide_post = 1'b1;
+          decide_post = record_room;
           decide_record[63:60] = RECORD_FRAME_DONE;
           decide_record[59] = 1'b1;
           decide_record[29:16] = frame_length;
-          decide_frame_lost = 1'b0;
+          decide_frame_lost = !record_room;
+          decide_owed = !record_room;
           pointer_from_next = 1'b1;
           context_word[COUNT_LSB +: 14] = 14'd0;
           decide_state = CHANNEL_HEADER;
@@ -929,6 +957,7 @@ module txbm_desc_engine #(
     e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
     e_frame_lost <= decide_frame_lost;
+    e_owed <= decide_owed;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
@@ -937,7 +966,6 @@ module txbm_desc_engine #(
     e_pointer <= pointer;
     e_page <= page3;
     e_post <= e3_valid && decide_post;
-    e_end <= (kind3 == OP_LAND || kind3 == OP_LOST) && last3;
     e_record <= decide_record;
     e_read_error <= e3_valid && decide_read_error;
     e_lose <= e3_valid && decide_lose;
@@ -1002,6 +1030,7 @@ module txbm_desc_engine #(
   logic        write_hold;
   logic        write_chain;
   logic        write_frame_lost;
+  logic        write_owed;
   logic        hold_keep;
   logic        refill_free;
   logic [7:0]  deep_next;
@@ -1022,6 +1051,7 @@ module txbm_desc_engine #(
   assign write_hold = e_write ? e_hold : r4_hold;
   assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
   assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
+  assign write_owed = e_write ? e_owed : x4_owed;
   assign hold_keep = e_write && e_keep;
 
   // PAGES BEYOND THE FIRST
@@ -1071,6 +1101,7 @@ module txbm_desc_engine #(
     logic [5:0] pages;
     logic       chain;
     logic       frame_lost;
+    logic       owed;
 
     always_ff @(posedge clk) begin
       if (state_hit || !rst_n) begin
@@ -1079,6 +1110,7 @@ module txbm_desc_engine #(
         pages <= write_pages;
         chain <= rst_n && write_chain;
         frame_lost <= rst_n && write_frame_lost;
+        owed <= rst_n && write_owed;
       end
     end
 
@@ -1087,6 +1119,7 @@ module txbm_desc_engine #(
     assign pages_q[channel] = pages;
     assign chain_q[channel] = chain;
     assign lost_q[channel] = frame_lost;
+    assign owed_q[channel] = owed;
     assign first_page[channel] = pages == 6'd0;
 
     // A pick holds the channel until its fetch writes the state, so that later picks skip it. A
@@ -1099,7 +1132,7 @@ module txbm_desc_engine #(
 
     logic held;
 
-    assign held = hold_q[channel] && !(copy_dropping[channel] && pages == 6'd0);
+    assign held = (hold_q[channel] && !(copy_dropping[channel] && pages == 6'd0)) || owed;
     assign header_ready[channel] = state_q[channel] == CHANNEL_HEADER && !held;
     assign data_ready[channel] = state_q[channel][2] && !state_q[channel][1] && !held;
     assign continue_ready[channel] = data_ready[channel] && !state_q[channel][0] && !copy_dropping[channel];
@@ -1135,7 +1168,7 @@ module txbm_desc_engine #(
   assign fetch_inflight = 3'(op_valid && op_kind == OP_FETCH)
                         + 3'(e1_valid && kind1 == OP_FETCH) + 3'(e2_valid && kind2 == OP_FETCH)
                         + 3'(e3_valid && kind3 == OP_FETCH) + 3'(e4_valid && e_push);
-  assign fetch_open = !drain && !fabric_down && !record_full && !end_full && op_free
+  assign fetch_open = !drain && !fabric_down && !record_full && op_free
                    && queue_count + fetch_inflight < 3'd4;
   assign fetch_allowed = fetch_open && fifo_room;
   // First fetches also need room for their frame length, the others only a first page or room
@@ -1148,7 +1181,7 @@ module txbm_desc_engine #(
   // fewer, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
-    eligible[CHANNELS-1:0] = continue_ready & fetch_room;
+    eligible[CHANNELS-1:0] = (continue_ready & fetch_room) | owed_q;
     if (!continue_first && !start_full) begin
       eligible[CHANNELS-1:0] = eligible[CHANNELS-1:0] | header_ready | (data_ready & first_state & fetch_room);
     end
@@ -1287,26 +1320,12 @@ module txbm_desc_engine #(
   assign posts_inflight = 3'(e1_valid && posts1) + 3'(e2_valid && posts2) + 3'(e3_valid && posts3)
                         + 3'(e4_valid && posts4);
   assign cpl_free = 7'(record_count) + 7'(posts_inflight) < 7'(RECORD_DEPTH);
-  assign request_valid = op_valid && (!op_posts || cpl_free);
-
-  // A frame-ending read posts FRAME_DONE when it lands, and its landing must not wait for a record
-  // entry, because the R channel would wait with it. Such reads are counted from their push to
-  // their post, and fetching stops while they and the records waiting reach END_LIMIT. The
-  // entries above it are left for READ_ERROR, SETUP_REJECT and FRAME_DONE of a skipped frame.
-  assign end_push = e_push && e_last;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_count <= '0;
-      end_full <= 1'b0;
-    end else begin
-      end_count <= end_count + 7'(end_push) - 7'(end_post);
-      end_full <= 8'(end_count) + 8'(record_count) + 8'(fetch_inflight) >= 8'(END_LIMIT);
-    end
-  end
+  assign request_valid = op_valid && (!op_posts || cpl_free || op_kind == OP_LAND || op_kind == OP_LOST);
 
   // A SETUP is taken only when its SETUP_REJECT would find an entry, so it never waits in the
-  // operation register in front of a landing.
-  assign setup_room = 8'(record_count) + 8'(posts_inflight) + 8'(end_count) + 8'(op_valid && op_posts)
+  // operation register in front of a landing. A READ_ERROR that the router is about to post
+  // counts as well.
+  assign setup_room = 8'(record_count) + 8'(posts_inflight) + 8'(op_valid && op_posts) + 8'(pend_error)
                     < 8'(RECORD_DEPTH);
   assign op_free = !op_valid || request_ready;
   assign request_channel = op_channel;
@@ -1693,7 +1712,6 @@ module txbm_desc_engine #(
 
   assign record_push = e_post || router_post;
   assign record_pop = eng_cpl_valid && eng_cpl_ready;
-  assign end_post = e_post && e_end;
   assign record_entry = e_post ? {e_record[63:59], e_record[29:16], e_record[8:0]}
                                : {RECORD_READ_ERROR, 1'b0, 14'd0, pend_channel};
 
