@@ -130,14 +130,18 @@ module txbm_refill #(
   logic [CHANNELS-1:0] stopped_q;    // rows are discarded until the channel is set up again
   logic [511:0]        eligible;
   logic [511:0]        candidate;    // eligible, and urgent when the next grant is urgent
-  logic [511:0]        hurry;        // eligible and urgent
+  logic [511:0]        hurry;        // eligible and urgent, not waiting in the request register
+  logic [511:0]        request_decoded;
+  logic [CHANNELS-1:0] request_hit;  // the urgent request, not yet admitted
 
   // PICK
   logic [15:0][4:0] channel_pointer;     // last grant in each group
   logic [15:0] group_any;
   logic [15:0] group_hurry;
+  logic [15:0] group_pair;               // two or more eligible urgent channels
   logic [15:0] summary_any;              // registered group summaries
   logic [15:0] summary_hurry;
+  logic [15:0] summary_pair;
   logic        urgent_mode;
   logic        next_urgent;
   logic        group_urgent;             // the loaded group holds urgent channels only
@@ -277,13 +281,16 @@ module txbm_refill #(
   // ELIGIBILITY
   // A second copy may start behind a copy that holds one row, once the reader has emptied the
   // segment. The urgent flag is never set while the channel drops or is stopped.
+  assign request_decoded = txbm_pkg::channel_decode(request_channel);
+  assign request_hit = request_decoded[CHANNELS-1:0] & {CHANNELS{request_valid && request_urgent}};
+
   always_comb begin
     eligible = '0;
     eligible[CHANNELS-1:0] = ready_q & ((~busy_q & segment_free) | (single_q & segment_empty & urgent_q));
     candidate = '0;
     candidate[CHANNELS-1:0] = eligible[CHANNELS-1:0] & (urgent_q | {CHANNELS{!next_urgent}});
     hurry = '0;
-    hurry[CHANNELS-1:0] = eligible[CHANNELS-1:0] & urgent_q;
+    hurry[CHANNELS-1:0] = eligible[CHANNELS-1:0] & urgent_q & ~request_hit;
   end
 
   assign copy_dropping = dropping_q;
@@ -302,12 +309,28 @@ module txbm_refill #(
   logic [31:0] group_bits;
   logic [31:0] channel_after;             // mask of the registered group's pointer
 
+  function automatic logic pair_of(input logic [31:0] bits);
+    logic [31:0] any_level;
+    logic [31:0] pair_level;
+    any_level = bits;
+    pair_level = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        pair_level[i] = pair_level[2*i] || pair_level[2*i+1] || (any_level[2*i] && any_level[2*i+1]);
+        any_level[i] = any_level[2*i] || any_level[2*i+1];
+      end
+    end
+    pair_of = pair_level[0];
+  endfunction
+
   always_comb begin
     group_any = '0;
     group_hurry = '0;
+    group_pair = '0;
     for (int group = 0; group < GROUPS; group++) begin
       group_any[group] = |eligible[32*group +: 32];
       group_hurry[group] = |hurry[32*group +: 32];
+      group_pair[group] = pair_of(hurry[32*group +: 32]);
     end
   end
 
@@ -315,31 +338,52 @@ module txbm_refill #(
     if (!rst_n) begin
       summary_any <= '0;
       summary_hurry <= '0;
+      summary_pair <= '0;
     end else begin
       summary_any <= group_any;
       summary_hurry <= group_hurry;
+      summary_pair <= group_pair;
     end
   end
 
-  // A group whose urgent channel is already on its way through the pick or into S1 is left out,
-  // because the registered summary still shows that channel for a few cycles.
-  logic [15:0] hurry_taken;
+  // URGENT GRANTS IN FLIGHT
+  // The urgent summary drops a channel once it waits in the request register, but it still shows
+  // the channel of an urgent grant in the next or group stage and the channel picked in the cycle
+  // before. A group is granted again when none of these is on its way, or when one is and the
+  // summary shows two channels. Keeping a group out until its copy leaves S1 would give it one
+  // urgent pick in 5 cycles, while four channels of one group at the per-channel limit need one
+  // in 4.
+  logic [15:0] granted_next;
+  logic [15:0] granted_group;
+  logic [15:0] granted_fresh;
+  logic [15:0] granted_none;
+  logic [15:0] granted_one;
   logic [15:0] hurry_open;
+  logic        request_fresh;            // loaded by the pick of the cycle before
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_fresh <= 1'b0;
+    end else begin
+      request_fresh <= pick;
+    end
+  end
 
   always_comb begin
-    hurry_taken = '0;
+    granted_next = '0;
+    granted_group = '0;
+    granted_fresh = '0;
     if (next_valid && next_urgent) begin
-      hurry_taken[next_group] = 1'b1;
+      granted_next[next_group] = 1'b1;
     end
     if (group_valid && group_urgent) begin
-      hurry_taken[group_q] = 1'b1;
+      granted_group[group_q] = 1'b1;
     end
-    if (request_valid && request_urgent) begin
-      hurry_taken[request_channel[8:5]] = 1'b1;
+    if (request_valid && request_urgent && request_fresh) begin
+      granted_fresh[request_channel[8:5]] = 1'b1;
     end
-    if (s1_valid && s1_refill && r1_urgent) begin
-      hurry_taken[s1_channel[8:5]] = 1'b1;
-    end
+    granted_none = ~(granted_next | granted_group | granted_fresh);
+    granted_one = (granted_next ^ granted_group ^ granted_fresh) & ~(granted_next & granted_group & granted_fresh);
   end
 
   // Both picks run in parallel and the urgent one wins when it finds a group. The advance past a
@@ -348,7 +392,7 @@ module txbm_refill #(
   txbm_pkg::pick_t plain_pick;
   logic        mode_q;
 
-  assign hurry_open = summary_hurry & ~hurry_taken;
+  assign hurry_open = summary_hurry & (granted_none | (granted_one & summary_pair));
   assign urgent_groups = summary_hurry;
   assign hurry_pick = txbm_pkg::pick_next({16'd0, hurry_open}, {16'd0, next_after});
   assign plain_pick = txbm_pkg::pick_next({16'd0, summary_any}, {16'd0, next_after});
