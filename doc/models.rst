@@ -840,7 +840,7 @@ nothing after its ``STOP``, so the run ends with the restart.
 The model leaves out:
 
 * the pick's four stages and its group summaries, including the rule that
-  keeps a group out of the urgent summary while its grant is on the way.
+  closes a group to urgent grants while two of its grants are on the way.
   Its effect on the copy loop is counted in the specification (section
   Per-channel limit).
 * the window of eight cycles in which a word sets urgent, which is an input

@@ -401,24 +401,27 @@ stopped channel is never urgent.
 
 Urgent copies come first at every step where copies wait:
 
-* The group stage works from two registered summaries of each group, one of
-  its eligible channels and one of its eligible urgent channels. While any
-  group has an eligible urgent channel, the stage picks round-robin among
+* The group stage works from three registered summaries of each group: its
+  eligible channels, its eligible urgent channels, and whether it has two
+  or more eligible urgent channels. The urgent summaries leave out the
+  channel of an urgent request that waits in the request register. While
+  any group is open for an urgent grant, the stage picks round-robin among
   those groups only, and the grant is urgent. When it had such a group in
   the cycle before, it also moves past a loaded group that is not urgent and
   cannot pick.
-* The summary still shows an urgent channel for a few cycles after it has
-  been granted, so a group is left out of the urgent summary while an urgent
-  grant, load, request or S1 operation of that group is on its way. Without
-  this the stage granted the same group again and again, and a plain channel
-  at the limit that was not urgent at that moment went without a pick for
-  over 20 cycles (``test=limit``, seed 1).
+* The summaries still show the channel of an urgent grant in the next or
+  group stage, and for one more cycle the channel that it picked. A group
+  with an urgent channel is open when none of its urgent grants is on its
+  way in these three places, or when one is and the group has two urgent
+  channels. Two grants on their way close it. A grant therefore never
+  counts on a channel that an earlier grant has taken. Without this the
+  stage granted the same group again and again, and a plain channel at the
+  limit that was not urgent at that moment went without a pick for over 20
+  cycles (``test=limit``, seed 1).
 * The grant of an urgent group loads only the group's eligible urgent
   channels, and the channel stage picks among them as usual. A plain grant
   loads every eligible channel of its group and marks the urgent ones, so
-  an urgent channel picked from it is still requested as urgent. While the
-  summary leaves a group out, a second urgent channel of that group is
-  often picked this way.
+  an urgent channel picked from it is still requested as urgent.
 * An urgent pick replaces a plain request that waits in the request
   register and is not admitted in that cycle. The plain channel is not busy
   yet, so it stays eligible and is picked again later.
@@ -545,18 +548,26 @@ a drop. For a copy that becomes eligible in *E*:
   The first of a run of copies can wait 2 cycles (a plain read in F2 and
   the bank phase) and each later one starts 3 cycles after the one before.
 
+A group with two urgent grants on their way is not granted again until
+the older one has been in the request register for a cycle. A copy
+therefore enters the register no earlier than 4 cycles after the copy
+before the last one of its group.
+
 We counted every placement of the other three channels' eligibility
-cycles, every admission wait of 0 to 2 cycles and every order of picks
-(``model/copy_loop_bound.py``). When the four channels are in four
-different groups, the longest loop is 19 cycles, and with waits of up to 3
-cycles it would be 25. It comes when copies of the other three channels
-became eligible 6, 4 and 2 cycles before the copy, one of them waited 2
-cycles, and F1 starts the four of them 3 cycles apart behind a plain read.
+cycles, every admission wait of 0 to 2 cycles, every order of picks and
+every placement of the four channels in groups of 32
+(``model/copy_loop_bound.py``). The groups change no loop. The longest loop
+is 19 cycles, and with waits of up to 3 cycles it would be 25. It comes when
+copies of the other three channels became eligible 6, 4 and 2 cycles before
+the copy, one of them waited 2 cycles, and F1 starts the four of them 3
+cycles apart behind a plain read. Every copy is admitted at most 6 cycles
+after it became eligible, so the copies of one round are out of the way
+before those of the next, 16 cycles later.
 
 .. list-table::
    :header-rows: 1
 
-   * - other channels at the limit, each in its own group
+   * - other channels at the limit, in any groups
      - longest loop, no admission wait
      - every *W* at most 1
      - at most 2
@@ -577,77 +588,14 @@ cycles, and F1 starts the four of them 3 cycles apart behind a plain read.
      - 18
      - 19
 
-Urgent channels of one group are picked further apart. A group is left out
-of the urgent summary from its urgent grant until that copy leaves S1, so
-after an urgent copy admitted in cycle *A* the group is granted again in
-*A* + 2 at the earliest and its next urgent copy is in the request register
-in *A* + 5. Through urgent grants, two urgent channels of one group are
-therefore picked at least 5 cycles apart, and 5 + *W* apart when the first
-waits *W* cycles for its admission, while the round-robin takes every other
-urgent group first. A plain grant of the group can pick the second channel
-sooner, but under full load the plain round-robin comes back to the group
-only after the other groups with eligible channels, so the bound does not
-count on it. With this rule added, the count gives for four channels at the
-limit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - channels per group
-     - longest loop, no admission wait
-     - every *W* at most 1
-     - at most 2
-   * - 1, 1, 1, 1
-     - 17
-     - 18
-     - 19
-   * - 2, 2
-     - 19
-     - 21
-     - 22
-   * - 2, 1, 1
-     - 19
-     - 24
-     - 25
-   * - 3, 1
-     - 24
-     - no bound
-     - no bound
-   * - 4
-     - no bound
-     - no bound
-     - no bound
-
-The longest loop with two in one group comes when the copy's group was
-granted for the other channel of its group, which waited 1 cycle, and the
-copies of the other two groups, eligible 4 and 6 cycles after the copy,
-take the register first, one of them after a wait of 2 cycles. "No bound"
-means that the count does not close: a copy can still hold its group or the
-register when the next copies of the same channels become eligible 16
-cycles later, so the loop can grow from round to round. Urgent grants give
-a group at most one pick every 5 cycles, or every 7 with waits of 2, while
-four channels at the limit need one every 4 cycles and three one every 5.3.
-
 The segment covers the loop as follows:
 
-* When the four channels are in four groups, the bound of 23 cycles inside
-  a frame holds for every row, and so does the bound of 19 cycles for a
-  first row after a last row of two words. After a last row of one word,
-  the 15 cycles hold for a channel that is alone at the limit with waits of
-  at most one cycle, or with one other channel in another group and no
-  wait. Otherwise such a frame end can still cost one idle result between
-  two frames.
-* When two pairs share two groups, the 23 cycles hold, but the 19 cycles
-  hold only without admission waits.
-* When two channels share a group and the other two are in groups of their
-  own, the 23 and 19 cycles hold only without admission waits. With waits
-  a copy can take 25 cycles and a row can run dry inside a frame.
-* With three or four channels at the limit in one group the segment does
-  not cover the loop.
-
-The pick therefore meets the per-channel limit for four channels only when
-they are in different groups of 32 channels. Two channels at the limit with
-no other urgent channel take at most 18 cycles even in one group.
+* The bound of 23 cycles inside a frame holds for every row, and so does
+  the bound of 19 cycles for a first row after a last row of two words.
+* After a last row of one word, the 15 cycles hold for a channel that is
+  alone at the limit with waits of at most one cycle, or with one other
+  channel at the limit and no wait. Otherwise such a frame end can still
+  cost one idle result between two frames.
 
 Fetch
 -----

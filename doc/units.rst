@@ -324,12 +324,16 @@ operations in S1 to S3, the five queue entries and F1 to F4.
 
 Pick. Four stages overlap, so a pick can come every cycle:
 
-* Every cycle, two summaries of the live vector are registered, one OR per
-  group over its eligible channels and one over its eligible urgent
-  channels.
+* Every cycle, three summaries of the live vector are registered per group:
+  an OR over its eligible channels, an OR over its eligible urgent channels
+  without the urgent request that waits in the request register, and
+  whether two or more of those are set.
 * The next group of 32 is chosen round-robin over 16 groups from the
-  registered summaries, among the urgent groups only while there is one, and
-  registered as a one-hot grant with an urgent bit.
+  registered summaries, among the urgent groups that are open only while
+  there is one, and registered as a one-hot grant with an urgent bit. An
+  urgent group is open when none of its urgent grants is in the next stage,
+  the group stage or its first cycle in the request register, or when one
+  is and the group has two urgent channels.
 * On the next advance, that grant selects the group's 32 live eligibility
   bits (only the urgent ones for an urgent grant) and its pointer, which are
   registered.

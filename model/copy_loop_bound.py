@@ -3,13 +3,13 @@
 # become eligible in distinct even cycles, wait W cycles for their admission, pass the one request
 # register in any order that the pick allows, and reach F1 four cycles after their admission, where
 # the first of a run can wait one cycle for the bank phase and later ones start two cycles apart.
-# With groups, a copy enters the register no earlier than GROUP_GAP cycles after the admission of
-# the last urgent copy of its group, because the group stays out of the urgent summary from its
-# grant until that copy leaves S1.
+# With groups, a copy enters the register no earlier than PAIR_GAP cycles after the entry of the
+# copy before the last one of its group, because a group with two urgent grants in flight is not
+# granted again until the older of them has been in the register for a cycle.
 import itertools
 import sys
 
-GROUP_GAP = 5
+PAIR_GAP = 4
 
 
 def f1_loops(eligible, admitted, bank_wait):
@@ -22,28 +22,26 @@ def f1_loops(eligible, admitted, bank_wait):
     return loops
 
 
-def admissions(eligible, waits, groups, pending, register_free, group_free, admitted, entered, found):
+def admissions(eligible, waits, groups, pending, register_free, group_entries, admitted, entered, found):
     if not pending:
         found.append((dict(admitted), dict(entered)))
         return
 
     # earliest cycle in which a copy may enter the register
     def earliest(copy):
-        return max(eligible[copy] + 4, group_free.get(groups[copy], -100))
+        entries = group_entries.get(groups[copy], [])
+        return max(eligible[copy] + 4, entries[-2] + PAIR_GAP if len(entries) > 1 else -100)
 
     now = max(register_free, min(earliest(c) for c in pending))
     for copy in [c for c in pending if earliest(c) <= now]:
         entered[copy] = now
         admitted[copy] = max(now, eligible[copy] + 4 + waits[copy])
         group = groups[copy]
-        held = group_free.get(group)
-        group_free[group] = admitted[copy] + GROUP_GAP
-        admissions(eligible, waits, groups, pending - {copy}, admitted[copy] + 1, group_free, admitted,
+        held = group_entries.get(group, [])
+        group_entries[group] = held + [now]
+        admissions(eligible, waits, groups, pending - {copy}, admitted[copy] + 1, group_entries, admitted,
                    entered, found)
-        if held is None:
-            del group_free[group]
-        else:
-            group_free[group] = held
+        group_entries[group] = held
         del admitted[copy]
         del entered[copy]
 
@@ -96,8 +94,8 @@ if __name__ == "__main__":
             (loop, case), entry, admission = worst_loop(max_wait, others, placements)
 
             # The copies of the other channels that became eligible 16 cycles earlier or later must
-            # stay out of the way: admitted, with their group free again, before this copy can enter
-            # the register, and never entering it ahead of this copy.
-            closed = admission - 16 + GROUP_GAP <= 4 and entry < 20
+            # stay out of the way: admitted, and in the register long enough to leave their group
+            # open, before this copy can enter the register.
+            closed = admission - 16 < 4 and entry - 16 + PAIR_GAP <= 4
             state = "" if closed else f", not closed: admissions up to {admission} and entry up to {entry} cycles late"
             print(f"FIGURE worst_loop {mode} W={max_wait} others={others} {loop} cycles{state}, case {case}")
