@@ -146,12 +146,12 @@ to channels deeper than 1. The 512-channel row runs on a
      - seed 20 (7 / 0, a link gap of 1,024 cycles against 820)
      - 128, with ``FREE_EMPTY`` counting
    * - 32
-     - 0x0000_0203 (3, 128, 0)
-     - 76
+     - 0x0000_0204 (4, 128, 0)
+     - 96
      - 256 to 1,518
-     - 10 of 10
+     - 10 of 10; 90 of 90 at fixed latencies of 400 to 800 cycles on commit cb1048b
      - none
-     - 87 to 91
+     - 112 to 120
    * - 16
      - 0x0000_0205 (5, 128, 0)
      - 76
@@ -187,6 +187,22 @@ every miss a link gap of 1,024 cycles while landings waited for free pages.
 Inside a frame, a depth-1 read of one 16-byte unit leaves only two words of
 cover, and a read that follows it is issued too late for a latency near 800
 cycles.
+
+At 32 channels a channel takes a word every 64 cycles, so a round trip needs
+13.3 words staged or landed when a read goes out. With 128-byte chunks a page
+holds 16 words, but a frame's last page and a page cut at a 4 KB boundary can
+hold as few as 2. With depth 3, the next read goes out with two pages and the
+segment left. When a frame ends in a short page and the next frame's first
+read is cut short at a 4 KB boundary, those can hold as little as 8 words (512
+cycles). The earlier setting 0x0000_0203 with ``DEEP_LIMIT`` 76 aborted at
+word 2 or 6 of such frames at latencies of 700 to 800 cycles (6 of 90 runs on
+commit cb1048b at seeds 1 to 10 and fixed latencies of 400 to 800 cycles).
+Depth 4 leaves three pages, and at most two of them are short, because a
+frame of 256 bytes or more crosses at most one 4 KB boundary and the read
+after its cut is a full chunk. That is at least 16 words (1,024 cycles)
+without the segment. ``DEEP_LIMIT`` 96 lets every channel reach depth 4, and
+the 32 channels then hold at most 128 pages staged or in flight, which leaves
+no page for a channel that stops being requested.
 
 At 64 channels the earlier setting 0x0000_0102 with ``DEEP_LIMIT`` 76 passed
 4 of 10: a depth-2 channel ran dry at a frame whose last read was one unit
