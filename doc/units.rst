@@ -159,8 +159,9 @@ a ``STOP`` closes an open frame with an abort through the underrun path. The
 clear wins over a commit and over the write-back in its cycle.
 
 Frame start. A frame is opened with its sop row unless the channel is held.
-The engine sets held when a frame's first read, not its last, lands into an
-empty chain while later reads of the channel are in flight. It clears held at
+The engine sets held when the first read of the channel's first frame after
+``SETUP``, not its last read, lands into an empty chain while later reads of
+the channel are in flight. It clears held at
 the first later landing or loss of the channel that:
 
 * lands the frame's last read,
@@ -173,10 +174,11 @@ Reads return in order, but each can take the full host latency, so a frame
 opened on its first row could underrun at word 16 when its second read lands
 more than 128 cycles after the first. Eight pages (1,024 bytes) outlast a
 host round trip at the per-channel limit, and half the depth covers one at
-the rate for which the class table sizes the depth. Only a gap leaves the
-chain empty at a frame's first landing (a channel's first frame, a link
-record, a ``STOP`` and ``SETUP``, or reads that came late), because a running
-channel still holds pages of the frame before.
+the rate for which the class table sizes the depth. Later frames are never
+held, because once the channel has sent its first word an idle result
+between two frames is an underrun, while an idle result before the first
+word is not. The engine keeps a fresh flag per channel for this, set by an
+accepted ``SETUP`` and cleared by the landing of a frame's first read.
 
 The held bit is written from S4 registers in the cycle after the landing's
 S3. A copy merged into that landing commits its row three cycles later at the

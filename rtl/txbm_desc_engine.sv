@@ -147,6 +147,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
   logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
   logic [CHANNELS-1:0]      owed_q;      // FRAME_DONE of the last frame waits for a record entry
+  logic [CHANNELS-1:0]      fresh_q;     // set up, and no first read of a frame has landed since
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -222,6 +223,7 @@ module txbm_desc_engine #(
   logic        x2_chain;
   logic        x2_lost;
   logic        x2_owed;
+  logic        x2_fresh;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -231,12 +233,14 @@ module txbm_desc_engine #(
   logic        x3_chain;
   logic        x3_lost;
   logic        x3_owed;
+  logic        x3_fresh;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
   logic        x4_chain;
   logic        x4_lost;
   logic        x4_owed;
+  logic        x4_fresh;
 
   // S2 ARITHMETIC
   logic [13:0] s2_count;
@@ -298,6 +302,7 @@ module txbm_desc_engine #(
   logic        decide_restart;
   logic        decide_frame_lost;
   logic        decide_owed;
+  logic        decide_fresh;
   logic [5:0]  pages_after;               // pages held once a merged copy has freed its page
   logic        full_after;
   logic        deep_block;
@@ -332,6 +337,7 @@ module txbm_desc_engine #(
   logic        e_restart;
   logic        e_frame_lost;
   logic        e_owed;
+  logic        e_fresh;
   logic        e_deep_up;
   logic        e_deep_down;
   logic [7:0]  deep_q;
@@ -466,6 +472,7 @@ module txbm_desc_engine #(
   logic        read_chain;
   logic        read_lost;
   logic        read_owed;
+  logic        read_fresh;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -487,6 +494,7 @@ module txbm_desc_engine #(
     read_chain = 1'b0;
     read_lost = 1'b0;
     read_owed = 1'b0;
+    read_fresh = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -497,6 +505,7 @@ module txbm_desc_engine #(
         read_chain = read_chain | chain_q[channel];
         read_lost = read_lost | lost_q[channel];
         read_owed = read_owed | owed_q[channel];
+        read_fresh = read_fresh | fresh_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -517,6 +526,7 @@ module txbm_desc_engine #(
     x2_chain <= read_chain;
     x2_lost <= read_lost;
     x2_owed <= read_owed;
+    x2_fresh <= read_fresh;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -526,12 +536,14 @@ module txbm_desc_engine #(
     x3_chain <= x2_chain;
     x3_lost <= x2_lost;
     x3_owed <= x2_owed;
+    x3_fresh <= x2_fresh;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
     x4_chain <= x3_chain;
     x4_lost <= x3_lost;
     x4_owed <= x3_owed;
+    x4_fresh <= x3_fresh;
   end
 
   // SHADOW STAGES
@@ -733,6 +745,7 @@ module txbm_desc_engine #(
     decide_restart = 1'b0;
     decide_frame_lost = x3_lost;
     decide_owed = x3_owed;
+    decide_fresh = x3_fresh;
     deep_up = 1'b0;
     deep_down = 1'b0;
     case (kind3)
@@ -791,6 +804,7 @@ module txbm_desc_engine #(
             decide_pages = 6'd0;
             decide_restart = 1'b1;
             decide_frame_lost = 1'b0;
+            decide_fresh = 1'b1;
           end else begin
             decide_post = 1'b1;
             decide_record[63:60] = RECORD_SETUP_REJECT;
@@ -852,6 +866,7 @@ module txbm_desc_engine #(
         decide_alloc = 1'b1;
         decide_land = 1'b1;
         decide_lose = lost3;
+        decide_fresh = x3_fresh && !first3;
         // Only a failed beat marks the frame. A lost read never needs to, because every read
         // of its frame behind it is drained as lost too, and the frame's last read then carries
         // the mark. Reads of a frame already skipped land here in state header.
@@ -958,6 +973,7 @@ module txbm_desc_engine #(
     e_restart <= e3_valid && decide_restart;
     e_frame_lost <= decide_frame_lost;
     e_owed <= decide_owed;
+    e_fresh <= decide_fresh;
     e_deep_up <= e3_valid && deep_up;
     e_deep_down <= e3_valid && deep_down;
     e_push <= e3_valid && decide_push;
@@ -986,9 +1002,11 @@ module txbm_desc_engine #(
   end
 
   // FRAME START HOLD
-  // Reads return in order, but each can take the full host latency. A frame whose first page lands
-  // into an empty chain is therefore held on the slot interface until its last read has landed, no
-  // read of the channel is in flight, or the chain holds half the depth (at most 8 pages).
+  // Reads return in order, but each can take the full host latency. The first frame after SETUP,
+  // when its first page lands into an empty chain, is therefore held on the slot interface until
+  // its last read has landed, no read of the channel is in flight, or the chain holds half the
+  // depth (at most 8 pages). Later frames are never held, because an idle result between two
+  // frames is an underrun once the channel has sent its first word.
   logic [2:0]  p3_run;
   logic [2:0]  run_next;
   logic [3:0]  chain_pages;
@@ -1009,7 +1027,8 @@ module txbm_desc_engine #(
   assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
   assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
   assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
-  assign start_begin = kind3 == OP_LAND && first3 && !x3_chain && x3_state != CHANNEL_STOPPED && !start_end;
+  assign start_begin = kind3 == OP_LAND && first3 && x3_fresh && !x3_chain && x3_state != CHANNEL_STOPPED
+                     && !start_end;
 
   always_ff @(posedge clk) begin
     e_run <= run_next;
@@ -1031,6 +1050,7 @@ module txbm_desc_engine #(
   logic        write_chain;
   logic        write_frame_lost;
   logic        write_owed;
+  logic        write_fresh;
   logic        hold_keep;
   logic        refill_free;
   logic [7:0]  deep_next;
@@ -1052,6 +1072,7 @@ module txbm_desc_engine #(
   assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
   assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
   assign write_owed = e_write ? e_owed : x4_owed;
+  assign write_fresh = e_write ? e_fresh : x4_fresh;
   assign hold_keep = e_write && e_keep;
 
   // PAGES BEYOND THE FIRST
@@ -1102,6 +1123,7 @@ module txbm_desc_engine #(
     logic       chain;
     logic       frame_lost;
     logic       owed;
+    logic       fresh;
 
     always_ff @(posedge clk) begin
       if (state_hit || !rst_n) begin
@@ -1111,6 +1133,7 @@ module txbm_desc_engine #(
         chain <= rst_n && write_chain;
         frame_lost <= rst_n && write_frame_lost;
         owed <= rst_n && write_owed;
+        fresh <= rst_n && write_fresh;
       end
     end
 
@@ -1120,6 +1143,7 @@ module txbm_desc_engine #(
     assign chain_q[channel] = chain;
     assign lost_q[channel] = frame_lost;
     assign owed_q[channel] = owed;
+    assign fresh_q[channel] = fresh;
     assign first_page[channel] = pages == 6'd0;
 
     // A pick holds the channel until its fetch writes the state, so that later picks skip it. A
