@@ -223,10 +223,12 @@ module txbm_refill #(
 
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_q;   // oldest first
   logic [QUEUE_DEPTH-1:0] queue_urgent;
+  logic [QUEUE_DEPTH-1:0] queue_end;     // urgent frame end, ahead of other urgent operations
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [2:0]  queue_count;
   logic [ENTRY_BITS-1:0] queue_head;
   logic        queue_head_urgent;
+  logic        queue_head_end;
   logic        f1_valid;
   logic [8:0]  f1_channel;
   logic        f1_row;
@@ -241,6 +243,7 @@ module txbm_refill #(
   logic        f1_release;
   logic        f1_hold;
   logic        f1_urgent;
+  logic        f1_end;
   logic        f1_bank;
   logic        f1_go;
   logic        f2_valid;
@@ -880,11 +883,16 @@ module txbm_refill #(
   end
 
   // COPY QUEUE
-  // The queue keeps its operations in age order, and F1 takes the oldest urgent one first. An
-  // urgent operation marks the older queued ones of its channel urgent, so copies of one channel
-  // never pass each other. The credits of the pick keep the queue at five or fewer.
+  // The queue keeps its operations in age order, and F1 takes the oldest urgent frame end first,
+  // then the oldest urgent one. An operation marks the older queued ones of its channel with its
+  // own class, so copies of one channel never pass each other. The credits of the pick keep the
+  // queue at five or fewer.
+  // Urgent frame ends pass the urgent copies of other channels. After a last row of one word the
+  // next frame's first row is needed 31 cycles after the last row became eligible, which leaves
+  // no room for waiting behind three other channels twice.
   logic        s3_op;
   logic        s3_urgent;
+  logic        s3_end;
   logic [ENTRY_BITS-1:0] s3_entry;
   logic [ENTRY_BITS-1:0] f1_entry;
   logic        f1_free;
@@ -893,9 +901,11 @@ module txbm_refill #(
   logic        queue_front;              // F1's operation goes back to the head
   logic        s3_direct;
   logic        queue_hurry;
+  logic        queue_first;
   logic        queue_same;
   logic [QUEUE_DEPTH-1:0] queue_match;
   logic [QUEUE_DEPTH-1:0] queue_marked;
+  logic [QUEUE_DEPTH-1:0] end_marked;
   logic [QUEUE_DEPTH-1:0] pop_select;    // one-hot
   logic [QUEUE_DEPTH-1:0] pop_above;     // at or above the popped entry
   logic [QUEUE_DEPTH-1:0] tail_free;     // first free entry
@@ -905,6 +915,9 @@ module txbm_refill #(
 
   assign s3_op = s3_valid && (s3_refill || merge_valid);
   assign s3_urgent = s3_valid && s3_refill && r3_urgent;
+  // Taken from the page registers alone to keep the S3 decision off the queue's control path, so
+  // the half before a last half and an operation that copies nothing can be marked as well.
+  assign s3_end = s3_urgent && (first_row || (p3_last && (p3_copied == p3_beats || p3_copied + 3'd1 == p3_beats)));
   assign s3_entry = {s3_channel, r3_row, head, p3_copied, kind, meta, first_row, double, meta_other, release_page_now,
                      hold_one};
   assign f1_entry = {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double,
@@ -929,13 +942,22 @@ module txbm_refill #(
   end
 
   assign queue_hurry = |(queue_urgent & queue_valid);
+  assign queue_first = |(queue_end & queue_valid);
   assign queue_same = same_q;
   assign queue_marked = queue_urgent | (queue_match & {QUEUE_DEPTH{s3_urgent}});
+  assign end_marked = queue_end | (queue_match & {QUEUE_DEPTH{s3_end}});
 
   always_comb begin
     pop_select = '0;
     pop_above = '0;
-    if (queue_hurry) begin
+    if (queue_first) begin
+      for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
+        if (queue_end[entry] && queue_valid[entry]) begin
+          pop_select = '0;
+          pop_select[entry] = 1'b1;
+        end
+      end
+    end else if (queue_hurry) begin
       for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
         if (queue_urgent[entry] && queue_valid[entry]) begin
           pop_select = '0;
@@ -953,16 +975,21 @@ module txbm_refill #(
   always_comb begin
     queue_head = '0;
     queue_head_urgent = 1'b0;
+    queue_head_end = 1'b0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       queue_head = queue_head | ({ENTRY_BITS{pop_select[entry]}} & queue_q[entry]);
       queue_head_urgent = queue_head_urgent | (pop_select[entry] && queue_urgent[entry]);
+      queue_head_end = queue_head_end | (pop_select[entry] && queue_end[entry]);
     end
   end
 
   // An urgent operation takes F1 ahead of queued plain ones, and from a plain operation of another
-  // channel that cannot start its read in this cycle. That operation goes back to the head.
+  // channel that cannot start its read in this cycle. That operation goes back to the head. A
+  // frame end takes F1 the same way from any operation of another channel but a frame end.
   assign f1_free = !f1_valid || f1_go;
-  assign s3_direct = s3_op && (s3_urgent ? !queue_hurry && !queue_same
+  assign s3_direct = s3_op && (s3_end ? !queue_first && !queue_same
+                                        && (f1_free || (!f1_end && f1_channel != s3_channel))
+                             : s3_urgent ? !queue_hurry && !queue_same
                                            && (f1_free || (!f1_urgent && f1_channel != s3_channel))
                                          : f1_free && queue_count == 3'd0);
   assign queue_front = s3_direct && !f1_free;
@@ -975,6 +1002,7 @@ module txbm_refill #(
       queue_count <= '0;
       queue_valid <= '0;
       queue_urgent <= '0;
+      queue_end <= '0;
     end else begin
       queue_count <= queue_count + 3'(queue_push || queue_front) - 3'(queue_pop);
       if ((queue_push || queue_front) && !queue_pop) begin
@@ -984,13 +1012,17 @@ module txbm_refill #(
       end
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         if (queue_front) begin
-          queue_urgent[entry] <= (entry == 0) ? 1'b0 : queue_marked[entry - 1];
+          queue_urgent[entry] <= (entry == 0) ? f1_urgent : queue_marked[entry - 1];
+          queue_end[entry] <= (entry == 0) ? 1'b0 : end_marked[entry - 1];
         end else if (queue_push && tail_select[entry]) begin
           queue_urgent[entry] <= s3_urgent;
+          queue_end[entry] <= s3_end;
         end else if (queue_pop && pop_above[entry]) begin
           queue_urgent[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : queue_marked[entry + 1];
+          queue_end[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : end_marked[entry + 1];
         end else begin
           queue_urgent[entry] <= queue_marked[entry];
+          queue_end[entry] <= end_marked[entry];
         end
       end
     end
@@ -1030,10 +1062,12 @@ module txbm_refill #(
       {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other,
        f1_release, f1_hold} <= s3_entry;
       f1_urgent <= s3_urgent;
+      f1_end <= s3_end;
     end else if (f1_free) begin
       {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other,
        f1_release, f1_hold} <= queue_head;
       f1_urgent <= queue_head_urgent;
+      f1_end <= queue_head_end;
     end
   end
 
