@@ -699,7 +699,9 @@ empty, and an urgent copy also when no urgent copy and no copy of its
 channel is queued and F1 holds a plain copy of the other channel, which
 goes back to the head of the queue. Otherwise it joins the queue, and an
 urgent copy marks the queued copies of its channel urgent. F1 takes the
-oldest urgent entry, else the oldest.
+oldest urgent entry, else the oldest. The model has no frame ends, which
+the RTL takes ahead of other urgent copies, so it checks only the order of
+urgent and plain copies.
 
 A landing or ``SETUP`` yields to an eligible urgent copy, including one in
 the request register. In its first cycle it yields to such a copy of either

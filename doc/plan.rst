@@ -429,11 +429,13 @@ Urgent copies come first at every step where copies wait:
   credits. A plain pick needs fewer than four taken, an urgent pick fewer
   than five, and a landing's copy fewer than three. The copy queue has five
   entries, one more than plain picks alone can fill.
-* The copy queue keeps its operations in age order. F1 takes the oldest
-  urgent operation if there is one, else the oldest operation.
+* The copy queue keeps its operations in age order. An urgent operation
+  on a frame's first half or on one of its last two halves is a frame end.
+  F1 takes the oldest frame end if there is one, then the oldest urgent
+  operation, else the oldest operation.
 * An urgent operation that enters the queue marks the older queued
-  operations of its channel urgent, so copies of one channel never pass each
-  other.
+  operations of its channel urgent, and a frame end marks them as frame
+  ends, so copies of one channel never pass each other.
 * An urgent operation leaving S3 goes straight into F1 when no urgent
   operation is queued, no operation of its channel was queued or in F1 in
   the cycle before (its S2), and F1 is either free or holds a plain
@@ -442,6 +444,10 @@ Urgent copies come first at every step where copies wait:
   a cycle early keeps the comparison off the queue's control path. A copy
   of the channel that leaves in between only sends the urgent operation
   through the queue.
+* A frame end leaving S3 goes straight into F1 under the same rule, with
+  frame ends in place of urgent operations. It also sends an urgent
+  operation of another channel back from F1 when that operation does not
+  start its read in that cycle, and the operation keeps its urgent mark.
 
 Per-channel limit
 -----------------
@@ -544,9 +550,10 @@ a drop. For a copy that becomes eligible in *E*:
   other channel is ahead, three in all. A second copy becomes eligible 16
   cycles after the first copy of its channel, which has committed before
   the second reaches F1.
-* Copies reach F1 four cycles after their admission, in admission order.
-  The first of a run of copies can wait 2 cycles (a plain read in F2 and
-  the bank phase) and each later one starts 3 cycles after the one before.
+* Copies reach F1 four cycles after their admission, in admission order
+  unless a frame end passes them. The first of a run of copies can wait 2
+  cycles (a plain read in F2 and the bank phase) and each later one starts
+  3 cycles after the one before.
 
 A group with two urgent grants on their way is not granted again until
 the older one has been in the request register for a cycle. A copy
@@ -556,8 +563,9 @@ before the last one of its group.
 We counted every placement of the other three channels' eligibility
 cycles, every admission wait of 0 to 2 cycles, every order of picks and
 every placement of the four channels in groups of 32
-(``model/copy_loop_bound.py``). The groups change no loop. The longest loop
-is 19 cycles, and with waits of up to 3 cycles it would be 25. It comes when
+(``model/copy_loop_bound.py``). The groups change no loop. Without frame
+ends (below) the longest loop is 19 cycles, and with waits of up to 3 cycles
+it would be 25. It comes when
 copies of the other three channels became eligible 6, 4 and 2 cycles before
 the copy, one of them waited 2 cycles, and F1 starts the four of them 3
 cycles apart behind a plain read. Every copy is admitted at most 6 cycles
@@ -588,14 +596,42 @@ before those of the next, 16 cycles later.
      - 18
      - 19
 
+An urgent operation on a frame's first half or on one of its last two
+halves is a frame end and goes to F1 ahead of the other urgent operations
+(section Urgent copies). It waits in F1 only for a read that has already
+started and for older frame ends of other channels, while a copy that is
+not a frame end can be passed by the frame ends of the other three channels.
+The count gives these loops for four channels at the limit in any groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - longest loop, no admission wait
+     - every *W* at most 1
+     - at most 2
+   * - frame end, no other frame end in flight
+     - 15
+     - 16
+     - 17
+   * - frame end, other frame ends in flight
+     - 17
+     - 18
+     - 19
+   * - not a frame end, passed by frame ends
+     - 21
+     - 22
+     - 23
+
 The segment covers the loop as follows:
 
 * The bound of 23 cycles inside a frame holds for every row, and so does
   the bound of 19 cycles for a first row after a last row of two words.
-* After a last row of one word, the 15 cycles hold for a channel that is
-  alone at the limit with waits of at most one cycle, or with one other
-  channel at the limit and no wait. Otherwise such a frame end can still
-  cost one idle result between two frames.
+* After a last row of one word, *L* and *F* are both frame ends and each
+  must take at most 15 cycles. This holds when every *W* is 0 and no other
+  channel has a frame end in flight. Otherwise such a frame end can still
+  give one idle result between two frames, which the interface does not
+  allow.
 
 Fetch
 -----

@@ -448,7 +448,8 @@ Copy stages after S3:
      - Frame-buffer read in the refill's bank phase; waits while F2 is full,
        so F3 is always free when data arrives. A five-entry queue in age
        order takes operations that do not go straight in, and F1 takes its
-       oldest urgent entry first (specification, section Urgent copies).
+       oldest frame end first, then its oldest urgent entry (specification,
+       section Urgent copies).
    * - F2
      - The 256-bit row is captured; the copied half (and the other half of a
        double copy) are kept.

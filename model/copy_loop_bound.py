@@ -5,19 +5,28 @@
 # the first of a run can wait one cycle for the bank phase and later ones start two cycles apart.
 # With groups, a copy enters the register no earlier than PAIR_GAP cycles after the entry of the
 # copy before the last one of its group, because a group with two urgent grants in flight is not
-# granted again until the older of them has been in the register for a cycle.
+# granted again until the older of them has been in the register for a cycle. A frame end reaches
+# F1 ahead of the copies that are not frame ends.
 import itertools
 import sys
 
 PAIR_GAP = 4
 
 
-def f1_loops(eligible, admitted, bank_wait):
+def f1_loops(eligible, admitted, bank_wait, ends=()):
+    # F1 takes the oldest copy that has reached it, a frame end ahead of the others
     loops = {}
     previous = -100
-    for index, copy in enumerate(sorted(admitted, key=lambda c: admitted[c])):
-        start = max(admitted[copy] + 4 + (bank_wait if index == 0 else 0), previous + 2) + 1
+    pending = set(admitted)
+    first = True
+    while pending:
+        now = max(previous + 2, min(admitted[c] + 4 for c in pending))
+        reached = [c for c in pending if admitted[c] + 4 <= now]
+        copy = min(reached, key=lambda c: (c not in ends, admitted[c]))
+        start = max(admitted[copy] + 4 + (bank_wait if first else 0), previous + 2) + 1
+        first = False
         previous = start
+        pending.remove(copy)
         loops[copy] = start + 4 - eligible[copy]
     return loops
 
@@ -54,7 +63,7 @@ def group_labels(count):
     return labels
 
 
-def worst_loop(max_wait, others, placements):
+def worst_loop(max_wait, others, placements, end_sets=((),)):
     worst = (0, None)
     longest_entry = 0
     longest_admission = 0
@@ -70,9 +79,10 @@ def worst_loop(max_wait, others, placements):
                     longest_admission = max(longest_admission,
                                             max(admitted[c] - eligible[c] for c in admitted))
                     for bank_wait in (0, 1):
-                        loop = f1_loops(eligible, admitted, bank_wait)[0]
-                        if loop > worst[0]:
-                            worst = (loop, (eligible, groups, waits, bank_wait, admitted))
+                        for ends in end_sets:
+                            loop = f1_loops(eligible, admitted, bank_wait, ends)[0]
+                            if loop > worst[0]:
+                                worst = (loop, (eligible, groups, waits, bank_wait, admitted, ends))
     return worst, longest_entry, longest_admission
 
 
@@ -99,3 +109,22 @@ if __name__ == "__main__":
             closed = admission - 16 < 4 and entry - 16 + PAIR_GAP <= 4
             state = "" if closed else f", not closed: admissions up to {admission} and entry up to {entry} cycles late"
             print(f"FIGURE worst_loop {mode} W={max_wait} others={others} {loop} cycles{state}, case {case}")
+
+    # Four channels at the limit, in any groups, with frame ends. The copies of a frame's first half
+    # and of its last two halves go to F1 ahead of other copies, so a plain copy can be passed by
+    # frame ends of the other channels, and a frame end waits only for those older than itself.
+    placements = group_labels(4)
+    other_ends = [set(extra) for size in range(1, 4) for extra in itertools.combinations((1, 2, 3), size)]
+    runs = (("plain_with_other_ends", other_ends), ("end_alone", [{0}]),
+            ("end_with_other_ends", [{0} | ends for ends in other_ends]))
+    for mode, end_sets in runs:
+        (loop, case), _, _ = worst_loop(max_wait, 3, placements, end_sets)
+        print(f"FIGURE end_loop {mode} W={max_wait} others=3 {loop} cycles, case {case}")
+
+        # After a last row L of one word, the first row F of the next frame is needed 31 cycles after
+        # L became eligible and 15 cycles after the row ahead of L was consumed. F becomes eligible
+        # in the cycle after the commit of L or in cycle 16, whichever is later.
+        if mode != "plain_with_other_ends":
+            commit = max(loop + 1, 16) + loop
+            state = "holds" if commit <= 31 else "fails"
+            print(f"FIGURE one_word_end {mode} W={max_wait} first row committed in cycle {commit} of 31, {state}")
