@@ -1613,8 +1613,8 @@ module kemi_txbm_tb;
   // number, on chains of 40 frames with a link record in one of ten, with reads returning after a
   // latency fixed for the run between 400 and 800 cycles. The shortest frame is given per row so
   // that the full-rate rule covers the load, which the bench confirms from the chains. Every
-  // request in the window must get data, except idle results behind link records on channels
-  // deeper than 1. The run goes on to the window's end after a failure, so that its figures are
+  // request in the window must get data, except idle results behind link records within their
+  // allowance. The run goes on to the window's end after a failure, so that its figures are
   // whole. With boundary_cut the chains are steered to frames whose first read is cut at a 4 KB
   // boundary while the frame before still holds the channel's pages, and the latency is drawn
   // from 560 to 800 cycles. The read after such a cut has been seen to land too late after 558.

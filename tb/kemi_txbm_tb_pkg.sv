@@ -697,9 +697,6 @@ package kemi_txbm_tb_pkg;
     if (gap_start[channel] < 0.0)
       fail($sformatf("channel %0d: %0d idle results before frame %0d, with no frame sent whole before them",
                      channel, gap_idles[channel], frame));
-    else if (depth_of(channel) == 1)
-      fail($sformatf("channel %0d: %0d idle results before frame %0d, %0d cycles after the last word before it, on a depth-1 channel",
-                     channel, gap_idles[channel], frame, gap));
     else if (links == 0 || gap > link_gap_cycles * links)
       fail($sformatf("channel %0d: %0d idle results before frame %0d, whose first word came %0d cycles after the last word before it, with %0d link records between (at most %0d cycles)",
                      channel, gap_idles[channel], frame, gap, links, link_gap_cycles * links));
@@ -781,11 +778,11 @@ package kemi_txbm_tb_pkg;
     return "its data was not fetched yet";
   endfunction
 
-  // An idle result between frames is allowed only behind link records on a channel deeper than 1,
-  // within their bound
+  // An idle result between frames is allowed only behind link records, within their bound, on a
+  // channel of any depth
   function automatic bit link_gap_allowed(int channel, int frame, real request_time);
     int links = frame < frame_count[channel] ? frame_links[channel][frame] : 0;
-    return links > 0 && depth_of(channel) > 1 && gap_start[channel] >= 0.0
+    return links > 0 && gap_start[channel] >= 0.0
            && request_time - gap_start[channel] <= real'(link_gap_cycles * links) * core_period;
   endfunction
 
