@@ -1058,7 +1058,45 @@ module kemi_txbm_tb;
     return head;
   endfunction
 
-  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1);
+  // LAST ROWS OF ONE WORD
+  // Lengths of 1,665 to 1,672, 1,793 to 1,800 or 1,921 to 1,928 bytes leave a last row of one
+  // word. Every such frame takes 16 n + 1 requests, so four channels on the same lengths keep the
+  // distance between their frame ends from frame to frame.
+  function automatic int one_word_row_length();
+    return 128 * $urandom_range(13, 15) + $urandom_range(1, 8);
+  endfunction
+
+  // Frame f has the same length on every channel. No link record, since it would move the phase.
+  task automatic chains_of_one_word_rows(int list [$], int first, int frames, ref int lengths [$]);
+    while (lengths.size() < frames)
+      lengths.push_back(one_word_row_length());
+    foreach (list[i])
+      for (int f = first; f < frames; f++)
+        add_frame(list[i], lengths[f]);
+  endtask
+
+  // Frame 3 of each channel is shortened by the requests that its first word came after the first
+  // channel's, plus 0 to spread requests drawn for the seed, so that from then on the four
+  // channels end their frames in the same request or a few apart. The stop record behind frame 2
+  // is rewritten by add_frame, so it must not have been read yet.
+  task automatic align_one_word_rows(int list [$], int frames, int spread, ref int lengths [$]);
+    string shifts = "";
+    lengths.push_back(128 * $urandom_range(14, 15) + $urandom_range(1, 8));
+    foreach (list[i]) begin
+      int shift = int'($floor((full_rate_first[list[i]] - full_rate_first[list[0]]) / (8.0 * core_period)));
+      if (i > 0)
+        shift += $urandom_range(0, spread);
+      if (header_reads.exists(longint'(chain_tail[list[i]][39:4])))
+        fail($sformatf("bench: channel %0d had read the stop record behind frame 2 before frame 3 was added", list[i]));
+      add_frame(list[i], lengths[3] - 8 * (shift % 16));
+      shifts = {shifts, $sformatf(" %0d", shift % 16)};
+    end
+    chains_of_one_word_rows(list, 4, frames, lengths);
+    $display("limit from the first frame: frame 3 shortened by%s requests, frames of one-word last rows on lengths %0d %0d %0d ...",
+             shifts, lengths[4], lengths[5], lengths[6]);
+  endtask
+
+  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1, bit one_word_rows = 0);
     logic [39:0] heads [$];
     real supply = 0.0;
     real promise = 0.0;
@@ -1066,6 +1104,8 @@ module kemi_txbm_tb;
     real limit;
     int frames = length / 1640 + 8;
     int pages_peak;
+    int lengths [$];
+    int spread = 1;
     longint unsigned first_line;
 
     host_latency = real'(latency) * core_period;
@@ -1081,10 +1121,18 @@ module kemi_txbm_tb;
       end
 
     // Chains
-    foreach (list[i]) begin
-      heads.push_back(chain_linked_every(list[i], frames, 1640, 2048, 10));
-      supply += channel_supply(list[i], 0);
+    if (one_word_rows) begin
+      foreach (list[i]) begin
+        heads.push_back(region(list[i], 0) + 40'(16 * $urandom_range(0, 239)));
+        start_chain(list[i], heads[i]);
+      end
+      chains_of_one_word_rows(list, 0, 3, lengths);
+    end else begin
+      foreach (list[i])
+        heads.push_back(chain_linked_every(list[i], frames, 1640, 2048, 10));
     end
+    foreach (list[i])
+      supply += channel_supply(list[i], 0);
     if (supply < 4.0)
       fail($sformatf("bench: the four chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
     if (late >= 0) begin
@@ -1134,6 +1182,14 @@ module kemi_txbm_tb;
     promise += real'(calendar_length) * core_period;
     foreach (list[i])
       full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    if (one_word_rows) begin
+      void'($value$plusargs("align_spread=%d", spread));
+      align_one_word_rows(list, frames, spread, lengths);
+      foreach (list[i])
+        if (channel_supply(list[i], 0) < 1.0)
+          fail($sformatf("bench: channel %0d supplies %0.2f bytes a cycle under the full-rate rule, below 1", list[i],
+                         channel_supply(list[i], 0)));
+    end
     $display("limit from the first frame: channels %0d %0d %0d %0d, first words at %0.3f %0.3f %0.3f %0.3f ns, every request judged from %0.3f ns",
              list[0], list[1], list[2], list[3], full_rate_first[list[0]], full_rate_first[list[1]], full_rate_first[list[2]],
              full_rate_first[list[3]], promise);
@@ -3876,7 +3932,8 @@ module kemi_txbm_tb;
       "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
-      "lost_twice_reset", "lost_twice_error", "limit_first_frame", "limit_one_group": watchdog_ns = 60000.0;
+      "lost_twice_reset", "lost_twice_error", "limit_first_frame": watchdog_ns = 60000.0;
+      "limit_one_group": watchdog_ns = 80000.0;
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3915,12 +3972,23 @@ module kemi_txbm_tb;
         void'($value$plusargs("late_channel=%d", late));
         run_limit_from_start('{6, 277, 82, 152}, 760, 240, 8000, late);
       end : first_frame
-      // Four channels of refill group 7, read at one latency for the run
+      // Four channels of refill group 7 whose frames end in a row of one word at the same time, read
+      // at one latency for the run. +limit_groups=2 or 4 spreads them over two or four groups.
       "limit_one_group": begin : one_group
         int latency;
+        int groups = 1;
+        int list [$];
         if (!$value$plusargs("host_latency_cycles=%d", latency))
           latency = $urandom_range(240, 800);
-        run_limit_from_start('{225, 232, 246, 253}, latency, -1, 24000);
+        void'($value$plusargs("limit_groups=%d", groups));
+        case (groups)
+          1: list = '{225, 232, 246, 253};
+          2: list = '{225, 246, 264, 285};
+          4: list = '{225, 264, 310, 353};
+          default: fail($sformatf("limit_groups=%0d, expected 1, 2 or 4", groups));
+        endcase
+        if (list.size() > 0)
+          run_limit_from_start(list, latency, -1, 40000, -1, 1);
       end : one_group
       // A channel's share is 4 / N bytes a cycle at N channels, and its shortest frame must supply
       // that over two round trips (1,640 cycles), because a header may be read alone. Four
