@@ -1105,7 +1105,7 @@ module kemi_txbm_tb;
     int frames = length / 1640 + 8;
     int pages_peak;
     int lengths [$];
-    int spread = 1;
+    int spread = 2;
     longint unsigned first_line;
 
     host_latency = real'(latency) * core_period;
