@@ -95,27 +95,35 @@ The two most used are:
 
 The results are given in the specification, section Bench results, and
 each row of the class table is run on the RTL (specification, section Table
-for other channel counts). On the sustained workload the block reaches the
-full slot rate: ``test=workload`` gave 5,000 data words in 10,000 cycles
-(2.0 cycles a word) with no idle or abort result at seeds 1 to 20 on the RTL
-of commit 3a0a58f, and 65-byte frames on every channel
-(``test=short_frames``) did the same. Four channels at the per-channel
-limit (class 0x0000_0214) gave data on every request at seeds 1 to 20, with
-the host latency fixed for the run or drawn for each read, and so did four
-channels requested at gaps drawn from 8 to 12 cycles. A channel stopped and
-set up again under full load with host reads after 680 cycles got data on
-every request at seeds 1 to 20, once its ``SETUP`` was sent again after a
-``SETUP_REJECT``. Only the class table's row for 128 channels (0x0000_3001)
-still gives idle or abort results on that RTL, at 8 of seeds 1 to 10: at
-three seeds 190 to 265 idle and 20 to 29 abort results, mostly on first
-frames whose data had not landed, and at five seeds 1 to 4 idle results
-behind link records on depth-1 channels. No class fits that share in the
-128-page pool.
+for other channel counts). The figures below are bench runs on the RTL of
+commit 20aff7c. On the sustained workload the block reaches the full slot
+rate: ``test=workload`` gave 5,000 data words in 10,000 cycles (2.0 cycles a
+word) with no idle or abort result at seeds 1 to 10, and 65-byte frames on
+every channel gave data on every request, in ``test=short_frames`` and with
+a ``SETUP`` every 8 cycles and reads after a fixed 749 or 764 cycles
+(``test=short_frames_full``, seeds 1 to 10). Four channels at the
+per-channel limit (class 0x0000_0214) gave data on every request at seeds 1
+to 5 in one, two or four refill groups, with the host latency fixed for the
+run or drawn for each read, and so did a channel set up under load beside
+three others at the limit (seeds 1 to 10). These cases still give idle or
+abort results:
+
+* the class table's row for 128 channels (0x0000_3001), at 5 of seeds 1 to
+  10, with aborts on first frames whose data had not landed and a gap of
+  1,024 cycles behind one link record; no class setting fits that share in
+  the 128-page pool;
+* four channels at the per-channel limit whose frames end in a last row of
+  one word at about the same time (``test=limit_one_group``), with an idle
+  result 8 cycles after such a row, in 8 of 30 runs (seeds 1 to 10 with the channels in one, two and four refill groups);
+* frames of 9 to 16 bytes on 384 channels (7 to 8 bytes on 512) at 800 cycles
+  of host latency, which the start limit and the length queue hold below the
+  frame starts outstanding that they need (runs outside the testbench).
 
 Deep channels that stop getting slots, with the others at the reset class,
 gave no idle or abort result in 100 runs between 0 and 800 cycles of host
-latency on the RTL of commit a408cca and at seeds 1 to 5 on 3a0a58f, although the pool reached 128 pages at every latency below 760
-cycles. The 64-channel row holds the pool at 128 pages, so it leaves no page
+latency on the RTL of commit a408cca and at seeds 1 to 5 on 3a0a58f, although
+the pool reached 128 pages at every latency below 760 cycles. The rows for
+64 and 32 channels hold the pool at or near 128 pages, so they leave no page
 for a channel that stops being requested.
 
 Port timing

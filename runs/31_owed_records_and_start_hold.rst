@@ -137,7 +137,26 @@ no longer repeats the bit-59 rule of the Lost frames paragraph.
 Global route of m32's tree
 --------------------------
 
-GLOBAL_ROUTE_RESULT
+m32g is ``make stage-grt`` of main (commit cb1048b, reserve 0.15 on M5 to M7)
+on m32's tree (RTL 3a0a58f), 2 threads. Its 40 rounds took 4 h 21 min and
+left 6,340 overflows, about as many as m31 with the smaller reserve::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              726362        512631           70.58%             5 /  1 / 476
+    M4             1276656        966408           75.70%             6 /  1 / 1210
+    M5             1514121        945951           62.48%             2 /  2 / 257
+    M6             1104428        613208           55.52%             7 /  1 / 3749
+    M7             1266943        331441           26.16%             4 /  1 / 620
+    Total          7138803       4300519           60.24%            25 /  7 / 6340
+    [INFO GRT-0018] Total wirelength: 3001080 um
+
+Binned by 20 um, 5,947 of the 6,318 overflows of its congestion report lie at
+x = 400 to 460 um, over and below ``u_seg1`` and ``u_seg2`` and in half B.
+The column of ``u_fb1`` and ``u_seg0`` and the engine, which carried most of
+the first route's overflow, ended with about 100 and 190. Core setup before
+repair was -1,125.2 ps (3,265 endpoints) and hold -388.8 ps, so the repair
+was stopped. Neither reserve routes the present RTL, and the slot reader's
+crossing of its middle column is what remains.
 
 The first route of m32's placement (scratch script, one thread, the flow's
 layer settings, no extra rounds) had 32,238 overflows (M4 21,431, M6 5,964,
@@ -184,7 +203,60 @@ more pass on cb1048b and do not catch their case: ``lost_twice_error`` (read
 errors on two reads of one frame, which the RTL handled) and
 ``limit_one_group``.
 
-TESTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - cb1048b
+     - present RTL (20aff7c, testbench of 8438930)
+   * - ``short_frames_full``, 749 and 764 cycles
+     - fails at seeds 1 to 10, each latency
+     - passes at seeds 1 to 10, each latency
+   * - ``lost_twice_reset``
+     - fails at seeds 1 to 10
+     - passes at seeds 1 to 10
+   * - ``lost_twice_error``
+     - passes at seeds 1 to 10
+     - passes at seeds 1 to 10
+   * - ``limit_first_frame``
+     - fails at seeds 1 to 10
+     - passes at seeds 1 to 10
+   * - ``class_row_32_cut`` (0x0000_0204, ``DEEP_LIMIT`` 96 on the present RTL)
+     - fails at seeds 1 to 10 with 0x0000_0203
+     - passes at seeds 1 to 10
+   * - ``limit_one_group``, one, two and four groups
+     - fails at 5 of seeds 1 to 20, 3 of 1 to 5 and 2 of 1 to 5
+     - fails at 0, 7 and 1 of seeds 1 to 10 (13 of 30 without the F1
+       order of 4270e95)
+   * - ``class_row_128``
+     - passes at 2 of seeds 1 to 10
+     - passes at 5 of seeds 1 to 10
+   * - the twelve sign-off runs
+     - pass at seed 1
+     - pass at seeds 1 to 3 (and 1 to 10 with the testbench of c70e573,
+       before the depth-1 link allowance)
+
+The failures of ``limit_one_group`` on the present RTL are idle results 8
+cycles after a one-word last row, and at two seeds with two groups an abort
+at word 2 of a frame whose data had landed about 1,000 ns before. The
+128-channel row passes more often only because the testbench now grants
+depth-1 channels the link allowance.
+
+so_func33 (``signoff run --only lock,design,bench,coverage,mutants`` on
+8438930, 8 threads) passed: bench 16 of 16 in 27.7 s, 99.2% of lines and
+98.8% of branches, mutants 26 of 30 and 15 of 20 in control. Its survivors
+are new to this draw and have no better test yet:
+
+* 2 (all), the refill's urgent flag kept on admission;
+* 19 (all), the refill's S3 end of a copy stuck at 1;
+* 31 (all) and 106 (control), page decode bits of the frame-buffer writer;
+* 32 (all), the engine's hold write taken on every state write;
+* 98 (control), the drain's wait for a fetch in S2;
+* 101 (control), the fresh flag read as 1, which would hold every frame;
+  ``class_row_64`` failed at seeds 7 and 10 with that behaviour, but the
+  twelve sign-off runs do not cover it;
+* 105 (control), the reader's held bit cleared on every cycle of one entry;
+* 109 (control), the reader's open bit inverted in the data decision.
 
 Not run
 -------

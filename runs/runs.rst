@@ -678,3 +678,53 @@ not produce the figure.
      - -
      - bench 16 of 16 (32.4 s, loaded); 99.8% lines, 99.4% branches; mutants 27 of 30, 17 of 20 in control
      - 30_upper_layer_reserve.rst
+   * - m32g, global route of m32's tree with the committed flow
+     - cb1048b (RTL 3a0a58f)
+     - global route, 40 rounds in 4 h 21 min; stopped in repair
+     - -1,125.2 / +2.2 before repair
+     - -762,523.0 / 0 before repair
+     - -388.8 before repair
+     - 6,340 (M6 3,749, M4 1,210, M7 620, M2 476), 5,947 of them at x = 400 to 460 um; wire length 3,001,080 um
+     - -
+     - 130,598 cells after synthesis (m32)
+     - 31_owed_records_and_start_hold.rst
+   * - f1, the reader's halves fenced (KEMI_FENCES=half_a,half_b)
+     - cb1048b (synthesis of m32)
+     - global placement diverged (GPL-0305 at iteration 530)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31_owed_records_and_start_hold.rst
+   * - e1, the reader's entries moved into their halves (scratch script on m32's global placement)
+     - cb1048b (RTL 3a0a58f)
+     - incremental global placement, legalization and a first global route
+     - -
+     - -
+     - -
+     - 321,807 at the first route against 30,565 without the move
+     - -
+     - HPWL 1,914,214 um against 1,606,501
+     - 31_owed_records_and_start_hold.rst
+   * - so_func33, function checks of the present RTL and testbench
+     - 8438930
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (27.7 s); 99.2% lines, 98.8% branches; mutants 26 of 30, 15 of 20 in control
+     - 31_owed_records_and_start_hold.rst
+   * - ci34, ``make early`` of the present RTL in a clean clone
+     - 20aff7c
+     - synthesis to global placement (CI variant), checks and signoff run --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 134,787 cells after synthesis; 20,722.5 um2 of cells, 57.8% at the floorplan; every check passed
+     - 31_owed_records_and_start_hold.rst

@@ -10,8 +10,8 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run m32 (the present RTL, commit
-3a0a58f, flow of commit 0642159, in the floorplan drawn from the measured connections; macros hatched, cells coloured by unit: engine cyan, host
+The picture is the detailed placement of run m32 (the RTL of commit
+3a0a58f, before this landing's mends, flow of commit 0642159, in the floorplan drawn from the measured connections; macros hatched, cells coloured by unit: engine cyan, host
 interface blue, context purple, page table green, refill olive, AXI bridge
 orange, slot reader red), drawn by `flow/picture.py`. The engine, refill and
 bridge stand between the frame-buffer macros, and the page table goes west
@@ -33,13 +33,13 @@ M6 runs east to west, and it is full there.
 floorplan has been routed to its end or signed off yet, so the figures come
 from these sources, each named in the table:
 
-* the function checks and bench seeds of the present RTL (commit 3a0a58f
-  and later testbench commits; so_func32 and the seeds of
-  `runs/30_upper_layer_reserve.rst`);
-* the flow of the present RTL to the clock tree (m32, commit 0642159), of
-  the RTL before 3a0a58f to the clock tree (m30, commit a408cca) and to a
-  global route with a smaller reserve on M5 to M7 (m31), and of commit
-  96e939e (the engine of cadfddc) to global route (m29);
+* the function checks and bench seeds of the present RTL (commit 8438930;
+  so_func33 and the seeds of `runs/31_owed_records_and_start_hold.rst`);
+* the flow of the RTL of 3a0a58f (the RTL before this landing's mends) to
+  the clock tree (m32, commit 0642159) and its global route with the
+  committed flow (m32g, commit cb1048b), of a408cca to the tree (m30) and to
+  a global route with a smaller reserve on M5 to M7 (m31), and of commit
+  96e939e to global route (m29);
 * the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
   route e4 and before it e0 and e1 (`runs/27_router_layers.rst`);
 * the flow to global route of bkw128 and cand (run records 23 and 25);
@@ -48,67 +48,77 @@ from these sources, each named in the table:
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (`runs/30_upper_layer_reserve.rst`):
+Changes since the last landing (`runs/31_owed_records_and_start_hold.rst`):
 
-* **Urgency of slow channels.** A word marks its channel urgent only when
-  the channel's previous word was sent at most eight cycles before, so only
-  channels at the per-channel limit are urgent. A channel requested once a
-  round used to become urgent when its request found a queued plain copy,
-  and such copies held a channel at the limit for 21 cycles.
-* **Restart after `STOP`.** The interface states that the refill frees a
-  stopped channel's pages in its round-robin, in a time that is not fixed,
-  so the host sends `SETUP` again after `SETUP_REJECT`.
-* **Testbench.** `test=limit` ends with channel 292 alone at the
-  per-channel limit beside plain copies in every group and beside
-  once-urgent channels of its own group, which catches survivor 18.
-* **Global-route reserve.** A smaller reserve on M5 to M7 was tried (m31)
-  and taken back, since it ended with 6,944 overflows. On the tree of m32 it
-  led the old reserve after 10 rounds (2,097 overflows against 7,159) and
-  after 20 (5,770 against 18,108), while the overflow rose with both, so
-  neither reserve is shown to reach 0 and a 40-round comparison on one
-  tree is still to be run.
+* **Frame-end stop.** Fetching no longer stops when frame ends outstanding
+  and records waiting reach a limit. A landing that finds no record entry
+  sets its channel's owed flag, and the channel posts its `FRAME_DONE` at its
+  next pick before it reads again. 65-byte frames on every channel now get
+  data on every request.
+* **Lost bit.** Only a landed read with a failed beat marks its frame lost,
+  so a second lost read of a frame that was already skipped no longer marks
+  the next frame.
+* **First frame.** The first frame after `SETUP` is held on the slot
+  interface until its last read has landed, no read of the channel is in
+  flight or half the depth has landed, so a second read that comes several
+  hundred cycles after the first no longer gives an abort at word 16.
+* **Refill.** A refill group can take a second urgent grant while one is on
+  its way, and urgent copies at a frame's ends take F1 ahead of other urgent
+  copies.
+* **Class table.** The row for 32 channels is now 0x0000_0204 with
+  `DEEP_LIMIT` 96.
+* **Documents.** The full-rate rule holds for each channel, every channel has
+  the link allowance, and the first request after a restart may get the new
+  chain's data.
+* **Testbench.** Six directed tests (`short_frames_full`, `lost_twice_reset`,
+  `lost_twice_error`, `limit_first_frame`, `limit_one_group`,
+  `class_row_32_cut`), and the link allowance for depth-1 channels.
+* **Layout.** The committed flow's global route of m32's tree (m32g) left
+  6,340 overflows, almost all at the slot reader's middle column. Fencing the
+  reader's halves diverged (f1), and moving their entries into the halves
+  made the first route ten times worse (e1).
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
-d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e and
-b60db9a. On commit 965fafb (the present RTL), `make early` (the flow part
-of `make ci`: synthesis to global placement, its checks and `signoff run
---early`) passed in a clean clone, and the function part passed as
-so_func32 on commit dca5bed in the working tree. The testbench commit
-after it (635b3e8) adds a plusarg that the sign-off runs leave at its
-default, and the other commits after 965fafb change documents, models, run
-records, `signoff/pending` and the global-route setting, which CI does not
-run.
+d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
+b60db9a and cb1048b. On the present RTL, `make early` (the flow part of
+`make ci`: synthesis to global placement, its checks and `signoff run
+--early`) passed in a clean clone of 20aff7c (the present RTL), and the function part
+passed as so_func33 on commit 8438930 in the working tree. The commits
+after it change documents, run records and `signoff/pending`, which CI does
+not run.
 
-In the table, "so_func32" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit dca5bed, "so_func31" the same
-on 965fafb (the testbench before the restart retry and the drawn-gap
-window) and "so_func29" on c1b51d4; "seeds" are the bench runs of
-`runs/30_upper_layer_reserve.rst` on the present RTL; "m32" is `make cts`
-of 0642159, "m30" the same of a408cca, "m31" `make stage-grt` on m30's
-tree with the reserve of e148f05, and "m29" `make cts` and `make
-stage-grt` of 96e939e, 8 threads; "e4" is the tree and global route of
-fe39525; "cand" is `make cts` and `make stage-grt` of commit d09ffe1 (RTL
-48acbf6); "bkw128" is the placement with the strip blockage and the tree
-and global route of commit f081fd7; "ra561026" is the last routed flow run
-(old floorplan) and "so_ra561026" its sign-off run.
+In the table, "so_func33" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 8438930 and "so_func32" the
+same on dca5bed; "seeds" are the bench runs of
+`runs/31_owed_records_and_start_hold.rst` on the present RTL (commit
+20aff7c, with the testbench of 8438930 or, where a row says so, of c70e573); "m32" is `make cts` of 0642159,
+"m32g" `make stage-grt` of cb1048b on m32's tree, "ci34" `make early` of 20aff7c in a clean clone (4 threads), "m30" `make cts` of
+a408cca, "m31" `make stage-grt` on m30's tree with the reserve of e148f05,
+and "m29" `make cts` and `make stage-grt` of 96e939e, 8 threads; "e4" is
+the tree and global route of fe39525; "cand" is `make cts` and `make
+stage-grt` of commit d09ffe1 (RTL 48acbf6); "bkw128" is the placement with
+the strip blockage and the tree and global route of commit f081fd7;
+"ra561026" is the last routed flow run (old floorplan) and "so_ra561026"
+its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func32; seeds at 1 to 20 |
-| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func32; seeds at 1 to 20 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func33; seeds at 1 to 10 (testbench of c70e573) |
+| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func33; seeds at 1 to 10 (testbench of c70e573) |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a window of four channels at gaps drawn from 8 to 12 cycles), `limit_fixed` and `limit_drawn` pass at seeds 1 to 20, the class row for 4 channels at 1 to 10; `stalled_channels` passes at seeds 1 to 20 at its default host latency and at 680 cycles | seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 512 (on a 512-channel build), 256, 64, 32, 16, 8 and 4 channels pass at seeds 1 to 10; 128 channels at 2 of 10 (no class fits the pool) | seeds |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit`, `limit_fixed` and `limit_drawn` (channels in 1, 2 and 4 groups) pass at seeds 1 to 5 (testbench of c70e573), `limit_first_frame` (a channel set up under load) at 1 to 10, `stalled_channels` at 1 to 10; missed: `limit_one_group` (one-word last rows on all four channels at once) fails at 7 of seeds 1 to 10 with the four channels in two groups, 1 of 10 in four groups and none of 10 in one group, with idle results 8 cycles after a one-word last row and, at two seeds, an abort at word 2 | seeds |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 256, 64, 32 (0x0000_0204) and 4 channels and `class_row_32_cut` pass at seeds 1 to 10, the rows for 16 and 8 at 1 to 5 (with the testbench before the depth-1 link allowance); the 512-channel row last ran on 3a0a58f (10 of 10); missed: 128 channels at 5 of 10 | seeds |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes at seeds 1 to 10, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at 1 to 10; missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs) | seeds; run record 31 |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 32.4 s of CPU for the twelve runs beside the flow (so_func32; 31.8 s in so_func31 and 30.4 s in so_func29, before `limit` grew by three windows) | so_func32 |
-| coverage, lines and branches | at least 90% | 99.8% and 99.4% | so_func32 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30, 3 proved equivalent), 85% in control (17 of 20); survivors 2, 30, 31, 96, 102 and 105 of this draw (the same in so_func31) | so_func32 |
-| cells | about 50,000 | 130,598 after the flow's synthesis (m32); 130,512 for a408cca (m30), 121,662 for the RTL of the freeze | m32; m30; cand |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 27.7 s of CPU for the twelve runs (so_func33; 32.4 s in so_func32 beside the flow) | so_func33 |
+| coverage, lines and branches | at least 90% | 99.2% and 98.8% | so_func33 |
+| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), 75% in control (15 of 20); survivors 2, 19, 31 and 32, and 98, 101, 105, 106 and 109 in control, of this draw | so_func33 |
+| cells | about 50,000 | 134,787 after the flow's synthesis of the present RTL (CI variant of `make early`, 20aff7c, 57.8% at the floorplan); 130,598 for 3a0a58f (m32), 121,662 for the RTL of the freeze | ci34; m32; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m32) | cand; m32 |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.4 ps after the tree (m32), +29.9 ps (m30); -1,402.2 ps before repair at the global route of m31 (6,944 overflows); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m32; m30; m31; e4; so_ra561026 |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.4 ps after the tree (m32), +36.3 ps (m30); +40.3 ps at global route (e4) | m32; m30; e4 |
 | hold (FF, 8 ps uncertainty) | 0 ps | +3.9 ps after the tree (m32), +3.1 ps (m30); -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m32; m30; e4; so_ra561026 |
-| routing overflow | 0 at the first global route | missed: 314 overflows (M6 156, M4 101, M2 47) after 40 rounds and 3 h 15 min in m29, wire length 2,897,587 um against 2,472,339 in e4 (0 overflows); 6,944 after 40 rounds in m31 with a smaller reserve on M5 to M7, taken back; no global route of the present RTL | m29; m31; e4 |
+| routing overflow | 0 at the first global route | missed: 6,340 after 40 rounds in m32g (the committed flow on the tree of 3a0a58f; 5,947 of them at x = 400 to 460 um), 6,944 in m31 with a smaller reserve on M5 to M7, 314 in m29, against 0 in e4; no global route of the present RTL | m32g; m31; m29; e4 |
 | hold buffers on scan inputs | under 1,000 | missed: 1,104 in the scan-input pass after the tree (687 in the functional pass) in m32, 1,101 (422) in m30; 769 in the tree of c4fcbc2 | m32; m30; tree of c4fcbc2 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
 | nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
@@ -133,16 +143,17 @@ and global route of commit f081fd7; "ra561026" is the last routed flow run
 
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
-cadfddc and 175e726), and so did the refill and context admission (commits
-f31497d and 3a0a58f, `runs/29_fetch_waits_and_copy_bound.rst` and
-`runs/30_upper_layer_reserve.rst`); no other unit changed.
-A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The present RTL has been through
-synthesis and the clock tree (m32), and not through gate-level runs or
-equivalence. The scan shift and four-state checks passed on the tree
-netlist of the RTL before 3a0a58f (m30). The layout scripts need no
-ECO or patch for the change, since no routed layout of it exists yet: the
-next build runs from synthesis.
+cadfddc, 175e726, b353e87, 6828f7b, 77824ba and f4623b7), and so did the
+refill and context admission (commits f31497d, 3a0a58f, 0a9ff72 and
+4270e95), and the slot reader and page table for the frame start hold
+(5bbf3d5); the run records 28 to 31 give the reasons. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message. The present RTL has been through the flow only in CI's variant, to global
+placement (ci34); the last tree and global route are of the RTL of 3a0a58f
+(m32, m32g), and gate-level runs and equivalence have not run on it. The scan shift and
+four-state checks passed on the tree netlist of a408cca (m30). The layout
+scripts need no ECO or patch for the change, since no routed layout of the
+RTL before it exists: the next build runs from synthesis.
 
 ### Closed
 
@@ -151,15 +162,15 @@ next build runs from synthesis.
   integration notes and the own checks (`doc/checks.rst`).
 * Reference model and two Murphi models, with the second copy, urgent
   copies, abort markers and the depth-1 fetch level in the pipeline model
-  (`doc/models.rst`). No model has the engine's sweep or the record queue's
-  budget.
-* Full RTL at full size with all eight macros, with the per-channel limit
-  held under full load at 800 cycles of host latency, and at 680 cycles for
-  a restarted channel, in every run at seeds 1 to 20.
+  (`doc/models.rst`). No model has the engine's sweep, the owed records or
+  the frame start hold.
+* Full RTL at full size with all eight macros. The per-channel limit holds
+  under full load in the runs of the table, except after a frame's one-word
+  last row (Open).
 * Bench and coverage pass; the bench covers the weaknesses listed at the last
   landing (abort marker against the slot read, fetch decided before a
   fabric reset, the depth-1 first fetch).
-* Bench time: 32.4 s of RTL simulation for the twelve runs beside the flow (so_func32).
+* Bench time: 27.7 s of RTL simulation for the twelve runs (so_func33).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -177,24 +188,29 @@ next build runs from synthesis.
 
 ### Open
 
-* Port defects left (test listed as a miss, outside the twelve sign-off
+* Port defects left (tests listed as misses, outside the twelve sign-off
   runs, `signoff/pending`): the class row for 128 channels, which no class
-  fits in the 128-page pool. Deep channels dropped from the calendar
-  (`deep_dropped`, with the case's input) pass at 100 runs from 0 to 800
-  cycles of host latency on a408cca and at seeds 1 to 5 on the present RTL,
-  and do not reproduce the case, although the pool reaches 128 pages below
-  760 cycles.
+  setting fits in the 128-page pool on the present RTL (`class_row_128`,
+  5 of seeds 1 to 10 pass); frames of 9 to 16 bytes on 384 channels, which the start limit
+  and the length queue hold below the frame starts outstanding that they need
+  (scratch runs only, no test in the testbench); and an idle result after a
+  frame's one-word last row with four channels at the per-channel limit
+  (`limit_one_group`, 8 of 30
+  runs fail). Deep channels dropped from the calendar
+  (`deep_dropped`) pass at seed 1 on the present RTL.
 * No routed build of the present RTL or floorplan, and no sign-off run of
   them. The goal before detailed routing (no overflow, hold met, setup at
   least +30 ps) is missed for overflow in every global route since the
-  freeze: 314 after 40 rounds in m29 and 6,944 in m31 (the smaller reserve
-  on M5 to M7, taken back), in the engine's and the slot reader's columns,
-  with -1,517.9 and -1,402.2 ps of core setup before repair. The present
-  RTL reached its tree (m32); its global route with the reserve of 0.15 has
-  not run. The horizontal layers carry 65% of their tracks at the first
-  route against 39% for the vertical ones, and only M6 crosses a macro
-  column, so the remedy lies in the floorplan or the RTL rather than in the
-  router's settings.
+  freeze: 314 after 40 rounds in m29, 6,944 in m31 (the smaller reserve on
+  M5 to M7, taken back) and 6,340 in m32g (the committed flow on the tree of
+  3a0a58f, core setup -1,125.2 ps before repair). In m32g 5,947 of them lie
+  at x = 400 to 460 um, over and below `u_seg1` and `u_seg2` and in half B,
+  where the slot reader's cells stand on both sides of its middle column and
+  the slot pins lie under it. The entries of both halves spread over both
+  sides, since nothing ties an entry to its segment macros; fencing the
+  halves made the global placement diverge (f1), and moving the entries into
+  their halves made the first route ten times worse (e1). The remedy lies in
+  the slot reader's structure or the plan's floorplan.
 * A full build to global route takes three to five hours on this machine
   (synthesis 20 minutes, placement 25, tree 15, the global route's 40 rounds
   112 minutes in e1 and 3 h 49 min in m31, and its repair 25), and the
@@ -221,17 +237,15 @@ next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of bkw128 with the
   figures in the table.
-* Surviving mutants (so_func32, the draw of the present RTL): 2 keeps one
-  channel's urgent flag, on a channel that the draw does not name, and the
-  same change by hand on channels 289, 300 and 310 was not caught (on every
-  channel it is caught by `limit`); 30 and 102 are page decode bits of the
-  frame-buffer writer, which only write a page's lost mark that the loss
-  operation writes again in the same cycle; 31 changes the pick hold of one
-  channel that the draw does not name (`landing` catches it on channels 199
-  and 350, not on 14 of 16 others sampled); 96 is the drain's wait for a
-  fetch in S2, whose outcome the interface leaves free; 105 is the reader's
-  open bit for a row outside any frame, which the refill never stages.
-  Survivor 18 of so_func29 is now caught by `limit`.
+* Surviving mutants (so_func33, the draw of the present RTL), with no
+  better test yet: 2 keeps the refill's urgent flag at admission, 19 holds
+  the refill's S3 end of a copy at 1, 31 and 106 are page decode bits of the
+  frame-buffer writer, 32 takes the engine's hold write on every state
+  write, 98 is the drain's wait for a fetch in S2, 101 reads the fresh flag
+  as 1 (every frame held, which `class_row_64` catches but the twelve
+  sign-off runs do not), 105 clears one entry's held bit on every cycle, and
+  109 inverts the reader's open bit in the data decision
+  (`runs/31_owed_records_and_start_hold.rst`).
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
@@ -249,15 +263,12 @@ next build runs from synthesis.
   of the same cycle has cleared it (a fault of the model). `staging` and
   `pipeline_marker` pass. The mutants that the list expects to pass were
   not run.
-* The refill grants urgent copies of one group of 32 channels at most once
-  every 5 cycles. The plan's count (`model/copy_loop_bound.py`) therefore
-  covers four channels at the per-channel limit in four groups (19 cycles),
-  two in one group only without admission waits, and three or four in one
-  group not at all, while the interface promises data to any four channels
-  at the limit. With `+limit_groups`, `limit_fixed` and `limit_drawn` put
-  the four channels in one group (288 to 291) or in two groups of two, and
-  both placements pass at seeds 1 to 100 with frames of 1,518 bytes; no
-  test builds the count's worst case.
+* The copy-loop count (`model/copy_loop_bound.py`) covers four channels at
+  the per-channel limit in any placement of groups inside a frame (at most 23
+  cycles) and after a two-word last row (19), but after a one-word last row
+  the next frame's first row is staged within the 15 cycles that it needs
+  only with no admission wait and no other frame end in flight, and
+  `limit_one_group` builds that case (see the port defects above).
 * The fetch-wait bound of the interface rests on runs, not on a proof: a
   promoted fetch waits for a FIFO entry for as long as no read ends.
 * The testbench's host answers each read one fabric cycle later than the
@@ -276,10 +287,8 @@ next build runs from synthesis.
   block.
 * The configuration lists no project fault, so the faults check is N/A.
 * Link records cost a host round trip. The interface allows any channel
-  to run dry for at most 820 cycles a link record between two frames.
-  `test=limit` and the class rows check each idle result against that bound
-  only on channels deeper than 1, and fail every idle result between frames
-  of a depth-1 channel.
+  to run dry for at most 820 cycles a link record between two frames, and
+  the testbench checks every idle result between frames against that bound.
 * The design is about 2.4 times the statement of work's 50,000 cells at the
   smallest allowed CHANNELS; the locked planned size of 100,000 misstates
   the statement of work and is listed in `signoff/pending`.
