@@ -107,7 +107,7 @@ the drawn regions put at least 1,003 nets over that pair.
      - 33.25 + 16.72
      - west, east
    * - half A
-     - status entries 0 to 255 of ``u_reader``
+     - status entries of channels 0 to 255 (``u_reader/u_half_a``)
      - 47.2
      -
    * - ``u_seg1``, R0, and ``u_seg2``, MY
@@ -115,7 +115,7 @@ the drawn regions put at least 1,003 nets over that pair.
      - 2 x 16.72
      - west, east
    * - half B
-     - status entries 256 and up of ``u_reader``
+     - status entries of channels 256 and up (``u_reader/u_half_b``)
      - 23.6
      -
    * - ``u_seg3``, R0
@@ -138,10 +138,11 @@ Back-to-back macros touch, ``u_ctx0`` starts on the west core edge and
 region is given 52 um, the width of the queue manager's pins above it. The
 remaining 278.7 um is shared out among the other three regions in
 proportion to the cell area of their units in the netlist that reaches the
-floorplan. The halves split the slot reader as the segment pairs split the
-channels, by the part of its status entries (``g_entry``) that each holds:
-two thirds and one third at 384 channels. Cells that belong to no unit (the
-reset synchronizers and the top level's wiring) are left out of the shares.
+floorplan. Each half is sized by the cells of its block of status entries,
+which splits the channels as the segment pairs do: two thirds and one third
+at 384 channels. The reader's own pipeline, the cells that belong to no unit
+(the reset synchronizers) and the top level's wiring are left out of the
+shares.
 The strip under the macros is not counted, and it gives the slot nets and
 the buffers of the long nets their room.
 

@@ -61,6 +61,16 @@ valid, half, open and held are reset. Metadata and next row are not, because a
 valid bit guards the metadata, and the refill derives its write row from the
 next-row field, so any start value is consistent.
 
+The entries are kept in two blocks of ``txbm_slot_bank``, one for each pair
+of segment macros: ``u_half_a`` holds channels 0 to 255 and ``u_half_b`` the
+rest. Each block decodes the channel numbers itself, reads its own entries
+for the request and for S1 of the context pipeline, and selects the row of
+its own macro pair, so only the selected bits pass between the halves.
+Synthesis keeps each block as a module of its own, so that the logic
+optimizer cannot merge the two halves' read trees. With a flat reader, 881
+of the reader's own nets crossed the ``u_seg1``/``u_seg2`` column in the
+placement of run m32.
+
 Pipeline, for a request sampled at edge *k* (the end of cycle n):
 
 .. list-table::

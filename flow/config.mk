@@ -33,7 +33,7 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export SYNTH_UNITS = txbm_host_if txbm_desc_engine txbm_context txbm_page_table txbm_refill txbm_slot_reader txbm_axi_bridge
+export SYNTH_UNITS = txbm_host_if txbm_desc_engine txbm_context txbm_page_table txbm_refill txbm_slot_reader txbm_slot_bank txbm_axi_bridge
 
 # FLOORPLAN
 # The outline is fixed at the one that 52% and 4:1 gave on the RTL of the freeze (doc/floorplan.rst).

@@ -1,7 +1,7 @@
 # FLOORPLAN, WEST TO EAST
 # A region holds the logic of the units listed with it, each unit with the share of its cells that
 # goes there: a fraction, or a range of a register array whose part of that array sets the share.
-# The halves of the slot reader split its status entries as the segment pairs split the channels.
+# Each half of the slot reader is a block of its status entries, for the channels of its segment pair.
 # A column holds macros stacked from the north edge down, each with its orientation. The macro
 # pins are on the west edge, so R0 faces west and MY faces east.
 set ::floorplan_columns {
@@ -11,10 +11,10 @@ set ::floorplan_columns {
   {region channel {u_engine 1.0 u_bridge 1.0 u_pages 1.0 u_refill 1.0}}
   {column {u_fb1 R0}}
   {column {u_seg0 MY}}
-  {region half_a {u_reader {g_entry 0 255}}}
+  {region half_a {u_reader/u_half_a 1.0}}
   {column {u_seg1 R0}}
   {column {u_seg2 MY}}
-  {region half_b {u_reader {g_entry 256 511}}}
+  {region half_b {u_reader/u_half_b 1.0}}
   {column {u_seg3 R0}}
 }
 

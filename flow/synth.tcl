@@ -14,7 +14,7 @@ foreach unit $::env(SYNTH_UNITS) {
 # swap joins it to scan_en. The half bit of a slot reader entry has the stop as a second writer
 # and stays on its enable.
 opt_dff -nosdff {c:$driver$g_channel*} {c:$driver$g_entry*} {c:$driver$g_page*} %u %u {c:$driver$g_entry*.half} %d
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 1 txbm_desc_engine* txbm_slot_reader* txbm_page_table*
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 1 txbm_desc_engine* txbm_slot_reader* txbm_slot_bank* txbm_page_table*
 
 # COARSE AND FINE
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -61,15 +61,19 @@ module txbm_slot_reader #(
   output logic [2:0]                consume_words
 );
 
-  // STATUS ARRAY
-  logic [CHANNELS-1:0][1:0] valid_q;
-  logic [CHANNELS-1:0][5:0] meta0_q;
-  logic [CHANNELS-1:0][5:0] meta1_q;
-  logic [CHANNELS-1:0]      next_row_q;   // row the next word comes from
-  logic [CHANNELS-1:0]      half_q;       // word within that row
-  logic [CHANNELS-1:0]      open_q;       // a frame is open on the slot interface
-  logic [CHANNELS-1:0]      held_q;       // the next frame may not open yet
-  logic [CHANNELS-1:0]      segment_write_row;
+  // STATUS OF THE REQUESTED CHANNEL FROM THE HALVES
+  logic [1:0][1:0]   half_valid;
+  logic [1:0][5:0]   half_meta0;
+  logic [1:0][5:0]   half_meta1;
+  logic [1:0]        half_next_row;
+  logic [1:0]        half_half;
+  logic [1:0]        half_open;
+  logic [1:0]        half_held;
+  logic [1:0]        half_s1_write_row;
+  logic [1:0]        half_s1_empty;
+  logic [1:0][1:0]   half_s1_rows;
+  logic [1:0]        half_s1_half;
+  logic [1:0][127:0] half_row;
 
   // N: CAPTURE AT THE PINS
   logic        request_valid_q;
@@ -81,14 +85,10 @@ module txbm_slot_reader #(
   logic        stop_match;
   logic [1:0]  commit_set;
   logic [1:0][5:0] commit_meta_row;
-  logic [31:0] request_high;
-  logic [15:0] request_low;
 
   // N+2: DECISION
   logic        stage_valid;
   logic [8:0]  stage_channel;
-  logic [31:0] stage_high;
-  logic [15:0] stage_low;
   logic [1:0]  stage_row_valid;
   logic [5:0]  stage_meta0;
   logic [5:0]  stage_meta1;
@@ -163,13 +163,6 @@ module txbm_slot_reader #(
   assign commit_meta_row[0] = commit_row ? commit_meta_other : commit_meta;
   assign commit_meta_row[1] = commit_row ? commit_meta : commit_meta_other;
 
-  always_comb begin
-    request_high = '0;
-    request_low = '0;
-    request_high[request_channel_q[8:4]] = 1'b1;
-    request_low[request_channel_q[3:0]] = 1'b1;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -180,8 +173,6 @@ module txbm_slot_reader #(
     end
   end
 
-  // The entry is read as an AND-OR tree on the decoded channel, which is shallower and
-  // smaller than a tree of multiplexers.
   logic [1:0] entry_valid;
   logic [5:0] entry_meta0;
   logic [5:0] entry_meta1;
@@ -190,33 +181,18 @@ module txbm_slot_reader #(
   logic       entry_open;
   logic       entry_held;
 
-  always_comb begin
-    entry_valid = '0;
-    entry_meta0 = '0;
-    entry_meta1 = '0;
-    entry_next_row = 1'b0;
-    entry_half = 1'b0;
-    entry_open = 1'b0;
-    entry_held = 1'b0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (request_high[channel / 16] && request_low[channel % 16]) begin
-        entry_valid = entry_valid | valid_q[channel];
-        entry_meta0 = entry_meta0 | meta0_q[channel];
-        entry_meta1 = entry_meta1 | meta1_q[channel];
-        entry_next_row = entry_next_row | next_row_q[channel];
-        entry_half = entry_half | half_q[channel];
-        entry_open = entry_open | open_q[channel];
-        entry_held = entry_held | held_q[channel];
-      end
-    end
-  end
+  assign entry_valid = half_valid[0] | half_valid[1];
+  assign entry_meta0 = half_meta0[0] | half_meta0[1];
+  assign entry_meta1 = half_meta1[0] | half_meta1[1];
+  assign entry_next_row = |half_next_row;
+  assign entry_half = |half_half;
+  assign entry_open = |half_open;
+  assign entry_held = |half_held;
 
   // Refill sets committed at the end of this cycle are merged, because the array read misses them.
   // A stop clear at the same edge is merged too, and wins.
   always_ff @(posedge clk) begin
     stage_channel <= request_channel_q;
-    stage_high <= request_high;
-    stage_low <= request_low;
     stage_row_valid[0] <= !stop_match && (entry_valid[0] || (commit_match && commit_set[0]));
     stage_row_valid[1] <= !stop_match && (entry_valid[1] || (commit_match && commit_set[1]));
     stage_meta0 <= (commit_match && commit_set[0]) ? commit_meta_row[0] : entry_meta0;
@@ -297,123 +273,98 @@ module txbm_slot_reader #(
   assign word_eop = row_eop && row_end;
   assign rows_left = 2'(row_valid[0]) + 2'(row_valid[1]) - 2'(consume);
 
-  // WRITE-BACK
-  logic [CHANNELS-1:0] writeback_hit;
-  logic [CHANNELS-1:0][1:0] row_clear;
-  logic [CHANNELS-1:0][1:0] row_set;
-  logic [31:0] commit_high;
-  logic [15:0] commit_low;
-  logic [31:0] stop_high;
-  logic [15:0] stop_low;
-  logic [31:0] start_high;
-  logic [15:0] start_low;
+  // STATUS HALVES
+  // Each half holds the entries of the channels whose segments its pair of macros keeps and reads
+  // them on its own, so that only the selected bits pass between the halves. CHANNELS is 384 to
+  // 512, so both halves exist.
+  localparam int COUNT_B = CHANNELS - 256;
 
-  always_comb begin
-    commit_high = '0;
-    commit_low = '0;
-    stop_high = '0;
-    stop_low = '0;
-    commit_high[commit_channel[8:4]] = 1'b1;
-    commit_low[commit_channel[3:0]] = 1'b1;
-    stop_high[stop_channel[8:4]] = stop_valid;
-    stop_low[stop_channel[3:0]] = 1'b1;
-    start_high = '0;
-    start_low = '0;
-    start_high[start_channel[8:4]] = start_valid;
-    start_low[start_channel[3:0]] = 1'b1;
-  end
+  txbm_slot_bank #(
+    .FIRST (0),
+    .COUNT (256)
+  ) u_half_a (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request_channel (request_channel_q),
+    .entry_valid     (half_valid[0]),
+    .entry_meta0     (half_meta0[0]),
+    .entry_meta1     (half_meta1[0]),
+    .entry_next_row  (half_next_row[0]),
+    .entry_half      (half_half[0]),
+    .entry_open      (half_open[0]),
+    .entry_held      (half_held[0]),
+    .stage_valid     (stage_valid),
+    .consume         (consume),
+    .stage_next_row  (stage_next_row),
+    .new_next_row    (new_next_row),
+    .new_open        (new_open),
+    .new_half        (new_half),
+    .commit_valid    (commit_valid),
+    .commit_channel  (commit_channel),
+    .commit_set      (commit_set),
+    .commit_meta_row (commit_meta_row),
+    .stop_valid      (stop_valid),
+    .stop_channel    (stop_channel),
+    .start_valid     (start_valid),
+    .start_hold      (start_hold),
+    .start_channel   (start_channel),
+    .segment_free    (segment_free[255:0]),
+    .segment_empty   (segment_empty[255:0]),
+    .s1_channel      (s1_channel),
+    .s1_write_row    (half_s1_write_row[0]),
+    .s1_empty        (half_s1_empty[0]),
+    .s1_rows         (half_s1_rows[0]),
+    .s1_half         (half_s1_half[0]),
+    .row_select      (read_macro_q[0]),
+    .segment_data    (segment_data[1:0]),
+    .row_data        (half_row[0])
+  );
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_entry
-    logic stop_hit;
+  txbm_slot_bank #(
+    .FIRST (256),
+    .COUNT (COUNT_B)
+  ) u_half_b (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request_channel (request_channel_q),
+    .entry_valid     (half_valid[1]),
+    .entry_meta0     (half_meta0[1]),
+    .entry_meta1     (half_meta1[1]),
+    .entry_next_row  (half_next_row[1]),
+    .entry_half      (half_half[1]),
+    .entry_open      (half_open[1]),
+    .entry_held      (half_held[1]),
+    .stage_valid     (stage_valid),
+    .consume         (consume),
+    .stage_next_row  (stage_next_row),
+    .new_next_row    (new_next_row),
+    .new_open        (new_open),
+    .new_half        (new_half),
+    .commit_valid    (commit_valid),
+    .commit_channel  (commit_channel),
+    .commit_set      (commit_set),
+    .commit_meta_row (commit_meta_row),
+    .stop_valid      (stop_valid),
+    .stop_channel    (stop_channel),
+    .start_valid     (start_valid),
+    .start_hold      (start_hold),
+    .start_channel   (start_channel),
+    .segment_free    (segment_free[CHANNELS-1:256]),
+    .segment_empty   (segment_empty[CHANNELS-1:256]),
+    .s1_channel      (s1_channel),
+    .s1_write_row    (half_s1_write_row[1]),
+    .s1_empty        (half_s1_empty[1]),
+    .s1_rows         (half_s1_rows[1]),
+    .s1_half         (half_s1_half[1]),
+    .row_select      (read_macro_q[0]),
+    .segment_data    (segment_data[3:2]),
+    .row_data        (half_row[1])
+  );
 
-    assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
-    assign writeback_hit[channel] = stage_valid && stage_high[channel / 16] && stage_low[channel % 16];
-    assign row_clear[channel][0] = writeback_hit[channel] && consume && !stage_next_row;
-    assign row_clear[channel][1] = writeback_hit[channel] && consume && stage_next_row;
-    assign row_set[channel][0] = commit_valid && commit_high[channel / 16] && commit_low[channel % 16] && commit_set[0];
-    assign row_set[channel][1] = commit_valid && commit_high[channel / 16] && commit_low[channel % 16] && commit_set[1];
-
-    // Clear wins: a forwarded row can be consumed in the cycle of its own set.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q[channel] <= '0;
-      end else begin
-        valid_q[channel] <= (valid_q[channel] | row_set[channel]) & ~row_clear[channel] & ~{2{stop_hit}};
-      end
-    end
-
-    logic next_row;
-    logic half;
-    logic open;
-    logic [5:0] meta0;
-    logic [5:0] meta1;
-
-    always_ff @(posedge clk) begin
-      if (writeback_hit[channel] || !rst_n) begin
-        next_row <= new_next_row;
-        open <= rst_n && new_open;
-      end
-    end
-
-    // The engine alone writes the held bit, and a stop clears it.
-    always_ff @(posedge clk) begin
-      if (!rst_n || stop_hit) begin
-        held_q[channel] <= 1'b0;
-      end else if (start_high[channel / 16] && start_low[channel % 16]) begin
-        held_q[channel] <= start_hold;
-      end
-    end
-
-    // The half bit has a second writer, the stop, so it sits outside the clock gate.
-    always_ff @(posedge clk) begin
-      if (!rst_n || stop_hit) begin
-        half <= 1'b0;
-      end else if (writeback_hit[channel]) begin
-        half <= new_half;
-      end
-    end
-
-    assign next_row_q[channel] = next_row;
-    assign half_q[channel] = half;
-    assign open_q[channel] = open;
-
-    always_ff @(posedge clk) begin
-      if (row_set[channel][0]) begin
-        meta0 <= commit_meta_row[0];
-      end
-      if (row_set[channel][1]) begin
-        meta1 <= commit_meta_row[1];
-      end
-    end
-
-    assign meta0_q[channel] = meta0;
-    assign meta1_q[channel] = meta1;
-
-    assign segment_free[channel] = !(valid_q[channel][0] && valid_q[channel][1]);
-    assign segment_write_row[channel] = next_row_q[channel] ^ valid_q[channel][next_row_q[channel]];
-    assign segment_empty[channel] = !(valid_q[channel][0] || valid_q[channel][1]);
-  end
-
-  // STATUS OF THE CHANNEL IN S1
-  // A channel number at or above CHANNELS selects nothing and reads zero.
-  logic [511:0] s1_decoded;
-  logic [CHANNELS-1:0] s1_hit;
-
-  assign s1_decoded = txbm_pkg::channel_decode(s1_channel);
-  assign s1_hit = s1_decoded[CHANNELS-1:0];
-
-  always_comb begin
-    s1_write_row = 1'b0;
-    s1_empty = 1'b0;
-    s1_rows = '0;
-    s1_half = 1'b0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      s1_write_row = s1_write_row | (segment_write_row[channel] & s1_hit[channel]);
-      s1_empty = s1_empty | (segment_empty[channel] & s1_hit[channel]);
-      s1_rows = s1_rows | (valid_q[channel] & {2{s1_hit[channel]}});
-      s1_half = s1_half | (half_q[channel] & s1_hit[channel]);
-    end
-  end
+  assign s1_write_row = |half_s1_write_row;
+  assign s1_empty = |half_s1_empty;
+  assign s1_rows = half_s1_rows[0] | half_s1_rows[1];
+  assign s1_half = |half_s1_half;
 
   // SEGMENT READ
   // The current row is read for every accepted request, so the enable needs no decision.
@@ -473,7 +424,7 @@ module txbm_slot_reader #(
   );
 
   always_ff @(posedge row_clock) begin
-    row_q <= segment_data[read_macro_q];
+    row_q <= half_row[read_macro_q[1]];
   end
 
   // N+4: WORD SELECT AND MASK
@@ -522,5 +473,228 @@ module txbm_slot_reader #(
       slot_rsp_bytes <= p4_bytes;
     end
   end
+
+endmodule
+
+// Status entries of one half of the channels, with their reads and their pair of segment macros.
+module txbm_slot_bank #(
+  parameter int FIRST = 0,
+  parameter int COUNT = 256
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // ENTRY READ IN N+1
+  input  logic [8:0]            request_channel,
+  output logic [1:0]            entry_valid,
+  output logic [5:0]            entry_meta0,
+  output logic [5:0]            entry_meta1,
+  output logic                  entry_next_row,
+  output logic                  entry_half,
+  output logic                  entry_open,
+  output logic                  entry_held,
+
+  // WRITE-BACK OF THE DECISION IN N+2
+  input  logic                  stage_valid,
+  input  logic                  consume,
+  input  logic                  stage_next_row,
+  input  logic                  new_next_row,
+  input  logic                  new_open,
+  input  logic                  new_half,
+
+  // COMMITS, STOPS AND FRAME STARTS
+  input  logic                  commit_valid,
+  input  logic [8:0]            commit_channel,
+  input  logic [1:0]            commit_set,
+  input  logic [1:0][5:0]       commit_meta_row,
+  input  logic                  stop_valid,
+  input  logic [8:0]            stop_channel,
+  input  logic                  start_valid,
+  input  logic                  start_hold,
+  input  logic [8:0]            start_channel,
+
+  // STATUS
+  output logic [COUNT-1:0]      segment_free,
+  output logic [COUNT-1:0]      segment_empty,
+  input  logic [8:0]            s1_channel,
+  output logic                  s1_write_row,
+  output logic                  s1_empty,
+  output logic [1:0]            s1_rows,
+  output logic                  s1_half,
+
+  // SEGMENT ROW
+  input  logic                  row_select,
+  input  logic [1:0][127:0]     segment_data,
+  output logic [127:0]          row_data
+);
+
+  // STATUS ARRAY
+  logic [COUNT-1:0][1:0] valid_q;
+  logic [COUNT-1:0][5:0] meta0_q;
+  logic [COUNT-1:0][5:0] meta1_q;
+  logic [COUNT-1:0]      next_row_q;   // row the next word comes from
+  logic [COUNT-1:0]      half_q;       // word within that row
+  logic [COUNT-1:0]      open_q;       // a frame is open on the slot interface
+  logic [COUNT-1:0]      held_q;       // the next frame may not open yet
+  logic [COUNT-1:0]      segment_write_row;
+
+  // DECODERS
+  logic [31:0] request_high;
+  logic [15:0] request_low;
+  logic [31:0] stage_high;
+  logic [15:0] stage_low;
+  logic [31:0] commit_high;
+  logic [15:0] commit_low;
+  logic [31:0] stop_high;
+  logic [15:0] stop_low;
+  logic [31:0] start_high;
+  logic [15:0] start_low;
+
+  always_comb begin
+    request_high = '0;
+    request_low = '0;
+    request_high[request_channel[8:4]] = 1'b1;
+    request_low[request_channel[3:0]] = 1'b1;
+    commit_high = '0;
+    commit_low = '0;
+    commit_high[commit_channel[8:4]] = 1'b1;
+    commit_low[commit_channel[3:0]] = 1'b1;
+    stop_high = '0;
+    stop_low = '0;
+    stop_high[stop_channel[8:4]] = stop_valid;
+    stop_low[stop_channel[3:0]] = 1'b1;
+    start_high = '0;
+    start_low = '0;
+    start_high[start_channel[8:4]] = start_valid;
+    start_low[start_channel[3:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_high <= request_high;
+    stage_low <= request_low;
+  end
+
+  // ENTRY READ
+  // An AND-OR tree on the decoded channel, which is shallower and smaller than a tree of
+  // multiplexers.
+  always_comb begin
+    entry_valid = '0;
+    entry_meta0 = '0;
+    entry_meta1 = '0;
+    entry_next_row = 1'b0;
+    entry_half = 1'b0;
+    entry_open = 1'b0;
+    entry_held = 1'b0;
+    for (int index = 0; index < COUNT; index++) begin
+      if (request_high[(FIRST + index) / 16] && request_low[(FIRST + index) % 16]) begin
+        entry_valid = entry_valid | valid_q[index];
+        entry_meta0 = entry_meta0 | meta0_q[index];
+        entry_meta1 = entry_meta1 | meta1_q[index];
+        entry_next_row = entry_next_row | next_row_q[index];
+        entry_half = entry_half | half_q[index];
+        entry_open = entry_open | open_q[index];
+        entry_held = entry_held | held_q[index];
+      end
+    end
+  end
+
+  // ENTRIES
+  for (genvar channel = FIRST; channel < FIRST + COUNT; channel++) begin : g_entry
+    localparam int INDEX = channel - FIRST;
+
+    logic stop_hit;
+    logic writeback_hit;
+    logic [1:0] row_clear;
+    logic [1:0] row_set;
+
+    assign stop_hit = stop_high[channel / 16] && stop_low[channel % 16];
+    assign writeback_hit = stage_valid && stage_high[channel / 16] && stage_low[channel % 16];
+    assign row_clear[0] = writeback_hit && consume && !stage_next_row;
+    assign row_clear[1] = writeback_hit && consume && stage_next_row;
+    assign row_set[0] = commit_valid && commit_high[channel / 16] && commit_low[channel % 16] && commit_set[0];
+    assign row_set[1] = commit_valid && commit_high[channel / 16] && commit_low[channel % 16] && commit_set[1];
+
+    // Clear wins: a forwarded row can be consumed in the cycle of its own set.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q[INDEX] <= '0;
+      end else begin
+        valid_q[INDEX] <= (valid_q[INDEX] | row_set) & ~row_clear & ~{2{stop_hit}};
+      end
+    end
+
+    logic next_row;
+    logic half;
+    logic open;
+    logic [5:0] meta0;
+    logic [5:0] meta1;
+
+    always_ff @(posedge clk) begin
+      if (writeback_hit || !rst_n) begin
+        next_row <= new_next_row;
+        open <= rst_n && new_open;
+      end
+    end
+
+    // The engine alone writes the held bit, and a stop clears it.
+    always_ff @(posedge clk) begin
+      if (!rst_n || stop_hit) begin
+        held_q[INDEX] <= 1'b0;
+      end else if (start_high[channel / 16] && start_low[channel % 16]) begin
+        held_q[INDEX] <= start_hold;
+      end
+    end
+
+    // The half bit has a second writer, the stop, so it sits outside the clock gate.
+    always_ff @(posedge clk) begin
+      if (!rst_n || stop_hit) begin
+        half <= 1'b0;
+      end else if (writeback_hit) begin
+        half <= new_half;
+      end
+    end
+
+    assign next_row_q[INDEX] = next_row;
+    assign half_q[INDEX] = half;
+    assign open_q[INDEX] = open;
+
+    always_ff @(posedge clk) begin
+      if (row_set[0]) begin
+        meta0 <= commit_meta_row[0];
+      end
+      if (row_set[1]) begin
+        meta1 <= commit_meta_row[1];
+      end
+    end
+
+    assign meta0_q[INDEX] = meta0;
+    assign meta1_q[INDEX] = meta1;
+
+    assign segment_free[INDEX] = !(valid_q[INDEX][0] && valid_q[INDEX][1]);
+    assign segment_write_row[INDEX] = next_row_q[INDEX] ^ valid_q[INDEX][next_row_q[INDEX]];
+    assign segment_empty[INDEX] = !(valid_q[INDEX][0] || valid_q[INDEX][1]);
+  end
+
+  // STATUS OF THE CHANNEL IN S1
+  // A channel number at or above CHANNELS selects nothing and reads zero.
+  logic [511:0] s1_decoded;
+
+  assign s1_decoded = txbm_pkg::channel_decode(s1_channel);
+
+  always_comb begin
+    s1_write_row = 1'b0;
+    s1_empty = 1'b0;
+    s1_rows = '0;
+    s1_half = 1'b0;
+    for (int index = 0; index < COUNT; index++) begin
+      s1_write_row = s1_write_row | (segment_write_row[index] & s1_decoded[FIRST + index]);
+      s1_empty = s1_empty | (segment_empty[index] & s1_decoded[FIRST + index]);
+      s1_rows = s1_rows | (valid_q[index] & {2{s1_decoded[FIRST + index]}});
+      s1_half = s1_half | (half_q[index] & s1_decoded[FIRST + index]);
+    end
+  end
+
+  // SEGMENT ROW
+  assign row_data = row_select ? segment_data[1] : segment_data[0];
 
 endmodule

@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 set regions {
   host    {u_ctx0 u_fb0}  {u_host u_context}                   {}
   channel {u_fb0 u_fb1}   {u_engine u_pages u_refill u_bridge} {}
-  half_a  {u_seg0 u_seg1} {u_reader}                           {0 255}
-  half_b  {u_seg2 u_seg3} {u_reader}                           {256 511}
+  half_a  {u_seg0 u_seg1} {u_reader}                           u_half_a
+  half_b  {u_seg2 u_seg3} {u_reader}                           u_half_b
 }
 set play [expr {round([$block getDbUnitsPerMicron])}]
 foreach {region edges units entries} $regions {
@@ -47,11 +47,7 @@ foreach {region edges units entries} $regions {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {![regexp {^(u_\w+)/} $inst_name -> unit] || $unit ni $units} continue
-    if {$entries ne ""} {
-      if {![regexp {^u_reader/g_entry\\?\[(\d+)\\?\]} $inst_name -> index]} continue
-      lassign $entries first last
-      if {$index < $first || $index > $last} continue
-    }
+    if {$entries ne "" && ![string match "u_reader/$entries/*" $inst_name]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set inside [expr {$x >= $region_west - $play && $x <= $region_east + $play}]
