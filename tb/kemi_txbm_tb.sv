@@ -1096,6 +1096,13 @@ module kemi_txbm_tb;
              shifts, lengths[4], lengths[5], lengths[6]);
   endtask
 
+  function automatic int channels_started(int list [$]);
+    int count = 0;
+    foreach (list[i])
+      count += slot_started[list[i]];
+    return count;
+  endfunction
+
   task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1, bit one_word_rows = 0);
     logic [39:0] heads [$];
     real supply = 0.0;
@@ -1156,7 +1163,7 @@ module kemi_txbm_tb;
     // Late channel
     if (late >= 0) begin
       limit = $realtime + 8000.0 * core_period;
-      while (started_channels < list.size() - 1) begin
+      while (channels_started(list) < list.size() - 1) begin
         cycles(1);
         give_up_after(limit, "the three channels to send data");
       end
@@ -1172,7 +1179,7 @@ module kemi_txbm_tb;
 
     // Promise start
     limit = $realtime + 8000.0 * core_period;
-    while (started_channels < list.size()) begin
+    while (channels_started(list) < list.size()) begin
       cycles(1);
       give_up_after(limit, "the four channels to send data");
     end
@@ -1281,6 +1288,10 @@ module kemi_txbm_tb;
   // their pages with plain operations, more of them than it can pick, so every group has an
   // eligible channel for a while. The copies of channel 292 are urgent and must come first, so no
   // request may find its word missing once that word has landed 160 cycles or more before.
+  // Its frames of 332 bytes end in a row of two words, so that frame ends, whose copies have the
+  // tightest bound, come every 332 cycles here and beside the once-urgent channels after it.
+  localparam int DISCARD_FRAME = 332;
+
   task automatic limit_beside_discards(int previous [$], int channel, int waves);
     int held [$];
     int first;
@@ -1304,7 +1315,7 @@ module kemi_txbm_tb;
     host_latency_floor = -1.0;
     reg_write(REG_CLASS0 + 2, 32'h0000_0206);   // depth 6, 128-byte chunks
     reg_write(REG_DEEP_LIMIT, 32'd127);
-    setup(channel, 1, restart_chain(channel, 4 + 2 * waves, 1518), 1, 0, 0, 1);
+    setup(channel, 1, restart_chain(channel, 14 + 14 * waves, DISCARD_FRAME), 1, 0, 0, 1);
     first = restart_first[channel];
     calendar_round_robin('{channel}, 8);
     calendar_on = 1;
@@ -1564,6 +1575,26 @@ module kemi_txbm_tb;
              gaps_missed[8], gaps_missed[9], gaps_missed[10], gaps_missed[11], gaps_missed[12]);
     $display("limit at drawn gaps: slowest read answered after %0.0f cycles", host_delay_worst / core_period);
     check_full_rate("limit at drawn gaps");
+  endtask
+
+  // A LATE CHANNEL'S FIRST FRAME
+  // The case of limit_first_frame with a short window: channel 277 is set up under load, its
+  // first read returns early and its second after the full latency, and its first frame must
+  // not underrun once its first word has been sent.
+  task automatic limit_late_channel(int previous [$]);
+    real limit;
+
+    foreach (previous[i])
+      stop(previous[i]);
+    calendar_on = 0;
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads of the stopped channels to end");
+    end
+    cycles(200);
+    host_delay_worst = 0.0;
+    run_limit_from_start('{6, 277, 82, 152}, 760, 240, 1000, 277);
   endtask
 
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
@@ -2750,6 +2781,55 @@ module kemi_txbm_tb;
       fail($sformatf("fabric reset: channel %0d frame cut at byte 64 of page 97 has outcome %0d at word %0d and FRAME_DONE %0d, next frame FRAME_DONE %0d; expected abort at word 8 and lost, then not lost",
                      high_page_channel, frame_outcome[high_page_channel][0], frame_abort_word[high_page_channel][0], frame_done[high_page_channel][0],
                      frame_done[high_page_channel][1]));
+
+    reset_across_fetch();
+  endtask
+
+  // RESET ACROSS A FETCH DECISION
+  // A depth-2 channel with 32-byte chunks reads a 96-byte frame in three reads. The first returns
+  // at once and the second after 600 ns, so the third is decided once the first read's page is
+  // freed, while the second is outstanding. The fabric is reset 6 to 25 ns after the first read's
+  // last beat, one channel a nanosecond, so that the reset reaches the core in every cycle around
+  // that decision. The second read is lost, so the frame must abort at word 4 with FRAME_DONE lost,
+  // whatever becomes of the third, and the next frame, whose header the third read carries, must
+  // be sent whole.
+  task automatic reset_across_fetch();
+    int list [$];
+    real limit;
+
+    host_latency = 300.0;
+    reg_write(REG_CLASS0 + 4, 32'h0000_0002);   // depth 2, 32-byte chunks
+    for (int k = 0; k < 20; k++) begin
+      int channel = 270 + k;
+      longint unsigned line;
+
+      start_chain(channel, region(channel, 0));
+      add_frame(channel, 96);
+      add_frame(channel, 40);
+      line = longint'(frame_address[channel][0][39:4]);
+      host_line_latency[line] = 20.0;
+      host_line_latency[line + 1] = 20.0;
+      host_line_latency[line + 3] = 600.0;
+      setup(channel, 4, frame_address[channel][0], 1, 0);
+      limit = $realtime + 2000.0;
+      while (bursts[channel].size() == 0 || !bursts[channel][0].landed) begin
+        @(posedge clk_fabric);
+        give_up_after(limit, $sformatf("the first read of channel %0d", channel));
+      end
+      #(6.0 + real'(k));
+      fabric_reset_pulse();
+      cycles(60);
+      list.push_back(channel);
+    end
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    finish_drained();
+    foreach (list[i])
+      if (frame_outcome[list[i]][0] != ABORTED || frame_abort_word[list[i]][0] != 4 || frame_done[list[i]][0] != 2
+          || frame_outcome[list[i]][1] != DELIVERED || frame_done[list[i]][1] != 1)
+        fail($sformatf("fabric reset: channel %0d reset %0d ns after its first read, frame with its second read lost has outcome %0d at word %0d and FRAME_DONE %0d, next frame outcome %0d and FRAME_DONE %0d; expected abort at word 4 and lost, then delivered",
+                       list[i], 6 + i, frame_outcome[list[i]][0], frame_abort_word[list[i]][0], frame_done[list[i]][0],
+                       frame_outcome[list[i]][1], frame_done[list[i]][1]));
   endtask
 
   // TWO LOST READS OF ONE FRAME
@@ -3929,11 +4009,13 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "limit", "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
+      "limit": watchdog_ns = 48000.0;
+      "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
       "lost_twice_reset", "lost_twice_error", "limit_first_frame": watchdog_ns = 60000.0;
       "limit_one_group": watchdog_ns = 80000.0;
+      "fabric_reset": watchdog_ns = 40000.0;
       default: watchdog_ns = test_name.substr(0, 9) == "class_row_" ? 60000.0 : 30000.0;
     endcase
     case (test_name)
@@ -3945,6 +4027,7 @@ module kemi_txbm_tb;
         limit_beside_discards('{60, 200, 314, 350}, 292, 1);
         limit_beside_urgent_once(292, 8);
         limit_drawn_gaps('{40, 170, 230, 340}, 4000);
+        limit_late_channel('{40, 170, 230, 340});
       end
       "underrun": run_underrun();
       "landing": run_landing();
