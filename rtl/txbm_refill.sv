@@ -163,6 +163,8 @@ module txbm_refill #(
   logic        pick;
   logic [8:0]  pick_channel;
   logic [3:0]  credits_used;
+  logic [7:0]  recent_valid;             // words sent 1 to 8 cycles ago
+  logic [7:0][8:0] recent_channel;
 
   // SHADOW STAGES OF REFILL OPERATIONS
   logic        r2_row;
@@ -224,11 +226,13 @@ module txbm_refill #(
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_q;   // oldest first
   logic [QUEUE_DEPTH-1:0] queue_urgent;
   logic [QUEUE_DEPTH-1:0] queue_end;     // urgent frame end, ahead of other urgent operations
+  logic [QUEUE_DEPTH-1:0] queue_kept;    // sent back from F1 by a frame end, not sent back again
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [2:0]  queue_count;
   logic [ENTRY_BITS-1:0] queue_head;
   logic        queue_head_urgent;
   logic        queue_head_end;
+  logic        queue_head_kept;
   logic        f1_valid;
   logic [8:0]  f1_channel;
   logic        f1_row;
@@ -244,6 +248,7 @@ module txbm_refill #(
   logic        f1_hold;
   logic        f1_urgent;
   logic        f1_end;
+  logic        f1_kept;
   logic        f1_bank;
   logic        f1_go;
   logic        f2_valid;
@@ -482,13 +487,29 @@ module txbm_refill #(
     end
   end
 
+  // An urgent load leaves out the channels sent a word in this cycle or the one before. A row freed
+  // by such a word came after the summary that granted the group. Loaded with it, the channel could
+  // enter the request register a cycle or two early, wait there for its own admission and hold back
+  // an older urgent copy of the group.
+  logic [31:0] fresh_bits;
+
+  always_comb begin
+    fresh_bits = '0;
+    if (next_urgent && consume_valid && consume_channel[8:5] == next_group) begin
+      fresh_bits[consume_channel[4:0]] = 1'b1;
+    end
+    if (next_urgent && recent_valid[0] && recent_channel[0][8:5] == next_group) begin
+      fresh_bits[recent_channel[0][4:0]] = 1'b1;
+    end
+  end
+
   // A stalled group keeps its bits, less those that are no longer eligible.
   always_ff @(posedge clk) begin
     if (group_advance) begin
       next_grant <= group_pick.grant[15:0];
       next_group <= group_pick.index[3:0];
       next_urgent <= urgent_mode;
-      group_bits <= group_request & ~waiting_next;
+      group_bits <= group_request & ~waiting_next & ~fresh_bits;
       group_hurry_bits <= group_hurry_request;
       group_urgent <= next_urgent;
       if (pick && group_again) begin
@@ -779,8 +800,6 @@ module txbm_refill #(
   // limit, is marked urgent. A copy that waited in the queue used to mark a channel requested once
   // a round as well, and the urgent copies of such channels then held back those at the limit.
   // Two words are at least two cycles apart, so the word of the cycle before is not compared.
-  logic [7:0]      recent_valid;         // words sent 1 to 8 cycles ago
-  logic [7:0][8:0] recent_channel;
   logic            consume_again;
 
   always_ff @(posedge clk) begin
@@ -976,19 +995,23 @@ module txbm_refill #(
     queue_head = '0;
     queue_head_urgent = 1'b0;
     queue_head_end = 1'b0;
+    queue_head_kept = 1'b0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       queue_head = queue_head | ({ENTRY_BITS{pop_select[entry]}} & queue_q[entry]);
       queue_head_urgent = queue_head_urgent | (pop_select[entry] && queue_urgent[entry]);
       queue_head_end = queue_head_end | (pop_select[entry] && queue_end[entry]);
+      queue_head_kept = queue_head_kept | (pop_select[entry] && queue_kept[entry]);
     end
   end
 
   // An urgent operation takes F1 ahead of queued plain ones, and from a plain operation of another
   // channel that cannot start its read in this cycle. That operation goes back to the head. A
-  // frame end takes F1 the same way from any operation of another channel but a frame end.
+  // frame end takes F1 the same way from any operation of another channel but a frame end. An
+  // urgent operation is sent back once at most. Frame ends arriving every few cycles would otherwise
+  // send it back each time its bank phase came late.
   assign f1_free = !f1_valid || f1_go;
   assign s3_direct = s3_op && (s3_end ? !queue_first && !queue_same
-                                        && (f1_free || (!f1_end && f1_channel != s3_channel))
+                                        && (f1_free || (!f1_end && !f1_kept && f1_channel != s3_channel))
                              : s3_urgent ? !queue_hurry && !queue_same
                                            && (f1_free || (!f1_urgent && f1_channel != s3_channel))
                                          : f1_free && queue_count == 3'd0);
@@ -1003,6 +1026,7 @@ module txbm_refill #(
       queue_valid <= '0;
       queue_urgent <= '0;
       queue_end <= '0;
+      queue_kept <= '0;
     end else begin
       queue_count <= queue_count + 3'(queue_push || queue_front) - 3'(queue_pop);
       if ((queue_push || queue_front) && !queue_pop) begin
@@ -1014,12 +1038,15 @@ module txbm_refill #(
         if (queue_front) begin
           queue_urgent[entry] <= (entry == 0) ? f1_urgent : queue_marked[entry - 1];
           queue_end[entry] <= (entry == 0) ? 1'b0 : end_marked[entry - 1];
+          queue_kept[entry] <= (entry == 0) ? f1_urgent : queue_kept[entry - 1];
         end else if (queue_push && tail_select[entry]) begin
           queue_urgent[entry] <= s3_urgent;
           queue_end[entry] <= s3_end;
+          queue_kept[entry] <= 1'b0;
         end else if (queue_pop && pop_above[entry]) begin
           queue_urgent[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : queue_marked[entry + 1];
           queue_end[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : end_marked[entry + 1];
+          queue_kept[entry] <= (entry == QUEUE_DEPTH - 1) ? 1'b0 : queue_kept[entry + 1];
         end else begin
           queue_urgent[entry] <= queue_marked[entry];
           queue_end[entry] <= end_marked[entry];
@@ -1041,9 +1068,18 @@ module txbm_refill #(
   end
 
   // F1: FRAME-BUFFER READ IN THE REFILL PHASE
-  // A read waits while the previous one is still in F2, so F3 is always free when data arrives.
+  // A read waits while the previous one is still in F2, unless the slot read takes a macro in this
+  // cycle. Slot reads are at least two cycles apart, so the previous one writes in the next cycle
+  // and F3 is free when this read's data arrives. Back to back, the two reads use both banks.
+  // A plain read also waits while the urgent operation in S3 takes F1 from it, so that operation
+  // does not find F2 full. An urgent read does not wait for a frame end, because a run of frame
+  // ends of the other channels would then hold it back in every cycle.
+  logic        f1_yield;
+
+  assign f1_yield = !f1_urgent && f1_channel != s3_channel && !queue_same
+                 && (s3_end ? !queue_first : s3_urgent && !queue_hurry);
   assign f1_bank = f1_buffer_row[0] ^ f1_page[0];
-  assign f1_go = f1_valid && !f2_valid && (f1_kind != KIND_COPY || f1_bank != phase);
+  assign f1_go = f1_valid && !f1_yield && (!f2_valid || |segment_read) && (f1_kind != KIND_COPY || f1_bank != phase);
   assign fetch_valid = f1_go && f1_kind == KIND_COPY;
   assign fetch_address = {f1_page, f1_buffer_row[1]};
 
@@ -1063,11 +1099,13 @@ module txbm_refill #(
        f1_release, f1_hold} <= s3_entry;
       f1_urgent <= s3_urgent;
       f1_end <= s3_end;
+      f1_kept <= 1'b0;
     end else if (f1_free) begin
       {f1_channel, f1_row, f1_page, f1_buffer_row, f1_half, f1_kind, f1_meta, f1_first_row, f1_double, f1_meta_other,
        f1_release, f1_hold} <= queue_head;
       f1_urgent <= queue_head_urgent;
       f1_end <= queue_head_end;
+      f1_kept <= queue_head_kept;
     end
   end
 
