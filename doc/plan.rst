@@ -292,8 +292,10 @@ A channel is eligible for a copy when its head page holds landed data (or an
 abort marker) not yet copied and its segment has room for the copy (section
 Rows held). A two-level round-robin pick over 16 groups of 32 channels runs
 in four registered stages, so it can pick every cycle. The copy pipeline
-accepts one copy every two cycles. That moves 8 bytes a cycle, twice the
-4 bytes a cycle that the slot rate takes.
+starts a frame-buffer read every two cycles, or in two consecutive cycles
+on the two banks when a slot read falls in the second. One copy every two
+cycles moves 8 bytes a cycle, twice the 4 bytes a cycle that the slot rate
+takes.
 
 A copy reads the channel's head through the context pipeline, reads the
 256-bit frame-buffer row in the refill's bank phase, writes one 128-bit half
@@ -302,7 +304,7 @@ no other copy of the channel is in flight and both halves of the row have
 landed, the copy moves both halves in one cycle, one into each segment row
 (a double copy). When the page's last half has been copied, the page is
 freed and the head advances in the same context operation. A copy takes 11
-to 14 cycles from the cycle in which its channel becomes eligible to its
+to 13 cycles from the cycle in which its channel becomes eligible to its
 commit when nothing else waits (section Per-channel limit).
 
 Rows held
@@ -422,6 +424,14 @@ Urgent copies come first at every step where copies wait:
   channels, and the channel stage picks among them as usual. A plain grant
   loads every eligible channel of its group and marks the urgent ones, so
   an urgent channel picked from it is still requested as urgent.
+* An urgent load leaves out the channels that the reader sent a word in
+  that cycle or the cycle before. A row freed by such a word came after the
+  summary that granted the group, so the channel would otherwise enter the
+  request register before *E* + 4 (section Per-channel limit). The pointer
+  then picked it ahead of the older urgent channel that the grant was for,
+  and while it waited for its own admission it held that channel back. With
+  the channels of a group eligible in turn this repeated in every round
+  (``test=limit_one_group``, two groups).
 * An urgent pick replaces a plain request that waits in the request
   register and is not admitted in that cycle. The plain channel is not busy
   yet, so it stays eligible and is picked again later.
@@ -447,7 +457,20 @@ Urgent copies come first at every step where copies wait:
 * A frame end leaving S3 goes straight into F1 under the same rule, with
   frame ends in place of urgent operations. It also sends an urgent
   operation of another channel back from F1 when that operation does not
-  start its read in that cycle, and the operation keeps its urgent mark.
+  start its read in that cycle, but only once: an operation that a frame
+  end has sent back is marked and stays in F1 the next time. Frame ends of
+  three other channels a few cycles apart could otherwise send it back each
+  time its bank phase came late, past the bound inside a frame.
+* A plain operation in F1 that the urgent operation in S3 sends back does
+  not start its read in that cycle. Otherwise the urgent operation would
+  find F2 full and wait one or two more cycles. An urgent operation that a
+  frame end sends back still starts when it can, because frame ends in a
+  row would otherwise hold it in F1.
+* F1 starts a read while F2 is empty, or while F2 holds the read before it
+  and a slot read takes a segment macro in that cycle. Slot reads are at
+  least two cycles apart, so the read in F2 writes in the next cycle and F3
+  is free when the new data arrives. Two reads back to back use both
+  banks.
 
 Per-channel limit
 -----------------
@@ -498,24 +521,26 @@ context pipeline:
      - the context pipeline admits the request
    * - *E* + 5 to *E* + 7
      - S1 to S3
-   * - *E* + 8 to *E* + 10
+   * - *E* + 8 to *E* + 9
      - F1 starts the frame-buffer read: the copy is in F1 at *E* + 8 by the
-       queue and F1 rules, F2 can hold a copy that started in *E* + 7, and
-       the bank phase can cost one more cycle
-   * - up to *E* + 11
+       queue and F1 rules, a plain read yields F1 to it, and the bank phase
+       can cost one more cycle
+   * - up to *E* + 10
      - F2
-   * - up to *E* + 13
+   * - up to *E* + 12
      - F3, one cycle more when the slot read holds the segment macro
-   * - *E* + 11 to *E* + 14
+   * - *E* + 11 to *E* + 13
      - F4, the commit
 
-The loop therefore takes at most 14 cycles when nothing waits ahead of it.
+The loop therefore takes at most 13 cycles when nothing waits ahead of it.
 Two things can add to it:
 
-* Each older urgent copy ahead of it in F1 adds up to 3 cycles, one start of
-  F1 every two cycles plus the bank phase. A plain copy that an urgent copy
-  has sent back from F1 to the queue can hold the fifth credit until F1
-  takes the next operation, which the same 3 cycles cover.
+* Each older urgent copy ahead of it in F1 adds 1 to 3 cycles. Reads on one
+  bank start at least 2 cycles apart. Reads on the two banks start 1 cycle
+  apart when a slot read falls in the second cycle and 3 cycles apart
+  otherwise. A plain copy that an urgent copy has sent back from F1 to the
+  queue can hold the fifth credit until F1 takes the next operation, which
+  the same cycles cover.
 * The admission wait *W*, from *E* + 4 to the admission. The context
   pipeline admits nothing for a channel in S1 to S4 or with a posted write.
   From *E* + 1 an engine operation of the channel yields until the copy is
@@ -551,26 +576,29 @@ a drop. For a copy that becomes eligible in *E*:
   cycles after the first copy of its channel, which has committed before
   the second reaches F1.
 * Copies reach F1 four cycles after their admission, in admission order
-  unless a frame end passes them. The first of a run of copies can wait 2
-  cycles (a plain read in F2 and the bank phase) and each later one starts
-  3 cycles after the one before.
+  unless a frame end passes them. Four channels at the limit put a slot
+  read in every other cycle. A run of reads on alternating banks therefore
+  starts 1 and 3 cycles apart in turn, so F1 keeps up with copies that
+  arrive 2 cycles apart. A copy whose F3 falls on a slot read commits one
+  cycle later.
 
 A group with two urgent grants on their way is not granted again until
 the older one has been in the request register for a cycle. A copy
 therefore enters the register no earlier than 4 cycles after the copy
-before the last one of its group.
+before the last one of its group. It also enters no earlier than *E* + 4,
+because an urgent load leaves out a channel whose row was freed in that
+cycle or the cycle before (section Urgent copies).
 
 We counted every placement of the other three channels' eligibility
 cycles, every admission wait of 0 to 2 cycles, every order of picks and
-every placement of the four channels in groups of 32
-(``model/copy_loop_bound.py``). The groups change no loop. Without frame
-ends (below) the longest loop is 19 cycles, and with waits of up to 3 cycles
-it would be 25. It comes when
-copies of the other three channels became eligible 6, 4 and 2 cycles before
-the copy, one of them waited 2 cycles, and F1 starts the four of them 3
-cycles apart behind a plain read. Every copy is admitted at most 6 cycles
-after it became eligible, so the copies of one round are out of the way
-before those of the next, 16 cycles later.
+every placement of the channels in groups of 32
+(``model/copy_loop_bound.py``). F1 is followed cycle by cycle for every bank
+of each copy. Four channels at the limit put a slot read in every other
+cycle, and both parities are tried. With fewer channels at the limit the
+calendar may leave slots empty, so the slot reads may fall in any cycles at
+least two apart. Every copy is admitted at most 6 cycles after it became
+eligible, so the copies of one round are out of the way before those of the
+next, 16 cycles later. Without frame ends (below) the longest loops are:
 
 .. list-table::
    :header-rows: 1
@@ -580,28 +608,34 @@ before those of the next, 16 cycles later.
      - every *W* at most 1
      - at most 2
    * - none
+     - 13
+     - 14
+     - 15
+   * - one
      - 14
      - 15
      - 16
-   * - one
+   * - two
      - 15
      - 16
      - 17
-   * - two
-     - 16
-     - 17
-     - 18
    * - three
-     - 17
-     - 18
-     - 19
+     - 13
+     - 14
+     - 15
+
+The row for three other channels is shorter than the one for two, because
+only with four channels at the limit is every other cycle sure to hold a
+slot read, which lets F1 start reads on the two banks back to back.
 
 An urgent operation on a frame's first half or on one of its last two
 halves is a frame end and goes to F1 ahead of the other urgent operations
 (section Urgent copies). It waits in F1 only for a read that has already
-started and for older frame ends of other channels, while a copy that is
-not a frame end can be passed by the frame ends of the other three channels.
-The count gives these loops for four channels at the limit in any groups:
+started, for older frame ends of other channels and for an operation that a
+frame end has already sent back once. A copy that is not a frame end can be
+passed by a frame end each time it arrives, but sent back from F1 only
+once. The count gives these loops for four channels at the limit in any
+groups:
 
 .. list-table::
    :header-rows: 1
@@ -611,27 +645,35 @@ The count gives these loops for four channels at the limit in any groups:
      - every *W* at most 1
      - at most 2
    * - frame end, no other frame end in flight
+     - 13
+     - 14
+     - 15
+   * - frame end, other frame ends in flight
+     - 13
      - 15
      - 16
-     - 17
-   * - frame end, other frame ends in flight
-     - 17
-     - 18
-     - 19
    * - not a frame end, passed by frame ends
+     - 19
      - 21
      - 22
-     - 23
 
 The segment covers the loop as follows:
 
 * The bound of 23 cycles inside a frame holds for every row, and so does
   the bound of 19 cycles for a first row after a last row of two words.
+  The second row of a frame after a last row of one word becomes eligible
+  when that last row is consumed and is needed three requests later, so it
+  is covered by the same 23 cycles.
 * After a last row of one word, *L* and *F* are both frame ends and each
-  must take at most 15 cycles. This holds when every *W* is 0 and no other
-  channel has a frame end in flight. Otherwise such a frame end can still
-  give one idle result between two frames, which the interface does not
-  allow.
+  must take at most 15 cycles. With four channels at the limit this holds
+  when every *W* is at most 1. A frame end with *W* = 2 behind another
+  frame end or a copy sent back takes 16 cycles and gives one idle result
+  between the two frames.
+* With two or three channels at the limit and empty slots in the
+  calendar, the bound holds when no copy waits for its admission. A frame
+  end then takes up to 15 and 17 cycles when every *W* is at most 1, and 16
+  and 18 at most 2, so with three channels the same idle result is
+  possible at *W* = 1 already.
 
 Fetch
 -----

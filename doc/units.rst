@@ -447,11 +447,12 @@ Copy stages after S3:
    * - stage
      - work
    * - F1
-     - Frame-buffer read in the refill's bank phase; waits while F2 is full,
-       so F3 is always free when data arrives. A five-entry queue in age
-       order takes operations that do not go straight in, and F1 takes its
-       oldest frame end first, then its oldest urgent entry (specification,
-       section Urgent copies).
+     - Frame-buffer read in the refill's bank phase. It waits while F2 is
+       full, except in a cycle in which the slot read takes a segment macro,
+       and a plain read waits while an urgent operation in S3 takes F1 from
+       it. A five-entry queue in age order takes operations that do not go
+       straight in, and F1 takes its oldest frame end first, then its
+       oldest urgent entry (specification, section Urgent copies).
    * - F2
      - The 256-bit row is captured; the copied half (and the other half of a
        double copy) are kept.
@@ -481,13 +482,22 @@ the same cycle covers the commit after it. The page is released in S4 while
 its last half is read in F1 one or more cycles later, so it returns to the
 free list only from F3.
 
-The segment write register F3 cannot be overrun (model finding M1). F1 starts
-a read only while F2 is empty, so copies reach F3 at least two cycles apart,
-and a slot read holds a segment macro at most every second cycle, so a write
-waits at most one cycle and F3 is free again when the next copy arrives. The
-pipeline model keeps the copies apart at F1 in the same way.
+The segment write register F3 cannot be overrun (model finding M1). A slot
+read holds a segment macro at most every second cycle, so a write waits at
+most one cycle. F1 starts a read while F2 is empty, or while F2 holds a read
+and the slot read takes a macro in that cycle. In the second case the read in
+F2 reaches F3 in a cycle without a slot read and writes at once, so F3 is
+free whenever data arrives. The two reads then use both banks, because the
+refill owns one bank a cycle. The pipeline model still starts F1 only while
+F2 is empty, so it does not cover reads back to back.
 
-Unloaded, a copy commits 11 to 14 cycles after its channel becomes eligible.
+A plain read in F1 does not start in a cycle in which the urgent operation in
+S3 sends it back to the queue and takes its place, so the urgent operation
+never finds F2 full behind a plain read. An urgent operation that a frame
+end sends back is marked in the queue and is not sent back again
+(specification, section Urgent copies).
+
+Unloaded, a copy commits 11 to 13 cycles after its channel becomes eligible.
 The specification (section Per-channel limit) derives what a channel at the
 limit needs and what urgent copies are guaranteed under load.
 
