@@ -113,8 +113,11 @@ abort results:
   1,024 cycles behind one link record; no class setting fits that share in
   the 128-page pool;
 * four channels at the per-channel limit whose frames end in a last row of
-  one word at about the same time (``test=limit_one_group``), with an idle
-  result 8 cycles after such a row, in 8 of 30 runs (seeds 1 to 10 with the channels in one, two and four refill groups);
+  one word at about the same time can still give one idle result after
+  such a row when a copy waits 2 cycles for its admission, and so can two
+  or three such channels when the calendar leaves slots empty (copy-loop
+  count only; ``test=limit_one_group`` passes at seeds 1 to 10 in one, two
+  and four refill groups);
 * frames of 9 to 16 bytes on 384 channels (7 to 8 bytes on 512) at 800 cycles
   of host latency, which the start limit and the length queue hold below the
   frame starts outstanding that they need (runs outside the testbench).

@@ -264,11 +264,14 @@ RTL before it exists: the next build runs from synthesis.
   `pipeline_marker` pass. The mutants that the list expects to pass were
   not run.
 * The copy-loop count (`model/copy_loop_bound.py`) covers four channels at
-  the per-channel limit in any placement of groups inside a frame (at most 23
-  cycles) and after a two-word last row (19), but after a one-word last row
-  the next frame's first row is staged within the 15 cycles that it needs
-  only with no admission wait and no other frame end in flight, and
-  `limit_one_group` builds that case (see the port defects above).
+  the per-channel limit in any placement of groups inside a frame (at most 22
+  cycles) and after a two-word last row (16). After a one-word last row the
+  next frame's first row is staged within the 15 cycles that it needs when
+  every admission wait is at most 1 cycle; at 2 cycles it can take 16. With
+  two or three channels at the limit and empty slots in the calendar it can
+  take up to 17 cycles at waits of 1 and 18 at 2. `limit_one_group` passes
+  at seeds 1 to 10 in one, two and four groups, but no test builds those
+  worst cases. The pipeline model still starts F1 only while F2 is empty.
 * The fetch-wait bound of the interface rests on runs, not on a proof: a
   promoted fetch waits for a FIFO entry for as long as no read ends.
 * The testbench's host answers each read one fabric cycle later than the
