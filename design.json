@@ -14,6 +14,7 @@
     "rtl/txbm_context.sv",
     "rtl/txbm_page_table.sv",
     "rtl/txbm_refill.sv",
+    "rtl/txbm_slot_bank.sv",
     "rtl/txbm_slot_reader.sv",
     "rtl/txbm_desc_engine.sv",
     "rtl/kemi_txbm.sv"
