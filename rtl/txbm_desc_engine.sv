@@ -248,8 +248,13 @@ module txbm_desc_engine #(
   logic [8:0]  s2_boundary;
   logic [3:0]  s2_chunk;
   logic [3:0]  s2_beats;
+  logic        s2_spare_class;           // depth 1 with trigger 3
+  logic        s2_last;                  // the frame's last read, before the 4 KB cut
   logic [2:0]  y3_beats;
   logic        s2_combine;
+  logic        y3_spare;                 // a depth-1 read that may take a second page
+  logic        y3_boundary;              // the read ends at a 4 KB boundary
+  logic        y3_near_end;              // at most one chunk of the frame follows the read
   logic        y3_combine;               // the last data read can carry the next header
   logic [13:0] p3_length;
 
@@ -261,6 +266,8 @@ module txbm_desc_engine #(
   logic [5:0]  depth;
   logic [1:0]  trigger;
   logic        full;
+  logic        fetch_full;
+  logic        next_spare;
   logic [2:0]  words;
   logic [2:0]  trigger_words;            // most words staged for a fetch of a depth-1 channel
   logic        triggered;
@@ -608,6 +615,8 @@ module txbm_desc_engine #(
   assign s2_units = 11'((15'(s2_count) + 15'd15) >> 4);
   assign s2_boundary = 9'd256 - {1'b0, s2_word[POINTER_LSB +: 8]};
 
+  assign s2_spare_class = class_depth[x2_class] == 6'd1 && class_trigger[x2_class] == 2'd3;
+
   always_comb begin
     case (class_chunk[x2_class])
       2'd0: s2_chunk = 4'd2;
@@ -617,13 +626,16 @@ module txbm_desc_engine #(
     s2_beats = s2_chunk;
     // On a depth-1 channel, a read that would leave a single unit for the frame's last read takes
     // one unit less. The last read then holds at least three words, which outlast the extra round
-    // trip of a link record behind it.
-    if (class_depth[x2_class] == 6'd1 && s2_units == 11'(s2_chunk) + 11'd1) begin
+    // trip of a link record behind it. With a second page, a read that ends at a 4 KB boundary
+    // keeps its unit, because the last read after it would be cut in two and need a third page.
+    if (class_depth[x2_class] == 6'd1 && s2_units == 11'(s2_chunk) + 11'd1
+        && !(s2_spare_class && s2_boundary == 9'(s2_chunk))) begin
       s2_beats = s2_chunk - 4'd1;
     end
     if (s2_units < 11'(s2_beats)) begin
       s2_beats = 4'(s2_units);
     end
+    s2_last = s2_units <= 11'(s2_beats);
     if (s2_boundary < 9'(s2_beats)) begin
       s2_beats = 4'(s2_boundary);
     end
@@ -654,6 +666,9 @@ module txbm_desc_engine #(
   always_ff @(posedge clk) begin
     y3_beats <= 3'(s2_beats - 4'd1);
     y3_combine <= s2_combine;
+    y3_spare <= s2_spare_class && x2_state == CHANNEL_DATA && (s2_last || s2_boundary == 9'd256);
+    y3_boundary <= s2_spare_class && s2_boundary == 9'(s2_beats);
+    y3_near_end <= s2_spare_class && s2_units <= 11'(s2_beats) + 11'(s2_chunk);
     p3_length <= page_length;
   end
 
@@ -670,7 +685,7 @@ module txbm_desc_engine #(
   // The first fetch of a frame may go with one word more staged than the trigger allows. It then
   // lands about when the previous frame's last row has been read, so its page is copied and
   // freed at once, and the frame still starts in time.
-  assign trigger_words = {1'b0, trigger} + 3'(x3_state == CHANNEL_FIRST);
+  assign trigger_words = {1'b0, trigger} + 3'(x3_state == CHANNEL_FIRST || y3_spare);
   assign triggered = depth != 6'd1 || words <= trigger_words;
   // A freed page can still have its last rows in the copy stages, so they count too. A double
   // copy or two copies in flight bring two rows.
@@ -692,6 +707,16 @@ module txbm_desc_engine #(
   assign woken = wake_clear && wake_channel_q == s3_channel;
   assign fetch_bytes = {6'd0, 4'(y3_beats) + 4'd1, 4'd0};
   assign count_next = (count > fetch_bytes) ? count - fetch_bytes : 14'd0;
+
+  // SECOND PAGE OF A DEPTH-1 CHANNEL
+  // With trigger 3, the frame's last read, also when a 4 KB cut splits it, and the read after a cut
+  // may go out while the page before it is still held. Waiting for that page would leave its words
+  // alone to cover the host latency, and a page of one unit lasts only 512 cycles at 128 channels.
+  // Smaller triggers serve smaller shares, where the wait costs nothing, and a second page parked
+  // behind a full segment ran the pool dry with 65-byte frames on 384 channels.
+  assign fetch_full = x3_pages >= depth + 6'(y3_spare);
+  // The fetch before such a read leaves the channel unheld, so the pick comes back for it at once.
+  assign next_spare = y3_boundary || y3_near_end;
 
   // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
@@ -767,7 +792,7 @@ module txbm_desc_engine #(
           decide_state = CHANNEL_WAIT;
           decide_push = 1'b1;
           decide_header = 1'b1;
-        end else if (data_state && (full || !triggered)) begin
+        end else if (data_state && (fetch_full || !triggered)) begin
           decide_write = !woken;
           decide_hold = 1'b1;
         end else if (data_state && settled && !deep_block && !length_block) begin
@@ -784,7 +809,7 @@ module txbm_desc_engine #(
             decide_state = CHANNEL_HEADER;
           end
           decide_pages = x3_pages + 6'd1;
-          decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= depth;
+          decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= depth && !next_spare;
           decide_push = 1'b1;
           deep_up = x3_pages != 6'd0;
         end else begin
