@@ -105,13 +105,11 @@ a ``SETUP`` every 8 cycles and reads after a fixed 749 or 764 cycles
 per-channel limit (class 0x0000_0214) gave data on every request at seeds 1
 to 5 in one, two or four refill groups, with the host latency fixed for the
 run or drawn for each read, and so did a channel set up under load beside
-three others at the limit (seeds 1 to 10). These cases still give idle or
-abort results:
+three others at the limit (seeds 1 to 10). The class table's row for 128
+channels gave data on every request on the RTL of commit 38ca728, where a
+depth-1 channel with trigger 3 can take a second page (seeds 1 to 20). These
+cases still give idle or abort results:
 
-* the class table's row for 128 channels (0x0000_3001), at 5 of seeds 1 to
-  10, with aborts on first frames whose data had not landed and a gap of
-  1,024 cycles behind one link record; no class setting fits that share in
-  the 128-page pool;
 * four channels at the per-channel limit whose frames end in a last row of
   one word at about the same time (``test=limit_one_group``), with an idle
   result 8 cycles after such a row, in 8 of 30 runs (seeds 1 to 10 with the channels in one, two and four refill groups);

@@ -172,10 +172,7 @@ therefore run dry between two frames with link records between them,
 whatever its rate. The first word of the later frame then comes at
 most 820 cycles after the last word of the earlier one for each such link
 record, and the channel's requests in that time may be idle. Every other
-request gets data under the rule above. At seeds 1 to 10 the class rows for
-512, 256, 64, 32, 16, 8 and 4 channels stay within this allowance, and the
-row for 128 channels does not (specification, section Table for other
-channel counts).
+request gets data under the rule above.
 
 The rule assumes that each backlogged channel's requests are evenly spaced at
 its share of the calendar, since the class table is derived that way. When the
@@ -447,12 +444,13 @@ counted either before or after the read, and the order is free.
 
 In a ``CLASS`` register, depth is the most pages that a channel may hold,
 staged or in flight (1 to 32; 0 reads back as written but acts as 1, and
-values over 32 act as 32). Chunk gives the largest fetch: 0 is 32 bytes,
-1 is 64 and 2 or 3 is 128. Trigger applies only to depth 1: such a channel
-starts a data fetch only when its segment holds at most trigger words (0 to
-3). The first fetch of a frame may start with one word more, and words of the
-previous frame count towards it. The specification derives the settings for
-the standard workloads.
+values over 32 act as 32). A depth-1 channel with trigger 3 may hold one page
+more for the reads named in section `AXI4 read master`_. Chunk gives the
+largest fetch: 0 is 32 bytes, 1 is 64 and 2 or 3 is 128. Trigger applies only
+to depth 1: such a channel starts a data fetch only when its segment holds at
+most trigger words (0 to 3). The first fetch of a frame may start with one
+word more, and words of the previous frame count towards it. The specification
+derives the settings for the standard workloads.
 
 Page limit
 ~~~~~~~~~~
@@ -583,15 +581,23 @@ block counts beats. Every read is one of three kinds.
      - the last data read of a frame, as above, followed by one beat that
        holds the next record
 
-On a channel of depth 1, a data read that would leave exactly one 16-byte
-unit of the frame for the last read is one unit shorter than it could be, so
-that the last read holds two units. The shortening is decided before the 4 KB
-cut. The last data read of a frame always carries the next record as one more
-beat, unless that would make the burst longer than 8 beats or take it across
-a 4 KB boundary. The next header is then read alone, once the last data read
-has been issued. The extra beat does not count against the chunk. A data read
-with header is outstanding as a header read from its issue, for ``KICK`` and
-for ``SETUP``.
+On a channel of depth 1, a data read that would leave exactly one 16-byte unit
+of the frame for the last read is one unit shorter than it could be, so that
+the last read holds two units. The shortening is decided before the 4 KB cut.
+With trigger 3, a read that would end exactly at a 4 KB boundary is not
+shortened, and the last read then holds one unit. A depth-1 channel with
+trigger 3 may also take a second page for a data read that reaches the frame's
+end, or would reach it but for a 4 KB cut, and for a data read that starts at
+a 4 KB boundary, unless that read is the frame's first. Such a read can be
+issued while the page of the read before it is still in flight or staged, and
+its trigger allows one word more, as for the first fetch of a frame. The
+second page counts in ``DEEP_PAGES``, so it waits while ``DEEP_PAGES`` is at
+``DEEP_LIMIT``. The last data read of a frame always carries the next record
+as one more beat, unless that would make the burst longer than 8 beats or take
+it across a 4 KB boundary. The next header is then read alone, once the last
+data read has been issued. The extra beat does not count against the chunk. A
+data read with header is outstanding as a header read from its issue, for
+``KICK`` and for ``SETUP``.
 
 A data read takes its page when its first beat reaches the core side. While
 no page is free that beat waits, and ``axi_rready`` falls once the crossing

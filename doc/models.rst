@@ -88,22 +88,29 @@ Table for other channel counts
 ------------------------------
 
 The same arithmetic gives a class for each share of the slot rate. A depth-1
-channel covers the gap at a frame boundary only if (``trigger`` + 1) x 2\ *S*
-is at least 1,670 cycles, which fails below about 210 channels even with
-``trigger`` 3. Channels with a larger share get depth 2 or more, and because
+channel covers the gap at a frame boundary with its segment alone only if
+(``trigger`` + 1) x 2\ *S* is at least 1,670 cycles, which fails below about
+210 channels even with ``trigger`` 3. At 128 channels it also counts the
+frame's last two reads, which its second page sends out together (below).
+Channels with a larger share get depth 2 or more, and because
 they hold their depth at all times while backlogged, the sum of the depths
 must stay within 128 pages, and the sum of the depths beyond each channel's
 first within ``DEEP_LIMIT``.
 
-Each row below is a testbench run on the RTL of commit a408cca
-(``test=class_row_N``, seeds 1 to 10, host latency drawn for each run between 400 and 800 cycles, 40-frame
-chains with a link record in about one record of ten, every channel requested
-in turn every 2 cycles). Its frames are long enough for the full-rate rule of
-the interface at that channel count, counted by the shortest frame at 1,640
-cycles. A run passes when the 12,032-cycle window after warm-up has no abort
-and no idle result beyond the link allowance, which the testbench grants only
-to channels deeper than 1. The 512-channel row runs on a
-512-channel build of the testbench, the others at 384 channels.
+Each row below is a testbench run (``test=class_row_N``, host latency drawn
+for each run between 400 and 800 cycles, 40-frame chains with a link record in
+about one record of ten, every channel requested in turn every 2 cycles). Its
+frames are long enough for the full-rate rule of the interface at that channel
+count, counted by the shortest frame at 1,640 cycles. A run passes when the
+12,032-cycle window after warm-up has no abort and no idle result beyond the
+link allowance of 820 cycles a link record. The 512-channel row runs on a
+512-channel build of the testbench, the others at 384 channels. The rows ran
+at seeds 1 to 10 on the RTL of commit a408cca, and the rows for 4 to 256
+channels again at seeds 1 to 5 on commit 38ca728, which adds the second page
+of a depth-1 channel with trigger 3. The row for 128 channels ran on 38ca728
+at seeds 1 to 20 and at fixed latencies of 400, 500, 600, 700, 750 and 800
+cycles (seeds 1 to 10 each). The runs on 38ca728 used a copy of the testbench
+whose depth and trigger checks allow the second page.
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +141,9 @@ to channels deeper than 1. The 512-channel row runs on a
      - 0x0000_3001 (1, 32, 3)
      - 76
      - 64 to 1,518
-     - 2 of 10
-     - seeds 1, 4 and 10 (190 to 265 / 20 to 29), seeds 2, 5, 7, 8 and 9
-       (1 to 3 / 0, one abort at seed 7)
-     - 13 to 51
+     - 20 of 20, and 60 of 60 at fixed latencies
+     - none
+     - 16 to 72, and 15 to 78 at fixed latencies
    * - 64
      - 0x0000_0103 (3, 64, 0)
      - 127
@@ -174,19 +180,61 @@ to channels deeper than 1. The 512-channel row runs on a
      - none
      - 56 to 68
 
-The 128-channel row misses the full rate on the RTL, and no class fits it.
-Seeds 1, 4 and 10 end with aborts, so the row misses under the link
-allowance as well. The idle results of seeds 2, 5, 7, 8 and 9 lie behind
-link records on depth-1 channels, and their gaps were not measured against
-820 cycles a link.
-Depth 1 covers at most 1,024 cycles at a frame boundary with ``trigger`` 3.
-Depth 2 needs 128 pages beyond each channel's first, one more than
-``DEEP_LIMIT`` can hold, and about 156 landed pages at 800 cycles of
-latency. A trial with 0x0000_0002 and ``DEEP_LIMIT`` 127 passed 5 of 10,
-every miss a link gap of 1,024 cycles while landings waited for free pages.
-Inside a frame, a depth-1 read of one 16-byte unit leaves only two words of
-cover, and a read that follows it is issued too late for a latency near 800
-cycles.
+At 128 channels a channel takes a word every 256 cycles. A round trip of 850
+cycles needs 3.3 words staged when a read goes out, and ``trigger`` 3 sends
+each read with 3 words staged, which last up to 1,024 cycles. A read of one
+16-byte unit holds only 2 words. With one page, the read after it goes out
+once that page is copied, with 2 or 3 words staged (512 to 768 cycles). On
+commit de13ee2 the row aborted there at 5 of seeds 1 to 10:
+
+* With 32-byte chunks the one-unit shortening makes such a read in every
+  frame with an odd number of units, and the last read behind it came late
+  (seeds 1, 4 and 10, at 770 to 779 cycles, at word 4\ *k* + 2).
+* A 4 KB cut makes one too. At seed 7 (646 cycles) a cut and a shortened
+  read came in a row, and the last read landed 8 cycles before its word was
+  requested.
+* At seed 9 (651 cycles) the last read behind a one-unit read carried a link
+  record, and the next frame started 1,024 cycles after the last word of the
+  frame before, against 820.
+
+A depth-1 channel with trigger 3 now takes a second page for the read that
+reaches the frame's end, also when a 4 KB cut splits it, and for the read that
+starts at a 4 KB boundary (specification, section Fetch). That read goes out
+right behind the read before it, so a one-unit read and the read after it are
+covered together by the 3 staged words and the 2 words of the short page,
+1,280 cycles at least. At a frame's end the last two reads go out together
+with at least 5 words between them. With the 3 staged words that is 8 words
+(2,048 cycles) against two round trips (1,670 cycles), and behind a link
+record three round trips (2,500 cycles) pass them by less than the allowance
+of 820 cycles. The next frame's first fetch still waits for the last page to
+be copied, so it goes with 3 or 4 words staged, as a read inside a frame does.
+When the shortened read would end at a 4 KB boundary, the last read behind it
+would be cut in two and need a third page, so such a read keeps its full chunk
+and the last read holds one unit at the boundary. Without that rule the row
+left one idle result at a frame start in 1 of 20 drawn and 1 of 60
+fixed-latency runs.
+
+With 32-byte chunks a page is copied at its landing unless the segment is
+full, so the pool peaks far below 128 pages and no landing waits for one.
+The second pages count in ``DEEP_PAGES``, and ``DEEP_LIMIT`` 76 bounds them.
+They are kept to trigger 3, the setting of this row alone. With trigger 1 at
+384 channels a one-unit page outlasts a round trip, and with the second page
+on every depth-1 channel 65-byte frames ran the pool to 128 pages.
+
+Other settings miss (seeds 1 to 10 on de13ee2 unless noted):
+
+* 0x0000_3101 (64-byte chunks) passed 7 of 10, with aborts at 770 to 779
+  cycles after 4 KB cuts and after full pages. Its pages stay staged until
+  their second half has been read, so the pool peaks at 117 to 128 pages.
+  With the second page, before the rules for a frame end across a 4 KB
+  boundary, it passed 19 of 20, and seed 18 ran the pool dry (``FREE_EMPTY``
+  up by 215) while landings waited for a page.
+* 0x0000_3201 (128-byte chunks) passed 6 of 10, with a pool peak of 125 to
+  128 pages.
+* Depth 2 (0x0000_0002) needs 128 pages beyond each channel's first, one
+  more than ``DEEP_LIMIT`` can hold. With ``DEEP_LIMIT`` 127 it passed 6 of
+  10, each miss a link gap of 1,024 cycles while landings waited for free
+  pages (``FREE_EMPTY`` up by 3,353 to 3,551).
 
 At 32 channels a channel takes a word every 64 cycles, so a round trip needs
 13.3 words staged or landed when a read goes out. With 128-byte chunks a page
@@ -269,6 +317,8 @@ It leaves out:
   refill copies share that pipeline
 * the RTL's rule that open frames go first on every second pick (the model
   picks round-robin over all ready channels unless ``--open-frames-first``)
+* the depth-1 rules for short reads: the one-unit shortening and the second
+  page with trigger 3
 
 No model has the engine's sweep, which promotes every channel waiting for a
 frame start's read or a drop fetch past the start and drop limits into two

@@ -654,6 +654,27 @@ frame's last read takes one unit less, so the last read holds two units
 ID, so data returns in request order, and a 256-entry FIFO in the engine
 routes the beats.
 
+A depth-1 channel with trigger 3 may take a second page for the read that
+reaches the frame's end, or would reach it but for a 4 KB cut, and for the
+read that starts at a 4 KB boundary, unless that read is the frame's first.
+The fetch before such a read leaves the channel unheld, so the pick comes back
+for it at once, and the read goes out with one word more staged than the
+trigger, as a first fetch does. Otherwise it would wait until the page before
+it is copied, and at 128 channels, where a word lasts 256 cycles, a page of
+one unit then leaves two words (512 cycles) to cover the host latency. Such
+pages come from the one-unit shortening with 32-byte chunks and from 4 KB
+cuts. A shortened read that would end at a 4 KB boundary would split the last
+read in two and need a third page, so with trigger 3 such a read is not
+shortened. A frame's first fetch still waits for the previous frame's last
+page, so the words of that frame count towards its trigger. The second page
+counts in ``DEEP_PAGES``. Smaller triggers serve smaller shares, whose
+one-unit pages outlast a round trip. With the second page on every depth-1
+channel, 65-byte frames on 384 channels at trigger 1 ran the pool to 128 pages
+in ``test=short_frames`` (10 to 12 without it) and aborted in
+``test=short_frames_full``. The engine decides the cases in S2 from the read's
+size before and after the cut, the frame's remaining units, the 4 KB offset
+and the class, so S3 only compares the pages with the depth plus one.
+
 The last data read of a frame also reads the next record, as one more beat
 behind the data, whenever the burst stays within 8 beats and within its
 4 KB. The next record always follows the frame directly, and the engine would

@@ -598,18 +598,21 @@ Operations, decided in S3:
      - issue a one-beat read at the record pointer; state wait
    * - fetch, data state
      - pick
-     - if the channel holds its class depth, or depth is 1 and the segment
-       holds more than trigger words (trigger plus one in state first), set
-       hold; if the rows of the channel's copies in flight would take the
-       segment above that level, or the fetch would pass ``DEEP_LIMIT`` or
-       the length queue, do nothing (the channel is picked again); otherwise
-       issue a burst of the smallest of the chunk, the frame's remaining
-       16-byte units and the units to the 4 KB boundary, with the chunk one
-       unit less on a depth-1 channel whose frame has exactly one unit more
-       than the chunk left, advance the pointer and count, count the read in
-       the channel's pages, and set hold when the channel now holds its
-       depth. When the count reaches 0 the read also carries the next header
-       if it has at most 7 beats and does not end at a 4 KB boundary (state
+     - if the channel holds its class depth (one page more for a read that may
+       take a second page, with depth 1 and trigger 3), or depth is 1 and the
+       segment holds more than trigger words (trigger plus one in state first
+       and for a read that may take a second page), set hold; if the rows of
+       the channel's copies in flight would take the segment above that level,
+       or the fetch would pass ``DEEP_LIMIT`` or the length queue, do nothing
+       (the channel is picked again); otherwise issue a burst of the smallest
+       of the chunk, the frame's remaining 16-byte units and the units to the
+       4 KB boundary, with the chunk one unit less on a depth-1 channel whose
+       frame has exactly one unit more than the chunk left (not with trigger 3
+       when the full chunk ends at a 4 KB boundary), advance the pointer and
+       count, count the read in the channel's pages, and set hold when the
+       channel now holds its depth, unless the next read may take a second
+       page. When the count reaches 0 the read also carries the next header if
+       it has at most 7 beats and does not end at a 4 KB boundary (state
        wait), else state header. No page is taken.
    * - command
      - host interface
@@ -888,6 +891,15 @@ Beyond the decisions of the architecture plan, we took these:
   does not cost an idle slot (plan, section Full-rate rule). Deeper channels
   keep full chunks: with the rule on every channel, ``test=underrun`` failed
   on seed 1.
+* A depth-1 channel with trigger 3 takes a second page for the read that
+  reaches its frame's end before or after a 4 KB cut, and for the read after
+  a cut, unless that read is the frame's first (plan, section Fetch). S2
+  registers the cases (``y3_spare``, ``y3_boundary``, ``y3_near_end``) with
+  the read's size, and the fetch before such a read does not set hold.
+  Without it the class row for 128 channels aborted at the read after a
+  one-unit read once the host latency passed about 640 cycles. On every
+  depth-1 channel the second page made ``test=short_frames_full`` abort at
+  seeds 1 to 3.
 * Frame lengths of first reads sit in their own 128-entry queue, which keeps
   the FIFO entry at 15 bits. A first fetch waits while the queue is full.
 * Frames that are open and not dropping go first on every second pick. With

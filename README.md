@@ -107,7 +107,7 @@ its sign-off run.
 | underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func33; seeds at 1 to 10 (testbench of c70e573) |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
 | per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit`, `limit_fixed` and `limit_drawn` (channels in 1, 2 and 4 groups) pass at seeds 1 to 5 (testbench of c70e573), `limit_first_frame` (a channel set up under load) at 1 to 10, `stalled_channels` at 1 to 10; missed: `limit_one_group` (one-word last rows on all four channels at once) fails at 7 of seeds 1 to 10 with the four channels in two groups, 1 of 10 in four groups and none of 10 in one group, with idle results 8 cycles after a one-word last row and, at two seeds, an abort at word 2 | seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | rows for 256, 64, 32 (0x0000_0204) and 4 channels and `class_row_32_cut` pass at seeds 1 to 10, the rows for 16 and 8 at 1 to 5 (with the testbench before the depth-1 link allowance); the 512-channel row last ran on 3a0a58f (10 of 10); missed: 128 channels at 5 of 10 | seeds |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | on 38ca728 the row for 128 channels (0x0000_3001) passes at seeds 1 to 20 and in 60 of 60 runs at fixed latencies of 400 to 800 cycles, and the rows for 256, 64, 32, 16, 8 and 4 channels and `class_row_32_cut` at seeds 1 to 5, with a copy of the testbench whose depth and trigger checks allow the second page of a depth-1 channel with trigger 3; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
 | short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes at seeds 1 to 10, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at 1 to 10; missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs) | seeds; run record 31 |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
 | bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 27.7 s of CPU for the twelve runs (so_func33; 32.4 s in so_func32 beside the flow) | so_func33 |
@@ -189,9 +189,12 @@ RTL before it exists: the next build runs from synthesis.
 ### Open
 
 * Port defects left (tests listed as misses, outside the twelve sign-off
-  runs, `signoff/pending`): the class row for 128 channels, which no class
-  setting fits in the 128-page pool on the present RTL (`class_row_128`,
-  5 of seeds 1 to 10 pass); frames of 9 to 16 bytes on 384 channels, which the start limit
+  runs, `signoff/pending`): the testbench's depth and trigger checks do
+  not yet allow the second page that a depth-1 channel with trigger 3 may
+  take (interface, section AXI4 read master), so on 38ca728 `landing`
+  (seeds 1 to 3), `fetch_waits` (2 of seeds 1 to 3) and `class_row_128`
+  fail on those checks alone, the last with data on every request; frames
+  of 9 to 16 bytes on 384 channels, which the start limit
   and the length queue hold below the frame starts outstanding that they need
   (scratch runs only, no test in the testbench); and an idle result after a
   frame's one-word last row with four channels at the per-channel limit
