@@ -60,6 +60,32 @@ module kemi_txbm_tb_host (
     axi_rlast = 0;
   end
 
+  // SECOND PAGE OF A DEPTH-1 CHANNEL
+  // With trigger 3, a data read other than the frame's first may take one page more when it reaches
+  // the frame's end, would reach it but for a 4 KB cut, or starts at a 4 KB boundary.
+  function automatic bit second_page_read(int channel, int first_line, int beats, logic [39:0] address, int frame_bytes);
+    int units_left = (frame_bytes + 15) / 16 - first_line;
+    bit starts_at_boundary = address[11:0] == 12'd0;
+    bit cut = int'(address[11:0]) + 16 * beats == 4096;
+    if (depth_of(channel) != 1 || trigger_of(channel) != 3 || first_line == 0)
+      return 0;
+    return beats >= units_left || (cut && units_left <= chunk_of(channel) / 16) || starts_at_boundary;
+  endfunction
+
+  // First line of the channel's latest earlier read of the frame. Such a read may still hold its
+  // page when a second page is taken, so only the words before it are sure to be in the segment.
+  function automatic int previous_read_line(int channel, int frame, int first_line);
+    int line = 0;
+    foreach (bursts[channel][i])
+      if (bursts[channel][i].frame == frame && bursts[channel][i].first_line < first_line && bursts[channel][i].first_line > line)
+        line = bursts[channel][i].first_line;
+    return line;
+  endfunction
+
+  function automatic int words_before(int first_line, int frame_bytes);
+    return ((16 * first_line < frame_bytes ? 16 * first_line : frame_bytes) + 7) / 8;
+  endfunction
+
   // READ ACCEPTANCE
   function automatic void accept_read(logic [39:0] address, logic [7:0] length, real presented);
     read_t r;
@@ -69,6 +95,9 @@ module kemi_txbm_tb_host (
     int held;
     int consumed;
     int fetched_words;
+    int allowed_words;
+    bit second_page;
+    string allowance = "";
     longint unsigned tail_line;
     burst_t fresh;
     string what = $sformatf("AXI read at %h, %0d beats", address, beats);
@@ -201,13 +230,18 @@ module kemi_txbm_tb_host (
       trim_bursts(r.channel);
       held = pages_held(r.channel);
       consumed = (slot_frame[r.channel] == r.frame && slot_open[r.channel]) ? slot_word[r.channel] : 0;
-      fetched_words = ((16 * r.first_line < frame_bytes ? 16 * r.first_line : frame_bytes) + 7) / 8;
-      if (held + 1 > depth_of(r.channel))
-        fail($sformatf("%s: channel %0d holds at least %0d pages with depth %0d", what, r.channel, held + 1, depth_of(r.channel)));
+      second_page = second_page_read(r.channel, r.first_line, beats, address, frame_bytes);
+      fetched_words = words_before(second_page ? previous_read_line(r.channel, r.frame, r.first_line) : r.first_line, frame_bytes);
+      allowed_words = trigger_of(r.channel) + (second_page ? 1 : 0);
+      if (second_page)
+        allowance = ", one page and one word more allowed for this read";
+      if (held + 1 > depth_of(r.channel) + (second_page ? 1 : 0))
+        fail($sformatf("%s: channel %0d holds at least %0d pages with depth %0d%s", what, r.channel, held + 1, depth_of(r.channel),
+                       allowance));
       if (depth_of(r.channel) == 1 && !stopped_now(r.channel) && slot_frame[r.channel] == r.frame && slot_open[r.channel]
-          && fetched_words - consumed - slot_slack > trigger_of(r.channel))
-        fail($sformatf("%s: channel %0d fetched with at least %0d words staged, trigger %0d", what, r.channel,
-                       fetched_words - consumed - slot_slack, trigger_of(r.channel)));
+          && fetched_words - consumed - slot_slack > allowed_words)
+        fail($sformatf("%s: channel %0d fetched with at least %0d words staged, trigger %0d%s", what, r.channel,
+                       fetched_words - consumed - slot_slack, trigger_of(r.channel), allowance));
       fresh.frame = r.frame;
       fresh.first_line = r.first_line;
       fresh.last_line = r.first_line + beats - 1;

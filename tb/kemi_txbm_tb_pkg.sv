@@ -798,8 +798,9 @@ package kemi_txbm_tb_pkg;
     while (units > 0) begin
       int boundary = 256 - line % 256;
       int beats = chunk;
-      // A depth-1 channel keeps at least two units for the last read
-      if (depth_of(channel) == 1 && units == chunk + 1)
+      // A depth-1 channel keeps at least two units for the last read, but with trigger 3 a full
+      // chunk that ends at a 4 KB boundary is read whole and leaves one unit.
+      if (depth_of(channel) == 1 && units == chunk + 1 && !(trigger_of(channel) == 3 && boundary == chunk))
         beats = chunk - 1;
       if (units < beats)
         beats = units;
