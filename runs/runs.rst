@@ -728,3 +728,33 @@ not produce the figure.
      - -
      - 134,787 cells after synthesis; 20,722.5 um2 of cells, 57.8% at the floorplan; every check passed
      - 31_owed_records_and_start_hold.rst
+   * - r33, the slot reader's entries in one block for each segment pair
+     - ac97f33
+     - placement, tree and the 40 rounds of the global route (repair stopped)
+     - +32.3 / +41.5 after the tree; -594.2 / +5.5 before repair at global route
+     - -161,463.5 / 0 before repair
+     - +3.9 after the tree; -69.7 before repair
+     - 26 after 40 rounds (6,818 at a first route of the placement, 32,238 for m32)
+     - -
+     - 136,321 cells after synthesis; 58% at placement, 63% after the tree
+     - 33_reader_halves_and_second_page.rst
+   * - so_func34, function checks with the reader's blocks
+     - ac97f33
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (28.8 s); mutants 28 of 30, 17 of 20 in control
+     - 33_reader_halves_and_second_page.rst
+   * - so_func36, function checks of this landing's RTL and testbench
+     - e96b53e
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (42.4 s beside the flow); 99.2% lines, 98.8% branches; mutants 27 of 30, 18 of 20 in control
+     - 33_reader_halves_and_second_page.rst

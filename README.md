@@ -10,13 +10,16 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run m32 (the RTL of commit
-3a0a58f, before this landing's mends, flow of commit 0642159, in the floorplan drawn from the measured connections; macros hatched, cells coloured by unit: engine cyan, host
-interface blue, context purple, page table green, refill olive, AXI bridge
-orange, slot reader red), drawn by `flow/picture.py`. The engine, refill and
-bridge stand between the frame-buffer macros, and the page table goes west
-of `u_fb0`. The strip under `u_fb1` and `u_seg0` is kept free by a soft
-placement blockage, so the slot reader stands on both sides of it.
+The picture is the detailed placement of run r33 (commit ac97f33, the RTL
+with the slot reader's entries in one block for each segment pair, before
+the refill and engine changes of this landing), in the floorplan drawn from
+the measured connections; macros hatched, cells coloured by unit: engine
+cyan, host interface blue, context purple, page table green, refill olive,
+AXI bridge orange, slot reader red. It is drawn by `flow/picture.py`. The
+engine, refill and bridge stand between the frame-buffer macros, and the
+page table goes west of `u_fb0`. The strip under `u_fb1` and `u_seg0` is
+kept free by a soft placement blockage, so the slot reader stands on both
+sides of it.
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
@@ -33,65 +36,57 @@ M6 runs east to west, and it is full there.
 floorplan has been routed to its end or signed off yet, so the figures come
 from these sources, each named in the table:
 
-* the function checks and bench seeds of the present RTL (commit 8438930;
-  so_func33 and the seeds of `runs/31_owed_records_and_start_hold.rst`);
-* the flow of the RTL of 3a0a58f (the RTL before this landing's mends) to
-  the clock tree (m32, commit 0642159) and its global route with the
-  committed flow (m32g, commit cb1048b), of a408cca to the tree (m30) and to
-  a global route with a smaller reserve on M5 to M7 (m31), and of commit
-  96e939e to global route (m29);
+* the function checks and bench seeds of the present RTL and testbench
+  (commit e96b53e; so_func36 and the seeds of
+  `runs/33_reader_halves_and_second_page.rst` and
+  `runs/32_one_word_last_rows.rst`);
+* the flow of commit ac97f33 (the present RTL without the refill change of
+  9327897 and the engine change of 38ca728) to the clock tree and through
+  the 40 rounds of its global route (r33);
+* the flow of the RTL of 3a0a58f to the clock tree (m32) and its global
+  route (m32g), of a408cca (m30, m31) and of 96e939e (m29);
 * the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
-  route e4 and before it e0 and e1 (`runs/27_router_layers.rst`);
+  route e4 (`runs/27_router_layers.rst`);
 * the flow to global route of bkw128 and cand (run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
   ra561026 and its sign-off run so_ra561026,
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (`runs/31_owed_records_and_start_hold.rst`):
+Changes since the last landing (run records 32 and 33):
 
-* **Frame-end stop.** Fetching no longer stops when frame ends outstanding
-  and records waiting reach a limit. A landing that finds no record entry
-  sets its channel's owed flag, and the channel posts its `FRAME_DONE` at its
-  next pick before it reads again. 65-byte frames on every channel now get
-  data on every request.
-* **Lost bit.** Only a landed read with a failed beat marks its frame lost,
-  so a second lost read of a frame that was already skipped no longer marks
-  the next frame.
-* **First frame.** The first frame after `SETUP` is held on the slot
-  interface until its last read has landed, no read of the channel is in
-  flight or half the depth has landed, so a second read that comes several
-  hundred cycles after the first no longer gives an abort at word 16.
-* **Refill.** A refill group can take a second urgent grant while one is on
-  its way, and urgent copies at a frame's ends take F1 ahead of other urgent
-  copies.
-* **Class table.** The row for 32 channels is now 0x0000_0204 with
-  `DEEP_LIMIT` 96.
-* **Documents.** The full-rate rule holds for each channel, every channel has
-  the link allowance, and the first request after a restart may get the new
-  chain's data.
-* **Testbench.** Six directed tests (`short_frames_full`, `lost_twice_reset`,
-  `lost_twice_error`, `limit_first_frame`, `limit_one_group`,
-  `class_row_32_cut`), and the link allowance for depth-1 channels.
-* **Layout.** The committed flow's global route of m32's tree (m32g) left
-  6,340 overflows, almost all at the slot reader's middle column. Fencing the
-  reader's halves diverged (f1), and moving their entries into the halves
-  made the first route ten times worse (e1).
+* **Slot reader.** The status entries of channels 0 to 255 and of 256 and up
+  are two blocks (`txbm_slot_bank`), each reading its own entries and its
+  own segment pair, and synthesis keeps each block whole. The nets over the
+  `u_seg1`/`u_seg2` column fell from 1,187 to 714 after placement, and the
+  global route's 40 rounds left 26 overflows against 6,340 (r33 against
+  m32g). The function is unchanged: 55 bench runs gave identical logs.
+* **Refill.** After a one-word last row, the next frame's first row and its
+  second row are staged in time for four channels at the per-channel limit
+  in any refill groups, so `limit_one_group` passes in one, two and four
+  groups.
+* **Engine.** A depth-1 channel with trigger 3 may take a second page for a
+  frame's last read and for a read after a 4 KB cut (interface, section AXI4
+  read master). The class row for 128 channels (0x0000_3001, `DEEP_LIMIT`
+  76) now gives the full rate.
+* **Testbench.** Depth and trigger checks for that second page; `limit` adds
+  frame ends beside plain copies and a channel set up under load, and
+  `fabric_reset` a reset across a fetch decision, for mutants that the
+  twelve runs missed.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
-b60db9a and cb1048b. On the present RTL, `make early` (the flow part of
-`make ci`: synthesis to global placement, its checks and `signoff run
---early`) passed in a clean clone of 20aff7c (the present RTL), and the function part
-passed as so_func33 on commit 8438930 in the working tree. The commits
-after it change documents, run records and `signoff/pending`, which CI does
-not run.
+b60db9a, cb1048b and de13ee2. On the present RTL and testbench the function
+part passed as so_func36 in the working tree; the flow part (`make early`)
+last ran in a clean clone on 20aff7c (ci34), before the reader's blocks, and
+r33 ran its steps on ac97f33 with the full flow.
 
-In the table, "so_func33" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit 8438930 and "so_func32" the
-same on dca5bed; "seeds" are the bench runs of
-`runs/31_owed_records_and_start_hold.rst` on the present RTL (commit
-20aff7c, with the testbench of 8438930 or, where a row says so, of c70e573); "m32" is `make cts` of 0642159,
+In the table, "so_func36" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit e96b53e, and "so_func33" the
+same on 8438930; "seeds" are the bench runs of run records 32 and 33 on the
+present RTL and testbench (e96b53e, or the branch commits named there);
+"r33" is `make place`, `make cts` and `make stage-grt` of ac97f33, 8
+threads; "m32" is `make cts` of 0642159,
 "m32g" `make stage-grt` of cb1048b on m32's tree, "ci34" `make early` of 20aff7c in a clean clone (4 threads), "m30" `make cts` of
 a408cca, "m31" `make stage-grt` on m30's tree with the reserve of e148f05,
 and "m29" `make cts` and `make stage-grt` of 96e939e, 8 threads; "e4" is
@@ -103,27 +98,27 @@ its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func33; seeds at 1 to 10 (testbench of c70e573) |
-| underruns in the sustained workload | 0 | 0 (18 pages at the peak at 800 cycles of host latency) | so_func33; seeds at 1 to 10 (testbench of c70e573) |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func36; seeds |
+| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency, 18 before the refill change of 9327897) | so_func36; so_func35 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit`, `limit_fixed` and `limit_drawn` (channels in 1, 2 and 4 groups) pass at seeds 1 to 5 (testbench of c70e573), `limit_first_frame` (a channel set up under load) at 1 to 10, `stalled_channels` at 1 to 10; missed: `limit_one_group` (one-word last rows on all four channels at once) fails at 7 of seeds 1 to 10 with the four channels in two groups, 1 of 10 in four groups and none of 10 in one group, with idle results 8 cycles after a one-word last row and, at two seeds, an abort at word 2 | seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | on 38ca728 the row for 128 channels (0x0000_3001) passes at seeds 1 to 20 and in 60 of 60 runs at fixed latencies of 400 to 800 cycles, and the rows for 256, 64, 32, 16, 8 and 4 channels and `class_row_32_cut` at seeds 1 to 5, with a copy of the testbench whose depth and trigger checks allow the second page of a depth-1 channel with trigger 3; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
-| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes at seeds 1 to 10, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at 1 to 10; missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs) | seeds; run record 31 |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame and frame ends beside plain copies) passes in so_func36; `limit_one_group` (one-word last rows on all four channels at once) passes at seeds 1 to 10 in one, two and four groups, `limit_fixed` and `limit_drawn` (1, 2 and 4 groups) at seeds 1 to 5 (run record 32, branch commit 9327897), and these with `limit_first_frame` at seeds SEEDS_LIMIT on the present RTL; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func36; seeds |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the row for 128 channels (0x0000_3001, `DEEP_LIMIT` 76) passes at seeds 1 to 10 with the testbench's second-page checks (seeds 1 to 20 and 60 of 60 runs at fixed latencies of 400 to 800 cycles on branch commit 38ca728 with a scratch copy of those checks); SEEDS_CLASS; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func36, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at SEEDS_SHORT; missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs, run record 31) | so_func36; seeds |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; 27.7 s of CPU for the twelve runs (so_func33; 32.4 s in so_func32 beside the flow) | so_func33 |
-| coverage, lines and branches | at least 90% | 99.2% and 98.8% | so_func33 |
-| mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), 75% in control (15 of 20); survivors 2, 19, 31 and 32, and 98, 101, 105, 106 and 109 in control, of this draw | so_func33 |
-| cells | about 50,000 | 134,787 after the flow's synthesis of the present RTL (CI variant of `make early`, 20aff7c, 57.8% at the floorplan); 130,598 for 3a0a58f (m32), 121,662 for the RTL of the freeze | ci34; m32; cand |
-| outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 61% at placement (m32) | cand; m32 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.4 ps after the tree (m32), +29.9 ps (m30); -1,402.2 ps before repair at the global route of m31 (6,944 overflows); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | m32; m30; m31; e4; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.4 ps after the tree (m32), +36.3 ps (m30); +40.3 ps at global route (e4) | m32; m30; e4 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.9 ps after the tree (m32), +3.1 ps (m30); -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | m32; m30; e4; so_ra561026 |
-| routing overflow | 0 at the first global route | missed: 6,340 after 40 rounds in m32g (the committed flow on the tree of 3a0a58f; 5,947 of them at x = 400 to 460 um), 6,944 in m31 with a smaller reserve on M5 to M7, 314 in m29, against 0 in e4; no global route of the present RTL | m32g; m31; m29; e4 |
-| hold buffers on scan inputs | under 1,000 | missed: 1,104 in the scan-input pass after the tree (687 in the functional pass) in m32, 1,101 (422) in m30; 769 in the tree of c4fcbc2 | m32; m30; tree of c4fcbc2 |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 42.4 s of CPU for the twelve runs in so_func36 (5 threads, beside the global route's repair); 28.8 s in so_func34 with the testbench of de13ee2 | so_func36; so_func34 |
+| coverage, lines and branches | at least 90% | 99.2% and 98.8% | so_func36 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 90% in control (18 of 20); survivors 2, 4 and 21, and 100 and 102 in control, of this draw | so_func36 |
+| cells | about 50,000 | 136,321 after the flow's synthesis of ac97f33 (r33; slot reader 28,898), 58% at placement; 134,787 for 20aff7c (CI variant, ci34), 130,598 for 3a0a58f (m32), 121,662 for the RTL of the freeze | r33; ci34; m32; cand |
+| outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 58% at placement and 63% after the tree (r33) | cand; r33 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.3 ps after the tree (r33), +30.4 ps (m32); -594.2 ps on 2,090 endpoints before repair at the global route of r33 (26 overflows; repair not ended); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | r33; m32; e4; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +41.5 ps after the tree (r33), +32.4 ps (m32); +5.5 ps before repair at the global route of r33; +40.3 ps at global route (e4) | r33; m32; e4 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.9 ps after the tree (r33 and m32); -69.7 ps before repair at the global route of r33; -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | r33; m32; e4; so_ra561026 |
+| routing overflow | 0 at the first global route | missed: 26 after 40 rounds in r33 (6,818 at a first route of its placement without extra rounds), against 6,340 in m32g (the flat reader, RTL 3a0a58f), 314 in m29 and 0 in e4 | r33; m32g; m29; e4 |
+| hold buffers on scan inputs | under 1,000 | 951 in the scan-input pass after the tree (723 in the functional pass) in r33; 1,104 (687) in m32 | r33; m32 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
-| nets over each macro column | under 70% of its tracks | missed at the edge: 1,671 nets over `u_fb1` and `u_seg0` (70.0% of 2,387), since the slot reader now stands on both sides of the strip blockage; 859 (36.0%) without it (cand) | bkw128; cand |
+| nets over each macro column | under 70% of its tracks | 1,135 nets over `u_fb1` and `u_seg0` (47.5% of 2,387) and 714 over `u_seg1` and `u_seg2` (29.9%) after placement; 1,364 and 1,187 in m32 | r33; m32 |
 | routing violations | 0 | 90,079 after the first router round of e1 (120,447 in bkw128), no round after it; 1,546 router violations with 338 shorts at sign-off in the old floorplan | e1; bkw128; so_ra561026 |
-| units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,121 of 6,431 host cells, 17,431 of 79,890 channel cells, 1,558 of 3,840 and 1,734 of 1,920 entries of the halves outside their columns | bkw128 |
+| units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,950 of 6,356 host cells, 20,846 of 91,505 channel cells, 6,818 of 15,922 cells of half A's block and 7,916 of 8,373 of half B's outside their columns | r33 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 454 to 593 ps core and 175 to 227 ps fabric after the tree, placement estimate (`check-skew` fails); 634 ps and 275 ps on the routed old floorplan | tree of c4fcbc2; ra561026 |
 | port-register skew (sign-off) | 62.5 ps core, 50 ps fabric at SS | 60.9 ps and 49.5 ps | so_ra561026 |
@@ -143,14 +138,15 @@ its sign-off run.
 
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
-cadfddc, 175e726, b353e87, 6828f7b, 77824ba and f4623b7), and so did the
-refill and context admission (commits f31497d, 3a0a58f, 0a9ff72 and
-4270e95), and the slot reader and page table for the frame start hold
-(5bbf3d5); the run records 28 to 31 give the reasons. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message. The present RTL has been through the flow only in CI's variant, to global
-placement (ci34); the last tree and global route are of the RTL of 3a0a58f
-(m32, m32g), and gate-level runs and equivalence have not run on it. The scan shift and
+cadfddc, 175e726, b353e87, 6828f7b, 77824ba, f4623b7 and 38ca728), and so
+did the refill and context admission (commits f31497d, 3a0a58f, 0a9ff72,
+4270e95 and 9327897), and the slot reader and page table for the frame start
+hold (5bbf3d5); the run records 28 to 33 give the reasons. The slot reader's
+blocks (ac97f33) change its structure for the global route, not its
+function. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The last tree and global route
+are of ac97f33 (r33), which lacks 9327897 and 38ca728, and gate-level runs
+and equivalence have not run on the present RTL. The scan shift and
 four-state checks passed on the tree netlist of a408cca (m30). The layout
 scripts need no ECO or patch for the change, since no routed layout of the
 RTL before it exists: the next build runs from synthesis.
@@ -162,15 +158,14 @@ RTL before it exists: the next build runs from synthesis.
   integration notes and the own checks (`doc/checks.rst`).
 * Reference model and two Murphi models, with the second copy, urgent
   copies, abort markers and the depth-1 fetch level in the pipeline model
-  (`doc/models.rst`). No model has the engine's sweep, the owed records or
-  the frame start hold.
+  (`doc/models.rst`). No model has the engine's sweep, the owed records,
+  the frame start hold or the second page of a depth-1 channel.
 * Full RTL at full size with all eight macros. The per-channel limit holds
-  under full load in the runs of the table, except after a frame's one-word
-  last row (Open).
+  under full load in the runs of the table; the copy-loop count still
+  allows one idle result after a one-word last row in two cases (Open).
 * Bench and coverage pass; the bench covers the weaknesses listed at the last
   landing (abort marker against the slot read, fetch decided before a
   fabric reset, the depth-1 first fetch).
-* Bench time: 27.7 s of RTL simulation for the twelve runs (so_func33).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -188,35 +183,26 @@ RTL before it exists: the next build runs from synthesis.
 
 ### Open
 
-* Port defects left (tests listed as misses, outside the twelve sign-off
-  runs, `signoff/pending`): the testbench's depth and trigger checks do
-  not yet allow the second page that a depth-1 channel with trigger 3 may
-  take (interface, section AXI4 read master), so on 38ca728 `landing`
-  (seeds 1 to 3), `fetch_waits` (2 of seeds 1 to 3) and `class_row_128`
-  fail on those checks alone, the last with data on every request; frames
-  of 9 to 16 bytes on 384 channels, which the start limit
-  and the length queue hold below the frame starts outstanding that they need
-  (scratch runs only, no test in the testbench); and an idle result after a
-  frame's one-word last row with four channels at the per-channel limit
-  (`limit_one_group`, 8 of 30
-  runs fail). Deep channels dropped from the calendar
-  (`deep_dropped`) pass at seed 1 on the present RTL.
+* Port defects left (`signoff/pending`): frames of 9 to 16 bytes on 384
+  channels, which the start limit and the length queue hold below the frame
+  starts outstanding that they need (scratch runs only, no test in the
+  testbench); and one idle result that the copy-loop count still allows
+  after a one-word last row (a frame end that waits 2 cycles for its
+  admission, or two or three channels at the limit with empty calendar
+  slots), which no test builds. Deep channels dropped from the calendar
+  (`deep_dropped`) pass at seed 1.
 * No routed build of the present RTL or floorplan, and no sign-off run of
-  them. The goal before detailed routing (no overflow, hold met, setup at
-  least +30 ps) is missed for overflow in every global route since the
-  freeze: 314 after 40 rounds in m29, 6,944 in m31 (the smaller reserve on
-  M5 to M7, taken back) and 6,340 in m32g (the committed flow on the tree of
-  3a0a58f, core setup -1,125.2 ps before repair). In m32g 5,947 of them lie
-  at x = 400 to 460 um, over and below `u_seg1` and `u_seg2` and in half B,
-  where the slot reader's cells stand on both sides of its middle column and
-  the slot pins lie under it. The entries of both halves spread over both
-  sides, since nothing ties an entry to its segment macros; fencing the
-  halves made the global placement diverge (f1), and moving the entries into
-  their halves made the first route ten times worse (e1). The remedy lies in
-  the slot reader's structure or the plan's floorplan.
+  them. With the reader's blocks the global route of r33 (RTL ac97f33) ended
+  its 40 rounds with 26 overflows, against 6,340 in m32g, but core setup
+  read -594.2 ps on 2,090 endpoints before repair, and the repair had not
+  ended at this landing, whose stop ended it. The stage writes its database
+  only at its end, so its 2 h 40 min of routing are lost with it. The
+  present RTL adds 9327897 and 38ca728 to ac97f33 and needs a new build from
+  synthesis.
 * A full build to global route takes three to five hours on this machine
-  (synthesis 20 minutes, placement 25, tree 15, the global route's 40 rounds
-  112 minutes in e1 and 3 h 49 min in m31, and its repair 25), and the
+  (synthesis 20 minutes, placement 35, tree 15, the global route's 40 rounds
+  2 h 40 min in r33 and 3 h 49 min in m31, and its repair 25 in e4 and over
+  an hour in r33), and the
   router's first round 70 minutes, so a clean `make signoff` does not fit
   in one working session. The router's peak memory (45.3 GB in e1, 47.8 GB
   in bkw128) is over the goal of 40 GB without swap, and the ECO stage has
@@ -227,28 +213,30 @@ RTL before it exists: the next build runs from synthesis.
   35,646 and 32,782.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
-* Hold buffers on scan inputs: 1,104 after the tree (m32) against the goal
-  of 1,000.
 * The strip blockage makes the slot reader stand on both sides of the
-  `u_fb1` and `u_seg0` column, so 1,671 nets cross it, 70.0% of its
-  upper-bound track count, at the plan's limit.
+  `u_fb1` and `u_seg0` column, so 1,135 nets cross it in r33 (47.5% of its
+  upper-bound track count), most of them the refill's `segment_free` and
+  `segment_empty` inputs.
 * The region widths, macro origins and pin places follow the cell areas of
   each run; they are to be fixed in the scripts at first sign-off (review
   finding F5), and the clock wire estimate on M5 alone (F10) is open; it
   is in effect only from commit c4fcbc2 on.
 * Detailed route, ECO memory, drc, lvs, slack, electrical and check-skew
   stay open as in `signoff/pending`, from the last routed build (old
-  floorplan); check-regions fails on the placement of bkw128 with the
+  floorplan); check-regions fails on the placement of r33 with the
   figures in the table.
-* Surviving mutants (so_func33, the draw of the present RTL), with no
-  better test yet: 2 keeps the refill's urgent flag at admission, 19 holds
-  the refill's S3 end of a copy at 1, 31 and 106 are page decode bits of the
-  frame-buffer writer, 32 takes the engine's hold write on every state
-  write, 98 is the drain's wait for a fetch in S2, 101 reads the fresh flag
-  as 1 (every frame held, which `class_row_64` catches but the twelve
-  sign-off runs do not), 105 clears one entry's held bit on every cycle, and
-  109 inverts the reader's open bit in the data decision
-  (`runs/31_owed_records_and_start_hold.rst`).
+* Bench time: the twelve sign-off runs took 42.4 s of CPU in so_func36,
+  beside the flow, against the goal of 40 s; with the testbench of de13ee2
+  they took 28.8 s (so_func34). The longer `limit` and `fabric_reset` of
+  8f6868f added 2.3 s when both testbenches ran side by side, and the rest was not measured
+  apart from the load.
+* Surviving mutants (so_func36, the draw of the present RTL), with no
+  better test yet: 2 keeps the refill's urgent flag at admission, 4 inverts
+  one entry's `segment_free` in half A, 21 holds the refill's S3 end of a
+  copy at 1, 100 is a page decode bit of the frame-buffer writer, and 102
+  holds the refill's `f1_end` at 0 where F1 is freed. For the faults of 2
+  and 100 no input was found that breaks a port rule with one channel or
+  page affected (run record 33).
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
