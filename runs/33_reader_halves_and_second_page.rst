@@ -112,9 +112,9 @@ The worst path runs from ``u_context/s1_channel[7]`` to
 the reader's S1 read in half A to the refill's ``r2_empty`` (-335.8 ps),
 with 380 ps in one buffer on the way east. The repair of the stage (design
 rules on 152,667 nets, then setup and hold) was still in its design-rule pass
-at this landing, about 1,000 nets a minute, and the route is kept only in
-the stage's own database, which is written at its end, so it ended with the
-session.
+at this landing, about 1,000 nets a minute. The route is kept only in the
+stage's own database, which is written at its end, so it was lost when the
+run was stopped at the landing.
 
 Class row for 128 channels
 --------------------------
@@ -153,8 +153,8 @@ unchanged. The trial of record 31 (every depth-1 channel) made
 rule in the interface and derives the row in the models document; the row
 stays 0x0000_3001 with ``DEEP_LIMIT`` 76.
 
-Commit 15a2ce2, by an engineer who did not write the RTL, changes the
-testbench's depth and trigger checks to the new rule. Before it, ``landing``
+Commit 15a2ce2 changes the testbench's depth and trigger checks to the new
+rule, written from the interface text and not from the RTL. Before it, ``landing``
 (seeds 1 to 3), ``fetch_waits`` (1 and 2) and ``class_row_128`` failed on
 those checks alone. Faults put by hand into a scratch copy of the engine
 show the changed checks still failing:
@@ -228,6 +228,37 @@ so_func33 that the testbench still misses. 102 holds the refill's
 ``segment_free`` in half A's block. Both are new in this draw and have no
 test yet. The refill change of 9327897 lowered the workload's page peak from
 18 to 8 (so_func35 against so_func36).
+
+Seeds of this landing's RTL
+---------------------------
+
+With the bench binary that so_func36 built from e96b53e, every one of these
+110 runs passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tests
+     - seeds
+   * - the twelve sign-off tests
+     - 1 to 3
+   * - ``limit_one_group`` in one, two and four groups
+     - 1 to 5 each
+   * - ``limit_fixed`` and ``limit_drawn`` in one, two and four groups
+     - 1 and 2 each
+   * - ``class_row_128``
+     - 1 to 10
+   * - ``class_row_4``, ``_8``, ``_16``, ``_32``, ``_64``, ``_256`` and
+       ``class_row_32_cut``
+     - 1 to 3
+   * - ``limit_first_frame``, ``short_frames_full`` (749 cycles) and
+       ``fetch_waits``
+     - 1 to 3
+   * - ``short_frames_full`` (764 cycles), ``lost_twice_reset`` and
+       ``lost_twice_error``
+     - 1 and 2
+   * - ``deep_dropped``
+     - 1
 
 Not run
 -------

@@ -101,9 +101,9 @@ its sign-off run.
 | cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func36; seeds |
 | underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency, 18 before the refill change of 9327897) | so_func36; so_func35 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame and frame ends beside plain copies) passes in so_func36; `limit_one_group` (one-word last rows on all four channels at once) passes at seeds 1 to 10 in one, two and four groups, `limit_fixed` and `limit_drawn` (1, 2 and 4 groups) at seeds 1 to 5 (run record 32, branch commit 9327897), and these with `limit_first_frame` at seeds SEEDS_LIMIT on the present RTL; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func36; seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the row for 128 channels (0x0000_3001, `DEEP_LIMIT` 76) passes at seeds 1 to 10 with the testbench's second-page checks (seeds 1 to 20 and 60 of 60 runs at fixed latencies of 400 to 800 cycles on branch commit 38ca728 with a scratch copy of those checks); SEEDS_CLASS; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
-| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func36, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at SEEDS_SHORT; missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs, run record 31) | so_func36; seeds |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame and frame ends beside plain copies) passes in so_func36; `limit_one_group` (one-word last rows on all four channels at once) passes at seeds 1 to 10 in one, two and four groups, `limit_fixed` and `limit_drawn` (1, 2 and 4 groups) at seeds 1 to 5 (run record 32, branch commit 9327897), and on the present RTL `limit_one_group` passes at seeds 1 to 5 in one, two and four groups, `limit_fixed` and `limit_drawn` at 1 and 2 in each, and `limit_first_frame` at 1 to 3; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func36; seeds |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the row for 128 channels (0x0000_3001, `DEEP_LIMIT` 76) passes at seeds 1 to 10 with the testbench's second-page checks (seeds 1 to 20 and 60 of 60 runs at fixed latencies of 400 to 800 cycles on branch commit 38ca728 with a scratch copy of those checks); on the present RTL the rows for 256, 64, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func36, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at seeds 1 to 3 (749 cycles) and 1 and 2 (764); missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs, run record 31) | so_func36; seeds |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
 | bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 42.4 s of CPU for the twelve runs in so_func36 (5 threads, beside the global route's repair); 28.8 s in so_func34 with the testbench of de13ee2 | so_func36; so_func34 |
 | coverage, lines and branches | at least 90% | 99.2% and 98.8% | so_func36 |
