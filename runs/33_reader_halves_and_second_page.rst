@@ -116,6 +116,12 @@ at this landing, about 1,000 nets a minute. The route is kept only in the
 stage's own database, which is written at its end, so it was lost when the
 run was stopped at the landing.
 
+Commit 6980a91 makes the stage write the router's segments after its
+rounds, and ``GRT_RESUME=1`` reads them back in place of the rounds. On the
+flow's gcd example the route read back gave guides identical to those of
+the route that wrote it, through the incremental route after the repair. It
+has not run on the block.
+
 Class row for 128 channels
 --------------------------
 
