@@ -226,6 +226,10 @@ Function runs
        repair; coverage 99.2% of lines and 98.8% of branches; mutants 27 of
        30, 18 of 20 in control; survivors 2, 4, 21, 100 and 102
 
+``make early`` (synthesis to global placement in CI's variant, its checks
+and ``signoff run --early``) passed in a clean clone of e7905e6 (ci36, 4
+threads), with 134,956 cells after synthesis and 57.7% at the floorplan.
+
 The draw changed with the reader's netlist and again with the refill's.
 Survivors 2 (the refill's urgent flag kept at admission), 21 (the refill's S3
 end at 1, 19 before) and 100 (a page decode bit, 106 before) are faults of

@@ -758,3 +758,13 @@ not produce the figure.
      - -
      - bench 16 of 16 (42.4 s beside the flow); 99.2% lines, 98.8% branches; mutants 27 of 30, 18 of 20 in control
      - 33_reader_halves_and_second_page.rst
+   * - ci36, ``make early`` of this landing's RTL in a clean clone
+     - e7905e6
+     - synthesis to global placement (CI variant), checks and signoff run --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 134,956 cells after synthesis; 57.7% at the floorplan; every check passed
+     - 33_reader_halves_and_second_page.rst

@@ -77,16 +77,18 @@ Changes since the last landing (run records 32 and 33):
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
 b60db9a, cb1048b and de13ee2. On the present RTL and testbench the function
-part passed as so_func36 in the working tree; the flow part (`make early`)
-last ran in a clean clone on 20aff7c (ci34), before the reader's blocks, and
-r33 ran its steps on ac97f33 with the full flow.
+part passed as so_func36 in the working tree, and the flow part (`make
+early`: synthesis to global placement, its checks and `signoff run --early`)
+passed in a clean clone of e7905e6 (ci36, 4 threads; 134,956 cells after the
+CI variant's synthesis, 57.7% at the floorplan). The commits after it change
+documents, run records and the global-route stage, which CI does not run.
 
 In the table, "so_func36" is `signoff run --only
 lock,design,bench,coverage,mutants` on commit e96b53e, and "so_func33" the
 same on 8438930; "seeds" are the bench runs of run records 32 and 33 on the
 present RTL and testbench (e96b53e, or the branch commits named there);
 "r33" is `make place`, `make cts` and `make stage-grt` of ac97f33, 8
-threads; "m32" is `make cts` of 0642159,
+threads; "ci36" is `make early` of e7905e6 in a clean clone; "m32" is `make cts` of 0642159,
 "m32g" `make stage-grt` of cb1048b on m32's tree, "ci34" `make early` of 20aff7c in a clean clone (4 threads), "m30" `make cts` of
 a408cca, "m31" `make stage-grt` on m30's tree with the reserve of e148f05,
 and "m29" `make cts` and `make stage-grt` of 96e939e, 8 threads; "e4" is
