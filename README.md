@@ -84,8 +84,8 @@ CI variant's synthesis, 57.7% at the floorplan). The commits after it change
 documents, run records and the global-route stage, which CI does not run.
 
 In the table, "so_func36" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit e96b53e, and "so_func33" the
-same on 8438930; "seeds" are the bench runs of run records 32 and 33 on the
+lock,design,bench,coverage,mutants` on commit e96b53e, and "so_func34" and
+"so_func35" the same on ac97f33 and 0d5f8c0; "seeds" are the bench runs of run records 32 and 33 on the
 present RTL and testbench (e96b53e, or the branch commits named there);
 "r33" is `make place`, `make cts` and `make stage-grt` of ac97f33, 8
 threads; "ci36" is `make early` of e7905e6 in a clean clone; "m32" is `make cts` of 0642159,
