@@ -112,13 +112,17 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -v
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ROUTING LAYERS
-# The detailed router's violations gather on M2 to M4, which the platform's flat adjustment of 0.25
-# filled to about 60% at global route while M7 stayed at 12%. Larger adjustments on M2 and M3 move
-# the global route's wires up (runs/27_router_layers.rst). A smaller reserve on M5 to M7 (0.1, 0.05
-# and 0.05) led after 10 and 20 rounds on the tree of m32, but ended 40 rounds with 6,944
-# overflows in run m31, against 314 with these values in m29 on an earlier RTL
-# (runs/30_upper_layer_reserve.rst).
-export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+# The block is short of horizontal tracks (M2, M4, M6) and long in vertical ones: at a first route
+# of r33's tree M7 carried 13% of its capacity and M4 70%. The reserve is cut on M4 and M6 and
+# raised on M3, so that vertical wires climb to M5 and M7 and the horizontal ones find room without
+# detours. M2 keeps the larger reserve, since the detailed router's violations gather there. On
+# r33's tree, 10 rounds then left 12 overflows, 2,616,095 um of wire and -49 ps of setup before
+# repair, where the old reserve (M2 0.5, M3 0.4, M4 0.2, M5 to M7 0.15) left 611, 2,712,855 um
+# and -81 ps after 10 rounds, and 26, 2,847,240 um and -594 ps after 40 (run record 34).
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.4 M3 0.45 M4 0.1 M5 0.15 M6 0.05 M7 0.1
+# Rounds of the global route after its first pass. Later rounds move the last overflows by long
+# detours, which cost more setup than the detailed router's repairs of a few overflows.
+export GRT_ROUNDS ?= 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -21,10 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-# The router's extra rounds move nets off overflowed cells. On the tree of run cand, 5 rounds left
-# 476 overflows and 40 left 20, for 4.5% more wire (runs/25_congestion_closure.rst).
-# The rounds took 2 h 40 min in r33 and the repair after them over an hour, so the route is
-# written before the repair. With GRT_RESUME=1 a later run reads it back instead of routing again.
+# The router's extra rounds (GRT_ROUNDS) move nets off overflowed cells. The route is written
+# before the repair, and with GRT_RESUME=1 a later run reads it back instead of routing again.
 set segments $::env(RESULTS_DIR)/5_1_grt_rounds.segments
 if {[info exists ::env(GRT_RESUME)] && $::env(GRT_RESUME) == 1} {
   if {![file readable $segments]} {
@@ -33,7 +31,7 @@ if {[info exists ::env(GRT_RESUME)] && $::env(GRT_RESUME) == 1} {
   read_global_route_segments $segments
 } else {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-    -congestion_iterations 40 -allow_congestion -verbose
+    -congestion_iterations $::env(GRT_ROUNDS) -allow_congestion -verbose
   write_global_route_segments $segments
 }
 set_propagated_clock [all_clocks]
