@@ -773,6 +773,74 @@ module kemi_txbm_tb;
     finish_drained();
   endtask
 
+  // SHORTEST FRAMES ON EVERY CHANNEL
+  // Every channel runs 14 frames of 9 to 16 bytes at the reset class, all in one 4 KB page, so
+  // every next record rides on its frame's data read. A 9-byte frame then gives 9 / 820 bytes a
+  // cycle, above the 8 / 768 of a channel requested once in 768 cycles. Reads return after a fixed
+  // 607 cycles unless +host_latency_cycles gives another. Every request from one calendar period
+  // after the last channel's first word is judged for eight calendar rounds, or +judged_cycles,
+  // which ends long before the first chain can end.
+  localparam int SHORTEST_JUDGED = 6144;
+
+  task automatic run_shortest_frames();
+    int list [$];
+    int latency;
+    int judged = SHORTEST_JUDGED;
+    int pages_peak;
+    real promise = 0.0;
+    real limit;
+    logic [39:0] head;
+
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = 607;
+    void'($value$plusargs("judged_cycles=%d", judged));
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    for (int c = 0; c < channels; c++)
+      list.push_back(c);
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    for (int c = 0; c < channels; c++) begin
+      // 14 records of 32 bytes and the stop record fit below line 228
+      head = region(c, 0) + 40'(16 * $urandom_range(0, 227));
+      start_chain(c, head);
+      for (int f = 0; f < 14; f++)
+        add_frame(c, $urandom_range(9, 16));
+      if (channel_supply(c, 0) < 8.0 / real'(calendar_length))
+        fail($sformatf("bench: channel %0d supplies %0.4f bytes a cycle under the full-rate rule, below 8 / %0d", c,
+                       channel_supply(c, 0), calendar_length));
+      full_rate_from[c] = 0;
+      full_rate_settle[c] = NOT_YET;
+      setup(c, 0, head, 1, 0);
+      cycles(8);
+    end
+
+    // Promise start
+    limit = $realtime + 10000.0 * core_period;
+    while (started_channels < channels) begin
+      cycles(1);
+      give_up_after(limit, $sformatf("every channel to send data (%0d of %0d did)", started_channels, channels));
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("shortest frames: latency %0d cycles, every request judged from %0.3f ns for %0d cycles", latency, promise, judged);
+    while ($realtime < promise)
+      cycles(1);
+
+    window_start(judged);
+    window_finish(pages_peak);
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    $display("shortest frames: %0d data, %0d idle and %0d abort results in %0d cycles from %0.3f ns, peak of %0d pages in use",
+             window_data, window_idle, window_abort, window_cycles, promise, pages_peak);
+    check_full_rate("shortest frames");
+  endtask
+
   // FOUR DEEP CHANNELS LEFT OUT OF THE CALENDAR
   // The host restarting a stopped channel gives up after this many SETUP_REJECT records. The
   // interface sets no bound on the time the refill takes to free the channel's pages, so this is
@@ -1597,6 +1665,195 @@ module kemi_txbm_tb;
     run_limit_from_start('{6, 277, 82, 152}, 760, 240, 1000, 277);
   endtask
 
+  // FRAME STARTS BEHIND LINK RECORDS
+  // Four channels at the per-channel limit run frames of 1,640 to 2,048 bytes with two link records
+  // in a row before frame 4 and every tenth frame after it, so that each channel can run dry before
+  // such a frame. Every request from one calendar period after the last channel's first word is
+  // judged. Idle results before a frame behind the two records are allowed for 1,640 cycles after
+  // the last word before it, and from its sop word on every request must get data. The run ends
+  // once every channel has finished the last such frame with three frames still behind it, so
+  // that no chain runs out while requests are judged.
+  //
+  // Reads take a latency drawn from the floor to the latency given. Around each frame behind the
+  // records the latencies are placed at the ends of that range, unless +drawn_only is given. The
+  // reads of the last 16 units of the frame before, the second link record, the frame's own record
+  // and its second data read take the full latency, as does every read in the 600 cycles after
+  // each of them, and its first data read takes the floor. The channel has then sent the frame
+  // before by the time the first read lands, and the second read lands about 500 cycles later.
+  localparam int LINK_PAIR_SPACING = 10;
+  int link_pair_first = 4;
+
+  function automatic string landed_at(real time_ns);
+    if (time_ns < 0.0)
+      return "had not landed";
+    return $sformatf("landed at %0.3f ns", time_ns);
+  endfunction
+
+  function automatic void hold_latency(longint unsigned line, real latency);
+    host_line_latency[line] = latency;
+    host_line_hold[line] = 600.0 * core_period;
+  endfunction
+
+  function automatic logic [39:0] chain_link_pairs(int channel, int frames, int minimum, int maximum, real floor, real latency);
+    // Heads at most 239 lines into their 4 KB page keep the first two reads of a frame whole
+    logic [39:0] head = region(channel, 0) + 40'(16 * $urandom_range(0, 239));
+    logic [39:0] second;
+    longint unsigned line;
+    int units;
+    int part = 1;
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f >= link_pair_first && (f - link_pair_first) % LINK_PAIR_SPACING == 0) begin
+        second = far_region(channel, part) + 40'(16 * $urandom_range(0, 255));
+        add_link(channel, second);
+        add_link(channel, region(channel, part) + 40'(16 * $urandom_range(0, 239)));
+        part++;
+        if (floor >= 0.0) begin
+          line = longint'(frame_address[channel][f - 1][39:4]) + 1;
+          units = (frame_length[channel][f - 1] + 15) / 16;
+          for (int l = units - 16; l < units; l++)
+            hold_latency(line + longint'(l), latency);
+          hold_latency(longint'(second[39:4]), latency);
+          line = longint'(chain_tail[channel][39:4]);
+          hold_latency(line, latency);
+          host_line_latency[line + 1] = floor;
+          hold_latency(line + 9, latency);
+        end
+      end
+      add_frame(channel, $urandom_range(minimum, maximum));
+    end
+    return head;
+  endfunction
+
+  task automatic run_link_dry_start(int list [$], int latency, int floor, int frames);
+    logic [39:0] heads [$];
+    real supply = 0.0;
+    real promise = 0.0;
+    real limit;
+    real steer = $test$plusargs("drawn_only") ? -1.0 : real'(floor) * core_period;
+    int last_pair;
+    int pairs;
+    int behind;
+    real first_landed [4][8];
+    real second_landed [4][8];
+
+    void'($value$plusargs("first_pair=%d", link_pair_first));
+    pairs = (frames - 4 - link_pair_first) / LINK_PAIR_SPACING + 1;
+    if (pairs > 8)
+      pairs = 8;
+    last_pair = link_pair_first + LINK_PAIR_SPACING * (pairs - 1);
+    host_latency = real'(latency) * core_period;
+    host_latency_floor = real'(floor) * core_period;
+    host_deadline = 1;
+    link_gaps = 1;
+    error_stop = 0;
+    reg_write(REG_CLASS0 + 1, 32'h0000_0214);
+    reg_write(REG_DEEP_LIMIT, 32'd76);
+    foreach (list[i])
+      if (list[i] >= channels) begin
+        fail($sformatf("bench: channel %0d of a block of %0d channels", list[i], channels));
+        finish_run();
+      end
+    foreach (list[i])
+      heads.push_back(chain_link_pairs(list[i], frames, 1640, 2048, steer, host_latency));
+    foreach (list[i])
+      supply += channel_supply(list[i], 0);
+    if (supply < 4.0)
+      fail($sformatf("bench: the four chains supply %0.2f bytes a cycle under the full-rate rule, below 4", supply));
+
+    // The framer requests the four before their SETUP
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = 0;
+      full_rate_settle[list[i]] = NOT_YET;
+      setup(list[i], 1, heads[i], 1, 0);
+      cycles(8);
+    end
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (channels_started(list) < list.size()) begin
+      cycles(1);
+      give_up_after(limit, "the four channels to send data");
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i])
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+    $display("link dry start: channels %0d %0d %0d %0d, two link records before frames %0d to %0d in steps of %0d, every request judged from %0.3f ns",
+             list[0], list[1], list[2], list[3], link_pair_first, last_pair, LINK_PAIR_SPACING, promise);
+    while ($realtime < promise)
+      cycles(1);
+
+    // Every channel gets past the frame behind the last pair of link records
+    window_rounds = 0;
+    window_length = 1000000;
+    window_request = 1;
+    foreach (first_landed[i, p]) begin
+      first_landed[i][p] = -1.0;
+      second_landed[i][p] = -1.0;
+    end
+    limit = $realtime + real'(2500 * (frames + 2)) * core_period;
+    do begin
+      cycles(64);
+      behind = 0;
+      foreach (list[i]) begin
+        if (slot_frame[list[i]] <= last_pair)
+          behind++;
+
+        // Landings of the frames behind the records, kept before the frame is retired
+        for (int p = 0; p < pairs; p++) begin
+          if (first_landed[i][p] < 0.0)
+            first_landed[i][p] = word_landed(list[i], link_pair_first + LINK_PAIR_SPACING * p, 0);
+          if (second_landed[i][p] < 0.0)
+            second_landed[i][p] = word_landed(list[i], link_pair_first + LINK_PAIR_SPACING * p, 16);
+        end
+      end
+      give_up_after(limit, $sformatf("the four channels to finish frame %0d (%0d have not)", last_pair, behind));
+    end while (behind > 0);
+    finish_link_gaps();
+    window_request = 0;
+    calendar_on = 0;
+    cycles(16);
+    window_open = 0;
+    check_counters(0);
+    host_line_latency.delete();
+    host_line_hold.delete();
+    host_held_until = -1.0;
+
+    // Frames behind the link records
+    foreach (list[i])
+      for (int p = 0; p < pairs; p++) begin
+        int channel = list[i];
+        int f = link_pair_first + LINK_PAIR_SPACING * p;
+        int word = frame_abort_word[channel][f];
+        string outcome = "not sent";
+        if (frame_outcome[channel][f] == DELIVERED)
+          outcome = "sent whole";
+        else if (frame_outcome[channel][f] == ABORTED)
+          outcome = $sformatf("abort at word %0d", word);
+        $display("link dry start: channel %0d frame %0d (%0d bytes), %0d link records before it: %s, word 0 %s, word 16 %s",
+                 channel, f, frame_length[channel][f], frame_links[channel][f], outcome, landed_at(first_landed[i][p]),
+                 landed_at(second_landed[i][p]));
+        if (frame_outcome[channel][f] == ABORTED)
+          fail($sformatf("channel %0d: abort at word %0d of frame %0d behind two link records, where the full-rate rule of the interface asks for data on every request from the sop word on (word 0 %s, word 16 %s)",
+                         channel, word, f, landed_at(first_landed[i][p]), landed_at(second_landed[i][p])));
+      end
+
+    $display("link dry start: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles from %0.3f ns",
+             window_data, window_idle, window_idle_linked, window_abort, window_cycles, promise);
+    if (steer < 0.0)
+      $display("link dry start: host latency drawn from %0d to %0d cycles, slowest read answered after %0.0f cycles", floor,
+               latency, host_delay_worst / core_period);
+    else
+      $display("link dry start: host latency drawn from %0d to %0d cycles and placed at the ends around the frames behind link records, slowest read answered after %0.0f cycles",
+               floor, latency, host_delay_worst / core_period);
+    check_full_rate("link dry start");
+  endtask
+
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
   // Four channels of depth 32 with 1,518-byte frames run beside the others at the reset class,
   // with reads returning after a latency fixed for the run, up to 800 cycles. Once every channel
@@ -1848,6 +2105,185 @@ module kemi_txbm_tb;
         return 1;
     return 0;
   endfunction
+
+  // 64-CHANNEL ROW OF THE CLASS TABLE
+  // The row for 64 channels of the models document (Table for other channel counts). Every test of
+  // the row takes its setting from here, so a change of the row is made here alone.
+  localparam logic [31:0] ROW_64_CLASS = 32'h0000_0103;
+  localparam int ROW_64_DEEP_LIMIT = 127;
+
+  // SHORT PAGES AT A 4 KB BOUNDARY
+  // Frame 1 of each chain ends at a 4 KB boundary in pages of one unit, and frame 2 follows it.
+  // Frame 1 ends in a full chunk, a read of one unit cut at the boundary and a read of one unit
+  // with frame 2's record, so that frame 2's first read waits for a page. In the other layout
+  // frame 2's data starts 16 bytes below the boundary, and frame 1 ends in a full chunk and a read
+  // of one unit with frame 2's record, so that frame 2's first read is one unit cut there and its
+  // second waits for a page. Frame 1's last unit holds one word. Frame 0 is sized so that frame 1
+  // ends at the byte of the chain given, by default 500, well after every channel has sent data,
+  // and the channels reach their boundaries within a few hundred cycles of each other. The reads
+  // are split by the chunk of the class, so the layout holds for any row.
+  function automatic logic [39:0] build_short_page_chain(int channel, int chunk_units, bit cut_inside, int lead_min, int lead_max,
+                                                        int last_bytes);
+    logic [39:0] boundary = region(channel, 0) + 40'd4096;
+    logic [39:0] record;
+    logic [39:0] head;
+    int first_units = chunk_units + 1 + (cut_inside ? 1 : 0);
+    int units;
+    int length;
+    int lead;
+
+    // Frame 1 at least 128 bytes long
+    while (16 * (first_units - 1) + 1 < 128)
+      first_units += chunk_units;
+    units = first_units + chunk_units * $urandom_range(0, 2);
+    length = 16 * (units - 1) + $urandom_range(last_bytes > 8 ? 9 : 1, last_bytes);
+    if (cut_inside)
+      record = boundary - 40'(16 * (units - 1)) - 40'd16;
+    else
+      record = boundary - 40'd32 - 40'(16 * units) - 40'd16;
+
+    // Frame 0 ahead of it
+    lead = $urandom_range(lead_min, lead_max) - length;
+    if (lead < 128)
+      lead = 128;
+    head = record - 40'(16 * ((lead + 15) / 16)) - 40'd16;
+    start_chain(channel, head);
+    add_frame(channel, lead);
+    add_frame(channel, length);
+    for (int f = 0; f < 3; f++)
+      add_frame(channel, $urandom_range(128, 1518));
+    return head;
+  endfunction
+
+  // Channels of the row run from the start, requested in turn every 2 cycles, with reads returning
+  // after a latency fixed for the run, 800 cycles unless +host_latency_cycles gives another. Every
+  // request from one calendar period after the last channel's first word is judged, until every
+  // channel has sent the fourth word of frame 2. +cut_layout=1 gives every channel the other
+  // layout, and +lead_min and +lead_max draw the byte at which frame 1 ends.
+  task automatic run_row_short_pages(int count, logic [31:0] class_value, int deep_limit);
+    int list [$];
+    int idles_before [MAX_CHANNELS];
+    real first_landed [MAX_CHANNELS];
+    real third_landed [MAX_CHANNELS];
+    int latency;
+    int layout = 2;
+    int lead_min = 500;
+    int lead_max = 500;
+    int last_bytes = 8;
+    int behind;
+    int failing = 0;
+    real supply = 0.0;
+    real promise = 0.0;
+    real limit;
+    bit cut_inside;
+
+    if (count > channels) begin
+      fail($sformatf("bench: the class row for %0d channels needs a block of that many channels, this one has %0d", count, channels));
+      return;
+    end
+    void'($value$plusargs("class0=%h", class_value));
+    void'($value$plusargs("deep_limit=%d", deep_limit));
+    void'($value$plusargs("cut_layout=%d", layout));
+    void'($value$plusargs("lead_min=%d", lead_min));
+    void'($value$plusargs("lead_max=%d", lead_max));
+    void'($value$plusargs("last_bytes=%d", last_bytes));
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = RULE_LATENCY;
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    error_stop = 0;
+    reg_write(REG_CLASS0, class_value);
+    reg_write(REG_DEEP_LIMIT, 32'(deep_limit));
+    for (int i = 0; i < count; i++)
+      list.push_back(spread(i, count));
+
+    // Chains
+    foreach (list[i]) begin
+      cut_inside = layout != 1;
+      void'(build_short_page_chain(list[i], chunk_of(list[i]) / 16, cut_inside, lead_min, lead_max, last_bytes));
+      supply += channel_supply(list[i], 0);
+    end
+    if (supply < 4.0)
+      fail($sformatf("bench: short pages for %0d channels: the chains supply %0.2f bytes a cycle under the full-rate rule, below 4",
+                     count, supply));
+
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = 0;
+      full_rate_settle[list[i]] = NOT_YET;
+      setup(list[i], 0, frame_address[list[i]][0], 1, 0);
+      cycles(8);
+    end
+
+    // Promise start
+    limit = $realtime + 10000.0 * core_period;
+    while (channels_started(list) < list.size()) begin
+      cycles(1);
+      give_up_after(limit, $sformatf("the %0d channels to send data", count));
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i]) begin
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+      idles_before[list[i]] = channel_idles[list[i]];
+    end
+    $display("short pages, class row for %0d channels: CLASS0 %h, DEEP_LIMIT %0d, latency %0d cycles, every request judged from %0.3f ns",
+             count, class_value, deep_limit, latency, promise);
+    while ($realtime < promise)
+      cycles(1);
+
+    // Past the start of frame 2
+    window_rounds = 0;
+    window_length = 1000000;
+    window_request = 1;
+    foreach (first_landed[c]) begin
+      first_landed[c] = -1.0;
+      third_landed[c] = -1.0;
+    end
+    limit = $realtime + 30000.0 * core_period;
+    do begin
+      cycles(64);
+      behind = 0;
+      foreach (list[i]) begin
+        if (slot_frame[list[i]] < 2 || (slot_frame[list[i]] == 2 && (!slot_open[list[i]] || slot_word[list[i]] < 4)))
+          behind++;
+        if (first_landed[list[i]] < 0.0)
+          first_landed[list[i]] = word_landed(list[i], 2, 0);
+        if (third_landed[list[i]] < 0.0)
+          third_landed[list[i]] = word_landed(list[i], 2, 2);
+      end
+      give_up_after(limit, $sformatf("every channel to send word 4 of frame 2 (%0d have not)", behind));
+    end while (behind > 0);
+    window_request = 0;
+    calendar_on = 0;
+    cycles(16);
+    window_open = 0;
+    check_counters(0);
+
+    // Frame 2 of each channel
+    foreach (list[i]) begin
+      int channel = list[i];
+      int idles = channel_idles[channel] - idles_before[channel];
+      string layout_name = "frame 1's second-last read cut at a 4 KB boundary";
+      if (frame_address[channel][2][11:0] == 12'hFE0)
+        layout_name = "frame 2's first read cut at a 4 KB boundary";
+      if (frame_outcome[channel][2] == ABORTED || idles > 0) begin
+        string outcome = "no abort";
+        if (frame_outcome[channel][2] == ABORTED)
+          outcome = $sformatf("abort at word %0d of frame 2", frame_abort_word[channel][2]);
+        failing++;
+        fail($sformatf("channel %0d (%s): %s and %0d idle results in the judged span, where the full-rate rule of the interface asks for data on every request (word 0 of frame 2 %s, word 2 %s)",
+                       channel, layout_name, outcome, idles, landed_at(first_landed[channel]), landed_at(third_landed[channel])));
+      end
+    end
+    $display("short pages, class row for %0d channels: %0d data, %0d idle and %0d abort results in %0d cycles from %0.3f ns, %0d channels failing",
+             count, window_data, window_idle, window_abort, window_cycles, promise, failing);
+    if (host_delay_worst > real'(RULE_LATENCY) * core_period + 0.5)
+      fail($sformatf("bench: short pages: a read was answered after %0.1f ns", host_delay_worst));
+  endtask
 
   // UNDERRUN WITH PAGES IN FLIGHT
   // Reads return in order, so the stalled read also holds back every other channel. Those are
@@ -4013,6 +4449,8 @@ module kemi_txbm_tb;
       "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
+      "link_dry_start": watchdog_ns = 80000.0;
+      "shortest_frames": watchdog_ns = 40000.0;
       "lost_twice_reset", "lost_twice_error", "limit_first_frame": watchdog_ns = 60000.0;
       "limit_one_group": watchdog_ns = 80000.0;
       "fabric_reset": watchdog_ns = 40000.0;
@@ -4047,6 +4485,7 @@ module kemi_txbm_tb;
       "limit_drawn": run_limit(760, 240, 8000);
       "deep_dropped": run_deep_dropped();
       "short_frames_full": run_short_frames_full();
+      "shortest_frames": run_shortest_frames();
       "lost_twice_reset": run_lost_twice(0, 4);
       "lost_twice_error": run_lost_twice(1, 4);
       // Channel 277 starts last, and the two reads of its first frame return far apart
@@ -4055,6 +4494,12 @@ module kemi_txbm_tb;
         void'($value$plusargs("late_channel=%d", late));
         run_limit_from_start('{6, 277, 82, 152}, 760, 240, 8000, late);
       end : first_frame
+      // Four channels at the limit with two link records in a row before every tenth frame
+      "link_dry_start": begin : dry_start
+        int frames = 18;
+        void'($value$plusargs("frames=%d", frames));
+        run_link_dry_start('{341, 155, 150, 77}, 760, 240, frames);
+      end : dry_start
       // Four channels of refill group 7 whose frames end in a row of one word at the same time, read
       // at one latency for the run. +limit_groups=2 or 4 spreads them over two or four groups.
       "limit_one_group": begin : one_group
@@ -4079,7 +4524,9 @@ module kemi_txbm_tb;
       "class_row_512": run_class_row(512, 32'h0000_1001, 76, 64, 1518);
       "class_row_256": run_class_row(256, 32'h0000_2001, 76, 64, 1518);
       "class_row_128": run_class_row(128, 32'h0000_3001, 76, 64, 1518);
-      "class_row_64": run_class_row(64, 32'h0000_0103, 127, 128, 1518);
+      "class_row_64": run_class_row(64, ROW_64_CLASS, ROW_64_DEEP_LIMIT, 128, 1518);
+      "class_row_64_depth": run_row_short_pages(64, ROW_64_CLASS, ROW_64_DEEP_LIMIT);
+      "class_row_64_cut": run_class_row(64, ROW_64_CLASS, ROW_64_DEEP_LIMIT, 128, 1518, 1);
       "class_row_32": run_class_row(32, 32'h0000_0204, 96, 256, 1518);
       "class_row_32_cut": run_class_row(32, 32'h0000_0204, 96, 256, 1518, 1);
       "class_row_16": run_class_row(16, 32'h0000_0205, 76, 512, 1518);
