@@ -116,9 +116,12 @@ cases still give idle or abort results:
   or three such channels when the calendar leaves slots empty (copy-loop
   count only; ``test=limit_one_group`` passes at seeds 1 to 10 in one, two
   and four refill groups);
-* frames of 9 to 16 bytes on 384 channels (7 to 8 bytes on 512) at 800 cycles
-  of host latency, which the start limit and the length queue hold below the
-  frame starts outstanding that they need (runs outside the testbench).
+* frames of one slot word (7 or 8 bytes), which the rule admits from 410
+  channels on. Frames of 7 to 16 bytes on 512 channels give idle results at
+  700 and 800 cycles of host latency, because their frame starts need more
+  read FIFO entries than the start limit (224) leaves them (runs outside the
+  testbench). Frames of 9 to 16 bytes on 384 channels give data on every
+  request at 607, 700 and 800 cycles.
 
 Deep channels that stop getting slots, with the others at the reset class,
 gave no idle or abort result in 100 runs between 0 and 800 cycles of host

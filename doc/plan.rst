@@ -851,11 +851,7 @@ Their number is not small:
   bytes already give 4.2 bytes a cycle, which is one frame end every 4
   cycles and about 205 outstanding. At 512 channels 7-byte frames qualify,
   with one frame end every 2 cycles. Only the 256 entries of the
-  outstanding-read FIFO bound the count. Such frames do not reach the full
-  rate in this design for another reason: a frame of one read is all frame
-  start, and the start limit (160) and the length queue (128 first reads)
-  hold such reads well below 205. Frames of 9 to 16 bytes on 384 channels at
-  800 cycles of latency gave an idle result before a channel's third frame.
+  outstanding-read FIFO bound the count.
 
 A stop of fetching below that bound starves frames that are already being
 sent. A stop at 88 frame ends aborted 65-byte frames at both channel counts.
@@ -871,11 +867,72 @@ waiting in normal operation and for ``READ_ERROR`` and ``SETUP_REJECT``,
 which still wait for an entry.
 
 Header reads and first fetches of a frame are picked only while fewer than
-160 of them are outstanding, and fetches of dropping channels only while
+224 of them are outstanding, and fetches of dropping channels only while
 fewer than 160 reads of any kind are, to keep FIFO entries for frames that
 are already being sent. The channel pick sees these limits on counts that
 are two cycles old and leave out the two picks just before it, so the pick
-alone lets up to 162 header reads and first fetches be outstanding.
+alone lets up to 226 header reads and first fetches be outstanding.
+
+The start limit comes from the shortest frames of the full-rate rule. With
+*N* channels requested evenly at the full rate, each gets one request in
+2\ *N* cycles, and frames of *L* bytes whose next record rides on their read
+qualify when *L* / 820 is at least 8 / 2\ *N*. That is 9 bytes at 384
+channels and 7 bytes from 410 channels on. A frame of up to 32 bytes is read
+by one burst at any chunk, so every read of such frames is a frame start. A frame of *W*
+slot words ends every 2\ *W* cycles at the full rate, and each start is
+outstanding for a round trip of about 820 cycles at 800 cycles of host
+latency, so about 820 / 2\ *W* starts are outstanding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frames
+     - channels
+     - words *W*
+     - starts outstanding
+   * - 9 to 16 bytes
+     - 384 to 512
+     - 2
+     - 205
+   * - 7 or 8 bytes
+     - 410 to 512
+     - 1
+     - 410
+   * - 65 bytes
+     - any
+     - 9
+     - 46, with 91 continuing reads
+
+The limit of 224 covers the 205 of two-word frames with 19 to spare. A
+channel of such frames can also wait about 700 cycles beyond its round trip
+before it runs dry, because its two words last 1,536 cycles at 384
+channels. A continuing read at the 32-byte chunk serves four words, so
+continuing frames need at most 102 reads outstanding when they have all the
+slots. Starts pass 160 only when two-word frames take more than 78% of the
+slots, and the frames on the other 22% then need at most 23 continuing
+reads. Picks may fill 254 entries, so the limit leaves 30 of them to
+continuing frames.
+
+Frames of one slot word stay short of the full rate. Their 410 starts do
+not fit in the 256 entries of the FIFO, and each frame takes two context
+operations (its fetch and its landing), so one frame every two cycles would
+need every cycle of the pipeline. Mixed with longer frames they still pass
+the limit. Frames of 7 to 16 bytes on 512 channels, a fifth of them one word
+long, need 0.3 starts a cycle, or about 246 outstanding at 800 cycles of
+host latency. Such runs gave data on every request at 607 cycles and idle
+results at 700 and 800 cycles, with ``start_full`` set in 11 to 46% of the
+cycles. A FIFO of 384 entries would add 1,920 flops for them, and frames
+of one word alone would still need the whole pipeline.
+
+Only the first read of a frame that takes more than one read needs a
+length queue entry. A frame of one read keeps its length in the count
+field of its context word, which its fetch leaves at the frame length
+instead of 0, and its landing reads it from there. Nothing writes the field
+before the next header, which comes with that read or after it. A frame of
+more than one read has at least 33 bytes (five words) at the 32-byte chunk,
+so about 82 such first reads are outstanding at the full rate, and the 128
+entries cover them. A 4 KB cut can split a shorter frame, but only once in
+4 KB of a chain, or once for each link record.
 
 The limits can hold a channel back for as long as continuing frames keep the
 FIFO above 160, which with 512 channels set up lasted for the whole of a

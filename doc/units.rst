@@ -559,16 +559,16 @@ Channels in state data that are not dropping in the refill go first on every
 second pick. The others compete with them on the other picks, under two
 limits:
 
-* Header reads and first fetches are picked only while fewer than 160 of them
-  are outstanding (``start_count``, counted from the FIFO push to the end of
-  the read's routing).
-* Dropping channels fetch only while fewer than 160 reads of any kind are
-  outstanding, because a dropping channel that fetches away its frame at full
+* Header reads and first fetches are picked only while fewer than 224 of them
+  (``START_LIMIT``) are outstanding (``start_count``, counted from the FIFO
+  push to the end of the read's routing).
+* Dropping channels fetch only while fewer than 160 reads of any kind
+  (``DROP_LIMIT``) are outstanding, because a dropping channel that fetches away its frame at full
   speed would fill the FIFO for the others.
 
 Both flags (``start_full``, ``drop_full``) are registered and reach the
 channel pick through the group summary and the loaded group bits, so they
-leave out the two picks just before it. The pick alone lets up to 162 header
+leave out the two picks just before it. The pick alone lets up to 226 header
 reads and first fetches be outstanding.
 
 Sweep. ``sweep_q`` steps over the channels, one a cycle, and registers
@@ -741,8 +741,11 @@ refused when the count, with the S4 write of the same cycle, has reached
 Router. Reads return in request order, so a 256-entry FIFO of {header flag,
 channel, beats minus one, first read of its frame, last read of its frame}
 (15 bits) routes the beats, and a 128-entry queue holds the frame length of
-each first read. Only first reads need a length, because each later read of a
-frame lands after the one before it and finds the length in the chain. An
+each first read of a frame that takes more than one read. Each later read of
+a frame lands after the one before it and finds the length in the chain. A
+frame of one read (first and last flags both set) finds it in the count
+field of the context word, which its fetch leaves at the frame length
+instead of 0, and it takes no queue entry. An
 entry is written when its request enters the four-entry read queue, ahead of
 the bridge. The entry behind the head is loaded ahead into its own register
 whenever that register is empty, so a read of two or more beats starts in the
@@ -874,7 +877,7 @@ Beyond the decisions of the architecture plan, we took these:
   alternative, a page taken at the fetch, needed 142 pages for 65-byte frames
   and kept the sustained workload at the edge of the pool.
 * At most 256 reads are outstanding (the FIFO depth), and a fetch needs room
-  in a four-entry read queue. Header reads and first fetches stop when 160 of
+  in a four-entry read queue. Header reads and first fetches stop when 224 of
   them are outstanding, and fetches of dropping channels when 160 reads of
   any kind are. A fetch waiting in the operation register counts as in
   flight.
@@ -921,7 +924,11 @@ Beyond the decisions of the architecture plan, we took these:
   depth-1 channel the second page made ``test=short_frames_full`` abort at
   seeds 1 to 3.
 * Frame lengths of first reads sit in their own 128-entry queue, which keeps
-  the FIFO entry at 15 bits. A first fetch waits while the queue is full.
+  the FIFO entry at 15 bits. A first fetch waits while the queue is full. A
+  frame of one read keeps its length in the context word instead, so frames
+  of 9 to 16 bytes on every channel, which need about 205 such reads
+  outstanding, never wait for the queue. Doubling the queue would have cost
+  about 1,800 flops.
 * Frames that are open and not dropping go first on every second pick. With
   three picks in four, as before, 65-byte frames left 91 idle slots in the
   window of ``test=short_frames`` (seed 1, on our working copy of the

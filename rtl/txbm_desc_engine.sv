@@ -131,8 +131,9 @@ module txbm_desc_engine #(
   import txbm_pkg::*;
 
   localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
-  localparam int LENGTH_DEPTH = 128;      // first reads of frames outstanding
-  localparam int START_LIMIT = 160;       // entries that frame starts may fill, and drops may reach
+  localparam int LENGTH_DEPTH = 128;      // first reads outstanding of frames of more than one read
+  localparam int START_LIMIT = 224;       // entries that frame starts may fill
+  localparam int DROP_LIMIT = 160;        // entries that all reads may fill for a dropping channel
   localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
@@ -380,7 +381,7 @@ module txbm_desc_engine #(
   logic        fetch_open;               // fetching is not stopped
   logic        promote_ready;
   logic        start_full;               // frame starts hold START_LIMIT entries
-  logic        drop_full;                // all reads together hold START_LIMIT entries
+  logic        drop_full;                // all reads together hold DROP_LIMIT entries
   logic [8:0]  start_count;              // header reads and first fetches outstanding
   logic        start_push;
   logic        start_done;
@@ -412,6 +413,7 @@ module txbm_desc_engine #(
   logic [6:0]  length_write;
   logic [6:0]  length_read;
   logic [7:0]  length_count;
+  logic        length_push;
   logic        length_pop;
   logic [13:0] length_head;
   logic        behind_valid;             // entry behind the head, loaded ahead
@@ -649,7 +651,7 @@ module txbm_desc_engine #(
   assign offer_beats = beats2;
   assign offer_first = first2;
   assign offer_last = last2;
-  assign offer_length = first2 ? length2 : s2_word[13:0];
+  assign offer_length = first2 && last2 ? s2_word[COUNT_LSB +: 14] : first2 ? length2 : s2_word[13:0];
 
   // The pointer step is chosen in S2, so that S3 starts the 36-bit add at once.
   always_ff @(posedge clk) begin
@@ -721,15 +723,16 @@ module txbm_desc_engine #(
   // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
   // The length queue is checked again here, because the pick's view of it is a few cycles old.
-  assign length_block = x3_state == CHANNEL_FIRST
-                     && length_count + 8'(e_push && e_first) >= 8'(LENGTH_DEPTH);
+  assign length_block = x3_state == CHANNEL_FIRST && count_next != 14'd0
+                     && length_count + 8'(length_push) >= 8'(LENGTH_DEPTH);
 
   assign pointer_next = pointer + pointer_step;
 
   // The first read of a frame brings its length, later ones find it in the tail page or,
-  // when the chain has emptied, in the head and tail fields.
+  // when the chain has emptied, in the head and tail fields. A frame of one read finds it in the
+  // count field, which its fetch left at the frame length.
   assign done_length = x3_chain ? p3_length : s3_word[13:0];
-  assign frame_length = first3 ? length3 : done_length;
+  assign frame_length = first3 && last3 ? count : first3 ? length3 : done_length;
 
   // A landing or loss is admitted without a record entry, so that it never holds the operation
   // register. Its post counts in posts_inflight all the same, and it posts only while the queue
@@ -798,7 +801,10 @@ module txbm_desc_engine #(
         end else if (data_state && settled && !deep_block && !length_block) begin
           context_write = 1'b1;
           pointer_from_next = 1'b1;
-          context_word[COUNT_LSB +: 14] = count_next;
+          // A frame of one read keeps its length in the count field until it lands, and takes no
+          // length queue entry. Only the next header writes the field again, and it comes with or
+          // after that read.
+          context_word[COUNT_LSB +: 14] = x3_state == CHANNEL_FIRST && count_next == 14'd0 ? count : count_next;
           decide_write = 1'b1;
           decide_combine = count_next == 14'd0 && y3_combine;
           if (count_next != 14'd0) begin
@@ -1227,7 +1233,7 @@ module txbm_desc_engine #(
   // Frames already being fetched go first on every second pick, because a channel that runs
   // dry drops its frame and then fetches it away. Frame starts may fill only START_LIMIT entries
   // of the outstanding-read FIFO, and dropping channels fetch only while all reads together hold
-  // fewer, so the rest of the FIFO stays with frames already being sent.
+  // fewer than DROP_LIMIT, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
     eligible[CHANNELS-1:0] = (continue_ready & fetch_room) | owed_q;
@@ -1307,7 +1313,7 @@ module txbm_desc_engine #(
                    < 9'(FIFO_DEPTH - SWEEP_RESERVE);
       promote_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
       start_full <= start_count + 9'(fetch_inflight) >= 9'(START_LIMIT);
-      drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(DROP_LIMIT);
       // Every second pick is open to header reads and first fetches as well, so frame starts
       // are not held back for long behind a steady stream of continuing frames.
       continue_first <= |(continue_ready & fetch_room) && !start_turn;
@@ -1563,16 +1569,16 @@ module txbm_desc_engine #(
   end
 
   // FRAME LENGTHS OF FIRST READS
-  // Only the first read of a frame carries its length. Later reads of the frame take it from
-  // the chain when they land, because each lands after the one before it.
-  logic length_push;
+  // Only the first read of a frame carries its length, and only when the frame has more reads.
+  // Later reads of the frame take it from the chain when they land, because each lands after
+  // the one before it.
   logic [LENGTH_DEPTH-1:0] length_read_select;
   logic [LENGTH_DEPTH-1:0] length_write_select;
 
-  assign length_push = e_push && e_first;
+  assign length_push = e_push && e_first && !e_last;
   assign start_push = e_push && (e_first || (e_header && !e_combine));
   assign start_done = head_done && (head_plain || head_first);
-  assign length_pop = (land_take || drain_take) && !head_plain && head_first;
+  assign length_pop = (land_take || drain_take) && !head_plain && head_first && !head_last;
   assign length_read_select = page_decode(length_read);
   assign length_write_select = page_decode(length_write);
 
