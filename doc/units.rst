@@ -563,8 +563,8 @@ limits:
   (``START_LIMIT``) are outstanding (``start_count``, counted from the FIFO
   push to the end of the read's routing).
 * Dropping channels fetch only while fewer than 160 reads of any kind
-  (``DROP_LIMIT``) are outstanding, because a dropping channel that fetches away its frame at full
-  speed would fill the FIFO for the others.
+  (``DROP_LIMIT``) are outstanding, because a dropping channel that fetches
+  away its frame at full speed would fill the FIFO for the others.
 
 Both flags (``start_full``, ``drop_full``) are registered and reach the
 channel pick through the group summary and the loaded group bits, so they
