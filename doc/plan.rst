@@ -921,8 +921,11 @@ the limit. Frames of 7 to 16 bytes on 512 channels, a fifth of them one word
 long, need 0.3 starts a cycle, or about 246 outstanding at 800 cycles of
 host latency. Such runs gave data on every request at 607 cycles and idle
 results at 700 and 800 cycles, with ``start_full`` set in 11 to 46% of the
-cycles. A FIFO of 384 entries would add 1,920 flops for them, and frames
-of one word alone would still need the whole pipeline.
+cycles. In a trial with a 512-entry FIFO and a start limit of 440, outside
+the interface's bound of 256 reads, frames of 7 to 16 bytes passed at 700 and
+800 cycles with up to 371 starts outstanding, for 12,400 more cells in the
+engine. Frames of 7 or 8 bytes alone still gave idle results there with no
+limit reached, at 0.79 context operations a cycle.
 
 Only the first read of a frame that takes more than one read needs a
 length queue entry. A frame of one read keeps its length in the count
