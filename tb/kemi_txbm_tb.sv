@@ -1103,7 +1103,8 @@ module kemi_txbm_tb;
     return count;
   endfunction
 
-  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1, bit one_word_rows = 0);
+  task automatic run_limit_from_start(int list [$], int latency, int floor, int length, int late = -1, bit one_word_rows = 0,
+                                      int align_spread = 2, bit figures = 1);
     logic [39:0] heads [$];
     real supply = 0.0;
     real promise = 0.0;
@@ -1112,7 +1113,7 @@ module kemi_txbm_tb;
     int frames = length / 1640 + 8;
     int pages_peak;
     int lengths [$];
-    int spread = 2;
+    int spread = align_spread;
     longint unsigned first_line;
 
     host_latency = real'(latency) * core_period;
@@ -1223,9 +1224,11 @@ module kemi_txbm_tb;
     else
       $display("limit from the first frame: host latency drawn from %0d to %0d cycles, slowest read answered after %0.0f cycles",
                floor, latency, host_delay_worst / core_period);
-    $display("FIGURE limit_start_words %0d", window_data);
-    $display("FIGURE limit_start_idles %0d", window_idle);
-    $display("FIGURE limit_start_underruns %0d", window_abort);
+    if (figures) begin
+      $display("FIGURE limit_start_words %0d", window_data);
+      $display("FIGURE limit_start_idles %0d", window_idle);
+      $display("FIGURE limit_start_underruns %0d", window_abort);
+    end
     check_full_rate("limit from the first frame");
   endtask
 
@@ -1595,6 +1598,33 @@ module kemi_txbm_tb;
     cycles(200);
     host_delay_worst = 0.0;
     run_limit_from_start('{6, 277, 82, 152}, 760, 240, 1000, 277);
+  endtask
+
+  // FRAME ENDS OF ONE GROUP IN THE SAME ROUND
+  // Four channels of refill group 7 run frames whose last rows hold one word, aligned with no
+  // spread so that their frame ends fall in the same calendar round, at a fixed latency of 250
+  // cycles. Every request of the 14,000-cycle window, about six aligned frame ends, must get
+  // data. It runs first, on a fresh block, and its figures are left out, so that those of the
+  // limit test stay the other phases'. The channels are stopped for the phases after it.
+  task automatic limit_one_word_rows();
+    int list [$] = '{225, 232, 246, 253};
+    real limit;
+
+    run_limit_from_start(list, 250, -1, 14000, -1, 1, 0, 0);
+    foreach (list[i])
+      stop(list[i]);
+    limit = $realtime + 4000.0;
+    while (doorbells.size() > 0 || host_outstanding != 0) begin
+      cycles(16);
+      give_up_after(limit, "the reads of the stopped channels to end");
+    end
+    cycles(200);
+    host_delay_worst = 0.0;
+
+    // The next phase waits for its own channels' first words and may end its window without
+    // waiting for it to open, so both marks start again
+    started_channels = 0;
+    window_done = 0;
   endtask
 
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
@@ -2336,6 +2366,18 @@ module kemi_txbm_tb;
     for (int c = 0; c < channels; c++)
       if (frame_outcome[c][0] != DELIVERED)
         fail($sformatf("channel %0d: first frame after the core reset has outcome %0d, expected delivered", c, frame_outcome[c][0]));
+
+    // EVERY CHANNEL THROUGH THE COPY LOOP
+    // Each parked channel gets a frame of three segment rows and a KICK. Its landing fills the
+    // empty segment, so the third row is copied only once the channel's own segment status shows
+    // a free row. A copy on a wrong status overwrites a staged row, which the scoreboard sees, or
+    // never comes, which leaves the page in use at the drained PAGES check.
+    for (int c = 0; c < channels; c++) begin
+      add_frame(c, $urandom_range(33, 48));
+      kick(c);
+    end
+    calendar_on = 1;
+    finish_drained();
     $display("core reset: %0d channels reset at word 1 of an open frame", channels);
   endtask
 
@@ -4009,7 +4051,7 @@ module kemi_txbm_tb;
     read_id();
     case (test_name)
       "workload": watchdog_ns = 80000.0;
-      "limit": watchdog_ns = 48000.0;
+      "limit": watchdog_ns = 72000.0;
       "backpressure", "registers", "rules", "deep_dropped": watchdog_ns = 40000.0;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
@@ -4021,6 +4063,7 @@ module kemi_txbm_tb;
     case (test_name)
       "workload": run_workload();
       "limit": begin
+        limit_one_word_rows();
         run_limit();
         limit_short_frames('{spread(0, 4), spread(1, 4), spread(2, 4), channels - 1}, '{20, 150, 292, 380});
         limit_short_frames('{20, 150, 292, 380}, '{60, 200, 314, 350});
