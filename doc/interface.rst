@@ -445,12 +445,14 @@ counted either before or after the read, and the order is free.
 In a ``CLASS`` register, depth is the most pages that a channel may hold,
 staged or in flight (1 to 32; 0 reads back as written but acts as 1, and
 values over 32 act as 32). A depth-1 channel with trigger 3 may hold one page
-more for the reads named in section `AXI4 read master`_. Chunk gives the
-largest fetch: 0 is 32 bytes, 1 is 64 and 2 or 3 is 128. Trigger applies only
-to depth 1: such a channel starts a data fetch only when its segment holds at
-most trigger words (0 to 3). The first fetch of a frame may start with one
-word more, and words of the previous frame count towards it. The specification
-derives the settings for the standard workloads.
+more for the reads named in section `AXI4 read master`_, and a channel of depth
+3 or more with trigger 3 keeps its last two pages for the reads named there.
+Chunk gives the largest fetch: 0 is 32 bytes, 1 is 64 and 2 or 3 is 128. On a
+depth-1 channel the trigger is the fetch level: such a channel starts a data
+fetch only when its segment holds at most trigger words (0 to 3). The first
+fetch of a frame may start with one word more, and words of the previous frame
+count towards it. On a deeper channel only trigger 3 has an effect. The
+specification derives the settings for the standard workloads.
 
 Page limit
 ~~~~~~~~~~
@@ -592,7 +594,15 @@ a 4 KB boundary, unless that read is the frame's first. Such a read can be
 issued while the page of the read before it is still in flight or staged, and
 its trigger allows one word more, as for the first fetch of a frame. The
 second page counts in ``DEEP_PAGES``, so it waits while ``DEEP_PAGES`` is at
-``DEEP_LIMIT``. The last data read of a frame always carries the next record
+``DEEP_LIMIT``.
+
+On a channel of depth 3 or more with trigger 3, the last two pages of the
+depth are kept for a data read that starts at a 4 KB boundary and for the
+first data read of a frame while the newest page that the channel holds staged
+came from a read of at most four data beats. Any other data read is issued only
+while the channel holds fewer pages than its depth less two.
+
+The last data read of a frame always carries the next record
 as one more beat, unless that would make the burst longer than 8 beats or take
 it across a 4 KB boundary. The next header is then read alone, once the last
 data read has been issued. The extra beat does not count against the chunk. A

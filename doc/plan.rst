@@ -717,6 +717,27 @@ in ``test=short_frames`` (10 to 12 without it) and aborted in
 size before and after the cut, the frame's remaining units, the 4 KB offset
 and the class, so S3 only compares the pages with the depth plus one.
 
+A channel of depth 3 or more with trigger 3 keeps the last two pages of its
+depth for a read that starts at a 4 KB boundary, and for a frame's first read
+while the chain's tail page came from a read of at most four beats. Its other
+reads stop at the depth less two. A frame's last page can hold one word and a
+page cut at a 4 KB boundary two, and a read that finds the depth taken by such
+pages waits for a free with little more than them and the segment ahead of it.
+At 64 channels a word lasts 128 cycles, and with depth 3 the read after a cut
+at a frame start aborted at its first word, while the pool, held at 128 pages,
+stretched the round trips behind link records. A plain depth of 4 would hold
+256 pages on 64 channels. With two pages kept, a read inside a frame has a full
+page ahead of it, and the reads that follow short pages go out at once. A first
+read behind a tail page of five beats or more has that page ahead of it and
+keeps to the plain limit. Frames of 128 bytes are read in one 8-beat burst, so
+every read is a first read, and with the kept pages open to all of them every
+channel of the 64-channel row took four pages, the pool stayed full and such
+frames gave idle results at every seed. The engine reads the tail page's beats in S2 with its
+length. The fetch before a read that starts at a 4 KB boundary leaves the
+channel unheld, as for the second page of a depth-1 channel. The kept pages
+count in ``DEEP_PAGES``. No other row of the class table uses trigger 3 on a
+deeper channel.
+
 The last data read of a frame also reads the next record, as one more beat
 behind the data, whenever the burst stays within 8 beats and within its
 4 KB. The next record always follows the frame directly, and the engine would

@@ -619,7 +619,10 @@ Operations, decided in S3:
    * - fetch, data state
      - pick
      - if the channel holds its class depth (one page more for a read that may
-       take a second page, with depth 1 and trigger 3), or depth is 1 and the
+       take a second page, with depth 1 and trigger 3, and two pages fewer for
+       a read in state data that does not start at a 4 KB boundary and for a
+       read in state first unless the chain's tail page has at most four
+       beats, with depth 3 or more and trigger 3), or depth is 1 and the
        segment holds more than trigger words (trigger plus one in state first
        and for a read that may take a second page), set hold; if the rows of
        the channel's copies in flight would take the segment above that level,
@@ -630,10 +633,11 @@ Operations, decided in S3:
        frame has exactly one unit more than the chunk left (not with trigger 3
        when the full chunk ends at a 4 KB boundary), advance the pointer and
        count, count the read in the channel's pages, and set hold when the
-       channel now holds its depth, unless the next read may take a second
-       page. When the count reaches 0 the read also carries the next header if
-       it has at most 7 beats and does not end at a 4 KB boundary (state
-       wait), else state header. No page is taken.
+       channel now holds its depth (two fewer with depth 3 or more and trigger
+       3), unless the next read may take a second page or, on such a deeper
+       channel, starts at a 4 KB boundary. When the count reaches 0 the read
+       also carries the next header if it has at most 7 beats and does not end
+       at a 4 KB boundary (state wait), else state header. No page is taken.
    * - command
      - host interface
      - SETUP is accepted in state new, or parked or stopped with no page, and
@@ -920,6 +924,16 @@ Beyond the decisions of the architecture plan, we took these:
   one-unit read once the host latency passed about 640 cycles. On every
   depth-1 channel the second page made ``test=short_frames_full`` abort at
   seeds 1 to 3.
+* A channel of depth 3 or more with trigger 3 keeps the last two pages of its
+  depth for a read that starts at a 4 KB boundary and for a frame's first
+  read behind a tail page of at most four beats (``plain_read`` in S3, from
+  ``y3_start_boundary`` and ``p3_beats``, which S2 reads from the page table
+  with the tail page's length). The fetch before a read that starts at a
+  boundary does not set hold, through ``y3_boundary`` as for the second page.
+  With depth 3 and no pages kept, the class row for 64 channels aborted at the
+  read after a cut at a frame start. With the kept pages open to every first
+  read, frames of 128 bytes took four pages on every channel and ran the pool
+  dry.
 * Frame lengths of first reads sit in their own 128-entry queue, which keeps
   the FIFO entry at 15 bits. A first fetch waits while the queue is full.
 * Frames that are open and not dropping go first on every second pick. With

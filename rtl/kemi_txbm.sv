@@ -667,6 +667,7 @@ module kemi_txbm #(
     .restart_channel  (restart_channel),
     .page_length      (page_length),
     .page_run         (page_run),
+    .page_beats       (page_beats),
     .spare_valid      (spare_valid),
     .spare_page       (spare_page),
     .spare_take       (spare_take),

@@ -82,6 +82,7 @@ module txbm_desc_engine #(
   // PAGE READ IN S2
   input  logic [13:0]               page_length,
   input  logic [2:0]                page_run,
+  input  logic [2:0]                page_beats,          // beats minus one
 
   // PAGE TABLE
   input  logic                      spare_valid,
@@ -249,14 +250,17 @@ module txbm_desc_engine #(
   logic [3:0]  s2_chunk;
   logic [3:0]  s2_beats;
   logic        s2_spare_class;           // depth 1 with trigger 3
+  logic        s2_reserve_class;         // depth 3 or more with trigger 3
   logic        s2_last;                  // the frame's last read, before the 4 KB cut
   logic [2:0]  y3_beats;
   logic        s2_combine;
   logic        y3_spare;                 // a depth-1 read that may take a second page
   logic        y3_boundary;              // the read ends at a 4 KB boundary
+  logic        y3_start_boundary;        // the read starts at a 4 KB boundary
   logic        y3_near_end;              // at most one chunk of the frame follows the read
   logic        y3_combine;               // the last data read can carry the next header
   logic [13:0] p3_length;
+  logic [2:0]  p3_beats;
 
   // S3 DECISION
   logic [35:0] pointer;
@@ -266,6 +270,8 @@ module txbm_desc_engine #(
   logic [5:0]  depth;
   logic [1:0]  trigger;
   logic        full;
+  logic        reserve_class;
+  logic        plain_read;               // a read that the two kept pages do not serve
   logic        fetch_full;
   logic        next_spare;
   logic [2:0]  words;
@@ -616,6 +622,7 @@ module txbm_desc_engine #(
   assign s2_boundary = 9'd256 - {1'b0, s2_word[POINTER_LSB +: 8]};
 
   assign s2_spare_class = class_depth[x2_class] == 6'd1 && class_trigger[x2_class] == 2'd3;
+  assign s2_reserve_class = class_depth[x2_class] >= 6'd3 && class_trigger[x2_class] == 2'd3;
 
   always_comb begin
     case (class_chunk[x2_class])
@@ -667,9 +674,11 @@ module txbm_desc_engine #(
     y3_beats <= 3'(s2_beats - 4'd1);
     y3_combine <= s2_combine;
     y3_spare <= s2_spare_class && x2_state == CHANNEL_DATA && (s2_last || s2_boundary == 9'd256);
-    y3_boundary <= s2_spare_class && s2_boundary == 9'(s2_beats);
+    y3_boundary <= (s2_spare_class || s2_reserve_class) && s2_boundary == 9'(s2_beats);
+    y3_start_boundary <= s2_boundary == 9'd256;
     y3_near_end <= s2_spare_class && s2_units <= 11'(s2_beats) + 11'(s2_chunk);
     p3_length <= page_length;
+    p3_beats <= page_beats;
   end
 
   // S3: DECISION
@@ -714,9 +723,19 @@ module txbm_desc_engine #(
   // alone to cover the host latency, and a page of one unit lasts only 512 cycles at 128 channels.
   // Smaller triggers serve smaller shares, where the wait costs nothing, and a second page parked
   // behind a full segment ran the pool dry with 65-byte frames on 384 channels.
-  assign fetch_full = x3_pages >= depth + 6'(y3_spare);
+  assign fetch_full = plain_read ? x3_pages >= depth - 6'd2 : x3_pages >= depth + 6'(y3_spare);
   // The fetch before such a read leaves the channel unheld, so the pick comes back for it at once.
   assign next_spare = y3_boundary || y3_near_end;
+
+  // TWO PAGES KEPT ON A DEEPER CHANNEL
+  // With trigger 3 and depth 3 or more, only a read that starts at a 4 KB boundary and a frame's
+  // first read behind a tail page of at most four beats may take the last two pages of the depth.
+  // A frame's last page and a cut page can hold a word or two each, and a read waiting behind
+  // them would go out with too little staged ahead of it. First reads behind a longer page keep
+  // to the plain limit, because frames of one full read then took every kept page and ran the
+  // pool dry.
+  assign reserve_class = depth >= 6'd3 && trigger == 2'd3;
+  assign plain_read = reserve_class && (x3_state == CHANNEL_DATA ? !y3_start_boundary : !x3_chain || p3_beats > 3'd3);
 
   // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
@@ -809,7 +828,7 @@ module txbm_desc_engine #(
             decide_state = CHANNEL_HEADER;
           end
           decide_pages = x3_pages + 6'd1;
-          decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= depth && !next_spare;
+          decide_hold = count_next != 14'd0 && x3_pages + 6'd1 >= (reserve_class ? depth - 6'd2 : depth) && !next_spare;
           decide_push = 1'b1;
           deep_up = x3_pages != 6'd0;
         end else begin
