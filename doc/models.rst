@@ -95,7 +95,8 @@ frame's last two reads, which its second page sends out together (below).
 Channels with a larger share get depth 2 or more, and because
 they hold their depth at all times while backlogged, the sum of the depths
 must stay within 128 pages, and the sum of the depths beyond each channel's
-first within ``DEEP_LIMIT``.
+first within ``DEEP_LIMIT``. At 64 channels no plain depth fits, and the row
+keeps two pages of its depth for the reads behind short pages (below).
 
 Each row below is a testbench run (``test=class_row_N``, host latency drawn
 for each run between 400 and 800 cycles, 40-frame chains with a link record in
@@ -110,7 +111,10 @@ channels again at seeds 1 to 5 on commit 38ca728, which adds the second page
 of a depth-1 channel with trigger 3. The row for 128 channels ran on 38ca728
 at seeds 1 to 20 and at fixed latencies of 400, 500, 600, 700, 750 and 800
 cycles (seeds 1 to 10 each). The runs on 38ca728 used a copy of the testbench
-whose depth and trigger checks allow the second page.
+whose depth and trigger checks allow the second page. The row for 64
+channels ran on commit e3f24ee at seeds 1 to 24 on builds of 384 and 512
+channels, and the other rows for 4 to 256 channels at seeds 1 to 5 on that
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +149,12 @@ whose depth and trigger checks allow the second page.
      - none
      - 16 to 72, and 15 to 78 at fixed latencies
    * - 64
-     - 0x0000_0103 (3, 64, 0)
-     - 127
+     - 0x0000_3204 (4, 128, 3)
+     - 96
      - 128 to 1,518
-     - 19 of 20 (seeds 1 to 20)
-     - seed 20 (7 / 0, a link gap of 1,024 cycles against 820)
-     - 128, with ``FREE_EMPTY`` counting
+     - 24 of 24, and 24 of 24 at 512 channels
+     - none
+     - 124 to 128, with ``FREE_EMPTY`` up by 0 to 1,315
    * - 32
      - 0x0000_0204 (4, 128, 0)
      - 96
@@ -252,11 +256,102 @@ without the segment. ``DEEP_LIMIT`` 96 lets every channel reach depth 4, and
 the 32 channels then hold at most 128 pages staged or in flight, which leaves
 no page for a channel that stops being requested.
 
-At 64 channels the earlier setting 0x0000_0102 with ``DEEP_LIMIT`` 76 passed
-4 of 10: a depth-2 channel ran dry at a frame whose last read was one unit
-long. Depth 3 with 64-byte chunks covers that, but it holds the pool at 128
-pages, so ``DEEP_LIMIT`` 127 leaves no page for a channel that stops being
-requested. The 8-channel row needs ``DEEP_LIMIT`` 120 for the same reason.
+At 64 channels a channel takes a word every 128 cycles. A read must go out
+with 6.6 words staged or landed ahead of it, and a frame's last read with 13
+words (two round trips, 1,670 cycles) counting its own. A page of 128 bytes
+holds 16 words, but a frame's last page can hold one word and a page cut at a
+4 KB boundary two. Two short pages can come in a row, as a frame's last read
+followed by the next frame's first read cut at a boundary, or as a cut
+followed by the frame's last read. A third cannot follow, because a frame of
+128 bytes or more crosses at most one boundary and the read after a cut is a
+full chunk unless it is the frame's last.
+
+The earlier settings missed for two reasons:
+
+* Depth 2 (0x0000_0102 with ``DEEP_LIMIT`` 76) passed 4 of 10. The read
+  behind a frame's one-unit last read went out only when the page before was
+  freed, with little more than the segment ahead of it.
+* Depth 3 with 64-byte chunks (0x0000_0103, ``DEEP_LIMIT`` 127) leaves the two
+  short pages and the segment, at most 8 words (1,024 cycles), ahead of the
+  read behind them. It also holds the pool at 128 pages, and landings waited
+  for a page in about two thirds of the engine slots (``FREE_EMPTY`` up by
+  3,736 to 4,079), which lengthened every round trip. On commit 398c39f it
+  failed seed 20 of seeds 1 to 24 at both channel counts (7 idle results, a
+  link gap of 1,024 cycles against 820). Chains steered to frames whose first
+  read is cut at a 4 KB boundary behind a frame that ends in one or two units,
+  as in ``test=class_row_32_cut``, failed 9 of 12 runs, each with an abort at
+  word 2, the first word of the read after the cut.
+
+A plain depth of 4 would hold 256 pages. With trigger 3, a channel of depth 3
+or more keeps its last two pages for a read that starts at a 4 KB boundary,
+and for a frame's first read while the tail page came from a read of at most
+four beats (specification, section Fetch). At 0x0000_3204 every other read
+goes out while the channel holds one page. That page is a full chunk of 16
+words (2,048 cycles), or a frame's last page of five beats or more, at least 9
+words, ahead of the next frame's first read. A read behind a shorter page
+always starts at a boundary or is a first read that may take the kept pages.
+The kept pages cover the rest:
+
+* A frame's last read goes out with a full page and at least the segment's
+  last row ahead of it, 16 + 2 + 1 = 19 words (2,432 cycles) with its own.
+  When it has at most four beats, the next frame's first read finds two pages
+  held and goes out as soon as the header is parsed. A longer last read lets
+  the first read go out once the page before it is freed, with at least
+  9 + 2 = 11 words (1,408 cycles) ahead.
+* When that first read is cut at a 4 KB boundary, the read after it goes out
+  right behind it, with three pages held.
+* When a cut splits a frame's last reads, the last one starts at the boundary
+  and goes out right behind the cut one, with at least 21 words (2,688
+  cycles) ahead. The next frame's first read then finds three pages held.
+* Behind a link record the next frame's first data comes three round trips
+  (2,490 cycles) after the last read, at most 60 cycles after the frame's
+  last word and well within the allowance of 820 cycles.
+
+A frame of 128 bytes is one read of 8 beats, and its header is read alone, so
+each such frame costs two round trips (1,640 cycles) against the 2,048 cycles
+that its 16 words last, and every one of its reads is a frame's first. With the
+kept pages open to every first read, frames of 128 bytes took four pages on
+every channel, the pool stayed at 128 pages with ``FREE_EMPTY`` up by 2,300 to
+3,300, and such frames gave idle results at 12 of 12 seeds. Behind a tail page
+of five beats or more the first read therefore keeps to the plain limit.
+
+Each channel holds two pages for its other reads, 64 beyond the first pages,
+and the kept pages come and go with frame starts and cuts. ``DEEP_LIMIT`` 96
+leaves 32 pages for them, and ``DEEP_PAGES`` read 66 to 76 at the end of the
+runs. Short frames need more of them at once: with ``DEEP_LIMIT`` 76, frames of
+128 to 144 bytes gave idle results at frame starts in 7 of 8 runs and frames of
+128 to 256 bytes in 2 of 8. A staged page lasts up to 2,048 cycles, so the pool still peaks at 124 to
+128 pages, and first beats wait for a page in most runs (``FREE_EMPTY`` up by 0
+to 164 above 700 cycles of host latency, and by 629 to 1,315 below 500). The
+words staged ahead of each channel then outlast the shorter round trip.
+
+Copies of the testbench steer the chains to the cases above, with the row's
+setting and seeds 1 to 12 each on 384 channels. Frames whose first read is cut
+at a 4 KB boundary behind a frame that ends in one or two units, frames of 128
+to 256 bytes, of 128 to 640 bytes, of 128 bytes alone and of 128 to 144 bytes
+gave data on every request in every run, apart from idle results behind link
+records within their allowance. As with the 32-channel row, the setting leaves
+no page for a channel that stops being requested, and the 8-channel row needs
+``DEEP_LIMIT`` 120 for the same reason.
+
+The same shortage does not reach the other rows. A channel of depth *D* has
+*D* - 1 other pages ahead of each read, at most two of them short, and at most
+one short page besides its own at a frame's last read:
+
+* At 32 channels (depth 4, a word every 64 cycles) a read has at least
+  16 + 2 + 1 = 19 words ahead (1,216 cycles) against 850, and a frame's last
+  read 16 + 16 + 2 + 2 + 1 = 37 words (2,368 cycles) against 1,670.
+* At 16 channels (depth 5, 32 cycles) a read has 35 words (1,120 cycles), and
+  a frame's last read 3 x 16 + 2 + 2 + 1 = 53 words (1,696 cycles). This is
+  the thinnest margin in the table.
+* At 8 and 4 channels (depth 16 and 20) 13 or more full pages remain ahead.
+* A depth-1 channel (128, 256 and 512 channels) reads on the segment's level,
+  not on the pages it holds. A read of *w* words that goes out with trigger
+  *T* staged is followed by a read that lands within two round trips, and its
+  first word is requested (*T* + *w* + 1) x 2\ *S* cycles after the first
+  read went out. With *w* = 1 that is 2,048 cycles at 256 channels and 3,072
+  at 512, against 1,700. At 128 channels it is 1,280, which is why that row
+  takes the second page.
 
 For the testbench we recommend:
 
@@ -317,8 +412,9 @@ It leaves out:
   refill copies share that pipeline
 * the RTL's rule that open frames go first on every second pick (the model
   picks round-robin over all ready channels unless ``--open-frames-first``)
-* the depth-1 rules for short reads: the one-unit shortening and the second
-  page with trigger 3
+* the rules for short reads: the one-unit shortening and the second page of a
+  depth-1 channel, and the two pages that a deeper channel with trigger 3
+  keeps
 
 No model has the engine's sweep, which promotes every channel waiting for a
 frame start's read or a drop fetch past the start and drop limits into two
