@@ -2139,8 +2139,8 @@ module kemi_txbm_tb;
   // 64-CHANNEL ROW OF THE CLASS TABLE
   // The row for 64 channels of the models document (Table for other channel counts). Every test of
   // the row takes its setting from here, so a change of the row is made here alone.
-  localparam logic [31:0] ROW_64_CLASS = 32'h0000_0103;
-  localparam int ROW_64_DEEP_LIMIT = 127;
+  localparam logic [31:0] ROW_64_CLASS = 32'h0000_3204;
+  localparam int ROW_64_DEEP_LIMIT = 96;
 
   // SHORT PAGES AT A 4 KB BOUNDARY
   // Frame 1 of each chain ends at a 4 KB boundary in pages of one unit, and frame 2 follows it.
