@@ -169,10 +169,18 @@ a ``STOP`` closes an open frame with an abort through the underrun path. The
 clear wins over a commit and over the write-back in its cycle.
 
 Frame start. A frame is opened with its sop row unless the channel is held.
-The engine sets held when the first read of the channel's first frame after
-``SETUP``, not its last read, lands into an empty chain while later reads of
-the channel are in flight. It clears held at
-the first later landing or loss of the channel that:
+The engine sets held when the first read of a frame, not its last read,
+lands into an empty chain while later reads of the channel are in flight,
+and the channel may have run dry before that frame. This is the case for:
+
+* the first frame after ``SETUP``,
+* a frame behind a link record,
+* a frame after a stop record, a reserved record or a header read error,
+  which the host answers with ``KICK``,
+* a frame after a read of the channel was lost or failed, and
+* a frame that starts while the refill drops the rows of the frame before.
+
+It clears held at the first later landing or loss of the channel that:
 
 * lands the frame's last read,
 * leaves no read of the channel in flight, or
@@ -184,11 +192,25 @@ Reads return in order, but each can take the full host latency, so a frame
 opened on its first row could underrun at word 16 when its second read lands
 more than 128 cycles after the first. Eight pages (1,024 bytes) outlast a
 host round trip at the per-channel limit, and half the depth covers one at
-the rate for which the class table sizes the depth. Later frames are never
-held, because once the channel has sent its first word an idle result
-between two frames is an underrun, while an idle result before the first
-word is not. The engine keeps a fresh flag per channel for this, set by an
-accepted ``SETUP`` and cleared by the landing of a frame's first read.
+the rate for which the class table sizes the depth. Behind link records the
+idle results of the hold fall in the gap that the interface allows for them
+(section Full rate), which the testbench checks. Other frames are never
+held, because an idle result between two frames without a link record is
+an underrun once the channel has sent its first word.
+
+The held bit stops the channel's next sop row, whichever frame it belongs
+to. A landing into a chain that still holds pages therefore never sets it,
+because a whole frame can wait there in front of the one that lands. A frame
+behind a link record whose first page lands while the last pages of the
+frame before are still in the chain is not held, and it can still underrun
+at word 16 when the channel runs dry just after that landing.
+
+The engine keeps a fresh flag per channel for this. An accepted ``SETUP``
+sets it, and so do a header that is not a frame header (link, stop,
+reserved or failed, read alone or behind a data read), a lost header read
+and a lost or failed data read. The landing of a frame's first read clears
+it. The refill's dropping flag is not copied into it but read with the
+channel's state in S1, so a drop counts only while it lasts.
 
 The held bit is written from S4 registers in the cycle after the landing's
 S3. A copy merged into that landing commits its row three cycles later at the
@@ -1032,7 +1054,10 @@ and after it with ``read_slang``, the same SS libraries, ``abc -D 1250`` and
 no clock gating, so enables stay multiplexers and the totals are higher than
 above: the reader went from 31,128 to 33,077 cells, the page table from
 19,287 to 20,681 and the engine from 49,988 to 50,072. The table above and
-the timing below were not rerun.
+the timing below were not rerun. Holding every frame that may start after
+the channel ran dry, not only the first after ``SETUP``, adds two flops to
+the engine (the dropping flag in S2 and S3) and a few gates on the fresh
+flag's write. That change was not synthesized.
 
 The owed flag was synthesized on the engine alone, with ``read_slang``, the
 same SS libraries (LVT flops, RVT logic) and ``abc -D 1250``, but with a

@@ -147,7 +147,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      first_page;  // holds nothing, so a fetch needs no reservation
   logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
   logic [CHANNELS-1:0]      owed_q;      // FRAME_DONE of the last frame waits for a record entry
-  logic [CHANNELS-1:0]      fresh_q;     // set up, and no first read of a frame has landed since
+  logic [CHANNELS-1:0]      fresh_q;     // may have run dry, and no first read of a frame landed since
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -224,6 +224,7 @@ module txbm_desc_engine #(
   logic        x2_lost;
   logic        x2_owed;
   logic        x2_fresh;
+  logic        x2_dropping;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -234,6 +235,7 @@ module txbm_desc_engine #(
   logic        x3_lost;
   logic        x3_owed;
   logic        x3_fresh;
+  logic        x3_dropping;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
@@ -480,6 +482,7 @@ module txbm_desc_engine #(
   logic        read_lost;
   logic        read_owed;
   logic        read_fresh;
+  logic        read_dropping;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -502,6 +505,7 @@ module txbm_desc_engine #(
     read_lost = 1'b0;
     read_owed = 1'b0;
     read_fresh = 1'b0;
+    read_dropping = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -513,6 +517,7 @@ module txbm_desc_engine #(
         read_lost = read_lost | lost_q[channel];
         read_owed = read_owed | owed_q[channel];
         read_fresh = read_fresh | fresh_q[channel];
+        read_dropping = read_dropping | copy_dropping[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -534,6 +539,7 @@ module txbm_desc_engine #(
     x2_lost <= read_lost;
     x2_owed <= read_owed;
     x2_fresh <= read_fresh;
+    x2_dropping <= read_dropping;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -544,6 +550,7 @@ module txbm_desc_engine #(
     x3_lost <= x2_lost;
     x3_owed <= x2_owed;
     x3_fresh <= x2_fresh;
+    x3_dropping <= x2_dropping;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
@@ -878,6 +885,7 @@ module txbm_desc_engine #(
         end else begin
           decide_state = (x3_state == CHANNEL_KICKED) ? CHANNEL_HEADER : CHANNEL_PARKED;
         end
+        decide_fresh = x3_fresh || decide_state != CHANNEL_FIRST;
       end
       OP_LAND, OP_LOST: begin
         context_write = 1'b1;
@@ -891,7 +899,7 @@ module txbm_desc_engine #(
         decide_alloc = 1'b1;
         decide_land = 1'b1;
         decide_lose = lost3;
-        decide_fresh = x3_fresh && !first3;
+        decide_fresh = (x3_fresh && !first3) || lost3;
         // Only a failed beat marks the frame. A lost read never needs to, because every read
         // of its frame behind it is drained as lost too, and the frame's last read then carries
         // the mark. Reads of a frame already skipped land here in state header.
@@ -938,6 +946,7 @@ module txbm_desc_engine #(
         end else if (x3_state == CHANNEL_WAIT || x3_state == CHANNEL_KICKED) begin
           decide_write = 1'b1;
           decide_state = CHANNEL_HEADER;
+          decide_fresh = 1'b1;
         end
       end
       default: begin
@@ -971,6 +980,7 @@ module txbm_desc_engine #(
           decide_state = (x3_state == CHANNEL_KICKED) ? CHANNEL_HEADER : CHANNEL_PARKED;
         end
       end
+      decide_fresh = decide_fresh || decide_state != CHANNEL_FIRST;
     end
 
     // The sources are one-hot, so the 36-bit add meets a single AND-OR level.
@@ -1027,11 +1037,14 @@ module txbm_desc_engine #(
   end
 
   // FRAME START HOLD
-  // Reads return in order, but each can take the full host latency. The first frame after SETUP,
-  // when its first page lands into an empty chain, is therefore held on the slot interface until
-  // its last read has landed, no read of the channel is in flight, or the chain holds half the
-  // depth (at most 8 pages). Later frames are never held, because an idle result between two
-  // frames is an underrun once the channel has sent its first word.
+  // Reads return in order, but each can take the full host latency. A frame whose first page
+  // lands into an empty chain, when the channel may have run dry before it, is therefore held on
+  // the slot interface until its last read has landed, no read of the channel is in flight, or
+  // the chain holds half the depth (at most 8 pages). The channel may have run dry after SETUP,
+  // behind any record that is not a frame header, after a lost read and while it drops a frame.
+  // Other frames are never held, because an idle result in front of them is an underrun. The
+  // held bit stops the next sop row of the channel, so a landing into a chain that still holds
+  // pages must not set it: a whole frame may still wait in front of the one that lands.
   logic [2:0]  p3_run;
   logic [2:0]  run_next;
   logic [3:0]  chain_pages;
@@ -1052,8 +1065,8 @@ module txbm_desc_engine #(
   assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
   assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
   assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
-  assign start_begin = kind3 == OP_LAND && first3 && x3_fresh && !x3_chain && x3_state != CHANNEL_STOPPED
-                     && !start_end;
+  assign start_begin = kind3 == OP_LAND && first3 && (x3_fresh || x3_dropping) && !x3_chain
+                     && x3_state != CHANNEL_STOPPED && !start_end;
 
   always_ff @(posedge clk) begin
     e_run <= run_next;
