@@ -197,3 +197,26 @@ The repair inserted 236 buffers on 160 nets for slew, then took setup to
 ``u_engine/channel_pointer[32]``. The overflows stand in three columns of
 gcells at x = 164, 168 and 174 um over the full height of the core, among
 the engine's cells, and were not diagnosed further.
+
+Detailed route of lay1
+----------------------
+
+The first round of the detailed router on lay1's global route (8 threads)
+took 1 h 30 min at a peak of 45.9 GB and left 113,763 violations, against
+120,447 in bkw128 and 111,058 in the old floorplan:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   2277      0   2049      0    340      0    246      0
+   EOL                  0      0   4739      0   1178      0   2231      0    375      0    139      0     31
+   Metal Spacing      764      0   2121      0   4651      0   2983      0    481      0    852      0     73
+   Recheck             59      0  11620      0   8672      0   3347      0   1170      0    308      0     62
+   Short                0      1   6524    250   2161    122   5967    224   2066     85   1119     32    133
+   eolKeepOut           0      0  25776      0   3933      0  11587      0   2166      0    739      0    108
+
+The run was stopped as the second round began, because its memory and the
+swap it took held back the build of the new RTL beside it, and its RTL is
+not the one that will be signed off. M2's end-of-line keep-out is again the
+largest class, as in e1. Whether later rounds converge on this global route
+is not known.

@@ -768,3 +768,33 @@ not produce the figure.
      - -
      - 134,956 cells after synthesis; 57.7% at the floorplan; every check passed
      - 33_reader_halves_and_second_page.rst
+   * - grt trials, reserve and rounds of the global route on r33's tree
+     - 398c39f (tree of r33)
+     - global route in a scratch script, 0 to 10 rounds, four reserves
+     - -36.8 (first pass) to -135.4 before repair
+     - -36.8 to -18,874.6
+     - -11.0 to -80.5
+     - 28,756 (first pass, old reserve) to 12 (new reserve, 10 rounds)
+     - -
+     - 2,506,197 to 2,712,855 um of wire
+     - 34_global_route_rounds.rst
+   * - lay1, the new global-route stage on the RTL of the last landing
+     - 398c39f with 141f7ed
+     - placement, tree, global route with repair; first detailed-route round, then stopped
+     - +33.6 / +45.6 after the tree; -126.8 / +32.0 before and -14.5 / +32.0 after repair at global route
+     - -19,168.3 before and -155.0 after repair
+     - +3.8 after the tree; +3.0 after repair
+     - 354 after 10 rounds
+     - 113,763 router violations after the first round (1 h 30 min, 45.9 GB)
+     - 134,956 cells after synthesis
+     - 34_global_route_rounds.rst
+   * - so_func37, function checks of this landing's RTL and testbench
+     - c7db38a
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (50 s, beside the flow); 99.2% lines, 98.7% branches; mutants 27 of 30, 18 of 20 in control
+     - 35_frame_starts_and_class_rows.rst

@@ -32,94 +32,92 @@ M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN).** No build of the present RTL and
-floorplan has been routed to its end or signed off yet, so the figures come
-from these sources, each named in the table:
+**Not signed off (SIGNOFF OPEN).** No build of the present RTL has been
+routed or signed off, so the figures come from these sources, each named in
+the table:
 
-* the function checks and bench seeds of the present RTL and testbench
-  (commit e96b53e; so_func36 and the seeds of
-  `runs/33_reader_halves_and_second_page.rst` and
-  `runs/32_one_word_last_rows.rst`);
-* the flow of commit ac97f33 (the present RTL without the refill change of
-  9327897 and the engine change of 38ca728) to the clock tree and through
-  the 40 rounds of its global route (r33);
-* the flow of the RTL of 3a0a58f to the clock tree (m32) and its global
-  route (m32g), of a408cca (m30, m31) and of 96e939e (m29);
-* the flow of fe39525 (RTL of the freeze, 48acbf6): the tree and global
-  route e4 (`runs/27_router_layers.rst`);
-* the flow to global route of bkw128 and cand (run records 23 and 25);
+* the function checks and bench runs of the present RTL and testbench
+  (commit c7db38a; so_func37 and the runs of
+  `runs/35_frame_starts_and_class_rows.rst`);
+* lay1, the flow of the last landing's RTL (398c39f) with the global-route
+  stage of commit 141f7ed, through the global route with its repair and one
+  round of the detailed router (`runs/34_global_route_rounds.rst`);
+* the flow of commit ac97f33 to the clock tree and through the 40 rounds of
+  its global route (r33), and of earlier RTL: 3a0a58f (m32, m32g), a408cca
+  (m30, m31), 96e939e (m29), fe39525 (e4, RTL of the freeze), and the
+  placements bkw128 and cand (run records 23 and 25);
 * the clean `make signoff` of commit a561026 (RTL 4ba4517, old floorplan;
   ra561026 and its sign-off run so_ra561026,
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (run records 32 and 33):
+Changes since the last landing (run records 34 and 35):
 
-* **Slot reader.** The status entries of channels 0 to 255 and of 256 and up
-  are two blocks (`txbm_slot_bank`), each reading its own entries and its
-  own segment pair, and synthesis keeps each block whole. The nets over the
-  `u_seg1`/`u_seg2` column fell from 1,187 to 714 after placement, and the
-  global route's 40 rounds left 26 overflows against 6,340 (r33 against
-  m32g). The function is unchanged: 55 bench runs gave identical logs.
-* **Refill.** After a one-word last row, the next frame's first row and its
-  second row are staged in time for four channels at the per-channel limit
-  in any refill groups, so `limit_one_group` passes in one, two and four
-  groups.
-* **Engine.** A depth-1 channel with trigger 3 may take a second page for a
-  frame's last read and for a read after a 4 KB cut (interface, section AXI4
-  read master). The class row for 128 channels (0x0000_3001, `DEEP_LIMIT`
-  76) now gives the full rate.
-* **Testbench.** Depth and trigger checks for that second page; `limit` adds
-  frame ends beside plain copies and a channel set up under load, and
-  `fabric_reset` a reset across a fetch decision, for mutants that the
-  twelve runs missed.
+* **Global route.** The reserve is cut on M4 and M6 and raised on M3, and
+  the stage runs 10 rounds in place of 40. On r33's tree this left 12
+  overflows and -49 ps of setup before repair, against 26 and -594.2 ps
+  after the old 40 rounds, in 15 minutes against 2 h 44 min. In lay1 the
+  stage took 44 minutes with its repair and ended at -14.5 ps of core setup
+  on 29 endpoints, with 354 overflows.
+* **Engine, shortest frames.** A frame of one read keeps its length in its
+  context word and takes no length-queue entry, and frame starts may fill
+  224 entries of the read FIFO. Frames of 9 to 16 bytes on 384 channels now
+  give data on every request.
+* **Engine, 64-channel row.** A channel of depth 3 or more with trigger 3
+  keeps the last two pages of its depth for a read at a 4 KB boundary and a
+  first read behind a short tail page. The row for 64 channels becomes
+  0x0000_3204 with `DEEP_LIMIT` 96.
+* **Engine, frame start hold.** A frame start into an empty chain is held
+  after a link record or any other non-frame header, a lost read or a drop,
+  not only after `SETUP`.
+* **Testbench.** Directed tests `link_dry_start`, `class_row_64_depth`,
+  `class_row_64_cut` and `shortest_frames`, a short-frame phase in
+  `core_reset` and an aligned one-word phase in `limit`.
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
-b60db9a, cb1048b and de13ee2. On the present RTL and testbench the function
-part passed as so_func36 in the working tree, and the flow part (`make
-early`: synthesis to global placement, its checks and `signoff run --early`)
-passed in a clean clone of e7905e6 (ci36, 4 threads; 134,956 cells after the
-CI variant's synthesis, 57.7% at the floorplan). The commits after it change
-documents, run records and the global-route stage, which CI does not run.
+b60db9a, cb1048b, de13ee2 and 398c39f. On the present RTL and testbench the
+function part passed as so_func37 in the working tree, and the flow part
+(`make early`) in a clean clone of c7db38a as ci37. The commits after
+c7db38a change documents and run records only.
 
-In the table, "so_func36" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit e96b53e, and "so_func34" and
-"so_func35" the same on ac97f33 and 0d5f8c0; "seeds" are the bench runs of run records 32 and 33 on the
-present RTL and testbench (e96b53e, or the branch commits named there);
-"r33" is `make place`, `make cts` and `make stage-grt` of ac97f33, 8
-threads; "ci36" is `make early` of e7905e6 in a clean clone; "m32" is `make cts` of 0642159,
-"m32g" `make stage-grt` of cb1048b on m32's tree, "ci34" `make early` of 20aff7c in a clean clone (4 threads), "m30" `make cts` of
-a408cca, "m31" `make stage-grt` on m30's tree with the reserve of e148f05,
-and "m29" `make cts` and `make stage-grt` of 96e939e, 8 threads; "e4" is
-the tree and global route of fe39525; "cand" is `make cts` and `make
-stage-grt` of commit d09ffe1 (RTL 48acbf6); "bkw128" is the placement with
-the strip blockage and the tree and global route of commit f081fd7;
-"ra561026" is the last routed flow run (old floorplan) and "so_ra561026"
-its sign-off run.
+In the table, "so_func37" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit c7db38a, "so_func36" and
+"so_func34" the same on e96b53e and ac97f33; "runs" are the bench runs of
+run record 35 on c7db38a; "lay1" is `make cts` and `make stage-grt` of
+398c39f with the flow of 141f7ed, 8 threads, and one round of `make
+stage-5_2_route`; "lay2" is `make cts` and `make stage-grt` of c7db38a
+(6 threads), whose synthesis had ended at this landing; "ci37" is `make early` of c7db38a in a clean clone;
+"r33" is `make place`, `make cts` and `make stage-grt` of ac97f33; "m32" is
+`make cts` of 0642159 and "m32g" `make stage-grt` of cb1048b on its tree;
+"e4" is the tree and global route of fe39525; "cand" is `make cts` and
+`make stage-grt` of d09ffe1 (RTL 48acbf6); "bkw128" is the placement with
+the strip blockage and the tree and global route of f081fd7; "ra561026" is
+the last routed flow run (old floorplan) and "so_ra561026" its sign-off
+run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func36; seeds |
-| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency, 18 before the refill change of 9327897) | so_func36; so_func35 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func37; runs |
+| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func37 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame and frame ends beside plain copies) passes in so_func36; `limit_one_group` (one-word last rows on all four channels at once) passes at seeds 1 to 10 in one, two and four groups, `limit_fixed` and `limit_drawn` (1, 2 and 4 groups) at seeds 1 to 5 (run record 32, branch commit 9327897), and on the present RTL `limit_one_group` passes at seeds 1 to 5 in one, two and four groups, `limit_fixed` and `limit_drawn` at 1 and 2 in each, and `limit_first_frame` at 1 to 3; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func36; seeds |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the row for 128 channels (0x0000_3001, `DEEP_LIMIT` 76) passes at seeds 1 to 10 with the testbench's second-page checks (seeds 1 to 20 and 60 of 60 runs at fixed latencies of 400 to 800 cycles on branch commit 38ca728 with a scratch copy of those checks); on the present RTL the rows for 256, 64, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the 512-channel row last ran on 3a0a58f (10 of 10), and its class is not changed by 38ca728 | seeds |
-| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func36, and `short_frames_full` (65-byte frames on 384 channels, reads after 749 or 764 cycles) at seeds 1 to 3 (749 cycles) and 1 and 2 (764); missed: frames of 9 to 16 bytes on 384 channels give idle results (scratch runs, run record 31) | so_func36; seeds |
-| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 10 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | seeds |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 42.4 s of CPU for the twelve runs in so_func36 (5 threads, beside the global route's repair); 28.8 s in so_func34 with the testbench of de13ee2 | so_func36; so_func34 |
-| coverage, lines and branches | at least 90% | 99.2% and 98.8% | so_func36 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 90% in control (18 of 20); survivors 2, 4 and 21, and 100 and 102 in control, of this draw | so_func36 |
-| cells | about 50,000 | 136,321 after the flow's synthesis of ac97f33 (r33; slot reader 28,898), 58% at placement; 134,787 for 20aff7c (CI variant, ci34), 130,598 for 3a0a58f (m32), 121,662 for the RTL of the freeze | r33; ci34; m32; cand |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func37; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two); missed: `link_dry_start` (two link records before every tenth frame, the channel dry before the frame behind them) aborts at word 16 at seeds 1 to 10, where the frame's first page lands beside the last pages of the frame before; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func37; runs |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the rows for 256, 128, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the row for 64 channels at its new setting (0x0000_3204, `DEEP_LIMIT` 96) passes `class_row_64` and `class_row_64_cut` at seeds 1 to 10 (1 to 24 at 384 and 512 channels on branch commit e3f24ee); missed: `class_row_64_depth` (every channel at a 4 KB cut behind a short last page at once) gives idle results at seeds 1 to 10; the 512-channel row passed at seeds 1 to 3 on a 512-channel bench of branch commit bacae44 | runs; run record 35 |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func37, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels, at 607 and 800 cycles) at seeds 1 to 3; missed: frames of 7 to 16 bytes on 512 channels give idle results at 700 and 800 cycles, and frames of one slot word need more reads outstanding than the read FIFO holds (scratch runs, run record 35) | so_func37; runs |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 3 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | runs |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 50 s of CPU for the twelve runs in so_func37 (three threads, beside the flow), 42.4 s in so_func36 before the new `core_reset` and `limit` phases | so_func37; so_func36 |
+| coverage, lines and branches | at least 90% | 99.2% and 98.7% | so_func37 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 90% in control (18 of 20); survivors 2, 21 and 27, and 99 and 101 in control, of this draw | so_func37 |
+| cells | about 50,000 | 135,641 after the flow's synthesis of c7db38a (engine 48,562); 134,956 for 398c39f (lay1, 58% at placement), 136,321 for ac97f33 (r33), 121,662 for the RTL of the freeze | lay2 synthesis; lay1; r33; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 58% at placement and 63% after the tree (r33) | cand; r33 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.3 ps after the tree (r33), +30.4 ps (m32); -594.2 ps on 2,090 endpoints before repair at the global route of r33 (26 overflows; repair not ended); -12.6 ps on 2 endpoints after repair at global route of the freeze's RTL (e4); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | r33; m32; e4; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +41.5 ps after the tree (r33), +32.4 ps (m32); +5.5 ps before repair at the global route of r33; +40.3 ps at global route (e4) | r33; m32; e4 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.9 ps after the tree (r33 and m32); -69.7 ps before repair at the global route of r33; -20.9 ps on 3 endpoints at global route (e4); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | r33; m32; e4; so_ra561026 |
-| routing overflow | 0 at the first global route | missed: 26 after 40 rounds in r33 (6,818 at a first route of its placement without extra rounds), against 6,340 in m32g (the flat reader, RTL 3a0a58f), 314 in m29 and 0 in e4 | r33; m32g; m29; e4 |
-| hold buffers on scan inputs | under 1,000 | 951 in the scan-input pass after the tree (723 in the functional pass) in r33; 1,104 (687) in m32 | r33; m32 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | missed: -14.5 ps on 29 endpoints after repair at global route (lay1; +33.6 ps after the tree, -126.8 ps before repair); -594.2 ps before repair after the old 40 rounds (r33); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | lay1; r33; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.0 ps after repair at global route (lay1; +45.6 ps after the tree) | lay1 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +3.0 ps core and +4.0 ps fabric after repair at global route, +3.8 ps after the tree (lay1); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | lay1; so_ra561026 |
+| routing overflow | 0 at the first global route | missed: 354 after 10 rounds in lay1, all horizontal, in gcell columns at x = 164 to 175 um; 12 after 10 rounds on the tree of r33 with the same reserve; 26 after the old 40 rounds in r33 | lay1; run record 34 |
+| hold buffers on scan inputs | under 1,000 | 985 in the scan-input pass after the tree (762 in the functional pass) in lay1; 951 (723) in r33 | lay1; r33 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
-| nets over each macro column | under 70% of its tracks | 1,135 nets over `u_fb1` and `u_seg0` (47.5% of 2,387) and 714 over `u_seg1` and `u_seg2` (29.9%) after placement; 1,364 and 1,187 in m32 | r33; m32 |
-| routing violations | 0 | 90,079 after the first router round of e1 (120,447 in bkw128), no round after it; 1,546 router violations with 338 shorts at sign-off in the old floorplan | e1; bkw128; so_ra561026 |
+| nets over each macro column | under 70% of its tracks | 1,142 nets over `u_fb1` and `u_seg0` (47.8% of 2,387) and 600 over `u_seg1` and `u_seg2` (25.1%) after placement | lay1 |
+| routing violations | 0 | 113,763 after the first router round of lay1 (1 h 30 min, 45.9 GB; 25,776 of them end-of-line keep-out on M2), stopped there; 1,546 router violations with 338 shorts at sign-off in the old floorplan | lay1; so_ra561026 |
 | units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,950 of 6,356 host cells, 20,846 of 91,505 channel cells, 6,818 of 15,922 cells of half A's block and 7,916 of 8,373 of half B's outside their columns | r33 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 454 to 593 ps core and 175 to 227 ps fabric after the tree, placement estimate (`check-skew` fails); 634 ps and 275 ps on the routed old floorplan | tree of c4fcbc2; ra561026 |
@@ -140,18 +138,17 @@ its sign-off run.
 
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
-cadfddc, 175e726, b353e87, 6828f7b, 77824ba, f4623b7 and 38ca728), and so
-did the refill and context admission (commits f31497d, 3a0a58f, 0a9ff72,
-4270e95 and 9327897), and the slot reader and page table for the frame start
-hold (5bbf3d5); the run records 28 to 33 give the reasons. The slot reader's
-blocks (ac97f33) change its structure for the global route, not its
-function. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The last tree and global route
-are of ac97f33 (r33), which lacks 9327897 and 38ca728, and gate-level runs
-and equivalence have not run on the present RTL. The scan shift and
-four-state checks passed on the tree netlist of a408cca (m30). The layout
-scripts need no ECO or patch for the change, since no routed layout of the
-RTL before it exists: the next build runs from synthesis.
+cadfddc, 175e726, b353e87, 6828f7b, 77824ba, f4623b7, 38ca728, bacae44,
+e3f24ee and 0fdd2a4), and so did the refill and context admission (commits
+f31497d, 3a0a58f, 0a9ff72, 4270e95 and 9327897), and the slot reader and
+page table for the frame start hold (5bbf3d5); the run records 28 to 35 give
+the reasons. The slot reader's blocks (ac97f33) change its structure for the
+global route, not its function. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. Gate-level
+runs and equivalence have not run on the present RTL, and the scan shift and
+four-state checks last passed on the tree netlist of a408cca (m30). The
+layout scripts need no ECO or patch for the change, since no routed layout
+of the RTL before it exists: the next build runs from synthesis.
 
 ### Closed
 
@@ -161,13 +158,13 @@ RTL before it exists: the next build runs from synthesis.
 * Reference model and two Murphi models, with the second copy, urgent
   copies, abort markers and the depth-1 fetch level in the pipeline model
   (`doc/models.rst`). No model has the engine's sweep, the owed records,
-  the frame start hold or the second page of a depth-1 channel.
-* Full RTL at full size with all eight macros. The per-channel limit holds
-  under full load in the runs of the table; the copy-loop count still
-  allows one idle result after a one-word last row in two cases (Open).
-* Bench and coverage pass; the bench covers the weaknesses listed at the last
-  landing (abort marker against the slot read, fetch decided before a
-  fabric reset, the depth-1 first fetch).
+  the frame start hold, the second page of a depth-1 channel or the kept
+  pages of a deeper channel with trigger 3.
+* Full RTL at full size with all eight macros. The port defects that are
+  still open are listed under Open.
+* Bench and coverage pass. The testbench's directed tests outside the
+  twelve sign-off runs include two that fail on the present RTL
+  (`link_dry_start` and `class_row_64_depth`, see Open).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -185,38 +182,42 @@ RTL before it exists: the next build runs from synthesis.
 
 ### Open
 
-* Port defects left (`signoff/pending`): frames of 9 to 16 bytes on 384
-  channels, which the start limit and the length queue hold below the frame
-  starts outstanding that they need (scratch runs only, no test in the
-  testbench); and one idle result that the copy-loop count still allows
-  after a one-word last row (a frame end that waits 2 cycles for its
-  admission, or two or three channels at the limit with empty calendar
-  slots), which no test builds. Deep channels dropped from the calendar
-  (`deep_dropped`) pass at seed 1.
-* No routed build of the present RTL or floorplan, and no sign-off run of
-  them. With the reader's blocks the global route of r33 (RTL ac97f33) ended
-  its 40 rounds with 26 overflows, against 6,340 in m32g, but core setup
-  read -594.2 ps on 2,090 endpoints before repair, and the repair had not
-  ended at this landing, whose stop ended it. The stage writes its database
-  only at its end, so its 2 h 40 min of routing are lost with it. The
-  present RTL adds 9327897 and 38ca728 to ac97f33 and needs a new build from
-  synthesis.
-* A full build to global route takes three to five hours on this machine
-  (synthesis 20 minutes, placement 35, tree 15, the global route's 40 rounds
-  2 h 40 min in r33 and 3 h 49 min in m31, and its repair 25 in e4 and over
-  an hour in r33), and the
-  router's first round 70 minutes, so a clean `make signoff` does not fit
-  in one working session. The router's peak memory (45.3 GB in e1, 47.8 GB
-  in bkw128) is over the goal of 40 GB without swap, and the ECO stage has
-  not run on this floorplan.
+* Port defects left (`signoff/pending`, run record 35):
+  * a frame behind link records whose first page lands while the last pages
+    of the frame before are still in the chain aborts at word 16 when the
+    channel then runs dry (`link_dry_start` fails at seeds 1 to 10);
+  * the 64-channel row gives idle results when every channel reaches a
+    4 KB cut behind a short last page at once (`class_row_64_depth` fails
+    at seeds 1 to 10), and it is not derived whether a pool of 128 pages
+    can meet the rule there;
+  * frames of 7 to 16 bytes on 512 channels give idle results at 700 and
+    800 cycles of host latency, and frames of one slot word need more reads
+    outstanding than the read FIFO holds (scratch runs, no test at 512
+    channels);
+  * one idle result that the copy-loop count still allows after a one-word
+    last row (a frame end that waits 2 cycles for its admission, or two or
+    three channels at the limit with empty calendar slots), which no test
+    builds.
+* No routed build of the present RTL, and no sign-off run of it. lay2 (the
+  present RTL) was in its placement at this landing. The new global-route
+  stage took lay1 (the last landing's RTL) to -14.5 ps of core setup on 29
+  endpoints after repair, short of the +30 ps goal, with 354 overflows; the
+  detailed router's first round on it left 113,763 violations and was then
+  stopped.
+* A build to global route takes about two hours on 8 threads (lay1:
+  synthesis 14 minutes, floorplan and placement 40, tree 17, global route
+  with repair 44), and the router's first round 90 minutes, so a clean
+  `make signoff` does not fit in one working session. The router's peak
+  memory (45.9 GB in lay1, 47.8 GB in bkw128) is over the goal of 40 GB
+  without swap, and the ECO stage has not run on this floorplan.
 * The detailed route of bkw128 left 120,447, 34,991 and 31,150 violations
-  after its first three rounds (45, 58 and 47 minutes) before the last
-  landing stopped it; the old floorplan's first three rounds left 111,058,
-  35,646 and 32,782.
+  after its first three rounds; the old floorplan's first three rounds left
+  111,058, 35,646 and 32,782. No later round has run on the new global
+  route.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
 * The strip blockage makes the slot reader stand on both sides of the
-  `u_fb1` and `u_seg0` column, so 1,135 nets cross it in r33 (47.5% of its
+  `u_fb1` and `u_seg0` column, so 1,142 nets cross it in lay1 (47.8% of its
   upper-bound track count), most of them the refill's `segment_free` and
   `segment_empty` inputs.
 * The region widths, macro origins and pin places follow the cell areas of
@@ -227,18 +228,18 @@ RTL before it exists: the next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of r33 with the
   figures in the table.
-* Bench time: the twelve sign-off runs took 42.4 s of CPU in so_func36,
-  beside the flow, against the goal of 40 s; with the testbench of de13ee2
-  they took 28.8 s (so_func34). The longer `limit` and `fabric_reset` of
-  8f6868f added 2.3 s when both testbenches ran side by side, and the rest was not measured
-  apart from the load.
-* Surviving mutants (so_func36, the draw of the present RTL), with no
-  better test yet: 2 keeps the refill's urgent flag at admission, 4 inverts
-  one entry's `segment_free` in half A, 21 holds the refill's S3 end of a
-  copy at 1, 100 is a page decode bit of the frame-buffer writer, and 102
-  holds the refill's `f1_end` at 0 where F1 is freed. For the faults of 2
-  and 100 no input was found that breaks a port rule with one channel or
-  page affected (run record 33).
+* Bench time: the twelve sign-off runs took 50 s of CPU in so_func37,
+  beside the flow, against the goal of 40 s. The new phases of `core_reset`
+  and `limit` added about 6 s in runs side by side under the same load; the
+  twelve were not timed on an idle machine.
+* Surviving mutants (so_func37, the draw of the present RTL), with no
+  better test yet: 2 keeps the refill's urgent flag at admission, 21 holds
+  the refill's S3 end of a copy at 1, 27 inverts one channel's dropping
+  flag as the engine reads it in S1, 99 is a page decode bit of the
+  frame-buffer writer, and 101 holds the refill's `f1_end` at 0 where F1 is
+  freed. The new first phase of `limit` caught the `f1_end` fault on the RTL
+  of 398c39f, but not on the present RTL, whose timing differs. For the
+  faults of 2, 21 and 99 no input was found that breaks a port rule.
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
