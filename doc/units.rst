@@ -37,7 +37,8 @@ State kept, per channel (18 bits):
      - 2 x 6
      - refill, with the set of its valid bit
      - sop, eop and the frame length modulo 16 (0 meaning 16); the code
-       000001 (no sop, no eop, nonzero count) marks an abort row
+       000001 (no sop, no eop, nonzero count) marks an abort row, and 100001
+       (sop, no eop, count 1) a marked first row
    * - next row
      - 1
      - reader
@@ -53,7 +54,7 @@ State kept, per channel (18 bits):
    * - held
      - 1
      - engine, cleared by a stop
-     - the next frame may not be opened yet
+     - a marked first row may not be opened yet
 
 The reader's write-back changes only its own fields and the valid bit of the
 row it consumes. It never writes a whole entry (review finding R1). Row
@@ -168,10 +169,10 @@ normal result. The clear leaves the open bit alone, so the first request after
 a ``STOP`` closes an open frame with an abort through the underrun path. The
 clear wins over a commit and over the write-back in its cycle.
 
-Frame start. A frame is opened with its sop row unless the channel is held.
-The engine sets held when the first read of a frame, not its last read,
-lands into an empty chain while later reads of the channel are in flight,
-and the channel may have run dry before that frame. This is the case for:
+Frame start. A frame is opened with its sop row unless that row is marked and
+the channel is held. The engine marks the first page of a frame, in the page
+table, when the frame's first read is not its last and lands while the
+channel may have run dry before that frame. This is the case for:
 
 * the first frame after ``SETUP``,
 * a frame behind a link record,
@@ -180,14 +181,18 @@ and the channel may have run dry before that frame. This is the case for:
 * a frame after a read of the channel was lost or failed, and
 * a frame that starts while the refill drops the rows of the frame before.
 
-It clears held at the first later landing or loss of the channel that:
+The refill carries the mark on the page's first row as the metadata code
+100001 (sop, no eop, count 1), which no other row uses, because every row
+without eop has count 0. At the marking landing the engine also sets held
+when later reads of the channel are in flight. It clears held at the first
+later landing or loss of the channel that:
 
 * lands the frame's last read,
 * leaves no read of the channel in flight, or
-* brings the chain to half the channel's depth, rounded up, and at most 8
-  pages.
+* brings the frame's own pages in the chain to half the channel's depth,
+  rounded up, and at most 8 pages.
 
-Until then the sop row stays staged and the channel's requests are idle.
+Until then the marked row stays staged and the channel's requests are idle.
 Reads return in order, but each can take the full host latency, so a frame
 opened on its first row could underrun at word 16 when its second read lands
 more than 128 cycles after the first. Eight pages (1,024 bytes) outlast a
@@ -195,22 +200,30 @@ host round trip at the per-channel limit, and half the depth covers one at
 the rate for which the class table sizes the depth. Behind link records the
 idle results of the hold fall in the gap that the interface allows for them
 (section Full rate), which the testbench checks. Other frames are never
-held, because an idle result between two frames without a link record is
+marked, because an idle result between two frames without a link record is
 an underrun once the channel has sent its first word.
 
-The held bit stops the channel's next sop row, whichever frame it belongs
-to. A landing into a chain that still holds pages therefore never sets it,
-because a whole frame can wait there in front of the one that lands. A frame
-behind a link record whose first page lands while the last pages of the
-frame before are still in the chain is not held, and it can still underrun
-at word 16 when the channel runs dry just after that landing.
+The mark ties the hold to its own frame. The marked page can land while the
+last pages of the frame before, or a whole frame that has not started yet,
+are still in the chain, and those rows carry no mark and are sent as usual.
+The count of the frame's own pages restarts at every first page (the page
+table's run field), so the pages in front do not end the hold early. They
+can delay the end on the test for reads in flight, which is then met at a
+later landing of the frame.
 
-The engine keeps a fresh flag per channel for this. An accepted ``SETUP``
-sets it, and so do a header that is not a frame header (link, stop,
-reserved or failed, read alone or behind a data read), a lost header read
-and a lost or failed data read. The landing of a frame's first read clears
-it. The refill's dropping flag is not copied into it but read with the
-channel's state in S1, so a drop counts only while it lasts.
+Each channel has at most one marked row not yet sent, so that a held bit
+never stops the row of an earlier frame whose hold has ended. The engine
+keeps a marked flag per channel. A marking landing sets it, and the reader's
+``consume_marked``, sent with the sop word of a marked row, or an accepted
+``SETUP`` clears it. A frame that lands while the flag is set is not marked.
+The flag is read in S1 with the channel's other flags, as are the fresh flag
+and the refill's dropping flag. An accepted ``SETUP`` sets the fresh flag,
+and so do a header that is not a frame header (link, stop, reserved or
+failed, read alone or behind a data read), a lost header read and a lost or
+failed data read. The landing of a frame's first read clears it. The
+dropping flag is not copied, so a drop counts only while it lasts. The mark
+is decided in S2, because a merged copy (section Refill) takes the page's
+fields from the offer in that stage.
 
 The held bit is written from S4 registers in the cycle after the landing's
 S3. A copy merged into that landing commits its row three cycles later at the
@@ -257,6 +270,9 @@ Signals to and from the reader:
      - reader, engine and refill
      - a data word was sent and this many words are left (rows counted as two
        words), registered
+   * - ``consume_marked``
+     - reader, engine
+     - the data word sent was the sop word of a marked row, registered
    * - ``abort_set_a``, ``abort_channel_a``, ``event_rule_error``
      - reader, host interface
      - one abort result sent; one request ignored
@@ -340,12 +356,13 @@ admission, which lets each unit keep shadow registers aligned to the stages.
 Page table
 ~~~~~~~~~~
 
-``txbm_page_table`` holds, per page (37 bits): next page (7), frame length
+``txbm_page_table`` holds, per page (38 bits): next page (7), frame length
 (14), beats minus one (3), first page of its frame, last page of its frame,
-pages ahead of it in its chain since the chain was last empty (3, up to 7),
-halves landed (4), halves copied (3) and lost. The length, beat count, run of
-pages and flags are written when the page is linked into its chain, behind one
-clock gate per page, the next field behind another, and the progress fields
+pages of its frame ahead of it in its chain (3, up to 7), the frame start
+mark (section Slot reader), halves landed (4), halves copied (3) and lost.
+The length, beat count, run of pages, mark and flags are written when the
+page is linked into its chain, behind one clock gate per page, the next
+field behind another, and the progress fields
 (landed, copied, lost) behind a third. The progress fields are cleared when
 the refill releases the page and at reset, because the beats of a read land
 before its page is linked. The other fields need no reset, since linking
@@ -459,9 +476,10 @@ the refill when the chain is empty, the segment has a free row, no copy of
 the channel is in flight, the read had no error and the channel is not
 stopped. The refill takes the offer when the channel is not dropping or
 stopped and its copy credits leave one for a pick of the same cycle. It then
-loads its S3 page registers from the engine's fields instead of the page
-table (all halves landed, none copied), decides the copy in S3 as for its own
-operations, and pushes it into the copy stages. In S4 it writes the copy
+loads its S3 page registers from the engine's fields, the frame start mark
+among them, instead of the page table (all halves landed, none copied),
+decides the copy in S3 as for its own operations, and pushes it into the
+copy stages. In S4 it writes the copy
 count or releases the page, sets busy (and single when the copy holds one
 row), clears urgent and writes ready. The
 engine's S3 sees the merge and the release from refill registers, so the
@@ -685,9 +703,10 @@ Operations, decided in S3:
        above, except that its ``READ_ERROR`` comes from the router. When the
        refill merges a copy (section Refill), no landing notice is sent, and
        a copy that frees the page leaves the chain empty and drops the page
-       count as a free does. The page's run of pages is the tail's plus one, or 0 in an
-       empty chain, and from it and the page count the landing sets or
-       clears the reader's held bit (section Slot reader).
+       count as a free does. The page's run of pages is the tail's plus one, or 0
+       for a frame's first page and in an empty chain. The landing decides
+       the page's frame start mark, and from the run and the page count it
+       sets or clears the reader's held bit (section Slot reader).
    * - lost
      - drain
      - as land, with the page marked lost but the lost flag left as it is;
@@ -1054,10 +1073,16 @@ and after it with ``read_slang``, the same SS libraries, ``abc -D 1250`` and
 no clock gating, so enables stay multiplexers and the totals are higher than
 above: the reader went from 31,128 to 33,077 cells, the page table from
 19,287 to 20,681 and the engine from 49,988 to 50,072. The table above and
-the timing below were not rerun. Holding every frame that may start after
-the channel ran dry, not only the first after ``SETUP``, adds two flops to
-the engine (the dropping flag in S2 and S3) and a few gates on the fresh
-flag's write. That change was not synthesized.
+the timing below were not rerun.
+
+The frame start mark was synthesized unit by unit at CHANNELS 384 before and
+after it, with ``read_slang`` and the generic ``synth -flatten`` of Yosys
+(no cell library), so the counts compare only with each other. The reader
+went from 34,813 to 34,818 cells, because its entries are unchanged and only
+``consume_marked`` is new. The page table went from 17,826 to 18,209 (a flop
+per page and its read) and the engine from 74,208 to 76,822 (the marked flag
+per channel with its set, clear and S1 read). The refill gains one flop and
+was not synthesized. The table above and the timing below were not rerun.
 
 The owed flag was synthesized on the engine alone, with ``read_slang``, the
 same SS libraries (LVT flops, RVT logic) and ``abc -D 1250``, but with a

@@ -277,6 +277,7 @@ module kemi_txbm #(
   logic [3:0]        page_landed;
   logic [2:0]        page_copied;
   logic              page_lost;
+  logic              page_mark;
   logic              spare_valid;
   logic [6:0]        spare_page;
   logic              spare_take;
@@ -289,6 +290,7 @@ module kemi_txbm #(
   logic              alloc_link;
   logic [6:0]        alloc_tail;
   logic [2:0]        alloc_run;
+  logic              alloc_mark;
   logic              copy_valid;
   logic [6:0]        copy_page;
   logic [2:0]        copy_count;
@@ -333,6 +335,7 @@ module kemi_txbm #(
     .read_landed       (page_landed),
     .read_copied       (page_copied),
     .read_lost         (page_lost),
+    .read_mark         (page_mark),
     .spare_valid       (spare_valid),
     .spare_page        (spare_page),
     .spare_take        (spare_take),
@@ -345,6 +348,7 @@ module kemi_txbm #(
     .alloc_link        (alloc_link),
     .alloc_tail        (alloc_tail),
     .alloc_run         (alloc_run),
+    .alloc_mark        (alloc_mark),
     .copy_valid        (copy_valid),
     .copy_page         (copy_page),
     .copy_count        (copy_count),
@@ -410,6 +414,7 @@ module kemi_txbm #(
   logic                     consume_valid;
   logic [8:0]               consume_channel;
   logic [2:0]               consume_words;
+  logic                     consume_marked;
   logic                     start_valid;
   logic                     start_hold;
   logic [8:0]               start_channel;
@@ -460,7 +465,8 @@ module kemi_txbm #(
     .rule_error        (event_rule_error),
     .consume_valid     (consume_valid),
     .consume_channel   (consume_channel),
-    .consume_words     (consume_words)
+    .consume_words     (consume_words),
+    .consume_marked    (consume_marked)
   );
 
   txbm_sram_256x128 u_seg0 (
@@ -511,6 +517,7 @@ module kemi_txbm #(
   logic offer_first;
   logic offer_last;
   logic [13:0] offer_length;
+  logic offer_mark;
   logic merge_valid;
   logic merge_release;
 
@@ -537,6 +544,7 @@ module kemi_txbm #(
     .offer_first          (offer_first),
     .offer_last           (offer_last),
     .offer_length         (offer_length),
+    .offer_mark           (offer_mark),
     .merge_valid          (merge_valid),
     .merge_release        (merge_release),
     .drop_set             (drop_set),
@@ -572,6 +580,7 @@ module kemi_txbm #(
     .page_landed          (page_landed),
     .page_copied          (page_copied),
     .page_lost            (page_lost),
+    .page_mark            (page_mark),
     .copy_valid           (copy_valid),
     .copy_page            (copy_page),
     .copy_count           (copy_count),
@@ -643,6 +652,7 @@ module kemi_txbm #(
     .consume_valid    (consume_valid),
     .consume_channel  (consume_channel),
     .consume_words    (consume_words),
+    .consume_marked   (consume_marked),
     .request_valid    (engine_request_valid),
     .request_channel  (engine_request_channel),
     .request_ready    (engine_request_ready),
@@ -680,6 +690,7 @@ module kemi_txbm #(
     .alloc_link       (alloc_link),
     .alloc_tail       (alloc_tail),
     .alloc_run        (alloc_run),
+    .alloc_mark       (alloc_mark),
     .lose_valid       (lose_valid),
     .lose_page        (lose_page),
     .lose_clear       (lose_clear),
@@ -698,6 +709,7 @@ module kemi_txbm #(
     .offer_first      (offer_first),
     .offer_last       (offer_last),
     .offer_length     (offer_length),
+    .offer_mark       (offer_mark),
     .merge_valid      (merge_valid),
     .merge_release    (merge_release),
     .start_valid      (start_valid),

@@ -54,6 +54,7 @@ module txbm_desc_engine #(
   input  logic                      consume_valid,
   input  logic [8:0]                consume_channel,
   input  logic [2:0]                consume_words,
+  input  logic                      consume_marked,      // the word was the sop word of a marked row
 
   // CONTEXT PIPELINE
   output logic                      request_valid,
@@ -97,6 +98,7 @@ module txbm_desc_engine #(
   output logic                      alloc_link,
   output logic [6:0]                alloc_tail,
   output logic [2:0]                alloc_run,
+  output logic                      alloc_mark,          // the frame's first page may be held
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
   output logic                      lose_clear,
@@ -119,6 +121,7 @@ module txbm_desc_engine #(
   output logic                      offer_first,
   output logic                      offer_last,
   output logic [13:0]               offer_length,
+  output logic                      offer_mark,
   input  logic                      merge_valid,         // the landing in S3 also copies its page
   input  logic                      merge_release,       // and that copy frees the page
 
@@ -148,6 +151,7 @@ module txbm_desc_engine #(
   logic [CHANNELS-1:0]      lost_q;      // a read of the current frame was lost or failed
   logic [CHANNELS-1:0]      owed_q;      // FRAME_DONE of the last frame waits for a record entry
   logic [CHANNELS-1:0]      fresh_q;     // may have run dry, and no first read of a frame landed since
+  logic [CHANNELS-1:0]      marked_q;    // the sop row of a marked first page is not sent yet
 
   // OPERATION REGISTER
   logic        op_valid;
@@ -225,6 +229,7 @@ module txbm_desc_engine #(
   logic        x2_owed;
   logic        x2_fresh;
   logic        x2_dropping;
+  logic        x2_marked;
   logic [2:0]  x3_state;
   logic [2:0]  x3_class;
   logic [5:0]  x3_pages;
@@ -235,7 +240,6 @@ module txbm_desc_engine #(
   logic        x3_lost;
   logic        x3_owed;
   logic        x3_fresh;
-  logic        x3_dropping;
   logic [2:0]  x4_state;
   logic [2:0]  x4_class;
   logic [5:0]  x4_pages;
@@ -483,6 +487,7 @@ module txbm_desc_engine #(
   logic        read_owed;
   logic        read_fresh;
   logic        read_dropping;
+  logic        read_marked;
   logic [2:0]  consume_class;
   logic        consume_first;
 
@@ -506,6 +511,7 @@ module txbm_desc_engine #(
     read_owed = 1'b0;
     read_fresh = 1'b0;
     read_dropping = 1'b0;
+    read_marked = 1'b0;
     consume_class = '0;
     consume_first = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -518,6 +524,7 @@ module txbm_desc_engine #(
         read_owed = read_owed | owed_q[channel];
         read_fresh = read_fresh | fresh_q[channel];
         read_dropping = read_dropping | copy_dropping[channel];
+        read_marked = read_marked | marked_q[channel];
       end
       if (consume_high[channel / 16] && consume_low[channel % 16]) begin
         consume_class = consume_class | class_q[channel];
@@ -540,6 +547,7 @@ module txbm_desc_engine #(
     x2_owed <= read_owed;
     x2_fresh <= read_fresh;
     x2_dropping <= read_dropping;
+    x2_marked <= read_marked;
     x3_state <= x2_state;
     x3_class <= x2_class;
     x3_pages <= x2_pages;
@@ -550,7 +558,6 @@ module txbm_desc_engine #(
     x3_lost <= x2_lost;
     x3_owed <= x2_owed;
     x3_fresh <= x2_fresh;
-    x3_dropping <= x2_dropping;
     x4_state <= x3_state;
     x4_class <= x3_class;
     x4_pages <= x3_pages;
@@ -1037,14 +1044,17 @@ module txbm_desc_engine #(
   end
 
   // FRAME START HOLD
-  // Reads return in order, but each can take the full host latency. A frame whose first page
-  // lands into an empty chain, when the channel may have run dry before it, is therefore held on
-  // the slot interface until its last read has landed, no read of the channel is in flight, or
-  // the chain holds half the depth (at most 8 pages). The channel may have run dry after SETUP,
-  // behind any record that is not a frame header, after a lost read and while it drops a frame.
-  // Other frames are never held, because an idle result in front of them is an underrun. The
-  // held bit stops the next sop row of the channel, so a landing into a chain that still holds
-  // pages must not set it: a whole frame may still wait in front of the one that lands.
+  // Reads return in order, but each can take the full host latency. The first page of a frame
+  // that may find the channel dry, after SETUP, behind any record that is not a frame header,
+  // after a lost read or while the channel drops a frame, is therefore marked in the page table,
+  // and the refill carries the mark on its sop row. If the frame's first read is not its last and
+  // later reads are in flight, the held bit keeps the marked row from opening until the frame's
+  // last read has landed, no read of the channel is in flight, or the frame holds half the depth
+  // (at most 8 pages). Rows of a frame still waiting in front carry no mark and are never held.
+  // A channel has at most one marked row not yet sent, so a later mark never meets the held bit
+  // of an earlier one.
+  logic        mark2;
+  logic        mark3;
   logic [2:0]  p3_run;
   logic [2:0]  run_next;
   logic [3:0]  chain_pages;
@@ -1053,28 +1063,36 @@ module txbm_desc_engine #(
   logic        start_begin;
   logic        start_end;
   logic [2:0]  e_run;
+  logic        e_mark;
   logic        e_start;
   logic        e_start_hold;
 
+  assign mark2 = kind2 == OP_LAND && first2 && !last2 && !lost2 && (x2_fresh || x2_dropping)
+              && x2_state != CHANNEL_STOPPED && !x2_marked;
+  assign offer_mark = mark2;
+
   always_ff @(posedge clk) begin
+    mark3 <= mark2;
     p3_run <= page_run;
   end
 
-  assign run_next = !x3_chain ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
+  // The run restarts at every first page, so only the landing frame's own pages count.
+  assign run_next = !x3_chain || first3 ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
   assign chain_pages = {1'b0, run_next} + 4'd1;
   assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
   assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
   assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
-  assign start_begin = kind3 == OP_LAND && first3 && (x3_fresh || x3_dropping) && !x3_chain
-                     && x3_state != CHANNEL_STOPPED && !start_end;
+  assign start_begin = mark3 && !start_end;
 
   always_ff @(posedge clk) begin
     e_run <= run_next;
+    e_mark <= mark3;
     e_start <= e3_valid && start_land && (start_begin || start_end);
     e_start_hold <= start_begin;
   end
 
   assign alloc_run = e_run;
+  assign alloc_mark = e_mark;
   assign start_valid = e_start;
   assign start_hold = e_start_hold;
   assign start_channel = s4_channel;
@@ -1182,6 +1200,21 @@ module txbm_desc_engine #(
     assign lost_q[channel] = frame_lost;
     assign owed_q[channel] = owed;
     assign fresh_q[channel] = fresh;
+
+    // SETUP clears the mark, because it is accepted only when the channel holds no rows.
+    logic marked;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || (state_hit && e_restart)) begin
+        marked <= 1'b0;
+      end else if (state_hit && e_write && e_mark) begin
+        marked <= 1'b1;
+      end else if (consume_marked && consume_high[channel / 16] && consume_low[channel % 16]) begin
+        marked <= 1'b0;
+      end
+    end
+
+    assign marked_q[channel] = marked;
     assign first_page[channel] = pages == 6'd0;
 
     // A pick holds the channel until its fetch writes the state, so that later picks skip it. A

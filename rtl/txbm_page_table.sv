@@ -18,6 +18,7 @@ module txbm_page_table (
   output logic [2:0]        read_copied,
   output logic              read_lost,
   output logic [2:0]        read_run,
+  output logic              read_mark,
 
   // SPARE PAGE
   output logic              spare_valid,
@@ -34,6 +35,7 @@ module txbm_page_table (
   input  logic              alloc_link,          // chain not empty, link the old tail
   input  logic [6:0]        alloc_tail,
   input  logic [2:0]        alloc_run,
+  input  logic              alloc_mark,          // a frame's first page whose start may be held
 
   // COPY PROGRESS AND RELEASE, S4 OF A REFILL
   input  logic              copy_valid,
@@ -80,7 +82,8 @@ module txbm_page_table (
   logic [127:0][3:0]   landed_q;
   logic [127:0][2:0]   copied_q;
   logic [127:0]        lost_q;
-  logic [127:0][2:0]   run_q;               // pages ahead of it since its chain was last empty, up to 7
+  logic [127:0][2:0]   run_q;               // pages of its frame ahead of it in the chain, up to 7
+  logic [127:0]        mark_q;
   logic [127:0]        half_buffer;
   logic                write_bank;
   logic                write_row_ready;     // the beat completes a row
@@ -146,6 +149,7 @@ module txbm_page_table (
     read_copied = '0;
     read_lost = 1'b0;
     read_run = '0;
+    read_mark = 1'b0;
     for (int page = 0; page < 128; page++) begin
       if (read_select[page]) begin
         read_next = read_next | next_q[page];
@@ -157,6 +161,7 @@ module txbm_page_table (
         read_copied = read_copied | copied_q[page];
         read_lost = read_lost | lost_q[page];
         read_run = read_run | run_q[page];
+        read_mark = read_mark | mark_q[page];
       end
     end
   end
@@ -232,6 +237,7 @@ module txbm_page_table (
     logic [2:0]  copied;
     logic        lost;
     logic [2:0]  run;
+    logic        mark;
 
     always_ff @(posedge clk) begin
       if (alloc_hit) begin
@@ -240,6 +246,7 @@ module txbm_page_table (
         first <= alloc_first;
         last <= alloc_last;
         run <= alloc_run;
+        mark <= alloc_mark;
       end
     end
 
@@ -281,6 +288,7 @@ module txbm_page_table (
     assign copied_q[page] = copied;
     assign lost_q[page] = lost;
     assign run_q[page] = run;
+    assign mark_q[page] = mark;
   end
 
   // FRAME-BUFFER WRITER

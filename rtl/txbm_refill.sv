@@ -30,6 +30,7 @@ module txbm_refill #(
   input  logic                  offer_first,
   input  logic                  offer_last,
   input  logic [13:0]           offer_length,
+  input  logic                  offer_mark,
   output logic                  merge_valid,       // the landing in S3 copies its page
   output logic                  merge_release,     // and frees it
 
@@ -73,6 +74,7 @@ module txbm_refill #(
   input  logic [3:0]            page_landed,
   input  logic [2:0]            page_copied,
   input  logic                  page_lost,
+  input  logic                  page_mark,         // the frame's start may be held
 
   // PAGE UPDATES IN S4
   output logic                  copy_valid,
@@ -186,6 +188,7 @@ module txbm_refill #(
   logic [2:0]  p3_beats;
   logic        p3_first;
   logic        p3_last;
+  logic        p3_mark;
   logic [3:0]  p3_landed;
   logic [2:0]  p3_copied;
   logic        p3_lost;
@@ -654,6 +657,7 @@ module txbm_refill #(
       p3_length <= offer_length;
       p3_beats <= offer_beats;
       p3_first <= offer_first;
+      p3_mark <= offer_mark;
       p3_last <= offer_last;
       p3_landed <= {1'b0, offer_beats} + 4'd1;
       p3_copied <= '0;
@@ -662,6 +666,7 @@ module txbm_refill #(
       p3_length <= page_length;
       p3_beats <= page_beats;
       p3_first <= page_first;
+      p3_mark <= page_mark;
       p3_last <= page_last;
       p3_landed <= page_landed;
       p3_copied <= page_copied;
@@ -712,7 +717,9 @@ module txbm_refill #(
 
   always_comb begin
     kind = KIND_NONE;
-    meta = {first_row, 5'd0};
+    // The sop row of a marked page carries the mark in its byte field, which is otherwise 0
+    // on a row without eop. The page is never the frame's last, so its first row has no eop.
+    meta = {first_row, 4'd0, first_row && p3_mark};
     meta_other = '0;
     if (discard_page) begin
       kind = KIND_NONE;

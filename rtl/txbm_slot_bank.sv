@@ -57,7 +57,7 @@ module txbm_slot_bank #(
   logic [COUNT-1:0]      next_row_q;   // row the next word comes from
   logic [COUNT-1:0]      half_q;       // word within that row
   logic [COUNT-1:0]      open_q;       // a frame is open on the slot interface
-  logic [COUNT-1:0]      held_q;       // the next frame may not open yet
+  logic [COUNT-1:0]      held_q;       // the marked frame may not open yet
   logic [COUNT-1:0]      segment_write_row;
 
   // DECODERS

@@ -58,7 +58,8 @@ module txbm_slot_reader #(
   output logic                      rule_error,
   output logic                      consume_valid,
   output logic [8:0]                consume_channel,
-  output logic [2:0]                consume_words
+  output logic [2:0]                consume_words,
+  output logic                      consume_marked       // the word opened a marked frame
 );
 
   // STATUS OF THE REQUESTED CHANNEL FROM THE HALVES
@@ -107,6 +108,7 @@ module txbm_slot_reader #(
   logic        row_eop;
   logic [3:0]  row_bytes;
   logic        row_marker;
+  logic        row_marked;
   logic        row_two_words;
   logic        row_end;
   logic        result_data;
@@ -230,6 +232,7 @@ module txbm_slot_reader #(
   assign row_eop = row_meta[4];
   assign row_bytes = row_meta[3:0];
   assign row_marker = !row_sop && !row_eop && row_bytes != 4'd0;
+  assign row_marked = row_sop && !row_eop && row_bytes[0];
   assign row_two_words = !row_eop || row_bytes == 4'd0 || row_bytes > 4'd8;
   assign row_end = half_live || !row_two_words;
 
@@ -252,8 +255,8 @@ module txbm_slot_reader #(
       // Safety rule: close the open frame and keep the new frame's first row.
       result_abort = 1'b1;
       new_open = 1'b0;
-    end else if (row_sop && !half_live && stage_held) begin
-      // The frame waits, idle, until enough of it has landed.
+    end else if (row_sop && !half_live && stage_held && row_marked) begin
+      // The frame waits, idle, until enough of it has landed. A frame in front has no mark.
     end else if (row_sop || stage_open) begin
       result_data = 1'b1;
       consume = row_end;
@@ -381,10 +384,12 @@ module txbm_slot_reader #(
       abort_set <= 1'b0;
       drop_set <= 1'b0;
       consume_valid <= 1'b0;
+      consume_marked <= 1'b0;
     end else begin
       abort_set <= stage_valid && result_abort;
       drop_set <= stage_valid && underrun;
       consume_valid <= stage_valid && result_data;
+      consume_marked <= stage_valid && result_data && word_sop && row_marked;
     end
   end
 
