@@ -123,17 +123,17 @@ cases still give idle or abort results:
   testbench). Frames of 9 to 16 bytes on 384 channels give data on every
   request at 607, 700 and 800 cycles (``test=shortest_frames`` at 607 and
   800);
-* a frame behind link records whose first page lands while the last pages
-  of the frame before are still in the chain, when the channel then runs
-  dry before the frame's second read lands: the frame aborts at word 16
-  (``test=link_dry_start`` fails at seeds 1 to 10 on commit c7db38a). A
-  frame whose first page lands into an empty chain is held and gives data
-  from its sop word on;
 * the row for 64 channels (0x0000_3204, ``DEEP_LIMIT`` 96) when every
   channel reaches a 4 KB cut behind a short last page at the same time
   (``test=class_row_64_depth``): idle results before the next frame. The
   row gives data on every request with random frames (``test=class_row_64``
-  and ``test=class_row_64_cut``, seeds 1 to 10).
+  and ``test=class_row_64_cut``, seeds 1 to 10 on commit d185e54).
+
+A frame behind link records gives data from its sop word on
+(``test=link_dry_start``, seeds 1 to 10 on commit d185e54), since the block
+holds the sop row of a frame that may find its channel dry until more of
+the frame's pages have landed (units document, slot reader), within the
+idle allowance behind the link records.
 
 Deep channels that stop getting slots, with the others at the reset class,
 gave no idle or abort result in 100 runs between 0 and 800 cycles of host

@@ -3,7 +3,7 @@ Frame starts behind links, the 64-channel row and the shortest frames
 
 This record covers three port defects of the RTL of 398c39f, the RTL
 changes for them, the testbench's new directed tests and the function runs
-of this landing (commit c7db38a). Bench runs use Verilator 5.046 and
+of this landing (commit d185e54). Bench runs use Verilator 5.046 and
 ``build.sh``; "scratch" runs used copies of the testbench outside the
 repository, built at CHANNELS 384 or, with ``-DTB_CHANNELS=512``, at 512.
 
@@ -20,12 +20,27 @@ cycles later. The frame start hold covered only the first frame after
 
 Commit 0fdd2a4 sets the fresh flag also on every header that is not a frame
 header, on a lost header read and on a lost or failed data read, and holds
-a frame start while the refill drops a frame of the channel. It does not
+a frame start while the refill drops a frame of the channel. It did not
 reach a frame whose first page lands while the last pages of the frame
-before are still in the chain: that frame is opened on its first row and
-still aborts at word 16 when the channel runs dry right after the landing.
+before are still in the chain: that frame was opened on its first row and
+still aborted at word 16 when the channel ran dry right after the landing.
 Holding at such landings with the per-channel held bit stopped the whole
-frame in front of it in ``class_row_8`` seed 3, and was dropped.
+frame in front of it in ``class_row_8`` seed 3, because the bit stopped the
+channel's next sop row, whichever frame it belonged to.
+
+Commit b9ad8d1 ties the hold to its frame. The engine marks the first page
+of a frame that may find the channel dry (the cases of the fresh flag and
+the refill's dropping flag), the page table keeps the mark for each page,
+and the refill writes it into the sop row's metadata as code 100001 (sop, no
+eop, count 1), which no other row uses. The reader holds a sop row only when
+it is marked and the held bit is set, so the rows of a frame in front are
+sent as usual, and the engine may set the held bit at a landing into a chain
+that still holds pages. The page count that ends the hold restarts at each
+frame's first page. One flag per channel (``marked_q``) keeps a second frame
+from being marked while the first marked row is unsent. The engine grows by
+2,614 cells and the page table by 383 (Yosys generic synthesis, CHANNELS
+384); the flow's synthesis counts 138,929 cells for d185e54 against 135,641
+for c7db38a.
 
 .. list-table::
    :header-rows: 1
@@ -33,22 +48,28 @@ frame in front of it in ``class_row_8`` seed 3, and was dropped.
    * - run
      - 398c39f
      - 0fdd2a4
+     - b9ad8d1
    * - scratch, 384 channels, seeds 1 to 30
      - 13 fail
      - 5 fail (3, 11, 14, 18, 24)
+     - 30 pass
    * - scratch, 512 channels, seeds 1 to 30
      - 13 fail
      - 4 fail (3, 11, 18, 24)
+     - 30 pass
    * - ``link_dry_start``, seeds 1 to 10
      - 10 fail
      - 10 fail (c7db38a)
+     - 10 pass
 
 ``link_dry_start`` places the host latency at the two ends of its range
 around each frame behind the links (760 cycles for the reads before it, 240
 for its first data read), so that the channel is empty and the second read
-lands about 500 cycles after the first. On c7db38a it still fails at every
-seed, for example seed 1: channel 150 aborts at word 16 of frame 4, whose
-word 0 landed at 10,659.9 ns and word 16 at 11,233.9 ns. The miss is open.
+lands about 500 cycles after the first. On c7db38a it failed at every seed,
+for example seed 1: channel 150 aborted at word 16 of frame 4, whose word 0
+landed at 10,659.9 ns and word 16 at 11,233.9 ns. With b9ad8d1 the longest
+gap behind two link records was 888 cycles, against the 1,640 allowed. The
+test has not run at 512 channels.
 
 The 64-channel row
 ------------------
@@ -92,9 +113,31 @@ Table for other channel counts, with its derivation).
 full chunk, a one-unit read cut there and a one-unit read with frame 2's
 record, at about the same byte of every chain, at 800 cycles. On c7db38a
 every seed gives idle results before frame 2, 128 to 384 cycles after the
-frame before ended (31 at seed 1). Whether a pool of 128 pages can meet
-the rule when all 64 channels reach their boundaries together has not been
-derived. The miss is open.
+frame before ended (31 channels at seed 1), and so does every seed with
+``+cut_layout=1``.
+
+At seed 1, channel 12 sent the cut read (...0ff0) and the read with frame
+2's record (...1000) 2,900 cycles before its frame's last word, with 16 or
+more words still staged, where about 1,465 cycles would do. Every channel
+then holds three pages until its full page is freed, and asks for a fourth
+as soon as the record lands; up to 51 channels held three pages at once,
+102 beyond their first against ``DEEP_LIMIT`` 96, so frame 2's first read
+waited for ``DEEP_PAGES`` to fall and went out 1,774 cycles after the
+record had landed. With ``DEEP_LIMIT`` 127 ``DEEP_PAGES`` stayed at 127
+and the pool at 128 pages, and 18 of 20 runs still failed.
+
+A block that issues each read just in time holds three pages on a channel
+only for the 569 cycles from 1,465 cycles before the frame's last word to
+896 before it, and at most 38 of this run's 64 frame ends fall in any such
+span, which needs 76 pages beyond the first, within the row's 96. So the
+input is one that a block meeting the interface can serve, and the engine
+needs a fetch trigger on a deeper channel that waits for the words staged
+ahead of the read to fall to a set level (about 7 words, about 13 for a
+frame's last read with the next record), in place of the page counts. It
+was not built, and the miss is open. The spread of the frame ends in this
+test comes from the block's own start-up: if all 64 fell within 569 cycles,
+as the test's comment intends, no block could serve it within the 127 pages
+that ``DEEP_LIMIT`` allows, so the test's stimulus needs a bound of its own.
 
 The shortest frames
 -------------------
@@ -152,20 +195,41 @@ ends, which caught the stuck ``f1_end`` (mutant 102) at seeds 1 to 3 on the
 RTL of 398c39f. The urgent flag kept at admission (2), the stuck ``s3_end``
 (21) and the page-85 write select (100) broke no rule in the runs tried.
 
-Function runs of c7db38a
-------------------------
+Function runs
+-------------
 
 so_func37 (``signoff run --only lock,design,bench,coverage,mutants``, three
-threads, beside the flow) passed: bench 16 of 16, lines 99.2% and branches
-98.7%, mutants 27 of 30 and 18 of 20 in control. The twelve runs took 50 s
-of CPU, over the goal of 40 s. The survivors are 2 and 21 as before, 27 (the
-engine's new read of the refill's dropping flag inverted for one channel),
-and in control 99 (page 85's write select stuck at 1) and 101 (``f1_end``
-stuck at 0). The new ``limit`` phase no longer catches the ``f1_end``
-fault on this RTL, since its catch depended on the timing of the draw.
+threads, beside the flow) passed on c7db38a, before the mark of b9ad8d1:
+bench 16 of 16 in 50 s of CPU, lines 99.2% and branches 98.7%, mutants 27
+of 30 and 18 of 20 in control. so_func38 passed on d185e54, this landing's
+RTL and testbench:
 
-138 bench runs of c7db38a (the twelve at seeds 1 to 3, the new tests, the
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - so_func38 (d185e54)
+   * - bench items
+     - 16 of 16, the twelve runs in 41 s of CPU (goal 40 s, missed)
+   * - lines, branches
+     - 99.2%, 98.7%
+   * - mutants, all and control
+     - 27 of 30 (90%), 17 of 20 (85%)
+   * - survivors
+     - 2, 21, 27; 99, 101, 102 in control
+
+Survivor 2 keeps the refill's urgent flag at admission, 21 holds its S3 end
+of a copy at 1, 27 inverts one channel's dropping flag as the engine reads
+it in S1, 99 holds page 85's write select at 1, 101 keeps page 106's start
+mark from being written, and 102 holds ``f1_end`` at 0. The new ``limit``
+phase caught the ``f1_end`` fault on the RTL of 398c39f but not on c7db38a
+or d185e54, since its catch depended on the timing of the draw.
+
+138 bench runs of d185e54 (the twelve at seeds 1 to 3, the new tests, the
 class rows, the per-channel limit tests, ``fetch_waits``,
-``short_frames_full``, ``deep_dropped`` and ``lost_twice_*``) gave 118
-passes. The 20 failures are ``link_dry_start`` and ``class_row_64_depth`` at
-seeds 1 to 10.
+``short_frames_full``, ``deep_dropped`` and ``lost_twice_*``) gave 128
+passes; the 10 failures are ``class_row_64_depth`` at seeds 1 to 10. On
+c7db38a the same list gave 118 passes, with ``link_dry_start`` failing as
+well. ``make early`` passed in a clean clone of d185e54 (ci38; 138,929 cells
+after the CI variant's synthesis, 58.8% at the floorplan) and of c7db38a
+(ci37).

@@ -798,3 +798,23 @@ not produce the figure.
      - -
      - bench 16 of 16 (50 s, beside the flow); 99.2% lines, 98.7% branches; mutants 27 of 30, 18 of 20 in control
      - 35_frame_starts_and_class_rows.rst
+   * - so_func38, function checks of this landing's RTL and testbench
+     - d185e54
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (41 s, beside the flow); 99.2% lines, 98.7% branches; mutants 27 of 30, 17 of 20 in control
+     - 35_frame_starts_and_class_rows.rst
+   * - ci38, ``make early`` of this landing's RTL in a clean clone
+     - d185e54
+     - synthesis to global placement (CI variant), checks and signoff run --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 138,929 cells after synthesis; 58.8% at the floorplan; every check passed
+     - 35_frame_starts_and_class_rows.rst

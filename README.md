@@ -37,7 +37,7 @@ routed or signed off, so the figures come from these sources, each named in
 the table:
 
 * the function checks and bench runs of the present RTL and testbench
-  (commit c7db38a; so_func37 and the runs of
+  (commit d185e54; so_func38 and the runs of
   `runs/35_frame_starts_and_class_rows.rst`);
 * lay1, the flow of the last landing's RTL (398c39f) with the global-route
   stage of commit 141f7ed, through the global route with its repair and one
@@ -67,9 +67,13 @@ Changes since the last landing (run records 34 and 35):
   keeps the last two pages of its depth for a read at a 4 KB boundary and a
   first read behind a short tail page. The row for 64 channels becomes
   0x0000_3204 with `DEEP_LIMIT` 96.
-* **Engine, frame start hold.** A frame start into an empty chain is held
-  after a link record or any other non-frame header, a lost read or a drop,
-  not only after `SETUP`.
+* **Frame start hold.** The hold is tied to its frame: the engine marks the
+  first page of a frame that may find its channel dry (after `SETUP`, a
+  link record or any other non-frame header, a lost read or a drop), the
+  mark travels with the page into the sop row, and the reader holds only a
+  marked sop row. Frames behind link records now give data from their sop
+  word on (`link_dry_start`). The engine, page table, refill and reader
+  change (138,929 cells after the flow's synthesis, 135,641 before).
 * **Testbench.** Directed tests `link_dry_start`, `class_row_64_depth`,
   `class_row_64_cut` and `shortest_frames`, a short-frame phase in
   `core_reset` and an aligned one-word phase in `limit`.
@@ -77,17 +81,19 @@ Changes since the last landing (run records 34 and 35):
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
 b60db9a, cb1048b, de13ee2 and 398c39f. On the present RTL and testbench the
-function part passed as so_func37 in the working tree, and the flow part
-(`make early`) in a clean clone of c7db38a as ci37. The commits after
-c7db38a change documents and run records only.
+function part passed as so_func38 in the working tree, and the flow part
+(`make early`) in a clean clone of d185e54 as ci38 (138,929 cells, 58.8% at
+the floorplan). The commits after d185e54 change documents and run records
+only.
 
-In the table, "so_func37" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit c7db38a, "so_func36" and
-"so_func34" the same on e96b53e and ac97f33; "runs" are the bench runs of
-run record 35 on c7db38a; "lay1" is `make cts` and `make stage-grt` of
+In the table, "so_func38" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit d185e54, "so_func37",
+"so_func36" and "so_func34" the same on c7db38a, e96b53e and ac97f33; "runs"
+are the bench runs of run record 35 on d185e54; "lay1" is `make cts` and `make stage-grt` of
 398c39f with the flow of 141f7ed, 8 threads, and one round of `make
-stage-5_2_route`; "lay2" is `make cts` and `make stage-grt` of c7db38a
-(6 threads), whose synthesis had ended at this landing; "ci37" is `make early` of c7db38a in a clean clone;
+stage-5_2_route`; "lay2" is `make cts` and `make stage-grt` of d185e54
+(8 threads), in its placement at this landing; "ci38" is `make early` of
+d185e54 in a clean clone;
 "r33" is `make place`, `make cts` and `make stage-grt` of ac97f33; "m32" is
 `make cts` of 0642159 and "m32g" `make stage-grt` of cb1048b on its tree;
 "e4" is the tree and global route of fe39525; "cand" is `make cts` and
@@ -98,17 +104,17 @@ run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func37; runs |
-| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func37 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func38; runs |
+| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func38 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func37; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two); missed: `link_dry_start` (two link records before every tenth frame, the channel dry before the frame behind them) aborts at word 16 at seeds 1 to 10, where the frame's first page lands beside the last pages of the frame before; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func37; runs |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func38; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two), and `link_dry_start` (two link records before every tenth frame, each channel dry before the frame behind them) at seeds 1 to 10, with at most 888 idle cycles behind two link records against 1,640; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func38; runs |
 | class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the rows for 256, 128, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the row for 64 channels at its new setting (0x0000_3204, `DEEP_LIMIT` 96) passes `class_row_64` and `class_row_64_cut` at seeds 1 to 10 (1 to 24 at 384 and 512 channels on branch commit e3f24ee); missed: `class_row_64_depth` (every channel at a 4 KB cut behind a short last page at once) gives idle results at seeds 1 to 10; the 512-channel row passed at seeds 1 to 3 on a 512-channel bench of branch commit bacae44 | runs; run record 35 |
-| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func37, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels, at 607 and 800 cycles) at seeds 1 to 3; missed: frames of 7 to 16 bytes on 512 channels give idle results at 700 and 800 cycles, and frames of one slot word need more reads outstanding than the read FIFO holds (scratch runs, run record 35) | so_func37; runs |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func38, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels, at 607 and 800 cycles) at seeds 1 to 3; missed: frames of 7 to 16 bytes on 512 channels give idle results at 700 and 800 cycles, and frames of one slot word need more reads outstanding than the read FIFO holds (scratch runs, run record 35) | so_func38; runs |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 3 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | runs |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 50 s of CPU for the twelve runs in so_func37 (three threads, beside the flow), 42.4 s in so_func36 before the new `core_reset` and `limit` phases | so_func37; so_func36 |
-| coverage, lines and branches | at least 90% | 99.2% and 98.7% | so_func37 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 90% in control (18 of 20); survivors 2, 21 and 27, and 99 and 101 in control, of this draw | so_func37 |
-| cells | about 50,000 | 135,641 after the flow's synthesis of c7db38a (engine 48,562); 134,956 for 398c39f (lay1, 58% at placement), 136,321 for ac97f33 (r33), 121,662 for the RTL of the freeze | lay2 synthesis; lay1; r33; cand |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 41 s of CPU for the twelve runs in so_func38 (three threads, beside the flow), 50 s in so_func37 under a heavier load | so_func38; so_func37 |
+| coverage, lines and branches | at least 90% | 99.2% and 98.7% | so_func38 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 85% in control (17 of 20); survivors 2, 21 and 27, and 99, 101 and 102 in control, of this draw | so_func38 |
+| cells | about 50,000 | 138,929 after the flow's synthesis of d185e54 (engine 51,481, page table 14,463); 135,641 for c7db38a, 134,956 for 398c39f (lay1, 58% at placement), 136,321 for ac97f33 (r33), 121,662 for the RTL of the freeze | lay2 synthesis; lay1; r33; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 58% at placement and 63% after the tree (r33) | cand; r33 |
 | core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | missed: -14.5 ps on 29 endpoints after repair at global route (lay1; +33.6 ps after the tree, -126.8 ps before repair); -594.2 ps before repair after the old 40 rounds (r33); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | lay1; r33; so_ra561026 |
 | fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.0 ps after repair at global route (lay1; +45.6 ps after the tree) | lay1 |
@@ -139,9 +145,9 @@ run.
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
 cadfddc, 175e726, b353e87, 6828f7b, 77824ba, f4623b7, 38ca728, bacae44,
-e3f24ee and 0fdd2a4), and so did the refill and context admission (commits
+e3f24ee, 0fdd2a4 and b9ad8d1), and so did the refill and context admission (commits
 f31497d, 3a0a58f, 0a9ff72, 4270e95 and 9327897), and the slot reader and
-page table for the frame start hold (5bbf3d5); the run records 28 to 35 give
+page table for the frame start hold (5bbf3d5 and b9ad8d1); the run records 28 to 35 give
 the reasons. The slot reader's blocks (ac97f33) change its structure for the
 global route, not its function. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Gate-level
@@ -163,8 +169,8 @@ of the RTL before it exists: the next build runs from synthesis.
 * Full RTL at full size with all eight macros. The port defects that are
   still open are listed under Open.
 * Bench and coverage pass. The testbench's directed tests outside the
-  twelve sign-off runs include two that fail on the present RTL
-  (`link_dry_start` and `class_row_64_depth`, see Open).
+  twelve sign-off runs include one that fails on the present RTL
+  (`class_row_64_depth`, see Open).
 * Fixed outline and the floorplan drawn from the measured connections, with
   its review.
 * Constraints for `func` and `shift`, with crossing entries for every
@@ -183,13 +189,12 @@ of the RTL before it exists: the next build runs from synthesis.
 ### Open
 
 * Port defects left (`signoff/pending`, run record 35):
-  * a frame behind link records whose first page lands while the last pages
-    of the frame before are still in the chain aborts at word 16 when the
-    channel then runs dry (`link_dry_start` fails at seeds 1 to 10);
   * the 64-channel row gives idle results when every channel reaches a
     4 KB cut behind a short last page at once (`class_row_64_depth` fails
-    at seeds 1 to 10), and it is not derived whether a pool of 128 pages
-    can meet the rule there;
+    at seeds 1 to 10): the engine fetches a deeper channel's boundary reads
+    about 2,900 cycles before the frame's end, where 1,465 would do, so the
+    channels hold more pages than `DEEP_LIMIT` leaves them; a fetch trigger
+    on the words staged ahead of a read is needed, and was not built;
   * frames of 7 to 16 bytes on 512 channels give idle results at 700 and
     800 cycles of host latency, and frames of one slot word need more reads
     outstanding than the read FIFO holds (scratch runs, no test at 512
@@ -228,18 +233,19 @@ of the RTL before it exists: the next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of r33 with the
   figures in the table.
-* Bench time: the twelve sign-off runs took 50 s of CPU in so_func37,
-  beside the flow, against the goal of 40 s. The new phases of `core_reset`
-  and `limit` added about 6 s in runs side by side under the same load; the
-  twelve were not timed on an idle machine.
-* Surviving mutants (so_func37, the draw of the present RTL), with no
+* Bench time: the twelve sign-off runs took 41 s of CPU in so_func38 and
+  50 s in so_func37, beside the flow, against the goal of 40 s. The new
+  phases of `core_reset` and `limit` added about 6 s in runs side by side
+  under the same load; the twelve were not timed on an idle machine.
+* Surviving mutants (so_func38, the draw of the present RTL), with no
   better test yet: 2 keeps the refill's urgent flag at admission, 21 holds
   the refill's S3 end of a copy at 1, 27 inverts one channel's dropping
   flag as the engine reads it in S1, 99 is a page decode bit of the
-  frame-buffer writer, and 101 holds the refill's `f1_end` at 0 where F1 is
-  freed. The new first phase of `limit` caught the `f1_end` fault on the RTL
-  of 398c39f, but not on the present RTL, whose timing differs. For the
-  faults of 2, 21 and 99 no input was found that breaks a port rule.
+  frame-buffer writer, 101 keeps page 106's start mark from being written,
+  and 102 holds the refill's `f1_end` at 0 where F1 is freed. The new first
+  phase of `limit` caught the `f1_end` fault on the RTL of 398c39f, but not
+  on the present RTL, whose timing differs. For the faults of 2, 21 and 99
+  no input was found that breaks a port rule.
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
