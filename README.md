@@ -212,7 +212,7 @@ of the RTL before it exists: the next build runs from synthesis.
 * A build to global route takes about two hours on 8 threads (lay1:
   synthesis 14 minutes, floorplan and placement 40, tree 17, global route
   with repair 44), and the router's first round 90 minutes, so a clean
-  `make signoff` does not fit in one working session. The router's peak
+  `make signoff` does not fit in an eight-hour working day. The router's peak
   memory (45.9 GB in lay1, 47.8 GB in bkw128) is over the goal of 40 GB
   without swap, and the ECO stage has not run on this floorplan.
 * The detailed route of bkw128 left 120,447, 34,991 and 31,150 violations
