@@ -10,16 +10,16 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run r33 (commit ac97f33, the RTL
-with the slot reader's entries in one block for each segment pair, before
-the refill and engine changes of this landing), in the floorplan drawn from
-the measured connections; macros hatched, cells coloured by unit: engine
-cyan, host interface blue, context purple, page table green, refill olive,
-AXI bridge orange, slot reader red. It is drawn by `flow/picture.py`. The
-engine, refill and bridge stand between the frame-buffer macros, and the
-page table goes west of `u_fb0`. The strip under `u_fb1` and `u_seg0` is
-kept free by a soft placement blockage, so the slot reader stands on both
-sides of it.
+The picture is the detailed placement of run lay2 (commit d185e54, the
+RTL of this landing), in the floorplan drawn from the measured connections;
+macros hatched, cells coloured by unit: engine cyan, host interface blue,
+context purple, page table green, refill olive, AXI bridge orange, slot
+reader red. It is drawn by `flow/picture.py`. The engine, refill and bridge
+stand between the frame-buffer macros, and the page table goes west of
+`u_fb0`. The strip under `u_fb1` and `u_seg0` is kept free by a soft
+placement blockage, so the slot reader stands on both sides of it; 1,233
+nets cross that column after this placement (51.7% of its upper-bound
+track count).
 
 ![Routed layout, M4 to M7](doc/kemi_txbm_route.png)
 
