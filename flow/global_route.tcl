@@ -54,6 +54,31 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# REPAIR ON THE REROUTED ESTIMATE
+# The incremental route can send a net that the repair changed on a detour that the repair never
+# saw. On run lay2 an AND5x1 then drove 31 fF at 502 ps of slew, and core setup fell from -70 ps
+# before the repair to -156 ps after it. The repair and the incremental route are run again, at
+# most twice, until setup and hold are met on the new estimate with no slew or capacitance miss.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  report_stage_timing 5_1_grt_pass$pass
+  set setup_worst [sta::worst_slack -max]
+  set hold_worst [sta::worst_slack -min]
+  set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "grt pass $pass: setup [sta::format_time $setup_worst 1] hold [sta::format_time $hold_worst 1] slew and capacitance misses $rule_misses"
+  if {$setup_worst >= 0 && $hold_worst >= 0 && $rule_misses == 0} {
+    break
+  }
+  repair_design_helper
+  repair_timing_helper -setup -skip_buffer_removal
+  repair_hold_with_scan_margin
+  keep_sequential_lvt 5_1_grt_pass$pass
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair$pass.rpt
+}
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 
