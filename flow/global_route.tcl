@@ -66,7 +66,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set setup_worst [sta::worst_slack -max]
   set hold_worst [sta::worst_slack -min]
   set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "grt pass $pass: setup [sta::format_time $setup_worst 1] hold [sta::format_time $hold_worst 1] slew and capacitance misses $rule_misses"
+  puts [format "grt pass %d: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $pass \
+    [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst] $rule_misses]
   if {$setup_worst >= 0 && $hold_worst >= 0 && $rule_misses == 0} {
     break
   }
