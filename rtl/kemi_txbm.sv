@@ -179,7 +179,6 @@ module kemi_txbm #(
   logic              refill_request_valid;
   logic [8:0]        refill_request_channel;
   logic              refill_request_ready;
-  logic              refill_request_urgent;
   logic [15:0]       urgent_groups;
   logic              engine_urgent;
   logic              s1_valid;
@@ -217,7 +216,6 @@ module kemi_txbm #(
     .engine_ready     (engine_request_ready),
     .refill_valid     (refill_request_valid),
     .refill_channel   (refill_request_channel),
-    .refill_urgent    (refill_request_urgent),
     .refill_ready     (refill_request_ready),
     .urgent_groups    (urgent_groups),
     .engine_urgent    (engine_urgent),
@@ -555,7 +553,6 @@ module kemi_txbm #(
     .restart_channel      (restart_channel),
     .request_valid        (refill_request_valid),
     .request_channel      (refill_request_channel),
-    .request_urgent       (refill_request_urgent),
     .request_ready        (refill_request_ready),
     .urgent_groups        (urgent_groups),
     .engine_channel       (engine_request_channel),

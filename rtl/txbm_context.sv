@@ -10,7 +10,6 @@ module txbm_context (
   output logic              engine_ready,
   input  logic              refill_valid,
   input  logic [8:0]        refill_channel,
-  input  logic              refill_urgent,
   output logic              refill_ready,
   input  logic [15:0]       urgent_groups,      // groups with an eligible urgent copy
   input  logic              engine_urgent,      // the engine's channel had one in the cycle before
@@ -65,24 +64,27 @@ module txbm_context (
   logic [1:0]  post_old;                  // and it has already waited one cycle
   logic        engine_yield;
   logic        engine_waited;             // the engine operation was offered and refused in the cycle before
-  logic        refill_behind;             // the urgent refill's channel is writing back in S4 or posted
+  logic        refill_forward;            // the refill's channel is writing back in S4 or posted
+  logic        s1_forward;                // S1 takes its word from the bank's post register
   logic [1:0][8:0]  post_channel;
   logic [1:0][63:0] post_word;
 
   // ADMISSION
-  // A channel already in flight or with a posted write waits. A new read yields only to a posted
-  // write that must go in this cycle. An engine operation also yields to a waiting refill of its
-  // channel, so a run of engine work on one channel cannot hold back that channel's copies.
-  // It yields as well to an eligible urgent copy of its channel that is not yet requested, because
-  // admitted first it would hold that copy back for four to six cycles. The refill looks the
-  // channel up a cycle late, so in its first cycle the operation yields to the copy's whole group.
+  // A channel already in flight waits, and an engine operation also waits for a posted write of its
+  // channel. A new read yields only to a posted write that must go in this cycle. An engine
+  // operation also yields to a waiting refill of its channel, so a run of engine work on one channel
+  // cannot hold back that channel's copies. It yields as well to an eligible urgent copy of its
+  // channel that is not yet requested, because admitted first it would hold that copy back for
+  // four to six cycles. The refill looks the channel up a cycle late, so in its first cycle the
+  // operation yields to the copy's whole group.
   assign engine_yield = engine_waited ? engine_urgent : urgent_groups[engine_channel[8:5]];
 
-  // An urgent refill that waits for the write-back of its own channel gets that write at once. An
-  // engine read of the same bank yields, so the write is neither posted nor kept behind another read.
-  assign refill_behind = refill_valid && refill_urgent
-                      && ((s4_write && s4_channel == refill_channel)
-                          || (post_valid[refill_channel[0]] && post_channel[refill_channel[0]] == refill_channel));
+  // A refill behind a write-back of its own channel is admitted in the same cycle. Its read of the
+  // bank posts that write, or keeps it posted, and S1 takes the word from the post register. A copy
+  // that waited for the write would lose a cycle that a frame's first row after a last row of one
+  // word cannot spare.
+  assign refill_forward = (s4_write && s4_channel == refill_channel)
+                       || (post_valid[refill_channel[0]] && post_channel[refill_channel[0]] == refill_channel);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,12 +109,9 @@ module txbm_context (
     if (bank_forced[engine_channel[0]]) engine_clear = 1'b0;
     if (refill_valid && refill_channel == engine_channel) engine_clear = 1'b0;
     if (engine_yield) engine_clear = 1'b0;
-    if (refill_behind && engine_channel[0] == refill_channel[0]) engine_clear = 1'b0;
     if (s1_valid && s1_channel == refill_channel) refill_clear = 1'b0;
     if (s2_valid && s2_channel == refill_channel) refill_clear = 1'b0;
     if (s3_valid && s3_channel == refill_channel) refill_clear = 1'b0;
-    if (s4_valid && s4_channel == refill_channel) refill_clear = 1'b0;
-    if (post_valid[refill_channel[0]] && post_channel[refill_channel[0]] == refill_channel) refill_clear = 1'b0;
     if (bank_forced[refill_channel[0]]) refill_clear = 1'b0;
   end
 
@@ -208,6 +207,7 @@ module txbm_context (
 
   always_ff @(posedge clk) begin
     s1_refill <= grant_refill;
+    s1_forward <= grant_refill && refill_forward;
     s1_channel <= grant_channel;
     s2_refill <= s1_refill;
     s2_channel <= s1_channel;
@@ -228,7 +228,7 @@ module txbm_context (
   );
 
   always_ff @(posedge word_clock) begin
-    s2_word <= store_read_data[s1_channel[0]];
+    s2_word <= s1_forward ? post_word[s1_channel[0]] : store_read_data[s1_channel[0]];
   end
 
   txbm_clock_gate u_s3_word_gate (

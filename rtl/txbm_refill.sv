@@ -47,7 +47,6 @@ module txbm_refill #(
   // CONTEXT PIPELINE
   output logic                  request_valid,
   output logic [8:0]            request_channel,
-  output logic                  request_urgent,
   input  logic                  request_ready,
   output logic [15:0]           urgent_groups,     // registered summary of eligible urgent channels
   input  logic [8:0]            engine_channel,    // channel of the engine's waiting operation
@@ -134,6 +133,7 @@ module txbm_refill #(
   logic [511:0]        candidate;    // eligible, and urgent when the next grant is urgent
   logic [511:0]        hurry;        // eligible and urgent, not waiting in the request register
   logic [511:0]        request_decoded;
+  logic                request_urgent;
   logic [CHANNELS-1:0] request_hit;  // the urgent request, not yet admitted
 
   // PICK
