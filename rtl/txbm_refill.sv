@@ -167,6 +167,8 @@ module txbm_refill #(
   logic [3:0]  credits_used;
   logic [7:0]  recent_valid;             // words sent 1 to 8 cycles ago
   logic [7:0][8:0] recent_channel;
+  logic        consume_again;            // the word of this cycle follows one of its channel's
+  logic        recent_again;             // and so did the word of the cycle before
 
   // SHADOW STAGES OF REFILL OPERATIONS
   logic        r2_row;
@@ -490,18 +492,20 @@ module txbm_refill #(
     end
   end
 
-  // An urgent load leaves out the channels sent a word in this cycle or the one before. A row freed
-  // by such a word came after the summary that granted the group. Loaded with it, the channel could
-  // enter the request register a cycle or two early, wait there for its own admission and hold back
-  // an older urgent copy of the group.
+  // A load leaves out the channels sent a word in this cycle or the one before, an urgent load all
+  // of them and a plain load those that the word makes urgent. A row freed by such a word came after
+  // the summary that granted the group. Loaded with it, the channel could enter the request register
+  // a cycle or two early, wait there for its own admission and hold back an older urgent copy of the
+  // group. A channel that starts again at the limit after a dry spell is made urgent by the word
+  // that frees its first row, and a plain load of that cycle would pick its copy as plain.
   logic [31:0] fresh_bits;
 
   always_comb begin
     fresh_bits = '0;
-    if (next_urgent && consume_valid && consume_channel[8:5] == next_group) begin
+    if ((next_urgent || consume_again) && consume_valid && consume_channel[8:5] == next_group) begin
       fresh_bits[consume_channel[4:0]] = 1'b1;
     end
-    if (next_urgent && recent_valid[0] && recent_channel[0][8:5] == next_group) begin
+    if ((next_urgent || recent_again) && recent_valid[0] && recent_channel[0][8:5] == next_group) begin
       fresh_bits[recent_channel[0][4:0]] = 1'b1;
     end
   end
@@ -807,13 +811,13 @@ module txbm_refill #(
   // limit, is marked urgent. A copy that waited in the queue used to mark a channel requested once
   // a round as well, and the urgent copies of such channels then held back those at the limit.
   // Two words are at least two cycles apart, so the word of the cycle before is not compared.
-  logic            consume_again;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_valid <= '0;
+      recent_again <= 1'b0;
     end else begin
       recent_valid <= {recent_valid[6:0], consume_valid};
+      recent_again <= consume_valid && consume_again;
     end
   end
 
