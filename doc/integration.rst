@@ -110,12 +110,9 @@ channels gave data on every request on the RTL of commit 38ca728, where a
 depth-1 channel with trigger 3 can take a second page (seeds 1 to 20). These
 cases still give idle or abort results:
 
-* four channels at the per-channel limit whose frames end in a last row of
+* three channels at the per-channel limit whose frames end in a last row of
   one word at about the same time can still give one idle result after
-  such a row when a copy waits 2 cycles for its admission, and so can two
-  or three such channels when the calendar leaves slots empty (copy-loop
-  count only; ``test=limit_one_group`` passes at seeds 1 to 10 in one, two
-  and four refill groups);
+  such a row when the calendar leaves slots empty (copy-loop count only);
 * frames of one slot word (7 or 8 bytes), which the rule admits from 410
   channels on. Frames of 7 to 16 bytes on 512 channels give idle results at
   700 and 800 cycles of host latency, because their frame starts need more

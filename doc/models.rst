@@ -1037,12 +1037,11 @@ The model leaves out:
 Two channels sit in different context banks, so a C1 read and a C2 write to
 one single-port bank in the same cycle cannot occur in the model. With 512
 channels they can (for example channels 0 and 2). The RTL posts a
-write-back that meets a read of its bank and holds back the channel until
-the posted write is done (core units, section Context pipeline). Posting
-does not reorder the operations of one channel, which is what the model
-checks, so the model is not changed for it. For the same reason the model
-cannot reach the rule that an engine read of a bank yields while an urgent
-request waits for the write-back of its own channel in that bank.
+write-back that meets a read of its bank and holds back the channel's engine
+operations until the posted write is done, while a refill operation of the
+channel is admitted and takes the word from the post register (core units,
+section Context pipeline). Neither reorders the operations of one channel,
+which is what the model checks, so the model is not changed for them.
 
 What we decided where the plan is silent
 ----------------------------------------

@@ -432,6 +432,14 @@ Urgent copies come first at every step where copies wait:
   and while it waited for its own admission it held that channel back. With
   the channels of a group eligible in turn this repeated in every round
   (``test=limit_one_group``, two groups).
+* A plain load leaves out those of these channels that the word makes
+  urgent. A channel that starts again at the limit after running dry, as
+  behind a link record, is made urgent by the word that frees its first
+  row. Without the rule a plain load of that cycle picked its copy as a
+  plain one, the engine did not yield to it, and in F1 it waited behind the
+  urgent copies. In ``test=limit_one_word_ends`` (seed 2) the copy committed
+  25 cycles after its row was freed, and the request for word 4 of the frame
+  found no row and aborted it.
 * An urgent pick replaces a plain request that waits in the request
   register and is not admitted in that cycle. The plain channel is not busy
   yet, so it stays eligible and is picked again later.
@@ -542,28 +550,30 @@ Two things can add to it:
   queue can hold the fifth credit until F1 takes the next operation, which
   the same cycles cover.
 * The admission wait *W*, from *E* + 4 to the admission. The context
-  pipeline admits nothing for a channel in S1 to S4 or with a posted write.
-  From *E* + 1 an engine operation of the channel yields until the copy is
+  pipeline admits no refill operation for a channel in S1 to S3. From
+  *E* + 1 an engine operation of the channel yields until the copy is
   admitted. In its first cycle it yields to the registered group summary,
   which shows the copy's group, and after that to a lookup of its own
   channel's eligible urgent copy, which the refill registers a cycle late.
   Another channel of the group loses at most its first cycle. Only an engine
-  operation admitted in *E* or earlier can therefore hold the copy, and its
-  S4 comes in *E* + 4 at the latest. While an urgent request waits for the
-  write-back of its own channel, in S4 or posted, an engine read of that
-  context bank yields, so the write goes in that cycle and the copy is
-  admitted by *E* + 5. A forced write-back of another channel in the same
-  bank adds at most one cycle, so *W* is at most 2. A plain request in the
-  request register never holds an urgent pick back, because the pick
-  replaces it.
+  operation admitted in *E* or earlier can therefore be in flight in
+  *E* + 4, and it is then in S4 or its write is posted. A refill request
+  behind a write-back of its own channel is admitted at once, and S1 takes
+  the word from the bank's post register. A forced write-back of another
+  channel in the same bank adds at most one cycle, so *W* is at most 1. A
+  plain request in the request register never holds an urgent pick back,
+  because the pick replaces it.
 
 The calendar takes one request every two cycles, so at most four channels
 can be at the limit, and at most four channels can be sent words eight
 cycles apart. Only these channels are urgent, so at most four are urgent at
 once. Their requests fall in distinct even cycles, and each frees a row
 every 16 cycles, so their copies become eligible in distinct even cycles.
-Every copy of these channels is urgent, except the first after start-up or
-a drop. For a copy that becomes eligible in *E*:
+Every copy of these channels is urgent, except the first after start-up, a
+drop or a spell without data. The copy after that one becomes urgent one
+cycle after it becomes eligible, through the word that frees its row, and
+is picked one cycle later than the count below allows for. For a copy that
+becomes eligible in *E*:
 
 * The request register holds one request, and the group stage takes the
   groups with urgent channels in round-robin order, not in the order in
@@ -590,13 +600,13 @@ because an urgent load leaves out a channel whose row was freed in that
 cycle or the cycle before (section Urgent copies).
 
 We counted every placement of the other three channels' eligibility
-cycles, every admission wait of 0 to 2 cycles, every order of picks and
+cycles, every admission wait of 0 or 1 cycle, every order of picks and
 every placement of the channels in groups of 32
 (``model/copy_loop_bound.py``). F1 is followed cycle by cycle for every bank
 of each copy. Four channels at the limit put a slot read in every other
 cycle, and both parities are tried. With fewer channels at the limit the
 calendar may leave slots empty, so the slot reads may fall in any cycles at
-least two apart. Every copy is admitted at most 6 cycles after it became
+least two apart. Every copy is admitted at most 5 cycles after it became
 eligible, so the copies of one round are out of the way before those of the
 next, 16 cycles later. Without frame ends (below) the longest loops are:
 
@@ -606,23 +616,18 @@ next, 16 cycles later. Without frame ends (below) the longest loops are:
    * - other channels at the limit, in any groups
      - longest loop, no admission wait
      - every *W* at most 1
-     - at most 2
    * - none
      - 13
      - 14
-     - 15
    * - one
      - 14
      - 15
-     - 16
    * - two
      - 15
      - 16
-     - 17
    * - three
      - 13
      - 14
-     - 15
 
 The row for three other channels is shorter than the one for two, because
 only with four channels at the limit is every other cycle sure to hold a
@@ -643,19 +648,15 @@ groups:
    * - copy
      - longest loop, no admission wait
      - every *W* at most 1
-     - at most 2
    * - frame end, no other frame end in flight
      - 13
      - 14
-     - 15
    * - frame end, other frame ends in flight
      - 13
      - 15
-     - 16
    * - not a frame end, passed by frame ends
      - 19
      - 21
-     - 22
 
 The segment covers the loop as follows:
 
@@ -665,15 +666,13 @@ The segment covers the loop as follows:
   when that last row is consumed and is needed three requests later, so it
   is covered by the same 23 cycles.
 * After a last row of one word, *L* and *F* are both frame ends and each
-  must take at most 15 cycles. With four channels at the limit this holds
-  when every *W* is at most 1. A frame end with *W* = 2 behind another
-  frame end or a copy sent back takes 16 cycles and gives one idle result
-  between the two frames.
-* With two or three channels at the limit and empty slots in the
-  calendar, the bound holds when no copy waits for its admission. A frame
-  end then takes up to 15 and 17 cycles when every *W* is at most 1, and 16
-  and 18 at most 2, so with three channels the same idle result is
-  possible at *W* = 1 already.
+  must take at most 15 cycles. This holds with four channels at the limit,
+  and with two channels at the limit and empty slots in the calendar.
+* With three channels at the limit and empty slots in the calendar, the
+  bound holds when no copy waits for its admission. A frame end that waits
+  1 cycle for its admission, behind the frame end of another channel and a
+  copy that the other frame end sent back from F1, takes up to 17 cycles
+  and can give one idle result between the two frames.
 
 Fetch
 -----

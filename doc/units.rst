@@ -310,13 +310,16 @@ name the frame (see the engine).
    * - stage
      - work
    * - admission
-     - One request is granted, from the engine or the refill. A request waits
-       while its channel is in S1 to S4 or has a posted write, and a read
-       yields to a posted write of its bank that must go in this cycle. The
-       granted channel's bank is read.
+     - One request is granted, from the engine or the refill. An engine
+       request waits while its channel is in S1 to S4 or has a posted write,
+       a refill request while its channel is in S1 to S3, and a read yields
+       to a posted write of its bank that must go in this cycle. The granted
+       channel's bank is read.
    * - S1
-     - The macro output is captured (behind a clock gate). The engine reads
-       the channel's fetch state and the reader's valid and half bits.
+     - The macro output is captured (behind a clock gate), or the bank's
+       post register for a refill admitted behind a write-back of its own
+       channel. The engine reads the channel's fetch state and the reader's
+       valid and half bits.
    * - S2
      - The page table is read at the head (refill) or at the tail or a given
        page (engine). The engine sizes a data fetch.
@@ -332,26 +335,32 @@ channels. The read goes first. An S4 write that meets a read of its bank is
 posted in a register of that bank and written in the next cycle in which the
 bank is not read. It is forced in, and holds the bank's reads back, when the
 next S4 write of the same bank arrives or when it has already waited one
-cycle. A channel with a posted write is not admitted, so a read never finds a
-stale word. The two macros have separate write-data buses, because a posted
-write of one bank and the S4 write of the other can go in the same cycle.
-When the read simply yielded to every S4 write of its bank, as before, the
-engine's request waited on a bank in 906 of 5,120 cycles of
+cycle. An engine operation is not admitted for a channel with a posted write,
+so its read never finds a stale word. A refill operation is admitted behind
+the write-back of its own channel, in S4 or posted. Its read posts the S4
+write, or keeps the post, and S1 takes the word from the post register. A copy
+that waited for the write instead lost one or two cycles of the loop that a
+frame's first row after a last row of one word must meet (specification,
+section Per-channel limit). The two macros have separate write-data buses,
+because a posted write of one bank and the S4 write of the other can go in the
+same cycle. When the read simply yielded to every S4 write of its bank, as
+before, the engine's request waited on a bank in 906 of 5,120 cycles of
 ``test=short_frames`` (seed 1), and in 766 cycles the admission stood idle
-while a request waited. With the post the admission stood idle in 129 of
-4,363 cycles, measured the same way.
+while a request waited. With the post the admission stood idle in 129 of 4,363
+cycles, measured the same way.
 
-Arbitration. When both requests can enter, the refill goes first. A copy
-feeds the segment directly, and at a frame start the copy of the previous
-frame's last page frees the page that the first fetch waits for. The engine
-cannot starve, because the refill has at most four operations in flight and
-passes one into F1 every two cycles. With priority alternating, as before,
+Arbitration. When both requests can enter, the refill goes first. A copy feeds
+the segment directly, and at a frame start the copy of the previous frame's
+last page frees the page that the first fetch waits for. The engine cannot
+starve, because the refill has at most four operations in flight and passes
+one into F1 every two cycles. With priority alternating, as before,
 ``test=short_frames`` left 71, 74 and 95 idle results on seeds 1 to 3, and
 with the refill first 59, 61 and 69. An engine request also waits while the
 refill waits for the same channel, so a run of engine operations on one
 channel cannot hold back its copies. A channel can enter once in five cycles,
-or later when its write was posted. The pipeline never stalls after
-admission, which lets each unit keep shadow registers aligned to the stages.
+or later when its write was posted, and a refill of the channel once in four.
+The pipeline never stalls after admission, which lets each unit keep shadow
+registers aligned to the stages.
 
 Page table
 ~~~~~~~~~~

@@ -150,7 +150,7 @@ def worst_loop(max_wait, others, placements, end_sets=((),)):
 
 
 if __name__ == "__main__":
-    max_wait = int(sys.argv[1]) if len(sys.argv) > 1 else 2
+    max_wait = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     for others in range(4):
         placements = group_labels(others + 1)
         (loop, case), entry, admission = worst_loop(max_wait, others, placements)

@@ -107,7 +107,7 @@ run.
 | cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func38; runs |
 | underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func38 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func38; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two), and `link_dry_start` (two link records before every tenth frame, each channel dry before the frame behind them) at seeds 1 to 10, with at most 888 idle cycles behind two link records against 1,640; the copy-loop count still allows one idle result after a one-word last row in two cases that no test builds | so_func38; runs |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func38; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two), and `link_dry_start` (two link records before every tenth frame, each channel dry before the frame behind them) at seeds 1 to 10, with at most 888 idle cycles behind two link records against 1,640; the copy-loop count still allows one idle result after a one-word last row with three channels at the limit and empty calendar slots, which no test builds | so_func38; runs |
 | class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the rows for 256, 128, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the row for 64 channels at its new setting (0x0000_3204, `DEEP_LIMIT` 96) passes `class_row_64` and `class_row_64_cut` at seeds 1 to 10 (1 to 24 at 384 and 512 channels on branch commit e3f24ee); missed: `class_row_64_depth` (every channel at a 4 KB cut behind a short last page at once) gives idle results at seeds 1 to 10; the 512-channel row passed at seeds 1 to 3 on a 512-channel bench of branch commit bacae44 | runs; run record 35 |
 | short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func38, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels, at 607 and 800 cycles) at seeds 1 to 3; missed: frames of 7 to 16 bytes on 512 channels give idle results at 700 and 800 cycles, and frames of one slot word need more reads outstanding than the read FIFO holds (scratch runs, run record 35) | so_func38; runs |
 | held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 3 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | runs |
@@ -200,9 +200,8 @@ of the RTL before it exists: the next build runs from synthesis.
     outstanding than the read FIFO holds (scratch runs, no test at 512
     channels);
   * one idle result that the copy-loop count still allows after a one-word
-    last row (a frame end that waits 2 cycles for its admission, or two or
-    three channels at the limit with empty calendar slots), which no test
-    builds.
+    last row with three channels at the limit and empty calendar slots,
+    which no test builds.
 * No routed build of the present RTL, and no sign-off run of it. lay2 (the
   present RTL) was in its placement at this landing. The new global-route
   stage took lay1 (the last landing's RTL) to -14.5 ps of core setup on 29
@@ -264,14 +263,16 @@ of the RTL before it exists: the next build runs from synthesis.
   `pipeline_marker` pass. The mutants that the list expects to pass were
   not run.
 * The copy-loop count (`model/copy_loop_bound.py`) covers four channels at
-  the per-channel limit in any placement of groups inside a frame (at most 22
-  cycles) and after a two-word last row (16). After a one-word last row the
-  next frame's first row is staged within the 15 cycles that it needs when
-  every admission wait is at most 1 cycle; at 2 cycles it can take 16. With
-  two or three channels at the limit and empty slots in the calendar it can
-  take up to 17 cycles at waits of 1 and 18 at 2. `limit_one_group` passes
-  at seeds 1 to 10 in one, two and four groups, but no test builds those
-  worst cases. The pipeline model still starts F1 only while F2 is empty.
+  the per-channel limit in any placement of groups inside a frame (at most 21
+  cycles) and after a two-word last row (15). A refill is now admitted behind
+  a write-back of its own channel, so an admission wait is at most 1 cycle,
+  and after a one-word last row the next frame's first row is staged within
+  the 15 cycles that it needs, with four channels at the limit and with two
+  and empty calendar slots. With three channels at the limit and empty slots
+  it can take up to 17 cycles, and no test builds that case. The bound of 1
+  cycle for a forced write-back of another channel rests on the
+  specification's argument, not on the count. The pipeline model still
+  starts F1 only while F2 is empty.
 * The fetch-wait bound of the interface rests on runs, not on a proof: a
   promoted fetch waits for a FIFO entry for as long as no read ends.
 * The testbench's host answers each read one fabric cycle later than the
