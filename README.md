@@ -264,8 +264,8 @@ of the RTL before it exists: the next build runs from synthesis.
   not run.
 * The copy-loop count (`model/copy_loop_bound.py`) covers four channels at
   the per-channel limit in any placement of groups inside a frame (at most 21
-  cycles) and after a two-word last row (15). A refill is now admitted behind
-  a write-back of its own channel, so an admission wait is at most 1 cycle,
+  cycles) and after a two-word last row (15). A refill is admitted behind a
+  write-back of its own channel, so an admission wait is at most 1 cycle,
   and after a one-word last row the next frame's first row is staged within
   the 15 cycles that it needs, with four channels at the limit and with two
   and empty calendar slots. With three channels at the limit and empty slots
