@@ -207,9 +207,19 @@ The mark ties the hold to its own frame. The marked page can land while the
 last pages of the frame before, or a whole frame that has not started yet,
 are still in the chain, and those rows carry no mark and are sent as usual.
 The count of the frame's own pages restarts at every first page (the page
-table's run field), so the pages in front do not end the hold early. They
-can delay the end on the test for reads in flight, which is then met at a
-later landing of the frame.
+table's run field), so the pages in front do not end the hold early.
+
+The page count of the channel includes those pages in front, so it cannot
+tell whether a read is in flight. Each page instead keeps the units of its
+frame landed up to and including it (the page table's units field), and a
+landing compares them with the bytes that the frame's fetches have
+requested, which is the frame length less the count field of the context
+word. A later read of the frame is in flight when the count field is 0 or
+more units were requested than have landed. A later read that lands into an
+empty chain cannot know the units of the pages already freed, so it stores
+0, and the test then falls back on the page count and the run. That is
+exact there, because no frame is in front once the chain has emptied, and
+the held row keeps the segment from taking the frame's later pages.
 
 Each channel has at most one marked row not yet sent, so that a held bit
 never stops the row of an earlier frame whose hold has ended. The engine
@@ -356,10 +366,11 @@ admission, which lets each unit keep shadow registers aligned to the stages.
 Page table
 ~~~~~~~~~~
 
-``txbm_page_table`` holds, per page (38 bits): next page (7), frame length
+``txbm_page_table`` holds, per page (44 bits): next page (7), frame length
 (14), beats minus one (3), first page of its frame, last page of its frame,
-pages of its frame ahead of it in its chain (3, up to 7), the frame start
-mark (section Slot reader), halves landed (4), halves copied (3) and lost.
+pages of its frame ahead of it in its chain (3, up to 7), units of its frame
+landed up to and including it (6, 0 when unknown or above 63), the frame
+start mark (section Slot reader), halves landed (4), halves copied (3) and lost.
 The length, beat count, run of pages, mark and flags are written when the
 page is linked into its chain, behind one clock gate per page, the next
 field behind another, and the progress fields
@@ -709,7 +720,7 @@ Operations, decided in S3:
        a copy that frees the page leaves the chain empty and drops the page
        count as a free does. The page's run of pages is the tail's plus one, or 0
        for a frame's first page and in an empty chain. The landing decides
-       the page's frame start mark, and from the run and the page count it
+       the page's frame start mark, and from the run and the units landed it
        sets or clears the reader's held bit (section Slot reader).
    * - lost
      - drain

@@ -271,6 +271,7 @@ module kemi_txbm #(
   logic [6:0]        page_next;
   logic [13:0]       page_length;
   logic [2:0]        page_run;
+  logic [5:0]        page_units;
   logic [2:0]        page_beats;
   logic              page_first;
   logic              page_last;
@@ -290,6 +291,7 @@ module kemi_txbm #(
   logic              alloc_link;
   logic [6:0]        alloc_tail;
   logic [2:0]        alloc_run;
+  logic [5:0]        alloc_units;
   logic              alloc_mark;
   logic              copy_valid;
   logic [6:0]        copy_page;
@@ -329,6 +331,7 @@ module kemi_txbm #(
     .read_next         (page_next),
     .read_length       (page_length),
     .read_run          (page_run),
+    .read_units        (page_units),
     .read_beats        (page_beats),
     .read_first        (page_first),
     .read_last         (page_last),
@@ -348,6 +351,7 @@ module kemi_txbm #(
     .alloc_link        (alloc_link),
     .alloc_tail        (alloc_tail),
     .alloc_run         (alloc_run),
+    .alloc_units       (alloc_units),
     .alloc_mark        (alloc_mark),
     .copy_valid        (copy_valid),
     .copy_page         (copy_page),
@@ -677,6 +681,7 @@ module kemi_txbm #(
     .restart_channel  (restart_channel),
     .page_length      (page_length),
     .page_run         (page_run),
+    .page_units       (page_units),
     .page_beats       (page_beats),
     .spare_valid      (spare_valid),
     .spare_page       (spare_page),
@@ -691,6 +696,7 @@ module kemi_txbm #(
     .alloc_link       (alloc_link),
     .alloc_tail       (alloc_tail),
     .alloc_run        (alloc_run),
+    .alloc_units      (alloc_units),
     .alloc_mark       (alloc_mark),
     .lose_valid       (lose_valid),
     .lose_page        (lose_page),

@@ -83,6 +83,7 @@ module txbm_desc_engine #(
   // PAGE READ IN S2
   input  logic [13:0]               page_length,
   input  logic [2:0]                page_run,
+  input  logic [5:0]                page_units,
   input  logic [2:0]                page_beats,          // beats minus one
 
   // PAGE TABLE
@@ -99,6 +100,7 @@ module txbm_desc_engine #(
   output logic                      alloc_link,
   output logic [6:0]                alloc_tail,
   output logic [2:0]                alloc_run,
+  output logic [5:0]                alloc_units,
   output logic                      alloc_mark,          // the frame's first page may be held
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
@@ -1081,13 +1083,20 @@ module txbm_desc_engine #(
   logic        mark2;
   logic        mark3;
   logic [2:0]  p3_run;
+  logic [5:0]  p3_units;
   logic [2:0]  run_next;
   logic [3:0]  chain_pages;
+  logic        own_tail;                 // the tail page belongs to the landing frame
+  logic        units_known;
+  logic [6:0]  units_next;
+  logic [13:0] requested;
+  logic        later_reads;              // a read of the channel behind this one is in flight
   logic [3:0]  start_pages;
   logic        start_land;
   logic        start_begin;
   logic        start_end;
   logic [2:0]  e_run;
+  logic [5:0]  e_units;
   logic        e_mark;
   logic        e_start;
   logic        e_start_hold;
@@ -1099,24 +1108,40 @@ module txbm_desc_engine #(
   always_ff @(posedge clk) begin
     mark3 <= mark2;
     p3_run <= page_run;
+    p3_units <= page_units;
   end
 
   // The run restarts at every first page, so only the landing frame's own pages count.
-  assign run_next = !x3_chain || first3 ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
+  assign own_tail = x3_chain && !first3;
+  assign run_next = !own_tail ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
   assign chain_pages = {1'b0, run_next} + 4'd1;
   assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
   assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
-  assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
+
+  // READS IN FLIGHT
+  // The page count also holds the staged pages of frames in front, so it cannot tell whether a
+  // later read is in flight. The units of the frame landed so far, kept in each page, are
+  // compared with the bytes that its fetches have requested instead. A later read that lands
+  // into an empty chain cannot know the units of the pages already freed and stores 0. No frame
+  // is in front once the chain has emptied, so the page count is used in that case.
+  assign units_known = first3 || (own_tail && p3_units != 6'd0);
+  assign units_next = (own_tail ? {1'b0, p3_units} : 7'd0) + 7'(beats3) + 7'd1;
+  assign requested = frame_length - count;
+  assign later_reads = units_known ? count == 14'd0 || requested > {3'd0, units_next, 4'd0}
+                                   : x3_pages > 6'(chain_pages);
+  assign start_end = last3 || lost3 || chain_pages >= start_pages || !later_reads;
   assign start_begin = mark3 && !start_end;
 
   always_ff @(posedge clk) begin
     e_run <= run_next;
+    e_units <= units_known && !units_next[6] ? units_next[5:0] : 6'd0;
     e_mark <= mark3;
     e_start <= e3_valid && start_land && (start_begin || start_end);
     e_start_hold <= start_begin;
   end
 
   assign alloc_run = e_run;
+  assign alloc_units = e_units;
   assign alloc_mark = e_mark;
   assign start_valid = e_start;
   assign start_hold = e_start_hold;

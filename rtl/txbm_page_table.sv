@@ -18,6 +18,7 @@ module txbm_page_table (
   output logic [2:0]        read_copied,
   output logic              read_lost,
   output logic [2:0]        read_run,
+  output logic [5:0]        read_units,
   output logic              read_mark,
 
   // SPARE PAGE
@@ -35,6 +36,7 @@ module txbm_page_table (
   input  logic              alloc_link,          // chain not empty, link the old tail
   input  logic [6:0]        alloc_tail,
   input  logic [2:0]        alloc_run,
+  input  logic [5:0]        alloc_units,         // units of its frame landed up to this page, 0 if unknown
   input  logic              alloc_mark,          // a frame's first page whose start may be held
 
   // COPY PROGRESS AND RELEASE, S4 OF A REFILL
@@ -83,6 +85,7 @@ module txbm_page_table (
   logic [127:0][2:0]   copied_q;
   logic [127:0]        lost_q;
   logic [127:0][2:0]   run_q;               // pages of its frame ahead of it in the chain, up to 7
+  logic [127:0][5:0]   units_q;
   logic [127:0]        mark_q;
   logic [127:0]        half_buffer;
   logic                write_bank;
@@ -149,6 +152,7 @@ module txbm_page_table (
     read_copied = '0;
     read_lost = 1'b0;
     read_run = '0;
+    read_units = '0;
     read_mark = 1'b0;
     for (int page = 0; page < 128; page++) begin
       if (read_select[page]) begin
@@ -161,6 +165,7 @@ module txbm_page_table (
         read_copied = read_copied | copied_q[page];
         read_lost = read_lost | lost_q[page];
         read_run = read_run | run_q[page];
+        read_units = read_units | units_q[page];
         read_mark = read_mark | mark_q[page];
       end
     end
@@ -237,6 +242,7 @@ module txbm_page_table (
     logic [2:0]  copied;
     logic        lost;
     logic [2:0]  run;
+    logic [5:0]  units;
     logic        mark;
 
     always_ff @(posedge clk) begin
@@ -246,6 +252,7 @@ module txbm_page_table (
         first <= alloc_first;
         last <= alloc_last;
         run <= alloc_run;
+        units <= alloc_units;
         mark <= alloc_mark;
       end
     end
@@ -288,6 +295,7 @@ module txbm_page_table (
     assign copied_q[page] = copied;
     assign lost_q[page] = lost;
     assign run_q[page] = run;
+    assign units_q[page] = units;
     assign mark_q[page] = mark;
   end
 
