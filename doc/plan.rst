@@ -738,6 +738,26 @@ channel unheld, as for the second page of a depth-1 channel. The kept pages
 count in ``DEEP_PAGES``. No other row of the class table uses trigger 3 on a
 deeper channel.
 
+On such a channel, a read that ends at a 4 KB boundary while its frame goes
+on past it waits until at most 12 words are staged ahead of it. The words are those of the
+segment, of the copies on their way and of the one page that the channel then
+holds, whose beats and copied halves S2 reads with the tail page. The read
+from the boundary follows at once and takes a kept page, and when it is the
+frame's last read, the next frame's first read takes another as soon as the
+header lands. Sent when the page before it was freed, the cut read went out
+about 2,900 cycles before the frame's end at 64 channels, and the channel held
+three or four pages for most of that time. In ``test=class_row_64_depth``,
+where every channel meets its cut at about the same time, up to 51 channels
+held three pages, ``DEEP_PAGES`` reached ``DEEP_LIMIT`` and the next frame's
+first read waited for a page until its frame ran dry. Twelve words cover the
+shortest case, a cut read of one unit (two words) followed by a last read of
+one word. The next frame's first data then lands two round trips, about 1,700
+cycles, after the cut read goes out, and (12 + 2 + 1 + 1) x 128 = 2,048 cycles
+pass before its first word is requested. A slot read does not wake a channel
+that holds a page, so the refill's copies of that page do: a copy that finds
+the read ready writes the channel's state with hold cleared in its S4, through
+the port that a free uses.
+
 The last data read of a frame also reads the next record, as one more beat
 behind the data, whenever the burst stays within 8 beats and within its
 4 KB. The next record always follows the frame directly, and the engine would

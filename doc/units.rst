@@ -686,7 +686,10 @@ Operations, decided in S3:
        count, count the read in the channel's pages, and set hold when the
        channel now holds its depth (two fewer with depth 3 or more and trigger
        3), unless the next read may take a second page or, on such a deeper
-       channel, starts at a 4 KB boundary. When the count reaches 0 the read
+       channel, starts at a 4 KB boundary. On such a deeper channel a read
+       that ends at a 4 KB boundary while its frame goes on past it also
+       sets hold while more than 12 words are staged ahead of it or its one
+       page is in flight. When the count reaches 0 the read
        also carries the next header if it has at most 7 beats and does not end
        at a 4 KB boundary (state wait), else state header. No page is taken.
    * - command
@@ -763,7 +766,10 @@ that of state first does. Every slot read of a channel whose class is deeper
 than 1 wakes it, so a hold set under a depth-1 class is released after a
 ``CLASS`` write has made the class deeper. A wake while the channel still
 holds its page is ignored, because the free of that page checks the trigger
-again. The wake reads the channel's class two cycles after the slot read.
+again. On a channel of depth 3 or more with trigger 3 that holds one page, a
+refill copy of that page clears hold instead, once the read that waits before
+a 4 KB boundary may go (plan, section Fetch). The wake reads the channel's
+class two cycles after the slot read.
 The slot reader updates its row flags one cycle before the wake, so an
 operation in S1 or S2 at the wake has read the new level. An operation in S3
 at the wake read the old level, and it sets no hold from that level (fetch,

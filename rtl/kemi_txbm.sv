@@ -683,6 +683,7 @@ module kemi_txbm #(
     .page_run         (page_run),
     .page_units       (page_units),
     .page_beats       (page_beats),
+    .page_copied      (page_copied),
     .spare_valid      (spare_valid),
     .spare_page       (spare_page),
     .spare_take       (spare_take),

@@ -85,6 +85,7 @@ module txbm_desc_engine #(
   input  logic [2:0]                page_run,
   input  logic [5:0]                page_units,
   input  logic [2:0]                page_beats,          // beats minus one
+  input  logic [2:0]                page_copied,         // halves copied
 
   // PAGE TABLE
   input  logic                      spare_valid,
@@ -144,6 +145,7 @@ module txbm_desc_engine #(
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
   localparam int SWEEP_RESERVE = 2;       // FIFO entries that only promoted fetches may take
+  localparam int CUT_WORDS = 12;          // words staged ahead of a kept-page read cut at 4 KB
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -270,6 +272,7 @@ module txbm_desc_engine #(
   logic        y3_combine;               // the last data read can carry the next header
   logic [13:0] p3_length;
   logic [2:0]  p3_beats;
+  logic [2:0]  p3_copied;
 
   // S3 DECISION
   logic [35:0] pointer;
@@ -281,6 +284,10 @@ module txbm_desc_engine #(
   logic        full;
   logic        reserve_class;
   logic        plain_read;               // a read that the two kept pages do not serve
+  logic [4:0]  words_ahead;              // staged in the segment, coming, and in the one page held
+  logic        cut_ready;                // few enough of them for a read that ends at 4 KB
+  logic        cut_wait;
+  logic        r4_cut_ready;
   logic        fetch_full;
   logic        next_spare;
   logic [2:0]  words;
@@ -697,6 +704,7 @@ module txbm_desc_engine #(
     y3_near_end <= s2_spare_class && s2_units <= 11'(s2_beats) + 11'(s2_chunk);
     p3_length <= page_length;
     p3_beats <= page_beats;
+    p3_copied <= page_copied;
   end
 
   // S3: DECISION
@@ -754,6 +762,18 @@ module txbm_desc_engine #(
   // pool dry.
   assign reserve_class = depth >= 6'd3 && trigger == 2'd3;
   assign plain_read = reserve_class && (x3_state == CHANNEL_DATA ? !y3_start_boundary : !x3_chain || p3_beats > 3'd3);
+
+  // READ BEFORE A 4 KB BOUNDARY
+  // On such a deeper channel, a read inside a frame that ends at a 4 KB boundary is followed at
+  // once by the read from the boundary, which takes a kept page, and often by the next frame's
+  // first read. It waits until at most CUT_WORDS words are staged ahead of it. Sent as soon as
+  // the page before it is freed, it would hold those pages for about 2,900 cycles at 64
+  // channels, and channels that reach their cuts together would run DEEP_PAGES to its limit.
+  // Only the channel's one staged page can hold words then, and it is the tail page read in S2.
+  // Slot reads do not wake a channel that holds a page, so its refill copies do.
+  assign words_ahead = 5'(words_coming) + {4'(p3_beats) + 4'd1 - 4'(p3_copied), 1'b0};
+  assign cut_ready = x3_pages == 6'd0 || (x3_pages == 6'd1 && x3_chain && words_ahead <= 5'(CUT_WORDS));
+  assign cut_wait = reserve_class && x3_state == CHANNEL_DATA && y3_boundary && count_next != 14'd0;
 
   // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
@@ -830,7 +850,7 @@ module txbm_desc_engine #(
           decide_state = CHANNEL_WAIT;
           decide_push = 1'b1;
           decide_header = 1'b1;
-        end else if (data_state && (fetch_full || !triggered)) begin
+        end else if (data_state && (fetch_full || !triggered || (cut_wait && !cut_ready))) begin
           decide_write = !woken;
           decide_hold = 1'b1;
         end else if (data_state && settled && !deep_block && !length_block) begin
@@ -1037,6 +1057,7 @@ module txbm_desc_engine #(
     e_chain <= decide_chain;
     e_keep <= decide_keep;
     r4_hold <= data_state && !free_triggered && !woken;
+    r4_cut_ready <= cut_wait && cut_ready;
     e_alloc <= e3_valid && decide_alloc;
     e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
@@ -1159,6 +1180,7 @@ module txbm_desc_engine #(
   logic        write_fresh;
   logic        hold_keep;
   logic        refill_free;
+  logic        refill_wake;               // a copy releases a read held before a 4 KB boundary
   logic [7:0]  deep_next;
   logic [31:0] state_high;
   logic [15:0] state_low;
@@ -1168,14 +1190,16 @@ module txbm_desc_engine #(
   logic [31:0] mark_high;
   logic [15:0] mark_low;
 
-  // A refill that frees a page writes the count back through the same port.
+  // A refill that frees a page writes the count back through the same port, and so does a copy
+  // that releases a read held before a 4 KB boundary.
   assign refill_free = s4_valid && s4_refill && refill_release;
-  assign state_write = e_write || refill_free;
+  assign refill_wake = s4_valid && s4_refill && !refill_release && r4_cut_ready;
+  assign state_write = e_write || refill_free || refill_wake;
   assign write_state = e_write ? e_state : x4_state;
   assign write_class = e_write ? e_class : x4_class;
-  assign write_pages = e_write ? e_pages : x4_pages - 6'd1;
-  assign write_hold = e_write ? e_hold : r4_hold;
-  assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
+  assign write_pages = e_write ? e_pages : x4_pages - 6'(refill_free);
+  assign write_hold = e_write ? e_hold : r4_hold && refill_free;
+  assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !(refill_free && refill_empties);
   assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
   assign write_owed = e_write ? e_owed : x4_owed;
   assign write_fresh = e_write ? e_fresh : x4_fresh;
