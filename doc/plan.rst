@@ -746,17 +746,26 @@ from the boundary follows at once and takes a kept page, and when it is the
 frame's last read, the next frame's first read takes another as soon as the
 header lands. Sent when the page before it was freed, the cut read went out
 about 2,900 cycles before the frame's end at 64 channels, and the channel held
-three or four pages for most of that time. In ``test=class_row_64_depth``,
-where every channel meets its cut at about the same time, up to 51 channels
-held three pages, ``DEEP_PAGES`` reached ``DEEP_LIMIT`` and the next frame's
-first read waited for a page until its frame ran dry. Twelve words cover the
-shortest case, a cut read of one unit (two words) followed by a last read of
-one word. The next frame's first data then lands two round trips, about 1,700
-cycles, after the cut read goes out, and (12 + 2 + 1 + 1) x 128 = 2,048 cycles
-pass before its first word is requested. A slot read does not wake a channel
-that holds a page, so the refill's copies of that page do: a copy that finds
-the read ready writes the channel's state with hold cleared in its S4, through
-the port that a free uses.
+three or four pages for most of that time. Twelve words cover the shortest
+case, a cut read of one unit (two words) followed by a last read of one word.
+The next frame's first data then lands two round trips, about 1,700 cycles,
+after the cut read goes out, and (12 + 2 + 1 + 1) x 128 = 2,048 cycles pass
+before its first word is requested. In the test below, 8 words or fewer left
+every channel dry at that frame start, and 10 words gave about as many idle
+results as 12.
+A slot read does not wake a channel that holds a page, so the refill's copies
+of that page do: a copy that finds the read ready writes the channel's state
+with hold cleared in its S4, through the port that a free uses.
+
+The rule shortens the time for which a channel holds three or four pages, but
+it does not remove the miss that it was made for. In
+``test=class_row_64_depth`` every channel meets its cut at about the same
+time, and each then needs two or three pages beyond its first, where
+``DEEP_LIMIT`` 96 allows 1.5 on average. At seeds 1 to 10 the test still gives
+37 to 63 idle results in its window (67 to 80 at seeds 1 to 3 before the
+rule), each the first request of the frame behind the cut. With
+``DEEP_LIMIT`` 127, the most that the register takes, it passes 8 of 10, and
+``test=class_row_64`` and ``test=class_row_64_cut`` pass at seeds 1 to 10.
 
 The last data read of a frame also reads the next record, as one more beat
 behind the data, whenever the burst stays within 8 beats and within its
