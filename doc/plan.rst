@@ -916,12 +916,18 @@ is kept in the lost flag. The 96 entries are then needed only for records
 waiting in normal operation and for ``READ_ERROR`` and ``SETUP_REJECT``,
 which still wait for an entry.
 
-Header reads and first fetches of a frame are picked only while fewer than
-224 of them are outstanding, and fetches of dropping channels only while
-fewer than 160 reads of any kind are, to keep FIFO entries for frames that
-are already being sent. The channel pick sees these limits on counts that
-are two cycles old and leave out the two picks just before it, so the pick
-alone lets up to 226 header reads and first fetches be outstanding.
+Header reads and first fetches of a frame are picked only while fewer of
+them are outstanding than a start limit, and fetches of dropping channels
+only while fewer than 160 reads of any kind are, to keep FIFO entries for
+frames that are already being sent. The start limit is the 254 entries that
+picks may fill less a reserve for continuing frames. The reserve is the
+number of channels in state data plus the continuing reads outstanding, and
+at most 30. Only a channel in state data issues continuing reads, and a
+depth-1 channel has at most one outstanding, so the reserve follows the
+frames that need it. Frames of one read each never enter state data and
+leave it at 0. The channel pick sees these limits on counts that are two
+cycles old and leave out the two picks just before it, so the pick alone
+lets two header reads and first fetches more than the limit be outstanding.
 
 The start limit comes from the shortest frames of the full-rate rule. With
 *N* channels requested evenly at the full rate, each gets one request in
@@ -953,14 +959,15 @@ latency, so about 820 / 2\ *W* starts are outstanding:
      - 9
      - 46, with 91 continuing reads
 
-The limit of 224 covers the 205 of two-word frames with 19 to spare. A
+With the full reserve the limit is 224, which covers the 205 starts of
+two-word frames mixed with longer frames with 19 to spare. A
 channel of such frames can also wait about 700 cycles beyond its round trip
 before it runs dry, because its two words last 1,536 cycles at 384
 channels. A continuing read at the 32-byte chunk serves four words, so
 continuing frames need at most 102 reads outstanding when they have all the
 slots. Starts pass 160 only when two-word frames take more than 78% of the
 slots, and the frames on the other 22% then need at most 23 continuing
-reads. Picks may fill 254 entries, so the limit leaves 30 of them to
+reads. Picks may fill 254 entries, so the full reserve leaves 30 of them to
 continuing frames.
 
 Frames of one slot word stay short of the full rate. Their 410 starts do
@@ -969,9 +976,15 @@ operations (its fetch and its landing), so one frame every two cycles would
 need every cycle of the pipeline. Mixed with longer frames they still pass
 the limit. Frames of 7 to 16 bytes on 512 channels, a fifth of them one word
 long, need 0.3 starts a cycle, or about 246 outstanding at 800 cycles of
-host latency. Such runs gave data on every request at 607 cycles and idle
-results at 700 and 800 cycles, with ``start_full`` set in 11 to 46% of the
-cycles. In a trial with a 512-entry FIFO and a start limit of 440, outside
+host latency. With a fixed start limit of 224 such runs gave data on every
+request at 607 cycles and idle results at 700 and 800 cycles, with
+``start_full`` set in 11 to 46% of the cycles. With the reserve at 0 they
+may fill 254 entries. ``test=shortest_frames_512`` then gives data on every
+request at 662, 700 and 727 cycles (seeds 1 to 3 each), but two idle results
+at 3 of seeds 1 to 5 at 760 cycles and idle results at seeds 1 to 3 at 800
+cycles. The 256 reads that the interface allows do not cover the starts at
+the upper end of the host latency, so this case stays short of the full
+rate. In a trial with a 512-entry FIFO and a start limit of 440, outside
 the interface's bound of 256 reads, frames of 7 to 16 bytes passed at 700 and
 800 cycles with up to 371 starts outstanding, for 12,400 more cells in the
 engine. Frames of 7 or 8 bytes alone still gave idle results there with no

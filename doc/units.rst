@@ -610,17 +610,20 @@ Channels in state data that are not dropping in the refill go first on every
 second pick. The others compete with them on the other picks, under two
 limits:
 
-* Header reads and first fetches are picked only while fewer than 224 of them
-  (``START_LIMIT``) are outstanding (``start_count``, counted from the FIFO
-  push to the end of the read's routing).
+* Header reads and first fetches are picked only while fewer of them are
+  outstanding (``start_count``, counted from the FIFO push to the end of the
+  read's routing) than the start limit (``start_limit``). The limit is 254
+  less a reserve for continuing frames, which is the number of channels in
+  state data (``data_count``) plus the continuing reads outstanding, and at
+  most 30 (``START_RESERVE``).
 * Dropping channels fetch only while fewer than 160 reads of any kind
   (``DROP_LIMIT``) are outstanding, because a dropping channel that fetches
   away its frame at full speed would fill the FIFO for the others.
 
 Both flags (``start_full``, ``drop_full``) are registered and reach the
 channel pick through the group summary and the loaded group bits, so they
-leave out the two picks just before it. The pick alone lets up to 226 header
-reads and first fetches be outstanding.
+leave out the two picks just before it. The pick alone lets up to two header
+reads and first fetches more than the limit be outstanding.
 
 Sweep. ``sweep_q`` steps over the channels, one a cycle, and registers
 whether its channel is in ``limited_ready``: header ready or in state first
@@ -939,8 +942,9 @@ Beyond the decisions of the architecture plan, we took these:
   alternative, a page taken at the fetch, needed 142 pages for 65-byte frames
   and kept the sustained workload at the edge of the pool.
 * At most 256 reads are outstanding (the FIFO depth), and a fetch needs room
-  in a four-entry read queue. Header reads and first fetches stop when 224 of
-  them are outstanding, and fetches of dropping channels when 160 reads of
+  in a four-entry read queue. Header reads and first fetches stop at the start
+  limit, which keeps up to 30 entries for continuing frames (section
+  Descriptor engine), and fetches of dropping channels when 160 reads of
   any kind are. A fetch waiting in the operation register counts as in
   flight.
 * The last data read of a frame carries the next header whenever the burst

@@ -139,7 +139,7 @@ module txbm_desc_engine #(
 
   localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
   localparam int LENGTH_DEPTH = 128;      // first reads outstanding of frames of more than one read
-  localparam int START_LIMIT = 224;       // entries that frame starts may fill
+  localparam int START_RESERVE = 30;      // entries kept from frame starts for continuing frames
   localparam int DROP_LIMIT = 160;        // entries that all reads may fill for a dropping channel
   localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
@@ -401,7 +401,10 @@ module txbm_desc_engine #(
   logic        promote_room;             // and for a promoted fetch, which may take the reserve
   logic        fetch_open;               // fetching is not stopped
   logic        promote_ready;
-  logic        start_full;               // frame starts hold START_LIMIT entries
+  logic        start_full;               // frame starts hold all but the reserve for continuing frames
+  logic [8:0]  start_limit;
+  logic [8:0]  data_count;               // channels in state data
+  logic [9:0]  continue_claim;           // their channels and the continuing reads outstanding
   logic        drop_full;                // all reads together hold DROP_LIMIT entries
   logic [8:0]  start_count;              // header reads and first fetches outstanding
   logic        start_push;
@@ -1205,6 +1208,25 @@ module txbm_desc_engine #(
   assign write_fresh = e_write ? e_fresh : x4_fresh;
   assign hold_keep = e_write && e_keep;
 
+  // RESERVE FOR CONTINUING FRAMES
+  // Frame starts leave START_RESERVE entries of the FIFO to continuing reads only while that many
+  // channels in state data and continuing reads outstanding claim them. Only a channel in state
+  // data issues continuing reads, and frames of one read each never enter it, so their starts
+  // may fill the FIFO. At 512 channels such frames need more than 224 starts outstanding.
+  assign continue_claim = 10'(data_count) + 10'(fifo_count) + 10'(head_valid) + 10'(behind_valid) - 10'(start_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_count <= '0;
+      start_limit <= 9'(FIFO_DEPTH - SWEEP_RESERVE);
+    end else begin
+      data_count <= data_count + 9'(state_write && write_state == CHANNEL_DATA && x4_state != CHANNEL_DATA)
+                               - 9'(state_write && write_state != CHANNEL_DATA && x4_state == CHANNEL_DATA);
+      start_limit <= 9'(FIFO_DEPTH - SWEEP_RESERVE)
+                   - (continue_claim < 10'(START_RESERVE) ? 9'(continue_claim) : 9'(START_RESERVE));
+    end
+  end
+
   // PAGES BEYOND THE FIRST
   assign deep_next = deep_q + 8'(e_write && e_deep_up)
                    - 8'((e_write && e_deep_down) || (refill_free && x4_pages >= 6'd2));
@@ -1345,9 +1367,9 @@ module txbm_desc_engine #(
   assign fetch_room = (first_page | {CHANNELS{!deep_full}}) & ~(first_state & {CHANNELS{length_full}});
 
   // Frames already being fetched go first on every second pick, because a channel that runs
-  // dry drops its frame and then fetches it away. Frame starts may fill only START_LIMIT entries
-  // of the outstanding-read FIFO, and dropping channels fetch only while all reads together hold
-  // fewer than DROP_LIMIT, so the rest of the FIFO stays with frames already being sent.
+  // dry drops its frame and then fetches it away. Frame starts leave up to START_RESERVE entries
+  // of the outstanding-read FIFO free, and dropping channels fetch only while all reads together
+  // hold fewer than DROP_LIMIT, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
     eligible[CHANNELS-1:0] = (continue_ready & fetch_room) | owed_q;
@@ -1426,7 +1448,7 @@ module txbm_desc_engine #(
       fifo_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1
                    < 9'(FIFO_DEPTH - SWEEP_RESERVE);
       promote_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
-      start_full <= start_count + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      start_full <= start_count + 9'(fetch_inflight) >= start_limit;
       drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(DROP_LIMIT);
       // Every second pick is open to header reads and first fetches as well, so frame starts
       // are not held back for long behind a steady stream of continuing frames.
