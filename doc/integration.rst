@@ -117,17 +117,18 @@ cases still give idle or abort results:
   count only; ``test=limit_one_group`` passes at seeds 1 to 10 in one, two
   and four refill groups);
 * frames of one slot word (7 or 8 bytes), which the rule admits from 410
-  channels on. Frames of 7 to 16 bytes on 512 channels give idle results at
-  700 and 800 cycles of host latency, because their frame starts need more
-  read FIFO entries than the start limit (224) leaves them (runs outside the
-  testbench). Frames of 9 to 16 bytes on 384 channels give data on every
-  request at 607, 700 and 800 cycles (``test=shortest_frames`` at 607 and
-  800);
+  channels on. Frames of 7 to 16 bytes on 512 channels give data on every
+  request at 662 to 727 cycles of host latency, but a few idle results at
+  760 and 800 cycles (``test=shortest_frames_512``), because their frame
+  starts then need more than the 254 read FIFO entries that picks may fill.
+  Frames of 9 to 16 bytes on 384 channels give data on every request
+  (``test=shortest_frames``);
 * the row for 64 channels (0x0000_3204, ``DEEP_LIMIT`` 96) when every
   channel reaches a 4 KB cut behind a short last page at the same time
-  (``test=class_row_64_depth``): idle results before the next frame. The
-  row gives data on every request with random frames (``test=class_row_64``
-  and ``test=class_row_64_cut``, seeds 1 to 10 on commit d185e54).
+  (``test=class_row_64_depth``): idle results before the next frame, because
+  each channel then needs two or three pages beyond its first. The row gives
+  data on every request with random frames (``test=class_row_64`` and
+  ``test=class_row_64_cut``, seeds 1 to 10).
 
 A frame behind link records gives data from its sop word on
 (``test=link_dry_start``, seeds 1 to 10 on commit d185e54), since the block

@@ -1126,6 +1126,14 @@ per page and its read) and the engine from 74,208 to 76,822 (the marked flag
 per channel with its set, clear and S1 read). The refill gains one flop and
 was not synthesized. The table above and the timing below were not rerun.
 
+The test for reads in flight at a landing, the wait before a 4 KB boundary
+and the reserve of the start limit were synthesized unit by unit at
+CHANNELS 384 in the same way (``read_slang``, generic ``synth -flatten``).
+The page table went from 18,209 to 20,505 cells (the units field of 768
+flops and its read). The engine went from 77,099 to 77,336 with the test for
+reads in flight, to 77,423 with the boundary wait and to 77,634 with the
+reserve. The table above and the timing below were not rerun.
+
 The owed flag was synthesized on the engine alone, with ``read_slang``, the
 same SS libraries (LVT flops, RVT logic) and ``abc -D 1250``, but with a
 script that maps every flop enable to a multiplexer, so its counts lie above
