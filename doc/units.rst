@@ -207,9 +207,19 @@ The mark ties the hold to its own frame. The marked page can land while the
 last pages of the frame before, or a whole frame that has not started yet,
 are still in the chain, and those rows carry no mark and are sent as usual.
 The count of the frame's own pages restarts at every first page (the page
-table's run field), so the pages in front do not end the hold early. They
-can delay the end on the test for reads in flight, which is then met at a
-later landing of the frame.
+table's run field), so the pages in front do not end the hold early.
+
+The page count of the channel includes those pages in front, so it cannot
+tell whether a read is in flight. Each page instead keeps the units of its
+frame landed up to and including it (the page table's units field), and a
+landing compares them with the bytes that the frame's fetches have
+requested, which is the frame length less the count field of the context
+word. A later read of the frame is in flight when the count field is 0 or
+more units were requested than have landed. A later read that lands into an
+empty chain cannot know the units of the pages already freed, so it stores
+0, and the test then falls back on the page count and the run. That is
+exact there, because no frame is in front once the chain has emptied, and
+the held row keeps the segment from taking the frame's later pages.
 
 Each channel has at most one marked row not yet sent, so that a held bit
 never stops the row of an earlier frame whose hold has ended. The engine
@@ -365,10 +375,11 @@ registers aligned to the stages.
 Page table
 ~~~~~~~~~~
 
-``txbm_page_table`` holds, per page (38 bits): next page (7), frame length
+``txbm_page_table`` holds, per page (44 bits): next page (7), frame length
 (14), beats minus one (3), first page of its frame, last page of its frame,
-pages of its frame ahead of it in its chain (3, up to 7), the frame start
-mark (section Slot reader), halves landed (4), halves copied (3) and lost.
+pages of its frame ahead of it in its chain (3, up to 7), units of its frame
+landed up to and including it (6, 0 when unknown or above 63), the frame
+start mark (section Slot reader), halves landed (4), halves copied (3) and lost.
 The length, beat count, run of pages, mark and flags are written when the
 page is linked into its chain, behind one clock gate per page, the next
 field behind another, and the progress fields
@@ -608,17 +619,20 @@ Channels in state data that are not dropping in the refill go first on every
 second pick. The others compete with them on the other picks, under two
 limits:
 
-* Header reads and first fetches are picked only while fewer than 224 of them
-  (``START_LIMIT``) are outstanding (``start_count``, counted from the FIFO
-  push to the end of the read's routing).
+* Header reads and first fetches are picked only while fewer of them are
+  outstanding (``start_count``, counted from the FIFO push to the end of the
+  read's routing) than the start limit (``start_limit``). The limit is 254
+  less a reserve for continuing frames, which is the number of channels in
+  state data (``data_count``) plus the continuing reads outstanding, and at
+  most 30 (``START_RESERVE``).
 * Dropping channels fetch only while fewer than 160 reads of any kind
   (``DROP_LIMIT``) are outstanding, because a dropping channel that fetches
   away its frame at full speed would fill the FIFO for the others.
 
 Both flags (``start_full``, ``drop_full``) are registered and reach the
 channel pick through the group summary and the loaded group bits, so they
-leave out the two picks just before it. The pick alone lets up to 226 header
-reads and first fetches be outstanding.
+leave out the two picks just before it. The pick alone lets up to two header
+reads and first fetches more than the limit be outstanding.
 
 Sweep. ``sweep_q`` steps over the channels, one a cycle, and registers
 whether its channel is in ``limited_ready``: header ready or in state first
@@ -684,7 +698,10 @@ Operations, decided in S3:
        count, count the read in the channel's pages, and set hold when the
        channel now holds its depth (two fewer with depth 3 or more and trigger
        3), unless the next read may take a second page or, on such a deeper
-       channel, starts at a 4 KB boundary. When the count reaches 0 the read
+       channel, starts at a 4 KB boundary. On such a deeper channel a read
+       that ends at a 4 KB boundary while its frame goes on past it also
+       sets hold while more than 12 words are staged ahead of it or its one
+       page is in flight. When the count reaches 0 the read
        also carries the next header if it has at most 7 beats and does not end
        at a 4 KB boundary (state wait), else state header. No page is taken.
    * - command
@@ -718,7 +735,7 @@ Operations, decided in S3:
        a copy that frees the page leaves the chain empty and drops the page
        count as a free does. The page's run of pages is the tail's plus one, or 0
        for a frame's first page and in an empty chain. The landing decides
-       the page's frame start mark, and from the run and the page count it
+       the page's frame start mark, and from the run and the units landed it
        sets or clears the reader's held bit (section Slot reader).
    * - lost
      - drain
@@ -761,7 +778,10 @@ that of state first does. Every slot read of a channel whose class is deeper
 than 1 wakes it, so a hold set under a depth-1 class is released after a
 ``CLASS`` write has made the class deeper. A wake while the channel still
 holds its page is ignored, because the free of that page checks the trigger
-again. The wake reads the channel's class two cycles after the slot read.
+again. On a channel of depth 3 or more with trigger 3 that holds one page, a
+refill copy of that page clears hold instead, once the read that waits before
+a 4 KB boundary may go (plan, section Fetch). The wake reads the channel's
+class two cycles after the slot read.
 The slot reader updates its row flags one cycle before the wake, so an
 operation in S1 or S2 at the wake has read the new level. An operation in S3
 at the wake read the old level, and it sets no hold from that level (fetch,
@@ -931,8 +951,9 @@ Beyond the decisions of the architecture plan, we took these:
   alternative, a page taken at the fetch, needed 142 pages for 65-byte frames
   and kept the sustained workload at the edge of the pool.
 * At most 256 reads are outstanding (the FIFO depth), and a fetch needs room
-  in a four-entry read queue. Header reads and first fetches stop when 224 of
-  them are outstanding, and fetches of dropping channels when 160 reads of
+  in a four-entry read queue. Header reads and first fetches stop at the start
+  limit, which keeps up to 30 entries for continuing frames (section
+  Descriptor engine), and fetches of dropping channels when 160 reads of
   any kind are. A fetch waiting in the operation register counts as in
   flight.
 * The last data read of a frame carries the next header whenever the burst
@@ -1113,6 +1134,14 @@ went from 34,813 to 34,818 cells, because its entries are unchanged and only
 per page and its read) and the engine from 74,208 to 76,822 (the marked flag
 per channel with its set, clear and S1 read). The refill gains one flop and
 was not synthesized. The table above and the timing below were not rerun.
+
+The test for reads in flight at a landing, the wait before a 4 KB boundary
+and the reserve of the start limit were synthesized unit by unit at
+CHANNELS 384 in the same way (``read_slang``, generic ``synth -flatten``).
+The page table went from 18,209 to 20,505 cells (the units field of 768
+flops and its read). The engine went from 77,099 to 77,336 with the test for
+reads in flight, to 77,423 with the boundary wait and to 77,634 with the
+reserve. The table above and the timing below were not rerun.
 
 The owed flag was synthesized on the engine alone, with ``read_slang``, the
 same SS libraries (LVT flops, RVT logic) and ``abc -D 1250``, but with a

@@ -83,7 +83,9 @@ module txbm_desc_engine #(
   // PAGE READ IN S2
   input  logic [13:0]               page_length,
   input  logic [2:0]                page_run,
+  input  logic [5:0]                page_units,
   input  logic [2:0]                page_beats,          // beats minus one
+  input  logic [2:0]                page_copied,         // halves copied
 
   // PAGE TABLE
   input  logic                      spare_valid,
@@ -99,6 +101,7 @@ module txbm_desc_engine #(
   output logic                      alloc_link,
   output logic [6:0]                alloc_tail,
   output logic [2:0]                alloc_run,
+  output logic [5:0]                alloc_units,
   output logic                      alloc_mark,          // the frame's first page may be held
   output logic                      lose_valid,
   output logic [6:0]                lose_page,
@@ -136,12 +139,13 @@ module txbm_desc_engine #(
 
   localparam int FIFO_DEPTH = 256;        // reads outstanding, 142 on average for 65-byte frames
   localparam int LENGTH_DEPTH = 128;      // first reads outstanding of frames of more than one read
-  localparam int START_LIMIT = 224;       // entries that frame starts may fill
+  localparam int START_RESERVE = 30;      // entries kept from frame starts for continuing frames
   localparam int DROP_LIMIT = 160;        // entries that all reads may fill for a dropping channel
   localparam int RECORD_DEPTH = 96;       // completion records waiting for the host interface
   localparam int RECORD_STOP = 4;         // records waiting that stop fetching
   localparam int SWEEP_GAP = 16;          // cycles between two fetches that the sweep promotes
   localparam int SWEEP_RESERVE = 2;       // FIFO entries that only promoted fetches may take
+  localparam int CUT_WORDS = 12;          // words staged ahead of a kept-page read cut at 4 KB
 
   // PER-CHANNEL FETCH STATE
   logic [CHANNELS-1:0][2:0] state_q;
@@ -268,6 +272,7 @@ module txbm_desc_engine #(
   logic        y3_combine;               // the last data read can carry the next header
   logic [13:0] p3_length;
   logic [2:0]  p3_beats;
+  logic [2:0]  p3_copied;
 
   // S3 DECISION
   logic [35:0] pointer;
@@ -279,6 +284,10 @@ module txbm_desc_engine #(
   logic        full;
   logic        reserve_class;
   logic        plain_read;               // a read that the two kept pages do not serve
+  logic [4:0]  words_ahead;              // staged in the segment, coming, and in the one page held
+  logic        cut_ready;                // few enough of them for a read that ends at 4 KB
+  logic        cut_wait;
+  logic        r4_cut_ready;
   logic        fetch_full;
   logic        next_spare;
   logic [2:0]  words;
@@ -392,7 +401,10 @@ module txbm_desc_engine #(
   logic        promote_room;             // and for a promoted fetch, which may take the reserve
   logic        fetch_open;               // fetching is not stopped
   logic        promote_ready;
-  logic        start_full;               // frame starts hold START_LIMIT entries
+  logic        start_full;               // frame starts hold all but the reserve for continuing frames
+  logic [8:0]  start_limit;
+  logic [8:0]  data_count;               // channels in state data
+  logic [9:0]  continue_claim;           // their channels and the continuing reads outstanding
   logic        drop_full;                // all reads together hold DROP_LIMIT entries
   logic [8:0]  start_count;              // header reads and first fetches outstanding
   logic        start_push;
@@ -695,6 +707,7 @@ module txbm_desc_engine #(
     y3_near_end <= s2_spare_class && s2_units <= 11'(s2_beats) + 11'(s2_chunk);
     p3_length <= page_length;
     p3_beats <= page_beats;
+    p3_copied <= page_copied;
   end
 
   // S3: DECISION
@@ -752,6 +765,18 @@ module txbm_desc_engine #(
   // pool dry.
   assign reserve_class = depth >= 6'd3 && trigger == 2'd3;
   assign plain_read = reserve_class && (x3_state == CHANNEL_DATA ? !y3_start_boundary : !x3_chain || p3_beats > 3'd3);
+
+  // READ BEFORE A 4 KB BOUNDARY
+  // On such a deeper channel, a read inside a frame that ends at a 4 KB boundary is followed at
+  // once by the read from the boundary, which takes a kept page, and often by the next frame's
+  // first read. It waits until at most CUT_WORDS words are staged ahead of it. Sent as soon as
+  // the page before it is freed, it would hold those pages for about 2,900 cycles at 64
+  // channels, and channels that reach their cuts together would run DEEP_PAGES to its limit.
+  // Only the channel's one staged page can hold words then, and it is the tail page read in S2.
+  // Slot reads do not wake a channel that holds a page, so its refill copies do.
+  assign words_ahead = 5'(words_coming) + {4'(p3_beats) + 4'd1 - 4'(p3_copied), 1'b0};
+  assign cut_ready = x3_pages == 6'd0 || (x3_pages == 6'd1 && x3_chain && words_ahead <= 5'(CUT_WORDS));
+  assign cut_wait = reserve_class && x3_state == CHANNEL_DATA && y3_boundary && count_next != 14'd0;
 
   // A page beyond the channel's first is reserved here. A reservation in S4 this cycle counts.
   assign deep_block = x3_pages != 6'd0 && deep_q + 8'(e_write && e_deep_up) >= {1'b0, deep_limit};
@@ -828,7 +853,7 @@ module txbm_desc_engine #(
           decide_state = CHANNEL_WAIT;
           decide_push = 1'b1;
           decide_header = 1'b1;
-        end else if (data_state && (fetch_full || !triggered)) begin
+        end else if (data_state && (fetch_full || !triggered || (cut_wait && !cut_ready))) begin
           decide_write = !woken;
           decide_hold = 1'b1;
         end else if (data_state && settled && !deep_block && !length_block) begin
@@ -1035,6 +1060,7 @@ module txbm_desc_engine #(
     e_chain <= decide_chain;
     e_keep <= decide_keep;
     r4_hold <= data_state && !free_triggered && !woken;
+    r4_cut_ready <= cut_wait && cut_ready;
     e_alloc <= e3_valid && decide_alloc;
     e_land <= e3_valid && decide_land && !merge_valid;
     e_restart <= e3_valid && decide_restart;
@@ -1081,13 +1107,20 @@ module txbm_desc_engine #(
   logic        mark2;
   logic        mark3;
   logic [2:0]  p3_run;
+  logic [5:0]  p3_units;
   logic [2:0]  run_next;
   logic [3:0]  chain_pages;
+  logic        own_tail;                 // the tail page belongs to the landing frame
+  logic        units_known;
+  logic [6:0]  units_next;
+  logic [13:0] requested;
+  logic        later_reads;              // a read of the channel behind this one is in flight
   logic [3:0]  start_pages;
   logic        start_land;
   logic        start_begin;
   logic        start_end;
   logic [2:0]  e_run;
+  logic [5:0]  e_units;
   logic        e_mark;
   logic        e_start;
   logic        e_start_hold;
@@ -1099,24 +1132,40 @@ module txbm_desc_engine #(
   always_ff @(posedge clk) begin
     mark3 <= mark2;
     p3_run <= page_run;
+    p3_units <= page_units;
   end
 
   // The run restarts at every first page, so only the landing frame's own pages count.
-  assign run_next = !x3_chain || first3 ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
+  assign own_tail = x3_chain && !first3;
+  assign run_next = !own_tail ? 3'd0 : p3_run == 3'd7 ? 3'd7 : p3_run + 3'd1;
   assign chain_pages = {1'b0, run_next} + 4'd1;
   assign start_pages = depth >= 6'd16 ? 4'd8 : 4'((depth + 6'd1) >> 1);
   assign start_land = kind3 == OP_LAND || kind3 == OP_LOST;
-  assign start_end = last3 || lost3 || chain_pages >= start_pages || x3_pages <= 6'(chain_pages);
+
+  // READS IN FLIGHT
+  // The page count also holds the staged pages of frames in front, so it cannot tell whether a
+  // later read is in flight. The units of the frame landed so far, kept in each page, are
+  // compared with the bytes that its fetches have requested instead. A later read that lands
+  // into an empty chain cannot know the units of the pages already freed and stores 0. No frame
+  // is in front once the chain has emptied, so the page count is used in that case.
+  assign units_known = first3 || (own_tail && p3_units != 6'd0);
+  assign units_next = (own_tail ? {1'b0, p3_units} : 7'd0) + 7'(beats3) + 7'd1;
+  assign requested = frame_length - count;
+  assign later_reads = units_known ? count == 14'd0 || requested > {3'd0, units_next, 4'd0}
+                                   : x3_pages > 6'(chain_pages);
+  assign start_end = last3 || lost3 || chain_pages >= start_pages || !later_reads;
   assign start_begin = mark3 && !start_end;
 
   always_ff @(posedge clk) begin
     e_run <= run_next;
+    e_units <= units_known && !units_next[6] ? units_next[5:0] : 6'd0;
     e_mark <= mark3;
     e_start <= e3_valid && start_land && (start_begin || start_end);
     e_start_hold <= start_begin;
   end
 
   assign alloc_run = e_run;
+  assign alloc_units = e_units;
   assign alloc_mark = e_mark;
   assign start_valid = e_start;
   assign start_hold = e_start_hold;
@@ -1134,6 +1183,7 @@ module txbm_desc_engine #(
   logic        write_fresh;
   logic        hold_keep;
   logic        refill_free;
+  logic        refill_wake;               // a copy releases a read held before a 4 KB boundary
   logic [7:0]  deep_next;
   logic [31:0] state_high;
   logic [15:0] state_low;
@@ -1143,18 +1193,39 @@ module txbm_desc_engine #(
   logic [31:0] mark_high;
   logic [15:0] mark_low;
 
-  // A refill that frees a page writes the count back through the same port.
+  // A refill that frees a page writes the count back through the same port, and so does a copy
+  // that releases a read held before a 4 KB boundary.
   assign refill_free = s4_valid && s4_refill && refill_release;
-  assign state_write = e_write || refill_free;
+  assign refill_wake = s4_valid && s4_refill && !refill_release && r4_cut_ready;
+  assign state_write = e_write || refill_free || refill_wake;
   assign write_state = e_write ? e_state : x4_state;
   assign write_class = e_write ? e_class : x4_class;
-  assign write_pages = e_write ? e_pages : x4_pages - 6'd1;
-  assign write_hold = e_write ? e_hold : r4_hold;
-  assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !refill_empties;
+  assign write_pages = e_write ? e_pages : x4_pages - 6'(refill_free);
+  assign write_hold = e_write ? e_hold : r4_hold && refill_free;
+  assign write_chain = e_write ? x4_chain || e_chain : x4_chain && !(refill_free && refill_empties);
   assign write_frame_lost = e_write ? e_frame_lost : x4_lost;
   assign write_owed = e_write ? e_owed : x4_owed;
   assign write_fresh = e_write ? e_fresh : x4_fresh;
   assign hold_keep = e_write && e_keep;
+
+  // RESERVE FOR CONTINUING FRAMES
+  // Frame starts leave START_RESERVE entries of the FIFO to continuing reads only while that many
+  // channels in state data and continuing reads outstanding claim them. Only a channel in state
+  // data issues continuing reads, and frames of one read each never enter it, so their starts
+  // may fill the FIFO. At 512 channels such frames need more than 224 starts outstanding.
+  assign continue_claim = 10'(data_count) + 10'(fifo_count) + 10'(head_valid) + 10'(behind_valid) - 10'(start_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_count <= '0;
+      start_limit <= 9'(FIFO_DEPTH - SWEEP_RESERVE);
+    end else begin
+      data_count <= data_count + 9'(state_write && write_state == CHANNEL_DATA && x4_state != CHANNEL_DATA)
+                               - 9'(state_write && write_state != CHANNEL_DATA && x4_state == CHANNEL_DATA);
+      start_limit <= 9'(FIFO_DEPTH - SWEEP_RESERVE)
+                   - (continue_claim < 10'(START_RESERVE) ? 9'(continue_claim) : 9'(START_RESERVE));
+    end
+  end
 
   // PAGES BEYOND THE FIRST
   assign deep_next = deep_q + 8'(e_write && e_deep_up)
@@ -1296,9 +1367,9 @@ module txbm_desc_engine #(
   assign fetch_room = (first_page | {CHANNELS{!deep_full}}) & ~(first_state & {CHANNELS{length_full}});
 
   // Frames already being fetched go first on every second pick, because a channel that runs
-  // dry drops its frame and then fetches it away. Frame starts may fill only START_LIMIT entries
-  // of the outstanding-read FIFO, and dropping channels fetch only while all reads together hold
-  // fewer than DROP_LIMIT, so the rest of the FIFO stays with frames already being sent.
+  // dry drops its frame and then fetches it away. Frame starts leave up to START_RESERVE entries
+  // of the outstanding-read FIFO free, and dropping channels fetch only while all reads together
+  // hold fewer than DROP_LIMIT, so the rest of the FIFO stays with frames already being sent.
   always_comb begin
     eligible = '0;
     eligible[CHANNELS-1:0] = (continue_ready & fetch_room) | owed_q;
@@ -1377,7 +1448,7 @@ module txbm_desc_engine #(
       fifo_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1
                    < 9'(FIFO_DEPTH - SWEEP_RESERVE);
       promote_room <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) + 9'd1 < 9'(FIFO_DEPTH);
-      start_full <= start_count + 9'(fetch_inflight) >= 9'(START_LIMIT);
+      start_full <= start_count + 9'(fetch_inflight) >= start_limit;
       drop_full <= fifo_count + 9'(head_valid) + 9'(behind_valid) + 9'(fetch_inflight) >= 9'(DROP_LIMIT);
       // Every second pick is open to header reads and first fetches as well, so frame starts
       // are not held back for long behind a steady stream of continuing frames.
