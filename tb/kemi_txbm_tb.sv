@@ -778,11 +778,15 @@ module kemi_txbm_tb;
   // every next record rides on its frame's data read. A 9-byte frame then gives 9 / 820 bytes a
   // cycle, above the 8 / 768 of a channel requested once in 768 cycles. Reads return after a fixed
   // 607 cycles unless +host_latency_cycles gives another. Every request from one calendar period
-  // after the last channel's first word is judged for eight calendar rounds, or +judged_cycles,
-  // which ends long before the first chain can end.
+  // after the last channel's first word is judged for 6,144 cycles, or +judged_cycles, which ends
+  // long before the first chain can end.
+  //
+  // On a block of 512 channels the frames run from 7 bytes, since 7 / 820 is above the 8 / 1,024
+  // of a channel requested once in 1,024 cycles, and reads return after 760 cycles. Every read
+  // of such a frame is a frame start.
   localparam int SHORTEST_JUDGED = 6144;
 
-  task automatic run_shortest_frames();
+  task automatic run_shortest_frames(int shortest = 9, int latency_default = 607, int needed = 0);
     int list [$];
     int latency;
     int judged = SHORTEST_JUDGED;
@@ -791,8 +795,12 @@ module kemi_txbm_tb;
     real limit;
     logic [39:0] head;
 
+    if (needed > 0 && channels != needed) begin
+      fail($sformatf("bench: the test needs a block of %0d channels, this one has %0d", needed, channels));
+      finish_run();
+    end
     if (!$value$plusargs("host_latency_cycles=%d", latency))
-      latency = 607;
+      latency = latency_default;
     void'($value$plusargs("judged_cycles=%d", judged));
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
@@ -805,7 +813,7 @@ module kemi_txbm_tb;
       head = region(c, 0) + 40'(16 * $urandom_range(0, 227));
       start_chain(c, head);
       for (int f = 0; f < 14; f++)
-        add_frame(c, $urandom_range(9, 16));
+        add_frame(c, $urandom_range(shortest, 16));
       if (channel_supply(c, 0) < 8.0 / real'(calendar_length))
         fail($sformatf("bench: channel %0d supplies %0.4f bytes a cycle under the full-rate rule, below 8 / %0d", c,
                        channel_supply(c, 0), calendar_length));
@@ -1857,6 +1865,128 @@ module kemi_txbm_tb;
     check_full_rate("link dry start");
   endtask
 
+  // FRAME STARTS WITH NO READ IN FLIGHT
+  // Sixteen channels at CLASS0 0x0000_0210 (depth 16, 128-byte chunks) share a DEEP_LIMIT of 14,
+  // so the second read of a frame often waits for a page. Each chain holds 8 frames of 300 to
+  // 2,000 bytes with a link record after every frame. The channels are requested in turn every 15
+  // cycles, and reads return after a fixed 643 ns. The setting is outside the class table, so no
+  // full-rate promise is judged, and underruns may come.
+  //
+  // A frame start is held only while a later read of its channel is in flight, so a frame whose
+  // first read lands with no other read of the channel outstanding must not be held. Once that
+  // read has landed and the frame before has been sent, every request of the channel must get
+  // data. A read presented up to 100 cycles after the landing counts as in flight, because the
+  // engine may have decided it before it took the landing. A frame after an aborted one is not
+  // judged. The run ends at 100 us, or +run_ns.
+  localparam int START_CHANNELS = 16;
+  localparam int START_FRAMES = 8;
+  localparam int START_QUIET_CYCLES = 100;
+  localparam int START_STAGED_CYCLES = 200;   // from the landing to the sop row in the segment
+
+  task automatic run_start_no_read();
+    int list [$];
+    logic [39:0] heads [$];
+    real first_landed [START_CHANNELS][START_FRAMES];
+    bit quiet [START_CHANNELS][START_FRAMES];
+    bit named [START_CHANNELS][START_FRAMES];
+    int watched [START_CHANNELS];
+    int seen [MAX_CHANNELS];
+    int quiet_frames = 0;
+    int held_frames = 0;
+    int aborts_before;
+    real run_ns = 100000.0;
+    real landed;
+    real request_time;
+    logic [39:0] head;
+
+    void'($value$plusargs("run_ns=%f", run_ns));
+    host_latency = 643.0;
+    host_deadline = 1;
+    reg_write(REG_CLASS0, 32'h0000_0210);
+    reg_write(REG_DEEP_LIMIT, 32'd14);
+
+    // Chains
+    for (int i = 0; i < START_CHANNELS; i++) begin
+      int channel = spread(i, START_CHANNELS) + 3;
+      list.push_back(channel);
+      head = region(channel, 0) + 40'(16 * $urandom_range(0, 239));
+      heads.push_back(head);
+      start_chain(channel, head);
+      for (int f = 0; f < START_FRAMES; f++) begin
+        add_frame(channel, $urandom_range(300, 2000));
+        add_link(channel, (f % 2 ? region(channel, f + 1) : far_region(channel, f + 1)) + 40'(16 * $urandom_range(0, 239)));
+      end
+      watched[i] = 0;
+      for (int f = 0; f < START_FRAMES; f++) begin
+        first_landed[i][f] = -1.0;
+        quiet[i][f] = 0;
+        named[i][f] = 0;
+      end
+    end
+
+    calendar_round_robin(list, 15);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      setup(list[i], 0, heads[i], 1, 0);
+      seen[list[i]] = channel_idles[list[i]];
+      cycles(8);
+    end
+    aborts_before = slot_abort_total;
+
+    while ($realtime < run_ns) begin
+      cycles(1);
+      foreach (list[i]) begin
+        int channel = list[i];
+        int frame;
+
+        // First landings, and reads presented soon after them
+        if (watched[i] < START_FRAMES) begin
+          landed = word_landed(channel, watched[i], 0);
+          if (landed >= 0.0) begin
+            first_landed[i][watched[i]] = landed;
+            quiet[i][watched[i]] = channel_outstanding[channel] == 0;
+            watched[i]++;
+          end
+        end
+        frame = watched[i] - 1;
+        if (frame >= 0 && quiet[i][frame] && channel_outstanding[channel] > 0
+            && $realtime <= first_landed[i][frame] + real'(START_QUIET_CYCLES) * core_period)
+          quiet[i][frame] = 0;
+
+        // Idle results before such a frame
+        if (channel_idles[channel] == seen[channel])
+          continue;
+        seen[channel] = channel_idles[channel];
+        frame = slot_frame[channel];
+        request_time = last_request[channel];
+        if (slot_open[channel] || frame >= watched[i] || !quiet[i][frame]
+            || request_time < first_landed[i][frame] + real'(START_STAGED_CYCLES) * core_period
+            || (frame > 0 && (gap_start[channel] < 0.0 || request_time < gap_start[channel] + 64.0 * core_period)))
+          continue;
+        if (!named[i][frame])
+          held_frames++;
+        named[i][frame] = 1;
+        fail($sformatf("channel %0d request at %0.3f ns: idle before frame %0d (%0d bytes), whose first read landed at %0.3f ns, %0.0f cycles before, with no later read of the channel in flight, %s",
+                       channel, request_time, frame, frame_length[channel][frame], first_landed[i][frame],
+                       (request_time - first_landed[i][frame]) / core_period,
+                       frame == 0 ? "the channel's first frame" :
+                       $sformatf("%0.0f cycles after the last word of frame %0d", (request_time - gap_start[channel]) / core_period, frame - 1)));
+      end
+    end
+
+    foreach (list[i])
+      for (int f = 0; f < watched[i]; f++)
+        if (quiet[i][f] && $realtime > first_landed[i][f] + real'(START_QUIET_CYCLES) * core_period)
+          quiet_frames++;
+    calendar_on = 0;
+    cycles(16);
+    check_counters(0);
+    $display("frame starts with no read in flight: %0d first reads landed with no later read of their channel in flight, %0d of those frames held, %0d abort results",
+             quiet_frames, held_frames, slot_abort_total - aborts_before);
+    if (quiet_frames == 0)
+      fail("bench: no first read of a frame landed with no later read of its channel in flight, so the run judged nothing");
+  endtask
+
   // FRAME ENDS OF ONE GROUP IN THE SAME ROUND
   // Four channels of refill group 7 run frames whose last rows hold one word, aligned with no
   // spread so that their frame ends fall in the same calendar round, at a fixed latency of 250
@@ -1882,6 +2012,152 @@ module kemi_txbm_tb;
     // waiting for it to open, so both marks start again
     started_channels = 0;
     window_done = 0;
+  endtask
+
+  // ONE-WORD LAST ROWS AT ONE LATENCY
+  // Channels 221, 203, 220 and 216, all of refill group 6, run at the per-channel limit from the
+  // start and are requested in that order. Frame f has the same length on the four chains, drawn
+  // from 1,649 to 2,040 bytes with a last row of one word, and a link record stands before every
+  // tenth frame. Reads return after a latency fixed for the run, drawn from 700 to 770 cycles unless
+  // +host_latency_cycles gives it. Every request from one calendar
+  // period after the last channel's first word is judged, until the first channel starts its last
+  // frame, so that no chain has run out inside the window.
+  //
+  // +row_jitter=N moves each channel's frame by up to N rows either way, so that the channels'
+  // frame ends take a new placement against each other at every frame.
+  localparam int ONE_WORD_FRAMES = 30;
+  localparam int ONE_WORD_LATENCY_MIN = 700;
+  localparam int ONE_WORD_LATENCY_MAX = 770;
+  localparam int ONE_WORD_GROUP [4] = '{221, 203, 220, 216};
+
+  function automatic logic [39:0] chain_one_word_ends(int channel, int part, int frames, int lengths [$], int jitter);
+    logic [39:0] head = region(channel, part) + 40'(16 * $urandom_range(0, 239));
+    int length;
+    int shift;
+    start_chain(channel, head);
+    for (int f = 0; f < frames; f++) begin
+      if (f > 0 && f % 10 == 0)
+        add_link(channel, (f % 20 ? far_region(channel, part + f / 10) : region(channel, part + f / 10))
+                          + 40'(16 * $urandom_range(0, 239)));
+      shift = $urandom_range(0, 2 * jitter);
+      length = lengths[f] + 16 * (shift - jitter);
+      while (length < 1649)
+        length += 16;
+      while (length > 2040)
+        length -= 16;
+      add_frame(channel, length);
+    end
+    return head;
+  endfunction
+
+  // Idle results named with the landing of the frame's first word
+  task automatic note_start_idles(int list [$], ref int seen [MAX_CHANNELS]);
+    foreach (list[i]) begin
+      int channel = list[i];
+      int frame = slot_frame[channel];
+      if (channel_idles[channel] == seen[channel])
+        continue;
+      seen[channel] = channel_idles[channel];
+      if (!full_rate_started[channel] || slot_open[channel] || frame >= frame_count[channel])
+        continue;
+      $display("channel %0d: idle at %0.3f ns before frame %0d (%0d bytes), %0.0f cycles after the last word before it; %s",
+               channel, last_request[channel], frame, frame_length[channel][frame],
+               gap_start[channel] < 0.0 ? -1.0 : (last_request[channel] - gap_start[channel]) / core_period,
+               word_landing(channel, frame, 0, last_request[channel]));
+    end
+  endtask
+
+  task automatic run_one_word_ends();
+    int list [$];
+    int lengths [$];
+    int seen [MAX_CHANNELS];
+    int latency;
+    int jitter = 0;
+    int first_ahead;
+    logic [39:0] heads [$];
+    real supply = 0.0;
+    real promise = 0.0;
+    real limit;
+
+    foreach (ONE_WORD_GROUP[i])
+      list.push_back(ONE_WORD_GROUP[i]);
+    foreach (list[i])
+      if (list[i] >= channels) begin
+        fail($sformatf("bench: channel %0d of a block of %0d channels", list[i], channels));
+        finish_run();
+      end
+    if (!$value$plusargs("host_latency_cycles=%d", latency))
+      latency = $urandom_range(ONE_WORD_LATENCY_MIN, ONE_WORD_LATENCY_MAX);
+    void'($value$plusargs("row_jitter=%d", jitter));
+    host_latency = real'(latency) * core_period;
+    host_deadline = 1;
+    link_gaps = 1;
+    reg_write(REG_CLASS0, 32'h0000_0214);
+    reg_write(REG_DEEP_LIMIT, 32'd76);
+
+    // Chains
+    for (int f = 0; f < ONE_WORD_FRAMES; f++)
+      lengths.push_back(16 * $urandom_range(103, 127) + $urandom_range(1, 8));
+    foreach (list[i]) begin
+      heads.push_back(chain_one_word_ends(list[i], 0, ONE_WORD_FRAMES, lengths, jitter));
+      supply += channel_supply(list[i], 0);
+      if (channel_supply(list[i], 0) < 1.0)
+        fail($sformatf("bench: channel %0d supplies %0.2f bytes a cycle under the full-rate rule, below 1", list[i],
+                       channel_supply(list[i], 0)));
+    end
+
+    // The framer requests the four before their SETUP
+    calendar_round_robin(list, 2);
+    calendar_on = 1;
+    foreach (list[i]) begin
+      full_rate_from[list[i]] = 0;
+      full_rate_settle[list[i]] = NOT_YET;
+      setup(list[i], 0, heads[i], 1, 0);
+      cycles(8);
+    end
+
+    // Promise start
+    limit = $realtime + 8000.0 * core_period;
+    while (channels_started(list) < list.size()) begin
+      cycles(1);
+      give_up_after(limit, "the four channels to send data");
+    end
+    foreach (list[i])
+      if (full_rate_first[list[i]] > promise)
+        promise = full_rate_first[list[i]];
+    promise += real'(calendar_length) * core_period;
+    foreach (list[i]) begin
+      full_rate_settle[list[i]] = promise - full_rate_first[list[i]];
+      seen[list[i]] = channel_idles[list[i]];
+    end
+    $display("one-word frame ends: channels %0d %0d %0d %0d, latency %0d cycles, row jitter %0d, supply %0.2f bytes a cycle, every request judged from %0.3f ns",
+             list[0], list[1], list[2], list[3], latency, jitter, supply, promise);
+    while ($realtime < promise)
+      cycles(1);
+
+    // Judged until the first channel starts its last frame
+    window_rounds = 0;
+    window_length = 1000000;
+    window_request = 1;
+    limit = $realtime + real'(2100 * ONE_WORD_FRAMES) * core_period;
+    do begin
+      cycles(1);
+      note_start_idles(list, seen);
+      first_ahead = 0;
+      foreach (list[i])
+        if (slot_frame[list[i]] >= ONE_WORD_FRAMES - 1)
+          first_ahead = 1;
+      give_up_after(limit, $sformatf("a channel to reach frame %0d", ONE_WORD_FRAMES - 1));
+    end while (!first_ahead);
+    finish_link_gaps();
+    window_request = 0;
+    calendar_on = 0;
+    cycles(16);
+    window_open = 0;
+    check_counters(0);
+    $display("one-word frame ends: %0d data, %0d idle (%0d behind link records) and %0d abort results in %0d cycles, slowest read answered after %0.0f cycles",
+             window_data, window_idle, window_idle_linked, window_abort, window_cycles, host_delay_worst / core_period);
+    check_full_rate("one-word frame ends");
   endtask
 
   // DEEP CHANNELS DROPPED FROM THE CALENDAR
@@ -4492,7 +4768,9 @@ module kemi_txbm_tb;
       "fetch_waits": watchdog_ns = 120000.0;   // 29 us of steps and eight STOP waits of up to 7,400 cycles behind 250 reads need 103 us
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
       "link_dry_start": watchdog_ns = 80000.0;
-      "shortest_frames": watchdog_ns = 40000.0;
+      "shortest_frames", "shortest_frames_512": watchdog_ns = 40000.0;
+      "limit_one_word_ends": watchdog_ns = 100000.0;
+      "start_no_read": watchdog_ns = 400000.0;
       "lost_twice_reset", "lost_twice_error", "limit_first_frame": watchdog_ns = 60000.0;
       "limit_one_group": watchdog_ns = 80000.0;
       "fabric_reset": watchdog_ns = 40000.0;
@@ -4529,6 +4807,9 @@ module kemi_txbm_tb;
       "deep_dropped": run_deep_dropped();
       "short_frames_full": run_short_frames_full();
       "shortest_frames": run_shortest_frames();
+      "shortest_frames_512": run_shortest_frames(7, 760, 512);
+      "limit_one_word_ends": run_one_word_ends();
+      "start_no_read": run_start_no_read();
       "lost_twice_reset": run_lost_twice(0, 4);
       "lost_twice_error": run_lost_twice(1, 4);
       // Channel 277 starts last, and the two reads of its first frame return far apart
