@@ -2024,7 +2024,8 @@ module kemi_txbm_tb;
   // frame, so that no chain has run out inside the window.
   //
   // +row_jitter=N moves each channel's frame by up to N rows either way, so that the channels'
-  // frame ends take a new placement against each other at every frame.
+  // frame ends take a new placement against each other at every frame, and +frames sets the
+  // length of the chains.
   localparam int ONE_WORD_FRAMES = 30;
   localparam int ONE_WORD_LATENCY_MIN = 700;
   localparam int ONE_WORD_LATENCY_MAX = 770;
@@ -2073,6 +2074,7 @@ module kemi_txbm_tb;
     int seen [MAX_CHANNELS];
     int latency;
     int jitter = 0;
+    int frames = ONE_WORD_FRAMES;
     int first_ahead;
     logic [39:0] heads [$];
     real supply = 0.0;
@@ -2089,6 +2091,7 @@ module kemi_txbm_tb;
     if (!$value$plusargs("host_latency_cycles=%d", latency))
       latency = $urandom_range(ONE_WORD_LATENCY_MIN, ONE_WORD_LATENCY_MAX);
     void'($value$plusargs("row_jitter=%d", jitter));
+    void'($value$plusargs("frames=%d", frames));
     host_latency = real'(latency) * core_period;
     host_deadline = 1;
     link_gaps = 1;
@@ -2096,10 +2099,10 @@ module kemi_txbm_tb;
     reg_write(REG_DEEP_LIMIT, 32'd76);
 
     // Chains
-    for (int f = 0; f < ONE_WORD_FRAMES; f++)
+    for (int f = 0; f < frames; f++)
       lengths.push_back(16 * $urandom_range(103, 127) + $urandom_range(1, 8));
     foreach (list[i]) begin
-      heads.push_back(chain_one_word_ends(list[i], 0, ONE_WORD_FRAMES, lengths, jitter));
+      heads.push_back(chain_one_word_ends(list[i], 0, frames, lengths, jitter));
       supply += channel_supply(list[i], 0);
       if (channel_supply(list[i], 0) < 1.0)
         fail($sformatf("bench: channel %0d supplies %0.2f bytes a cycle under the full-rate rule, below 1", list[i],
@@ -2139,15 +2142,15 @@ module kemi_txbm_tb;
     window_rounds = 0;
     window_length = 1000000;
     window_request = 1;
-    limit = $realtime + real'(2100 * ONE_WORD_FRAMES) * core_period;
+    limit = $realtime + real'(2100 * frames) * core_period;
     do begin
       cycles(1);
       note_start_idles(list, seen);
       first_ahead = 0;
       foreach (list[i])
-        if (slot_frame[list[i]] >= ONE_WORD_FRAMES - 1)
+        if (slot_frame[list[i]] >= frames - 1)
           first_ahead = 1;
-      give_up_after(limit, $sformatf("a channel to reach frame %0d", ONE_WORD_FRAMES - 1));
+      give_up_after(limit, $sformatf("a channel to reach frame %0d", frames - 1));
     end while (!first_ahead);
     finish_link_gaps();
     window_request = 0;
@@ -4769,7 +4772,7 @@ module kemi_txbm_tb;
       "short_frames_full": watchdog_ns = 140000.0;   // 14 frames of 9 words at one request in 768 cycles take 121 us
       "link_dry_start": watchdog_ns = 80000.0;
       "shortest_frames", "shortest_frames_512": watchdog_ns = 40000.0;
-      "limit_one_word_ends": watchdog_ns = 100000.0;
+      "limit_one_word_ends": watchdog_ns = 400000.0;
       "start_no_read": watchdog_ns = 400000.0;
       "lost_twice_reset", "lost_twice_error", "limit_first_frame": watchdog_ns = 60000.0;
       "limit_one_group": watchdog_ns = 80000.0;
