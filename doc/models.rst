@@ -643,7 +643,8 @@ the same collapse runs through the reads outstanding instead of the pages:
 dropping channels and new frames fill the FIFO, and continuing frames wait
 behind them. The RTL takes both remedies in the form of the specification's
 pick rules: open frames go first on every second pick, header reads and
-first fetches stop when 224 of them are outstanding, and dropping channels
+first fetches stop at 254 reads outstanding less a reserve of up to 30 for
+continuing frames (224 with the full reserve), and dropping channels
 stop at 160 reads outstanding. The model's ``--start-limit`` is the limit on
 frame starts, and its default stays at 160. The testbench starts channels 8 cycles
 apart.

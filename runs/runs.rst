@@ -818,3 +818,33 @@ not produce the figure.
      - -
      - 138,929 cells after synthesis; 58.8% at the floorplan; every check passed
      - 35_frame_starts_and_class_rows.rst
+   * - lay3, the RTL of the last landing with the repair passes of the global route
+     - d185e54 with 50023c2
+     - placement, tree, global route with repair passes; detailed route, first round (second round running at the landing)
+     - +31.6 / +38.3 after the tree; -70.4 / +30.2 before repair, -155.9 after the first pass and -67.8 / +30.3 at the end of the global-route stage
+     - -1,558.8 before repair, -132.7 at the end of the stage
+     - +3.6 after the tree; -51.6 before repair, +1.8 at the end of the stage
+     - 254 after 10 rounds
+     - 142,242 router violations after the first round (1 h 33 min, 42.5 GB)
+     - 138,929 cells after synthesis
+     - 36_layout_of_the_frame_start_rtl.rst
+   * - so_func40, function checks of this landing's RTL and testbench
+     - 4775be7
+     - RTL simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (31.0 s, beside the flow); 99.2% lines, 98.7% branches; mutants 27 of 30, 18 of 20 in control
+     - 36_layout_of_the_frame_start_rtl.rst
+   * - ci40, ``make early`` of this landing's RTL in a clean clone
+     - 4775be7
+     - synthesis to global placement (CI variant), checks and signoff run --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 140,528 cells after synthesis; 59.2% at the floorplan; every check passed
+     - 36_layout_of_the_frame_start_rtl.rst

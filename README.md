@@ -10,8 +10,8 @@ ASAP7 at 800 MHz with eight SRAM macros, and built with CHANNELS = 384.
 
 ![Placed layout](doc/kemi_txbm_place.png)
 
-The picture is the detailed placement of run lay2 (commit d185e54, the
-RTL of this landing), in the floorplan drawn from the measured connections;
+The picture is the detailed placement of runs lay2 and lay3 (commit
+d185e54, the RTL before this landing's mends), in the floorplan drawn from the measured connections;
 macros hatched, cells coloured by unit: engine cyan, host interface blue,
 context purple, page table green, refill olive, AXI bridge orange, slot
 reader red. It is drawn by `flow/picture.py`. The engine, refill and bridge
@@ -32,16 +32,25 @@ M6 runs east to west, and it is full there.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN).** No build of the present RTL has been
-routed or signed off, so the figures come from these sources, each named in
-the table:
+**Not signed off (SIGNOFF OPEN).** The last finished layout is still
+ra561026, the clean `make signoff` of commit a561026 (RTL of commit 4ba4517,
+old floorplan), with its sign-off misses. It has none of the port mends
+made after the RTL freeze (listed under RTL freeze). The newest build, lay3,
+is of commit d185e54, whose RTL has the mends up to the frame start mark
+but not those of this landing (the hold of a frame start with no read in
+flight, the context admission, the plain load, the 4 KB cut wait and the
+start limit). lay3 reached the detailed router, whose first round left
+142,242 violations, and whose second round was still running at this
+landing. The figures come from these sources,
+each named in the table:
 
 * the function checks and bench runs of the present RTL and testbench
-  (commit d185e54; so_func38 and the runs of
-  `runs/35_frame_starts_and_class_rows.rst`);
-* lay1, the flow of the last landing's RTL (398c39f) with the global-route
-  stage of commit 141f7ed, through the global route with its repair and one
-  round of the detailed router (`runs/34_global_route_rounds.rst`);
+  (commit 4775be7; so_func40 and the runs of
+  `runs/36_layout_of_the_frame_start_rtl.rst`);
+* lay3, the flow of commit d185e54 with the global-route stage of commit
+  50023c2, through the global route and into the detailed route (run record
+  36), and lay1, the RTL of 398c39f with the stage of commit 141f7ed (run
+  record 34);
 * the flow of commit ac97f33 to the clock tree and through the 40 rounds of
   its global route (r33), and of earlier RTL: 3a0a58f (m32, m32g), a408cca
   (m30, m31), 96e939e (m29), fe39525 (e4, RTL of the freeze), and the
@@ -51,79 +60,75 @@ the table:
   `runs/16_idle_bench_and_release.rst`), where a figure has not been measured
   again.
 
-Changes since the last landing (run records 34 and 35):
+Changes since the last landing (run record 36):
 
-* **Global route.** The reserve is cut on M4 and M6 and raised on M3, and
-  the stage runs 10 rounds in place of 40. On r33's tree this left 12
-  overflows and -49 ps of setup before repair, against 26 and -594.2 ps
-  after the old 40 rounds, in 15 minutes against 2 h 44 min. In lay1 the
-  stage took 44 minutes with its repair and ended at -14.5 ps of core setup
-  on 29 endpoints, with 354 overflows.
-* **Engine, shortest frames.** A frame of one read keeps its length in its
-  context word and takes no length-queue entry, and frame starts may fill
-  224 entries of the read FIFO. Frames of 9 to 16 bytes on 384 channels now
-  give data on every request.
-* **Engine, 64-channel row.** A channel of depth 3 or more with trigger 3
-  keeps the last two pages of its depth for a read at a 4 KB boundary and a
-  first read behind a short tail page. The row for 64 channels becomes
-  0x0000_3204 with `DEEP_LIMIT` 96.
-* **Frame start hold.** The hold is tied to its frame: the engine marks the
-  first page of a frame that may find its channel dry (after `SETUP`, a
-  link record or any other non-frame header, a lost read or a drop), the
-  mark travels with the page into the sop row, and the reader holds only a
-  marked sop row. Frames behind link records now give data from their sop
-  word on (`link_dry_start`). The engine, page table, refill and reader
-  change (138,929 cells after the flow's synthesis, 135,641 before).
-* **Testbench.** Directed tests `link_dry_start`, `class_row_64_depth`,
-  `class_row_64_cut` and `shortest_frames`, a short-frame phase in
-  `core_reset` and an aligned one-word phase in `limit`.
+* **Global route.** After the repair and its incremental route, the stage
+  estimates again and, at most twice, repairs and reroutes the changed nets
+  again. In lay3 this took core setup from -155.9 ps after the first pass to
+  -67.8 ps on 4 endpoints at the end of the stage, with hold at +1.8 ps. The
+  passes do not converge, since each incremental route moves other nets.
+* **Frame start hold.** Each page keeps how much of its frame had landed up
+  to it, and the hold of a frame start is set and kept only while a later
+  read of the channel is in flight (`start_no_read`).
+* **Context admission.** A refill is admitted behind a write-back of its own
+  channel, taking the word from the bank's post register, so an admission
+  waits at most 1 cycle.
+* **Refill.** A plain load leaves out a channel that its word of the cycle
+  or the cycle before makes urgent. This mends an abort at word 4 of a frame
+  behind a link record at the per-channel limit (`limit_one_word_ends`).
+* **Engine.** On a channel of depth 3 or more with trigger 3, a read that
+  ends at a 4 KB boundary waits until at most 12 words are staged ahead of
+  it. The start limit is 254 less a reserve of at most 30, which counts only
+  frames that can claim it, so frames of one read may fill 254 entries.
+* **Testbench.** Directed tests `limit_one_word_ends`, `start_no_read` and
+  `shortest_frames_512` (on a 512-channel bench).
 
 CI (`.ci/run`, which calls `make ci`) passed on the landings of commits
 d0d1a9a, 1845f90, a561026, 9a69a3c, cdb4a4d, ac8f1dd, fe39525, 96e939e,
-b60db9a, cb1048b, de13ee2 and 398c39f. On the present RTL and testbench the
-function part passed as so_func38 in the working tree, and the flow part
-(`make early`) in a clean clone of d185e54 as ci38 (138,929 cells, 58.8% at
-the floorplan). The commits after d185e54 change documents and run records
+b60db9a, cb1048b, de13ee2, 398c39f and c939ed3. On the present RTL and
+testbench the function part passed as so_func40 in the working tree, and
+the flow part (`make early`) in a clean clone of 4775be7 as ci40 (140,528
+cells, 59.2% at the floorplan). The commits after 4775be7 change documents and run records
 only.
 
-In the table, "so_func38" is `signoff run --only
-lock,design,bench,coverage,mutants` on commit d185e54, "so_func37",
-"so_func36" and "so_func34" the same on c7db38a, e96b53e and ac97f33; "runs"
-are the bench runs of run record 35 on d185e54; "lay1" is `make cts` and `make stage-grt` of
-398c39f with the flow of 141f7ed, 8 threads, and one round of `make
-stage-5_2_route`; "lay2" is `make cts` and `make stage-grt` of d185e54
-(8 threads), in its placement at this landing; "ci38" is `make early` of
-d185e54 in a clean clone;
-"r33" is `make place`, `make cts` and `make stage-grt` of ac97f33; "m32" is
-`make cts` of 0642159 and "m32g" `make stage-grt` of cb1048b on its tree;
-"e4" is the tree and global route of fe39525; "cand" is `make cts` and
-`make stage-grt` of d09ffe1 (RTL 48acbf6); "bkw128" is the placement with
-the strip blockage and the tree and global route of f081fd7; "ra561026" is
-the last routed flow run (old floorplan) and "so_ra561026" its sign-off
-run.
+In the table, "so_func40" is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 4775be7, and "so_func38" and
+"so_func37" the same on d185e54 and c7db38a; "runs" are the bench runs of
+run record 36 on branch commits 49c82c2 (engine) and a65eb73 (refill) and
+on 4775be7; "lay3" is `make cts`, `make stage-grt` and `make
+stage-5_2_route` of d185e54 with the flow of 50023c2, 10 threads; "lay1" is
+`make cts` and `make stage-grt` of 398c39f with the flow of 141f7ed, 8
+threads, and one round of `make stage-5_2_route`; "ci40" is `make early`
+of 4775be7 in a clean clone; "r33" is `make place`, `make cts` and `make
+stage-grt` of ac97f33; "m32" is `make cts` of 0642159 and "m32g" `make
+stage-grt` of cb1048b on its tree; "e4" is the tree and global route of
+fe39525; "cand" is `make cts` and `make stage-grt` of d09ffe1 (RTL
+48acbf6); "bkw128" is the placement with the strip blockage and the tree
+and global route of f081fd7; "ra561026" is the last routed flow run (old
+floorplan) and "so_ra561026" its sign-off run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func38; runs |
-| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func38 |
+| cycles a slot word, sustained workload | at most 2.0 | 2.0 (5,000 words in a window of 10,000 cycles, no idle result) | so_func40 |
+| underruns in the sustained workload | 0 | 0 (8 pages at the peak at 800 cycles of host latency) | so_func40 |
 | slot latency | at most 6 cycles | 5 cycles, checked on every request | every bench run |
-| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` (with a late channel's first frame, frame ends beside plain copies and aligned one-word frame ends) passes in so_func38; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed` and `limit_drawn` pass at seeds 1 to 3 (1 and 2 for the last two), and `link_dry_start` (two link records before every tenth frame, each channel dry before the frame behind them) at seeds 1 to 10, with at most 888 idle cycles behind two link records against 1,640; the copy-loop count still allows one idle result after a one-word last row with three channels at the limit and empty calendar slots, which no test builds | so_func38; runs |
-| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the rows for 256, 128, 32, 16, 8 and 4 channels and `class_row_32_cut` pass at seeds 1 to 3; the row for 64 channels at its new setting (0x0000_3204, `DEEP_LIMIT` 96) passes `class_row_64` and `class_row_64_cut` at seeds 1 to 10 (1 to 24 at 384 and 512 channels on branch commit e3f24ee); missed: `class_row_64_depth` (every channel at a 4 KB cut behind a short last page at once) gives idle results at seeds 1 to 10; the 512-channel row passed at seeds 1 to 3 on a 512-channel bench of branch commit bacae44 | runs; run record 35 |
-| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func38, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels, at 607 and 800 cycles) at seeds 1 to 3; missed: frames of 7 to 16 bytes on 512 channels give idle results at 700 and 800 cycles, and frames of one slot word need more reads outstanding than the read FIFO holds (scratch runs, run record 35) | so_func38; runs |
-| held-back frame starts and drops | within CHANNELS x 25 cycles (interface) | `fetch_waits` passes at seeds 1 to 3 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest | runs |
-| bench runs on RTL | all pass, under 40 s together | 16 of 16 items; missed: 41 s of CPU for the twelve runs in so_func38 (three threads, beside the flow), 50 s in so_func37 under a heavier load | so_func38; so_func37 |
-| coverage, lines and branches | at least 90% | 99.2% and 98.7% | so_func38 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 85% in control (17 of 20); survivors 2, 21 and 27, and 99, 101 and 102 in control, of this draw | so_func38 |
-| cells | about 50,000 | 138,929 after the flow's synthesis of d185e54 (engine 51,481, page table 14,463); 135,641 for c7db38a, 134,956 for 398c39f (lay1, 58% at placement), 136,321 for ac97f33 (r33), 121,662 for the RTL of the freeze | lay2 synthesis; lay1; r33; cand |
+| per-channel limit under full load | no idle result or underrun where the full-rate rule allows none | `limit` passes in so_func40; `limit_one_word_ends` (four channels, equal frames with one-word last rows, a link record before every tenth frame) passes at seeds 1 to 64 on a65eb73 and gave an abort behind a link record at seed 2 of 1 to 64 on c939ed3; `limit_one_group` in one, two and four groups, `limit_first_frame`, `limit_fixed`, `limit_drawn` and `link_dry_start` pass at seeds 1 to 10 on a65eb73; on 4775be7 `limit_one_word_ends` passes at seeds 1 to 10, `limit_one_group`, `limit_first_frame` and `link_dry_start` at seeds 1 to 3, and `limit_fixed` and `limit_drawn` at seed 1; the idle result of a one-word last row behind an admission wait of 2 cycles was not built by any run, and with three channels at the limit and empty calendar slots the copy-loop count still allows one idle result, which no test builds | so_func40; runs |
+| class table rows on the RTL | no idle result or underrun beyond the rule's allowance | the rows for 256, 128, 32, 32 with cuts, 16, 8 and 4 channels, and for 64 channels (0x0000_3204, `DEEP_LIMIT` 96) in `class_row_64` and `class_row_64_cut`, pass at seeds 1 to 10 on 49c82c2, and `class_row_512` at seeds 1 to 3 on a 512-channel bench; missed: `class_row_64_depth` (every channel at a 4 KB cut behind a short last page at once) gives 37 to 63 idle results at seeds 1 to 10 on 49c82c2 (67 to 80 on c939ed3); on 4775be7 every other row passes at seed 1 (the 64-channel rows at seeds 1 to 3), and `class_row_64_depth` gives 53 to 55 idle results at seeds 1 to 3 | runs; run record 36 |
+| short frames on every channel | data on every request where the full-rate rule allows no idle result | `short_frames` passes in so_func40, `short_frames_full` (65-byte frames on 384 channels) and `shortest_frames` (9 to 16 bytes on 384 channels) at seeds 1 to 3 on 49c82c2; `shortest_frames_512` (7 to 16 bytes on 512 channels) passes at 662, 700 and 727 cycles of host latency (seeds 1 to 3 each); missed: it gives two idle results at 3 of seeds 1 to 5 at 760 cycles (6 of 6 fail on c939ed3) and idle results at seeds 1 to 3 at 800, where one-read frames need more than the 256 reads outstanding that the interface allows; on 4775be7 `shortest_frames_512` passes at 700 cycles (seeds 1 to 3) and gives two idle results at seeds 2 and 3 of 1 to 3 at 760, `shortest_frames` and `short_frames_full` pass at seeds 1 to 3, and `class_row_512` at seeds 1 to 3 | runs; run record 36 |
+| held-back frame starts and drops | within CHANNELS x 25 cycles (interface); a frame start held only while a later read of its channel is in flight (units document) | `fetch_waits` passes at seeds 1 to 3 on 49c82c2 (1 to 60 on a408cca, the longest counted wait 994 cycles against 9,600); under this load `axi_rready` is 0 for about 89% of the watched time, which the bound leaves out, so the count tests the sweep only in the rest; `start_no_read` (16 channels at `DEEP_LIMIT` 14, a link record after every frame) passes at seeds 1 to 10 on 49c82c2 and fails at 8 of 8 on c939ed3; on 4775be7 `start_no_read` passes at seeds 1 to 5 and `fetch_waits` at seeds 1 to 3 | runs |
+| bench runs on RTL | all pass, under 40 s together | 16 of 16 items, 31.0 s of CPU for the twelve runs (three threads, beside the flow) | so_func40 |
+| coverage, lines and branches | at least 90% | 99.2% and 98.7% | so_func40 |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% (27 of 30), 90% in control (18 of 20); survivors 2, 21 and 27, and 99 and 101 in control, of this draw | so_func40 |
+| cells | about 50,000 | 140,528 after the CI variant's synthesis of 4775be7 (59.2% at the floorplan); 138,929 after the flow's synthesis of d185e54 (engine 51,481, page table 14,463); 121,662 for the RTL of the freeze | ci40; lay3; cand |
 | outline | 4:1, 52% starting utilization, die at most 60,300 um2 | die 484.875 x 124.219 um (60,231 um2), core 480.816 x 119.880 um; 58% at placement and 63% after the tree (r33) | cand; r33 |
-| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | missed: -14.5 ps on 29 endpoints after repair at global route (lay1; +33.6 ps after the tree, -126.8 ps before repair); -594.2 ps before repair after the old 40 rounds (r33); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | lay1; r33; so_ra561026 |
-| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +32.0 ps after repair at global route (lay1; +45.6 ps after the tree) | lay1 |
-| hold (FF, 8 ps uncertainty) | 0 ps | +3.0 ps core and +4.0 ps fabric after repair at global route, +3.8 ps after the tree (lay1); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | lay1; so_ra561026 |
-| routing overflow | 0 at the first global route | missed: 354 after 10 rounds in lay1, all horizontal, in gcell columns at x = 164 to 175 um; 12 after 10 rounds on the tree of r33 with the same reserve; 26 after the old 40 rounds in r33 | lay1; run record 34 |
+| core clock setup (SS, 5% OCV, 37 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | missed: -67.8 ps on 4 endpoints at the end of the global-route stage (lay3; +31.6 ps after the tree, -70.4 ps before repair, -155.9 ps after the first repair and its incremental route); -14.5 ps on 29 endpoints after repair at global route (lay1); -106.8 ps routed on 33 endpoints in the old floorplan (ra561026, no ECO) | lay3; lay1; so_ra561026 |
+| fabric clock setup (SS, 5% OCV, 30 ps uncertainty) | 0 ps at sign-off, +30 ps at global route | +30.3 ps at the end of the global-route stage (lay3; +38.3 ps after the tree) | lay3 |
+| hold (FF, 8 ps uncertainty) | 0 ps | +1.8 ps core and +4.4 ps fabric at the end of the global-route stage, +3.6 ps after the tree (lay3); -10.2 ps routed on 27 endpoints, SI pins (ra561026) | lay3; so_ra561026 |
+| routing overflow | 0 at the first global route | missed: 254 after 10 rounds in lay3 (M2 75, M3 1, M4 75, M6 103); 354 in lay1; 12 after 10 rounds on the tree of r33 with the same reserve | lay3; lay1; run record 34 |
 | hold buffers on scan inputs | under 1,000 | 985 in the scan-input pass after the tree (762 in the functional pass) in lay1; 951 (723) in r33 | lay1; r33 |
 | clock-gate instances and clones | under 3% of cells | 1,889 gates split into 8,817 clones after the tree, about 8% of the cells with the gates; packing each gate's flops gave 3,097 but overflowed 17,731 times (fp2) | bkw128; run record 23 |
-| nets over each macro column | under 70% of its tracks | 1,142 nets over `u_fb1` and `u_seg0` (47.8% of 2,387) and 600 over `u_seg1` and `u_seg2` (25.1%) after placement | lay1 |
-| routing violations | 0 | 113,763 after the first router round of lay1 (1 h 30 min, 45.9 GB; 25,776 of them end-of-line keep-out on M2), stopped there; 1,546 router violations with 338 shorts at sign-off in the old floorplan | lay1; so_ra561026 |
+| nets over each macro column | under 70% of its tracks | 1,233 nets over `u_fb1` and `u_seg0` (51.7% of 2,387) and 709 over `u_seg1` and `u_seg2` (29.7%) after placement | lay3 |
+| routing violations | 0 | 142,242 after the first router round of lay3 (1 h 33 min on 10 threads, 42.5 GB peak; 29,847 of them end-of-line keep-out on M2), with the second round still running at this landing; 113,763 after the first round of lay1; 1,546 router violations with 338 shorts at sign-off in the old floorplan | lay3; lay1; so_ra561026 |
 | units in their regions | every unit cell in its column | missed (`check-regions` fails): 4,950 of 6,356 host cells, 20,846 of 91,505 channel cells, 6,818 of 15,922 cells of half A's block and 7,916 of 8,373 of half B's outside their columns | r33 |
 | SLVT share of instances, flops LVT | at most 32%, every flop LVT | 11.6% (15,544 of 134,277), every sequential cell and clock gate LVT (`check-slvt` passes) | ra561026 |
 | clock insertion at SS | 450 ps core, 150 ps fabric (plan) | 454 to 593 ps core and 175 to 227 ps fabric after the tree, placement estimate (`check-skew` fails); 634 ps and 275 ps on the routed old floorplan | tree of c4fcbc2; ra561026 |
@@ -145,16 +150,18 @@ run.
 The RTL was frozen at commit 48acbf6. For port defects that directed tests
 show, the descriptor engine changed after it (commits 20d3100, 38384a6,
 cadfddc, 175e726, b353e87, 6828f7b, 77824ba, f4623b7, 38ca728, bacae44,
-e3f24ee, 0fdd2a4 and b9ad8d1), and so did the refill and context admission (commits
-f31497d, 3a0a58f, 0a9ff72, 4270e95 and 9327897), and the slot reader and
-page table for the frame start hold (5bbf3d5 and b9ad8d1); the run records 28 to 35 give
-the reasons. The slot reader's blocks (ac97f33) change its structure for the
-global route, not its function. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. Gate-level
-runs and equivalence have not run on the present RTL, and the scan shift and
-four-state checks last passed on the tree netlist of a408cca (m30). The
-layout scripts need no ECO or patch for the change, since no routed layout
-of the RTL before it exists: the next build runs from synthesis.
+e3f24ee, 0fdd2a4, b9ad8d1, baf61b2, f5f2d6c and 49c82c2), and so did the
+refill and context admission (commits f31497d, 3a0a58f, 0a9ff72, 4270e95,
+9327897, c8ce1f6 and a65eb73), and the slot reader and page table for the
+frame start hold (5bbf3d5, b9ad8d1 and baf61b2); the run records 28 to 36
+give the reasons. The slot reader's blocks (ac97f33) change its structure
+for the global route, not its function. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+Gate-level runs and equivalence have not run on the present RTL, and the
+scan shift and four-state checks last passed on the tree netlist of a408cca
+(m30). The layout scripts need no ECO or patch for the change, since no
+routed layout of the RTL after the freeze exists: the next build runs from
+synthesis.
 
 ### Closed
 
@@ -188,42 +195,42 @@ of the RTL before it exists: the next build runs from synthesis.
 
 ### Open
 
-* Port defects left (`signoff/pending`, run record 35):
+* Port defects left (`signoff/pending`, run record 36):
   * the 64-channel row gives idle results when every channel reaches a
     4 KB cut behind a short last page at once (`class_row_64_depth` fails
-    at seeds 1 to 10): the engine fetches a deeper channel's boundary reads
-    about 2,900 cycles before the frame's end, where 1,465 would do, so the
-    channels hold more pages than `DEEP_LIMIT` leaves them; a fetch trigger
-    on the words staged ahead of a read is needed, and was not built;
-  * frames of 7 to 16 bytes on 512 channels give idle results at 700 and
-    800 cycles of host latency, and frames of one slot word need more reads
-    outstanding than the read FIFO holds (scratch runs, no test at 512
-    channels);
-  * one idle result that the copy-loop count still allows after a one-word
-    last row with three channels at the limit and empty calendar slots,
-    which no test builds.
-* No routed build of the present RTL, and no sign-off run of it. lay2 (the
-  present RTL) was in its placement at this landing. The new global-route
-  stage took lay1 (the last landing's RTL) to -14.5 ps of core setup on 29
-  endpoints after repair, short of the +30 ps goal, with 354 overflows; the
-  detailed router's first round on it left 113,763 violations and was then
-  stopped.
-* A build to global route takes about two hours on 8 threads (lay1:
-  synthesis 14 minutes, floorplan and placement 40, tree 17, global route
-  with repair 44), and the router's first round 90 minutes, so a clean
-  `make signoff` does not fit in an eight-hour working day. The router's peak
-  memory (45.9 GB in lay1, 47.8 GB in bkw128) is over the goal of 40 GB
-  without swap, and the ECO stage has not run on this floorplan.
-* The detailed route of bkw128 left 120,447, 34,991 and 31,150 violations
-  after its first three rounds; the old floorplan's first three rounds left
-  111,058, 35,646 and 32,782. No later round has run on the new global
-  route.
+    at seeds 1 to 10, with 37 to 63 idle results): every channel then needs
+    two or three pages beyond its first, where `DEEP_LIMIT` 96 gives 1.5 on
+    average; the wait of a cut read for 12 staged words shortens that spell
+    but does not remove it, and `DEEP_LIMIT` 127 passed 8 of 10 seeds, with
+    no headroom left in the pool;
+  * frames of 7 to 16 bytes on 512 channels give idle results at 760 and
+    800 cycles of host latency (`shortest_frames_512`), where frames of one
+    read need more reads outstanding than the 256 that the interface allows;
+  * the idle result after a one-word last row of the defect report (an
+    admission wait of 2 cycles) was never built by a run, and the copy-loop
+    count still allows one idle result with three channels at the limit and
+    empty calendar slots, which no test builds.
+* No finished layout of the RTL after the freeze, and no sign-off run of it.
+  lay3 (d185e54, without this landing's mends) ended its global route at
+  -67.8 ps of core setup on 4 endpoints, short of the +30 ps goal, with 254
+  overflows. The repair passes after the incremental route do not converge
+  (-155.9, -42.7 and -67.8 ps), and the worst path carries two hold buffers
+  of 112 and 142 ps. The first round of the detailed router left 142,242
+  violations (113,763 in lay1), and the second was still running at this
+  landing. The ECO stage, finish, GDS and the
+  sign-off run have not run on this floorplan.
+* A build to global route takes about 1 h 45 min on 10 threads (lay3:
+  synthesis to the tree 43 minutes, global route with its repair passes 61),
+  and the router's first round 1 h 33 min beside the bench builds, so a clean
+  `make signoff` does not fit in an eight-hour working day. The router's
+  peak memory (42.5 GB in lay3's first round, 45.9 GB in lay1) is over the
+  goal of 40 GB without swap.
 * Clock-gate clones are about 8% of the cells against 3%; packing each
   gate's flops cost more wire than it saved (run record 23).
 * The strip blockage makes the slot reader stand on both sides of the
-  `u_fb1` and `u_seg0` column, so 1,142 nets cross it in lay1 (47.8% of its
-  upper-bound track count), most of them the refill's `segment_free` and
-  `segment_empty` inputs.
+  `u_fb1` and `u_seg0` column, so 1,233 nets cross it in lay3 (51.7% of its
+  upper-bound track count), most of them between the refill and the slot
+  reader.
 * The region widths, macro origins and pin places follow the cell areas of
   each run; they are to be fixed in the scripts at first sign-off (review
   finding F5), and the clock wire estimate on M5 alone (F10) is open; it
@@ -232,19 +239,22 @@ of the RTL before it exists: the next build runs from synthesis.
   stay open as in `signoff/pending`, from the last routed build (old
   floorplan); check-regions fails on the placement of r33 with the
   figures in the table.
-* Bench time: the twelve sign-off runs took 41 s of CPU in so_func38 and
-  50 s in so_func37, beside the flow, against the goal of 40 s. The new
-  phases of `core_reset` and `limit` added about 6 s in runs side by side
-  under the same load; the twelve were not timed on an idle machine.
-* Surviving mutants (so_func38, the draw of the present RTL), with no
+* Surviving mutants (so_func40, the draw of the present RTL), with no
   better test yet: 2 keeps the refill's urgent flag at admission, 21 holds
   the refill's S3 end of a copy at 1, 27 inverts one channel's dropping
   flag as the engine reads it in S1, 99 is a page decode bit of the
-  frame-buffer writer, 101 keeps page 106's start mark from being written,
-  and 102 holds the refill's `f1_end` at 0 where F1 is freed. The new first
-  phase of `limit` caught the `f1_end` fault on the RTL of 398c39f, but not
-  on the present RTL, whose timing differs. For the faults of 2, 21 and 99
-  no input was found that breaks a port rule.
+  frame-buffer writer, and 101 keeps page 106's start mark from being
+  written. For the faults of 2, 21 and 99 no input was found that breaks a
+  port rule.
+* `landing` fails its own aim check ("no failed beat landed in cycle N
+  after its channel's request") at seeds 3 and 8 of 1 to 10 on a65eb73
+  and on 4775be7, where c939ed3 passes all 10: the changed admission timing
+  moves the phases of its sweep. It is a check of the stimulus, not of a port rule,
+  and the test passes in so_func40.
+* A second mend of the abort behind a link record (urgency counted from
+  every decided request, idle results included) passed the two failing
+  cases on a scratch bench built without C++ optimisation; it was not
+  merged, since a65eb73 mends the same case.
 * The fabric reset section of the interface does not name the few core
   cycles in which the core side has not yet seen a fabric reset. The RTL
   loses every read decided before it has seen the reset, which the section
